@@ -1,0 +1,896 @@
+==========================
+Harborage-MIE Interface
+==========================
+
+1 Design
+========
+
+Harborage-MIE computes and checks Carter-Wegman MACs over GF(2^64) for one HBM3
+pseudo-channel. The memory controller presents write lines on the wrd\_ stream
+and read lines on the rdd\_ stream. The AES engine delivers one 64-bit one-time
+pad per line on pad\_, and the memory controller delivers the stored MACs of
+read data on exp\_. MACs of write data leave on mac\_, and the outcome of every
+read check leaves on vfy\_. Software configures the engine through an APB3 slave
+on its own clock.
+
+A line is 64 bytes. A chunk is 4 KB, that is 64 lines. A granularity map gives
+each chunk a class. Lines of a fine chunk, and every partial write, get a 56-bit
+line MAC of their own. Lines of a coarse chunk are accumulated into one 64-bit
+chunk MAC, in any order, in a context that stays open until all 64 lines are
+present.
+
+This document describes the base revision at its ports and registers. The
+differences of the final revision are listed in section 16.
+
+2 Ports
+=======
+
+The module is ``mie``. Its parameter ``LANES`` (3 or 4) sets the line rate and
+changes no port. The table lists every port in header order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 10 55
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - core_clk
+     - in
+     - 1
+     -
+     - Core clock, 0.943 ns (1.0604 GHz)
+   * - core_rst_n
+     - in
+     - 1
+     -
+     - Core reset, active low, asserted asynchronously
+   * - mgmt_clk
+     - in
+     - 1
+     -
+     - Management clock, 5.0 ns, asynchronous to core_clk
+   * - mgmt_rst_n
+     - in
+     - 1
+     -
+     - Management reset, active low, asserted asynchronously
+   * - wrd_valid
+     - in
+     - 1
+     - core
+     - Write beat offered
+   * - wrd_ready
+     - out
+     - 1
+     - core
+     - Write beat can be taken
+   * - wrd_data
+     - in
+     - 256
+     - core
+     - Four 64-bit words, word k of the beat in [64k+63:64k]
+   * - wrd_last
+     - in
+     - 1
+     - core
+     - Second and last beat of a line
+   * - wrd_addr
+     - in
+     - 40
+     - core
+     - Line address in units of 64 bytes, taken from the first beat
+   * - wrd_key_id
+     - in
+     - 1
+     - core
+     - Key slot of the line, taken from the first beat
+   * - wrd_partial
+     - in
+     - 1
+     - core
+     - Partial (masked) write line, taken from the first beat
+   * - rdd_valid
+     - in
+     - 1
+     - core
+     - Read beat offered
+   * - rdd_ready
+     - out
+     - 1
+     - core
+     - Read beat can be taken
+   * - rdd_data
+     - in
+     - 256
+     - core
+     - As wrd_data
+   * - rdd_last
+     - in
+     - 1
+     - core
+     - As wrd_last
+   * - rdd_addr
+     - in
+     - 40
+     - core
+     - As wrd_addr
+   * - rdd_key_id
+     - in
+     - 1
+     - core
+     - As wrd_key_id
+   * - pad_valid
+     - in
+     - 1
+     - core
+     - Pad offered
+   * - pad_ready
+     - out
+     - 2
+     - core
+     - Bit d is 1 when direction d can take a pad (0 write, 1 read)
+   * - pad_dir
+     - in
+     - 1
+     - core
+     - Direction of the offered pad (0 write, 1 read)
+   * - pad_addr
+     - in
+     - 40
+     - core
+     - Line address the pad belongs to
+   * - pad_data
+     - in
+     - 64
+     - core
+     - Pad value
+   * - exp_valid
+     - in
+     - 1
+     - core
+     - Expected MAC offered
+   * - exp_ready
+     - out
+     - 1
+     - core
+     - Expected MAC can be taken
+   * - exp_kind
+     - in
+     - 1
+     - core
+     - 0 line MAC, 1 chunk MAC
+   * - exp_key_id
+     - in
+     - 1
+     - core
+     - Key slot of a chunk MAC, ignored for a line MAC
+   * - exp_addr
+     - in
+     - 40
+     - core
+     - Line address, bits [5:0] ignored for a chunk MAC
+   * - exp_data
+     - in
+     - 64
+     - core
+     - Chunk MAC, or line MAC in [55:0] with [63:56] ignored
+   * - mac_valid
+     - out
+     - 1
+     - core
+     - Write result offered
+   * - mac_ready
+     - in
+     - 1
+     - core
+     - Write result taken, drives the output register's load enable
+   * - mac_kind
+     - out
+     - 1
+     - core
+     - 0 line result, 1 chunk result
+   * - mac_status
+     - out
+     - 3
+     - core
+     - Status code of section 10
+   * - mac_addr
+     - out
+     - 40
+     - core
+     - Line address, or {chunk, 6'b0} for a chunk result
+   * - mac_data
+     - out
+     - 64
+     - core
+     - Line MAC zero-extended from 56 bits, or chunk MAC, 0 unless status is ok
+   * - vfy_valid
+     - out
+     - 1
+     - core
+     - Read result offered
+   * - vfy_ready
+     - in
+     - 1
+     - core
+     - Read result taken, drives the output register's load enable
+   * - vfy_kind
+     - out
+     - 1
+     - core
+     - 0 line result, 1 chunk result
+   * - vfy_status
+     - out
+     - 3
+     - core
+     - Status code of section 10
+   * - vfy_addr
+     - out
+     - 40
+     - core
+     - Line address, or {chunk, 6'b0} for a chunk result
+   * - apb_psel
+     - in
+     - 1
+     - mgmt
+     - APB3 select
+   * - apb_penable
+     - in
+     - 1
+     - mgmt
+     - APB3 enable
+   * - apb_pwrite
+     - in
+     - 1
+     - mgmt
+     - APB3 write
+   * - apb_paddr
+     - in
+     - 12
+     - mgmt
+     - Byte address, decoded on bits [11:2]
+   * - apb_pwdata
+     - in
+     - 32
+     - mgmt
+     - Write data
+   * - apb_prdata
+     - out
+     - 32
+     - mgmt
+     - Read data, valid with apb_pready
+   * - apb_pready
+     - out
+     - 1
+     - mgmt
+     - Access complete, 0 during wait states
+   * - apb_pslverr
+     - out
+     - 1
+     - mgmt
+     - Access refused, valid with apb_pready
+   * - scan_en
+     - in
+     - 1
+     -
+     - Scan shift enable and clock-gate test enable, 0 in function
+   * - test_mode
+     - in
+     - 1
+     -
+     - 1 in every test mode, bypasses the reset synchronisers, 0 in function
+   * - scan_in
+     - in
+     - 16
+     -
+     - Chain inputs, chain 15 on mgmt_clk, chains 0 to 14 on core_clk
+   * - scan_out
+     - out
+     - 16
+     -
+     - Chain outputs
+
+Bit i of every 64-bit value (data word, pad, power, MAC) is the coefficient of
+x^i.
+
+3 Transfers
+===========
+
+A transfer takes place at a rising clock edge at which both valid and ready are
+1. A source holds valid and its payload until the transfer, except on pad\_
+(section 6). Every input and output is registered at the boundary, except
+mac_ready and vfy_ready, which act in the cycle in which they are sampled.
+
+No ready output is 1 while the reset of its clock domain is asserted, from the
+moment of assertion. The outputs mac_valid and vfy_valid are 0 from the third
+core_clk edge after core_rst_n asserts. A result transferred before that edge
+is a real result.
+
+The two data streams share the hash lanes, line by line, in round robin. With
+four lanes the engine takes one beat every cycle, so a line every two cycles.
+With three lanes it takes a line every three cycles. A direction whose context
+pipeline is busy with other work may have its next line held (section 9).
+
+4 Lines
+=======
+
+A line is two beats. The first beat has last = 0 and carries words 0 to 3, the
+second has last = 1 and carries words 4 to 7. Word w\ :sub:`4b+k` is
+data[64k+63:64k] of beat b. Address, key_id and partial are taken from the
+first beat and ignored on the second.
+
+A beat with last = 1 in the place of a first beat is a line of one beat. A
+second beat with last = 0 starts a long line, whose further beats are dropped up
+to and including the next beat with last = 1. Both are malformed lines. A
+malformed line is looked up in the map by its first beat's address, is never
+hashed, consumes its pad, consumes an expected line MAC if it is a fine read,
+and gives one line result with status incomplete.
+
+5 MAC arithmetic
+================
+
+Products are carry-less and reduced by x^64 + x^4 + x^3 + x + 1. The word powers
+K^1 to K^8 and the position powers P\ :sub:`j` = K^(8j) for j = 0 to 63 are
+loaded by software (section 12). The line hash is
+
+    h = w0·K^1 + w1·K^2 + w2·K^3 + w3·K^4 + w4·K^5 + w5·K^6 + w6·K^7 + w7·K^8
+
+where + is XOR. The line index is j = addr[5:0] and the chunk number is
+addr[39:6].
+
+A line MAC is h[55:0] XOR pad[55:0]. A coarse line contributes
+h·P\ :sub:`j` XOR pad, 64 bits, to its chunk. A write chunk MAC is the XOR of
+the contributions of its 64 lines. A read chunk passes when the XOR of the
+contributions of its 64 lines and the expected chunk MAC is zero.
+
+6 Pads
+======
+
+Every line of direction d consumes exactly one pad of direction d, in the order
+in which the lines' first beats were accepted. That includes malformed lines and
+lines with status key. Lines accepted while the engine is disabled consume no
+pad.
+
+A pad of direction d is transferred when pad_valid = 1, pad_dir = d and
+pad_ready[d] = 1 at a core_clk edge. While a pad is not transferred, the source
+may change pad_dir and the pad it offers. When pad_ready[pad_dir] = 0, the AES
+engine must offer a pad of the other direction if it has one, so that a blocked
+direction never holds up the other. Pads of one direction are offered in that
+direction's line order.
+
+A line waits for its pad. When the pad arrives, pad_addr is compared with the
+line's address over all 40 bits. On a difference the line gives status pad, is
+not hashed into any MAC or context, and the pad is gone. The next line takes the
+next pad, so one missing or extra pad makes every later line of that direction
+fail with status pad until the streams are realigned by a disable and enable
+(section 13).
+
+7 Expected MACs
+===============
+
+The exp\_ port carries line MACs (exp_kind = 0) and chunk MACs (exp_kind = 1)
+in one stream. Inside, entries are steered by kind into a line queue and a
+chunk queue, and a transfer takes place only when the queue of the offered kind
+has room. A chunk MAC waiting for the read context pipeline therefore holds back
+the entries behind it at the port, and never the line queue.
+
+Every fine read line consumes exactly one expected line MAC, in read line order,
+malformed lines and lines with status key included. Coarse read lines and write
+lines consume none. The line's address is compared with exp_addr over all 40
+bits, and on a difference the line gives status expected. exp_key_id of a line
+MAC is ignored. A line MAC sent for a coarse line is taken by the next fine read
+line, which then fails with status expected.
+
+An expected chunk MAC goes to the read context of chunk exp_addr[39:6], and its
+key is checked against KEY_CTRL.ACTIVE. It may arrive before, between or after
+the lines of its chunk. It is merged whatever the chunk's class, so a chunk MAC
+sent for a fine chunk opens a context that only the sweep closes.
+
+8 Line processing
+=================
+
+Each line of direction d is handled by the first rule in the table that
+applies. Class is the map's class for the line (section 11), and a partial
+write line is treated as fine whatever its class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 64
+
+   * - Rule
+     - Condition
+     - Outcome
+   * - 1
+     - Malformed line
+     - Line result incomplete. Pad consumed, expected line MAC consumed if fine read.
+   * - 2
+     - key_id differs from KEY_CTRL.ACTIVE
+     - Line result key, not hashed. Pad consumed, expected line MAC consumed if fine read.
+   * - 3
+     - pad_addr differs from the line address
+     - Line result pad, not hashed. Expected line MAC consumed if fine read.
+   * - 4
+     - Fine read and exp_addr differs from the line address
+     - Line result expected, not hashed.
+   * - 5
+     - Fine write
+     - mac\_ line result ok with the line MAC. A partial write whose map class is
+       coarse also closes an open write context of its chunk (section 9).
+   * - 6
+     - Fine read
+     - vfy\_ line result ok when the line MAC equals exp_data[55:0], else mismatch.
+   * - 7
+     - Coarse line
+     - The line's contribution goes to the context of its chunk (section 9). No
+       line result unless the context operation gives one.
+
+The partial-write close of rule 5 happens only when the line passes rules 1 to
+3. A line that fails them changes no context.
+
+9 Contexts
+==========
+
+Each direction has 256 context slots. The slot of a chunk is
+
+    slot = c[7:0] ^ c[15:8] ^ c[23:16] ^ c[31:24] ^ {6'b0, c[33:32]}
+
+where c = addr[39:6]. A slot holds at most one open chunk. The table gives the
+outcome of every context operation of one direction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 34 24
+
+   * - Operation
+     - Slot free
+     - Slot holds the same chunk
+     - Slot holds another chunk
+   * - Coarse line j
+     - Opens the context with the contribution and line j present
+     - Line j absent: merged. Line j present, write: line result duplicate and
+       the context closes with chunk result incomplete. Line j present, read:
+       line result duplicate, the context stays open and unchanged.
+     - Line result conflict, the open chunk is unchanged
+   * - Expected chunk MAC, key_id active
+     - Opens the context with the MAC and no line present
+     - No MAC yet: merged. MAC already merged: chunk result duplicate, not merged.
+     - Chunk result conflict
+   * - Expected chunk MAC, key_id not active
+     - Chunk result key
+     - Chunk result key, context unchanged
+     - Chunk result key
+   * - Partial write line to a coarse chunk
+     - Nothing
+     - Chunk result incomplete, the context closes
+     - Nothing
+   * - Sweep step on the slot
+     - Nothing
+     - Chunk result incomplete if the context is old enough, else nothing
+     - As for the same chunk
+
+A write context completes when all 64 lines are present. It then gives a mac\_
+chunk result ok whose data is the chunk MAC. A read context completes when all
+64 lines and its expected chunk MAC are present. It then gives a vfy\_ chunk
+result ok when the accumulated value is zero, else mismatch. A closed or
+completed context frees its slot, and the next operation of that chunk opens a
+new context. The write and read contexts of one chunk are independent.
+
+Each direction's context pipeline takes one operation every second core_clk
+cycle, behind a queue of two entries. An operation is a coarse line, an expected
+chunk MAC, a map write check (section 12) or a sweep step. When an operation
+other than a line waits and the queue is full, that direction's next line is
+held at the arbiter.
+
+The sweep steps through slots 0, 1, ... 255, 0, ... in both directions at once,
+one slot every SWEEP_INTERVAL core_clk cycles, and does nothing while
+SWEEP_INTERVAL = 0. A 4-bit epoch counts the wraps from slot 255 to slot 0, and
+a context records the epoch in which it opened. A sweep step closes a context
+when (epoch now − epoch at open) mod 16 is at least SWEEP_AGE, with a SWEEP_AGE
+of 0 taken as 1. A context with age setting A and interval I is therefore
+closed between (A − 1)·256·I and (A + 1)·256·I cycles after it opened, plus the
+queueing of the sweep step. Slot pointer and epoch are cleared by core reset,
+and the sweep runs whether or not the engine is enabled.
+
+10 Results
+==========
+
+Results of writes leave on mac\_ and results of reads on vfy\_. The table lists
+the status codes, which are the same on both ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 12 66
+
+   * - Code
+     - Name
+     - Port
+     - Meaning
+   * - 0
+     - ok
+     - both
+     - Line MAC, chunk MAC or passed verify
+   * - 1
+     - mismatch
+     - vfy\_
+     - Verify failed
+   * - 2
+     - key
+     - both
+     - key_id is not the active slot
+   * - 3
+     - conflict
+     - both
+     - The slot holds another open chunk
+   * - 4
+     - duplicate
+     - both
+     - Line or expected chunk MAC already merged
+   * - 5
+     - incomplete
+     - both
+     - Context closed before completion, or malformed line
+   * - 6
+     - pad
+     - both
+     - Pad address differs from the line's
+   * - 7
+     - expected
+     - vfy\_
+     - Expected line MAC address differs from the line's
+
+A line result has kind 0 and the line's address. A chunk result has kind 1 and
+address {chunk, 6'b0}. mac_data is 0 unless the status is ok.
+
+Within one direction, results of the same kind and address leave in the order
+of the lines or operations that caused them. Any other two results may leave in
+either order, so line results and chunk results interleave freely. A testbench
+should match results per direction, kind and address.
+
+Without contention a line result is valid at most 7 cycles after the line's
+last beat is accepted, counting the cycle of that transfer as cycle 0. A chunk
+result is valid at most 10 cycles after the last beat of the line that completes
+or closes it, or after the transfer of its expected chunk MAC if that is later.
+Without contention means that the other stream is idle, the line's pad and any
+expected line MAC were transferred before its first beat, the context queue is
+empty, and the result port's ready is 1.
+
+11 Granularity map
+==================
+
+The map holds a class of 2 bits for each of the 16,384 chunks of a 64 MB
+window. A line is inside the window when addr[39:20] equals MAP_BASE, and its
+map index is then addr[19:6]. Outside the window the class is MAP_DEFAULT. The
+table lists the classes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Value
+     - Class
+     - Behaviour
+   * - 0
+     - fine
+     - Line MAC per line
+   * - 1
+     - coarse
+     - Chunk MAC per chunk
+   * - 2, 3
+     - reserved
+     - Stored and read back, behave as fine
+
+The map keeps its contents through a core reset, and its contents after power-up
+are undefined. Software writes every entry that lines will use.
+
+12 Registers
+============
+
+Registers are 32 bits at the byte offsets in the table. Bits not listed read 0
+and ignore writes. Every register resets to 0 except ID and STATUS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 8 18 48
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4D49_4501
+     - [31:0] revision identifier
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - [0] ENABLE
+   * - 0x008
+     - STATUS
+     - RO
+     - 0x0000_0002
+     - [0] ENABLED, [1] IDLE
+   * - 0x010
+     - MAP_BASE
+     - RW
+     - 0
+     - [19:0] addr[39:20] of the window
+   * - 0x014
+     - MAP_DEFAULT
+     - RW
+     - 0
+     - [1:0] class outside the window
+   * - 0x018
+     - MAP_INDEX
+     - RW
+     - 0
+     - [13:0] chunk index within the window
+   * - 0x01C
+     - MAP_CLASS
+     - RW
+     - map
+     - [1:0] class of the chunk MAP_INDEX selects
+   * - 0x020
+     - KEY_CTRL
+     - RW
+     - 0
+     - [0] ACTIVE key slot
+   * - 0x024
+     - KEY_INDEX
+     - RW
+     - 0
+     - [5:0] INDEX, [8] TABLE, [12] SLOT
+   * - 0x028
+     - KEY_DATA_LO
+     - WO
+     - 0
+     - [31:0] bits 31 to 0 of a power, reads 0
+   * - 0x02C
+     - KEY_DATA_HI
+     - WO
+     - 0
+     - [31:0] bits 63 to 32 of a power, reads 0
+   * - 0x030
+     - SWEEP_INTERVAL
+     - RW
+     - 0
+     - [15:0] cycles between sweep steps, 0 stops the sweep
+   * - 0x034
+     - SWEEP_AGE
+     - RW
+     - 0
+     - [3:0] epochs after which an open context is closed
+
+STATUS.ENABLED is 1 while the engine processes new transfers, and follows
+CTRL.ENABLE. STATUS.IDLE is 1 when no beat, line, pad, expected MAC or result is
+held anywhere in the engine and no context operation is queued. Open contexts do
+not clear IDLE. The STATUS reset value is the value read after a reset with no
+traffic.
+
+MAP_CLASS is a window onto the map. A read returns the class of chunk
+MAP_INDEX. A write sets the class of chunk {MAP_BASE, MAP_INDEX} in both
+directions' copies of the map. The write is checked in both context pipelines,
+and if either direction has an open context of that chunk the access ends with
+PSLVERR and the map is unchanged. MAP_CLASS reads back the map, so it has no
+reset value of its own.
+
+A write of KEY_DATA_HI stores {KEY_DATA_HI, KEY_DATA_LO} into the power that
+KEY_INDEX selects. With TABLE = 0 it is word power K^(INDEX+1) for INDEX 0 to 7,
+and SLOT is ignored. With TABLE = 1 it is position power P\ :sub:`INDEX` of key
+slot SLOT, for INDEX 0 to 63. Word powers are flip-flops cleared by core reset.
+Position powers are kept through a core reset. Powers cannot be read.
+
+An access ends with PSLVERR, and with no effect, in these cases:
+
+- an address that the table does not list (read data 0),
+- a MAP_CLASS write refused because of an open context,
+- a KEY_DATA_HI write with TABLE = 0 and INDEX above 7,
+- an access interrupted by either reset, or made while the core is in reset
+  (section 14).
+
+Writes to ID and STATUS are ignored and end without PSLVERR.
+
+An access has wait states while it crosses into the core clock. Every access
+completes within 20 mgmt_clk cycles from its setup phase, provided that
+mac_ready and vfy_ready are not held at 0, because map writes wait for the
+context pipelines.
+
+13 Enable and disable
+=====================
+
+After a core reset the engine is disabled. While disabled, wrd_ready, rdd_ready,
+pad_ready[1:0] and exp_ready are 1 outside reset, every beat, pad and expected
+MAC is transferred and discarded, and no line result is produced. Chunk results
+of the sweep are still produced.
+
+Software sets CTRL.ENABLE only while the memory controller and the AES engine
+are idle, so that all streams start together on a line boundary. The first beat
+transferred after STATUS.ENABLED reads 1 is taken as the first beat of a line.
+
+When CTRL.ENABLE is cleared during traffic, a line whose first beat was
+transferred while enabled is taken in full and processed with its own pad and
+expected line MAC. Beats of later lines, and pads and expected MACs that no
+accepted line is waiting for, are discarded. Open contexts stay open until they
+complete or the sweep closes them.
+
+14 Resets
+=========
+
+Each reset port is held low for at least 40 ns, which is eight mgmt_clk cycles
+and covers the synchronisers and the APB handshake that it clears (Harborage-MIE
+Specification, section 8). The table gives the effect of each reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Part
+     - core_rst_n alone
+     - mgmt_rst_n alone
+   * - Core ports
+     - All readies 0 from assertion. Lines, pads, expected MACs and results held
+       inside are lost, and every open context is dropped without a result.
+     - Unaffected, traffic and results continue
+   * - Registers
+     - Reset values, so the engine is disabled
+     - Unchanged
+   * - Word powers
+     - Cleared to 0
+     - Unchanged
+   * - Map and position powers
+     - Kept, except a word that an interrupted APB write was changing
+     - Kept, except a word that an interrupted APB write was changing
+   * - APB
+     - An access in flight, or started while the core is in reset, ends with
+       PSLVERR and no further effect
+     - apb_pready is 0 during reset. An access in flight is dropped and has no
+       further effect. The bridge is cleared on both sides.
+
+An APB write interrupted by either reset may or may not have changed its own
+register, map word or power, and software rewrites it. An access that starts in
+the first four mgmt_clk cycles after core_rst_n rises may end with PSLVERR and
+no effect, and every later access completes normally. An access that starts
+after mgmt_rst_n rises completes normally. When both resets are asserted
+together, both columns apply. Functional flip-flops see reset assertion and
+release on one core_clk edge, so the map and position-power SRAMs never see a
+partial reset.
+
+15 Requests that meet
+=====================
+
+The table gives the outcome, or states that the order is free, wherever two
+requests meet on one address or resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Two lines of one direction to one chunk
+     - Merged in the order their first beats were accepted.
+   * - Write and read lines of one chunk
+     - Independent contexts. Their results may leave in either order.
+   * - A write line already merged into its open context
+     - Line result duplicate, then the context closes with chunk result
+       incomplete. The two results may leave in either order, and the next
+       write line of that chunk opens a new context.
+   * - A read line already merged into its open context
+     - Line result duplicate, and the context stays open.
+   * - A coarse line or expected chunk MAC whose slot holds another chunk
+     - Line or chunk result conflict, and the open chunk is unaffected.
+   * - A second expected chunk MAC for one open read context
+     - Chunk result duplicate, not merged.
+   * - A partial write into a coarse chunk with an open write context
+     - Line result ok with the line MAC, and the context closes with chunk result
+       incomplete. The order of the two results is free.
+   * - A pad or expected line MAC for another address
+     - Consumed by the line whose turn it is, status pad or expected.
+   * - A map write to a chunk with an open context in either direction
+     - PSLVERR, map unchanged.
+   * - A map write to a chunk whose lines are in flight without a context
+     - Each line takes the class the map holds at its own lookup, old or new,
+       and the order is free. Software avoids this case.
+   * - A write of MAP_BASE, MAP_DEFAULT or KEY_CTRL during traffic
+     - Each line or expected chunk MAC sees the old or the new value, and the
+       order is free. Open contexts stay open. Software avoids this case.
+   * - A write of a power during traffic
+     - Each product in flight uses the old or the new power. Software writes
+       powers only while STATUS.IDLE = 1.
+   * - A sweep step and a line on one slot
+     - The order is free. If the sweep closes the context first, the line opens
+       a new one. A context gives exactly one chunk result.
+   * - Completion and sweep of one context
+     - Exactly one chunk result, ok or mismatch if completion comes first,
+       incomplete otherwise.
+   * - Both streams offering a line
+     - Lines alternate between the streams at line boundaries.
+   * - A full result port
+     - The engine holds its pipelines, nothing is lost, and lines and expected
+       MACs stop being taken.
+   * - Disable or enable during traffic
+     - As section 13.
+   * - A reset during traffic or an APB access
+     - As section 14.
+
+16 Final revision
+=================
+
+The final revision keeps every port. ID reads 0x4D49_4502. Each line selects the
+word and position powers of key slot key_id, and each key slot has a state of
+retired, active or draining. KEY_CTRL changes as the table shows, and resets to
+both slots retired.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [0]
+     - ACTIVE
+     - Reads 0, writes ignored
+   * - [5:4]
+     - STATE0
+     - Slot 0 state (0 retired, 1 active, 2 draining)
+   * - [7:6]
+     - STATE1
+     - Slot 1 state, coded as STATE0
+
+Software may write 1 into a retired slot's state to activate it, and 2 into an
+active slot's state to drain it. Any other change of a state field ends with
+PSLVERR. A draining slot becomes retired when no context is open on it and no
+line or expected MAC of it is in flight.
+
+Each context records the key slot of the operation that opened it. A later
+line or expected chunk MAC of that chunk with another key_id gets status key
+and is not merged. A draining slot serves its open contexts and opens no new
+one, so a line or expected chunk MAC that would open a context on it gets status
+key. Lines and expected MACs of a retired slot get status key and are not
+hashed. With TABLE = 0, KEY_INDEX.SLOT selects the word-power set. A
+KEY_DATA_HI write to a slot that is not retired ends with PSLVERR.
+
+17 Software sequences
+=====================
+
+Bring-up after power-up:
+
+1. Hold core_rst_n and mgmt_rst_n low for at least 40 ns and release them.
+2. Read ID and check the revision.
+3. Write MAP_BASE and MAP_DEFAULT.
+4. For every chunk of the window, write MAP_INDEX and then MAP_CLASS.
+5. Load the position powers P\ :sub:`0` to P\ :sub:`63` of each key slot in use.
+6. Load the word powers and write KEY_CTRL.
+7. Write SWEEP_AGE and then SWEEP_INTERVAL.
+8. With the memory controller and the AES engine idle, set CTRL.ENABLE and wait
+   for STATUS.ENABLED.
+
+Loading one power takes three writes: KEY_INDEX with table, slot and index,
+then KEY_DATA_LO, then KEY_DATA_HI. Position power P\ :sub:`0` is 1.
+
+After a core reset alone, the map and position powers are still valid, so steps
+5 and 3 to 4 are skipped unless an interrupted APB write is to be repeated.
+Steps 6 to 8 are required.
+
+To change a chunk's class during operation, software stops issuing lines of
+that chunk, writes MAP_INDEX and MAP_CLASS, and repeats the MAP_CLASS write
+after PSLVERR until the open context has completed or the sweep has closed it.
+
+To change the key of the base revision, software clears CTRL.ENABLE, waits for
+STATUS.IDLE, waits for open contexts to complete or to be swept, loads the new
+powers and KEY_CTRL, and enables again with idle streams.
+
+18 Test ports
+=============
+
+In function, scan_en and test_mode are 0. In scan shift both are 1, both clocks
+run at 10 ns, and chain k shifts from scan_in[k] to scan_out[k]. Chain 15 holds
+the mgmt_clk flip-flops and chains 0 to 14 the core_clk flip-flops. Every chain
+may invert its data, because the scan flip-flop has only an inverted output.
+The scan report gives the length and polarity of each chain.
