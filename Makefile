@@ -1,0 +1,19 @@
+# ============================================================================
+# Makefile  Harborage-MIE build, test and sign-off targets
+# ============================================================================
+
+SHELL      := /bin/bash
+BUILD      ?= build
+THREADS    ?= 4
+PYTHON     ?= python3
+
+.PHONY: all help
+all: help
+
+help:
+	@echo "make test      the checks that CI runs"
+	@echo "make model     protocol model checking (outside CI)"
+	@echo "make signoff   every level from a clean checkout to GDS and sign-off"
+
+# Fragments by area, each owned by its own file
+include $(sort $(wildcard mk/*.mk))
