@@ -1,0 +1,15 @@
+# ============================================================================
+# tools.mk  Synthesis and layout commands for the flow
+# ============================================================================
+
+SYNTH_TOOL     := gatesyn
+LAYOUT_TOOL    := laypnr
+
+# Synthesis reads its settings from the SYNTH_* variables of mk/flow.mk.
+SYNTHESIZE      = $(SYNTH_TOOL) tools/synth.tcl
+
+# Layout stages are OpenROAD Tcl scripts.
+LAYOUT          = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
+
+# A stage log with constraints that name nothing fails the stage.
+CHECK_LOG       = tools/check_log.sh
