@@ -1,0 +1,114 @@
+# ============================================================================
+# flow.mk  Synthesis and layout stages of both levels
+# ============================================================================
+
+include tools/tools.mk
+
+FLOW_HOME      ?= /opt/orfs/flow
+LANES          ?= 3
+PLATFORM       := $(FLOW_HOME)/platforms/asap7
+LIB_DIR        := $(PLATFORM)/lib/NLDM
+LEF_DIR        := $(PLATFORM)/lef
+
+# Cells that synthesis and repair leave alone: DFFHQx4 has no scan twin,
+# scan flops and clock gates come only by swap or by hand, and the xp and
+# x1p cells crowd the pins.
+DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDF* DFFL* DHL* DLL*
+
+export FLOW_HOME THREADS DONT_USE
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# Each input has a stamp that holds its SHA-256 and is rewritten only when
+# the sum changes, so a stage is redone when an input's content changes and
+# never for a new date alone.
+stamp = $(patsubst %,$(BUILD)/stamps/%.sha256,$(1))
+
+$(BUILD)/stamps/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+.PRECIOUS: $(BUILD)/stamps/%.sha256
+.PHONY: FORCE
+FORCE:
+
+# One layout stage: the script of the level, its log, and a failure that
+# shows the end of the log
+define layout_stage
+	@mkdir -p $(@D)/logs
+	$(LAYOUT) flow/$(LEVEL)/$(STAGE).tcl > $(@D)/logs/$(STAGE).log 2>&1 \
+	    || { tail -30 $(@D)/logs/$(STAGE).log; exit 1; }
+endef
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+CELL_LIBS      := $(foreach vt,L SL,\
+                    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+CELL_LEFS      := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+                  $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+                  $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+SRAMS          := fakeram_256x64 fakeregfile_128x64 fakeram7_256x34 fakeram7_128x64
+SRAM_LIBS      := $(SRAMS:%=$(LIB_DIR)/%.lib)
+
+# ============================================================================
+# mie_gfmul
+# ============================================================================
+
+GFMUL          := $(BUILD)/mie_gfmul
+GFMUL_RTL      := rtl/mie_gfmul.sv rtl/mie_clock_gate.sv
+GFMUL_SDC      := constraints/mie_gfmul_func.sdc
+GFMUL_FLOW     := $(wildcard flow/common/*.tcl) flow/mie_gfmul/setup.tcl
+GFMUL_VIEWS    := $(GFMUL)/views/mie_gfmul.lef \
+                  $(GFMUL)/views/mie_gfmul_SS.lib \
+                  $(GFMUL)/views/mie_gfmul_TT.lib \
+                  $(GFMUL)/views/mie_gfmul_FF.lib
+
+$(GFMUL)/%: LEVEL := mie_gfmul
+
+$(GFMUL)/synth/mie_gfmul.v: $(call stamp,$(GFMUL_RTL) $(GFMUL_SDC) tools/synth.tcl)
+	@mkdir -p $(@D)
+	SYNTH_TOP=mie_gfmul SYNTH_RTL="$(GFMUL_RTL)" SYNTH_SDC=$(GFMUL_SDC) \
+	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D)/reports SYNTH_LIBS="$(CELL_LIBS)" \
+	SYNTH_LEFS="$(CELL_LEFS)" SYNTH_BLACKBOX= SYNTH_PARAMS= SYNTH_THREADS=$(THREADS) \
+	SYNTH_DONT_USE="$(DONT_USE)" $(SYNTHESIZE) > $(@D)/synth.log 2>&1 \
+	    || { tail -30 $(@D)/synth.log; exit 1; }
+
+$(GFMUL)/floorplan.odb: STAGE := floorplan
+$(GFMUL)/floorplan.odb: $(call stamp,$(GFMUL)/synth/mie_gfmul.v $(GFMUL_SDC) $(GFMUL_FLOW) flow/mie_gfmul/floorplan.tcl)
+	$(layout_stage)
+
+$(GFMUL)/global.odb: STAGE := global
+$(GFMUL)/global.odb: $(call stamp,$(GFMUL)/floorplan.odb $(GFMUL_SDC) $(GFMUL_FLOW) flow/mie_gfmul/global.tcl)
+	$(layout_stage)
+
+$(GFMUL)/place.odb: STAGE := place
+$(GFMUL)/place.odb: $(call stamp,$(GFMUL)/global.odb $(GFMUL_SDC) $(GFMUL_FLOW) flow/mie_gfmul/place.tcl)
+	$(layout_stage)
+
+# The views come from the placed block, each corner in a session of its own
+# and from constraints without the port drivers, which the top supplies.
+$(GFMUL)/views/view.sdc: $(call stamp,$(GFMUL_SDC))
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $(GFMUL_SDC) > $@
+
+$(GFMUL)/views/mie_gfmul_%.lib: STAGE := views
+$(GFMUL)/views/mie_gfmul_%.lib: $(call stamp,$(GFMUL)/place.odb $(GFMUL)/views/view.sdc $(GFMUL_FLOW) flow/mie_gfmul/views.tcl)
+	CORNER=$* $(LAYOUT) flow/mie_gfmul/views.tcl > $(@D)/views_$*.log 2>&1 \
+	    || { tail -30 $(@D)/views_$*.log; exit 1; }
+
+$(GFMUL)/views/mie_gfmul.lef: $(GFMUL)/views/mie_gfmul_SS.lib
+
+.PHONY: mie_gfmul-synth mie_gfmul-floorplan mie_gfmul-global mie_gfmul-place mie_gfmul-views
+mie_gfmul-synth:     $(GFMUL)/synth/mie_gfmul.v
+mie_gfmul-floorplan: $(GFMUL)/floorplan.odb
+mie_gfmul-global:    $(GFMUL)/global.odb
+mie_gfmul-place:     $(GFMUL)/place.odb
+mie_gfmul-views:     $(GFMUL_VIEWS)
