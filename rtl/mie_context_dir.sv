@@ -1,0 +1,497 @@
+// ============================================================================
+// mie_context_dir.sv  Context queue and pipeline of one direction
+// ============================================================================
+
+module mie_context_dir
+  import mie_pkg::*;
+#(
+  parameter bit READ = 1'b0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        line_push,
+  input  logic        line_close,
+  input  logic [39:0] line_addr,
+  input  logic        line_key_id,
+
+  input  logic        value_valid,
+  input  logic [63:0] value_in,
+
+  input  logic        chunk_valid,
+  input  logic        chunk_key_bad,
+  input  logic [33:0] chunk_addr,
+  input  logic        chunk_key_id,
+  input  logic [63:0] chunk_mac,
+  output logic        chunk_pop,
+
+  input  logic        sweep_request,
+  input  logic [7:0]  sweep_slot,
+  output logic        sweep_taken,
+  input  logic [3:0]  epoch_now,
+  input  logic [3:0]  sweep_age,
+
+  input  logic        check_request,
+  input  logic [33:0] check_chunk,
+  output logic        check_taken,
+  output logic        check_done,
+  output logic        check_hit,
+
+  input  logic        result_room,
+  output logic        result_reserve,
+  output logic        result_release,
+  output logic        line_hold,
+
+  output logic        result_valid,
+  output logic        result_kind,
+  output logic [2:0]  result_status,
+  output logic [39:0] result_addr,
+  output logic [63:0] result_data,
+  output logic        result_paired,
+
+  output logic        idle
+);
+
+  localparam int VALUE_POINTER = $clog2(VALUE_DEPTH);
+
+  typedef struct packed {
+    logic [2:0]  op;
+    logic [39:0] addr;
+    logic        key_id;
+    logic [7:0]  slot;
+  } operation_t;
+
+  // Tag word layout
+  localparam int TAG_EXPECTED = 26;
+  localparam int TAG_EPOCH    = 28;
+
+  // ==========================================================================
+  // Operation queue
+  // ==========================================================================
+
+  operation_t [1:0] queue_entry;
+  logic             queue_write_pointer;
+  logic             queue_read_pointer;
+  logic [1:0]       queue_count;
+  logic             issue;
+  logic             issued_last;
+  operation_t       head;
+  operation_t       line_operation;
+  operation_t       other_operation;
+  logic             other_push;
+  logic             queue_push;
+
+  logic             check_busy;
+  logic             expected_busy;
+  logic             check_wait;
+  logic             expected_wait;
+  logic             sweep_wait;
+  logic             room_needed;
+  logic             queue_drains;
+
+  assign head  = queue_entry[queue_read_pointer];
+  assign issue = (queue_count != 2'd0) & ~issued_last;
+
+  assign line_operation = '{op: line_close ? OP_CLOSE : OP_LINE, addr: line_addr, key_id: line_key_id,
+                            slot: slot_of(line_addr[39:6])};
+
+  // Other operations enter only into a queue that would otherwise be empty
+  assign queue_drains  = (queue_count == {1'b0, issue}) & ~line_push;
+  assign check_wait    = check_request & ~check_busy;
+  assign expected_wait = READ & chunk_valid & ~expected_busy;
+  assign sweep_wait    = sweep_request;
+
+  always_comb begin
+    other_operation = '{op: OP_SWEEP, addr: '0, key_id: 1'b0, slot: sweep_slot};
+    room_needed     = 1'b1;
+    check_taken     = 1'b0;
+    sweep_taken     = 1'b0;
+    other_push      = 1'b0;
+    if (check_wait) begin
+      other_operation = '{op: OP_CHECK, addr: {check_chunk, 6'd0}, key_id: 1'b0, slot: slot_of(check_chunk)};
+      room_needed     = 1'b0;
+      check_taken     = queue_drains;
+      other_push      = queue_drains;
+    end else if (expected_wait) begin
+      other_operation = '{op: chunk_key_bad ? OP_KEY : OP_EXPECTED, addr: {chunk_addr, 6'd0},
+                          key_id: chunk_key_id, slot: slot_of(chunk_addr)};
+      other_push      = queue_drains & result_room;
+    end else if (sweep_wait) begin
+      sweep_taken     = queue_drains & result_room;
+      other_push      = queue_drains & result_room;
+    end
+  end
+
+  assign result_reserve = other_push & room_needed;
+
+  // R1: a waiting operation holds this direction's next line
+  assign line_hold = (check_wait | expected_wait | sweep_wait) & ~other_push;
+
+  assign queue_push = line_push | other_push;
+
+  always_ff @(posedge clk) begin
+    if (line_push) begin
+      queue_entry[queue_write_pointer] <= line_operation;
+    end else if (other_push) begin
+      queue_entry[queue_write_pointer] <= other_operation;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write_pointer <= 1'b0;
+      queue_read_pointer  <= 1'b0;
+      queue_count         <= 2'd0;
+      issued_last         <= 1'b0;
+      check_busy          <= 1'b0;
+      expected_busy       <= 1'b0;
+    end else begin
+      queue_write_pointer <= queue_write_pointer ^ queue_push;
+      queue_read_pointer  <= queue_read_pointer ^ issue;
+      queue_count         <= queue_count + {1'b0, queue_push} - {1'b0, issue};
+      issued_last         <= issue;
+      if (check_taken) begin
+        check_busy <= 1'b1;
+      end else if (check_done) begin
+        check_busy <= 1'b0;
+      end
+      if (other_push && expected_wait && !check_wait) begin
+        expected_busy <= 1'b1;
+      end else if (chunk_pop) begin
+        expected_busy <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Context memories
+  // ==========================================================================
+
+  logic        tag_enable;
+  logic        tag_write;
+  logic [7:0]  tag_address;
+  logic [33:0] tag_write_data;
+  logic [33:0] tag_read_data;
+
+  logic        store_pending;
+  logic [7:0]  store_slot;
+  logic [63:0] store_acc;
+  logic [63:0] store_bitmap;
+  logic        store_recent;
+
+  logic [1:0][63:0] acc_read;
+  logic [1:0][63:0] bitmap_read;
+  logic             acc_read_enable;
+
+  logic        b_valid;
+  operation_t  b_operation;
+
+  assign tag_enable  = (issue & (head.op != OP_KEY)) | tag_write;
+  assign tag_address = tag_write ? b_operation.slot : head.slot;
+
+  mie_sram_tag u_tag (
+    .clk        (clk),
+    .enable     (tag_enable),
+    .write      (tag_write),
+    .address    (tag_address),
+    .write_data (tag_write_data),
+    .read_data  (tag_read_data)
+  );
+
+  assign acc_read_enable = issue & ((head.op == OP_LINE) | (head.op == OP_EXPECTED));
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    mie_sram_acc u_acc (
+      .clk           (clk),
+      .write_enable  (store_pending & (store_slot[7] == h[0])),
+      .write_address (store_slot[6:0]),
+      .write_data    (store_acc),
+      .read_enable   (acc_read_enable & (head.slot[7] == h[0])),
+      .read_address  (head.slot[6:0]),
+      .read_data     (acc_read[h])
+    );
+
+    mie_sram_acc u_bitmap (
+      .clk           (clk),
+      .write_enable  (store_pending & (store_slot[7] == h[0])),
+      .write_address (store_slot[6:0]),
+      .write_data    (store_bitmap),
+      .read_enable   (acc_read_enable & (head.slot[7] == h[0])),
+      .read_address  (head.slot[6:0]),
+      .read_data     (bitmap_read[h])
+    );
+  end
+
+  // ==========================================================================
+  // Stage B: tag compare and bypass
+  // ==========================================================================
+
+  logic [255:0] slot_valid;
+  logic         b_slot_valid;
+  logic         b_same;
+  logic         b_hit;
+  logic         b_bypass;
+  logic [63:0]  b_acc;
+  logic [63:0]  b_bitmap;
+  logic         b_open;
+  logic         b_set_expected;
+  logic         b_aged;
+  logic [3:0]   b_age;
+  logic [3:0]   b_age_limit;
+  logic [33:0]  b_tag_chunk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_valid <= 1'b0;
+    end else begin
+      b_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      b_operation <= head;
+    end
+  end
+
+  assign b_slot_valid = slot_valid[b_operation.slot];
+  assign b_same       = tag_read_data[25:0] == b_operation.addr[39:14];
+  assign b_hit        = b_slot_valid & b_same;
+
+  // The previous operation's store lands one edge after this read
+  assign b_bypass = store_recent & (store_slot == b_operation.slot);
+  assign b_acc    = b_bypass ? store_acc : acc_read[b_operation.slot[7]];
+  assign b_bitmap = b_bypass ? store_bitmap : bitmap_read[b_operation.slot[7]];
+
+  assign b_open         = ((b_operation.op == OP_LINE) | (b_operation.op == OP_EXPECTED)) & ~b_slot_valid;
+  assign b_set_expected = (b_operation.op == OP_EXPECTED) & b_hit & ~tag_read_data[TAG_EXPECTED];
+
+  assign tag_write = b_valid & (b_open | b_set_expected);
+
+  always_comb begin
+    if (b_open) begin
+      tag_write_data = {2'b00, epoch_now, b_operation.key_id, b_operation.op == OP_EXPECTED,
+                        b_operation.addr[39:14]};
+    end else begin
+      tag_write_data = tag_read_data;
+      tag_write_data[TAG_EXPECTED] = 1'b1;
+    end
+  end
+
+  // Sweep age, SWEEP_AGE of zero taken as one
+  assign b_age       = epoch_now - tag_read_data[TAG_EPOCH +: 4];
+  assign b_age_limit = (sweep_age == 4'd0) ? 4'd1 : sweep_age;
+  assign b_aged      = b_slot_valid & (b_age >= b_age_limit);
+
+  // Chunk of the slot's context, from its tag and the fold
+  assign b_tag_chunk[33:8] = tag_read_data[25:0];
+  assign b_tag_chunk[7:0]  = b_operation.slot ^ b_tag_chunk[15:8] ^ b_tag_chunk[23:16]
+                             ^ b_tag_chunk[31:24] ^ {6'b0, b_tag_chunk[33:32]};
+
+  // ==========================================================================
+  // Stage C: merge, bitmap and completion
+  // ==========================================================================
+
+  logic        c_valid;
+  logic [2:0]  c_op;
+  logic [39:0] c_addr;
+  logic [7:0]  c_slot;
+  logic        c_open;
+  logic        c_hit;
+  logic        c_occupied;
+  logic        c_present;
+  logic        c_aged;
+  logic        c_expected;
+  logic [63:0] c_acc;
+  logic [63:0] c_bitmap;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_valid <= 1'b0;
+    end else begin
+      c_valid <= b_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_valid) begin
+      c_op       <= b_operation.op;
+      c_addr     <= (b_operation.op == OP_SWEEP) ? {b_tag_chunk, 6'd0} : b_operation.addr;
+      c_slot     <= b_operation.slot;
+      c_open     <= b_open;
+      c_hit      <= b_hit;
+      c_occupied <= b_slot_valid;
+      c_present  <= (b_operation.op == OP_LINE) ? b_bitmap[b_operation.addr[5:0]]
+                                                : tag_read_data[TAG_EXPECTED];
+      c_aged     <= b_aged;
+      c_expected <= (b_operation.op == OP_EXPECTED) | (~b_open & tag_read_data[TAG_EXPECTED]);
+      c_acc      <= b_acc;
+      c_bitmap   <= b_bitmap;
+    end
+  end
+
+  // Contributions of merged lines, in line order
+  logic [VALUE_POINTER-1:0]          value_write_pointer;
+  logic [VALUE_POINTER-1:0]          value_read_pointer;
+  logic [VALUE_POINTER:0]            value_count;
+  logic [VALUE_DEPTH-1:0][63:0]      value_entry;
+  logic                              value_stored;
+  logic                              value_pop;
+  logic                              value_write;
+  logic [63:0]                       value_head;
+
+  function automatic logic [VALUE_POINTER-1:0] value_pointer_next(input logic [VALUE_POINTER-1:0] pointer);
+    return (pointer == VALUE_POINTER'(VALUE_DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  assign value_stored = value_count != '0;
+  assign value_head   = value_stored ? value_entry[value_read_pointer] : value_in;
+  assign value_pop    = c_valid & (c_op == OP_LINE);
+  assign value_write  = value_valid & ~(~value_stored & value_pop);
+
+  always_ff @(posedge clk) begin
+    if (value_write) begin
+      value_entry[value_write_pointer] <= value_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      value_write_pointer <= '0;
+      value_read_pointer  <= '0;
+      value_count         <= '0;
+    end else begin
+      if (value_write) begin
+        value_write_pointer <= value_pointer_next(value_write_pointer);
+      end
+      if (value_pop && value_stored) begin
+        value_read_pointer <= value_pointer_next(value_read_pointer);
+      end
+      value_count <= value_count + {{VALUE_POINTER{1'b0}}, value_write}
+                     - {{VALUE_POINTER{1'b0}}, value_pop & value_stored};
+    end
+  end
+
+  // Merge
+  logic [63:0] c_value;
+  logic [63:0] c_line_bit;
+  logic [63:0] merged_acc;
+  logic [63:0] merged_bitmap;
+  logic        c_merging;
+  logic        c_complete;
+  logic        c_store;
+  logic        c_free;
+
+  assign c_value    = (c_op == OP_EXPECTED) ? chunk_mac : value_head;
+  assign c_line_bit = (c_op == OP_LINE) ? (64'd1 << c_addr[5:0]) : 64'd0;
+
+  assign merged_acc    = c_open ? c_value : (c_acc ^ c_value);
+  assign merged_bitmap = c_open ? c_line_bit : (c_bitmap | c_line_bit);
+
+  assign c_merging  = ((c_op == OP_LINE) | (c_op == OP_EXPECTED)) & (c_open | (c_hit & ~c_present));
+  assign c_complete = c_merging & (&merged_bitmap) & (~READ | c_expected);
+  assign c_store    = c_valid & c_merging & ~c_complete;
+
+  // Results
+  always_comb begin
+    result_valid  = 1'b0;
+    result_kind   = 1'b1;
+    result_status = STATUS_INCOMPLETE;
+    result_paired = 1'b0;
+    c_free        = 1'b0;
+    case (c_op)
+      OP_LINE: begin
+        if (c_complete) begin
+          result_valid  = 1'b1;
+          result_status = (READ && merged_acc != 64'd0) ? STATUS_MISMATCH : STATUS_OK;
+          c_free        = 1'b1;
+        end else if (c_hit && c_present) begin
+          result_valid  = 1'b1;
+          result_kind   = ~READ;
+          result_status = READ ? STATUS_DUPLICATE : STATUS_INCOMPLETE;
+          result_paired = ~READ;
+          c_free        = ~READ;
+        end else if (c_occupied && !c_hit) begin
+          result_valid  = 1'b1;
+          result_kind   = 1'b0;
+          result_status = STATUS_CONFLICT;
+        end
+      end
+      OP_EXPECTED: begin
+        if (c_complete) begin
+          result_valid  = 1'b1;
+          result_status = (merged_acc != 64'd0) ? STATUS_MISMATCH : STATUS_OK;
+          c_free        = 1'b1;
+        end else if (c_hit && c_present) begin
+          result_valid  = 1'b1;
+          result_status = STATUS_DUPLICATE;
+        end else if (c_occupied && !c_hit) begin
+          result_valid  = 1'b1;
+          result_status = STATUS_CONFLICT;
+        end
+      end
+      OP_KEY: begin
+        result_valid  = 1'b1;
+        result_status = STATUS_KEY;
+      end
+      OP_CLOSE: begin
+        result_valid = c_hit;
+        c_free       = c_hit;
+      end
+      OP_SWEEP: begin
+        result_valid = c_aged;
+        c_free       = c_aged;
+      end
+      default: begin
+      end
+    endcase
+    result_valid = result_valid & c_valid;
+  end
+
+  assign result_addr = c_addr;
+  assign result_data = (result_status == STATUS_OK) ? merged_acc : 64'd0;
+
+  assign result_release = c_valid & (c_op != OP_CHECK);
+  assign chunk_pop      = c_valid & ((c_op == OP_EXPECTED) | (c_op == OP_KEY));
+  assign check_done     = c_valid & (c_op == OP_CHECK);
+  assign check_hit      = c_hit;
+
+  // Slot valid bits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+    end else if (c_valid && c_open) begin
+      slot_valid[c_slot] <= 1'b1;
+    end else if (c_valid && c_free) begin
+      slot_valid[c_slot] <= 1'b0;
+    end
+  end
+
+  // Store registers double as the bypass source
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_pending <= 1'b0;
+      store_recent  <= 1'b0;
+    end else begin
+      store_pending <= c_store;
+      if (c_store) begin
+        store_recent <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_store) begin
+      store_slot   <= c_slot;
+      store_acc    <= merged_acc;
+      store_bitmap <= merged_bitmap;
+    end
+  end
+
+  // ==========================================================================
+  // Idle
+  // ==========================================================================
+
+  assign idle = (queue_count == 2'd0) & ~b_valid & ~c_valid & ~value_stored;
+
+endmodule
