@@ -9,6 +9,7 @@ module mie_combine
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic [LANES-1:0]       lane_out_valid,
   input  logic [LANES-1:0][63:0] lane_out_product,
@@ -43,13 +44,6 @@ module mie_combine
   // Descriptor pipeline
   // ==========================================================================
 
-  logic        first_valid;
-  logic        first_dir;
-  logic [39:0] first_addr;
-  logic        first_key_id;
-  logic        first_partial;
-  logic [2:0]  first_status;
-
   logic        second_valid;
   logic        second_dir;
   logic [39:0] second_addr;
@@ -80,36 +74,31 @@ module mie_combine
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first_valid  <= 1'b0;
       second_valid <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      first_valid  <= line_valid;
-      second_valid <= first_valid;
+      second_valid <= line_valid;
       result_valid <= second_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (line_valid) begin
-      first_dir     <= line_dir;
-      first_addr    <= line_addr;
-      first_key_id  <= line_key_id;
-      first_partial <= line_partial;
-      first_status  <= line_status;
-    end
-  end
-
   // The map holds the class of each direction's latest lookup until its next line starts
-  always_ff @(posedge clk) begin
-    if (first_valid) begin
-      second_dir     <= first_dir;
-      second_addr    <= first_addr;
-      second_key_id  <= first_key_id;
-      second_partial <= first_partial;
-      second_status  <= first_status;
-      second_class   <= map_class[first_dir];
-    end
+  logic second_clk;
+
+  mie_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (line_valid),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_dir     <= line_dir;
+    second_addr    <= line_addr;
+    second_key_id  <= line_key_id;
+    second_partial <= line_partial;
+    second_status  <= line_status;
+    second_class   <= map_class[line_dir];
   end
 
   assign second_coarse         = second_class == CLASS_COARSE;
@@ -117,16 +106,23 @@ module mie_combine
   assign second_close          = second_coarse & second_partial & (second_status == STATUS_OK);
   assign second_needs_expected = second_dir & ~second_coarse;
 
-  always_ff @(posedge clk) begin
-    if (second_valid) begin
-      result_dir            <= second_dir;
-      result_addr           <= second_addr;
-      result_key_id         <= second_key_id;
-      result_status         <= second_status;
-      result_needs_expected <= second_needs_expected;
-      result_merge          <= second_merge;
-      result_close          <= second_close;
-    end
+  logic result_clk;
+
+  mie_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (second_valid),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_dir            <= second_dir;
+    result_addr           <= second_addr;
+    result_key_id         <= second_key_id;
+    result_status         <= second_status;
+    result_needs_expected <= second_needs_expected;
+    result_merge          <= second_merge;
+    result_close          <= second_close;
   end
 
   // Position power read one cycle ahead of the hash

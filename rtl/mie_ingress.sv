@@ -10,6 +10,7 @@ module mie_ingress
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   rst_n_async,
+  input  logic                   scan_en,
 
   input  logic                   wrd_valid,
   output logic                   wrd_ready,
@@ -67,6 +68,17 @@ module mie_ingress
   localparam int PHASES = (LANES == 4) ? 2 : 3;
   localparam int PAD_POINTER = $clog2(PAD_DEPTH);
 
+  // Pad FIFOs hold three entries
+  function automatic logic [PAD_POINTER-1:0] pad_pointer_add(input logic [PAD_POINTER-1:0] pointer,
+                                                             input logic [PAD_POINTER:0]   offset);
+    logic [PAD_POINTER+1:0] sum;
+    sum = {2'b00, pointer} + {1'b0, offset};
+    if (sum >= (PAD_POINTER+2)'(PAD_DEPTH)) begin
+      sum = sum - (PAD_POINTER+2)'(PAD_DEPTH);
+    end
+    return sum[PAD_POINTER-1:0];
+  endfunction
+
   typedef struct packed {
     logic         live;
     logic         partial;
@@ -120,10 +132,22 @@ module mie_ingress
     assign second[s]       = entry[s][~read_pointer[s]];
     assign count_next[s]   = count[s] + {1'b0, push[s]} - {1'b0, pop[s]};
 
-    always_ff @(posedge clk) begin
-      if (push[s]) begin
-        entry[s][write_pointer[s]] <= in_beat[s];
+    for (genvar i = 0; i < 2; i++) begin : g_entry
+      logic  entry_clk;
+      beat_t beat;
+
+      mie_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (push[s] & (write_pointer[s] == i[0])),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        beat <= in_beat[s];
       end
+
+      assign entry[s][i] = beat;
     end
 
     always_ff @(posedge clk) begin
@@ -173,7 +197,7 @@ module mie_ingress
     assign pad_flush[d]         = ~pad_keep[d];
     assign pad_push[d]          = pad_valid & (pad_dir == d[0]) & pad_ready_q[d] & pad_keep[d];
     assign pad_available[d]     = pad_count[d] > pad_reserved[d];
-    assign pad_check_pointer[d] = pad_read_pointer[d] + pad_reserved[d][PAD_POINTER-1:0];
+    assign pad_check_pointer[d] = pad_pointer_add(pad_read_pointer[d], pad_reserved[d]);
     assign pad_bad[d]           = pad_entry[d][pad_check_pointer[d]].addr != head[d].addr;
     assign pad_head[d]          = pad_entry[d][pad_read_pointer[d]].data;
 
@@ -183,10 +207,22 @@ module mie_ingress
                                                : pad_count[d] + {{PAD_POINTER{1'b0}}, pad_push[d]}
                                                  - {{PAD_POINTER{1'b0}}, pad_pop[d]};
 
-    always_ff @(posedge clk) begin
-      if (pad_push[d]) begin
-        pad_entry[d][pad_write_pointer[d]] <= '{addr: pad_addr, data: pad_data};
+    for (genvar i = 0; i < PAD_DEPTH; i++) begin : g_entry
+      logic entry_clk;
+      pad_t pad;
+
+      mie_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (pad_push[d] & (pad_write_pointer[d] == i)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        pad <= '{addr: pad_addr, data: pad_data};
       end
+
+      assign pad_entry[d][i] = pad;
     end
 
     always_ff @(posedge clk) begin
@@ -197,15 +233,16 @@ module mie_ingress
         pad_reserved[d]      <= '0;
         pad_ready_q[d]       <= 1'b0;
       end else begin
-        pad_read_pointer[d]  <= pad_read_pointer[d] + {{(PAD_POINTER-1){1'b0}}, pad_pop[d]};
+        pad_read_pointer[d]  <= pad_pointer_add(pad_read_pointer[d], {{PAD_POINTER{1'b0}}, pad_pop[d]});
         pad_count[d]         <= pad_count_next[d];
         pad_reserved[d]      <= pad_reserved_next[d];
         pad_ready_q[d]       <= pad_count_next[d] != PAD_DEPTH[PAD_POINTER:0];
         if (pad_flush[d]) begin
-          pad_write_pointer[d] <= pad_read_pointer[d] + {{(PAD_POINTER-1){1'b0}}, pad_pop[d]}
-                                  + pad_reserved_next[d][PAD_POINTER-1:0];
+          pad_write_pointer[d] <= pad_pointer_add(pad_pointer_add(pad_read_pointer[d],
+                                                                  {{PAD_POINTER{1'b0}}, pad_pop[d]}),
+                                                  pad_reserved_next[d]);
         end else begin
-          pad_write_pointer[d] <= pad_write_pointer[d] + {{(PAD_POINTER-1){1'b0}}, pad_push[d]};
+          pad_write_pointer[d] <= pad_pointer_add(pad_write_pointer[d], {{PAD_POINTER{1'b0}}, pad_push[d]});
         end
       end
     end
@@ -274,15 +311,22 @@ module mie_ingress
   assign start_short       = line_head.last;
   assign start_key_bad     = line_head.key_id != cfg_key_active;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      desc_addr    <= line_head.addr;
-      desc_key_id  <= line_head.key_id;
-      desc_partial <= line_head.partial;
-      desc_key_bad <= start_key_bad;
-      desc_pad_bad <= pad_bad[chosen];
-      desc_short   <= start_short;
-    end
+  logic descriptor_clk;
+
+  mie_clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    desc_addr    <= line_head.addr;
+    desc_key_id  <= line_head.key_id;
+    desc_partial <= line_head.partial;
+    desc_key_bad <= start_key_bad;
+    desc_pad_bad <= pad_bad[chosen];
+    desc_short   <= start_short;
   end
 
   // ==========================================================================
@@ -395,13 +439,20 @@ module mie_ingress
     end
   end
 
-  // Descriptor leaves with the last phase
-  assign line_valid     = issue & last_phase;
+  // Descriptor leaves the cycle after the last phase, before a new start replaces it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_valid <= 1'b0;
+    end else begin
+      line_valid <= issue & last_phase;
+    end
+  end
+
   assign line_dir       = select;
   assign line_addr      = desc_addr;
   assign line_key_id    = desc_key_id;
   assign line_partial   = desc_partial;
-  assign line_malformed = desc_short | desc_long | long_now;
+  assign line_malformed = desc_short | desc_long;
   assign line_key_bad   = desc_key_bad;
   assign line_pad_bad   = desc_pad_bad;
 

@@ -7,6 +7,7 @@ module mie_keys #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   key_req_valid,
   input  logic                   key_req_table,
@@ -58,12 +59,26 @@ module mie_keys #(
 
   logic [7:0][63:0] word_power;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      word_power <= '0;
-    end else if (word_write && key_req_index[5:3] == 3'd0) begin
-      word_power[key_req_index[2:0]] <= key_req_data;
+  for (genvar i = 0; i < 8; i++) begin : g_power
+    logic        power_clk;
+    logic [63:0] power;
+
+    mie_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (~rst_n | (word_write & (key_req_index == i))),
+      .test_enable (scan_en),
+      .gated_clk   (power_clk)
+    );
+
+    always_ff @(posedge power_clk) begin
+      if (!rst_n) begin
+        power <= '0;
+      end else begin
+        power <= key_req_data;
+      end
     end
+
+    assign word_power[i] = power;
   end
 
   // Lane power by phase

@@ -7,6 +7,7 @@ module mie_map
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic [19:0]     cfg_map_base,
   input  logic [1:0]      cfg_map_default,
@@ -110,11 +111,18 @@ module mie_map
   end
 
   // Read-modify-write of one 32-entry word
-  always_ff @(posedge clk) begin
-    if (access == ACCESS_MERGE) begin
-      merged_word <= read_word;
-      merged_word[{map_req_index[4:0], 1'b0} +: 2] <= map_req_class;
-    end
+  logic merge_clk;
+
+  mie_clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      ((access == ACCESS_MERGE) & map_req_write),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    merged_word <= read_word;
+    merged_word[{map_req_index[4:0], 1'b0} +: 2] <= map_req_class;
   end
 
   always_ff @(posedge clk) begin

@@ -38,12 +38,22 @@ package mie_pkg;
   // Queue depths
   // ==========================================================================
 
-  localparam int PAD_DEPTH         = 4;
-  localparam int EXPECTED_DEPTH    = 4;
-  localparam int CHUNK_DEPTH       = 2;
-  localparam int LINE_RESULT_DEPTH = 3;
+  localparam int PAD_DEPTH          = 3;
+  localparam int CHUNK_DEPTH        = 2;
   localparam int CHUNK_RESULT_DEPTH = 4;
-  localparam int VALUE_DEPTH       = 3;
+
+  // Lines in flight per direction set these; four lanes start lines closer together
+  function automatic int expected_depth(input int lanes);
+    return (lanes == 4) ? 3 : 2;
+  endfunction
+
+  function automatic int line_result_depth(input int lanes);
+    return (lanes == 4) ? 3 : 2;
+  endfunction
+
+  function automatic int value_depth(input int lanes);
+    return (lanes == 4) ? 3 : 2;
+  endfunction
 
   // ==========================================================================
   // Context slot of a chunk
