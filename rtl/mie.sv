@@ -221,6 +221,7 @@ module mie #(
     .clk            (core_clk),
     .rst_n          (core_rst_n_sync),
     .rst_n_async    (core_rst_n_async),
+    .scan_en        (scan_en),
     .wrd_valid      (wrd_valid),
     .wrd_ready      (wrd_ready),
     .wrd_data       (wrd_data),
@@ -278,6 +279,7 @@ module mie #(
   ) u_keys (
     .clk            (core_clk),
     .rst_n          (core_rst_n_sync),
+    .scan_en        (scan_en),
     .key_req_valid  (key_req_valid),
     .key_req_table  (key_req_table),
     .key_req_slot   (key_req_slot),
@@ -329,6 +331,7 @@ module mie #(
   ) u_combine (
     .clk                   (core_clk),
     .rst_n                 (core_rst_n_sync),
+    .scan_en               (scan_en),
     .lane_out_valid        (lane_out_valid),
     .lane_out_product      (lane_out_product),
     .line_valid            (line_valid),
@@ -387,6 +390,7 @@ module mie #(
   mie_map u_map (
     .clk             (core_clk),
     .rst_n           (core_rst_n_sync),
+    .scan_en         (scan_en),
     .cfg_map_base    (cfg_map_base),
     .cfg_map_default (cfg_map_default),
     .lookup_valid    (lookup_valid),
@@ -426,9 +430,12 @@ module mie #(
   logic             context_paired;
   logic             context_idle;
 
-  mie_context u_context (
+  mie_context #(
+    .LANES (LANES)
+  ) u_context (
     .clk                (core_clk),
     .rst_n              (core_rst_n_sync),
+    .scan_en            (scan_en),
     .cfg_sweep_interval (cfg_sweep_interval),
     .cfg_sweep_age      (cfg_sweep_age),
     .result_valid       (result_valid),
@@ -469,10 +476,13 @@ module mie #(
   logic read_line_waiting;
   logic format_idle;
 
-  mie_format u_format (
+  mie_format #(
+    .LANES (LANES)
+  ) u_format (
     .clk                   (core_clk),
     .rst_n                 (core_rst_n_sync),
     .rst_n_async           (core_rst_n_async),
+    .scan_en               (scan_en),
     .cfg_enable            (cfg_enable),
     .cfg_key_active        (cfg_key_active),
     .exp_valid             (exp_valid),

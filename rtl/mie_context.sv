@@ -4,9 +4,12 @@
 
 module mie_context
   import mie_pkg::*;
-(
+#(
+  parameter int LANES = 3
+) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [15:0]      cfg_sweep_interval,
   input  logic [3:0]       cfg_sweep_age,
@@ -49,39 +52,28 @@ module mie_context
 );
 
   // ==========================================================================
-  // Pad delay beside the position multiplier
+  // Direction of each weighted hash
   // ==========================================================================
 
-  logic [2:0]       delay_valid;
-  logic [2:0]       delay_dir;
-  logic [2:0][63:0] delay_pad;
-  logic [1:0]       value_valid;
-  logic [63:0]      value;
+  logic [2:0] product_pending;
+  logic [2:0] product_dir;
+  logic [1:0] pad_push;
+  logic [1:0] product_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      delay_valid <= 3'd0;
+      product_pending <= 3'd0;
+      product_dir     <= 3'd0;
     end else begin
-      delay_valid <= {delay_valid[1:0], result_valid & result_merge};
+      product_pending <= {product_pending[1:0], result_valid & result_merge};
+      product_dir     <= {product_dir[1:0], result_dir};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_valid && result_merge) begin
-      delay_dir[0] <= result_dir;
-      delay_pad[0] <= pad_head[result_dir];
-    end
-    for (int i = 1; i < 3; i++) begin
-      if (delay_valid[i-1]) begin
-        delay_dir[i] <= delay_dir[i-1];
-        delay_pad[i] <= delay_pad[i-1];
-      end
-    end
+  for (genvar d = 0; d < 2; d++) begin : g_value
+    assign pad_push[d]      = result_valid & result_merge & (result_dir == d[0]);
+    assign product_valid[d] = product_pending[2] & (product_dir[2] == d[0]);
   end
-
-  assign value          = product ^ delay_pad[2];
-  assign value_valid[0] = delay_valid[2] & ~delay_dir[2];
-  assign value_valid[1] = delay_valid[2] & delay_dir[2];
 
   // ==========================================================================
   // Sweep
@@ -164,16 +156,20 @@ module mie_context
     assign line_push[d] = result_valid & (result_dir == d[0]) & (result_merge | result_close);
 
     mie_context_dir #(
-      .READ (d == 1)
+      .LANES (LANES),
+      .READ  (d == 1)
     ) u_direction (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_en        (scan_en),
       .line_push      (line_push[d]),
       .line_close     (result_close),
       .line_addr      (result_addr),
       .line_key_id    (result_key_id),
-      .value_valid    (value_valid[d]),
-      .value_in       (value),
+      .pad_push       (pad_push[d]),
+      .pad_in         (pad_head[d]),
+      .product_valid  (product_valid[d]),
+      .product        (product),
       .chunk_valid    (chunk_valid & (d == 1)),
       .chunk_key_bad  (chunk_key_bad),
       .chunk_addr     (chunk_addr),
@@ -208,7 +204,7 @@ module mie_context
   assign context_data   = direction_data[0];
   assign context_paired = direction_paired[0];
 
-  assign idle = (&direction_idle) & (delay_valid == 3'd0) & (sweep_pending == 2'b00)
+  assign idle = (&direction_idle) & (product_pending == 3'd0) & (sweep_pending == 2'b00)
                 & (check_taken_q == 2'b00);
 
 endmodule

@@ -5,18 +5,22 @@
 module mie_context_dir
   import mie_pkg::*;
 #(
-  parameter bit READ = 1'b0
+  parameter int LANES = 3,
+  parameter bit READ  = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        line_push,
   input  logic        line_close,
   input  logic [39:0] line_addr,
   input  logic        line_key_id,
 
-  input  logic        value_valid,
-  input  logic [63:0] value_in,
+  input  logic        pad_push,
+  input  logic [63:0] pad_in,
+  input  logic        product_valid,
+  input  logic [63:0] product,
 
   input  logic        chunk_valid,
   input  logic        chunk_key_bad,
@@ -52,6 +56,7 @@ module mie_context_dir
   output logic        idle
 );
 
+  localparam int VALUE_DEPTH   = value_depth(LANES);
   localparam int VALUE_POINTER = $clog2(VALUE_DEPTH);
 
   typedef struct packed {
@@ -124,17 +129,35 @@ module mie_context_dir
 
   assign result_reserve = other_push & room_needed;
 
-  // R1: a waiting operation holds this direction's next line
-  assign line_hold = (check_wait | expected_wait | sweep_wait) & ~other_push;
+  // A waiting operation holds this direction's next line. The hold only
+  // paces the arbiter, so it is registered off the admission path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_hold <= 1'b0;
+    end else begin
+      line_hold <= (check_wait | expected_wait | sweep_wait) & ~other_push;
+    end
+  end
 
   assign queue_push = line_push | other_push;
 
-  always_ff @(posedge clk) begin
-    if (line_push) begin
-      queue_entry[queue_write_pointer] <= line_operation;
-    end else if (other_push) begin
-      queue_entry[queue_write_pointer] <= other_operation;
+  for (genvar i = 0; i < 2; i++) begin : g_queue
+    logic entry_clk;
+
+    mie_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_push & (queue_write_pointer == i[0])),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    operation_t operation;
+
+    always_ff @(posedge entry_clk) begin
+      operation <= line_push ? line_operation : other_operation;
     end
+
+    assign queue_entry[i] = operation;
   end
 
   always_ff @(posedge clk) begin
@@ -223,22 +246,18 @@ module mie_context_dir
   end
 
   // ==========================================================================
-  // Stage B: tag compare and bypass
+  // Stage B: tag compare and tag write
   // ==========================================================================
 
   logic [255:0] slot_valid;
   logic         b_slot_valid;
   logic         b_same;
   logic         b_hit;
-  logic         b_bypass;
-  logic [63:0]  b_acc;
-  logic [63:0]  b_bitmap;
   logic         b_open;
   logic         b_set_expected;
   logic         b_aged;
   logic [3:0]   b_age;
   logic [3:0]   b_age_limit;
-  logic [33:0]  b_tag_chunk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -248,20 +267,23 @@ module mie_context_dir
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      b_operation <= head;
-    end
+  // The operation stays here through stages B and C, since the next issue is two cycles later
+  logic operation_clk;
+
+  mie_clock_gate u_operation_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (operation_clk)
+  );
+
+  always_ff @(posedge operation_clk) begin
+    b_operation <= head;
   end
 
   assign b_slot_valid = slot_valid[b_operation.slot];
   assign b_same       = tag_read_data[25:0] == b_operation.addr[39:14];
   assign b_hit        = b_slot_valid & b_same;
-
-  // The previous operation's store lands one edge after this read
-  assign b_bypass = store_recent & (store_slot == b_operation.slot);
-  assign b_acc    = b_bypass ? store_acc : acc_read[b_operation.slot[7]];
-  assign b_bitmap = b_bypass ? store_bitmap : bitmap_read[b_operation.slot[7]];
 
   assign b_open         = ((b_operation.op == OP_LINE) | (b_operation.op == OP_EXPECTED)) & ~b_slot_valid;
   assign b_set_expected = (b_operation.op == OP_EXPECTED) & b_hit & ~tag_read_data[TAG_EXPECTED];
@@ -283,27 +305,23 @@ module mie_context_dir
   assign b_age_limit = (sweep_age == 4'd0) ? 4'd1 : sweep_age;
   assign b_aged      = b_slot_valid & (b_age >= b_age_limit);
 
-  // Chunk of the slot's context, from its tag and the fold
-  assign b_tag_chunk[33:8] = tag_read_data[25:0];
-  assign b_tag_chunk[7:0]  = b_operation.slot ^ b_tag_chunk[15:8] ^ b_tag_chunk[23:16]
-                             ^ b_tag_chunk[31:24] ^ {6'b0, b_tag_chunk[33:32]};
-
   // ==========================================================================
-  // Stage C: merge, bitmap and completion
+  // Stage C: bypass, merge, bitmap and completion
   // ==========================================================================
 
+  // The memories hold their read data through stage C, since no read is
+  // issued in stage B, and the tag keeps it unless stage B wrote it.
   logic        c_valid;
-  logic [2:0]  c_op;
-  logic [39:0] c_addr;
-  logic [7:0]  c_slot;
   logic        c_open;
   logic        c_hit;
   logic        c_occupied;
-  logic        c_present;
   logic        c_aged;
-  logic        c_expected;
-  logic [63:0] c_acc;
-  logic [63:0] c_bitmap;
+  logic        c_had_expected;
+  logic [2:0]  c_op;
+  logic [7:0]  c_slot;
+
+  assign c_op   = b_operation.op;
+  assign c_slot = b_operation.slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -315,60 +333,99 @@ module mie_context_dir
 
   always_ff @(posedge clk) begin
     if (b_valid) begin
-      c_op       <= b_operation.op;
-      c_addr     <= (b_operation.op == OP_SWEEP) ? {b_tag_chunk, 6'd0} : b_operation.addr;
-      c_slot     <= b_operation.slot;
-      c_open     <= b_open;
-      c_hit      <= b_hit;
-      c_occupied <= b_slot_valid;
-      c_present  <= (b_operation.op == OP_LINE) ? b_bitmap[b_operation.addr[5:0]]
-                                                : tag_read_data[TAG_EXPECTED];
-      c_aged     <= b_aged;
-      c_expected <= (b_operation.op == OP_EXPECTED) | (~b_open & tag_read_data[TAG_EXPECTED]);
-      c_acc      <= b_acc;
-      c_bitmap   <= b_bitmap;
+      c_open         <= b_open;
+      c_hit          <= b_hit;
+      c_occupied     <= b_slot_valid;
+      c_aged         <= b_aged;
+      c_had_expected <= tag_read_data[TAG_EXPECTED];
     end
   end
 
-  // Contributions of merged lines, in line order
-  logic [VALUE_POINTER-1:0]          value_write_pointer;
-  logic [VALUE_POINTER-1:0]          value_read_pointer;
-  logic [VALUE_POINTER:0]            value_count;
-  logic [VALUE_DEPTH-1:0][63:0]      value_entry;
-  logic                              value_stored;
-  logic                              value_pop;
-  logic                              value_write;
-  logic [63:0]                       value_head;
+  // The previous operation's store lands one edge after this read
+  logic        c_bypass;
+  logic [63:0] c_acc;
+  logic [63:0] c_bitmap;
+  logic        c_present;
+  logic        c_expected;
+  logic [33:0] c_tag_chunk;
+  logic [39:0] c_addr;
+
+  assign c_bypass   = store_recent & (store_slot == c_slot);
+  assign c_acc      = c_bypass ? store_acc : acc_read[c_slot[7]];
+  assign c_bitmap   = c_bypass ? store_bitmap : bitmap_read[c_slot[7]];
+  assign c_present  = (c_op == OP_LINE) ? c_bitmap[b_operation.addr[5:0]] : c_had_expected;
+  assign c_expected = (c_op == OP_EXPECTED) | (~c_open & c_had_expected);
+
+  // Chunk of a swept context, from its tag and the fold
+  assign c_tag_chunk[33:8] = tag_read_data[25:0];
+  assign c_tag_chunk[7:0]  = c_slot ^ c_tag_chunk[15:8] ^ c_tag_chunk[23:16] ^ c_tag_chunk[31:24]
+                             ^ {6'b0, c_tag_chunk[33:32]};
+  assign c_addr            = (c_op == OP_SWEEP) ? {c_tag_chunk, 6'd0} : b_operation.addr;
+
+  // Contributions of merged lines: the pad enters at the result stage and
+  // the weighted hash is added in place three cycles later, in line order.
+  logic [VALUE_POINTER-1:0]     value_write_pointer;
+  logic [VALUE_POINTER-1:0]     value_product_pointer;
+  logic [VALUE_POINTER-1:0]     value_read_pointer;
+  logic [VALUE_POINTER:0]       value_count;
+  logic [VALUE_POINTER:0]       value_missing;
+  logic [VALUE_DEPTH-1:0][63:0] value_entry;
+  logic                         value_pop;
+  logic                         value_head_missing;
+  logic [63:0]                  value_head;
 
   function automatic logic [VALUE_POINTER-1:0] value_pointer_next(input logic [VALUE_POINTER-1:0] pointer);
     return (pointer == VALUE_POINTER'(VALUE_DEPTH - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
-  assign value_stored = value_count != '0;
-  assign value_head   = value_stored ? value_entry[value_read_pointer] : value_in;
-  assign value_pop    = c_valid & (c_op == OP_LINE);
-  assign value_write  = value_valid & ~(~value_stored & value_pop);
+  assign value_pop          = c_valid & (c_op == OP_LINE);
+  assign value_head_missing = value_missing == value_count;
+  assign value_head         = value_entry[value_read_pointer] ^ (value_head_missing ? product : 64'd0);
 
-  always_ff @(posedge clk) begin
-    if (value_write) begin
-      value_entry[value_write_pointer] <= value_in;
+  for (genvar i = 0; i < VALUE_DEPTH; i++) begin : g_value
+    logic entry_clk;
+    logic entry_push;
+    logic entry_product;
+
+    assign entry_push    = pad_push & (value_write_pointer == i);
+    assign entry_product = product_valid & (value_product_pointer == i);
+
+    mie_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_push | entry_product),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [63:0] value;
+
+    always_ff @(posedge entry_clk) begin
+      value <= entry_push ? pad_in : (value ^ product);
     end
+
+    assign value_entry[i] = value;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      value_write_pointer <= '0;
-      value_read_pointer  <= '0;
-      value_count         <= '0;
+      value_write_pointer   <= '0;
+      value_product_pointer <= '0;
+      value_read_pointer    <= '0;
+      value_count           <= '0;
+      value_missing         <= '0;
     end else begin
-      if (value_write) begin
+      if (pad_push) begin
         value_write_pointer <= value_pointer_next(value_write_pointer);
       end
-      if (value_pop && value_stored) begin
+      if (product_valid) begin
+        value_product_pointer <= value_pointer_next(value_product_pointer);
+      end
+      if (value_pop) begin
         value_read_pointer <= value_pointer_next(value_read_pointer);
       end
-      value_count <= value_count + {{VALUE_POINTER{1'b0}}, value_write}
-                     - {{VALUE_POINTER{1'b0}}, value_pop & value_stored};
+      value_count   <= value_count + {{VALUE_POINTER{1'b0}}, pad_push} - {{VALUE_POINTER{1'b0}}, value_pop};
+      value_missing <= value_missing + {{VALUE_POINTER{1'b0}}, pad_push}
+                       - {{VALUE_POINTER{1'b0}}, product_valid};
     end
   end
 
@@ -383,7 +440,7 @@ module mie_context_dir
   logic        c_free;
 
   assign c_value    = (c_op == OP_EXPECTED) ? chunk_mac : value_head;
-  assign c_line_bit = (c_op == OP_LINE) ? (64'd1 << c_addr[5:0]) : 64'd0;
+  assign c_line_bit = (c_op == OP_LINE) ? (64'd1 << b_operation.addr[5:0]) : 64'd0;
 
   assign merged_acc    = c_open ? c_value : (c_acc ^ c_value);
   assign merged_bitmap = c_open ? c_line_bit : (c_bitmap | c_line_bit);
@@ -480,18 +537,38 @@ module mie_context_dir
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (c_store) begin
-      store_slot   <= c_slot;
-      store_acc    <= merged_acc;
-      store_bitmap <= merged_bitmap;
-    end
+  logic store_clk;
+
+  mie_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (c_store),
+    .test_enable (scan_en),
+    .gated_clk   (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    store_slot   <= c_slot;
+    store_acc    <= merged_acc;
+    store_bitmap <= merged_bitmap;
   end
 
   // ==========================================================================
   // Idle
   // ==========================================================================
 
-  assign idle = (queue_count == 2'd0) & ~b_valid & ~c_valid & ~value_stored;
+  assign idle = (queue_count == 2'd0) & ~b_valid & ~c_valid & (value_count == '0);
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  queue_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    queue_push |-> (queue_count - {1'b0, issue}) < 2'd2);
+
+  value_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    pad_push |-> (value_count - {{VALUE_POINTER{1'b0}}, value_pop}) < VALUE_DEPTH[VALUE_POINTER:0]);
+
+  value_ready : assert property (@(posedge clk) disable iff (!rst_n)
+    value_pop |-> (value_count != '0) && (!value_head_missing || product_valid));
 
 endmodule

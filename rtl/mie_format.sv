@@ -4,10 +4,13 @@
 
 module mie_format
   import mie_pkg::*;
-(
+#(
+  parameter int LANES = 3
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             rst_n_async,
+  input  logic             scan_en,
 
   input  logic             cfg_enable,
   input  logic             cfg_key_active,
@@ -68,6 +71,8 @@ module mie_format
   output logic             idle
 );
 
+  localparam int LINE_RESULT_DEPTH  = line_result_depth(LANES);
+  localparam int EXPECTED_DEPTH     = expected_depth(LANES);
   localparam int LINE_POINTER     = $clog2(LINE_RESULT_DEPTH);
   localparam int CHUNK_POINTER    = $clog2(CHUNK_RESULT_DEPTH);
   localparam int EXPECTED_POINTER = $clog2(EXPECTED_DEPTH);
@@ -111,9 +116,18 @@ module mie_format
     logic [63:0] mac;
   } chunk_mac_t;
 
-  // Line-result queues hold three entries
+  // Queue pointers wrap at the queue depth
   function automatic logic [LINE_POINTER-1:0] line_pointer_next(input logic [LINE_POINTER-1:0] pointer);
     return (pointer == LINE_POINTER'(LINE_RESULT_DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  function automatic logic [CHUNK_POINTER-1:0] chunk_pointer_next(input logic [CHUNK_POINTER-1:0] pointer);
+    return (pointer == CHUNK_POINTER'(CHUNK_RESULT_DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  function automatic logic [EXPECTED_POINTER-1:0] expected_pointer_next(
+      input logic [EXPECTED_POINTER-1:0] pointer);
+    return (pointer == EXPECTED_POINTER'(EXPECTED_DEPTH - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
   // ==========================================================================
@@ -213,13 +227,40 @@ module mie_format
   assign chunk_mac_count_next = chunk_mac_count + {{MAC_POINTER{1'b0}}, chunk_push}
                                 - {{MAC_POINTER{1'b0}}, chunk_pop};
 
-  always_ff @(posedge clk) begin
-    if (expected_push) begin
-      expected_entry[expected_write_pointer] <= '{addr: exp_addr, mac: exp_data[55:0]};
+  for (genvar i = 0; i < EXPECTED_DEPTH; i++) begin : g_expected
+    logic      entry_clk;
+    expected_t entry;
+
+    mie_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (expected_push & (expected_write_pointer == i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= '{addr: exp_addr, mac: exp_data[55:0]};
     end
-    if (chunk_push) begin
-      chunk_entry[chunk_write_pointer] <= '{key_id: exp_key_id, chunk: exp_addr[39:6], mac: exp_data};
+
+    assign expected_entry[i] = entry;
+  end
+
+  for (genvar i = 0; i < CHUNK_DEPTH; i++) begin : g_chunk
+    logic       entry_clk;
+    chunk_mac_t entry;
+
+    mie_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (chunk_push & (chunk_write_pointer == i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= '{key_id: exp_key_id, chunk: exp_addr[39:6], mac: exp_data};
     end
+
+    assign chunk_entry[i] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -236,12 +277,16 @@ module mie_format
         expected_write_pointer <= '0;
         expected_read_pointer  <= '0;
       end else begin
-        expected_write_pointer <= expected_write_pointer + {{(EXPECTED_POINTER-1){1'b0}}, expected_push};
-        expected_read_pointer  <= expected_read_pointer + {{(EXPECTED_POINTER-1){1'b0}}, expected_pop};
+        if (expected_push) begin
+          expected_write_pointer <= expected_pointer_next(expected_write_pointer);
+        end
+        if (expected_pop) begin
+          expected_read_pointer <= expected_pointer_next(expected_read_pointer);
+        end
       end
       expected_count      <= expected_count_next;
-      chunk_write_pointer <= chunk_write_pointer + {{(MAC_POINTER-1){1'b0}}, chunk_push};
-      chunk_read_pointer  <= chunk_read_pointer + {{(MAC_POINTER-1){1'b0}}, chunk_pop};
+      chunk_write_pointer <= chunk_write_pointer ^ chunk_push;
+      chunk_read_pointer  <= chunk_read_pointer ^ chunk_pop;
       chunk_mac_count     <= chunk_mac_count_next;
       exp_ready_q         <= (expected_count_next != EXPECTED_DEPTH[EXPECTED_POINTER:0])
                              & (chunk_mac_count_next != CHUNK_DEPTH[MAC_POINTER:0]);
@@ -296,15 +341,41 @@ module mie_format
   assign mac_chunk_pop = mac_load & mac_chunk_head_valid & ~(mac_chunk_head.paired & ~mac_pair_sent);
   assign mac_line_pop  = mac_load & ~mac_chunk_head_valid & mac_line_head_valid;
 
-  always_ff @(posedge clk) begin
-    if (mac_line_write) begin
-      mac_line_entry[mac_line_write_pointer] <= mac_line_incoming;
+  for (genvar i = 0; i < LINE_RESULT_DEPTH; i++) begin : g_mac_line
+    logic      entry_clk;
+    mac_line_t entry;
+
+    mie_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (mac_line_write & (mac_line_write_pointer == i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= mac_line_incoming;
     end
-    if (context_valid[0]) begin
-      mac_chunk_entry[mac_chunk_write_pointer] <= '{kind: context_kind[0], status: context_status[0],
-                                                   paired: context_paired, addr: context_addr[0],
-                                                   data: context_data};
+
+    assign mac_line_entry[i] = entry;
+  end
+
+  for (genvar i = 0; i < CHUNK_RESULT_DEPTH; i++) begin : g_mac_chunk
+    logic       entry_clk;
+    mac_chunk_t entry;
+
+    mie_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (context_valid[0] & (mac_chunk_write_pointer == i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= '{kind: context_kind[0], status: context_status[0], paired: context_paired,
+                 addr: context_addr[0], data: context_data};
     end
+
+    assign mac_chunk_entry[i] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -326,8 +397,12 @@ module mie_format
       end
       line_count[0]           <= line_count[0] + {{LINE_POINTER{1'b0}}, mac_line_write}
                                  - {{LINE_POINTER{1'b0}}, mac_line_pop & mac_line_stored};
-      mac_chunk_write_pointer <= mac_chunk_write_pointer + {{(CHUNK_POINTER-1){1'b0}}, context_valid[0]};
-      mac_chunk_read_pointer  <= mac_chunk_read_pointer + {{(CHUNK_POINTER-1){1'b0}}, mac_chunk_pop};
+      if (context_valid[0]) begin
+        mac_chunk_write_pointer <= chunk_pointer_next(mac_chunk_write_pointer);
+      end
+      if (mac_chunk_pop) begin
+        mac_chunk_read_pointer <= chunk_pointer_next(mac_chunk_read_pointer);
+      end
       chunk_count[0]          <= chunk_count[0] + {{CHUNK_POINTER{1'b0}}, context_valid[0]}
                                  - {{CHUNK_POINTER{1'b0}}, mac_chunk_pop};
       if (mac_chunk_pop) begin
@@ -341,26 +416,33 @@ module mie_format
     end
   end
 
-  // Output register
-  always_ff @(posedge clk) begin
-    if (mac_load) begin
-      if (mac_chunk_head_valid) begin
-        if (mac_chunk_head.paired && !mac_pair_sent) begin
-          mac_kind   <= 1'b0;
-          mac_status <= STATUS_DUPLICATE;
-          mac_addr   <= mac_chunk_head.addr;
-        end else begin
-          mac_kind   <= mac_chunk_head.kind;
-          mac_status <= mac_chunk_head.status;
-          mac_addr   <= mac_chunk_head.kind ? {mac_chunk_head.addr[39:6], 6'd0} : mac_chunk_head.addr;
-        end
-        mac_data <= mac_chunk_head.data;
-      end else begin
+  // Output register, loaded by mac_ready through its clock gate
+  logic mac_clk;
+
+  mie_clock_gate u_mac_gate (
+    .clk         (clk),
+    .enable      (mac_load & (mac_chunk_head_valid | mac_line_head_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (mac_clk)
+  );
+
+  always_ff @(posedge mac_clk) begin
+    if (mac_chunk_head_valid) begin
+      if (mac_chunk_head.paired && !mac_pair_sent) begin
         mac_kind   <= 1'b0;
-        mac_status <= mac_line_head.status;
-        mac_addr   <= mac_line_head.addr;
-        mac_data   <= (mac_line_head.status == STATUS_OK) ? {8'd0, mac_line_head.mac} : 64'd0;
+        mac_status <= STATUS_DUPLICATE;
+        mac_addr   <= mac_chunk_head.addr;
+      end else begin
+        mac_kind   <= mac_chunk_head.kind;
+        mac_status <= mac_chunk_head.status;
+        mac_addr   <= mac_chunk_head.kind ? {mac_chunk_head.addr[39:6], 6'd0} : mac_chunk_head.addr;
       end
+      mac_data <= mac_chunk_head.data;
+    end else begin
+      mac_kind   <= 1'b0;
+      mac_status <= mac_line_head.status;
+      mac_addr   <= mac_line_head.addr;
+      mac_data   <= (mac_line_head.status == STATUS_OK) ? {8'd0, mac_line_head.mac} : 64'd0;
     end
   end
 
@@ -422,14 +504,40 @@ module mie_format
   assign vfy_line_pop  = vfy_load & ~vfy_chunk_head_valid & vfy_line_ready;
   assign expected_pop  = vfy_line_pop & vfy_line_head.needs_expected;
 
-  always_ff @(posedge clk) begin
-    if (vfy_line_write) begin
-      vfy_line_entry[vfy_line_write_pointer] <= vfy_line_incoming;
+  for (genvar i = 0; i < LINE_RESULT_DEPTH; i++) begin : g_vfy_line
+    logic      entry_clk;
+    vfy_line_t entry;
+
+    mie_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (vfy_line_write & (vfy_line_write_pointer == i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= vfy_line_incoming;
     end
-    if (context_valid[1]) begin
-      vfy_chunk_entry[vfy_chunk_write_pointer] <= '{kind: context_kind[1], status: context_status[1],
-                                                   addr: context_addr[1]};
+
+    assign vfy_line_entry[i] = entry;
+  end
+
+  for (genvar i = 0; i < CHUNK_RESULT_DEPTH; i++) begin : g_vfy_chunk
+    logic       entry_clk;
+    vfy_chunk_t entry;
+
+    mie_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (context_valid[1] & (vfy_chunk_write_pointer == i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= '{kind: context_kind[1], status: context_status[1], addr: context_addr[1]};
     end
+
+    assign vfy_chunk_entry[i] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -450,8 +558,12 @@ module mie_format
       end
       line_count[1]           <= line_count[1] + {{LINE_POINTER{1'b0}}, vfy_line_write}
                                  - {{LINE_POINTER{1'b0}}, vfy_line_pop & vfy_line_stored};
-      vfy_chunk_write_pointer <= vfy_chunk_write_pointer + {{(CHUNK_POINTER-1){1'b0}}, context_valid[1]};
-      vfy_chunk_read_pointer  <= vfy_chunk_read_pointer + {{(CHUNK_POINTER-1){1'b0}}, vfy_chunk_pop};
+      if (context_valid[1]) begin
+        vfy_chunk_write_pointer <= chunk_pointer_next(vfy_chunk_write_pointer);
+      end
+      if (vfy_chunk_pop) begin
+        vfy_chunk_read_pointer <= chunk_pointer_next(vfy_chunk_read_pointer);
+      end
       chunk_count[1]          <= chunk_count[1] + {{CHUNK_POINTER{1'b0}}, context_valid[1]}
                                  - {{CHUNK_POINTER{1'b0}}, vfy_chunk_pop};
       if (vfy_load) begin
@@ -460,22 +572,45 @@ module mie_format
     end
   end
 
-  // Output register
-  always_ff @(posedge clk) begin
-    if (vfy_load) begin
-      if (vfy_chunk_head_valid) begin
-        vfy_kind   <= vfy_chunk_head.kind;
-        vfy_status <= vfy_chunk_head.status;
-        vfy_addr   <= vfy_chunk_head.kind ? {vfy_chunk_head.addr[39:6], 6'd0} : vfy_chunk_head.addr;
-      end else begin
-        vfy_kind   <= 1'b0;
-        vfy_status <= vfy_line_head.needs_expected ? vfy_line_status : vfy_line_head.status;
-        vfy_addr   <= vfy_line_head.addr;
-      end
+  // Output register, loaded by vfy_ready through its clock gate
+  logic vfy_clk;
+
+  mie_clock_gate u_vfy_gate (
+    .clk         (clk),
+    .enable      (vfy_load & (vfy_chunk_head_valid | vfy_line_ready)),
+    .test_enable (scan_en),
+    .gated_clk   (vfy_clk)
+  );
+
+  always_ff @(posedge vfy_clk) begin
+    if (vfy_chunk_head_valid) begin
+      vfy_kind   <= vfy_chunk_head.kind;
+      vfy_status <= vfy_chunk_head.status;
+      vfy_addr   <= vfy_chunk_head.kind ? {vfy_chunk_head.addr[39:6], 6'd0} : vfy_chunk_head.addr;
+    end else begin
+      vfy_kind   <= 1'b0;
+      vfy_status <= vfy_line_head.needs_expected ? vfy_line_status : vfy_line_head.status;
+      vfy_addr   <= vfy_line_head.addr;
     end
   end
 
   assign vfy_valid = vfy_valid_q;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  mac_line_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    mac_line_write |-> line_count[0] < LINE_RESULT_DEPTH[LINE_POINTER:0]);
+
+  vfy_line_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    vfy_line_write |-> line_count[1] < LINE_RESULT_DEPTH[LINE_POINTER:0]);
+
+  mac_chunk_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    context_valid[0] |-> chunk_count[0] < CHUNK_RESULT_DEPTH[CHUNK_POINTER:0]);
+
+  vfy_chunk_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    context_valid[1] |-> chunk_count[1] < CHUNK_RESULT_DEPTH[CHUNK_POINTER:0]);
 
   // ==========================================================================
   // Idle
