@@ -68,7 +68,7 @@ module mie_ingress
   localparam int PHASES = (LANES == 4) ? 2 : 3;
   localparam int PAD_POINTER = $clog2(PAD_DEPTH);
 
-  // Pad FIFOs hold three entries
+  // Pad pointer sums wrap at the FIFO depth
   function automatic logic [PAD_POINTER-1:0] pad_pointer_add(input logic [PAD_POINTER-1:0] pointer,
                                                              input logic [PAD_POINTER:0]   offset);
     logic [PAD_POINTER+1:0] sum;
@@ -462,7 +462,7 @@ module mie_ingress
 
   logic long_pop;
 
-  // The beat that ended a long line's second place starts the drop
+  // A long line starts the drop once its second beat is popped
   if (LANES == 4) begin : g_long4
     assign long_pop = long_now;
   end else begin : g_long3
