@@ -213,6 +213,7 @@ module mie #(
   logic                   line_pad_bad;
   logic [1:0]             pad_pop;
   logic [1:0][63:0]       pad_head;
+  logic                   read_line_waiting;
   logic                   ingress_idle;
 
   mie_ingress #(
@@ -473,7 +474,6 @@ module mie #(
   // Output formatter
   // ==========================================================================
 
-  logic read_line_waiting;
   logic format_idle;
 
   mie_format #(

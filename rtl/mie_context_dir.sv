@@ -129,13 +129,23 @@ module mie_context_dir
 
   assign result_reserve = other_push & room_needed;
 
-  // A waiting operation holds this direction's next line. The hold only
-  // paces the arbiter, so it is registered off the admission path.
+  // A waiting operation holds this direction's line starts for one line slot
+  // in every eight cycles until it enters; one skipped slot empties the queue.
+  // The hold only paces the arbiter, so it is registered off the admission path.
+  localparam int SLOT_CYCLES = (LANES == 4) ? 2 : 3;
+
+  logic       other_waiting;
+  logic [2:0] hold_phase;
+
+  assign other_waiting = (check_wait | expected_wait | sweep_wait) & ~other_push;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      line_hold <= 1'b0;
+      hold_phase <= 3'd0;
+      line_hold  <= 1'b0;
     end else begin
-      line_hold <= (check_wait | expected_wait | sweep_wait) & ~other_push;
+      hold_phase <= other_waiting ? hold_phase + 3'd1 : 3'd0;
+      line_hold  <= other_waiting & (hold_phase < 3'(SLOT_CYCLES));
     end
   end
 
@@ -195,6 +205,10 @@ module mie_context_dir
   logic [7:0]  tag_address;
   logic [33:0] tag_write_data;
   logic [33:0] tag_read_data;
+
+  logic        c_valid;
+  logic        c_store;
+  logic [7:0]  c_slot;
 
   logic        store_pending;
   logic [7:0]  store_slot;
@@ -305,20 +319,44 @@ module mie_context_dir
   assign b_age_limit = (sweep_age == 4'd0) ? 4'd1 : sweep_age;
   assign b_aged      = b_slot_valid & (b_age >= b_age_limit);
 
+  // Bit test and full bitmap one cycle early, off the completion path. The
+  // store registers hold the previous operation's merge through B and C, so
+  // the slot match is taken at issue against the merge that will be stored.
+  logic        b_bypass;
+  logic        issue_bypass;
+  logic [63:0] b_bitmap;
+  logic [63:0] b_line_bit;
+  logic        b_present;
+  logic        b_full;
+
+  assign issue_bypass = (c_valid & c_store) ? (c_slot == head.slot)
+                                             : (store_recent & (store_slot == head.slot));
+
+  always_ff @(posedge operation_clk) begin
+    b_bypass <= issue_bypass;
+  end
+
+  assign b_bitmap   = b_bypass ? store_bitmap : bitmap_read[b_operation.slot[7]];
+  assign b_line_bit = (b_operation.op == OP_LINE) ? (64'd1 << b_operation.addr[5:0]) : 64'd0;
+  assign b_present  = (b_operation.op == OP_LINE) ? b_bitmap[b_operation.addr[5:0]]
+                                                  : tag_read_data[TAG_EXPECTED];
+  assign b_full     = &(b_bitmap | b_line_bit);
+
   // ==========================================================================
   // Stage C: bypass, merge, bitmap and completion
   // ==========================================================================
 
   // The memories hold their read data through stage C, since no read is
   // issued in stage B, and the tag keeps it unless stage B wrote it.
-  logic        c_valid;
   logic        c_open;
   logic        c_hit;
   logic        c_occupied;
   logic        c_aged;
   logic        c_had_expected;
+  logic        c_bypass;
+  logic        c_present;
+  logic        c_full;
   logic [2:0]  c_op;
-  logic [7:0]  c_slot;
 
   assign c_op   = b_operation.op;
   assign c_slot = b_operation.slot;
@@ -338,22 +376,21 @@ module mie_context_dir
       c_occupied     <= b_slot_valid;
       c_aged         <= b_aged;
       c_had_expected <= tag_read_data[TAG_EXPECTED];
+      c_bypass       <= b_bypass;
+      c_present      <= b_present;
+      c_full         <= b_full;
     end
   end
 
   // The previous operation's store lands one edge after this read
-  logic        c_bypass;
   logic [63:0] c_acc;
   logic [63:0] c_bitmap;
-  logic        c_present;
   logic        c_expected;
   logic [33:0] c_tag_chunk;
   logic [39:0] c_addr;
 
-  assign c_bypass   = store_recent & (store_slot == c_slot);
   assign c_acc      = c_bypass ? store_acc : acc_read[c_slot[7]];
   assign c_bitmap   = c_bypass ? store_bitmap : bitmap_read[c_slot[7]];
-  assign c_present  = (c_op == OP_LINE) ? c_bitmap[b_operation.addr[5:0]] : c_had_expected;
   assign c_expected = (c_op == OP_EXPECTED) | (~c_open & c_had_expected);
 
   // Chunk of a swept context, from its tag and the fold
@@ -436,7 +473,6 @@ module mie_context_dir
   logic [63:0] merged_bitmap;
   logic        c_merging;
   logic        c_complete;
-  logic        c_store;
   logic        c_free;
 
   assign c_value    = (c_op == OP_EXPECTED) ? chunk_mac : value_head;
@@ -446,7 +482,7 @@ module mie_context_dir
   assign merged_bitmap = c_open ? c_line_bit : (c_bitmap | c_line_bit);
 
   assign c_merging  = ((c_op == OP_LINE) | (c_op == OP_EXPECTED)) & (c_open | (c_hit & ~c_present));
-  assign c_complete = c_merging & (&merged_bitmap) & (~READ | c_expected);
+  assign c_complete = c_merging & ~c_open & c_full & (~READ | c_expected);
   assign c_store    = c_valid & c_merging & ~c_complete;
 
   // Results
