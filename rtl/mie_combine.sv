@@ -134,13 +134,26 @@ module mie_combine
   // Hash accumulation
   // ==========================================================================
 
+  // The last phase uses every lane but lane 2 of three, and its products are
+  // valid at the result stage whenever the hash is used, so the hash takes
+  // them unmasked to keep the valid bits off the path into the multiplier.
+  localparam int LAST_LANES = (LANES == 4) ? 4 : 2;
+
   logic [63:0] product_sum;
+  logic [63:0] last_sum;
   logic [63:0] partial_hash;
 
   always_comb begin
     product_sum = '0;
     for (int k = 0; k < LANES; k++) begin
       product_sum = product_sum ^ (lane_out_product[k] & {64{lane_out_valid[k]}});
+    end
+  end
+
+  always_comb begin
+    last_sum = '0;
+    for (int k = 0; k < LAST_LANES; k++) begin
+      last_sum = last_sum ^ lane_out_product[k];
     end
   end
 
@@ -152,6 +165,6 @@ module mie_combine
     end
   end
 
-  assign result_hash = partial_hash ^ product_sum;
+  assign result_hash = partial_hash ^ last_sum;
 
 endmodule

@@ -161,25 +161,34 @@ module mie_format
   logic [1:0][CHUNK_POINTER:0] chunk_reserved;
   logic [1:0][LINE_POINTER:0]  line_count;
   logic [1:0][CHUNK_POINTER:0] chunk_count;
+  logic [1:0][LINE_POINTER:0]  line_reserved_next;
+  logic [1:0][CHUNK_POINTER:0] chunk_reserved_next;
+  logic [1:0][LINE_POINTER:0]  line_count_next;
+  logic [1:0][CHUNK_POINTER:0] chunk_count_next;
 
   for (genvar d = 0; d < 2; d++) begin : g_reserve
+    assign line_reserved_next[d]  = line_reserved[d] + {{LINE_POINTER{1'b0}}, start_of[d]}
+                                    - {{LINE_POINTER{1'b0}}, result_of[d]};
+    assign chunk_reserved_next[d] = chunk_reserved[d]
+                                    + {{CHUNK_POINTER{1'b0}}, start_of[d]}
+                                    + {{CHUNK_POINTER{1'b0}}, context_reserve[d]}
+                                    - {{CHUNK_POINTER{1'b0}}, context_free[d]}
+                                    - {{CHUNK_POINTER{1'b0}}, context_release[d]};
+
+    // Credit for the next cycle's line start, registered off the arbiter's path
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         line_reserved[d]  <= '0;
         chunk_reserved[d] <= '0;
+        line_credit[d]    <= 1'b1;
       end else begin
-        line_reserved[d]  <= line_reserved[d] + {{LINE_POINTER{1'b0}}, start_of[d]}
-                             - {{LINE_POINTER{1'b0}}, result_of[d]};
-        chunk_reserved[d] <= chunk_reserved[d]
-                             + {{CHUNK_POINTER{1'b0}}, start_of[d]}
-                             + {{CHUNK_POINTER{1'b0}}, context_reserve[d]}
-                             - {{CHUNK_POINTER{1'b0}}, context_free[d]}
-                             - {{CHUNK_POINTER{1'b0}}, context_release[d]};
+        line_reserved[d]  <= line_reserved_next[d];
+        chunk_reserved[d] <= chunk_reserved_next[d];
+        line_credit[d]    <= (line_count_next[d] + line_reserved_next[d] < LINE_RESULT_DEPTH[LINE_POINTER:0])
+                             & (chunk_count_next[d] + chunk_reserved_next[d]
+                                < CHUNK_RESULT_DEPTH[CHUNK_POINTER:0]);
       end
     end
-
-    assign line_credit[d] = (line_count[d] + line_reserved[d] < LINE_RESULT_DEPTH[LINE_POINTER:0])
-                            & (chunk_count[d] + chunk_reserved[d] < CHUNK_RESULT_DEPTH[CHUNK_POINTER:0]);
 
     // Two free entries, so a line start in the same cycle still fits
     assign context_room[d] = chunk_count[d] + chunk_reserved[d]
@@ -332,6 +341,10 @@ module mie_format
   assign mac_line_head     = mac_line_stored ? mac_line_entry[mac_line_read_pointer] : mac_line_incoming;
   assign mac_line_head_valid = mac_line_stored | line_result[0];
   assign mac_line_write    = line_result[0] & ~(~mac_line_stored & mac_line_pop);
+  assign line_count_next[0]  = line_count[0] + {{LINE_POINTER{1'b0}}, mac_line_write}
+                               - {{LINE_POINTER{1'b0}}, mac_line_pop & mac_line_stored};
+  assign chunk_count_next[0] = chunk_count[0] + {{CHUNK_POINTER{1'b0}}, context_valid[0]}
+                               - {{CHUNK_POINTER{1'b0}}, mac_chunk_pop};
 
   assign mac_chunk_head       = mac_chunk_entry[mac_chunk_read_pointer];
   assign mac_chunk_head_valid = chunk_count[0] != '0;
@@ -395,16 +408,14 @@ module mie_format
       if (mac_line_pop && mac_line_stored) begin
         mac_line_read_pointer <= line_pointer_next(mac_line_read_pointer);
       end
-      line_count[0]           <= line_count[0] + {{LINE_POINTER{1'b0}}, mac_line_write}
-                                 - {{LINE_POINTER{1'b0}}, mac_line_pop & mac_line_stored};
+      line_count[0]           <= line_count_next[0];
       if (context_valid[0]) begin
         mac_chunk_write_pointer <= chunk_pointer_next(mac_chunk_write_pointer);
       end
       if (mac_chunk_pop) begin
         mac_chunk_read_pointer <= chunk_pointer_next(mac_chunk_read_pointer);
       end
-      chunk_count[0]          <= chunk_count[0] + {{CHUNK_POINTER{1'b0}}, context_valid[0]}
-                                 - {{CHUNK_POINTER{1'b0}}, mac_chunk_pop};
+      chunk_count[0]          <= chunk_count_next[0];
       if (mac_chunk_pop) begin
         mac_pair_sent <= 1'b0;
       end else if (mac_load && mac_chunk_head_valid) begin
@@ -480,6 +491,10 @@ module mie_format
   assign vfy_line_head       = vfy_line_stored ? vfy_line_entry[vfy_line_read_pointer] : vfy_line_incoming;
   assign vfy_line_head_valid = vfy_line_stored | line_result[1];
   assign vfy_line_write      = line_result[1] & ~(~vfy_line_stored & vfy_line_pop);
+  assign line_count_next[1]  = line_count[1] + {{LINE_POINTER{1'b0}}, vfy_line_write}
+                               - {{LINE_POINTER{1'b0}}, vfy_line_pop & vfy_line_stored};
+  assign chunk_count_next[1] = chunk_count[1] + {{CHUNK_POINTER{1'b0}}, context_valid[1]}
+                               - {{CHUNK_POINTER{1'b0}}, vfy_chunk_pop};
 
   // A fine read line waits at the head for its expected line MAC
   assign vfy_line_ready = vfy_line_head_valid & (~vfy_line_head.needs_expected | expected_valid);
@@ -556,16 +571,14 @@ module mie_format
       if (vfy_line_pop && vfy_line_stored) begin
         vfy_line_read_pointer <= line_pointer_next(vfy_line_read_pointer);
       end
-      line_count[1]           <= line_count[1] + {{LINE_POINTER{1'b0}}, vfy_line_write}
-                                 - {{LINE_POINTER{1'b0}}, vfy_line_pop & vfy_line_stored};
+      line_count[1]           <= line_count_next[1];
       if (context_valid[1]) begin
         vfy_chunk_write_pointer <= chunk_pointer_next(vfy_chunk_write_pointer);
       end
       if (vfy_chunk_pop) begin
         vfy_chunk_read_pointer <= chunk_pointer_next(vfy_chunk_read_pointer);
       end
-      chunk_count[1]          <= chunk_count[1] + {{CHUNK_POINTER{1'b0}}, context_valid[1]}
-                                 - {{CHUNK_POINTER{1'b0}}, vfy_chunk_pop};
+      chunk_count[1]          <= chunk_count_next[1];
       if (vfy_load) begin
         vfy_valid_q <= vfy_chunk_head_valid | vfy_line_ready;
       end
