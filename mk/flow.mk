@@ -112,3 +112,108 @@ mie_gfmul-floorplan: $(GFMUL)/floorplan.odb
 mie_gfmul-global:    $(GFMUL)/global.odb
 mie_gfmul-place:     $(GFMUL)/place.odb
 mie_gfmul-views:     $(GFMUL_VIEWS)
+
+# ============================================================================
+# mie
+# ============================================================================
+
+MIE            := $(BUILD)/mie
+MIE_RTL        := rtl/mie_pkg.sv $(filter-out rtl/mie_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MIE_SDC        := constraints/mie_func.sdc
+MIE_FLOW       := $(wildcard flow/common/*.tcl) flow/mie/setup.tcl
+
+$(MIE)/%: LEVEL := mie
+
+# The partitions are black boxes timed by the placed block's slow view.
+$(MIE)/synth/mie.v: $(call stamp,$(MIE_RTL) $(MIE_SDC) tools/synth.tcl $(GFMUL)/views/mie_gfmul_SS.lib)
+	@mkdir -p $(@D)
+	SYNTH_TOP=mie SYNTH_RTL="$(MIE_RTL)" SYNTH_SDC=$(MIE_SDC) \
+	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D)/reports \
+	SYNTH_LIBS="$(CELL_LIBS) $(SRAM_LIBS) $(GFMUL)/views/mie_gfmul_SS.lib" \
+	SYNTH_LEFS="$(CELL_LEFS)" SYNTH_BLACKBOX=mie_gfmul SYNTH_PARAMS="LANES=$(LANES)" \
+	SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(DONT_USE)" $(SYNTHESIZE) > $(@D)/synth.log 2>&1 \
+	    || { tail -30 $(@D)/synth.log; exit 1; }
+
+$(MIE)/floorplan.odb: STAGE := floorplan
+$(MIE)/floorplan.odb: $(call stamp,$(MIE)/synth/mie.v $(MIE_SDC) $(MIE_FLOW) flow/mie/floorplan.tcl $(GFMUL_VIEWS))
+	$(layout_stage)
+
+$(MIE)/global.odb: STAGE := global
+$(MIE)/global.odb: $(call stamp,$(MIE)/floorplan.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/global.tcl $(GFMUL)/synth/mie_gfmul.v)
+	$(layout_stage)
+
+$(MIE)/place.odb: STAGE := place
+$(MIE)/place.odb: $(call stamp,$(MIE)/global.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/place.tcl)
+	$(layout_stage)
+
+.PHONY: mie-synth mie-floorplan mie-global mie-place
+mie-synth:           $(MIE)/synth/mie.v
+mie-floorplan:       $(MIE)/floorplan.odb
+mie-global:          $(MIE)/global.odb
+mie-place:           $(MIE)/place.odb
+
+# ============================================================================
+# Trial synthesis for the lane count
+# ============================================================================
+
+TRIAL          := $(BUILD)/trial
+COUNT_LEFS     := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+                  $(SRAMS:%=$(LEF_DIR)/%.lef)
+
+$(TRIAL)/lanes%/mie.v: $(call stamp,$(MIE_RTL) $(MIE_SDC) tools/synth.tcl $(GFMUL)/views/mie_gfmul_SS.lib)
+	@mkdir -p $(@D)
+	SYNTH_TOP=mie SYNTH_RTL="$(MIE_RTL)" SYNTH_SDC=$(MIE_SDC) \
+	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D)/reports \
+	SYNTH_LIBS="$(CELL_LIBS) $(SRAM_LIBS) $(GFMUL)/views/mie_gfmul_SS.lib" \
+	SYNTH_LEFS="$(CELL_LEFS)" SYNTH_BLACKBOX=mie_gfmul SYNTH_PARAMS="LANES=$*" \
+	SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(DONT_USE)" $(SYNTHESIZE) > $(@D)/synth.log 2>&1 \
+	    || { tail -30 $(@D)/synth.log; exit 1; }
+
+$(TRIAL)/counts.txt: $(TRIAL)/lanes3/mie.v $(TRIAL)/lanes4/mie.v $(GFMUL)/synth/mie_gfmul.v scripts/count_cells.tcl
+	for lanes in 3 4; do \
+	    echo "lanes $$lanes $$(tclsh scripts/count_cells.tcl $(TRIAL)/lanes$$lanes/mie.v $(GFMUL)/synth/mie_gfmul.v $(COUNT_LEFS))"; \
+	done > $@
+
+.PHONY: trial
+trial: $(TRIAL)/counts.txt
+	@cat $<
+
+# ============================================================================
+# Checks of a placed level
+# ============================================================================
+
+# Constraints, macros and supplies of the database, then the stage log for
+# constraints that name nothing
+$(GFMUL)/checks.ok: $(GFMUL)/place.odb flow/common/checks.tcl $(GFMUL_SDC)
+$(MIE)/checks.ok:   $(MIE)/global.odb flow/common/checks.tcl $(MIE_SDC)
+$(GFMUL)/checks.ok: STAGE_INPUT := place
+$(MIE)/checks.ok:   STAGE_INPUT := global
+%/checks.ok:
+	@mkdir -p $(@D)/logs
+	LEVEL=$(LEVEL) STAGE_INPUT=$(STAGE_INPUT) $(LAYOUT) flow/common/checks.tcl > $(@D)/logs/checks.log 2>&1 \
+	    || { grep -E '^checks:|Error' $(@D)/logs/checks.log; exit 1; }
+	$(CHECK_LOG) $(@D)/logs/checks.log
+	touch $@
+
+# The floorplan and scan targets, on the block's placed DEF and the top's
+# globally placed DEF
+GFMUL_EARLY_DEF := $(GFMUL)/place.def
+MIE_EARLY_DEF   := $(MIE)/global.def
+
+.PHONY: check-floorplan
+check-floorplan: $(GFMUL_EARLY_DEF) $(MIE_EARLY_DEF) scripts/check_floorplan.tcl
+	@mkdir -p $(GFMUL)/checks $(MIE)/checks
+	LEVEL=mie_gfmul DEF=$(GFMUL_EARLY_DEF) FIGURES=$(GFMUL)/checks/floorplan.figures \
+	    openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO'; test $${PIPESTATUS[0]} -eq 0
+	LEVEL=mie DEF=$(MIE_EARLY_DEF) FIGURES=$(MIE)/checks/floorplan.figures \
+	    BLOCK_LEF=$(GFMUL)/views/mie_gfmul.lef BLOCK_FIGURES=$(GFMUL)/checks/floorplan.figures \
+	    openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO'; test $${PIPESTATUS[0]} -eq 0
+
+# ============================================================================
+# Flow for continuous integration
+# ============================================================================
+
+# The partition through placement and its views, the top through global
+# placement, and the checks of both
+.PHONY: ci-flow
+ci-flow: $(GFMUL)/checks.ok $(MIE)/checks.ok

@@ -112,19 +112,57 @@ proc scan_input_term {element} {
     return $term
 }
 
+# Removes the buffers and tie cells left driving a net that nothing reads,
+# back to the first cell that still has a reader
+proc drop_dead_drivers {net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set readers 0
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            } else {
+                incr readers
+            }
+        }
+        if {$readers || $driver eq ""} {
+            return
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {![string match BUF* $master] && ![string match TIE* $master]} {
+            return
+        }
+        set input [$cell findITerm A]
+        set next "NULL"
+        if {$input ne "NULL"} {
+            set next [$input getNet]
+        }
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
 # One chain from scan_in_port through the elements to scan_out_port. The
-# scan output port loses the constant that the netlist tied it to.
+# ports and block scan inputs lose the constants that the netlist tied them
+# to. A chain never ends on a synchroniser's first stage.
 proc stitch_scan_chain {scan_in_port scan_out_port elements} {
     set block    [ord::get_db_block]
     set input    [$block findBTerm $scan_in_port]
     set output   [$block findBTerm $scan_out_port]
     set order    [scan_order $elements [scan_location $input]]
+    if {[string match *_sync.capture* [[lindex $order end] getName]]} {
+        set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+    }
 
     set previous [port_net $scan_in_port]
     foreach element $order {
         set term [scan_input_term $element]
-        if {[$term getNet] ne "NULL"} {
+        set tied [$term getNet]
+        if {$tied ne "NULL"} {
             $term disconnect
+            drop_dead_drivers $tied
         }
         $term connect $previous
         set previous [scan_output_net $element]
@@ -133,11 +171,7 @@ proc stitch_scan_chain {scan_in_port scan_out_port elements} {
     set tied [$output getNet]
     if {$tied ne "NULL"} {
         $output disconnect
-        if {[llength [$tied getITerms]] == 1 && ![llength [$tied getBTerms]]} {
-            set tie [[lindex [$tied getITerms] 0] getInst]
-            odb::dbInst_destroy $tie
-            odb::dbNet_destroy $tied
-        }
+        drop_dead_drivers $tied
     }
     $output connect $previous
     puts "scan: $scan_in_port -> $scan_out_port through [llength $order] elements"
@@ -153,4 +187,86 @@ proc scan_flops {} {
         }
     }
     return $flops
+}
+
+# Driving output of a net, or nothing
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return $term
+        }
+    }
+    return ""
+}
+
+# Clock port that reaches an element's clock pin, back through clock gates,
+# buffers and inverters
+proc clock_port {element} {
+    set term [$element findITerm CLK]
+    if {$term eq "NULL"} {
+        set term [$element findITerm clk]
+    }
+    set net [$term getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [$driver getInst]
+        set input [$cell findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$cell findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Shares the elements out over chains of equal weight, in stripes from west
+# to east. A flop weighs one, a hardened block its own flops. A block that
+# would overfill a chain opens the next one.
+proc scan_partition {elements count block_weight} {
+    set weighted {}
+    set total 0
+    foreach element $elements {
+        set weight 1
+        if {[$element findITerm SI] eq "NULL"} {
+            set weight $block_weight
+        }
+        lappend weighted [list [lindex [scan_location $element] 0] $weight $element]
+        incr total $weight
+    }
+    set chains  {}
+    set chain   {}
+    set filled  0
+    set pending {}
+    foreach entry [lsort -integer -index 0 $weighted] {
+        lassign $entry x weight element
+        set index [llength $chains]
+        set quota [expr {round(($index + 1) * $total / double($count)) - round($index * $total / double($count))}]
+        if {$weight > 1 && $filled + $weight > $quota && $index < $count - 1} {
+            lappend pending $element
+            continue
+        }
+        lappend chain $element
+        incr filled $weight
+        if {$filled >= $quota && $index < $count - 1} {
+            lappend chains $chain
+            set chain {}
+            set filled 0
+            foreach block $pending {
+                lappend chain $block
+                incr filled $block_weight
+            }
+            set pending {}
+        }
+    }
+    lappend chains [concat $chain $pending]
+    return $chains
 }

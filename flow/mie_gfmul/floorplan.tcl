@@ -51,13 +51,15 @@ tapcell -distance 25 \
 # Power grid
 # ============================================================================
 
-# The M8 straps are the block's supply pins, on the top's M8 pitch.
+# The M8 straps are the block's supply pins, on the top's M8 pitch. Ground
+# straps at 5.4 um and every 10.8 um after keep both nets in place when the
+# block is mirrored north to south.
 set grid         block
 set grid_pins    M8
 source flow/common/rails.tcl
 
 set mesh_pitch       10.8
-add_pdn_stripe  -grid $grid -layer M8 -width 1.0 -pitch $mesh_pitch -offset 2.7
+add_pdn_stripe  -grid $grid -layer M8 -width 1.0 -pitch $mesh_pitch -offset 5.4
 add_pdn_connect -grid $grid -layers {M5 M8}
 pdngen
 
@@ -68,3 +70,4 @@ pdngen
 swap_scan_flops scan_en
 
 write_db $build/floorplan.odb
+write_def $build/floorplan.def

@@ -1,0 +1,101 @@
+# ============================================================================
+# checks.tcl  Constraint, macro and supply checks of a placed level
+# ============================================================================
+
+source flow/$::env(LEVEL)/setup.tcl
+
+read_db $build/$::env(STAGE_INPUT).odb
+source flow/common/wires.tcl
+read_sdc $sdc
+estimate_parasitics -placement
+
+set folder       $build/reports/checks
+set failures     {}
+file mkdir $folder
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+# Every endpoint timed, every input and output with a delay, no loop
+check_setup -verbose > $folder/check_setup.txt
+if {[file size $folder/check_setup.txt]} {
+    lappend failures "constraints leave gaps ($folder/check_setup.txt)"
+}
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+set block        [ord::get_db_block]
+set core         [$block getCoreArea]
+set grid         [[ord::get_db_tech] getManufacturingGrid]
+set macros       {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+foreach macro $macros {
+    set name [$macro getName]
+    set box  [$macro getBBox]
+    if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend failures "$name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend failures "$name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        lappend failures "$name is off the manufacturing grid"
+    }
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {$other ne $macro && [string compare $name [$other getName]] < 0 &&
+            [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+            [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            lappend failures "$name overlaps [$other getName]"
+        }
+    }
+}
+
+# ============================================================================
+# Supplies
+# ============================================================================
+
+# Every supply pin on a net of its kind, and each supply net one connected
+# grid
+set open_pins 0
+foreach inst [$block getInsts] {
+    foreach term [$inst getITerms] {
+        set type [[$term getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            incr open_pins
+        }
+    }
+}
+if {$open_pins} {
+    lappend failures "$open_pins supply pins without a supply net of their kind"
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -error_file $folder/grid_$net.rpt} message]} {
+        lappend failures "$net grid: $message"
+    }
+}
+
+# ============================================================================
+# Verdict
+# ============================================================================
+
+set verdict [open $folder/verdict.txt w]
+foreach failure $failures {
+    puts "checks: FAIL $failure"
+    puts $verdict "FAIL $failure"
+}
+close $verdict
+if {[llength $failures]} {
+    exit 1
+}
+puts "checks: $top passed ([llength $macros] macros)"

@@ -1,0 +1,290 @@
+# ============================================================================
+# floorplan.tcl  Top outline, macros, keep-out, pins, taps and grid
+# ============================================================================
+
+source flow/mie/setup.tcl
+source flow/common/lefs.tcl
+source flow/common/pins.tcl
+source flow/common/scan.tcl
+
+read_verilog $build/synth/mie.v
+link_design $top
+read_sdc $sdc
+
+# Lower multiple of a pitch, for macro origins on the routing tracks
+proc snap {value pitch} {
+    expr {floor($value / $pitch + 1e-9) * $pitch}
+}
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# 2:1 at 44% utilisation over all levels with the SRAMs, from the trial
+# placement of both levels, with 1% kept for the RTL until it freezes.
+set core_width       254.88
+set core_height      127.44
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $core_width $core_height] \
+    -core_area [list 0 0 $core_width $core_height]
+source $platform/openRoad/make_tracks.tcl
+source flow/common/wires.tcl
+
+set block_db     [ord::get_db_block]
+set track        0.432
+
+# ============================================================================
+# Monitor keep-out
+# ============================================================================
+
+# The process and voltage monitor: 14 um square with a 2 um halo, centred at
+# 60% of the width and 25% of the height. No cells, and no M1-M3 wires.
+set monitor_x        [expr {0.60 * $core_width}]
+set monitor_y        [expr {0.25 * $core_height}]
+set monitor_reach    [expr {14.0 / 2 + 2.0}]
+set keep_out [list [expr {$monitor_x - $monitor_reach}] [expr {$monitor_y - $monitor_reach}] \
+                   [expr {$monitor_x + $monitor_reach}] [expr {$monitor_y + $monitor_reach}]]
+create_blockage -region $keep_out
+
+# Rows stop at the keep-out, so that no tap or end cap lands inside it.
+set keep_out_dbu [lmap value $keep_out { ord::microns_to_dbu $value }]
+foreach row [$block_db getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [lindex $keep_out_dbu 1] || [$box yMin] >= [lindex $keep_out_dbu 3]} continue
+    set site    [$row getSite]
+    set spacing [$row getSpacing]
+    set name    [$row getName]
+    lassign [$row getOrigin] origin_x origin_y
+    set orient  [$row getOrient]
+    set west_sites [expr {([lindex $keep_out_dbu 0] - $origin_x) / $spacing}]
+    set east_start [expr {$origin_x + (([lindex $keep_out_dbu 2] - $origin_x + $spacing - 1) / $spacing) * $spacing}]
+    set east_sites [expr {([$box xMax] - $east_start) / $spacing}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block_db ${name}_west $site $origin_x  $origin_y $orient HORIZONTAL $west_sites $spacing
+    odb::dbRow_create $block_db ${name}_east $site $east_start $origin_y $orient HORIZONTAL $east_sites $spacing
+}
+foreach layer {M1 M2 M3} {
+    odb::dbObstruction_create $block_db [[ord::get_db_tech] findLayer $layer] \
+        {*}[lmap value $keep_out { ord::microns_to_dbu $value }]
+}
+
+# ============================================================================
+# Multiplier row
+# ============================================================================
+
+# The blocks stand in word order above the 16.2 um south strip, with the
+# position multiplier after the second lane and the monitor in the 18 um gap
+# east of it. The position multiplier is mirrored north to south, so that
+# the product h and the power P_j enter from the combiner and the key-power
+# SRAM to its north, and W leaves south.
+set block_y          16.2
+set block_width      32.4
+set block_channel    5.4
+set lanes            {}
+set posmul           ""
+foreach inst [$block_db getInsts] {
+    if {[[$inst getMaster] getName] ne "mie_gfmul"} continue
+    if {[regexp {g_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> index]} {
+        lappend lanes [list $index [$inst getName]]
+    } else {
+        set posmul [$inst getName]
+    }
+}
+set lanes [lmap pair [lsort -integer -index 0 $lanes] { lindex $pair 1 }]
+set west_row [concat [lrange $lanes 0 1] [list $posmul]]
+set east_row [lrange $lanes 2 end]
+
+set x [snap [expr {[lindex $keep_out 0] - $block_width}] $track]
+foreach unit [lreverse $west_row] {
+    set orient [expr {$unit eq $posmul ? "MX" : "R0"}]
+    place_macro -macro_name $unit -location [list $x $block_y] -orientation $orient -exact
+    set x [snap [expr {$x - $block_channel - $block_width}] $track]
+}
+set x [expr {[snap [lindex $keep_out 2] $track] + $track}]
+foreach unit $east_row {
+    place_macro -macro_name $unit -location [list $x $block_y] -orientation R0 -exact
+    set x [expr {[snap [expr {$x + $block_width + $block_channel}] $track] + $track}]
+}
+set row_west [ord::dbu_to_microns [[[$block_db findInst [lindex $west_row 0]] getBBox] xMin]]
+set row_east [ord::dbu_to_microns [[[$block_db findInst [lindex $east_row end]] getBBox] xMax]]
+
+# ============================================================================
+# SRAM clusters
+# ============================================================================
+
+# Write-direction SRAMs at the north-west, read-direction at the north-east
+# as its mirror image. Each pair stands MY then R0, so that the left-edge M4
+# pins of both face the channel between them; the tag faces its own channel.
+set sram_top         [expr {$core_height - 2.16}]
+set back_gap         1.0
+set tag_channel      6.0
+
+# Channel between the two SRAMs of a pair, for the pins of both: the
+# register files bring 211 pins each, the map SRAMs 139.
+set pair_channel     [dict create map 7.0 acc 8.0 bitmap 8.0]
+
+# Role of an SRAM from its place in the hierarchy
+proc sram_role {name} {
+    foreach role {map acc bitmap tag pow} {
+        if {[string match "*u_$role.u_macro" $name]} {
+            return $role
+        }
+    }
+    error "no role for SRAM $name"
+}
+
+set clusters {}
+foreach inst [$block_db getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $sram_masters} continue
+    set name [$inst getName]
+    set role [sram_role $name]
+    if {$role eq "pow"} {
+        set power_sram $name
+        continue
+    }
+    regexp {g_dir(?:ection)?\\?\[([01])\\?\]} $name -> direction
+    set half 0
+    regexp {g_half\\?\[([01])\\?\]} $name -> half
+    dict set clusters $direction $role $half $name
+}
+
+# Places one cluster's macros outwards from the edge at x = start. Along the
+# row a pair is half 0 then half 1 (write) or half 1 then half 0 (read), so
+# the read cluster is the write cluster's mirror.
+proc place_cluster {cluster start step} {
+    global sram_top pair_channel back_gap tag_channel track
+    set x $start
+    foreach role {map acc bitmap} {
+        set first  [dict get $cluster $role [expr {$step > 0 ? 0 : 1}]]
+        set second [dict get $cluster $role [expr {$step > 0 ? 1 : 0}]]
+        set master [[[ord::get_db_block] findInst $first] getMaster]
+        set width  [ord::dbu_to_microns [$master getWidth]]
+        set height [ord::dbu_to_microns [$master getHeight]]
+        set y      [snap [expr {$sram_top - $height}] 0.048]
+        if {$step > 0} {
+            set west_x $x
+            set east_x [snap [expr {$x + $width + [dict get $pair_channel $role]}] $track]
+            set x      [expr {$east_x + $width + $back_gap}]
+        } else {
+            set east_x [snap [expr {$x - $width}] $track]
+            set west_x [snap [expr {$east_x - [dict get $pair_channel $role] - $width}] $track]
+            set x      [expr {$west_x - $back_gap}]
+        }
+        place_macro -macro_name $first  -location [list $west_x $y] -orientation MY -exact
+        place_macro -macro_name $second -location [list $east_x $y] -orientation R0 -exact
+    }
+    set tag    [dict get $cluster tag 0]
+    set master [[[ord::get_db_block] findInst $tag] getMaster]
+    set width  [ord::dbu_to_microns [$master getWidth]]
+    set y      [snap [expr {$sram_top - [ord::dbu_to_microns [$master getHeight]]}] 0.048]
+    if {$step > 0} {
+        place_macro -macro_name $tag -location [list [snap [expr {$x + $tag_channel - $back_gap}] $track] $y] -orientation R0 -exact
+    } else {
+        place_macro -macro_name $tag -location [list [snap [expr {$x - $tag_channel + $back_gap - $width}] $track] $y] -orientation MY -exact
+    }
+}
+
+place_cluster [dict get $clusters 0] 2.16 1
+place_cluster [dict get $clusters 1] [expr {$core_width - 2.16}] -1
+
+# The key-power SRAM stands in the middle of the north band, over the
+# position multiplier, with its pins facing west.
+set master [[$block_db findInst $power_sram] getMaster]
+set power_x [snap [expr {$core_width / 2 - [ord::dbu_to_microns [$master getWidth]] / 2}] $track]
+set power_y [snap [expr {$sram_top - [ord::dbu_to_microns [$master getHeight]]}] 0.048]
+place_macro -macro_name $power_sram -location [list $power_x $power_y] -orientation R0 -exact
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# South: stream controls and addresses at the west end; the data words
+# under the lane row, word by word, each word's bits of both streams
+# interleaved.
+set stream_controls {}
+foreach stream {wrd rdd} {
+    foreach signal {valid ready last key_id partial} {
+        if {[llength [get_ports -quiet ${stream}_$signal]]} {
+            lappend stream_controls ${stream}_$signal
+        }
+    }
+    set stream_controls [concat $stream_controls [bus_bits ${stream}_addr]]
+}
+place_edge_pins south $stream_controls 2.0 [expr {$row_west - 2.0}]
+
+set write_data   [bus_bits wrd_data]
+set read_data    [bus_bits rdd_data]
+set word_span    [expr {($row_east - $row_west) / 4.0}]
+for {set word 0} {$word < 4} {incr word} {
+    set bits [interleave [lrange $write_data [expr {64 * $word}] [expr {64 * $word + 63}]] \
+                         [lrange $read_data  [expr {64 * $word}] [expr {64 * $word + 63}]]]
+    set from [expr {$row_west + $word * $word_span}]
+    place_edge_pins south $bits $from [expr {$from + $word_span}]
+}
+
+# West: pads, low, beside the pad FIFOs at the west end of the south strip
+set pads [concat pad_valid [bus_bits pad_ready] pad_dir [bus_bits pad_addr] [bus_bits pad_data]]
+place_edge_pins west $pads 1.0 31.0
+
+# North: write results, verify results and expected MACs, over the middle
+set results {}
+foreach group {mac vfy exp} {
+    foreach port [lsort -dictionary [lmap port [get_ports ${group}_*] { get_full_name $port }]] {
+        lappend results $port
+    }
+}
+place_edge_pins north $results [expr {$core_width / 2 - 50.0}] [expr {$core_width / 2 + 50.0}]
+
+# East: scan, test, clocks, resets and APB3
+set scan [interleave [bus_bits scan_in] [bus_bits scan_out]]
+set east [concat $scan scan_en test_mode core_rst_n core_clk mgmt_clk mgmt_rst_n]
+foreach port [lsort -dictionary [lmap port [get_ports apb_*] { get_full_name $port }]] {
+    lappend east $port
+}
+place_edge_pins east $east 2.0 86.0
+
+# ============================================================================
+# Taps
+# ============================================================================
+
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master  TAPCELL_ASAP7_75t_L \
+    -halo_width_x   1.0 \
+    -halo_width_y   1.0
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+# M8 straps on 10.8 um, ground first at 10.8 um, which meets the ground
+# straps of the partitions at 16.2 + 5.4 um; M9 straps across them are the
+# top's supply pins, which the chip feeds at both ends.
+set grid         core
+set grid_pins    M9
+source flow/common/rails.tcl
+
+set mesh_pitch       10.8
+add_pdn_stripe  -grid $grid -layer M8 -width 1.6 -pitch $mesh_pitch -offset 10.8
+add_pdn_stripe  -grid $grid -layer M9 -width 1.6 -pitch $mesh_pitch -offset 5.4
+add_pdn_connect -grid $grid -layers {M5 M8}
+add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM supply pins are M4 stripes, joined by the M5 straps over them.
+define_pdn_grid -macro -name sram_grid -voltage_domains CORE -cells {fakeram.* fakeregfile.*}
+add_pdn_connect -grid sram_grid -layers {M4 M5}
+
+# Partition supply pins are M8 straps, crossed by the M9 straps.
+define_pdn_grid -macro -name partition_grid -voltage_domains CORE -cells mie_gfmul
+add_pdn_connect -grid partition_grid -layers {M8 M9} -cut_pitch 0.114
+pdngen
+
+# ============================================================================
+# Scan flops
+# ============================================================================
+
+swap_scan_flops scan_en
+
+write_db $build/floorplan.odb
+write_def $build/floorplan.def

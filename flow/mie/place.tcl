@@ -1,0 +1,28 @@
+# ============================================================================
+# place.tcl  Top repair and legal placement
+# ============================================================================
+
+source flow/mie/setup.tcl
+source flow/common/report.tcl
+
+read_db $build/global.odb
+source flow/common/wires.tcl
+read_sdc $sdc
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage place
+
+# Congestion read from global routes
+global_route -allow_congestion -congestion_report_file $build/reports/place/congestion.rpt
+estimate_parasitics -global_routing
+report_stage place_groute
+
+write_db $build/place.odb
+write_def $build/place.def
+write_verilog $build/place.v

@@ -1,0 +1,21 @@
+# ============================================================================
+# setup.tcl  Top level: names, paths and views
+# ============================================================================
+
+set top          mie
+set build        build/mie
+set sdc          constraints/mie_func.sdc
+set sram_masters {fakeram_256x64 fakeregfile_128x64 fakeram7_256x34 fakeram7_128x64}
+set block_views  build/mie_gfmul/views
+
+set macro_lefs   [list $block_views/mie_gfmul.lef]
+set macro_libs   {}
+foreach sram $sram_masters {
+    lappend macro_lefs $::env(FLOW_HOME)/platforms/asap7/lef/$sram.lef
+    lappend macro_libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$sram.lib
+}
+
+source flow/common/setup.tcl
+
+# The partition's view of the corner in use
+read_liberty $block_views/mie_gfmul_$corner.lib
