@@ -1,0 +1,30 @@
+# ============================================================================
+# layout_image.tcl  PNG picture of a placed DEF
+# ============================================================================
+# QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl,
+# with DEF, IMAGE and, for the top, BLOCK_LEF set.
+
+set platform     $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach sram {fakeram_256x64 fakeregfile_128x64 fakeram7_256x34 fakeram7_128x64} {
+    read_lef $platform/lef/$sram.lef
+}
+if {[info exists ::env(BLOCK_LEF)]} {
+    read_lef $::env(BLOCK_LEF)
+}
+read_def $::env(DEF)
+
+# Cells, macros, pins and the monitor blockage; the supply mesh would hide
+# the placement, so only M1-M5 stay visible.
+set hidden {}
+foreach layer {M6 M7 M8 M9 V5 V6 V7 V8} {
+    lappend hidden -display_option [list Layers/$layer false]
+}
+lappend hidden -display_option {Nets/Power false} -display_option {Nets/Ground false}
+
+# About a thousand pixels across the die
+set die [[ord::get_db_block] getDieArea]
+set resolution [expr {[ord::dbu_to_microns [$die dx]] / 1000.0}]
+save_image -resolution $resolution {*}$hidden $::env(IMAGE)
