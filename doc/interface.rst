@@ -251,7 +251,7 @@ changes no port. The table lists every port in header order.
      - in
      - 12
      - mgmt
-     - Byte address, decoded on bits [11:2]
+     - Byte address of a 32-bit register
    * - apb_pwdata
      - in
      - 32
@@ -305,7 +305,7 @@ A transfer takes place at a rising clock edge at which both valid and ready are
 mac_ready and vfy_ready, which act in the cycle in which they are sampled.
 
 No ready output is 1 while the reset of its clock domain is asserted, from the
-moment of assertion. The outputs mac_valid and vfy_valid are 0 from the third
+moment of assertion. The outputs mac_valid and vfy_valid are 0 from the fourth
 core_clk edge after core_rst_n asserts. A result transferred before that edge
 is a real result.
 
@@ -373,9 +373,9 @@ fail with status pad until the streams are realigned by a disable and enable
 
 The exp\_ port carries line MACs (exp_kind = 0) and chunk MACs (exp_kind = 1)
 in one stream. Inside, entries are steered by kind into a line queue and a
-chunk queue, and a transfer takes place only when the queue of the offered kind
-has room. A chunk MAC waiting for the read context pipeline therefore holds back
-the entries behind it at the port, and never the line queue.
+chunk queue, and exp_ready is 1 only when both queues have room. A chunk MAC
+waiting for the read context pipeline therefore holds back the entries behind it
+at the port, and never the line queue.
 
 Every fine read line consumes exactly one expected line MAC, in read line order,
 malformed lines and lines with status key included. Coarse read lines and write
@@ -479,19 +479,19 @@ completed context frees its slot, and the next operation of that chunk opens a
 new context. The write and read contexts of one chunk are independent.
 
 Each direction's context pipeline takes one operation every second core_clk
-cycle, behind a queue of two entries. An operation is a coarse line, an expected
-chunk MAC, a map write check (section 12) or a sweep step. When an operation
-other than a line waits and the queue is full, that direction's next line is
-held at the arbiter.
+cycle, behind a queue of two entries. An operation is a coarse line, a partial
+write close, an expected chunk MAC, a map write check (section 12) or a sweep
+step. While an operation other than a line waits to enter the queue, that
+direction's line starts are held for one line slot in every eight cycles.
 
 The sweep steps through slots 0, 1, ... 255, 0, ... in both directions at once,
-one slot every SWEEP_INTERVAL core_clk cycles, and does nothing while
-SWEEP_INTERVAL = 0. A 4-bit epoch counts the wraps from slot 255 to slot 0, and
+and does nothing while SWEEP_INTERVAL = 0. A step is issued SWEEP_INTERVAL
+core_clk cycles after both directions took the previous one. A 4-bit epoch counts the wraps from slot 255 to slot 0, and
 a context records the epoch in which it opened. A sweep step closes a context
 when (epoch now − epoch at open) mod 16 is at least SWEEP_AGE, with a SWEEP_AGE
 of 0 taken as 1. A context with age setting A and interval I is therefore
 closed between (A − 1)·256·I and (A + 1)·256·I cycles after it opened, plus the
-queueing of the sweep step. Slot pointer and epoch are cleared by core reset,
+time the steps wait for the context queues. Slot pointer and epoch are cleared by core reset,
 and the sweep runs whether or not the engine is enabled.
 
 10 Results
@@ -544,10 +544,18 @@ the status codes, which are the same on both ports.
 A line result has kind 0 and the line's address. A chunk result has kind 1 and
 address {chunk, 6'b0}. mac_data is 0 unless the status is ok.
 
-Within one direction, results of the same kind and address leave in the order
-of the lines or operations that caused them. Any other two results may leave in
-either order, so line results and chunk results interleave freely. A testbench
-should match results per direction, kind and address.
+Results of one direction form two ordered groups. The context group holds every
+chunk result and the line results conflict and duplicate of coarse lines, and
+leaves in the order of the context operations. The line group holds every other
+line result and leaves in line order. The two groups interleave freely, and the
+context group is taken first when both have a result waiting.
+
+Each opened context ends with exactly one chunk result ok, mismatch or
+incomplete. Each expected chunk MAC is answered by exactly one chunk result,
+either its own key, conflict or duplicate, or the result of the context that it
+was merged into. A conflict or duplicate answer has the same kind and address
+as the later result of the open context, so a testbench counts chunk results
+per address rather than matching them by address alone.
 
 Without contention a line result is valid at most 7 cycles after the line's
 last beat is accepted, counting the cycle of that transfer as cycle 0. A chunk
@@ -687,7 +695,8 @@ Position powers are kept through a core reset. Powers cannot be read.
 
 An access ends with PSLVERR, and with no effect, in these cases:
 
-- an address that the table does not list (read data 0),
+- an address that the table does not list, or that is not a multiple of 4
+  (read data 0),
 - a MAP_CLASS write refused because of an open context,
 - a KEY_DATA_HI write with TABLE = 0 and INDEX above 7,
 - an access interrupted by either reset, or made while the core is in reset
@@ -695,10 +704,11 @@ An access ends with PSLVERR, and with no effect, in these cases:
 
 Writes to ID and STATUS are ignored and end without PSLVERR.
 
-An access has wait states while it crosses into the core clock. Every access
-completes within 20 mgmt_clk cycles from its setup phase, provided that
-mac_ready and vfy_ready are not held at 0, because map writes wait for the
-context pipelines.
+An access has wait states while it crosses into the core clock. A register
+access completes within 9 mgmt_clk cycles from its setup phase. A MAP_CLASS or
+KEY_DATA_HI access takes longer by the core cycles that the map or the power
+store needs, and completes within 20 mgmt_clk cycles. An access that ends with
+PSLVERR at once takes 3 mgmt_clk cycles.
 
 13 Enable and disable
 =====================
@@ -714,9 +724,11 @@ transferred after STATUS.ENABLED reads 1 is taken as the first beat of a line.
 
 When CTRL.ENABLE is cleared during traffic, a line whose first beat was
 transferred while enabled is taken in full and processed with its own pad and
-expected line MAC. Beats of later lines, and pads and expected MACs that no
-accepted line is waiting for, are discarded. Open contexts stay open until they
-complete or the sweep closes them.
+expected line MAC. Beats of later lines and expected chunk MACs are discarded.
+Pads of a direction, including those already held, are discarded unless a line
+of that direction is waiting for one. Expected line MACs are discarded unless a
+read line is in flight or waiting. Open contexts stay open until they complete
+or the sweep closes them.
 
 14 Resets
 =========
@@ -752,10 +764,10 @@ Specification, section 8). The table gives the effect of each reset.
        further effect. The bridge is cleared on both sides.
 
 An APB write interrupted by either reset may or may not have changed its own
-register, map word or power, and software rewrites it. An access that starts in
-the first four mgmt_clk cycles after core_rst_n rises may end with PSLVERR and
-no effect, and every later access completes normally. An access that starts
-after mgmt_rst_n rises completes normally. When both resets are asserted
+register, map word or power, and software rewrites it. An access whose setup
+phase starts within five mgmt_clk cycles after either reset rises may end with
+PSLVERR and no effect, and every later access completes normally. An access is
+never run twice. When both resets are asserted
 together, both columns apply. Functional flip-flops see reset assertion and
 release on one core_clk edge, so the map and position-power SRAMs never see a
 partial reset.
@@ -777,9 +789,10 @@ requests meet on one address or resource.
    * - Write and read lines of one chunk
      - Independent contexts. Their results may leave in either order.
    * - A write line already merged into its open context
-     - Line result duplicate, then the context closes with chunk result
-       incomplete. The two results may leave in either order, and the next
-       write line of that chunk opens a new context.
+     - Line result duplicate, then chunk result incomplete, in this order. The
+       duplicate is merged nowhere and the next write line of that chunk opens
+       a new context, so a rewrite of part of a coarse chunk never gives a chunk
+       MAC. The memory controller rewrites whole coarse chunks.
    * - A read line already merged into its open context
      - Line result duplicate, and the context stays open.
    * - A coarse line or expected chunk MAC whose slot holds another chunk
@@ -794,8 +807,11 @@ requests meet on one address or resource.
    * - A map write to a chunk with an open context in either direction
      - PSLVERR, map unchanged.
    * - A map write to a chunk whose lines are in flight without a context
-     - Each line takes the class the map holds at its own lookup, old or new,
-       and the order is free. Software avoids this case.
+     - The refusal covers the contexts open when the write passes each
+       direction's context pipeline. A line already past its map lookup can
+       still open a context under the old class after the write ends without
+       PSLVERR, and that context ends by completion or by the sweep. Software
+       stops a chunk's lines before changing its class.
    * - A write of MAP_BASE, MAP_DEFAULT or KEY_CTRL during traffic
      - Each line or expected chunk MAC sees the old or the new value, and the
        order is free. Open contexts stay open. Software avoids this case.

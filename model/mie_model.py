@@ -204,12 +204,15 @@ class Engine:
 
     def apb_write(self, offset, data):
         """Return True when the access ends with PSLVERR."""
-        offset &= 0xFFC
         data &= 0xFFFFFFFF
+        if offset & 3:
+            return True
         if offset in (REG_ID, REG_STATUS):
             return False
         if offset == REG_CTRL:
             self.enable = data & 1
+            if not self.enable:
+                self.flush()
         elif offset == REG_MAP_BASE:
             self.map_base = data & 0xFFFFF
         elif offset == REG_MAP_DEFAULT:
@@ -241,7 +244,8 @@ class Engine:
 
     def apb_read(self, offset):
         """Return (data, pslverr)."""
-        offset &= 0xFFC
+        if offset & 3:
+            return 0, True
         values = {
             REG_ID: ID_BASE,
             REG_CTRL: self.enable,
@@ -274,6 +278,14 @@ class Engine:
         else:
             self.position[(slot, index)] = value
         return False
+
+    def flush(self):
+        # Held pads and expected line MACs that no accepted line waits for are dropped.
+        for direction in (WRITE, READ):
+            while len(self.pads[direction]) > len(self.lines[direction]):
+                self.pads[direction].pop()
+        if not self.lines[READ]:
+            self.expected_lines.clear()
 
     def idle(self):
         held = any(self.lines) or any(self.pads) or self.expected_lines
@@ -315,7 +327,7 @@ class Engine:
         self.line(READ, addr, words, key_id, False, beats)
 
     def pad(self, direction, addr, data):
-        if not self.enable and len(self.pads[direction]) >= len(self.lines[direction]):
+        if not self.enable and not self.lines[direction]:
             return
         self.pads[direction].append((addr & ((1 << 40) - 1), data & MASK64))
         self.process(direction)
@@ -324,8 +336,7 @@ class Engine:
         addr &= (1 << 40) - 1
         data &= MASK64
         if kind == LINE:
-            waiting = sum(1 for entry in self.lines[READ] if entry.fine)
-            if not self.enable and len(self.expected_lines) >= waiting:
+            if not self.enable and not self.lines[READ]:
                 return
             self.expected_lines.append((addr, data))
             self.process(READ)

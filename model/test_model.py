@@ -283,6 +283,8 @@ def test_registers():
     assert unit.apb_read(m.REG_ID) == (0x4D494501, False)
     assert unit.apb_read(m.REG_STATUS) == (2, False)
     assert unit.apb_read(0x00C) == (0, True)
+    assert unit.apb_read(0x006) == (0, True)
+    assert unit.apb_write(0x005, 1) is True
     assert unit.apb_write(0x038, 1) is True
     assert unit.apb_write(m.REG_ID, 0) is False
     assert unit.apb_write(m.REG_KEY_INDEX, 8) is False
@@ -302,6 +304,20 @@ def test_disabled_discards_and_realigns():
     unit.apb_write(m.REG_CTRL, 1)
     send(unit, m.WRITE, address(1, 2))
     assert unit.take_results()[0].status == m.OK
+
+
+def test_disable_keeps_pads_of_waiting_lines():
+    unit = engine()
+    unit.write_line(address(1, 1), words_of(1))
+    unit.pad(m.WRITE, address(9, 9), 0)
+    unit.apb_write(m.REG_CTRL, 1)
+    assert unit.take_results()[0].status == m.PAD
+    unit.write_line(address(1, 2), words_of(2))
+    unit.apb_write(m.REG_CTRL, 0)
+    unit.pad(m.WRITE, address(1, 2), pad_of(m.WRITE, address(1, 2)))
+    unit.pad(m.WRITE, address(1, 3), 0)
+    assert [r.status for r in unit.take_results()] == [m.OK]
+    assert unit.idle()
 
 
 def test_core_reset_keeps_map_and_positions():
