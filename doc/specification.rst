@@ -1,0 +1,764 @@
+==============================
+Harborage-MIE Specification
+==============================
+
+1 Design
+========
+
+Harborage-MIE is the memory-integrity MAC engine of one HBM3 pseudo-channel.
+Write lines get a MAC, and read lines are checked against the MAC that the
+memory controller fetched with them. The MAC is a Carter-Wegman MAC over
+GF(2^64), with products carry-less and reduced by x^64 + x^4 + x^3 + x + 1.
+
+A 64-byte line is eight 64-bit words w0 to w7. Its hash is
+h = w0·K^1 + ... + w7·K^8 over the word powers of the domain key K. A line of a
+fine chunk, and every partial write, gets the 56-bit line MAC
+h[55:0] XOR pad[55:0], where the pad is a one-time pad from the AES engine. A
+4 KB chunk of 64 lines that the granularity map marks coarse gets one 64-bit
+chunk MAC, the XOR over its lines j of h·P\ :sub:`j` XOR pad, with position
+powers P\ :sub:`j` = K^(8j). Because XOR is commutative the lines of a chunk may
+arrive in any order. A coarse read chunk is checked by also XORing the
+expected chunk MAC into the sum and testing the result for zero.
+
+Coarse chunks are tracked in contexts, 256 per direction, each holding an
+accumulator, a bitmap of the lines present and a tag. A context completes when
+all 64 lines are present (and, for a read, the expected chunk MAC), and it is
+closed early by a partial write, by a duplicate write line or by a background
+sweep. Every outcome leaves the engine as a result with a status code. The
+ports, registers, status codes and the outcome of every case are specified in
+the Harborage-MIE Interface, which this document does not repeat.
+
+Two revisions are delivered. The base is signed off first. The final revision
+adds live key rotation (section 14) on the base's outline, pins, macro
+positions and power grid.
+
+2 Units
+=======
+
+The design has two levels. The hardened partition ``mie_gfmul`` is a pipelined
+64x64 carry-less multiply with reduction, placed once for each hash lane and
+once as the position multiplier. The top level ``mie`` holds everything else.
+The table lists the units with their instance names and the plan's cell
+estimates, which are estimates only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 12 34 12
+
+   * - Unit
+     - Instance
+     - Module
+     - Function
+     - Estimate (cells)
+   * - Ingress
+     - ``u_ingress``
+     - mie_ingress
+     - Skid buffers, line round robin, gearbox, malformed-line drop, pad FIFOs
+     - 3,000
+   * - Hash lanes
+     - ``g_lane[k].u_lane``
+     - mie_gfmul
+     - Word times word power, LANES copies
+     - 8,500 each
+   * - Word powers
+     - ``u_keys``
+     - mie_keys
+     - K^1 to K^8 in flip-flops, lane select per phase, position-power port
+     - 1,500
+   * - Line combiner
+     - ``u_combine``
+     - mie_combine
+     - XOR of lane products into h, line status by precedence
+     - 800
+   * - Position multiplier
+     - ``u_posmul``
+     - mie_gfmul
+     - W = h·P\ :sub:`j`
+     - 8,500
+   * - Context manager
+     - ``u_context``
+     - mie_context
+     - Both directions' context pipelines, sweep, map-write check
+     - 4,500
+   * - Granularity map
+     - ``u_map``
+     - mie_map
+     - Lookup per line, read-modify-write of both copies
+     - 600
+   * - Output formatter
+     - ``u_format``
+     - mie_format
+     - Expected-MAC queues, result queues and credit, output registers
+     - 2,500
+   * - Registers and APB bridge
+     - ``u_regs``, ``u_apb``
+     - mie_regs, mie_apb
+     - Register file, key and map requests, APB3 slave and four-phase crossing
+       into the core clock
+     - 1,500
+
+Wrappers keep the technology out of the units: ``mie_clock_gate`` (ICG cell),
+``mie_sync`` (two-stage synchroniser), ``mie_reset_sync`` and
+``mie_sram_map``, ``mie_sram_acc``, ``mie_sram_tag`` and ``mie_sram_pow``.
+
+The sizing parameter LANES is 3 or 4. Four lanes take one 256-bit beat each
+cycle, and three lanes take a line in three phases through the gearbox. The
+plan's estimates give about 48,500 cells with three lanes and 57,000 with four,
+against 48,000 at synthesis over all levels, so the design is built with three
+lanes. Four lanes remain a supported configuration of the RTL.
+
+3 Pipeline
+==========
+
+Cycle 0 is the cycle in which a line's last beat is accepted at its port, and
+edge n ends cycle n − 1. The line's pad is in its FIFO, the other stream is idle
+and the result port is ready. The table lists the registers loaded at each edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Edge
+     - LANES = 4
+     - LANES = 3
+   * - 0
+     - Skid entry of the first beat
+     - Skid entry of the first beat
+   * - 1
+     - Skid entry of the last beat, line descriptor, lane inputs of phase 0
+       (words 0 to 3), map SRAM address
+     - Skid entry of the last beat, line descriptor, lane inputs of phase 0
+       (words 0 to 2), map SRAM address
+   * - 2
+     - Lane inputs of phase 1 (words 4 to 7), partial products of phase 0,
+       class register
+     - Lane inputs of phase 1 (words 3 to 5), partial products of phase 0,
+       class register
+   * - 3
+     - Classification stage (status, class, merge, close and expected flags),
+       lane products of phase 0, partial products of phase 1
+     - Lane inputs of phase 2 (words 6 and 7), lane products of phase 0,
+       partial products of phase 1
+   * - 4
+     - Lane products of phase 1, result-stage descriptor, position-power SRAM
+       address {key_id, j}
+     - Classification stage, lane products of phase 1, partial products of
+       phase 2
+   * - 5
+     - Line result output register, context queue, position multiplier input
+     - Lane products of phase 2, result-stage descriptor, position-power SRAM
+       address
+   * - 6
+     - Context SRAM reads (tag, accumulator, bitmap)
+     - Line result output register, context queue, position multiplier input
+   * - 7
+     - Position multiplier partial products, tag write
+     - Context SRAM reads
+   * - 8
+     - Merge, bitmap update and completion into the chunk-result queue, store
+       registers, slot valid bits
+     - Position multiplier partial products, tag write
+   * - 9
+     - Chunk result output register, accumulator and bitmap SRAM write
+     - Merge, bitmap update and completion into the chunk-result queue, store
+       registers, slot valid bits
+   * - 10
+     -
+     - Chunk result output register, accumulator and bitmap SRAM write
+
+The line hash h is the XOR of the lane products in the result stage and has no
+register of its own. The line MAC is formed in the same stage, and the pad is
+popped there. The pad address, key_id and a short line are checked at line
+start, and a long line in the second phase. A line with status key or a
+malformed line is never presented to the lanes, and a pad-mismatched line is
+hashed and its hash dropped. The expected line MAC of a fine read is compared
+when the result moves into the output register.
+
+The context pipeline of each direction has three stages. Stage A issues the
+reads of the tag, accumulator and bitmap. Stage B compares the tag with the
+slot's valid bit, writes the tag when the operation opens a context or records
+an expected chunk MAC, tests bit j and the sweep age, and predicts a full bitmap.
+Stage C selects the bypass, merges W and the pad into the accumulator, updates
+the bitmap, decides completion and writes the result. Store registers write the
+accumulator and bitmap memories in the cycle after stage C and serve as the
+bypass whenever they hold the slot that is read, which covers a read of the
+same slot one or two cycles after the write.
+
+4 Contexts
+==========
+
+4.1 Slots and tags
+------------------
+
+A chunk's slot is the XOR fold of its 34-bit chunk number to 8 bits, so that
+buffers aligned to large powers of two spread over every slot. The tag word is
+34 bits: chunk bits [33:8] (26), the expected-MAC-received bit, the key slot,
+the 4-bit open epoch and two spare bits at zero. Chunk bits [7:0] follow from
+the slot and the fold, so the tag holds the whole chunk number. The per-slot
+valid bits are flip-flops cleared by core reset. The accumulator and bitmap of
+a slot are 64 bits each, in two 128x64 memories per direction for slots 0 to
+127 and 128 to 255.
+
+4.2 Queue, issue and line hold
+------------------------------
+
+Each direction's pipeline issues one operation every second cycle from a queue
+of two entries. Line operations are pushed in the result stage and never wait
+for space. Another operation enters only if the queue would otherwise be empty
+after this cycle's issue and push, in the priority map-write check, expected
+chunk MAC, sweep step. While such an operation waits, that direction's line
+starts are held for one line slot in every eight cycles, and the hold is
+registered. With lines at most every second cycle this keeps the queue at two
+entries or fewer.
+
+4.3 Result queues and credit
+----------------------------
+
+Each direction has a line-result queue and a chunk-result queue. Every line
+start reserves one entry in each, and every non-line operation reserves a
+chunk-result entry when it enters the context queue. A line starts only when
+both queues have room for everything already reserved, so with the result port
+stalled every result in the pipeline has an entry and the streams stop. The
+table gives the depths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 32
+
+   * - Queue (per direction)
+     - LANES = 4
+     - LANES = 3
+     - Sized by
+   * - Line result
+     - 3
+     - 2
+     - Reservation from line start to the result stage
+   * - Chunk result
+     - 4
+     - 4
+     - Reservation from line start to stage C
+   * - Contribution (pad, then pad XOR W)
+     - 3
+     - 2
+     - Result stage to stage C
+   * - Context operations
+     - 2
+     - 2
+     - One operation every second cycle
+   * - Pad FIFO
+     - 3
+     - 3
+     - Pads of the lines from start to the result stage
+   * - Expected line MACs (read only)
+     - 3
+     - 2
+     - Fine reads in flight
+   * - Expected chunk MACs (read only)
+     - 2
+     - 2
+     - One in the pipeline, one waiting
+
+4.4 Sweep
+---------
+
+A shared timer counts SWEEP_INTERVAL cycles and then requests a step for slot s
+in both directions. When both have taken it, s advances, the 4-bit epoch
+advances as s wraps from 255 to 0, and the timer starts again. A step closes a
+valid context whose age in epochs, taken mod 16, is at least SWEEP_AGE (0 taken
+as 1), and rebuilds its address from the tag and the fold. With an age of A and
+an interval of I a context is closed between (A − 1)·256·I and (A + 1)·256·I
+cycles after it opened, plus the waits of the steps. SWEEP_AGE is at most 15, so
+the age never wraps before the sweep closes a context. The sweep runs whether or
+not the engine is enabled.
+
+4.5 Protocol decisions
+----------------------
+
+The context protocol was model-checked before the context RTL was written. The
+message model has two chunks folding to one slot, two lines per chunk, one-bit
+line data, both directions, one operation in flight per direction between the
+map lookup and the context, a sweep age of one, and at most two unanswered
+expected chunk MACs per chunk. It checks that a slot is held exactly when that
+chunk's context is open, one closing result per opened context, a write chunk
+MAC ok only over the memory's contents, a verify ok only when the merged lines
+equal the expected MAC, that no pipeline receives a message its state does not
+expect, and that every context can close. It passes with 9,949,904 states in
+120 s on four threads (``make model``). It leaves out the 4-bit epoch wrap,
+which no sequence of two queued operations reaches, and the data width beyond
+one bit. The findings below stand in the design and in the Harborage-MIE
+Interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Item
+     - Finding or decision
+     - Bench case
+   * - C1
+     - With a duplicate write line left open, a later line completes the chunk
+       with a MAC over stale data. The duplicate now closes the context with
+       chunk result incomplete.
+     - test=r6_abandoned_chunks
+   * - C2
+     - A map write can pass both context checks while a line looked up before
+       the write opens a context under the old class. The refusal covers only
+       contexts open when the check passes each pipeline, and such a context
+       ends by completion or by the sweep, never with a wrong ok.
+     - test=r9_map_writes
+   * - D1
+     - Each opened context ends with exactly one chunk result ok, mismatch or
+       incomplete, and each expected chunk MAC is answered exactly once.
+     - test=r2_expected_order
+   * - D2
+     - A write chunk MAC covers the lines in write-stream order up to the line
+       that completed it, and a later write of that chunk opens a new context.
+     - test=r6_abandoned_chunks
+   * - D3
+     - A partial rewrite of a coarse chunk never gives a chunk MAC, so the
+       memory controller rewrites whole coarse chunks.
+     - test=r6_abandoned_chunks
+   * - D4
+     - A partial write closes an open context only when its map class is
+       coarse. Lookup and context operation keep stream order, so this is safe.
+     - test=r6_abandoned_chunks
+   * - D5
+     - The plan's invalidate operation has no register and is not built.
+     -
+   * - D6
+     - The sweep age is modelled as sweep visits since open.
+     -
+
+5 Throughput
+============
+
+A line is 64 bytes, and the lanes take one line every two cycles with four lanes
+and every three cycles with three. At 1.0604 GHz that is
+
+    64 B / (2 × 0.943 ns) = 33.93 GB/s    (LANES = 4)
+
+    64 B / (3 × 0.943 ns) = 22.62 GB/s    (LANES = 3)
+
+shared by both streams, since lines alternate at line boundaries. The
+pseudo-channel's peak is 25.6 GB/s, and the goal is 22.6 GB/s measured by the
+testbench's workload run, which is 0.1% below the three-lane rate, so the line
+path must have no bubble in steady state. The gearbox starts the next line in
+the cycle after the last phase, the pad FIFO of three entries covers the four or
+five cycles from line start to the result stage, and the result queues are
+sized so that credit never stops a stream whose results are taken.
+
+Pure coarse reads of one stream need one expected chunk MAC operation per 64
+line operations. With four lanes each line fills one context slot every second
+cycle, so a chunk needs at least 65 operation slots for 64 lines, and the read
+rate is at most 64/65 of the line rate. The registered hold of section 4.2
+costs a little more. With three lanes the context pipeline has a free slot
+every third operation and the chunk MAC waits only for a chunk-result entry.
+The run test=r1_coarse_reads measures the rate.
+
+6 Latency
+=========
+
+The limits are 7 cycles for a line result and 10 for a chunk result, counted as
+the Harborage-MIE Interface, section 10, states. The table derives the result
+cycles from the pipeline of section 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Segment
+     - LANES = 4
+     - LANES = 3
+     - Limit
+   * - Last beat to the last lane phase
+     - 1
+     - 2
+     -
+   * - Lane multiply (input, partial products, reduction)
+     - 3
+     - 3
+     -
+   * - Result stage into the output register
+     - 1
+     - 1
+     -
+   * - Line result valid in cycle
+     - 5
+     - 6
+     - 7
+   * - Context stages A, B and C
+     - 3
+     - 3
+     -
+   * - Chunk-result queue into the output register
+     - 1
+     - 1
+     -
+   * - Chunk result valid in cycle
+     - 9
+     - 10
+     - 10
+
+Three lanes meet the chunk limit with no cycle to spare, so no register may be
+added between the result stage and the chunk output register.
+
+7 Memories
+==========
+
+The design holds 15 ASAP7 macros. Their signal pins are on the left edge on M4,
+and their supply pins are horizontal M4 stripes. The table lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 7 15 9 31
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Ports
+     - Organisation
+   * - Granularity map
+     - fakeram_256x64
+     - 4
+     - 16.72 x 42.0
+     - 1RW
+     - Two per direction, 32 classes of 2 bits per word, 16,384 chunks
+   * - Accumulators
+     - fakeregfile_128x64
+     - 4
+     - 8.36 x 33.6
+     - 1R1W
+     - Two per direction, slots 0 to 127 and 128 to 255
+   * - Bitmaps
+     - fakeregfile_128x64
+     - 4
+     - 8.36 x 33.6
+     - 1R1W
+     - Two per direction, as the accumulators
+   * - Context tags
+     - fakeram7_256x34
+     - 2
+     - 8.93 x 42.0
+     - 1RW
+     - One per direction, one word per slot
+   * - Position powers
+     - fakeram7_128x64
+     - 1
+     - 16.72 x 21.6
+     - 1RW
+     - Address {key slot, j}
+
+The macros cover 6,167 um². A map class write is a read-modify-write of one
+word in both copies and takes cycles that no lookup uses. A position-power
+write takes a cycle in which no line reads the memory. The map and position
+powers keep their contents through a core reset.
+
+The project writes its own simulation models with the macros' LEF pin names,
+because fakeram7_128x64 ships none and the fakeregfile model has other ports.
+A 1RW model returns read data one cycle after the read and holds it while not
+reading. The register file returns the old word when one address is read and
+written in one cycle.
+
+The Liberty views are typical only. They give 50 ps setup, 50 ps hold and
+218 ps from clock to read data. Their cell delays are derated by 10% at every
+corner (240 ps late, 196 ps early), and every timing figure that rests on them
+is an estimate.
+
+8 Clocks, modes and resets
+==========================
+
+8.1 Clocks and modes
+--------------------
+
+The table lists the clocks. They are asynchronous to each other, and a path
+between them is bounded to 0.943 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Clock
+     - func
+     - shift
+     - Use
+   * - core_clk
+     - 0.943 ns
+     - 10 ns
+     - Everything except the bridge's management side
+   * - mgmt_clk
+     - 5.0 ns
+     - 10 ns
+     - APB3 and the bridge's management side
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps. Setup is signed off at SS,
+0.63 V and 100 °C with 5% on-chip variation, and hold at SS and FF. In shift
+mode scan_en and test_mode are 1 and every port has 30% of the period each way.
+The table gives the external delays in func, which apply each way on an
+interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Interface
+     - Delay (ns)
+     - Edge
+   * - wrd\_, rdd\_
+     - 0.38
+     - South
+   * - pad\_
+     - 0.33
+     - West
+   * - exp\_
+     - 0.42
+     - North
+   * - mac\_, vfy\_
+     - 0.47
+     - North
+   * - apb\_
+     - 2.0
+     - East
+
+Inputs are driven by BUFx2_ASAP7_75t_L and outputs drive 4 fF. Every port is
+registered at the boundary except mac_ready and vfy_ready, which reach the
+output registers' load enables within 0.943 − 0.47 − 0.028 = 0.445 ns.
+
+8.2 Reset structure
+-------------------
+
+Each reset port enters a reset synchroniser in its own domain and one in the
+other domain. The asynchronous copy asserts at once and releases after two
+edges, and it gates every ready output and apb_pready. The synchronous copy
+passes that copy through two more stages, so it asserts two or three edges
+after the port and releases two edges after the asynchronous copy. Every
+functional flip-flop takes the synchronous copy as a synchronous reset, so all
+of them see assertion and release on one edge, and the flip-flops that drive
+the map and position-power SRAMs never see a partial reset. Data registers
+without reset are qualified by valid bits that have one. In test_mode the port
+drives both copies directly.
+
+A reset of one domain alone has the effects that the Harborage-MIE Interface,
+section 14, lists. The core reset clears every queue, pipeline valid bit,
+context valid bit, register and word power, and keeps the map and position
+powers. The management reset clears only the bridge, on both sides, and the
+engine runs on. Either reset clears the bridge's request and acknowledge on
+both sides, so an access in flight ends with PSLVERR and is never replayed.
+
+8.3 Minimum reset length
+------------------------
+
+A reset must last until every flip-flop that it clears has been cleared in
+every domain that it reaches, and until the handshake signals that it drops
+have crossed into the other domain. The lengths are derived with T\ :sub:`c` =
+0.943 ns and T\ :sub:`m` = 5.0 ns.
+
+The core reset reaches the core flip-flops within three core edges for any
+pulse, because the asynchronous copy holds for two edges after release. The
+bridge's management side takes it through a two-stage synchroniser on
+mgmt_clk, which can miss a pulse shorter than one management period and then
+needs up to four management edges to drop the request. So core_rst_n must last
+at least 4·T\ :sub:`m` = 20 ns (22 core cycles).
+
+The management reset clears the management side within three management edges.
+The core side sees it within four core edges, which is less than one management
+period. So mgmt_rst_n must last at least 2·T\ :sub:`m` = 10 ns.
+
+The specification's minimum for both resets is 40 ns, eight management cycles
+(43 core cycles), which is twice the larger bound. After release the bridge
+answers an access whose setup phase starts within five management cycles with
+PSLVERR, because the crossed reset still holds the other side.
+
+9 Clock tree
+============
+
+The SRAM clock pins are placed about 50 ps earlier than the flip-flops that
+drive their inputs. The plan's opposite choice, SRAM clocks 50 ps later, raised
+the hold requirement at the 1,097 SRAM inputs to 50 + 50 + 8 = 108 ps and
+needed padding on nearly all of them. With the SRAM clock s = 50 ps early, the
+budgets are as follows, with the derated SRAM delays of section 7 and the
+uncertainties of section 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Path
+     - Expression
+     - Budget or margin
+   * - Flip-flop to SRAM input, setup
+     - T − s − t\ :sub:`setup` − u\ :sub:`setup`
+     - 943 − 50 − 50 − 28 = 815 ps
+   * - Flip-flop to SRAM input, hold
+     - t\ :sub:`hold` + u\ :sub:`hold` − s
+     - 50 + 8 − 50 = 8 ps
+   * - SRAM output to flip-flop, setup
+     - T + s − t\ :sub:`access,late` − u\ :sub:`setup` − flop setup
+     - 943 + 50 − 240 − 28 = 725 ps less flop setup
+   * - SRAM output to flip-flop, hold
+     - t\ :sub:`access,early` − s − u\ :sub:`hold` − flop hold
+     - 196 − 50 − 8 = 138 ps less flop hold
+
+The 8 ps hold requirement is met by the launching flip-flop's own clock-to-output
+delay, so the SRAM inputs need padding only where the skew falls short. The
+50 ps come off the address and write-data setup, which keeps 815 ps, and are
+added to the read paths into the tag compare and merge. The clock tree targets
+an insertion delay at the SRAM clock pins 35 to 65 ps below that of the
+flip-flops of their cluster. Below 35 ps hold padding returns, and above 65 ps
+the SRAM input paths lose setup margin. The other sinks are balanced as usual.
+Clock gates sit at the root of the branches that they gate, and the lanes'
+gates in their partition.
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The outline is a 2:1 rectangle at 44% utilization over all levels with the
+SRAMs for the base, and the final must fit it at no more than 48%. The plan
+estimates 6,100 um² of cells with three lanes and 6,167 um² of SRAM, so the
+trial core is
+
+    (6,100 + 6,167) um² / 0.44 = 27,880 um²,  width = √(2 × 27,880) = 236 um,  height = 118 um.
+
+Trial placement of both levels replaced that estimate, and the floorplan sets
+254.88 x 127.44 um (32,482 um², 4,720 sites by 472 rows). At 44% that outline
+holds about 14,300 um² of cells and SRAM, an estimate until RTL freeze, when the
+outline is frozen. The final adds about 8% of logic, which gives about 46%
+against the 48% bound.
+
+10.2 Edges and bands
+--------------------
+
+Data flows from south to north. The table assigns the edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Edge
+     - Ports
+     - Placement
+   * - South
+     - wrd\_, rdd\_
+     - Controls and addresses at the west end, data words under the lane row
+       word by word, each bit of both streams side by side
+   * - West
+     - pad\_
+     - Low, beside the pad FIFOs
+   * - North
+     - mac\_, vfy\_, exp\_
+     - Within 50 um of the middle
+   * - East
+     - apb\_, scan, test, clocks, resets
+     - From 2 to 86 um
+
+A south strip 16.2 um tall holds the skid registers, arbiter and gearbox, with
+the pad FIFOs at its west end. Above it the ``mie_gfmul`` blocks, 32.4 x 54 um
+and so taller than wide, stand in a row at 16.2 um with 5.4 um channels, in word
+order. Lanes 0 and 1 and the position multiplier stand west of the monitor gap,
+and lane 2 (and lane 3 with four lanes) east of it. The position multiplier is
+mirrored north to south, so that h and P\ :sub:`j` enter from the combiner and
+the key-power SRAM to its north. The word powers sit beside their lanes.
+
+10.3 Monitor keep-out
+---------------------
+
+The process and voltage monitor is a 14 um square with a 2 um halo, 18 um in
+all, centred at 60% of the width and 25% of the height, that is at
+(152.93, 31.86) um. It is a hard placement blockage, rows stop at it, and M1 to
+M3 are blocked over it. It falls in the gap between the position multiplier and
+lane 2, and the south buses split around it.
+
+10.4 SRAM clusters
+------------------
+
+The north band holds the write-direction cluster at the north-west and the
+read-direction cluster at the north-east, each with two map, two accumulator,
+two bitmap and one tag macro, 2.16 um below the north edge. The read cluster is
+the mirror image of the write cluster. Each pair stands MY then R0, so that the
+left-edge pins of both face a shared channel of 7 um (map) or 8 um (accumulator
+and bitmap), and the tag faces a channel of its own. The key-power SRAM stands
+in the middle of the band over the position multiplier, with the context logic
+and the output formatter between the clusters.
+
+11 Power grid
+=============
+
+The grid has M1 and M2 followpin rails, vertical M5 straps of 0.12 um at 5.4 um
+pitch that pick up the rails, and a mesh of M8 (horizontal) and M9 (vertical)
+straps of 1.6 um at 10.8 um pitch. M5 carries supply only in the straps, so
+signals keep M1 to M7. Over the SRAMs the M5 straps join the macros' M4 supply
+stripes. ``mie_gfmul`` has the same rails and M5 straps, with M8 straps as its
+supply pins on the top's M8 pitch, and the top's M9 straps cross them. The M9
+straps are the top's supply pins, and the chip feeds them at both ends.
+
+The static drop is at most 3% per rail over both levels, shared as 2.5% at the
+top and 0.5% in ``mie_gfmul``, because the drops of the two levels add. Each
+SRAM adds to its Liberty power 3 mW (256x64), 2.5 mW (256x34) or 2 mW (128x64
+and the register files), 35 mW for the 15 macros.
+
+12 Test and clock gating
+========================
+
+The design has full scan with 16 chains. Chain 15 holds the mgmt_clk
+flip-flops, and chains 0 to 14 hold the core_clk flip-flops, balanced within
+10%. Each ``mie_gfmul`` has one chain, stitched as a segment of one top chain.
+Chains are stitched after placement by location. The scan flip-flop SDFHx1 has
+only an inverted output, so chains invert. No chain ends on a synchroniser's
+first stage, because a capture there is not repeatable. In test_mode the reset
+synchronisers are bypassed and the reset ports drive the flip-flops.
+
+Clock gates are ICG cells behind ``mie_clock_gate``, with the test enable on
+scan_en, so that every gated flip-flop shifts. The lane and position-multiplier
+stages are gated by their valid bits. The wide registers of the ingress, word
+powers, combiner and map are gated by their load enables, and the result output
+registers by their ready inputs.
+
+13 Threshold voltages
+=====================
+
+The base uses LVT cells. SLVT cells are allowed only on paths that need them,
+at most 32% of all cells over both levels, counted on the final netlists by the
+project's own scripts. The lanes are wire-bound, so congestion and the SLVT
+share are traded against each other there first.
+
+14 Final revision
+=================
+
+The final revision adds live key rotation, about 8% more logic ahead of the
+lanes. It is built as a patch on a copy of the frozen RTL and testbench and
+placed on the base's floorplan database with the same outline, pins, macro
+positions and power grid. ``mie_gfmul`` is unchanged. ID reads 0x4D49_4502.
+
+A second set of word powers is selected per line by key_id, and the position
+powers are read from that key slot. Each context records its key slot from the
+operation that opened it (wrd_key_id, rdd_key_id or exp_key_id), in the tag bit
+that the base already carries. A later line or expected chunk MAC of that chunk
+with another key_id gets status key and is not merged.
+
+Each key slot is retired, active or draining, in KEY_CTRL as the
+Harborage-MIE Interface, section 16, gives. Software activates a retired slot
+after loading its powers, and moves an active slot to draining to retire it. A
+drain counter per slot counts its open contexts and its lines and expected MACs
+in flight. It rises at line start and at admission of an expected chunk MAC,
+falls when the line or operation leaves the pipeline, rises when a context opens
+on the slot and falls when that context closes. A draining slot serves its open
+contexts and opens no new one. A line or expected chunk MAC that would open a
+context on it, and a fine line of it, gets status key. A draining slot becomes
+retired when its counter is zero. Lines and expected MACs of a retired slot get
+status key without being hashed, and power writes are accepted only for a
+retired slot. Open chunks therefore finish under their old key.
+
+15 Reference model
+==================
+
+A transaction-level model of the whole engine in Python (model/mie_model.py)
+implements the field arithmetic, line hash, line and chunk MACs with pads,
+verify, the map classes, both directions' contexts with the slot fold, every
+status code, the sweep, enable and disable, malformed lines and the registers.
+Lines, pads, expected MACs and register accesses go in, and results come out in
+the order of their causes. It generates the known-answer vectors in
+tests/cases, which ``make cases`` regenerates and compares, and ``make
+model-test`` runs its self-test.
