@@ -1,0 +1,194 @@
+============================
+Harborage-MIE Design Review
+============================
+
+1 Findings
+==========
+
+The plan of Harborage-MIE was reviewed twice before design work. Every finding
+is a concrete case that the plan gets wrong, worked through its units, budgets
+or floorplan. The first review gave R1 to R15, and the second gave S1 to S6
+against the plan as fixed by the first. The table lists each finding with its
+severity, the fix taken into the design or the specification, and the test or
+run that covers it. Bench cases are runs of the top-level testbench
+(``+test=NAME``). A case marked planned is not yet in the testbench or the run
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Pure coarse reads with four lanes give a line operation every second
+       cycle, so an expected chunk MAC never finds a free context slot. It
+       blocks exp\_, and every chunk stays open until all 256 slots conflict.
+     - serious
+     - A queue of two entries ahead of each context pipeline. While another
+       operation waits, the direction's line starts are held for one line slot
+       in every eight cycles, so pure coarse reads run just below 64/65 of the
+       line rate.
+     - test=r1_coarse_reads (planned)
+   * - R2
+     - A read chunk whose first line opens the context before its expected MAC
+       arrives never records the MAC, because the tag was written only on open,
+       so the chunk never completes.
+     - serious
+     - The tag is written in stage B of every operation that opens a context or
+       records an expected chunk MAC.
+     - test=r2_expected_order (planned)
+   * - R3
+     - Two buffers 2 MB apart map every chunk to one direct-mapped slot, and
+       with 4 KB channel striping only 2 of 256 slots are used.
+     - serious
+     - The slot is an XOR fold of the 34-bit chunk number, and addr is the
+       channel-local line address.
+     - test=r3_aligned_buffers (planned)
+   * - R4
+     - With three lanes the chunk result came in cycle 11 against the limit
+       of 10.
+     - serious
+     - The context SRAMs are read at the edge after the result stage, beside
+       the position multiplier. Chunk results come in cycle 9 (four lanes) or
+       10 (three).
+     - test=r4_latency (planned)
+   * - R5
+     - vfy_status[1:0] cannot encode the seven outcomes of a verify, and the
+       pins freeze with the base.
+     - minor
+     - status[2:0] on mac\_ and vfy\_ with eight codes.
+     - test=r5_status_codes (planned)
+   * - R6
+     - A chunk that loses a line (conflict, partial write, interleaved reads,
+       map change) holds its slot forever and never gets a MAC.
+     - serious
+     - A background sweep closes contexts older than SWEEP_AGE epochs with
+       status incomplete. A partial write closes an open coarse context at once.
+     - test=r6_abandoned_chunks (planned)
+   * - R7
+     - With a toggle handshake a core reset alone replays the last APB access,
+       and a management reset alone runs a phantom access and returns stale
+       read data.
+     - serious
+     - Four-phase handshake. Either reset is crossed into the other domain and
+       clears both sides, and an interrupted access ends with PSLVERR.
+     - test=r7_apb_resets (planned)
+   * - R8
+     - A core reset alone drops a line whose late pad still arrives, so every
+       later MAC takes the wrong pad. The keys are lost, and ready stays 1 in
+       the cycle of reset assertion.
+     - serious
+     - Readies are gated by the asynchronously asserted reset. The engine is
+       disabled after reset and discards every transfer until software enables
+       it. Pads and expected line MACs are checked by address.
+     - test=r8_core_reset (planned)
+   * - R9
+     - A map write that turns a chunk coarse while its fine lines are read
+       leaves 43 expected line MACs in exp\_, so every later fine verify fails,
+       or the read side deadlocks if exp\_ is matched by address.
+     - serious
+     - Map writes pass both context pipelines and are refused with PSLVERR
+       while the chunk has an open context. A fine line whose expected MAC has
+       another address consumes it with status expected.
+     - test=r9_map_writes (planned)
+   * - R10
+     - In the final revision an expected chunk MAC that opens a context
+       carries no key_id, so all its lines fail, and a power write can race a
+       line of the slot being retired.
+     - serious
+     - exp_key_id is in the base pins. Key slots are active, draining or
+       retired, and powers are written only while retired.
+     - Final revision testbench (planned)
+   * - R11
+     - Five blocks with two chains each take 10 of the 15 core chains at about
+       193 flip-flops, which leaves 600 or more on each of the other five.
+     - minor
+     - One chain per ``mie_gfmul``, stitched as a segment of a balanced top
+       chain.
+     - Chain balance in the floorplan and scan check, scan shift simulation
+       through every chain (planned)
+   * - R12
+     - The unit estimates gave 59,400 cells (four lanes) and 50,400 (three)
+       against 48,000, and left out 4,400 to 5,500 hold buffers at the 1,097
+       SRAM inputs.
+     - serious
+     - Estimates corrected, and the SRAM clocks are skewed so that their hold
+       needs almost no padding (direction corrected by S5).
+     - Trial synthesis count for both lane counts, hold-buffer count after
+       placement and clock tree (run table, planned)
+   * - R13
+     - Inside ``mie_gfmul`` the M1 and M2 rails and the M8 straps are all
+       horizontal, so most rows have no connection and the grid check fails.
+     - serious
+     - Vertical M5 straps pick up the rails at both levels and join the M8 and
+       M9 mesh.
+     - Sign-off grid and static drop checks at both levels (planned)
+   * - R14
+     - Five blocks of about 1,045 um² at 60% in a 36.5 um band take 239 of
+       244 um, which leaves 5 um for 270 nets, while the south band is 7% full.
+     - serious
+     - Blocks of 32.4 x 54 um, taller than wide, above a 16.2 um south strip,
+       with the monitor in an 18 um gap between two of them.
+     - Trial placement of both levels with the congestion map and the layout
+       picture (run table, planned)
+   * - R15
+     - With mac_ready and vfy_ready registered, a result is taken twice when
+       ready stays 1, or the port runs at half rate.
+     - serious
+     - Both inputs drive the output registers' load enables directly.
+     - test=r15_backpressure (planned)
+   * - S1
+     - A duplicate write line leaves its context open, and a later line
+       completes the chunk with an ok MAC over data that memory no longer
+       holds.
+     - serious
+     - Fixed in the design. The duplicate closes the context with chunk result
+       incomplete, and the next line of that chunk opens a new context.
+     - test=r6_abandoned_chunks (planned), context message model
+       (``make model``, counterexample with the plan's rule)
+   * - S2
+     - While disabled the data streams were held but pads and expected MACs
+       drained, so after enable each waiting line met a later pad and every
+       MAC failed.
+     - serious
+     - Fixed in the design. Beats are accepted and discarded as well while
+       disabled, and software enables only with idle streams, so all streams
+       start together on a line boundary.
+     - test=c2_disable_drain (planned)
+   * - S3
+     - One pad_ready for both directions lets a write pad that cannot be taken
+       block pad\_, and read lines then wait for their pads forever.
+     - serious
+     - Fixed in the design. pad_ready has one bit per direction, and the AES
+       engine offers the other direction's pad while one is blocked.
+     - test=r15_backpressure (planned)
+   * - S4
+     - Retiring a key slot at once fails every chunk still open under it.
+     - serious
+     - Rule in the specification for the final revision, not built yet. A
+       draining slot serves its open contexts, opens none and retires when its
+       drain count is zero.
+     - Final revision testbench (planned)
+   * - S5
+     - SRAM clock pins 50 ps later than the flip-flops that drive them raise
+       the hold requirement at the 1,097 SRAM inputs to 108 ps.
+     - serious
+     - Rule in the specification for the clock tree, not built yet. The SRAM
+       clock pins are about 50 ps earlier, which leaves an 8 ps hold
+       requirement and 815 ps for address and write-data setup.
+     - Hold timing and hold-buffer count after the clock tree (planned)
+   * - S6
+     - A reset asserted asynchronously reaches functional flip-flops on
+       different edges, so a retained SRAM can take a write from a
+       half-reset pipeline, and an interrupted APB write leaves its word in
+       doubt.
+     - serious
+     - Fixed in the design. Every functional flip-flop takes a reset copy whose
+       assertion is synchronous. The interface states that an interrupted write
+       may have changed its own word, and software rewrites it.
+     - test=r8_core_reset and test=r7_apb_resets (planned), four-state reset
+       simulation (planned)
