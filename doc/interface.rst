@@ -450,13 +450,14 @@ outcome of every context operation of one direction.
      - Slot holds another chunk
    * - Coarse line j
      - Opens the context with the contribution and line j present
-     - Line j absent: merged. Line j present, write: line result duplicate and
-       the context closes with chunk result incomplete. Line j present, read:
-       line result duplicate, the context stays open and unchanged.
+     - Merged when line j is absent. When it is present, a write gives line
+       result duplicate and closes the context with chunk result incomplete,
+       and a read gives line result duplicate and leaves the context unchanged.
      - Line result conflict, the open chunk is unchanged
    * - Expected chunk MAC, key_id active
      - Opens the context with the MAC and no line present
-     - No MAC yet: merged. MAC already merged: chunk result duplicate, not merged.
+     - Merged when no MAC is merged yet, else chunk result duplicate and not
+       merged.
      - Chunk result conflict
    * - Expected chunk MAC, key_id not active
      - Chunk result key
@@ -486,13 +487,14 @@ direction's line starts are held for one line slot in every eight cycles.
 
 The sweep steps through slots 0, 1, ... 255, 0, ... in both directions at once,
 and does nothing while SWEEP_INTERVAL = 0. A step is issued SWEEP_INTERVAL
-core_clk cycles after both directions took the previous one. A 4-bit epoch counts the wraps from slot 255 to slot 0, and
-a context records the epoch in which it opened. A sweep step closes a context
-when (epoch now − epoch at open) mod 16 is at least SWEEP_AGE, with a SWEEP_AGE
-of 0 taken as 1. A context with age setting A and interval I is therefore
-closed between (A − 1)·256·I and (A + 1)·256·I cycles after it opened, plus the
-time the steps wait for the context queues. Slot pointer and epoch are cleared by core reset,
-and the sweep runs whether or not the engine is enabled.
+core_clk cycles after both directions took the previous one. A 4-bit epoch
+counts the wraps from slot 255 to slot 0, and a context records the epoch in
+which it opened. A sweep step closes a context when (epoch now − epoch at open)
+mod 16 is at least SWEEP_AGE, with a SWEEP_AGE of 0 taken as 1. A context with
+age setting A and interval I is therefore closed between (A − 1)·256·I and
+(A + 1)·256·I cycles after it opened, plus the time the steps wait for the
+context queues. Slot pointer and epoch are cleared by core reset, and the sweep
+runs whether or not the engine is enabled.
 
 10 Results
 ==========
@@ -868,9 +870,10 @@ Each context records the key slot of the operation that opened it. A later
 line or expected chunk MAC of that chunk with another key_id gets status key
 and is not merged. A draining slot serves its open contexts and opens no new
 one, so a line or expected chunk MAC that would open a context on it, and a
-fine line of it, gets status key. Lines and expected MACs of a retired slot get status key and are not
-hashed. With TABLE = 0, KEY_INDEX.SLOT selects the word-power set. A
-KEY_DATA_HI write to a slot that is not retired ends with PSLVERR.
+fine line of it, gets status key. Lines and expected MACs of a retired slot get
+status key and are not hashed. With TABLE = 0, KEY_INDEX.SLOT selects the
+word-power set. A KEY_DATA_HI write to a slot that is not retired ends with
+PSLVERR.
 
 17 Software sequences
 =====================

@@ -192,8 +192,8 @@ same slot one or two cycles after the write.
 
 A chunk's slot is the XOR fold of its 34-bit chunk number to 8 bits, so that
 buffers aligned to large powers of two spread over every slot. The tag word is
-34 bits: chunk bits [33:8] (26), the expected-MAC-received bit, the key slot,
-the 4-bit open epoch and two spare bits at zero. Chunk bits [7:0] follow from
+34 bits wide and holds chunk bits [33:8], the expected-MAC-received bit, the key
+slot, the 4-bit open epoch and two spare bits at zero. Chunk bits [7:0] follow from
 the slot and the fold, so the tag holds the whole chunk number. The per-slot
 valid bits are flip-flops cleared by core reset. The accumulator and bitmap of
 a slot are 64 bits each, in two 128x64 memories per direction for slots 0 to
