@@ -868,7 +868,9 @@ line or expected MAC of it is in flight.
 
 Each context records the key slot of the operation that opened it. A later
 line or expected chunk MAC of that chunk with another key_id gets status key
-and is not merged. A draining slot serves its open contexts and opens no new
+and is not merged, and a write line also closes the write context with chunk
+result incomplete. A partial write closes an open context of its chunk whatever
+the context's key slot. A draining slot serves its open contexts and opens no new
 one, so a line or expected chunk MAC that would open a context on it, and a
 fine line of it, gets status key. Lines and expected MACs of a retired slot get
 status key and are not hashed. With TABLE = 0, KEY_INDEX.SLOT selects the

@@ -736,7 +736,10 @@ A second set of word powers is selected per line by key_id, and the position
 powers are read from that key slot. Each context records its key slot from the
 operation that opened it (wrd_key_id, rdd_key_id or exp_key_id), in the tag bit
 that the base already carries. A later line or expected chunk MAC of that chunk
-with another key_id gets status key and is not merged.
+with another key_id gets status key and is not merged. A write line under
+another key has changed the chunk's memory, so it also closes the write context
+with chunk result incomplete, as a duplicate write line does. A partial write
+closes an open context of its chunk whatever the context's key slot.
 
 Each key slot is retired, active or draining, in KEY_CTRL as the
 Harborage-MIE Interface, section 16, gives. Software activates a retired slot
@@ -759,6 +762,7 @@ implements the field arithmetic, line hash, line and chunk MACs with pads,
 verify, the map classes, both directions' contexts with the slot fold, every
 status code, the sweep, enable and disable, malformed lines and the registers.
 Lines, pads, expected MACs and register accesses go in, and results come out in
-the order of their causes. It generates the known-answer vectors in
+the order of their causes. The model also runs as the final revision, with a
+word-power set per key slot, key slot states and draining. It generates the known-answer vectors in
 tests/cases, which ``make cases`` regenerates and compares, and ``make
 model-test`` runs its self-test.

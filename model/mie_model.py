@@ -108,6 +108,11 @@ FINE = 0
 COARSE = 1
 
 ID_BASE = 0x4D494501
+ID_FINAL = 0x4D494502
+
+RETIRED = 0
+ACTIVE = 1
+DRAINING = 2
 
 REG_ID = 0x000
 REG_CTRL = 0x004
@@ -131,14 +136,15 @@ class UndefinedMapEntry(Exception):
 
 
 class Context:
-    __slots__ = ("chunk", "accumulator", "bitmap", "expected_received", "epoch")
+    __slots__ = ("chunk", "accumulator", "bitmap", "expected_received", "epoch", "key_id")
 
-    def __init__(self, chunk, accumulator, bitmap, expected_received, epoch):
+    def __init__(self, chunk, accumulator, bitmap, expected_received, epoch, key_id):
         self.chunk = chunk
         self.accumulator = accumulator
         self.bitmap = bitmap
         self.expected_received = expected_received
         self.epoch = epoch
+        self.key_id = key_id
 
 
 class Line:
@@ -164,10 +170,12 @@ class Engine:
     Lines, pads and expected MACs are offered in the order in which the ports
     accept them. Results are appended to ``results`` in the order of their
     causes. The hardware may interleave results of different kind or address
-    differently, so a comparison should be made per direction, kind and address.
+    differently, so a comparison should be made per group (``result_group``).
+    With ``final`` the engine is the final revision with key rotation.
     """
 
-    def __init__(self, map_fill=None):
+    def __init__(self, map_fill=None, final=False):
+        self.final = final
         self.map = {}
         self.map_fill = map_fill
         self.position = {}
@@ -182,12 +190,13 @@ class Engine:
         self.map_default = 0
         self.map_index = 0
         self.key_active = 0
+        self.key_state = [RETIRED, RETIRED]
         self.key_index = 0
         self.key_data_lo = 0
         self.key_data_hi = 0
         self.sweep_interval = 0
         self.sweep_age = 0
-        self.words = [0] * 8
+        self.words = [[0] * 8, [0] * 8]
         self.contexts = [[None] * 256, [None] * 256]
         self.lines = [deque(), deque()]
         self.pads = [deque(), deque()]
@@ -225,6 +234,8 @@ class Engine:
                 return True
             self.map[self.map_index] = data & 0x3
         elif offset == REG_KEY_CTRL:
+            if self.final:
+                return self.set_key_states(data)
             self.key_active = data & 1
         elif offset == REG_KEY_INDEX:
             self.key_index = data & 0x113F
@@ -247,13 +258,13 @@ class Engine:
         if offset & 3:
             return 0, True
         values = {
-            REG_ID: ID_BASE,
+            REG_ID: ID_FINAL if self.final else ID_BASE,
             REG_CTRL: self.enable,
             REG_STATUS: self.enable | (self.idle() << 1),
             REG_MAP_BASE: self.map_base,
             REG_MAP_DEFAULT: self.map_default,
             REG_MAP_INDEX: self.map_index,
-            REG_KEY_CTRL: self.key_active,
+            REG_KEY_CTRL: self.key_control(),
             REG_KEY_INDEX: self.key_index,
             REG_KEY_DATA_LO: 0,
             REG_KEY_DATA_HI: 0,
@@ -271,13 +282,55 @@ class Engine:
         table = (self.key_index >> 8) & 1
         slot = (self.key_index >> 12) & 1
         value = (self.key_data_hi << 32) | self.key_data_lo
+        if table == 0 and index > 7:
+            return True
+        if self.final and self.key_state[slot] != RETIRED:
+            return True
         if table == 0:
-            if index > 7:
-                return True
-            self.words[index] = value
+            self.words[slot if self.final else 0][index] = value
         else:
             self.position[(slot, index)] = value
         return False
+
+    # Key slots
+
+    def key_control(self):
+        if self.final:
+            return (self.key_state[0] << 4) | (self.key_state[1] << 6)
+        return self.key_active
+
+    def set_key_states(self, data):
+        wanted = [(data >> 4) & 3, (data >> 6) & 3]
+        for slot in (0, 1):
+            now = self.key_state[slot]
+            allowed = (now, ACTIVE) if now == RETIRED else (now, DRAINING) if now == ACTIVE else (now,)
+            if wanted[slot] not in allowed:
+                return True
+        self.key_state = wanted
+        self.retire_drained()
+        return False
+
+    def key_refused(self, key_id, fine):
+        """Key check at line start or expected chunk MAC admission."""
+        if not self.final:
+            return key_id != self.key_active
+        state = self.key_state[key_id]
+        return state == RETIRED or (state == DRAINING and fine)
+
+    def opens_refused(self, key_id):
+        return self.final and self.key_state[key_id] == DRAINING
+
+    def retire_drained(self):
+        if not self.final:
+            return
+        for slot in (0, 1):
+            if self.key_state[slot] != DRAINING:
+                continue
+            busy = any(entry.key_id == slot for queue in self.lines for entry in queue)
+            busy = busy or any(context is not None and context.key_id == slot
+                               for contexts in self.contexts for context in contexts)
+            if not busy:
+                self.key_state[slot] = RETIRED
 
     def flush(self):
         # Held pads and expected line MACs that no accepted line waits for are dropped.
@@ -344,10 +397,15 @@ class Engine:
         if not self.enable:
             return
         self.expected_chunk(addr >> 6, data, key_id & 1)
+        self.retire_drained()
 
     # Line path
 
     def process(self, direction):
+        self.start_lines(direction)
+        self.retire_drained()
+
+    def start_lines(self, direction):
         queue = self.lines[direction]
         while queue:
             entry = queue[0]
@@ -366,7 +424,7 @@ class Engine:
         if entry.malformed:
             self.emit(direction, LINE, INCOMPLETE, addr)
             return
-        if entry.key_id != self.key_active:
+        if self.key_refused(entry.key_id, entry.fine):
             self.emit(direction, LINE, KEY, addr)
             return
         if pad_addr != addr:
@@ -376,7 +434,7 @@ class Engine:
             self.emit(direction, LINE, EXPECTED, addr)
             return
 
-        hash_value = line_hash(entry.words, self.words)
+        hash_value = line_hash(entry.words, self.words[entry.key_id if self.final else 0])
         if entry.fine:
             mac = (hash_value ^ pad_data) & MASK56
             if direction == WRITE:
@@ -391,7 +449,7 @@ class Engine:
         index = addr & 0x3F
         power = self.position.get((entry.key_id, index), 0)
         value = gf_mul(hash_value, power) ^ pad_data
-        self.coarse_line(direction, addr, value)
+        self.coarse_line(direction, addr, value, entry.key_id)
 
     # Context operations
 
@@ -401,16 +459,25 @@ class Engine:
             return context
         return None
 
-    def coarse_line(self, direction, addr, value):
+    def coarse_line(self, direction, addr, value, key_id):
         chunk = addr >> 6
         index = addr & 0x3F
         slot = slot_of(chunk)
         context = self.contexts[direction][slot]
         if context is None:
-            self.contexts[direction][slot] = Context(chunk, value, 1 << index, False, self.epoch)
+            if self.opens_refused(key_id):
+                self.emit(direction, LINE, KEY, addr)
+                return
+            self.contexts[direction][slot] = Context(chunk, value, 1 << index, False, self.epoch, key_id)
             return
         if context.chunk != chunk:
             self.emit(direction, LINE, CONFLICT, addr)
+            return
+        if self.final and context.key_id != key_id:
+            # A write under another key has changed the chunk's memory, so its context closes.
+            self.emit(direction, LINE, KEY, addr)
+            if direction == WRITE:
+                self.close(direction, slot, INCOMPLETE)
             return
         if (context.bitmap >> index) & 1:
             self.emit(direction, LINE, DUPLICATE, addr)
@@ -423,16 +490,22 @@ class Engine:
 
     def expected_chunk(self, chunk, data, key_id):
         addr = chunk << 6
-        if key_id != self.key_active:
+        if self.key_refused(key_id, False):
             self.emit(READ, CHUNK, KEY, addr)
             return
         slot = slot_of(chunk)
         context = self.contexts[READ][slot]
         if context is None:
-            self.contexts[READ][slot] = Context(chunk, data, 0, True, self.epoch)
+            if self.opens_refused(key_id):
+                self.emit(READ, CHUNK, KEY, addr)
+                return
+            self.contexts[READ][slot] = Context(chunk, data, 0, True, self.epoch, key_id)
             return
         if context.chunk != chunk:
             self.emit(READ, CHUNK, CONFLICT, addr)
+            return
+        if self.final and context.key_id != key_id:
+            self.emit(READ, CHUNK, KEY, addr)
             return
         if context.expected_received:
             self.emit(READ, CHUNK, DUPLICATE, addr)
@@ -484,6 +557,7 @@ class Engine:
         self.sweep_slot = (slot + 1) % 256
         if self.sweep_slot == 0:
             self.epoch = (self.epoch + 1) % 16
+        self.retire_drained()
 
     # Results
 
@@ -491,6 +565,14 @@ class Engine:
         if status != OK or direction == READ:
             data = 0
         self.results.append(Result(direction, kind, status, addr, data))
+
+    def result_group(self, result):
+        """Results of one group and direction leave in order."""
+        if result.kind == CHUNK or result.status in (CONFLICT, DUPLICATE):
+            return "context"
+        if self.final and result.status == KEY:
+            return "either"
+        return "line"
 
     def take_results(self):
         taken = self.results
@@ -504,7 +586,12 @@ class Engine:
             self.load_power(0, slot, index, value)
         for index, value in enumerate(position_powers(key)):
             self.load_power(1, slot, index, value)
-        self.apb_write(REG_KEY_CTRL, slot)
+        if self.final:
+            states = list(self.key_state)
+            states[slot] = ACTIVE
+            self.apb_write(REG_KEY_CTRL, (states[0] << 4) | (states[1] << 6))
+        else:
+            self.apb_write(REG_KEY_CTRL, slot)
 
     def load_power(self, table, slot, index, value):
         self.apb_write(REG_KEY_INDEX, (slot << 12) | (table << 8) | index)

@@ -324,11 +324,95 @@ def test_core_reset_keeps_map_and_positions():
     unit = engine(coarse=[7])
     unit.core_reset()
     assert unit.apb_read(m.REG_CTRL) == (0, False)
-    assert unit.words == [0] * 8
+    assert unit.words == [[0] * 8, [0] * 8]
     unit.apb_write(m.REG_MAP_BASE, BASE)
     unit.apb_write(m.REG_MAP_INDEX, 7)
     assert unit.apb_read(m.REG_MAP_CLASS) == (m.COARSE, False)
     assert unit.position[(0, 1)] == m.gf_pow(KEY, 8)
+
+
+def test_result_groups():
+    unit = engine(coarse=[7])
+    send(unit, m.WRITE, address(7, 4))
+    send(unit, m.WRITE, address(7, 4))
+    send(unit, m.WRITE, address(2, 0))
+    groups = [unit.result_group(r) for r in unit.take_results()]
+    assert groups == ["context", "context", "line"]
+
+
+# ----------------------------------------------------------------------------
+# Final revision
+# ----------------------------------------------------------------------------
+
+def final_engine(coarse=(7,)):
+    unit = m.Engine(map_fill=m.FINE, final=True)
+    unit.apb_write(m.REG_MAP_BASE, BASE)
+    for chunk_index in coarse:
+        assert not unit.set_class(address(chunk_index, 0), m.COARSE)
+    assert unit.apb_read(m.REG_ID) == (0x4D494502, False)
+    assert unit.apb_read(m.REG_KEY_CTRL) == (0, False)
+    unit.load_key(KEY, slot=0)
+    unit.load_key(KEY ^ 0xFF, slot=1)
+    assert unit.apb_read(m.REG_KEY_CTRL) == ((1 << 4) | (1 << 6), False)
+    unit.apb_write(m.REG_CTRL, 1)
+    return unit
+
+
+def test_final_key_per_line():
+    unit = final_engine()
+    addr = address(3, 1)
+    send(unit, m.WRITE, addr, key_id=0)
+    send(unit, m.WRITE, addr, key_id=1)
+    first, second = unit.take_results()
+    assert first.status == second.status == m.OK and first.data != second.data
+    pad = pad_of(m.WRITE, addr)
+    assert second.data == (m.line_hash(words_of(addr), m.word_powers(KEY ^ 0xFF)) ^ pad) & m.MASK56
+
+
+def test_final_context_key_mismatch():
+    unit = final_engine()
+    send(unit, m.WRITE, address(7, 0), key_id=0)
+    send(unit, m.WRITE, address(7, 1), key_id=1)
+    assert [(r.kind, r.status) for r in unit.take_results()] == [(m.LINE, m.KEY), (m.CHUNK, m.INCOMPLETE)]
+    send(unit, m.READ, address(7, 0), key_id=0)
+    send(unit, m.READ, address(7, 1), key_id=1)
+    unit.expected(m.CHUNK, address(7, 0), 0, key_id=1)
+    assert [(r.kind, r.status) for r in unit.take_results()] == [(m.LINE, m.KEY), (m.CHUNK, m.KEY)]
+    assert unit.context_of(m.READ, address(7, 0) >> 6) is not None
+
+
+def test_final_draining_and_retire():
+    unit = final_engine()
+    send(unit, m.WRITE, address(7, 0), key_id=0)
+    assert unit.apb_write(m.REG_KEY_CTRL, (2 << 4) | (1 << 6)) is False
+    assert unit.load_power(0, 0, 0, 5) is True
+    send(unit, m.WRITE, address(3, 3), key_id=0)
+    assert unit.take_results()[0].status == m.KEY
+    for index in range(1, 64):
+        send(unit, m.WRITE, address(7, index), key_id=0)
+    (result,) = unit.take_results()
+    assert result.kind == m.CHUNK and result.status == m.OK
+    assert unit.apb_read(m.REG_KEY_CTRL) == (1 << 6, False)
+    assert unit.load_power(0, 0, 0, 5) is False
+    send(unit, m.WRITE, address(3, 3), key_id=0)
+    assert unit.take_results()[0].status == m.KEY
+    assert unit.apb_write(m.REG_KEY_CTRL, (2 << 4) | (1 << 6)) is True
+    assert unit.apb_write(m.REG_KEY_CTRL, (1 << 4) | (1 << 6)) is False
+
+
+def test_final_draining_opens_nothing():
+    unit = final_engine(coarse=(7, 8))
+    send(unit, m.READ, address(7, 0), key_id=1)
+    unit.apb_write(m.REG_KEY_CTRL, (1 << 4) | (2 << 6))
+    send(unit, m.READ, address(8, 0), key_id=1)
+    unit.expected(m.CHUNK, address(8, 0), 0, key_id=1)
+    send(unit, m.READ, address(7, 1), key_id=1)
+    assert [r.status for r in unit.take_results()] == [m.KEY, m.KEY]
+    assert unit.apb_read(m.REG_KEY_CTRL) == ((1 << 4) | (2 << 6), False)
+    unit.apb_write(m.REG_SWEEP_INTERVAL, 1)
+    unit.advance(256 * 3)
+    assert unit.take_results()[0].status == m.INCOMPLETE
+    assert unit.apb_read(m.REG_KEY_CTRL) == (1 << 4, False)
 
 
 def test_committed_cases():
