@@ -193,8 +193,8 @@ same slot one or two cycles after the write.
 A chunk's slot is the XOR fold of its 34-bit chunk number to 8 bits, so that
 buffers aligned to large powers of two spread over every slot. The tag word is
 34 bits wide and holds chunk bits [33:8], the expected-MAC-received bit, the key
-slot, the 4-bit open epoch and two spare bits at zero. Chunk bits [7:0] follow from
-the slot and the fold, so the tag holds the whole chunk number. The per-slot
+slot, the 4-bit open epoch and two spare bits at zero. Chunk bits [7:0] follow
+from the slot and the fold, so the tag holds the whole chunk number. The per-slot
 valid bits are flip-flops cleared by core reset. The accumulator and bitmap of
 a slot are 64 bits each, in two 128x64 memories per direction for slots 0 to
 127 and 128 to 255.
@@ -205,8 +205,8 @@ a slot are 64 bits each, in two 128x64 memories per direction for slots 0 to
 Each direction's pipeline issues one operation every second cycle from a queue
 of two entries. Line operations are pushed in the result stage and never wait
 for space. Another operation enters only if the queue would otherwise be empty
-after this cycle's issue and push, in the priority map-write check, expected
-chunk MAC, sweep step. While such an operation waits, that direction's line
+after this cycle's issue and push. A map-write check goes first, then an
+expected chunk MAC, then a sweep step. While such an operation waits, that direction's line
 starts are held for one line slot in every eight cycles, and the hold is
 registered. With lines at most every second cycle this keeps the queue at two
 entries or fewer.
@@ -286,7 +286,7 @@ expect, and that every context can close. It passes with 9,949,904 states in
 120 s on four threads (``make model``). It leaves out the 4-bit epoch wrap,
 which no sequence of two queued operations reaches, and the data width beyond
 one bit. The findings below stand in the design and in the Harborage-MIE
-Interface.
+Interface, and each is the subject of the bench case named beside it.
 
 .. list-table::
    :header-rows: 1
@@ -351,9 +351,11 @@ Pure coarse reads of one stream need one expected chunk MAC operation per 64
 line operations. With four lanes each line fills one context slot every second
 cycle, so a chunk needs at least 65 operation slots for 64 lines, and the read
 rate is at most 64/65 of the line rate. The registered hold of section 4.2
-costs a little more. With three lanes the context pipeline has a free slot
-every third operation and the chunk MAC waits only for a chunk-result entry.
-The run test=r1_coarse_reads measures the rate.
+costs a little more. With three lanes one operation slot in three is free, but
+an expected chunk MAC still waits for two free chunk-result entries and may
+cost a line slot, so pure coarse reads also run slightly below the line rate.
+The goal applies to the workload run, and the run test=r1_coarse_reads measures
+the coarse-read rate.
 
 6 Latency
 =========
@@ -527,8 +529,9 @@ output registers' load enables within 0.943 − 0.47 − 0.028 = 0.445 ns.
 8.2 Reset structure
 -------------------
 
-Each reset port enters a reset synchroniser in its own domain and one in the
-other domain. The asynchronous copy asserts at once and releases after two
+Each reset port enters a reset synchroniser in its own domain, and the bridge
+takes that domain's synchronous copy into the other domain through a two-stage
+synchroniser. The asynchronous copy asserts at once and releases after two
 edges, and it gates every ready output and apb_pready. The synchronous copy
 passes that copy through two more stages, so it asserts two or three edges
 after the port and releases two edges after the asynchronous copy. Every
@@ -555,10 +558,11 @@ have crossed into the other domain. The lengths are derived with T\ :sub:`c` =
 
 The core reset reaches the core flip-flops within three core edges for any
 pulse, because the asynchronous copy holds for two edges after release. The
-bridge's management side takes it through a two-stage synchroniser on
-mgmt_clk, which can miss a pulse shorter than one management period and then
-needs up to four management edges to drop the request. So core_rst_n must last
-at least 4·T\ :sub:`m` = 20 ns (22 core cycles).
+bridge's management side samples the synchronous copy on mgmt_clk, so it can
+miss a pulse shorter than one management period, which leaves the bridge
+waiting forever, and it needs up to four management edges to drop the
+request. So core_rst_n must last at least 4·T\ :sub:`m` = 20 ns (22 core
+cycles).
 
 The management reset clears the management side within three management edges.
 The core side sees it within four core edges, which is less than one management
