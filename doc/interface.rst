@@ -762,8 +762,9 @@ Specification, section 8). The table gives the effect of each reset.
    * - APB
      - An access in flight, or started while the core is in reset, ends with
        PSLVERR and no further effect
-     - apb_pready is 0 during reset. An access in flight is dropped and has no
-       further effect. The bridge is cleared on both sides.
+     - apb_pready is 0 during reset. An access in flight ends with PSLVERR if
+       the master still holds it, and has no further effect. The bridge is
+       cleared on both sides.
 
 An APB write interrupted by either reset may or may not have changed its own
 register, map word or power, and software rewrites it. An access whose setup
