@@ -899,7 +899,8 @@ then KEY_DATA_LO, then KEY_DATA_HI. Position power P\ :sub:`0` is 1.
 After a core reset alone, the map and position powers are still valid, so steps
 4 and 5 are skipped unless an interrupted APB write is to be repeated. Step 3
 and steps 6 to 8 are required, because the registers and word powers are back
-at their reset values.
+at their reset values. After a management reset alone, software repeats only a
+write that the reset interrupted.
 
 To change a chunk's class during operation, software stops issuing lines of
 that chunk, writes MAP_INDEX and MAP_CLASS, and repeats the MAP_CLASS write
