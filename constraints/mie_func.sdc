@@ -127,18 +127,12 @@ set_output_delay {*}$mgmt -min 0.0               $mgmt_scan_out
 
 set resets           [get_ports {core_rst_n mgmt_rst_n}]
 
-# Each reset counts as changing at its own clock's edge, which times the
-# ready outputs that its assertion clears within the same cycle.
-set_input_delay  {*}$core -max 0.0 [get_ports core_rst_n]
-set_input_delay  {*}$core -min 0.0 [get_ports core_rst_n]
-set_input_delay  {*}$mgmt -max 0.0 [get_ports mgmt_rst_n]
-set_input_delay  {*}$mgmt -min 0.0 [get_ports mgmt_rst_n]
-
 # Each reset clears its synchroniser asynchronously, and the release is
 # resynchronised there, so its wire to the clear pins gets one core period.
 set_max_delay $core_period -ignore_clock_latency -from $resets -to [all_registers -async_pins]
-# No hold relation holds for an asynchronous assertion.
-set_false_path -hold -from $resets
+# An asynchronous release has no hold relation to either clock; the
+# synchronisers take it.
+set_false_path -hold -from $resets -to [all_registers -async_pins]
 
 # ============================================================================
 # Crossings between core_clk and mgmt_clk

@@ -67,9 +67,9 @@ GFMUL_RTL      := rtl/mie_gfmul.sv rtl/mie_clock_gate.sv
 GFMUL_SDC      := constraints/mie_gfmul_func.sdc
 GFMUL_FLOW     := $(wildcard flow/common/*.tcl) flow/mie_gfmul/setup.tcl
 GFMUL_VIEWS    := $(GFMUL)/views/mie_gfmul.lef \
-                  $(GFMUL)/views/mie_gfmul_SS.lib \
-                  $(GFMUL)/views/mie_gfmul_TT.lib \
-                  $(GFMUL)/views/mie_gfmul_FF.lib
+                  $(GFMUL)/views/mie_gfmul_ss.lib \
+                  $(GFMUL)/views/mie_gfmul_tt.lib \
+                  $(GFMUL)/views/mie_gfmul_ff.lib
 
 $(GFMUL)/%: LEVEL := mie_gfmul
 
@@ -101,10 +101,10 @@ $(GFMUL)/views/view.sdc: $(call stamp,$(GFMUL_SDC))
 
 $(GFMUL)/views/mie_gfmul_%.lib: STAGE := views
 $(GFMUL)/views/mie_gfmul_%.lib: $(call stamp,$(GFMUL)/place.odb $(GFMUL)/views/view.sdc $(GFMUL_FLOW) flow/mie_gfmul/views.tcl)
-	CORNER=$* $(LAYOUT) flow/mie_gfmul/views.tcl > $(@D)/views_$*.log 2>&1 \
+	CORNER=$$(echo $* | tr a-z A-Z) $(LAYOUT) flow/mie_gfmul/views.tcl > $(@D)/views_$*.log 2>&1 \
 	    || { tail -30 $(@D)/views_$*.log; exit 1; }
 
-$(GFMUL)/views/mie_gfmul.lef: $(GFMUL)/views/mie_gfmul_SS.lib
+$(GFMUL)/views/mie_gfmul.lef: $(GFMUL)/views/mie_gfmul_ss.lib
 
 .PHONY: mie_gfmul-synth mie_gfmul-floorplan mie_gfmul-global mie_gfmul-place mie_gfmul-views
 mie_gfmul-synth:     $(GFMUL)/synth/mie_gfmul.v
@@ -125,11 +125,11 @@ MIE_FLOW       := $(wildcard flow/common/*.tcl) flow/mie/setup.tcl
 $(MIE)/%: LEVEL := mie
 
 # The partitions are black boxes timed by the placed block's slow view.
-$(MIE)/synth/mie.v: $(call stamp,$(MIE_RTL) $(MIE_SDC) tools/synth.tcl $(GFMUL)/views/mie_gfmul_SS.lib)
+$(MIE)/synth/mie.v: $(call stamp,$(MIE_RTL) $(MIE_SDC) tools/synth.tcl $(GFMUL)/views/mie_gfmul_ss.lib)
 	@mkdir -p $(@D)
 	SYNTH_TOP=mie SYNTH_RTL="$(MIE_RTL)" SYNTH_SDC=$(MIE_SDC) \
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D)/reports \
-	SYNTH_LIBS="$(CELL_LIBS) $(SRAM_LIBS) $(GFMUL)/views/mie_gfmul_SS.lib" \
+	SYNTH_LIBS="$(CELL_LIBS) $(SRAM_LIBS) $(GFMUL)/views/mie_gfmul_ss.lib" \
 	SYNTH_LEFS="$(CELL_LEFS)" SYNTH_BLACKBOX=mie_gfmul SYNTH_PARAMS="LANES=$(LANES)" \
 	SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(DONT_USE)" $(SYNTHESIZE) > $(@D)/synth.log 2>&1 \
 	    || { tail -30 $(@D)/synth.log; exit 1; }
@@ -160,11 +160,11 @@ TRIAL          := $(BUILD)/trial
 COUNT_LEFS     := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
                   $(SRAMS:%=$(LEF_DIR)/%.lef)
 
-$(TRIAL)/lanes%/mie.v: $(call stamp,$(MIE_RTL) $(MIE_SDC) tools/synth.tcl $(GFMUL)/views/mie_gfmul_SS.lib)
+$(TRIAL)/lanes%/mie.v: $(call stamp,$(MIE_RTL) $(MIE_SDC) tools/synth.tcl $(GFMUL)/views/mie_gfmul_ss.lib)
 	@mkdir -p $(@D)
 	SYNTH_TOP=mie SYNTH_RTL="$(MIE_RTL)" SYNTH_SDC=$(MIE_SDC) \
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D)/reports \
-	SYNTH_LIBS="$(CELL_LIBS) $(SRAM_LIBS) $(GFMUL)/views/mie_gfmul_SS.lib" \
+	SYNTH_LIBS="$(CELL_LIBS) $(SRAM_LIBS) $(GFMUL)/views/mie_gfmul_ss.lib" \
 	SYNTH_LEFS="$(CELL_LEFS)" SYNTH_BLACKBOX=mie_gfmul SYNTH_PARAMS="LANES=$*" \
 	SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(DONT_USE)" $(SYNTHESIZE) > $(@D)/synth.log 2>&1 \
 	    || { tail -30 $(@D)/synth.log; exit 1; }
@@ -182,18 +182,28 @@ trial: $(TRIAL)/counts.txt
 # Checks of a placed level
 # ============================================================================
 
-# Constraints, macros and supplies of the database, then the stage log for
-# constraints that name nothing
-$(GFMUL)/checks.ok: $(GFMUL)/place.odb flow/common/checks.tcl $(GFMUL_SDC)
-$(MIE)/checks.ok:   $(MIE)/global.odb flow/common/checks.tcl $(MIE_SDC)
-$(GFMUL)/checks.ok: STAGE_INPUT := place
-$(MIE)/checks.ok:   STAGE_INPUT := global
-%/checks.ok:
+# Constraints of each mode, macros and supplies of the database, then the
+# stage log for constraints that name nothing
+MODES          := func shift
+
+define run_checks
 	@mkdir -p $(@D)/logs
-	LEVEL=$(LEVEL) STAGE_INPUT=$(STAGE_INPUT) $(LAYOUT) flow/common/checks.tcl > $(@D)/logs/checks.log 2>&1 \
-	    || { grep -E '^checks:|Error' $(@D)/logs/checks.log; exit 1; }
-	$(CHECK_LOG) $(@D)/logs/checks.log
+	LEVEL=$(LEVEL) STAGE_INPUT=$(STAGE_INPUT) MODE=$* $(LAYOUT) flow/common/checks.tcl \
+	    > $(@D)/logs/checks_$*.log 2>&1 \
+	    || { grep -E '^checks:|Error' $(@D)/logs/checks_$*.log; exit 1; }
+	$(CHECK_LOG) $(@D)/logs/checks_$*.log
 	touch $@
+endef
+
+$(MODES:%=$(GFMUL)/checks_%.ok): STAGE_INPUT := place
+$(MODES:%=$(GFMUL)/checks_%.ok): $(GFMUL)/checks_%.ok: \
+        $(GFMUL)/place.odb flow/common/checks.tcl $(GFMUL_FLOW) constraints/mie_gfmul_%.sdc
+	$(run_checks)
+
+$(MODES:%=$(MIE)/checks_%.ok): STAGE_INPUT := global
+$(MODES:%=$(MIE)/checks_%.ok): $(MIE)/checks_%.ok: \
+        $(MIE)/global.odb flow/common/checks.tcl $(MIE_FLOW) constraints/mie_%.sdc
+	$(run_checks)
 
 # The floorplan and scan targets, on the block's placed DEF and the top's
 # globally placed DEF
@@ -216,4 +226,29 @@ check-floorplan: $(GFMUL_EARLY_DEF) $(MIE_EARLY_DEF) scripts/check_floorplan.tcl
 # The partition through placement and its views, the top through global
 # placement, and the checks of both
 .PHONY: ci-flow
-ci-flow: $(GFMUL)/checks.ok $(MIE)/checks.ok
+ci-flow: $(GFMUL)/checks_func.ok $(GFMUL)/checks_shift.ok $(MIE)/checks_func.ok $(MIE)/checks_shift.ok
+
+# ============================================================================
+# Layout pictures
+# ============================================================================
+
+IMAGE_RUN       = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_image.tcl
+
+doc/images/mie_gfmul_place.png: $(GFMUL)/place.def scripts/layout_image.tcl
+	@mkdir -p $(@D)
+	DEF=$< IMAGE=$@ $(IMAGE_RUN) > $(GFMUL)/logs/image.log 2>&1
+
+doc/images/mie_floorplan.png: $(MIE)/floorplan.def $(GFMUL)/views/mie_gfmul.lef scripts/layout_image.tcl
+	@mkdir -p $(@D)
+	DEF=$< IMAGE=$@ BLOCK_LEF=$(GFMUL)/views/mie_gfmul.lef $(IMAGE_RUN) > $(MIE)/logs/image_floorplan.log 2>&1
+
+doc/images/mie_place.png: $(MIE)/place.def $(GFMUL)/views/mie_gfmul.lef scripts/layout_image.tcl
+	@mkdir -p $(@D)
+	DEF=$< IMAGE=$@ BLOCK_LEF=$(GFMUL)/views/mie_gfmul.lef $(IMAGE_RUN) > $(MIE)/logs/image_place.log 2>&1
+
+doc/images/mie_congestion.png: $(MIE)/place.def $(GFMUL)/views/mie_gfmul.lef scripts/layout_image.tcl
+	@mkdir -p $(@D)
+	DEF=$< IMAGE=$@ BLOCK_LEF=$(GFMUL)/views/mie_gfmul.lef CONGESTION=1 $(IMAGE_RUN) > $(MIE)/logs/image_congestion.log 2>&1
+
+.PHONY: images
+images: doc/images/mie_gfmul_place.png doc/images/mie_floorplan.png doc/images/mie_place.png doc/images/mie_congestion.png

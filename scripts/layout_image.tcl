@@ -2,7 +2,8 @@
 # layout_image.tcl  PNG picture of a placed DEF
 # ============================================================================
 # QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl,
-# with DEF, IMAGE and, for the top, BLOCK_LEF set.
+# with DEF, IMAGE and, for the top, BLOCK_LEF set; CONGESTION=1 draws the
+# routing congestion of a fresh global route over the cells instead.
 
 set platform     $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -24,7 +25,19 @@ foreach layer {M6 M7 M8 M9 V5 V6 V7 V8} {
 }
 lappend hidden -display_option {Nets/Power false} -display_option {Nets/Ground false}
 
-# About a thousand pixels across the die
+if {[info exists ::env(CONGESTION)] && $::env(CONGESTION)} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2-M7 0.25
+    global_route -allow_congestion
+    lappend hidden -display_option [list "Heat Maps/Routing Congestion" true]
+    lappend hidden -display_option {Layers/M1 false} -display_option {Layers/M2 false}
+}
+
+# A quarter micron to the pixel shows the cells of the top; the block
+# needs a finer one.
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {[ord::dbu_to_microns [$die dx]] / 1000.0}]
+set resolution [expr {min(0.25, [ord::dbu_to_microns [$die dx]] / 450.0)}]
+if {[info exists ::env(CONGESTION)] && $::env(CONGESTION)} {
+    set resolution 0.4
+}
 save_image -resolution $resolution {*}$hidden $::env(IMAGE)

@@ -4,12 +4,19 @@
 
 source flow/$::env(LEVEL)/setup.tcl
 
+# Constraints of the mode under check
+set mode         $::env(MODE)
+set sdc          constraints/${top}_$mode.sdc
+if {$mode ne "func"} {
+    set asynchronous_inputs {}
+}
+
 read_db $build/$::env(STAGE_INPUT).odb
 source flow/common/wires.tcl
 read_sdc $sdc
 estimate_parasitics -placement
 
-set folder       $build/reports/checks
+set folder       $build/reports/checks_$mode
 set failures     {}
 file mkdir $folder
 
@@ -17,11 +24,24 @@ file mkdir $folder
 # Constraints
 # ============================================================================
 
-# Every endpoint timed, every input and output with a delay, no loop
-check_setup -verbose > $folder/check_setup.txt
+# Every endpoint timed, every output with a delay, one clock a register,
+# no loop
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops \
+    -generated_clocks -no_output_delay > $folder/check_setup.txt
 if {[file size $folder/check_setup.txt]} {
     lappend failures "constraints leave gaps ($folder/check_setup.txt)"
 }
+
+# Every input with a delay, but for the asynchronous ones that a
+# set_max_delay bounds instead
+check_setup -verbose -no_input_delay > $folder/input_delays.txt
+set inputs_file [open $folder/input_delays.txt]
+foreach line [split [read $inputs_file] "\n"] {
+    if {[regexp {^\s+(\S+)$} $line -> port] && $port ni $asynchronous_inputs} {
+        lappend failures "input $port has no delay"
+    }
+}
+close $inputs_file
 
 # ============================================================================
 # Macros
@@ -98,4 +118,4 @@ close $verdict
 if {[llength $failures]} {
     exit 1
 }
-puts "checks: $top passed ([llength $macros] macros)"
+puts "checks: $top $mode passed ([llength $macros] macros)"

@@ -15,7 +15,11 @@ foreach sram $sram_masters {
     lappend macro_libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$sram.lib
 }
 
+# Inputs that the functional constraints bound by set_max_delay alone, being
+# asynchronous to both clocks
+set asynchronous_inputs {core_rst_n mgmt_rst_n}
+
 source flow/common/setup.tcl
 
 # The partition's view of the corner in use
-read_liberty $block_views/mie_gfmul_$corner.lib
+read_liberty $block_views/mie_gfmul_[string tolower $corner].lib
