@@ -19,7 +19,7 @@ estimate_parasitics -placement
 report_stage place
 
 # Congestion read from global routes
-global_route -allow_congestion -congestion_report_file $build/reports/place/congestion.rpt
+global_route -verbose -allow_congestion -congestion_report_file $build/reports/place/congestion.rpt
 estimate_parasitics -global_routing
 report_stage place_groute
 

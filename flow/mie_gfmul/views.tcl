@@ -9,7 +9,8 @@ source flow/common/wires.tcl
 read_sdc $build/views/view.sdc
 estimate_parasitics -placement
 
-write_timing_model -library_name mie_gfmul_$corner $build/views/mie_gfmul_$corner.lib
+set view [string tolower $corner]
+write_timing_model -library_name mie_gfmul_$view $build/views/mie_gfmul_$view.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $build/views/mie_gfmul.lef
 }
