@@ -1,0 +1,37 @@
+.. ============================================================================
+.. r07_check_floorplan_fail.rst  Floorplan check on a cell in the keep-out
+.. ============================================================================
+
+===============================================
+r07 Floorplan check on a cell in the keep-out
+===============================================
+
+1 Run
+=====
+
+The check ``scripts/check_floorplan.tcl`` was run on a copy of the top's
+globally placed DEF (r06) in which one cell was moved into the monitor
+keep-out::
+
+    sed '10725s/( 92664 9450 )/( 155000 30024 )/' build/mie/global.def \
+        > build/checks_bad/keep_out.def
+    LEVEL=mie DEF=build/checks_bad/keep_out.def ... openroad -exit \
+        scripts/check_floorplan.tcl
+
+The line moved ``_20167_`` (OA222x2) from (92.664, 9.450) um to
+(155.000, 30.024) um, inside the keep-out of (143.928, 22.860) to
+(161.928, 40.860) um. The same edit on the DEF of the earlier
+260.28 x 130.14 um outline failed in the same way.
+
+2 Result
+========
+
+The check failed on the copy and passed on the original::
+
+    FAIL 1 instances inside the monitor keep-out, such as _20167_
+    check_floorplan: mie FAILED (1)
+
+It exited with 1. The chain trace was also seen to report a top whose
+repaired DEF had buffers on the scan nets as unstitched, before it learnt to
+step through buffers and inverters; it now fails on a scan output that traces
+back to no scan input.
