@@ -16,10 +16,9 @@ constraints, which bounded each reset input by
 2 Failure
 =========
 
-Synthesis reported the management clock out of reach::
-
-    [FLOW-040] ... the clock of 5000 ps is missed by 1149 ps, at mgmt_clk
-    [FLOW-046] the latest path runs from mgmt_rst_n to apb_pready
+Synthesis reported the management clock missed by 1149 ps, with the latest
+path from ``mgmt_rst_n`` to ``apb_pready`` (the two lines of its log are kept
+in ``tools/logs/r04_synthesis.txt``).
 
 Each reset clears its synchroniser asynchronously, and the cleared output
 gates the ready outputs at once, so a timing arc runs from the reset port
