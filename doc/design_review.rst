@@ -109,8 +109,8 @@ table.
      - minor
      - One chain per ``mie_gfmul``, stitched as a segment of a balanced top
        chain.
-     - Chain balance in the floorplan and scan check, scan shift simulation
-       through every chain (planned)
+     - Chain balance in the floorplan and scan check (run r06, core chains of
+       501 to 502), scan shift simulation through every chain (planned)
    * - R12
      - The unit estimates gave 59,400 cells (four lanes) and 50,400 (three)
        against 48,000, and left out 4,400 to 5,500 hold buffers at the 1,097
@@ -118,15 +118,16 @@ table.
      - serious
      - Estimates corrected, and the SRAM clocks are skewed so that their hold
        needs almost no padding (direction corrected by S5).
-     - Trial synthesis count for both lane counts, hold-buffer count after
-       placement and clock tree (run table, planned)
+     - Trial synthesis count for both lane counts (run r01), hold-buffer count
+       after the clock tree (planned)
    * - R13
      - Inside ``mie_gfmul`` the M1 and M2 rails and the M8 straps are all
        horizontal, so most rows have no connection and the grid check fails.
      - serious
      - Vertical M5 straps pick up the rails at both levels and join the M8 and
        M9 mesh.
-     - Sign-off grid and static drop checks at both levels (planned)
+     - Grid connection in the floorplan check of both levels (run r06),
+       sign-off grid and static drop checks (planned)
    * - R14
      - Five blocks of about 1,045 um² at 60% in a 36.5 um band take 239 of
        244 um, which leaves 5 um for 270 nets, while the south band is 7% full.
@@ -134,7 +135,7 @@ table.
      - Blocks of 32.4 x 54 um, taller than wide, above a 16.2 um south strip,
        with the monitor in an 18 um gap between two of them.
      - Trial placement of both levels with the congestion map and the layout
-       picture (run table, planned)
+       pictures (runs r02 and r06)
    * - R15
      - With mac_ready and vfy_ready registered, a result is taken twice when
        ready stays 1, or the port runs at half rate.

@@ -102,10 +102,11 @@ Wrappers keep the technology out of the units: ``mie_clock_gate`` (ICG cell),
 ``mie_sram_map``, ``mie_sram_acc``, ``mie_sram_tag`` and ``mie_sram_pow``.
 
 The sizing parameter LANES is 3 or 4. Four lanes take one 256-bit beat each
-cycle, and three lanes take a line in three phases through the gearbox. The
-plan's estimates give about 48,500 cells with three lanes and 57,000 with four,
-against 48,000 at synthesis over all levels, so the design is built with three
-lanes. Four lanes remain a supported configuration of the RTL.
+cycle, and three lanes take a line in three phases through the gearbox. LANES
+is chosen to come nearest 48,000 cells at synthesis over all levels. Trial
+synthesis (run r01) counted 47,892 cells with three lanes and 56,542 with four,
+so the design is built with three lanes. Four lanes remain a supported
+configuration of the RTL.
 
 3 Pipeline
 ==========
@@ -626,11 +627,18 @@ trial core is
 
     (6,100 + 6,167) um² / 0.44 = 27,880 um²,  width = √(2 × 27,880) = 236 um,  height = 118 um.
 
-Trial placement of both levels replaced that estimate, and the floorplan sets
-254.88 x 127.44 um (32,482 um², 4,720 sites by 472 rows). At 44% that outline
-holds about 14,300 um² of cells and SRAM, an estimate until RTL freeze, when the
-outline is frozen. The final adds about 8% of logic, which gives about 46%
-against the 48% bound.
+The estimate was replaced twice. Trial synthesis (run r01) gave 6,819 um² of
+cells, 7,374 um² with scan flip-flops, and so an outline of 248.40 x 124.20 um,
+which placement then filled to 45.7%. Placement of both levels (run r05) gave
+3,853 um² of top cells and 1,028 um² in each of the four partitions, so
+
+    (3,853 + 4 × 1,028 + 6,167) um² / 0.44 = 32,123 um²,
+
+and with 1% kept for the RTL until it freezes the outline is 254.88 x 127.44 um
+(32,482 um², 4,720 sites by 472 rows). Legal placement fills it to 43.5% (run
+r06). The clock tree and hold buffers are not counted yet, and the outline is
+frozen with the RTL. The final adds about 8% of logic, which on the placed cell
+area gives about 45.5% against the 48% bound, an estimate.
 
 10.2 Edges and bands
 --------------------
@@ -708,7 +716,8 @@ and the register files), 35 mW for the 15 macros.
 
 The design has full scan with 16 chains. Chain 15 holds the mgmt_clk
 flip-flops, and chains 0 to 14 hold the core_clk flip-flops, balanced within
-10%. Each ``mie_gfmul`` has one chain, stitched as a segment of one top chain.
+10%. After placement the chains hold 7,615 scan flip-flops, and the core chains
+are 501 to 502 long (run r06). Each ``mie_gfmul`` has one chain, stitched as a segment of one top chain.
 Chains are stitched after placement by location. The scan flip-flop SDFHx1 has
 only an inverted output, so chains invert. No chain ends on a synchroniser's
 first stage, because a capture there is not repeatable. In test_mode the reset
