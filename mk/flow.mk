@@ -15,7 +15,7 @@ LEF_DIR        := $(PLATFORM)/lef
 # x1p cells crowd the pins.
 DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDF* DFFL* DHL* DLL*
 
-export FLOW_HOME THREADS DONT_USE
+export FLOW_HOME THREADS DONT_USE BUILD
 
 # ============================================================================
 # Content stamps
@@ -93,24 +93,37 @@ $(GFMUL)/place.odb: STAGE := place
 $(GFMUL)/place.odb: $(call stamp,$(GFMUL)/global.odb $(GFMUL_SDC) $(GFMUL_FLOW) flow/mie_gfmul/place.tcl)
 	$(layout_stage)
 
-# The views come from the placed block, each corner in a session of its own
+# The clock tree and the repair behind it see the slow and the fast corner.
+$(GFMUL)/clock.odb: STAGE := clock
+$(GFMUL)/clock.odb: export CORNERS := SS FF
+$(GFMUL)/clock.odb: $(call stamp,$(GFMUL)/place.odb $(GFMUL_SDC) $(GFMUL_FLOW) flow/mie_gfmul/clock.tcl)
+	$(layout_stage)
+
+$(GFMUL)/eco.odb: STAGE := eco
+$(GFMUL)/eco.odb: export CORNERS := SS FF
+$(GFMUL)/eco.odb: $(call stamp,$(GFMUL)/clock.odb $(GFMUL_SDC) $(GFMUL_FLOW) flow/mie_gfmul/eco.tcl)
+	$(layout_stage)
+
+# The views come from the block behind its clock tree, each corner in a session of its own
 # and from constraints without the port drivers, which the top supplies.
 $(GFMUL)/views/view.sdc: $(call stamp,$(GFMUL_SDC))
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $(GFMUL_SDC) > $@
 
 $(GFMUL)/views/mie_gfmul_%.lib: STAGE := views
-$(GFMUL)/views/mie_gfmul_%.lib: $(call stamp,$(GFMUL)/place.odb $(GFMUL)/views/view.sdc $(GFMUL_FLOW) flow/mie_gfmul/views.tcl)
-	CORNER=$$(echo $* | tr a-z A-Z) $(LAYOUT) flow/mie_gfmul/views.tcl > $(@D)/views_$*.log 2>&1 \
+$(GFMUL)/views/mie_gfmul_%.lib: $(call stamp,$(GFMUL)/eco.odb $(GFMUL)/views/view.sdc $(GFMUL_FLOW) flow/mie_gfmul/views.tcl)
+	CORNERS=$$(echo $* | tr a-z A-Z) $(LAYOUT) flow/mie_gfmul/views.tcl > $(@D)/views_$*.log 2>&1 \
 	    || { tail -30 $(@D)/views_$*.log; exit 1; }
 
 $(GFMUL)/views/mie_gfmul.lef: $(GFMUL)/views/mie_gfmul_ss.lib
 
-.PHONY: mie_gfmul-synth mie_gfmul-floorplan mie_gfmul-global mie_gfmul-place mie_gfmul-views
+.PHONY: mie_gfmul-synth mie_gfmul-floorplan mie_gfmul-global mie_gfmul-place mie_gfmul-clock mie_gfmul-eco mie_gfmul-views
 mie_gfmul-synth:     $(GFMUL)/synth/mie_gfmul.v
 mie_gfmul-floorplan: $(GFMUL)/floorplan.odb
 mie_gfmul-global:    $(GFMUL)/global.odb
 mie_gfmul-place:     $(GFMUL)/place.odb
+mie_gfmul-clock:     $(GFMUL)/clock.odb
+mie_gfmul-eco:       $(GFMUL)/eco.odb
 mie_gfmul-views:     $(GFMUL_VIEWS)
 
 # ============================================================================
@@ -146,11 +159,23 @@ $(MIE)/place.odb: STAGE := place
 $(MIE)/place.odb: $(call stamp,$(MIE)/global.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/place.tcl)
 	$(layout_stage)
 
-.PHONY: mie-synth mie-floorplan mie-global mie-place
+$(MIE)/clock.odb: STAGE := clock
+$(MIE)/clock.odb: export CORNERS := SS FF
+$(MIE)/clock.odb: $(call stamp,$(MIE)/place.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/clock.tcl)
+	$(layout_stage)
+
+$(MIE)/eco.odb: STAGE := eco
+$(MIE)/eco.odb: export CORNERS := SS FF
+$(MIE)/eco.odb: $(call stamp,$(MIE)/clock.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/eco.tcl)
+	$(layout_stage)
+
+.PHONY: mie-synth mie-floorplan mie-global mie-place mie-clock mie-eco
 mie-synth:           $(MIE)/synth/mie.v
 mie-floorplan:       $(MIE)/floorplan.odb
 mie-global:          $(MIE)/global.odb
 mie-place:           $(MIE)/place.odb
+mie-clock:           $(MIE)/clock.odb
+mie-eco:             $(MIE)/eco.odb
 
 # ============================================================================
 # Trial synthesis for the lane count
@@ -195,9 +220,9 @@ define run_checks
 	touch $@
 endef
 
-$(MODES:%=$(GFMUL)/checks_%.ok): STAGE_INPUT := place
+$(MODES:%=$(GFMUL)/checks_%.ok): STAGE_INPUT := eco
 $(MODES:%=$(GFMUL)/checks_%.ok): $(GFMUL)/checks_%.ok: \
-        $(GFMUL)/place.odb flow/common/checks.tcl $(GFMUL_FLOW) constraints/mie_gfmul_%.sdc
+        $(GFMUL)/eco.odb flow/common/checks.tcl $(GFMUL_FLOW) constraints/mie_gfmul_%.sdc
 	$(run_checks)
 
 $(MODES:%=$(MIE)/checks_%.ok): STAGE_INPUT := global
@@ -205,9 +230,9 @@ $(MODES:%=$(MIE)/checks_%.ok): $(MIE)/checks_%.ok: \
         $(MIE)/global.odb flow/common/checks.tcl $(MIE_FLOW) constraints/mie_%.sdc
 	$(run_checks)
 
-# The floorplan and scan targets, on the block's placed DEF and the top's
-# globally placed DEF
-GFMUL_EARLY_DEF := $(GFMUL)/place.def
+# The floorplan and scan targets, on the block's DEF behind its clock tree
+# (from which its views come) and the top's globally placed DEF
+GFMUL_EARLY_DEF := $(GFMUL)/eco.def
 MIE_EARLY_DEF   := $(MIE)/global.def
 
 .PHONY: check-floorplan
@@ -223,8 +248,8 @@ check-floorplan: $(GFMUL_EARLY_DEF) $(MIE_EARLY_DEF) scripts/check_floorplan.tcl
 # Flow for continuous integration
 # ============================================================================
 
-# The partition through placement and its views, the top through global
-# placement, and the checks of both
+# The partition through its clock tree and its views, the top through
+# global placement, and the checks of both
 .PHONY: ci-flow
 ci-flow: $(GFMUL)/checks_func.ok $(GFMUL)/checks_shift.ok $(MIE)/checks_func.ok $(MIE)/checks_shift.ok
 

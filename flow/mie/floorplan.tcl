@@ -31,6 +31,9 @@ source $platform/openRoad/make_tracks.tcl
 source flow/common/wires.tcl
 
 set block_db     [ord::get_db_block]
+
+# Macro origins lie on 0.432 um, a multiple of both the site width and the
+# M5 pitch, so that the partitions' M5 pins meet the top's M5 tracks.
 set track        0.432
 
 # ============================================================================
@@ -120,7 +123,7 @@ set back_gap         1.0
 set tag_channel      6.0
 
 # Channel between the two SRAMs of a pair, for the pins of both: the
-# register files bring 211 pins each, the map SRAMs 139.
+# register files bring 210 signal pins each, the map SRAMs 139.
 set pair_channel     [dict create map 7.0 acc 8.0 bitmap 8.0]
 
 # Role of an SRAM from its place in the hierarchy

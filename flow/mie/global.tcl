@@ -18,7 +18,7 @@ global_placement -timing_driven -routability_driven -density 0.60
 
 # Chains 0 to 14 take the core flops and each partition's own chain as one
 # segment; chain 15 takes the management flops.
-set partition_netlist [open build/mie_gfmul/synth/mie_gfmul.v]
+set partition_netlist [open $build_root/mie_gfmul/synth/mie_gfmul.v]
 set segment [regexp -all {\mDFFHQNx[123]_ASAP7_75t_} [read $partition_netlist]]
 close $partition_netlist
 

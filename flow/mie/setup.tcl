@@ -3,10 +3,15 @@
 # ============================================================================
 
 set top          mie
-set build        build/mie
+# Build folder of make, or build/ when a script runs by hand
+set build_root   build
+if {[info exists ::env(BUILD)]} {
+    set build_root $::env(BUILD)
+}
+set build        $build_root/mie
 set sdc          constraints/mie_func.sdc
 set sram_masters {fakeram_256x64 fakeregfile_128x64 fakeram7_256x34 fakeram7_128x64}
-set block_views  build/mie_gfmul/views
+set block_views  $build_root/mie_gfmul/views
 
 set macro_lefs   [list $block_views/mie_gfmul.lef]
 set macro_libs   {}
@@ -21,5 +26,7 @@ set asynchronous_inputs {core_rst_n mgmt_rst_n}
 
 source flow/common/setup.tcl
 
-# The partition's view of the corner in use
-read_liberty $block_views/mie_gfmul_[string tolower $corner].lib
+# The partition's views of the corners in use
+foreach view_corner $corners {
+    read_corner_liberty $view_corner $block_views/mie_gfmul_[string tolower $view_corner].lib
+}

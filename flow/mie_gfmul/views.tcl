@@ -1,11 +1,12 @@
 # ============================================================================
-# views.tcl  Abstract and timing view of the placed multiplier
+# views.tcl  Abstract and timing view of the multiplier
 # ============================================================================
 
 source flow/mie_gfmul/setup.tcl
 
-read_db $build/place.odb
+read_db $build/eco.odb
 source flow/common/wires.tcl
+set clock_tree_built 1
 read_sdc $build/views/view.sdc
 estimate_parasitics -placement
 

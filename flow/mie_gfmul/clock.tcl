@@ -1,0 +1,27 @@
+# ============================================================================
+# clock.tcl  Multiplier partition clock tree
+# ============================================================================
+
+source flow/mie_gfmul/setup.tcl
+source flow/common/report.tcl
+
+read_db $build/place.odb
+source flow/common/wires.tcl
+read_sdc $sdc
+
+# An LVT tree with the skew bounded, so that the top sees one latency at
+# every product register; 50 ps at SS keeps the clock pins under the 60 ps
+# that the kit's typical corner allows.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -max_skew 30 -max_sink_slew 50
+detailed_placement
+
+# Port budgets now count from the tree's mean arrival.
+set clock_tree_built 1
+read_sdc $sdc
+estimate_parasitics -placement
+report_clock_skew > $build/reports/clock_skew.txt
+report_stage clock
+
+write_db $build/clock.odb
