@@ -26,9 +26,9 @@ means nothing before the clock tree.
 ==================  ========  ========  ========  ==========  ===========
 Step                WNS (ps)  TNS (ps)  Hold      Cells       Area (um2)
 ==================  ========  ========  ========  ==========  ===========
-Global placement    +191.5    0         -10.8     8,446       1,028.3
-Legal placement     +191.6    0         -10.8     8,445       1,028.3
-Global routes       +195.3    0         -10.8     8,445       1,028.3
+Global placement    +191.5    0         -11.6     8,446       1,028.3
+Legal placement     +191.6    0         -11.6     8,444       1,028.2
+Global routes       +194.9    0         -11.6     8,444       1,028.2
 ==================  ========  ========  ========  ==========  ===========
 
 The worst path is a product port (out_p[62], 110 ps against its 302 ps
@@ -43,4 +43,5 @@ in ``doc/images/mie_gfmul_place.png``.
 
 The outline of the plan holds; the M8 ground straps were moved to 5.4 um and
 every 10.8 um after, so that the mirrored position multiplier keeps both nets
-in place at the top.
+in place at the top. The block then went on through its clock tree (r09),
+and its views come from there.

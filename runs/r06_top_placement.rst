@@ -9,8 +9,8 @@ r06 Top through placement in the derived outline
 1 Run
 =====
 
-RTL c695ea6 at three lanes, ``make mie-place`` at 4 threads; a build from a
-clean folder gave the same figures as the one before it. The floorplan holds the four partitions
+RTL c695ea6 at three lanes, ``make mie-place`` at 4 threads; a build in a
+fresh folder at 8 threads gave the same figures. The floorplan holds the four partitions
 in a row above a 16.2 um south strip (lanes 0 and 1, the mirrored position
 multiplier, the monitor gap, lane 2), the write SRAM cluster at the north-west
 and its mirror image for reads at the north-east, with the key-power SRAM
@@ -26,22 +26,24 @@ clock tree.
 ==================  ========  ========  ========  ==========  ========  ============
 Step                WNS (ps)  TNS (ps)  Hold      Overflow    Cells     Area (um2)
 ==================  ========  ========  ========  ==========  ========  ============
-Global placement    -20.8     -2,596    -7.1      not routed  25,983    16,998.9
-Legal placement     +119.6    0         -7.1      not routed  26,448    17,026.6
-Global routes       +84.8     0         -7.0      78 tracks   26,448    17,026.6
+Global placement    +37.2     0         -8.9      not routed  25,742    16,995.5
+Legal placement     +78.2     0         -8.9      not routed  26,379    17,026.0
+Global routes       +56.3     0         -8.9      61 tracks   26,379    17,026.0
 ==================  ========  ========  ========  ==========  ========  ============
 
 Area includes the SRAMs and the partitions' outlines; over all levels the
-utilisation is 43.5%. The worst paths run from the pad FIFO reservation
-through the gearbox select (46, 59 and 59 loads) into the lane word inputs
-(+84.8 ps, 17 cells); they are reported for the RTL with the next ones in the
-notes on timing paths. Global placement alone reads -20.8 ps before the
-repair of slews (as in r03). Global routing used 16.6% of the tracks; 78
-tracks overflow on 78 gcell edges, all with free tracks, and the tightest
-gcell (106.0, 68.4) to (108.3, 70.7) um, at 107%, lies at the top of the
-channel between lane 1 and
-the position multiplier, where the lane products leave northwards and the
-mirrored multiplier takes its operands. ``doc/images/mie_place.png`` shows the
+utilisation is 43.5%. The partitions are timed by the slow view of the
+block behind its clock tree (r09), whose products leave about 140 ps after
+its clock pin; with ideal clocks at the top that latency is not yet offset.
+The worst path runs from the pad FIFO read pointer through the pad select
+and the 56-bit MAC compare into the verify status (+56.3 ps, 19 cells); the
+next ones from the line credit through the gearbox select (47 loads) into
+lane 2's word input (+57.8 ps) and from ``mac_ready`` into the line credit
+adder (+85.4 ps). They are reported for the RTL in the notes on timing
+paths. Global routing used 16.7% of the tracks; 61 tracks overflow, all on
+gcell edges with free tracks, and the tightest gcell (140.2, 68.4) to
+(142.5, 70.7) um, at 102%, lies at the north-east corner of the position
+multiplier, in the channel below the SRAM band. ``doc/images/mie_place.png`` shows the
 placement and ``doc/images/mie_congestion.png`` the congestion of a fresh
 global route.
 
@@ -58,5 +60,5 @@ scan flops, the core chains 501 to 502 long.
 4 Not run
 =========
 
-Clock tree, hold repair, detailed routing and the fast corner were not run;
-the shift mode was not timed in the flow.
+Detailed routing was not run; the clock trees and hold repair are a first
+trial (r09). The shift mode is checked for constraint gaps only, not timed.
