@@ -110,8 +110,9 @@ $(GFMUL)/views/view.sdc: $(call stamp,$(GFMUL_SDC))
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $(GFMUL_SDC) > $@
 
-$(GFMUL)/views/mie_gfmul_%.lib: STAGE := views
-$(GFMUL)/views/mie_gfmul_%.lib: $(call stamp,$(GFMUL)/eco.odb $(GFMUL)/views/view.sdc $(GFMUL_FLOW) flow/mie_gfmul/views.tcl)
+GFMUL_LIBS     := $(filter %.lib,$(GFMUL_VIEWS))
+
+$(GFMUL_LIBS): $(GFMUL)/views/mie_gfmul_%.lib: $(call stamp,$(GFMUL)/eco.odb $(GFMUL)/views/view.sdc $(GFMUL_FLOW) flow/mie_gfmul/views.tcl)
 	CORNERS=$$(echo $* | tr a-z A-Z) $(LAYOUT) flow/mie_gfmul/views.tcl > $(@D)/views_$*.log 2>&1 \
 	    || { tail -30 $(@D)/views_$*.log; exit 1; }
 
@@ -185,7 +186,8 @@ TRIAL          := $(BUILD)/trial
 COUNT_LEFS     := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
                   $(SRAMS:%=$(LEF_DIR)/%.lef)
 
-$(TRIAL)/lanes%/mie.v: $(call stamp,$(MIE_RTL) $(MIE_SDC) tools/synth.tcl $(GFMUL)/views/mie_gfmul_ss.lib)
+$(TRIAL)/lanes3/mie.v $(TRIAL)/lanes4/mie.v: $(TRIAL)/lanes%/mie.v: \
+        $(call stamp,$(MIE_RTL) $(MIE_SDC) tools/synth.tcl $(GFMUL)/views/mie_gfmul_ss.lib)
 	@mkdir -p $(@D)
 	SYNTH_TOP=mie SYNTH_RTL="$(MIE_RTL)" SYNTH_SDC=$(MIE_SDC) \
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D)/reports \
