@@ -1,0 +1,6 @@
+# ============================================================================
+# verify.mk  Equivalence and reset checks of both levels
+# ============================================================================
+
+# After flow.mk, whose paths these fragments use
+include tools/equiv.mk
