@@ -4,3 +4,4 @@
 
 # After flow.mk, whose paths these fragments use
 include tools/equiv.mk
+include tools/xcheck.mk
