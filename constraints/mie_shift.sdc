@@ -22,6 +22,9 @@ set_clock_uncertainty -hold   8.0 [all_clocks]
 # mode, which takes each reset straight from its port.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds both resets released while the chains shift, or the
+# flops would clear instead of shifting.
+set_case_analysis 1 [get_ports {core_rst_n mgmt_rst_n}]
 
 # ============================================================================
 # Port drivers and loads
@@ -37,10 +40,10 @@ set mgmt [at_mean_arrival mgmt_clk]
 set port_budget      [expr {0.3 * $shift_period}]
 
 # ============================================================================
-# core_clk: streams, pads, expected MACs, results, chains 0 to 14, reset
+# core_clk: streams, pads, expected MACs, results, chains 0 to 14
 # ============================================================================
 
-set core_in          [get_ports -filter "direction == input"  {wrd_* rdd_* pad_* exp_* mac_* vfy_* core_rst_n}]
+set core_in          [get_ports -filter "direction == input"  {wrd_* rdd_* pad_* exp_* mac_* vfy_*}]
 set core_out         [get_ports -filter "direction == output" {wrd_* rdd_* pad_* exp_* mac_* vfy_*}]
 for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_in  [get_ports "scan_in\[$chain\]"]
@@ -53,10 +56,10 @@ set_output_delay {*}$core -max $port_budget $core_out
 set_output_delay {*}$core -min 0.0          $core_out
 
 # ============================================================================
-# mgmt_clk: APB3, chain 15, reset
+# mgmt_clk: APB3, chain 15
 # ============================================================================
 
-set mgmt_in          [get_ports -filter "direction == input"  {apb_* mgmt_rst_n scan_in[15]}]
+set mgmt_in          [get_ports -filter "direction == input"  {apb_* scan_in[15]}]
 set mgmt_out         [get_ports -filter "direction == output" {apb_* scan_out[15]}]
 
 set_input_delay  {*}$mgmt -max $port_budget $mgmt_in

@@ -56,6 +56,9 @@ CELL_LEFS      := $(LEF_DIR)/asap7_tech_1x_201209.lef \
                   $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
                   $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 SRAMS          := fakeram_256x64 fakeregfile_128x64 fakeram7_256x34 fakeram7_128x64
+
+# Common flow files that the stages source; the checks have their own rule.
+COMMON_FLOW    := $(filter-out flow/common/checks.tcl,$(wildcard flow/common/*.tcl))
 SRAM_LIBS      := $(SRAMS:%=$(LIB_DIR)/%.lib)
 
 # ============================================================================
@@ -65,7 +68,7 @@ SRAM_LIBS      := $(SRAMS:%=$(LIB_DIR)/%.lib)
 GFMUL          := $(BUILD)/mie_gfmul
 GFMUL_RTL      := rtl/mie_gfmul.sv rtl/mie_clock_gate.sv
 GFMUL_SDC      := constraints/mie_gfmul_func.sdc
-GFMUL_FLOW     := $(wildcard flow/common/*.tcl) flow/mie_gfmul/setup.tcl
+GFMUL_FLOW     := $(COMMON_FLOW) flow/mie_gfmul/setup.tcl
 GFMUL_VIEWS    := $(GFMUL)/views/mie_gfmul.lef \
                   $(GFMUL)/views/mie_gfmul_ss.lib \
                   $(GFMUL)/views/mie_gfmul_tt.lib \
@@ -134,7 +137,7 @@ mie_gfmul-views:     $(GFMUL_VIEWS)
 MIE            := $(BUILD)/mie
 MIE_RTL        := rtl/mie_pkg.sv $(filter-out rtl/mie_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MIE_SDC        := constraints/mie_func.sdc
-MIE_FLOW       := $(wildcard flow/common/*.tcl) flow/mie/setup.tcl
+MIE_FLOW       := $(COMMON_FLOW) flow/mie/setup.tcl
 
 $(MIE)/%: LEVEL := mie
 

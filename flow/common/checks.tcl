@@ -43,6 +43,11 @@ foreach line [split [read $inputs_file] "\n"] {
 }
 close $inputs_file
 
+# Slack of the mode, for the record
+set figures [open $folder/slack.figures w]
+puts $figures [format "mode %s setup_wns_ps %.1f hold_wns_ps %.1f" $mode [worst_slack -max] [worst_slack -min]]
+close $figures
+
 # ============================================================================
 # Macros
 # ============================================================================
