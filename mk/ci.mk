@@ -1,0 +1,20 @@
+# ============================================================================
+# ci.mk  Checks run on every landing
+# ============================================================================
+
+SIGNOFF_CI := $(BUILD)/signoff-ci
+
+.PHONY: test test-function test-early
+
+# Function checks per level
+test-function:
+	signoff run signoff/mie_gfmul.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_CI)/mie_gfmul
+	signoff run signoff/mie.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_CI)/mie
+
+# Constraints on the placed databases
+test-early: ci-flow
+	signoff run signoff/mie_gfmul.toml -j $(THREADS) --early $(GFMUL_EARLY_DEF) --out $(SIGNOFF_CI)/mie_gfmul.early
+	signoff run signoff/mie.toml -j $(THREADS) --early $(MIE_EARLY_DEF) --out $(SIGNOFF_CI)/mie.early
+
+test: model-test test-function ci-flow equiv-ci test-early check-floorplan
+	@echo "CI checks passed"
