@@ -83,9 +83,14 @@ module reset_xcheck_tb #(
   logic         apb_pslverr;
   logic [15:0]  scan_out;
 
+  // A netlist has the lane count built in and takes no parameter.
+`ifdef GATE_LEVEL
+  mie dut (
+`else
   mie #(
     .LANES (LANES)
   ) dut (
+`endif
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .mgmt_clk    (mgmt_clk),
