@@ -28,11 +28,13 @@ table.
        cycle, so an expected chunk MAC never finds a free context slot. It
        blocks exp\_, and every chunk stays open until all 256 slots conflict.
      - serious
-     - A queue of two entries ahead of each context pipeline. While another
-       operation waits, the direction's line starts are held for one line slot
-       in every eight cycles, so pure coarse reads run just below 64/65 of the
-       line rate.
-     - test=r1_coarse_reads (planned)
+     - A queue of two entries ahead of each context pipeline. A waiting
+       operation enters only a queue that would otherwise be empty, and while
+       it waits the direction's line starts are held for one line slot in every
+       eight cycles, so no line meets a full queue and pure coarse reads run
+       just below 64/65 of the line rate.
+     - test=r1_coarse_reads (planned), context pipeline model (``make model``,
+       counterexample with the plan's hold)
    * - R2
      - A read chunk whose first line opens the context before its expected MAC
        arrives never records the MAC, because the tag was written only on open,

@@ -275,60 +275,120 @@ not the engine is enabled.
 4.5 Protocol decisions
 ----------------------
 
-The context protocol was model-checked before the context RTL was written. The
-message model has two chunks folding to one slot, two lines per chunk, one-bit
-line data, both directions, one operation in flight per direction between the
-map lookup and the context, a sweep age of one, and at most two unanswered
-expected chunk MACs per chunk. It checks that a slot is held exactly when that
-chunk's context is open, one closing result per opened context, a write chunk
-MAC ok only over the memory's contents, a verify ok only when the merged lines
-equal the expected MAC, that no pipeline receives a message its state does not
-expect, and that every context can close. It passes with 9,949,904 states in
-120 s on four threads (``make model``). It leaves out the 4-bit epoch wrap,
-which no sequence of two queued operations reaches, and the data width beyond
-one bit. The findings below stand in the design and in the Harborage-MIE
-Interface, and each is the subject of the bench case named beside it.
+The context protocol was model-checked before the context RTL was written, in
+two models that ``make model`` runs. The message model has both directions, two
+chunks folding to one slot, two lines per chunk, one-bit line data, the memory
+contents, the map class per chunk, one operation in flight per direction
+between the map lookup and the context, map-write checks in both pipelines,
+sweep steps with the age counted in visits, and at most two unanswered expected
+chunk MACs per chunk. It checks ownership of the slots, one closing result per
+opened context, a write chunk MAC ok only over the memory's contents, a verify
+ok only when the merged lines equal the expected MAC, that no pipeline receives
+a message its state does not expect, and that every state can return to free
+slots and empty queues. The pipeline model holds one read-direction pipeline
+edge by edge with its tables, valid bits, two-entry queue, bypass and six-cycle
+line path, lines at most every second cycle, and one waiting non-line
+operation. It checks every operation's result and slot contents against a
+sequential model, that no line meets a full queue, and that a waiting operation
+enters within 9 cycles. It leaves out conflicts, the write direction, map
+checks, the sweep age, keys, pads and result back-pressure, and holds one line
+per chunk, because two lines ran past the five-minute limit.
+
+The table gives the figures of one ``make model`` run. Each planted variant
+must end with an error trace.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 60 30
+   :widths: 44 16 14 26
+
+   * - Model
+     - States
+     - Time (s)
+     - Result
+   * - Message model
+     - 9,949,904
+     - 112
+     - No error
+   * - Pipeline model
+     - 4,022,370
+     - 28
+     - No error
+   * - Message model, duplicate write left open
+     - 4,769
+     - <1
+     - Error trace C1
+   * - Message model, refusal at the moment of the map change
+     - 10,230
+     - <1
+     - Error trace C2
+   * - Pipeline model, plan's line hold
+     - 1,213,650
+     - 4
+     - Error trace C3
+   * - Pipeline model, bypass removed
+     - 1,352
+     - <1
+     - Error trace C4
+
+The table lists the counterexamples and decisions, the rule that the design
+follows for each, and the bench case that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
 
    * - Item
-     - Finding or decision
+     - Finding and rule
      - Bench case
    * - C1
-     - With a duplicate write line left open, a later line completes the chunk
-       with a MAC over stale data. The duplicate now closes the context with
-       chunk result incomplete.
+     - A duplicate write line left open lets a later line complete the chunk
+       with a MAC over data that memory no longer holds. The duplicate closes
+       the context with chunk result incomplete.
      - test=r6_abandoned_chunks
    * - C2
      - A map write can pass both context checks while a line looked up before
-       the write opens a context under the old class. The refusal covers only
+       the write opens a context under the old class. The refusal covers the
        contexts open when the check passes each pipeline, and such a context
        ends by completion or by the sweep, never with a wrong ok.
      - test=r9_map_writes
-   * - D1
-     - Each opened context ends with exactly one chunk result ok, mismatch or
-       incomplete, and each expected chunk MAC is answered exactly once.
+   * - C3
+     - Holding the next line only while the queue is full acts six cycles too
+       late, and a line already past the arbiter meets a full queue and is
+       lost. A waiting operation enters only a queue that would otherwise be
+       empty, and the line hold of section 4.2 makes room for it. The model
+       checks the variant in which the operation takes a line slot reserved
+       for it, and the RTL asserts that the queue never overflows.
+     - test=r1_coarse_reads
+   * - C4
+     - Without the bypass, an operation two cycles behind another of the same
+       slot reads the word from before the write. The bypass forwards the
+       store registers whenever they hold the slot read.
      - test=r2_expected_order
-   * - D2
+   * - Answers
+     - Each opened context ends with exactly one chunk result ok, mismatch or
+       incomplete, and each expected chunk MAC is answered exactly once. A
+       context opened by lines and swept answers none.
+     - test=r2_expected_order
+   * - Coverage
      - A write chunk MAC covers the lines in write-stream order up to the line
-       that completed it, and a later write of that chunk opens a new context.
+       that completed it. A partial rewrite of a coarse chunk never gives a
+       chunk MAC, so the memory controller rewrites whole coarse chunks.
      - test=r6_abandoned_chunks
-   * - D3
-     - A partial rewrite of a coarse chunk never gives a chunk MAC, so the
-       memory controller rewrites whole coarse chunks.
-     - test=r6_abandoned_chunks
-   * - D4
+   * - Partial close
      - A partial write closes an open context only when its map class is
        coarse. Lookup and context operation keep stream order, so this is safe.
      - test=r6_abandoned_chunks
-   * - D5
-     - The plan's invalidate operation has no register and is not built.
-     -
-   * - D6
-     - The sweep age is modelled as sweep visits since open.
-     -
+   * - Bypass
+     - Only an enabled write is forwarded. A completing or closing operation
+       clears the valid bit, writes no accumulator or bitmap and is never
+       forwarded.
+     - test=workload
+   * - Epoch
+     - Every operation reads the epoch at its own start. An operation that
+       carried the epoch from its issue across the wrap would see an age of 15
+       and close a context that had just opened. This rule rests on analysis
+       and is not model-checked.
+     - test=r6_abandoned_chunks
 
 5 Throughput
 ============
