@@ -384,10 +384,11 @@ follows for each, and the bench case that covers it.
        forwarded.
      - test=workload
    * - Epoch
-     - Every operation reads the epoch at its own start. An operation that
-       carried the epoch from its issue across the wrap would see an age of 15
-       and close a context that had just opened. This rule rests on analysis
-       and is not model-checked.
+     - Every operation reads the live epoch in its own stage B, both to record
+       an open and to compute an age. An operation that carried the epoch from
+       its issue across the wrap would see an age of 15 and close a context
+       that had just opened. This rule rests on analysis and is not
+       model-checked.
      - test=r6_abandoned_chunks
 
 5 Throughput
