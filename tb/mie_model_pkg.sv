@@ -1,15 +1,15 @@
-// ============================================================================
+// =============================================================================
 // mie_model_pkg.sv  Reference model and scoreboard for the bench
-// ============================================================================
+// =============================================================================
 
 package mie_model_pkg;
 
   timeunit 1ns;
   timeprecision 1ps;
 
-  // ==========================================================================
+  // ===========================================================================
   // Codes and offsets
-  // ==========================================================================
+  // ===========================================================================
 
   localparam logic [2:0] STATUS_OK         = 3'd0;
   localparam logic [2:0] STATUS_MISMATCH   = 3'd1;
@@ -43,9 +43,9 @@ package mie_model_pkg;
   localparam bit          WRITE              = 1'b0;
   localparam bit          READ               = 1'b1;
 
-  // ==========================================================================
+  // ===========================================================================
   // Error count
-  // ==========================================================================
+  // ===========================================================================
 
   int error_count;
   int error_limit = 20;
@@ -57,9 +57,38 @@ package mie_model_pkg;
     end
   endfunction
 
-  // ==========================================================================
+  // ===========================================================================
+  // Random numbers
+  // ===========================================================================
+
+  // Own generator, so that every simulator draws the same stimulus for a seed
+  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic void random_seed(int seed);
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
+    if (random_state == '0) begin
+      random_state = 64'd1;
+    end
+  endfunction
+
+  function automatic logic [63:0] random64();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random64() % 64'(limit));
+  endfunction
+
+  function automatic bit random_chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // ===========================================================================
   // Field arithmetic
-  // ==========================================================================
+  // ===========================================================================
 
   function automatic logic [63:0] gf_multiply(logic [63:0] a, logic [63:0] b);
     logic [63:0] product;
@@ -102,9 +131,9 @@ package mie_model_pkg;
     return chunk[7:0] ^ chunk[15:8] ^ chunk[23:16] ^ chunk[31:24] ^ {6'b0, chunk[33:32]};
   endfunction
 
-  // ==========================================================================
+  // ===========================================================================
   // Records
-  // ==========================================================================
+  // ===========================================================================
 
   typedef struct {
     logic [39:0]      addr;
@@ -156,9 +185,9 @@ package mie_model_pkg;
                      result.kind ? "chunk" : "line", status_name(result.status), result.addr, result.data);
   endfunction
 
-  // ==========================================================================
+  // ===========================================================================
   // Engine model
-  // ==========================================================================
+  // ===========================================================================
 
   class mie_model;
 
@@ -189,6 +218,13 @@ package mie_model_pkg;
     context_t    contexts [2][256];
     result_t     expected [2][$];
 
+    // Chunk results seen, for the generators' slot bookkeeping
+    logic [33:0] finished [2][$];
+
+    // Held lines and deferred results, for cases whose order the bench learns afterwards
+    bit          hold [2];
+    result_t     deferred [2][$];
+
     // Checking options
     bit          check_latency;
     bit          sweep_on;
@@ -208,9 +244,9 @@ package mie_model_pkg;
       reset_core();
     endfunction
 
-    // ------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Resets
-    // ------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
 
     function void reset_core();
       enable         = 1'b0;
@@ -243,9 +279,9 @@ package mie_model_pkg;
       expected[1].delete();
     endfunction
 
-    // ------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Map
-    // ------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
 
     function logic [1:0] class_of(logic [39:0] addr);
       if (addr[39:20] != map_base) begin
@@ -263,9 +299,9 @@ package mie_model_pkg;
       return entry.open && entry.chunk == chunk;
     endfunction
 
-    // ------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Expected results
-    // ------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
 
     function void expect_result(int dir, logic kind, logic [2:0] status, logic [39:0] addr,
                                 logic [63:0] data, longint cause);
@@ -292,9 +328,9 @@ package mie_model_pkg;
              expected_lines.size();
     endfunction
 
-    // ------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Port events
-    // ------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
 
     function void push_line(int dir, line_t line);
       line.line_class = class_of(line.addr);
@@ -322,9 +358,9 @@ package mie_model_pkg;
       end
     endfunction
 
-    // ------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Line processing
-    // ------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
 
     function bit is_fine(int dir, line_t line);
       if (dir == WRITE && line.partial) begin
@@ -338,7 +374,7 @@ package mie_model_pkg;
       entry_t pad;
       entry_t entry;
       bit     needs_entry;
-      while (pending_lines[dir].size() != 0) begin
+      while (pending_lines[dir].size() != 0 && !hold[dir]) begin
         line        = pending_lines[dir][0];
         needs_entry = (dir == READ) && is_fine(dir, line);
         if (pads[dir].size() == 0) begin
@@ -412,9 +448,9 @@ package mie_model_pkg;
       context_line(dir, line.addr, value, cause);
     endfunction
 
-    // ------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Contexts
-    // ------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
 
     function void complete(int dir, logic [7:0] slot, longint cause);
       context_t entry;
@@ -472,9 +508,9 @@ package mie_model_pkg;
       end
     endfunction
 
-    // ------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Result check
-    // ------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
 
     function void check_result(int dir, logic kind, logic [2:0] status, logic [39:0] addr,
                                logic [63:0] data, longint edge_now);
@@ -489,17 +525,26 @@ package mie_model_pkg;
       seen.addr   = addr;
       seen.data   = dir == WRITE ? data : 64'h0;
       seen.cause  = edge_now;
+      if (hold[dir]) begin
+        deferred[dir].push_back(seen);
+        return;
+      end
       results_seen[dir]++;
-      status_seen[dir][kind][status]++;
+      if (!$isunknown(status)) begin
+        status_seen[dir][kind][status]++;
+      end
+      if (kind === 1'b1) begin
+        finished[dir].push_back(addr[39:6]);
+      end
       found = -1;
       for (int i = 0; i < expected[dir].size(); i++) begin
-        if (expected[dir][i].kind == kind && expected[dir][i].addr == addr) begin
+        if (expected[dir][i].kind === kind && expected[dir][i].addr === addr) begin
           found = i;
           break;
         end
       end
       if (found < 0) begin
-        if (sweep_on && kind && status == STATUS_INCOMPLETE && chunk_open(dir, addr[39:6])) begin
+        if (sweep_on && kind === 1'b1 && status === STATUS_INCOMPLETE && chunk_open(dir, addr[39:6])) begin
           contexts[dir][slot_of(addr[39:6])].open = 1'b0;
           sweep_closed[dir]++;
           return;
@@ -509,7 +554,7 @@ package mie_model_pkg;
       end
       want = expected[dir][found];
       expected[dir].delete(found);
-      if (want.status != status || want.data != seen.data) begin
+      if (want.status !== status || want.data !== seen.data) begin
         bench_error($sformatf("%s_ result differs: seen %s, expected %s", port, result_text(seen),
                               result_text(want)));
       end
@@ -520,9 +565,57 @@ package mie_model_pkg;
       end
     endfunction
 
-    // ------------------------------------------------------------------------
+    // Releases held lines once the bench has learnt where the cut fell, then
+    // checks the results that arrived meanwhile. With split_classes the first
+    // lines took the fine class and the rest the coarse one; without it the
+    // lines after the cut, and their pads and expected MACs, were discarded.
+    function void release_hold(int dir, int keep, bit split_classes);
+      result_t seen [$];
+      line_t   kept [$];
+      line_t   line;
+      for (int i = 0; i < pending_lines[dir].size(); i++) begin
+        line = pending_lines[dir][i];
+        if (split_classes) begin
+          line.line_class = i < keep ? 2'd0 : 2'd1;
+          kept.push_back(line);
+        end else if (i < keep) begin
+          kept.push_back(line);
+        end
+      end
+      pending_lines[dir] = kept;
+      if (!split_classes) begin
+        while (pads[dir].size() > keep) begin
+          void'(pads[dir].pop_back());
+        end
+        if (dir == READ) begin
+          while (expected_lines.size() > keep) begin
+            void'(expected_lines.pop_back());
+          end
+        end
+      end
+      hold[dir] = 1'b0;
+      seen      = deferred[dir];
+      deferred[dir].delete();
+      drain(dir);
+      foreach (seen[i]) begin
+        check_result(dir, seen[i].kind, seen[i].status, seen[i].addr, seen[i].data, seen[i].cause);
+      end
+    endfunction
+
+    function int deferred_lines(int dir);
+      int count;
+      count = 0;
+      foreach (deferred[dir][i]) begin
+        if (deferred[dir][i].kind === 1'b0) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // -------------------------------------------------------------------------
     // Registers
-    // ------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
 
     // Returns the expected PSLVERR and applies the write
     function bit write_register(logic [11:0] addr, logic [31:0] data);

@@ -1,0 +1,70 @@
+// =============================================================================
+// mie_bench_if.sv  Port bundle between the bench class and the engine
+// =============================================================================
+
+interface mie_bench_if;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  logic         core_clk    = 1'b0;
+  logic         core_rst_n  = 1'b0;
+  logic         mgmt_clk    = 1'b0;
+  logic         mgmt_rst_n  = 1'b0;
+
+  logic         wrd_valid   = 1'b0;
+  logic         wrd_ready;
+  logic [255:0] wrd_data    = '0;
+  logic         wrd_last    = 1'b0;
+  logic [39:0]  wrd_addr    = '0;
+  logic         wrd_key_id  = 1'b0;
+  logic         wrd_partial = 1'b0;
+
+  logic         rdd_valid   = 1'b0;
+  logic         rdd_ready;
+  logic [255:0] rdd_data    = '0;
+  logic         rdd_last    = 1'b0;
+  logic [39:0]  rdd_addr    = '0;
+  logic         rdd_key_id  = 1'b0;
+
+  logic         pad_valid   = 1'b0;
+  logic [1:0]   pad_ready;
+  logic         pad_dir     = 1'b0;
+  logic [39:0]  pad_addr    = '0;
+  logic [63:0]  pad_data    = '0;
+
+  logic         exp_valid   = 1'b0;
+  logic         exp_ready;
+  logic         exp_kind    = 1'b0;
+  logic         exp_key_id  = 1'b0;
+  logic [39:0]  exp_addr    = '0;
+  logic [63:0]  exp_data    = '0;
+
+  logic         mac_valid;
+  logic         mac_ready   = 1'b1;
+  logic         mac_kind;
+  logic [2:0]   mac_status;
+  logic [39:0]  mac_addr;
+  logic [63:0]  mac_data;
+
+  logic         vfy_valid;
+  logic         vfy_ready   = 1'b1;
+  logic         vfy_kind;
+  logic [2:0]   vfy_status;
+  logic [39:0]  vfy_addr;
+
+  logic         apb_psel    = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite  = 1'b0;
+  logic [11:0]  apb_paddr   = '0;
+  logic [31:0]  apb_pwdata  = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  logic         scan_en     = 1'b0;
+  logic         test_mode   = 1'b0;
+  logic [15:0]  scan_in     = '0;
+  logic [15:0]  scan_out;
+
+endinterface
