@@ -120,8 +120,8 @@ table.
      - serious
      - Estimates corrected, and the SRAM clocks are skewed so that their hold
        needs almost no padding (direction corrected by S5).
-     - Trial synthesis count for both lane counts (run r01), hold-buffer count
-       after the clock tree (planned)
+     - Trial synthesis count for both lane counts (run r01). The hold-buffer
+       count after the first clock tree (run r09) is 5,393 and still open.
    * - R13
      - Inside ``mie_gfmul`` the M1 and M2 rails and the M8 straps are all
        horizontal, so most rows have no connection and the grid check fails.
@@ -183,7 +183,8 @@ table.
      - Rule in the specification for the clock tree, not built yet. The SRAM
        clock pins are about 50 ps earlier, which leaves an 8 ps hold
        requirement and 815 ps for address and write-data setup.
-     - Hold timing and hold-buffer count after the clock tree (planned)
+     - Hold timing after the clock tree (run r09 gives each SRAM clock pin its
+       own buffer, the offset is not yet measured, planned)
    * - S6
      - A reset asserted asynchronously reaches functional flip-flops on
        different edges, so a retained SRAM can take a write from a
@@ -194,4 +195,5 @@ table.
        assertion is synchronous. The interface states that an interrupted write
        may have changed its own word, and software rewrites it.
      - test=r8_core_reset and test=r7_apb_resets (planned), four-state reset
-       simulation (planned)
+       check of the RTL and netlists (``make reset-xcheck``, recorded with the
+       equivalence runs)

@@ -671,9 +671,12 @@ delay, so the SRAM inputs need padding only where the skew falls short. The
 added to the read paths into the tag compare and merge. The clock tree targets
 an insertion delay at the SRAM clock pins 35 to 65 ps below that of the
 flip-flops of their cluster. Below 35 ps hold padding returns, and above 65 ps
-the SRAM input paths lose setup margin. The other sinks are balanced as usual.
-Clock gates sit at the root of the branches that they gate, and the lanes'
-gates in their partition.
+the SRAM input paths lose setup margin. The other sinks are balanced as usual,
+and branches behind clock gates are balanced against free branches within
+30 ps, so that port and queue registers behind a gate keep their hold. The
+first clock tree (run r09) reached the 52 gates up to 154 ps before their
+registers and needed 5,393 hold buffers, which this rule removes. The lanes'
+gates stay inside their partition, whose tree has 1.9 ps of skew.
 
 10 Floorplan
 ============
