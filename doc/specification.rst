@@ -675,7 +675,7 @@ the SRAM input paths lose setup margin. The other sinks are balanced as usual,
 and branches behind clock gates are balanced against free branches within
 30 ps, so that port and queue registers behind a gate keep their hold. The
 first clock tree (run r09) reached the 52 gates up to 154 ps before their
-registers and needed 5,393 hold buffers, which this rule removes. The lanes'
+registers, and its hold repair stopped at 5,393 buffers. The lanes'
 gates stay inside their partition, whose tree has 1.9 ps of skew.
 
 10 Floorplan
