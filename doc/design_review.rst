@@ -197,3 +197,12 @@ table.
      - test=r8_core_reset and test=r7_apb_resets (planned), four-state reset
        check of the RTL and netlists (``make reset-xcheck``, recorded with the
        equivalence runs)
+   * - D1
+     - A write line of an open coarse chunk that is refused as malformed, key
+       or pad is not merged, but memory may store its data. If its line was
+       merged before, the chunk MAC later reports ok over data that memory no
+       longer holds, as in S1.
+     - serious
+     - Fixed in the design. A refused write line of a coarse chunk closes the
+       open context with chunk result incomplete, as a partial write does.
+     - test=r6_abandoned_chunks (planned)

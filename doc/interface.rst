@@ -427,8 +427,10 @@ write line is treated as fine whatever its class.
      - The line's contribution goes to the context of its chunk (section 9). No
        line result unless the context operation gives one.
 
-The partial-write close of rule 5 happens only when the line passes rules 1 to
-3. A line that fails them changes no context.
+A write line whose map class is coarse and that fails rule 1, 2 or 3 also
+closes an open write context of its chunk with chunk result incomplete, as a
+partial write does, because memory may now hold data that the context does not
+cover. A read line that fails them changes no context.
 
 9 Contexts
 ==========

@@ -423,12 +423,15 @@ class Engine:
         addr = entry.addr
         if entry.malformed:
             self.emit(direction, LINE, INCOMPLETE, addr)
+            self.refused_close(direction, entry)
             return
         if self.key_refused(entry.key_id, entry.fine):
             self.emit(direction, LINE, KEY, addr)
+            self.refused_close(direction, entry)
             return
         if pad_addr != addr:
             self.emit(direction, LINE, PAD, addr)
+            self.refused_close(direction, entry)
             return
         if expected is not None and expected[0] != addr:
             self.emit(direction, LINE, EXPECTED, addr)
@@ -513,6 +516,11 @@ class Engine:
         context.accumulator ^= data
         context.expected_received = True
         self.check_complete(READ, slot)
+
+    def refused_close(self, direction, entry):
+        # Memory may hold the refused write's data, which the context does not cover
+        if direction == WRITE and entry.map_class == COARSE:
+            self.partial_close(entry.addr >> 6)
 
     def partial_close(self, chunk):
         if self.context_of(WRITE, chunk):

@@ -103,7 +103,10 @@ module mie_combine
 
   assign second_coarse         = second_class == CLASS_COARSE;
   assign second_merge          = second_coarse & ~second_partial & (second_status == STATUS_OK);
-  assign second_close          = second_coarse & second_partial & (second_status == STATUS_OK);
+  // A write line of a coarse chunk that is not merged (partial, or refused
+  // as malformed, key or pad) closes the open context, because memory may now
+  // hold data that the context does not cover.
+  assign second_close          = second_coarse & ~second_dir & ~second_merge;
   assign second_needs_expected = second_dir & ~second_coarse;
 
   logic result_clk;
