@@ -225,9 +225,9 @@ define run_checks
 	touch $@
 endef
 
-$(MODES:%=$(GFMUL)/checks_%.ok): STAGE_INPUT := eco
+$(MODES:%=$(GFMUL)/checks_%.ok): STAGE_INPUT := place
 $(MODES:%=$(GFMUL)/checks_%.ok): $(GFMUL)/checks_%.ok: \
-        $(GFMUL)/eco.odb flow/common/checks.tcl $(GFMUL_FLOW) constraints/mie_gfmul_%.sdc
+        $(GFMUL)/place.odb flow/common/checks.tcl $(GFMUL_FLOW) constraints/mie_gfmul_%.sdc
 	$(run_checks)
 
 $(MODES:%=$(MIE)/checks_%.ok): STAGE_INPUT := global
@@ -235,9 +235,9 @@ $(MODES:%=$(MIE)/checks_%.ok): $(MIE)/checks_%.ok: \
         $(MIE)/global.odb flow/common/checks.tcl $(MIE_FLOW) constraints/mie_%.sdc
 	$(run_checks)
 
-# The floorplan and scan targets, on the block's DEF behind its clock tree
-# (from which its views come) and the top's globally placed DEF
-GFMUL_EARLY_DEF := $(GFMUL)/eco.def
+# The floorplan and scan targets, on both levels' placed DEFs, so that the
+# utilisation over all levels counts both at placement
+GFMUL_EARLY_DEF := $(GFMUL)/place.def
 MIE_EARLY_DEF   := $(MIE)/global.def
 
 .PHONY: check-floorplan

@@ -21,9 +21,9 @@ proc snap {value pitch} {
 # ============================================================================
 
 # 2:1 at 44% utilisation over all levels with the SRAMs, from the trial
-# placement of both levels, with 1% kept for the RTL until it freezes.
-set core_width       254.88
-set core_height      127.44
+# placement of both levels, with 2% kept for the RTL until it freezes.
+set core_width       256.50
+set core_height      128.25
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $core_width $core_height] \
     -core_area [list 0 0 $core_width $core_height]
@@ -271,7 +271,9 @@ source flow/common/rails.tcl
 set mesh_pitch       10.8
 add_pdn_stripe  -grid $grid -layer M8 -width 1.6 -pitch $mesh_pitch -offset 10.8
 add_pdn_stripe  -grid $grid -layer M9 -width 1.6 -pitch $mesh_pitch -offset 5.4
-add_pdn_connect -grid $grid -layers {M5 M8}
+# pdngen would set the V6 cuts of the M5 to M8 stack and the V8 cuts closer
+# than the kit allows.
+add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM supply pins are M4 stripes, joined by the M5 straps over them.

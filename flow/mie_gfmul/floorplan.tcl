@@ -60,7 +60,8 @@ source flow/common/rails.tcl
 
 set mesh_pitch       10.8
 add_pdn_stripe  -grid $grid -layer M8 -width 1.0 -pitch $mesh_pitch -offset 5.4
-add_pdn_connect -grid $grid -layers {M5 M8}
+# The stack passes V6, whose cuts pdngen would set closer than the kit allows.
+add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch 0.078
 pdngen
 
 # ============================================================================
