@@ -28,7 +28,7 @@ Step                WNS (ps)  TNS (ps)  Hold      Cells       Area (um2)
 ==================  ========  ========  ========  ==========  ===========
 Global placement    +191.5    0         -11.6     8,446       1,028.3
 Legal placement     +191.6    0         -11.6     8,444       1,028.2
-Global routes       +194.9    0         -11.6     8,444       1,028.2
+Global routes       +195.0    0         -11.6     8,444       1,028.2
 ==================  ========  ========  ========  ==========  ===========
 
 The worst path is a product port (out_p[62], 110 ps against its 302 ps

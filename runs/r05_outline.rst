@@ -42,16 +42,21 @@ from 974.5 um2 to 1,028.3 um2 (+5.5%).
 ==============================
 
 With the placed areas, 3,853.4 + 4 x 1,028.3 + 6,167.4 = 14,134.0 um2 over
-0.44 asks for 32,123 um2, or 253.4 x 126.7 um. One per cent is kept for the
-RTL, which is still changing before its freeze, so the outline is
-254.88 x 127.44 um (472 rows, 4,720 sites). The figures before and after:
+0.44 asks for 32,123 um2, or 253.4 x 126.7 um. One per cent kept for the RTL
+gave 254.88 x 127.44 um, which read 43.4% after global placement. A later
+build of the same RTL, whose top synthesis had taken the partition's view
+from behind its clock tree, came out 2% larger at the top (18,023 cells
+against 17,641) and read 44.0% there, so the margin is now 2%: the outline
+is 256.50 x 128.25 um (475 rows, 4,750 sites). The figures:
 
 ==================  ===================  ==================  =============
 Outline (um)        Global placement     Legal placement     Check
 ==================  ===================  ==================  =============
 248.40 x 124.20     45.7%, WNS +25.2     not run             failed
 254.88 x 127.44     43.4%, WNS +10.8     43.5%, WNS +134.5   passed
+254.88 x 127.44     44.0%, WNS -296.3    not run             failed
+256.50 x 128.25     43.0%, WNS +3.6      43.0%, WNS +135.7   passed
 ==================  ===================  ==================  =============
 
-The clock tree and hold buffers come on top of this at later stages; the
-outline is frozen with the RTL.
+Both levels count at placement, before their clock trees and hold buffers,
+which come on top at later stages. The outline is frozen with the RTL.

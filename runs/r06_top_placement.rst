@@ -9,8 +9,8 @@ r06 Top through placement in the derived outline
 1 Run
 =====
 
-RTL c695ea6 at three lanes, ``make mie-place`` at 4 threads; a build in a
-fresh folder at 8 threads gave the same figures. The floorplan holds the four partitions
+RTL c695ea6 at three lanes, ``make mie-place`` at 4 threads. On the previous
+outline a build in a fresh folder at 8 threads gave the same figures as at 4. The floorplan holds the four partitions
 in a row above a 16.2 um south strip (lanes 0 and 1, the mirrored position
 multiplier, the monitor gap, lane 2), the write SRAM cluster at the north-west
 and its mirror image for reads at the north-east, with the key-power SRAM
@@ -26,26 +26,28 @@ clock tree.
 ==================  ========  ========  ========  ==========  ========  ============
 Step                WNS (ps)  TNS (ps)  Hold      Overflow    Cells     Area (um2)
 ==================  ========  ========  ========  ==========  ========  ============
-Global placement    +37.2     0         -8.9      not routed  25,742    16,995.5
-Legal placement     +78.2     0         -8.9      not routed  26,379    17,026.0
-Global routes       +56.3     0         -8.9      61 tracks   26,379    17,026.0
+Global placement    +3.6      0         -9.0      not routed  26,234    17,022.0
+Legal placement     +135.7    0         -9.0      not routed  26,724    17,063.6
+Global routes       +78.7     0         -9.5      83 tracks   26,724    17,063.6
 ==================  ========  ========  ========  ==========  ========  ============
 
 Area includes the SRAMs and the partitions' outlines; over all levels the
-utilisation is 43.5%. The partitions are timed by the slow view of the
-block behind its clock tree (r09), whose products leave about 140 ps after
-its clock pin; with ideal clocks at the top that latency is not yet offset.
-The worst path runs from the pad FIFO read pointer through the pad select
-and the 56-bit MAC compare into the verify status (+56.3 ps, 19 cells); the
-next ones from the line credit through the gearbox select (47 loads) into
-lane 2's word input (+57.8 ps) and from ``mac_ready`` into the line credit
-adder (+85.4 ps). They are reported for the RTL in the notes on timing
-paths. Global routing used 16.7% of the tracks; 61 tracks overflow, all on
-gcell edges with free tracks, and the tightest gcell (140.2, 68.4) to
-(142.5, 70.7) um, at 102%, lies at the north-east corner of the position
-multiplier, in the channel below the SRAM band. ``doc/images/mie_place.png`` shows the
-placement and ``doc/images/mie_congestion.png`` the congestion of a fresh
-global route.
+utilisation is 43.0% in the outline of 256.50 x 128.25 um (r05). The
+partitions are timed by the slow view of the block behind its clock tree
+(r09), whose products leave about 140 ps after its clock pin; with ideal
+clocks at the top that latency is not yet offset. The worst path runs from
+the pad FIFO read pointer (18 and 34 loads) through the pad select and the
+56-bit MAC compare into the verify status (+78.7 ps, 17 cells); the next
+ones from the line credit through the gearbox select (44 and 64 loads) into
+lane 2's word input (+96.3 ps, 14 cells) and from the pad reservation into
+the descriptor's pad check (+101.7 ps, 19 cells). They are reported for the
+RTL in the notes on timing paths. Global routing used 16.4% of the tracks;
+83 tracks overflow, all on gcell edges with free tracks, and the tightest
+gcell (109.4, 68.4) to (111.7, 70.7) um, at 105%, lies at the top of the
+channel between lane 1 and the position multiplier, where the products of
+the lanes leave northwards and the mirrored multiplier takes its operands.
+``doc/images/mie_place.png`` shows the placement and
+``doc/images/mie_congestion.png`` the congestion of a fresh global route.
 
 3 Checks
 ========
@@ -55,7 +57,8 @@ constraints, macros fixed inside the core on the grid, every supply pin on
 its net and both grids connected, no unmatched constraint name, the pins on
 their edges, the keep-out empty and blocked on M1 to M3, SRAMs in R0 or MY
 facing their channels (six mirrored pairs), and 16 chains holding all 7,615
-scan flops, the core chains 501 to 502 long.
+scan flops, the core chains 501 to 502 long. The shift mode reads +712.0 ps
+after global placement with ideal clocks.
 
 4 Not run
 =========

@@ -13,15 +13,15 @@ The check ``scripts/check_floorplan.tcl`` was run on a copy of the top's
 globally placed DEF (r06) in which one cell was moved into the monitor
 keep-out::
 
-    sed '10725s/( 92664 9450 )/( 155000 30024 )/' build/mie/global.def \
+    sed '10506s/( 54000 14850 )/( 155000 30024 )/' build/mie/global.def \
         > build/checks_bad/keep_out.def
     LEVEL=mie DEF=build/checks_bad/keep_out.def ... openroad -exit \
         scripts/check_floorplan.tcl
 
-The line moved ``_20167_`` (OA222x2) from (92.664, 9.450) um to
-(155.000, 30.024) um, inside the keep-out of (143.928, 22.860) to
-(161.928, 40.860) um. The same edit on the DEF of the earlier
-260.28 x 130.14 um outline failed in the same way.
+The line moved ``_20167_`` (OA332x1) from (54.000, 14.850) um to
+(155.000, 30.024) um, inside the keep-out of (144.900, 23.063) to
+(162.900, 41.063) um in the outline of 256.50 x 128.25 um. The same edit on
+the DEFs of the earlier outlines failed in the same way.
 
 2 Result
 ========
