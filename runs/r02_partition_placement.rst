@@ -41,7 +41,7 @@ in ``doc/images/mie_gfmul_place.png``.
 3 Decision
 ==========
 
-The outline of the plan holds; the M8 ground straps were moved to 5.4 um and
+The outline of 32.4 x 54.0 um holds; the M8 ground straps were moved to 5.4 um and
 every 10.8 um after, so that the mirrored position multiplier keeps both nets
 in place at the top. The block then went on through its clock tree (r09),
 and its views come from there.
