@@ -10,6 +10,12 @@ if [ ! -s "$log" ]; then
     exit 1
 fi
 
+# A stage that stopped on an error is no pass.
+if grep -E '^(Error: |\[ERROR )' "$log" >&2; then
+    echo "check_log: $log ends in an error" >&2
+    exit 1
+fi
+
 # laypnr reports a query that matches nothing as an STA warning "... not found."
 if grep -E '^\[WARNING STA-[0-9]+\] .* not found\.' "$log" >&2; then
     echo "check_log: $log has constraints that match nothing" >&2
