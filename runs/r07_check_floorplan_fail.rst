@@ -1,10 +1,10 @@
 .. ============================================================================
-.. r07_check_floorplan_fail.rst  Floorplan check on a cell in the keep-out
+.. r07_check_floorplan_fail.rst  Floorplan and log checks on bad inputs
 .. ============================================================================
 
-===============================================
-r07 Floorplan check on a cell in the keep-out
-===============================================
+====================================================
+r07 Floorplan and log checks on bad inputs
+====================================================
 
 1 Run
 =====
@@ -35,3 +35,18 @@ It exited with 1. The chain trace was also seen to report a top whose
 repaired DEF had buffers on the scan nets as unstitched, before it learnt to
 step through buffers and inverters; it now fails on a scan output that traces
 back to no scan input.
+
+3 Log check of the CI flow
+==========================
+
+The check of a stage log for constraints that name nothing (``CHECK_LOG`` of
+the CI flow) was run on the log of a layout session that read a copy of the
+partition's functional constraints with ``in_c[*]`` added to the operand
+inputs (``build/checks_bad/unmatched.sdc``). The session warned that the port
+was not found, and the check failed with exit code 1::
+
+    check_log: build/checks_bad/unmatched.log has constraints that match nothing
+
+A first try of that session stopped on a missing environment variable before
+it read the constraints, and the check passed that log. It now also fails a
+log that ends in an error, and did so on that log.
