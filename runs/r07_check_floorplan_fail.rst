@@ -50,3 +50,17 @@ was not found, and the check failed with exit code 1::
 A first try of that session stopped on a missing environment variable before
 it read the constraints, and the check passed that log. It now also fails a
 log that ends in an error, and did so on that log.
+
+4 Macro and supply checks of the CI flow
+========================================
+
+A copy of the top's globally placed database had one map SRAM moved onto its
+neighbour and the VDD pin of one scan flop (``status_idle``) disconnected, by
+a scratch script under ``build/checks_bad``. The CI flow's check of that
+database (``flow/common/checks.tcl``, functional mode) exited with 1::
+
+    checks: FAIL u_map.g_dir\[0\].g_half\[0\].u_map.u_macro overlaps
+        u_map.g_dir\[0\].g_half\[1\].u_map.u_macro
+    checks: FAIL 1 supply pins without a supply net of their kind
+
+The same check passes on the database as the flow writes it.

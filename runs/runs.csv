@@ -9,7 +9,7 @@ r05,mie,c695ea6,global placement,25.2,0.0,-7.0,,,16991.0,25830,r05_outline.rst
 r05-b,mie,c695ea6,global placement (254.88 x 127.44),-296.3,-4365.2,-8.9,,,17022.6,26230,r05_outline.rst
 r06-global,mie,c695ea6,global placement,3.6,0.0,-9.0,,,17022.0,26234,r06_top_placement.rst
 r06,mie,c695ea6,place + global route,78.7,0.0,-9.5,83,,17063.6,26724,r06_top_placement.rst
-r07,mie,c695ea6,floorplan check on a bad DEF,,,,,,,,r07_check_floorplan_fail.rst
+r07,mie,c695ea6,floorplan and log checks on bad inputs,,,,,,,,r07_check_floorplan_fail.rst
 r08,both,c695ea6,early sign-off,,,,,,,,r08_early_signoff.rst
 r09-a,mie,c695ea6,clock tree + repair + global route (254.88 x 127.44),-43.9,-391.7,-70.2,273,,17573.6,32427,r09_clock_tree_trial.rst
 r09-partition,mie_gfmul,c695ea6,clock tree + repair + global route,108.5,0.0,9.3,0,,1068.8,8874,r09_clock_tree_trial.rst
