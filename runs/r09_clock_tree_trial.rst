@@ -41,10 +41,27 @@ The partition's tree has 29 buffers, 141.5 to 143.4 ps of latency at SS and
 1.9 ps of skew; hold repair added 401 buffers, most at the operand inputs,
 whose budget allows a change right at the clock edge.
 
-The top's core_clk tree has 150.8 to 300.6 ps of latency at the registers
-(149.8 ps of skew): the builder keeps the tree itself within about 20 ps, but
-the 52 clock gates are reached up to 154 ps before their registers, and
-branches behind them stand later than free ones. Before repair, some 1,900
+The tree builder reports 150.8 to 300.6 ps of latency (149.8 ps of skew) for
+core_clk, but that span counts the 52 clock gates, which it reaches up to
+154 ps before their registers, and the partitions' clock pins, which stand
+about 140 ps early by their own trees. Read at the sinks with late derates
+at SS, the registers lie closer together:
+
+============  =======  ============  ============  ============
+Sinks         Count    Least (ps)    Mean (ps)     Most (ps)
+============  =======  ============  ============  ============
+Gated flops   4,935    351.6         363.8         388.9
+Free flops    1,055    350.4         376.4         401.7
+SRAM clocks   15       295.9         341.3         378.7
+Partitions    4        211.3         220.9         230.3
+============  =======  ============  ============  ============
+
+So the registers spread over about 51 ps, the SRAM clocks stand one buffer
+earlier as intended, and the partitions' internal 140 ps brings their flops
+into line. The hold misses below come from that spread, widened by the 5%
+derates over 11 levels of tree (about 36 ps at 366 ps of latency), and from
+registers on port paths up to 36 ps after the mean arrival that the port
+budgets count from. Before repair, some 1,900
 data pins and 800 scan inputs missed hold by up to 80 ps, most of them port
 and queue registers behind gates (``u_format.g_chunk[0].entry``, 75 ps after
 the registers that the port budgets count from). Repair stopped at its
@@ -59,7 +76,9 @@ with small changes of the netlist.
 3 Open
 ======
 
-The top's tree is the next work: gated branches balanced against free ones
-to the 30 ps that port registers allow, the SRAM clock offset measured, and
-hold repair with room for its buffers. The figures above are not reported as
+The top's tree is the next work: a shallower tree (less latency for the
+derates to act on), port registers within 30 ps of the mean, and hold repair
+with room for its buffers. Cloning the clock gates and evening out the
+standing tree (repair_clock_tree, by skew or by slack) were tried and moved
+the skew by under 10 ps. The figures above are not reported as
 results of this session's targets, which end at placement (r06).
