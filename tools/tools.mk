@@ -13,3 +13,6 @@ LAYOUT          = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
 
 # A stage log with constraints that name nothing fails the stage.
 CHECK_LOG       = tools/check_log.sh
+
+# Options of laypnr's own for the clock tree stage
+export CLOCK_TREE_HOOK := tools/hooks/clock_tree.tcl
