@@ -99,7 +99,7 @@ $(GFMUL)/place.odb: $(call stamp,$(GFMUL)/global.odb $(GFMUL_SDC) $(GFMUL_FLOW) 
 # The clock tree and the repair behind it see the slow and the fast corner.
 $(GFMUL)/clock.odb: STAGE := clock
 $(GFMUL)/clock.odb: export CORNERS := SS FF
-$(GFMUL)/clock.odb: $(call stamp,$(GFMUL)/place.odb $(GFMUL_SDC) $(GFMUL_FLOW) flow/mie_gfmul/clock.tcl)
+$(GFMUL)/clock.odb: $(call stamp,$(GFMUL)/place.odb $(GFMUL_SDC) $(GFMUL_FLOW) flow/mie_gfmul/clock.tcl $(CLOCK_TREE_HOOK))
 	$(layout_stage)
 
 $(GFMUL)/eco.odb: STAGE := eco
@@ -165,7 +165,7 @@ $(MIE)/place.odb: $(call stamp,$(MIE)/global.odb $(MIE_SDC) $(MIE_FLOW) flow/mie
 
 $(MIE)/clock.odb: STAGE := clock
 $(MIE)/clock.odb: export CORNERS := SS FF
-$(MIE)/clock.odb: $(call stamp,$(MIE)/place.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/clock.tcl)
+$(MIE)/clock.odb: $(call stamp,$(MIE)/place.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/clock.tcl $(CLOCK_TREE_HOOK))
 	$(layout_stage)
 
 $(MIE)/eco.odb: STAGE := eco

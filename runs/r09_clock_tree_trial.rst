@@ -79,6 +79,6 @@ with small changes of the netlist.
 The top's tree is the next work: a shallower tree (less latency for the
 derates to act on), port registers within 30 ps of the mean, and hold repair
 with room for its buffers. Cloning the clock gates and evening out the
-standing tree (repair_clock_tree, by skew or by slack) were tried and moved
+standing tree afterwards, judged by skew or by slack, were tried and moved
 the skew by under 10 ps. The figures above are not reported as
 results of this session's targets, which end at placement (r06).

@@ -33,11 +33,15 @@ foreach inst [$block_db getInsts] {
 # Trees
 # ============================================================================
 
-# LVT buffers, skew bounded, 50 ps of slew at SS so that the clock pins stay
-# under the 60 ps that the kit's typical corner allows
+# LVT buffers. Bounds on skew and slew that only the layout tool in use
+# takes come from its hook.
+set clock_tree_options {}
+if {[info exists ::env(CLOCK_TREE_HOOK)]} {
+    source $::env(CLOCK_TREE_HOOK)
+}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_skew 30 -max_sink_slew 50
+    {*}$clock_tree_options
 
 # ============================================================================
 # SRAM clock pins onto the register tree

@@ -9,12 +9,15 @@ read_db $build/place.odb
 source flow/common/wires.tcl
 read_sdc $sdc
 
-# An LVT tree with the skew bounded, so that the top sees one latency at
-# every product register; 50 ps at SS keeps the clock pins under the 60 ps
-# that the kit's typical corner allows.
+# An LVT tree. Bounds on skew and slew that only the layout tool in use
+# takes come from its hook.
+set clock_tree_options {}
+if {[info exists ::env(CLOCK_TREE_HOOK)]} {
+    source $::env(CLOCK_TREE_HOOK)
+}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_skew 30 -max_sink_slew 50
+    {*}$clock_tree_options
 detailed_placement
 
 # Port budgets now count from the tree's mean arrival.
