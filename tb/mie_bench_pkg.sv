@@ -138,7 +138,7 @@ package mie_bench_pkg;
     bit          power_on_done;
     int          core_reset_edges = -1;
     bit          core_reset_flushed;
-    longint      valid_checks;
+    longint      core_release_edges;
 
     // =========================================================================
     // Core monitors
@@ -624,13 +624,22 @@ package mie_bench_pkg;
     task release_resets(bit core, bit mgmt);
       settle();
       if (core) begin
-        vif.core_rst_n = 1'b1;
+        vif.core_rst_n     = 1'b1;
+        core_release_edges = mgmt_edges;
       end
       if (mgmt) begin
         vif.mgmt_rst_n = 1'b1;
       end
       if (apb_request && apb_state == APB_IDLE) begin
         apb_setup();
+      end
+    endtask
+
+    // Accesses that start in the first four mgmt_clk cycles after a core
+    // reset may be refused, so software waits them out.
+    task wait_core_reset_settled();
+      while (mgmt_edges < core_release_edges + 5) begin
+        @(posedge vif.mgmt_clk);
       end
     endtask
 
@@ -862,7 +871,7 @@ package mie_bench_pkg;
       #(RESET_MIN_NS + 10.0);
       release_resets(1'b1, 1'b1);
       power_on_done = 1'b1;
-      wait_core(8);
+      wait_core_reset_settled();
     endtask
 
     task load_standard_map();
@@ -1709,6 +1718,33 @@ package mie_bench_pkg;
       queue_expected(1'b1, key_slot, {chunk, 6'd0}, plan_mac);
       wait_quiet(5000, "line read twice");
 
+      // Refused lines of a chunk with an open context: a write closes it, a read leaves it
+      for (int refusal = 0; refusal < 3; refusal++) begin
+        chunk = coarse_chunk(WRITE, 20 + refusal);
+        plan_chunk(chunk, 1'b1);
+        queue_plan(WRITE, 0, 8);
+        queue_plan(READ, 0, 8);
+        wait_quiet(5000, "contexts open before a refused line");
+        case (refusal)
+          0: begin
+            job_malformed(WRITE, plan_lines[20].addr, 3, 1'b0);
+            job_malformed(READ, plan_lines[20].addr, 1, 1'b0);
+          end
+          1: begin
+            job_write_line(plan_lines[20].addr, !key_slot, 1'b0, plan_lines[20].addr);
+            job_read_line(plan_lines[20].addr, !key_slot, plan_lines[20].addr, 1'b0, '0);
+          end
+          default: begin
+            job_write_line(plan_lines[20].addr, key_slot, 1'b0, plan_lines[21].addr);
+            job_read_line(plan_lines[20].addr, key_slot, plan_lines[21].addr, 1'b0, '0);
+          end
+        endcase
+        wait_quiet(5000, "refused line");
+        queue_plan(READ, 8, 56);
+        queue_expected(1'b1, key_slot, {chunk, 6'd0}, plan_mac);
+        wait_quiet(5000, "read context after a refused line");
+      end
+
       // Duplicate write line, then a fresh context
       chunk = coarse_chunk(WRITE, 11);
       plan_chunk(chunk, 1'b0);
@@ -1906,6 +1942,7 @@ package mie_bench_pkg;
       end
 
       // No replayed write and no stale data
+      wait_core_reset_settled();
       if (write && mgmt && !core && !early) begin
         resolve_register(REG_SWEEP_INTERVAL, older, newer);
       end else begin
@@ -1961,10 +1998,7 @@ package mie_bench_pkg;
       end
       #(RESET_MIN_NS);
       release_resets(1'b1, 1'b0);
-      wait_core(8);
-      repeat (6) begin
-        @(posedge vif.mgmt_clk);
-      end
+      wait_core_reset_settled();
       reg_check(REG_CTRL);
       reg_check(REG_ID);
       wait_quiet(5000, "after the long core reset");
@@ -2032,6 +2066,7 @@ package mie_bench_pkg;
       join
       wait_quiet(20000, "stale traffic after core reset");
       clear_reservations();
+      wait_core_reset_settled();
       if (model.enable) begin
         bench_error("model still enabled after core reset");
       end
@@ -2052,6 +2087,7 @@ package mie_bench_pkg;
       pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
       pad_hold[WRITE] = 1'b0;
       wait_quiet(20000, "late pads after core reset");
+      wait_core_reset_settled();
       restore_after_core_reset();
       set_enable(1'b1);
       job_write_fine(random_fine_addr(), 1'b0, 0);

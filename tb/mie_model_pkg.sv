@@ -90,16 +90,21 @@ package mie_model_pkg;
   // Field arithmetic
   // ===========================================================================
 
+  // The loops run on data-dependent bounds, so Verilator does not unroll them
+  // into every caller.
   function automatic logic [63:0] gf_multiply(logic [63:0] a, logic [63:0] b);
     logic [63:0] product;
     logic [63:0] shifted;
+    logic [63:0] rest;
     product = '0;
     shifted = a;
-    for (int i = 0; i < 64; i++) begin
-      if (b[i]) begin
-        product ^= shifted;
+    rest    = b;
+    while (rest != '0) begin
+      if (rest[0]) begin
+        product = product ^ shifted;
       end
       shifted = {shifted[62:0], 1'b0} ^ (shifted[63] ? 64'h1B : 64'h0);
+      rest    = rest >> 1;
     end
     return product;
   endfunction
@@ -107,22 +112,28 @@ package mie_model_pkg;
   function automatic logic [63:0] gf_power(logic [63:0] base, int exponent);
     logic [63:0] result;
     logic [63:0] square;
+    int          rest;
     result = 64'd1;
     square = base;
-    for (int e = exponent; e > 0; e >>= 1) begin
-      if (e[0]) begin
+    rest   = exponent;
+    while (rest > 0) begin
+      if (rest % 2 == 1) begin
         result = gf_multiply(result, square);
       end
       square = gf_multiply(square, square);
+      rest   = rest / 2;
     end
     return result;
   endfunction
 
   function automatic logic [63:0] line_hash(logic [7:0][63:0] words, logic [7:0][63:0] powers);
     logic [63:0] hash;
+    int          i;
     hash = '0;
-    for (int i = 0; i < 8; i++) begin
-      hash ^= gf_multiply(words[i], powers[i]);
+    i    = 0;
+    while (i < 8) begin
+      hash = hash ^ gf_multiply(words[i], powers[i]);
+      i++;
     end
     return hash;
   endfunction
@@ -393,6 +404,16 @@ package mie_model_pkg;
       end
     endfunction
 
+    // A refused coarse write line may have changed memory the context covers
+    function void close_refused(int dir, line_t line, longint cause);
+      logic [33:0] chunk;
+      chunk = line.addr[39:6];
+      if (dir == WRITE && line.line_class == 2'd1 && chunk_open(dir, chunk)) begin
+        expect_chunk(dir, STATUS_INCOMPLETE, chunk, '0, cause);
+        contexts[dir][slot_of(chunk)].open = 1'b0;
+      end
+    endfunction
+
     function void process_line(int dir, line_t line, entry_t pad, bit fine_read, entry_t entry);
       longint      cause;
       logic [63:0] hash;
@@ -411,14 +432,17 @@ package mie_model_pkg;
       index = line.addr[5:0];
       if (line.beats != 2) begin
         expect_result(dir, 1'b0, STATUS_INCOMPLETE, line.addr, '0, cause);
+        close_refused(dir, line, cause);
         return;
       end
       if (line.key_id != key_active) begin
         expect_result(dir, 1'b0, STATUS_KEY, line.addr, '0, cause);
+        close_refused(dir, line, cause);
         return;
       end
       if (pad.addr != line.addr) begin
         expect_result(dir, 1'b0, STATUS_PAD, line.addr, '0, cause);
+        close_refused(dir, line, cause);
         return;
       end
       if (fine_read && entry.addr != line.addr) begin
