@@ -1203,7 +1203,9 @@ package mie_bench_pkg;
       bring_up();
       idle_mix = '{coarse_percent: 0, partial_percent: 0, gap_percent: 0, shuffle_percent: 0};
       read_mix = '{coarse_percent: 100, partial_percent: 0, gap_percent: 0, shuffle_percent: 50};
-      chunks   = 24;
+      chunks   = 16;
+
+      // Line rate of coarse reads alone
       fork
         run_traffic(idle_mix, read_mix, 0, chunks * 64);
         begin
@@ -1215,12 +1217,27 @@ package mie_bench_pkg;
       wait_direction(READ, 5000, "coarse reads");
       rate = (lines_taken[READ] - start_lines) / real'(last_line_edge[READ] - start_edge);
       wait_idle("coarse reads");
+      $display("r1_coarse_reads: %0d chunks, read line rate %0.4f lines per cycle (%0.3f GB/s)", chunks, rate,
+               rate * 64.0 / period_ns);
+
+      // Sweep steps every cycle compete with lines and expected MACs for the
+      // context queue, and age 15 closes nothing that completes.
+      reg_write(REG_SWEEP_AGE, 32'd15);
+      reg_write(REG_SWEEP_INTERVAL, 32'd1);
+      start_lines = lines_taken[READ];
+      start_edge  = core_edges;
+      run_traffic(idle_mix, read_mix, 0, 8 * 64);
+      wait_direction(READ, 5000, "coarse reads with sweep steps");
+      rate = (lines_taken[READ] - start_lines) / real'(last_line_edge[READ] - start_edge);
+      reg_write(REG_SWEEP_INTERVAL, 32'd0);
+      wait_idle("coarse reads with sweep steps");
+      $display("r1_coarse_reads: 8 chunks with a sweep step every cycle, %0.4f lines per cycle", rate);
+
+      chunks += 8;
       if (model.status_seen[READ][1][STATUS_OK] != chunks || model.results_seen[READ] != chunks) begin
         bench_error($sformatf("%0d chunks read, %0d verified ok, %0d results", chunks,
                               model.status_seen[READ][1][STATUS_OK], model.results_seen[READ]));
       end
-      $display("r1_coarse_reads: %0d chunks, read line rate %0.4f lines per cycle (%0.3f GB/s)", chunks, rate,
-               rate * 64.0 / period_ns);
     endtask
 
     // =========================================================================
