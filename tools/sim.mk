@@ -10,7 +10,7 @@ PERIOD_NS      ?= 0.943
 # Runs as sign-off names them: plusargs joined by commas
 BENCH_RUNS     ?= test=workload test=r1_coarse_reads test=r2_expected_order test=r3_aligned_buffers \
                   test=r4_latency test=r5_status_codes test=r6_abandoned_chunks test=r7_apb_resets,seed=3 \
-                  test=r8_core_reset test=r9_map_writes test=r15_backpressure test=c2_disable_drain
+                  test=r8_core_reset test=r9_map_writes test=r15_backpressure,seed=5 test=c2_disable_drain
 GFMUL_RUNS     ?= seed=1 seed=2
 
 BENCH_RTL       = rtl/mie_pkg.sv $(filter-out rtl/mie_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
@@ -31,12 +31,12 @@ define bench_loop
 	@mkdir -p $(BENCH_DIR)/$(1)
 	@failed=0; \
 	for run in $(2); do \
-	    plusargs="+$${run//,/ +} +period_ns=$(PERIOD_NS)"; \
-	    seed=$$(sed -n 's/.*seed=\([0-9]*\).*/\1/p' <<< "$$run"); \
-	    log=$(BENCH_DIR)/$(1)/$${run//[=,]/_}.log; \
+	    plusargs="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(PERIOD_NS)"; \
+	    seed=$$(echo $$run | sed -n 's/.*seed=\([0-9]*\).*/\1/p'); \
+	    log=$(BENCH_DIR)/$(1)/$$(echo $$run | tr '=,' '__').log; \
 	    start=$$(date +%s.%N); \
 	    timeout 600 $(3) $$plusargs > $$log 2>&1; \
-	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	    last=$$(grep -v '^- ' $$log | tail -n 1); \
 	    if [ "$$last" = "BENCH PASS" ]; then \
 	        printf '%-34s pass  %6.2f s\n' "$$run" "$$seconds"; \
