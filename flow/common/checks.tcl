@@ -12,6 +12,7 @@ if {$mode ne "func"} {
 }
 
 read_db $build/$::env(STAGE_INPUT).odb
+source flow/common/cells.tcl
 source flow/common/wires.tcl
 read_sdc $sdc
 estimate_parasitics -placement
@@ -26,15 +27,17 @@ file mkdir $folder
 
 # Every endpoint timed, every output with a delay, one clock a register,
 # no loop
-check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops \
-    -generated_clocks -no_output_delay > $folder/check_setup.txt
+tee -quiet -file $folder/check_setup.txt {
+    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops \
+        -generated_clocks -no_output_delay
+}
 if {[file size $folder/check_setup.txt]} {
     lappend failures "constraints leave gaps ($folder/check_setup.txt)"
 }
 
 # Every input with a delay, but for the asynchronous ones that a
 # set_max_delay bounds instead
-check_setup -verbose -no_input_delay > $folder/input_delays.txt
+tee -quiet -file $folder/input_delays.txt {check_setup -verbose -no_input_delay}
 set inputs_file [open $folder/input_delays.txt]
 foreach line [split [read $inputs_file] "\n"] {
     if {[regexp {^\s+(\S+)$} $line -> port] && $port ni $asynchronous_inputs} {

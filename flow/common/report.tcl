@@ -9,13 +9,16 @@ proc report_stage {stage} {
     set folder $build/reports/$stage
     file mkdir $folder
 
-    report_checks -path_delay max -group_path_count 20 -fields {slew cap input fanout} \
-        -digits 1 > $folder/setup_paths.txt
-    report_checks -path_delay min -group_path_count 5 -digits 1 > $folder/hold_paths.txt
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/electrical.txt
-    check_setup -verbose > $folder/check_setup.txt
-    report_design_area > $folder/area.txt
-    report_cell_usage > $folder/cells.txt
+    tee -quiet -file $folder/setup_paths.txt {
+        report_checks -path_delay max -group_path_count 20 -fields {slew cap input fanout} -digits 1
+    }
+    tee -quiet -file $folder/hold_paths.txt {report_checks -path_delay min -group_path_count 5 -digits 1}
+    tee -quiet -file $folder/electrical.txt {
+        report_check_types -max_slew -max_capacitance -max_fanout -violators
+    }
+    tee -quiet -file $folder/check_setup.txt {check_setup -verbose}
+    tee -quiet -file $folder/area.txt {report_design_area}
+    tee -quiet -file $folder/cells.txt {report_cell_usage}
 
     set setup_wns [worst_slack -max]
     set setup_tns [total_negative_slack -max]

@@ -46,9 +46,3 @@ foreach view_corner $corners {
         read_corner_liberty $view_corner $macro_lib
     }
 }
-
-# ============================================================================
-# Cells kept out of repair
-# ============================================================================
-
-set_dont_use $::env(DONT_USE)

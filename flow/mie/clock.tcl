@@ -6,6 +6,7 @@ source flow/mie/setup.tcl
 source flow/common/report.tcl
 
 read_db $build/place.odb
+source flow/common/cells.tcl
 source flow/common/wires.tcl
 read_sdc $sdc
 
@@ -36,7 +37,7 @@ foreach inst [$block_db getInsts] {
 # LVT buffers. Bounds on skew and slew that only the layout tool in use
 # takes come from its hook.
 set clock_tree_options {}
-if {[info exists ::env(CLOCK_TREE_HOOK)]} {
+if {[info exists ::env(CLOCK_TREE_HOOK)] && $::env(CLOCK_TREE_HOOK) ne ""} {
     source $::env(CLOCK_TREE_HOOK)
 }
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
@@ -144,7 +145,7 @@ detailed_placement
 set clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
-report_clock_skew > $build/reports/clock_skew.txt
+tee -quiet -file $build/reports/clock_skew.txt {report_clock_skew}
 report_stage clock
 
 write_db $build/clock.odb

@@ -6,6 +6,7 @@ source flow/mie/setup.tcl
 source flow/common/report.tcl
 
 read_db $build/clock.odb
+source flow/common/cells.tcl
 source flow/common/wires.tcl
 set clock_tree_built 1
 read_sdc $sdc

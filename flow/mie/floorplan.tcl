@@ -9,6 +9,7 @@ source flow/common/scan.tcl
 
 read_verilog $build/synth/mie.v
 link_design $top
+source flow/common/cells.tcl
 read_sdc $sdc
 
 # Lower multiple of a pitch, for macro origins on the routing tracks

@@ -9,6 +9,7 @@ source flow/common/scan.tcl
 
 read_verilog $build/synth/mie_gfmul.v
 link_design $top
+source flow/common/cells.tcl
 read_sdc $sdc
 
 # ============================================================================

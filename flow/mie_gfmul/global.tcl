@@ -7,6 +7,7 @@ source flow/common/scan.tcl
 source flow/common/report.tcl
 
 read_db $build/floorplan.odb
+source flow/common/cells.tcl
 source flow/common/wires.tcl
 read_sdc $sdc
 

@@ -6,6 +6,7 @@ source flow/mie_gfmul/setup.tcl
 source flow/common/report.tcl
 
 read_db $build/global.odb
+source flow/common/cells.tcl
 source flow/common/wires.tcl
 read_sdc $sdc
 

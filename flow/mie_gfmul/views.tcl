@@ -5,6 +5,7 @@
 source flow/mie_gfmul/setup.tcl
 
 read_db $build/eco.odb
+source flow/common/cells.tcl
 source flow/common/wires.tcl
 set clock_tree_built 1
 read_sdc $build/views/view.sdc
