@@ -752,43 +752,22 @@ package mie_bench_pkg;
     endfunction
 
     // Lines of a coarse chunk in order or shuffled; returns the chunk MAC
-    function logic [63:0] job_chunk_lines(int dir, logic [33:0] chunk, bit shuffle, int first, int count,
-                                                    int gap_percent);
-      logic [63:0] chunk_mac;
-      int          order [64];
-      int          swap;
-      int          other;
-      line_t       line;
-      logic [63:0] pad;
-      for (int j = 0; j < 64; j++) begin
-        order[j] = j;
+    function logic [63:0] job_chunk_lines(int dir, logic [33:0] chunk, bit shuffle, int gap_percent);
+      plan_chunk(chunk, shuffle);
+      for (int k = 0; k < 64; k++) begin
+        queue_line(dir, plan_lines[k], random_chance(gap_percent) ? random_below(4) : 0);
+        queue_pad(dir, plan_lines[k].addr, plan_pads[k]);
       end
-      if (shuffle) begin
-        for (int j = 63; j > 0; j--) begin
-          other        = random_below(j + 1);
-          swap         = order[j];
-          order[j]     = order[other];
-          order[other] = swap;
-        end
-      end
-      chunk_mac = '0;
-      for (int k = first; k < first + count; k++) begin
-        line      = new_line({chunk, 6'(order[k])}, key_slot, 1'b0);
-        pad       = random64();
-        chunk_mac ^= contribution(line, pad);
-        queue_line(dir, line, random_chance(gap_percent) ? random_below(4) : 0);
-        queue_pad(dir, line.addr, pad);
-      end
-      return chunk_mac;
+      return plan_mac;
     endfunction
 
     function void job_write_chunk(logic [33:0] chunk, bit shuffle, int gap_percent);
-      void'(job_chunk_lines(WRITE, chunk, shuffle, 0, 64, gap_percent));
+      void'(job_chunk_lines(WRITE, chunk, shuffle, gap_percent));
     endfunction
 
     function void job_read_chunk(logic [33:0] chunk, bit shuffle, int gap_percent);
       logic [63:0] chunk_mac;
-      chunk_mac = job_chunk_lines(READ, chunk, shuffle, 0, 64, gap_percent);
+      chunk_mac = job_chunk_lines(READ, chunk, shuffle, gap_percent);
       queue_expected(1'b1, key_slot, {chunk, 6'(random64())}, chunk_mac);
     endfunction
 
