@@ -1,0 +1,117 @@
+# ============================================================================
+# utilization.tcl  Utilization over all levels against the outline
+# ============================================================================
+
+set level        $::env(LEVEL)
+set platform     $::env(FLOW_HOME)/platforms/asap7
+set lef_dir      $platform/lef
+set partition    mie_gfmul
+
+# The specification's utilization, and its outline as the floorplan section
+# derives it. That outline keeps 1% for the RTL until it freezes, so the
+# figure may lie a point either side of 44%.
+set target       44.0
+set tolerance    1.0
+set document     [open doc/specification.rst]
+set outlines     [regexp -all -inline {outline is ([0-9.]+) x ([0-9.]+) um} [read $document]]
+close $document
+if {![llength $outlines]} {
+    puts "FAIL no outline found in the specification"
+    exit 1
+}
+lassign [lrange $outlines end-1 end] core_width core_height
+
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach sram {fakeram_256x64 fakeregfile_128x64 fakeram7_256x34 fakeram7_128x64} {
+    read_lef $lef_dir/$sram.lef
+}
+if {$level eq "mie"} {
+    read_lef $::env(BLOCK_LEF)
+}
+read_def $::env(DEF)
+
+# ============================================================================
+# Areas
+# ============================================================================
+
+# Standard cells count with taps and without fillers, as the flow's stage
+# reports count them.
+proc microns {value} {
+    return [ord::dbu_to_microns $value]
+}
+
+set block        [ord::get_db_block]
+set cell_area    0.0
+set sram_area    0.0
+set copies       0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master getName] eq $partition} {
+        incr copies
+    } elseif {[$master isBlock]} {
+        set sram_area [expr {$sram_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+if {$level eq $partition} {
+    set figures [open $::env(FIGURES) w]
+    puts $figures "cell_area $cell_area"
+    close $figures
+    puts [format "utilization: %s cells %.1f um2" $partition $cell_area]
+    exit 0
+}
+
+# ============================================================================
+# Top
+# ============================================================================
+
+set block_file   [open $::env(BLOCK_FIGURES)]
+array set block_figure [read $block_file]
+close $block_file
+
+set core         [$block getCoreArea]
+set width        [microns [$core dx]]
+set height       [microns [$core dy]]
+set die          [$block getDieArea]
+set failures     0
+
+if {abs($width - $core_width) > 0.001 || abs($height - $core_height) > 0.001} {
+    puts [format "FAIL core %.3f x %.3f um, not the specification's %.2f x %.2f um" \
+        $width $height $core_width $core_height]
+    incr failures
+}
+if {abs([microns [$die dx]] - 2.0 * [microns [$die dy]]) > 0.001} {
+    puts [format "FAIL die %.3f x %.3f um is not 2:1" [microns [$die dx]] [microns [$die dy]]]
+    incr failures
+}
+if {$copies == 0} {
+    puts "FAIL the top holds no $partition"
+    incr failures
+}
+
+set partition_area [expr {$copies * $block_figure(cell_area)}]
+set used           [expr {$cell_area + $partition_area + $sram_area}]
+set utilization    [expr {100.0 * $used / ($width * $height)}]
+
+puts [format "%-24s %10s" "area" "um2"]
+puts [format "%-24s %10.1f" "top cells" $cell_area]
+puts [format "%-24s %10.1f" "$partition x$copies" $partition_area]
+puts [format "%-24s %10.1f" "SRAMs" $sram_area]
+puts [format "%-24s %10.1f" "core [format %.2f $width] x [format %.2f $height]" [expr {$width * $height}]]
+puts [format "FIGURE utilization_pct %.2f" $utilization]
+
+if {abs($utilization - $target) > $tolerance} {
+    puts [format "FAIL utilization %.2f%% outside %.0f%% +- %.0f point" $utilization $target $tolerance]
+    incr failures
+}
+if {$failures} {
+    puts "utilization: FAILED ($failures)"
+    exit 1
+}
+puts [format "utilization: passed, %.2f%% within %.0f%% +- %.0f point" $utilization $target $tolerance]
