@@ -23,16 +23,41 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "mgmt_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "mgmt_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "mgmt_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "mgmt_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mie_tb",
-    "files": ["tb/mie_model_pkg.sv", "tb/mie_tb.sv"],
+    "files": [
+      "tb/mie_bench_if.sv",
+      "tb/mie_model_pkg.sv",
+      "tb/mie_bench_pkg.sv",
+      "tb/mie_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/*.hex"],
+    "data": [
+      "tests/cases/*.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -51,9 +76,26 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/mie_model.py",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64", "fakeram7_256x34", "fakeram7_128x64", "mie_gfmul"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeram7_256x34",
+    "fakeram7_128x64",
+    "mie_gfmul"
+  ],
   "platform": "asap7",
-  "flow": {"config": "mk/flow.mk", "sdc": ["constraints/mie_func.sdc"]},
-  "goal": {"figure": "bench_gbytes_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "mk/flow.mk",
+    "sdc": [
+      "constraints/mie_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_gbytes_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
