@@ -27,14 +27,14 @@ the layout figures; hold is the worst over SS and FF behind the trees, and
 means nothing before them.
 
 =========  ===========  ====================  ========  ========  ========  ==========  ========
-Tool       Level        Stage                 WNS (ps)  TNS (ps)  Hold      Overflow    Cells
+Tools      Level        Stage                 WNS (ps)  TNS (ps)  Hold      Overflow    Cells
 =========  ===========  ====================  ========  ========  ========  ==========  ========
-laypnr     mie_gfmul    global routes         +195.0    0         -11.6     0           8,444
-laypnr     mie_gfmul    tree, repair, routes  +108.5    0         +9.3      0           8,874
-laypnr     mie          global placement      +5.9      0         -7.0      not routed  25,897
-laypnr     mie          legal placement       +106.4    0         -9.0      not routed  26,602
-laypnr     mie          global routes         +61.2     0         -10.3     52 tracks   26,602
-laypnr     mie          tree, repair, routes  -5.9      -5.9      -32.5     313 tracks  32,625
+flow       mie_gfmul    global routes         +195.0    0         -11.6     0           8,444
+flow       mie_gfmul    tree, repair, routes  +108.5    0         +9.3      0           8,874
+flow       mie          global placement      +5.9      0         -7.0      not routed  25,897
+flow       mie          legal placement       +106.4    0         -9.0      not routed  26,602
+flow       mie          global routes         +61.2     0         -10.3     52 tracks   26,602
+flow       mie          tree, repair, routes  -5.9      -5.9      -32.5     313 tracks  32,625
 OpenROAD   mie_gfmul    global routes         +144.2    0         -11.7     0           8,375
 OpenROAD   mie_gfmul    tree, repair, routes  +103.4    0         +9.7      0           9,110
 OpenROAD   mie          legal placement       +2.1      0         -8.6      not routed  26,385
@@ -47,8 +47,8 @@ placement is again at the top of the channel between lane 1 and the position
 multiplier (105%). Behind the top's tree, hold repair stopped at its limit of
 5,440 buffers, as in r09.
 
-The layout steps of the top took about 1 minute in laypnr and 5.5 minutes in
-OpenROAD; the CI flow (partition through its tree and views, top through
+The layout steps of the top took about 1 minute with the flow's own tools and
+5.5 minutes in OpenROAD; the CI flow (partition through its tree and views, top through
 global placement, checks of both) took 25 s from a fresh clone at 8 threads.
 
 3 Notes
@@ -57,4 +57,4 @@ global placement, checks of both) took 25 s from a fresh clone at 8 threads.
 With the cell choices set after loading, the top's repair used 229 more
 cells (26,602 against 26,373) than with them set before, chiefly BUFx2 and
 BUFx4, for a slack 20 ps lower after global routes; OpenROAD's own router
-reported no overflow where laypnr's counts 52 tracks.
+reported no overflow where the flow's router counts 52 tracks.
