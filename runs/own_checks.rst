@@ -81,12 +81,12 @@ and wall time.
 ================  ========  =======  ==============================================
 Target            Result    Time     Figures
 ================  ========  =======  ==============================================
-scan-shift        passed    3.0 s    16 top chains and 1 partition chain flushed;
+scan-shift        passed    3.4 s    16 top chains and 1 partition chain flushed;
                                      7,615 flops, core chains 501 to 502 (0.2%),
                                      chain 15 of 87 mgmt_clk flops; partition 385
-vt-share          passed    0.5 s    SLVT 0.53% and LVT 99.47% of 59,245 cells
-utilization       FAILED    1.9 s    45.25% on a core of 256.50 x 128.25 um
-clock-report      FAILED    87 s     SRAM clock pins 17.8 ps later to 87.7 ps
+vt-share          passed    0.4 s    SLVT 0.53% and LVT 99.47% of 59,245 cells
+utilization       FAILED    1.6 s    45.25% on a core of 256.50 x 128.25 um
+clock-report      FAILED    98 s     SRAM clock pins 17.8 ps later to 87.7 ps
                                      earlier than their flops at SS
 ================  ========  =======  ==============================================
 
