@@ -96,14 +96,16 @@ $(GFMUL)/place.odb: STAGE := place
 $(GFMUL)/place.odb: $(call stamp,$(GFMUL)/global.odb $(GFMUL_SDC) $(GFMUL_FLOW) flow/mie_gfmul/place.tcl)
 	$(layout_stage)
 
-# The clock tree and the repair behind it see the slow and the fast corner.
+# The clock tree and the repair behind it see the slow and the fast corner;
+# private, so that the stages before them, built on their behalf, keep the
+# slow corner alone.
 $(GFMUL)/clock.odb: STAGE := clock
-$(GFMUL)/clock.odb: export CORNERS := SS FF
+$(GFMUL)/clock.odb: private export CORNERS := SS FF
 $(GFMUL)/clock.odb: $(call stamp,$(GFMUL)/place.odb $(GFMUL_SDC) $(GFMUL_FLOW) flow/mie_gfmul/clock.tcl $(CLOCK_TREE_HOOK))
 	$(layout_stage)
 
 $(GFMUL)/eco.odb: STAGE := eco
-$(GFMUL)/eco.odb: export CORNERS := SS FF
+$(GFMUL)/eco.odb: private export CORNERS := SS FF
 $(GFMUL)/eco.odb: $(call stamp,$(GFMUL)/clock.odb $(GFMUL_SDC) $(GFMUL_FLOW) flow/mie_gfmul/eco.tcl)
 	$(layout_stage)
 
@@ -164,12 +166,12 @@ $(MIE)/place.odb: $(call stamp,$(MIE)/global.odb $(MIE_SDC) $(MIE_FLOW) flow/mie
 	$(layout_stage)
 
 $(MIE)/clock.odb: STAGE := clock
-$(MIE)/clock.odb: export CORNERS := SS FF
+$(MIE)/clock.odb: private export CORNERS := SS FF
 $(MIE)/clock.odb: $(call stamp,$(MIE)/place.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/clock.tcl $(CLOCK_TREE_HOOK))
 	$(layout_stage)
 
 $(MIE)/eco.odb: STAGE := eco
-$(MIE)/eco.odb: export CORNERS := SS FF
+$(MIE)/eco.odb: private export CORNERS := SS FF
 $(MIE)/eco.odb: $(call stamp,$(MIE)/clock.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/eco.tcl)
 	$(layout_stage)
 
