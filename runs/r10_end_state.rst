@@ -13,48 +13,63 @@ The RTL moved on to 7056271 (a coarse write context now closes when a write
 line of its chunk is refused), and the layout scripts were changed to keep to
 stock OpenROAD: the cell choices are set once the design is loaded, reports go
 through ``tee``, and the clock builder's bounds come from the layout tool's
-hook. ``make trial mie-eco ci-flow check-floorplan`` ran at 4 threads in the
-outline of 256.50 x 128.25 um. The same scripts then ran in stock OpenROAD in
-a folder of their own (``make BUILD=build/or LAYOUT_TOOL=openroad
-CLOCK_TREE_HOOK=``), synthesis unchanged.
+hook. A clean build (``make mie-eco trial images ci-flow check-floorplan`` at
+4 threads, 1 minute 41 seconds) gave the figures below, in the outline of
+256.50 x 128.25 um. The CI flow in a fresh clone at 8 threads gave the same
+figures for the stages it runs, in 28 seconds.
+
+Before this build, make passed the fast corner of the clock-tree and repair
+stages on to the stages before them whenever it built those on their behalf,
+so a placement was timed at one or at both corners depending on the target
+asked for. The partition's placements of r09 and of an earlier version of
+this record, and the top's of r09, were made so; the flow now keeps the fast
+corner to those two stages, and the figures here are from the clean build.
 
 2 Results
 =========
 
-Trial synthesis counted 47,708 cells over all levels at three lanes (17,588
-at the top) and 56,523 at four (18,873), so three lanes stay. The table gives
-the layout figures; hold is the worst over SS and FF behind the trees, and
-means nothing before them.
+Trial synthesis counted 47,724 cells over all levels at three lanes (17,604
+at the top) and 56,517 at four (18,867), so three lanes stay. The table gives
+the layout figures; hold is the worst over the corners loaded, and means
+nothing before the trees.
 
-=========  ===========  ====================  ========  ========  ========  ==========  ========
-Tools      Level        Stage                 WNS (ps)  TNS (ps)  Hold      Overflow    Cells
-=========  ===========  ====================  ========  ========  ========  ==========  ========
-flow       mie_gfmul    global routes         +195.0    0         -11.6     0           8,444
-flow       mie_gfmul    tree, repair, routes  +108.5    0         +9.3      0           8,874
-flow       mie          global placement      +5.9      0         -7.0      not routed  25,897
-flow       mie          legal placement       +106.4    0         -9.0      not routed  26,602
-flow       mie          global routes         +61.2     0         -10.3     52 tracks   26,602
-flow       mie          tree, repair, routes  -5.9      -5.9      -32.5     313 tracks  32,625
-OpenROAD   mie_gfmul    global routes         +144.2    0         -11.7     0           8,375
-OpenROAD   mie_gfmul    tree, repair, routes  +103.4    0         +9.7      0           9,110
-OpenROAD   mie          legal placement       +2.1      0         -8.6      not routed  26,385
-OpenROAD   mie          global routes         -42.4     -150.3    -8.4      0           26,385
-=========  ===========  ====================  ========  ========  ========  ==========  ========
+===========  ====================  ========  ========  ========  ==========  ========  ==========
+Level        Stage                 WNS (ps)  TNS (ps)  Hold      Overflow    Cells     Area (um2)
+===========  ====================  ========  ========  ========  ==========  ========  ==========
+mie_gfmul    global routes         +195.3    0         -10.8     0           8,445     1,028.3
+mie_gfmul    tree, repair, routes  +129.1    0         +7.6      0           8,873     1,069.2
+mie          global placement      +54.8     0         -6.9      not routed  25,854    17,017.1
+mie          legal placement       +112.5    0         -6.9      not routed  26,479    17,060.8
+mie          global routes         +91.5     0         -6.9      247 tracks  26,479    17,060.8
+mie          tree, repair, routes  +38.2     0         -12.0     48 tracks   32,402    17,598.8
+===========  ====================  ========  ========  ========  ==========  ========  ==========
 
-Utilisation over all levels is 42.9% after global placement. The shift mode
-reads +721 ps after global placement. The tightest gcell of the top after
-placement is again at the top of the channel between lane 1 and the position
-multiplier (105%). Behind the top's tree, hold repair stopped at its limit of
-5,440 buffers, as in r09.
+Utilisation over all levels is 43.0% after global placement, and the shift
+mode reads +663.9 ps there. After placement the tightest gcell of the top,
+(104.9, 67.3) to (107.2, 69.5) um at 113%, lies at the north-east corner of
+lane 1, at the mouth of the channel to the position multiplier; the 247
+overflowing tracks all lie on gcell edges with free tracks. Behind the trees
+the partition's clock reaches its registers at 139.3 to 143.7 ps, and the
+top's at 190.9 to 327.6 ps as the builder counts, gates included; hold repair
+at the top again stopped at its limit, after 5,362 buffers, with the worst
+hold 12 ps short.
 
-The layout steps of the top took about 1 minute with the flow's own tools and
-5.5 minutes in OpenROAD; the CI flow (partition through its tree and views, top through
-global placement, checks of both) took 25 s from a fresh clone at 8 threads.
+3 Stock OpenROAD
+================
 
-3 Notes
-=======
+The same scripts ran in stock OpenROAD in a folder of their own
+(``make BUILD=build/or LAYOUT_TOOL=openroad CLOCK_TREE_HOOK=``), synthesis
+unchanged, before the corner fix above, so its partition placement had both
+corners loaded:
 
-With the cell choices set after loading, the top's repair used 229 more
-cells (26,602 against 26,373) than with them set before, chiefly BUFx2 and
-BUFx4, for a slack 20 ps lower after global routes; OpenROAD's own router
-reported no overflow where the flow's router counts 52 tracks.
+===========  ====================  ========  ========  ========  ==========  ========
+Level        Stage                 WNS (ps)  TNS (ps)  Hold      Overflow    Cells
+===========  ====================  ========  ========  ========  ==========  ========
+mie_gfmul    global routes         +144.2    0         -11.7     0           8,375
+mie_gfmul    tree, repair, routes  +103.4    0         +9.7      0           9,110
+mie          legal placement       +2.1      0         -8.6      not routed  26,385
+mie          global routes         -42.4     -150.3    -8.4      0           26,385
+===========  ====================  ========  ========  ========  ==========  ========
+
+The top's layout steps took 5.5 minutes there, against about one minute with
+the flow's own tools.

@@ -14,12 +14,12 @@ r08,both,c695ea6,early sign-off,,,,,,,,r08_early_signoff.rst
 r09-a,mie,c695ea6,clock tree + repair + global route (254.88 x 127.44),-43.9,-391.7,-70.2,273,,17573.6,32427,r09_clock_tree_trial.rst
 r09-partition,mie_gfmul,c695ea6,clock tree + repair + global route,108.5,0.0,9.3,0,,1068.8,8874,r09_clock_tree_trial.rst
 r09,mie,c695ea6,clock tree + repair + global route,34.0,0.0,-10.2,109,,17609.4,32699,r09_clock_tree_trial.rst
-r10-trial3,all levels,7056271,trial synthesis,,,,,,6822.7,47708,r10_end_state.rst
-r10-trial4,all levels,7056271,trial synthesis,,,,,,7960.6,56523,r10_end_state.rst
-r10-partition,mie_gfmul,7056271,place + global route,195.0,0.0,-11.6,0,,1028.2,8444,r10_end_state.rst
-r10-partition-tree,mie_gfmul,7056271,clock tree + repair + global route,108.5,0.0,9.3,0,,1068.8,8874,r10_end_state.rst
-r10-global,mie,7056271,global placement,5.9,0.0,-7.0,,,17000.2,25897,r10_end_state.rst
-r10,mie,7056271,place + global route,61.2,0.0,-10.3,52,,17055.5,26602,r10_end_state.rst
-r10-tree,mie,7056271,clock tree + repair + global route,-5.9,-5.9,-32.5,313,,17607.8,32625,r10_end_state.rst
+r10-trial3,all levels,7056271,trial synthesis,,,,,,6825.6,47724,r10_end_state.rst
+r10-trial4,all levels,7056271,trial synthesis,,,,,,7959.7,56517,r10_end_state.rst
+r10-partition,mie_gfmul,7056271,place + global route,195.3,0.0,-10.8,0,,1028.3,8445,r10_end_state.rst
+r10-partition-tree,mie_gfmul,7056271,clock tree + repair + global route,129.1,0.0,7.6,0,,1069.2,8873,r10_end_state.rst
+r10-global,mie,7056271,global placement,54.8,0.0,-6.9,,,17017.1,25854,r10_end_state.rst
+r10,mie,7056271,place + global route,91.5,0.0,-6.9,247,,17060.8,26479,r10_end_state.rst
+r10-tree,mie,7056271,clock tree + repair + global route,38.2,0.0,-12.0,48,,17598.8,32402,r10_end_state.rst
 r10-openroad-partition,mie_gfmul,7056271,place + global route (OpenROAD),144.2,0.0,-11.7,0,,1019.3,8375,r10_end_state.rst
 r10-openroad,mie,7056271,place + global route (OpenROAD),-42.4,-150.3,-8.4,0,,17019.1,26385,r10_end_state.rst
