@@ -21,9 +21,10 @@ figures for the stages it runs, in 28 seconds.
 Before this build, make passed the fast corner of the clock-tree and repair
 stages on to the stages before them whenever it built those on their behalf,
 so a placement was timed at one or at both corners depending on the target
-asked for. The partition's placements of r09 and of an earlier version of
-this record, and the top's of r09, were made so; the flow now keeps the fast
-corner to those two stages, and the figures here are from the clean build.
+asked for. The last figures of r02, r05 and r06 and those of r09 come from
+builds where that happened to the stages before the trees; the flow now keeps
+the fast corner to the tree stages, and the figures here are from the clean
+build.
 
 2 Results
 =========
