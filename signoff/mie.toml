@@ -46,6 +46,16 @@ gds  = "build/mie_gfmul/final/mie_gfmul.gds"
 lib  = { slow = "build/mie_gfmul/views/mie_gfmul_ss.lib", typical = "build/mie_gfmul/views/mie_gfmul_tt.lib", fast = "build/mie_gfmul/views/mie_gfmul_ff.lib" }
 
 # ============================================================================
+# Scan ports in the functional mode
+# ============================================================================
+# Nothing shifts in this mode, so the scan ports keep the shift mode's share.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# ============================================================================
 # Scan
 # ============================================================================
 [[inserted]]

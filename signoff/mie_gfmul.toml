@@ -17,6 +17,34 @@ sdc  = ["constraints/mie_gfmul_func.sdc"]
 name = "shift"
 sdc  = ["constraints/mie_gfmul_shift.sdc"]
 
+# ============================================================================
+# Port budgets of the partition
+# ============================================================================
+# The top's lane and multiplier registers take 330 ps of each 943 ps period
+# at the partition's edge, the rest is the partition's own.
+[[timing.port]]
+name      = ["in_*", "rst_n", "out_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.613]
+output_ns = [0.0, 0.613]
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.283]
+output_ns = [0.0, 0.283]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name     = ["*"]
+driver   = "BUFx2_ASAP7_75t_L"
+load_ff  = 4.0
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_out"]
