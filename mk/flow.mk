@@ -60,6 +60,11 @@ SRAMS          := fakeram_256x64 fakeregfile_128x64 fakeram7_256x34 fakeram7_128
 # Common flow files that the stages source; the checks have their own rule.
 COMMON_FLOW    := $(filter-out flow/common/checks.tcl,$(wildcard flow/common/*.tcl))
 SRAM_LIBS      := $(SRAMS:%=$(LIB_DIR)/%.lib)
+SRAM_LEFS      := $(SRAMS:%=$(LEF_DIR)/%.lef)
+CELL_GDS       := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# The GDS merge
+STREAM          = klayout -zz -r scripts/stream_gds.py
 
 # ============================================================================
 # mie_gfmul
@@ -109,7 +114,21 @@ $(GFMUL)/eco.odb: private export CORNERS := SS FF
 $(GFMUL)/eco.odb: $(call stamp,$(GFMUL)/clock.odb $(GFMUL_SDC) $(GFMUL_FLOW) flow/mie_gfmul/eco.tcl)
 	$(layout_stage)
 
-# The views come from the block behind its clock tree, each corner in a session of its own
+$(GFMUL)/route.odb: STAGE := route
+$(GFMUL)/route.odb: private export CORNERS := SS FF
+$(GFMUL)/route.odb: $(call stamp,$(GFMUL)/eco.odb $(GFMUL_SDC) $(GFMUL_FLOW) flow/mie_gfmul/route.tcl)
+	$(layout_stage)
+
+$(GFMUL)/final/mie_gfmul.def: $(GFMUL)/route.odb
+
+# The pin shapes are also drawn on the metal datatype, so that the top's
+# wires, which end on them, meet metal in the deck.
+$(GFMUL)/final/mie_gfmul.gds: $(call stamp,$(GFMUL)/final/mie_gfmul.def scripts/stream_gds.py)
+	DEF=$(GFMUL)/final/mie_gfmul.def GDS=$@ TOP=mie_gfmul LEFS="$(CELL_LEFS)" \
+	CELL_GDS="$(CELL_GDS)" PINS_AS_METAL=1 $(STREAM) > $(GFMUL)/logs/gds.log 2>&1 \
+	    || { tail -20 $(GFMUL)/logs/gds.log; exit 1; }
+
+# The views come from the routed block, each corner in a session of its own
 # and from constraints without the port drivers, which the top supplies.
 $(GFMUL)/views/view.sdc: $(call stamp,$(GFMUL_SDC))
 	@mkdir -p $(@D)
@@ -117,19 +136,22 @@ $(GFMUL)/views/view.sdc: $(call stamp,$(GFMUL_SDC))
 
 GFMUL_LIBS     := $(filter %.lib,$(GFMUL_VIEWS))
 
-$(GFMUL_LIBS): $(GFMUL)/views/mie_gfmul_%.lib: $(call stamp,$(GFMUL)/eco.odb $(GFMUL)/views/view.sdc $(GFMUL_FLOW) flow/mie_gfmul/views.tcl)
+$(GFMUL_LIBS): $(GFMUL)/views/mie_gfmul_%.lib: $(call stamp,$(GFMUL)/route.odb $(GFMUL)/views/view.sdc $(GFMUL_FLOW) flow/mie_gfmul/views.tcl)
 	CORNERS=$$(echo $* | tr a-z A-Z) $(LAYOUT) flow/mie_gfmul/views.tcl > $(@D)/views_$*.log 2>&1 \
 	    || { tail -30 $(@D)/views_$*.log; exit 1; }
 
 $(GFMUL)/views/mie_gfmul.lef: $(GFMUL)/views/mie_gfmul_ss.lib
 
-.PHONY: mie_gfmul-synth mie_gfmul-floorplan mie_gfmul-global mie_gfmul-place mie_gfmul-clock mie_gfmul-eco mie_gfmul-views
+.PHONY: mie_gfmul-synth mie_gfmul-floorplan mie_gfmul-global mie_gfmul-place mie_gfmul-clock mie_gfmul-eco \
+        mie_gfmul-route mie_gfmul-gds mie_gfmul-views
 mie_gfmul-synth:     $(GFMUL)/synth/mie_gfmul.v
 mie_gfmul-floorplan: $(GFMUL)/floorplan.odb
 mie_gfmul-global:    $(GFMUL)/global.odb
 mie_gfmul-place:     $(GFMUL)/place.odb
 mie_gfmul-clock:     $(GFMUL)/clock.odb
 mie_gfmul-eco:       $(GFMUL)/eco.odb
+mie_gfmul-route:     $(GFMUL)/route.odb
+mie_gfmul-gds:       $(GFMUL)/final/mie_gfmul.gds
 mie_gfmul-views:     $(GFMUL_VIEWS)
 
 # ============================================================================

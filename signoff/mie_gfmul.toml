@@ -50,3 +50,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out"]
 reason = "the chain through the multiplier is stitched after placement"
 stage  = "layout"
+
+# ============================================================================
+# Supply
+# ============================================================================
+# The top's M9 straps feed the block's M8 straps, its supply pins, where they
+# cross them. The feed points sit at both ends of every M8 strap, since the
+# crossings move with each copy's place in the top.
+[power]
+sources.VDD = [["M8", 0.5, 10.8], ["M8", 31.9, 10.8], ["M8", 0.5, 21.6], ["M8", 31.9, 21.6],
+               ["M8", 0.5, 32.4], ["M8", 31.9, 32.4], ["M8", 0.5, 43.2], ["M8", 31.9, 43.2]]
+sources.VSS = [["M8", 0.5, 5.4], ["M8", 31.9, 5.4], ["M8", 0.5, 16.2], ["M8", 31.9, 16.2],
+               ["M8", 0.5, 27.0], ["M8", 31.9, 27.0], ["M8", 0.5, 37.8], ["M8", 31.9, 37.8],
+               ["M8", 0.5, 48.6], ["M8", 31.9, 48.6]]

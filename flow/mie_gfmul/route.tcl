@@ -1,0 +1,63 @@
+# ============================================================================
+# route.tcl  Multiplier partition routing, antennas and fill
+# ============================================================================
+
+source flow/mie_gfmul/setup.tcl
+source flow/common/report.tcl
+
+read_db $build/eco.odb
+source flow/common/cells.tcl
+source flow/common/wires.tcl
+set clock_tree_built 1
+read_sdc $sdc
+
+# ============================================================================
+# Global routes
+# ============================================================================
+
+file mkdir $build/reports/route
+global_route -verbose -congestion_report_file $build/reports/route/congestion.rpt
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+# The technology LEF has no antenna rules, so both steps find nothing; they
+# stay so that the stage serves a kit that has them.
+repair_antennas
+check_antennas -report_file $build/reports/route/antennas.rpt
+
+# ============================================================================
+# Detailed routes
+# ============================================================================
+
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $build/reports/route/drc.rpt -verbose 1
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+file mkdir $build/final
+write_db $build/route.odb
+write_def $build/final/$top.def
+write_verilog $build/final/$top.v
+
+# ============================================================================
+# Timing on extracted parasitics
+# ============================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final/$top.spef
+foreach view_corner $corners {
+    if {[llength $corners] > 1} {
+        read_spef -corner $view_corner $build/final/$top.spef
+    }
+}
+report_stage route
