@@ -41,7 +41,8 @@ module mie_apb (
   logic        core_up_mgmt;
   logic        access;
   logic        idle;
-  logic        setup_seen;
+  logic        access_new;
+  logic        reset_held;
 
   mie_sync u_acknowledge_sync (
     .clk (mgmt_clk),
@@ -58,14 +59,23 @@ module mie_apb (
   assign access = apb_psel && apb_penable && !apb_pready;
   assign idle   = !request && !acknowledge_mgmt;
 
+  // Reset one edge earlier
+  always_ff @(posedge mgmt_clk) begin
+    reset_held <= !mgmt_rst_n;
+  end
+
   // Handshake and response
-  // An access whose setup phase the bridge did not see was in flight across a
-  // management reset, and one made while the core is in reset, or interrupted
-  // by a core reset, ends at once with an error and raises no request.
+  // An access is new when the bus was idle or in a setup phase since the last
+  // answer. One that is not new was held across a management reset, and it
+  // ends at once with an error, as does one made while the core is in reset or
+  // interrupted by a core reset.
+  // An idle bus seen after the first reset edge still counts, because the
+  // synchronised reset ends some edges after the port and the access that
+  // starts as the port rises must complete normally.
   always_ff @(posedge mgmt_clk) begin
     if (!mgmt_rst_n) begin
       request     <= 1'b0;
-      setup_seen  <= 1'b0;
+      access_new  <= !apb_psel || !apb_penable || (access_new && reset_held);
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata  <= '0;
@@ -73,24 +83,24 @@ module mie_apb (
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
 
-      if (apb_psel && !apb_penable) begin
-        setup_seen <= 1'b1;
+      if (!apb_psel || !apb_penable) begin
+        access_new <= 1'b1;
       end
 
       if (request && !core_up_mgmt) begin
         request     <= 1'b0;
-        setup_seen  <= 1'b0;
+        access_new  <= 1'b0;
         apb_pready  <= 1'b1;
         apb_pslverr <= 1'b1;
         apb_prdata  <= '0;
       end else if (request && acknowledge_mgmt) begin
         request     <= 1'b0;
-        setup_seen  <= 1'b0;
+        access_new  <= 1'b0;
         apb_pready  <= 1'b1;
         apb_pslverr <= response_error;
         apb_prdata  <= response_rdata;
-      end else if (access && !request && (!setup_seen || !core_up_mgmt)) begin
-        setup_seen  <= 1'b0;
+      end else if (access && !request && (!access_new || !core_up_mgmt)) begin
+        access_new  <= 1'b0;
         apb_pready  <= 1'b1;
         apb_pslverr <= 1'b1;
         apb_prdata  <= '0;
@@ -102,7 +112,7 @@ module mie_apb (
 
   // Request payload, held while the request is up
   always_ff @(posedge mgmt_clk) begin
-    if (access && idle && setup_seen && core_up_mgmt) begin
+    if (access && idle && access_new && core_up_mgmt) begin
       request_write <= apb_pwrite;
       request_addr  <= apb_paddr;
       request_wdata <= apb_pwdata;
