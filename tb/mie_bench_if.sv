@@ -67,4 +67,39 @@ interface mie_bench_if;
   logic [15:0]  scan_in     = '0;
   logic [15:0]  scan_out;
 
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // The clocks run here and the bench class keeps its own timer on the same
+  // periods. Verilator orders a gated clock of the design after the flip-flops
+  // of the ungated clock when the clock net is written from a class, so the
+  // nets are written only by these processes.
+  localparam int MGMT_PERIOD_PS = 5000;
+
+  initial begin
+    real core_period_ns;
+    int  core_period_ps;
+    int  core_high_ps;
+    core_period_ns = 0.943;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    core_period_ps = int'(core_period_ns * 1000.0);
+    core_high_ps   = core_period_ps / 2;
+    forever begin
+      #((core_period_ps - core_high_ps) / 1000.0);
+      core_clk = 1'b1;
+      #(core_high_ps / 1000.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(MGMT_PERIOD_PS / 2000.0);
+      mgmt_clk = 1'b1;
+      #(MGMT_PERIOD_PS / 2000.0);
+      mgmt_clk = 1'b0;
+    end
+  end
+
 endinterface

@@ -2419,7 +2419,8 @@ package mie_bench_pkg;
 
     // Inputs change 10% of a period after the rising edge and the ports are
     // sampled 1 ps before it, so Verilator's and an event simulator's region
-    // orders give the same transfers.
+    // orders give the same transfers. The clock nets themselves are written by
+    // the port bundle on the same periods.
     task core_clock();
       int high_ps;
       int low_ps;
@@ -2433,7 +2434,6 @@ package mie_bench_pkg;
         #((low_ps - 1) / 1000.0);
         core_sample();
         #0.001;
-        vif.core_clk = 1'b1;
         core_edges++;
         if (core_reset_edges >= 0) begin
           core_reset_edges++;
@@ -2441,7 +2441,6 @@ package mie_bench_pkg;
         #(skew_ps / 1000.0);
         core_drive();
         #((high_ps - skew_ps) / 1000.0);
-        vif.core_clk = 1'b0;
       end
     endtask
 
@@ -2452,12 +2451,10 @@ package mie_bench_pkg;
         #((MGMT_PERIOD_PS / 2 - 1) / 1000.0);
         mgmt_sample();
         #0.001;
-        vif.mgmt_clk = 1'b1;
         mgmt_edges++;
         #0.5;
         mgmt_drive();
         #(MGMT_PERIOD_PS / 2000.0 - 0.5);
-        vif.mgmt_clk = 1'b0;
       end
     endtask
 
