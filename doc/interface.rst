@@ -770,9 +770,10 @@ Specification, section 8). The table gives the effect of each reset.
 
 An APB write interrupted by either reset may or may not have changed its own
 register, map word or power, and software rewrites it. An access whose setup
-phase starts within five mgmt_clk cycles after either reset rises may end with
-PSLVERR and no effect, and every later access completes normally. An access is
-never run twice. When both resets are asserted
+phase starts within three mgmt_clk cycles after core_rst_n rises may end with
+PSLVERR and no effect, and every later access completes normally. An access
+whose setup phase starts after mgmt_rst_n rises completes normally. An access
+is never run twice. When both resets are asserted
 together, both columns apply. Functional flip-flops see reset assertion and
 release on one core_clk edge, so the map and position-power SRAMs never see a
 partial reset.

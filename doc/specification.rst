@@ -623,17 +623,24 @@ pulse, because the asynchronous copy holds for two edges after release. The
 bridge's management side samples the synchronous copy on mgmt_clk, so it can
 miss a pulse shorter than one management period, which leaves the bridge
 waiting forever, and it needs up to four management edges to drop the
-request. So core_rst_n must last at least 4·T\ :sub:`m` = 20 ns (22 core
+request. An acknowledge that crossed before the reset is answered with PSLVERR
+by the asynchronous copy of the core reset at apb_pslverr, and that copy must
+still hold when the master samples it, two core edges after release. So
+core_rst_n must last at least 4·T\ :sub:`m` + 2·T\ :sub:`c` = 21.9 ns (24 core
 cycles).
 
-The management reset clears the management side within three management edges.
-The core side sees it within four core edges, which is less than one management
-period. So mgmt_rst_n must last at least 2·T\ :sub:`m` = 10 ns.
+The management reset clears the management side within three management
+edges, and its synchronous copy then stays low for at least two management
+cycles, longer than the three core edges that the core side needs to drop its
+half of the handshake. So any mgmt_rst_n pulse that clears the reset
+synchroniser is long enough for the bridge.
 
 The specification's minimum for both resets is 40 ns, eight management cycles
-(43 core cycles), which is twice the larger bound. After release the bridge
-answers an access whose setup phase starts within five management cycles with
-PSLVERR, because the crossed reset still holds the other side.
+(43 core cycles), about twice the larger bound. An access whose setup phase
+starts after mgmt_rst_n rises completes normally. An access whose setup edge
+comes within 4·T\ :sub:`c` + 2·T\ :sub:`m` = 13.8 ns (three management cycles)
+of the release of core_rst_n ends with PSLVERR, because the crossed reset still
+holds the management side.
 
 9 Clock tree
 ============
