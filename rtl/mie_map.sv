@@ -111,7 +111,13 @@ module mie_map
   end
 
   // Read-modify-write of one 32-entry word
-  logic merge_clk;
+  logic        merge_clk;
+  logic [63:0] field_mask;
+
+  // The field is replaced through a mask rather than a variable part-select
+  // write, which synthesis turns into a select with a negative offset that
+  // the simulator reads as zero.
+  assign field_mask = 64'd3 << {map_req_index[4:0], 1'b0};
 
   mie_clock_gate u_merge_gate (
     .clk         (clk),
@@ -121,8 +127,7 @@ module mie_map
   );
 
   always_ff @(posedge merge_clk) begin
-    merged_word <= read_word;
-    merged_word[{map_req_index[4:0], 1'b0} +: 2] <= map_req_class;
+    merged_word <= (read_word & ~field_mask) | ({32{map_req_class}} & field_mask);
   end
 
   always_ff @(posedge clk) begin
