@@ -58,8 +58,13 @@ stage  = "layout"
 # cross them. The feed points sit at both ends of every M8 strap, since the
 # crossings move with each copy's place in the top.
 [power]
-sources.VDD = [["M8", 0.5, 10.8], ["M8", 31.9, 10.8], ["M8", 0.5, 21.6], ["M8", 31.9, 21.6],
-               ["M8", 0.5, 32.4], ["M8", 31.9, 32.4], ["M8", 0.5, 43.2], ["M8", 31.9, 43.2]]
-sources.VSS = [["M8", 0.5, 5.4], ["M8", 31.9, 5.4], ["M8", 0.5, 16.2], ["M8", 31.9, 16.2],
-               ["M8", 0.5, 27.0], ["M8", 31.9, 27.0], ["M8", 0.5, 37.8], ["M8", 31.9, 37.8],
+sources.VDD = [["M8", 0.5, 5.4], ["M8", 31.9, 5.4], ["M8", 0.5, 10.8], ["M8", 31.9, 10.8],
+               ["M8", 0.5, 16.2], ["M8", 31.9, 16.2], ["M8", 0.5, 21.6], ["M8", 31.9, 21.6],
+               ["M8", 0.5, 27.0], ["M8", 31.9, 27.0], ["M8", 0.5, 32.4], ["M8", 31.9, 32.4],
+               ["M8", 0.5, 37.8], ["M8", 31.9, 37.8], ["M8", 0.5, 43.2], ["M8", 31.9, 43.2],
                ["M8", 0.5, 48.6], ["M8", 31.9, 48.6]]
+sources.VSS = [["M8", 0.5, 2.7], ["M8", 31.9, 2.7], ["M8", 0.5, 8.1], ["M8", 31.9, 8.1],
+               ["M8", 0.5, 13.5], ["M8", 31.9, 13.5], ["M8", 0.5, 18.9], ["M8", 31.9, 18.9],
+               ["M8", 0.5, 24.3], ["M8", 31.9, 24.3], ["M8", 0.5, 29.7], ["M8", 31.9, 29.7],
+               ["M8", 0.5, 35.1], ["M8", 31.9, 35.1], ["M8", 0.5, 40.5], ["M8", 31.9, 40.5],
+               ["M8", 0.5, 45.9], ["M8", 31.9, 45.9], ["M8", 0.5, 51.3], ["M8", 31.9, 51.3]]

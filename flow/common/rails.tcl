@@ -13,9 +13,10 @@ add_pdn_stripe -grid $grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid $grid -layer M2 -width 0.018 -followpins
 
 # The rails run east to west like the M8 straps, so vertical M5 straps pick
-# them up and carry them to the mesh above.
-set strap_pitch      5.4
-add_pdn_stripe -grid $grid -layer M5 -width 0.12 -pitch $strap_pitch -offset 1.35
+# them up and carry them to the mesh above, at the level's own pitch. They
+# reach the die edge, or the rails of the outermost rows, where the port
+# buffers stand, join no strap.
+add_pdn_stripe -grid $grid -layer M5 -width 0.12 -pitch $strap_pitch -offset 1.35 -extend_to_boundary
 
 add_pdn_connect -grid $grid -layers {M1 M2}
 add_pdn_connect -grid $grid -layers {M2 M5}

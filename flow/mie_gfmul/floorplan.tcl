@@ -40,6 +40,9 @@ set north        [concat [lrange $product 0 31] {out_valid scan_out} [lrange $pr
 place_edge_pins south $south 0.5 [expr {$block_width - 0.5}]
 place_edge_pins north $north 0.5 [expr {$block_width - 0.5}]
 
+# Rows clear of the pin edges
+clear_edge_rows 1.08
+
 # ============================================================================
 # Taps
 # ============================================================================
@@ -52,17 +55,22 @@ tapcell -distance 25 \
 # Power grid
 # ============================================================================
 
-# The M8 straps are the block's supply pins, on the top's M8 pitch. Ground
-# straps at 5.4 um and every 10.8 um after keep both nets in place when the
+# The M8 straps are the block's supply pins, at half the top's M8 pitch, so
+# that every row lies within 2.7 um of a strap of each net, and the M5 straps
+# stand at half the top's pitch too; with the top's pitches the rows at the
+# south and north edges dropped 1.5%, three times the block's share. The
+# pattern is symmetric about the middle, so both nets stay in place when the
 # block is mirrored north to south.
 set grid         block
 set grid_pins    M8
+set strap_pitch      2.7
 source flow/common/rails.tcl
 
-set mesh_pitch       10.8
-add_pdn_stripe  -grid $grid -layer M8 -width 1.0 -pitch $mesh_pitch -offset 5.4
-# The stack passes V6, whose cuts pdngen would set closer than the kit allows.
-add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch 0.078
+set mesh_pitch       5.4
+add_pdn_stripe  -grid $grid -layer M8 -width 1.0 -pitch $mesh_pitch -offset 2.7
+# The stack passes V6, whose cuts pdngen would set closer than the kit allows,
+# and M6, whose pads may be at most 0.64 um across its direction.
+add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 pdngen
 
 # ============================================================================

@@ -10,6 +10,9 @@ source flow/common/cells.tcl
 source flow/common/wires.tcl
 read_sdc $sdc
 
+# A buffer at every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -52,12 +52,19 @@ write_verilog $build/final/$top.v
 # Timing on extracted parasitics
 # ============================================================================
 
+# Extraction refuses a layout with shorts; the stage then reports on the
+# global routes' estimate, so that its figures and the router's markers
+# still reach the run records.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final/$top.spef
-foreach view_corner $corners {
-    if {[llength $corners] > 1} {
-        read_spef -corner $view_corner $build/final/$top.spef
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+    puts "route: no extraction ($message), figures from global routes"
+    estimate_parasitics -global_routing
+} else {
+    write_spef $build/final/$top.spef
+    foreach view_corner $corners {
+        if {[llength $corners] > 1} {
+            read_spef -corner $view_corner $build/final/$top.spef
+        }
     }
 }
 report_stage route
