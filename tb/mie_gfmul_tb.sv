@@ -62,7 +62,11 @@ module mie_gfmul_tb;
   int          checked;
   int          presented;
   int          dropped;
+  int          reset_dropped;
+  bit          drop_on_reset;
   bit          reset_seen;
+  bit          hold_armed;
+  logic [63:0] held_p;
 
   function automatic void push_operation(logic [63:0] a, logic [63:0] b, int gap);
     for (int i = 0; i < gap; i++) begin
@@ -108,6 +112,23 @@ module mie_gfmul_tb;
     end
     if (!rst_n) begin
       reset_seen = 1'b1;
+    end
+
+    // Product held while out_valid is low
+    // A reset edge may still load the product stage, so the check skips the
+    // sample after one.
+    if (hold_armed && out_valid === 1'b0 && out_p !== held_p) begin
+      bench_error($sformatf("out_p changed from %016h to %016h while out_valid was low", held_p, out_p));
+    end
+    held_p     = out_p;
+    hold_armed = reset_seen && rst_n;
+
+    // Products cleared by a reset edge
+    if (drop_on_reset && !rst_n) begin
+      while (products.size() != 0 && products[products.size() - 1].due > edges) begin
+        void'(products.pop_back());
+        reset_dropped++;
+      end
     end
   endfunction
 
@@ -264,10 +285,24 @@ module mie_gfmul_tb;
     random_operands(50);
     wait_drained();
 
+    // One-cycle reset with an operand in every stage
+    drop_on_reset = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      push_operation(random_word(), random_word(), 0);
+    end
+    operations.push_back('{valid: 1'b1, a: random_word(), b: random_word(), reset: 1'b1});
+    for (int i = 0; i < 6; i++) begin
+      operations.push_back('{valid: 1'b0, a: random_word(), b: random_word(), reset: 1'b0});
+    end
+    wait_drained();
+    drop_on_reset = 1'b0;
+    random_operands(50);
+    wait_drained();
+
     $display("gfmul: %0d operands presented, %0d products checked", presented, checked);
-    if (checked != presented - dropped || dropped != 2) begin
-      bench_error($sformatf("%0d products checked of %0d presented with %0d dropped by reset", checked,
-                            presented, dropped));
+    if (checked != presented - dropped - reset_dropped || dropped != 2 || reset_dropped != 2) begin
+      bench_error($sformatf("%0d products checked of %0d presented with %0d and %0d dropped by resets", checked,
+                            presented, dropped, reset_dropped));
     end
     if (error_count != 0) begin
       $display("gfmul: %0d errors", error_count);
