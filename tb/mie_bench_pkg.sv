@@ -1174,19 +1174,20 @@ package mie_bench_pkg;
 
     task run_coarse_reads();
       mix_t    idle_mix;
-      mix_t    read_mix;
+      mix_t    coarse_mix;
       longint  start_lines;
       longint  start_edge;
       int      chunks;
       real     rate;
+      real     rate_alone;
       bring_up();
-      idle_mix = '{coarse_percent: 0, partial_percent: 0, gap_percent: 0, shuffle_percent: 0};
-      read_mix = '{coarse_percent: 100, partial_percent: 0, gap_percent: 0, shuffle_percent: 50};
-      chunks   = 16;
+      idle_mix   = '{coarse_percent: 0, partial_percent: 0, gap_percent: 0, shuffle_percent: 0};
+      coarse_mix = '{coarse_percent: 100, partial_percent: 0, gap_percent: 0, shuffle_percent: 50};
+      chunks     = 16;
 
       // Line rate of coarse reads alone
       fork
-        run_traffic(idle_mix, read_mix, 0, chunks * 64);
+        run_traffic(idle_mix, coarse_mix, 0, chunks * 64);
         begin
           wait_core(600);
           start_lines = lines_taken[READ];
@@ -1194,28 +1195,45 @@ package mie_bench_pkg;
         end
       join
       wait_direction(READ, 5000, "coarse reads");
-      rate = (lines_taken[READ] - start_lines) / real'(last_line_edge[READ] - start_edge);
+      rate_alone = (lines_taken[READ] - start_lines) / real'(last_line_edge[READ] - start_edge);
       wait_idle("coarse reads");
-      $display("r1_coarse_reads: %0d chunks, read line rate %0.4f lines per cycle (%0.3f GB/s)", chunks, rate,
-               rate * 64.0 / period_ns);
+      $display("r1_coarse_reads: %0d chunks, read line rate %0.4f lines per cycle (%0.3f GB/s)", chunks, rate_alone,
+               rate_alone * 64.0 / period_ns);
 
       // Sweep steps every cycle compete with lines and expected MACs for the
-      // context queue, and age 15 closes nothing that completes.
+      // context queue, and age 15 closes nothing that completes. A step waits
+      // in almost every cycle and holds line starts for one slot in every
+      // eight cycles, so each direction's rate falls by more than an eighth.
       reg_write(REG_SWEEP_AGE, 32'd15);
       reg_write(REG_SWEEP_INTERVAL, 32'd1);
-      start_lines = lines_taken[READ];
-      start_edge  = core_edges;
-      run_traffic(idle_mix, read_mix, 0, 8 * 64);
-      wait_direction(READ, 5000, "coarse reads with sweep steps");
-      rate = (lines_taken[READ] - start_lines) / real'(last_line_edge[READ] - start_edge);
+      for (int dir = 1; dir >= 0; dir--) begin
+        start_lines = lines_taken[dir];
+        start_edge  = core_edges;
+        if (dir == WRITE) begin
+          run_traffic(coarse_mix, idle_mix, 8 * 64, 0);
+        end else begin
+          run_traffic(idle_mix, coarse_mix, 0, 8 * 64);
+        end
+        wait_direction(dir, 5000, "coarse lines with sweep steps");
+        rate = (lines_taken[dir] - start_lines) / real'(last_line_edge[dir] - start_edge);
+        $display("r1_coarse_reads: 8 %s chunks with a sweep step every cycle, %0.4f lines per cycle",
+                 dir == WRITE ? "write" : "read", rate);
+        if (rate > 0.875 * rate_alone) begin
+          bench_error($sformatf("%s lines kept %0.4f lines per cycle with a sweep step waiting, no hold seen",
+                                dir == WRITE ? "write" : "read", rate));
+        end
+      end
       reg_write(REG_SWEEP_INTERVAL, 32'd0);
-      wait_idle("coarse reads with sweep steps");
-      $display("r1_coarse_reads: 8 chunks with a sweep step every cycle, %0.4f lines per cycle", rate);
+      wait_idle("coarse lines with sweep steps");
 
       chunks += 8;
       if (model.status_seen[READ][1][STATUS_OK] != chunks || model.results_seen[READ] != chunks) begin
         bench_error($sformatf("%0d chunks read, %0d verified ok, %0d results", chunks,
                               model.status_seen[READ][1][STATUS_OK], model.results_seen[READ]));
+      end
+      if (model.status_seen[WRITE][1][STATUS_OK] != 8 || model.results_seen[WRITE] != 8) begin
+        bench_error($sformatf("8 chunks written behind sweep steps, %0d ok, %0d results",
+                              model.status_seen[WRITE][1][STATUS_OK], model.results_seen[WRITE]));
       end
     endtask
 
@@ -1358,6 +1376,22 @@ package mie_bench_pkg;
         bench_error($sformatf("%0d write and %0d read aligned chunks completed, 20 and 12 expected (read mismatch %0d)",
                               model.status_seen[WRITE][1][STATUS_OK], model.status_seen[READ][1][STATUS_OK],
                               model.status_seen[READ][1][STATUS_MISMATCH]));
+      end
+
+      // Every slot address bit in both memory halves
+      // Each pair alternates halves, so no line of a chunk merges through the
+      // store bypass and every accumulator and bitmap word is read back.
+      base = coarse_chunk(6, 0);
+      for (int b = 0; b < 7; b++) begin
+        chunk = base + 34'(slot_of(base) ^ (8'd1 << b));
+        other = base + 34'(slot_of(base) ^ (8'h80 | (8'd1 << b)));
+        interleave_pair(WRITE, chunk, other);
+        interleave_pair(READ, chunk, other);
+        wait_quiet(5000, "slot address bits");
+      end
+      if (model.status_seen[WRITE][1][STATUS_OK] != 34 || model.status_seen[READ][1][STATUS_OK] != 26) begin
+        bench_error($sformatf("%0d write and %0d read chunks completed over the slot address bits, 34 and 26 expected",
+                              model.status_seen[WRITE][1][STATUS_OK], model.status_seen[READ][1][STATUS_OK]));
       end
 
       // Two chunks on one slot
@@ -1686,12 +1720,64 @@ package mie_bench_pkg;
     // Run: abandoned chunks
     // ========================================================================
 
+    // A write chunk one line short and a read chunk without its expected MAC
+    // stay open until the sweep closes them, after between age - 1 and
+    // age + 1 full sweeps.
+    task close_abandoned(int age, int interval, int number);
+      longint opened [2];
+      longint closed [2];
+      int     prior [2];
+      longint start;
+      int     epoch;
+      reg_write(REG_SWEEP_AGE, 32'(age));
+      reg_write(REG_SWEEP_INTERVAL, 32'(interval));
+      model.sweep_on = 1'b1;
+      wait_core(100);
+      epoch    = 256 * interval;
+      prior[0] = model.sweep_closed[0];
+      prior[1] = model.sweep_closed[1];
+      plan_chunk(coarse_chunk(WRITE, number), 1'b1);
+      queue_plan(WRITE, 0, 63);
+      plan_chunk(coarse_chunk(READ, number), 1'b1);
+      queue_plan(READ, 0, 64);
+      start = core_edges;
+      opened[0] = 0;
+      opened[1] = 0;
+      closed[0] = 0;
+      closed[1] = 0;
+      while ((closed[0] == 0 || closed[1] == 0) && core_edges - start < 4000 + epoch * (age + 1)) begin
+        @(posedge vif.core_clk);
+        for (int dir = 0; dir < 2; dir++) begin
+          if (opened[dir] == 0 && lines_taken[dir] != 0 && model.pending_lines[dir].size() == 0 &&
+              model.chunk_open(dir, coarse_chunk(dir, number))) begin
+            opened[dir] = core_edges;
+          end
+          if (closed[dir] == 0 && model.sweep_closed[dir] != prior[dir]) begin
+            closed[dir] = core_edges;
+          end
+        end
+      end
+      for (int dir = 0; dir < 2; dir++) begin
+        if (closed[dir] == 0) begin
+          bench_error($sformatf("abandoned %s chunk not closed by the sweep at age %0d",
+                                dir == WRITE ? "write" : "read", age));
+        end else if (closed[dir] - opened[dir] < epoch * (age - 1) - 16 ||
+                     closed[dir] - opened[dir] > epoch * (age + 1) + 64) begin
+          bench_error($sformatf("abandoned %s chunk closed %0d cycles after it opened at age %0d, bound %0d to %0d",
+                                dir == WRITE ? "write" : "read", closed[dir] - opened[dir], age,
+                                epoch * (age - 1), epoch * (age + 1)));
+        end else begin
+          $display("r6_abandoned_chunks: %s chunk closed by the sweep at age %0d after %0d cycles",
+                   dir == WRITE ? "write" : "read", age, closed[dir] - opened[dir]);
+        end
+      end
+      reg_write(REG_SWEEP_INTERVAL, 32'd0);
+      wait_core(20);
+      model.sweep_on = 1'b0;
+    endtask
+
     task run_abandoned_chunks();
       logic [33:0] chunk;
-      longint      opened [2];
-      longint      closed [2];
-      int          prior [2];
-      longint      start;
       bring_up();
 
       // Partial write into an open coarse chunk
@@ -1750,48 +1836,9 @@ package mie_bench_pkg;
       job_write_chunk(chunk, 1'b1, 0);
       wait_quiet(5000, "fresh context after a duplicate");
 
-      // Abandoned chunks closed by the sweep: age 2, interval 4
-      reg_write(REG_SWEEP_AGE, 32'd2);
-      reg_write(REG_SWEEP_INTERVAL, 32'd4);
-      model.sweep_on = 1'b1;
-      wait_core(100);
-      prior[0] = model.sweep_closed[0];
-      prior[1] = model.sweep_closed[1];
-      plan_chunk(coarse_chunk(WRITE, 12), 1'b1);
-      queue_plan(WRITE, 0, 63);
-      plan_chunk(coarse_chunk(READ, 12), 1'b1);
-      queue_plan(READ, 0, 64);
-      start = core_edges;
-      opened[0] = 0;
-      opened[1] = 0;
-      closed[0] = 0;
-      closed[1] = 0;
-      while ((closed[0] == 0 || closed[1] == 0) && core_edges - start < 4000 + 256 * 4 * 3) begin
-        @(posedge vif.core_clk);
-        for (int dir = 0; dir < 2; dir++) begin
-          if (opened[dir] == 0 && lines_taken[dir] != 0 && model.pending_lines[dir].size() == 0 &&
-              model.chunk_open(dir, coarse_chunk(dir, 12))) begin
-            opened[dir] = core_edges;
-          end
-          if (closed[dir] == 0 && model.sweep_closed[dir] != prior[dir]) begin
-            closed[dir] = core_edges;
-          end
-        end
-      end
-      for (int dir = 0; dir < 2; dir++) begin
-        if (closed[dir] == 0) begin
-          bench_error($sformatf("abandoned %s chunk not closed by the sweep", dir == WRITE ? "write" : "read"));
-        end else if (closed[dir] - opened[dir] < 1024 - 16 || closed[dir] - opened[dir] > 3072 + 64) begin
-          bench_error($sformatf("abandoned %s chunk closed %0d cycles after it opened, bound 1024 to 3072",
-                                dir == WRITE ? "write" : "read", closed[dir] - opened[dir]));
-        end else begin
-          $display("r6_abandoned_chunks: %s chunk closed by the sweep after %0d cycles",
-                   dir == WRITE ? "write" : "read", closed[dir] - opened[dir]);
-        end
-      end
-      reg_write(REG_SWEEP_INTERVAL, 32'd0);
-      wait_core(20);
-      model.sweep_on = 1'b0;
+      // Abandoned chunks closed by the sweep
+      close_abandoned(2, 4, 12);
+      close_abandoned(4, 4, 13);
       wait_idle("abandoned chunks");
 
       require_status(WRITE, 1'b1, STATUS_INCOMPLETE);
@@ -2324,6 +2371,52 @@ package mie_bench_pkg;
       pad_fixed_preference = 1'b0;
       wait_idle("back-pressure");
       $display("r15_backpressure: %0d write pads taken before their lines", taken);
+
+      // Sweep past a stalled result port
+      sweep_past_stall(WRITE);
+      sweep_past_stall(READ);
+    endtask
+
+    // Two chunk results wait at the stalled port, one in its output register
+    // and one in its chunk-result queue. Three entries stay free, so the
+    // sweep steps still enter that direction's context queue, and an
+    // abandoned chunk of the other direction is closed within the sweep's
+    // bound for age 1.
+    task sweep_past_stall(int stalled);
+      int     other;
+      int     prior;
+      longint start;
+      other = 1 - stalled;
+      ready_mode[stalled] = READY_LOW;
+      for (int i = 0; i < 2; i++) begin
+        if (stalled == WRITE) begin
+          job_write_chunk(coarse_chunk(WRITE, 60 + i), 1'b0, 0);
+        end else begin
+          job_read_chunk(coarse_chunk(READ, 60 + i), 1'b0, 0);
+        end
+      end
+      plan_chunk(coarse_chunk(other, 62), 1'b0);
+      queue_plan(other, 0, other == WRITE ? 63 : 64);
+      start = core_edges;
+      while (!drivers_empty()) begin
+        @(posedge vif.core_clk);
+        check_overdue(start, 2000, "lines ahead of a stalled port");
+      end
+      wait_core(100);
+      prior = model.sweep_closed[other];
+      reg_write(REG_SWEEP_AGE, 32'd1);
+      reg_write(REG_SWEEP_INTERVAL, 32'd4);
+      model.sweep_on = 1'b1;
+      start = core_edges;
+      while (model.sweep_closed[other] == prior) begin
+        @(posedge vif.core_clk);
+        check_overdue(start, 2 * 256 * 4 + 200, "sweep with a stalled result port");
+      end
+      reg_write(REG_SWEEP_INTERVAL, 32'd0);
+      wait_core(20);
+      model.sweep_on = 1'b0;
+      ready_mode[stalled] = READY_HIGH;
+      wait_idle("sweep past a stalled port");
     endtask
 
     // ========================================================================
