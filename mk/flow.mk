@@ -197,13 +197,29 @@ $(MIE)/eco.odb: private export CORNERS := SS FF
 $(MIE)/eco.odb: $(call stamp,$(MIE)/clock.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/eco.tcl)
 	$(layout_stage)
 
-.PHONY: mie-synth mie-floorplan mie-global mie-place mie-clock mie-eco
+$(MIE)/route.odb: STAGE := route
+$(MIE)/route.odb: private export CORNERS := SS FF
+$(MIE)/route.odb: $(call stamp,$(MIE)/eco.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/route.tcl)
+	$(layout_stage)
+
+$(MIE)/final/mie.def: $(MIE)/route.odb
+
+# The SRAMs have no layout in the kit and stay empty cells; the partition's
+# GDS takes the place of its abstract.
+$(MIE)/final/mie.gds: $(call stamp,$(MIE)/final/mie.def $(GFMUL)/final/mie_gfmul.gds scripts/stream_gds.py)
+	DEF=$(MIE)/final/mie.def GDS=$@ TOP=mie LEFS="$(CELL_LEFS) $(SRAM_LEFS) $(GFMUL)/views/mie_gfmul.lef" \
+	CELL_GDS="$(CELL_GDS) $(GFMUL)/final/mie_gfmul.gds" $(STREAM) > $(MIE)/logs/gds.log 2>&1 \
+	    || { tail -20 $(MIE)/logs/gds.log; exit 1; }
+
+.PHONY: mie-synth mie-floorplan mie-global mie-place mie-clock mie-eco mie-route mie-gds
 mie-synth:           $(MIE)/synth/mie.v
 mie-floorplan:       $(MIE)/floorplan.odb
 mie-global:          $(MIE)/global.odb
 mie-place:           $(MIE)/place.odb
 mie-clock:           $(MIE)/clock.odb
 mie-eco:             $(MIE)/eco.odb
+mie-route:           $(MIE)/route.odb
+mie-gds:             $(MIE)/final/mie.gds
 
 # ============================================================================
 # Trial synthesis for the lane count

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock.tcl  Top clock trees, SRAM clock pins on the register tree
+# clock.tcl  Top clock trees, SRAM clock pins 50 ps early
 # ============================================================================
 
 source flow/mie/setup.tcl
@@ -10,25 +10,23 @@ source flow/common/cells.tcl
 source flow/common/wires.tcl
 read_sdc $sdc
 
-set block_db     [ord::get_db_block]
-
 # ============================================================================
-# SRAM clock pins off the tree
+# SRAM clock pins
 # ============================================================================
 
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well before the flops. Their clock pins leave the net for the build and
-# join the register tree afterwards.
-set sram_clocks  {}
-foreach inst [$block_db getInsts] {
-    if {[[$inst getMaster] getName] ni $sram_masters} continue
-    foreach term [$inst getITerms] {
-        if {[[$term getMTerm] getName] in {clk wclk rclk} && [$term getNet] ne "NULL"} {
-            lappend sram_clocks [list $term [[$term getNet] getName]]
-            $term disconnect
+# The SRAM clock pins stay on the register tree, 50 ps before the flops that
+# drive their inputs: the latency set on them is built as skew by the
+# builder's option in the layout tool's hook, and taken off once built.
+set sram_offset  50.0
+set sram_pins    {}
+foreach sram [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+    foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+        if {[get_property $pin name] in {clk rclk wclk}} {
+            lappend sram_pins $pin
         }
     }
 }
+set_clock_latency -$sram_offset $sram_pins
 
 # ============================================================================
 # Trees
@@ -43,103 +41,47 @@ if {[info exists ::env(CLOCK_TREE_HOOK)] && $::env(CLOCK_TREE_HOOK) ne ""} {
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     {*}$clock_tree_options
-
-# ============================================================================
-# SRAM clock pins onto the register tree
-# ============================================================================
-
-# Each SRAM clock pin (25 fF) gets a buffer of its own beside the pin, fed
-# from the tree two levels above the leaves at the point nearest the SRAM.
-# The pin is then clocked about one buffer earlier than the flops that drive
-# its address and data, which spares hold padding at its inputs.
-proc net_driver_cell {net} {
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-            return [$term getInst]
-        }
-    }
-    return ""
-}
-
-proc is_tree_buffer {inst} {
-    expr {$inst ne "" && [string match BUF* [[$inst getMaster] getName]]}
-}
-
-# Nets of the tree below a root net, through buffers only
-proc tree_nets {root} {
-    set nets [list $root]
-    set found {}
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        lappend found $net
-        foreach term [$net getITerms] {
-            set cell [$term getInst]
-            if {[$term isOutputSignal] || ![is_tree_buffer $cell]} continue
-            set output [[$cell findITerm Y] getNet]
-            if {$output ne "NULL"} {
-                lappend nets $output
-            }
-        }
-    }
-    return $found
-}
-
-# Input net of the buffer that drives a net, or nothing at the root
-proc parent_net {net} {
-    set cell [net_driver_cell $net]
-    if {![is_tree_buffer $cell]} {
-        return ""
-    }
-    return [[$cell findITerm A] getNet]
-}
-
-set sram_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-set count 0
-foreach entry $sram_clocks {
-    lassign $entry term root_name
-    set root [$block_db findNet $root_name]
-    lassign [$term getAvgXY] found sram_x sram_y
-
-    # Feed points: nets two levels above a net that reaches registers, with
-    # the buffers below them as the places where the new wire joins
-    set best     ""
-    set distance Inf
-    foreach net [tree_nets $root] {
-        set reaches_sinks 0
-        foreach net_term [$net getITerms] {
-            if {![$net_term isOutputSignal] && ![is_tree_buffer [$net_term getInst]]} {
-                set reaches_sinks 1
-            }
-        }
-        if {!$reaches_sinks} continue
-        set level_up [parent_net $net]
-        if {$level_up eq "" || $level_up eq "NULL"} continue
-        set feed [parent_net $level_up]
-        if {$feed eq "" || $feed eq "NULL"} {
-            set feed $level_up
-        }
-        lassign [[[net_driver_cell $level_up] findITerm A] getAvgXY] found x y
-        set here [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
-        if {$here < $distance} {
-            set distance $here
-            set best $feed
-        }
-    }
-
-    set buffer [odb::dbInst_create $block_db $sram_buffer_master sram_clock_buffer_$count]
-    set net    [odb::dbNet_create $block_db sram_clock_$count]
-    $net setSigType CLOCK
-    $buffer setLocation $sram_x $sram_y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm Y] connect $net
-    $term connect $net
-    incr count
-}
-global_connect
-puts "clock: $count SRAM clock pins joined the register tree, each by its own buffer"
+unset_clock_latency $sram_pins
 detailed_placement
+
+# ============================================================================
+# SRAM clock offsets as built
+# ============================================================================
+
+# For each SRAM clock pin, the mean latency of the flops that launch the
+# eight worst paths into each input it captures, less its own. The register
+# file's read clock captures the r* pins, its write clock the w* pins.
+estimate_parasitics -placement
+proc launch_latency {inputs} {
+    set arrivals {}
+    foreach path [find_timing_paths -to $inputs -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 8 -unique_paths_to_endpoint] {
+        set cell [get_cells -of_objects [get_property $path startpoint]]
+        set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+        if {[llength $clock_pin]} {
+            lappend arrivals [get_property $clock_pin arrival_max_rise]
+        }
+    }
+    expr {[tcl::mathop::+ 0.0 {*}$arrivals] / max(1, [llength $arrivals])}
+}
+
+file mkdir $build/reports/clock
+set offsets [open $build/reports/clock/sram_offsets.txt w]
+foreach pin $sram_pins {
+    set clock_name [get_property $pin name]
+    set inputs {}
+    foreach input [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+        set name [get_property $input name]
+        if {$name in {clk rclk wclk}} continue
+        if {$clock_name ne "clk" && [string index $name 0] ne [string index $clock_name 0]} continue
+        lappend inputs $input
+    }
+    set latency [get_property $pin arrival_max_rise]
+    set launch  [launch_latency $inputs]
+    puts $offsets [format "%-72s pin %6.1f ps  flops %6.1f ps  earlier by %5.1f ps" \
+        [get_full_name $pin] $latency $launch [expr {$launch - $latency}]]
+}
+close $offsets
 
 # Port budgets now count from the tree's mean arrival.
 set clock_tree_built 1

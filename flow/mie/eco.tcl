@@ -12,9 +12,14 @@ set clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
 
-# Setup at SS, hold at both corners, with 5 ps in hand
+# Setup at SS, hold at both corners, with 5 ps in hand. The kit's hold
+# buffers (HB*), barred elsewhere for their pins, pad the port and SRAM
+# inputs at a fraction of the cells that plain buffers need, and the repair
+# may add as many as half the design's cells, since every input port's
+# register takes its hold from the mean arrival.
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 50
 detailed_placement
 check_placement -verbose
 

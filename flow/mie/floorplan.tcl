@@ -110,6 +110,20 @@ foreach unit $east_row {
     set x [expr {[snap [expr {$x + $block_width + $block_channel}] $track] + $track}]
 }
 set row_west [ord::dbu_to_microns [[[$block_db findInst [lindex $west_row 0]] getBBox] xMin]]
+
+# A band of 1.08 um takes no cells along the pin edges of each block, so
+# that the tracks to its 260 pins stay free; without it the global routes
+# overflowed at the corners of the position multiplier.
+set pin_band         1.08
+foreach unit [concat $west_row $east_row] {
+    set box [[$block_db findInst $unit] getBBox]
+    set west  [ord::dbu_to_microns [$box xMin]]
+    set east  [ord::dbu_to_microns [$box xMax]]
+    set south [ord::dbu_to_microns [$box yMin]]
+    set north [ord::dbu_to_microns [$box yMax]]
+    create_blockage -region [list $west [expr {$south - $pin_band}] $east $south]
+    create_blockage -region [list $west $north $east [expr {$north + $pin_band}]]
+}
 set row_east [ord::dbu_to_microns [[[$block_db findInst [lindex $east_row end]] getBBox] xMax]]
 
 # ============================================================================
@@ -174,6 +188,14 @@ proc place_cluster {cluster start step} {
             set east_x [snap [expr {$x - $width}] $track]
             set west_x [snap [expr {$east_x - [dict get $pair_channel $role] - $width}] $track]
             set x      [expr {$west_x - $back_gap}]
+        }
+        # The register files' pins sit 24 nm from their supply stripes, and
+        # the router reaches them clean only with an M5 track 8 nm inside the
+        # pin's outer edge (mirrored) or its inner edge (unmirrored), which
+        # these origins give; elsewhere it left 300 markers on each.
+        if {$role ne "map"} {
+            set west_x [snap $west_x 0.048]
+            set east_x [expr {[snap $east_x 0.048] + 0.032}]
         }
         place_macro -macro_name $first  -location [list $west_x $y] -orientation MY -exact
         place_macro -macro_name $second -location [list $east_x $y] -orientation R0 -exact
@@ -248,6 +270,9 @@ foreach port [lsort -dictionary [lmap port [get_ports apb_*] { get_full_name $po
 }
 place_edge_pins east $east 2.0 86.0
 
+# Rows clear of the pin edges
+clear_edge_rows 1.08
+
 # ============================================================================
 # Taps
 # ============================================================================
@@ -267,14 +292,16 @@ tapcell -distance 25 \
 # top's supply pins, which the chip feeds at both ends.
 set grid         core
 set grid_pins    M9
+set strap_pitch      5.4
 source flow/common/rails.tcl
 
 set mesh_pitch       10.8
 add_pdn_stripe  -grid $grid -layer M8 -width 1.6 -pitch $mesh_pitch -offset 10.8
 add_pdn_stripe  -grid $grid -layer M9 -width 1.6 -pitch $mesh_pitch -offset 5.4
 # pdngen would set the V6 cuts of the M5 to M8 stack and the V8 cuts closer
-# than the kit allows.
-add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch 0.078
+# than the kit allows, and the stack's M6 pads may be at most 0.64 um across
+# that layer's direction.
+add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM supply pins are M4 stripes, joined by the M5 straps over them.

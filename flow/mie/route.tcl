@@ -1,0 +1,88 @@
+# ============================================================================
+# route.tcl  Top routing, antennas and fill
+# ============================================================================
+
+source flow/mie/setup.tcl
+source flow/common/report.tcl
+
+read_db $build/eco.odb
+source flow/common/cells.tcl
+source flow/common/wires.tcl
+set clock_tree_built 1
+read_sdc $sdc
+
+# ============================================================================
+# Global routes
+# ============================================================================
+
+# The routes keep 20% of each layer's tracks in reserve, against 25% for the
+# estimates of placement: with 25% the last 100 tracks over that reserve lay
+# on gcell edges that still had free tracks, around the pins of the position
+# multiplier and in the south strip, and the router closed them all.
+set_global_routing_layer_adjustment M2-M7 0.20
+
+file mkdir $build/reports/route
+global_route -verbose -congestion_report_file $build/reports/route/congestion.rpt
+
+# Hold and setup once more on the wires of the global routes, which read a
+# few ps worse for hold than the placement estimate; then fresh routes.
+estimate_parasitics -global_routing
+repair_timing -setup
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 50
+detailed_placement
+check_placement -verbose
+global_route -verbose -congestion_report_file $build/reports/route/congestion.rpt
+estimate_parasitics -global_routing
+report_stage route_groute
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+# The technology LEF has no antenna rules, so both steps find nothing; they
+# stay so that the stage serves a kit that has them.
+repair_antennas
+check_antennas -report_file $build/reports/route/antennas.rpt
+
+# ============================================================================
+# Detailed routes
+# ============================================================================
+
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $build/reports/route/drc.rpt -verbose 1
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+file mkdir $build/final
+write_db $build/route.odb
+write_def $build/final/$top.def
+write_verilog $build/final/$top.v
+
+# ============================================================================
+# Timing on extracted parasitics
+# ============================================================================
+
+# Extraction refuses a layout with shorts; the stage then reports on the
+# global routes' estimate, so that its figures and the router's markers
+# still reach the run records.
+define_process_corner -ext_model_index 0 X
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+    puts "route: no extraction ($message), figures from global routes"
+    estimate_parasitics -global_routing
+} else {
+    write_spef $build/final/$top.spef
+    foreach view_corner $corners {
+        if {[llength $corners] > 1} {
+            read_spef -corner $view_corner $build/final/$top.spef
+        }
+    }
+}
+report_stage route
