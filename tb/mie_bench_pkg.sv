@@ -1600,6 +1600,8 @@ package mie_bench_pkg;
       logic [33:0] chunk;
       logic [33:0] other;
       logic [39:0] addr;
+      int          chunks_ok [2];
+      int          keys_refused;
       bring_up();
 
       // ok
@@ -1693,6 +1695,30 @@ package mie_bench_pkg;
       job_read_fine(random_fine_addr(), 1'b0, 0);
       wait_idle("status codes");
 
+      // Active slot 1 with its own position powers
+      // Slot 1 is loaded from another key than slot 0, so a chunk weighted
+      // with slot 0's position powers gives a wrong MAC.
+      chunks_ok[WRITE] = model.status_seen[WRITE][1][STATUS_OK];
+      chunks_ok[READ]  = model.status_seen[READ][1][STATUS_OK];
+      keys_refused     = model.status_seen[WRITE][0][STATUS_KEY];
+      derive_powers(random64() | 64'd1);
+      load_word_powers();
+      load_position_powers(1'b1);
+      reg_write(REG_KEY_CTRL, 32'd1);
+      key_slot = 1'b1;
+      job_write_chunk(coarse_chunk(WRITE, 80), 1'b1, 0);
+      job_read_chunk(coarse_chunk(READ, 80), 1'b1, 0);
+      addr = random_fine_addr();
+      job_write_line(addr, 1'b0, 1'b0, addr);
+      job_write_fine(random_fine_addr(), 1'b0, 0);
+      job_read_fine(random_fine_addr(), 1'b0, 0);
+      wait_idle("active slot 1");
+      if (model.status_seen[WRITE][1][STATUS_OK] != chunks_ok[WRITE] + 1 ||
+          model.status_seen[READ][1][STATUS_OK] != chunks_ok[READ] + 1 ||
+          model.status_seen[WRITE][0][STATUS_KEY] != keys_refused + 1) begin
+        bench_error("slot 1 active: one write chunk, one read chunk and one refused slot 0 line expected");
+      end
+
       require_status(WRITE, 1'b0, STATUS_OK);
       require_status(WRITE, 1'b1, STATUS_OK);
       require_status(WRITE, 1'b0, STATUS_KEY);
@@ -1778,6 +1804,8 @@ package mie_bench_pkg;
 
     task run_abandoned_chunks();
       logic [33:0] chunk;
+      int          prior [2];
+      longint      start;
       bring_up();
 
       // Partial write into an open coarse chunk
@@ -1789,6 +1817,17 @@ package mie_bench_pkg;
       wait_quiet(5000, "partial write into a coarse chunk");
       job_write_chunk(chunk, 1'b0, 0);
       wait_quiet(5000, "chunk after a partial write");
+
+      // Partial writes refused for key or pad leave the open chunk alone
+      chunk = coarse_chunk(WRITE, 15);
+      plan_chunk(chunk, 1'b1);
+      queue_plan(WRITE, 0, 10);
+      wait_quiet(5000, "chunk open before refused partial writes");
+      job_write_line({chunk, 6'd30}, !key_slot, 1'b1, {chunk, 6'd30});
+      job_write_line({chunk, 6'd31}, key_slot, 1'b1, {chunk, 6'd32});
+      wait_quiet(5000, "refused partial writes");
+      queue_plan(WRITE, 10, 54);
+      wait_quiet(5000, "chunk after refused partial writes");
 
       // Line read twice
       chunk = coarse_chunk(READ, 10);
@@ -1840,6 +1879,33 @@ package mie_bench_pkg;
       close_abandoned(2, 4, 12);
       close_abandoned(4, 4, 13);
       wait_idle("abandoned chunks");
+
+      // Contexts left open by a disable, closed by the sweep while disabled
+      plan_chunk(coarse_chunk(WRITE, 14), 1'b1);
+      queue_plan(WRITE, 0, 40);
+      plan_chunk(coarse_chunk(READ, 14), 1'b1);
+      queue_plan(READ, 0, 40);
+      wait_quiet(5000, "contexts open before a disable");
+      set_enable(1'b0);
+      wait_core(200);
+      if (!model.chunk_open(WRITE, coarse_chunk(WRITE, 14)) || !model.chunk_open(READ, coarse_chunk(READ, 14))) begin
+        bench_error("contexts closed by a disable");
+      end
+      prior[0] = model.sweep_closed[0];
+      prior[1] = model.sweep_closed[1];
+      reg_write(REG_SWEEP_AGE, 32'd1);
+      reg_write(REG_SWEEP_INTERVAL, 32'd4);
+      model.sweep_on = 1'b1;
+      start = core_edges;
+      while (model.sweep_closed[0] == prior[0] || model.sweep_closed[1] == prior[1]) begin
+        @(posedge vif.core_clk);
+        check_overdue(start, 2 * 256 * 4 + 200, "sweep while disabled");
+      end
+      reg_write(REG_SWEEP_INTERVAL, 32'd0);
+      wait_core(20);
+      model.sweep_on = 1'b0;
+      wait_idle("sweep while disabled");
+      set_enable(1'b1);
 
       require_status(WRITE, 1'b1, STATUS_INCOMPLETE);
       require_status(WRITE, 1'b0, STATUS_DUPLICATE);
