@@ -206,3 +206,16 @@ table.
      - Fixed in the design. A refused write line of a coarse chunk closes the
        open context with chunk result incomplete, as a partial write does.
      - test=r6_abandoned_chunks (planned)
+   * - D2
+     - The management side can register an OKAY for an access that the core
+       answered just before a core reset, and the master samples it one
+       management cycle later, after the reset has cleared what the write
+       changed. Forcing PSLVERR from the reset port covers that cycle but puts
+       an unclocked path from the core reset onto apb_pslverr, which misses the
+       crossing bound and can be sampled at any phase.
+     - minor
+     - Specified instead of forced. Every APB output stays registered, and an
+       access answered within 3 core_clk plus 4 mgmt_clk cycles after
+       core_rst_n falls may complete normally, with its effect cleared by the
+       reset. Later accesses end with PSLVERR until the core is out of reset.
+     - test=r7_apb_resets (reset at every core-cycle offset of one access)

@@ -762,8 +762,11 @@ Specification, section 8). The table gives the effect of each reset.
      - Kept, except a word that an interrupted APB write was changing
      - Kept, except a word that an interrupted APB write was changing
    * - APB
-     - An access in flight, or started while the core is in reset, ends with
-       PSLVERR and no further effect
+     - An access that the bridge answers after it has seen the core reset, or
+       started while the core is in reset, ends with PSLVERR and no further
+       effect. One answered within 3 core_clk plus 4 mgmt_clk cycles after
+       core_rst_n falls may complete normally, and the reset then clears what
+       it wrote
      - apb_pready is 0 during reset. An access in flight ends with PSLVERR if
        the master still holds it, and has no further effect. The bridge is
        cleared on both sides.

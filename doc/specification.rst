@@ -608,7 +608,8 @@ section 14, lists. The core reset clears every queue, pipeline valid bit,
 context valid bit, register and word power, and keeps the map and position
 powers. The management reset clears only the bridge, on both sides, and the
 engine runs on. Either reset clears the bridge's request and acknowledge on
-both sides, so an access in flight ends with PSLVERR and is never replayed.
+both sides, so an access that is not yet answered ends with PSLVERR and is never
+replayed.
 
 8.3 Minimum reset length
 ------------------------
@@ -623,11 +624,13 @@ pulse, because the asynchronous copy holds for two edges after release. The
 bridge's management side samples the synchronous copy on mgmt_clk, so it can
 miss a pulse shorter than one management period, which leaves the bridge
 waiting forever, and it needs up to four management edges to drop the
-request. An acknowledge that crossed before the reset is answered with PSLVERR
-by the asynchronous copy of the core reset at apb_pslverr, and that copy must
-still hold when the master samples it, two core edges after release. So
-core_rst_n must last at least 4·T\ :sub:`m` + 2·T\ :sub:`c` = 21.9 ns (24 core
-cycles).
+request. So core_rst_n must last at least 4·T\ :sub:`m` = 20 ns (22 core
+cycles). Every APB output is registered on mgmt_clk, so an answer that the
+management side registered before it saw the core reset (at most
+3·T\ :sub:`c` + 4·T\ :sub:`m` = 22.8 ns after core_rst_n falls, counted to the
+master's sampling edge) completes normally, and the reset then clears what a
+write changed. Forcing PSLVERR from the reset port instead would put an
+unclocked path on apb_pslverr that the master samples at any phase.
 
 The management reset clears the management side within three management
 edges, and its synchronous copy then stays low for at least two management

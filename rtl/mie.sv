@@ -129,7 +129,6 @@ module mie #(
 
   logic        status_idle;
   logic        bridge_pready;
-  logic        bridge_pslverr;
 
   mie_apb u_apb (
     .mgmt_clk    (mgmt_clk),
@@ -143,7 +142,7 @@ module mie #(
     .apb_pwdata  (apb_pwdata),
     .apb_prdata  (apb_prdata),
     .apb_pready  (bridge_pready),
-    .apb_pslverr (bridge_pslverr),
+    .apb_pslverr (apb_pslverr),
     .bus_valid   (bus_valid),
     .bus_write   (bus_write),
     .bus_addr    (bus_addr),
@@ -153,12 +152,7 @@ module mie #(
     .bus_error   (bus_error)
   );
 
-  // Response gating
-  // PSLVERR is forced from the moment the core reset asserts, because an answer
-  // that the bridge registered before it saw the reset could report a write
-  // that the reset has undone.
-  assign apb_pready  = bridge_pready & mgmt_rst_n_async;
-  assign apb_pslverr = bridge_pslverr | (bridge_pready & !core_rst_n_async);
+  assign apb_pready = bridge_pready & mgmt_rst_n_async;
 
   mie_regs u_regs (
     .clk                (core_clk),

@@ -1963,6 +1963,7 @@ package mie_bench_pkg;
       bit          issued;
       realtime     asserted;
       realtime     completed;
+      logic [31:0] mapped;
 
       // Random start state
       if (!model.enable && drivers_empty()) begin
@@ -1970,6 +1971,7 @@ package mie_bench_pkg;
         set_enable(1'b1);
       end
       reg_write(REG_MAP_BASE, (32'(random64()) & 32'h0007_FFFF) | 32'h0000_0100);
+      mapped = model.map_base;
       reg_write(REG_KEY_INDEX, 32'h0000_0003);
       if (model.enable) begin
         for (int i = 0; i < 3; i++) begin
@@ -2025,7 +2027,14 @@ package mie_bench_pkg;
           bench_error($sformatf("access across mgmt reset not abandoned (offset %0.3f ns)", offset_ns));
         end
       end else if (!error) begin
-        bench_error($sformatf("access across core reset ended without PSLVERR (offset %0.3f ns)", offset_ns));
+        // An answer registered before the management side saw the core reset
+        // may still complete normally: 3 core and 4 management cycles.
+        if (completed - asserted > (3 * core_period_ps + 4 * MGMT_PERIOD_PS) / 1000.0) begin
+          bench_error($sformatf("access across core reset ended without PSLVERR (offset %0.3f ns)", offset_ns));
+        end else if (!write && value !== mapped) begin
+          bench_error($sformatf("access across core reset read %08h, expected %08h (offset %0.3f ns)",
+                                value, mapped, offset_ns));
+        end
       end
 
       // First access after the release
@@ -2311,7 +2320,11 @@ package mie_bench_pkg;
       int          keep;
       int          lines;
       longint      taken;
+      mix_t        fine_mix;
+      mix_t        idle_mix;
       bring_up();
+      fine_mix = '{coarse_percent: 0, partial_percent: 10, gap_percent: 0, shuffle_percent: 0};
+      idle_mix = '{coarse_percent: 0, partial_percent: 0, gap_percent: 0, shuffle_percent: 0};
       check_registers();
       map_write_open_context(WRITE);
       map_write_open_context(READ);
@@ -2364,6 +2377,16 @@ package mie_bench_pkg;
       job_read_fine(fine_addr(3, 9), 1'b0, 0);
       job_write_fine(fine_addr(3, 10), 1'b0, 0);
       wait_idle("map writes");
+
+      // Map reads while write lines take the map's turns
+      fork
+        run_traffic(fine_mix, idle_mix, 600, 0);
+        for (int i = 0; i < FINE_CHUNKS + 2; i++) begin
+          reg_write(REG_MAP_INDEX, i);
+          reg_check(REG_MAP_CLASS);
+        end
+      join
+      wait_idle("map reads during write lines");
     endtask
 
     // ========================================================================
