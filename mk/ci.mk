@@ -8,8 +8,8 @@ SIGNOFF_CI := $(BUILD)/signoff-ci
 
 # Function checks per level
 test-function:
-	signoff run signoff/mie_gfmul.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_CI)/mie_gfmul
-	signoff run signoff/mie.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_CI)/mie
+	signoff run signoff/mie_gfmul.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/mie_gfmul
+	signoff run signoff/mie.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/mie
 
 # Constraints on the placed databases
 test-early: ci-flow
