@@ -152,8 +152,15 @@ proc stitch_scan_chain {scan_in_port scan_out_port elements} {
     set input    [$block findBTerm $scan_in_port]
     set output   [$block findBTerm $scan_out_port]
     set order    [scan_order $elements [scan_location $input]]
-    if {[string match *_sync.capture* [[lindex $order end] getName]]} {
+    # Each synchroniser's first stage is followed by its own second stage, so
+    # that its output feeds that flop alone. First stages left at the end
+    # move to the start one by one, since the next element can be one too.
+    set order [pair_synchroniser_stages $order]
+    set moved 0
+    while {$moved < [llength $order] &&
+           [regexp {_sync\.capture|\.sync_capture} [[lindex $order end] getName]]} {
         set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+        incr moved
     }
 
     set previous [port_net $scan_in_port]
@@ -175,6 +182,26 @@ proc stitch_scan_chain {scan_in_port scan_out_port elements} {
     }
     $output connect $previous
     puts "scan: $scan_in_port -> $scan_out_port through [llength $order] elements"
+    return $order
+}
+
+# Moves the second stage of each synchroniser (q of mie_sync, sync_second of
+# mie_reset_sync) right behind its first stage, where both are in the order
+proc pair_synchroniser_stages {order} {
+    set names [lmap element $order { $element getName }]
+    foreach element $order {
+        set name [$element getName]
+        if {![regexp {^(.*)(\.capture|\.sync_capture)(\$.*)$} $name -> prefix stage suffix]} continue
+        set second_name [expr {$stage eq ".capture" ? "$prefix.q$suffix" : "$prefix.sync_second$suffix"}]
+        set second_index [lsearch -exact $names $second_name]
+        if {$second_index < 0} continue
+        set second [lindex $order $second_index]
+        set order [lreplace $order $second_index $second_index]
+        set names [lreplace $names $second_index $second_index]
+        set first_index [lsearch -exact $names $name]
+        set order [linsert $order [expr {$first_index + 1}] $second]
+        set names [linsert $names [expr {$first_index + 1}] $second_name]
+    }
     return $order
 }
 

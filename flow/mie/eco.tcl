@@ -4,6 +4,7 @@
 
 source flow/mie/setup.tcl
 source flow/common/report.tcl
+source flow/common/repair.tcl
 
 read_db $build/clock.odb
 source flow/common/cells.tcl
@@ -20,6 +21,7 @@ estimate_parasitics -placement
 repair_timing -setup
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 50
+repair_design_all_nets
 detailed_placement
 check_placement -verbose
 

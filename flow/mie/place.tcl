@@ -4,6 +4,7 @@
 
 source flow/mie/setup.tcl
 source flow/common/report.tcl
+source flow/common/repair.tcl
 
 read_db $build/global.odb
 source flow/common/cells.tcl
@@ -13,13 +14,7 @@ read_sdc $sdc
 # A buffer at every port, so that no port meets logic directly
 buffer_ports -inputs -outputs
 
-# The shift enable and test mode are constant in both modes' constraints, so
-# repair would leave slow edges on their nets, which reach every scan flop
-# and clock gate; they are repaired with their case analysis lifted.
-unset_case_analysis [get_ports {scan_en test_mode}]
-estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_design_all_nets
 repair_timing -setup
 detailed_placement
 check_placement -verbose

@@ -4,6 +4,7 @@
 
 source flow/mie/setup.tcl
 source flow/common/report.tcl
+source flow/common/repair.tcl
 
 read_db $build/eco.odb
 source flow/common/cells.tcl
@@ -30,6 +31,7 @@ estimate_parasitics -global_routing
 repair_timing -setup
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 50
+repair_design_all_nets
 detailed_placement
 check_placement -verbose
 global_route -verbose -congestion_report_file $build/reports/route/congestion.rpt
@@ -64,7 +66,8 @@ check_placement -verbose
 file mkdir $build/final
 write_db $build/route.odb
 write_def $build/final/$top.def
-write_verilog $build/final/$top.v
+# Taps and fill carry no logic, so the netlist leaves them out.
+write_verilog -remove_cells [get_lib_cells {*/TAPCELL_* */FILLER*}] $build/final/$top.v
 
 # ============================================================================
 # Timing on extracted parasitics

@@ -46,7 +46,8 @@ check_placement -verbose
 file mkdir $build/final
 write_db $build/route.odb
 write_def $build/final/$top.def
-write_verilog $build/final/$top.v
+# Taps and fill carry no logic, so the netlist leaves them out.
+write_verilog -remove_cells [get_lib_cells {*/TAPCELL_* */FILLER*}] $build/final/$top.v
 
 # ============================================================================
 # Timing on extracted parasitics
