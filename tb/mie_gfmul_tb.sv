@@ -94,7 +94,9 @@ module mie_gfmul_tb;
       bench_error($sformatf("product of %016h and %016h never appeared", products[0].a, products[0].b));
       void'(products.pop_front());
     end
-    if (out_valid === 1'b1) begin
+    // Outputs are judged only after a reset edge, since netlist runs start
+    // from random register states.
+    if (reset_seen && out_valid === 1'b1) begin
       if (products.size() == 0 || products[0].due != edges) begin
         bench_error($sformatf("out_valid at edge %0d without an operand three edges before", edges));
       end else begin
