@@ -58,7 +58,8 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
 # Fill
 # ============================================================================
 
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement $fill_cells
 check_placement -verbose
 
 # The database and DEF are written before extraction, which drops the
@@ -67,7 +68,7 @@ file mkdir $build/final
 write_db $build/route.odb
 write_def $build/final/$top.def
 # Taps and fill carry no logic, so the netlist leaves them out.
-write_verilog -remove_cells [get_lib_cells {*/TAPCELL_* */FILLER*}] $build/final/$top.v
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fill_cells] $build/final/$top.v
 
 # ============================================================================
 # Timing on extracted parasitics
