@@ -33,7 +33,7 @@ table.
        it waits the direction's line starts are held for one line slot in every
        eight cycles, so no line meets a full queue and pure coarse reads run
        just below 64/65 of the line rate.
-     - test=r1_coarse_reads (planned), context pipeline model (``make model``,
+     - test=r1_coarse_reads, context pipeline model (``make model``,
        counterexample with the plan's hold)
    * - R2
      - A read chunk whose first line opens the context before its expected MAC
@@ -42,14 +42,14 @@ table.
      - serious
      - The tag is written in stage B of every operation that opens a context or
        records an expected chunk MAC.
-     - test=r2_expected_order (planned)
+     - test=r2_expected_order
    * - R3
      - Two buffers 2 MB apart map every chunk to one direct-mapped slot, and
        with 4 KB channel striping only 2 of 256 slots are used.
      - serious
      - The slot is an XOR fold of the 34-bit chunk number, and addr is the
        channel-local line address.
-     - test=r3_aligned_buffers (planned)
+     - test=r3_aligned_buffers
    * - R4
      - With three lanes the chunk result came in cycle 11 against the limit
        of 10.
@@ -57,20 +57,20 @@ table.
      - The context SRAMs are read at the edge after the result stage, beside
        the position multiplier. Chunk results come in cycle 9 (four lanes) or
        10 (three).
-     - test=r4_latency (planned)
+     - test=r4_latency
    * - R5
      - vfy_status[1:0] cannot encode the seven outcomes of a verify, and the
        pins freeze with the base.
      - minor
      - status[2:0] on mac\_ and vfy\_ with eight codes.
-     - test=r5_status_codes (planned)
+     - test=r5_status_codes
    * - R6
      - A chunk that loses a line (conflict, partial write, interleaved reads,
        map change) holds its slot forever and never gets a MAC.
      - serious
      - A background sweep closes contexts older than SWEEP_AGE epochs with
        status incomplete. A partial write closes an open coarse context at once.
-     - test=r6_abandoned_chunks (planned)
+     - test=r6_abandoned_chunks
    * - R7
      - With a toggle handshake a core reset alone replays the last APB access,
        and a management reset alone runs a phantom access and returns stale
@@ -78,7 +78,7 @@ table.
      - serious
      - Four-phase handshake. Either reset is crossed into the other domain and
        clears both sides, and an interrupted access ends with PSLVERR.
-     - test=r7_apb_resets (planned)
+     - test=r7_apb_resets
    * - R8
      - A core reset alone drops a line whose late pad still arrives, so every
        later MAC takes the wrong pad. The keys are lost, and ready stays 1 in
@@ -87,7 +87,7 @@ table.
      - Readies are gated by the asynchronously asserted reset. The engine is
        disabled after reset and discards every transfer until software enables
        it. Pads and expected line MACs are checked by address.
-     - test=r8_core_reset (planned)
+     - test=r8_core_reset
    * - R9
      - A map write that turns a chunk coarse while its fine lines are read
        leaves 43 expected line MACs in exp\_, so every later fine verify fails,
@@ -96,7 +96,7 @@ table.
      - Map writes pass both context pipelines and are refused with PSLVERR
        while the chunk has an open context. A fine line whose expected MAC has
        another address consumes it with status expected.
-     - test=r9_map_writes (planned)
+     - test=r9_map_writes
    * - R10
      - In the final revision an expected chunk MAC that opens a context
        carries no key_id, so all its lines fail, and a power write can race a
@@ -143,7 +143,7 @@ table.
        ready stays 1, or the port runs at half rate.
      - serious
      - Both inputs drive the output registers' load enables directly.
-     - test=r15_backpressure (planned)
+     - test=r15_backpressure
    * - S1
      - A duplicate write line leaves its context open, and a later line
        completes the chunk with an ok MAC over data that memory no longer
@@ -151,7 +151,7 @@ table.
      - serious
      - Fixed in the design. The duplicate closes the context with chunk result
        incomplete, and the next line of that chunk opens a new context.
-     - test=r6_abandoned_chunks (planned), context message model
+     - test=r6_abandoned_chunks, context message model
        (``make model``, counterexample with the plan's rule)
    * - S2
      - While disabled the data streams were held but pads and expected MACs
@@ -161,14 +161,14 @@ table.
      - Fixed in the design. Beats are accepted and discarded as well while
        disabled, and software enables only with idle streams, so all streams
        start together on a line boundary.
-     - test=c2_disable_drain (planned)
+     - test=c2_disable_drain
    * - S3
      - One pad_ready for both directions lets a write pad that cannot be taken
        block pad\_, and read lines then wait for their pads forever.
      - serious
      - Fixed in the design. pad_ready has one bit per direction, and the AES
        engine offers the other direction's pad while one is blocked.
-     - test=r15_backpressure (planned)
+     - test=r15_backpressure
    * - S4
      - Retiring a key slot at once fails every chunk still open under it.
      - serious
@@ -194,7 +194,7 @@ table.
      - Fixed in the design. Every functional flip-flop takes a reset copy whose
        assertion is synchronous. The interface states that an interrupted write
        may have changed its own word, and software rewrites it.
-     - test=r8_core_reset and test=r7_apb_resets (planned), four-state reset
+     - test=r8_core_reset and test=r7_apb_resets, four-state reset
        check of the RTL and netlists (``make reset-xcheck``, recorded with the
        equivalence runs)
    * - D1
@@ -205,7 +205,7 @@ table.
      - serious
      - Fixed in the design. A refused write line of a coarse chunk closes the
        open context with chunk result incomplete, as a partial write does.
-     - test=r6_abandoned_chunks (planned)
+     - test=r6_abandoned_chunks
    * - D2
      - The management side can register an OKAY for an access that the core
        answered just before a core reset, and the master samples it one

@@ -63,6 +63,17 @@ are within the bars and stay listed here.
 
 Two branches are not covered: ``mie_regs`` withdrawing a map or key request
 that a management reset drops while the core side is still busy, and the
-test-mode arms of ``mie_reset_sync``. A map write with a coarse read line of
-the chunk one or two cycles behind it (the model-checking counterexample on
-the map race) has no directed run yet.
+test-mode arms of ``mie_reset_sync``.
+
+Each model-checking counterexample now has a bench case. In r9_map_writes a
+coarse read line, and then a coarse write line, of a chunk is offered 0 to 31
+core cycles after the setup phase of the MAP_CLASS write that makes the chunk
+fine. In the run with seed 1, lines 10 to 20 cycles behind it opened a
+context under the old class after the write ended without PSLVERR, and the
+sweep closed each of them with chunk result incomplete. In r3_aligned_buffers
+an expected chunk MAC, or a map write check ahead of a chunk's first write
+line, puts an operation two cycles behind the one that opened its slot, and
+each chunk must complete with its chunk MAC. The duplicate write line has
+cases in r5_status_codes and r6_abandoned_chunks, and the line hold is
+exercised by r1_coarse_reads, where the RTL asserts that no line meets a full
+queue.

@@ -38,6 +38,17 @@ package mie_bench_pkg;
     localparam int          READY_RANDOM   = 2;
     localparam int          READY_LOW      = 3;
 
+    // Core cycles from a map write's setup phase to a line, and from a
+    // line to its expected chunk MAC
+    localparam int          RACE_FIRST     = 0;
+    localparam int          RACE_LAST      = 31;
+    localparam int          BEHIND_FIRST   = -6;
+    localparam int          BEHIND_LAST    = 10;
+
+    localparam int          RACE_REFUSED   = 0;
+    localparam int          RACE_OLD_CLASS = 1;
+    localparam int          RACE_NEW_CLASS = 2;
+
     string       test_name  = "workload";
     int          seed       = 1;
     real         period_ns  = 0.943;
@@ -1350,6 +1361,59 @@ package mie_bench_pkg;
       end
     endtask
 
+    // Operations two cycles behind the one that opened their slot. The
+    // chunks follow each other on one slot, which keeps the words that the
+    // previous chunk left, so an operation that misses the store bypass
+    // reads a stale accumulator and bitmap.
+    task open_behind(logic [33:0] base);
+      logic [33:0] chunk;
+      int          done [2];
+      done[WRITE] = model.status_seen[WRITE][1][STATUS_OK];
+      done[READ]  = model.status_seen[READ][1][STATUS_OK];
+
+      // Expected chunk MAC offered around the first read line
+      for (int offset = BEHIND_FIRST; offset <= BEHIND_LAST; offset++) begin
+        chunk = (offset & 1) != 0 ? base : same_slot(base);
+        plan_chunk(chunk, 1'b0);
+        if (offset < 0) begin
+          queue_expected(1'b1, key_slot, {chunk, 6'd0}, plan_mac);
+          wait_core(-offset);
+          queue_plan(READ, 0, 64);
+        end else begin
+          queue_plan(READ, 0, 64);
+          wait_core(offset);
+          queue_expected(1'b1, key_slot, {chunk, 6'd0}, plan_mac);
+        end
+        wait_quiet(2000, "expected MAC around the opening line");
+      end
+
+      // With three lanes, two lines of one direction reach the context
+      // pipeline three cycles apart. A map write check that issues just
+      // ahead of the first line delays it by one cycle, so that the second
+      // line follows two cycles behind it. The offsets cover the check.
+      reg_write(REG_MAP_INDEX, 32'd5);
+      for (int offset = RACE_FIRST; offset <= RACE_LAST; offset++) begin
+        chunk = (offset & 1) != 0 ? base : same_slot(base);
+        plan_chunk(chunk, 1'b0);
+        fork
+          reg_write(REG_MAP_CLASS, 32'd0);
+          begin
+            while (apb_state != APB_SETUP) begin
+              #0.1;
+            end
+            wait_core(offset);
+            queue_plan(WRITE, 0, 64);
+          end
+        join
+        wait_quiet(2000, "write lines behind a map write check");
+      end
+
+      if (model.status_seen[READ][1][STATUS_OK] - done[READ] != BEHIND_LAST - BEHIND_FIRST + 1 ||
+          model.status_seen[WRITE][1][STATUS_OK] - done[WRITE] != RACE_LAST - RACE_FIRST + 1) begin
+        bench_error("a chunk opened two cycles ahead of its next operation did not complete ok");
+      end
+    endtask
+
     task run_aligned_buffers();
       logic [33:0] base;
       logic [33:0] chunk;
@@ -1414,6 +1478,10 @@ package mie_bench_pkg;
       if (model.status_seen[WRITE][0][STATUS_CONFLICT] != 5) begin
         bench_error("the chunk on a busy slot did not give 5 conflicts");
       end
+
+      // Operations two cycles behind the opener of their slot
+      open_behind(coarse_chunk(3, 9));
+      wait_idle("operations behind the opener");
     endtask
 
     // ========================================================================
@@ -2311,6 +2379,155 @@ package mie_bench_pkg;
       reg_check(REG_MAP_CLASS);
     endtask
 
+    // One line of a coarse chunk is offered a given number of core cycles
+    // after the setup phase of the MAP_CLASS write that makes the chunk
+    // fine. The bench learns from the line's result which class it took and
+    // holds the model until then.
+    task map_race(int dir, int index, int offset, output int outcome);
+      line_t       line;
+      logic [63:0] pad;
+      logic [31:0] value;
+      bit          error;
+      bit          dropped;
+      bit          fine;
+      longint      answered;
+      longint      pads_before;
+      longint      expected_before;
+      longint      start;
+      load_map_entry(index, 2'd1);
+      line = new_line({WINDOW, 14'(index), 6'(offset)}, key_slot, 1'b0);
+      pad  = random64();
+
+      // Pad and expected line MAC first, so the line alone sets the timing
+      pads_before     = pads_taken[dir];
+      expected_before = expected_taken;
+      start           = core_edges;
+      queue_pad(dir, line.addr, pad);
+      if (dir == READ) begin
+        queue_expected(1'b0, 1'b0, line.addr, fine_mac(line, pad));
+      end
+      while (pads_taken[dir] == pads_before || (dir == READ && expected_taken == expected_before)) begin
+        @(posedge vif.core_clk);
+        check_overdue(start, 2000, "pad of a racing line");
+      end
+
+      // Map write and line
+      model.hold[dir] = 1'b1;
+      fork
+        begin
+          apb_access(1'b1, REG_MAP_CLASS, 32'd0, value, error, dropped);
+          answered = core_edges;
+        end
+        begin
+          while (apb_state != APB_SETUP) begin
+            #0.1;
+          end
+          wait_core(offset);
+          queue_line(dir, line, 0);
+        end
+      join
+      wait_results_settle(40);
+
+      // A fine line gives a line result, a coarse one opens a context
+      fine = model.deferred_lines(dir) != 0;
+      if (error && fine) begin
+        bench_error($sformatf("map write refused but the line %0d cycles behind it took the new class", offset));
+      end
+      if (error && last_line_edge[dir] > answered) begin
+        bench_error($sformatf("map write refused before the line %0d cycles behind it was taken", offset));
+      end
+      if (!fine && last_line_edge[dir] > answered) begin
+        bench_error($sformatf("line taken %0d cycles after the map write ended kept the old class",
+                              last_line_edge[dir] - answered));
+      end
+      if (!error) begin
+        void'(model.write_register(REG_MAP_CLASS, 32'd0));
+      end
+      model.release_hold(dir, fine, 1'b1);
+      reg_check(REG_MAP_CLASS);
+      outcome = error ? RACE_REFUSED : fine ? RACE_NEW_CLASS : RACE_OLD_CLASS;
+      if (trace) begin
+        $display("%0t %s: %s line %0d cycles behind the map write: %s", $realtime, test_name,
+                 dir == WRITE ? "write" : "read", offset, error ? "refused" : fine ? "new class" : "old class");
+      end
+      if (fine) begin
+        return;
+      end
+
+      // A coarse read line leaves its expected line MAC behind. After the map
+      // write the same line is sent again as a fine line and takes that MAC
+      // with status ok. After a refusal a line of a fine chunk takes it with
+      // status expected.
+      if (error && dir == READ) begin
+        job_read_line(fine_addr(4, offset), key_slot, fine_addr(4, offset), 1'b0, '0);
+      end else if (!error) begin
+        queue_line(dir, line, 0);
+        queue_pad(dir, line.addr, pad);
+      end
+      wait_quiet(2000, "line after a map race");
+
+      // The context opened under the old class refuses the next map write
+      reg_write(REG_MAP_CLASS, 32'd1);
+    endtask
+
+    // Line offsets across the whole map write, then the sweep closes every
+    // context left open and the refused map writes go through
+    task map_races(int dir, int base);
+      int          outcome;
+      int          seen [3];
+      int          old_first;
+      int          old_last;
+      int          prior;
+      int          open_count;
+      longint      start;
+      logic [33:0] chunk;
+      seen      = '{0, 0, 0};
+      old_first = -1;
+      old_last  = -1;
+      for (int offset = RACE_FIRST; offset <= RACE_LAST; offset++) begin
+        map_race(dir, base + offset, offset, outcome);
+        seen[outcome]++;
+        if (outcome == RACE_OLD_CLASS) begin
+          old_first = old_first < 0 ? offset : old_first;
+          old_last  = offset;
+        end
+      end
+      $display("r9_map_writes: %s line behind a map write, refused %0d, old class %0d (%0d to %0d), new class %0d",
+               dir == WRITE ? "write" : "read", seen[RACE_REFUSED], seen[RACE_OLD_CLASS], old_first, old_last,
+               seen[RACE_NEW_CLASS]);
+      if (seen[RACE_OLD_CLASS] == 0) begin
+        bench_error("no line opened a context under the old class after a map write passed its checks");
+      end
+      if (seen[RACE_REFUSED] == 0 || seen[RACE_NEW_CLASS] == 0) begin
+        bench_error("line offsets do not span the map write from refusal to the new class");
+      end
+
+      // Contexts opened while the sweep was stopped have age 0 when it
+      // starts, so closing them takes up to two passes of 256 steps, each the
+      // interval plus the wait for the context queue.
+      open_count = seen[RACE_REFUSED] + seen[RACE_OLD_CLASS];
+      prior      = model.sweep_closed[dir];
+      reg_write(REG_SWEEP_AGE, 32'd1);
+      reg_write(REG_SWEEP_INTERVAL, 32'd4);
+      model.sweep_on = 1'b1;
+      start = core_edges;
+      while (model.sweep_closed[dir] - prior < open_count) begin
+        @(posedge vif.core_clk);
+        check_overdue(start, 2 * 256 * 6, "sweep after map races");
+      end
+      reg_write(REG_SWEEP_INTERVAL, 32'd0);
+      wait_core(20);
+      model.sweep_on = 1'b0;
+      for (int offset = RACE_FIRST; offset <= RACE_LAST; offset++) begin
+        chunk = {WINDOW, 14'(base + offset)};
+        if (model.chunk_open(dir, chunk)) begin
+          bench_error($sformatf("context of chunk %09h left open after the sweep", chunk));
+        end
+        reg_write(REG_MAP_INDEX, base + offset);
+        reg_write(REG_MAP_CLASS, 32'd0);
+      end
+    endtask
+
     task run_map_writes();
       logic [33:0] chunk;
       logic [31:0] value;
@@ -2387,6 +2604,11 @@ package mie_bench_pkg;
         end
       join
       wait_idle("map reads during write lines");
+
+      // Lines that race a map write of their chunk
+      map_races(READ, 64);
+      map_races(WRITE, 128);
+      wait_idle("map races");
     endtask
 
     // ========================================================================
