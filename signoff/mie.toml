@@ -63,3 +63,102 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 reason = "chains are stitched by location after the first placement"
 stage  = "layout"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+# Each reset port clears its synchroniser asynchronously; the release passes
+# two core_clk or mgmt_clk edges there.
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_core_reset.release_first", "u_core_reset.release_second"]
+reason = "core reset synchroniser: asynchronous assertion, release after two core_clk edges"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["mgmt_rst_n"]
+to     = ["u_mgmt_reset.release_first", "u_mgmt_reset.release_second"]
+reason = "management reset synchroniser: asynchronous assertion, release after two mgmt_clk edges"
+
+# Each domain's fully synchronised reset enters the other domain through a
+# two-stage synchroniser in the APB bridge.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.sync_second"]
+to     = ["u_apb.u_core_reset_sync.capture"]
+reason = "core reset into the bridge's management side, which answers PSLVERR while the core is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mgmt_reset.sync_second"]
+to     = ["u_apb.u_mgmt_reset_sync.capture"]
+reason = "management reset into the bridge's core side, which then clears its handshake"
+
+# The bridge's four-phase handshake: request and acknowledge each cross
+# through a two-stage synchroniser.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request"]
+to     = ["u_apb.u_request_sync.capture"]
+reason = "APB request level into core_clk, four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.acknowledge"]
+to     = ["u_apb.u_acknowledge_sync.capture"]
+reason = "core acknowledge level into mgmt_clk, four-phase handshake"
+
+# Address, write data and response are held stable while the handshake
+# crosses, and are captured only once its synchronised edge is seen.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.request_write", "u_apb.request_addr", "u_apb.request_wdata"]
+reason = "request payload, held while the request is up and captured on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.response_error", "u_apb.response_rdata"]
+reason = "response, held while the acknowledge is up and taken on the synchronised acknowledge"
+
+# Synthesis merged each reset's test bypass (test_mode ? port : synchronised
+# copy) into the gates of the functional flops' synchronous resets and of the
+# ready gating, so each port stays in their structure although test_mode = 0
+# makes them independent of it in this mode.
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["core_rst_n", "mgmt_rst_n"]
+reason = "test bypass of the reset synchronisers, constant in the functional mode; the functional flops take the synchronised copies"
+
+# ============================================================================
+# Supply
+# ============================================================================
+# The chip's grid feeds the block at both ends of every M9 strap.
+[power]
+sources.VDD = [["M9", 10.8, 0.8], ["M9", 10.8, 127.45], ["M9", 21.6, 0.8], ["M9", 21.6, 127.45],
+               ["M9", 32.4, 0.8], ["M9", 32.4, 127.45], ["M9", 43.2, 0.8], ["M9", 43.2, 127.45],
+               ["M9", 54.0, 0.8], ["M9", 54.0, 127.45], ["M9", 64.8, 0.8], ["M9", 64.8, 127.45],
+               ["M9", 75.6, 0.8], ["M9", 75.6, 127.45], ["M9", 86.4, 0.8], ["M9", 86.4, 127.45],
+               ["M9", 97.2, 0.8], ["M9", 97.2, 127.45], ["M9", 108.0, 0.8], ["M9", 108.0, 127.45],
+               ["M9", 118.8, 0.8], ["M9", 118.8, 127.45], ["M9", 129.6, 0.8], ["M9", 129.6, 127.45],
+               ["M9", 140.4, 0.8], ["M9", 140.4, 127.45], ["M9", 151.2, 0.8], ["M9", 151.2, 127.45],
+               ["M9", 162.0, 0.8], ["M9", 162.0, 127.45], ["M9", 172.8, 0.8], ["M9", 172.8, 127.45],
+               ["M9", 183.6, 0.8], ["M9", 183.6, 127.45], ["M9", 194.4, 0.8], ["M9", 194.4, 127.45],
+               ["M9", 205.2, 0.8], ["M9", 205.2, 127.45], ["M9", 216.0, 0.8], ["M9", 216.0, 127.45],
+               ["M9", 226.8, 0.8], ["M9", 226.8, 127.45], ["M9", 237.6, 0.8], ["M9", 237.6, 127.45],
+               ["M9", 248.4, 0.8], ["M9", 248.4, 127.45]]
+sources.VSS = [["M9", 5.4, 0.8], ["M9", 5.4, 127.45], ["M9", 16.2, 0.8], ["M9", 16.2, 127.45],
+               ["M9", 27.0, 0.8], ["M9", 27.0, 127.45], ["M9", 37.8, 0.8], ["M9", 37.8, 127.45],
+               ["M9", 48.6, 0.8], ["M9", 48.6, 127.45], ["M9", 59.4, 0.8], ["M9", 59.4, 127.45],
+               ["M9", 70.2, 0.8], ["M9", 70.2, 127.45], ["M9", 81.0, 0.8], ["M9", 81.0, 127.45],
+               ["M9", 91.8, 0.8], ["M9", 91.8, 127.45], ["M9", 102.6, 0.8], ["M9", 102.6, 127.45],
+               ["M9", 113.4, 0.8], ["M9", 113.4, 127.45], ["M9", 124.2, 0.8], ["M9", 124.2, 127.45],
+               ["M9", 135.0, 0.8], ["M9", 135.0, 127.45], ["M9", 145.8, 0.8], ["M9", 145.8, 127.45],
+               ["M9", 156.6, 0.8], ["M9", 156.6, 127.45], ["M9", 167.4, 0.8], ["M9", 167.4, 127.45],
+               ["M9", 178.2, 0.8], ["M9", 178.2, 127.45], ["M9", 189.0, 0.8], ["M9", 189.0, 127.45],
+               ["M9", 199.8, 0.8], ["M9", 199.8, 127.45], ["M9", 210.6, 0.8], ["M9", 210.6, 127.45],
+               ["M9", 221.4, 0.8], ["M9", 221.4, 127.45], ["M9", 232.2, 0.8], ["M9", 232.2, 127.45],
+               ["M9", 243.0, 0.8], ["M9", 243.0, 127.45], ["M9", 253.8, 0.8], ["M9", 253.8, 127.45]]

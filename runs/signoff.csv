@@ -1,0 +1,28 @@
+name,figure,value
+mie,bench_gbytes_per_s,22.623
+mie,bench_workload_end_ns,15184.7
+mie,bench_workload_start_ns,9526.7
+mie,cell_area_um2,4365.06
+mie,core_area_um2,32342.1
+mie,die_area_um2,32896.1
+mie,excepted_endpoints,332
+mie,exceptions,15
+mie,hold_slack_ns,0.002959
+mie,max_delays_ns,0.943
+mie,period_ns,0.943
+mie,setup_slack_ns,0.0517
+mie,synth_cells,17844
+mie,timed_endpoints,28061
+mie,wire_length_um,315970
+mie_gfmul,cell_area_um2,1059.28
+mie_gfmul,core_area_um2,1679.62
+mie_gfmul,die_area_um2,1749.6
+mie_gfmul,excepted_endpoints,0
+mie_gfmul,exceptions,2
+mie_gfmul,hold_slack_ns,0.007473
+mie_gfmul,period_ns,0.943
+mie_gfmul,power_mw,4.38454
+mie_gfmul,setup_slack_ns,0.147756
+mie_gfmul,synth_cells,7530
+mie_gfmul,timed_endpoints,1678
+mie_gfmul,wire_length_um,38816.4
