@@ -320,5 +320,10 @@ doc/images/mie_congestion.png: $(MIE)/place.def $(GFMUL)/views/mie_gfmul.lef scr
 	@mkdir -p $(@D)
 	DEF=$< IMAGE=$@ BLOCK_LEF=$(GFMUL)/views/mie_gfmul.lef CONGESTION=1 $(IMAGE_RUN) > $(MIE)/logs/image_congestion.log 2>&1
 
+doc/images/mie_route.png: $(MIE)/final/mie.def $(GFMUL)/views/mie_gfmul.lef scripts/layout_image.tcl
+	@mkdir -p $(@D)
+	DEF=$< IMAGE=$@ BLOCK_LEF=$(GFMUL)/views/mie_gfmul.lef $(IMAGE_RUN) > $(MIE)/logs/image_route.log 2>&1
+
 .PHONY: images
-images: doc/images/mie_gfmul_place.png doc/images/mie_floorplan.png doc/images/mie_place.png doc/images/mie_congestion.png
+images: doc/images/mie_gfmul_place.png doc/images/mie_floorplan.png doc/images/mie_place.png doc/images/mie_congestion.png \
+        doc/images/mie_route.png
