@@ -46,7 +46,9 @@ cells.
 
 ``make utilization`` adds the top's standard cells, four times the
 partition's and the SRAMs' LEF area, and divides by the top's core area, as
-the flow's stage reports count (taps in, fillers out). It fails when the core
+the flow's stage reports count (taps in, fillers out). The core is taken as
+the die, which the floorplan makes it, since the rows along the pin edges
+are removed (r11). It fails when the core
 differs from the outline that the specification derives (read from its
 floorplan section, 254.88 x 127.44 um) by more than 0.001 um, when the die is
 not 2:1, or when the figure lies more than one point from the specification's

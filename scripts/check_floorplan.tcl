@@ -43,7 +43,9 @@ if {$level eq "mie"} {
 read_def $::env(DEF)
 
 set block        [ord::get_db_block]
-set core         [$block getCoreArea]
+# The core is the die, as initialize_floorplan sets it: the rows along the
+# pin edges are removed, so the rows' own extent is smaller.
+set core         [$block getDieArea]
 set core_width   [microns [$core dx]]
 set core_height  [microns [$core dy]]
 

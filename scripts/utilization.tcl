@@ -75,7 +75,9 @@ set block_file   [open $::env(BLOCK_FIGURES)]
 array set block_figure [read $block_file]
 close $block_file
 
-set core         [$block getCoreArea]
+# The core is the die, as initialize_floorplan sets it: the rows along the
+# pin edges are removed, so the rows' own extent is smaller.
+set core         [$block getDieArea]
 set width        [microns [$core dx]]
 set height       [microns [$core dy]]
 set die          [$block getDieArea]
