@@ -59,9 +59,9 @@ output_pct = [0.0, 30.0]
 # Scan
 # ============================================================================
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_posmul/scan_in" = 0, "g_lane*/scan_in" = 0 }
 ports  = ["scan_out*"]
-reason = "chains are stitched by location after the first placement"
+reason = "chains are stitched by location after the first placement, through each partition's scan input, which only its scan flops read while scan_en is 1"
 stage  = "layout"
 
 # ============================================================================
