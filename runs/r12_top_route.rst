@@ -122,4 +122,5 @@ items, each listed in signoff/pending::
 The last is the cause of the power and ir errors and of all 24 gatesim items,
 on the synthesised netlist as well as the final one. The levels check is open
 because the partition's run is (r11). Power and static drop of the top were
-therefore not measured.
+therefore not measured. With these items in signoff/pending, a run of just
+those checks on the same build ends with each of them open.
