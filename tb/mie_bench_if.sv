@@ -73,10 +73,12 @@ interface mie_bench_if;
 
   // The readies reach the ports from the reset and test_mode inputs without
   // a register. Verilator marks a member read by the bench class as written
-  // on every evaluation of its driver, and the coverage build evaluates that
-  // driver again on every such mark, so the time step never converges. The
-  // engine drives these nets instead, and the members follow them on a
-  // change only.
+  // on every evaluation of its driver and re-evaluates logic that reads any
+  // member on every such mark, so the time step never converges. The engine
+  // drives these nets instead, and each member is written only when its net
+  // changes. Each copy waits on the change inside its process, since the
+  // simulator runs an always block with a plain sensitivity list as
+  // combinational logic on every evaluation of its inputs.
   logic         dut_wrd_ready;
   logic         dut_rdd_ready;
   logic [1:0]   dut_pad_ready;
@@ -84,12 +86,35 @@ interface mie_bench_if;
   logic         dut_apb_pready;
   logic         dut_apb_pslverr;
 
-  always @(dut_wrd_ready) wrd_ready = dut_wrd_ready;
-  always @(dut_rdd_ready) rdd_ready = dut_rdd_ready;
-  always @(dut_pad_ready) pad_ready = dut_pad_ready;
-  always @(dut_exp_ready) exp_ready = dut_exp_ready;
-  always @(dut_apb_pready) apb_pready = dut_apb_pready;
-  always @(dut_apb_pslverr) apb_pslverr = dut_apb_pslverr;
+  always begin
+    wrd_ready = dut_wrd_ready;
+    @(dut_wrd_ready);
+  end
+
+  always begin
+    rdd_ready = dut_rdd_ready;
+    @(dut_rdd_ready);
+  end
+
+  always begin
+    pad_ready = dut_pad_ready;
+    @(dut_pad_ready);
+  end
+
+  always begin
+    exp_ready = dut_exp_ready;
+    @(dut_exp_ready);
+  end
+
+  always begin
+    apb_pready = dut_apb_pready;
+    @(dut_apb_pready);
+  end
+
+  always begin
+    apb_pslverr = dut_apb_pslverr;
+    @(dut_apb_pslverr);
+  end
 
   // ==========================================================================
   // Clocks
