@@ -708,11 +708,22 @@ which placement then filled to 45.7%. Placement of both levels (run r05) gave
 
     (3,853 + 4 × 1,028 + 6,167) um² / 0.44 = 32,123 um²,
 
-and with 1% kept for the RTL until it freezes the outline is 254.88 x 127.44 um
-(32,482 um², 4,720 sites by 472 rows). Legal placement fills it to 43.5% (run
-r06). The clock tree and hold buffers are not counted yet, and the outline is
-frozen with the RTL. The final adds about 8% of logic, which on the placed cell
-area gives about 45.5% against the 48% bound, an estimate.
+and with 2% kept for the RTL until it froze, the layout outline became
+256.50 x 128.25 um (32,896 um², 4,750 sites by 475 rows). Legal placement
+filled it to 43.0% (run r10).
+
+The RTL froze at commit e29e471. Its routed layout of both levels (runs r11
+and r12) fills the outline to 45.65% with the clock trees, hold buffers, taps
+and port buffers counted, which is 15,017 um² over all levels with the SRAMs.
+The frozen outline for the base is sized on that routed area:
+
+    15,017 um² / 0.44 = 34,130 um²,  height = √(34,130 / 2) = 130.63 um → 484 rows = 130.68 um,  width = 261.36 um.
+
+So the frozen outline is 261.36 x 130.68 um for both die and core (34,155 um²,
+4,840 sites by 484 rows), which the routed cells fill to 43.97%. The final adds about 8% of logic
+to the 8,850 um² of standard cells, about 46.0% of this outline against the
+48% bound, an estimate. The layout of runs r11 and r12 is still on the earlier
+outline.
 
 10.2 Edges and bands
 --------------------
