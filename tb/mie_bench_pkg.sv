@@ -261,10 +261,12 @@ package mie_bench_pkg;
       end
 
       // Results
-      if (vif.mac_valid === 1'b1 && vif.mac_ready) begin
+      // Nothing is judged before the power-on reset, since netlist runs start
+      // from random register states.
+      if (power_on_done && vif.mac_valid === 1'b1 && vif.mac_ready) begin
         take_result(WRITE, vif.mac_kind, vif.mac_status, vif.mac_addr, vif.mac_data);
       end
-      if (vif.vfy_valid === 1'b1 && vif.vfy_ready) begin
+      if (power_on_done && vif.vfy_valid === 1'b1 && vif.vfy_ready) begin
         take_result(READ, vif.vfy_kind, vif.vfy_status, vif.vfy_addr, '0);
       end
     endfunction
