@@ -65,5 +65,8 @@ The last run ends ``SIGNOFF OPEN mie_gfmul (not signed off): 25 passed;
 open: gatesim``. The partition's bench flags out_valid at edge 0 in each
 netlist run from a random or all-ones start (``ERROR 471 out_valid at edge 0
 without an operand three edges before``), before its reset has cleared the
-output register; the RTL runs, equivalence and the RTL proof pass. The row
-stands in signoff/pending.
+output register; the RTL runs, equivalence and the RTL proof pass. The bench
+now judges out_valid only after a reset edge (26c6964), and the same layout
+then passed whole::
+
+    SIGNOFF PASS mie_gfmul: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
