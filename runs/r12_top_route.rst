@@ -122,5 +122,9 @@ items, each listed in signoff/pending::
 The last is the cause of the power and ir errors and of all 24 gatesim items,
 on the synthesised netlist as well as the final one. The levels check is open
 because the partition's run is (r11). Power and static drop of the top were
-therefore not measured. With these items in signoff/pending, a run of just
-those checks on the same build ends with each of them open.
+therefore not measured. The same build was signed off whole again after the
+bench's netlist fixes (2690e22) and the proofs' hold on the partitions' scan
+inputs (ff713b0); equiv, rtl and levels then pass, and the netlist runs fail
+in the bench instead of oscillating::
+
+    SIGNOFF OPEN mie (not signed off): 26 passed; open: gatesim, power, ir

@@ -26,5 +26,5 @@ r10-openroad,mie,7056271,place + global route (OpenROAD),-42.4,-150.3,-8.4,0,,17
 r11-first,mie_gfmul,5885fc0,route + GDS + sign-off (first grid),127.0,0.0,6.5,0,54,1069.2,8873,r11_partition_route.rst
 r11,mie_gfmul,2690e22,route + GDS + sign-off (PASS),147.8,0.0,7.5,0,0,1073.3,8939,r11_partition_route.rst
 r12-first,mie,5885fc0,route + GDS + sign-off without drc,-1188.7,-1188.7,3.7,102,0,17768.1,35570,r12_top_route.rst
-r12,mie,e29e471,route + GDS + sign-off (FAIL),51.7,0.0,3.0,2,0,17722.7,35290,r12_top_route.rst
+r12,mie,2690e22,route + GDS + sign-off (OPEN),51.7,0.0,3.0,2,0,17722.7,35290,r12_top_route.rst
 r13,both,e29e471,flat timing (6 mode-corners),52.8,0.0,3.0,,,,,r13_flat_timing.rst
