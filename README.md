@@ -20,12 +20,13 @@ position multiplier and lane 2.*
 
 The base revision is **not signed off**. The RTL is frozen at commit `e29e471`
 (LANES = 3). Both levels are routed to GDS and have had a whole sign-off run in
-both modes at SS, TT and FF (runs r11 and r12); the partition's run was open
-only on its netlist simulation, and the top's failed on netlist simulation,
-power and static drop, which all rest on the netlist runs, and on two proofs
-whose configuration has since been corrected. Every miss that is known stands
-in `signoff/pending`. The final revision (key rotation) is specified but not
-built.
+both modes at SS, TT and FF. The partition `mie_gfmul` ends SIGNOFF PASS
+(run r11). The top ends SIGNOFF OPEN (run r12): every netlist run of its
+testbench stops at the first APB access, so its power and static drop are not
+measured, and its layout is still on the outline used before the freeze
+(256.50 x 128.25 um, 45.65% utilization) rather than the frozen
+261.36 x 130.68 um. Every miss stands in `signoff/pending`. The final revision
+(key rotation) is specified but not built.
 
 ## Targets
 
@@ -46,6 +47,7 @@ runs are recorded in `runs/`.
 | SRAM clock pins before their flops | about 50 ps (35 to 65) at SS | 46.2 to 55.1 ps | `make clock-report`, r12 |
 | Scan | 16 chains, core chains within 10% | 16 chains plus the partition's, all shift | `make scan-shift`, r12 |
 | Static IR drop | 2.5% top, 0.5% partition | partition 0.40%; top not measured (open) | r11, r12 |
+| Sign-off verdict | SIGNOFF PASS at every level | partition PASS; top OPEN (gatesim, power, ir) | r11, r12 |
 | DRC, LVS | stock-block classes only | both levels pass | r11, r12 |
 
 ## Test
