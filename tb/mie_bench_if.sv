@@ -151,4 +151,85 @@ interface mie_bench_if;
     end
   end
 
+  // ==========================================================================
+  // Engine inputs
+  // ==========================================================================
+
+  // The bench class writes the members above and then triggers drive. This
+  // process copies them to the engine's inputs, because the simulator does
+  // not re-evaluate netlist gates that read a member written by a class.
+  event drive;
+
+  logic           dut_in_core_rst_n;
+  logic           dut_in_mgmt_rst_n;
+  logic           dut_in_wrd_valid;
+  logic [255:0]   dut_in_wrd_data;
+  logic           dut_in_wrd_last;
+  logic [39:0]    dut_in_wrd_addr;
+  logic           dut_in_wrd_key_id;
+  logic           dut_in_wrd_partial;
+  logic           dut_in_rdd_valid;
+  logic [255:0]   dut_in_rdd_data;
+  logic           dut_in_rdd_last;
+  logic [39:0]    dut_in_rdd_addr;
+  logic           dut_in_rdd_key_id;
+  logic           dut_in_pad_valid;
+  logic           dut_in_pad_dir;
+  logic [39:0]    dut_in_pad_addr;
+  logic [63:0]    dut_in_pad_data;
+  logic           dut_in_exp_valid;
+  logic           dut_in_exp_kind;
+  logic           dut_in_exp_key_id;
+  logic [39:0]    dut_in_exp_addr;
+  logic [63:0]    dut_in_exp_data;
+  logic           dut_in_mac_ready;
+  logic           dut_in_vfy_ready;
+  logic           dut_in_apb_psel;
+  logic           dut_in_apb_penable;
+  logic           dut_in_apb_pwrite;
+  logic [11:0]    dut_in_apb_paddr;
+  logic [31:0]    dut_in_apb_pwdata;
+  logic           dut_in_scan_en;
+  logic           dut_in_test_mode;
+  logic [15:0]    dut_in_scan_in;
+
+  initial begin
+    forever begin
+      dut_in_core_rst_n = core_rst_n;
+      dut_in_mgmt_rst_n = mgmt_rst_n;
+      dut_in_wrd_valid = wrd_valid;
+      dut_in_wrd_data = wrd_data;
+      dut_in_wrd_last = wrd_last;
+      dut_in_wrd_addr = wrd_addr;
+      dut_in_wrd_key_id = wrd_key_id;
+      dut_in_wrd_partial = wrd_partial;
+      dut_in_rdd_valid = rdd_valid;
+      dut_in_rdd_data = rdd_data;
+      dut_in_rdd_last = rdd_last;
+      dut_in_rdd_addr = rdd_addr;
+      dut_in_rdd_key_id = rdd_key_id;
+      dut_in_pad_valid = pad_valid;
+      dut_in_pad_dir = pad_dir;
+      dut_in_pad_addr = pad_addr;
+      dut_in_pad_data = pad_data;
+      dut_in_exp_valid = exp_valid;
+      dut_in_exp_kind = exp_kind;
+      dut_in_exp_key_id = exp_key_id;
+      dut_in_exp_addr = exp_addr;
+      dut_in_exp_data = exp_data;
+      dut_in_mac_ready = mac_ready;
+      dut_in_vfy_ready = vfy_ready;
+      dut_in_apb_psel = apb_psel;
+      dut_in_apb_penable = apb_penable;
+      dut_in_apb_pwrite = apb_pwrite;
+      dut_in_apb_paddr = apb_paddr;
+      dut_in_apb_pwdata = apb_pwdata;
+      dut_in_scan_en = scan_en;
+      dut_in_test_mode = test_mode;
+      dut_in_scan_in = scan_in;
+      @(drive);
+    end
+  end
+
+
 endinterface

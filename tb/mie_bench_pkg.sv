@@ -301,17 +301,28 @@ package mie_bench_pkg;
       end
       if (dir == WRITE) begin
         vif.wrd_valid   = beat_offering[dir];
+        -> vif.drive;
         vif.wrd_data    = head.data;
+        -> vif.drive;
         vif.wrd_last    = head.last;
+        -> vif.drive;
         vif.wrd_addr    = head.addr;
+        -> vif.drive;
         vif.wrd_key_id  = head.key_id;
+        -> vif.drive;
         vif.wrd_partial = head.partial;
+        -> vif.drive;
       end else begin
         vif.rdd_valid   = beat_offering[dir];
+        -> vif.drive;
         vif.rdd_data    = head.data;
+        -> vif.drive;
         vif.rdd_last    = head.last;
+        -> vif.drive;
         vif.rdd_addr    = head.addr;
+        -> vif.drive;
         vif.rdd_key_id  = head.key_id;
+        -> vif.drive;
       end
     endfunction
 
@@ -345,14 +356,21 @@ package mie_bench_pkg;
         end
       end
       vif.pad_valid = pad_offering;
+      -> vif.drive;
       if (pad_offering) begin
         vif.pad_dir  = pad_offer.dir;
+        -> vif.drive;
         vif.pad_addr = pad_offer.addr;
+        -> vif.drive;
         vif.pad_data = pad_offer.data;
+        -> vif.drive;
       end else begin
         vif.pad_dir  = random64() & 1;
+        -> vif.drive;
         vif.pad_addr = random64();
+        -> vif.drive;
         vif.pad_data = random64();
+        -> vif.drive;
       end
     endfunction
 
@@ -374,16 +392,25 @@ package mie_bench_pkg;
         end
       end
       vif.exp_valid = exp_offering;
+      -> vif.drive;
       if (exp_offering) begin
         vif.exp_kind   = exp_offer.kind;
+        -> vif.drive;
         vif.exp_key_id = exp_offer.key_id;
+        -> vif.drive;
         vif.exp_addr   = exp_offer.addr;
+        -> vif.drive;
         vif.exp_data   = exp_offer.data;
+        -> vif.drive;
       end else begin
         vif.exp_kind   = random64() & 1;
+        -> vif.drive;
         vif.exp_key_id = random64() & 1;
+        -> vif.drive;
         vif.exp_addr   = random64();
+        -> vif.drive;
         vif.exp_data   = random64();
+        -> vif.drive;
       end
     endfunction
 
@@ -402,7 +429,9 @@ package mie_bench_pkg;
       drive_pads();
       drive_expected();
       vif.mac_ready = ready_value(ready_mode[WRITE], vif.mac_ready);
+      -> vif.drive;
       vif.vfy_ready = ready_value(ready_mode[READ], vif.vfy_ready);
+      -> vif.drive;
     endfunction
 
     // ========================================================================
@@ -430,10 +459,15 @@ package mie_bench_pkg;
 
     function void apb_setup();
       vif.apb_psel    = 1'b1;
+      -> vif.drive;
       vif.apb_penable = 1'b0;
+      -> vif.drive;
       vif.apb_pwrite  = apb_request_write;
+      -> vif.drive;
       vif.apb_paddr   = apb_request_addr;
+      -> vif.drive;
       vif.apb_pwdata  = apb_request_write ? apb_request_data : random64();
+      -> vif.drive;
       apb_state   = APB_SETUP;
       apb_wait    = 0;
     endfunction
@@ -467,6 +501,7 @@ package mie_bench_pkg;
       case (apb_state)
         APB_SETUP: begin
           vif.apb_penable = 1'b1;
+          -> vif.drive;
           apb_state   = APB_ACCESS;
         end
         APB_ACCESS: begin
@@ -476,10 +511,15 @@ package mie_bench_pkg;
             apb_setup();
           end else begin
             vif.apb_psel    = 1'b0;
+            -> vif.drive;
             vif.apb_penable = 1'b0;
+            -> vif.drive;
             vif.apb_pwrite  = random64() & 1;
+            -> vif.drive;
             vif.apb_paddr   = random64();
+            -> vif.drive;
             vif.apb_pwdata  = random64();
+            -> vif.drive;
           end
         end
       endcase
@@ -493,7 +533,9 @@ package mie_bench_pkg;
       end
       apb_state   = APB_IDLE;
       vif.apb_psel    = 1'b0;
+      -> vif.drive;
       vif.apb_penable = 1'b0;
+      -> vif.drive;
     endfunction
 
     task apb_access(input bit write, input logic [11:0] addr, input logic [31:0] data,
@@ -616,11 +658,13 @@ package mie_bench_pkg;
       settle();
       if (core) begin
         vif.core_rst_n         = 1'b0;
+        -> vif.drive;
         core_reset_edges   = 0;
         core_reset_flushed = 1'b0;
       end
       if (mgmt) begin
         vif.mgmt_rst_n = 1'b0;
+        -> vif.drive;
         apb_reset();
       end
       #0.001;
@@ -638,10 +682,12 @@ package mie_bench_pkg;
       settle();
       if (core) begin
         vif.core_rst_n     = 1'b1;
+        -> vif.drive;
         core_release_edges = mgmt_edges;
       end
       if (mgmt) begin
         vif.mgmt_rst_n = 1'b1;
+        -> vif.drive;
       end
       if (apb_request && apb_state == APB_IDLE) begin
         apb_setup();
@@ -859,7 +905,9 @@ package mie_bench_pkg;
 
     task power_on();
       vif.core_rst_n = 1'b0;
+      -> vif.drive;
       vif.mgmt_rst_n = 1'b0;
+      -> vif.drive;
       #(RESET_MIN_NS + 10.0);
       release_resets(1'b1, 1'b1);
       power_on_done = 1'b1;
