@@ -21,12 +21,12 @@ position multiplier and lane 2.*
 The base revision is **not signed off**. The RTL is frozen at commit `e29e471`
 (LANES = 3). Both levels are routed to GDS and have had a whole sign-off run in
 both modes at SS, TT and FF. The partition `mie_gfmul` ends SIGNOFF PASS
-(run r11). The top ends SIGNOFF OPEN (run r12): every netlist run of its
-testbench stops at the first APB access, so its power and static drop are not
-measured, and its layout is still on the outline used before the freeze
-(256.50 x 128.25 um, 45.65% utilization) rather than the frozen
-261.36 x 130.68 um. Every miss stands in `signoff/pending`. The final revision
-(key rotation) is specified but not built.
+(run r11). The top ended SIGNOFF OPEN (run r12); its netlist runs and power
+have passed since (run r14), and two items remain open: the static drop, at
+5.3% and 6.7% against its 2.5% share, and the layout's outline, which is still
+the one used before the freeze (256.50 x 128.25 um, 45.65% utilization) rather
+than the frozen 261.36 x 130.68 um. Both stand in `signoff/pending`. The final
+revision (key rotation) is specified but not built.
 
 ## Targets
 
@@ -46,8 +46,9 @@ runs are recorded in `runs/`.
 | SLVT share of cells | <= 32% | 0.57% | `make vt-share`, r12 |
 | SRAM clock pins before their flops | about 50 ps (35 to 65) at SS | 46.2 to 55.1 ps | `make clock-report`, r12 |
 | Scan | 16 chains, core chains within 10% | 16 chains plus the partition's, all shift | `make scan-shift`, r12 |
-| Static IR drop | 2.5% top, 0.5% partition | partition 0.40%; top not measured (open) | r11, r12 |
-| Sign-off verdict | SIGNOFF PASS at every level | partition PASS; top OPEN (gatesim, power, ir) | r11, r12 |
+| Power, workload run | | top 127.6 mW (estimate: SRAM power from Liberty and the macro powers) | r14 |
+| Static IR drop | 2.5% top, 0.5% partition | partition 0.40%; top VDD 5.34%, VSS 6.66% (open) | r11, r14 |
+| Sign-off verdict | SIGNOFF PASS at every level | partition PASS; top OPEN (ir; gatesim and power passed since, r14) | r11, r12, r14 |
 | DRC, LVS | stock-block classes only | both levels pass | r11, r12 |
 
 ## Test
