@@ -709,7 +709,7 @@ package mie_bench_pkg;
     endtask
 
     // ========================================================================
-    // Stimulus helpers
+    // Stimulus tasks
     // ========================================================================
 
     function logic [39:0] fine_addr(int index, int line);
