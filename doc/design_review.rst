@@ -180,11 +180,11 @@ table.
      - SRAM clock pins 50 ps later than the flip-flops that drive them raise
        the hold requirement at the 1,097 SRAM inputs to 108 ps.
      - serious
-     - Rule in the specification for the clock tree, not built yet. The SRAM
-       clock pins are about 50 ps earlier, which leaves an 8 ps hold
-       requirement and 815 ps for address and write-data setup.
-     - Hold timing after the clock tree (run r09 gives each SRAM clock pin its
-       own buffer, the offset is not yet measured, planned)
+     - Fixed in the clock tree. The SRAM clock pins are about 50 ps earlier,
+       which leaves an 8 ps hold requirement and 815 ps for address and
+       write-data setup.
+     - ``make clock-report`` on the routed top: 46.2 to 55.1 ps early at SS
+       (run r12); hold +3.0 ps at FF in sign-off
    * - S6
      - A reset asserted asynchronously reaches functional flip-flops on
        different edges, so a retained SRAM can take a write from a

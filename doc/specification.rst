@@ -787,9 +787,11 @@ The grid has M1 and M2 followpin rails, vertical M5 straps of 0.12 um at 5.4 um
 pitch that pick up the rails, and a mesh of M8 (horizontal) and M9 (vertical)
 straps of 1.6 um at 10.8 um pitch. M5 carries supply only in the straps, so
 signals keep M1 to M7. Over the SRAMs the M5 straps join the macros' M4 supply
-stripes. ``mie_gfmul`` has the same rails and M5 straps, with M8 straps as its
-supply pins on the top's M8 pitch, and the top's M9 straps cross them. The M9
-straps are the top's supply pins, and the chip feeds them at both ends.
+stripes. ``mie_gfmul`` has the same rails, with M5 straps at 2.7 um and M8
+straps at 5.4 um pitch per net, half the top's pitches, as its supply pins, and
+the top's M9 straps cross them. At the top's pitches the partition dropped 1.52%
+against its 0.5% share (run r11), and at half of them 0.40%. The M9 straps are
+the top's supply pins, and the chip feeds them at both ends.
 
 The static drop is at most 3% per rail over both levels, shared as 2.5% at the
 top and 0.5% in ``mie_gfmul``, because the drops of the two levels add. Each
