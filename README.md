@@ -41,7 +41,7 @@ runs are recorded in `runs/`.
 | Throughput, workload run | >= 22.6 GB/s | 22.623 GB/s | sign-off bench, e29e471 |
 | Line / chunk result latency | <= 7 / <= 10 cycles | 6 / 10 cycles, asserted in `test=r4_latency` | bench |
 | Coverage, lines / branches | >= 90% | top 99.5% / 98.9%, partition 100% / 100% | runs/function_checks.rst |
-| Mutants, all / control | 26 of 30 / 14 of 20 | top 29 / 18, partition 30 / 20 | runs/function_checks.rst |
+| Mutants, all / control | 26 of 30 / 14 of 20 | top 29 / 18 (17 in a run on a loaded machine, where one set-aside proof did not finish), partition 30 / 20 | runs/function_checks.rst |
 | Utilization over all levels, base | 44% | 45.65% on 256.50 x 128.25 um (open); frozen outline 261.36 x 130.68 um derived | r12, `doc/specification.rst` 10.1 |
 | SLVT share of cells | <= 32% | 0.57% | `make vt-share`, r12 |
 | SRAM clock pins before their flops | about 50 ps (35 to 65) at SS | 46.2 to 55.1 ps | `make clock-report`, r12 |
