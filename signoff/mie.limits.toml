@@ -80,3 +80,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_gbytes_per_s"
 min = 22.6
+
+# Outline at RTL freeze: 2:1 at 44% of the frozen design's area over all levels
+# (261.36 x 130.68 um), kept by the final revision
+[[goal]]
+figure = "die_area_um2"
+min = 33980
+max = 34330
