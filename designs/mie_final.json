@@ -1,0 +1,101 @@
+{
+  "top": "mie",
+  "files": [
+    "build/final/src/rtl/mie_pkg.sv",
+    "build/final/src/rtl/mie_clock_gate.sv",
+    "build/final/src/rtl/mie_sync.sv",
+    "build/final/src/rtl/mie_reset_sync.sv",
+    "build/final/src/rtl/mie_sram_map.sv",
+    "build/final/src/rtl/mie_sram_acc.sv",
+    "build/final/src/rtl/mie_sram_tag.sv",
+    "build/final/src/rtl/mie_sram_pow.sv",
+    "build/final/src/rtl/mie_gfmul.sv",
+    "build/final/src/rtl/mie_apb.sv",
+    "build/final/src/rtl/mie_regs.sv",
+    "build/final/src/rtl/mie_ingress.sv",
+    "build/final/src/rtl/mie_keys.sv",
+    "build/final/src/rtl/mie_combine.sv",
+    "build/final/src/rtl/mie_map.sv",
+    "build/final/src/rtl/mie_context_dir.sv",
+    "build/final/src/rtl/mie_context.sv",
+    "build/final/src/rtl/mie_format.sv",
+    "build/final/src/rtl/mie.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "mgmt_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "mgmt_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mie_tb",
+    "files": [
+      "build/final/src/tb/mie_bench_if.sv",
+      "build/final/src/tb/mie_model_pkg.sv",
+      "build/final/src/tb/mie_bench_pkg.sv",
+      "build/final/src/tb/mie_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/*.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=r1_coarse_reads",
+      "+test=r2_expected_order",
+      "+test=r3_aligned_buffers",
+      "+test=r4_latency",
+      "+test=r5_status_codes",
+      "+test=r6_abandoned_chunks",
+      "+test=r7_apb_resets +seed=3",
+      "+test=r8_core_reset",
+      "+test=r9_map_writes",
+      "+test=r15_backpressure +seed=5",
+      "+test=c2_disable_drain"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mie_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeram7_256x34",
+    "fakeram7_128x64",
+    "mie_gfmul"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "mk/final.mk",
+    "sdc": [
+      "constraints/mie_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_gbytes_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

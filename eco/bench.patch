@@ -1,0 +1,3 @@
+# ============================================================================
+# bench.patch  Final revision cases on the frozen testbench
+# ============================================================================

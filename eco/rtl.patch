@@ -1,0 +1,3 @@
+# ============================================================================
+# rtl.patch  Key rotation of the final revision on the frozen RTL
+# ============================================================================
