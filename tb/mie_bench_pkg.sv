@@ -196,7 +196,8 @@ package mie_bench_pkg;
     function void take_result(int dir, logic kind, logic [2:0] status, logic [39:0] addr,
                                         logic [63:0] data);
       results_taken[dir]++;
-      last_result[dir] = '{kind: kind, status: status, addr: addr, data: data, cause: core_edges + 1};
+      last_result[dir] = '{kind: kind, status: status, addr: addr, data: data, cause: core_edges + 1, serial: 0,
+                           after: 0};
       model.check_result(dir, kind, status, addr, data, core_edges + 1);
     endfunction
 
@@ -1924,6 +1925,7 @@ package mie_bench_pkg;
       logic [33:0] chunk;
       int          prior [2];
       longint      start;
+      longint      taken;
       bring_up();
 
       // Partial write into an open coarse chunk
@@ -1992,6 +1994,20 @@ package mie_bench_pkg;
       wait_quiet(5000, "duplicate write line");
       job_write_chunk(chunk, 1'b1, 0);
       wait_quiet(5000, "fresh context after a duplicate");
+
+      // Duplicate write line with both of its results held at the port
+      chunk = coarse_chunk(WRITE, 16);
+      plan_chunk(chunk, 1'b1);
+      ready_mode[WRITE] = READY_LOW;
+      taken = lines_taken[WRITE];
+      queue_plan(WRITE, 0, 12);
+      queue_plan(WRITE, 3, 1);
+      job_write_fine(random_fine_addr(), 1'b0, 0);
+      wait_lines(WRITE, taken + 14, 2000, "lines ahead of a stalled duplicate");
+      wait_core(30);
+      ready_mode[WRITE] = READY_TOGGLE;
+      wait_quiet(5000, "duplicate write line behind a stalled port");
+      ready_mode[WRITE] = READY_HIGH;
 
       // Abandoned chunks closed by the sweep
       close_abandoned(2, 4, 12);

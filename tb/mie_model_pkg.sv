@@ -176,6 +176,8 @@ package mie_model_pkg;
     logic [39:0] addr;
     logic [63:0] data;
     longint      cause;
+    longint      serial;
+    longint      after;
   } result_t;
 
   function automatic string status_name(logic [2:0] status);
@@ -235,6 +237,9 @@ package mie_model_pkg;
     // Held lines and deferred results, for cases whose order the bench learns afterwards
     bit          hold [2];
     result_t     deferred [2][$];
+
+    // Serial number of each expected result, for results whose order is fixed
+    longint      serial_next = 1;
 
     // Checking options
     bit          check_latency;
@@ -322,7 +327,17 @@ package mie_model_pkg;
       result.addr   = addr;
       result.data   = (status == STATUS_OK && dir == WRITE) ? data : 64'h0;
       result.cause  = cause;
+      result.serial = serial_next;
+      result.after  = 0;
+      serial_next++;
       expected[dir].push_back(result);
+    endfunction
+
+    // The last result expected must leave after the one expected before it
+    function void keep_order(int dir);
+      int last;
+      last = expected[dir].size() - 1;
+      expected[dir][last].after = expected[dir][last - 1].serial;
     endfunction
 
     function void expect_chunk(int dir, logic [2:0] status, logic [33:0] chunk, logic [63:0] data,
@@ -510,6 +525,7 @@ package mie_model_pkg;
       end else if (dir == WRITE) begin
         expect_result(dir, 1'b0, STATUS_DUPLICATE, addr, '0, cause);
         expect_chunk(dir, STATUS_INCOMPLETE, chunk, '0, cause);
+        keep_order(dir);
         contexts[dir][slot].open = 1'b0;
       end else begin
         expect_result(dir, 1'b0, STATUS_DUPLICATE, addr, '0, cause);
@@ -578,6 +594,15 @@ package mie_model_pkg;
       end
       want = expected[dir][found];
       expected[dir].delete(found);
+
+      // Results whose order is fixed
+      foreach (expected[dir][i]) begin
+        if (want.after != 0 && expected[dir][i].serial == want.after) begin
+          bench_error($sformatf("%s_ result %s left ahead of %s, which must leave first", port, result_text(seen),
+                                result_text(expected[dir][i])));
+        end
+      end
+
       if (want.status !== status || want.data !== seen.data) begin
         bench_error($sformatf("%s_ result differs: seen %s, expected %s", port, result_text(seen),
                               result_text(want)));
