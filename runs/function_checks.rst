@@ -15,10 +15,21 @@ mutants) on each level, at eight threads, on the RTL and testbench of commit
 the top and two at the partition, 4.4 s together in Verilator. CI repeats the
 same checks on every landing.
 
+The top's bench, coverage and mutants were run again, at four threads, on the
+testbench of commit ``b0ac642``, which checks the result order of a duplicate
+write line (section 4), with the RTL unchanged:
+
+.. code-block:: none
+
+   signoff run signoff/mie.toml -j 4 --only bench,coverage,mutants
+
+Its twelve runs pass and take 4.9 s together.
+
 2 Results
 =========
 
-The table gives the figures of the last run of each level.
+The table gives the figures of the last run of each level, which is the run
+on ``b0ac642`` for the top and the run on ``79b124f`` for the partition.
 
 ===========  ========  ===========  ==============  ================
 Level        Lines     Branches     Mutants (all)   Mutants (control)
@@ -26,6 +37,16 @@ Level        Lines     Branches     Mutants (all)   Mutants (control)
 mie          99.5%     98.9%        29 of 30        18 of 20
 mie_gfmul    100%      100%         30 of 30        20 of 20
 ===========  ========  ===========  ==============  ================
+
+The top's figures did not change from the earlier run. The run on
+``b0ac642`` reported these lines:
+
+.. code-block:: none
+
+   lines pass 99.506 % (at least 90), 806 of 810 covered
+   branches pass 98.88 % (at least 90), 353 of 357 covered
+   all pass 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+   control pass 90 % (at least 70), 18 of 20 caught (1 others proved equivalent, 1 set aside)
 
 The bars are 90% of lines and branches, 26 of 30 mutants over all modules and
 14 of 20 in control logic. The workload run printed 22.623 GB/s.
@@ -51,15 +72,95 @@ Three faults kept the checks from running, and each was fixed at its cause.
   class reads. The engine now drives nets of the port bundle, which the class's
   members follow on a change only (``5fbeb7e``).
 
-4 Survivors
+4 Result order of a duplicate write line
+========================================
+
+The Harborage-MIE Interface, section 15, orders the two results of a write line
+already merged into its open context: line result duplicate, then chunk result
+incomplete. This is the rule taken from counterexample C1. The bench matched
+results by kind and address only, so it accepted either order. Its model now
+numbers every expected result, and the chunk result incomplete of a duplicate
+write line names the duplicate's line result, which must have left first. The
+check applies wherever a duplicate write line occurs, in r5_status_codes and
+r6_abandoned_chunks. A new case in r6_abandoned_chunks holds both results at a
+stalled mac\_ port and then releases them with mac_ready toggling.
+
+The check was seen to fail once. A scratch copy of the RTL, with the output
+formatter changed to send the chunk result before the duplicate, passed every
+run of the previous testbench and failed r5_status_codes and
+r6_abandoned_chunks with the new one, for example:
+
+.. code-block:: none
+
+   ERROR 10153752 mac_ result chunk incomplete addr 41000002c0 data 0000000000000000
+   left ahead of line duplicate addr 41000002c7 data 0000000000000000, which must leave first
+
+The copy was not kept.
+
+5 Survivors
 ===========
 
-Three mutants survive at the top, all in the ``armed`` flag of the APB bridge's
-core side, which keeps a request raised before a reset from being replayed.
-The flag matters only when the core side still sees the request when its clear
-ends, and the specification's minimum reset lengths make the request drop
-before that, so no run within the specified reset lengths reaches them. They
-are within the bars and stay listed here.
+The same three mutants survive at the top, all in the ``armed`` flag of the
+APB bridge's core side. After a clear by either reset, that flag keeps the
+core side from starting a request that was raised before the clear. The table
+lists them as the mutant report names them.
+
+======  =======  ==================================================  ============================================
+Number  Draw     Change                                              Effect
+======  =======  ==================================================  ============================================
+4       all      armed inverted in the logic of ``armed <= 1'b1``    armed toggles while the request is high, so
+                                                                     it sets one cycle after the clear ends
+91      control  armed stuck at 1                                    a request still high when the clear ends
+                                                                     starts at once
+110     control  request_core inverted as the condition that         the first request after every clear starts
+                 sets armed                                          one core cycle later, and a request still
+                                                                     high when the clear ends starts
+======  =======  ==================================================  ============================================
+
+Mutants 4 and 91 differ from the design only when the core side leaves its
+clear while a request raised before it is still high, and so does mutant 110
+apart from its delay. No input sequence with resets of the specified length
+reaches that state. When the core reset clears the core side, the management
+side sees the synchronised core reset within two management edges and drops its
+request at the next one, less than 17 ns after core_rst_n falls, and the
+request is low at the core side two core edges later. The clear lasts at least
+as long as core_rst_n plus two core edges, and core_rst_n lasts at least 40 ns
+(Harborage-MIE Interface, section 14). The Harborage-MIE Specification, section
+8.3, derives 20 ns as the shortest core reset that the management side is sure
+to see and answer by dropping its request. When the management reset clears the
+core side, the management side drops its request one management edge after its
+own synchronised reset falls. It raises no new request until one management
+edge after that reset ends, while the core side leaves its clear two core edges
+(at most 1.9 ns) after it ends. So the request is low whenever the clear ends,
+from any state and at any phase of the clocks. r7_apb_resets already asserts
+each reset alone and both together for 40 ns at every core-cycle offset of an
+access, and after each core reset it checks that the interrupted write left no
+effect.
+
+A scratch copy of the bench showed the state that the mutants need. A core
+reset of 1.7 to 4.0 ns was applied during a SWEEP_INTERVAL write. With the
+design and with each mutant, the access ended with PSLVERR. The design's
+register then read 0, and each mutant's read the written value, because the
+mutant ran the write after the reset. Such a pulse is far below the minimum,
+so the bench does not apply it.
+
+Mutant 110 also starts the first access after every clear one core cycle later,
+and a legal sequence shows this at the ports. In the scratch probes, the first
+register read after each of 300 resets of either domain or both, 40 to 60 ns
+long, took 6 mgmt_clk cycles from its setup phase 293 times and 7 cycles 7
+times with the design. With the mutant it took 6, 7 and 8 cycles (90, 208 and 2
+times). Every later read took 6 cycles with both. The Harborage-MIE Interface,
+section 12, bounds a register access at 9 cycles and gives no exact count,
+which the asynchronous clocks would not allow. So the bench cannot fail the
+mutant without a rule that the documents do not give, and the mutant stays a
+survivor.
+
+The same probes printed the length of every access in r7_apb_resets (seed 3).
+The read of KEY_INDEX that the run sets up in the cycle in which mgmt_rst_n
+rises completed without PSLVERR after each of the 172 management resets, alone
+or with the core reset, but took 9 cycles from its setup phase 152 times and 10
+cycles 20 times, against the bound of 9. The bench holds every access to 20
+cycles and does not check the 9-cycle bound of plain registers.
 
 Two branches are not covered: ``mie_regs`` withdrawing a map or key request
 that a management reset drops while the core side is still busy, and the
@@ -74,6 +175,6 @@ sweep closed each of them with chunk result incomplete. In r3_aligned_buffers
 an expected chunk MAC, or a map write check ahead of a chunk's first write
 line, puts an operation two cycles behind the one that opened its slot, and
 each chunk must complete with its chunk MAC. The duplicate write line has
-cases in r5_status_codes and r6_abandoned_chunks, and the line hold is
-exercised by r1_coarse_reads, where the RTL asserts that no line meets a full
-queue.
+cases in r5_status_codes and r6_abandoned_chunks, where the order of its two
+results is checked (section 4), and the line hold is exercised by
+r1_coarse_reads, where the RTL asserts that no line meets a full queue.
