@@ -154,6 +154,11 @@ The commands were ``make scan-shift``, ``make vt-share``, ``make
 utilization`` and ``make clock-report`` with the variables of section 1 set
 to the bad copies.
 
+``make pin-order-check``, given a scratch copy of the routed DEF of run r12 as
+the final's with the pins of wrd_data[0] and rdd_data[0] swapped, failed with
+both ports reported at each other's place on the south edge (36.444 and
+36.732 um), where the unchanged copy passed with 1,139 rows identical.
+
 4 Not checked
 =============
 

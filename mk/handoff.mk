@@ -1,0 +1,167 @@
+# ============================================================================
+# handoff.mk  Views of a routed top for chip integration
+# ============================================================================
+
+# The revision, its routed build folder and its sign-off run. The final is
+# built from its patch into a folder of its own with the base's file names.
+REVISION         ?= base
+REVISION_BUILD   ?= $(if $(filter final,$(REVISION)),$(BUILD)/mie_final,$(MIE))
+REVISION_SIGNOFF ?= $(if $(filter final,$(REVISION)),$(BUILD)/signoff/mie_final,$(BUILD)/signoff/mie)
+
+HANDOFF          := $(BUILD)/handoff/$(REVISION)
+HANDOFF_CORNERS  := ss tt ff
+HANDOFF_MODES    := func shift
+HANDOFF_FLOW     := $(MIE_FLOW)
+
+# OpenROAD's extraction of the final DEF gives the sign-off's own parasitics
+# line for line; the layout tool's extraction of the same layout reads about
+# 8% more wire capacitance.
+EXTRACT           = openroad -exit -no_splash -threads $(THREADS)
+PIN_ORDER         = openroad -exit -no_splash -threads $(THREADS) scripts/pin_order.tcl
+
+.PHONY: handoff handoff-base handoff-final pin-order pin-order-check
+
+# ============================================================================
+# Stamps of the layout's files
+# ============================================================================
+
+# As the flow's content stamps, but a missing file fails here instead of
+# starting the layout stage that writes it.
+handoff_stamp     = $(patsubst %,$(BUILD)/handoff/stamps/%.sha256,$(1))
+
+$(BUILD)/handoff/stamps/%.sha256: FORCE
+	@test -f $* || { echo "handoff: $* is missing"; exit 1; }
+	@mkdir -p $(@D)
+	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+
+.PRECIOUS: $(BUILD)/handoff/stamps/%.sha256
+
+HANDOFF_ROUTED   := $(call handoff_stamp,$(REVISION_BUILD)/route.odb $(GFMUL_VIEWS))
+HANDOFF_DEF      := $(call handoff_stamp,$(REVISION_BUILD)/final/mie.def $(GFMUL_VIEWS))
+
+# ============================================================================
+# Layout, netlists and pins
+# ============================================================================
+
+$(HANDOFF)/mie.gds: $(call handoff_stamp,$(REVISION_BUILD)/final/mie.gds)
+	@mkdir -p $(@D)
+	cp $(REVISION_BUILD)/final/mie.gds $@
+
+# The top's netlist holds the partition as a module of its own.
+$(HANDOFF)/mie.v: $(call handoff_stamp,$(REVISION_BUILD)/final/mie.v)
+	@mkdir -p $(@D)
+	cp $(REVISION_BUILD)/final/mie.v $@
+
+$(HANDOFF)/mie_gfmul.v: $(call handoff_stamp,$(GFMUL)/final/mie_gfmul.v)
+	@mkdir -p $(@D)
+	cp $(GFMUL)/final/mie_gfmul.v $@
+
+$(HANDOFF)/pin_order.csv: $(HANDOFF_DEF) $(call stamp,scripts/pin_order.tcl)
+	@mkdir -p $(@D)/work
+	DEF=$(REVISION_BUILD)/final/mie.def BLOCK_LEF=$(GFMUL)/views/mie_gfmul.lef TABLE=$@ \
+	    $(PIN_ORDER) > $(@D)/work/pin_order.log 2>&1 || { tail -20 $(@D)/work/pin_order.log; exit 1; }
+
+# ============================================================================
+# Parasitics, timing views and abstract
+# ============================================================================
+
+# Each corner in a session of its own, as the partition's views
+HANDOFF_SPEFS    := $(HANDOFF_CORNERS:%=$(HANDOFF)/mie_%.spef)
+HANDOFF_LIBS     := $(HANDOFF_CORNERS:%=$(HANDOFF)/mie_%.lib)
+
+$(HANDOFF_SPEFS): $(HANDOFF)/mie_%.spef: $(HANDOFF_DEF) $(call stamp,$(HANDOFF_FLOW) flow/handoff/parasitics.tcl)
+	@mkdir -p $(@D)/work
+	CORNERS=$$(echo $* | tr a-z A-Z) REVISION_BUILD=$(REVISION_BUILD) HANDOFF=$(HANDOFF) \
+	    $(EXTRACT) flow/handoff/parasitics.tcl > $(@D)/work/parasitics_$*.log 2>&1 \
+	    || { tail -30 $(@D)/work/parasitics_$*.log; exit 1; }
+
+# The views come from constraints without the port drivers, which the chip
+# supplies.
+$(HANDOFF)/work/view.sdc: $(call stamp,$(MIE_SDC))
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $(MIE_SDC) > $@
+
+$(HANDOFF_LIBS): $(HANDOFF)/mie_%.lib: $(HANDOFF)/mie_%.spef $(HANDOFF)/work/view.sdc $(HANDOFF_ROUTED) \
+        $(call stamp,$(HANDOFF_FLOW) flow/handoff/views.tcl)
+	CORNERS=$$(echo $* | tr a-z A-Z) REVISION_BUILD=$(REVISION_BUILD) HANDOFF=$(HANDOFF) \
+	    $(LAYOUT) flow/handoff/views.tcl > $(@D)/work/views_$*.log 2>&1 \
+	    || { tail -30 $(@D)/work/views_$*.log; exit 1; }
+
+$(HANDOFF)/mie.lef: $(HANDOFF)/mie_ss.lib
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+# Each mode as read on the routed layout at SS, with the register that its
+# port delays refer to written out
+HANDOFF_SDCS     := $(HANDOFF_MODES:%=$(HANDOFF)/mie_%.sdc)
+
+$(HANDOFF_SDCS): $(HANDOFF)/mie_%.sdc: $(HANDOFF)/mie_ss.spef $(HANDOFF_ROUTED) \
+        $(call stamp,constraints/mie_%.sdc $(HANDOFF_FLOW) flow/handoff/constraints.tcl)
+	MODE=$* REVISION_BUILD=$(REVISION_BUILD) HANDOFF=$(HANDOFF) \
+	    $(LAYOUT) flow/handoff/constraints.tcl > $(@D)/work/constraints_$*.log 2>&1 \
+	    || { tail -30 $(@D)/work/constraints_$*.log; exit 1; }
+
+# ============================================================================
+# Sign-off reports
+# ============================================================================
+
+# The report, timing and drop of the revision's sign-off run, which must
+# have judged the DEF and GDS that are handed over.
+$(HANDOFF)/signoff/report.json: $(call handoff_stamp,$(REVISION_SIGNOFF)/report.json $(REVISION_BUILD)/final/mie.def \
+        $(REVISION_BUILD)/final/mie.gds)
+	@for folder in timing ir; do \
+	    test -d $(REVISION_SIGNOFF)/$$folder || { echo "handoff: $(REVISION_SIGNOFF)/$$folder is missing"; exit 1; }; \
+	done
+	@for file in $(REVISION_BUILD)/final/mie.def $(REVISION_BUILD)/final/mie.gds; do \
+	    grep -q "$$(sha256sum < $$file | cut -d ' ' -f 1)" $(REVISION_SIGNOFF)/report.json \
+	        || { echo "handoff: $(REVISION_SIGNOFF) did not judge $$file as it is now"; exit 1; }; \
+	done
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(REVISION_SIGNOFF)/timing $(REVISION_SIGNOFF)/ir $(@D)/
+	cp $(REVISION_SIGNOFF)/report.json $@
+	@sed -n -E 's/^ *"verdict": *"([A-Z]+)".*/handoff: sign-off verdict \1/p' $@
+
+# ============================================================================
+# Revisions
+# ============================================================================
+
+HANDOFF_FILES    := mie.gds mie.lef $(HANDOFF_LIBS:$(HANDOFF)/%=%) mie.v mie_gfmul.v \
+                    $(HANDOFF_SPEFS:$(HANDOFF)/%=%) $(HANDOFF_SDCS:$(HANDOFF)/%=%) pin_order.csv signoff/report.json
+
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+	cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) > SHA256SUMS
+	@echo "handoff: $(REVISION) from $(REVISION_BUILD) in $(HANDOFF)"
+
+handoff-base:
+	$(MAKE) --no-print-directory handoff REVISION=base
+
+# The final keeps the base's pins, so its hand-off waits on their comparison.
+handoff-final: pin-order-check
+	$(MAKE) --no-print-directory handoff REVISION=final
+
+# ============================================================================
+# Pin order
+# ============================================================================
+
+# The committed table of the base, from its routed DEF
+pin-order: scripts/pin_order.tcl
+	@test -f $(MIE)/final/mie.def || { echo "pin-order: $(MIE)/final/mie.def is missing"; exit 1; }
+	@mkdir -p $(BUILD)/handoff/base/work
+	DEF=$(MIE)/final/mie.def BLOCK_LEF=$(GFMUL)/views/mie_gfmul.lef TABLE=doc/pin_order.csv \
+	    $(PIN_ORDER) > $(BUILD)/handoff/base/work/pin_order_doc.log 2>&1 \
+	    || { tail -20 $(BUILD)/handoff/base/work/pin_order_doc.log; exit 1; }
+
+# The final's table, from its own routed DEF, against the base's
+FINAL_DEF        := $(BUILD)/mie_final/final/mie.def
+FINAL_PIN_ORDER  := $(BUILD)/handoff/final/pin_order.csv
+
+pin-order-check: scripts/pin_order.tcl scripts/compare_pin_order.tcl
+	@test -f $(FINAL_DEF) || { echo "pin-order-check: $(FINAL_DEF) is missing, the final is not routed"; exit 1; }
+	@mkdir -p $(dir $(FINAL_PIN_ORDER))work
+	DEF=$(FINAL_DEF) BLOCK_LEF=$(GFMUL)/views/mie_gfmul.lef TABLE=$(FINAL_PIN_ORDER) \
+	    $(PIN_ORDER) > $(dir $(FINAL_PIN_ORDER))work/pin_order.log 2>&1 \
+	    || { tail -20 $(dir $(FINAL_PIN_ORDER))work/pin_order.log; exit 1; }
+	tclsh scripts/compare_pin_order.tcl doc/pin_order.csv $(FINAL_PIN_ORDER)
