@@ -1,0 +1,479 @@
+===================================
+Harborage-MIE Integration Notes
+===================================
+
+1 Design
+========
+
+Harborage-MIE is the memory-integrity MAC engine of one HBM3 pseudo-channel.
+The chip places one instance of the module ``mie`` for each of its 128
+pseudo-channels, 128 copies in all, and every copy is the same hard block. The
+block holds the top level with its 15 SRAM macros and four copies of the
+hardened multiplier ``mie_gfmul``. Its function, ports and registers are
+specified in the Harborage-MIE Interface and its design in the Harborage-MIE
+Specification.
+
+Two revisions are delivered. The final revision adds live key rotation and
+keeps the base's outline, pins, macro positions and power grid, so a chip
+laid out with the base takes the final without change. Its hand-off is built
+only when its pin order table equals the base's (section 7.1). Values in this
+document apply to both revisions unless stated.
+
+Figures marked [figure from the closing run] are measured on the frozen
+outline and are filled in from the closing sign-off run.
+
+2 Outline
+=========
+
+2.1 Block
+---------
+
+The block is a rectangle with its origin at the lower left corner. The table
+gives its outline and layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Value
+   * - Outline
+     - 261.36 x 130.68 um (34,155 um²), die and core alike
+   * - Site grid
+     - 4,840 asap7sc7p5t sites by 484 rows
+   * - Signal layers
+     - M1 to M7
+   * - Supply layers
+     - M1 and M2 rails, M5 straps, M6 and M7 straps over the SRAMs, M8 and M9
+       mesh
+   * - Supply pins
+     - M9 straps (section 3)
+   * - Signal pins
+     - M5 on the south and north edges, M4 on the west and east edges
+
+The abstract obstructs every layer up to M9 over the whole block, so the chip
+routes no signal across it. Edges in this document are those of the block
+placed without rotation (R0).
+
+2.2 Monitor keep-out
+--------------------
+
+The chip's process and voltage monitor lands inside the block. It belongs to
+the chip's monitor grid, which the chip places over the HBM PHY shadow, and
+the chip owns its placement and connections. The block keeps the area free.
+The monitor is a 14 um square with a 2 um halo, centred at 60% of the width
+and 25% of the height. The table gives the coordinates in the block's frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Area
+     - Lower left (um)
+     - Upper right (um)
+   * - Monitor
+     - (149.816, 25.670)
+     - (163.816, 39.670)
+   * - Keep-out, monitor and halo
+     - (147.816, 23.670)
+     - (165.816, 41.670)
+
+The keep-out holds no cell of the block, and the rows stop at its edges. M1,
+M2 and M3 are blocked over the whole 18 um square. The block's signal wires
+on M4 to M7 and its M5, M8 and M9 supply straps pass over it.
+
+3 Supply
+========
+
+The block has one supply, VDD, and one ground, VSS. Its supply pins are the
+vertical M9 straps, which run the full height of the block. The table gives
+their pattern. The pin order table lists every strap (section 5.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 20 30
+
+   * - Net
+     - Layer
+     - Width (um)
+     - Pitch (um)
+     - First strap centre x (um)
+   * - VSS
+     - M9
+     - 1.6
+     - 10.8
+     - 5.4
+   * - VDD
+     - M9
+     - 1.6
+     - 10.8
+     - 10.8
+
+The chip must land its supply on every M9 strap along the strap's length from
+the layers above. A feed at the strap ends alone does not serve, because an
+M9 strap fed only at its two ends drops [figure from the closing run] at
+mid-height, more than the block's whole share. The block's sign-off takes the
+supply at its M9 straps as ideal, so the chip's drop up to the straps is the
+chip's own budget and comes on top of the block's.
+
+The static drop inside the block is at most 3% of the supply on each rail,
+shared between the levels because their drops add (Harborage-MIE
+Specification, section 11). The table gives the shares at the 0.70 V of the
+analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 26 26
+
+   * - Level
+     - Share
+     - Budget
+     - VDD drop
+     - VSS drop
+   * - ``mie`` (top)
+     - 2.5%
+     - 17.5 mV
+     - [figure from the closing run]
+     - [figure from the closing run]
+   * - ``mie_gfmul``
+     - 0.5%
+     - 3.5 mV
+     - [figure from the closing run]
+     - [figure from the closing run]
+   * - Block
+     - 3.0%
+     - 21.0 mV
+     - [figure from the closing run]
+     - [figure from the closing run]
+
+The block draws [figure from the closing run] mW in the sustained workload
+run, of which 35 mW is the power that the 15 SRAMs add to their Liberty
+views. The drop and power figures rest on the SRAM powers of section 8 and
+are estimates.
+
+4 Clocks and resets
+===================
+
+4.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other. The table lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 18 42
+
+   * - Clock
+     - Function
+     - Shift
+     - Use
+   * - core_clk
+     - 0.943 ns (1.0604 GHz)
+     - 10 ns
+     - Everything except the APB bridge's management side
+   * - mgmt_clk
+     - 5.0 ns (200 MHz)
+     - 10 ns
+     - APB3 and the bridge's management side
+
+The block was signed off with 28 ps of setup and 8 ps of hold uncertainty on
+both clocks, which must cover the jitter of the clocks that the chip
+delivers. Each clock enters on the east edge and drives its own tree inside
+the block. The insertion delay of core_clk at the registers is
+[figure from the closing run] at SS and [figure from the closing run] at FF,
+and the timing views carry it as the clock ports' tree arcs.
+
+4.2 Resets
+----------
+
+Both resets are active low and asserted asynchronously. Each is released
+inside the block through a reset synchroniser in its own domain. The table
+gives their requirements (Harborage-MIE Interface, section 14).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 20 44
+
+   * - Port
+     - Domain
+     - Minimum low
+     - Effect
+   * - core_rst_n
+     - core_clk
+     - 40 ns
+     - Clears the engine and its registers, keeps the map and position powers
+   * - mgmt_rst_n
+     - mgmt_clk
+     - 40 ns
+     - Clears the APB bridge on both sides, the engine runs on
+
+Both clocks must run for the whole reset pulse, because the functional
+flip-flops are reset synchronously. The 40 ns are eight mgmt_clk cycles and
+cover the synchronisers and the APB handshake that either reset clears
+(Harborage-MIE Specification, section 8.3). Every ready output is 0 from the
+moment its domain's reset asserts. The constraints bound each reset port's
+wire to its synchroniser to 0.943 ns. With test_mode at 1 the synchronisers
+are bypassed and the reset ports drive the flip-flops directly (section 6).
+
+4.3 Enable sequence
+-------------------
+
+After power-up software brings the block up in this order (Harborage-MIE
+Interface, section 17):
+
+1. Hold core_rst_n and mgmt_rst_n low for at least 40 ns and release them.
+2. Read ID, which is 0x4D49_4501 for the base and 0x4D49_4502 for the final.
+3. Write MAP_BASE and MAP_DEFAULT.
+4. For every chunk of the window, write MAP_INDEX and then MAP_CLASS.
+5. Load the position powers of each key slot in use.
+6. Load the word powers and write KEY_CTRL.
+7. Write SWEEP_AGE and then SWEEP_INTERVAL.
+8. With the memory controller and the AES engine idle, set CTRL.ENABLE and
+   wait until STATUS.ENABLED reads 1.
+
+In the final revision KEY_CTRL holds a state for each key slot, and step 6
+activates a slot after its powers are loaded (Harborage-MIE Interface,
+section 16). Until step 8 the block takes and discards every beat, pad and
+expected MAC (Harborage-MIE Interface, section 13). The first beat after
+STATUS.ENABLED reads 1 is taken as the first beat of a line, so all streams
+must start together on a line boundary. An APB access whose setup phase
+starts within three mgmt_clk cycles after core_rst_n rises may end with
+PSLVERR and no effect, and software then repeats it. After a core reset alone
+the map and position powers are kept, so steps 4 and 5 are skipped unless an
+APB write that the reset interrupted is to be repeated.
+
+5 Ports
+=======
+
+5.1 Edges and pin order
+-----------------------
+
+The ports are grouped by edge along the data flow, which runs from south to
+north. The table gives each edge's ports and pin count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 12 28
+
+   * - Edge
+     - Ports
+     - Pins
+     - Stretch
+   * - South
+     - wrd\_, rdd\_
+     - 601
+     - Controls and addresses at the west end, data words under the lanes
+   * - West
+     - pad\_
+     - 108
+     - 1 to 31 um from the south edge
+   * - North
+     - mac\_, vfy\_, exp\_
+     - 264
+     - Within 50 um of the middle
+   * - East
+     - scan_in, scan_out, scan_en, test_mode, clocks, resets, apb\_
+     - 119
+     - 2 to 86 um from the south edge
+
+Each signal pin is a 0.024 x 0.3 um shape that reaches 0.3 um in from its
+edge. The exact place of every pin is given by the pin order table, which
+lists each port with its direction, edge, position along the edge (the pin's
+centre in um, x on the south and north edges and y on the west and east
+edges) and layer, and each supply strap with its centre x. The table is
+generated from the routed layout of each revision and delivered with the
+views (section 7.1).
+
+5.2 Budgets, drivers and loads
+------------------------------
+
+Every input and output of the interfaces below is registered at the boundary
+except mac_ready and vfy_ready, which drive the result registers' load
+enables directly within 0.445 ns. The
+table gives each interface's external delay in the functional mode, which
+applies to inputs and outputs alike (Harborage-MIE Specification, section
+8.1). The minimum external delay is 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 16 22 22
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+   * - wrd\_, rdd\_
+     - South
+     - core_clk
+     - 0.38
+     - 0.38
+   * - pad\_
+     - West
+     - core_clk
+     - 0.33
+     - 0.33
+   * - exp\_
+     - North
+     - core_clk
+     - 0.42
+     - 0.42
+   * - mac\_, vfy\_
+     - North
+     - core_clk
+     - 0.47
+     - 0.47
+   * - apb\_
+     - East
+     - mgmt_clk
+     - 2.0
+     - 2.0
+   * - scan_in, scan_out [14:0]
+     - East
+     - core_clk
+     - 0.283
+     - 0.283
+   * - scan_in, scan_out [15]
+     - East
+     - mgmt_clk
+     - 1.5
+     - 1.5
+
+An input delay is the time that the chip's path takes after the clock edge,
+and an output delay the time that the chip's path needs before the next one.
+Both are counted from the mean clock arrival at the block's registers, so the
+budgets follow the block's clock tree. A chip register at these ports that is
+clocked earlier or later than that arrival takes the difference from the
+chip's part of the budget. In shift every port has 30% of the 10 ns
+period each way. Every input is driven by a BUFx2_ASAP7_75t_L, and every
+output drives 4 fF. The chip must drive each input at least as strongly and
+load each output with no more, wire included. scan_en and test_mode are held
+at 0 in function.
+
+6 Scan
+======
+
+The block has full scan in 16 chains, and chain k shifts from scan_in[k] to
+scan_out[k]. In shift scan_en and test_mode are 1, both resets are held at 1,
+and both clocks run at 10 ns (100 MHz). The table gives the chains
+(Scan shift, Vt share, utilization and clocks, section 2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Length
+   * - 0 to 14
+     - core_clk
+     - 501 to 502 scan flip-flops each, within 10% of each other
+   * - 15
+     - mgmt_clk
+     - 87 scan flip-flops
+
+The chains hold 7,615 scan flip-flops. Each copy of ``mie_gfmul`` carries one
+chain of 385 flip-flops, which is a segment of one core chain. No chain
+crosses between the clocks, so the two clocks need no phase relation in
+shift. The scan flip-flop has only an inverted output, so a chain inverts its
+data once for every flip-flop and inverter on its path. The polarity of each
+chain is [figure from the closing run]. Only the shift mode is constrained and
+signed off among the test modes, and the capture cycle is neither timed nor
+simulated. The chain lengths above were counted before the layout moved to
+the frozen outline, where the chains are stitched again by location.
+
+7 Views
+=======
+
+7.1 Files
+---------
+
+``make handoff-base`` and ``make handoff-final`` write each revision's views
+from its routed layout and collect its sign-off reports. A view is written
+again only when the content of one of its inputs changes, and the target
+fails when an input is missing or when the sign-off run did not judge the DEF
+and GDS that are handed over. ``make handoff-final`` first compares the final's
+pin order table with the base's and stops on any difference. The table lists
+the files of a revision's hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - ``mie.gds``
+     - Layout of the block with the partition's layout merged in
+   * - ``mie.lef``
+     - Abstract with the outline, pins and an obstruction over every layer
+       in use
+   * - ``mie_ss.lib``, ``mie_tt.lib``, ``mie_ff.lib``
+     - Timing views of the block, one for each corner
+   * - ``mie.v``, ``mie_gfmul.v``
+     - Final netlists of the top and of the partition, without taps and fill
+   * - ``mie_ss.spef``, ``mie_tt.spef``, ``mie_ff.spef``
+     - Parasitics of the top, one for each corner
+   * - ``mie_func.sdc``, ``mie_shift.sdc``
+     - Constraints of the functional and shift modes
+   * - ``pin_order.csv``
+     - Pin order table
+   * - ``signoff/``
+     - Sign-off report, timing reports of both modes at each corner, static
+       drop of both rails
+   * - ``SHA256SUMS``
+     - SHA-256 of every file above
+
+Each timing view is written in a session of its own corner from the routed
+layout, with the functional constraints less the port drivers, which the chip
+supplies. The parasitics are extracted from the final DEF with the kit's
+extraction rules, which hold a single process corner, so the three files carry
+the same wires and equal the parasitics that the sign-off run extracts from
+that DEF. The constraints of each mode are written as the block reads them on
+its routed layout at SS, with the register that the port delays refer to
+named, so they need no script of the block's flow.
+
+7.2 Corners
+-----------
+
+The views are delivered at three corners. The table gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Corner
+     - Supply
+     - Temperature
+     - Signed off for
+   * - SS
+     - 0.63 V
+     - 100 °C
+     - Setup with 5% on-chip variation, and hold
+   * - TT
+     - 0.70 V
+     - 25 °C
+     - Reported, and the static drop and power
+   * - FF
+     - 0.77 V
+     - 0 °C
+     - Hold
+
+8 Estimates
+===========
+
+The SRAM macros have Liberty views at the typical corner only. Their cell
+delays carry 10% of derate at every corner (0.90 early, 1.10 late), so every
+timing figure and every arc of the timing views that passes through an SRAM
+is an estimate. Each SRAM's power is its Liberty power plus 3 mW (256x64),
+2.5 mW (256x34) or 2 mW (128x64 and the register files), which makes the
+block's power and static drop estimates too. The SRAMs are empty cells in the
+GDS, because the kit holds no layout for them.
+
+The timing views leave out the path exceptions of the constraints that name
+their endpoints, such as the bound on the reset ports, so the arcs of the
+reset ports are tighter than the block's own constraints.
+
+9 Open items
+============
+
+[Open items of the hand-off, from the closing run.]
