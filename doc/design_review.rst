@@ -104,7 +104,8 @@ table.
      - serious
      - exp_key_id is in the base pins. Key slots are active, draining or
        retired, and powers are written only while retired.
-     - Final revision testbench (planned)
+     - test=f3_key_clash and test=f1_retire_race of the final revision
+       (planned)
    * - R11
      - Five blocks with two chains each take 10 of the 15 core chains at about
        193 flip-flops, which leaves 600 or more on each of the other five.
@@ -172,10 +173,10 @@ table.
    * - S4
      - Retiring a key slot at once fails every chunk still open under it.
      - serious
-     - Rule in the specification for the final revision, not built yet. A
-       draining slot serves its open contexts, opens none and retires when its
-       drain count is zero.
-     - Final revision testbench (planned)
+     - Rule in the specification for the final revision. A draining slot
+       serves its open contexts, opens none and retires when its drain counts
+       are zero (section 2 refines the rule).
+     - test=f4_rotation of the final revision (planned)
    * - S5
      - SRAM clock pins 50 ps later than the flip-flops that drive them raise
        the hold requirement at the 1,097 SRAM inputs to 108 ps.
@@ -219,3 +220,125 @@ table.
        core_rst_n falls may complete normally, with its effect cleared by the
        reset. Later accesses end with PSLVERR until the core is out of reset.
      - test=r7_apb_resets (reset at every core-cycle offset of one access)
+
+2 Final revision
+================
+
+The final revision's changes to the plan, live key rotation in section 14 of
+the Harborage-MIE Specification and section 16 of the Harborage-MIE Interface,
+were reviewed in the same way before its RTL was written, with the base's
+pipeline cycles for three lanes. The review gave F1 to F11, which the table
+lists as the first table does. The fixes are in both documents and in the
+reference model's final mode. The bench cases are runs of the final revision's
+testbench, which is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A draining slot whose count reached zero retired on the edge on which a
+       coarse line of it started. Stage B refused opens only for a draining
+       slot, so the line, hashed with the old word powers, opened a context on
+       the retired slot after a position-power write had been accepted, and
+       its chunk later reported ok with a MAC that no read can verify.
+     - serious
+     - A line is counted from the cycle in which it starts, and a slot
+       retires only after a cycle with no start or admission of its lines and
+       MACs. Stage B opens a context only for an opener, a line or MAC whose
+       slot was active when it was accepted.
+     - test=f1_retire_race (planned)
+   * - F2
+     - With SWEEP_INTERVAL at its reset value of 0, a read context left open
+       by a pad mismatch never closes, so its slot drains for ever and refuses
+       every power write. With both slots draining no slot can be activated
+       again before a core reset.
+     - serious
+     - A drain is refused with PSLVERR while SWEEP_INTERVAL is 0, and
+       SWEEP_INTERVAL cannot be set to 0 during a drain. The bound on a drain
+       is stated.
+     - test=f2_drain_sweep (planned)
+   * - F3
+     - An expected chunk MAC under key 1 that met a stale key-0 read context
+       of its chunk got status key and left the context unchanged, and so did
+       all 64 lines under key 1, until the sweep closed the stale context.
+     - serious
+     - An operation whose slot was active at acceptance closes a context of
+       the other key slot with chunk result incomplete and opens the context
+       again with itself.
+     - test=f3_key_clash (planned)
+   * - F4
+     - Nothing asked the memory controller to keep a chunk's key_id, so a key
+       switch in mid-chunk left memory without a chunk MAC and orphan contexts
+       behind, and the base's key change stops the engine.
+     - serious
+     - The interface states the controller's rule, the outcome of a switch in
+       mid-chunk and a rotation sequence.
+     - test=f4_rotation (planned)
+   * - F5
+     - A drain that landed while a new chunk's first line waited for its pad
+       refused that line's open in stage B, and so every line of the chunk.
+     - serious
+     - The key class comes from the slot's state when the first beat is
+       accepted, and a slot does not retire while such a beat waits in the
+       skid buffer.
+     - test=f1_retire_race (planned)
+   * - F6
+     - The key select in front of the lanes had no timing budget. Selecting
+       the key ahead of the phase mux puts the arbitration on a longer path
+       into the lanes' in_b pins, estimated 30 to 80 ps short at SS.
+     - serious
+     - The phase select is taken from flip-flops in both sets and the key
+       select comes last. The specification states the budget, the 613 ps that
+       the partition's port budget leaves to the top.
+     - Timing of the final's synthesis, and final flat timing through the
+       lanes' in_b pins at SS (planned with the final's layout).
+       test=workload with lines of both key slots (planned)
+   * - F7
+     - Base rules that the final replaces were left beside it: the check
+       against KEY_CTRL.ACTIVE in interface sections 7 to 10, the register and
+       software rules of sections 12, 15 and 17, and the specification's rule
+       that no line with status key is hashed.
+     - minor
+     - Interface section 16.7 lists each replaced rule with the final's, and
+       specification section 14.2 limits the hashing rule to refused lines.
+     - test=f11_key_commands (planned)
+   * - F8
+     - The groups and order of the new key results were unspecified, and the
+       base's pair entry reports duplicate for its line result.
+     - minor
+     - Interface section 16.4 gives the groups and the order. The pair entry
+       carries key or duplicate for its line half.
+     - test=f3_key_clash (planned)
+   * - F9
+     - The drain count was under-defined: when a line starts to count,
+       whether refused items count, how many events meet in one cycle, and its
+       width, which at 9 bits wraps to zero with 512 contexts open.
+     - minor
+     - Specification section 14.4 lists every event with its point, leaves
+       refused items uncounted, applies a cycle's events together and sizes
+       the opener count at 10 bits. The model follows the same rules.
+     - test=f2_drain_sweep (planned), model self-test (``make model-test``)
+   * - F10
+     - Every line of a draining slot was counted while in flight, so a
+       controller that went on sending under the old key kept the count above
+       zero and the slot from retiring.
+     - minor
+     - Openers and members are counted apart. A line or MAC of a draining slot
+       that has no context open and no opener in flight is refused at once
+       and not counted.
+     - test=f1_retire_race (planned)
+   * - F11
+     - KEY_CTRL held both states with no write mask, so a drain write repeated
+       after a management reset, or a write on the edge of a retirement, ended
+       with PSLVERR.
+     - minor
+     - The state fields are commands that leave a slot already in or past the
+       asked state unchanged. A write is judged against the states before its
+       edge, and the retirement stands.
+     - test=f11_key_commands (planned)

@@ -846,43 +846,243 @@ requests meet on one address or resource.
 16 Final revision
 =================
 
-The final revision keeps every port. ID reads 0x4D49_4502. Each line selects the
-word and position powers of key slot key_id, and each key slot has a state of
-retired, active or draining. KEY_CTRL changes as the table shows, and resets to
-both slots retired.
+The final revision keeps every port and adds live key rotation. ID reads
+0x4D49_4502. Each key slot has its own word powers K^1 to K^8 and position
+powers P\ :sub:`0` to P\ :sub:`63`, and a line is hashed with the powers of the
+slot that its key_id selects. This section replaces the base rules that section
+16.7 lists, and every other rule of this document holds unchanged.
+
+16.1 Key slots
+--------------
+
+Each key slot is retired, active or draining. KEY_CTRL shows the states and
+takes a command per slot, as the table shows. It resets to both slots retired.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 70
+   :widths: 10 12 39 39
 
    * - Bits
      - Field
-     - Meaning
+     - Read
+     - Write
    * - [0]
      - ACTIVE
-     - Reads 0, writes ignored
+     - 0
+     - Ignored
    * - [5:4]
      - STATE0
-     - Slot 0 state (0 retired, 1 active, 2 draining)
+     - Slot 0 state: 0 retired, 1 active, 2 draining
+     - Command for slot 0
    * - [7:6]
      - STATE1
      - Slot 1 state, coded as STATE0
+     - Command for slot 1
 
-Software may write 1 into a retired slot's state to activate it, and 2 into an
-active slot's state to drain it. Any other change of a state field ends with
-PSLVERR. A draining slot becomes retired when no context is open on it and no
-line or expected MAC of it is in flight.
+The next table gives the effect of each command on a slot in each state.
 
-Each context records the key slot of the operation that opened it. A later
-line or expected chunk MAC of that chunk with another key_id gets status key
-and is not merged, and a write line also closes the write context with chunk
-result incomplete. A partial write closes an open context of its chunk whatever
-the context's key slot. A draining slot serves its open contexts and opens no new
-one, so a line or expected chunk MAC that would open a context on it, and a
-fine line of it, gets status key. Lines and expected MACs of a retired slot get
-status key and are not hashed. With TABLE = 0, KEY_INDEX.SLOT selects the
-word-power set. A KEY_DATA_HI write to a slot that is not retired ends with
-PSLVERR.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Command
+     - Retired
+     - Active
+     - Draining
+   * - 0
+     - Unchanged
+     - Unchanged
+     - Unchanged
+   * - 1 (activate)
+     - Becomes active
+     - Unchanged
+     - PSLVERR
+   * - 2 (drain)
+     - Unchanged
+     - Becomes draining, or PSLVERR while SWEEP_INTERVAL is 0
+     - Unchanged
+   * - 3
+     - PSLVERR
+     - PSLVERR
+     - PSLVERR
+
+A write that ends with PSLVERR changes neither slot. A write is judged against
+the states before it, and a slot that retires on the same core_clk edge is
+retired after it. A draining slot becomes retired when no context is open on
+it, no line of it that was accepted while it was active waits to start, and no
+line or expected chunk MAC of it is in flight. A write of 0 to SWEEP_INTERVAL
+while a slot is draining ends with PSLVERR and has no effect, so the sweep
+always runs during a drain.
+
+With TABLE = 0, KEY_INDEX.SLOT selects the set of word powers. A KEY_DATA_HI
+write to a slot that is not retired ends with PSLVERR and has no effect. A core
+reset clears both sets of word powers and retires both slots.
+
+16.2 Key of a line
+------------------
+
+A line is judged by the state of its key slot at the edge that transferred its
+first beat, and an expected chunk MAC by the state at the edge that
+transferred it. The table gives the outcome. Lines of every state consume their
+pad and, if they are fine reads, their expected line MAC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - State
+     - Outcome
+   * - Active
+     - As in the base. A coarse line or expected chunk MAC may open a context.
+   * - Draining
+     - Merged only into an open context of its chunk whose key slot is the
+       same. A fine line, a partial write, and a coarse line or expected chunk
+       MAC that finds no such context get status key, and no context is
+       opened.
+   * - Retired
+     - Status key, not hashed.
+
+A line or MAC that gets status key here is refused. A refused write line of a
+coarse chunk closes an open write context of its chunk with chunk result
+incomplete, whatever that context's key slot, as section 8 states.
+
+16.3 Contexts and key slots
+---------------------------
+
+Each context records the key slot of the operation that opened it. The table
+gives the outcome of a coarse line or expected chunk MAC of the context's chunk
+whose key slot differs from the context's, by the state of its own slot at
+acceptance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Operation
+     - Own slot active
+     - Own slot draining
+   * - Coarse write line
+     - Chunk result incomplete, and a new context of the chunk opens with the
+       line
+     - Line result key and chunk result incomplete, and the context closes
+   * - Coarse read line
+     - Chunk result incomplete, and a new context opens with the line
+     - Line result key, the context is unchanged
+   * - Expected chunk MAC
+     - Chunk result incomplete, and a new context opens with the MAC
+     - Chunk result key, the context is unchanged
+
+The memory controller keeps a coarse chunk's key_id from the chunk's first line
+to its chunk result. A chunk whose lines change key_id in the middle ends with
+chunk result incomplete. Its lines under the new key_id open a new context,
+which completes only when all 64 lines come again under that key_id, and which
+the sweep closes otherwise.
+
+16.4 Results
+------------
+
+Status code 2 (key) means that the line's or MAC's key slot was retired or
+draining where the rules of sections 16.2 and 16.3 need it active, or that the
+context of its chunk belongs to the other key slot. A line result key is in the
+line group for a fine line, a partial write, and a line whose slot was retired
+at acceptance. A chunk result key, and the line result key of a coarse line
+that clashes with an open context, are in the context group. The line result
+key of a coarse line of a draining slot that finds no context may be in either
+group. A write line that gives line result key and closes its chunk's context
+gives the two results in either order, as a partial write does.
+
+16.5 Rotation sequence
+----------------------
+
+Software moves from key slot a to key slot b as follows, with the sweep
+running (SWEEP_INTERVAL not 0).
+
+1. Load the word and position powers of slot b, which must be retired.
+2. Write the activate command for slot b.
+3. Have the memory controller use key_id b for every coarse chunk that starts
+   from now on, for every fine line and for every expected MAC of data written
+   from now on. Chunks already open keep key_id a until their chunk result.
+4. Have all data that was written under key_id a read and written again under
+   key_id b, since fine lines and new chunks of a draining slot are refused.
+5. Write the drain command for slot a.
+6. Wait until KEY_CTRL shows slot a retired.
+
+A draining slot retires at most (SWEEP_AGE + 1)·256·SWEEP_INTERVAL cycles, plus
+the waits of the sweep steps, after its last context opened, with a SWEEP_AGE of
+0 taken as 1. Its last context is opened by a line or MAC accepted before the
+drain command. After a core reset both slots are retired and the word powers
+are 0, so software loads the word powers of each slot in use again and
+activates it.
+
+16.6 Requests that meet
+-----------------------
+
+The table gives the final revision's outcomes where requests meet on a key
+slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A drain command while lines of the slot wait for their pads
+     - A line whose first beat was accepted while the slot was active may still
+       open a context, and the slot retires only after it.
+   * - A drain command while a chunk of the slot is open
+     - Lines and MACs of that chunk under its key_id are merged and the chunk
+       completes.
+   * - An activate command during traffic
+     - Each line or MAC accepted before the edge of the write is judged as
+       retired, and each one after it as active.
+   * - A KEY_CTRL write and a retirement on one edge
+     - The write is judged against the state before the edge, and the slot
+       retires.
+   * - A power write during traffic
+     - Accepted only for a retired slot, whose lines are refused and not
+       hashed, so no line sees a power change.
+   * - A reset during a rotation
+     - As section 14. A core reset retires both slots and drops every context.
+
+16.7 Base rules replaced
+------------------------
+
+The table lists the base rules that this section replaces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Section
+     - Base rule
+     - Final revision
+   * - 7
+     - An expected chunk MAC's key is checked against KEY_CTRL.ACTIVE
+     - Sections 16.2 and 16.3
+   * - 8, rule 2
+     - key_id differs from KEY_CTRL.ACTIVE
+     - The line is refused or a fine line of a draining slot (section 16.2)
+   * - 9
+     - Rows of the expected chunk MAC with key_id active and not active
+     - Sections 16.2 and 16.3
+   * - 10
+     - Code 2 means that key_id is not the active slot
+     - Section 16.4
+   * - 12
+     - KEY_CTRL holds ACTIVE, KEY_INDEX.SLOT is ignored with TABLE = 0, and the
+       PSLVERR list
+     - Section 16.1
+   * - 14
+     - A core reset clears the word powers
+     - Both sets are cleared and both slots retired (section 16.1)
+   * - 15
+     - Writes of KEY_CTRL and of powers during traffic
+     - Section 16.6
+   * - 17
+     - Bring-up step 6 writes KEY_CTRL with the active slot, and the key change
+       of the base
+     - Step 6 writes the activate command of each loaded slot, and keys change
+       by the rotation sequence of section 16.5
 
 17 Software sequences
 =====================

@@ -831,28 +831,159 @@ The final revision adds live key rotation, about 8% more logic ahead of the
 lanes. It is built as a patch on a copy of the frozen RTL and testbench and
 placed on the base's floorplan database with the same outline, pins, macro
 positions and power grid. ``mie_gfmul`` is unchanged. ID reads 0x4D49_4502.
+The behaviour at the ports and registers is given in the Harborage-MIE
+Interface, section 16.
 
-A second set of word powers is selected per line by key_id, and the position
-powers are read from that key slot. Each context records its key slot from the
-operation that opened it (wrd_key_id, rdd_key_id or exp_key_id), in the tag bit
-that the base already carries. A later line or expected chunk MAC of that chunk
-with another key_id gets status key and is not merged. A write line under
-another key has changed the chunk's memory, so it also closes the write context
-with chunk result incomplete, as a duplicate write line does. A partial write
-closes an open context of its chunk whatever the context's key slot.
+14.1 Key slots
+--------------
 
-Each key slot is retired, active or draining, in KEY_CTRL as the
-Harborage-MIE Interface, section 16, gives. Software activates a retired slot
-after loading its powers, and moves an active slot to draining to retire it. A
-drain counter per slot counts its open contexts and its lines and expected MACs
-in flight. It rises at line start and at admission of an expected chunk MAC,
-falls when the line or operation leaves the pipeline, rises when a context opens
-on the slot and falls when that context closes. A draining slot serves its open
-contexts and opens no new one. A line or expected chunk MAC that would open a
-context on it, and a fine line of it, gets status key. A draining slot becomes
-retired when its counter is zero. Lines and expected MACs of a retired slot get
-status key without being hashed, and power writes are accepted only for a
-retired slot. Open chunks therefore finish under their old key.
+Each of the two key slots has a set of word powers K^1 to K^8 in flip-flops
+and 64 position powers in the key-power SRAM at {slot, j}. A slot is retired,
+active or draining. Software loads a retired slot and activates it, and later
+drains it. A draining slot serves the contexts open on it and opens no new
+one. It becomes retired once nothing of it is open, in flight or waiting to
+start, and only a retired slot accepts power writes, so no line that uses a
+slot's powers ever sees them change.
+
+14.2 Key class of a line
+------------------------
+
+The skid buffer stores each beat with its slot's state at the edge that
+accepts it, and a line keeps the state stored with its first beat. An expected
+chunk MAC stores the state in its queue entry at admission. At line start, or
+when the MAC enters the context queue, the stored state gives one of three
+classes, as the table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Stored state
+     - Class
+     - Treatment
+   * - Active
+     - Opener
+     - Hashed, may open a context
+   * - Draining, slot serving
+     - Member
+     - Hashed, merges only into an open context of its chunk and slot. A fine
+       or partial line gets status key in the classification stage.
+   * - Draining, slot not serving, or retired
+     - Refused
+     - Status key at start, never presented to the lanes, not counted
+
+A draining slot is serving while its opener count (section 14.4) is not zero.
+A chunk whose first line was accepted before the drain therefore keeps its
+right to open however long the line waits for its pad, and stage B opens a
+context only for an opener, so no context can open on a slot that is retired
+or draining. A fine member line is hashed and its hash dropped, because its
+class is known only after phase 0 has been loaded; section 3's rule that a line
+with status key is kept from the lanes holds in the final for refused lines.
+
+14.3 Contexts
+-------------
+
+Each context records its key slot in tag bit 27, from the operation that
+opened it. A later line or expected chunk MAC of that chunk with another key
+slot clashes with the context. An opener closes the context with chunk result
+incomplete and opens it again with itself in the same operation, writing the
+tag with its own slot in stage B, so a stale context of the old key never
+blocks a chunk that was written again under the new key. A member gets status
+key. In the write direction it also closes the context with chunk result
+incomplete, as a duplicate write line does, because the chunk's memory has
+changed. That pair travels as one chunk-result queue entry whose line half
+carries key or duplicate. A partial write, and a write line refused at start,
+close an open context of their chunk whatever its key slot.
+
+14.4 Drain counters
+-------------------
+
+The unit ``u_drain`` (mie_drain) keeps two counters for each slot. The opener
+count holds the slot's open contexts and its openers in flight, and the member
+count holds its members in flight. Refused lines and expected MACs are not
+counted, so refused traffic never holds a slot. The table lists the events.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Event
+     - Point
+     - Opener count
+     - Member count
+   * - Line starts as an opener, or expected chunk MAC admitted as one
+     - Start, admission
+     - +1
+     -
+   * - Line starts as a member, or expected chunk MAC admitted as one
+     - Start, admission
+     -
+     - +1
+   * - Counted line leaves without a context operation
+     - Result stage
+     - −1 for an opener
+     - −1 for a member
+   * - Context operation of a counted line or MAC leaves
+     - Stage C
+     - −1 for an opener
+     - −1 for a member
+   * - Context opens
+     - Stage C
+     - +1 for the operation's slot
+     -
+   * - Context closes or completes
+     - Stage C
+     - −1 for the slot in its tag
+     -
+
+Up to four increments and five decrements can fall on one slot in one cycle.
+They are registered and applied together in the next cycle. The opener count
+is 10 bits, for 2 × 256 contexts and the few openers in flight, and the member
+count is 5 bits. A draining slot becomes retired at the edge that ends a cycle
+in which both counts, with the registered events applied, are zero, no beat
+of the slot accepted while it was active is in the skid buffer, and no line of
+the slot starts and no expected chunk MAC of it is admitted. A line is counted
+from the cycle in which it starts, so a retirement never overtakes it. The
+serving bit is registered, so a member that starts two cycles after the last
+opener left can still be counted. It is then refused in stage B, which only
+delays the retirement by the pipeline depth.
+
+14.5 Drain and the sweep
+------------------------
+
+Contexts of a draining slot end by completion or by the sweep. A drain is
+refused while SWEEP_INTERVAL is 0, and SWEEP_INTERVAL cannot be set to 0 while
+a slot is draining, so every drain ends. With age setting A and interval I a
+draining slot retires at most (A + 1)·256·I cycles, plus the waits of the sweep
+steps, after its last context opened. Its last context is opened by a line or
+MAC accepted before the drain, or by an opener that was waiting in the skid
+buffer for its pad.
+
+14.6 Key commands
+-----------------
+
+Each state field of KEY_CTRL is written as a command: 0 leaves the slot, 1
+activates a retired slot and 2 drains an active one. A command that finds the
+slot already in the asked state or past it changes nothing and is not an
+error, so software can repeat a write that a reset interrupted. Activating a
+draining slot and the code 3 are refused. A write is judged against the states
+before its edge, and a retirement on the same edge stands, which cannot
+conflict because a command changes only a retired or an active slot.
+
+14.7 Lane power select
+----------------------
+
+Each lane's power is selected by phase in both sets, from flip-flops, and then
+by the line's key slot. The slot of a starting line is that of the chosen
+stream's head beat, which is known only with the arbitration, so the slot
+select comes last: a 2:1 mux per power bit behind a select tree of 192 loads
+with three lanes. In the later phases the slot comes from the line descriptor
+register. The phase-0 inputs must still load at edge 1, because the chunk
+result has no cycle to spare (section 6). The powers must therefore reach the
+partition's in_b pins within the 613 ps that the partition's port budget
+leaves to the top, like the arbitrated words on in_a, which take the same
+arbitration through a select tree of their own. The budget is checked by the
+final's flat timing through the lanes' in_b pins.
 
 15 Reference model
 ==================
@@ -863,6 +994,7 @@ verify, the map classes, both directions' contexts with the slot fold, every
 status code, the sweep, enable and disable, malformed lines and the registers.
 Lines, pads, expected MACs and register accesses go in, and results come out in
 the order of their causes. The model also runs as the final revision, with a
-word-power set per key slot, key slot states and draining. It generates the known-answer vectors in
+word-power set per key slot, key slot states, the key class of each line and
+draining. It generates the known-answer vectors in
 tests/cases, which ``make cases`` regenerates and compares, and ``make
 model-test`` runs its self-test.

@@ -148,9 +148,9 @@ class Context:
 
 
 class Line:
-    __slots__ = ("addr", "words", "key_id", "partial", "malformed", "map_class", "fine")
+    __slots__ = ("addr", "words", "key_id", "partial", "malformed", "map_class", "fine", "key_state")
 
-    def __init__(self, addr, words, key_id, partial, malformed, map_class):
+    def __init__(self, addr, words, key_id, partial, malformed, map_class, key_state):
         self.addr = addr
         self.words = words
         self.key_id = key_id
@@ -158,6 +158,18 @@ class Line:
         self.malformed = malformed
         self.map_class = map_class
         self.fine = partial or map_class != COARSE
+        self.key_state = key_state
+
+
+class LineResult:
+    """A read line result in line order, waiting for its expected line MAC if it needs one."""
+    __slots__ = ("addr", "status", "mac", "needs_expected")
+
+    def __init__(self, addr, status, mac, needs_expected):
+        self.addr = addr
+        self.status = status
+        self.mac = mac
+        self.needs_expected = needs_expected
 
 
 # ----------------------------------------------------------------------------
@@ -172,6 +184,10 @@ class Engine:
     causes. The hardware may interleave results of different kind or address
     differently, so a comparison should be made per group (``result_group``).
     With ``final`` the engine is the final revision with key rotation.
+
+    A line starts when its pad is present: its key slot is judged and it is
+    hashed then, as in the pipeline. Read line results leave in line order,
+    and a fine read line's result waits for its expected line MAC.
     """
 
     def __init__(self, map_fill=None, final=False):
@@ -201,6 +217,7 @@ class Engine:
         self.lines = [deque(), deque()]
         self.pads = [deque(), deque()]
         self.expected_lines = deque()
+        self.read_results = deque()
         self.sweep_slot = 0
         self.epoch = 0
         self.sweep_count = 0
@@ -245,6 +262,9 @@ class Engine:
             self.key_data_hi = data
             return self.store_power()
         elif offset == REG_SWEEP_INTERVAL:
+            # The sweep ends every drain, so it cannot be stopped during one.
+            if self.final and (data & 0xFFFF) == 0 and DRAINING in self.key_state:
+                return True
             self.sweep_interval = data & 0xFFFF
             self.sweep_count = 0
         elif offset == REG_SWEEP_AGE:
@@ -300,25 +320,43 @@ class Engine:
         return self.key_active
 
     def set_key_states(self, data):
-        wanted = [(data >> 4) & 3, (data >> 6) & 3]
+        """Each field is a command: 0 leaves the slot, 1 activates it, 2 drains it."""
+        wanted = list(self.key_state)
         for slot in (0, 1):
+            command = (data >> (4 + 2 * slot)) & 3
             now = self.key_state[slot]
-            allowed = (now, ACTIVE) if now == RETIRED else (now, DRAINING) if now == ACTIVE else (now,)
-            if wanted[slot] not in allowed:
+            if command == 3 or (command == ACTIVE and now == DRAINING):
                 return True
+            if command == DRAINING and now == ACTIVE and self.sweep_interval == 0:
+                return True
+            if command == ACTIVE and now == RETIRED:
+                wanted[slot] = ACTIVE
+            if command == DRAINING and now == ACTIVE:
+                wanted[slot] = DRAINING
         self.key_state = wanted
         self.retire_drained()
         return False
 
-    def key_refused(self, key_id, fine):
-        """Key check at line start or expected chunk MAC admission."""
-        if not self.final:
-            return key_id != self.key_active
-        state = self.key_state[key_id]
-        return state == RETIRED or (state == DRAINING and fine)
+    def serving(self, key_id):
+        """A draining slot still serves while a context is open on it."""
+        return any(context is not None and context.key_id == key_id
+                   for contexts in self.contexts for context in contexts)
 
-    def opens_refused(self, key_id):
-        return self.final and self.key_state[key_id] == DRAINING
+    def key_class(self, key_id, state):
+        """Return (refused, opener) for a line or expected chunk MAC.
+
+        The state is the slot's state when the line's first beat or the MAC
+        was accepted. An opener may open a context. A draining slot's line or
+        MAC may only merge into an open context, and is refused at once when
+        the slot has none.
+        """
+        if not self.final:
+            return key_id != self.key_active, True
+        if state == ACTIVE:
+            return False, True
+        if state == DRAINING and self.serving(key_id):
+            return False, False
+        return True, False
 
     def retire_drained(self):
         if not self.final:
@@ -326,10 +364,9 @@ class Engine:
         for slot in (0, 1):
             if self.key_state[slot] != DRAINING:
                 continue
-            busy = any(entry.key_id == slot for queue in self.lines for entry in queue)
-            busy = busy or any(context is not None and context.key_id == slot
-                               for contexts in self.contexts for context in contexts)
-            if not busy:
+            waiting = any(entry.key_id == slot and entry.key_state == ACTIVE
+                          for queue in self.lines for entry in queue)
+            if not waiting and not self.serving(slot):
                 self.key_state[slot] = RETIRED
 
     def flush(self):
@@ -337,11 +374,11 @@ class Engine:
         for direction in (WRITE, READ):
             while len(self.pads[direction]) > len(self.lines[direction]):
                 self.pads[direction].pop()
-        if not self.lines[READ]:
+        if not self.lines[READ] and not self.read_results:
             self.expected_lines.clear()
 
     def idle(self):
-        held = any(self.lines) or any(self.pads) or self.expected_lines
+        held = any(self.lines) or any(self.pads) or self.expected_lines or self.read_results
         return 0 if held else 1
 
     # Map
@@ -369,7 +406,8 @@ class Engine:
         if malformed:
             words = [0] * 8
         partial = bool(partial) and direction == WRITE
-        entry = Line(addr, list(words), key_id & 1, partial, malformed, self.class_of(addr))
+        key_id &= 1
+        entry = Line(addr, list(words), key_id, partial, malformed, self.class_of(addr), self.key_state[key_id])
         self.lines[direction].append(entry)
         self.process(direction)
 
@@ -389,7 +427,7 @@ class Engine:
         addr &= (1 << 40) - 1
         data &= MASK64
         if kind == LINE:
-            if not self.enable and not self.lines[READ]:
+            if not self.enable and not self.lines[READ] and not self.read_results:
                 return
             self.expected_lines.append((addr, data))
             self.process(READ)
@@ -407,52 +445,63 @@ class Engine:
 
     def start_lines(self, direction):
         queue = self.lines[direction]
-        while queue:
-            entry = queue[0]
-            if not self.pads[direction]:
-                return
-            needs_expected = direction == READ and entry.fine
-            if needs_expected and not self.expected_lines:
-                return
-            queue.popleft()
+        while queue and self.pads[direction]:
+            entry = queue.popleft()
             pad_addr, pad_data = self.pads[direction].popleft()
-            expected = self.expected_lines.popleft() if needs_expected else None
-            self.finish_line(direction, entry, pad_addr, pad_data, expected)
+            self.start_line(direction, entry, pad_addr, pad_data)
+        self.finish_reads()
 
-    def finish_line(self, direction, entry, pad_addr, pad_data, expected):
+    def start_line(self, direction, entry, pad_addr, pad_data):
         addr = entry.addr
+        refused, opener = self.key_class(entry.key_id, entry.key_state)
+        # A line of a draining slot opens nothing, so a fine one is refused.
+        refused = refused or (not opener and entry.fine)
         if entry.malformed:
-            self.emit(direction, LINE, INCOMPLETE, addr)
+            status = INCOMPLETE
+        elif refused:
+            status = KEY
+        elif pad_addr != addr:
+            status = PAD
+        else:
+            status = OK
+        if status != OK:
+            self.line_result(direction, addr, status, 0, entry.fine)
             self.refused_close(direction, entry)
-            return
-        if self.key_refused(entry.key_id, entry.fine):
-            self.emit(direction, LINE, KEY, addr)
-            self.refused_close(direction, entry)
-            return
-        if pad_addr != addr:
-            self.emit(direction, LINE, PAD, addr)
-            self.refused_close(direction, entry)
-            return
-        if expected is not None and expected[0] != addr:
-            self.emit(direction, LINE, EXPECTED, addr)
             return
 
         hash_value = line_hash(entry.words, self.words[entry.key_id if self.final else 0])
         if entry.fine:
             mac = (hash_value ^ pad_data) & MASK56
-            if direction == WRITE:
-                self.emit(WRITE, LINE, OK, addr, mac)
-                if entry.partial and entry.map_class == COARSE:
-                    self.partial_close(addr >> 6)
-            else:
-                status = OK if mac == (expected[1] & MASK56) else MISMATCH
-                self.emit(READ, LINE, status, addr)
+            self.line_result(direction, addr, OK, mac, True)
+            if direction == WRITE and entry.partial and entry.map_class == COARSE:
+                self.partial_close(addr >> 6)
             return
 
         index = addr & 0x3F
         power = self.position.get((entry.key_id, index), 0)
         value = gf_mul(hash_value, power) ^ pad_data
-        self.coarse_line(direction, addr, value, entry.key_id)
+        self.coarse_line(direction, addr, value, entry.key_id, opener)
+
+    def line_result(self, direction, addr, status, mac, fine):
+        if direction == WRITE:
+            self.emit(WRITE, LINE, status, addr, mac)
+            return
+        self.read_results.append(LineResult(addr, status, mac, fine))
+
+    def finish_reads(self):
+        while self.read_results:
+            result = self.read_results[0]
+            if result.needs_expected and not self.expected_lines:
+                return
+            self.read_results.popleft()
+            status = result.status
+            if result.needs_expected:
+                expected_addr, expected_data = self.expected_lines.popleft()
+                if status == OK and expected_addr != result.addr:
+                    status = EXPECTED
+                elif status == OK and result.mac != (expected_data & MASK56):
+                    status = MISMATCH
+            self.emit(READ, LINE, status, result.addr)
 
     # Context operations
 
@@ -462,13 +511,13 @@ class Engine:
             return context
         return None
 
-    def coarse_line(self, direction, addr, value, key_id):
+    def coarse_line(self, direction, addr, value, key_id, opener):
         chunk = addr >> 6
         index = addr & 0x3F
         slot = slot_of(chunk)
         context = self.contexts[direction][slot]
         if context is None:
-            if self.opens_refused(key_id):
+            if not opener:
                 self.emit(direction, LINE, KEY, addr)
                 return
             self.contexts[direction][slot] = Context(chunk, value, 1 << index, False, self.epoch, key_id)
@@ -477,7 +526,13 @@ class Engine:
             self.emit(direction, LINE, CONFLICT, addr)
             return
         if self.final and context.key_id != key_id:
-            # A write under another key has changed the chunk's memory, so its context closes.
+            # The open context belongs to the other key. An opener closes it and
+            # starts the chunk afresh; a write under another key has changed the
+            # chunk's memory, so it closes the context in any case.
+            if opener:
+                self.close(direction, slot, INCOMPLETE)
+                self.contexts[direction][slot] = Context(chunk, value, 1 << index, False, self.epoch, key_id)
+                return
             self.emit(direction, LINE, KEY, addr)
             if direction == WRITE:
                 self.close(direction, slot, INCOMPLETE)
@@ -493,13 +548,14 @@ class Engine:
 
     def expected_chunk(self, chunk, data, key_id):
         addr = chunk << 6
-        if self.key_refused(key_id, False):
+        refused, opener = self.key_class(key_id, self.key_state[key_id] if self.final else None)
+        if refused:
             self.emit(READ, CHUNK, KEY, addr)
             return
         slot = slot_of(chunk)
         context = self.contexts[READ][slot]
         if context is None:
-            if self.opens_refused(key_id):
+            if not opener:
                 self.emit(READ, CHUNK, KEY, addr)
                 return
             self.contexts[READ][slot] = Context(chunk, data, 0, True, self.epoch, key_id)
@@ -508,6 +564,10 @@ class Engine:
             self.emit(READ, CHUNK, CONFLICT, addr)
             return
         if self.final and context.key_id != key_id:
+            if opener:
+                self.close(READ, slot, INCOMPLETE)
+                self.contexts[READ][slot] = Context(chunk, data, 0, True, self.epoch, key_id)
+                return
             self.emit(READ, CHUNK, KEY, addr)
             return
         if context.expected_received:
@@ -595,9 +655,7 @@ class Engine:
         for index, value in enumerate(position_powers(key)):
             self.load_power(1, slot, index, value)
         if self.final:
-            states = list(self.key_state)
-            states[slot] = ACTIVE
-            self.apb_write(REG_KEY_CTRL, (states[0] << 4) | (states[1] << 6))
+            self.apb_write(REG_KEY_CTRL, ACTIVE << (4 + 2 * slot))
         else:
             self.apb_write(REG_KEY_CTRL, slot)
 

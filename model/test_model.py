@@ -344,7 +344,7 @@ def test_result_groups():
 # Final revision
 # ----------------------------------------------------------------------------
 
-def final_engine(coarse=(7,)):
+def final_engine(coarse=(7,), sweep=16):
     unit = m.Engine(map_fill=m.FINE, final=True)
     unit.apb_write(m.REG_MAP_BASE, BASE)
     for chunk_index in coarse:
@@ -352,10 +352,33 @@ def final_engine(coarse=(7,)):
     assert unit.apb_read(m.REG_ID) == (0x4D494502, False)
     assert unit.apb_read(m.REG_KEY_CTRL) == (0, False)
     unit.load_key(KEY, slot=0)
-    unit.load_key(KEY ^ 0xFF, slot=1)
-    assert unit.apb_read(m.REG_KEY_CTRL) == ((1 << 4) | (1 << 6), False)
+    unit.load_key(OTHER_KEY, slot=1)
+    assert unit.apb_read(m.REG_KEY_CTRL) == (BOTH_ACTIVE, False)
+    unit.apb_write(m.REG_SWEEP_INTERVAL, sweep)
     unit.apb_write(m.REG_CTRL, 1)
     return unit
+
+
+OTHER_KEY = KEY ^ 0xFF
+BOTH_ACTIVE = (1 << 4) | (1 << 6)
+DRAIN = [2 << 4, 2 << 6]
+ACTIVATE = [1 << 4, 1 << 6]
+
+
+def read_chunk_mac(chunk_index, key):
+    """Expected chunk MAC that verifies a read of the chunk under this key."""
+    total = 0
+    powers = m.word_powers(key)
+    positions = m.position_powers(key)
+    for index in range(64):
+        addr = address(chunk_index, index)
+        total ^= m.gf_mul(m.line_hash(words_of(addr), powers), positions[index])
+        total ^= pad_of(m.READ, addr)
+    return total
+
+
+def kinds(unit):
+    return [(r.kind, r.status) for r in unit.take_results()]
 
 
 def test_final_key_per_line():
@@ -366,53 +389,147 @@ def test_final_key_per_line():
     first, second = unit.take_results()
     assert first.status == second.status == m.OK and first.data != second.data
     pad = pad_of(m.WRITE, addr)
-    assert second.data == (m.line_hash(words_of(addr), m.word_powers(KEY ^ 0xFF)) ^ pad) & m.MASK56
+    assert second.data == (m.line_hash(words_of(addr), m.word_powers(OTHER_KEY)) ^ pad) & m.MASK56
 
 
-def test_final_context_key_mismatch():
+def test_final_key_clash_reopens():
+    # A write under the other key closes the context and starts the chunk afresh
     unit = final_engine()
     send(unit, m.WRITE, address(7, 0), key_id=0)
     send(unit, m.WRITE, address(7, 1), key_id=1)
-    assert [(r.kind, r.status) for r in unit.take_results()] == [(m.LINE, m.KEY), (m.CHUNK, m.INCOMPLETE)]
-    send(unit, m.READ, address(7, 0), key_id=0)
-    send(unit, m.READ, address(7, 1), key_id=1)
-    unit.expected(m.CHUNK, address(7, 0), 0, key_id=1)
-    assert [(r.kind, r.status) for r in unit.take_results()] == [(m.LINE, m.KEY), (m.CHUNK, m.KEY)]
-    assert unit.context_of(m.READ, address(7, 0) >> 6) is not None
+    assert kinds(unit) == [(m.CHUNK, m.INCOMPLETE)]
+    context = unit.context_of(m.WRITE, address(7, 0) >> 6)
+    assert context.key_id == 1 and context.bitmap == 1 << 1
+
+    # An expected chunk MAC under key 1 displaces a stale key-0 read context
+    send(unit, m.READ, address(7, 5), key_id=0)
+    unit.expected(m.CHUNK, address(7, 0), read_chunk_mac(7, OTHER_KEY), key_id=1)
+    assert kinds(unit) == [(m.CHUNK, m.INCOMPLETE)]
+    for index in range(64):
+        send(unit, m.READ, address(7, index), key_id=1)
+    assert kinds(unit) == [(m.CHUNK, m.OK)]
+
+
+def test_final_expected_first_on_free_slot():
+    unit = final_engine()
+    unit.expected(m.CHUNK, address(7, 0), read_chunk_mac(7, OTHER_KEY), key_id=1)
+    for index in range(64):
+        send(unit, m.READ, address(7, index), key_id=1)
+    assert kinds(unit) == [(m.CHUNK, m.OK)]
+
+
+def test_final_draining_member_clash():
+    unit = final_engine(coarse=(7, 8))
+    send(unit, m.WRITE, address(8, 0), key_id=0)
+    send(unit, m.WRITE, address(7, 0), key_id=1)
+    send(unit, m.READ, address(7, 0), key_id=1)
+    assert unit.apb_write(m.REG_KEY_CTRL, DRAIN[0]) is False
+    send(unit, m.WRITE, address(7, 1), key_id=0)
+    assert kinds(unit) == [(m.LINE, m.KEY), (m.CHUNK, m.INCOMPLETE)]
+    send(unit, m.READ, address(7, 1), key_id=0)
+    assert kinds(unit) == [(m.LINE, m.KEY)]
+    assert unit.context_of(m.READ, address(7, 0) >> 6).key_id == 1
 
 
 def test_final_draining_and_retire():
     unit = final_engine()
     send(unit, m.WRITE, address(7, 0), key_id=0)
-    assert unit.apb_write(m.REG_KEY_CTRL, (2 << 4) | (1 << 6)) is False
+    assert unit.apb_write(m.REG_KEY_CTRL, DRAIN[0]) is False
+    assert unit.apb_read(m.REG_KEY_CTRL) == ((2 << 4) | (1 << 6), False)
     assert unit.load_power(0, 0, 0, 5) is True
+    assert unit.load_power(1, 0, 5, 5) is True
     send(unit, m.WRITE, address(3, 3), key_id=0)
-    assert unit.take_results()[0].status == m.KEY
+    assert kinds(unit) == [(m.LINE, m.KEY)]
     for index in range(1, 64):
         send(unit, m.WRITE, address(7, index), key_id=0)
-    (result,) = unit.take_results()
-    assert result.kind == m.CHUNK and result.status == m.OK
+    assert kinds(unit) == [(m.CHUNK, m.OK)]
     assert unit.apb_read(m.REG_KEY_CTRL) == (1 << 6, False)
     assert unit.load_power(0, 0, 0, 5) is False
     send(unit, m.WRITE, address(3, 3), key_id=0)
-    assert unit.take_results()[0].status == m.KEY
-    assert unit.apb_write(m.REG_KEY_CTRL, (2 << 4) | (1 << 6)) is True
-    assert unit.apb_write(m.REG_KEY_CTRL, (1 << 4) | (1 << 6)) is False
+    assert kinds(unit) == [(m.LINE, m.KEY)]
+    assert unit.apb_write(m.REG_KEY_CTRL, ACTIVATE[0]) is False
+    assert unit.apb_read(m.REG_KEY_CTRL) == (BOTH_ACTIVE, False)
 
 
 def test_final_draining_opens_nothing():
     unit = final_engine(coarse=(7, 8))
     send(unit, m.READ, address(7, 0), key_id=1)
-    unit.apb_write(m.REG_KEY_CTRL, (1 << 4) | (2 << 6))
+    unit.apb_write(m.REG_KEY_CTRL, DRAIN[1])
     send(unit, m.READ, address(8, 0), key_id=1)
     unit.expected(m.CHUNK, address(8, 0), 0, key_id=1)
     send(unit, m.READ, address(7, 1), key_id=1)
     assert [r.status for r in unit.take_results()] == [m.KEY, m.KEY]
+    assert unit.context_of(m.READ, address(7, 0) >> 6).bitmap == 3
     assert unit.apb_read(m.REG_KEY_CTRL) == ((1 << 4) | (2 << 6), False)
     unit.apb_write(m.REG_SWEEP_INTERVAL, 1)
     unit.advance(256 * 3)
-    assert unit.take_results()[0].status == m.INCOMPLETE
+    assert kinds(unit) == [(m.CHUNK, m.INCOMPLETE)]
     assert unit.apb_read(m.REG_KEY_CTRL) == (1 << 4, False)
+
+
+def test_final_key_decided_at_acceptance():
+    # A line accepted while its slot is active may open a context after the drain,
+    # and the slot waits for it.
+    unit = final_engine()
+    unit.write_line(address(7, 0), words_of(address(7, 0)), key_id=0)
+    assert unit.apb_write(m.REG_KEY_CTRL, DRAIN[0]) is False
+    assert unit.apb_read(m.REG_KEY_CTRL)[0] & 0x30 == 2 << 4
+    unit.pad(m.WRITE, address(7, 0), pad_of(m.WRITE, address(7, 0)))
+    assert unit.take_results() == []
+    for index in range(1, 64):
+        send(unit, m.WRITE, address(7, index), key_id=0)
+    assert kinds(unit) == [(m.CHUNK, m.OK)]
+    assert unit.apb_read(m.REG_KEY_CTRL) == (1 << 6, False)
+
+    # A line accepted while draining with nothing open is refused and does not hold the slot
+    unit = final_engine()
+    unit.apb_write(m.REG_KEY_CTRL, DRAIN[0])
+    assert unit.apb_read(m.REG_KEY_CTRL) == (1 << 6, False)
+    unit = final_engine()
+    send(unit, m.WRITE, address(7, 0), key_id=0)
+    unit.apb_write(m.REG_KEY_CTRL, DRAIN[0])
+    unit.write_line(address(7, 1), words_of(address(7, 1)), key_id=0)
+    assert unit.apb_read(m.REG_KEY_CTRL)[0] & 0x30 == 2 << 4
+    unit.apb_write(m.REG_SWEEP_INTERVAL, 1)
+    unit.advance(256 * 3)
+    assert kinds(unit) == [(m.CHUNK, m.INCOMPLETE)]
+    assert unit.apb_read(m.REG_KEY_CTRL) == (1 << 6, False)
+    unit.pad(m.WRITE, address(7, 1), pad_of(m.WRITE, address(7, 1)))
+    assert kinds(unit) == [(m.LINE, m.KEY)]
+
+
+def test_final_fine_read_hashed_at_start():
+    # A fine read is hashed when its pad arrives, so a later key change does not reach it
+    unit = final_engine()
+    addr = address(3, 1)
+    send(unit, m.READ, addr, key_id=0)
+    unit.apb_write(m.REG_KEY_CTRL, DRAIN[0])
+    assert unit.apb_read(m.REG_KEY_CTRL) == (1 << 6, False)
+    for index in range(8):
+        assert unit.load_power(0, 0, index, 0) is False
+    mac = (m.line_hash(words_of(addr), m.word_powers(KEY)) ^ pad_of(m.READ, addr)) & m.MASK56
+    unit.expected(m.LINE, addr, mac)
+    assert kinds(unit) == [(m.LINE, m.OK)]
+
+
+def test_final_key_ctrl_commands():
+    unit = final_engine(sweep=0)
+    assert unit.apb_write(m.REG_KEY_CTRL, DRAIN[0]) is True
+    assert unit.apb_read(m.REG_KEY_CTRL) == (BOTH_ACTIVE, False)
+    unit.apb_write(m.REG_SWEEP_INTERVAL, 8)
+    send(unit, m.WRITE, address(7, 0), key_id=0)
+    assert unit.apb_write(m.REG_KEY_CTRL, DRAIN[0] | ACTIVATE[1]) is False
+    assert unit.apb_read(m.REG_KEY_CTRL) == ((2 << 4) | (1 << 6), False)
+    assert unit.apb_write(m.REG_SWEEP_INTERVAL, 0) is True
+    assert unit.apb_write(m.REG_KEY_CTRL, ACTIVATE[0]) is True
+    assert unit.apb_write(m.REG_KEY_CTRL, 3 << 6) is True
+    assert unit.apb_write(m.REG_KEY_CTRL, DRAIN[0] | 1) is False
+    assert unit.apb_read(m.REG_KEY_CTRL) == ((2 << 4) | (1 << 6), False)
+    unit.advance(8 * 256 * 3)
+    assert kinds(unit) == [(m.CHUNK, m.INCOMPLETE)]
+    assert unit.apb_write(m.REG_KEY_CTRL, DRAIN[0]) is False
+    assert unit.apb_read(m.REG_KEY_CTRL) == (1 << 6, False)
+    assert unit.apb_write(m.REG_SWEEP_INTERVAL, 0) is False
 
 
 def test_committed_cases():
