@@ -136,29 +136,7 @@ reason = "test bypass of the reset synchronisers, constant in the functional mod
 # ============================================================================
 # Supply
 # ============================================================================
-# The chip's grid feeds the block at both ends of every M9 strap.
-[power]
-sources.VDD = [["M9", 10.8, 0.8], ["M9", 10.8, 127.45], ["M9", 21.6, 0.8], ["M9", 21.6, 127.45],
-               ["M9", 32.4, 0.8], ["M9", 32.4, 127.45], ["M9", 43.2, 0.8], ["M9", 43.2, 127.45],
-               ["M9", 54.0, 0.8], ["M9", 54.0, 127.45], ["M9", 64.8, 0.8], ["M9", 64.8, 127.45],
-               ["M9", 75.6, 0.8], ["M9", 75.6, 127.45], ["M9", 86.4, 0.8], ["M9", 86.4, 127.45],
-               ["M9", 97.2, 0.8], ["M9", 97.2, 127.45], ["M9", 108.0, 0.8], ["M9", 108.0, 127.45],
-               ["M9", 118.8, 0.8], ["M9", 118.8, 127.45], ["M9", 129.6, 0.8], ["M9", 129.6, 127.45],
-               ["M9", 140.4, 0.8], ["M9", 140.4, 127.45], ["M9", 151.2, 0.8], ["M9", 151.2, 127.45],
-               ["M9", 162.0, 0.8], ["M9", 162.0, 127.45], ["M9", 172.8, 0.8], ["M9", 172.8, 127.45],
-               ["M9", 183.6, 0.8], ["M9", 183.6, 127.45], ["M9", 194.4, 0.8], ["M9", 194.4, 127.45],
-               ["M9", 205.2, 0.8], ["M9", 205.2, 127.45], ["M9", 216.0, 0.8], ["M9", 216.0, 127.45],
-               ["M9", 226.8, 0.8], ["M9", 226.8, 127.45], ["M9", 237.6, 0.8], ["M9", 237.6, 127.45],
-               ["M9", 248.4, 0.8], ["M9", 248.4, 127.45]]
-sources.VSS = [["M9", 5.4, 0.8], ["M9", 5.4, 127.45], ["M9", 16.2, 0.8], ["M9", 16.2, 127.45],
-               ["M9", 27.0, 0.8], ["M9", 27.0, 127.45], ["M9", 37.8, 0.8], ["M9", 37.8, 127.45],
-               ["M9", 48.6, 0.8], ["M9", 48.6, 127.45], ["M9", 59.4, 0.8], ["M9", 59.4, 127.45],
-               ["M9", 70.2, 0.8], ["M9", 70.2, 127.45], ["M9", 81.0, 0.8], ["M9", 81.0, 127.45],
-               ["M9", 91.8, 0.8], ["M9", 91.8, 127.45], ["M9", 102.6, 0.8], ["M9", 102.6, 127.45],
-               ["M9", 113.4, 0.8], ["M9", 113.4, 127.45], ["M9", 124.2, 0.8], ["M9", 124.2, 127.45],
-               ["M9", 135.0, 0.8], ["M9", 135.0, 127.45], ["M9", 145.8, 0.8], ["M9", 145.8, 127.45],
-               ["M9", 156.6, 0.8], ["M9", 156.6, 127.45], ["M9", 167.4, 0.8], ["M9", 167.4, 127.45],
-               ["M9", 178.2, 0.8], ["M9", 178.2, 127.45], ["M9", 189.0, 0.8], ["M9", 189.0, 127.45],
-               ["M9", 199.8, 0.8], ["M9", 199.8, 127.45], ["M9", 210.6, 0.8], ["M9", 210.6, 127.45],
-               ["M9", 221.4, 0.8], ["M9", 221.4, 127.45], ["M9", 232.2, 0.8], ["M9", 232.2, 127.45],
-               ["M9", 243.0, 0.8], ["M9", 243.0, 127.45], ["M9", 253.8, 0.8], ["M9", 253.8, 127.45]]
+# The top's M9 straps are its supply pins, and the chip feeds them along their
+# length from the layers above, so the static drop is computed with the pins
+# as the sources, the sign-off default. The chip's drop up to those pins is
+# the chip's own budget.

@@ -21,10 +21,10 @@ proc snap {value pitch} {
 # Outline
 # ============================================================================
 
-# 2:1 at 44% utilisation over all levels with the SRAMs, from the trial
-# placement of both levels, with 2% kept for the RTL until it freezes.
-set core_width       256.50
-set core_height      128.25
+# The frozen outline: 2:1 at 44% of the routed area over all levels with
+# the SRAMs at RTL freeze, 4,840 sites by 484 rows.
+set core_width       261.36
+set core_height      130.68
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $core_width $core_height] \
     -core_area [list 0 0 $core_width $core_height]
@@ -289,7 +289,7 @@ tapcell -distance 25 \
 
 # M8 straps on 10.8 um, ground first at 10.8 um, which meets the ground
 # straps of the partitions at 16.2 + 5.4 um; M9 straps across them are the
-# top's supply pins, which the chip feeds at both ends.
+# top's supply pins, which the chip feeds along their length.
 set grid         core
 set grid_pins    M9
 set strap_pitch      5.4
