@@ -25,7 +25,14 @@ package mie_bench_pkg;
 
     localparam int          MGMT_PERIOD_PS = 5000;
     localparam real         RESET_MIN_NS   = 40.0;
-    localparam int          APB_LIMIT      = 20;
+
+    // Register access bounds in mgmt_clk cycles from the setup phase. A setup
+    // phase in the cycle in which mgmt_rst_n rises, or in the three after it,
+    // gets three cycles more.
+    localparam int          APB_BOUND        = 9;
+    localparam int          APB_STORE_BOUND  = 20;
+    localparam int          APB_RESET_EXTRA  = 3;
+    localparam int          APB_RESET_WINDOW = 4;
 
     localparam logic [19:0] WINDOW         = 20'h2_7D41;
     localparam logic [19:0] COARSE_REGION  = 20'h4_1000;
@@ -150,6 +157,7 @@ package mie_bench_pkg;
     int          core_reset_edges = -1;
     bit          core_reset_flushed;
     longint      core_release_edges;
+    longint      mgmt_release_edges;
 
     // ========================================================================
     // Core monitors
@@ -453,7 +461,8 @@ package mie_bench_pkg;
     logic [31:0] apb_response_data;
     bit          apb_response_error;
     bit          apb_response_dropped;
-    int          apb_wait;
+    longint      apb_setup_edge;
+    int          apb_bound;
     int          apb_longest;
     bit          apb_unbounded;
     longint      apb_accesses;
@@ -469,30 +478,38 @@ package mie_bench_pkg;
       -> vif.drive;
       vif.apb_pwdata  = apb_request_write ? apb_request_data : random64();
       -> vif.drive;
-      apb_state   = APB_SETUP;
-      apb_wait    = 0;
+      apb_state      = APB_SETUP;
+      apb_setup_edge = mgmt_edges;
+      apb_bound      = (apb_request_addr == REG_MAP_CLASS || apb_request_addr == REG_KEY_DATA_HI) ?
+                       APB_STORE_BOUND : APB_BOUND;
+      if (mgmt_edges - mgmt_release_edges < APB_RESET_WINDOW) begin
+        apb_bound += APB_RESET_EXTRA;
+      end
     endfunction
 
     function void mgmt_sample();
+      int apb_cycles;
       if (power_on_done && !vif.mgmt_rst_n && vif.apb_pready !== 1'b0) begin
         bench_error("apb_pready is not 0 during mgmt reset");
       end
+      // Cycles counted up to the coming edge
       if (apb_state == APB_ACCESS && vif.mgmt_rst_n) begin
-        apb_wait++;
+        apb_cycles = int'(mgmt_edges + 1 - apb_setup_edge);
         if (vif.apb_pready === 1'b1) begin
           apb_response_data  = vif.apb_prdata;
           apb_response_error = vif.apb_pslverr;
           apb_state          = APB_IDLE;
           apb_request        = 1'b0;
           apb_accesses++;
-          if (apb_wait > apb_longest) begin
-            apb_longest = apb_wait;
+          if (apb_cycles > apb_longest) begin
+            apb_longest = apb_cycles;
           end
           if ($isunknown({vif.apb_prdata, vif.apb_pslverr})) begin
             bench_error($sformatf("APB response unknown at %03h", vif.apb_paddr));
           end
-        end else if (apb_wait > APB_LIMIT && !apb_unbounded) begin
-          bench_error($sformatf("APB access to %03h not complete after %0d mgmt_clk cycles", vif.apb_paddr, apb_wait));
+        end else if (apb_cycles >= apb_bound && !apb_unbounded) begin
+          bench_error($sformatf("APB access to %03h not complete within %0d mgmt_clk cycles of its setup phase",
+                                vif.apb_paddr, apb_bound));
           apb_unbounded = 1'b1;
         end
       end
@@ -500,10 +517,14 @@ package mie_bench_pkg;
 
     function void mgmt_drive();
       case (apb_state)
+        // A setup phase driven as a reset ends, after this cycle's drive, is
+        // held until the engine has sampled it
         APB_SETUP: begin
-          vif.apb_penable = 1'b1;
-          -> vif.drive;
-          apb_state   = APB_ACCESS;
+          if (mgmt_edges > apb_setup_edge) begin
+            vif.apb_penable = 1'b1;
+            -> vif.drive;
+            apb_state   = APB_ACCESS;
+          end
         end
         APB_ACCESS: begin
         end
@@ -689,6 +710,7 @@ package mie_bench_pkg;
       if (mgmt) begin
         vif.mgmt_rst_n = 1'b1;
         -> vif.drive;
+        mgmt_release_edges = mgmt_edges;
       end
       if (apb_request && apb_state == APB_IDLE) begin
         apb_setup();
