@@ -19,6 +19,7 @@
     "build/final/src/rtl/mie_context_dir.sv",
     "build/final/src/rtl/mie_context.sv",
     "build/final/src/rtl/mie_format.sv",
+    "build/final/src/rtl/mie_drain.sv",
     "build/final/src/rtl/mie.sv"
   ],
   "inc": [],

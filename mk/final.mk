@@ -49,3 +49,26 @@ final-src: $(FINAL_SRC)/applied
 test-final-function: $(FINAL_SRC)/applied
 	signoff run signoff/mie_final.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	    --out $(SIGNOFF_CI)/mie_final
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+FINAL_MIE      := $(BUILD)/mie_final
+FINAL_RTL       = $(FINAL_SRC)/rtl/mie_pkg.sv $(filter-out %/mie_pkg.sv,$(sort $(wildcard $(FINAL_SRC)/rtl/*.sv)))
+
+# The patched RTL follows from the frozen RTL and the RTL patch, whose
+# stamps stand for it. The partitions are black boxes timed by the base's
+# placed block view, as in the base.
+$(FINAL_MIE)/synth/mie.v: $(call final_stamp,$(wildcard rtl/*.sv) eco/rtl.patch constraints/mie_func.sdc \
+                            tools/synth.tcl $(BUILD)/mie_gfmul/views/mie_gfmul_ss.lib) | $(FINAL_SRC)/applied
+	@mkdir -p $(@D)
+	SYNTH_TOP=mie SYNTH_RTL="$(FINAL_RTL)" SYNTH_SDC=$(MIE_SDC) \
+	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D)/reports \
+	SYNTH_LIBS="$(CELL_LIBS) $(SRAM_LIBS) $(GFMUL)/views/mie_gfmul_ss.lib" \
+	SYNTH_LEFS="$(CELL_LEFS)" SYNTH_BLACKBOX=mie_gfmul SYNTH_PARAMS="LANES=$(LANES)" \
+	SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(DONT_USE)" $(SYNTHESIZE) > $(@D)/synth.log 2>&1 \
+	    || { tail -30 $(@D)/synth.log; exit 1; }
+
+.PHONY: mie_final-synth
+mie_final-synth: $(FINAL_MIE)/synth/mie.v
