@@ -711,8 +711,21 @@ Writes to ID and STATUS are ignored and end without PSLVERR.
 An access has wait states while it crosses into the core clock. A register
 access completes within 9 mgmt_clk cycles from its setup phase. A MAP_CLASS or
 KEY_DATA_HI access takes longer by the core cycles that the map or the power
-store needs, and completes within 20 mgmt_clk cycles. An access that ends with
-PSLVERR at once takes 3 mgmt_clk cycles.
+store needs, and completes within 20 mgmt_clk cycles. The request and the
+acknowledge each pass a two-stage synchroniser that can take a third edge, and
+the acknowledge of the previous access can hold the request back one cycle,
+which both bounds include. An access that ends with PSLVERR at once takes 3
+mgmt_clk cycles.
+
+A register access whose setup phase starts in the cycle in which mgmt_rst_n
+rises, or in one of the three cycles after it, completes within 12 mgmt_clk
+cycles, and a MAP_CLASS or KEY_DATA_HI access within 23. The bridge's
+management side is held by the synchronous copy of mgmt_rst_n, which is
+released four or five edges after the rise (the two stages of the reset
+synchroniser and its own two), so it raises the request at the sixth edge at
+the latest, three cycles later than in steady state. A core reset adds no
+cycles, because the management side raises a request only after it has seen
+the core reset released, which the core side acts on first.
 
 13 Enable and disable
 =====================
