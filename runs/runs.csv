@@ -29,3 +29,4 @@ r12-first,mie,5885fc0,route + GDS + sign-off without drc,-1188.7,-1188.7,3.7,102
 r12,mie,2690e22,route + GDS + sign-off (OPEN),51.7,0.0,3.0,2,0,17722.7,35290,r12_top_route.rst
 r13,both,e29e471,flat timing (6 mode-corners),52.8,0.0,3.0,,,,,r13_flat_timing.rst
 r14,mie,e29e471,netlist runs + power + static drop (bench 6722dbf),51.7,0.0,3.0,2,0,17722.7,35290,r14_top_netlist_runs.rst
+r15,mie,e29e471,static drop by feed and by layer (r12 layout),,,,,,,,r15_static_drop.rst
