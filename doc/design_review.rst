@@ -220,6 +220,22 @@ table.
        core_rst_n falls may complete normally, with its effect cleared by the
        reset. Later accesses end with PSLVERR until the core is out of reset.
      - test=r7_apb_resets (reset at every core-cycle offset of one access)
+   * - D3
+     - The interface bounded every register access at 9 mgmt_clk cycles. The
+       bridge's management side stays in reset until the synchronous copy of
+       mgmt_rst_n is released, four or five edges after the port, so a read
+       set up as mgmt_rst_n rises takes 9 cycles from its setup phase, or 12
+       when the reset synchroniser and both handshake synchronisers each take
+       a third edge. The bench allowed every access 20 cycles, and counted 10
+       for 20 of the 172 such reads in r7_apb_resets because its master
+       raised penable in the setup cycle.
+     - minor
+     - Specified. Interface section 12 derives both bounds and gives an
+       access set up within four cycles of the mgmt_rst_n release 12 cycles
+       (23 for MAP_CLASS and KEY_DATA_HI). The bench master holds a setup
+       phase until the engine has sampled it.
+     - Bound check on every APB access of every bench run, test=r7_apb_resets
+       for the reads set up as mgmt_rst_n rises
 
 2 Final revision
 ================
