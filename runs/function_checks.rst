@@ -25,11 +25,22 @@ write line (section 4), with the RTL unchanged:
 
 Its twelve runs pass and take 4.9 s together.
 
+The top was run twice more, at four threads, on the testbench of commit
+``c810b2c``, which holds every APB access to its bound (section 6), with the
+RTL unchanged:
+
+.. code-block:: none
+
+   signoff run signoff/mie.toml -j 4 --only lock,design,bench --out build/h8/bench
+   signoff run signoff/mie.toml -j 4 --only bench,coverage,mutants --out build/h8/mut
+
+Every check passed in both. The twelve runs took 6.2 s and 6.0 s together.
+
 2 Results
 =========
 
 The table gives the figures of the last run of each level, which is the run
-on ``b0ac642`` for the top and the run on ``79b124f`` for the partition.
+on ``c810b2c`` for the top and the run on ``79b124f`` for the partition.
 
 ===========  ========  ===========  ==============  ================
 Level        Lines     Branches     Mutants (all)   Mutants (control)
@@ -38,8 +49,8 @@ mie          99.5%     98.9%        29 of 30        18 of 20
 mie_gfmul    100%      100%         30 of 30        20 of 20
 ===========  ========  ===========  ==============  ================
 
-The top's figures did not change from the earlier run. The run on
-``b0ac642`` reported these lines:
+The top's figures have not changed since the run on ``79b124f``. The run on
+``c810b2c`` reported these lines, as the run on ``b0ac642`` did:
 
 .. code-block:: none
 
@@ -49,7 +60,8 @@ The top's figures did not change from the earlier run. The run on
    control pass 90 % (at least 70), 18 of 20 caught (1 others proved equivalent, 1 set aside)
 
 The bars are 90% of lines and branches, 26 of 30 mutants over all modules and
-14 of 20 in control logic. The workload run printed 22.623 GB/s.
+14 of 20 in control logic. The workload run printed 22.623 GB/s. The
+survivors are mutants 4, 91 and 110, as before (section 5).
 
 3 Faults found on the way
 =========================
@@ -153,14 +165,7 @@ times). Every later read took 6 cycles with both. The Harborage-MIE Interface,
 section 12, bounds a register access at 9 cycles and gives no exact count,
 which the asynchronous clocks would not allow. So the bench cannot fail the
 mutant without a rule that the documents do not give, and the mutant stays a
-survivor.
-
-The same probes printed the length of every access in r7_apb_resets (seed 3).
-The read of KEY_INDEX that the run sets up in the cycle in which mgmt_rst_n
-rises completed without PSLVERR after each of the 172 management resets, alone
-or with the core reset, but took 9 cycles from its setup phase 152 times and 10
-cycles 20 times, against the bound of 9. The bench holds every access to 20
-cycles and does not check the 9-cycle bound of plain registers.
+survivor. The bound check of section 6 leaves it so.
 
 Two branches are not covered: ``mie_regs`` withdrawing a map or key request
 that a management reset drops while the core side is still busy, and the
@@ -178,3 +183,75 @@ each chunk must complete with its chunk MAC. The duplicate write line has
 cases in r5_status_codes and r6_abandoned_chunks, where the order of its two
 results is checked (section 4), and the line hold is exercised by
 r1_coarse_reads, where the RTL asserts that no line meets a full queue.
+
+6 Register access bound
+=======================
+
+The Harborage-MIE Interface, section 12, bounded a register access at 9
+mgmt_clk cycles from its setup phase, and the bench allowed every access 20.
+Probes of r7_apb_resets (seed 3) counted 9 cycles for the KEY_INDEX read that
+the run sets up as mgmt_rst_n rises after 152 of its 172 management resets,
+alone or with the core reset, and 10 cycles after 20.
+
+The 10 was the bench's count. When the release fell in the first 0.5 ns after
+a mgmt_clk edge, the master's drive point of that cycle raised penable, so the
+engine never sampled a setup phase and the count started one edge early. The
+engine did what its RTL gives in every case. In the trace of one such read,
+with the release 0.362 ns after edge 0, the synchronous copy of mgmt_rst_n from
+``u_mgmt_reset`` rose at edge 4, after the two stages of the reset synchroniser
+and its own two, and the bridge raised its request at edge 5. The core side
+had left its clear 1.2 ns after that copy rose and was armed 4.7 ns before the
+request reached it, so no synchroniser or reset copy on the core side was still
+asserted. The acknowledge came at the fifth core edge after the request, the
+management side saw it at edge 7 and raised pready at edge 8, and the read
+completed at edge 9.
+
+So the first access after a management reset takes 9 cycles when every
+synchroniser takes two edges, as in the simulator, and a steady access takes
+6. Each handshake synchroniser can take a third edge, and so can the first
+stage of the reset synchroniser when the port rises near an edge. In steady
+state a late acknowledge of the previous access also holds the request back
+one cycle. The bounds are therefore 9 cycles in steady state, as the interface
+gave, and 12 for an access whose setup phase starts in the cycle in which
+mgmt_rst_n rises or in one of the three after it, with 20 and 23 for MAP_CLASS
+and KEY_DATA_HI. A core reset adds nothing, because the management side raises
+a request only after it has seen the core side's reset copy released. A map or
+key request that a management reset withdraws starts at most about 18 ns after
+the reset asserts, and the first request after a 40 ns reset reaches the core
+more than 60 ns after it. MAP_CLASS and KEY_DATA_HI accesses took at most 3
+cycles more than plain registers in these runs, so the withdrawn request has
+ended by then. The interface now states both bounds (finding D3).
+
+The bench holds every access to its bound, counted from the edge that starts
+its setup phase. It fails an access at the first edge at which it can no longer
+complete in time, so a hang fails as well. The master holds a setup phase that
+it drives as a reset ends until the engine has sampled it.
+
+The check was seen to fail once. A scratch copy of the bench with the bound one
+cycle below the 9 cycles of the read set up as mgmt_rst_n rises (8, with no
+extra cycles after a release) failed r7_apb_resets at each of the 172 reads,
+for example:
+
+.. code-block:: none
+
+   ERROR 39332499 APB access to 024 not complete within 8 mgmt_clk cycles of its setup phase
+
+The copy was not kept. The table gives the length of every access that
+completed in the twelve runs on ``c810b2c``, printed by another scratch copy.
+Accesses of 3 cycles ended with PSLVERR at once, and those of 4 and 5 were cut
+short by a core reset.
+
+=================================  =====  ===================================
+Accesses                           Bound  Cycles (count)
+=================================  =====  ===================================
+Registers, steady state            9      3 (88), 4 (8), 5 (10), 6 (4,831)
+Registers, set up after a release  12     8 (1), 9 (172)
+MAP_CLASS and KEY_DATA_HI          20     6 (4), 7 (1,110), 8 (514), 9 (5)
+=================================  =====  ===================================
+
+No access exceeded its bound, so there is no miss. The simulator resolves
+every synchroniser in two edges, so no run reaches the third edges that the
+bounds allow, and the check can fail only on a design that is slower in its
+structure. No run withdraws a map or key request (section 5), so the claim
+that such a request ends before the first request after the reset rests on the
+figures above.
