@@ -722,8 +722,8 @@ The frozen outline for the base is sized on that routed area:
 So the frozen outline is 261.36 x 130.68 um for both die and core (34,155 um²,
 4,840 sites by 484 rows), which the routed cells fill to 43.97%. The final adds about 8% of logic
 to the 8,850 um² of standard cells, about 46.0% of this outline against the
-48% bound, an estimate. The layout of runs r11 and r12 is still on the earlier
-outline.
+48% bound, an estimate. The base is laid out on this outline from run r16 on,
+and its routed cells fill it to 44.14% over all levels (make utilization).
 
 10.2 Edges and bands
 --------------------
@@ -764,7 +764,7 @@ the key-power SRAM to its north. The word powers sit beside their lanes.
 
 The process and voltage monitor is a 14 um square with a 2 um halo, 18 um in
 all, centred at 60% of the width and 25% of the height, that is at
-(152.93, 31.86) um. It is a hard placement blockage, rows stop at it, and M1 to
+(156.82, 32.67) um. It is a hard placement blockage, rows stop at it, and M1 to
 M3 are blocked over it. It falls in the gap between the position multiplier and
 lane 2, and the south buses split around it.
 
@@ -785,18 +785,79 @@ and the output formatter between the clusters.
 
 The grid has M1 and M2 followpin rails, vertical M5 straps of 0.12 um at 5.4 um
 pitch that pick up the rails, and a mesh of M8 (horizontal) and M9 (vertical)
-straps of 1.6 um at 10.8 um pitch. M5 carries supply only in the straps, so
-signals keep M1 to M7. Over the SRAMs the M5 straps join the macros' M4 supply
-stripes. ``mie_gfmul`` has the same rails, with M5 straps at 2.7 um and M8
-straps at 5.4 um pitch per net, half the top's pitches, as its supply pins, and
-the top's M9 straps cross them. At the top's pitches the partition dropped 1.52%
-against its 0.5% share (run r11), and at half of them 0.40%. The M9 straps are
-the top's supply pins, and the chip feeds them at both ends.
+straps of 1.6 um at 10.8 um pitch per net. M5 carries supply only in the
+straps and over the SRAMs, so signals keep M1 to M7. ``mie_gfmul`` has the same
+rails, with M5 straps at 2.7 um and M8 straps at 5.4 um pitch per net, half the
+top's pitches, as its supply pins, and the top's M9 straps cross them. At the
+top's pitches the partition dropped 1.52% against its 0.5% share (run r11), and
+at half of them 0.40%.
 
 The static drop is at most 3% per rail over both levels, shared as 2.5% at the
 top and 0.5% in ``mie_gfmul``, because the drops of the two levels add. Each
 SRAM adds to its Liberty power 3 mW (256x64), 2.5 mW (256x34) or 2 mW (128x64
 and the register files), 35 mW for the 15 macros.
+
+11.1 Supply pins
+----------------
+
+The top's M9 straps are its supply pins, and the chip feeds them along their
+length from the layers above. The chip's drop up to the pins is the chip's
+budget, and the integration notes state it as a requirement. A feed at the
+strap ends alone cannot serve this block. At 127.6 mW over 34,155 um²
+(3.7 W/mm²) a sheet fed at its north and south edges drops J·H²·R/8, which for
+1.6 um M9 straps on 10.8 um per net at 0.4 ohm a square and H = 131 um is about
+31 mV, 4.4%, in M9 alone. With that feed the routed top of RTL e29e471 dropped
+5.34% on VDD and 6.66% on VSS (run r15), a figure kept as information for the
+chip.
+
+11.2 SRAM band
+--------------
+
+Fed over its pins, the same layout still dropped 3.30% on VDD and 3.69% on VSS
+(run r15), at the register files of the north band, whose drop lay entirely
+below M8. Each register file draws about 7.8 mW on the workload (11.2 mA).
+Its M4 supply stripes met only one or two 0.12 um M5 straps per net, and a
+strap's stacks to M8, with 54 nm M6 and M7 pads and a single column of seven
+cuts on each of V5 (11.8 ohm a cut), V6 and V7 (8.2 ohm), have about 4.4 ohm.
+Each carried about 3.1 mA and dropped about 13.6 mV.
+
+Each SRAM therefore has its own straps on both nets, from 1 um inside its west
+edge: M5 of 0.216 um and M6 of 0.288 um at 2.16 um per net, and M7 of 0.544 um
+at 4.32 um per net, joined at every crossing and to the M8 mesh at every
+crossing with it. A halo of 1 um keeps the core's M5 straps and their stacks
+off the macros. The table gives the path of one register file (11.2 mA,
+33.6 um tall, crossed by three M8 straps of each net).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 48 28
+
+   * - Step
+     - Parallel paths
+     - Drop (estimate)
+   * - M4 to M5
+     - 176 crossings of two V4 cuts (5.9 ohm each)
+     - 0.4 mV
+   * - M5 to M6
+     - about 60 crossings of three V5 cuts (3.9 ohm each)
+     - 0.7 mV
+   * - M6 to M7
+     - 30 crossings of 28 V6 cuts
+     - 0.1 mV
+   * - M7 straps
+     - two straps a net, segments of 10.8 um at 0.74 ohm/um, 1.9 mA each
+     - 1.9 mV
+   * - M7 to M8
+     - six crossings of 147 V7 cuts
+     - 0.1 mV
+
+That is about 3.2 mV, or 0.5%, against the 2.5% share. The 256x64 map SRAMs
+have twice the straps. The band's straps take about a third of the M5 to M7
+tracks over the macros, where only the wires that cross the band run. The
+routed top on the frozen outline reads 3.3 mV at its register files and
+drops 1.42% on VDD and 0.88% on VSS in all (run r16). The worst point is a
+cell in a pin channel between two SRAMs, whose rails run to the nearest core
+M5 strap outside the halos.
 
 12 Test and clock gating
 ========================

@@ -2,18 +2,19 @@ name,figure,value
 mie,bench_gbytes_per_s,22.623
 mie,bench_workload_end_ns,15184.7
 mie,bench_workload_start_ns,9526.7
-mie,cell_area_um2,4365.06
-mie,core_area_um2,32342.1
-mie,die_area_um2,32896.1
+mie,cell_area_um2,4422.38
+mie,core_area_um2,33590
+mie,die_area_um2,34154.5
 mie,excepted_endpoints,332
 mie,exceptions,15
-mie,hold_slack_ns,0.002959
+mie,hold_slack_ns,0.002286
 mie,max_delays_ns,0.943
 mie,period_ns,0.943
-mie,setup_slack_ns,0.0517
+mie,power_mw,127.59
+mie,setup_slack_ns,0.053888
 mie,synth_cells,17844
 mie,timed_endpoints,28061
-mie,wire_length_um,315970
+mie,wire_length_um,315422
 mie_gfmul,cell_area_um2,1059.28
 mie_gfmul,core_area_um2,1679.62
 mie_gfmul,die_area_um2,1749.6

@@ -304,9 +304,23 @@ add_pdn_stripe  -grid $grid -layer M9 -width 1.6 -pitch $mesh_pitch -offset 5.4
 add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM supply pins are M4 stripes, joined by the M5 straps over them.
-define_pdn_grid -macro -name sram_grid -voltage_domains CORE -cells {fakeram.* fakeregfile.*}
+# SRAM supply pins are M4 stripes. The 15 macros draw 35 mW in the north
+# band, too much for the 0.12 um M5 straps and their single stacks to M8:
+# each macro gets its own M5, M6 and M7 straps, on both nets, from which
+# every crossing with the M8 mesh takes current up. The halo keeps the
+# core's M5 straps and their stacks 1 um off the macros, where their V7 cuts
+# would overlap those of the macros' M7 straps.
+define_pdn_grid -macro -name sram_grid -voltage_domains CORE -cells {fakeram.* fakeregfile.*} -halo 1.0
+set sram_m5_width    0.216
+set sram_m6_width    0.288
+set sram_m7_width    0.544
+add_pdn_stripe  -grid sram_grid -layer M5 -width $sram_m5_width -pitch 2.16 -offset 1.0
+add_pdn_stripe  -grid sram_grid -layer M6 -width $sram_m6_width -pitch 2.16 -offset 1.0
+add_pdn_stripe  -grid sram_grid -layer M7 -width $sram_m7_width -pitch 4.32 -offset 1.5
 add_pdn_connect -grid sram_grid -layers {M4 M5}
+add_pdn_connect -grid sram_grid -layers {M5 M6} -cut_pitch 0.078
+add_pdn_connect -grid sram_grid -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram_grid -layers {M7 M8} -cut_pitch 0.078
 
 # Partition supply pins are M8 straps, crossed by the M9 straps.
 define_pdn_grid -macro -name partition_grid -voltage_domains CORE -cells mie_gfmul
