@@ -5,7 +5,7 @@
 # The revision, its routed build folder and its sign-off run. The final is
 # built from its patch into a folder of its own with the base's file names.
 REVISION         ?= base
-REVISION_BUILD   ?= $(if $(filter final,$(REVISION)),$(BUILD)/mie_final,$(MIE))
+REVISION_BUILD   ?= $(if $(filter final,$(REVISION)),$(BUILD)/final/mie,$(MIE))
 REVISION_SIGNOFF ?= $(if $(filter final,$(REVISION)),$(BUILD)/signoff/mie_final,$(BUILD)/signoff/mie)
 
 HANDOFF          := $(BUILD)/handoff/$(REVISION)
@@ -155,7 +155,7 @@ pin-order: scripts/pin_order.tcl
 	    || { tail -20 $(BUILD)/handoff/base/work/pin_order_doc.log; exit 1; }
 
 # The final's table, from its own routed DEF, against the base's
-FINAL_DEF        := $(BUILD)/mie_final/final/mie.def
+FINAL_DEF        := $(BUILD)/final/mie/final/mie.def
 FINAL_PIN_ORDER  := $(BUILD)/handoff/final/pin_order.csv
 
 pin-order-check: scripts/pin_order.tcl scripts/compare_pin_order.tcl

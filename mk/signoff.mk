@@ -7,7 +7,8 @@ FLAT           := $(BUILD)/flat
 FLAT_MODES     := func shift
 FLAT_CORNERS   := SS TT FF
 
-.PHONY: signoff signoff-mie_gfmul signoff-mie flat-timing own-checks-final
+.PHONY: signoff signoff-mie_gfmul signoff-mie signoff-mie_final flat-timing flat-timing-final own-checks-final \
+        own-checks-revision-final
 
 # ============================================================================
 # Sign-off runs
@@ -20,26 +21,38 @@ signoff-mie_gfmul: $(GFMUL)/final/mie_gfmul.gds $(GFMUL_VIEWS)
 signoff-mie: $(MIE)/final/mie.gds
 	signoff run signoff/mie.toml -j $(THREADS) --out $(SIGNOFF_OUT)/mie
 
+# The final revision, held to the base's closed floorplan by its start
+signoff-mie_final: $(FINAL_LAYOUT)/final/mie.gds $(FINAL_START)
+	signoff run signoff/mie_final.toml -j $(THREADS) --out $(SIGNOFF_OUT)/mie_final
+
 # ============================================================================
 # Flat timing
 # ============================================================================
 
 # Both levels' final netlists with the parasitics that their sign-off runs
 # extracted, each mode at each corner
-flat-timing: scripts/flat_timing.tcl
-	$(call require_files,$(SIGNOFF_OUT)/mie/layout/final.v $(SIGNOFF_OUT)/mie_gfmul/layout/final.v,\
+# Top of the base (flat-timing) or of the final revision (flat-timing-final)
+define flat_timing
+	$(call require_files,$(SIGNOFF_OUT)/$(1)/layout/final.v $(SIGNOFF_OUT)/mie_gfmul/layout/final.v,\
 	    no sign-off run of both levels yet)
-	@mkdir -p $(FLAT)
+	@mkdir -p $(FLAT)/$(1)
 	@status=0; \
 	for mode in $(FLAT_MODES); do \
 	    for corner in $(FLAT_CORNERS); do \
-	        MODE=$$mode CORNER=$$corner TOP_SIGNOFF=$(SIGNOFF_OUT)/mie BLOCK_SIGNOFF=$(SIGNOFF_OUT)/mie_gfmul \
-	            sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$${mode}_$$corner.log 2>&1; \
-	        grep -E '^(flat_timing|FIGURE|FAIL|Error)' $(FLAT)/$${mode}_$$corner.log; \
-	        grep -q "^flat_timing: $$mode $$corner passed" $(FLAT)/$${mode}_$$corner.log || status=1; \
+	        MODE=$$mode CORNER=$$corner TOP_SIGNOFF=$(SIGNOFF_OUT)/$(1) BLOCK_SIGNOFF=$(SIGNOFF_OUT)/mie_gfmul \
+	            sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$(1)/$${mode}_$$corner.log 2>&1; \
+	        grep -E '^(flat_timing|FIGURE|FAIL|Error)' $(FLAT)/$(1)/$${mode}_$$corner.log; \
+	        grep -q "^flat_timing: $$mode $$corner passed" $(FLAT)/$(1)/$${mode}_$$corner.log || status=1; \
 	    done; \
 	done; \
 	exit $$status
+endef
+
+flat-timing: scripts/flat_timing.tcl
+	$(call flat_timing,mie)
+
+flat-timing-final: scripts/flat_timing.tcl
+	$(call flat_timing,mie_final)
 
 # ============================================================================
 # Own checks on the routed levels
@@ -56,17 +69,32 @@ own-checks-final:
 	done; \
 	exit $$status
 
+# The same on the final revision's routed top, in folders of its own
+REVISION_FILES := LAST_TOP_NETLIST=$(FINAL_LAYOUT)/final/mie.v LAST_PARTITION_NETLIST=$(GFMUL)/final/mie_gfmul.v \
+                  LAST_TOP_DEF=$(FINAL_LAYOUT)/final/mie.def LAST_PARTITION_DEF=$(GFMUL)/final/mie_gfmul.def \
+                  XCHECK_TOP_NETLIST=$(FINAL_LAYOUT)/final/mie.v XCHECK_GFMUL_NETLIST=$(GFMUL)/final/mie_gfmul.v \
+                  REVISION=final OWN=$(BUILD)/own/final XCHECK=$(BUILD)/xcheck/final
+
+own-checks-revision-final:
+	@status=0; \
+	for check in scan-shift vt-share utilization clock-report reset-xcheck-netlist; do \
+	    $(MAKE) --no-print-directory $$check $(REVISION_FILES) || status=1; \
+	done; \
+	exit $$status
+
 # ============================================================================
 # Everything
 # ============================================================================
 
 # Every level from its sources to GDS (stages whose inputs are unchanged are
-# kept), both sign-off runs, flat timing and the own checks. Each step runs
-# even when an earlier one fails, and the target fails if any did.
+# kept), the base and then the final revision on its floorplan, their
+# sign-off runs, flat timing, the own checks and the hand-off views. Each
+# step runs even when an earlier one fails, and the target fails if any did.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory mie_gfmul-gds mie_gfmul-views mie-gds || status=1; \
-	for step in signoff-mie_gfmul signoff-mie flat-timing own-checks-final; do \
+	for step in signoff-mie_gfmul signoff-mie flat-timing own-checks-final mie_final-gds signoff-mie_final \
+	            flat-timing-final own-checks-revision-final handoff-base handoff-final; do \
 	    $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status

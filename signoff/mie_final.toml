@@ -4,8 +4,31 @@
 include = "signoff/mie.limits.toml"
 design  = "designs/mie_final.json"
 
-# The layout's files, the frozen start, the modes, crossings and supply are
-# added with the final's layout on the base's database.
+[files]
+synth = "build/mie_final/synth/mie.v"
+def   = "build/final/mie/final/mie.def"
+gds   = "build/final/mie/final/mie.gds"
+
+# ============================================================================
+# Identity with the base
+# ============================================================================
+# The start is the closed base reduced to its outline, pins, SRAMs,
+# partitions and grid (flow/mie_final/start.tcl), so placement proves that no
+# macro moved.
+[frozen]
+start  = "build/final/base_start.def"
+keep   = ["outline", "pins", "pin_order", "placement"]
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/mie_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mie_shift.sdc"]
 
 # ============================================================================
 # Macros
@@ -41,3 +64,90 @@ hold   = { scan_en = 0, "u_posmul/scan_in" = 0, "g_lane*/scan_in" = 0 }
 ports  = ["scan_out*"]
 reason = "chains are stitched by location after the first placement, through each partition's scan input, which only its scan flops read while scan_en is 1"
 stage  = "layout"
+
+# ============================================================================
+# Scan ports in the functional mode
+# ============================================================================
+# Nothing shifts in this mode, so the scan ports keep the shift mode's share.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# ============================================================================
+# Crossings
+# ============================================================================
+# Each reset port clears its synchroniser asynchronously; the release passes
+# two core_clk or mgmt_clk edges there.
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_core_reset.release_first", "u_core_reset.release_second"]
+reason = "core reset synchroniser: asynchronous assertion, release after two core_clk edges"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["mgmt_rst_n"]
+to     = ["u_mgmt_reset.release_first", "u_mgmt_reset.release_second"]
+reason = "management reset synchroniser: asynchronous assertion, release after two mgmt_clk edges"
+
+# Each domain's fully synchronised reset enters the other domain through a
+# two-stage synchroniser in the APB bridge.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.sync_second"]
+to     = ["u_apb.u_core_reset_sync.capture"]
+reason = "core reset into the bridge's management side, which answers PSLVERR while the core is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mgmt_reset.sync_second"]
+to     = ["u_apb.u_mgmt_reset_sync.capture"]
+reason = "management reset into the bridge's core side, which then clears its handshake"
+
+# The bridge's four-phase handshake: request and acknowledge each cross
+# through a two-stage synchroniser.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request"]
+to     = ["u_apb.u_request_sync.capture"]
+reason = "APB request level into core_clk, four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.acknowledge"]
+to     = ["u_apb.u_acknowledge_sync.capture"]
+reason = "core acknowledge level into mgmt_clk, four-phase handshake"
+
+# Address, write data and response are held stable while the handshake
+# crosses, and are captured only once its synchronised edge is seen.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.request_write", "u_apb.request_addr", "u_apb.request_wdata"]
+reason = "request payload, held while the request is up and captured on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.response_error", "u_apb.response_rdata"]
+reason = "response, held while the acknowledge is up and taken on the synchronised acknowledge"
+
+# Synthesis merged each reset's test bypass (test_mode ? port : synchronised
+# copy) into the gates of the functional flops' synchronous resets and of the
+# ready gating, so each port stays in their structure although test_mode = 0
+# makes them independent of it in this mode.
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["core_rst_n", "mgmt_rst_n"]
+reason = "test bypass of the reset synchronisers, constant in the functional mode; the functional flops take the synchronised copies"
+
+# ============================================================================
+# Supply
+# ============================================================================
+# The top's M9 straps are its supply pins, and the chip feeds them along their
+# length from the layers above, so the static drop is computed with the pins
+# as the sources, the sign-off default. The chip's drop up to those pins is
+# the chip's own budget.
