@@ -8,10 +8,15 @@ set lef_dir      $platform/lef
 set partition    mie_gfmul
 
 # The specification's utilization, and its outline as the floorplan section
-# derives it. That outline keeps 1% for the RTL until it freezes, so the
-# figure may lie a point either side of 44%.
+# derives it: 44% for the base, a point either side, and at most 48% for
+# the final revision on the same outline.
+set revision     base
+if {[info exists ::env(REVISION)]} {
+    set revision $::env(REVISION)
+}
 set target       44.0
 set tolerance    1.0
+set bound        48.0
 set document     [open doc/specification.rst]
 set outlines     [regexp -all -inline {outline is ([0-9.]+) x ([0-9.]+) um} [read $document]]
 close $document
@@ -108,12 +113,26 @@ puts [format "%-24s %10.1f" "SRAMs" $sram_area]
 puts [format "%-24s %10.1f" "core [format %.2f $width] x [format %.2f $height]" [expr {$width * $height}]]
 puts [format "FIGURE utilization_pct %.2f" $utilization]
 
-if {abs($utilization - $target) > $tolerance} {
-    puts [format "FAIL utilization %.2f%% outside %.0f%% +- %.0f point" $utilization $target $tolerance]
+switch $revision {
+    base {
+        set verdict [expr {abs($utilization - $target) <= $tolerance}]
+        set rule    [format "within %.0f%% +- %.0f point" $target $tolerance]
+    }
+    final {
+        set verdict [expr {$utilization <= $bound}]
+        set rule    [format "at most %.0f%%" $bound]
+    }
+    default {
+        puts "FAIL no revision $revision"
+        exit 1
+    }
+}
+if {!$verdict} {
+    puts [format "FAIL utilization %.2f%% of the %s revision, not %s" $utilization $revision $rule]
     incr failures
 }
 if {$failures} {
     puts "utilization: FAILED ($failures)"
     exit 1
 }
-puts [format "utilization: passed, %.2f%% within %.0f%% +- %.0f point" $utilization $target $tolerance]
+puts [format "utilization: passed, %.2f%% of the %s revision, %s" $utilization $revision $rule]
