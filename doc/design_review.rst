@@ -105,7 +105,6 @@ table.
      - exp_key_id is in the base pins. Key slots are active, draining or
        retired, and powers are written only while retired.
      - test=f3_key_clash and test=f1_retire_race of the final revision
-       (planned)
    * - R11
      - Five blocks with two chains each take 10 of the 15 core chains at about
        193 flip-flops, which leaves 600 or more on each of the other five.
@@ -176,7 +175,7 @@ table.
      - Rule in the specification for the final revision. A draining slot
        serves its open contexts, opens none and retires when its drain counts
        are zero (section 2 refines the rule).
-     - test=f4_rotation of the final revision (planned)
+     - test=f4_rotation of the final revision
    * - S5
      - SRAM clock pins 50 ps later than the flip-flops that drive them raise
        the hold requirement at the 1,097 SRAM inputs to 108 ps.
@@ -244,9 +243,10 @@ The final revision's changes to the plan, live key rotation in section 14 of
 the Harborage-MIE Specification and section 16 of the Harborage-MIE Interface,
 were reviewed in the same way before its RTL was written, with the base's
 pipeline cycles for three lanes. The review gave F1 to F11, which the table
-lists as the first table does. The fixes are in both documents and in the
-reference model's final mode. The bench cases are runs of the final revision's
-testbench, which is planned.
+lists as the first table does. The fixes are in both documents, in the
+reference model's final mode and in the final RTL. The bench cases are cases of the final
+revision's testbench, which runs most of them after a base case in one run
+(for example ``+test=r2_expected_order,f3_key_clash``).
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +268,7 @@ testbench, which is planned.
        retires only after a cycle with no start or admission of its lines and
        MACs. Stage B opens a context only for an opener, a line or MAC whose
        slot was active when it was accepted.
-     - test=f1_retire_race (planned)
+     - test=f1_retire_race
    * - F2
      - With SWEEP_INTERVAL at its reset value of 0, a read context left open
        by a pad mismatch never closes, so its slot drains for ever and refuses
@@ -278,7 +278,7 @@ testbench, which is planned.
      - A drain is refused with PSLVERR while SWEEP_INTERVAL is 0, and
        SWEEP_INTERVAL cannot be set to 0 during a drain. The bound on a drain
        is stated.
-     - test=f2_drain_sweep (planned)
+     - test=f2_drain_sweep
    * - F3
      - An expected chunk MAC under key 1 that met a stale key-0 read context
        of its chunk got status key and left the context unchanged, and so did
@@ -287,7 +287,7 @@ testbench, which is planned.
      - An operation whose slot was active at acceptance closes a context of
        the other key slot with chunk result incomplete and opens the context
        again with itself.
-     - test=f3_key_clash (planned)
+     - test=f3_key_clash
    * - F4
      - Nothing asked the memory controller to keep a chunk's key_id, so a key
        switch in mid-chunk left memory without a chunk MAC and orphan contexts
@@ -295,7 +295,7 @@ testbench, which is planned.
      - serious
      - The interface states the controller's rule, the outcome of a switch in
        mid-chunk and a rotation sequence.
-     - test=f4_rotation (planned)
+     - test=f4_rotation
    * - F5
      - A drain that landed while a new chunk's first line waited for its pad
        refused that line's open in stage B, and so every line of the chunk.
@@ -303,7 +303,7 @@ testbench, which is planned.
      - The key class comes from the slot's state when the first beat is
        accepted, and a slot does not retire while such a beat waits in the
        skid buffer.
-     - test=f1_retire_race (planned)
+     - test=f1_retire_race
    * - F6
      - The key select in front of the lanes had no timing budget. Selecting
        the key ahead of the phase mux puts the arbitration on a longer path
@@ -314,7 +314,7 @@ testbench, which is planned.
        the partition's port budget leaves to the top.
      - Timing of the final's synthesis, and final flat timing through the
        lanes' in_b pins at SS (planned with the final's layout).
-       test=workload with lines of both key slots (planned)
+       test=workload, which moves from key slot 0 to slot 1 in its window
    * - F7
      - Base rules that the final replaces were left beside it: the check
        against KEY_CTRL.ACTIVE in interface sections 7 to 10, the register and
@@ -323,14 +323,14 @@ testbench, which is planned.
      - minor
      - Interface section 16.7 lists each replaced rule with the final's, and
        specification section 14.2 limits the hashing rule to refused lines.
-     - test=f11_key_commands (planned)
+     - test=f11_key_commands
    * - F8
      - The groups and order of the new key results were unspecified, and the
        base's pair entry reports duplicate for its line result.
      - minor
      - Interface section 16.4 gives the groups and the order. The pair entry
        carries key or duplicate for its line half.
-     - test=f3_key_clash (planned)
+     - test=f3_key_clash
    * - F9
      - The drain count was under-defined: when a line starts to count,
        whether refused items count, how many events meet in one cycle, and its
@@ -339,7 +339,7 @@ testbench, which is planned.
      - Specification section 14.4 lists every event with its point, leaves
        refused items uncounted, applies a cycle's events together and sizes
        the opener count at 10 bits. The model follows the same rules.
-     - test=f2_drain_sweep (planned), model self-test (``make model-test``)
+     - test=f2_drain_sweep, model self-test (``make model-test``)
    * - F10
      - Every line of a draining slot was counted while in flight, so a
        controller that went on sending under the old key kept the count above
@@ -348,7 +348,7 @@ testbench, which is planned.
      - Openers and members are counted apart. A line or MAC of a draining slot
        that has no context open and no opener in flight is refused at once
        and not counted.
-     - test=f1_retire_race (planned)
+     - test=f1_retire_race
    * - F11
      - KEY_CTRL held both states with no write mask, so a drain write repeated
        after a management reset, or a write on the edge of a retirement, ended
@@ -357,4 +357,4 @@ testbench, which is planned.
      - The state fields are commands that leave a slot already in or past the
        asked state unchanged. A write is judged against the states before its
        edge, and the retirement stands.
-     - test=f11_key_commands (planned)
+     - test=f11_key_commands

@@ -910,10 +910,10 @@ slot's powers ever sees them change.
 ------------------------
 
 The skid buffer stores each beat with its slot's state at the edge that
-accepts it, and a line keeps the state stored with its first beat. An expected
-chunk MAC stores the state in its queue entry at admission. At line start, or
-when the MAC enters the context queue, the stored state gives one of three
-classes, as the table shows.
+accepts it, and a line keeps the state stored with its first beat. At line
+start that state gives the line one of three classes, as the table shows. An
+expected chunk MAC takes its class from the state at admission and keeps it in
+its queue entry.
 
 .. list-table::
    :header-rows: 1
