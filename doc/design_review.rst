@@ -8,7 +8,8 @@ Harborage-MIE Design Review
 The plan of Harborage-MIE was reviewed twice before design work. Every finding
 is a concrete case that the plan gets wrong, worked through its units, budgets
 or floorplan. The first review gave R1 to R15, and the second gave S1 to S6
-against the plan as fixed by the first. The table lists each finding with its
+against the plan as fixed by the first. D1 to D3 were found during design and
+verification, and P1 by a sign-off run of the routed top. The table lists each finding with its
 severity, the fix taken into the design or the specification, and the test or
 run that covers it. Bench cases are runs of the top-level testbench
 (``+test=NAME``). A case marked planned is not yet in the testbench or the run
@@ -235,6 +236,20 @@ table.
        phase until the engine has sampled it.
      - Bound check on every APB access of every bench run, test=r7_apb_resets
        for the reads set up as mgmt_rst_n rises
+   * - P1
+     - The plan fed the top only at both ends of each M9 strap. At 127.6 mW on
+       the workload (3.7 W/mm²) the routed top dropped 5.34% on VDD and 6.66%
+       on VSS against its 2.5% share. A sheet fed at its north and south edges
+       drops J·H²·R/8, about 31 mV (4.4%) in the 1.6 um M9 straps alone, and
+       fed over its pins the top still dropped 3.30% and 3.69%, in the single
+       via stacks and thin M5 straps that fed each register file.
+     - serious
+     - Fixed in the plan and the grid. The M9 straps are the supply pins, fed by
+       the chip along their length, with the chip's drop to them its own
+       budget (integration notes). Each SRAM has its own M5, M6 and M7 straps
+       joined to every M8 strap over it (specification, power grid section).
+     - Sign-off ir of the top: 1.42% and 0.88% (run r16); the drop by layer
+       and the edge-fed figure in run r15
 
 2 Final revision
 ================
