@@ -4,7 +4,9 @@
 
 SHELL      := /bin/bash
 BUILD      ?= build
-THREADS    ?= 4
+# Synthesis and layout repeat exactly only at the thread count that made
+# them, and every recorded layout was made at 8.
+THREADS    ?= 8
 PYTHON     ?= python3
 
 .PHONY: all help
