@@ -6,6 +6,8 @@ SIGNOFF_OUT    := $(BUILD)/signoff
 FLAT           := $(BUILD)/flat
 FLAT_MODES     := func shift
 FLAT_CORNERS   := SS TT FF
+# --record for a release run, which writes its figures to runs/signoff.csv
+SIGNOFF_FLAGS  ?=
 
 .PHONY: signoff signoff-mie_gfmul signoff-mie signoff-mie_final flat-timing flat-timing-final own-checks-final \
         own-checks-revision-final
@@ -16,14 +18,14 @@ FLAT_CORNERS   := SS TT FF
 
 # The partition comes first: the top's levels check reads its run.
 signoff-mie_gfmul: $(GFMUL)/final/mie_gfmul.gds $(GFMUL_VIEWS)
-	signoff run signoff/mie_gfmul.toml -j $(THREADS) --out $(SIGNOFF_OUT)/mie_gfmul
+	signoff run signoff/mie_gfmul.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mie_gfmul
 
 signoff-mie: $(MIE)/final/mie.gds
-	signoff run signoff/mie.toml -j $(THREADS) --out $(SIGNOFF_OUT)/mie
+	signoff run signoff/mie.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mie
 
 # The final revision, held to the base's closed floorplan by its start
 signoff-mie_final: $(FINAL_LAYOUT)/final/mie.gds $(FINAL_START)
-	signoff run signoff/mie_final.toml -j $(THREADS) --out $(SIGNOFF_OUT)/mie_final
+	signoff run signoff/mie_final.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mie_final
 
 # ============================================================================
 # Flat timing
