@@ -7,6 +7,7 @@
 REVISION         ?= base
 REVISION_BUILD   ?= $(if $(filter final,$(REVISION)),$(BUILD)/final/mie,$(MIE))
 REVISION_SIGNOFF ?= $(if $(filter final,$(REVISION)),$(BUILD)/signoff/mie_final,$(BUILD)/signoff/mie)
+REVISION_OWN     ?= $(if $(filter final,$(REVISION)),$(BUILD)/own/final,$(BUILD)/own)
 
 HANDOFF          := $(BUILD)/handoff/$(REVISION)
 HANDOFF_CORNERS  := ss tt ff
@@ -124,12 +125,20 @@ $(HANDOFF)/signoff/report.json: $(call handoff_stamp,$(REVISION_SIGNOFF)/report.
 	cp $(REVISION_SIGNOFF)/report.json $@
 	@sed -n -E 's/^ *"verdict": *"([A-Z]+)".*/handoff: sign-off verdict \1/p' $@
 
+# Length and polarity of each chain, as the scan shift check traced them on
+# the routed netlist
+$(HANDOFF)/scan_chains.txt: $(call handoff_stamp,$(REVISION_OWN)/scan/mie.chains)
+	@mkdir -p $(@D)
+	{ echo "# chain, scan flip-flops, inversions from scan_in to scan_out modulo 2"; \
+	  cat $(REVISION_OWN)/scan/mie.chains; } > $@
+
 # ============================================================================
 # Revisions
 # ============================================================================
 
 HANDOFF_FILES    := mie.gds mie.lef $(HANDOFF_LIBS:$(HANDOFF)/%=%) mie.v mie_gfmul.v \
-                    $(HANDOFF_SPEFS:$(HANDOFF)/%=%) $(HANDOFF_SDCS:$(HANDOFF)/%=%) pin_order.csv signoff/report.json
+                    $(HANDOFF_SPEFS:$(HANDOFF)/%=%) $(HANDOFF_SDCS:$(HANDOFF)/%=%) pin_order.csv scan_chains.txt \
+                    signoff/report.json
 
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 	cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) > SHA256SUMS
