@@ -255,3 +255,105 @@ bounds allow, and the check can fail only on a design that is slower in its
 structure. No run withdraws a map or key request (section 5), so the claim
 that such a request ends before the first request after the reset rests on the
 figures above.
+
+7 Final revision
+================
+
+The final revision's bench is eco/bench.patch, applied with the RTL patch to a
+copy of the frozen sources. Its model takes each line's key class from its
+slot's state at the first beat, and each expected chunk MAC's at its
+transfer. It holds per-slot word powers, retired, active and draining slots
+with KEY_CTRL commands, contexts that record their key slot, and ID
+0x4D49_4502. It also checks that line results leave in line order and that the
+context results of lines leave in line order (Harborage-MIE Interface, section
+10). A write line that gives line result key and closes a context must leave
+the key first (section 16.4). The sign-off command allows twelve runs, so a run
+may name several cases, separated by commas, which run one after the other
+from a power-on reset. The table lists the runs.
+
+=========================================  ============================================================
+Run                                        Cases of the final revision
+=========================================  ============================================================
+test=workload                              rotation from slot 0 to slot 1 inside the measured window,
+                                           jobs on both slots for a third of it
+test=r2_expected_order,f3_key_clash        expected chunk MAC first under key 1, stale contexts of the
+                                           other key replaced, members of a draining slot, the key and
+                                           incomplete pair at a stalled port, a retired slot's lines
+test=r5_status_codes,f11_key_commands      every KEY_CTRL command in every state, writes around a
+                                           retirement, an activate command during traffic, a drain
+                                           command cut by mgmt_rst_n and repeated, a core reset's
+                                           cleared word powers
+test=r6_abandoned_chunks,f2_drain_sweep    drains refused without the sweep, retirement within its
+                                           bound, two expected chunk MACs held in flight, 512 contexts
+test=r8_core_reset,f4_rotation             the rotation sequence, chunks switching key in mid-chunk,
+                                           each reset alone during a rotation at 40 ns with an access
+                                           in the first cycle after it
+test=r15_backpressure +seed=5              both key slots active, each job on a random one
+test=c2_disable_drain,f1_retire_race       power writes during traffic, a drain in each cycle of a
+                                           first line's pad wait, lines and MACs at the line rate while
+                                           the sweep closes a draining slot's last context
+=========================================  ============================================================
+
+The other five runs are the base's. The sign-off command ran its function
+group on the RTL of commit ``9712cfa`` with this bench:
+
+.. code-block:: none
+
+   signoff run signoff/mie_final.toml -j 4 --only lock,design,bench,coverage,mutants
+
+The twelve runs pass and take 9.3 s together. They also pass with seeds 2, 3,
+4 and 6, which were run in a scratch build of the same sources. The report gave
+these lines:
+
+.. code-block:: none
+
+   lines pass 99.544 % (at least 90), 873 of 877 covered
+   branches pass 98.947 % (at least 90), 376 of 380 covered
+   all pass 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+   control pass 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+The workload printed 22.623 GB/s with the rotation in its window. Slot 0
+retired about 52 cycles after its drain command, and no line or MAC got
+status key. The uncovered lines and branches are the base's (section 5).
+
+Three faults of the bench itself were found and fixed on the way. A key-1
+expected chunk MAC, sent once the results of a stale key-0 chunk had arrived,
+overtook that chunk's last lines in the context pipeline, because coarse
+lines give no result. The engine's order was right, and the bench now lets
+the pipeline empty before it changes key on a chunk. A sweep count was taken
+over the whole case instead of from the drain. A drain after a core reset met
+SWEEP_INTERVAL at its reset value of 0, so its PSLVERR was right.
+
+Each new case was seen to fail on a fault planted in a scratch copy of the
+patched RTL. The table lists them.
+
+==============================================================  ==================
+Planted fault                                                   Failing case
+==============================================================  ==================
+opener count of 9 bits                                          f2_drain_sweep
+retirement while a beat taken during the active state waits     f1_retire_race
+drain command on a retired slot refused                         f11_key_commands
+stage B opens a context for a member                            f1_retire_race
+refused lines counted as members                                f1_retire_race
+expected chunk MAC does not replace a context of the other key  f3_key_clash
+pair entry reports duplicate for key                            f3_key_clash
+core reset keeps the word powers                                f11_key_commands
+member count bit 1 left out of the drained test                 f2_drain_sweep
+==============================================================  ==================
+
+The last plant is mutant 13 of the first draw on this RTL, which survived the
+bench until f2_drain_sweep held two expected chunk MACs of a draining slot at
+a stalled vfy\_ port. A MAC is counted from its transfer, so the slot must stay
+draining while they wait. One plant was not caught: retirement without the
+hold for a line start or MAC admission in the same cycle. A beat that may
+start an opener holds the slot through that cycle, and a member is never
+counted from a count of zero, so the hold appears to change nothing in this
+RTL.
+
+The control draw misses the base's 18 of 20 by one. Mutants 4, 92 and 110
+are the base's survivors in the bridge's armed flag (section 5). Mutant 94
+reads the tag memory at the issue of an operation for a refused expected
+chunk MAC. Its data is never used, because that operation ignores the tag
+and operations issue at least two cycles apart. The previous operation's
+stage C keeps its own read data, and the next operation reads its own. All
+twelve runs pass with it planted, and no test can catch it.
