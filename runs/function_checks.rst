@@ -279,6 +279,7 @@ test=workload                              rotation from slot 0 to slot 1 inside
 test=r2_expected_order,f3_key_clash        expected chunk MAC first under key 1, stale contexts of the
                                            other key replaced, members of a draining slot, the key and
                                            incomplete pair at a stalled port, a retired slot's lines
+test=r4_latency                            the known answers again under key 1, with slot 0 retired
 test=r5_status_codes,f11_key_commands      every KEY_CTRL command in every state, writes around a
                                            retirement, an activate command during traffic, a drain
                                            command cut by mgmt_rst_n and repeated, a core reset's
@@ -287,21 +288,22 @@ test=r6_abandoned_chunks,f2_drain_sweep    drains refused without the sweep, ret
                                            bound, two expected chunk MACs held in flight, 512 contexts
 test=r8_core_reset,f4_rotation             the rotation sequence, chunks switching key in mid-chunk,
                                            each reset alone during a rotation at 40 ns with an access
-                                           in the first cycle after it
+                                           in the first cycle after it, four rotations under random
+                                           traffic and back-pressure
 test=r15_backpressure +seed=5              both key slots active, each job on a random one
-test=c2_disable_drain,f1_retire_race       power writes during traffic, a drain in each cycle of a
-                                           first line's pad wait, lines and MACs at the line rate while
-                                           the sweep closes a draining slot's last context
+test=c2_disable_drain,f1_retire_race       power writes during traffic, drains landing at 17 points of
+                                           a first line's pad wait, lines and MACs at the line rate
+                                           while the sweep closes a draining slot's last context
 =========================================  ============================================================
 
-The other five runs are the base's. The sign-off command ran its function
+The other four runs are the base's. The sign-off command ran its function
 group on the RTL of commit ``9712cfa`` with this bench:
 
 .. code-block:: none
 
    signoff run signoff/mie_final.toml -j 4 --only lock,design,bench,coverage,mutants
 
-The twelve runs pass and take 9.3 s together. They also pass with seeds 2, 3,
+The twelve runs pass and take 9.6 s together. They also pass with seeds 2, 3,
 4 and 6, which were run in a scratch build of the same sources. The report gave
 these lines:
 
