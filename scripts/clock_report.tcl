@@ -121,7 +121,10 @@ foreach clock {core_clk mgmt_clk} {
 # ============================================================================
 
 # For each SRAM clock pin, the launching flops of the worst paths into the
-# inputs that it captures, and their mean latency less that of the pin
+# inputs that it captures, and their mean latency less that of the pin. The
+# paths are taken from flops alone: where an SRAM's read data feeds its own
+# write data, as the tag's does, its own paths are the worst at FF.
+set flop_clocks [get_pins [array names sink_latency */CLK]]
 set offsets {}
 puts [format "%-62s  %7s  %7s  %6s  %7s" "SRAM clock pin" "pin_ps" "flops_ps" "paths" "earlier"]
 foreach sram [get_cells -hierarchical -filter "ref_name =~ fake*"] {
@@ -132,7 +135,7 @@ foreach sram [get_cells -hierarchical -filter "ref_name =~ fake*"] {
         }
     }
     set launches [dict create]
-    foreach path_end [find_timing_paths -to $inputs -path_delay max -group_path_count 100000 \
+    foreach path_end [find_timing_paths -from $flop_clocks -to $inputs -path_delay max -group_path_count 100000 \
                           -endpoint_path_count 8 -unique_paths_to_endpoint] {
         set start  "[get_full_name [get_cells -of_objects [get_property $path_end startpoint]]]/CLK"
         set target [$path_end target_clk_path]
