@@ -15,6 +15,22 @@ mie,setup_slack_ns,0.053888
 mie,synth_cells,17844
 mie,timed_endpoints,28061
 mie,wire_length_um,315422
+mie_final,bench_gbytes_per_s,22.623
+mie_final,bench_workload_end_ns,22084.6
+mie_final,bench_workload_start_ns,16426.6
+mie_final,cell_area_um2,4882.99
+mie_final,core_area_um2,33590
+mie_final,die_area_um2,34154.5
+mie_final,excepted_endpoints,332
+mie_final,exceptions,15
+mie_final,hold_slack_ns,0.004002
+mie_final,max_delays_ns,0.943
+mie_final,period_ns,0.943
+mie_final,power_mw,127.87
+mie_final,setup_slack_ns,0.054188
+mie_final,synth_cells,19539
+mie_final,timed_endpoints,30541
+mie_final,wire_length_um,324174
 mie_gfmul,cell_area_um2,1059.28
 mie_gfmul,core_area_um2,1679.62
 mie_gfmul,die_area_um2,1749.6
