@@ -19,8 +19,8 @@ laid out with the base takes the final without change. Its hand-off is built
 only when its pin order table equals the base's (section 7.1). Values in this
 document apply to both revisions unless stated.
 
-Figures marked [figure from the closing run] are measured on the frozen
-outline and are filled in from the closing sign-off run.
+Measured figures name the run that gave them (runs r16 for the base and r17
+for the final, on the frozen outline).
 
 2 Outline
 =========
@@ -111,8 +111,10 @@ their pattern. The pin order table lists every strap (section 5.1).
 
 The chip must land its supply on every M9 strap along the strap's length from
 the layers above. A feed at the strap ends alone does not serve, because an
-M9 strap fed only at its two ends drops [figure from the closing run] at
-mid-height, more than the block's whole share. The block's sign-off takes the
+M9 strap fed only at its two ends drops about 31 mV (4.4%) at mid-height by
+estimate, more than the block's whole share. For information, the routed top
+fed that way dropped 5.34% on VDD and 6.66% on VSS in all (run r15, on the
+layout before the frozen outline). The block's sign-off takes the
 supply at its M9 straps as ideal, so the chip's drop up to the straps is the
 chip's own budget and comes on top of the block's.
 
@@ -130,24 +132,30 @@ analysis.
      - Budget
      - VDD drop
      - VSS drop
-   * - ``mie`` (top)
+   * - ``mie`` (top), base
      - 2.5%
      - 17.5 mV
-     - [figure from the closing run]
-     - [figure from the closing run]
+     - 1.42% (9.9 mV, r16)
+     - 0.88% (6.2 mV, r16)
+   * - ``mie`` (top), final
+     - 2.5%
+     - 17.5 mV
+     - 1.82% (12.8 mV, r17)
+     - 0.84% (5.9 mV, r17)
    * - ``mie_gfmul``
      - 0.5%
      - 3.5 mV
-     - [figure from the closing run]
-     - [figure from the closing run]
-   * - Block
+     - 0.40% (2.8 mV, r11)
+     - 0.32% (2.2 mV, r11)
+   * - Block, worst revision
      - 3.0%
      - 21.0 mV
-     - [figure from the closing run]
-     - [figure from the closing run]
+     - 2.22% (15.6 mV)
+     - 1.20% (8.4 mV)
 
-The block draws [figure from the closing run] mW in the sustained workload
-run, of which 35 mW is the power that the 15 SRAMs add to their Liberty
+The block's figures add the worst point of each level, which lie in different
+places, so they bound the drop from above. The block draws 127.6 mW (base,
+r16) and 127.9 mW (final, r17) in the sustained workload run, of which 35 mW is the power that the 15 SRAMs add to their Liberty
 views. The drop and power figures rest on the SRAM powers of section 8 and
 are estimates.
 
@@ -180,8 +188,10 @@ The block was signed off with 28 ps of setup and 8 ps of hold uncertainty on
 both clocks, which must cover the jitter of the clocks that the chip
 delivers. Each clock enters on the east edge and drives its own tree inside
 the block. The insertion delay of core_clk at the registers is
-[figure from the closing run] at SS and [figure from the closing run] at FF,
-and the timing views carry it as the clock ports' tree arcs.
+358 to 419 ps at SS and 220 to 262 ps at FF over both levels in the base, and
+388 to 448 ps and 238 to 278 ps in the final (``make clock-report`` on the
+routed files of runs r16 and r17), and the timing views carry it as the clock
+ports' tree arcs.
 
 4.2 Resets
 ----------
@@ -370,17 +380,20 @@ and both clocks run at 10 ns (100 MHz). The table gives the chains
      - 501 to 502 scan flip-flops each, within 10% of each other
    * - 15
      - mgmt_clk
-     - 87 scan flip-flops
+     - 88 scan flip-flops
 
-The chains hold 7,615 scan flip-flops. Each copy of ``mie_gfmul`` carries one
+The chains hold 7,616 scan flip-flops in the base and 8,232 in the final. Each copy of ``mie_gfmul`` carries one
 chain of 385 flip-flops, which is a segment of one core chain. No chain
 crosses between the clocks, so the two clocks need no phase relation in
 shift. The scan flip-flop has only an inverted output, so a chain inverts its
-data once for every flip-flop and inverter on its path. The polarity of each
-chain is [figure from the closing run]. Only the shift mode is constrained and
+data once for every flip-flop and inverter on its path. Chains are stitched
+by location in each revision, so their lengths and polarities differ between
+the base and the final; ``scan_chains.txt`` in each revision's views gives
+every chain's length and whether it inverts. Only the shift mode is constrained and
 signed off among the test modes, and the capture cycle is neither timed nor
-simulated. The chain lengths above were counted before the layout moved to
-the frozen outline, where the chains are stitched again by location.
+simulated. The chain lengths above are the base's (run r16). In the final,
+chains 0 to 14 hold 542 to 543 scan flip-flops and chain 15 holds 88 (run
+r17).
 
 7 Views
 =======
@@ -417,6 +430,8 @@ the files of a revision's hand-off.
      - Constraints of the functional and shift modes
    * - ``pin_order.csv``
      - Pin order table
+   * - ``scan_chains.txt``
+     - Length of every scan chain and whether it inverts
    * - ``signoff/``
      - Sign-off report, timing reports of both modes at each corner, static
        drop of both rails
@@ -476,4 +491,15 @@ reset ports are tighter than the block's own constraints.
 9 Open items
 ============
 
-[Open items of the hand-off, from the closing run.]
+Both revisions pass sign-off (runs r16 and r17). The list gives what the
+hand-off does not cover.
+
+- The capture cycle of scan is neither timed nor simulated, only the shift
+  mode is.
+- The partition's parasitics are not delivered as a file of their own. Its
+  wires are inside the block's timing views, and its own sign-off used them.
+- Mutants that the testbench does not tell apart from the design remain in
+  the APB bridge's armed flag (three in both revisions) and, in the final, in
+  the context pipeline's tag read enable. The function record states why each
+  survives.
+- Every figure that rests on an SRAM is an estimate (section 8).

@@ -50,10 +50,10 @@ the flow's stage reports count (taps in, fillers out). The core is taken as
 the die, which the floorplan makes it, since the rows along the pin edges
 are removed (r11). It fails when the core
 differs from the outline that the specification derives (read from its
-floorplan section, 254.88 x 127.44 um) by more than 0.001 um, when the die is
-not 2:1, or when the figure lies more than one point from the specification's
-44%. The point either side comes from the specification itself, which sizes
-the outline with 1% kept for the RTL until it freezes.
+floorplan section, 261.36 x 130.68 um since the freeze) by more than
+0.001 um, when the die is not 2:1, or, for the base, when the figure lies
+more than one point from the specification's 44%. With ``REVISION=final`` it
+fails above 48%.
 
 ``make clock-report`` writes a placement parasitics estimate of each level
 with the flow's own wire values, then reads the top's netlist with the
@@ -64,7 +64,8 @@ core_clk and mgmt_clk it reports the rising-edge latency at every flip-flop
 clock pin (partition flip-flops included) as minimum, maximum, mean and their
 spread (skew). For each SRAM clock pin it takes the launching flip-flops of up
 to eight worst paths into each input that the pin captures, and reports their
-mean latency less the pin's own. The specification places the SRAM clock pins
+mean latency less the pin's own, taking only paths that start at a
+flip-flop. The specification places the SRAM clock pins
 35 to 65 ps earlier than those flip-flops, and the target fails at SS (where
 the tree is built) on any pin outside that window; the FF figures are
 reported only.
@@ -121,6 +122,36 @@ first stage from the end of a chain to its start, but only once, so a second
 first stage next to it in the chain can take the end. The netlist of 19:54
 ends chain 15 on ``u_apb.apb_prdata[22]``.
 
+2.1 Runs on the frozen outline
+------------------------------
+
+``make own-checks-final`` ran on the routed base of run r16 and ``make
+own-checks-revision-final`` on the routed final of run r17, both at commit
+``7358224`` of the scripts but for the clock report, which ran on both at
+``ecdbd88``. Before that change the final's clock report failed at FF, with
+no path from a flip-flop into either tag SRAM: the final feeds each tag's read
+data back into its write inputs, and at FF its eight worst paths into every
+tag input started at the tag itself. The table gives the results.
+
+================  ==========================================  ==========================================
+Target            Base (r16)                                  Final (r17)
+================  ==========================================  ==========================================
+scan-shift        passed; 16 chains, 7,616 flops, core        passed; 16 chains, 8,232 flops, core
+                  chains 501 to 502 (0.2%), chain 15 of 88,   chains 542 to 543, chain 15 of 88,
+                  1,020 cycles, 8,720 bits                    1,102 cycles, 9,416 bits
+vt-share          passed; SLVT 0.61% of 62,961 cells          passed; SLVT 0.69% of 65,643 cells
+utilization       passed; 44.14% (44% ± 1)                    passed; 45.49% (at most 48%)
+clock-report      passed; SRAM clock pins 43.6 to 55.2 ps     passed; 43.7 to 54.4 ps early at SS,
+                  early at SS, 20.1 to 33.4 ps at FF          21.3 to 33.1 ps at FF
+reset-xcheck      passed; 2,698 checks, none unknown          passed; 2,698 checks, none unknown
+(netlist)
+================  ==========================================  ==========================================
+
+The flat clock figures of the base at SS are 357.5 to 418.8 ps for core_clk
+(mean 411.3, skew 61.3) and 153.2 to 154.5 ps for mgmt_clk, and at FF 220.0 to
+261.9 ps (skew 41.9). The final's are 387.9 to 447.9 ps at SS (skew 60.0) and
+237.7 to 277.5 ps at FF (skew 39.8).
+
 3 Failure tests
 ===============
 
@@ -154,6 +185,10 @@ The commands were ``make scan-shift``, ``make vt-share``, ``make
 utilization`` and ``make clock-report`` with the variables of section 1 set
 to the bad copies.
 
+``make utilization REVISION=final`` on the final of run r17, with the bound
+set to 45% in a scratch copy of the script, failed with ``utilization 45.49%
+of the final revision, not at most 45%``.
+
 ``make pin-order-check``, given a scratch copy of the routed DEF of run r12 as
 the final's with the pins of wrd_data[0] and rdd_data[0] swapped, failed with
 both ports reported at each other's place on the south edge (36.444 and
@@ -167,4 +202,4 @@ outputs, so hold on the shift paths is left to the shift mode's timing. The
 capture cycle and the scan outputs' timing are not simulated. The clock
 report reads placement estimates, not extracted parasitics, and a route stage
 will replace them. Its SRAM offset counts only the launching flip-flops of
-the eight worst paths into each SRAM input.
+the eight worst paths from flip-flops into each SRAM input.

@@ -31,3 +31,4 @@ r13,both,e29e471,flat timing (6 mode-corners),52.8,0.0,3.0,,,,,r13_flat_timing.r
 r14,mie,e29e471,netlist runs + power + static drop (bench 6722dbf),51.7,0.0,3.0,2,0,17722.7,35290,r14_top_netlist_runs.rst
 r15,mie,e29e471,static drop by feed and by layer (r12 layout),,,,,,,,r15_static_drop.rst
 r16,mie,e29e471,route + GDS + sign-off on the frozen outline (PASS),53.9,0.0,2.3,0,0,17781.9,35772,r16_frozen_outline.rst
+r17,mie final,e29e471 + eco,route + GDS + sign-off on the base floorplan (PASS),54.2,0.0,4.0,0,0,18242.5,38454,r17_final_layout.rst
