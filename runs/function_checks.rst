@@ -277,15 +277,17 @@ Run                                        Cases of the final revision
 test=workload                              rotation from slot 0 to slot 1 inside the measured window,
                                            jobs on both slots for a third of it
 test=r2_expected_order,f3_key_clash        expected chunk MAC first under key 1, stale contexts of the
-                                           other key replaced, members of a draining slot, the key and
-                                           incomplete pair at a stalled port, a retired slot's lines
+                                           other key replaced, members of a draining slot, key ahead
+                                           of pad, the key and incomplete pair at a stalled port, a
+                                           retired slot's lines
 test=r4_latency                            the known answers again under key 1, with slot 0 retired
 test=r5_status_codes,f11_key_commands      every KEY_CTRL command in every state, writes around a
-                                           retirement, an activate command during traffic, a drain
-                                           command cut by mgmt_rst_n and repeated, a core reset's
-                                           cleared word powers
+                                           retirement, a drain and an activation in one write, an
+                                           activate command during traffic, a drain command cut by
+                                           mgmt_rst_n and repeated, a core reset's cleared word powers
 test=r6_abandoned_chunks,f2_drain_sweep    drains refused without the sweep, retirement within its
-                                           bound, two expected chunk MACs held in flight, 512 contexts
+                                           bound, expected chunk MACs held in flight across and after
+                                           a drain, 512 contexts, a drain ended while disabled
 test=r8_core_reset,f4_rotation             the rotation sequence, chunks switching key in mid-chunk,
                                            each reset alone during a rotation at 40 ns with an access
                                            in the first cycle after it, four rotations under random
@@ -303,7 +305,7 @@ group on the RTL of commit ``9712cfa`` with this bench:
 
    signoff run signoff/mie_final.toml -j 4 --only lock,design,bench,coverage,mutants
 
-The twelve runs pass and take 9.6 s together. They also pass with seeds 2, 3,
+The twelve runs pass and take 10.1 s together. They also pass with seeds 2, 3,
 4 and 6, which were run in a scratch build of the same sources. The report gave
 these lines:
 
