@@ -316,7 +316,9 @@ these lines:
    all pass 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
    control pass 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
 
-The workload printed 22.623 GB/s with the rotation in its window. Slot 0
+The same bench passes the gate-level check on the final's synthesized and
+routed netlists (``--only lock,design,gatesim``, 24 of 24 items in 492 s). The
+workload printed 22.623 GB/s with the rotation in its window. Slot 0
 retired about 52 cycles after its drain command, and no line or MAC got
 status key. The uncovered lines and branches are the base's (section 5).
 
