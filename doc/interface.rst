@@ -948,10 +948,14 @@ pad and, if they are fine reads, their expected line MAC.
    * - Active
      - As in the base. A coarse line or expected chunk MAC may open a context.
    * - Draining
-     - Merged only into an open context of its chunk whose key slot is the
-       same. A fine line, a partial write, and a coarse line or expected chunk
-       MAC that finds no such context get status key, and no context is
-       opened.
+     - While the slot serves (a context of it is open, or an opener of it is in
+       flight), a coarse line or expected chunk MAC is merged only into an
+       open context of its chunk whose key slot is the same. One whose
+       context slot holds another open chunk gets status conflict, as in the
+       base. A fine line, a partial write, and a coarse line or expected chunk
+       MAC that finds no context of its chunk get status key, and no context
+       is opened. Once the slot no longer serves, every line and expected
+       chunk MAC of it gets status key at start and is not hashed.
    * - Retired
      - Status key, not hashed.
 
