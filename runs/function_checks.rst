@@ -363,3 +363,10 @@ chunk MAC. Its data is never used, because that operation ignores the tag
 and operations issue at least two cycles apart. The previous operation's
 stage C keeps its own read data, and the next operation reads its own. All
 twelve runs pass with it planted, and no test can catch it.
+
+No case of the final's bench sends a coarse line or expected chunk MAC of a
+draining, serving slot into a context slot that holds another open chunk, so
+its status conflict (Harborage-MIE Interface, section 16.2) rests on the
+model and the RTL agreeing, not on a bench run. The model writes no known
+answers of its own for key slot 1, so r4_latency runs the slot 0 vectors in
+slot 1.
