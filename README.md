@@ -6,50 +6,59 @@ and verifies read lines and chunks against the MAC that the memory controller
 fetched with them. It is built on ASAP7 for a 1.0604 GHz core clock (0.943 ns)
 in two levels: the hardened multiplier `mie_gfmul`, placed once for each of the
 three hash lanes and once as the position multiplier, and the top `mie` with
-its 15 SRAM macros. The specification is in `doc/specification.rst`, the ports
-and registers in `doc/interface.rst`, and the plan review in
-`doc/design_review.rst`.
+its 15 SRAM macros, on an outline of 261.36 x 130.68 um. Two revisions share
+that outline, its pins, macro places and power grid: the base, and the final,
+which adds live key rotation. The specification is in `doc/specification.rst`,
+the ports and registers in `doc/interface.rst`, the reviews in
+`doc/design_review.rst`, the final's changes in `doc/final_revision.rst` and
+the notes for chip integration in `doc/integration.rst`.
 
 <img src="doc/images/mie_route.png" alt="Routed top level" width="480">
 
-*Routed top level (run r12): the SRAM band in the north, the three lanes and
+*Routed base top (run r16): the SRAM band in the north, the three lanes and
 the position multiplier in the middle row, the monitor keep-out between the
 position multiplier and lane 2.*
 
 ## Status
 
-The base revision is **not signed off**. The RTL is frozen at commit `e29e471`
-(LANES = 3). Both levels are routed to GDS and have had a whole sign-off run in
-both modes at SS, TT and FF. The partition `mie_gfmul` ends SIGNOFF PASS
-(run r11). The top ended SIGNOFF OPEN (run r12); its netlist runs and power
-have passed since (run r14), and two items remain open: the static drop, at
-5.3% and 6.7% against its 2.5% share, and the layout's outline, which is still
-the one used before the freeze (256.50 x 128.25 um, 45.65% utilization) rather
-than the frozen 261.36 x 130.68 um. Both stand in `signoff/pending`. The final
-revision (key rotation) is specified but not built.
+Both revisions are signed off. The RTL of the base is frozen at commit
+`e29e471` (LANES = 3), and the final is that RTL with the patches in `eco/`.
+`mie_gfmul` (run r11), the base top (run r16) and the final top (run r17)
+each end SIGNOFF PASS in a whole sign-off run of both modes at SS, TT and FF,
+and flat timing over both levels and the project's own checks pass for both
+revisions. The final's frozen table holds its outline, pins, pin order and
+macro places to the base's. `signoff/pending` is empty.
 
 ## Targets
 
-Each figure names the commit of the design and the run that produced it; the
-runs are recorded in `runs/`.
+Each figure names the run that produced it; the runs are recorded in `runs/`
+(`runs/runs.csv` and one record for each run). The base figures are those of
+run r16, the final's of run r17, and the partition's of run r11.
 
-| Target | Goal | Measured | Source |
-|---|---|---|---|
-| Setup at SS, 5% OCV, 0.943 ns | WNS >= 0 | top +51.7 ps, partition +147.8 ps (sign-off); flat over both levels +52.8 ps | e29e471, r12, r11, r13 |
-| Hold at SS and FF | >= 0 | top +3.0 ps, partition +7.5 ps; flat +3.0 ps | e29e471, r12, r11, r13 |
-| Cells at synthesis over all levels | nearest 48,000 picks LANES | 47,724 (LANES = 3), 56,517 (LANES = 4) | 7056271, r10 |
-| Throughput, workload run | >= 22.6 GB/s | 22.623 GB/s | sign-off bench, e29e471 |
-| Line / chunk result latency | <= 7 / <= 10 cycles | 6 / 10 cycles, asserted in `test=r4_latency` | bench |
-| Coverage, lines / branches | >= 90% | top 99.5% / 98.9%, partition 100% / 100% | runs/function_checks.rst |
-| Mutants, all / control | 26 of 30 / 14 of 20 | top 29 / 18 (17 in a run on a loaded machine, where one set-aside proof did not finish), partition 30 / 20 | runs/function_checks.rst |
-| Utilization over all levels, base | 44% | 45.65% on 256.50 x 128.25 um (open); frozen outline 261.36 x 130.68 um derived | r12, `doc/specification.rst` 10.1 |
-| SLVT share of cells | <= 32% | 0.57% | `make vt-share`, r12 |
-| SRAM clock pins before their flops | about 50 ps (35 to 65) at SS | 46.2 to 55.1 ps | `make clock-report`, r12 |
-| Scan | 16 chains, core chains within 10% | 16 chains plus the partition's, all shift | `make scan-shift`, r12 |
-| Power, workload run | | top 127.6 mW (estimate: SRAM power from Liberty and the macro powers) | r14 |
-| Static IR drop | 2.5% top, 0.5% partition | partition 0.40%; top VDD 5.34%, VSS 6.66% (open) | r11, r14 |
-| Sign-off verdict | SIGNOFF PASS at every level | partition PASS; top OPEN (ir; gatesim and power passed since, r14) | r11, r12, r14 |
-| DRC, LVS | stock-block classes only | both levels pass | r11, r12 |
+| Target | Goal | Base | Final | Source |
+|---|---|---|---|---|
+| Setup at SS, 5% OCV, 0.943 ns | WNS >= 0 | +53.9 ps; flat +55.8 ps | +54.2 ps; flat +55.4 ps | sign-off, `make flat-timing` |
+| Hold at SS and FF | >= 0 | +2.3 ps; flat +2.3 ps | +4.0 ps; flat +4.0 ps | sign-off, `make flat-timing` |
+| Partition setup / hold | >= 0 | +147.8 / +7.5 ps | same block | r11 |
+| Cells at synthesis over all levels | nearest 48,000 picks LANES | 47,938 (LANES = 3; 56,517 with 4, r10) | 49,633 | sign-off size |
+| Throughput, workload run | >= 22.6 GB/s | 22.623 GB/s | 22.623 GB/s, key rotated in the window | sign-off bench |
+| Line / chunk result latency | <= 7 / <= 10 cycles | 6 / 10, asserted | 6 / 10, asserted | `test=r4_latency` |
+| Coverage, lines / branches | >= 90% | 99.5% / 98.9% | 99.5% / 98.9% | sign-off coverage |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 18 | 29 / 17 | sign-off mutants, `runs/function_checks.rst` |
+| Outline and utilization over all levels | 2:1; 44% base, at most 48% final | 261.36 x 130.68 um, 44.14% | same outline, 45.49% | `make utilization` |
+| Die area (locked goal) | 33,980 to 34,330 um² | 34,155 um² | 34,155 um² | sign-off goals |
+| SLVT share of cells | <= 32% | 0.61% | 0.69% | `make vt-share` |
+| SRAM clock pins before their flops | 35 to 65 ps at SS | 43.6 to 55.2 ps | 43.7 to 54.4 ps | `make clock-report` |
+| Scan | 16 chains, core chains within 10% | 16, 501 to 502 flops, all shift | 16, 542 to 543 flops, all shift | `make scan-shift` |
+| Four-state reset check | no control output unknown | RTL and netlists pass | netlists pass | `make reset-xcheck(-netlist)` |
+| Power, workload run | | 127.6 mW (estimate) | 127.9 mW (estimate) | sign-off power |
+| Static IR drop | 2.5% top, 0.5% partition | top 1.42% / 0.88%; partition 0.40% | top 1.82% / 0.84% | sign-off ir |
+| DRC, LVS | stock-block classes only | pass | pass | sign-off |
+| Identity with the base | pins, order, outline, macros | | frozen table passes; pin order equal | sign-off frozen, `make pin-order-check` |
+| Sign-off verdict | SIGNOFF PASS at every level | PASS | PASS | r11, r16, r17 |
+
+Power and drop rest on the SRAMs' typical Liberty views and the
+specification's macro powers, and are estimates.
 
 ## Test
 
@@ -57,14 +66,16 @@ CI runs `.ci/run`, which calls
 
     make test
 
-It runs the function checks of both levels with the sign-off command (lock,
-design, bench, coverage, mutants), the model self-test, the flow through
-global placement of both levels, an equivalence proof of each level's last
-netlist against the RTL, a four-state reset check of the RTL and the
-synthesized netlists, the early sign-off of each level on its placed DEF, and
-the floorplan check. `make model` runs the protocol model checks and
-`make signoff` builds both levels to GDS and runs the whole sign-off, flat
-timing and the project's own layout checks; neither is part of CI.
+It runs the function checks of both levels and of the final revision with the
+sign-off command (lock, design, bench, coverage, mutants), the model
+self-test, the flow through global placement of both levels, an equivalence
+proof of each level's last netlist against the RTL, a four-state reset check
+of the RTL and the synthesized netlists, the early sign-off of each level on
+its placed DEF, and the floorplan check. `make model` runs the protocol model
+checks. `make signoff` builds `mie_gfmul`, the base and the final to GDS and
+runs their sign-off, flat timing, the own checks and the hand-off views
+(`make handoff-base`, `make handoff-final`); neither is part of CI. Builds run
+at 8 threads, the count at which every recorded layout was made.
 
 ## Tools
 
@@ -78,13 +89,14 @@ equivalence, their versions and the step each one runs are listed in
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file; SRAM models in `rtl/models/` |
+| `rtl/` | SystemVerilog RTL of the base, one module per file; SRAM models in `rtl/models/` |
+| `eco/` | the final revision's RTL and testbench patches |
 | `tb/` | top-level and multiplier testbenches |
 | `tests/` | known-answer vectors (`tests/cases/`) and the own check benches |
 | `model/` | reference model and its self-test; protocol models in `model/protocol/` |
 | `constraints/` | SDC per level and mode |
-| `flow/` | layout scripts per level and stage |
-| `scripts/` | the project's own checks and pictures |
+| `flow/` | layout scripts per level and stage, the final's floorplan, the hand-off views |
+| `scripts/` | the project's own checks, pictures and tables |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | run table, run records and sign-off figures |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, final revision, integration notes, pin order |
