@@ -15,31 +15,43 @@ the notes for chip integration in `doc/integration.rst`.
 
 <img src="doc/images/mie_route.png" alt="Routed top level" width="480">
 
-*Routed base top (run r16): the SRAM band in the north, the three lanes and
+*Routed base top (run r18): the SRAM band in the north, the three lanes and
 the position multiplier in the middle row, the monitor keep-out between the
 position multiplier and lane 2.*
 
 ## Status
 
-Both revisions are signed off. The RTL of the base is frozen at commit
+Release 1.0 is commit `4fc8661`. Both revisions are signed off: one
+`make signoff` from a fresh clone of that commit with an empty build folder
+(run r18, 55 minutes at 8 threads) rebuilt `mie_gfmul`, the base top and the
+final top to GDS and gave
+
+    SIGNOFF PASS mie_gfmul: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS mie: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS mie_final: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+and flat timing over both levels, the project's own checks of both revisions
+and the hand-off views of both passed. The RTL of the base is frozen at commit
 `e29e471` (LANES = 3), and the final is that RTL with the patches in `eco/`.
-`mie_gfmul` (run r11), the base top (run r16) and the final top (run r17)
-each end SIGNOFF PASS in a whole sign-off run of both modes at SS, TT and FF,
-and flat timing over both levels and the project's own checks pass for both
-revisions. The final's frozen table holds its outline, pins, pin order and
-macro places to the base's. `signoff/pending` is empty.
+The final's frozen table holds its outline, pins, pin order and macro places
+to the base's. `signoff/pending` is empty. Open, and stated in
+`runs/function_checks.rst`: three mutants of the APB bridge's armed flag
+survive in both revisions and one of the tag read enable in the final, each
+with its reason, and no bench case drives a draining slot's coarse line into
+a context slot held by another chunk. The scan capture cycle is neither timed
+nor simulated. Figures through an SRAM are estimates.
 
 ## Targets
 
-Each figure names the run that produced it; the runs are recorded in `runs/`
-(`runs/runs.csv` and one record for each run). The base figures are those of
-run r16, the final's of run r17, and the partition's of run r11.
+Each figure is that of the release run r18 (`runs/r18_release.rst`), which
+repeated runs r11 (partition), r16 (base) and r17 (final) exactly; the runs
+are recorded in `runs/` (`runs/runs.csv` and one record for each run).
 
 | Target | Goal | Base | Final | Source |
 |---|---|---|---|---|
 | Setup at SS, 5% OCV, 0.943 ns | WNS >= 0 | +53.9 ps; flat +55.8 ps | +54.2 ps; flat +55.4 ps | sign-off, `make flat-timing` |
 | Hold at SS and FF | >= 0 | +2.3 ps; flat +2.3 ps | +4.0 ps; flat +4.0 ps | sign-off, `make flat-timing` |
-| Partition setup / hold | >= 0 | +147.8 / +7.5 ps | same block | r11 |
+| Partition setup / hold | >= 0 | +147.8 / +7.5 ps | same block | sign-off of `mie_gfmul` |
 | Cells at synthesis over all levels | nearest 48,000 picks LANES | 47,938 (LANES = 3; 56,517 with 4, r10) | 49,633 | sign-off size |
 | Throughput, workload run | >= 22.6 GB/s | 22.623 GB/s | 22.623 GB/s, key rotated in the window | sign-off bench |
 | Line / chunk result latency | <= 7 / <= 10 cycles | 6 / 10, asserted | 6 / 10, asserted | `test=r4_latency` |
@@ -55,7 +67,7 @@ run r16, the final's of run r17, and the partition's of run r11.
 | Static IR drop | 2.5% top, 0.5% partition | top 1.42% / 0.88%; partition 0.40% | top 1.82% / 0.84% | sign-off ir |
 | DRC, LVS | stock-block classes only | pass | pass | sign-off |
 | Identity with the base | pins, order, outline, macros | | frozen table passes; pin order equal | sign-off frozen, `make pin-order-check` |
-| Sign-off verdict | SIGNOFF PASS at every level | PASS | PASS | r11, r16, r17 |
+| Sign-off verdict | SIGNOFF PASS at every level | PASS (partition PASS) | PASS | r18 |
 
 Power and drop rest on the SRAMs' typical Liberty views and the
 specification's macro powers, and are estimates.
