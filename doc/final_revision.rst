@@ -70,7 +70,8 @@ workload with a rotation inside its window.
 
 The table compares the two revisions. Each figure comes from the run named in
 its column: the base from run r16, the final from run r17, both on RTL
-e29e471 with the final's patches, and the own scripts on the same files.
+e29e471 with the final's patches, and the own scripts on the same files. The
+release run r18 rebuilt both from a clean clone and repeated every figure.
 
 .. list-table::
    :header-rows: 1
