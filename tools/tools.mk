@@ -16,3 +16,6 @@ CHECK_LOG       = tools/check_log.sh
 
 # Options of laypnr's own for the clock tree stage
 export CLOCK_TREE_HOOK := tools/hooks/clock_tree.tcl
+
+# laypnr layer range for the upper nets of the top's clock structure
+export CLOCK_LAYERS_HOOK := tools/hooks/clock_layers.tcl
