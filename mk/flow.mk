@@ -189,7 +189,7 @@ $(MIE)/place.odb: $(call stamp,$(MIE)/global.odb $(MIE_SDC) $(MIE_FLOW) flow/mie
 
 $(MIE)/clock.odb: STAGE := clock
 $(MIE)/clock.odb: private export CORNERS := SS FF
-$(MIE)/clock.odb: $(call stamp,$(MIE)/place.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/clock.tcl $(CLOCK_TREE_HOOK))
+$(MIE)/clock.odb: $(call stamp,$(MIE)/place.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/clock.tcl $(CLOCK_LAYERS_HOOK))
 	$(layout_stage)
 
 $(MIE)/eco.odb: STAGE := eco

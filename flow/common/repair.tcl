@@ -18,7 +18,16 @@ proc repair_design_all_nets {} {
 # buffer) get a buffer of
 # their own in front of those cells, as the port rule of sign-off asks;
 # repair can hang loads straight on a port's net while it rebuffers.
+# Clock ports are left to the clock tree, whose root buffer serves them: a
+# buffer here would stand as a gate in front of the tree, and the builder
+# would grow a second tree behind it.
 proc buffer_bare_inputs {} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
     set added  0
@@ -26,6 +35,7 @@ proc buffer_bare_inputs {} {
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
         if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$bterm getName] in $clock_ports} continue
         set bare {}
         foreach term [$net getITerms] {
             if {![regexp {^(BUF|HB)} [[[$term getInst] getMaster] getName]]} {

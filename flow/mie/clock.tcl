@@ -1,87 +1,240 @@
 # ============================================================================
-# clock.tcl  Top clock trees, SRAM clock pins 50 ps early
+# clock.tcl  Top clock structure: trunk, regions, taps and leaves
 # ============================================================================
 
 source flow/mie/setup.tcl
 source flow/common/report.tcl
+source flow/common/scan.tcl
+source flow/common/clock_tree.tcl
 
 read_db $build/place.odb
 source flow/common/cells.tcl
 source flow/common/wires.tcl
 read_sdc $sdc
 
+set block        [ord::get_db_block]
+
+# Cells and fanouts of each level, as the specification derives them
+set vt           SL
+set root_master  BUFx24_ASAP7_75t_$vt
+set region_master BUFx24_ASAP7_75t_$vt
+set tap_master   BUFx16f_ASAP7_75t_$vt
+set leaf_master  BUFx8_ASAP7_75t_$vt
+set gate_master  ICGx4_ASAP7_75t_$vt
+set delay_master BUFx4_ASAP7_75t_$vt
+set delay_step   16.0
+set leaf_limit   16
+set leaf_span    16.0
+set tap_limit    10
+set tap_span     40.0
+set sram_limit   4
+set sram_span    40.0
+set region_limit 8
+set region_span  120.0
+set trunk_reach  90.0
+
 # ============================================================================
-# SRAM clock pins
+# Sinks of core_clk
 # ============================================================================
 
-# The SRAM clock pins stay on the register tree, 50 ps before the flops that
-# drive their inputs: the latency set on them is built as skew by the
-# builder's option in the layout tool's hook, and taken off once built.
-set sram_offset  50.0
+set port_net     [$block findNet core_clk]
+set gates        {}
+set flops        {}
 set sram_pins    {}
-foreach sram [get_cells -hierarchical -filter "ref_name =~ fake*"] {
-    foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
-        if {[get_property $pin name] in {clk rclk wclk}} {
-            lappend sram_pins $pin
-        }
+set block_pins   {}
+foreach iterm [$port_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+        lappend gates [$iterm getInst]
+    } elseif {[$master isBlock] && [string match fake* [$master getName]]} {
+        lappend sram_pins $iterm
+    } elseif {[$master isBlock]} {
+        lappend block_pins $iterm
+    } else {
+        lappend flops $iterm
     }
 }
-set_clock_latency -$sram_offset $sram_pins
+puts "clock: core_clk reaches [llength $flops] free registers, [llength $gates] gates,\
+      [llength $sram_pins] SRAM clock pins and [llength $block_pins] partition clock pins"
 
 # ============================================================================
-# Trees
+# Leaves
 # ============================================================================
 
-# LVT buffers. Bounds on skew and slew that only the layout tool in use
-# takes come from its hook.
-set clock_tree_options {}
-if {[info exists ::env(CLOCK_TREE_HOOK)] && $::env(CLOCK_TREE_HOOK) ne ""} {
-    source $::env(CLOCK_TREE_HOOK)
+# Each gate is copied to its registers in groups of a leaf's size, so that a
+# gate drives its registers without a tree of its own.
+# Registers behind the input ports lead the rest on leaves and taps of
+# their own, since the ports' earliest data counts from the mean arrival.
+set port_registers [input_port_registers 2]
+set leaves {}
+set early_leaves {}
+foreach gate $gates {
+    foreach entry [copy_clock_gate $gate $gate_master $leaf_limit $leaf_span $port_net $port_registers] {
+        lassign $entry clock early
+        if {$early} { lappend early_leaves $clock } else { lappend leaves $clock }
+    }
 }
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    {*}$clock_tree_options
-unset_clock_latency $sram_pins
+set gate_copies [expr {[llength $leaves] + [llength $early_leaves] - [llength $gates]}]
+set early_flops [lmap iterm $flops { if {[$iterm getInst] in $port_registers} { set iterm } else continue }]
+set flops [lmap iterm $flops { if {[$iterm getInst] ni $port_registers} { set iterm } else continue }]
+set leaves [concat $leaves [drive_groups [group_pins $flops $leaf_limit $leaf_span] $leaf_master clock_leaf $port_net]]
+set early_leaves [concat $early_leaves [drive_groups [group_pins $early_flops $leaf_limit $leaf_span] $leaf_master clock_leaf_early $port_net]]
+puts "clock: [llength $port_registers] input-port registers, [llength $leaves] leaves, [llength $early_leaves] early leaves ($gate_copies gate copies)"
+
+# ============================================================================
+# Taps and regions
+# ============================================================================
+
+set taps [drive_groups [group_pins $leaves $tap_limit $tap_span] $tap_master clock_tap $port_net]
+set early_taps [drive_groups [group_pins $early_leaves $tap_limit $tap_span] $tap_master clock_early_tap $port_net]
+set regions [drive_groups [group_pins [concat $taps $early_taps] $region_limit $region_span] $region_master clock_region $port_net]
+
+# The SRAM clock pins are fed from the end of the trunk, ahead of the
+# centre, so that they can lead the registers that drive their inputs.
+set sram_taps [drive_groups [group_pins $sram_pins $sram_limit $sram_span] $tap_master clock_sram_tap $port_net]
+puts "clock: [llength $taps] taps, [llength $sram_taps] SRAM taps, [llength $regions] regions"
+
+lassign [pins_centre $regions] centre_x centre_y
+set centre [input_pin [add_clock_cell $region_master clock_centre $centre_x $centre_y $regions $port_net]]
+
+# ============================================================================
+# Trunk
+# ============================================================================
+
+# The root stands at the port and the trunk runs to the centre of the
+# regions, with a repeater every trunk_reach um.
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set root_x   [expr {[ord::dbu_to_microns [$port_box xMin]] - 4.0}]
+set root_y   [ord::dbu_to_microns [$port_box yMin]]
+set length   [expr {abs($root_x - $centre_x) + abs($root_y - $centre_y)}]
+set repeaters [expr {int(ceil($length / $trunk_reach)) - 1}]
+set upper_nets [list clock_centre_net]
+set load $centre
+for {set step $repeaters} {$step >= 1} {incr step -1} {
+    set share [expr {double($step) / ($repeaters + 1)}]
+    set x [expr {$root_x + ($centre_x - $root_x) * $share}]
+    set y [expr {$root_y + ($centre_y - $root_y) * $share}]
+    set load [input_pin [add_clock_cell $root_master clock_trunk_$step $x $y [list $load] $port_net]]
+    lappend upper_nets clock_trunk_${step}_net
+}
+
+# The partitions' pins are fed from the root, ahead of the trunk, by their
+# own insertion delay.
+foreach sram_tap $sram_taps {
+    $sram_tap disconnect
+    $sram_tap connect [$centre getNet]
+}
+
+set block_drivers [drive_groups [group_pins $block_pins 2 60.0] $tap_master clock_partition $port_net]
+add_clock_cell $root_master clock_partition_root $root_x [expr {$root_y + 2.0}] $block_drivers $port_net
+lappend upper_nets clock_partition_root_net
+
+add_clock_cell $root_master clock_root $root_x $root_y [list $load] $port_net
+lappend upper_nets clock_root_net
+puts "clock: trunk of [format %.0f $length] um, $repeaters repeaters"
+
+foreach net [$block getNets] {
+    if {[string match clock_region_* [$net getName]]} { lappend upper_nets [$net getName] }
+}
+
+# ============================================================================
+# mgmt_clk
+# ============================================================================
+
+set mgmt_net   [$block findNet mgmt_clk]
+set mgmt_flops [lmap iterm [$mgmt_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+set mgmt_leaves [drive_groups [group_pins $mgmt_flops $leaf_limit $leaf_span] $leaf_master clock_mgmt_leaf $mgmt_net]
+set port_box [[lindex [[$block findBTerm mgmt_clk] getBPins] 0] getBBox]
+add_clock_cell $tap_master clock_mgmt_root [expr {[ord::dbu_to_microns [$port_box xMin]] - 4.0}] \
+    [ord::dbu_to_microns [$port_box yMin]] $mgmt_leaves $mgmt_net
+
+# ============================================================================
+# Wide wires above the taps
+# ============================================================================
+
+create_ndr -name clock_wide -width *2 -spacing *2
+foreach net $upper_nets {
+    assign_ndr -ndr clock_wide -net $net
+}
+if {[info exists ::env(CLOCK_LAYERS_HOOK)] && $::env(CLOCK_LAYERS_HOOK) ne ""} {
+    source $::env(CLOCK_LAYERS_HOOK)
+}
+
+global_connect
 detailed_placement
 
 # ============================================================================
-# SRAM clock offsets as built
+# Scan order
 # ============================================================================
 
-# For each SRAM clock pin, the mean latency of the flops that launch the
-# eight worst paths into each input it captures, less its own. The register
-# file's read clock captures the r* pins, its write clock the w* pins.
-estimate_parasitics -placement
-proc launch_latency {inputs} {
-    set arrivals {}
-    foreach path [find_timing_paths -to $inputs -path_delay max -group_path_count 100000 \
-                      -endpoint_path_count 8 -unique_paths_to_endpoint] {
-        set cell [get_cells -of_objects [get_property $path startpoint]]
-        set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
-        if {[llength $clock_pin]} {
-            lappend arrivals [get_property $clock_pin arrival_max_rise]
-        }
-    }
-    expr {[tcl::mathop::+ 0.0 {*}$arrivals] / max(1, [llength $arrivals])}
+# Neighbours in a chain sit on one leaf where they can, so that the shift
+# path from one to the next sees no skew.
+set chains {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend chains "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
+restitch_by_leaf $chains 20.0
 
-file mkdir $build/reports/clock
-set offsets [open $build/reports/clock/sram_offsets.txt w]
-foreach pin $sram_pins {
-    set clock_name [get_property $pin name]
-    set inputs {}
-    foreach input [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
-        set name [get_property $input name]
-        if {$name in {clk rclk wclk}} continue
-        if {$clock_name ne "clk" && [string index $name 0] ne [string index $clock_name 0]} continue
-        lappend inputs $input
+# ============================================================================
+# Balance
+# ============================================================================
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The partitions' own insertion at SS, from their slow view's clock tree arc
+# at a sharp edge
+set view [open $block_views/mie_gfmul_ss.lib]
+regexp {max_clock_tree_path;[^v]*values\("[^,]+,[^,]+,([^,]+),} [read $view] -> block_insertion
+close $view
+puts "clock: partition insertion $block_insertion"
+
+# Each tap's registers, each early tap's registers less the lead, each SRAM
+# tap's pins less the offset, and each partition driver's pins plus the
+# partition's insertion are brought to the arrival that nine taps in ten
+# reach, by buffers ahead of the early ones.
+set sram_offset  50.0
+set port_lead    20.0
+set tolerance    6.0
+proc tap_arrivals {} {
+    global block block_insertion sram_offset port_lead
+    set values {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match clock_tap_* $name]} {
+            set value [mean [lmap pin [sinks_below $inst] { pin_arrival $pin }]]
+        } elseif {[string match clock_early_tap_* $name]} {
+            set value [expr {[mean [lmap pin [sinks_below $inst] { pin_arrival $pin }]] + $port_lead}]
+        } elseif {[string match clock_sram_tap_* $name]} {
+            set value [expr {[mean [lmap pin [sinks_below $inst] { pin_arrival $pin }]] + $sram_offset}]
+        } elseif {[regexp {^clock_partition_[0-9]+$} $name]} {
+            set value [expr {[mean [lmap pin [sinks_below $inst] { pin_arrival $pin }]] + $block_insertion}]
+        } else continue
+        lappend values [list $name $value]
     }
-    set latency [get_property $pin arrival_max_rise]
-    set launch  [launch_latency $inputs]
-    puts $offsets [format "%-72s pin %6.1f ps  flops %6.1f ps  earlier by %5.1f ps" \
-        [get_full_name $pin] $latency $launch [expr {$launch - $latency}]]
+    return $values
 }
-close $offsets
+set arrivals [tap_arrivals]
+set taps_only [lsort -real [lmap entry $arrivals { if {[string match clock_tap_* [lindex $entry 0]]} { lindex $entry 1 } else continue }]]
+set target [lindex $taps_only [expr {int(0.9 * [llength $taps_only])}]]
+for {set round 0} {$round < 3} {incr round} {
+    if {$round} { set arrivals [tap_arrivals] }
+    set added 0
+    foreach entry $arrivals {
+        lassign $entry name value
+        set short [expr {$target - $value}]
+        if {$short < $tolerance} continue
+        set count [expr {max(1, int($short / $delay_step + 0.5))}]
+        delay_pin [input_pin [$block findInst $name]] $delay_master $count clock_delay_${round}_$name
+        incr added $count
+    }
+    puts [format "clock: balance round %d, target %.1f ps, %d delay buffers" $round $target $added]
+    detailed_placement
+    estimate_parasitics -placement
+}
+# ============================================================================
+# Reports
+# ============================================================================
 
 # Port budgets now count from the tree's mean arrival.
 set clock_tree_built 1
