@@ -81,11 +81,11 @@ release run r18 rebuilt both from a clean clone and repeated every figure.
      - Base (r16)
      - Final (r17)
      - Bound
-   * - Top cells at synthesis
+   * - Top cells at synthesis, SRAMs and partitions aside
      - 17,844
      - 19,539 (+9.5%)
      -
-   * - Cells at synthesis over all levels
+   * - Cells at synthesis over all levels, SRAMs, buffers and ties aside
      - 47,938
      - 49,633
      -
@@ -93,7 +93,7 @@ release run r18 rebuilt both from a clean clone and repeated every figure.
      - 6,080
      - 6,696
      -
-   * - Placed top cells at sign-off
+   * - Placed top cells at sign-off, SRAMs, partitions, taps and fill aside
      - 29,129
      - 31,811
      -

@@ -404,10 +404,10 @@ r17).
 ``make handoff-base`` and ``make handoff-final`` write each revision's views
 from its routed layout and collect its sign-off reports. A view is written
 again only when the content of one of its inputs changes, and the target
-fails when an input is missing or when the sign-off run did not judge the DEF
-and GDS that are handed over. ``make handoff-final`` first compares the final's
-pin order table with the base's and stops on any difference. The table lists
-the files of a revision's hand-off.
+fails when an input is missing or when the sign-off runs did not judge the
+DEFs and GDS that are handed over. ``make handoff-final`` first compares the
+final's pin order table with the base's and stops on any difference. The
+table lists the files of a revision's hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -432,11 +432,26 @@ the files of a revision's hand-off.
      - Pin order table
    * - ``scan_chains.txt``
      - Length of every scan chain and whether it inverts
+   * - ``mie.def``, ``mie_gfmul.def``
+     - Routed layouts of the top and of the partition
+   * - ``mie.odb``, ``mie_gfmul.odb``
+     - Routed databases of the top and of the partition
    * - ``signoff/``
      - Sign-off report, timing reports of both modes at each corner, static
-       drop of both rails
+       drop of both rails, and the same for the partition in
+       ``signoff/mie_gfmul/``
    * - ``SHA256SUMS``
-     - SHA-256 of every file above
+     - SHA-256 of every file above but the timing and drop reports
+
+The routed databases and DEFs of both levels are those that the sign-off
+run named in the README judged. Each sign-off report lists the SHA-256 of
+the DEF and GDS that it judged, and the hand-off is refused when a DEF or
+the GDS handed over differs from them, or when a database, read by the
+layout tool and written out again, does not give its DEF exactly. The DEF
+is the tool-neutral form of each layout. The databases are read by the
+layout tool in the version given in Tools of the flow, section 1, and
+OpenROAD 26Q2 refuses them, because they carry a newer database schema
+(revision 0.139 against its 0.129).
 
 Each timing view is written in a session of its own corner from the routed
 layout, with the functional constraints less the port drivers, which the chip

@@ -8,6 +8,7 @@ REVISION         ?= base
 REVISION_BUILD   ?= $(if $(filter final,$(REVISION)),$(BUILD)/final/mie,$(MIE))
 REVISION_SIGNOFF ?= $(if $(filter final,$(REVISION)),$(BUILD)/signoff/mie_final,$(BUILD)/signoff/mie)
 REVISION_OWN     ?= $(if $(filter final,$(REVISION)),$(BUILD)/own/final,$(BUILD)/own)
+PARTITION_SIGNOFF := $(BUILD)/signoff/mie_gfmul
 
 HANDOFF          := $(BUILD)/handoff/$(REVISION)
 HANDOFF_CORNERS  := ss tt ff
@@ -63,6 +64,37 @@ $(HANDOFF)/pin_order.csv: $(HANDOFF_DEF) $(call stamp,scripts/pin_order.tcl)
 	    $(PIN_ORDER) > $(@D)/work/pin_order.log 2>&1 || { tail -20 $(@D)/work/pin_order.log; exit 1; }
 
 # ============================================================================
+# Routed databases and DEFs
+# ============================================================================
+
+# The DEFs go as the levels' sign-off runs judged them (see the reports
+# below), and each database must give its DEF back when the layout tool
+# reads it and writes it out again.
+$(HANDOFF)/mie.def: $(call handoff_stamp,$(REVISION_BUILD)/final/mie.def)
+	@mkdir -p $(@D)
+	cp $(REVISION_BUILD)/final/mie.def $@
+
+$(HANDOFF)/mie_gfmul.def: $(call handoff_stamp,$(GFMUL)/final/mie_gfmul.def)
+	@mkdir -p $(@D)
+	cp $(GFMUL)/final/mie_gfmul.def $@
+
+$(HANDOFF)/mie.odb: private DATABASE := $(REVISION_BUILD)/route.odb
+$(HANDOFF)/mie.odb: $(call handoff_stamp,$(REVISION_BUILD)/route.odb)
+
+$(HANDOFF)/mie_gfmul.odb: private DATABASE := $(GFMUL)/route.odb
+$(HANDOFF)/mie_gfmul.odb: $(call handoff_stamp,$(GFMUL)/route.odb)
+
+$(HANDOFF)/mie.odb $(HANDOFF)/mie_gfmul.odb: $(HANDOFF)/%.odb: $(HANDOFF)/%.def $(call stamp,flow/handoff/database.tcl)
+	@mkdir -p $(@D)/work
+	cp $(DATABASE) $@.part
+	DATABASE=$@.part DEF=$(@D)/work/$*_database.def $(LAYOUT) flow/handoff/database.tcl \
+	    > $(@D)/work/database_$*.log 2>&1 || { tail -20 $(@D)/work/database_$*.log; rm -f $@.part; exit 1; }
+	@cmp -s $(@D)/work/$*_database.def $< \
+	    || { echo "handoff: $(DATABASE) does not give back $<"; rm -f $@.part; exit 1; }
+	rm -f $(@D)/work/$*_database.def
+	mv $@.part $@
+
+# ============================================================================
 # Parasitics, timing views and abstract
 # ============================================================================
 
@@ -108,22 +140,33 @@ $(HANDOFF_SDCS): $(HANDOFF)/mie_%.sdc: $(HANDOFF)/mie_ss.spef $(HANDOFF_ROUTED) 
 # Sign-off reports
 # ============================================================================
 
-# The report, timing and drop of the revision's sign-off run, which must
-# have judged the DEF and GDS that are handed over.
+# Fails unless sign-off report $(2) lists file $(1), by name and SHA-256,
+# among the inputs that it judged
+judged = grep -q -F "/$(notdir $(1))\": \"$$(sha256sum < $(1) | cut -d ' ' -f 1)\"" $(2) \
+             || { echo "handoff: $(2) did not judge $(1) as it is now"; exit 1; }
+
+# The report, timing and drop of sign-off run $(1), which must have judged
+# the files $(2) that are handed over
+define handoff_signoff
+	@for folder in timing ir; do \
+	    test -d $(1)/$$folder || { echo "handoff: $(1)/$$folder is missing"; exit 1; }; \
+	done
+	@$(foreach file,$(2),$(call judged,$(file),$(1)/report.json);)
+	rm -rf $(@D)/timing $(@D)/ir $@
+	mkdir -p $(@D)
+	cp -r $(1)/timing $(1)/ir $(@D)/
+	cp $(1)/report.json $@
+	@sed -n -E 's/^ *"verdict": *"([A-Z]+)".*/handoff: sign-off verdict \1/p' $@
+endef
+
 $(HANDOFF)/signoff/report.json: $(call handoff_stamp,$(REVISION_SIGNOFF)/report.json $(REVISION_BUILD)/final/mie.def \
         $(REVISION_BUILD)/final/mie.gds)
-	@for folder in timing ir; do \
-	    test -d $(REVISION_SIGNOFF)/$$folder || { echo "handoff: $(REVISION_SIGNOFF)/$$folder is missing"; exit 1; }; \
-	done
-	@for file in $(REVISION_BUILD)/final/mie.def $(REVISION_BUILD)/final/mie.gds; do \
-	    grep -q "$$(sha256sum < $$file | cut -d ' ' -f 1)" $(REVISION_SIGNOFF)/report.json \
-	        || { echo "handoff: $(REVISION_SIGNOFF) did not judge $$file as it is now"; exit 1; }; \
-	done
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp -r $(REVISION_SIGNOFF)/timing $(REVISION_SIGNOFF)/ir $(@D)/
-	cp $(REVISION_SIGNOFF)/report.json $@
-	@sed -n -E 's/^ *"verdict": *"([A-Z]+)".*/handoff: sign-off verdict \1/p' $@
+	$(call handoff_signoff,$(REVISION_SIGNOFF),$(REVISION_BUILD)/final/mie.def $(REVISION_BUILD)/final/mie.gds)
+
+# The partition's run, the same for both revisions
+$(HANDOFF)/signoff/mie_gfmul/report.json: $(call handoff_stamp,$(PARTITION_SIGNOFF)/report.json \
+        $(GFMUL)/final/mie_gfmul.def $(GFMUL)/final/mie_gfmul.gds)
+	$(call handoff_signoff,$(PARTITION_SIGNOFF),$(GFMUL)/final/mie_gfmul.def $(GFMUL)/final/mie_gfmul.gds)
 
 # Length and polarity of each chain, as the scan shift check traced them on
 # the routed netlist
@@ -138,17 +181,25 @@ $(HANDOFF)/scan_chains.txt: $(call handoff_stamp,$(REVISION_OWN)/scan/mie.chains
 
 HANDOFF_FILES    := mie.gds mie.lef $(HANDOFF_LIBS:$(HANDOFF)/%=%) mie.v mie_gfmul.v \
                     $(HANDOFF_SPEFS:$(HANDOFF)/%=%) $(HANDOFF_SDCS:$(HANDOFF)/%=%) pin_order.csv scan_chains.txt \
-                    signoff/report.json
+                    mie.def mie.odb mie_gfmul.def mie_gfmul.odb signoff/report.json signoff/mie_gfmul/report.json
 
+# The layout and DEFs as handed over, against the reports beside them
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+	@rm -f $(HANDOFF)/SHA256SUMS
+	@$(call judged,$(HANDOFF)/mie.def,$(HANDOFF)/signoff/report.json)
+	@$(call judged,$(HANDOFF)/mie.gds,$(HANDOFF)/signoff/report.json)
+	@$(call judged,$(HANDOFF)/mie_gfmul.def,$(HANDOFF)/signoff/mie_gfmul/report.json)
 	cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) > SHA256SUMS
 	@echo "handoff: $(REVISION) from $(REVISION_BUILD) in $(HANDOFF)"
 
+# A hand-off that is refused keeps no checksum list.
 handoff-base:
+	@rm -f $(BUILD)/handoff/base/SHA256SUMS
 	$(MAKE) --no-print-directory handoff REVISION=base
 
 # The final keeps the base's pins, so its hand-off waits on their comparison.
 handoff-final: pin-order-check
+	@rm -f $(BUILD)/handoff/final/SHA256SUMS
 	$(MAKE) --no-print-directory handoff REVISION=final
 
 # ============================================================================

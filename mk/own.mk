@@ -1,5 +1,5 @@
 # ============================================================================
-# own.mk  Scan shift, Vt share, utilization and clock reports
+# own.mk  Scan shift, Vt share, cell counts, utilization and clocks
 # ============================================================================
 
 # After flow.mk, whose paths these targets use
@@ -22,7 +22,7 @@ require_files = @for file in $(1); do \
                     test -f $$file || { echo "$@: $$file is missing, $(2)"; exit 1; }; \
                 done
 
-.PHONY: scan-shift vt-share utilization clock-report
+.PHONY: scan-shift vt-share cell-counts utilization clock-report
 
 # ============================================================================
 # Scan shift
@@ -67,6 +67,21 @@ scan-shift: scripts/scan_chains.py tests/scan_shift_tb.sv
 vt-share: scripts/vt_share.py
 	$(call require_files,$(LAST_TOP_NETLIST) $(LAST_PARTITION_NETLIST),the flow has not written both netlists)
 	$(PYTHON) scripts/vt_share.py --top $(LAST_TOP_NETLIST) --partition $(LAST_PARTITION_NETLIST)
+
+# ============================================================================
+# Placed cells by class
+# ============================================================================
+
+# The routed tops of both revisions, each with the partition that both share
+COUNT_BASE_DEF         ?= $(MIE)/final/mie.def
+COUNT_FINAL_DEF        ?= $(FINAL_LAYOUT)/final/mie.def
+COUNT_PARTITION_DEF    ?= $(GFMUL)/final/mie_gfmul.def
+
+cell-counts: scripts/count_placed.py
+	@status=0; \
+	$(PYTHON) scripts/count_placed.py --label base --top $(COUNT_BASE_DEF) --partition $(COUNT_PARTITION_DEF) || status=1; \
+	$(PYTHON) scripts/count_placed.py --label final --top $(COUNT_FINAL_DEF) --partition $(COUNT_PARTITION_DEF) || status=1; \
+	exit $$status
 
 # ============================================================================
 # Utilization

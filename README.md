@@ -52,7 +52,7 @@ are recorded in `runs/` (`runs/runs.csv` and one record for each run).
 | Setup at SS, 5% OCV, 0.943 ns | WNS >= 0 | +53.9 ps; flat +55.8 ps | +54.2 ps; flat +55.4 ps | sign-off, `make flat-timing` |
 | Hold at SS and FF | >= 0 | +2.3 ps; flat +2.3 ps | +4.0 ps; flat +4.0 ps | sign-off, `make flat-timing` |
 | Partition setup / hold | >= 0 | +147.8 / +7.5 ps | same block | sign-off of `mie_gfmul` |
-| Cells at synthesis over all levels | nearest 48,000 picks LANES | 47,938 (LANES = 3; 56,517 with 4, run r10 at 7056271) | 49,633 | sign-off size |
+| Cells at synthesis over all levels (top and four partition copies), SRAMs aside | nearest 48,000 picks LANES | 47,938 without buffers and ties, 47,964 with them (LANES = 3; with 4, 56,517 with buffers and ties, run r10 at 7056271) | 49,633 without buffers and ties, 49,659 with them | sign-off size; `make trial` for r10 |
 | Throughput, workload run | >= 22.6 GB/s | 22.623 GB/s | 22.623 GB/s, key rotated in the window | sign-off bench |
 | Line / chunk result latency | <= 7 / <= 10 cycles | 6 / 10, asserted | 6 / 10, asserted | `test=r4_latency` |
 | Coverage, lines / branches | >= 90% | 99.5% / 98.9% | 99.5% / 98.9% | sign-off coverage |
