@@ -27,7 +27,7 @@ set leaf_limit   16
 set leaf_span    16.0
 set tap_limit    10
 set tap_span     40.0
-set sram_limit   4
+set sram_limit   1
 set sram_span    40.0
 set region_limit 8
 set region_span  120.0
@@ -193,11 +193,14 @@ puts "clock: partition insertion $block_insertion"
 # tap's pins less the offset, and each partition driver's pins plus the
 # partition's insertion are brought to the arrival that nine taps in ten
 # reach, by buffers ahead of the early ones.
-set sram_offset  50.0
+# The SRAM pins are aimed 72 ps ahead of their launching flops at this
+# stage: repair and routing behind it bring them about 22 ps closer, into the
+# specification's window of 35 to 65 ps at SS (trial layouts of this tree).
+set sram_offset  72.0
 set port_lead    20.0
 set tolerance    6.0
 proc tap_arrivals {} {
-    global block block_insertion sram_offset port_lead
+    global block block_insertion sram_offset port_lead target
     set values {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -206,7 +209,8 @@ proc tap_arrivals {} {
         } elseif {[string match clock_early_tap_* $name]} {
             set value [expr {[mean [lmap pin [sinks_below $inst] { pin_arrival $pin }]] + $port_lead}]
         } elseif {[string match clock_sram_tap_* $name]} {
-            set value [expr {[mean [lmap pin [sinks_below $inst] { pin_arrival $pin }]] + $sram_offset}]
+            set pins  [sinks_below $inst]
+            set value [expr {[mean [lmap pin $pins { pin_arrival $pin }]] + $sram_offset + $target - [launch_arrival $pins]}]
         } elseif {[regexp {^clock_partition_[0-9]+$} $name]} {
             set value [expr {[mean [lmap pin [sinks_below $inst] { pin_arrival $pin }]] + $block_insertion}]
         } else continue
@@ -214,9 +218,37 @@ proc tap_arrivals {} {
     }
     return $values
 }
+# Mean arrival at the flops that launch the worst paths into the inputs of
+# the SRAMs whose clock pins are given: each SRAM pin leads them by the
+# offset, not the taps' arrival.
+proc launch_arrival {clock_pins} {
+    set inputs {}
+    foreach clock_pin $clock_pins {
+        set clock_name [[$clock_pin getMTerm] getName]
+        foreach input [get_pins -of_objects [get_cells [[$clock_pin getInst] getName]] -filter "direction == input"] {
+            set name [get_property $input name]
+            if {$name in {clk rclk wclk}} continue
+            if {$clock_name ne "clk" && [string index $name 0] ne [string index $clock_name 0]} continue
+            lappend inputs $input
+        }
+    }
+    set arrivals {}
+    foreach path [find_timing_paths -to $inputs -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 8 -unique_paths_to_endpoint] {
+        set cell [get_cells -of_objects [get_property $path startpoint]]
+        set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+        if {[llength $clock_pin]} {
+            lappend arrivals [get_property $clock_pin arrival_max_rise]
+        }
+    }
+    mean $arrivals
+}
+
+set target 0.0
 set arrivals [tap_arrivals]
 set taps_only [lsort -real [lmap entry $arrivals { if {[string match clock_tap_* [lindex $entry 0]]} { lindex $entry 1 } else continue }]]
 set target [lindex $taps_only [expr {int(0.9 * [llength $taps_only])}]]
+set arrivals [tap_arrivals]
 for {set round 0} {$round < 3} {incr round} {
     if {$round} { set arrivals [tap_arrivals] }
     set added 0
