@@ -33,3 +33,4 @@ r15,mie,e29e471,static drop by feed and by layer (r12 layout),,,,,,,,r15_static_
 r16,mie,e29e471,route + GDS + sign-off on the frozen outline (PASS),53.9,0.0,2.3,0,0,17781.9,35772,r16_frozen_outline.rst
 r17,mie final,e29e471 + eco,route + GDS + sign-off on the base floorplan (PASS),54.2,0.0,4.0,0,0,18242.5,38454,r17_final_layout.rst
 r18,all levels,4fc8661,release: make signoff from a clean clone (PASS at every level),53.9 / 54.2,0.0,2.3 / 4.0,0,0,,,r18_release.rst
+r19,mie,4fc8661,diagnosis of the 1.0 clock tree,,,,,,,,r19_clock_diagnosis.rst
