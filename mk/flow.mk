@@ -106,7 +106,7 @@ $(GFMUL)/place.odb: $(call stamp,$(GFMUL)/global.odb $(GFMUL_SDC) $(GFMUL_FLOW) 
 # slow corner alone.
 $(GFMUL)/clock.odb: STAGE := clock
 $(GFMUL)/clock.odb: private export CORNERS := SS FF
-$(GFMUL)/clock.odb: $(call stamp,$(GFMUL)/place.odb $(GFMUL_SDC) $(GFMUL_FLOW) flow/mie_gfmul/clock.tcl $(CLOCK_TREE_HOOK))
+$(GFMUL)/clock.odb: $(call stamp,$(GFMUL)/place.odb $(GFMUL_SDC) $(GFMUL_FLOW) flow/mie_gfmul/clock.tcl)
 	$(layout_stage)
 
 $(GFMUL)/eco.odb: STAGE := eco
@@ -189,7 +189,7 @@ $(MIE)/place.odb: $(call stamp,$(MIE)/global.odb $(MIE_SDC) $(MIE_FLOW) flow/mie
 
 $(MIE)/clock.odb: STAGE := clock
 $(MIE)/clock.odb: private export CORNERS := SS FF
-$(MIE)/clock.odb: $(call stamp,$(MIE)/place.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/clock.tcl $(CLOCK_LAYERS_HOOK))
+$(MIE)/clock.odb: $(call stamp,$(MIE)/place.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/clock.tcl $(CLOCK_LAYERS_HOOK) $(GFMUL)/synth/mie_gfmul.v)
 	$(layout_stage)
 
 $(MIE)/eco.odb: STAGE := eco

@@ -48,7 +48,7 @@ $(FINAL_LAYOUT)/place.odb: $(call stamp,$(FINAL_LAYOUT)/global.odb $(MIE_SDC) $(
 $(FINAL_LAYOUT)/clock.odb: STAGE := clock
 $(FINAL_LAYOUT)/clock.odb: STAGE_SCRIPT := flow/mie/clock.tcl
 $(FINAL_LAYOUT)/clock.odb: private export CORNERS := SS FF
-$(FINAL_LAYOUT)/clock.odb: $(call stamp,$(FINAL_LAYOUT)/place.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/clock.tcl $(CLOCK_LAYERS_HOOK))
+$(FINAL_LAYOUT)/clock.odb: $(call stamp,$(FINAL_LAYOUT)/place.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/clock.tcl $(CLOCK_LAYERS_HOOK) $(GFMUL)/synth/mie_gfmul.v)
 	$(final_stage)
 
 $(FINAL_LAYOUT)/eco.odb: STAGE := eco

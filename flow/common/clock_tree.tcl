@@ -237,7 +237,7 @@ proc scan_chain_elements {scan_in_port} {
 }
 
 # The scan input that a net reaches, directly or through up to depth
-# buffers and inverters that repair put in, with those cells
+# buffers, inverters and hold buffers that repair put in, with those cells
 proc scan_load {net depth} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {SI scan_in}} {
@@ -248,7 +248,7 @@ proc scan_load {net depth} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
         lassign [scan_load [[output_pin $inst] getNet] [expr {$depth - 1}]] load path
         if {$load ne ""} { return [list $load [concat [list $inst] $path]] }
     }
@@ -266,65 +266,66 @@ proc clock_leaf {element} {
     return ""
 }
 
-# Restitches each chain in its own elements, in an order that keeps the
-# registers of one clock leaf together: nearest neighbour, where a step to
-# another leaf counts extra um. The chains keep their ports, their
-# lengths and each synchroniser's stages together.
-proc restitch_by_leaf {chains leaf_step} {
+# Restitches each chain of a set over its own elements so that the
+# registers of one clock leaf sit together: nearest neighbour, where a step
+# to another leaf counts leaf_step um extra. The chains keep their elements,
+# their ports and the ports' buffers, and each synchroniser's stages stay
+# together. A partition weighs its own segment in the printed lengths.
+proc restitch_by_leaf {chains leaf_step block_weight} {
     set block [ord::get_db_block]
     set stranded {}
+    set heads  {}
+    set tails  {}
+    set all    {}
+    set shares {}
     foreach {scan_in_port scan_out_port} $chains {
         lassign [scan_chain_elements $scan_in_port] elements buffers
-        set left {}
-        foreach element $elements {
-            lappend left [list $element {*}[scan_location $element] [clock_leaf $element]]
-        }
-        set start [scan_location [$block findBTerm $scan_in_port]]
-        lassign $start x y
-        set leaf ""
-        set order {}
-        while {[llength $left]} {
-            set best 0
-            set best_distance Inf
-            set index 0
-            foreach entry $left {
-                lassign $entry element ex ey eleaf
-                set distance [expr {abs($ex - $x) + abs($ey - $y)}]
-                if {$eleaf ne $leaf} {
-                    set distance [expr {$distance + $leaf_step * [ord::microns_to_dbu 1.0]}]
-                }
-                if {$distance < $best_distance} {
-                    set best $index
-                    set best_distance $distance
-                }
-                incr index
-            }
-            lassign [lindex $left $best] element x y leaf
-            set left [lreplace $left $best $best]
-            lappend order $element
-        }
-        set order [pair_synchroniser_stages $order]
-        if {[llength $order] != [llength $elements]} { error "clock: $scan_in_port lost elements while ordering" }
-        while {[regexp {_sync\.capture|\.sync_capture} [[lindex $order end] getName]]} {
-            set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
-        }
-        set previous [[$block findBTerm $scan_in_port] getNet]
+        lappend all {*}$elements
+        lappend shares $elements
+        lassign [scan_chain_ends $scan_in_port $scan_out_port] head tail port_cells
+        lappend heads $head
+        lappend tails $tail
+        lappend stranded {*}[lmap cell $buffers { if {$cell in $port_cells} continue; set cell }]
+    }
+    if {[llength [lsort -unique $all]] != [llength $all]} { error "clock: a chain element sits in two chains" }
+
+    # Every scan input is freed before any is joined again, since an
+    # element's output can still reach the scan input of an element that now
+    # belongs to another chain.
+    foreach element $all {
+        [scan_input_term $element] disconnect
+    }
+    set index 0
+    set orders {}
+    foreach {scan_in_port scan_out_port} $chains {
+        set elements [lindex $shares $index]
+        set previous [lindex $heads $index]
+        set tail     [lindex $tails $index]
+        set order    [leaf_order $elements [scan_location [$block findBTerm $scan_in_port]] $leaf_step]
         foreach element $order {
-            set term [scan_input_term $element]
-            $term disconnect
-            $term connect $previous
+            [scan_input_term $element] connect $previous
             set previous [scan_output_net $element]
         }
-        set output [$block findBTerm $scan_out_port]
-        $output disconnect
-        $output connect $previous
-        lassign [scan_chain_elements $scan_in_port] again
-        if {[llength $again] != [llength $elements] || [$output getNet] ne $previous} {
-            error "clock: $scan_in_port holds [llength $again] elements after the restitch, [llength $elements] before"
-        }
-        puts "clock: $scan_in_port -> $scan_out_port restitched through [llength $order] elements"
-        lappend stranded {*}$buffers
+        $tail disconnect
+        $tail connect $previous
+        lappend orders $order
+        incr index
     }
+    set index 0
+    foreach {scan_in_port scan_out_port} $chains {
+        set order [lindex $orders $index]
+        lassign [scan_chain_elements $scan_in_port] again
+        if {$again ne $order} {
+            error "clock: $scan_in_port holds [llength $again] elements after the restitch, [llength $order] planned"
+        }
+        set weight 0
+        foreach element $order {
+            incr weight [expr {[$element findITerm SI] eq "NULL" ? $block_weight : 1}]
+        }
+        puts "clock: $scan_in_port -> $scan_out_port restitched through [llength $order] elements, $weight flops"
+        incr index
+    }
+
     # Cells of the old scan wires that now drive nothing
     set removed 0
     set stranded [lsort -unique $stranded]
@@ -346,4 +347,106 @@ proc restitch_by_leaf {chains leaf_step} {
         set stranded $kept
     }
     puts "clock: $removed cells of the old scan wires removed"
+}
+
+# The net behind the scan input port's own buffers, the pin (or port) in
+# front of the scan output port's own buffers, and those buffers
+proc scan_chain_ends {scan_in_port scan_out_port} {
+    set block [ord::get_db_block]
+    set head [[$block findBTerm $scan_in_port] getNet]
+    set port_cells {}
+    while {1} {
+        set loads [lmap iterm [$head getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} break
+        lappend port_cells [[lindex $loads 0] getInst]
+        set head [[output_pin [[lindex $loads 0] getInst]] getNet]
+    }
+    set tail [$block findBTerm $scan_out_port]
+    set tail_net [$tail getNet]
+    while {1} {
+        # Only a buffer that drives nothing else belongs to the port
+        set readers [llength [lmap iterm [$tail_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
+        if {$readers + [llength [$tail_net getBTerms]] != 1} break
+        set driver [lmap iterm [$tail_net getITerms] { if {[$iterm isOutputSignal]} { $iterm getInst } else continue }]
+        if {[llength $driver] != 1 || ![string match BUF* [[$driver getMaster] getName]]} break
+        lappend port_cells $driver
+        set tail [input_pin $driver]
+        set tail_net [$tail getNet]
+    }
+    list $head $tail $port_cells
+}
+
+# Nearest-neighbour order from start, a step to another leaf counting
+# leaf_step um extra; each synchroniser's second stage follows its first,
+# and no chain ends on a first stage.
+proc leaf_order {elements start leaf_step} {
+    set left {}
+    foreach element $elements {
+        lappend left [list $element {*}[scan_location $element] [clock_leaf $element]]
+    }
+    lassign $start x y
+    set leaf  ""
+    set order {}
+    while {[llength $left]} {
+        set best 0
+        set best_distance Inf
+        set index 0
+        foreach entry $left {
+            lassign $entry element ex ey eleaf
+            set distance [expr {abs($ex - $x) + abs($ey - $y)}]
+            if {$eleaf ne $leaf} {
+                set distance [expr {$distance + $leaf_step * [ord::microns_to_dbu 1.0]}]
+            }
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        lassign [lindex $left $best] element x y leaf
+        set left [lreplace $left $best $best]
+        lappend order $element
+    }
+    set order [pair_synchroniser_stages $order]
+    if {[llength $order] != [llength $elements]} { error "clock: elements lost while ordering" }
+    set moved 0
+    while {$moved < [llength $order] && [regexp {_sync\.capture|\.sync_capture} [[lindex $order end] getName]]} {
+        set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+        incr moved
+    }
+    return $order
+}
+
+# Clock pins of the registers on the early taps, which lead the others, and
+# of the partitions, whose drivers lie at the far end of the centre's net
+proc port_register_clocks {} {
+    set block [ord::get_db_block]
+    set pins  {}
+    foreach inst [$block getInsts] {
+        if {![string match clock_early_tap_* [$inst getName]]} continue
+        foreach iterm [sinks_below $inst] {
+            lappend pins [get_pins [odb_pin_name $iterm]]
+        }
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && ![string match fake* [$master getName]]} {
+            lappend pins [get_pins [odb_pin_name [$inst findITerm clk]]]
+        }
+    }
+    return $pins
+}
+
+# Clock pins of the first register of each scan chain, which the scan input
+# port feeds over a long wire from the east edge
+proc scan_head_clocks {} {
+    set pins {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match scan_in* [$bterm getName]]} continue
+        lassign [scan_load [$bterm getNet] 12] load path
+        if {$load eq ""} { error "clock: [$bterm getName] reaches no scan input" }
+        set clock [[$load getInst] findITerm CLK]
+        if {$clock ne "NULL"} { lappend pins [get_pins [odb_pin_name $clock]] }
+    }
+    return $pins
 }

@@ -5,6 +5,8 @@
 source flow/mie/setup.tcl
 source flow/common/report.tcl
 source flow/common/repair.tcl
+source flow/common/scan.tcl
+source flow/common/clock_tree.tcl
 
 read_db $build/eco.odb
 source flow/common/cells.tcl
@@ -30,7 +32,18 @@ global_route -verbose -congestion_report_file $build/reports/route/congestion.rp
 estimate_parasitics -global_routing
 repair_timing -setup
 unset_dont_use [get_lib_cells */HB*]
+# The input ports' earliest data counts from one reference register, and the
+# partitions' clock pins lie at the far end of long clock wires: the
+# estimates place both up to 10 ps from the extracted arrival, so the
+# registers behind the ports and the partitions' inputs are repaired with
+# that much more uncertainty. The first register of each chain takes its
+# scan input over a wire from the east edge and gets 20 ps.
+set early_clocks [port_register_clocks]
+set head_clocks  [scan_head_clocks]
+set_clock_uncertainty -hold 18.0 $early_clocks
+set_clock_uncertainty -hold 28.0 $head_clocks
 repair_timing -hold -hold_margin 5 -max_buffer_percent 50
+set_clock_uncertainty -hold 8.0 [concat $early_clocks $head_clocks]
 repair_design_all_nets
 detailed_placement
 check_placement -verbose
