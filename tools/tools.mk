@@ -14,8 +14,5 @@ LAYOUT          = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
 # A stage log with constraints that name nothing fails the stage.
 CHECK_LOG       = tools/check_log.sh
 
-# Options of laypnr's own for the clock tree stage
-export CLOCK_TREE_HOOK := tools/hooks/clock_tree.tcl
-
 # laypnr layer range for the upper nets of the top's clock structure
 export CLOCK_LAYERS_HOOK := tools/hooks/clock_layers.tcl
