@@ -227,7 +227,7 @@ proc scan_chain_elements {scan_in_port} {
     set elements {}
     set buffers  {}
     while {1} {
-        lassign [scan_load $net 4] load path
+        lassign [scan_load $net 16] load path
         if {$load eq ""} break
         lappend elements [$load getInst]
         lappend buffers {*}$path
@@ -449,4 +449,30 @@ proc scan_head_clocks {} {
         if {$clock ne "NULL"} { lappend pins [get_pins [odb_pin_name $clock]] }
     }
     return $pins
+}
+
+# Fails unless the chains from the scan input ports hold every scan flop and
+# every partition exactly once; a chain walk that stops early would otherwise
+# leave flops out of every chain when the chains are stitched again.
+proc check_scan_chains {ports} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach port $ports {
+        lassign [scan_chain_elements $port] elements buffers
+        lappend found {*}$elements
+    }
+    set expected {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match SDF* [$master getName]] || ([$master isBlock] && ![string match fake* [$master getName]])} {
+            lappend expected $inst
+        }
+    }
+    if {[llength $found] != [llength [lsort -unique $found]]} {
+        error "clock: a scan element sits twice in the chains"
+    }
+    if {[lsort $found] ne [lsort $expected]} {
+        error "clock: the chains hold [llength $found] elements, the design [llength $expected] scan flops and partitions"
+    }
+    puts "clock: the chains hold all [llength $found] scan flops and partitions"
 }

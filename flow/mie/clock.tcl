@@ -201,8 +201,14 @@ set core_chains {}
 for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
+set scan_ports {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend scan_ports "scan_in\[$chain\]"
+}
+check_scan_chains $scan_ports
 restitch_by_leaf $core_chains 20.0 $segment
 restitch_by_leaf {scan_in[15] scan_out[15]} 20.0 $segment
+check_scan_chains $scan_ports
 
 # ============================================================================
 # Balance
