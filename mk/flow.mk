@@ -324,6 +324,10 @@ doc/images/mie_route.png: $(MIE)/final/mie.def $(GFMUL)/views/mie_gfmul.lef scri
 	@mkdir -p $(@D)
 	DEF=$< IMAGE=$@ BLOCK_LEF=$(GFMUL)/views/mie_gfmul.lef $(IMAGE_RUN) > $(MIE)/logs/image_route.log 2>&1
 
+doc/images/mie_clock.png: $(MIE)/final/mie.def $(GFMUL)/views/mie_gfmul.lef scripts/layout_image.tcl
+	@mkdir -p $(@D)
+	DEF=$< IMAGE=$@ BLOCK_LEF=$(GFMUL)/views/mie_gfmul.lef CLOCK=1 $(IMAGE_RUN) > $(MIE)/logs/image_clock.log 2>&1
+
 .PHONY: images
 images: doc/images/mie_gfmul_place.png doc/images/mie_floorplan.png doc/images/mie_place.png doc/images/mie_congestion.png \
-        doc/images/mie_route.png
+        doc/images/mie_route.png doc/images/mie_clock.png

@@ -3,7 +3,8 @@
 # ============================================================================
 # QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl,
 # with DEF, IMAGE and, for the top, BLOCK_LEF set; CONGESTION=1 draws the
-# routing congestion of a fresh global route over the cells instead.
+# routing congestion of a fresh global route over the cells instead, and
+# CLOCK=1 the routed clock nets over the macros alone.
 
 set platform     $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -31,6 +32,17 @@ if {[info exists ::env(CONGESTION)] && $::env(CONGESTION)} {
     global_route -allow_congestion
     lappend hidden -display_option [list "Heat Maps/Routing Congestion" true]
     lappend hidden -display_option {Layers/M1 false} -display_option {Layers/M2 false}
+}
+
+if {[info exists ::env(CLOCK)] && $::env(CLOCK)} {
+    set hidden {}
+    foreach layer {M8 M9 V8} {
+        lappend hidden -display_option [list Layers/$layer false]
+    }
+    foreach kind {Signal Power Ground Reset} {
+        lappend hidden -display_option [list Nets/$kind false]
+    }
+    lappend hidden -display_option {Instances/StdCells/* false} -display_option {Instances/Physical/* false}
 }
 
 # A quarter micron to the pixel shows the cells of the top; the block
