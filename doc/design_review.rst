@@ -250,6 +250,22 @@ table.
        joined to every M8 strap over it (specification, power grid section).
      - Sign-off ir of the top: 1.42% and 0.88% (run r16); the drop by layer
        and the edge-fed figure in run r15
+   * - K1
+     - The stock tree from the core_clk pin near the south-east corner
+       reached the registers over both levels 358 to 419 ps after the pin at
+       SS (base, run r16). The 5% derates act on that whole depth wherever two
+       registers share little of it, and port registers sat up to 36 ps after
+       the mean arrival that the port budgets count from, with the input
+       ports' minimum delays at 0, so the base top held 7,474 hold buffers, a
+       fifth of its placed cells.
+     - serious
+     - A designed structure (specification, clock structure section): trunk
+       to the centre, regions, taps and leaves by location, gates copied to
+       their registers, partitions fed early by their own insertion, input
+       port registers on early taps. The 280 ps aim is not met (section 3,
+       C2).
+     - Run r19 (diagnosis), r20 (trials), r21 (release 1.1): 2,501 hold
+       buffers in the base top and 3,559 in the final
 
 2 Final revision
 ================
@@ -373,3 +389,109 @@ revision's testbench, which runs most of them after a base case in one run
        asked state unchanged. A write is judged against the states before its
        edge, and the retirement stands.
      - test=f11_key_commands
+
+3 Clock structure
+=================
+
+The clock structure of release 1.1, in the clock structure section of the
+Harborage-MIE Specification, was reviewed in the same way after its trial
+layouts, by working concrete cases through it on the routed trial build whose
+layouts run r21 repeats: a partition register to a top register across the
+lane row, input-port registers at the west and south edges, a gated branch in
+the SRAM band, the final's key-select registers ahead of the lanes, scan
+shift between chains and leaves, and the SRAM window at both corners. The
+table lists the findings as the first table does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The early taps do not give every input-port register its lead. At FF
+       1,372 of the base's 2,016 early registers lead the mean by less than
+       10 ps and 99 lag it; wrd_data[71] into its stream register needs
+       47.9 ps of hold, as in release 1.0. The lead is aimed at the other
+       taps' arrival while hold counts from the mean, which the early third
+       pulls towards itself, and taps that the balance delayed end at or after
+       the mean.
+     - serious
+     - Not fixed in this release. The specification states the lead that
+       the structure gives (about 20 ps by design, 14 ps mean at SS and 9 ps
+       at FF) and the spread. Aiming at the mean and balancing on extracted
+       wires at FF would need a spread under about 15 ps first, since the
+       worst early register is 5 ps inside the 47 ps window.
+     - Run r21: offsets of the early registers, hold buffers by class
+       (1,746 on input ports in the base)
+   * - C2
+     - The plan's aim of at most 280 ps of insertion at SS over both levels
+       is missed: the top's registers reach 266 to 341 ps and the
+       partitions' about 336 ps (base), 283 to 356 and 347 ps (final). The
+       stages before any delay cell cost about 238 ps, and the balance to
+       the latest tap of nine in ten adds the rest.
+     - serious
+     - The specification states the aim, the miss and its cause. The target
+       stays open with its best figure in the pending list; merging the
+       branch and region stages and balancing to the median tap were not
+       tried.
+     - ``make clock-report`` over both levels, run r21
+   * - C3
+     - The SRAM hold budget of 8 ps held only at SS. At FF the pins lead
+       their launching flops by 20 to 39 ps, and the worst SRAM input needs
+       60.7 ps of hold. The final's SS window reached 74.4 ps at two map
+       SRAMs on the extraction.
+     - serious
+     - The specification derives the budgets at the corner of each check
+       and gives the lead at SS and FF. The window stays judged at SS on the
+       placement estimate, as the clock report does.
+     - ``make clock-report`` at SS and FF, sign-off hold at FF, run r21
+   * - C4
+     - The 23 SRAM taps hang on the trunk's end without repeaters: the first
+       delay cell of the far ones sees slews up to 224 ps at FF after 74 ps
+       of wire, against 55 to 83 ps behind the centre's branch repeaters.
+     - minor
+     - Not fixed in this release: a repeater for each SRAM cluster moves
+       every SRAM pin's timing and needs another calibration of the offset.
+       No slew limit is broken (no register pin, and the cells' own limits
+       hold).
+     - Sign-off electrical and clocks, run r21
+   * - C5
+     - The insertion table left out the region stage at SS and gave the tap
+       at FF as 24 ps (12 measured); "five cells and a gate" is 6 to 9 cells.
+     - minor
+     - Corrected from the routed data, with the count of registers behind 6,
+       7, 8 and 9 cells.
+     - Run r21
+   * - C6
+     - The hold table by class gave 16 to 25 ps for input ports, which its
+       own cause does not give, had no column of hold buffers, and cited a
+       run without a record.
+     - minor
+     - Recomputed from the extracted data, with the hold buffers of each
+       class; run r21 has its record.
+     - Run r21
+   * - C7
+     - The balance text cited a 30 ps bound between gated and free branches
+       from a section that states none.
+     - minor
+     - The bound is stated where it is used, with the measured difference
+       (13 ps at SS, 9 ps at FF).
+     - Run r21
+   * - C8
+     - The SRAM text described release 1.0's pins as 50 ps late with a
+       108 ps requirement; run r19 found them about 25 ps early with a
+       52 ps requirement.
+     - minor
+     - The text quotes run r19.
+     - Run r19
+   * - C9
+     - The early registers were described as reached through the port
+       buffer and two cells; the search reaches the buffer and one cell.
+     - minor
+     - The specification says one cell; the script's comment follows after
+       run r21.
+     - Early-register count of the clock stage (2,062 in the base)

@@ -186,12 +186,42 @@ The block has two clocks, asynchronous to each other. The table lists them.
 
 The block was signed off with 28 ps of setup and 8 ps of hold uncertainty on
 both clocks, which must cover the jitter of the clocks that the chip
-delivers. Each clock enters on the east edge and drives its own tree inside
-the block. The insertion delay of core_clk at the registers is
-358 to 419 ps at SS and 220 to 262 ps at FF over both levels in the base, and
-388 to 448 ps and 238 to 278 ps in the final (``make clock-report`` on the
-routed files of runs r16 and r17), and the timing views carry it as the clock
-ports' tree arcs.
+delivers. Each clock enters on the east edge and drives its own structure
+inside the block (Harborage-MIE Specification, clock structure section). The
+table gives the insertion delay at the registers over both levels, from
+``make clock-report`` on the routed files of run r21 (release 1.1), and the
+timing views carry it as the clock ports' tree arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 20 18
+
+   * - Clock
+     - Base, SS (ps)
+     - Base, FF (ps)
+     - Final, SS (ps)
+     - Final, FF (ps)
+   * - core_clk
+     - 246 to 339
+     - 177 to 237
+     - 248 to 348
+     - 181 to 243
+   * - mgmt_clk
+     - 92 to 120
+     - 65 to 94
+     - 80 to 107
+     - 55 to 81
+
+Release 1.1 changed the clock structure only, and the chip must balance its
+own tree against the new figures. In release 1.0 core_clk reached the
+registers 358 to 419 ps after the pin at SS and 220 to 262 ps at FF in the
+base (runs r16 and r18), 388 to 448 ps and 238 to 278 ps in the final (run
+r17): the mean arrival at SS moved from 371 ps to about 300 ps in the base.
+The registers behind the input ports now lead the other registers by up to
+about 40 ps at SS, within the 5% of the period around the mean arrival that
+the port budgets allow, and the budgets themselves still count from the mean
+arrival. Pins, outline, macros, grid, RTL and budgets are those of release
+1.0.
 
 4.2 Resets
 ----------
@@ -387,13 +417,14 @@ chain of 385 flip-flops, which is a segment of one core chain. No chain
 crosses between the clocks, so the two clocks need no phase relation in
 shift. The scan flip-flop has only an inverted output, so a chain inverts its
 data once for every flip-flop and inverter on its path. Chains are stitched
-by location in each revision, so their lengths and polarities differ between
-the base and the final; ``scan_chains.txt`` in each revision's views gives
+by location in each revision and ordered again by clock leaf after the clock
+structure is built, so their order, lengths and polarities differ between the
+base and the final; ``scan_chains.txt`` in each revision's views gives
 every chain's length and whether it inverts. Only the shift mode is constrained and
 signed off among the test modes, and the capture cycle is neither timed nor
-simulated. The chain lengths above are the base's (run r16). In the final,
-chains 0 to 14 hold 542 to 543 scan flip-flops and chain 15 holds 88 (run
-r17).
+simulated. The chain lengths above are the base's (runs r16 and r21). In the final,
+chains 0 to 14 hold 542 to 543 scan flip-flops and chain 15 holds 88 (runs
+r17 and r21).
 
 7 Views
 =======

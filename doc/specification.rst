@@ -645,15 +645,169 @@ comes within 4·T\ :sub:`c` + 2·T\ :sub:`m` = 13.8 ns (three management cycles)
 of the release of core_rst_n ends with PSLVERR, because the crossed reset still
 holds the management side.
 
-9 Clock tree
-============
+9 Clock structure
+=================
 
-The SRAM clock pins are placed about 50 ps earlier than the flip-flops that
-drive their inputs. The plan's opposite choice, SRAM clocks 50 ps later, raised
-the hold requirement at the 1,097 SRAM inputs to 50 + 50 + 8 = 108 ps and
-needed padding on nearly all of them. With the SRAM clock s = 50 ps early, the
-budgets are as follows, with the derated SRAM delays of section 7 and the
-uncertainties of section 8.
+9.1 Structure
+-------------
+
+core_clk enters on the east edge near the south-east corner, about 170 um
+from the centre of the logic, and reaches 6,080 top registers (base), 52
+clock gates, 23 SRAM clock pins and the clock pins of the four partitions.
+Of the top registers 4,935 sit behind the 52 gates, and a single gate holds
+up to 300 registers spread over 126 um of the south strip. The stock tree of
+release 1.0 grew a tree below each gate and a second tree behind a port
+buffer on the clock port, and reached its registers 12 to 14 cells below the
+pin (run r19). The structure below is built by the top's clock stage from
+queries of the placed design, in the order of the table, with the clock
+port's net as the only input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 26 38
+
+   * - Level
+     - Cell (SLVT)
+     - Fanout and span
+     - Place
+   * - Root
+     - BUFx24
+     - trunk
+     - at the core_clk pin
+   * - Trunk repeater
+     - BUFx24
+     - one every 90 um
+     - on the line from the root to the centre
+   * - Centre
+     - BUFx24
+     - regions, early taps, partition drivers
+     - centre of the regions
+   * - Branch repeater
+     - BUFx24
+     - one load of the centre
+     - half way to a load more than 50 um away
+   * - Region
+     - BUFx24
+     - up to 16 taps in 200 um
+     - centre of its taps
+   * - Tap, early tap
+     - BUFx16f
+     - up to 10 leaves in 40 um (early: 20)
+     - centre of its leaves
+   * - Leaf
+     - ICGx4 copy or BUFx8
+     - up to 16 registers in 16 um
+     - centre of its registers
+   * - SRAM tap
+     - BUFx16f
+     - one SRAM clock pin
+     - at the pin, on the trunk's end
+   * - Partition driver
+     - BUFx16f
+     - two partition clock pins
+     - between the pins, on the centre
+   * - Delay
+     - BUFx4
+     - one
+     - ahead of a tap, SRAM tap or partition driver
+
+Groups are formed by halving a set at the median of its wider side until no
+group holds more pins than its limit or spans more than its span. Each clock
+gate is copied once for each group of its registers, with the gate's enable
+and test enable, so that a gate is a leaf and gated registers lie as many
+cells below the pin as free ones. The gate copies of the base number 480 on
+top of the 52 gates. The clock cells are SLVT, about 1,100 cells over both
+levels, since an SLVT stage is about 15% faster at SS and the share of SLVT
+cells stays far below its limit (section 13).
+
+The nets above the taps (root, trunk, centre, branches and regions) are
+routed on M6 and M7 and carry a rule of double width and spacing, the tap and
+leaf nets any clock layer from M4 to M7. The router of this flow marks every
+segment of those nets as tapered to the default width, so the wide rule does
+not reach the extracted wires (run r21).
+
+mgmt_clk has a BUFx16f root at its pin and BUFx8 leaves of up to 16 of its
+90 registers. In shift mode both clocks run at 10 ns over the same
+structures.
+
+9.2 Insertion
+-------------
+
+The table gives the delay of each stage along the usual path to a gated
+register of the base, from the sign-off's extraction of run r21 (a cell's
+delay with the wire into the next cell).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Stage
+     - SS (ps)
+     - FF (ps)
+   * - Port and root
+     - 28
+     - 18
+   * - Trunk repeater
+     - 31
+     - 22
+   * - Centre, with the wire to a far load
+     - 63
+     - 47
+   * - Branch repeater
+     - 45
+     - 35
+   * - Region
+     - 27
+     - 18 to 21
+   * - Delay cells (0 to 5, each 20 to 35 ps at SS)
+     - 0 to 100
+     - 0 to 75
+   * - Tap
+     - 19 to 21
+     - 12
+   * - Leaf (gate copy)
+     - 24
+     - 15 to 19
+
+A register lies 6 to 9 cells below the pin, the leaf included: 339 registers
+of the base behind 6 cells, 1,559 behind 7, 3,374 behind 8 and 718 behind 9,
+against 12 to 14 in release 1.0. Before any delay cell the stages cost about
+238 ps at SS. The balance of section 9.6 then delays nine taps in ten to the
+arrival of the latest of them, so that the top's registers reach 266 to
+341 ps at SS (mean 311 ps) on the extraction, and the clock report over both
+levels gives 246 to 339 ps at SS and 177 to 237 ps at FF (run r21).
+
+The plan aims at 280 ps over both levels at SS, and this structure misses it
+by construction. The pin lies at the south-east corner 170 um from the centre
+of the logic, so two cells and a 170 um trunk precede any branching, and the
+centre's net spreads about 480 um of M6 and M7 over the core, so that the
+centre's stage to a far load takes 63 ps at SS. Merging the branch and
+region stages, or balancing to the median tap and splitting the late tenth,
+would take part of the rest; neither was done in this release.
+
+9.3 Partitions
+--------------
+
+``mie_gfmul`` holds 385 registers in 32 x 55 um, 382 of them behind three
+gates. Its clock stage copies each gate once for each group of up to 16
+registers and drives the 27 leaves (gates, copies and one leaf buffer) from
+one BUFx24 at their centre, so its own insertion is 84 ps at SS (the
+max_clock_tree_path arc of its slow view at a sharp edge) against 123 to
+129 ps in release 1.0 (run r19). The top feeds the partitions' clock pins
+from the centre, one driver for each pair, and delays them to the taps'
+common arrival less that insertion. The partitions' registers then lie 6 to
+22 ps after the mean arrival of the top's registers at SS and 11 to 19 ps at
+FF (run r21).
+
+9.4 SRAM clock pins
+-------------------
+
+The SRAM clock pins lead the flip-flops that drive their inputs, so that the
+SRAMs' 50 ps hold time is met mostly by that lead rather than by padding. In
+release 1.0 they led by about 25 ps, and their inputs needed 52 ps of hold
+and took 260 hold buffers (run r19). With a lead s at the corner of the
+check, the derated SRAM delays of section 7 and the uncertainties of
+section 8, the budgets are as follows.
 
 .. list-table::
    :header-rows: 1
@@ -662,31 +816,151 @@ uncertainties of section 8.
    * - Path
      - Expression
      - Budget or margin
-   * - Flip-flop to SRAM input, setup
+   * - Flip-flop to SRAM input, setup at SS
      - T − s − t\ :sub:`setup` − u\ :sub:`setup`
      - 943 − 50 − 50 − 28 = 815 ps
-   * - Flip-flop to SRAM input, hold
-     - t\ :sub:`hold` + u\ :sub:`hold` − s
-     - 50 + 8 − 50 = 8 ps
-   * - SRAM output to flip-flop, setup
+   * - Flip-flop to SRAM input, hold at FF
+     - t\ :sub:`hold` + u\ :sub:`hold` − s + derate
+     - 50 + 8 − (20 to 39) + 5 = 24 to 43 ps
+   * - SRAM output to flip-flop, setup at SS
      - T + s − t\ :sub:`access,late` − u\ :sub:`setup` − flop setup
      - 943 + 50 − 240 − 28 = 725 ps less flop setup
-   * - SRAM output to flip-flop, hold
+   * - SRAM output to flip-flop, hold at FF
      - t\ :sub:`access,early` − s − u\ :sub:`hold` − flop hold
-     - 196 − 50 − 8 = 138 ps less flop hold
+     - 196 − 39 − 8 = 149 ps less flop hold
 
-The 8 ps hold requirement is met by the launching flip-flop's own clock-to-output
-delay, so the SRAM inputs need padding only where the skew falls short. The
-50 ps come off the address and write-data setup, which keeps 815 ps, and are
-added to the read paths into the tag compare and merge. The clock tree targets
-an insertion delay at the SRAM clock pins 35 to 65 ps below that of the
-flip-flops of their cluster. Below 35 ps hold padding returns, and above 65 ps
-the SRAM input paths lose setup margin. The other sinks are balanced as usual,
-and branches behind clock gates are balanced against free branches within
-30 ps, so that port and queue registers behind a gate keep their hold. The
-first clock tree (run r09) reached the 52 gates up to 154 ps before their
-registers, and its hold repair stopped at 5,393 buffers. The lanes'
-gates stay inside their partition, whose tree has 1.9 ps of skew.
+The lead is made of cells and wire, so it shrinks with the corner: 40 to
+60 ps at SS is 20 to 39 ps at FF, where hold is checked, and the derate on
+the two uncommon branches below the trunk adds about 5 ps. The launching
+flip-flop's clock-to-output and path cover part of the requirement and
+padding the rest (206 hold buffers in the base, run r21). The worst input, a
+write enable whose launching flop sits on a late leaf, needs 61 ps. Setup at SS keeps at least
+62 ps at the SRAM inputs. The window for the lead is 35 to 65 ps at SS,
+judged on the placement estimate against the mean arrival at the flip-flops
+that launch the worst paths into each pin's inputs. Below 35 ps hold padding
+grows, and above 65 ps the SRAM input paths lose setup margin.
+
+Each SRAM clock pin has a tap of its own on the trunk's end, ahead of the
+centre, so that it is early enough before any delay. The clock stage delays
+each SRAM tap to 70 ps ahead of its launching flops on its own placement
+estimate; the repair and routing behind the stage bring the pins about 20 ps
+closer (run r20). The taps hang on the trunk's end without repeaters, so the
+first delay cell of the far ones sees slews up to 224 ps at FF; this is
+listed in the Harborage-MIE Design Review.
+
+9.5 Port registers
+------------------
+
+A port's budget counts from the mean arrival at the registers, through one
+reference register whose arrival is nearest that mean. An input delay with a
+reference pin gets no credit for the clock path that the reference and the
+capturing register share, so the capture's hold requirement is the derate on
+both whole clock paths, about 10% of the insertion, plus the uncertainty and
+the hold time and the capture's offset from the mean, less the port's path.
+In release 1.0 that was 44 to 47 ps at FF for a typical south or west port
+register, of which 32 ps were derate, and the input ports took 2,686 hold
+buffers (run r19).
+
+Registers whose data input an input port reaches through its buffer and at
+most one more cell (2,062 in the base) are grouped into leaves and taps of
+their own. These early taps hang on the centre, a level ahead of the other
+taps, and the balance delays them to 30 ps ahead of the other taps' common
+arrival. Since the early registers are a third of all registers, the mean
+moves towards them, and the lead over the mean is about 20 ps by design. On
+the extraction of run r21 the early registers lead the mean by 14 ps on
+average at SS and 9 ps at FF, from 42 ps ahead to 13 ps behind, because the
+balance works on the global routes' estimate and can only add delay. The
+sign-off's window for registers on port paths is 5% of the period, 47 ps,
+around the mean at every corner; the worst early register lies 5 ps inside
+it at SS. Output-port registers stay on the common taps: an output's hold
+counts from the reference's late arrival to the launch's early arrival and
+is met by the register's clock-to-output and the port buffer (19 hold buffers
+in release 1.0). mac_ready and vfy_ready drive load enables of registers on
+the common taps.
+
+9.6 Balance
+-----------
+
+After the structure is placed, the stage routes the design globally and
+brings every tap's registers to a common arrival T by BUFx4 delay cells ahead
+of the taps that fall short by more than 6 ps, in three rounds. T is the
+arrival that nine taps in ten reach without delay (329 ps on the global
+routes in run r21), so that the latest tenth sets no delay for the rest.
+Early taps aim at T − 30 ps, partition drivers at T less the partitions'
+insertion, and SRAM taps last, on the placement estimate, at their launching
+flops less 70 ps. Gated and free branches may differ by at most 30 ps at the
+registers. Gate copies and free leaves under one tap differ by the delay of an
+ICGx4 against a BUFx8 stage: at most 13 ps at SS and 9 ps at FF between their
+registers in run r21.
+
+The estimates before routing place the far ends of long clock wires up to
+about 15 ps from the extracted arrival. The hold repair of the flow therefore
+treats the registers on early taps and the partitions' clock pins with 10 ps
+more hold uncertainty, and the first register of each scan chain, which the
+scan input reaches over a wire from the east edge, with 20 ps more. Without
+these margins the trial layouts of run r20 missed hold at sign-off by up to
+16 ps at FF. These settings are the flow's alone; the constraints that
+sign-off reads keep 8 ps.
+
+9.7 Scan order
+--------------
+
+The chains are stitched by location after global placement (section 12). The
+clock stage then orders each chain's own elements again by nearest neighbour,
+counting a step to a register of another leaf as 20 um more, so that shift
+paths run mostly between registers of one leaf, whose skew is small. The
+chains keep their ports, the ports' buffers, their lengths and the order of
+each synchroniser's stages. In release 1.0, 4,275 of the 7,547 hold buffers
+sat on scan inputs (run r19); in run r21, 5,007 of the base's 5,970 chain
+links join registers of one leaf and carry 15 hold buffers, and the 963
+links between leaves carry about 720.
+
+9.8 Hold requirement by class
+-----------------------------
+
+The table gives, at FF, the hold requirement of a typical endpoint of each
+class in release 1.0 (run r19) and in this structure (run r21), with the HB
+cells of each class in the base top of run r21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 30
+
+   * - Class
+     - 1.0 (ps)
+     - 1.1 (ps)
+     - HB cells
+     - Cause of the change
+   * - Input port, on an early tap that leads
+     - 44 to 47
+     - 16 to 18
+     - 1,746 for all input ports
+     - derate on 206 ps, lead of up to 22 ps at FF
+   * - Input port, on an early tap that does not lead
+     - 44 to 47
+     - 46 to 48
+     -
+     - the balance delayed the tap past the mean
+   * - Scan input, neighbour on the same leaf
+     - 28
+     - under 15
+     - 15
+     - no uncommon branch below the leaf
+   * - Scan input, neighbour on another leaf
+     - 28
+     - up to 59
+     - about 720
+     - skew between leaves and taps
+   * - SRAM input
+     - 52
+     - 24 to 61
+     - 206
+     - lead of 20 to 39 ps at FF (section 9.4)
+   * - Partition input
+     - no buffers
+     - met by 28 ps and more
+     - 10
+     - partitions 11 to 19 ps after the mean at FF
 
 10 Floorplan
 ============
@@ -866,7 +1140,8 @@ The design has full scan with 16 chains. Chain 15 holds the mgmt_clk
 flip-flops, and chains 0 to 14 hold the core_clk flip-flops, balanced within
 10%. After placement the chains hold 7,615 scan flip-flops, and the core chains
 are 501 to 502 long (run r06). Each ``mie_gfmul`` has one chain, stitched as a segment of one top chain.
-Chains are stitched after placement by location. The scan flip-flop SDFHx1 has
+Chains are stitched after placement by location and ordered again by clock
+leaf after the clock tree (section 9.7). The scan flip-flop SDFHx1 has
 only an inverted output, so chains invert. No chain ends on a synchroniser's
 first stage, because a capture there is not repeatable. In test_mode the reset
 synchronisers are bypassed and the reset ports drive the flip-flops.
