@@ -152,6 +152,42 @@ The flat clock figures of the base at SS are 357.5 to 418.8 ps for core_clk
 261.9 ps (skew 41.9). The final's are 387.9 to 447.9 ps at SS (skew 60.0) and
 237.7 to 277.5 ps at FF (skew 39.8).
 
+2.2 Runs of release 1.1
+-----------------------
+
+``make signoff`` of run r21 (commit ``905fb5f``) ran the own checks of both
+revisions on their routed files. The table gives the results.
+
+================  ==========================================  ==========================================
+Target            Base (r21)                                  Final (r21)
+================  ==========================================  ==========================================
+scan-shift        passed; 16 chains, 7,616 flops, core        passed; 16 chains, 8,232 flops, core
+                  chains 501 to 502, chain 15 of 88,          chains 542 to 543, chain 15 of 88,
+                  1,020 cycles, 8,720 bits                    1,102 cycles, 9,416 bits
+vt-share          passed; SLVT 2.30% of 58,225 cells          passed; SLVT 2.91% of 60,995 cells
+utilization       passed; 43.39% (44% ± 1)                    passed; 44.73% (at most 48%)
+clock-report      passed; SRAM clock pins 35.4 to 59.4 ps     FAILED at SS: 4 of 23 SRAM clock pins
+                  early at SS, 13.7 to 30.1 ps at FF          27.7 to 34.2 ps early (all 27.7 to
+                                                              60.0 ps); FF 13.8 to 32.5 ps
+reset-xcheck      passed; 2,698 checks, none unknown          passed; 2,698 checks, none unknown
+(netlist)
+================  ==========================================  ==========================================
+
+The flat clock figures of the base at SS are 246.1 to 338.9 ps for core_clk
+(mean 299.7, skew 92.8) and 91.5 to 119.8 ps for mgmt_clk, and at FF 176.7 to
+236.7 ps (skew 60.0). The final's are 248.4 to 347.6 ps at SS (skew 99.2)
+and 181.1 to 243.0 ps at FF (skew 61.8). The skew over all sinks is larger
+than in release 1.0 by design: the registers behind the input ports and the
+partitions' pins are placed ahead of the others.
+
+In run r21-first (commit ``b75af2e``) the final's scan-shift check failed:
+"776 scan flops in no chain" and "core chains from 120 to 543 flops, beyond
+10%", after the clock stage's restitch had stopped two chains early. The
+clock stage now fails on its own when the chains do not hold every scan flop
+and partition exactly once; given the earlier walk, four cells deep, on the
+final's placed database it stopped with "the chains hold 5920 elements, the
+design 6696 scan flops and partitions".
+
 3 Failure tests
 ===============
 

@@ -34,3 +34,6 @@ r16,mie,e29e471,route + GDS + sign-off on the frozen outline (PASS),53.9,0.0,2.3
 r17,mie final,e29e471 + eco,route + GDS + sign-off on the base floorplan (PASS),54.2,0.0,4.0,0,0,18242.5,38454,r17_final_layout.rst
 r18,all levels,4fc8661,release: make signoff from a clean clone (PASS at every level),53.9 / 54.2,0.0,2.3 / 4.0,0,0,,,r18_release.rst
 r19,mie,4fc8661,diagnosis of the 1.0 clock tree,,,,,,,,r19_clock_diagnosis.rst
+r20,mie,e29e471,clock structure trials to clock tree and route in scratch builds,,,,,,,,r20_clock_structure.rst
+r21-first,all levels,b75af2e,make signoff from a clean clone (PASS at every level; final scan chains broken),39.0 / 76.4,0.0,4.7 / 2.7,0,0,,,r21_release.rst
+r21,all levels,905fb5f,release 1.1: make signoff from a clean clone (PASS at every level),39.0 / 74.2,0.0,4.7 / 2.9,0,0,,,r21_release.rst

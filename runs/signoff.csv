@@ -2,44 +2,44 @@ name,figure,value
 mie,bench_gbytes_per_s,22.623
 mie,bench_workload_end_ns,15184.7
 mie,bench_workload_start_ns,9526.7
-mie,cell_area_um2,4422.38
+mie,cell_area_um2,4148.48
 mie,core_area_um2,33590
 mie,die_area_um2,34154.5
 mie,excepted_endpoints,332
 mie,exceptions,15
-mie,hold_slack_ns,0.002286
+mie,hold_slack_ns,0.004675
 mie,max_delays_ns,0.943
 mie,period_ns,0.943
-mie,power_mw,127.59
-mie,setup_slack_ns,0.053888
-mie,synth_cells,17844
-mie,timed_endpoints,28061
-mie,wire_length_um,315422
+mie,power_mw,130.131
+mie,setup_slack_ns,0.039033
+mie,synth_cells,18221
+mie,timed_endpoints,29021
+mie,wire_length_um,321227
 mie_final,bench_gbytes_per_s,22.623
 mie_final,bench_workload_end_ns,22084.6
 mie_final,bench_workload_start_ns,16426.6
-mie_final,cell_area_um2,4882.99
+mie_final,cell_area_um2,4606.49
 mie_final,core_area_um2,33590
 mie_final,die_area_um2,34154.5
 mie_final,excepted_endpoints,332
 mie_final,exceptions,15
-mie_final,hold_slack_ns,0.004002
+mie_final,hold_slack_ns,0.002935
 mie_final,max_delays_ns,0.943
 mie_final,period_ns,0.943
-mie_final,power_mw,127.87
-mie_final,setup_slack_ns,0.054188
-mie_final,synth_cells,19539
-mie_final,timed_endpoints,30541
-mie_final,wire_length_um,324174
-mie_gfmul,cell_area_um2,1059.28
+mie_final,power_mw,130.691
+mie_final,setup_slack_ns,0.074177
+mie_final,synth_cells,19174
+mie_final,timed_endpoints,31629
+mie_final,wire_length_um,314251
+mie_gfmul,cell_area_um2,1063.76
 mie_gfmul,core_area_um2,1679.62
 mie_gfmul,die_area_um2,1749.6
 mie_gfmul,excepted_endpoints,0
 mie_gfmul,exceptions,2
-mie_gfmul,hold_slack_ns,0.007473
+mie_gfmul,hold_slack_ns,0.007524
 mie_gfmul,period_ns,0.943
-mie_gfmul,power_mw,4.38454
-mie_gfmul,setup_slack_ns,0.147756
+mie_gfmul,power_mw,4.43287
+mie_gfmul,setup_slack_ns,0.149833
 mie_gfmul,synth_cells,7530
-mie_gfmul,timed_endpoints,1678
-mie_gfmul,wire_length_um,38816.4
+mie_gfmul,timed_endpoints,1720
+mie_gfmul,wire_length_um,38814.8
