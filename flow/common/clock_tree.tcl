@@ -186,8 +186,8 @@ proc mean {values} {
     expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
 }
 
-# Registers whose data input an input port reaches through its port buffer
-# and at most depth cells
+# Registers whose data input an input port reaches through at most depth
+# cells, the port's own buffer among them
 proc input_port_registers {depth} {
     set found {}
     foreach bterm [[ord::get_db_block] getBTerms] {
