@@ -72,6 +72,9 @@ The table compares the two revisions. Each figure comes from the run named in
 its column: the base from run r16, the final from run r17, both on RTL
 e29e471 with the final's patches, and the own scripts on the same files. The
 release run r18 rebuilt both from a clean clone and repeated every figure.
+These are the figures of release 1.0. Release 1.1 changed the clock
+structure of both revisions alone, and run r21 (``runs/r21_release.rst``)
+gives both revisions' figures of that release against these.
 
 .. list-table::
    :header-rows: 1

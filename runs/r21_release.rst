@@ -113,22 +113,26 @@ now join registers of one leaf.
 5 Cells
 =======
 
-The table gives the placed cells of the base over all levels by class
-(``scripts/count_placed.py`` on the routed DEFs).
+The table gives the placed cells over all levels by class
+(``scripts/count_placed.py`` on the routed DEFs, ``make cell-counts``); taps,
+fill and SRAMs are not counted as placed cells.
 
-=====================  ============  ============
-Class                  1.0 (r18)     1.1 (r21)
-=====================  ============  ============
-Logic from synthesis   39,948        40,046
-Logic from repair      211           305
-Flops                  7,620         7,620
-Clock gates            64            628
-Clock tree             1,002         459
-Hold buffers           8,565         3,617
-Repair buffers         5,031         5,030
-Tie cells              520           520
-Placed cells           62,961        58,225
-=====================  ============  ============
+=====================  ============  ============  ============  ============
+Class                  Base 1.0      Base 1.1      Final 1.0     Final 1.1
+=====================  ============  ============  ============  ============
+Logic from synthesis   39,948        40,046        40,719        40,553
+Logic from repair      211           305           383           272
+Flops                  7,620         7,620         8,236         8,236
+Clock gates            64            628           72            700
+Clock tree             1,002         459           1,219         480
+Hold buffers           8,565         3,617         9,136         4,800
+Repair buffers         5,031         5,030         5,358         5,434
+Tie cells              520           520           520           520
+Placed cells           62,961        58,225        65,643        60,995
+=====================  ============  ============  ============  ============
+
+The hold buffers here count the cells that hold repair placed at both levels,
+the partitions' 279 each included (273 in release 1.0).
 
 The gates are copied to their register groups (480 copies in the top and 21
 in each partition), and the tree's buffers fall from 874 to 443 in the top.
