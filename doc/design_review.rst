@@ -415,12 +415,12 @@ table lists the findings as the first table does.
      - The early taps do not give every input-port register its lead. At FF
        1,372 of the base's 2,016 early registers lead the mean by less than
        10 ps and 99 lag it; wrd_data[71] into its stream register needs
-       47.9 ps of hold, as in release 1.0. The lead is aimed at the other
+       47.9 ps of hold, as in release 1.0. Their lead is aimed at the other
        taps' arrival while hold counts from the mean, which the early third
        pulls towards itself, and taps that the balance delayed end at or after
        the mean.
      - serious
-     - Not fixed in this release. The specification states the lead that
+     - Not fixed in this release. The specification states what lead
        the structure gives (about 20 ps by design, 14 ps mean at SS and 9 ps
        at FF) and the spread. Aiming at the mean and balancing on extracted
        wires at FF would need a spread under about 15 ps first, since the
@@ -446,7 +446,7 @@ table lists the findings as the first table does.
        SRAMs on the extraction.
      - serious
      - The specification derives the budgets at the corner of each check
-       and gives the lead at SS and FF. The window stays judged at SS on the
+       and gives the pins' lead at SS and FF. The window stays judged at SS on the
        placement estimate, as the clock report does.
      - ``make clock-report`` at SS and FF, sign-off hold at FF, run r21
    * - C4

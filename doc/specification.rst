@@ -829,13 +829,13 @@ section 8, the budgets are as follows.
      - t\ :sub:`access,early` − s − u\ :sub:`hold` − flop hold
      - 196 − 39 − 8 = 149 ps less flop hold
 
-The lead is made of cells and wire, so it shrinks with the corner: 40 to
+A lead made of cells and wire shrinks with the corner: 40 to
 60 ps at SS is 20 to 39 ps at FF, where hold is checked, and the derate on
 the two uncommon branches below the trunk adds about 5 ps. The launching
 flip-flop's clock-to-output and path cover part of the requirement and
 padding the rest (206 hold buffers in the base, run r21). The worst input, a
 write enable whose launching flop sits on a late leaf, needs 61 ps. Setup at SS keeps at least
-62 ps at the SRAM inputs. The window for the lead is 35 to 65 ps at SS,
+62 ps at the SRAM inputs. The window for that lead is 35 to 65 ps at SS,
 judged on the placement estimate against the mean arrival at the flip-flops
 that launch the worst paths into each pin's inputs. Below 35 ps hold padding
 grows, and above 65 ps the SRAM input paths lose setup margin.
@@ -866,7 +866,7 @@ most one more cell (2,062 in the base) are grouped into leaves and taps of
 their own. These early taps hang on the centre, a level ahead of the other
 taps, and the balance delays them to 30 ps ahead of the other taps' common
 arrival. Since the early registers are a third of all registers, the mean
-moves towards them, and the lead over the mean is about 20 ps by design. On
+moves towards them, and their lead over the mean is about 20 ps by design. On
 the extraction of run r21 the early registers lead the mean by 14 ps on
 average at SS and 9 ps at FF, from 42 ps ahead to 13 ps behind, because the
 balance works on the global routes' estimate and can only add delay. The

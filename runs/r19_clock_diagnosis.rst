@@ -23,7 +23,7 @@ top session read the workload power from the sign-off's ``report.json`` and
 
 The mean arrival is the one that the port budgets count from, midway between
 early and late over the top's rising-edge registers with the macros and clock
-gates left out. The script's own mean equals the SDC helper's at both corners
+gates left out. The script's own mean equals that of the sign-off's SDC procedure at both corners
 (371.0 ps at SS, 224.3 ps at FF), and the sign-off's figures give 0.371 and
 0.224 ns.
 

@@ -115,7 +115,7 @@ change that followed.
 5 Lead of the input-port registers
 ==================================
 
-The lead of the early taps was tried at 20 and 30 ps. At 20 ps the final
+The early taps' lead was tried at 20 and 30 ps. At 20 ps the final
 kept 4,616 HB cells; at 30 ps the base and the final kept 3,040 and 4,180,
 and the early registers lay 45.4 ps ahead of the mean at SS in the worst
 case, inside the sign-off's window of 47.15 ps. A lead of 35 ps put them up

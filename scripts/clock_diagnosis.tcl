@@ -398,7 +398,7 @@ foreach name [array names sink_depth] {
     lappend region_values($region) $late
 }
 lassign [statistics $mean_pins] - own_mean
-puts [format "Mean arrival of the top's core_clk registers, midway between early and late: %.1f ps (sign-off helper %.1f ps)" \
+puts [format "Mean arrival of the top's core_clk registers, midway between early and late: %.1f ps (sign-off SDC procedure %.1f ps)" \
     $own_mean $mean_ps]
 
 puts "\nInsertion by region, late arrival from the core_clk port (ps)"

@@ -250,7 +250,7 @@ proc launch_arrival {clock_pins} {
 
 # The arrival that each driver of a kind is to reach, less the arrival that
 # it gives now: a tap's registers reach the target, an early tap's the
-# target less the lead, a partition driver's pins the target less the
+# target less port_lead, a partition driver's pins the target less the
 # partitions' insertion, and an SRAM tap's pin the arrival of its launching
 # flops less the offset.
 proc shortfalls {kinds} {

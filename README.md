@@ -55,7 +55,8 @@ an SRAM are estimates. The review of the clock structure left two faults
 open (Harborage-MIE Design Review, section 3): the early taps give only part
 of the input-port registers their lead, and the SRAM taps hang on the trunk's
 end without repeaters. Commits after `905fb5f` change documents, run records, the
-pending list and one comment of a layout script.
+pending list, two comments of the clock stage and one message of the clock
+diagnosis.
 
 ## Targets
 
