@@ -259,7 +259,7 @@ are bypassed and the reset ports drive the flip-flops directly (section 6).
 -------------------
 
 After power-up software brings the block up in this order (Harborage-MIE
-Interface, section 17):
+Interface, section 18):
 
 1. Hold core_rst_n and mgmt_rst_n low for at least 40 ns and release them.
 2. Read ID, which is 0x4D49_4501 for the base and 0x4D49_4502 for the final.

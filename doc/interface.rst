@@ -1101,7 +1101,115 @@ The table lists the base rules that this section replaces.
      - Step 6 writes the activate command of each loaded slot, and keys change
        by the rotation sequence of section 16.5
 
-17 Software sequences
+17 Metal revision
+=================
+
+The metal revision is the final revision with one change at the registers,
+made in the metal and via layers of the final's layout. Every port and every
+rule of the final revision holds unchanged, except those that this section
+gives. ID reads 0x4D49_4503.
+
+17.1 STATUS
+-----------
+
+STATUS gains bit 2, KEY_REFUSED, as the table shows. Its reset value stays
+0x0000_0002.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 64
+
+   * - Bits
+     - Field
+     - Access
+     - Meaning
+   * - [0]
+     - ENABLED
+     - RO
+     - As in section 12
+   * - [1]
+     - IDLE
+     - RO
+     - As in section 12
+   * - [2]
+     - KEY_REFUSED
+     - RW1C
+     - 1 once a line or chunk result with status 2 (key) has been transferred
+       at mac\_ or vfy\_ since the bit was last cleared
+
+KEY_REFUSED is a core_clk flip-flop. It is set at the core_clk edge at which a
+result with status 2 is transferred, at either port and of either kind, and
+stays set. A result held at its port by back-pressure counts only at its
+transfer. A write of STATUS with bit 2 = 1 clears the bit at the core_clk edge
+at which the write takes effect in the core clock domain. A write of STATUS
+with bit 2 = 0 leaves it unchanged. Every write of STATUS ends without
+PSLVERR, and bits 0 and 1 ignore writes as before. A read of STATUS returns the
+value that KEY_REFUSED holds at the core_clk edge at which the read is taken
+in the core clock domain, so a result transferred at that edge or later is
+seen by the next read. Software learns of a refused line or MAC from this bit
+without watching the result ports, and clears it by writing the value that it
+read.
+
+17.2 Requests that meet
+-----------------------
+
+The table gives the outcome where requests meet on KEY_REFUSED.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A STATUS write with bit 2 = 1 and a result with status 2 transferred at
+       the same core_clk edge
+     - The bit stays set. The set takes priority over the clear.
+   * - Results with status 2 transferred at mac\_ and vfy\_ at the same edge
+     - The bit is set. It holds no count.
+   * - A result with status 2 held at its port by back-pressure
+     - The bit is unchanged until the edge at which the result is transferred.
+       A clear during the wait leaves the bit at 0 until then.
+   * - A result with another status
+     - The bit is unchanged.
+   * - A core reset, alone or with a management reset
+     - The bit is cleared at every core_clk edge at which the core reset is
+       asserted, and a result transferred at such an edge does not set it.
+   * - A management reset alone
+     - The bit is unchanged. A STATUS write that the reset interrupts may or may
+       not have cleared the bit, as for every write in section 14, and software
+       reads STATUS and repeats the write.
+   * - An access in the first cycle after a core reset
+     - As section 14 it completes normally or ends with PSLVERR and no effect.
+       A read that completes returns KEY_REFUSED = 0 unless a result with
+       status 2 has been transferred since the reset.
+   * - An access in the first cycle after a management reset
+     - It completes normally. A read returns the bit as the core clock domain
+       holds it, set or clear as before the reset.
+
+17.3 Base rules replaced
+------------------------
+
+The table lists the rules of the earlier sections that this section replaces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Section
+     - Earlier rule
+     - Metal revision
+   * - 12
+     - ID reads 0x4D49_4501, and STATUS holds bits 0 and 1
+     - ID reads 0x4D49_4503, and STATUS holds bit 2 (section 17.1)
+   * - 12
+     - Writes to ID and STATUS are ignored
+     - Writes to ID are ignored. A STATUS write with bit 2 = 1 clears
+       KEY_REFUSED, and every STATUS write ends without PSLVERR
+   * - 16
+     - ID reads 0x4D49_4502
+     - ID reads 0x4D49_4503
+
+18 Software sequences
 =====================
 
 Bring-up after power-up:
@@ -1133,7 +1241,7 @@ To change the key of the base revision, software clears CTRL.ENABLE, waits for
 STATUS.IDLE, waits for open contexts to complete or to be swept, loads the new
 powers and KEY_CTRL, and enables again with idle streams.
 
-18 Test ports
+19 Test ports
 =============
 
 In function, scan_en and test_mode are 0. In scan shift both are 1, both clocks

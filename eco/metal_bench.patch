@@ -1,0 +1,3 @@
+# ============================================================================
+# metal_bench.patch  Testbench cases of the metal revision
+# ============================================================================
