@@ -183,8 +183,12 @@ $(MIE)/global.odb: STAGE := global
 $(MIE)/global.odb: $(call stamp,$(MIE)/floorplan.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/global.tcl $(GFMUL)/synth/mie_gfmul.v)
 	$(layout_stage)
 
+$(MIE)/spares.odb: STAGE := spares
+$(MIE)/spares.odb: $(call stamp,$(MIE)/global.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/spares.tcl)
+	$(layout_stage)
+
 $(MIE)/place.odb: STAGE := place
-$(MIE)/place.odb: $(call stamp,$(MIE)/global.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/place.tcl)
+$(MIE)/place.odb: $(call stamp,$(MIE)/spares.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/place.tcl)
 	$(layout_stage)
 
 $(MIE)/clock.odb: STAGE := clock
@@ -211,10 +215,11 @@ $(MIE)/final/mie.gds: $(call stamp,$(MIE)/final/mie.def $(GFMUL)/final/mie_gfmul
 	CELL_GDS="$(CELL_GDS) $(GFMUL)/final/mie_gfmul.gds" $(STREAM) > $(MIE)/logs/gds.log 2>&1 \
 	    || { tail -20 $(MIE)/logs/gds.log; exit 1; }
 
-.PHONY: mie-synth mie-floorplan mie-global mie-place mie-clock mie-eco mie-route mie-gds
+.PHONY: mie-synth mie-floorplan mie-global mie-spares mie-place mie-clock mie-eco mie-route mie-gds
 mie-synth:           $(MIE)/synth/mie.v
 mie-floorplan:       $(MIE)/floorplan.odb
 mie-global:          $(MIE)/global.odb
+mie-spares:          $(MIE)/spares.odb
 mie-place:           $(MIE)/place.odb
 mie-clock:           $(MIE)/clock.odb
 mie-eco:             $(MIE)/eco.odb

@@ -40,9 +40,14 @@ $(FINAL_LAYOUT)/global.odb: STAGE_SCRIPT := flow/mie/global.tcl
 $(FINAL_LAYOUT)/global.odb: $(call stamp,$(FINAL_LAYOUT)/floorplan.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/global.tcl $(GFMUL)/synth/mie_gfmul.v)
 	$(final_stage)
 
+$(FINAL_LAYOUT)/spares.odb: STAGE := spares
+$(FINAL_LAYOUT)/spares.odb: STAGE_SCRIPT := flow/mie/spares.tcl
+$(FINAL_LAYOUT)/spares.odb: $(call stamp,$(FINAL_LAYOUT)/global.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/spares.tcl)
+	$(final_stage)
+
 $(FINAL_LAYOUT)/place.odb: STAGE := place
 $(FINAL_LAYOUT)/place.odb: STAGE_SCRIPT := flow/mie/place.tcl
-$(FINAL_LAYOUT)/place.odb: $(call stamp,$(FINAL_LAYOUT)/global.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/place.tcl)
+$(FINAL_LAYOUT)/place.odb: $(call stamp,$(FINAL_LAYOUT)/spares.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/place.tcl)
 	$(final_stage)
 
 $(FINAL_LAYOUT)/clock.odb: STAGE := clock
@@ -70,11 +75,12 @@ $(FINAL_LAYOUT)/final/mie.gds: $(call stamp,$(FINAL_LAYOUT)/final/mie.def $(GFMU
 	CELL_GDS="$(CELL_GDS) $(GFMUL)/final/mie_gfmul.gds" $(STREAM) > $(FINAL_LAYOUT)/logs/gds.log 2>&1 \
 	    || { tail -20 $(FINAL_LAYOUT)/logs/gds.log; exit 1; }
 
-.PHONY: mie_final-start mie_final-floorplan mie_final-global mie_final-place mie_final-clock mie_final-eco \
+.PHONY: mie_final-start mie_final-floorplan mie_final-global mie_final-spares mie_final-place mie_final-clock mie_final-eco \
         mie_final-route mie_final-gds
 mie_final-start:     $(FINAL_START)
 mie_final-floorplan: $(FINAL_LAYOUT)/floorplan.odb
 mie_final-global:    $(FINAL_LAYOUT)/global.odb
+mie_final-spares:    $(FINAL_LAYOUT)/spares.odb
 mie_final-place:     $(FINAL_LAYOUT)/place.odb
 mie_final-clock:     $(FINAL_LAYOUT)/clock.odb
 mie_final-eco:       $(FINAL_LAYOUT)/eco.odb

@@ -14,8 +14,9 @@ KIT_CELL = re.compile(r"^(\w+?)_ASAP7_75t_(L|SL|R)$")
 # Classes in the order printed. Taps, fill and SRAMs stay out of the placed
 # cells, as in the sign-off's count.
 CLASSES = ["logic from synthesis", "logic from repair", "flops", "clock gates", "clock tree",
-           "hold buffers", "repair buffers", "tie cells", "taps", "fill and decap", "SRAMs"]
-PLACED_CLASSES = CLASSES[:8]
+           "hold buffers", "repair buffers", "tie cells", "spare cells", "taps", "fill and decap", "SRAMs"]
+PLACED_CLASSES = CLASSES[:9]
+SPARE_NAME = re.compile(r"^spare_\d+_")
 
 # Buffers and inverters are classed by the name that their step gave them.
 # The clock ports' own input buffers and their clones feed the tree, so a
@@ -33,6 +34,8 @@ def synthesis_name(name):
 
 
 def classify(name, family, clock_inputs):
+    if SPARE_NAME.match(name):
+        return "spare cells"
     if family.startswith("TAPCELL"):
         return "taps"
     if family.startswith(("FILLER", "DECAP")):
@@ -117,6 +120,7 @@ def count_level(path, design):
     """Cells of one level by class, and its partition instances."""
     components, clock_inputs = read_def(path, design)
     counts = collections.Counter()
+    spares = collections.Counter()
     copies = 0
     for name, master in components:
         if master == PARTITION:
@@ -130,7 +134,9 @@ def count_level(path, design):
         if cell_class is None:
             raise ValueError(f"{path}: no class for {name} ({master})")
         counts[cell_class] += 1
-    return counts, copies
+        if cell_class == "spare cells":
+            spares["holding ties" if name.endswith("_hold") else master] += 1
+    return counts, copies, spares
 
 
 def main():
@@ -141,8 +147,8 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        top, copies = count_level(arguments.top, "mie")
-        block, _ = count_level(arguments.partition, PARTITION)
+        top, copies, spares = count_level(arguments.top, "mie")
+        block, _, _ = count_level(arguments.partition, PARTITION)
     except (OSError, ValueError, IndexError) as error:
         print(f"count_placed: FAILED, {error}")
         return 1
@@ -163,6 +169,15 @@ def main():
         all_levels = top_count + copies * block_count
         print(f"{label:<22}  {top_count:>8}  {block_count:>9}  {copies * block_count:>8}  {all_levels:>10}")
         figures.append(f"FIGURE {arguments.label}_{label.replace(' ', '_')} {all_levels}")
+    # The spare pool by master, each cluster's holding tie included
+    if spares:
+        print(f"{'spare cells by master':<26}  {'top':>8}")
+        for master, count in sorted(spares.items()):
+            print(f"{master:<26}  {count:>8}")
+        pool = top["spare cells"] - spares["holding ties"]
+        other = sum(top[cell_class] for cell_class in PLACED_CLASSES) - top["spare cells"]
+        print(f"spares {pool}, {100.0 * pool / other:.2f}% of the top's {other} other placed cells")
+        figures.append(f"FIGURE {arguments.label}_spare_share_pct {100.0 * pool / other:.2f}")
     print("\n".join(figures))
     return 0
 

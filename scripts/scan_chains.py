@@ -140,6 +140,14 @@ def is_scan_flop(master):
     return master.startswith("SDFH")
 
 
+def is_spare(module, name):
+    """A spare flop that no change has used yet: its output drives nothing."""
+    if not name.startswith("spare_"):
+        return False
+    output = module.instances[name][1].get("QN")
+    return output is None or not module.loads.get(output)
+
+
 def is_buffer(master):
     return master.startswith(("BUF", "HB"))
 
@@ -263,9 +271,12 @@ def check_level(module, level, segment, first_stages, chain_file):
     if repeated:
         failures.append(f"{len(repeated)} elements in two chains, such as {repeated[0]}")
     flops = [name for name, (master, _) in module.instances.items() if is_scan_flop(master)]
-    missing = [name for name in flops if name not in placed]
+    spares = [name for name in flops if is_spare(module, name)]
+    missing = [name for name in flops if name not in placed and name not in spares]
     if missing:
         failures.append(f"{len(missing)} scan flops in no chain, such as {missing[0]}")
+    if spares:
+        print(f"{len(spares)} spare flops with an open output, in no chain")
 
     # Balance of the core chains
     lengths = [chains[index][1] for index in level["balanced"]]

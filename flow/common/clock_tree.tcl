@@ -451,8 +451,9 @@ proc scan_head_clocks {} {
     return $pins
 }
 
-# Fails unless the chains from the scan input ports hold every scan flop and
-# every partition exactly once; a chain walk that stops early would otherwise
+# Fails unless the chains from the scan input ports hold every scan flop but
+# the spares, and every partition, exactly once; a chain walk that stops
+# early would otherwise
 # leave flops out of every chain when the chains are stitched again.
 proc check_scan_chains {ports} {
     set block [ord::get_db_block]
@@ -464,6 +465,7 @@ proc check_scan_chains {ports} {
     set expected {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[string match spare_* [$inst getName]]} continue
         if {[string match SDF* [$master getName]] || ([$master isBlock] && ![string match fake* [$master getName]])} {
             lappend expected $inst
         }

@@ -15,6 +15,12 @@ set clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
 
+# The spare flops hang on their clock leaves now, and are held from here on
+# like the other spares.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # Setup at SS, hold at both corners, with 5 ps in hand. The kit's hold
 # buffers (HB*), barred elsewhere for their pins, pad the port and SRAM
 # inputs at a fraction of the cells that plain buffers need, and the repair

@@ -6,7 +6,7 @@ source flow/mie/setup.tcl
 source flow/common/report.tcl
 source flow/common/repair.tcl
 
-read_db $build/global.odb
+read_db $build/spares.odb
 source flow/common/cells.tcl
 source flow/common/wires.tcl
 read_sdc $sdc

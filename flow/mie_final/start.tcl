@@ -3,16 +3,21 @@
 # ============================================================================
 
 # Outline, rows, tracks, pins, blockages, the SRAMs and partitions in their
-# places, and the supply grid of the closed base; no standard cell, no
-# signal wire.
+# places, and the supply grid of the closed base; no standard cell, spares
+# included, and no signal wire.
 source flow/mie/setup.tcl
 source flow/common/lefs.tcl
 
 read_db $build/route.odb
 set block [ord::get_db_block]
 
+# The spares and their ties are held against change, and are let go first.
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
+        $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
     }
 }
