@@ -104,23 +104,39 @@ utilization: scripts/utilization.tcl doc/specification.rst
 # ============================================================================
 
 CLOCK_REPORT           := $(OWN)/clock
+# Folder of the top's sign-off run; when set, the report reads the netlists
+# and the extracted parasitics of both levels' sign-off runs, one corner a
+# session, which is how make signoff judges the layout
+CLOCK_SIGNOFF          ?=
 
-# Each level's parasitics from its placement, then the flat design at SS
-# and at FF, one corner a session
+ifeq ($(CLOCK_SIGNOFF),)
+CLOCK_INPUTS            = $(LAST_TOP_DEF) $(LAST_PARTITION_DEF) $(LAST_TOP_NETLIST) $(LAST_PARTITION_NETLIST)
+CLOCK_CORNER_FILES      = TOP_NETLIST=$(LAST_TOP_NETLIST) BLOCK_NETLIST=$(LAST_PARTITION_NETLIST) \
+                          TOP_SPEF=$(CLOCK_REPORT)/mie.spef BLOCK_SPEF=$(CLOCK_REPORT)/mie_gfmul.spef
+else
+CLOCK_INPUTS            = $(foreach level,$(CLOCK_SIGNOFF) $(SIGNOFF_OUT)/mie_gfmul,\
+                            $(level)/layout/final.v $(level)/parasitics/SS.spef $(level)/parasitics/FF.spef)
+CLOCK_CORNER_FILES      = TOP_NETLIST=$(CLOCK_SIGNOFF)/layout/final.v BLOCK_NETLIST=$(SIGNOFF_OUT)/mie_gfmul/layout/final.v \
+                          TOP_SPEF=$(CLOCK_SIGNOFF)/parasitics/$$corner.spef \
+                          BLOCK_SPEF=$(SIGNOFF_OUT)/mie_gfmul/parasitics/$$corner.spef
+endif
+
+# Each level's parasitics, estimated from its placement or extracted by its
+# sign-off run, then the flat design at SS and at FF, one corner a session
 clock-report: scripts/estimate_spef.tcl scripts/clock_report.tcl
-	$(call require_files,$(LAST_TOP_DEF) $(LAST_PARTITION_DEF) $(LAST_TOP_NETLIST) $(LAST_PARTITION_NETLIST),\
-	    no clock tree yet at both levels (make mie-eco))
+	$(call require_files,$(CLOCK_INPUTS),no clock tree yet at both levels (make mie-eco) or no sign-off run)
 	@mkdir -p $(CLOCK_REPORT)
+ifeq ($(CLOCK_SIGNOFF),)
 	DEF=$(LAST_PARTITION_DEF) SPEF=$(CLOCK_REPORT)/mie_gfmul.spef \
 	    openroad -exit -no_splash scripts/estimate_spef.tcl > $(CLOCK_REPORT)/spef_mie_gfmul.log 2>&1 \
 	    || { tail -5 $(CLOCK_REPORT)/spef_mie_gfmul.log; exit 1; }
 	DEF=$(LAST_TOP_DEF) SPEF=$(CLOCK_REPORT)/mie.spef BLOCK_LEF=$(PARTITION_LEF) BLOCK_LIB=$(PARTITION_LIB) \
 	    openroad -exit -no_splash scripts/estimate_spef.tcl > $(CLOCK_REPORT)/spef_mie.log 2>&1 \
 	    || { tail -5 $(CLOCK_REPORT)/spef_mie.log; exit 1; }
+endif
 	@status=0; \
 	for corner in SS FF; do \
-	    CORNER=$$corner TOP_NETLIST=$(LAST_TOP_NETLIST) BLOCK_NETLIST=$(LAST_PARTITION_NETLIST) \
-	    TOP_SPEF=$(CLOCK_REPORT)/mie.spef BLOCK_SPEF=$(CLOCK_REPORT)/mie_gfmul.spef \
+	    CORNER=$$corner $(CLOCK_CORNER_FILES) \
 	        sta -no_splash -exit scripts/clock_report.tcl > $(CLOCK_REPORT)/$$corner.log 2>&1; \
 	    grep -E '^(clock_report|FIGURE|FAIL|core_clk|mgmt_clk|SRAM|u_|Error)' $(CLOCK_REPORT)/$$corner.log; \
 	    grep -q "^clock_report: $$corner passed" $(CLOCK_REPORT)/$$corner.log || status=1; \

@@ -62,7 +62,8 @@ flat-timing-final: scripts/flat_timing.tcl
 
 FINAL_FILES    := LAST_TOP_NETLIST=$(MIE)/final/mie.v LAST_PARTITION_NETLIST=$(GFMUL)/final/mie_gfmul.v \
                   LAST_TOP_DEF=$(MIE)/final/mie.def LAST_PARTITION_DEF=$(GFMUL)/final/mie_gfmul.def \
-                  XCHECK_TOP_NETLIST=$(MIE)/final/mie.v XCHECK_GFMUL_NETLIST=$(GFMUL)/final/mie_gfmul.v
+                  XCHECK_TOP_NETLIST=$(MIE)/final/mie.v XCHECK_GFMUL_NETLIST=$(GFMUL)/final/mie_gfmul.v \
+                  CLOCK_SIGNOFF=$(SIGNOFF_OUT)/mie
 
 own-checks-final:
 	@status=0; \
@@ -75,7 +76,8 @@ own-checks-final:
 REVISION_FILES := LAST_TOP_NETLIST=$(FINAL_LAYOUT)/final/mie.v LAST_PARTITION_NETLIST=$(GFMUL)/final/mie_gfmul.v \
                   LAST_TOP_DEF=$(FINAL_LAYOUT)/final/mie.def LAST_PARTITION_DEF=$(GFMUL)/final/mie_gfmul.def \
                   XCHECK_TOP_NETLIST=$(FINAL_LAYOUT)/final/mie.v XCHECK_GFMUL_NETLIST=$(GFMUL)/final/mie_gfmul.v \
-                  REVISION=final OWN=$(BUILD)/own/final XCHECK=$(BUILD)/xcheck/final
+                  REVISION=final OWN=$(BUILD)/own/final XCHECK=$(BUILD)/xcheck/final \
+                  CLOCK_SIGNOFF=$(SIGNOFF_OUT)/mie_final
 
 own-checks-revision-final:
 	@status=0; \

@@ -186,6 +186,84 @@ proc mean {values} {
     expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
 }
 
+# Mean arrival at the flops that launch the worst paths into the inputs of
+# the SRAMs whose clock pins are given. The paths are taken from flops alone,
+# as the clock report takes them: paths from the partitions' outputs are the
+# worst into the accumulators, and leave too few flops to judge by.
+proc launch_arrival {clock_pins} {
+    set inputs {}
+    foreach clock_pin $clock_pins {
+        set clock_name [[$clock_pin getMTerm] getName]
+        foreach input [get_pins -of_objects [get_cells [[$clock_pin getInst] getName]] -filter "direction == input"] {
+            set name [get_property $input name]
+            if {$name in {clk rclk wclk}} continue
+            if {$clock_name ne "clk" && [string index $name 0] ne [string index $clock_name 0]} continue
+            lappend inputs $input
+        }
+    }
+    set flop_clocks [get_pins -quiet -of_objects [all_registers -edge_triggered -cells] -filter "name == CLK"]
+    set arrivals {}
+    foreach path [find_timing_paths -from $flop_clocks -to $inputs -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 8 -unique_paths_to_endpoint] {
+        set cell [get_cells -of_objects [get_property $path startpoint]]
+        set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+        if {[llength $clock_pin]} {
+            lappend arrivals [get_property $clock_pin arrival_max_rise]
+        }
+    }
+    mean $arrivals
+}
+
+# Bypasses the clock delay cell that drives a pin, if one does
+proc remove_delay {iterm} {
+    set input_net [$iterm getNet]
+    set driver    [[net_driver $input_net] getInst]
+    if {![string match clock_delay_* [$driver getName]]} { return 0 }
+    set upstream  [[input_pin $driver] getNet]
+    $iterm disconnect
+    $iterm connect $upstream
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $input_net
+    return 1
+}
+
+# Brings each SRAM tap's pin towards the middle of the window before its
+# launching flops, on the placement estimate that the clock report reads: a
+# delay cell is added ahead of a pin that leads by too much and one is taken
+# away ahead of a pin that leads by too little, one cell a round. A cell
+# gives about 22 ps, so a pin is left alone within 4 ps of the window's
+# edges; a narrower band lets a pin swing from one side to the other.
+proc trim_sram_taps {low high master rounds} {
+    set block  [ord::get_db_block]
+    set middle [expr {($low + $high) / 2.0}]
+    set band   [expr {($high - $low) / 2.0 - 4.0}]
+    for {set round 0} {$round < $rounds} {incr round} {
+        set added   0
+        set removed 0
+        set leads   {}
+        set taps {}
+        foreach inst [$block getInsts] {
+            if {[regexp {^clock_sram_tap_[0-9]+$} [$inst getName]]} { lappend taps $inst }
+        }
+        foreach inst $taps {
+            set pins [sinks_below $inst]
+            set lead [expr {[launch_arrival $pins] - [mean [lmap pin $pins { pin_arrival $pin }]]}]
+            lappend leads $lead
+            if {abs($lead - $middle) <= $band} continue
+            if {$lead > $middle} {
+                delay_pin [input_pin $inst] $master 1 clock_delay_trim_[$inst getName]_$round
+                incr added
+            } else {
+                incr removed [remove_delay [input_pin $inst]]
+            }
+        }
+        puts [format "clock: SRAM pins %.1f to %.1f ps ahead, round %d, %d delay cells added, %d removed" \
+            [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $round $added $removed]
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
+
 # Registers whose data input an input port reaches through at most depth
 # cells, the port's own buffer among them
 proc input_port_registers {depth} {

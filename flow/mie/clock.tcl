@@ -223,31 +223,6 @@ regexp {max_clock_tree_path;[^v]*values\("[^,]+,[^,]+,([^,]+),} [read $view] -> 
 close $view
 puts "clock: partition insertion $block_insertion"
 
-# Mean arrival at the flops that launch the worst paths into the inputs of
-# the SRAMs whose clock pins are given
-proc launch_arrival {clock_pins} {
-    set inputs {}
-    foreach clock_pin $clock_pins {
-        set clock_name [[$clock_pin getMTerm] getName]
-        foreach input [get_pins -of_objects [get_cells [[$clock_pin getInst] getName]] -filter "direction == input"] {
-            set name [get_property $input name]
-            if {$name in {clk rclk wclk}} continue
-            if {$clock_name ne "clk" && [string index $name 0] ne [string index $clock_name 0]} continue
-            lappend inputs $input
-        }
-    }
-    set arrivals {}
-    foreach path [find_timing_paths -to $inputs -path_delay max -group_path_count 100000 \
-                      -endpoint_path_count 8 -unique_paths_to_endpoint] {
-        set cell [get_cells -of_objects [get_property $path startpoint]]
-        set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
-        if {[llength $clock_pin]} {
-            lappend arrivals [get_property $clock_pin arrival_max_rise]
-        }
-    }
-    mean $arrivals
-}
-
 # The arrival that each driver of a kind is to reach, less the arrival that
 # it gives now: a tap's registers reach the target, an early tap's the
 # target less port_lead, a partition driver's pins the target less the
@@ -306,7 +281,7 @@ proc estimate_clock_wires {estimate} {
 # pins are aimed last, on the placement estimate that the clock report
 # judges them by.
 set port_lead    30.0
-set sram_offset  70.0
+set sram_offset  50.0
 set tolerance    6.0
 estimate_clock_wires routes
 set target 0.0

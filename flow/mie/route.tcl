@@ -15,6 +15,17 @@ set clock_tree_built 1
 read_sdc $sdc
 
 # ============================================================================
+# SRAM clock pins
+# ============================================================================
+
+# Repair after the clock stage changes the flops that launch the worst paths
+# into the SRAMs, and their mean arrival by up to 30 ps, so each SRAM pin is
+# brought back into the specification's window of 35 to 65 ps before them,
+# here and again after the last repair.
+estimate_parasitics -placement
+trim_sram_taps 35.0 65.0 BUFx4_ASAP7_75t_SL 3
+
+# ============================================================================
 # Global routes
 # ============================================================================
 
@@ -47,6 +58,19 @@ set_clock_uncertainty -hold 8.0 [concat $early_clocks $head_clocks]
 repair_design_all_nets
 detailed_placement
 check_placement -verbose
+
+# The SRAM pins once more, and hold on the trimmed clocks
+estimate_parasitics -placement
+trim_sram_taps 35.0 65.0 BUFx4_ASAP7_75t_SL 2
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set_clock_uncertainty -hold 18.0 $early_clocks
+set_clock_uncertainty -hold 28.0 $head_clocks
+repair_timing -hold -hold_margin 5 -max_buffer_percent 50
+set_clock_uncertainty -hold 8.0 [concat $early_clocks $head_clocks]
+detailed_placement
+check_placement -verbose
+
 global_route -verbose -congestion_report_file $build/reports/route/congestion.rpt
 estimate_parasitics -global_routing
 report_stage route_groute
