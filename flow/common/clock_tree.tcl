@@ -264,6 +264,52 @@ proc trim_sram_taps {low high master rounds} {
     }
 }
 
+# One change of a delay cell ahead of each SRAM tap whose pin lies outside
+# low to high ps before its launching flops, on the parasitics in use: a
+# pin too early gets a cell, large or small for the excess over the middle,
+# and a pin too late loses the cell that drives it. Returns the nets whose
+# pins changed, for the router.
+proc move_sram_pins {low high large small} {
+    set block  [ord::get_db_block]
+    set middle [expr {($low + $high) / 2.0}]
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^clock_sram_tap_[0-9]+$} [$inst getName]]} { lappend taps $inst }
+    }
+    set leads {}
+    set moves {}
+    foreach inst $taps {
+        set pins [sinks_below $inst]
+        set lead [expr {[launch_arrival $pins] - [mean [lmap pin $pins { pin_arrival $pin }]]}]
+        lappend leads $lead
+        if {$lead > $high} {
+            lappend moves [list $inst [expr {$lead - $middle > 17.0 ? $large : $small}]]
+        } elseif {$lead < $low} {
+            lappend moves [list $inst remove]
+        }
+    }
+    puts [format "clock: SRAM pins %.1f to %.1f ps ahead on the extracted wires, %d to move" \
+        [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [llength $moves]]
+    set nets {}
+    set index 0
+    foreach move $moves {
+        lassign $move inst master
+        set input [input_pin $inst]
+        lappend nets [[$input getNet] getName]
+        if {$master eq "remove"} {
+            set driver [[net_driver [$input getNet]] getInst]
+            if {![string match clock_delay_* [$driver getName]]} continue
+            set upstream [[[input_pin $driver] getNet] getName]
+            remove_delay $input
+            lappend nets $upstream
+        } else {
+            delay_pin $input $master 1 clock_delay_late_[$inst getName]_[incr index]
+            lappend nets [[$input getNet] getName]
+        }
+    }
+    return [lsort -unique $nets]
+}
+
 # Registers whose data input an input port reaches through at most depth
 # cells, the port's own buffer among them
 proc input_port_registers {depth} {

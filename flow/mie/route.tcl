@@ -92,6 +92,52 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
     -output_drc $build/reports/route/drc.rpt -verbose 1
 
 # ============================================================================
+# SRAM clock pins on the extracted wires
+# ============================================================================
+
+# The placement estimate misses the SRAM pins' lead by -10 to +13 ps against
+# extraction, depending on the pin, so the pins outside the window are moved
+# once more on the extracted wires by a delay cell each, and the touched
+# nets are routed again. The band is 39 to 59 ps here, where the clock
+# report, without derates and with the partitions flat, reads 3 ps less to
+# 7 ps more.
+define_process_corner -ext_model_index 0 X
+for {set round 0} {$round <= 4} {incr round} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    if {$round == 4} {
+        move_sram_pins 0.0 1000.0 {} {}
+        break
+    }
+    set moved [move_sram_pins 39.0 59.0 BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL]
+    if {![llength $moved]} break
+
+    # Only the new delay cells move into legal places.
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match clock_delay_late_* [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+
+    global_route -start_incremental
+    foreach name $moved {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clock_delay_late_* [$inst getName]]} continue
+        set net [[output_pin $inst] getNet]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+        -output_drc $build/reports/route/drc.rpt -verbose 1
+}
+
+# ============================================================================
 # Fill
 # ============================================================================
 
@@ -114,7 +160,6 @@ write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fill_cells] $build/fina
 # Extraction refuses a layout with shorts; the stage then reports on the
 # global routes' estimate, so that its figures and the router's markers
 # still reach the run records.
-define_process_corner -ext_model_index 0 X
 if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
     puts "route: no extraction ($message), figures from global routes"
     estimate_parasitics -global_routing
