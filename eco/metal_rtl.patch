@@ -26,8 +26,8 @@
    end
  
 +  // A result with status key leaving at either port
-+  assign result_key_refused = (mac_valid && mac_ready && mac_status == STATUS_KEY)
-+                              || (vfy_valid && vfy_ready && vfy_status == STATUS_KEY);
++  assign result_key_refused = (mac_valid && mac_ready && mac_status == mie_pkg::STATUS_KEY)
++                              || (vfy_valid && vfy_ready && vfy_status == mie_pkg::STATUS_KEY);
 +
    // Chains are stitched after placement
    assign scan_out = 16'd0;

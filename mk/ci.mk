@@ -16,5 +16,5 @@ test-early: ci-flow
 	signoff run signoff/mie_gfmul.toml -j $(THREADS) --early $(GFMUL_EARLY_DEF) --out $(SIGNOFF_CI)/mie_gfmul.early
 	signoff run signoff/mie.toml -j $(THREADS) --early $(MIE_EARLY_DEF) --out $(SIGNOFF_CI)/mie.early
 
-test: model-test test-function test-final-function ci-flow equiv-ci reset-xcheck reset-xcheck-netlist test-early check-floorplan
+test: model-test test-function test-final-function test-metal-function ci-flow equiv-ci reset-xcheck reset-xcheck-netlist test-early check-floorplan
 	@echo "CI checks passed"

@@ -370,3 +370,165 @@ its status conflict (Harborage-MIE Interface, section 16.2) rests on the
 model and the RTL agreeing, not on a bench run. The model writes no known
 answers of its own for key slot 1, so r4_latency runs the slot 0 vectors in
 slot 1.
+
+8 Metal revision
+================
+
+The metal revision's bench is eco/metal_bench.patch, applied with the metal
+RTL patch over the final's patched copy. Its model reads ID as 0x4D49_4503 and
+keeps KEY_REFUSED as the core edges at which a result with status key was
+transferred since the last clear that surely landed, with the first and last
+edge at which that clear can have landed. A STATUS read is judged wherever
+these decide the bit over every core edge at which the read can have been
+taken, and its bit 2 is left open otherwise. Every STATUS write ends without
+PSLVERR, and one with bit 2 = 1 clears the bit (Harborage-MIE Interface,
+section 17). The existing cases take these rules from the model: every ID read
+now expects 0x4D49_4503, and r9_map_writes writes STATUS with all ones and reads
+it back under the new write rule. No existing case was changed otherwise.
+
+Four cases were added, each at the end of an existing run, because the sign-off
+command allows twelve runs. Each starts from a power-on reset with slot 0
+active and slot 1 retired, so that a line or expected chunk MAC of key_id 1
+gets status key. The table lists them.
+
+=========================================  ==================================================================
+Run                                        Case of the metal revision
+=========================================  ==================================================================
+test=r4_latency,m1_key_refused             ID and the STATUS reset value, the bit set by a line result key of
+                                           a fine and of a coarse line at mac\_ and at vfy\_ and by a chunk
+                                           result key at vfy\_, STATUS writes with bit 2 = 0 and writes of
+                                           other registers that leave it, writes with bit 2 = 1 that clear
+                                           it, no PSLVERR, bits 0 and 1 unchanged while enabled and disabled,
+                                           results of every other status with the bit clear and with it set
+test=r9_map_writes,m2_held_results         a key result held at each port by back-pressure with the bit clear
+                                           and with it set, a clear during the wait, a key result among four
+                                           others released one edge at a time, then key results at random
+                                           ready with STATUS reads and random STATUS writes judged by the model
+test=r1_coarse_reads,m3_clear_edge         a clearing write and key results two and one edges before, on, and
+                                           one and two edges after its core edge, at each port and at both,
+                                           and key results of both ports on one edge cleared by one write
+test=r7_apb_resets,m4_key_resets +seed=3   a core reset alone, a management reset alone and both, each with a
+                                           STATUS read or write set up in the first mgmt_clk cycle after it,
+                                           a key result let go as the core reset asserts, a key result
+                                           transferred during a management reset, a clearing write cut by a
+                                           core reset, and one cut by a management reset at 12 points
+=========================================  ==================================================================
+
+The interface does not give the core edge at which a STATUS write takes
+effect, which the same-edge rule needs. m3_clear_edge sets each access up at a
+mgmt_clk edge whose next core_clk edge follows it by a chosen phase, within
+15 ps. Each of its three phases lies midway between two of the points at which
+that mgmt_clk edge or one of the next ten meets a core_clk edge, so every
+access set up at one phase crosses the bridge on the same core edges. A key
+result is held at vfy\_ by back-pressure and released at one chosen edge, and a
+search over that edge finds the first one whose result a STATUS read no longer
+sees. That is the edge at which the read is taken. A clearing write set up at
+the same phase is taken to land on the same edge, since a read and a write
+take the same path through the bridge. The bit must then read 0 after a key
+result of an earlier edge and 1 after a key result of that edge or a later
+one. The run found the read taken 14, 13 and 14 core edges after the aligned
+edge at phases of 339, 624 and 65 ps.
+
+8.1 Runs
+--------
+
+The patched copy was made and the function group was run:
+
+.. code-block:: none
+
+   make metal-src
+   signoff run signoff/mie_metal.toml -j 4 --only lock,design,bench,coverage,mutants
+
+The first run failed before any run of the bench, because the metal RTL patch
+compared mac_status and vfy_status in mie.sv with STATUS_KEY, which mie.sv does
+not import from mie_pkg:
+
+.. code-block:: none
+
+   ERROR design       11 of 12 items passed, 25 s
+           error ports: the RTL does not elaborate: %Error: build/metal/src/rtl/mie.sv:629:72: Can't find definition of variable: 'STATUS_KEY'
+   SIGNOFF FAIL mie_metal (not signed off): 1 passed; failed: design, bench, coverage, mutants
+
+The patch now names mie_pkg::STATUS_KEY in both comparisons, and the same
+commands were run again on the repository's configuration.
+
+Every check of the group passed (SIGNOFF PARTIAL, since --only left the other
+groups out). The twelve runs pass and take 11.5 s together, against 10.1 s for
+the final. The report gave these lines:
+
+.. code-block:: none
+
+   lines pass 99.548 % (at least 90), 881 of 885 covered
+   branches pass 98.958 % (at least 90), 380 of 384 covered
+   all pass 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+   control pass 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+Every line and branch of the new flag is covered. The uncovered lines and
+branches are the base's (section 5). The draw took no mutant in the new logic,
+and the survivors are the final's, mutants 4, 92, 110 and 94 (section 7). The
+workload printed 22.623 GB/s. In m2_held_results the model decided bit 2 in 57
+of the 62 STATUS reads made during random traffic (31 reads of 0 and 26 of 1).
+In m4_key_resets 3 of the 4 first accesses after a core reset ended with
+PSLVERR, and 9 of the 12 clearing writes cut by a management reset had landed.
+
+8.2 Planted faults
+------------------
+
+Each rule was seen to fail on a fault planted in a scratch copy of the patched
+sources. The bench was built as the
+sign-off builds it and the twelve runs of designs/mie_metal.json were run with
+the simulator directly. The unplanted copy passed all twelve. The table lists
+the plants and the cases that failed. No run of the final's cases failed on any
+plant but the identifier.
+
+=========================================================  ==============================================
+Planted fault                                              Failing cases
+=========================================================  ==============================================
+key results at vfy\_ do not set the bit                    m1, m2, m3, m4
+key results at mac\_ do not set the bit                    m1, m2, m3, m4
+chunk results do not set the bit                           m1, m2, m3, m4
+set on valid without ready                                 m2, m3
+set on status bit 1 alone (codes 2, 3, 6 and 7)            m1
+clear takes priority over a key result on the same edge    m3
+clear by a STATUS write with bit 2 = 0                     m1, m2
+clear by a write of any register with bit 2 = 1            m1
+core reset leaves the bit                                  m4
+management reset clears the bit (core side of the bridge)  m4
+ID 0x4D49_4502                                             every run
+bit shown in STATUS bit 3                                  m1, m2, m3, m4
+PSLVERR on a STATUS write with bit 2 = 0                   m1, m2
+=========================================================  ==============================================
+
+The plant that lets a clear win over a key result on the same edge fails only
+m3_clear_edge, for example:
+
+.. code-block:: none
+
+   ERROR 27637500 APB read 008 = 00000003 PSLVERR 0, expected 00000005 PSLVERR 0
+
+8.3 Limits of the checks
+------------------------
+
+The same-edge check rests on a STATUS write landing on the core edge at which
+a read set up at the same phase is taken. A design whose write landed one edge
+later than its read would fail m3_clear_edge although the interface does not
+forbid it, and one whose write landed one edge earlier, with the clear taking
+priority, would pass it.
+
+A chunk result with status key answers an expected chunk MAC (Harborage-MIE
+Interface, sections 16.2 to 16.4), which only the read side carries, so no case
+gives one at mac\_. The mac\_ port is covered by line results key of fine and
+coarse write lines.
+
+A core reset clears the bit at every edge at which it is asserted, for at
+least 40 ns, and mac_valid and vfy_valid are 0 from its fourth edge. A key
+result transferred at one of its first edges, as in m4_key_resets, is checked
+only as the bit after the reset, so a set that took priority over the reset on
+that edge alone would look the same at the ports.
+
+A clearing write cut by a management reset may or may not land, and the case
+accepts either. It requires both outcomes among its 12 points, so that the
+resets are seen to fall on both sides of the edge at which the write lands.
+
+The gate-level check was not run with these cases, because the metal
+revision's synthesized and routed netlists are made by its own stage.
