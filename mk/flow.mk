@@ -333,6 +333,11 @@ doc/images/mie_clock.png: $(MIE)/final/mie.def $(GFMUL)/views/mie_gfmul.lef scri
 	@mkdir -p $(@D)
 	DEF=$< IMAGE=$@ BLOCK_LEF=$(GFMUL)/views/mie_gfmul.lef CLOCK=1 $(IMAGE_RUN) > $(MIE)/logs/image_clock.log 2>&1
 
+# The spare clusters of the final revision, the start of the metal change
+doc/images/mie_spares.png: $(BUILD)/final/mie/final/mie.def $(GFMUL)/views/mie_gfmul.lef scripts/layout_image.tcl
+	@mkdir -p $(@D)
+	DEF=$< IMAGE=$@ BLOCK_LEF=$(GFMUL)/views/mie_gfmul.lef SPARES=1 $(IMAGE_RUN) > $(BUILD)/final/mie/logs/image_spares.log 2>&1
+
 .PHONY: images
 images: doc/images/mie_gfmul_place.png doc/images/mie_floorplan.png doc/images/mie_place.png doc/images/mie_congestion.png \
-        doc/images/mie_route.png doc/images/mie_clock.png
+        doc/images/mie_route.png doc/images/mie_clock.png doc/images/mie_spares.png

@@ -2,12 +2,13 @@
 # handoff.mk  Views of a routed top for chip integration
 # ============================================================================
 
-# The revision, its routed build folder and its sign-off run. The final is
-# built from its patch into a folder of its own with the base's file names.
+# The revision, its routed build folder and its sign-off run. The final and
+# the metal revision are built from their patches into folders of their own
+# with the base's file names.
 REVISION         ?= base
-REVISION_BUILD   ?= $(if $(filter final,$(REVISION)),$(BUILD)/final/mie,$(MIE))
-REVISION_SIGNOFF ?= $(if $(filter final,$(REVISION)),$(BUILD)/signoff/mie_final,$(BUILD)/signoff/mie)
-REVISION_OWN     ?= $(if $(filter final,$(REVISION)),$(BUILD)/own/final,$(BUILD)/own)
+REVISION_BUILD   ?= $(if $(filter base,$(REVISION)),$(MIE),$(BUILD)/$(REVISION)/mie)
+REVISION_SIGNOFF ?= $(if $(filter base,$(REVISION)),$(BUILD)/signoff/mie,$(BUILD)/signoff/mie_$(REVISION))
+REVISION_OWN     ?= $(if $(filter base,$(REVISION)),$(BUILD)/own,$(BUILD)/own/$(REVISION))
 PARTITION_SIGNOFF := $(BUILD)/signoff/mie_gfmul
 
 HANDOFF          := $(BUILD)/handoff/$(REVISION)
@@ -21,7 +22,7 @@ HANDOFF_FLOW     := $(MIE_FLOW)
 EXTRACT           = openroad -exit -no_splash -threads $(THREADS)
 PIN_ORDER         = openroad -exit -no_splash -threads $(THREADS) scripts/pin_order.tcl
 
-.PHONY: handoff handoff-base handoff-final pin-order pin-order-check
+.PHONY: handoff handoff-base handoff-final handoff-metal pin-order pin-order-check
 
 # ============================================================================
 # Stamps of the layout's files
@@ -197,10 +198,17 @@ handoff-base:
 	@rm -f $(BUILD)/handoff/base/SHA256SUMS
 	$(MAKE) --no-print-directory handoff REVISION=base
 
-# The final keeps the base's pins, so its hand-off waits on their comparison.
-handoff-final: pin-order-check
+# The final and the metal revision keep the base's pins, so their hand-offs
+# wait on the comparison.
+handoff-final:
+	$(MAKE) --no-print-directory pin-order-check CHECKED_REVISION=final
 	@rm -f $(BUILD)/handoff/final/SHA256SUMS
 	$(MAKE) --no-print-directory handoff REVISION=final
+
+handoff-metal:
+	$(MAKE) --no-print-directory pin-order-check CHECKED_REVISION=metal
+	@rm -f $(BUILD)/handoff/metal/SHA256SUMS
+	$(MAKE) --no-print-directory handoff REVISION=metal
 
 # ============================================================================
 # Pin order
@@ -214,14 +222,15 @@ pin-order: scripts/pin_order.tcl
 	    $(PIN_ORDER) > $(BUILD)/handoff/base/work/pin_order_doc.log 2>&1 \
 	    || { tail -20 $(BUILD)/handoff/base/work/pin_order_doc.log; exit 1; }
 
-# The final's table, from its own routed DEF, against the base's
-FINAL_DEF        := $(BUILD)/final/mie/final/mie.def
-FINAL_PIN_ORDER  := $(BUILD)/handoff/final/pin_order.csv
+# A later revision's table, from its own routed DEF, against the base's
+CHECKED_REVISION ?= final
+CHECKED_DEF      := $(BUILD)/$(CHECKED_REVISION)/mie/final/mie.def
+CHECKED_ORDER    := $(BUILD)/handoff/$(CHECKED_REVISION)/pin_order.csv
 
 pin-order-check: scripts/pin_order.tcl scripts/compare_pin_order.tcl
-	@test -f $(FINAL_DEF) || { echo "pin-order-check: $(FINAL_DEF) is missing, the final is not routed"; exit 1; }
-	@mkdir -p $(dir $(FINAL_PIN_ORDER))work
-	DEF=$(FINAL_DEF) BLOCK_LEF=$(GFMUL)/views/mie_gfmul.lef TABLE=$(FINAL_PIN_ORDER) \
-	    $(PIN_ORDER) > $(dir $(FINAL_PIN_ORDER))work/pin_order.log 2>&1 \
-	    || { tail -20 $(dir $(FINAL_PIN_ORDER))work/pin_order.log; exit 1; }
-	tclsh scripts/compare_pin_order.tcl doc/pin_order.csv $(FINAL_PIN_ORDER)
+	@test -f $(CHECKED_DEF) || { echo "pin-order-check: $(CHECKED_DEF) is missing, the $(CHECKED_REVISION) revision is not routed"; exit 1; }
+	@mkdir -p $(dir $(CHECKED_ORDER))work
+	DEF=$(CHECKED_DEF) BLOCK_LEF=$(GFMUL)/views/mie_gfmul.lef TABLE=$(CHECKED_ORDER) \
+	    $(PIN_ORDER) > $(dir $(CHECKED_ORDER))work/pin_order.log 2>&1 \
+	    || { tail -20 $(dir $(CHECKED_ORDER))work/pin_order.log; exit 1; }
+	tclsh scripts/compare_pin_order.tcl doc/pin_order.csv $(CHECKED_ORDER)

@@ -9,8 +9,8 @@ FLAT_CORNERS   := SS TT FF
 # --record for a release run, which writes its figures to runs/signoff.csv
 SIGNOFF_FLAGS  ?=
 
-.PHONY: signoff signoff-mie_gfmul signoff-mie signoff-mie_final flat-timing flat-timing-final own-checks-final \
-        own-checks-revision-final
+.PHONY: signoff signoff-mie_gfmul signoff-mie signoff-mie_final signoff-mie_metal flat-timing flat-timing-final \
+        flat-timing-metal own-checks-final own-checks-revision-final own-checks-revision-metal
 
 # ============================================================================
 # Sign-off runs
@@ -26,6 +26,10 @@ signoff-mie: $(MIE)/final/mie.gds
 # The final revision, held to the base's closed floorplan by its start
 signoff-mie_final: $(FINAL_LAYOUT)/final/mie.gds $(FINAL_START)
 	signoff run signoff/mie_final.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mie_final
+
+# The metal revision, held to the final's routed top by its start
+signoff-mie_metal: $(METAL_LAYOUT)/final/mie.gds
+	signoff run signoff/mie_metal.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mie_metal
 
 # ============================================================================
 # Flat timing
@@ -55,6 +59,9 @@ flat-timing: scripts/flat_timing.tcl
 
 flat-timing-final: scripts/flat_timing.tcl
 	$(call flat_timing,mie_final)
+
+flat-timing-metal: scripts/flat_timing.tcl
+	$(call flat_timing,mie_metal)
 
 # ============================================================================
 # Own checks on the routed levels
@@ -86,19 +93,36 @@ own-checks-revision-final:
 	done; \
 	exit $$status
 
+# The same on the metal revision's routed top
+METAL_FILES    := LAST_TOP_NETLIST=$(METAL_LAYOUT)/final/mie.v LAST_PARTITION_NETLIST=$(GFMUL)/final/mie_gfmul.v \
+                  LAST_TOP_DEF=$(METAL_LAYOUT)/final/mie.def LAST_PARTITION_DEF=$(GFMUL)/final/mie_gfmul.def \
+                  XCHECK_TOP_NETLIST=$(METAL_LAYOUT)/final/mie.v XCHECK_GFMUL_NETLIST=$(GFMUL)/final/mie_gfmul.v \
+                  REVISION=metal OWN=$(BUILD)/own/metal XCHECK=$(BUILD)/xcheck/metal \
+                  CLOCK_SIGNOFF=$(SIGNOFF_OUT)/mie_metal
+
+own-checks-revision-metal:
+	@status=0; \
+	for check in scan-shift vt-share utilization clock-report reset-xcheck-netlist; do \
+	    $(MAKE) --no-print-directory $$check $(METAL_FILES) || status=1; \
+	done; \
+	exit $$status
+
 # ============================================================================
 # Everything
 # ============================================================================
 
 # Every level from its sources to GDS (stages whose inputs are unchanged are
-# kept), the base and then the final revision on its floorplan, their
-# sign-off runs, flat timing, the own checks and the hand-off views. Each
+# kept), the base, the final revision on its floorplan and the metal
+# revision on the final's routed top, their sign-off runs, flat timing, the
+# own checks, the record of the metal change and the hand-off views. Each
 # step runs even when an earlier one fails, and the target fails if any did.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory mie_gfmul-gds mie_gfmul-views mie-gds || status=1; \
 	for step in signoff-mie_gfmul signoff-mie flat-timing own-checks-final mie_final-gds signoff-mie_final \
-	            flat-timing-final own-checks-revision-final handoff-base handoff-final; do \
+	            flat-timing-final own-checks-revision-final mie_metal-gds metal-reach-check signoff-mie_metal \
+	            flat-timing-metal own-checks-revision-metal mie_metal-record handoff-base handoff-final \
+	            handoff-metal; do \
 	    $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status

@@ -4,7 +4,9 @@
 # QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl,
 # with DEF, IMAGE and, for the top, BLOCK_LEF set; CONGESTION=1 draws the
 # routing congestion of a fresh global route over the cells instead, and
-# CLOCK=1 the routed clock nets over the macros alone.
+# CLOCK=1 the routed clock nets over the macros alone, SPARES=1 the spare
+# cells over the placed design, and NETS the routed nets that it names
+# (a file with one name a line) over the macros alone.
 
 set platform     $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -43,6 +45,34 @@ if {[info exists ::env(CLOCK)] && $::env(CLOCK)} {
         lappend hidden -display_option [list Nets/$kind false]
     }
     lappend hidden -display_option {Instances/StdCells/* false} -display_option {Instances/Physical/* false}
+}
+
+# The picture tools select nothing without a window, so the other cells, or
+# the other nets' wires, are taken out of the session's copy instead.
+set block [ord::get_db_block]
+if {[info exists ::env(SPARES)] && $::env(SPARES)} {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    lappend hidden -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+}
+
+if {[info exists ::env(NETS)]} {
+    set names [open $::env(NETS)]
+    set keep [split [string trim [read $names]] "\n"]
+    close $names
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getName] in $keep || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+    }
+    set hidden {}
+    foreach layer {M8 M9 V8} {
+        lappend hidden -display_option [list Layers/$layer false]
+    }
+    lappend hidden -display_option {Nets/Power false} -display_option {Nets/Ground false}
+    lappend hidden -display_option {Instances/Physical/* false}
 }
 
 # A quarter micron to the pixel shows the cells of the top; the block

@@ -121,6 +121,7 @@ for {set round 0} {$round <= 4} {incr round} {
     }
     detailed_placement
     foreach inst $held { $inst setPlacementStatus PLACED }
+    global_connect
 
     global_route -start_incremental
     foreach name $moved {
