@@ -836,15 +836,22 @@ flip-flop's clock-to-output and path cover part of the requirement and
 padding the rest (206 hold buffers in the base, run r21). The worst input, a
 write enable whose launching flop sits on a late leaf, needs 61 ps. Setup at SS keeps at least
 62 ps at the SRAM inputs. The window for that lead is 35 to 65 ps at SS,
-judged on the placement estimate against the mean arrival at the flip-flops
-that launch the worst paths into each pin's inputs. Below 35 ps hold padding
-grows, and above 65 ps the SRAM input paths lose setup margin.
+judged on the parasitics that the sign-off run extracts from both levels,
+against the mean arrival at the flip-flops that launch the worst paths into
+each pin's inputs. Below 35 ps hold padding grows, and above 65 ps the SRAM
+input paths lose setup margin. Release 1.1 judged the window on a placement
+estimate, which read the far pins up to 18 ps later than extraction does: the
+final of run r21 gave 27.7 to 60.0 ps on that estimate and 38.3 to 78.1 ps
+extracted.
 
 Each SRAM clock pin has a tap of its own on the trunk's end, ahead of the
 centre, so that it is early enough before any delay. The clock stage delays
-each SRAM tap to 70 ps ahead of its launching flops on its own placement
-estimate; the repair and routing behind the stage bring the pins about 20 ps
-closer (run r20). The taps hang on the trunk's end without repeaters, so the
+each SRAM tap to 50 ps ahead of its launching flops, the middle of the
+window, on its own placement estimate. Repair after the clock stage changes
+which flops launch the worst paths into an SRAM, and their mean arrival by up
+to 30 ps, so the routing stage trims each pin before and after its last
+repair, one delay cell of about 22 ps at a time, until the pin lies at least
+4 ps inside the window on that estimate. The taps hang on the trunk's end without repeaters, so the
 first delay cell of the far ones sees slews up to 224 ps at FF; this is
 listed in the Harborage-MIE Design Review.
 
@@ -1321,7 +1328,232 @@ leaves to the top, like the arbitrated words on in_a, which take the same
 arbitration through a select tree of their own. The budget is checked by the
 final's flat timing through the lanes' in_b pins.
 
-15 Reference model
+15 Spare cells
+==============
+
+The top of each revision carries a pool of spare cells in its base layers, so
+that a late functional fix can be made in the metal and via layers alone. The
+pool is placed by the spare stage of the top's layout after global placement
+and before repair and the clock structure.
+
+15.1 Mix
+--------
+
+The mix follows the cells that a small control fix needs: a flag or a state
+bit with its set, clear and reset terms, a compare of a few bits, an address
+decode, and a changed read or select term. The metal revision's change is of
+that kind (section 16), and its mapping onto these cells sets the size of a
+change. The table lists one cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 8 52
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - inv
+     - INVx1_ASAP7_75t_L
+     - 2
+     - Polarity, and the select inverter of the multiplexer
+   * - nand2, nor2
+     - NAND2x1, NOR2x1
+     - 2 each
+     - Any function of two inputs with the inverters
+   * - aoi21, oai21
+     - AOI21x1, OAI21x1
+     - 1 each
+     - Set, clear and reset terms of a flag in one cell
+   * - aoi22, oai22
+     - AOI22x1, OAI22x1
+     - 1 each
+     - Two-term enables and read-data terms
+   * - xor2, xnor2
+     - XOR2x1, XNOR2x1
+     - 1 each
+     - Compares, and a changed bit of an existing term
+   * - mux2
+     - AO22x1
+     - 1
+     - 2:1 multiplexer with an inverter, since the kit has no MUX2 cell
+   * - buf, bufx4
+     - BUFx2, BUFx4
+     - 1 each
+     - A new net over a long distance, or delay for hold
+   * - flop
+     - SDFHx1
+     - 1
+     - A new register, scan-capable as every functional flip-flop
+   * - tiehi, tielo
+     - TIEHIx1, TIELOx1
+     - 1 each
+     - A constant that the fix changes, such as an identifier bit
+
+Every cell is LVT. The cluster holds 18 spares and a holding TIELOx1, in
+2.11 um² (a row of 7.8 um, set out in three rows of at most 3 um).
+
+15.2 Size and places
+--------------------
+
+The pool is at least 1.5% of the top's other placed cells. The stage counts the
+top's cells at global placement and sizes the pool for 1.3 times that count,
+the growth to the routed top in release 1.1 (19,633 to 24,397 cells in the
+base, 21,015 to 27,167 in the final). Three changes of the size of the metal
+revision's change take about a tenth of the pool, so reach, not size, decides
+how many clusters stand.
+
+Clusters are placed by query of the globally placed design. Candidate places
+lie on a 2.16 um grid, each with a footprint of 3 x 2.16 um in rows and clear
+of the macros by 1 um, of every placement blockage (the monitor keep-out and
+the pin bands of the partitions), and of the SRAM pin channels. A pin channel
+is the band in front of an SRAM's pin edge out to the next macro, at most
+12 um, over the SRAM's height and 1 um beyond. The registers are counted in
+bins of the grid, and clusters are chosen greedily, each at the candidate that
+reaches the most registers not yet reached within 26 um (Manhattan). This
+leaves about 4 um for legalization and the cluster's own extent within the
+30 um aim. Further clusters, until the pool's size is reached, go to the
+candidate farthest from the clusters so far. Registers inside an SRAM pin
+channel serve that SRAM and are reached from the channel's mouth, so their
+distance is longer and is stated on its own.
+
+The table gives the pool of each revision, as the spare stage and ``make
+cell-counts`` report it on the routed top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Base
+     - Final
+   * - Clusters for reach, clusters placed
+     - 19, 22
+     - 23, 23
+   * - Spares (holding ties aside)
+     - 396
+     - 414
+   * - Share of the top's other placed cells
+     - 1.55%
+     - 1.55%
+   * - Farthest register outside the SRAM pin channels
+     - 26.4 um
+     - 26.4 um
+   * - Registers inside SRAM pin channels, farthest
+     - 669, 39.8 um
+     - 556, 42.2 um
+   * - Pool area, share of the core
+     - 46.5 um², 0.14%
+     - 48.6 um², 0.14%
+
+15.3 Holding
+------------
+
+Every input of a cluster's spares is tied to the cluster's holding TIELOx1,
+and no output is connected, so an unused spare draws only leakage and its
+inputs never float. Each spare is placed FIRM after legalization, so that no
+later legalization moves it, and carries dont_touch, so that repair, resizing,
+buffering and removal leave it and its tie net alone.
+
+The spare flip-flops are an exception to the dont_touch of the placement
+stage. Their clock pins join core_clk at the spare stage, so the clock
+structure gives them leaves by location like any free register, and a new
+register is clocked as its neighbours are with no clock change in metal and
+its hold settled in the base layers. The tree builder refuses a dont_touch
+cell, so the flip-flops are held from the timing stage after the clock
+structure on. Their D, SI and SE pins are tied, and their outputs are open,
+so they sit in no scan chain until a change uses one. The kit's scan
+flip-flop has no reset pin, and every functional register of the design takes
+its reset through its D logic, as a new one does. No spare is clocked by
+mgmt_clk. A fix in the management domain would move a spare flip-flop's clock
+pin to a mgmt_clk leaf in metal.
+
+``mie_gfmul`` carries no spares. Its function is the carry-less multiply and
+reduction, fixed by the field and checked against the reference model, a fix
+inside it would change all four copies and their timing views, and its core
+is filled to the density that its wire-bound lanes allow.
+
+16 Metal revision
+=================
+
+The metal revision ``mie_metal`` is the final revision with the register
+change of the Harborage-MIE Interface, section 17, made on the final's routed
+database in the metal and via layers alone. Every cell, fill cell and place of
+that database stays, the change uses spare cells alone, and M8, M9, V7 and V8,
+which carry only the power grid, keep their shapes.
+
+16.1 Derivation
+---------------
+
+The change is derived from two netlists: the final's routed netlist and the
+full synthesis of the patched RTL, which is also the reference of the
+sign-off's equivalence check. Registers keep their names through synthesis
+and the scan swap, so the two are compared register by register, and at the
+inputs of the macros and partitions and at the outputs. Each compare point is
+simulated over 4,096 random patterns of the boundary that both netlists share
+(register outputs, input ports, macro and partition outputs), and a point
+whose signatures agree is proved equal by a SAT solver on its cone. A point
+that differs is a changed register, and a register that only the new netlist
+holds is a new one.
+
+The new D logic of each changed or new register is copied from the new
+netlist only as far as the nets that the final already holds. A new net whose
+function equals that of an old net, or its complement, proved as above, is
+taken from the old net, so that only the logic that the RTL change adds is
+copied. An input port is read at the net that its port buffer drives, since
+every port drives its buffer alone.
+
+16.2 Mapping and binding
+------------------------
+
+The copied logic is mapped by synthesis onto the spare masters alone, every
+other cell barred. A gate whose master no cluster holds stops the stage with
+its name.
+
+Each gate is bound to the nearest free spare of its master, measured from the
+centroid of the pins that it connects: the drivers of the old nets that it
+reads, the changed register that it feeds, and the gates already bound. Gates
+with the most known neighbours are bound first, and the others' centroids are
+then averaged again. A net on a path with less than 150 ps of setup slack in
+the final counts eight times in the centroid, so that the gate that reads it
+is bound near its driver and the added load hangs on a short wire; the ready
+inputs' paths are of this kind (section 16.4). A new register takes a spare
+flip-flop on the same clock. No spare farther than 60 um from its centroid is
+taken, and a gate with no free spare of its master within that reach stops
+the stage with the master and the place.
+
+16.3 Rewiring and scan
+----------------------
+
+The pins of a used spare leave the cluster's holding tie for the nets of the
+change, and each changed register's D pin moves to its new logic. No cell is
+added, removed, moved or resized, and the logic that drove the old D pin
+stays in place. A new register takes its shift enable from the nearest net of
+the scan_en tree and is spliced into the nearest chain link on its own clock
+(A.QN to B.SI becomes A.QN to the spare's SI and the spare's QN to B.SI),
+preferring a link whose B hangs on the spare's own clock leaf, whose hold was
+repaired against the same arrival. A link out of a synchroniser's first stage
+is never taken. The chain grows by one flip-flop and its polarity flips, which
+the scan report states.
+
+16.4 Timing and routing
+-----------------------
+
+Timing is repaired only by rewiring and spare buffers. Where the placement
+estimate leaves a register of the change less than 30 ps of hold slack, the
+nearest spare BUFx2 goes ahead of its D pin. The 30 ps cover the sign-off's
+5% derates on about 250 ps of insertion at FF, which the stage's own estimate
+leaves out. The set path of KEY_REFUSED reads mac_ready and vfy_ready, whose
+paths to the result registers are the base's worst setup paths, so its first
+gates are bound next to the ready ports' buffers.
+
+Every net whose pins changed, the holding ties of the used spares among them,
+loses its wires and is routed again, after an incremental global route, on M2
+to M7. The other nets keep their wires. The record of the change measures, on
+the two DEFs, the layers whose shapes differ, and the sign-off's frozen table
+holds M8, M9, V7 and V8 and every cell and place of the final.
+
+17 Reference model
 ==================
 
 A transaction-level model of the whole engine in Python (model/mie_model.py)

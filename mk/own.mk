@@ -75,12 +75,14 @@ vt-share: scripts/vt_share.py
 # The routed tops of both revisions, each with the partition that both share
 COUNT_BASE_DEF         ?= $(MIE)/final/mie.def
 COUNT_FINAL_DEF        ?= $(FINAL_LAYOUT)/final/mie.def
+COUNT_METAL_DEF        ?= $(BUILD)/metal/mie/final/mie.def
 COUNT_PARTITION_DEF    ?= $(GFMUL)/final/mie_gfmul.def
 
 cell-counts: scripts/count_placed.py
 	@status=0; \
 	$(PYTHON) scripts/count_placed.py --label base --top $(COUNT_BASE_DEF) --partition $(COUNT_PARTITION_DEF) || status=1; \
 	$(PYTHON) scripts/count_placed.py --label final --top $(COUNT_FINAL_DEF) --partition $(COUNT_PARTITION_DEF) || status=1; \
+	$(PYTHON) scripts/count_placed.py --label metal --top $(COUNT_METAL_DEF) --partition $(COUNT_PARTITION_DEF) || status=1; \
 	exit $$status
 
 # ============================================================================
