@@ -1142,8 +1142,9 @@ result with status 2 is transferred, at either port and of either kind, and
 stays set. A result held at its port by back-pressure counts only at its
 transfer. A write of STATUS with bit 2 = 1 clears the bit at the core_clk edge
 at which the write takes effect in the core clock domain. A write of STATUS
-with bit 2 = 0 leaves it unchanged. Every write of STATUS ends without
-PSLVERR, and bits 0 and 1 ignore writes as before. A read of STATUS returns the
+with bit 2 = 0 leaves it unchanged. A STATUS write that no reset ends
+(section 14) completes without PSLVERR, and bits 0 and 1 ignore writes as
+before. A read of STATUS returns the
 value that KEY_REFUSED holds at the core_clk edge at which the read is taken
 in the core clock domain, so a result transferred at that edge or later is
 seen by the next read. Software learns of a refused line or MAC from this bit
@@ -1204,7 +1205,8 @@ The table lists the rules of the earlier sections that this section replaces.
    * - 12
      - Writes to ID and STATUS are ignored
      - Writes to ID are ignored. A STATUS write with bit 2 = 1 clears
-       KEY_REFUSED, and every STATUS write ends without PSLVERR
+       KEY_REFUSED, and a STATUS write that no reset ends completes without
+       PSLVERR
    * - 16
      - ID reads 0x4D49_4502
      - ID reads 0x4D49_4503

@@ -1355,15 +1355,15 @@ change. The table lists one cluster.
      - Use
    * - inv
      - INVx1_ASAP7_75t_L
-     - 2
+     - 4
      - Polarity, and the select inverter of the multiplexer
    * - nand2, nor2
      - NAND2x1, NOR2x1
-     - 2 each
+     - 4 each
      - Any function of two inputs with the inverters
    * - aoi21, oai21
      - AOI21x1, OAI21x1
-     - 1 each
+     - 2 each
      - Set, clear and reset terms of a flag in one cell
    * - aoi22, oai22
      - AOI22x1, OAI22x1
@@ -1390,8 +1390,13 @@ change. The table lists one cluster.
      - 1 each
      - A constant that the fix changes, such as an identifier bit
 
-Every cell is LVT. The cluster holds 18 spares and a holding TIELOx1, in
-2.11 um² (a row of 7.8 um, set out in three rows of at most 3 um).
+Every cell is LVT. The cluster holds 26 spares and a holding TIELOx1, in
+2.79 um² (a row of 10.3 um, set out in four rows of at most 3 um). The
+metal revision's change, mapped onto these masters, takes 6 NAND2, 5 NOR2,
+4 inverters, 2 AOI21, one OAI21, one OAI22 and the flip-flop, so the
+two-input gates and inverters come four to a cluster and the AOI21 and OAI21
+two: a change of that size then draws on two or three clusters near its
+logic, and three of them on the clusters around one block.
 
 15.2 Size and places
 --------------------
@@ -1413,9 +1418,12 @@ bins of the grid, and clusters are chosen greedily, each at the candidate that
 reaches the most registers not yet reached within 26 um (Manhattan). This
 leaves about 4 um for legalization and the cluster's own extent within the
 30 um aim. Further clusters, until the pool's size is reached, go to the
-candidate farthest from the clusters so far. Registers inside an SRAM pin
-channel serve that SRAM and are reached from the channel's mouth, so their
-distance is longer and is stated on its own.
+candidate farthest from the clusters so far. Registers that the placer put
+inside an SRAM pin channel are reached from the channel's mouth, so their
+distance is longer and is stated on its own. They are not all the SRAM's own:
+in the final about 240 of them belong to the output formatter, the result-port
+registers among them, since the result ports lie on the north edge over the
+SRAM band.
 
 The table gives the pool of each revision, as the spare stage and ``make
 cell-counts`` report it on the routed top.
@@ -1516,8 +1524,7 @@ reads, the changed register that it feeds, and the gates already bound. Gates
 with the most known neighbours are bound first, and the others' centroids are
 then averaged again. A net on a path with less than 150 ps of setup slack in
 the final counts eight times in the centroid, so that the gate that reads it
-is bound near its driver and the added load hangs on a short wire; the ready
-inputs' paths are of this kind (section 16.4). A new register takes a spare
+is bound as near its driver as a spare allows (section 16.4). A new register takes a spare
 flip-flop on the same clock. No spare farther than 60 um from its centroid is
 taken, and a gate with no free spare of its master within that reach stops
 the stage with the master and the place.
@@ -1541,17 +1548,25 @@ the scan report states.
 
 Timing is repaired only by rewiring and spare buffers. Where the placement
 estimate leaves a register of the change less than 30 ps of hold slack, the
-nearest spare BUFx2 goes ahead of its D pin. The 30 ps cover the sign-off's
-5% derates on about 250 ps of insertion at FF, which the stage's own estimate
-leaves out. The set path of KEY_REFUSED reads mac_ready and vfy_ready, whose
-paths to the result registers are the base's worst setup paths, so its first
-gates are bound next to the ready ports' buffers.
+nearest spare BUFx2 goes ahead of its D pin. The 30 ps cover the difference
+between the placement estimate and the routed wires, which took 14 ps from the
+new register's hold slack on the trial layout (46.2 ps estimated, 32.0 ps
+routed).
+
+The set path of KEY_REFUSED reads mac_ready and vfy_ready, whose paths to the
+result registers are the worst setup paths of the design. The ready ports'
+buffers lie in the pin channel of the key-power SRAM, more than 30 um from
+any spare, so the gates that read them add a wire of that length to the
+ready nets. Among nets of the same function the binding reads the one with
+the strongest driver, and the record of the change gives each path of less
+than 150 ps of setup slack in the final with its slack after the change.
 
 Every net whose pins changed, the holding ties of the used spares among them,
 loses its wires and is routed again, after an incremental global route, on M2
-to M7. The other nets keep their wires. The record of the change measures, on
-the two DEFs, the layers whose shapes differ, and the sign-off's frozen table
-holds M8, M9, V7 and V8 and every cell and place of the final.
+to M7. The router may also move the wires of a few neighbouring nets to make
+room, and the record of the change lists every net whose wires differ, on
+the two DEFs, with the layers whose shapes differ. The sign-off's frozen
+table holds M8, M9, V7 and V8 and every cell and place of the final.
 
 17 Reference model
 ==================

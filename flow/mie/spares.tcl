@@ -13,14 +13,16 @@ read_sdc $sdc
 set block        [ord::get_db_block]
 set db           [ord::get_db]
 
-# One cluster's spares, as the specification derives them. The kit has no
-# 2:1 multiplexer, so AO22 with a spare inverter takes its place.
+# One cluster's spares, as the specification derives them: the metal
+# revision's change took 6 NAND2, 5 NOR2, 4 inverters and 4 AOI and OAI
+# cells, so those kinds come four or two to a cluster. The kit has no 2:1
+# multiplexer, so AO22 with a spare inverter takes its place.
 set spare_mix {
-    inv    INVx1_ASAP7_75t_L    2
-    nand2  NAND2x1_ASAP7_75t_L  2
-    nor2   NOR2x1_ASAP7_75t_L   2
-    aoi21  AOI21x1_ASAP7_75t_L  1
-    oai21  OAI21x1_ASAP7_75t_L  1
+    inv    INVx1_ASAP7_75t_L    4
+    nand2  NAND2x1_ASAP7_75t_L  4
+    nor2   NOR2x1_ASAP7_75t_L   4
+    aoi21  AOI21x1_ASAP7_75t_L  2
+    oai21  OAI21x1_ASAP7_75t_L  2
     aoi22  AOI22x1_ASAP7_75t_L  1
     oai22  OAI22x1_ASAP7_75t_L  1
     xor2   XOR2x1_ASAP7_75t_L   1
