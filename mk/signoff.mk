@@ -120,9 +120,9 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory mie_gfmul-gds mie_gfmul-views mie-gds || status=1; \
 	for step in signoff-mie_gfmul signoff-mie flat-timing own-checks-final mie_final-gds signoff-mie_final \
-	            flat-timing-final own-checks-revision-final mie_metal-gds metal-reach-check signoff-mie_metal \
-	            flat-timing-metal own-checks-revision-metal mie_metal-record handoff-base handoff-final \
-	            handoff-metal; do \
+	            flat-timing-final own-checks-revision-final mie_metal-gds metal-reach-check metal-derive-check \
+	            signoff-mie_metal flat-timing-metal own-checks-revision-metal mie_metal-record handoff-base \
+	            handoff-final handoff-metal; do \
 	    $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
