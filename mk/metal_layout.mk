@@ -161,3 +161,17 @@ metal-derive-check: $(METAL_LAYOUT)/route.odb $(METAL_MIE)/synth/mie.v $(METAL_S
 	    --bound $(METAL_LAYOUT)/reports/metal/binding.txt --expect-none > $(METAL_DERIVE)/again.log 2>&1 \
 	    || { tail -8 $(METAL_DERIVE)/again.log; exit 1; }
 	@grep '^metal_derive' $(METAL_DERIVE)/again.log
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+# The nets that the change routed again, over the macros
+$(METAL_LAYOUT)/reports/metal/nets.txt: $(METAL_LAYOUT)/route.odb
+	sed -n 's/^net //p' $(METAL_LAYOUT)/reports/metal/binding.txt > $@
+
+doc/images/mie_metal_nets.png: $(METAL_LAYOUT)/final/mie.def $(METAL_LAYOUT)/reports/metal/nets.txt \
+        $(GFMUL)/views/mie_gfmul.lef scripts/layout_image.tcl
+	@mkdir -p $(@D)
+	DEF=$< IMAGE=$@ BLOCK_LEF=$(GFMUL)/views/mie_gfmul.lef NETS=$(METAL_LAYOUT)/reports/metal/nets.txt \
+	    $(IMAGE_RUN) > $(METAL_LAYOUT)/logs/image_nets.log 2>&1

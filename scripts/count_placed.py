@@ -17,6 +17,8 @@ CLASSES = ["logic from synthesis", "logic from repair", "flops", "clock gates", 
            "hold buffers", "repair buffers", "tie cells", "spare cells", "taps", "fill and decap", "SRAMs"]
 PLACED_CLASSES = CLASSES[:9]
 SPARE_NAME = re.compile(r"^spare_\d+_")
+# The specification's floor for the spare pool
+SPARE_SHARE = 0.015
 
 # Buffers and inverters are classed by the name that their step gave them.
 # The clock ports' own input buffers and their clones feed the tree, so a
@@ -178,6 +180,10 @@ def main():
         other = sum(top[cell_class] for cell_class in PLACED_CLASSES) - top["spare cells"]
         print(f"spares {pool}, {100.0 * pool / other:.2f}% of the top's {other} other placed cells")
         figures.append(f"FIGURE {arguments.label}_spare_share_pct {100.0 * pool / other:.2f}")
+        if pool < SPARE_SHARE * other:
+            print(f"count_placed: FAILED, the spares are under {100.0 * SPARE_SHARE:.1f}% of the top's other placed cells")
+            print("\n".join(figures))
+            return 1
     print("\n".join(figures))
     return 0
 
