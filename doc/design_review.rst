@@ -495,3 +495,146 @@ table lists the findings as the first table does.
      - The specification says one cell; the script's comment follows after
        run r21.
      - Early-register count of the clock stage (2,062 in the base)
+
+4 Spare cells and the metal revision
+====================================
+
+The spare cells and the metal revision of release 1.2, in the spare cells and
+metal revision sections of the Harborage-MIE Specification, the SRAM clock
+pins of the same document and section 17 of the Harborage-MIE Interface, were
+reviewed in the same way. The review was held before the release run, against
+trial layouts of the final revision and of the metal revision that carried the
+first spare mix of 18 spares a cluster, with the base's routed top and the
+sign-off runs of the base and the final on those layouts. Its cases were the reach of the free spares from the register block
+and the output formatter, the set path of KEY_REFUSED from the result
+handshakes at SS, hold at FF on the new register, the scan chain and the
+equivalence after the change, a second and a third change of the same size,
+and the static drop with the spares in place. Timing figures come from the
+layouts' own extraction with the sign-off's derated constraints, so they
+differ from the sign-off's extraction by a few picoseconds. The table lists
+the findings as the first table does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The set path does not leave the ready inputs' paths as the
+       specification says. The NAND2 that reads mac_ready is bound to
+       spare_11_nand21, 33.8 um from the port buffer (an HB1xp67), and no
+       spare lies within 31.5 um of that buffer. Its net grows from 2.9 to
+       6.6 fF and its slew from 58 to 125 ps at SS, and mac_ready to
+       u_format.line_credit[0], the worst setup path, falls from 74.4 to
+       31.4 ps (sign-off of the final: 79.2 ps). vfy_ready is read behind a
+       hold buffer (HB1xp67, 1.3 to 4.9 fF) although the BUFx6f net before
+       it has the same function, and line_credit[1] falls from 83.4 to
+       49.2 ps. The base carries the same path as its worst at 19.0 ps, with
+       its nearest NAND2 spare 33.2 um from the mac_ready buffer.
+     - serious
+     - Among nets of equal function the binding now reads the one with the
+       strongest driver: mac_ready is read at its BUFx6f, not at the
+       HB1xp67, and the stage's timing gives mac_ready to line_credit[0] 61.9
+       ps before the change and 54.0 ps after it. The specification states
+       the added wire and its cost. No spare stands within 30 um of the ready
+       ports' buffers, which lie in the key-power SRAM's pin channel; that
+       stays open.
+     - Metal stage timing report (start against change at SS), sign-off
+       slack of the metal revision
+   * - M2
+     - The register made from a spare keeps the name spare_15_flop0, while
+       the derivation pairs registers by name and passes over removed
+       spare\_ registers. Derived against its own patched synthesis (a change
+       that changes nothing), the metal revision's routed netlist gives
+       u_regs.status_key_refused as a new register and u_regs.bus_rdata[2] as
+       changed, with a copy of its whole read-data cone. A second change
+       would rebuild KEY_REFUSED on another spare flop, load the ready nets
+       of M1 again, and leave the first copy in place.
+     - serious
+     - The derivation reads the binding records of earlier changes, so a
+       spare flop that carries a register takes its name. ``make
+       metal-derive-check`` derives the metal revision against its own
+       patched synthesis and fails unless all 9,231 points are proved equal
+       with no new register; without the record it finds
+       status_key_refused new and bus_rdata[2] changed, and fails.
+     - ``make metal-derive-check`` in make signoff, sign-off equiv of the
+       metal revision
+   * - M3
+     - The pool holds three changes of this size by count but not by reach.
+       The change used 7 NOR2, 6 NAND2, 4 INV, 2 AOI21, 1 OAI22 and 1 SDFH,
+       a third of them NOR2, while a cluster holds 2 NOR2 of 18 spares.
+       Bound to the nearest free spare of each master at the centroids of
+       the pins that each gate joins,
+       a second copy reaches 42.6 um (five gates beyond 30 um), and a third
+       needs four gates beyond the 60 um limit (farthest 89.2 um, NOR2), so
+       the stage would stop. After the first change 16 registers outside the
+       pin channels have no free NOR2 within 30 um and 23 no free AOI21
+       (farthest 34.3 and 35.3 um). Three changes take 63 of 414 spares,
+       15%, not about a tenth.
+     - serious
+     - The mix is set from the mapped change: four inverters, NAND2 and NOR2
+       and two AOI21 and OAI21 in each cluster, 26 spares. On the trial
+       layout with that mix, two more copies of the change bound to the
+       nearest free spares lie at most 29.4 and 31.3 um from their
+       centroids, with one gate over 30 um and none over 60 um.
+     - The review's binding of two more copies on the trial layout with the
+       new mix
+   * - M4
+     - The pool share in the specification (1.55% in both revisions) is not
+       what the layouts give: 396 of 26,333 other placed cells (1.50%) in
+       the base and 414 of 27,257 (1.52%) in the final. The base grew by
+       1.34 from global placement against the 1.3 assumed, so it lies just
+       above the 1.5% floor.
+     - minor
+     - The specification quotes the shares that ``make cell-counts``
+       measures, and that target fails when the spares are under 1.5% of
+       the top's other placed cells.
+     - ``make cell-counts``
+   * - M5
+     - The specification says that registers inside an SRAM pin channel
+       serve that SRAM, but 239 of the 563 registers in the channels of the
+       routed final belong to u_format, which owns no SRAM. Among them are 48
+       result-port registers (mac_addr[29] lies in the channel of the context
+       tag SRAM of direction 0) at 38.3 to 41.9 um from the
+       nearest spare of each kind, against the 30 um aim. A fix at the result
+       ports, such as this one, lands there.
+     - minor
+     - The specification says which registers lie in the channels, the
+       result-port registers among them, and gives their farthest distance.
+       The channels stay clear of spares.
+     - Spare stage log (registers in the channels and the farthest)
+   * - M6
+     - The specification says that nets outside the change keep their wires,
+       but the record shows 5 of 55 rerouted nets (\_12405\_, \_15143\_,
+       \_15911\_, \_16043\_, \_17519\_) moved by the router. The change's
+       congestion report holds seven markers of the final's earlier global
+       route.
+     - minor
+     - The specification says that the router may move neighbouring nets,
+       and the record of the change lists every net whose routes differ on
+       the two DEFs, with those that the router moved.
+     - Metal change record
+   * - M7
+     - Section 17.1 of the interface says that every STATUS write ends without
+       PSLVERR, but an access interrupted by either reset or made while the
+       core is in reset ends with PSLVERR (sections 12 and 14), as its own
+       management-reset row allows. A testbench that takes 17.1 as written
+       expects no error on a STATUS write made during a core reset.
+     - minor
+     - The interface says that a STATUS write that no reset ends completes
+       without PSLVERR. No bench case writes STATUS during a core reset.
+     - Metal revision bench, m4_key_resets (writes cut by either reset)
+   * - M8
+     - The hold margin of 30 ps is said to cover the sign-off's 5% derates,
+       which the stage's estimate leaves out, but the stage times with the
+       constraints that set those derates. On the layout the estimate's
+       46.2 ps on the new register's D pin became 32.0 ps, and that 14 ps
+       comes from the routed wires.
+     - minor
+     - The specification gives the margin's cause, the routed wires. The
+       margin stays.
+     - Metal stage hold report, sign-off hold of the metal revision at FF
