@@ -13,11 +13,13 @@ hardened multiplier ``mie_gfmul``. Its function, ports and registers are
 specified in the Harborage-MIE Interface and its design in the Harborage-MIE
 Specification.
 
-Two revisions are delivered. The final revision adds live key rotation and
+Three revisions are delivered. The final revision adds live key rotation and
 keeps the base's outline, pins, macro positions and power grid, so a chip
-laid out with the base takes the final without change. Its hand-off is built
-only when its pin order table equals the base's (section 7.1). Values in this
-document apply to both revisions unless stated.
+laid out with the base takes the final without change. The metal revision is
+the final with one register change made in the metal and via layers alone
+(section 8). The hand-offs of the final and the metal revision are built
+only when their pin order tables equal the base's (section 7.1). Values in
+this document apply to every revision unless stated.
 
 Measured figures name the run that gave them (runs r16 for the base and r17
 for the final, on the frozen outline).
@@ -156,7 +158,7 @@ analysis.
 The block's figures add the worst point of each level, which lie in different
 places, so they bound the drop from above. The block draws 127.6 mW (base,
 r16) and 127.9 mW (final, r17) in the sustained workload run, of which 35 mW is the power that the 15 SRAMs add to their Liberty
-views. The drop and power figures rest on the SRAM powers of section 8 and
+views. The drop and power figures rest on the SRAM powers of section 9 and
 are estimates.
 
 4 Clocks and resets
@@ -262,7 +264,8 @@ After power-up software brings the block up in this order (Harborage-MIE
 Interface, section 18):
 
 1. Hold core_rst_n and mgmt_rst_n low for at least 40 ns and release them.
-2. Read ID, which is 0x4D49_4501 for the base and 0x4D49_4502 for the final.
+2. Read ID, which is 0x4D49_4501 for the base, 0x4D49_4502 for the final and
+   0x4D49_4503 for the metal revision.
 3. Write MAP_BASE and MAP_DEFAULT.
 4. For every chunk of the window, write MAP_INDEX and then MAP_CLASS.
 5. Load the position powers of each key slot in use.
@@ -432,12 +435,14 @@ r17 and r21).
 7.1 Files
 ---------
 
-``make handoff-base`` and ``make handoff-final`` write each revision's views
+``make handoff-base``, ``make handoff-final`` and ``make handoff-metal`` write
+each revision's views
 from its routed layout and collect its sign-off reports. A view is written
 again only when the content of one of its inputs changes, and the target
 fails when an input is missing or when the sign-off runs did not judge the
-DEFs and GDS that are handed over. ``make handoff-final`` first compares the
-final's pin order table with the base's and stops on any difference. The
+DEFs and GDS that are handed over. ``make handoff-final`` and ``make
+handoff-metal`` first compare the revision's pin order table with the base's
+and stop on any difference. The
 table lists the files of a revision's hand-off.
 
 .. list-table::
@@ -519,7 +524,45 @@ The views are delivered at three corners. The table gives them.
      - 0 °C
      - Hold
 
-8 Estimates
+8 Metal revision
+================
+
+The metal revision changes the registers only: ID reads 0x4D49_4503, and
+STATUS bit 2, KEY_REFUSED, records that a result with status key was
+transferred at either result port and is cleared by writing 1 to it
+(Harborage-MIE Interface, section 17). Ports, timing budgets, pins, outline,
+power grid and every cell and placement are the final's, so a chip that takes
+the final takes the metal revision without change to its own layout or
+constraints.
+
+The change was made on the final's routed database with spare cells that the
+final already holds (Harborage-MIE Specification, sections 15 and 16). Every
+base layer, from the wells to the cells' own metal, is the final's, so only
+the masks of the layers whose shapes differ are made again. The table gives
+them, as the record of the change measures them on the two DEFs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Layers
+     - Metal revision against the final
+   * - Base layers and cells
+     - Unchanged: no cell added, removed, moved or resized
+   * - M1
+     - Unchanged
+   * - M2 to M7, V1 to V6
+     - Changed: the wires of the nets that the change routed again
+   * - V7, M8, V8, M9
+     - Unchanged: the power grid, held by the sign-off's frozen table
+
+The new register joins a core scan chain, which grows by one flip-flop and
+changes its polarity (``scan_chains.txt`` of the metal revision's views). The
+timing views, parasitics and netlist of the metal revision replace the
+final's; its insertion delays and port timing are the final's within the
+figures of section 4.1.
+
+9 Estimates
 ===========
 
 The SRAM macros have Liberty views at the typical corner only. Their cell
@@ -534,8 +577,8 @@ The timing views leave out the path exceptions of the constraints that name
 their endpoints, such as the bound on the reset ports, so the arcs of the
 reset ports are tighter than the block's own constraints.
 
-9 Open items
-============
+10 Open items
+=============
 
 Both revisions pass sign-off (runs r16 and r17). The list gives what the
 hand-off does not cover.
@@ -548,4 +591,4 @@ hand-off does not cover.
   the APB bridge's armed flag (three in both revisions) and, in the final, in
   the context pipeline's tag read enable. The function record states why each
   survives.
-- Every figure that rests on an SRAM is an estimate (section 8).
+- Every figure that rests on an SRAM is an estimate (section 9).

@@ -1405,8 +1405,8 @@ The pool is at least 1.5% of the top's other placed cells. The stage counts the
 top's cells at global placement and sizes the pool for 1.3 times that count,
 the growth to the routed top in release 1.1 (19,633 to 24,397 cells in the
 base, 21,015 to 27,167 in the final). Three changes of the size of the metal
-revision's change take about a tenth of the pool, so reach, not size, decides
-how many clusters stand.
+revision's change take about a tenth of the pool (63 of 598 spares in the
+final), so reach, not size, decides how many clusters stand.
 
 Clusters are placed by query of the globally placed design. Candidate places
 lie on a 2.16 um grid, each with a footprint of 3 x 2.16 um in rows and clear
@@ -1426,7 +1426,7 @@ registers among them, since the result ports lie on the north edge over the
 SRAM band.
 
 The table gives the pool of each revision, as the spare stage and ``make
-cell-counts`` report it on the routed top.
+cell-counts`` report it on the routed top of run r23.
 
 .. list-table::
    :header-rows: 1
@@ -1436,23 +1436,28 @@ cell-counts`` report it on the routed top.
      - Base
      - Final
    * - Clusters for reach, clusters placed
-     - 19, 22
+     - 19, 19
      - 23, 23
    * - Spares (holding ties aside)
-     - 396
-     - 414
+     - 494
+     - 598
    * - Share of the top's other placed cells
-     - 1.55%
-     - 1.55%
+     - 1.90%
+     - 2.19%
    * - Farthest register outside the SRAM pin channels
-     - 26.4 um
-     - 26.4 um
+     - 26.0 um
+     - 26.1 um
    * - Registers inside SRAM pin channels, farthest
-     - 669, 39.8 um
-     - 556, 42.2 um
+     - 669, 39.1 um
+     - 556, 41.5 um
    * - Pool area, share of the core
-     - 46.5 um², 0.14%
-     - 48.6 um², 0.14%
+     - 52.9 um², 0.16%
+     - 64.1 um², 0.19%
+
+The base needs fewer clusters for the pool's size than for reach, and the
+final as many. Three changes of the metal revision's size, bound on the
+metal revision's layout to the nearest free spares, lie at most 31.3 um from
+the centroids of their pins (Harborage-MIE Design Review, section 4).
 
 15.3 Holding
 ------------
