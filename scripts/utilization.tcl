@@ -9,7 +9,7 @@ set partition    mie_gfmul
 
 # The specification's utilization, and its outline as the floorplan section
 # derives it: 44% for the base, a point either side, and at most 48% for
-# the final revision on the same outline.
+# the final revision and the metal revision on the same outline.
 set revision     base
 if {[info exists ::env(REVISION)]} {
     set revision $::env(REVISION)
@@ -118,7 +118,8 @@ switch $revision {
         set verdict [expr {abs($utilization - $target) <= $tolerance}]
         set rule    [format "within %.0f%% +- %.0f point" $target $tolerance]
     }
-    final {
+    final -
+    metal {
         set verdict [expr {$utilization <= $bound}]
         set rule    [format "at most %.0f%%" $bound]
     }
