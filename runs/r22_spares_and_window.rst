@@ -69,8 +69,8 @@ the clock stage at the window's middle (50 ps) and trimmed with a band of
 and the sign-off's extraction 36.0 to 57.9 ps (base) and 35.8 to 67.6 ps
 (final, one register file's read clock over). Reading release 1.1's final
 (run r21) on its own sign-off extraction gave 38.3 to 78.1 ps against 27.7
-to 60.0 ps on the estimate. The placement estimate thus misses the lead of
-each pin by -10 to +13 ps against extraction, differently in the two
+to 60.0 ps on the estimate. The placement estimate thus misses how far each
+pin leads by -10 to +13 ps against extraction, differently in the two
 revisions, and the window is now judged on the sign-off's extraction.
 
 The third moves the pins once more after detailed routing, on the stage's
