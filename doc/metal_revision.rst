@@ -67,7 +67,7 @@ the logic that each takes, over nets that the final already holds.
 Mapped onto the spare masters, the change takes 19 gates: 6 NAND2, 5 NOR2, 4
 inverters, 2 AOI21, one OAI21 and one OAI22. With the new register's spare
 flip-flop and one spare BUFx2 ahead of its D pin for hold, 21 spares of six
-clusters are used, the farthest 28.8 um from the centroid of its pins. The
+clusters are used, the farthest 28.9 um from the centroid of its pins. The
 new register joins core chain 11 between two registers of the register block
 and the map, on the same clock leaf, and takes its shift enable from the
 nearest net of the scan_en tree. The ready inputs are read at their strongest

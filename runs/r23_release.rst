@@ -11,7 +11,8 @@ r23 Release 1.2 run of the three revisions from a clean clone
 
 Run r23 is ``make signoff SIGNOFF_FLAGS=--record`` at 8 threads in a fresh
 clone of commit ``876f0b6`` with an empty build folder, started at 14:21 UTC
-on 2026-12-26. It built ``mie_gfmul``, the base top and the final top with
+on 2026-12-26, which ended at 15:57 after 95 minutes with status 0. It built
+``mie_gfmul``, the base top and the final top with
 their spare cells from their sources to GDS, made the metal change on the
 final's routed top, signed off each level and revision whole, ran flat
 timing, the own checks of the three revisions, the checks and record of the
@@ -23,9 +24,13 @@ sign-off runs and passed every other step but one: the utilization check of
 the metal revision stopped with ``FAIL no revision metal``, since its script
 knew only the base and the final, and make ended with status 2. Commit
 ``876f0b6`` holds the metal revision to the final's bound of 48%, which its
-top meets at 44.95%. No layout input changed between the two commits, and the
-figures below are those of run r23-first; section 6 gives the state of run
-r23.
+top meets at 44.95%. No layout input changed between the two commits, and
+the routed DEFs of the partition, the base and the final of run r23 equal
+those of run r23-first byte for byte, so the figures below, read on run
+r23-first, hold for run r23. The metal revision is not the same byte for
+byte: both runs bound the same 21 spares and routed the same 49 nets again,
+but their routes differ by 19 um of wire, and its figures below are run
+r23's own.
 
 2 Verdicts
 ==========
@@ -62,9 +67,9 @@ extracted parasitics, those of release 1.1 on the placement estimate.
 =====================================  ============  ============  ============  ============  ============
 Figure                                 Base 1.1      Base 1.2      Final 1.1     Final 1.2     Metal 1.2
 =====================================  ============  ============  ============  ============  ============
-Setup WNS, func SS                     +39.0 ps      +16.7 ps      +74.2 ps      +65.1 ps      +59.0 ps
+Setup WNS, func SS                     +39.0 ps      +16.7 ps      +74.2 ps      +65.1 ps      +61.4 ps
 Hold WNS, func FF                      +4.7 ps       +5.3 ps       +2.9 ps       +3.0 ps       +3.0 ps
-Flat setup / hold                      +34.8 / +4.7  +15.8 / +5.3  +66.3 / +3.6  +61.6 / +3.0  +56.8 / +3.0
+Flat setup / hold                      +34.8 / +4.7  +15.8 / +5.3  +66.3 / +3.6  +61.6 / +3.0  +58.9 / +3.0
 Static drop VDD / VSS                  1.80 / 1.26%  1.96 / 1.26%  2.06 / 1.71%  1.95 / 1.21%  1.95 / 1.21%
 Workload power                         130.1 mW      130.6 mW      130.7 mW      131.1 mW      131.1 mW
 Utilization over all levels            43.39%        43.90%        44.73%        44.95%        44.95%
@@ -92,7 +97,7 @@ as in run r21, and no spare cluster lies near it.
 The metal stage derived two changed registers and one new one and mapped
 them onto 19 gates (6 NAND2, 5 NOR2, 4 inverters, 2 AOI21, one OAI21, one
 OAI22). With the new register's flip-flop and one BUFx2 ahead of its D pin
-for hold, it used 21 spares of six clusters, the farthest 28.8 um from the
+for hold, it used 21 spares of six clusters, the farthest 28.9 um from the
 centroid of its pins, and routed 49 nets again; the router moved no other
 net. The record of the change gave the shapes by layer against the final:
 
@@ -110,8 +115,9 @@ net. The record of the change gave the shapes by layer against the final:
    V8           677       677       0        0
    layers that differ: M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
 
-Setup of the metal revision at SS is 6.1 ps below the final's, on the
-final's own worst path, and hold is the final's.
+Setup of the metal revision at SS is 3.7 ps below the final's (2.4 ps better
+than in run r23-first, whose routes of the same nets differed), and hold is
+the final's.
 
 5 Faults found on the way
 =========================
@@ -122,6 +128,7 @@ other step failed.
 6 State of run r23
 ==================
 
-Run r23 was started on commit ``876f0b6``. Its figures are expected to equal
-those above, since no layout input changed; this section is completed with
-its outcome.
+Run r23 gave the four verdicts of section 2, passed flat timing, every own
+check, the metal change's checks and record, and wrote the three hand-offs;
+make ended with status 0. Its recorded figures are in
+``runs/signoff.csv``.

@@ -39,3 +39,4 @@ r21-first,all levels,b75af2e,make signoff from a clean clone (PASS at every leve
 r21,all levels,905fb5f,release 1.1: make signoff from a clean clone (PASS at every level),39.0 / 74.2,0.0,4.7 / 2.9,0,0,,,r21_release.rst
 r22,mie,e29e471,spare cells and SRAM window trials to sign-off in the working build,16.7 / 65.1,0.0,5.3 / 3.0,,,,,r22_spares_and_window.rst
 r23-first,all levels,06fe64b,make signoff from a clean clone (PASS at every level and revision; metal utilization script failed),16.7 / 65.1 / 59.0,0.0,5.3 / 3.0 / 3.0,0,0,,,r23_release.rst
+r23,all levels,876f0b6,release 1.2: make signoff from a clean clone (PASS at every level and revision),16.7 / 65.1 / 61.4,0.0,5.3 / 3.0 / 3.0,0,0,,,r23_release.rst

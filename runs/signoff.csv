@@ -2,35 +2,35 @@ name,figure,value
 mie,bench_gbytes_per_s,22.623
 mie,bench_workload_end_ns,15184.7
 mie,bench_workload_start_ns,9526.7
-mie,cell_area_um2,4148.48
+mie,cell_area_um2,4322.39
 mie,core_area_um2,33590
 mie,die_area_um2,34154.5
 mie,excepted_endpoints,332
 mie,exceptions,15
-mie,hold_slack_ns,0.004675
+mie,hold_slack_ns,0.005325
 mie,max_delays_ns,0.943
 mie,period_ns,0.943
-mie,power_mw,130.131
-mie,setup_slack_ns,0.039033
+mie,power_mw,130.612
+mie,setup_slack_ns,0.016724
 mie,synth_cells,18221
-mie,timed_endpoints,29021
-mie,wire_length_um,321227
+mie,timed_endpoints,29023
+mie,wire_length_um,322994
 mie_final,bench_gbytes_per_s,22.623
 mie_final,bench_workload_end_ns,22084.6
 mie_final,bench_workload_start_ns,16426.6
-mie_final,cell_area_um2,4606.49
+mie_final,cell_area_um2,4680.98
 mie_final,core_area_um2,33590
 mie_final,die_area_um2,34154.5
 mie_final,excepted_endpoints,332
 mie_final,exceptions,15
-mie_final,hold_slack_ns,0.002935
+mie_final,hold_slack_ns,0.003003
 mie_final,max_delays_ns,0.943
 mie_final,period_ns,0.943
-mie_final,power_mw,130.691
-mie_final,setup_slack_ns,0.074177
+mie_final,power_mw,131.092
+mie_final,setup_slack_ns,0.065111
 mie_final,synth_cells,19174
 mie_final,timed_endpoints,31629
-mie_final,wire_length_um,314251
+mie_final,wire_length_um,316144
 mie_gfmul,cell_area_um2,1063.76
 mie_gfmul,core_area_um2,1679.62
 mie_gfmul,die_area_um2,1749.6
@@ -43,3 +43,19 @@ mie_gfmul,setup_slack_ns,0.149833
 mie_gfmul,synth_cells,7530
 mie_gfmul,timed_endpoints,1720
 mie_gfmul,wire_length_um,38814.8
+mie_metal,bench_gbytes_per_s,22.623
+mie_metal,bench_workload_end_ns,22084.6
+mie_metal,bench_workload_start_ns,16426.6
+mie_metal,cell_area_um2,4680.98
+mie_metal,core_area_um2,33590
+mie_metal,die_area_um2,34154.5
+mie_metal,excepted_endpoints,332
+mie_metal,exceptions,15
+mie_metal,hold_slack_ns,0.003027
+mie_metal,max_delays_ns,0.943
+mie_metal,period_ns,0.943
+mie_metal,power_mw,131.093
+mie_metal,setup_slack_ns,0.061392
+mie_metal,synth_cells,19176
+mie_metal,timed_endpoints,31633
+mie_metal,wire_length_um,316626

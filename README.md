@@ -47,8 +47,9 @@ and gave
     SIGNOFF PASS mie_final: 30 passed; not applicable: antenna, rebuilt, faults, record
     SIGNOFF PASS mie_metal: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-with flat timing, the own checks and the hand-off views of all three
-revisions; `runs/r23_release.rst` gives its exit status and figures. Three
+with flat timing, the own checks, the checks of the metal change and the
+hand-off views of all three revisions, and make ended with status 0
+after 95 minutes (`runs/r23_release.rst`). Three
 targets are open and stand in `signoff/pending` with their figures and
 causes: the insertion of at most 280 ps and the workload power of release
 1.1, and the base's hold buffers, which release 1.1 had at half of release
@@ -83,12 +84,12 @@ for each run).
 | core_clk insertion at the registers over both levels, SS | at most 280 ps (1.1) | 266.7 to 338.0 ps, open | 271.5 to 353.1 ps, open | 271.5 to 353.1 ps, open | 246 to 339 / 248 to 348 ps (placement estimate) | `make clock-report` |
 | Hold buffers in the top (cells placed by hold repair) | at most half of 1.0's (1.1) | 3,993, 53%, open | 3,675, 46% | 3,675 | 2,501 / 3,684 | routing stages' repair |
 | Power, workload run (estimate) | not above 1.0's | 130.6 mW, clock 5.55 mW, open | 131.1 mW, clock 6.27 mW, open | 131.1 mW, open | 130.1 / 130.7 mW | sign-off power |
-| Setup at SS, 5% OCV, 0.943 ns | WNS >= 0 | +16.7 ps; flat +15.8 ps | +65.1 ps; flat +61.6 ps | +59.0 ps; flat +56.8 ps | +39.0 / +74.2 ps | sign-off, `make flat-timing` |
+| Setup at SS, 5% OCV, 0.943 ns | WNS >= 0 | +16.7 ps; flat +15.8 ps | +65.1 ps; flat +61.6 ps | +61.4 ps; flat +58.9 ps | +39.0 / +74.2 ps | sign-off, `make flat-timing` |
 | Hold at SS and FF | >= 0 | +5.3 ps; flat +5.3 ps | +3.0 ps; flat +3.0 ps | +3.0 ps; flat +3.0 ps | +4.7 / +2.9 ps | sign-off, `make flat-timing` |
 | Partition setup / hold | >= 0 | +149.8 / +7.5 ps | same block | same block | +149.8 / +7.5 ps | sign-off of `mie_gfmul` |
 | Cells at synthesis over all levels, SRAMs aside | nearest 48,000 picks LANES | 48,315 without buffers and ties | 49,268 | 49,296 with buffers and ties (final 49,294) | same | sign-off size, `scripts/count_cells.tcl` |
 | Placed cells over all levels | about 52,000 | 60,355 | 61,740 | 61,740 | 58,225 / 60,995 | `make cell-counts` |
-| Spare pool in the top | at least 1.5%, register within about 30 um | 494, 1.90%, 26.0 um | 598, 2.19%, 26.1 um | 21 used, farthest 28.8 um | none | `make cell-counts`, spare stage |
+| Spare pool in the top | at least 1.5%, register within about 30 um | 494, 1.90%, 26.0 um | 598, 2.19%, 26.1 um | 21 used, farthest 28.9 um | none | `make cell-counts`, spare stage |
 | Metal change | cells added, removed, moved, resized 0; M8, M9, V7, V8 unchanged | | | 0, 0, 0, 0; 49 nets; M2 to M7 and V1 to V6 changed | | sign-off frozen, `make mie_metal-record` |
 | Throughput, workload run | >= 22.6 GB/s | 22.623 GB/s | 22.623 GB/s | 22.623 GB/s | 22.623 GB/s | sign-off bench |
 | Line / chunk result latency | <= 7 / <= 10 cycles | 6 / 10, asserted | 6 / 10, asserted | 6 / 10, asserted | same | `test=r4_latency` |
