@@ -228,6 +228,7 @@ module mie_context_dir
 
   mie_sram_tag u_tag (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (tag_enable),
     .write      (tag_write),
     .address    (tag_address),
@@ -240,6 +241,7 @@ module mie_context_dir
   for (genvar h = 0; h < 2; h++) begin : g_half
     mie_sram_acc u_acc (
       .clk           (clk),
+      .scan_en       (scan_en),
       .write_enable  (store_pending & (store_slot[7] == h[0])),
       .write_address (store_slot[6:0]),
       .write_data    (store_acc),
@@ -250,6 +252,7 @@ module mie_context_dir
 
     mie_sram_acc u_bitmap (
       .clk           (clk),
+      .scan_en       (scan_en),
       .write_enable  (store_pending & (store_slot[7] == h[0])),
       .write_address (store_slot[6:0]),
       .write_data    (store_bitmap),

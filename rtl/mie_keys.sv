@@ -118,7 +118,8 @@ module mie_keys #(
                                           : {key_req_slot, key_req_index};
 
   mie_sram_pow u_pow (
-    .clk   (clk),
+    .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (position_read | position_write),
     .write      (position_write),
     .address    (position_address),

@@ -161,7 +161,8 @@ module mie_map
       assign address = lookup_valid[d] ? lookup_chunk[12:5] : map_req_index[12:5];
 
       mie_sram_map u_map (
-        .clk   (clk),
+        .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (enable),
         .write      (write),
         .address    (address),

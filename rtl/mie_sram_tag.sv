@@ -4,6 +4,7 @@
 
 module mie_sram_tag (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -11,8 +12,22 @@ module mie_sram_tag (
   output logic [33:0] read_data
 );
 
+  logic clock_enable;
+  logic gated_clk;
+
+  // The macro's clock stops in idle cycles, and for the whole of scan shift
+  // so that a shift leaves its contents as they were.
+  assign clock_enable = enable & ~scan_en;
+
+  mie_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (1'b0),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram7_256x34 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
