@@ -141,12 +141,15 @@ proc inside_rows {box rows} {
     expr {$covered >= ($north - $south) - 1e-6}
 }
 
-# Candidate cluster places on a grid, each with a 3 x 2.16 um footprint
+# Candidate cluster places, each with a 3 x 2.16 um footprint. Across the
+# rows they step by a quarter of the grid, since the 5.6 um channels between
+# the partitions take a footprint only at a few places, and the placer puts
+# registers deep inside them.
 set die          [$block getDieArea]
 set die_east     [ord::dbu_to_microns [$die xMax]]
 set die_north    [ord::dbu_to_microns [$die yMax]]
 set candidates   {}
-for {set x [expr {$grid / 2}]} {$x < $die_east} {set x [expr {$x + $grid}]} {
+for {set x [expr {$grid / 2}]} {$x < $die_east} {set x [expr {$x + $grid / 4}]} {
     for {set y [expr {$grid / 2}]} {$y < $die_north} {set y [expr {$y + $grid}]} {
         set box [list [expr {$x - 1.5}] [expr {$y - 1.08}] [expr {$x + 1.5}] [expr {$y + 1.08}]]
         if {[overlaps $box $keep_clear] || ![inside_rows $box $row_boxes]} continue
