@@ -66,6 +66,37 @@ proc output_pin {inst} {
     }
 }
 
+# Clock input of a clock cell: a gate's CLK, a buffer's only input
+proc clock_input {inst} {
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL"} { return $iterm }
+    input_pin $inst
+}
+
+# Clock gates whose output reaches an SRAM's clock pin
+proc sram_clock_gates {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isInputSignal] && [$master isBlock] && [string match fake* [$master getName]]} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# A name without brackets and dots, for the cells and nets named after an
+# instance
+proc plain_name {inst} {
+    string map {. _ [ {} ] {} \\ {}} [$inst getName]
+}
+
 # A new clock cell at x, y (um) whose output drives loads over a net of its
 # own; its input joins the net given.
 proc add_clock_cell {master name x y loads input_net} {
@@ -135,6 +166,51 @@ proc copy_clock_gate {gate master limit span input_net {early {}}} {
         incr index
     }
     return $clocks
+}
+
+# Splits a clock gate into copies, one for each group of its registers of
+# up to limit registers within span um, with leaves of their own below each
+# copy; registers named in early get groups of their own. The first group
+# keeps the gate itself. Returns each copy with 1 where its group is early.
+proc split_clock_gate {gate master limit span leaf_master leaf_limit leaf_span input_net early} {
+    global gate_leaf_serial
+    set block  [ord::get_db_block]
+    set gated  [[$gate findITerm GCLK] getNet]
+    set loads  [lmap iterm [$gated getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    set first  [lmap iterm $loads { if {[$iterm getInst] in $early} { set iterm } else continue }]
+    set rest   [lmap iterm $loads { if {[$iterm getInst] ni $early} { set iterm } else continue }]
+    set groups [concat [group_pins $first $limit $span] [group_pins $rest $limit $span]]
+    $gate swapMaster [[ord::get_db] findMaster $master]
+    set copies {}
+    set index  0
+    foreach group $groups {
+        lassign [pins_centre $group] x y
+        set is_early [expr {[lindex $group 0] in $first}]
+        if {$index == 0} {
+            set copy $gate
+            set net  $gated
+            foreach load $loads {
+                if {$load ni $group} { $load disconnect }
+            }
+        } else {
+            set copy [odb::dbInst_create $block [[ord::get_db] findMaster $master] "[$gate getName]_copy$index"]
+            foreach pin {ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$gated getName]_copy$index"]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            [$copy findITerm CLK] connect $input_net
+            foreach load $group { $load connect $net }
+        }
+        $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $copy setPlacementStatus PLACED
+        set prefix [expr {$is_early ? "clock_gate_leaf_early" : "clock_gate_leaf"}]
+        drive_groups [group_pins $group $leaf_limit $leaf_span] $leaf_master ${prefix}_[incr gate_leaf_serial] $net
+        lappend copies [list $copy $is_early]
+        incr index
+    }
+    return $copies
 }
 
 # Puts count buffers in a chain ahead of a pin, at the pin's place
@@ -241,20 +317,16 @@ proc trim_sram_taps {low high master rounds} {
         set added   0
         set removed 0
         set leads   {}
-        set taps {}
-        foreach inst [$block getInsts] {
-            if {[regexp {^clock_sram_tap_[0-9]+$} [$inst getName]]} { lappend taps $inst }
-        }
-        foreach inst $taps {
+        foreach inst [sram_clock_gates] {
             set pins [sinks_below $inst]
             set lead [expr {[launch_arrival $pins] - [mean [lmap pin $pins { pin_arrival $pin }]]}]
             lappend leads $lead
             if {abs($lead - $middle) <= $band} continue
             if {$lead > $middle} {
-                delay_pin [input_pin $inst] $master 1 clock_delay_trim_[$inst getName]_$round
+                delay_pin [clock_input $inst] $master 1 clock_delay_trim_[plain_name $inst]_$round
                 incr added
             } else {
-                incr removed [remove_delay [input_pin $inst]]
+                incr removed [remove_delay [clock_input $inst]]
             }
         }
         puts [format "clock: SRAM pins %.1f to %.1f ps ahead, round %d, %d delay cells added, %d removed" \
@@ -272,13 +344,9 @@ proc trim_sram_taps {low high master rounds} {
 proc move_sram_pins {low high large small} {
     set block  [ord::get_db_block]
     set middle [expr {($low + $high) / 2.0}]
-    set taps {}
-    foreach inst [$block getInsts] {
-        if {[regexp {^clock_sram_tap_[0-9]+$} [$inst getName]]} { lappend taps $inst }
-    }
     set leads {}
     set moves {}
-    foreach inst $taps {
+    foreach inst [sram_clock_gates] {
         set pins [sinks_below $inst]
         set lead [expr {[launch_arrival $pins] - [mean [lmap pin $pins { pin_arrival $pin }]]}]
         lappend leads $lead
@@ -294,7 +362,7 @@ proc move_sram_pins {low high large small} {
     set index 0
     foreach move $moves {
         lassign $move inst master
-        set input [input_pin $inst]
+        set input [clock_input $inst]
         lappend nets [[$input getNet] getName]
         if {$master eq "remove"} {
             set driver [[net_driver [$input getNet]] getInst]
@@ -303,7 +371,7 @@ proc move_sram_pins {low high large small} {
             remove_delay $input
             lappend nets $upstream
         } else {
-            delay_pin $input $master 1 clock_delay_late_[$inst getName]_[incr index]
+            delay_pin $input $master 1 clock_delay_late_[plain_name $inst]_[incr index]
             lappend nets [[$input getNet] getName]
         }
     }

@@ -14,26 +14,31 @@ read_sdc $sdc
 
 set block        [ord::get_db_block]
 
-# Cells and fanouts of each level, as the specification derives them
-set vt             SL
-set root_master    BUFx24_ASAP7_75t_$vt
-set region_master  BUFx24_ASAP7_75t_$vt
-set tap_master     BUFx16f_ASAP7_75t_$vt
-set leaf_master    BUFx8_ASAP7_75t_$vt
-set gate_master    ICGx4_ASAP7_75t_$vt
-set delay_master   BUFx4_ASAP7_75t_$vt
-set delay_step     16.0
-set leaf_limit     16
-set leaf_span      16.0
-set tap_limit      10
-set early_limit    20
-set tap_span       40.0
-set sram_limit     1
-set sram_span      40.0
-set region_limit   16
-set region_span    200.0
-set trunk_reach    90.0
-set branch_reach   50.0
+# Cells and fanouts of each level, as the specification derives them. Cells
+# above the gates toggle in every cycle, so each is the smallest that keeps
+# its level's delay and slew.
+set vt               SL
+set root_master      BUFx24_ASAP7_75t_$vt
+set region_master    BUFx16f_ASAP7_75t_$vt
+set branch_master    BUFx12f_ASAP7_75t_$vt
+set tap_master       BUFx8_ASAP7_75t_$vt
+set early_master     BUFx12f_ASAP7_75t_$vt
+set leaf_master      BUFx3_ASAP7_75t_$vt
+set gate_master      ICGx4_ASAP7_75t_$vt
+set sram_gate_master ICGx2_ASAP7_75t_$vt
+set delay_masters    [list HB1xp67_ASAP7_75t_$vt HB2xp67_ASAP7_75t_$vt HB3xp67_ASAP7_75t_$vt HB4xp67_ASAP7_75t_$vt]
+set delay_steps      {15.0 24.0 33.0 44.0}
+set leaf_limit       16
+set leaf_span        16.0
+set tap_limit        10
+set early_limit      12
+set early_span       80.0
+set tap_span         40.0
+set gate_limit       [expr {$tap_limit * $leaf_limit}]
+set region_limit     16
+set region_span      200.0
+set trunk_reach      90.0
+set branch_reach     50.0
 
 # ============================================================================
 # Sinks of core_clk
@@ -41,70 +46,90 @@ set branch_reach   50.0
 
 set port_net     [$block findNet core_clk]
 set gates        {}
+set sram_gates   {}
 set flops        {}
-set sram_pins    {}
 set block_pins   {}
+set sram_driven  [sram_clock_gates]
 foreach iterm [$port_net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[string match ICG* [$master getName]]} {
+    if {[$iterm getInst] in $sram_driven} {
+        lappend sram_gates [$iterm getInst]
+    } elseif {[string match ICG* [$master getName]]} {
         lappend gates [$iterm getInst]
     } elseif {[$master isBlock] && [string match fake* [$master getName]]} {
-        lappend sram_pins $iterm
+        error "clock: SRAM clock pin [odb_pin_name $iterm] is not behind its gate"
     } elseif {[$master isBlock]} {
         lappend block_pins $iterm
     } else {
         lappend flops $iterm
     }
 }
-puts "clock: core_clk reaches [llength $flops] free registers, [llength $gates] gates,\
-      [llength $sram_pins] SRAM clock pins and [llength $block_pins] partition clock pins"
+puts "clock: core_clk reaches [llength $flops] free registers, [llength $gates] register gates,\
+      [llength $sram_gates] SRAM gates and [llength $block_pins] partition clock pins"
 
 # ============================================================================
-# Leaves
+# Gates and leaves
 # ============================================================================
 
-# Each gate is copied to its registers in groups of a leaf's size, so that a
-# gate drives its registers without a tree of its own.
-
-# Registers behind the input ports lead the rest by port_lead on leaves and
-# taps of their own, since the ports' earliest data counts from the mean
-# arrival.
+# Each register gate stands where its group of registers branches, with
+# leaves of its own below it, so that the tree below an idle gate stops
+# with it. A gate is copied only where its registers spread beyond one
+# tap's reach, and the copies take the taps' place in the structure.
+#
+# Registers behind the input ports lead the rest by port_lead on gates,
+# leaves and taps of their own, since the ports' earliest data counts from
+# the mean arrival.
 set port_registers [input_port_registers 2]
-set leaves {}
-set early_leaves {}
+set gate_copies {}
+set early_gate_copies {}
+set gate_leaf_serial 0
 foreach gate $gates {
-    foreach entry [copy_clock_gate $gate $gate_master $leaf_limit $leaf_span $port_net $port_registers] {
-        lassign $entry clock early
-        if {$early} { lappend early_leaves $clock } else { lappend leaves $clock }
+    foreach entry [split_clock_gate $gate $gate_master $gate_limit $tap_span $leaf_master $leaf_limit \
+                       $leaf_span $port_net $port_registers] {
+        lassign $entry copy early
+        if {$early} { lappend early_gate_copies $copy } else { lappend gate_copies $copy }
     }
 }
-set gate_copies [expr {[llength $leaves] + [llength $early_leaves] - [llength $gates]}]
 set early_flops [lmap iterm $flops { if {[$iterm getInst] in $port_registers} { set iterm } else continue }]
 set flops [lmap iterm $flops { if {[$iterm getInst] ni $port_registers} { set iterm } else continue }]
-set leaves [concat $leaves [drive_groups [group_pins $flops $leaf_limit $leaf_span] $leaf_master clock_leaf $port_net]]
-set early_leaves [concat $early_leaves [drive_groups [group_pins $early_flops $leaf_limit $leaf_span] $leaf_master clock_leaf_early $port_net]]
-puts "clock: [llength $port_registers] input-port registers, [llength $leaves] leaves, [llength $early_leaves] early leaves ($gate_copies gate copies)"
+set leaves [drive_groups [group_pins $flops $leaf_limit $leaf_span] $leaf_master clock_leaf $port_net]
+set early_leaves [drive_groups [group_pins $early_flops $leaf_limit $leaf_span] $leaf_master clock_leaf_early $port_net]
+puts "clock: [llength $port_registers] input-port registers; [llength $gate_copies] gates and\
+      [llength $early_gate_copies] early gates with $gate_leaf_serial leaf groups for [llength $gates] register gates;\
+      [llength $leaves] free leaves, [llength $early_leaves] free early leaves"
 
 # ============================================================================
 # Taps and regions
 # ============================================================================
 
 set taps [drive_groups [group_pins $leaves $tap_limit $tap_span] $tap_master clock_tap $port_net]
-set regions [drive_groups [group_pins $taps $region_limit $region_span] $region_master clock_region $port_net]
+set gate_clocks [lmap copy $gate_copies { clock_input $copy }]
+set regions [drive_groups [group_pins [concat $taps $gate_clocks] $region_limit $region_span] \
+                 $region_master clock_region $port_net]
 
 # The early taps hang on the centre beside the regions, a level ahead of
 # the other taps, and are held back to their lead by the balance below.
-set early_taps [drive_groups [group_pins $early_leaves $early_limit $tap_span] $tap_master clock_early_tap $port_net]
+# Like the regions they feed gates, and the free early registers' leaves.
+set early_taps [drive_groups [group_pins [concat [lmap copy $early_gate_copies { clock_input $copy }] $early_leaves] \
+                    $early_limit $early_span] $early_master clock_early_tap $port_net]
 
-# The SRAM clock pins are fed from the end of the trunk, ahead of the
-# centre, so that they can lead the registers that drive their inputs. The
-# partitions' clock pins hang on the centre beside the regions, a level
-# ahead of the taps, by about the partitions' own insertion.
-set sram_taps [drive_groups [group_pins $sram_pins $sram_limit $sram_span] $tap_master clock_sram_tap $port_net]
-puts "clock: [llength $taps] taps, [llength $sram_taps] SRAM taps, [llength $regions] regions"
+# Each SRAM gate stands at its SRAM's clock pin, in the place of the SRAM's
+# tap, and is fed from the end of the trunk, ahead of the centre, so that
+# the pin can lead the registers that drive its inputs. The partitions'
+# clock pins hang on the centre beside the regions, a level ahead of the
+# taps, by about the partitions' own insertion.
+foreach gate $sram_gates {
+    set pin [lindex [sinks_below $gate] 0]
+    lassign [pin_location $pin] x y
+    $gate swapMaster [[ord::get_db] findMaster $sram_gate_master]
+    $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $gate setPlacementStatus PLACED
+}
+set sram_clocks [lmap gate $sram_gates { clock_input $gate }]
+puts "clock: [llength $taps] taps, [llength $early_taps] early taps, [llength $sram_gates] SRAM gates, [llength $regions] regions"
 
 lassign [pins_centre $regions] centre_x centre_y
-set centre [input_pin [add_clock_cell $region_master clock_centre $centre_x $centre_y [concat $regions $early_taps] $port_net]]
+set centre [input_pin [add_clock_cell $root_master clock_centre $centre_x $centre_y [concat $regions $early_taps] $port_net]]
 
 # ============================================================================
 # Trunk
@@ -131,11 +156,11 @@ add_clock_cell $root_master clock_root $root_x $root_y [list $load] $port_net
 lappend upper_nets clock_root_net
 puts "clock: trunk of [format %.0f $length] um, $repeaters repeaters"
 
-foreach sram_tap $sram_taps {
-    $sram_tap disconnect
-    $sram_tap connect [$centre getNet]
+foreach sram_clock $sram_clocks {
+    $sram_clock disconnect
+    $sram_clock connect [$centre getNet]
 }
-set block_drivers [drive_groups [group_pins $block_pins 2 60.0] $tap_master clock_partition \
+set block_drivers [drive_groups [group_pins $block_pins 2 60.0] $region_master clock_partition \
                        [$block findNet clock_centre_net]]
 
 # Each load of the centre further than branch_reach um from it gets a
@@ -147,7 +172,7 @@ set index 0
 foreach load [lmap iterm [$centre_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] {
     lassign [pin_location $load] x y
     if {abs($x - $centre_x) + abs($y - $centre_y) <= $branch_reach} continue
-    add_clock_cell $region_master clock_branch_$index [expr {($x + $centre_x) / 2}] [expr {($y + $centre_y) / 2}] \
+    add_clock_cell $branch_master clock_branch_$index [expr {($x + $centre_x) / 2}] [expr {($y + $centre_y) / 2}] \
         [list $load] $centre_net
     lappend upper_nets clock_branch_${index}_net
     incr index
@@ -166,7 +191,7 @@ set mgmt_net   [$block findNet mgmt_clk]
 set mgmt_flops [lmap iterm [$mgmt_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
 set mgmt_leaves [drive_groups [group_pins $mgmt_flops $leaf_limit $leaf_span] $leaf_master clock_mgmt_leaf $mgmt_net]
 set port_box [[lindex [[$block findBTerm mgmt_clk] getBPins] 0] getBBox]
-add_clock_cell $tap_master clock_mgmt_root [expr {[ord::dbu_to_microns [$port_box xMin]] - 4.0}] \
+add_clock_cell $region_master clock_mgmt_root [expr {[ord::dbu_to_microns [$port_box xMin]] - 4.0}] \
     [ord::dbu_to_microns [$port_box yMin]] $mgmt_leaves $mgmt_net
 
 # ============================================================================
@@ -223,42 +248,71 @@ regexp {max_clock_tree_path;[^v]*values\("[^,]+,[^,]+,([^,]+),} [read $view] -> 
 close $view
 puts "clock: partition insertion $block_insertion"
 
+# Drivers that the balance aims, each with its kind: the taps and the
+# register gates, the early taps, the partition drivers and the SRAM gates
+set aimed {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_(tap|early_tap|partition)_[0-9]+$} [$inst getName] -> kind]} {
+        lappend aimed [list $inst $kind]
+    }
+}
+foreach copy $gate_copies { lappend aimed [list $copy tap] }
+foreach gate $sram_gates { lappend aimed [list $gate sram] }
+
 # The arrival that each driver of a kind is to reach, less the arrival that
-# it gives now: a tap's registers reach the target, an early tap's the
-# target less port_lead, a partition driver's pins the target less the
-# partitions' insertion, and an SRAM tap's pin the arrival of its launching
-# flops less the offset.
+# it gives now: a tap's or gate's registers reach the target, an early
+# tap's the target less port_lead, a partition driver's pins the target
+# less the partitions' insertion, and an SRAM gate's pin the arrival of its
+# launching flops less the offset.
 proc shortfalls {kinds} {
-    global block block_insertion sram_offset port_lead target
+    global aimed block_insertion sram_offset port_lead target
     set found {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![regexp {^clock_(tap|early_tap|sram_tap|partition)_[0-9]+$} $name -> kind] || $kind ni $kinds} continue
+    foreach entry $aimed {
+        lassign $entry inst kind
+        if {$kind ni $kinds} continue
         set pins    [sinks_below $inst]
         set arrival [mean [lmap pin $pins { pin_arrival $pin }]]
         switch $kind {
             tap       { set aim $target }
             early_tap { set aim [expr {$target - $port_lead}] }
             partition { set aim [expr {$target - $block_insertion}] }
-            sram_tap  { set aim [expr {[launch_arrival $pins] - $sram_offset}] }
+            sram      { set aim [expr {[launch_arrival $pins] - $sram_offset}] }
         }
-        lappend found [list $name [expr {$aim - $arrival}]]
+        lappend found [list $inst [expr {$aim - $arrival}]]
     }
     return $found
 }
 
-# Delay buffers ahead of each driver that falls short by more than the
-# tolerance, in rounds with the parasitics that the estimate names
+# Delay cells ahead of each driver that falls short by more than the
+# tolerance, in rounds with the parasitics that the estimate names. The
+# kit's hold buffers give 15 to 44 ps at SS for about a third of the energy
+# of the smallest buffer: the slowest takes the bulk of a delay and the one
+# nearest the rest takes the remainder.
 proc balance {kinds estimate rounds} {
-    global block delay_master delay_step tolerance target
+    global delay_masters delay_steps tolerance target
+    set longest [lindex $delay_steps end]
     for {set round 0} {$round < $rounds} {incr round} {
         set added 0
         foreach entry [shortfalls $kinds] {
-            lassign $entry name short
+            lassign $entry inst short
             if {$short < $tolerance} continue
-            set count [expr {max(1, int($short / $delay_step + 0.5))}]
-            delay_pin [input_pin [$block findInst $name]] $delay_master $count clock_delay_${name}_$round
-            incr added $count
+            set long   [expr {int($short / $longest)}]
+            set rest   [expr {$short - $long * $longest}]
+            set choice -1
+            set error  $rest
+            foreach step $delay_steps {
+                if {abs($rest - $step) < $error} {
+                    set error  [expr {abs($rest - $step)}]
+                    set choice [lsearch $delay_steps $step]
+                }
+            }
+            set name clock_delay_[plain_name $inst]_$round
+            if {$choice >= 0} {
+                delay_pin [clock_input $inst] [lindex $delay_masters $choice] 1 ${name}_end
+                incr added
+            }
+            delay_pin [clock_input $inst] [lindex $delay_masters end] $long $name
+            incr added $long
         }
         puts [format "clock: %s, round %d, target %.1f ps, %d delay buffers" [join $kinds ,] $round $target $added]
         detailed_placement
@@ -289,7 +343,7 @@ set reached [lsort -real [lmap entry [shortfalls tap] { expr {-[lindex $entry 1]
 set target [lindex $reached [expr {int(0.9 * [llength $reached])}]]
 balance {tap early_tap partition} routes 3
 estimate_clock_wires placement
-balance {sram_tap} placement 2
+balance {sram} placement 2
 
 # ============================================================================
 # Reports
