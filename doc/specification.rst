@@ -653,14 +653,15 @@ holds the management side.
 
 core_clk enters on the east edge near the south-east corner, about 170 um
 from the centre of the logic, and reaches 6,080 top registers (base), 52
-clock gates, 23 SRAM clock pins and the clock pins of the four partitions.
-Of the top registers 4,935 sit behind the 52 gates, and a single gate holds
-up to 300 registers spread over 126 um of the south strip. The stock tree of
-release 1.0 grew a tree below each gate and a second tree behind a port
-buffer on the clock port, and reached its registers 12 to 14 cells below the
-pin (run r19). The structure below is built by the top's clock stage from
-queries of the placed design, in the order of the table, with the clock
-port's net as the only input.
+register clock gates, 23 SRAM clock gates and the clock pins of the four
+partitions. Of the top registers 5,006 sit behind the 52 register gates,
+and a single gate holds up to 300 registers spread over 126 um of the south
+strip. Every SRAM clock pin sits behind a gate of its own (section 18.3). The
+stock tree of release 1.0 grew a tree below each gate and a second tree
+behind a port buffer on the clock port, and reached its registers 12 to 14
+cells below the pin (run r19). The structure below is built by the top's
+clock stage from queries of the placed design, in the order of the table,
+with the clock port's net as the only input.
 
 .. list-table::
    :header-rows: 1
@@ -683,23 +684,31 @@ port's net as the only input.
      - regions, early taps, partition drivers
      - centre of the regions
    * - Branch repeater
-     - BUFx24
+     - BUFx12f
      - one load of the centre
      - half way to a load more than 50 um away
    * - Region
-     - BUFx24
-     - up to 16 taps in 200 um
-     - centre of its taps
-   * - Tap, early tap
      - BUFx16f
-     - up to 10 leaves in 40 um (early: 20)
+     - up to 16 taps and gates in 200 um
+     - centre of its loads
+   * - Early tap
+     - BUFx12f
+     - up to 12 early gates and leaves in 80 um
+     - centre of its loads
+   * - Tap
+     - BUFx8
+     - up to 10 free leaves in 40 um
      - centre of its leaves
+   * - Register gate
+     - ICGx4 (a gate or a copy)
+     - up to 10 leaves, 160 registers in 40 um
+     - centre of its registers
    * - Leaf
-     - ICGx4 copy or BUFx8
+     - BUFx3
      - up to 16 registers in 16 um
      - centre of its registers
-   * - SRAM tap
-     - BUFx16f
+   * - SRAM gate
+     - ICGx2
      - one SRAM clock pin
      - at the pin, on the trunk's end
    * - Partition driver
@@ -707,18 +716,23 @@ port's net as the only input.
      - two partition clock pins
      - between the pins, on the centre
    * - Delay
-     - BUFx4
+     - HB1xp67 to HB4xp67
      - one
-     - ahead of a tap, SRAM tap or partition driver
+     - ahead of a tap, gate or partition driver
 
 Groups are formed by halving a set at the median of its wider side until no
-group holds more pins than its limit or spans more than its span. Each clock
-gate is copied once for each group of its registers, with the gate's enable
-and test enable, so that a gate is a leaf and gated registers lie as many
-cells below the pin as free ones. The gate copies of the base number 480 on
-top of the 52 gates. The clock cells are SLVT, about 1,100 cells over both
-levels, since an SLVT stage is about 15% faster at SS and the share of SLVT
-cells stays far below its limit (section 13).
+group holds more pins than its limit or spans more than its span. Each
+register gate stands where its group of registers branches: it is copied only
+where its registers spread beyond one tap's reach, each copy with the gate's
+enable and test enable at the centre of its group, and each copy drives leaves
+of its own. A gate and its copies take a tap's place in the structure, so
+gated and free registers lie as many cells below the pin, and the tree below
+an idle gate stops with it. The registers behind the input ports (section
+9.5) get gates and leaves of their own below the early taps. The clock cells
+are SLVT, since an SLVT stage is about 15% faster at SS and the share of SLVT
+cells stays far below its limit (section 13). Every cell above the gates
+toggles in every cycle, so each is the smallest that keeps its level's delay
+and slew (section 18.5).
 
 The nets above the taps (root, trunk, centre, branches and regions) are
 routed on M6 and M7 and carry a rule of double width and spacing, the tap and
@@ -726,9 +740,9 @@ leaf nets any clock layer from M4 to M7. The router of this flow marks every
 segment of those nets as tapered to the default width, so the wide rule does
 not reach the extracted wires (run r21).
 
-mgmt_clk has a BUFx16f root at its pin and BUFx8 leaves of up to 16 of its
+mgmt_clk has a BUFx16f root at its pin and BUFx3 leaves of up to 16 of its
 90 registers. In shift mode both clocks run at 10 ns over the same
-structures.
+structures, and the SRAM gates are closed.
 
 9.2 Insertion
 -------------
@@ -844,16 +858,19 @@ estimate, which read the far pins up to 18 ps later than extraction does: the
 final of run r21 gave 27.7 to 60.0 ps on that estimate and 38.3 to 78.1 ps
 extracted.
 
-Each SRAM clock pin has a tap of its own on the trunk's end, ahead of the
-centre, so that it is early enough before any delay. The clock stage delays
-each SRAM tap to 50 ps ahead of its launching flops, the middle of the
-window, on its own placement estimate. Repair after the clock stage changes
-which flops launch the worst paths into an SRAM, and their mean arrival by up
-to 30 ps, so the routing stage trims each pin before and after its last
-repair, one delay cell of about 22 ps at a time, until the pin lies at least
-4 ps inside the window on that estimate. The taps hang on the trunk's end without repeaters, so the
-first delay cell of the far ones sees slews up to 224 ps at FF; this is
-listed in the Harborage-MIE Design Review.
+Each SRAM clock pin has a gate of its own (section 18.3), which the clock
+stage moves to the pin and hangs on the trunk's end, ahead of the centre, so
+that the pin is early enough before any delay. The gate takes the place of
+the SRAM tap of release 1.2, and the window is held at its output, the
+SRAM's pin. The clock stage delays each SRAM gate to 50 ps ahead of its
+launching flops, the middle of the window, on its own placement estimate.
+Repair after the clock stage changes which flops launch the worst paths into
+an SRAM, and their mean arrival by up to 30 ps, so the routing stage trims
+each pin, one delay cell of about 22 ps at a time, until the pin lies at
+least 4 ps inside the window on that estimate, and moves the pins outside
+39 to 59 ps once more on the extraction after detailed routing. The gates
+hang on the trunk's end without repeaters, so the first delay cell of the
+far ones sees slow edges; this is listed in the Harborage-MIE Design Review.
 
 9.5 Port registers
 ------------------
@@ -1586,3 +1603,295 @@ word-power set per key slot, key slot states, the key class of each line and
 draining. It generates the known-answer vectors in
 tests/cases, which ``make cases`` regenerates and compares, and ``make
 model-test`` runs its self-test.
+
+18 Power
+========
+
+18.1 Workload power by part
+---------------------------
+
+The workload power is the sign-off's power of the routed netlist at TT on the
+testbench's sustained workload (section 5), with each SRAM's fixed figure of
+the requirements (3 mW for 256x64, 2.5 mW for 256x34 and 2 mW for 128x64)
+added to its Liberty power, and each partition at the power of its own
+sign-off run. Every figure that rests on the SRAM views is an estimate. The
+table gives release 1.2 by part (run r23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Part
+     - Base (mW)
+     - Final (mW)
+   * - SRAM Liberty power (clock pins, data pins, leakage)
+     - 67.57
+     - 67.56
+   * - SRAM fixed figures
+     - 35.00
+     - 35.00
+   * - Partitions (four ``mie_gfmul``)
+     - 17.73
+     - 17.73
+   * - Clock network
+     - 5.55
+     - 6.27
+   * - Registers
+     - 2.41
+     - 2.41
+   * - Logic
+     - 1.96
+     - 1.73
+   * - Hold-repair cells
+     - 0.40
+     - 0.40
+   * - Total
+     - 130.61
+     - 131.09
+
+Of the SRAMs' Liberty power, 65.6 mW is the energy of their clock pins:
+1.345 pJ for each edge of each of the 23 clock pins, 2.85 mW a pin at
+1.06 GHz, charged whether or not the port is enabled. Leakage of all cells
+is 2.0 mW, 1.9 mW of it in the SRAMs.
+
+18.2 SRAM ports in the workload
+-------------------------------
+
+The table gives the share of the workload's cycles in which each SRAM port is
+enabled (run r23, the sign-off's activity of the enable pin).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Port
+     - Direction 0
+     - Direction 1
+   * - Accumulators and bitmaps of half 0, read
+     - 3.9%
+     - 5.2%
+   * - Accumulators and bitmaps of half 0, write
+     - 3.9%
+     - 5.1%
+   * - Accumulators and bitmaps of half 1, both ports
+     - 0%
+     - 0%
+   * - Context tags
+     - 4.1%
+     - 5.4%
+   * - Granularity map, half 0
+     - 3.5%
+     - 2.1%
+   * - Granularity map, half 1
+     - 0%
+     - 0%
+   * - Position powers (one macro)
+     - 9.4%
+     -
+
+The workload's slots all fall in half 0 (slot bit 7 clear) and its chunks in
+the lower half of the map window. A workload spread over both halves splits
+the same accesses between the halves, since every access goes to exactly one
+of them, so the sum of the enabled shares, and with gated clocks the SRAM
+power, stays the same.
+
+18.3 SRAM clock gates
+---------------------
+
+Each SRAM clock pin has its own clock gate inside its SRAM wrapper, an ICG
+cell behind ``mie_clock_gate``. The gate of a single-port SRAM is enabled by
+the port's chip enable. The two ports of each register file are gated apart,
+the write clock by the write enable and the read clock by the read enable.
+The SRAMs' own enable pins stay driven by the same enables, so that the
+macro sees an enabled edge exactly where it did before.
+
+The gates are closed for the whole of scan shift: each gate's enable is the
+port's enable and not scan_en, and its test enable is tied low. The SRAMs
+hold no scan state, and the ports' enables are driven by flip-flops that
+shift random data, so an open gate would write random words into the map and
+the position powers and spend SRAM clock energy at the shift rate for
+nothing. The contents therefore survive a shift. In capture cycles scan_en is
+low and the SRAMs are clocked as in function.
+
+A gated port takes no clock edge in an idle cycle. The SRAM models and
+Liberty views change their read data only on an enabled read edge, so read
+data held across idle cycles is held across gated cycles in the same way.
+The enables are low during and after either reset: the core reset clears the
+registers that form them, and a management reset alone does not reach them.
+The gate's latch follows its enable while the clock is low, so the first
+enabled cycle after a reset passes its edge.
+
+18.4 Enable timing
+------------------
+
+The clock stage places each SRAM gate at its SRAM's clock pin, in the place of
+the SRAM's tap (section 9.4), so the gate's clock pin leads the SRAM pin by
+the gate's own delay d\ :sub:`g` (about 25 ps at SS) and leads the launching
+flip-flops by s + d\ :sub:`g`. An enable must meet the gate's setup
+t\ :sub:`icg` (about 40 ps at SS) at that earlier edge, against the SRAM's own
+50 ps at the pin. The budget of an enable path at SS is therefore
+
+   T − s − d\ :sub:`g` − t\ :sub:`icg` − u\ :sub:`setup` = 943 − 50 − 25 − 40 − 28 = 800 ps,
+
+against 815 ps for the same path into the SRAM pin. The table gives each
+port's enable with its slack into the SRAM pin in release 1.2 (run r23, SS,
+the worst of each kind) and the expected slack at the gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Port
+     - Enable
+     - SRAM pin, r23 (ps)
+     - Gate, expected (ps)
+   * - Context tag
+     - issue of a non-key operation, or a tag write
+     - 76.2
+     - about 60
+   * - Granularity map
+     - lookup of a class inside the window, or a class write
+     - 89.9
+     - about 75
+   * - Position powers
+     - position read or write
+     - 290.2
+     - about 275
+   * - Accumulators and bitmaps, read
+     - issue of a line or expected-MAC operation
+     - 274.2
+     - about 260
+   * - Accumulators and bitmaps, write
+     - store of a context
+     - 478.1
+     - about 460
+
+Every enable fits, so none is formed a cycle earlier. The enable is ANDed
+with the inverse of scan_en, which is constant in function, and the
+synthesis merges that term into the enable's last gate. Hold at FF is met
+by construction: the gate's clock leads the launching flip-flops by
+s + d\ :sub:`g`, so the enable can change no earlier than that after the
+gate's edge, against a hold time of a few ps.
+
+18.5 Clock network
+------------------
+
+The clock network's power is the power of every cell whose output reaches
+clock pins (buffers, delay cells and clock gates), with the switching power
+of the nets that they drive; the registers' own clock pins count with the
+registers. ``make power-report`` reads it by stage from each revision's
+layout and its sign-off power, and ``make signoff`` prints it for every
+revision. The table gives release 1.2 (run r23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 14 12 14
+
+   * - Stage
+     - Base cells
+     - Base (mW)
+     - Final cells
+     - Final (mW)
+   * - Root, trunk repeater, centre
+     - 3
+     - 0.14
+     - 3
+     - 0.15
+   * - Branch repeaters
+     - 14
+     - 0.41
+     - 21
+     - 0.66
+   * - Regions
+     - 4
+     - 0.15
+     - 5
+     - 0.18
+   * - Taps
+     - 56
+     - 1.12
+     - 69
+     - 1.35
+   * - Early taps
+     - 16
+     - 0.45
+     - 22
+     - 0.51
+   * - Leaves
+     - 119
+     - 1.05
+     - 131
+     - 1.13
+   * - Register gates and their copies
+     - 533
+     - 0.52
+     - 604
+     - 0.54
+   * - SRAM taps
+     - 23
+     - 0.52
+     - 23
+     - 0.52
+   * - Delay cells
+     - 268
+     - 1.11
+     - 277
+     - 1.17
+   * - Partition drivers, management clock
+     - 19
+     - 0.08
+     - 14
+     - 0.07
+   * - Total
+     - 1,055
+     - 5.55
+     - 1,169
+     - 6.27
+
+Three things made it twice release 1.0's 2.48 mW. The gates copied to their
+register groups stood at the leaves, so the tree above every gated register
+toggled in every cycle, and the gates' clock pins themselves (2.35 fF each,
+four times a buffer's) added 481 loads. The 23 SRAM taps and their 109 delay
+cells fed clock pins that are idle in over 90% of the workload's cycles. The
+delay cells of the balance, BUFx4 at about 16 ps a cell, spent about as much
+as the taps.
+
+The structure of section 9 changes all three. The gates stand where their
+groups branch, with leaves of their own below them, so an idle gate stops its
+whole subtree and only its own clock pin toggles. The SRAM gates take the SRAM
+taps' place. The balance uses the kit's hold buffers, which give 15 to 44 ps
+at SS for about a third of the energy of the smallest buffer, and every cell
+above the gates is the smallest that keeps its level's delay and slew.
+
+18.6 Hold-repair cells
+----------------------
+
+The hold repair of the flow names its cells, so ``make power-report`` counts
+them in each layout by the class of the endpoints that they pad. The table
+gives the base's top in releases 1.1 and 1.2 (runs r21 and r23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Class
+     - 1.1
+     - 1.2
+   * - Scan inputs
+     - 753
+     - 838
+   * - Input-port registers
+     - 1,209
+     - 2,020
+   * - SRAM inputs (with those that also pad a register)
+     - 345
+     - 616
+   * - Other register data inputs
+     - 182
+     - 502
+   * - Partition inputs and the rest
+     - 12
+     - 14
+   * - Total
+     - 2,501
+     - 3,990
