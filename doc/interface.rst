@@ -20,7 +20,12 @@ chunk MAC, in any order, in a context that stays open until all 64 lines are
 present.
 
 This document describes the base revision at its ports and registers. The
-differences of the final revision are listed in section 16.
+differences of the final revision are listed in section 16, and those of the
+metal revision in section 17. The SRAM clock gating of release 1.3 changes
+nothing at the ports or in the registers of any revision: every port's timing
+of transfers and results, every latency, every register's reset value and
+access, and the APB bridge's answers are as before it. The only change that
+an integrator can see is in scan shift (section 19).
 
 2 Ports
 =======
@@ -1251,3 +1256,8 @@ run at 10 ns, and chain k shifts from scan_in[k] to scan_out[k]. Chain 15 holds
 the mgmt_clk flip-flops and chains 0 to 14 the core_clk flip-flops. Every chain
 may invert its data, because the scan flip-flop has only an inverted output.
 The scan report gives the length and polarity of each chain.
+
+The SRAMs' clocks are stopped for the whole of scan shift, so a shift leaves
+the granularity map, the position powers and the other SRAM contents as they
+were. In capture cycles, with scan_en at 0, the SRAMs are clocked as in
+function.

@@ -10,7 +10,8 @@ FLAT_CORNERS   := SS TT FF
 SIGNOFF_FLAGS  ?=
 
 .PHONY: signoff signoff-mie_gfmul signoff-mie signoff-mie_final signoff-mie_metal flat-timing flat-timing-final \
-        flat-timing-metal own-checks-final own-checks-revision-final own-checks-revision-metal
+        flat-timing-metal own-checks-final own-checks-revision-final own-checks-revision-metal \
+        power-report-base power-report-final power-report-metal
 
 # ============================================================================
 # Sign-off runs
@@ -107,6 +108,11 @@ own-checks-revision-metal:
 	done; \
 	exit $$status
 
+# Clock power by stage and hold cells by class of each revision, from its
+# sign-off run's power table
+power-report-base power-report-final power-report-metal: power-report-%:
+	@$(MAKE) --no-print-directory power-report REVISION=$*
+
 # ============================================================================
 # Everything
 # ============================================================================
@@ -119,10 +125,10 @@ own-checks-revision-metal:
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory mie_gfmul-gds mie_gfmul-views mie-gds || status=1; \
-	for step in signoff-mie_gfmul signoff-mie flat-timing own-checks-final mie_final-gds signoff-mie_final \
-	            flat-timing-final own-checks-revision-final mie_metal-gds metal-reach-check metal-derive-check \
-	            signoff-mie_metal flat-timing-metal own-checks-revision-metal mie_metal-record handoff-base \
-	            handoff-final handoff-metal; do \
+	for step in signoff-mie_gfmul signoff-mie flat-timing own-checks-final power-report-base mie_final-gds \
+	            signoff-mie_final flat-timing-final own-checks-revision-final power-report-final mie_metal-gds \
+	            metal-reach-check metal-derive-check signoff-mie_metal flat-timing-metal own-checks-revision-metal \
+	            power-report-metal mie_metal-record handoff-base handoff-final handoff-metal; do \
 	    $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
