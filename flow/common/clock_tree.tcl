@@ -290,6 +290,23 @@ proc launch_arrival {clock_pins} {
     mean $arrivals
 }
 
+# Shortens the clock delay cell that drives a pin, if one does: a hold
+# buffer steps down to the next smaller one, about 10 ps at SS, and the
+# smallest, or any other delay cell, is bypassed. Returns the cell's name,
+# or an empty string where no delay cell drives the pin.
+proc shorten_delay {iterm} {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "" || ![string match clock_delay_* [[$driver getInst] getName]]} { return "" }
+    set inst [$driver getInst]
+    if {[regexp {^HB([234])xp67(_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> size suffix]} {
+        $inst swapMaster [[ord::get_db] findMaster HB[expr {$size - 1}]xp67$suffix]
+        return [$inst getName]
+    }
+    set name [$inst getName]
+    remove_delay $iterm
+    return $name
+}
+
 # Bypasses the clock delay cell that drives a pin, if one does
 proc remove_delay {iterm} {
     set input_net [$iterm getNet]
@@ -303,11 +320,11 @@ proc remove_delay {iterm} {
     return 1
 }
 
-# Brings each SRAM tap's pin towards the middle of the window before its
-# launching flops, on the placement estimate that the clock report reads: a
-# delay cell is added ahead of a pin that leads by too much and one is taken
-# away ahead of a pin that leads by too little, one cell a round. A cell
-# gives about 22 ps, so a pin is left alone within 4 ps of the window's
+# Brings each SRAM gate's pin towards the middle of the window before its
+# launching flops, on the placement estimate: a delay cell is added ahead of
+# a pin that leads by too much and the cell ahead of a pin that leads by too
+# little is shortened, one step a round. A step is 10 to 15 ps, so a pin is
+# left alone within 4 ps of the window's
 # edges; a narrower band lets a pin swing from one side to the other.
 proc trim_sram_taps {low high master rounds} {
     set block  [ord::get_db_block]
@@ -325,21 +342,21 @@ proc trim_sram_taps {low high master rounds} {
             if {$lead > $middle} {
                 delay_pin [clock_input $inst] $master 1 clock_delay_trim_[plain_name $inst]_$round
                 incr added
-            } else {
-                incr removed [remove_delay [clock_input $inst]]
+            } elseif {[shorten_delay [clock_input $inst]] ne ""} {
+                incr removed
             }
         }
-        puts [format "clock: SRAM pins %.1f to %.1f ps ahead, round %d, %d delay cells added, %d removed" \
+        puts [format "clock: SRAM pins %.1f to %.1f ps ahead, round %d, %d delay cells added, %d shortened" \
             [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $round $added $removed]
         detailed_placement
         estimate_parasitics -placement
     }
 }
 
-# One change of a delay cell ahead of each SRAM tap whose pin lies outside
+# One change of a delay cell ahead of each SRAM gate whose pin lies outside
 # low to high ps before its launching flops, on the parasitics in use: a
 # pin too early gets a cell, large or small for the excess over the middle,
-# and a pin too late loses the cell that drives it. Returns the nets whose
+# and the cell ahead of a pin too late is shortened. Returns the nets whose
 # pins changed, for the router.
 proc move_sram_pins {low high large small} {
     set block  [ord::get_db_block]
@@ -358,20 +375,20 @@ proc move_sram_pins {low high large small} {
     }
     puts [format "clock: SRAM pins %.1f to %.1f ps ahead on the extracted wires, %d to move" \
         [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [llength $moves]]
+    global sram_move_serial
     set nets {}
-    set index 0
     foreach move $moves {
         lassign $move inst master
         set input [clock_input $inst]
         lappend nets [[$input getNet] getName]
         if {$master eq "remove"} {
-            set driver [[net_driver [$input getNet]] getInst]
-            if {![string match clock_delay_* [$driver getName]]} continue
-            set upstream [[[input_pin $driver] getNet] getName]
-            remove_delay $input
-            lappend nets $upstream
+            set driver [net_driver [$input getNet]]
+            if {$driver eq "" || ![string match clock_delay_* [[$driver getInst] getName]]} continue
+            # A cell that steps down keeps its place, but its pins move.
+            lappend nets [[[input_pin [$driver getInst]] getNet] getName]
+            shorten_delay $input
         } else {
-            delay_pin $input $master 1 clock_delay_late_[plain_name $inst]_[incr index]
+            delay_pin $input $master 1 clock_delay_late_[plain_name $inst]_[incr sram_move_serial]
             lappend nets [[$input getNet] getName]
         }
     }

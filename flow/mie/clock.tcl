@@ -332,8 +332,8 @@ proc estimate_clock_wires {estimate} {
 # The registers, early registers and partitions are balanced on the global
 # routes, whose long upper wires the placement estimate misses by up to
 # 40 ps. The target is the arrival that nine taps in ten reach. The SRAM
-# pins are aimed last, on the placement estimate that the clock report
-# judges them by.
+# pins are aimed last, on the placement estimate, which the routing stage's
+# trims read too.
 set port_lead    30.0
 set sram_offset  50.0
 set tolerance    6.0

@@ -20,10 +20,15 @@ read_sdc $sdc
 
 # Repair after the clock stage changes the flops that launch the worst paths
 # into the SRAMs, and their mean arrival by up to 30 ps, so each SRAM pin is
-# brought back into the specification's window of 35 to 65 ps before them,
-# here and again after the last repair.
+# brought back into the specification's window of 35 to 65 ps before them
+# ahead of the hold repair, which then pads the SRAM inputs for the pins'
+# final places. The trim reads the placement estimate: the global routes'
+# estimate read the pins 8 to 14 ps earlier than the extraction after
+# routing, and the hold repair then padded the SRAM inputs too little. A second trim and hold round after the repair, as in
+# release 1.2, found the pins in place and added about 550 hold cells
+# against the global routes' new estimate alone.
 estimate_parasitics -placement
-trim_sram_taps 35.0 65.0 BUFx4_ASAP7_75t_SL 3
+trim_sram_taps 35.0 65.0 HB1xp67_ASAP7_75t_SL 3
 
 # ============================================================================
 # Global routes
@@ -56,18 +61,6 @@ set_clock_uncertainty -hold 28.0 $head_clocks
 repair_timing -hold -hold_margin 5 -max_buffer_percent 50
 set_clock_uncertainty -hold 8.0 [concat $early_clocks $head_clocks]
 repair_design_all_nets
-detailed_placement
-check_placement -verbose
-
-# The SRAM pins once more, and hold on the trimmed clocks
-estimate_parasitics -placement
-trim_sram_taps 35.0 65.0 BUFx4_ASAP7_75t_SL 2
-global_route -allow_congestion
-estimate_parasitics -global_routing
-set_clock_uncertainty -hold 18.0 $early_clocks
-set_clock_uncertainty -hold 28.0 $head_clocks
-repair_timing -hold -hold_margin 5 -max_buffer_percent 50
-set_clock_uncertainty -hold 8.0 [concat $early_clocks $head_clocks]
 detailed_placement
 check_placement -verbose
 
@@ -108,7 +101,7 @@ for {set round 0} {$round <= 4} {incr round} {
         move_sram_pins 0.0 1000.0 {} {}
         break
     }
-    set moved [move_sram_pins 39.0 59.0 BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL]
+    set moved [move_sram_pins 39.0 59.0 HB2xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL]
     if {![llength $moved]} break
 
     # Only the new delay cells move into legal places.
@@ -132,6 +125,56 @@ for {set round 0} {$round <= 4} {incr round} {
         if {![string match clock_delay_late_* [$inst getName]]} continue
         set net [[output_pin $inst] getNet]
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+        -output_drc $build/reports/route/drc.rpt -verbose 1
+}
+
+# ============================================================================
+# Hold on the extracted wires
+# ============================================================================
+
+# The hold repair above works on the global routes' estimate, and the SRAM
+# pins move after it. The endpoints that the extraction finds within 0.5 ps
+# of the constraints' hold are padded here, with the constraints' own
+# uncertainty. Only the new cells are placed, and only their nets are
+# routed again.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/reports/route/hold_eco.spef
+foreach view_corner $corners {
+    read_spef -corner $view_corner $build/reports/route/hold_eco.spef
+}
+set existing [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set existing [$inst getName] 1
+}
+repair_timing -hold -hold_margin 0.5 -max_buffer_percent 2
+set added {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $existing [$inst getName]]} { lappend added $inst }
+}
+puts "route: [llength $added] hold cells on the extracted wires"
+if {[llength $added]} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    global_connect
+
+    global_route -start_incremental
+    foreach inst $added {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
     }
     global_route -end_incremental
     detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
