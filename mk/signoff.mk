@@ -11,7 +11,7 @@ SIGNOFF_FLAGS  ?=
 
 .PHONY: signoff signoff-mie_gfmul signoff-mie signoff-mie_final signoff-mie_metal flat-timing flat-timing-final \
         flat-timing-metal own-checks-final own-checks-revision-final own-checks-revision-metal \
-        power-report-base power-report-final power-report-metal
+        power-report-base power-report-final power-report-metal drc-sample
 
 # ============================================================================
 # Sign-off runs
@@ -112,6 +112,27 @@ own-checks-revision-metal:
 # sign-off run's power table
 power-report-base power-report-final power-report-metal: power-report-%:
 	@$(MAKE) --no-print-directory power-report REVISION=$*
+
+# The sign-off's DRC of the top reads a sample of the die's windows. Other
+# draws of the sample on a revision's signed-off GDS, and the windows that
+# the sign-off run and the draws covered together
+DRC_SEEDS      ?= 1 2
+DRC_SAMPLES    := $(BUILD)/signoff-drc
+
+drc-sample: scripts/drc_windows.py
+	@case "$(REVISION)" in base|final|metal) ;; *) echo "$@: no revision $(REVISION) (base, final or metal)"; exit 1;; esac
+	$(call require_files,$(SIGNOFF_OUT)/$(POWER_LEVEL)/report.json,no sign-off run of $(POWER_LEVEL))
+	@mkdir -p $(DRC_SAMPLES)
+	@status=0; runs=$(SIGNOFF_OUT)/$(POWER_LEVEL); \
+	for seed in $(DRC_SEEDS); do \
+	    out=$(DRC_SAMPLES)/$(POWER_LEVEL)-seed$$seed; \
+	    signoff run $(POWER_CONFIG) -j $(THREADS) --only drc --seed $$seed --out $$out > $$out.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL|ERROR) +drc|^SIGNOFF' $$out.log; \
+	    runs="$$runs $$out"; \
+	done; \
+	$(PYTHON) scripts/drc_windows.py $$runs > $(DRC_SAMPLES)/$(POWER_LEVEL)-windows.txt 2>&1 || status=1; \
+	grep -v '^  ' $(DRC_SAMPLES)/$(POWER_LEVEL)-windows.txt; \
+	exit $$status
 
 # ============================================================================
 # Everything
