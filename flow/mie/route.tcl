@@ -50,14 +50,16 @@ repair_timing -setup
 unset_dont_use [get_lib_cells */HB*]
 # The input ports' earliest data counts from one reference register, and the
 # partitions' clock pins lie at the far end of long clock wires: the
-# estimates place both up to 10 ps from the extracted arrival, so the
-# registers behind the ports and the partitions' inputs are repaired with
-# that much more uncertainty. The first register of each chain takes its
-# scan input over a wire from the east edge and gets 20 ps.
+# estimates place both up to 10 ps from the extracted arrival. The routing
+# stage ends with a hold repair on its own extraction, so the registers
+# behind the ports and the partitions' inputs are repaired here with only
+# 3 ps more uncertainty, and the first register of each chain, which takes
+# its scan input over a wire from the east edge, with 5 ps more; 10 and
+# 20 ps, as in release 1.2, cost about 550 hold cells in the base.
 set early_clocks [port_register_clocks]
 set head_clocks  [scan_head_clocks]
-set_clock_uncertainty -hold 18.0 $early_clocks
-set_clock_uncertainty -hold 28.0 $head_clocks
+set_clock_uncertainty -hold 11.0 $early_clocks
+set_clock_uncertainty -hold 13.0 $head_clocks
 repair_timing -hold -hold_margin 5 -max_buffer_percent 50
 set_clock_uncertainty -hold 8.0 [concat $early_clocks $head_clocks]
 repair_design_all_nets
