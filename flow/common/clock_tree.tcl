@@ -290,21 +290,54 @@ proc launch_arrival {clock_pins} {
     mean $arrivals
 }
 
-# Shortens the clock delay cell that drives a pin, if one does: a hold
-# buffer steps down to the next smaller one, about 10 ps at SS, and the
-# smallest, or any other delay cell, is bypassed. Returns the cell's name,
-# or an empty string where no delay cell drives the pin.
-proc shorten_delay {iterm} {
-    set driver [net_driver [$iterm getNet]]
-    if {$driver eq "" || ![string match clock_delay_* [[$driver getInst] getName]]} { return "" }
-    set inst [$driver getInst]
-    if {[regexp {^HB([234])xp67(_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> size suffix]} {
-        $inst swapMaster [[ord::get_db] findMaster HB[expr {$size - 1}]xp67$suffix]
-        return [$inst getName]
+# The delay cells of the chain that ends at a pin, nearest first
+proc delay_chain {iterm} {
+    set chain {}
+    while {1} {
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq "" || ![string match clock_delay_* [[$driver getInst] getName]]} break
+        lappend chain [$driver getInst]
+        set iterm [input_pin [$driver getInst]]
     }
-    set name [$inst getName]
-    remove_delay $iterm
-    return $name
+    return $chain
+}
+
+# Where a new delay cell goes ahead of a pin: ahead of the small buffer that
+# the balance puts next to a driver, so that the buffer keeps driving it
+proc delay_entry {iterm} {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "" && [string match clock_delay_*_end_* [[$driver getInst] getName]]} {
+        return [input_pin [$driver getInst]]
+    }
+    return $iterm
+}
+
+# Shortens the chain of delay cells that ends at a pin by one step: its
+# nearest hold buffer above the smallest steps down one size, about 10 ps at
+# SS, or else its nearest smallest hold buffer, or else its nearest cell, is
+# bypassed. Returns the nets whose pins changed, none where no delay cell
+# drives the pin.
+proc shorten_delay {iterm} {
+    set chain [delay_chain $iterm]
+    if {![llength $chain]} { return {} }
+    foreach inst $chain {
+        if {[regexp {^HB([234])xp67(_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> size suffix]} {
+            set nets [list [[[input_pin $inst] getNet] getName] [[[output_pin $inst] getNet] getName]]
+            $inst swapMaster [[ord::get_db] findMaster HB[expr {$size - 1}]xp67$suffix]
+            return $nets
+        }
+    }
+    set index 0
+    foreach inst $chain {
+        if {[string match HB1xp67* [[$inst getMaster] getName]]} break
+        incr index
+    }
+    if {$index == [llength $chain]} { set index 0 }
+    set inst [lindex $chain $index]
+    set load [expr {$index == 0 ? $iterm : [input_pin [lindex $chain [expr {$index - 1}]]]}]
+    set nets [list [[[input_pin $inst] getNet] getName]]
+    remove_delay $load
+    return $nets
 }
 
 # Bypasses the clock delay cell that drives a pin, if one does
@@ -340,9 +373,9 @@ proc trim_sram_taps {low high master rounds} {
             lappend leads $lead
             if {abs($lead - $middle) <= $band} continue
             if {$lead > $middle} {
-                delay_pin [clock_input $inst] $master 1 clock_delay_trim_[plain_name $inst]_$round
+                delay_pin [delay_entry [clock_input $inst]] $master 1 clock_delay_trim_[plain_name $inst]_$round
                 incr added
-            } elseif {[shorten_delay [clock_input $inst]] ne ""} {
+            } elseif {[llength [shorten_delay [clock_input $inst]]]} {
                 incr removed
             }
         }
@@ -380,16 +413,14 @@ proc move_sram_pins {low high large small} {
     foreach move $moves {
         lassign $move inst master
         set input [clock_input $inst]
-        lappend nets [[$input getNet] getName]
         if {$master eq "remove"} {
-            set driver [net_driver [$input getNet]]
-            if {$driver eq "" || ![string match clock_delay_* [[$driver getInst] getName]]} continue
             # A cell that steps down keeps its place, but its pins move.
-            lappend nets [[[input_pin [$driver getInst]] getNet] getName]
-            shorten_delay $input
+            lappend nets {*}[shorten_delay $input]
         } else {
-            delay_pin $input $master 1 clock_delay_late_[plain_name $inst]_[incr sram_move_serial]
-            lappend nets [[$input getNet] getName]
+            set entry [delay_entry $input]
+            lappend nets [[$entry getNet] getName]
+            delay_pin $entry $master 1 clock_delay_late_[plain_name $inst]_[incr sram_move_serial]
+            lappend nets [[$entry getNet] getName]
         }
     }
     return [lsort -unique $nets]

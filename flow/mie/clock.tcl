@@ -25,9 +25,12 @@ set tap_master       BUFx8_ASAP7_75t_$vt
 set early_master     BUFx12f_ASAP7_75t_$vt
 set leaf_master      BUFx3_ASAP7_75t_$vt
 set gate_master      ICGx4_ASAP7_75t_$vt
-set sram_gate_master ICGx2_ASAP7_75t_$vt
+set sram_gate_master ICGx4_ASAP7_75t_$vt
+set sram_feed_master BUFx8_ASAP7_75t_$vt
 set delay_masters    [list HB1xp67_ASAP7_75t_$vt HB2xp67_ASAP7_75t_$vt HB3xp67_ASAP7_75t_$vt HB4xp67_ASAP7_75t_$vt]
-set delay_steps      {15.0 24.0 33.0 44.0}
+set delay_steps      {17.0 27.0 37.0 48.0}
+set end_master       BUFx2_ASAP7_75t_$vt
+set end_step         20.0
 set leaf_limit       16
 set leaf_span        16.0
 set tap_limit        10
@@ -125,8 +128,12 @@ foreach gate $sram_gates {
     $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $gate setPlacementStatus PLACED
 }
-set sram_clocks [lmap gate $sram_gates { clock_input $gate }]
-puts "clock: [llength $taps] taps, [llength $early_taps] early taps, [llength $sram_gates] SRAM gates, [llength $regions] regions"
+# The gates of neighbouring SRAMs share a feed, so that the trunk's end
+# drives a few short loads rather than 23 long wires with slow edges.
+set sram_feeds [drive_groups [group_pins [lmap gate $sram_gates { clock_input $gate }] 6 50.0] \
+                    $sram_feed_master clock_sram_feed $port_net]
+puts "clock: [llength $taps] taps, [llength $early_taps] early taps, [llength $sram_gates] SRAM gates on\
+      [llength $sram_feeds] feeds, [llength $regions] regions"
 
 lassign [pins_centre $regions] centre_x centre_y
 set centre [input_pin [add_clock_cell $root_master clock_centre $centre_x $centre_y [concat $regions $early_taps] $port_net]]
@@ -156,9 +163,9 @@ add_clock_cell $root_master clock_root $root_x $root_y [list $load] $port_net
 lappend upper_nets clock_root_net
 puts "clock: trunk of [format %.0f $length] um, $repeaters repeaters"
 
-foreach sram_clock $sram_clocks {
-    $sram_clock disconnect
-    $sram_clock connect [$centre getNet]
+foreach sram_feed $sram_feeds {
+    $sram_feed disconnect
+    $sram_feed connect [$centre getNet]
 }
 set block_drivers [drive_groups [group_pins $block_pins 2 60.0] $region_master clock_partition \
                        [$block findNet clock_centre_net]]
@@ -284,18 +291,31 @@ proc shortfalls {kinds} {
 }
 
 # Delay cells ahead of each driver that falls short by more than the
-# tolerance, in rounds with the parasitics that the estimate names. The
-# kit's hold buffers give 15 to 44 ps at SS for about a third of the energy
-# of the smallest buffer: the slowest takes the bulk of a delay and the one
-# nearest the rest takes the remainder.
+# tolerance, in rounds with the parasitics that the estimate names. A small
+# buffer next to the driver gives its input a sharp edge and the kit's hold
+# buffers, 17 to 48 ps each at SS into a small load for about a third of a
+# buffer's energy, give the rest: the slowest takes the bulk and the one
+# nearest the remainder. Later rounds add hold buffers ahead of the small
+# buffer, which stays next to the driver. The steps are taken on the long
+# side, since a delay can be added in a later round but not taken away.
 proc balance {kinds estimate rounds} {
-    global delay_masters delay_steps tolerance target
+    global delay_masters delay_steps end_master end_step tolerance target
     set longest [lindex $delay_steps end]
     for {set round 0} {$round < $rounds} {incr round} {
         set added 0
         foreach entry [shortfalls $kinds] {
             lassign $entry inst short
             if {$short < $tolerance} continue
+            set name   clock_delay_[plain_name $inst]_$round
+            set pin    [clock_input $inst]
+            set driver [net_driver [$pin getNet]]
+            if {$driver eq "" || ![string match clock_delay_*_end_* [[$driver getInst] getName]]} {
+                delay_pin $pin $end_master 1 ${name}_end
+                set driver [net_driver [$pin getNet]]
+                set short  [expr {$short - $end_step}]
+                incr added
+            }
+            set pin    [input_pin [$driver getInst]]
             set long   [expr {int($short / $longest)}]
             set rest   [expr {$short - $long * $longest}]
             set choice -1
@@ -306,15 +326,14 @@ proc balance {kinds estimate rounds} {
                     set choice [lsearch $delay_steps $step]
                 }
             }
-            set name clock_delay_[plain_name $inst]_$round
             if {$choice >= 0} {
-                delay_pin [clock_input $inst] [lindex $delay_masters $choice] 1 ${name}_end
+                delay_pin $pin [lindex $delay_masters $choice] 1 ${name}_rest
                 incr added
             }
-            delay_pin [clock_input $inst] [lindex $delay_masters end] $long $name
+            delay_pin $pin [lindex $delay_masters end] $long $name
             incr added $long
         }
-        puts [format "clock: %s, round %d, target %.1f ps, %d delay buffers" [join $kinds ,] $round $target $added]
+        puts [format "clock: %s, round %d, target %.1f ps, %d delay cells" [join $kinds ,] $round $target $added]
         detailed_placement
         estimate_clock_wires $estimate
     }
@@ -336,7 +355,7 @@ proc estimate_clock_wires {estimate} {
 # trims read too.
 set port_lead    30.0
 set sram_offset  50.0
-set tolerance    6.0
+set tolerance    10.0
 estimate_clock_wires routes
 set target 0.0
 set reached [lsort -real [lmap entry [shortfalls tap] { expr {-[lindex $entry 1]} }]]
