@@ -331,7 +331,7 @@ doc/images/mie_route.png: $(MIE)/final/mie.def $(GFMUL)/views/mie_gfmul.lef scri
 
 doc/images/mie_clock.png: $(MIE)/final/mie.def $(GFMUL)/views/mie_gfmul.lef scripts/layout_image.tcl
 	@mkdir -p $(@D)
-	DEF=$< IMAGE=$@ BLOCK_LEF=$(GFMUL)/views/mie_gfmul.lef CLOCK=1 $(IMAGE_RUN) > $(MIE)/logs/image_clock.log 2>&1
+	DEF=$< IMAGE=$@ BLOCK_LEF=$(GFMUL)/views/mie_gfmul.lef CLOCK=1 SRAM_GATES=1 $(IMAGE_RUN) > $(MIE)/logs/image_clock.log 2>&1
 
 # The spare clusters of the final revision, the start of the metal change
 doc/images/mie_spares.png: $(BUILD)/final/mie/final/mie.def $(GFMUL)/views/mie_gfmul.lef scripts/layout_image.tcl

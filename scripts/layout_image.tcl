@@ -4,9 +4,10 @@
 # QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl,
 # with DEF, IMAGE and, for the top, BLOCK_LEF set; CONGESTION=1 draws the
 # routing congestion of a fresh global route over the cells instead, and
-# CLOCK=1 the routed clock nets over the macros alone, SPARES=1 the spare
-# cells over the placed design, and NETS the routed nets that it names
-# (a file with one name a line) over the macros alone.
+# CLOCK=1 the routed clock nets over the macros alone, SRAM_GATES=1 a mark
+# at each SRAM clock gate, SPARES=1 the spare cells over the placed design,
+# and NETS the routed nets that it names (a file with one name a line) over
+# the macros alone.
 
 set platform     $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -50,6 +51,30 @@ if {[info exists ::env(CLOCK)] && $::env(CLOCK)} {
 # The picture tools select nothing without a window, so the other cells, or
 # the other nets' wires, are taken out of the session's copy instead.
 set block [ord::get_db_block]
+
+# A clock gate is too small to see at this scale, so a placement blockage of
+# 6 um in the session's copy marks each gate of an SRAM clock pin.
+if {[info exists ::env(SRAM_GATES)] && $::env(SRAM_GATES)} {
+    set marked 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set gated [[$inst findITerm GCLK] getNet]
+        foreach iterm [$gated getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isInputSignal] || ![$master isBlock] || ![string match fake* [$master getName]]} continue
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set half [ord::microns_to_dbu 3.0]
+            puts "mark [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+            odb::dbBlockage_create $block [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+            incr marked
+            break
+        }
+    }
+    if {$marked == 0} { error "layout_image: no SRAM clock gate in $::env(DEF)" }
+    puts "layout_image: $marked SRAM clock gates marked"
+}
 if {[info exists ::env(SPARES)] && $::env(SPARES)} {
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} {
