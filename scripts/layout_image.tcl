@@ -52,9 +52,14 @@ if {[info exists ::env(CLOCK)] && $::env(CLOCK)} {
 # the other nets' wires, are taken out of the session's copy instead.
 set block [ord::get_db_block]
 
-# A clock gate is too small to see at this scale, so a placement blockage of
-# 6 um in the session's copy marks each gate of an SRAM clock pin.
+# A clock gate is too small to see at this scale, so a square of 6 um drawn
+# on M7 in the session's copy marks each gate of an SRAM clock pin.
 if {[info exists ::env(SRAM_GATES)] && $::env(SRAM_GATES)} {
+    set mark_net [odb::dbNet_create $block sram_gate_marks]
+    $mark_net setSpecial
+    $mark_net setSigType CLOCK
+    set marks [odb::dbSWire_create $mark_net ROUTED]
+    set mark_layer [[[ord::get_db] getTech] findLayer M7]
     set marked 0
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -66,8 +71,13 @@ if {[info exists ::env(SRAM_GATES)] && $::env(SRAM_GATES)} {
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
             set half [ord::microns_to_dbu 3.0]
-            puts "mark [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
-            odb::dbBlockage_create $block [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+            set width [ord::microns_to_dbu 0.6]
+            foreach {x0 y0 x1 y1} [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y - $half + $width}] \
+                                         [expr {$x - $half}] [expr {$y + $half - $width}] [expr {$x + $half}] [expr {$y + $half}] \
+                                         [expr {$x - $half}] [expr {$y - $half}] [expr {$x - $half + $width}] [expr {$y + $half}] \
+                                         [expr {$x + $half - $width}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]] {
+                odb::dbSBox_create $marks $mark_layer $x0 $y0 $x1 $y1 STRIPE
+            }
             incr marked
             break
         }
