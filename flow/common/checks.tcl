@@ -31,8 +31,66 @@ tee -quiet -file $folder/check_setup.txt {
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops \
         -generated_clocks -no_output_delay
 }
-if {[file size $folder/check_setup.txt]} {
+
+# A macro whose every clock pin is driven by a clock gate held closed by the
+# mode's constants, as the SRAM gates are by scan_en in shift, takes no clock
+# in that mode; its clock pins and the endpoints on its inputs are no gap.
+proc stopped_macro {name} {
+    set clock_pins [get_pins -quiet $name/* -filter "is_clock == 1"]
+    if {![llength $clock_pins]} { return 0 }
+    foreach pin $clock_pins {
+        set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $drivers] != 1 || ![string match ICG* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+            return 0
+        }
+        set gate [get_full_name [get_cells -of_objects $drivers]]
+        foreach enable {ENA SE} {
+            if {[sta::pin_sim_logic_value [get_pins $gate/$enable]] ne "0"} { return 0 }
+        }
+    }
+    return 1
+}
+
+proc fed_by_stopped_macros {pin} {
+    set starts [get_fanin -to [get_pins $pin] -startpoints_only -flat]
+    if {![llength $starts]} { return 0 }
+    foreach start $starts {
+        set owner [file dirname [get_full_name $start]]
+        if {$owner eq "." || ![stopped_macro $owner]} { return 0 }
+    }
+    return 1
+}
+
+set gaps 0
+set stopped 0
+set section ""
+set setup_file [open $folder/check_setup.txt]
+foreach line [split [read $setup_file] "\n"] {
+    if {[regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> section]} continue
+    if {![regexp {^\s+(\S+)$} $line -> pin]} {
+        if {[string trim $line] ne ""} { incr gaps }
+        continue
+    }
+    set owner [file dirname $pin]
+    if {$section in {{unclocked register/latch pins} {unconstrained endpoints}} && $owner ne "." &&
+        [llength [get_cells -quiet $owner]] && [stopped_macro $owner]} {
+        incr stopped
+        continue
+    }
+    # An endpoint that only such macros reach, such as the position
+    # multiplier's powers from the position-power SRAM
+    if {$section eq {unconstrained endpoints} && [fed_by_stopped_macros $pin]} {
+        incr stopped
+        continue
+    }
+    incr gaps
+}
+close $setup_file
+if {$gaps} {
     lappend failures "constraints leave gaps ($folder/check_setup.txt)"
+}
+if {$stopped} {
+    puts "checks: $stopped pins of macros whose clock gates the mode holds closed are left out"
 }
 
 # Every input with a delay, but for the asynchronous ones that a
