@@ -638,3 +638,120 @@ the findings as the first table does.
      - The specification gives the margin's cause, the routed wires. The
        margin stays.
      - Metal stage hold report, sign-off hold of the metal revision at FF
+
+5 Power recovery
+================
+
+The SRAM clock gates, the changed clock structure and the hold repair of
+release 1.3, in the power section and the clock structure section of the
+Harborage-MIE Specification and sections 14 and 19 of the Harborage-MIE
+Interface, were reviewed in the same way. The review was held before the
+release run, against a routed trial of the base (the first clock structure
+of release 1.3 with release 1.2's routing stage, run r24) and its whole
+sign-off run, with release 1.2's sign-off runs for comparison. No trial of
+the final or of the metal revision existed at the time. Its cases were the
+tightest SRAM enables at SS at their gates and their hold at FF, the SRAM
+clock window with a gate in each tap, a gated clock at the change between
+shift and function and at each reset, the first access after a core reset
+and after a management reset alone, a read port whose output is used in a
+later cycle while its clock is gated, the clock structure's power and
+insertion against release 1.2's, the metal change on the new final, and the
+static drop. Timing figures come from the reviewer's own timing of the
+sign-off's extraction with the constraints. The table lists the findings as
+the first table does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Insertion and skew leave release 1.2's figures. Over both levels
+       at SS the trial reached 264.3 to 355.7 ps (skew 91.4 ps) against
+       266.7 to 338.0 ps, and at FF 178.1 to 256.4 ps against 189.9 to
+       243.4 ps; 1,578 of 7,564 sinks lay after 338.0 ps. The latest were
+       the partitions' registers, 35 ps after the mean. The hold buffers of
+       the balance drove gate and tap inputs directly and gave 18.5 to
+       76.5 ps against the steps of 15 to 44 ps that the balance took, so
+       it overshot, and it can only add delay. The port-register window
+       read 46.0 of 47.15 ps.
+     - serious
+     - A BUFx2 next to each balanced input drives it, the hold buffers drive
+       only small loads, and the steps are taken on the long side
+       (specification, section 9.6). On the next trial the balance target
+       fell from 343.9 to 310.1 ps, the flat report gave 249.6 to 327.6 ps
+       at SS (the SRAM pins the earliest, by design) and 167.3 to 242.5 ps
+       at FF, and the port window 40.4 ps.
+     - Clock report and sign-off port skew of every revision, run r25
+   * - G2
+     - The rise in hold-repair cells is neither taken apart by cause nor
+       repaired. The trial held 3,920 cells against 3,990 in release 1.2 and
+       the bound of 3,736, with 1,190 on scan inputs against 838.
+     - serious
+     - The rise was taken apart by controlled reruns of release 1.2's stages
+       and repaired at its causes (specification, section 18.6): one hold
+       round on the global routes and a repair on the routing stage's own
+       extraction in place of the second trim and round, and 3 and 5 ps of
+       extra hold uncertainty in place of 10 and 20 ps.
+     - Hold cells by class of every revision (make power-report), run r25
+   * - G3
+     - The SRAM gate is slower than the enable budget assumes. An ICGx2 took
+       71.5 to 72.9 ps at SS into the SRAM's 25 fF clock pin, against the
+       25 ps of the budget, so the budget was 755 ps, not 800 ps, and the
+       pins' edges were 100 ps at SS. Enables launched by the tag SRAM itself
+       had no budget. The worst enable still met setup by 118.3 ps and hold
+       at FF by 90.2 ps.
+     - minor
+     - The SRAM gates are ICGx4. The specification gives the budget with the
+       gate's measured delay and the slack of each kind of enable, those
+       launched by the SRAM among them (section 18.4).
+     - Gate timing on the release layouts (section 18.4), run r25
+   * - G4
+     - The SRAM branches hang on the trunk's end without repeaters: their
+       first cells took 90 to 109 ps with edges of up to 243 ps, one removal
+       of a delay cell moved a pin by 64 ps against a window of 30 ps, and
+       the trims added 61 buffers (0.29 mW).
+     - minor
+     - Six BUFx8 feeds carry the SRAM gates of neighbouring SRAMs from the
+       trunk's end. Trims add an HB1xp67 ahead of the small buffer next to
+       the gate and shorten a chain by one hold-buffer size. On the next
+       trial the routing stage's trim found every pin inside the window.
+     - Routing-stage log, clock power by stage, run r25
+   * - G5
+     - The specification says that the SRAM contents survive a shift, but
+       in the capture cycle of a pattern the gates open on scan-loaded
+       enables: a loaded key request with position_write at 1 overwrites a
+       position power, and a map word can be overwritten likewise.
+     - minor
+     - The specification and the interface say that capture cycles may
+       write the map and the position powers, and that software loads both
+       again after a scan test; a shift alone leaves them.
+     - Documents
+   * - G6
+     - The documents do not say that most of the saving rests on the abstract
+       SRAM model, whose clock energy a compiled memory does not spend in a
+       deselected cycle.
+     - minor
+     - The power section and the README say so.
+     - Documents
+   * - G7
+     - Sections 9, 15 and 18 of the specification still gave release 1.1
+       and 1.2 figures and methods (stage delays, BUFx4 delay cells, an SRAM
+       aim of 70 ps, a candidate grid of 2.16 um, the hold buffers' steps).
+     - minor
+     - Restated from the flow and from run r25.
+     - Documents
+
+Cases that hold: no enable needs to be formed a cycle earlier; the window is
+judged at the gate's output, the SRAM pin; a change of scan_en or a reset
+cannot glitch a gated clock, since the gate's latch holds its enable while
+the clock is high and the gate's output is low while the clock is low; no
+cycle is added to the first access after either reset; read data held across
+idle cycles is held across gated cycles; the clock network took 2.49 mW
+against 5.55 mW; the static drop was 1.33% on VDD. Not checked in the
+review: the final and the metal revision on the new structure (checked by
+the release run r25), timing at TT, and a simulation of scan capture.

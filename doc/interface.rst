@@ -1260,4 +1260,6 @@ The scan report gives the length and polarity of each chain.
 The SRAMs' clocks are stopped for the whole of scan shift, so a shift leaves
 the granularity map, the position powers and the other SRAM contents as they
 were. In capture cycles, with scan_en at 0, the SRAMs are clocked as in
-function.
+function on what the shift loaded, so a capture cycle can write a map word or
+a position power. After a scan test, software repeats steps 4 and 5 of the
+bring-up (section 18).

@@ -747,9 +747,11 @@ structures, and the SRAM gates are closed.
 9.2 Insertion
 -------------
 
-The table gives the delay of each stage along the usual path to a gated
-register of the base, from the sign-off's extraction of run r21 (a cell's
-delay with the wire into the next cell).
+The table gives the delay of each stage along the path to a gated register
+near the mean arrival of the base, from the sign-off's extraction of run r25
+(a cell's delay with the wire into the next cell; the register at SS is
+u_format.mac_data[29], at FF u_format.g_mac_line[0].entry[92], both behind a
+region without a branch repeater and one delay cell).
 
 .. list-table::
    :header-rows: 1
@@ -759,45 +761,43 @@ delay with the wire into the next cell).
      - SS (ps)
      - FF (ps)
    * - Port and root
-     - 28
-     - 18
-   * - Trunk repeater
-     - 31
-     - 22
-   * - Centre, with the wire to a far load
-     - 63
-     - 47
-   * - Branch repeater
-     - 45
-     - 35
-   * - Region
+     - 40
      - 27
-     - 18 to 21
-   * - Delay cells (0 to 5, each 20 to 35 ps at SS)
-     - 0 to 100
-     - 0 to 75
-   * - Tap
-     - 19 to 21
-     - 12
-   * - Leaf (gate copy)
+   * - Trunk repeater, with the wire to the centre
+     - 70
+     - 60
+   * - Centre, with the wire to the region
+     - 68
+     - 49
+   * - Region
+     - 36
+     - 23
+   * - Delay cells (here the BUFx2 alone)
      - 24
-     - 15 to 19
+     - 14
+   * - Register gate
+     - 38
+     - 25
+   * - Leaf
+     - 31
+     - 21
 
-A register lies 6 to 9 cells below the pin, the leaf included: 339 registers
-of the base behind 6 cells, 1,559 behind 7, 3,374 behind 8 and 718 behind 9,
-against 12 to 14 in release 1.0. Before any delay cell the stages cost about
-238 ps at SS. The balance of section 9.6 then delays nine taps in ten to the
-arrival of the latest of them, so that the top's registers reach 266 to
-341 ps at SS (mean 311 ps) on the extraction, and the clock report over both
-levels gives 246 to 339 ps at SS and 177 to 237 ps at FF (run r21).
+That register lies 7 cells below the pin, its leaf included; a branch
+repeater and more delay cells lengthen other paths, against 12 to 14 cells
+in release 1.0. The balance of section 9.6 delays nine taps and gates in
+ten to the arrival of the latest of them (310.1 ps on the global routes of
+the base), and the clock report over both levels gives 260.9 to 327.6 ps at
+the registers at SS (mean 305.9 ps) and 167.3 to 242.5 ps at all sinks at
+FF; the SRAM pins lead at 249.6 ps and later at SS (run r25; release 1.2:
+266.7 to 338.0 ps and 189.9 to 243.4 ps).
 
 The plan aims at 280 ps over both levels at SS, and this structure misses it
 by construction. The pin lies at the south-east corner 170 um from the centre
 of the logic, so two cells and a 170 um trunk precede any branching, and the
-centre's net spreads about 480 um of M6 and M7 over the core, so that the
-centre's stage to a far load takes 63 ps at SS. Merging the branch and
-region stages, or balancing to the median tap and splitting the late tenth,
-would take part of the rest; neither was done in this release.
+centre's net spreads over the core, so that the stages before the region
+take about 180 ps at SS. Merging the branch and region stages, or balancing
+to the median tap and splitting the late tenth, would take part of the rest;
+neither was done in this release.
 
 9.3 Partitions
 --------------
@@ -859,18 +859,21 @@ final of run r21 gave 27.7 to 60.0 ps on that estimate and 38.3 to 78.1 ps
 extracted.
 
 Each SRAM clock pin has a gate of its own (section 18.3), which the clock
-stage moves to the pin and hangs on the trunk's end, ahead of the centre, so
-that the pin is early enough before any delay. The gate takes the place of
-the SRAM tap of release 1.2, and the window is held at its output, the
-SRAM's pin. The clock stage delays each SRAM gate to 50 ps ahead of its
-launching flops, the middle of the window, on its own placement estimate.
-Repair after the clock stage changes which flops launch the worst paths into
-an SRAM, and their mean arrival by up to 30 ps, so the routing stage trims
-each pin, one delay cell of about 22 ps at a time, until the pin lies at
-least 4 ps inside the window on that estimate, and moves the pins outside
-39 to 59 ps once more on the extraction after detailed routing. The gates
-hang on the trunk's end without repeaters, so the first delay cell of the
-far ones sees slow edges; this is listed in the Harborage-MIE Design Review.
+stage moves to the pin. The gates of neighbouring SRAMs, up to six within
+50 um, share a BUFx8 feed, and the six feeds hang on the trunk's end, ahead
+of the centre, so that the pins are early enough before any delay and the
+trunk's end drives six short loads rather than 23 long wires. The gate takes
+the place of the SRAM tap of release 1.2, and the window is held at its
+output, the SRAM's pin. The clock stage delays each SRAM gate to 50 ps ahead
+of its launching flops, the middle of the window, on its own placement
+estimate. Repair after the clock stage can change which flops launch the
+worst paths into an SRAM, so the routing stage trims each pin on that
+estimate before its hold repair, one hold buffer of about 15 ps added or one
+hold buffer shortened by one size (about 10 ps) at a time, until the pin
+lies at least 4 ps inside the window, and moves the pins outside 39 to 59 ps
+once more on its extraction after detailed routing. The extraction reads the
+pins 15 to 30 ps earlier than the placement estimate, so most pins move
+once after routing (run r24).
 
 9.5 Port registers
 ------------------
@@ -906,25 +909,26 @@ the common taps.
 -----------
 
 After the structure is placed, the stage routes the design globally and
-brings every tap's registers to a common arrival T by BUFx4 delay cells ahead
-of the taps that fall short by more than 6 ps, in three rounds. T is the
-arrival that nine taps in ten reach without delay (329 ps on the global
-routes in run r21), so that the latest tenth sets no delay for the rest.
-Early taps aim at T − 30 ps, partition drivers at T less the partitions'
-insertion, and SRAM taps last, on the placement estimate, at their launching
-flops less 70 ps. Gated and free branches may differ by at most 30 ps at the
-registers. Gate copies and free leaves under one tap differ by the delay of an
-ICGx4 against a BUFx8 stage: at most 13 ps at SS and 9 ps at FF between their
-registers in run r21.
+brings the registers of every tap and register gate to a common arrival T by
+delay cells ahead of the drivers that fall short by more than 6 ps, in three
+rounds. The delay cells are the kit's hold buffers HB1xp67 to HB4xp67, 15 to
+44 ps each at SS: the largest takes the bulk of a shortfall and the one next
+to the driver the remainder. T is the arrival that nine taps in ten reach
+without delay, so that the latest tenth sets no delay for the rest. Early
+taps aim at T − 30 ps, partition drivers at T less the partitions' insertion,
+and SRAM gates last, on the placement estimate, at their launching flops less
+50 ps. A register gate and its leaves stand one level lower than a tap and
+its leaves, so gated and free registers lie as many cells below the pin.
 
 The estimates before routing place the far ends of long clock wires up to
-about 15 ps from the extracted arrival. The hold repair of the flow therefore
-treats the registers on early taps and the partitions' clock pins with 10 ps
-more hold uncertainty, and the first register of each scan chain, which the
-scan input reaches over a wire from the east edge, with 20 ps more. Without
-these margins the trial layouts of run r20 missed hold at sign-off by up to
-16 ps at FF. These settings are the flow's alone; the constraints that
-sign-off reads keep 8 ps.
+about 10 ps from the extracted arrival. The hold repair of the flow
+therefore treats the registers on early taps and the partitions' clock pins
+with 3 ps more hold uncertainty, and the first register of each scan chain,
+which the scan input reaches over a wire from the east edge, with 5 ps more.
+The routing stage then repairs hold once more on its own extraction, after
+its last change of the SRAM pins, to the constraints' uncertainty with
+0.5 ps in hand (section 18.6). These settings are the flow's alone; the
+constraints that sign-off reads keep 8 ps.
 
 9.7 Scan order
 --------------
@@ -942,49 +946,48 @@ links between leaves carry about 720.
 9.8 Hold requirement by class
 -----------------------------
 
-The table gives, at FF, the hold requirement of a typical endpoint of each
-class in release 1.0 (run r19) and in this structure (run r21), with the HB
-cells of each class in the base top of run r21.
+The hold requirement of each class is set by the derates on the clock paths
+that the two registers do not share, the uncertainty, the hold time and the
+capture's offset from the launch, less the path. The structure of this
+section keeps each class's requirement in the ranges of release 1.1 (run r21,
+recorded there): input ports on an early tap that leads 16 to 18 ps at FF,
+scan neighbours on one leaf under 15 ps, SRAM inputs 12 to 36 ps by the lead
+of section 9.4. The table gives the hold-repair cells of each class in the
+base top of releases 1.1, 1.2 and 1.3, from ``make power-report`` (runs r21,
+r23 and r25); section 18.6 gives the causes of the change.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 14 14 14 30
+   :widths: 46 18 18 18
 
    * - Class
-     - 1.0 (ps)
-     - 1.1 (ps)
-     - HB cells
-     - Cause of the change
-   * - Input port, on an early tap that leads
-     - 44 to 47
-     - 16 to 18
-     - 1,746 for all input ports
-     - derate on 206 ps, lead of up to 22 ps at FF
-   * - Input port, on an early tap that does not lead
-     - 44 to 47
-     - 46 to 48
-     -
-     - the balance delayed the tap past the mean
-   * - Scan input, neighbour on the same leaf
-     - 28
-     - under 15
-     - 15
-     - no uncommon branch below the leaf
-   * - Scan input, neighbour on another leaf
-     - 28
-     - up to 59
-     - about 720
-     - skew between leaves and taps
-   * - SRAM input
-     - 52
-     - 24 to 61
-     - 206
-     - lead of 20 to 39 ps at FF (section 9.4)
-   * - Partition input
-     - no buffers
-     - met by 28 ps and more
-     - 10
-     - partitions 11 to 19 ps after the mean at FF
+     - 1.1
+     - 1.2
+     - 1.3
+   * - Scan inputs
+     - 753
+     - 838
+     - 808
+   * - Input-port registers
+     - 1,209
+     - 2,020
+     - 1,701
+   * - SRAM inputs (with those that also pad a register)
+     - 345
+     - 616
+     - 250
+   * - Other register data inputs
+     - 182
+     - 502
+     - 225
+   * - Partition inputs, output ports and the rest
+     - 12
+     - 14
+     - 13
+   * - Total
+     - 2,501
+     - 3,990
+     - 2,997
 
 10 Floorplan
 ============
@@ -1426,12 +1429,16 @@ revision's change take about a tenth of the pool (63 of 598 spares in the
 final), so reach, not size, decides how many clusters stand.
 
 Clusters are placed by query of the globally placed design. Candidate places
-lie on a 2.16 um grid, each with a footprint of 3 x 2.16 um in rows and clear
+lie on a grid of 0.54 um across the rows and 2.16 um along them, each with a
+footprint of 3 x 2.16 um in rows and clear
 of the macros by 1 um, of every placement blockage (the monitor keep-out and
 the pin bands of the partitions), and of the SRAM pin channels. A pin channel
 is the band in front of an SRAM's pin edge out to the next macro, at most
-12 um, over the SRAM's height and 1 um beyond. The registers are counted in
-bins of the grid, and clusters are chosen greedily, each at the candidate that
+12 um, over the SRAM's height and 1 um beyond. The finer step across the rows
+lets a footprint into the 5.6 um channels between the partitions, where the
+placer puts registers up to 27 um from a channel's ends. The registers are
+counted in bins of 2.16 um, and clusters are chosen greedily, each at the
+candidate that
 reaches the most registers not yet reached within 26 um (Manhattan). This
 leaves about 4 um for legalization and the cluster's own extent within the
 30 um aim. Further clusters, until the pool's size is reached, go to the
@@ -1654,6 +1661,13 @@ Of the SRAMs' Liberty power, 65.6 mW is the energy of their clock pins:
 1.06 GHz, charged whether or not the port is enabled. Leakage of all cells
 is 2.0 mW, 1.9 mW of it in the SRAMs.
 
+These abstract SRAM views charge their full clock energy on every edge,
+enabled or not, so most of the saving of the SRAM clock gates rests on that
+model. A compiled memory spends far less in a deselected cycle than in an
+access, and in silicon the gates save only that smaller part together with
+the clock wire and pin load up to the macro. The power figures of this
+section are estimates.
+
 18.2 SRAM ports in the workload
 -------------------------------
 
@@ -1711,7 +1725,9 @@ hold no scan state, and the ports' enables are driven by flip-flops that
 shift random data, so an open gate would write random words into the map and
 the position powers and spend SRAM clock energy at the shift rate for
 nothing. The contents therefore survive a shift. In capture cycles scan_en is
-low and the SRAMs are clocked as in function.
+low and the SRAMs are clocked as in function, on enables, addresses and data
+that the shift loaded, so a capture cycle can write the map or a position
+power. Software loads both again after a scan test.
 
 A gated port takes no clock edge in an idle cycle. The SRAM models and
 Liberty views change their read data only on an enabled read edge, so read
@@ -1724,54 +1740,64 @@ enabled cycle after a reset passes its edge.
 18.4 Enable timing
 ------------------
 
-The clock stage places each SRAM gate at its SRAM's clock pin, in the place of
-the SRAM's tap (section 9.4), so the gate's clock pin leads the SRAM pin by
-the gate's own delay d\ :sub:`g` (about 25 ps at SS) and leads the launching
-flip-flops by s + d\ :sub:`g`. An enable must meet the gate's setup
+The clock stage places each SRAM gate, an ICGx4, at its SRAM's clock pin in
+the place of the SRAM's tap (section 9.4). The gate's clock pin then leads
+the SRAM pin by the gate's own delay d\ :sub:`g` into the SRAM's 25 fF clock
+pin and its wire, 48 to 49 ps at SS and 26 to 27 ps at FF, and leads the
+launching flip-flops by s + d\ :sub:`g`. An enable must meet the gate's setup
 t\ :sub:`icg` (about 40 ps at SS) at that earlier edge, against the SRAM's own
 50 ps at the pin. The budget of an enable path at SS is therefore
 
-   T − s − d\ :sub:`g` − t\ :sub:`icg` − u\ :sub:`setup` = 943 − 50 − 25 − 40 − 28 = 800 ps,
+   T − s − d\ :sub:`g` − t\ :sub:`icg` − u\ :sub:`setup` = 943 − 50 − 49 − 40 − 28 = 776 ps,
 
-against 815 ps for the same path into the SRAM pin. The table gives each
-port's enable with its slack into the SRAM pin in release 1.2 (run r23, SS,
-the worst of each kind) and the expected slack at the gate.
+against 815 ps for the same path into the SRAM pin. An enable that the tag
+SRAM's own read data forms (a tag write after the compare) starts at the
+SRAM's access time, so its budget is 218 ps shorter. The table gives the
+worst setup slack of each kind of enable at its gate at SS, over every
+launch, the SRAM-launched ones among them, and the worst hold slack at FF,
+on the sign-off's extraction of the base of run r25, with the slack into
+the SRAM pin in release 1.2 (run r23) for comparison.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 20 20
+   :widths: 28 30 14 14 14
 
    * - Port
      - Enable
      - SRAM pin, r23 (ps)
-     - Gate, expected (ps)
+     - Gate setup, r25 (ps)
+     - Gate hold, r25 (ps)
    * - Context tag
      - issue of a non-key operation, or a tag write
      - 76.2
-     - about 60
+     - 125.1
+     - 136.0
    * - Granularity map
      - lookup of a class inside the window, or a class write
      - 89.9
-     - about 75
+     - 135.1
+     - 152.3
    * - Position powers
      - position read or write
      - 290.2
-     - about 275
+     - 201.2
+     - 158.7
    * - Accumulators and bitmaps, read
      - issue of a line or expected-MAC operation
      - 274.2
-     - about 260
+     - 181.4
+     - 148.7
    * - Accumulators and bitmaps, write
      - store of a context
      - 478.1
-     - about 460
+     - 514.8
+     - 104.0
 
 Every enable fits, so none is formed a cycle earlier. The enable is ANDed
 with the inverse of scan_en, which is constant in function, and the
-synthesis merges that term into the enable's last gate. Hold at FF is met
-by construction: the gate's clock leads the launching flip-flops by
-s + d\ :sub:`g`, so the enable can change no earlier than that after the
-gate's edge, against a hold time of a few ps.
+synthesis merges that term into the enable's last gate. Hold is met with
+room because the gate's clock leads the launching flip-flops by
+s + d\ :sub:`g`. The gates' clock pins see edges of at most 16 ps at SS.
 
 18.5 Clock network
 ------------------
@@ -1859,9 +1885,86 @@ as the taps.
 The structure of section 9 changes all three. The gates stand where their
 groups branch, with leaves of their own below them, so an idle gate stops its
 whole subtree and only its own clock pin toggles. The SRAM gates take the SRAM
-taps' place. The balance uses the kit's hold buffers, which give 15 to 44 ps
-at SS for about a third of the energy of the smallest buffer, and every cell
-above the gates is the smallest that keeps its level's delay and slew.
+taps' place, on six shared feeds. The balance uses the kit's hold buffers,
+which give 17 to 48 ps at SS into a small load for about a third of the
+energy of the smallest buffer, behind a BUFx2 next to each balanced input,
+and every cell above the gates is the smallest that keeps its level's delay
+and slew. The table gives release 1.3 (run r25) by the same stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 14 12 14
+
+   * - Stage
+     - Base cells
+     - Base (mW)
+     - Final cells
+     - Final (mW)
+   * - Root, trunk repeater, centre
+     - 3
+     - 0.14
+     - 3
+     - 0.14
+   * - Branch repeaters
+     - 11
+     - 0.21
+     - 14
+     - 0.27
+   * - Regions
+     - 8
+     - 0.21
+     - 11
+     - 0.27
+   * - Taps
+     - 26
+     - 0.24
+     - 25
+     - 0.23
+   * - Early taps
+     - 7
+     - 0.20
+     - 6
+     - 0.17
+   * - Free leaves
+     - 124
+     - 0.62
+     - 125
+     - 0.64
+   * - Register gates and their copies
+     - 172
+     - 0.17
+     - 196
+     - 0.18
+   * - Leaves below the gates
+     - 540
+     - 0.11
+     - 626
+     - 0.08
+   * - SRAM gates and their feeds
+     - 29
+     - 0.10
+     - 29
+     - 0.10
+   * - Delay cells
+     - 228
+     - 0.40
+     - 396
+     - 0.62
+   * - Partition drivers, management clock
+     - 18
+     - 0.06
+     - 14
+     - 0.06
+   * - Total
+     - 1,166
+     - 2.45
+     - 1,445
+     - 2.76
+
+The leaves below the gates, 540 in the base, take 0.11 mW, since their gates
+are enabled in at most 14% of the workload's cycles. The free leaves drive the
+1,074 registers that no gate holds and toggle in every cycle; they are now
+the largest part.
 
 18.6 Hold-repair cells
 ----------------------
@@ -1895,3 +1998,122 @@ gives the base's top in releases 1.1 and 1.2 (runs r21 and r23).
    * - Total
      - 2,501
      - 3,990
+
+The rise of 1,489 cells was taken apart by rerunning release 1.2's stages on
+copies of its own databases, each change of that release undone alone and in
+turn (release 1.1's stages rebuilt run r21's databases byte for byte). A
+change of the SRAM offset by 2 ps moves the total by 100 to 300 cells, so the
+shares below are means over a sweep of clock-stage states with and without
+the spares, each followed by the later stages, with their standard errors.
+Every hold repair call also pads endpoints that meet hold with little to
+spare, up to 0.6% of the area a call, whether or not any endpoint fails; a
+repeat of the routing stage's round with nothing changed added 472 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Cause
+     - Cells
+     - Mechanism
+   * - Spare clusters
+     - +644 (74)
+     - With the spares in, the input-port registers' clocks read 25 ps later
+       on the global routes than on the placement estimate, against 13 ps
+       without; the eco stage pads on the estimate and leaves about 700 port
+       endpoints under the margin to the routing stage, against 35.
+   * - Second hold round of the routing stage
+     - +525 (50)
+     - Padding of narrow endpoints on the new global routes; the round found
+       1 to 4 failing endpoints
+   * - SRAM offset of 50 ps in place of 70 ps
+     - +175 (93)
+     - The clock stage left 11 of 23 SRAM pins 1 to 22 ps ahead of their
+       flops, the eco stage padded their inputs, and the routing stage's trim
+       then moved the pins
+   * - SRAM trims of the routing stage
+     - +56 (97)
+     - Not told from zero
+   * - Launch arrival from flip-flops alone
+     - 0
+     - The databases came out the same bit for bit
+
+The flow of release 1.3 repairs each cause where it arises. The second round
+is gone: the routing stage repairs hold once on the global routes, moves the
+SRAM pins on its extraction after detailed routing, and then pads only the
+endpoints that that extraction finds within 0.5 ps of the constraints' hold,
+with only the new cells placed and routed. With that repair on the
+extraction at the end, the estimates' error no longer needs the wide margins
+that put the port endpoints under the margin: the eco and routing stages give
+port registers and partition pins 3 ps more hold uncertainty in place of
+10 ps, and the chains' first registers 5 ps in place of 20 ps. The SRAM
+offset stays at the window's middle. A trim of the SRAM pins ahead of the
+eco stage's hold repair, at the offset's cause, gave 2,897 cells in the base
+and 3,789 in the final, within the scatter, and was not kept. The spares
+stay where section 15 places them. The table gives each step on trial
+builds of run r24, and the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 21 21
+
+   * - Flow
+     - Base
+     - Final
+   * - Release 1.2's stages on the new clock structure (sign-off run of run r24)
+     - 3,920
+     -
+   * - One round on the global routes, repair on the extraction at 0.5 ps
+     - 3,462
+     - 4,070
+   * - The same with 3 and 5 ps of extra uncertainty in place of 10 and 20 ps
+     - 2,907
+     - 3,600
+   * - Release 1.3, with the clock structure's last changes (run r25)
+     - 2,997
+     - 3,297
+
+18.7 Saving
+-----------
+
+The saving follows part by part from sections 18.2 to 18.6. The SRAMs' clock
+energy becomes 2.85 mW times each pin's enabled share, 0.607 of one pin in
+all, 1.73 mW against 65.6 mW; the sign-off read 1.75 mW of SRAM internal
+power in the base (run r25). The clock network falls by the stages of
+section 18.5 and the hold-repair cells by the cells of section 18.6. The
+table gives the base by part in release 1.2 (run r23) and release 1.3 (run
+r25); the final and the metal revision read 63.0 mW (integration notes,
+power section).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Part
+     - 1.2 (mW)
+     - 1.3 (mW)
+   * - SRAM Liberty power
+     - 67.57
+     - 3.69
+   * - SRAM fixed figures and partitions
+     - 52.73
+     - 52.73
+   * - Clock network
+     - 5.55
+     - 2.45
+   * - Registers
+     - 2.41
+     - 2.41
+   * - Logic
+     - 1.96
+     - 2.03
+   * - Hold-repair cells
+     - 0.40
+     - 0.31
+   * - Total
+     - 130.61
+     - 63.63
+
+The SRAM figure rests on the abstract views (section 18.1), so in silicon
+the saving is the difference between a compiled memory's deselected and
+clocked cycle, far less than the table shows.

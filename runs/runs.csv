@@ -40,3 +40,5 @@ r21,all levels,905fb5f,release 1.1: make signoff from a clean clone (PASS at eve
 r22,mie,e29e471,spare cells and SRAM window trials to sign-off in the working build,16.7 / 65.1,0.0,5.3 / 3.0,,,,,r22_spares_and_window.rst
 r23-first,all levels,06fe64b,make signoff from a clean clone (PASS at every level and revision; metal utilization script failed),16.7 / 65.1 / 59.0,0.0,5.3 / 3.0 / 3.0,0,0,,,r23_release.rst
 r23,all levels,876f0b6,release 1.2: make signoff from a clean clone (PASS at every level and revision),16.7 / 65.1 / 61.4,0.0,5.3 / 3.0 / 3.0,0,0,,,r23_release.rst
+r24-first,mie,55e600c,whole sign-off of the first gated base with release 1.2's routing stage (FAIL on the record check only),84.0,0.0,2.4,,0,,,r24_power_trials.rst
+r24,all levels,ed0ab2e,trial of the release structure: sign-off timing of base and final (--only slack),96.9 / 82.0,0.0,2.1 / 3.4,,,,,r24_power_trials.rst

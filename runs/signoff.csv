@@ -2,35 +2,35 @@ name,figure,value
 mie,bench_gbytes_per_s,22.623
 mie,bench_workload_end_ns,15184.7
 mie,bench_workload_start_ns,9526.7
-mie,cell_area_um2,4322.39
+mie,cell_area_um2,4143.01
 mie,core_area_um2,33590
 mie,die_area_um2,34154.5
 mie,excepted_endpoints,332
 mie,exceptions,15
-mie,hold_slack_ns,0.005325
+mie,hold_slack_ns,0.00209
 mie,max_delays_ns,0.943
 mie,period_ns,0.943
-mie,power_mw,130.612
-mie,setup_slack_ns,0.016724
-mie,synth_cells,18221
-mie,timed_endpoints,29023
-mie,wire_length_um,322994
+mie,power_mw,63.632
+mie,setup_slack_ns,0.096858
+mie,synth_cells,17902
+mie,timed_endpoints,27163
+mie,wire_length_um,318552
 mie_final,bench_gbytes_per_s,22.623
 mie_final,bench_workload_end_ns,22084.6
 mie_final,bench_workload_start_ns,16426.6
-mie_final,cell_area_um2,4680.98
+mie_final,cell_area_um2,4539.77
 mie_final,core_area_um2,33590
 mie_final,die_area_um2,34154.5
 mie_final,excepted_endpoints,332
 mie_final,exceptions,15
-mie_final,hold_slack_ns,0.003003
+mie_final,hold_slack_ns,0.003415
 mie_final,max_delays_ns,0.943
 mie_final,period_ns,0.943
-mie_final,power_mw,131.092
-mie_final,setup_slack_ns,0.065111
-mie_final,synth_cells,19174
-mie_final,timed_endpoints,31629
-mie_final,wire_length_um,316144
+mie_final,power_mw,63.0237
+mie_final,setup_slack_ns,0.081961
+mie_final,synth_cells,19607
+mie_final,timed_endpoints,29675
+mie_final,wire_length_um,326303
 mie_gfmul,cell_area_um2,1063.76
 mie_gfmul,core_area_um2,1679.62
 mie_gfmul,die_area_um2,1749.6
@@ -46,16 +46,16 @@ mie_gfmul,wire_length_um,38814.8
 mie_metal,bench_gbytes_per_s,22.623
 mie_metal,bench_workload_end_ns,22084.6
 mie_metal,bench_workload_start_ns,16426.6
-mie_metal,cell_area_um2,4680.98
+mie_metal,cell_area_um2,4539.77
 mie_metal,core_area_um2,33590
 mie_metal,die_area_um2,34154.5
 mie_metal,excepted_endpoints,332
 mie_metal,exceptions,15
-mie_metal,hold_slack_ns,0.003027
+mie_metal,hold_slack_ns,0.003415
 mie_metal,max_delays_ns,0.943
 mie_metal,period_ns,0.943
-mie_metal,power_mw,131.093
-mie_metal,setup_slack_ns,0.061392
-mie_metal,synth_cells,19176
-mie_metal,timed_endpoints,31633
-mie_metal,wire_length_um,316626
+mie_metal,power_mw,63.0246
+mie_metal,setup_slack_ns,0.075761
+mie_metal,synth_cells,19205
+mie_metal,timed_endpoints,29679
+mie_metal,wire_length_um,326689
