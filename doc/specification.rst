@@ -1174,7 +1174,9 @@ first stage, because a capture there is not repeatable. In test_mode the reset
 synchronisers are bypassed and the reset ports drive the flip-flops.
 
 Clock gates are ICG cells behind ``mie_clock_gate``, with the test enable on
-scan_en, so that every gated flip-flop shifts. The lane and position-multiplier
+scan_en, so that every gated flip-flop shifts. The SRAMs' clock gates are
+the exception: their test enable is tied low and scan_en closes them, since
+the SRAMs hold no scan state (section 18.3). The lane and position-multiplier
 stages are gated by their valid bits. The wide registers of the ingress, word
 powers, combiner and map are gated by their load enables, and the result output
 registers by their ready inputs.

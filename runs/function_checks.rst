@@ -532,3 +532,31 @@ resets are seen to fall on both sides of the edge at which the write lands.
 
 The gate-level check was not run with these cases, because the metal
 revision's synthesized and routed netlists are made by its own stage.
+
+9 SRAM clock gates
+==================
+
+Release 1.3 changes the RTL of the base in its SRAM wrappers alone (a clock
+gate on each SRAM clock pin), and carries the final's and the metal
+revision's patches over it. The locked testbench and the bench patches are
+unchanged. The function checks passed on the changed RTL in every revision,
+in trial runs and in run r25, which gave the figures below.
+
+==========  ==============  ================  ==========  ==============
+Revision    Lines           Branches          Mutants     Control
+==========  ==============  ================  ==========  ==============
+Base        99.506 %        98.880 %          29 of 30    17 of 20
+Final       99.544 %        98.947 %          29 of 30    17 of 20
+Metal       99.548 %        98.958 %          29 of 30    17 of 20
+==========  ==============  ================  ==========  ==============
+
+The base's control draw misses its earlier 18 of 20 by one. Its survivors
+are mutants 4, 91 and 110 in the bridge's armed flag (section 5) and mutant
+93, ``head.op != OP_KEY`` stuck at 1 in the context tag's enable
+(rtl/mie_context_dir.sv), which the final's draw holds as mutant 94
+(section 7). It reads the tag memory, and now opens the tag SRAM's clock, at
+the issue of a key-power operation, whose data is never used, since that
+operation ignores the tag and operations issue at least two cycles apart.
+Nothing at the ports changes, and no test can catch it. In release 1.2 the
+base's draw did not take it. The testbench is locked for this release, so
+no case was added for any survivor.

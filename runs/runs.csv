@@ -42,3 +42,4 @@ r23-first,all levels,06fe64b,make signoff from a clean clone (PASS at every leve
 r23,all levels,876f0b6,release 1.2: make signoff from a clean clone (PASS at every level and revision),16.7 / 65.1 / 61.4,0.0,5.3 / 3.0 / 3.0,0,0,,,r23_release.rst
 r24-first,mie,55e600c,whole sign-off of the first gated base with release 1.2's routing stage (FAIL on the record check only),84.0,0.0,2.4,,0,,,r24_power_trials.rst
 r24,all levels,ed0ab2e,trial of the release structure: sign-off timing of base and final (--only slack),96.9 / 82.0,0.0,2.1 / 3.4,,,,,r24_power_trials.rst
+r25,all levels,26b1769,release 1.3: make signoff from a clean clone (PASS at every level and revision),96.9 / 82.0 / 75.8,0.0,2.1 / 3.4 / 3.4,0,0,,,r25_release.rst
