@@ -137,28 +137,29 @@ analysis.
    * - ``mie`` (top), base
      - 2.5%
      - 17.5 mV
-     - 1.42% (9.9 mV, r16)
-     - 0.88% (6.2 mV, r16)
-   * - ``mie`` (top), final
+     - 1.18% (8.3 mV, r25)
+     - 0.66% (4.6 mV, r25)
+   * - ``mie`` (top), final and metal revision
      - 2.5%
      - 17.5 mV
-     - 1.82% (12.8 mV, r17)
-     - 0.84% (5.9 mV, r17)
+     - 1.15% (8.0 mV, r25)
+     - 0.86% (6.0 mV, r25)
    * - ``mie_gfmul``
      - 0.5%
      - 3.5 mV
-     - 0.40% (2.8 mV, r11)
-     - 0.32% (2.2 mV, r11)
+     - 0.42% (3.0 mV, r25)
+     - 0.45% (3.2 mV, r25)
    * - Block, worst revision
      - 3.0%
      - 21.0 mV
-     - 2.22% (15.6 mV)
-     - 1.20% (8.4 mV)
+     - 1.60% (11.3 mV)
+     - 1.31% (9.2 mV)
 
 The block's figures add the worst point of each level, which lie in different
-places, so they bound the drop from above. The block draws 127.6 mW (base,
-r16) and 127.9 mW (final, r17) in the sustained workload run, of which 35 mW is the power that the 15 SRAMs add to their Liberty
-views. The drop and power figures rest on the SRAM powers of section 9 and
+places, so they bound the drop from above. The block draws 63.6 mW (base)
+and 63.0 mW (final and metal revision) in the sustained workload run of run
+r25, of which 35 mW is the power that the 15 SRAMs add to their Liberty
+views. The drop and power figures rest on the SRAM powers of section 10 and
 are estimates.
 
 4 Clocks and resets
@@ -190,10 +191,11 @@ The block was signed off with 28 ps of setup and 8 ps of hold uncertainty on
 both clocks, which must cover the jitter of the clocks that the chip
 delivers. Each clock enters on the east edge and drives its own structure
 inside the block (Harborage-MIE Specification, clock structure section). The
-table gives the insertion delay at the registers over both levels, from
-``make clock-report`` on the sign-off's extraction of run r23 (release 1.2),
-and the timing views carry it as the clock ports' tree arcs. The metal
-revision's figures are the final's within 0.3 ps.
+table gives the insertion delay at the clock sinks over both levels, from
+``make clock-report`` on the sign-off's extraction of run r25 (release 1.3),
+and the timing views carry it as the clock ports' tree arcs. The earliest
+core_clk sinks are the SRAM clock pins, which lead their flip-flops by
+design; the base's registers lie at 261 to 328 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -205,18 +207,23 @@ revision's figures are the final's within 0.3 ps.
      - Final, SS (ps)
      - Final, FF (ps)
    * - core_clk
-     - 267 to 338
-     - 190 to 243
-     - 272 to 353
-     - 194 to 256
+     - 250 to 328
+     - 167 to 243
+     - 264 to 340
+     - 177 to 257
    * - mgmt_clk
-     - 77 to 92
-     - 53 to 68
-     - 68 to 84
-     - 45 to 62
+     - 53 to 80
+     - 33 to 54
+     - 62 to 75
+     - 43 to 50
 
-Release 1.2 adds spare cells to the base layers and trims the SRAM clock
-pins after routing, so the figures moved by up to 24 ps from those of release
+Release 1.3 changes the clock structure and gates the SRAM clocks, so the
+figures moved from those of release 1.2 (run r23: core_clk 267 to 338 ps at
+SS and 190 to 243 ps at FF in the base, 272 to 353 and 194 to 256 ps in the
+final), and the chip must balance its own tree against the new figures.
+
+Release 1.2 added spare cells to the base layers and trimmed the SRAM clock
+pins after routing, so its figures moved by up to 24 ps from those of release
 1.1 (run r21, read on the placement estimate: core_clk 246 to 339 ps at SS
 in the base, 248 to 348 ps in the final), and the chip must balance its own
 tree against the new figures.
@@ -570,8 +577,83 @@ timing views, parasitics and netlist of the metal revision replace the
 final's; its insertion delays and port timing are the final's within the
 figures of section 4.1.
 
-9 Estimates
-===========
+9 Power
+=======
+
+Release 1.3 gates every SRAM clock pin by its port's enable, stops the clock
+tree below an idle register gate, and pads hold with fewer cells. Nothing
+changes at the pins: ports, budgets, timing views' arcs, registers, pin
+order, outline, macros and power grid are those of release 1.2, and the
+SRAM clock gates lie inside the block. The clock insertion at the pins moved
+(section 4.1). In scan shift the SRAM clocks are stopped, and after a scan
+test software loads the map and the position powers again (Harborage-MIE
+Interface, section 19).
+
+The table gives the workload power of each revision by part, from the
+sign-off power at TT of run r25, against the base of release 1.2 (run r23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Part
+     - Base 1.2 (mW)
+     - Base (mW)
+     - Final (mW)
+     - Metal (mW)
+   * - SRAM Liberty power
+     - 67.57
+     - 3.69
+     - 2.99
+     - 2.99
+   * - SRAM fixed figures
+     - 35.00
+     - 35.00
+     - 35.00
+     - 35.00
+   * - Partitions
+     - 17.73
+     - 17.73
+     - 17.73
+     - 17.73
+   * - Clock network
+     - 5.55
+     - 2.45
+     - 2.76
+     - 2.76
+   * - Registers
+     - 2.41
+     - 2.41
+     - 2.41
+     - 2.41
+   * - Logic
+     - 1.96
+     - 2.03
+     - 1.82
+     - 1.82
+   * - Hold-repair cells
+     - 0.40
+     - 0.31
+     - 0.31
+     - 0.31
+   * - Total
+     - 130.61
+     - 63.63
+     - 63.02
+     - 63.02
+
+The SRAMs' fixed figures are the requirements' budget for the static drop,
+added to every macro whatever it does, and the SRAMs' Liberty views charge
+their full clock energy on every edge. Most of the saving therefore rests on
+those abstract views: a compiled memory spends far less in a deselected cycle
+than the view does, and the gates then save only that part and the clock
+load up to the macro. Every figure of the table is an estimate. A chip power
+budget that takes the block's figure should replace the SRAM parts by the
+compiled memories' own figures at the same enabled shares (Harborage-MIE
+Specification, power section).
+
+10 Estimates
+============
 
 The SRAM macros have Liberty views at the typical corner only. Their cell
 delays carry 10% of derate at every corner (0.90 early, 1.10 late), so every
@@ -585,23 +667,26 @@ The timing views leave out the path exceptions of the constraints that name
 their endpoints, such as the bound on the reset ports, so the arcs of the
 reset ports are tighter than the block's own constraints.
 
-10 Open items
+11 Open items
 =============
 
-All three revisions pass sign-off (run r23). The list gives what the
+All three revisions pass sign-off (run r25). The list gives what the
 hand-off does not cover.
 
 - The capture cycle of scan is neither timed nor simulated, only the shift
-  mode is.
+  mode is. A capture cycle can write the map and the position powers.
 - The partition's parasitics are not delivered as a file of their own. Its
   wires are inside the block's timing views, and its own sign-off used them.
 - Mutants that the testbench does not tell apart from the design remain in
   the APB bridge's armed flag (three in both revisions) and, in the final, in
   the context pipeline's tag read enable. The function record states why each
   survives.
-- Every figure that rests on an SRAM is an estimate (section 9).
-- Three targets of the block's own are open, with their figures in the
-  sign-off pending list: core_clk insertion of at most 280 ps (section 4.1),
-  workload power not above release 1.0's, and the base's hold buffers at
-  half of release 1.0's (3,993 against 3,736 in run r23). None changes what
-  the chip sees at the ports.
+- Every figure that rests on an SRAM is an estimate (section 10), and most
+  of the power saving of release 1.3 rests on the SRAMs' abstract views
+  (section 9).
+- The sign-off's DRC of the top runs its deck on a sample of 76 of the die's
+  378 windows of 10 um in each revision. Run r25 adds two more draws of the
+  sample on each revision's GDS (``make drc-sample``), all six runs passed DRC, and with the sign-off's own sample they covered 129 of the 378 windows in the base and 131 in the final and in the metal revision.
+- One target of the block's own is open, with its figures in the sign-off
+  pending list: core_clk insertion of at most 280 ps (section 4.1). It does
+  not change what the chip sees at the ports.
