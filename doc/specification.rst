@@ -948,11 +948,12 @@ links between leaves carry about 720.
 
 The hold requirement of each class is set by the derates on the clock paths
 that the two registers do not share, the uncertainty, the hold time and the
-capture's offset from the launch, less the path. The structure of this
-section keeps each class's requirement in the ranges of release 1.1 (run r21,
-recorded there): input ports on an early tap that leads 16 to 18 ps at FF,
-scan neighbours on one leaf under 15 ps, SRAM inputs 12 to 36 ps by the lead
-of section 9.4. The table gives the hold-repair cells of each class in the
+capture's offset from the launch, less the path. In release 1.1 (run r21)
+an input port on an early tap that leads needed 16 to 18 ps at FF and a scan
+neighbour on one leaf under 15 ps; these were not measured again. In release
+1.3 the SRAM pins lead their flip-flops by 27 to 51 ps at FF, so the SRAM
+inputs need 12 to 36 ps (section 9.4, run r25). The table gives the
+hold-repair cells of each class in the
 base top of releases 1.1, 1.2 and 1.3, from ``make power-report`` (runs r21,
 r23 and r25); section 18.6 gives the causes of the change.
 
