@@ -1,0 +1,90 @@
+# Harborage-MIE top level, 1.2 GHz speed grade: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 32000
+
+[limits]
+ir_drop_pct = 2.5
+
+[routing]
+top_layer = "M7"
+
+[power.macro_mw]
+fakeram_256x64 = 3.0
+fakeram7_256x34 = 2.5
+fakeram7_128x64 = 2.0
+fakeregfile_128x64 = 2.0
+
+[timing]
+max_delay_ns = 0.833
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["mgmt_clk"]
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# Port budgets keep their share of the core period at 1.06 GHz, rounded up
+[[timing.port]]
+name = ["wrd_*", "rdd_*"]
+modes = ["func"]
+input_ns = [0.0, 0.336]
+output_ns = [0.0, 0.336]
+
+[[timing.port]]
+name = ["pad_*"]
+modes = ["func"]
+input_ns = [0.0, 0.292]
+output_ns = [0.0, 0.292]
+
+[[timing.port]]
+name = ["exp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.372]
+output_ns = [0.0, 0.372]
+
+[[timing.port]]
+name = ["mac_*", "vfy_*"]
+modes = ["func"]
+input_ns = [0.0, 0.416]
+output_ns = [0.0, 0.416]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Three lanes at 1.2 GHz carry the pseudo-channel's peak of 25.6 GB/s
+[[goal]]
+figure = "bench_gbytes_per_s"
+min = 25.6
+
+# Same outline as the 1.06 GHz revisions (261.36 x 130.68 um)
+[[goal]]
+figure = "die_area_um2"
+min = 33980
+max = 34330

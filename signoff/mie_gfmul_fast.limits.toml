@@ -1,0 +1,22 @@
+# Harborage-MIE multiplier partition, 1.2 GHz speed grade: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 18000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M7"
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
