@@ -10,6 +10,9 @@ if {[info exists ::env(BUILD)]} {
 }
 set build        $build_root/mie
 set sdc          constraints/mie_func.sdc
+if {[info exists ::env(TOP_SDC)]} {
+    set sdc $::env(TOP_SDC)
+}
 set sram_masters {fakeram_256x64 fakeregfile_128x64 fakeram7_256x34 fakeram7_128x64}
 set block_views  $build_root/mie_gfmul/views
 

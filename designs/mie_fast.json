@@ -1,0 +1,102 @@
+{
+  "top": "mie",
+  "files": [
+    "build/fast/src/rtl/mie_pkg.sv",
+    "build/fast/src/rtl/mie_clock_gate.sv",
+    "build/fast/src/rtl/mie_sync.sv",
+    "build/fast/src/rtl/mie_reset_sync.sv",
+    "build/fast/src/rtl/mie_sram_map.sv",
+    "build/fast/src/rtl/mie_sram_acc.sv",
+    "build/fast/src/rtl/mie_sram_tag.sv",
+    "build/fast/src/rtl/mie_sram_pow.sv",
+    "build/fast/src/rtl/mie_gfmul.sv",
+    "build/fast/src/rtl/mie_apb.sv",
+    "build/fast/src/rtl/mie_regs.sv",
+    "build/fast/src/rtl/mie_ingress.sv",
+    "build/fast/src/rtl/mie_keys.sv",
+    "build/fast/src/rtl/mie_combine.sv",
+    "build/fast/src/rtl/mie_map.sv",
+    "build/fast/src/rtl/mie_context_dir.sv",
+    "build/fast/src/rtl/mie_context.sv",
+    "build/fast/src/rtl/mie_format.sv",
+    "build/fast/src/rtl/mie_drain.sv",
+    "build/fast/src/rtl/mie.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "mgmt_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "mgmt_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mie_tb",
+    "files": [
+      "build/fast/src/tb/mie_bench_if.sv",
+      "build/fast/src/tb/mie_model_pkg.sv",
+      "build/fast/src/tb/mie_bench_pkg.sv",
+      "build/fast/src/tb/mie_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/*.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +period_ns=0.833",
+      "+test=r1_coarse_reads,m3_clear_edge +period_ns=0.833",
+      "+test=r2_expected_order,f3_key_clash +period_ns=0.833",
+      "+test=r3_aligned_buffers +period_ns=0.833",
+      "+test=r4_latency,m1_key_refused +period_ns=0.833",
+      "+test=r5_status_codes,f11_key_commands +period_ns=0.833",
+      "+test=r6_abandoned_chunks,f2_drain_sweep +period_ns=0.833",
+      "+test=r7_apb_resets,m4_key_resets +seed=3 +period_ns=0.833",
+      "+test=r8_core_reset,f4_rotation +period_ns=0.833",
+      "+test=r9_map_writes,m2_held_results +period_ns=0.833",
+      "+test=r15_backpressure +seed=5 +period_ns=0.833",
+      "+test=c2_disable_drain,f1_retire_race +period_ns=0.833"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mie_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeram7_256x34",
+    "fakeram7_128x64",
+    "mie_gfmul"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "mk/speed_grade.mk",
+    "sdc": [
+      "constraints/mie_fast_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_gbytes_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

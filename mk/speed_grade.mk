@@ -1,0 +1,153 @@
+# ============================================================================
+# speed_grade.mk  Sources, synthesis and layout of the 1.2 GHz speed grade
+# ============================================================================
+
+# The speed grade carries the metal revision's function on every layer. Its
+# sources are the metal revision's patched copy with eco/fast_rtl.patch over
+# it, and its top is laid out from the base's start with the constraints of
+# the faster clock. The partition is the released layout, signed off again
+# at the new period as mie_gfmul_fast.
+
+FAST           := $(BUILD)/fast
+FAST_SRC       := $(FAST)/src
+FAST_PATCHES   := eco/fast_rtl.patch
+FAST_SDC       := constraints/mie_fast_func.sdc
+FAST_LAYOUT    := $(FAST)/mie
+FAST_MIE       := $(BUILD)/mie_fast
+
+.PHONY: fast-src test-fast-function mie_fast-synth
+
+# ============================================================================
+# Patched copy of the metal revision's sources
+# ============================================================================
+
+$(FAST_SRC)/applied: $(METAL_SRC)/applied $(call stamp,$(FAST_PATCHES))
+	rm -rf $(FAST_SRC)
+	mkdir -p $(FAST_SRC)
+	cp -r $(METAL_SRC)/. $(FAST_SRC)/
+	rm -f $(FAST_SRC)/applied
+	@for file in $(FAST_PATCHES); do \
+	    log=$(FAST)/$$(basename $$file .patch).log; \
+	    if ! grep -q '^--- ' $$file; then \
+	        echo "$$file: no changes" > $$log; \
+	        continue; \
+	    fi; \
+	    patch -d $(FAST_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - \
+	        < $$file > $$log 2>&1 || { cat $$log; echo "$$file does not apply"; exit 1; }; \
+	    if grep -E 'offset|fuzz|FAILED|ignored|Reversed|garbage|malformed' $$log; then \
+	        echo "$$file applies only inexactly"; \
+	        exit 1; \
+	    fi; \
+	done
+	touch $@
+
+fast-src: $(FAST_SRC)/applied
+
+# ============================================================================
+# Function checks
+# ============================================================================
+
+# The locked bench with the final's and the metal revision's bench patches,
+# run at 0.833 ns
+test-fast-function: $(FAST_SRC)/applied
+	signoff run signoff/mie_fast.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	    --out $(SIGNOFF_CI)/mie_fast
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+FAST_RTL        = $(FAST_SRC)/rtl/mie_pkg.sv $(filter-out %/mie_pkg.sv,$(sort $(wildcard $(FAST_SRC)/rtl/*.sv)))
+
+$(FAST_MIE)/synth/mie.v: $(call stamp,$(wildcard rtl/*.sv) eco/rtl.patch eco/metal_rtl.patch $(FAST_PATCHES) \
+                           $(FAST_SDC) tools/synth.tcl $(GFMUL)/views/mie_gfmul_ss.lib) | $(FAST_SRC)/applied
+	@mkdir -p $(@D)
+	SYNTH_TOP=mie SYNTH_RTL="$(FAST_RTL)" SYNTH_SDC=$(FAST_SDC) \
+	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D)/reports \
+	SYNTH_LIBS="$(CELL_LIBS) $(SRAM_LIBS) $(GFMUL)/views/mie_gfmul_ss.lib" \
+	SYNTH_LEFS="$(CELL_LEFS)" SYNTH_BLACKBOX=mie_gfmul SYNTH_PARAMS="LANES=$(LANES)" \
+	SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(DONT_USE)" $(SYNTHESIZE) > $(@D)/synth.log 2>&1 \
+	    || { tail -30 $(@D)/synth.log; exit 1; }
+
+mie_fast-synth: $(FAST_MIE)/synth/mie.v
+
+# ============================================================================
+# Layout on the base's start
+# ============================================================================
+
+# The top's stage scripts run with the build root $(FAST) and the speed
+# grade's constraints; the floorplan stage is the final's, which reads the
+# base's start.
+define fast_stage
+	@mkdir -p $(@D)/logs
+	$(STAGE_ENV) BUILD=$(FAST) TOP_SDC=$(FAST_SDC) $(LAYOUT) $(STAGE_SCRIPT) > $(@D)/logs/$(STAGE).log 2>&1 \
+	    || { tail -30 $(@D)/logs/$(STAGE).log; exit 1; }
+endef
+
+$(FAST)/mie_gfmul:
+	@mkdir -p $(@D)
+	ln -sfn ../mie_gfmul $@
+
+$(FAST_LAYOUT)/synth/mie.v: $(call stamp,$(FAST_MIE)/synth/mie.v)
+	@mkdir -p $(@D)
+	cp $(FAST_MIE)/synth/mie.v $@
+
+$(FAST_LAYOUT)/floorplan.odb: STAGE := floorplan
+$(FAST_LAYOUT)/floorplan.odb: STAGE_SCRIPT := flow/mie_final/floorplan.tcl
+$(FAST_LAYOUT)/floorplan.odb: STAGE_ENV := START_DEF=$(FINAL_START)
+$(FAST_LAYOUT)/floorplan.odb: $(call stamp,$(FAST_LAYOUT)/synth/mie.v $(FINAL_START) $(FAST_SDC) $(MIE_FLOW) \
+                                 flow/mie_final/floorplan.tcl $(GFMUL_VIEWS)) | $(FAST)/mie_gfmul
+	$(fast_stage)
+
+$(FAST_LAYOUT)/global.odb: STAGE := global
+$(FAST_LAYOUT)/global.odb: STAGE_SCRIPT := flow/mie/global.tcl
+$(FAST_LAYOUT)/global.odb: $(call stamp,$(FAST_LAYOUT)/floorplan.odb $(FAST_SDC) $(MIE_FLOW) flow/mie/global.tcl \
+                              $(GFMUL)/synth/mie_gfmul.v)
+	$(fast_stage)
+
+$(FAST_LAYOUT)/spares.odb: STAGE := spares
+$(FAST_LAYOUT)/spares.odb: STAGE_SCRIPT := flow/mie/spares.tcl
+$(FAST_LAYOUT)/spares.odb: $(call stamp,$(FAST_LAYOUT)/global.odb $(FAST_SDC) $(MIE_FLOW) flow/mie/spares.tcl)
+	$(fast_stage)
+
+$(FAST_LAYOUT)/place.odb: STAGE := place
+$(FAST_LAYOUT)/place.odb: STAGE_SCRIPT := flow/mie/place.tcl
+$(FAST_LAYOUT)/place.odb: $(call stamp,$(FAST_LAYOUT)/spares.odb $(FAST_SDC) $(MIE_FLOW) flow/mie/place.tcl)
+	$(fast_stage)
+
+$(FAST_LAYOUT)/clock.odb: STAGE := clock
+$(FAST_LAYOUT)/clock.odb: STAGE_SCRIPT := flow/mie/clock.tcl
+$(FAST_LAYOUT)/clock.odb: private export CORNERS := SS FF
+$(FAST_LAYOUT)/clock.odb: $(call stamp,$(FAST_LAYOUT)/place.odb $(FAST_SDC) $(MIE_FLOW) flow/mie/clock.tcl \
+                             $(CLOCK_LAYERS_HOOK) $(GFMUL)/synth/mie_gfmul.v)
+	$(fast_stage)
+
+$(FAST_LAYOUT)/eco.odb: STAGE := eco
+$(FAST_LAYOUT)/eco.odb: STAGE_SCRIPT := flow/mie/eco.tcl
+$(FAST_LAYOUT)/eco.odb: private export CORNERS := SS FF
+$(FAST_LAYOUT)/eco.odb: $(call stamp,$(FAST_LAYOUT)/clock.odb $(FAST_SDC) $(MIE_FLOW) flow/mie/eco.tcl)
+	$(fast_stage)
+
+$(FAST_LAYOUT)/route.odb: STAGE := route
+$(FAST_LAYOUT)/route.odb: STAGE_SCRIPT := flow/mie/route.tcl
+$(FAST_LAYOUT)/route.odb: private export CORNERS := SS FF
+$(FAST_LAYOUT)/route.odb: $(call stamp,$(FAST_LAYOUT)/eco.odb $(FAST_SDC) $(MIE_FLOW) flow/mie/route.tcl)
+	$(fast_stage)
+
+$(FAST_LAYOUT)/final/mie.def: $(FAST_LAYOUT)/route.odb
+
+$(FAST_LAYOUT)/final/mie.gds: $(call stamp,$(FAST_LAYOUT)/final/mie.def $(GFMUL)/final/mie_gfmul.gds scripts/stream_gds.py)
+	DEF=$(FAST_LAYOUT)/final/mie.def GDS=$@ TOP=mie LEFS="$(CELL_LEFS) $(SRAM_LEFS) $(GFMUL)/views/mie_gfmul.lef" \
+	CELL_GDS="$(CELL_GDS) $(GFMUL)/final/mie_gfmul.gds" $(STREAM) > $(FAST_LAYOUT)/logs/gds.log 2>&1 \
+	    || { tail -20 $(FAST_LAYOUT)/logs/gds.log; exit 1; }
+
+.PHONY: mie_fast-floorplan mie_fast-global mie_fast-spares mie_fast-place mie_fast-clock mie_fast-eco \
+        mie_fast-route mie_fast-gds
+mie_fast-floorplan:  $(FAST_LAYOUT)/floorplan.odb
+mie_fast-global:     $(FAST_LAYOUT)/global.odb
+mie_fast-spares:     $(FAST_LAYOUT)/spares.odb
+mie_fast-place:      $(FAST_LAYOUT)/place.odb
+mie_fast-clock:      $(FAST_LAYOUT)/clock.odb
+mie_fast-eco:        $(FAST_LAYOUT)/eco.odb
+mie_fast-route:      $(FAST_LAYOUT)/route.odb
+mie_fast-gds:        $(FAST_LAYOUT)/final/mie.gds
