@@ -5,8 +5,9 @@
 # The speed grade carries the metal revision's function on every layer. Its
 # sources are the metal revision's patched copy with eco/fast_rtl.patch over
 # it, and its top is laid out from the base's start with the constraints of
-# the faster clock. The partition is the released layout, signed off again
-# at the new period as mie_gfmul_fast.
+# the faster clock. The partition, mie_gfmul_fast, is the same RTL laid out
+# again at the new period with wider M8 straps, since the released layout
+# drops 0.51% on VSS with the faster clock's current.
 
 FAST           := $(BUILD)/fast
 FAST_SRC       := $(FAST)/src
@@ -14,6 +15,14 @@ FAST_PATCHES   := eco/fast_rtl.patch
 FAST_SDC       := constraints/mie_fast_func.sdc
 FAST_LAYOUT    := $(FAST)/mie
 FAST_MIE       := $(BUILD)/mie_fast
+FAST_GFMUL     := $(FAST)/mie_gfmul
+FAST_GFMUL_SDC := constraints/mie_gfmul_fast_func.sdc
+FAST_GFMUL_VIEWS := $(FAST_GFMUL)/views/mie_gfmul.lef \
+                  $(FAST_GFMUL)/views/mie_gfmul_ss.lib \
+                  $(FAST_GFMUL)/views/mie_gfmul_tt.lib \
+                  $(FAST_GFMUL)/views/mie_gfmul_ff.lib
+# M8 strap width of the partition (um)
+FAST_GFMUL_MESH := 1.4
 
 .PHONY: fast-src test-fast-function mie_fast-synth
 
@@ -54,17 +63,94 @@ test-fast-function: $(FAST_SRC)/applied
 	    --out $(SIGNOFF_CI)/mie_fast
 
 # ============================================================================
-# Synthesis
+# Partition
+# ============================================================================
+
+# The partition's stage scripts with the build root $(FAST), so they read
+# and write $(FAST_GFMUL), and the speed grade's constraints and grid
+define fast_block_stage
+	@mkdir -p $(@D)/logs
+	BUILD=$(FAST) BLOCK_SDC=$(FAST_GFMUL_SDC) BLOCK_MESH_WIDTH=$(FAST_GFMUL_MESH) \
+	    $(LAYOUT) flow/mie_gfmul/$(STAGE).tcl > $(@D)/logs/$(STAGE).log 2>&1 \
+	    || { tail -30 $(@D)/logs/$(STAGE).log; exit 1; }
+endef
+
+FAST_GFMUL_FLOW = $(COMMON_FLOW) flow/mie_gfmul/setup.tcl
+
+$(FAST_GFMUL)/synth/mie_gfmul.v: $(call stamp,$(GFMUL_RTL) $(FAST_GFMUL_SDC) tools/synth.tcl)
+	@mkdir -p $(@D)
+	SYNTH_TOP=mie_gfmul SYNTH_RTL="$(GFMUL_RTL)" SYNTH_SDC=$(FAST_GFMUL_SDC) \
+	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D)/reports SYNTH_LIBS="$(CELL_LIBS)" \
+	SYNTH_LEFS="$(CELL_LEFS)" SYNTH_BLACKBOX= SYNTH_PARAMS= SYNTH_THREADS=$(THREADS) \
+	SYNTH_DONT_USE="$(DONT_USE)" $(SYNTHESIZE) > $(@D)/synth.log 2>&1 \
+	    || { tail -30 $(@D)/synth.log; exit 1; }
+
+$(FAST_GFMUL)/floorplan.odb: STAGE := floorplan
+$(FAST_GFMUL)/floorplan.odb: $(call stamp,$(FAST_GFMUL)/synth/mie_gfmul.v $(FAST_GFMUL_SDC) $(FAST_GFMUL_FLOW) \
+                                flow/mie_gfmul/floorplan.tcl)
+	$(fast_block_stage)
+
+$(FAST_GFMUL)/global.odb: STAGE := global
+$(FAST_GFMUL)/global.odb: $(call stamp,$(FAST_GFMUL)/floorplan.odb $(FAST_GFMUL_SDC) $(FAST_GFMUL_FLOW) flow/mie_gfmul/global.tcl)
+	$(fast_block_stage)
+
+$(FAST_GFMUL)/place.odb: STAGE := place
+$(FAST_GFMUL)/place.odb: $(call stamp,$(FAST_GFMUL)/global.odb $(FAST_GFMUL_SDC) $(FAST_GFMUL_FLOW) flow/mie_gfmul/place.tcl)
+	$(fast_block_stage)
+
+$(FAST_GFMUL)/clock.odb: STAGE := clock
+$(FAST_GFMUL)/clock.odb: private export CORNERS := SS FF
+$(FAST_GFMUL)/clock.odb: $(call stamp,$(FAST_GFMUL)/place.odb $(FAST_GFMUL_SDC) $(FAST_GFMUL_FLOW) flow/mie_gfmul/clock.tcl)
+	$(fast_block_stage)
+
+$(FAST_GFMUL)/eco.odb: STAGE := eco
+$(FAST_GFMUL)/eco.odb: private export CORNERS := SS FF
+$(FAST_GFMUL)/eco.odb: $(call stamp,$(FAST_GFMUL)/clock.odb $(FAST_GFMUL_SDC) $(FAST_GFMUL_FLOW) flow/mie_gfmul/eco.tcl)
+	$(fast_block_stage)
+
+$(FAST_GFMUL)/route.odb: STAGE := route
+$(FAST_GFMUL)/route.odb: private export CORNERS := SS FF
+$(FAST_GFMUL)/route.odb: $(call stamp,$(FAST_GFMUL)/eco.odb $(FAST_GFMUL_SDC) $(FAST_GFMUL_FLOW) flow/mie_gfmul/route.tcl)
+	$(fast_block_stage)
+
+$(FAST_GFMUL)/final/mie_gfmul.def: $(FAST_GFMUL)/route.odb
+
+$(FAST_GFMUL)/final/mie_gfmul.gds: $(call stamp,$(FAST_GFMUL)/final/mie_gfmul.def scripts/stream_gds.py)
+	DEF=$(FAST_GFMUL)/final/mie_gfmul.def GDS=$@ TOP=mie_gfmul LEFS="$(CELL_LEFS)" \
+	CELL_GDS="$(CELL_GDS)" PINS_AS_METAL=1 $(STREAM) > $(FAST_GFMUL)/logs/gds.log 2>&1 \
+	    || { tail -20 $(FAST_GFMUL)/logs/gds.log; exit 1; }
+
+# Views as for the released partition: a corner a session, from constraints
+# without the port drivers
+$(FAST_GFMUL)/views/view.sdc: $(call stamp,$(FAST_GFMUL_SDC))
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $(FAST_GFMUL_SDC) > $@
+
+$(filter %.lib,$(FAST_GFMUL_VIEWS)): $(FAST_GFMUL)/views/mie_gfmul_%.lib: \
+        $(call stamp,$(FAST_GFMUL)/route.odb $(FAST_GFMUL)/views/view.sdc $(FAST_GFMUL_FLOW) flow/mie_gfmul/views.tcl)
+	BUILD=$(FAST) CORNERS=$$(echo $* | tr a-z A-Z) $(LAYOUT) flow/mie_gfmul/views.tcl > $(@D)/views_$*.log 2>&1 \
+	    || { tail -30 $(@D)/views_$*.log; exit 1; }
+
+$(FAST_GFMUL)/views/mie_gfmul.lef: $(FAST_GFMUL)/views/mie_gfmul_ss.lib
+
+.PHONY: mie_gfmul_fast-synth mie_gfmul_fast-route mie_gfmul_fast-gds mie_gfmul_fast-views
+mie_gfmul_fast-synth: $(FAST_GFMUL)/synth/mie_gfmul.v
+mie_gfmul_fast-route: $(FAST_GFMUL)/route.odb
+mie_gfmul_fast-gds:   $(FAST_GFMUL)/final/mie_gfmul.gds
+mie_gfmul_fast-views: $(FAST_GFMUL_VIEWS)
+
+# ============================================================================
+# Synthesis of the top
 # ============================================================================
 
 FAST_RTL        = $(FAST_SRC)/rtl/mie_pkg.sv $(filter-out %/mie_pkg.sv,$(sort $(wildcard $(FAST_SRC)/rtl/*.sv)))
 
 $(FAST_MIE)/synth/mie.v: $(call stamp,$(wildcard rtl/*.sv) eco/rtl.patch eco/metal_rtl.patch $(FAST_PATCHES) \
-                           $(FAST_SDC) tools/synth.tcl $(GFMUL)/views/mie_gfmul_ss.lib) | $(FAST_SRC)/applied
+                           $(FAST_SDC) tools/synth.tcl $(FAST_GFMUL)/views/mie_gfmul_ss.lib) | $(FAST_SRC)/applied
 	@mkdir -p $(@D)
 	SYNTH_TOP=mie SYNTH_RTL="$(FAST_RTL)" SYNTH_SDC=$(FAST_SDC) \
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D)/reports \
-	SYNTH_LIBS="$(CELL_LIBS) $(SRAM_LIBS) $(GFMUL)/views/mie_gfmul_ss.lib" \
+	SYNTH_LIBS="$(CELL_LIBS) $(SRAM_LIBS) $(FAST_GFMUL)/views/mie_gfmul_ss.lib" \
 	SYNTH_LEFS="$(CELL_LEFS)" SYNTH_BLACKBOX=mie_gfmul SYNTH_PARAMS="LANES=$(LANES)" \
 	SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(DONT_USE)" $(SYNTHESIZE) > $(@D)/synth.log 2>&1 \
 	    || { tail -30 $(@D)/synth.log; exit 1; }
@@ -75,18 +161,14 @@ mie_fast-synth: $(FAST_MIE)/synth/mie.v
 # Layout on the base's start
 # ============================================================================
 
-# The top's stage scripts run with the build root $(FAST) and the speed
-# grade's constraints; the floorplan stage is the final's, which reads the
-# base's start.
+# The top's stage scripts run with the build root $(FAST), so they read the
+# speed grade's partition, and with its constraints; the floorplan stage is
+# the final's, which reads the base's start.
 define fast_stage
 	@mkdir -p $(@D)/logs
 	$(STAGE_ENV) BUILD=$(FAST) TOP_SDC=$(FAST_SDC) $(LAYOUT) $(STAGE_SCRIPT) > $(@D)/logs/$(STAGE).log 2>&1 \
 	    || { tail -30 $(@D)/logs/$(STAGE).log; exit 1; }
 endef
-
-$(FAST)/mie_gfmul:
-	@mkdir -p $(@D)
-	ln -sfn ../mie_gfmul $@
 
 $(FAST_LAYOUT)/synth/mie.v: $(call stamp,$(FAST_MIE)/synth/mie.v)
 	@mkdir -p $(@D)
@@ -96,13 +178,13 @@ $(FAST_LAYOUT)/floorplan.odb: STAGE := floorplan
 $(FAST_LAYOUT)/floorplan.odb: STAGE_SCRIPT := flow/mie_final/floorplan.tcl
 $(FAST_LAYOUT)/floorplan.odb: STAGE_ENV := START_DEF=$(FINAL_START)
 $(FAST_LAYOUT)/floorplan.odb: $(call stamp,$(FAST_LAYOUT)/synth/mie.v $(FINAL_START) $(FAST_SDC) $(MIE_FLOW) \
-                                 flow/mie_final/floorplan.tcl $(GFMUL_VIEWS)) | $(FAST)/mie_gfmul
+                                 flow/mie_final/floorplan.tcl $(FAST_GFMUL_VIEWS))
 	$(fast_stage)
 
 $(FAST_LAYOUT)/global.odb: STAGE := global
 $(FAST_LAYOUT)/global.odb: STAGE_SCRIPT := flow/mie/global.tcl
 $(FAST_LAYOUT)/global.odb: $(call stamp,$(FAST_LAYOUT)/floorplan.odb $(FAST_SDC) $(MIE_FLOW) flow/mie/global.tcl \
-                              $(GFMUL)/synth/mie_gfmul.v)
+                              $(FAST_GFMUL)/synth/mie_gfmul.v)
 	$(fast_stage)
 
 $(FAST_LAYOUT)/spares.odb: STAGE := spares
@@ -119,7 +201,7 @@ $(FAST_LAYOUT)/clock.odb: STAGE := clock
 $(FAST_LAYOUT)/clock.odb: STAGE_SCRIPT := flow/mie/clock.tcl
 $(FAST_LAYOUT)/clock.odb: private export CORNERS := SS FF
 $(FAST_LAYOUT)/clock.odb: $(call stamp,$(FAST_LAYOUT)/place.odb $(FAST_SDC) $(MIE_FLOW) flow/mie/clock.tcl \
-                             $(CLOCK_LAYERS_HOOK) $(GFMUL)/synth/mie_gfmul.v)
+                             $(CLOCK_LAYERS_HOOK) $(FAST_GFMUL)/synth/mie_gfmul.v)
 	$(fast_stage)
 
 $(FAST_LAYOUT)/eco.odb: STAGE := eco
@@ -136,9 +218,9 @@ $(FAST_LAYOUT)/route.odb: $(call stamp,$(FAST_LAYOUT)/eco.odb $(FAST_SDC) $(MIE_
 
 $(FAST_LAYOUT)/final/mie.def: $(FAST_LAYOUT)/route.odb
 
-$(FAST_LAYOUT)/final/mie.gds: $(call stamp,$(FAST_LAYOUT)/final/mie.def $(GFMUL)/final/mie_gfmul.gds scripts/stream_gds.py)
-	DEF=$(FAST_LAYOUT)/final/mie.def GDS=$@ TOP=mie LEFS="$(CELL_LEFS) $(SRAM_LEFS) $(GFMUL)/views/mie_gfmul.lef" \
-	CELL_GDS="$(CELL_GDS) $(GFMUL)/final/mie_gfmul.gds" $(STREAM) > $(FAST_LAYOUT)/logs/gds.log 2>&1 \
+$(FAST_LAYOUT)/final/mie.gds: $(call stamp,$(FAST_LAYOUT)/final/mie.def $(FAST_GFMUL)/final/mie_gfmul.gds scripts/stream_gds.py)
+	DEF=$(FAST_LAYOUT)/final/mie.def GDS=$@ TOP=mie LEFS="$(CELL_LEFS) $(SRAM_LEFS) $(FAST_GFMUL)/views/mie_gfmul.lef" \
+	CELL_GDS="$(CELL_GDS) $(FAST_GFMUL)/final/mie_gfmul.gds" $(STREAM) > $(FAST_LAYOUT)/logs/gds.log 2>&1 \
 	    || { tail -20 $(FAST_LAYOUT)/logs/gds.log; exit 1; }
 
 .PHONY: mie_fast-floorplan mie_fast-global mie_fast-spares mie_fast-place mie_fast-clock mie_fast-eco \

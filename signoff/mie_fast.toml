@@ -49,13 +49,12 @@ model = ["build/fast/src/rtl/models/fakeram7_256x34.sv"]
 name  = "fakeram7_128x64"
 model = ["build/fast/src/rtl/models/fakeram7_128x64.sv"]
 
-# The partition's layout is the released one, signed off at this period as
-# mie_gfmul_fast
+# The partition laid out at this period, signed off as mie_gfmul_fast
 [[macro]]
 name   = "mie_gfmul"
-lef    = "build/mie_gfmul/views/mie_gfmul.lef"
-gds    = "build/mie_gfmul/final/mie_gfmul.gds"
-lib    = { slow = "build/mie_gfmul/views/mie_gfmul_ss.lib", typical = "build/mie_gfmul/views/mie_gfmul_tt.lib", fast = "build/mie_gfmul/views/mie_gfmul_ff.lib" }
+lef    = "build/fast/mie_gfmul/views/mie_gfmul.lef"
+gds    = "build/fast/mie_gfmul/final/mie_gfmul.gds"
+lib    = { slow = "build/fast/mie_gfmul/views/mie_gfmul_ss.lib", typical = "build/fast/mie_gfmul/views/mie_gfmul_tt.lib", fast = "build/fast/mie_gfmul/views/mie_gfmul_ff.lib" }
 report = "build/signoff/mie_gfmul_fast/report.json"
 
 # ============================================================================

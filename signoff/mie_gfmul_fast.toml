@@ -5,9 +5,9 @@ include = "signoff/mie_gfmul_fast.limits.toml"
 design  = "designs/mie_gfmul_fast.json"
 
 [files]
-synth = "build/mie_gfmul/synth/mie_gfmul.v"
-def   = "build/mie_gfmul/final/mie_gfmul.def"
-gds   = "build/mie_gfmul/final/mie_gfmul.gds"
+synth = "build/fast/mie_gfmul/synth/mie_gfmul.v"
+def   = "build/fast/mie_gfmul/final/mie_gfmul.def"
+gds   = "build/fast/mie_gfmul/final/mie_gfmul.gds"
 
 [[mode]]
 name = "func"
