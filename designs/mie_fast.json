@@ -61,18 +61,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +period_ns=0.833",
-      "+test=r1_coarse_reads,m3_clear_edge +period_ns=0.833",
-      "+test=r2_expected_order,f3_key_clash +period_ns=0.833",
-      "+test=r3_aligned_buffers +period_ns=0.833",
-      "+test=r4_latency,m1_key_refused +period_ns=0.833",
-      "+test=r5_status_codes,f11_key_commands +period_ns=0.833",
-      "+test=r6_abandoned_chunks,f2_drain_sweep +period_ns=0.833",
-      "+test=r7_apb_resets,m4_key_resets +seed=3 +period_ns=0.833",
-      "+test=r8_core_reset,f4_rotation +period_ns=0.833",
-      "+test=r9_map_writes,m2_held_results +period_ns=0.833",
-      "+test=r15_backpressure +seed=5 +period_ns=0.833",
-      "+test=c2_disable_drain,f1_retire_race +period_ns=0.833"
+      "+test=workload",
+      "+test=r1_coarse_reads,m3_clear_edge",
+      "+test=r2_expected_order,f3_key_clash",
+      "+test=r3_aligned_buffers",
+      "+test=r4_latency,m1_key_refused",
+      "+test=r5_status_codes,f11_key_commands",
+      "+test=r6_abandoned_chunks,f2_drain_sweep",
+      "+test=r7_apb_resets,m4_key_resets +seed=3",
+      "+test=r8_core_reset,f4_rotation",
+      "+test=r9_map_writes,m2_held_results",
+      "+test=r15_backpressure +seed=5",
+      "+test=c2_disable_drain,f1_retire_race"
     ]
   },
   "spec": "doc/specification.rst",

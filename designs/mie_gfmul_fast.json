@@ -29,8 +29,8 @@
     ],
     "seconds": 10,
     "plusargs": [
-      "+seed=1 +period_ns=0.833",
-      "+seed=2 +period_ns=0.833"
+      "+seed=1",
+      "+seed=2"
     ]
   },
   "spec": "doc/specification.rst",
