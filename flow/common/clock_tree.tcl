@@ -426,6 +426,58 @@ proc move_sram_pins {low high large small} {
     return [lsort -unique $nets]
 }
 
+# Clock pins of the registers on core_clk's port paths, those that an input
+# port reaches and those that reach an output port, as the sign-off's window
+# for port registers takes them
+proc port_path_clock_pins {} {
+    set ports   {wrd_* rdd_* pad_* exp_* mac_* vfy_*}
+    set block   [ord::get_db_block]
+    set found   [dict create]
+    set ends    [all_fanout -from [get_ports -filter "direction == input" $ports] -endpoints_only -flat]
+    set starts  [all_fanin -to [get_ports -filter "direction == output" $ports] -startpoints_only -flat]
+    foreach pin [concat $ends $starts] {
+        if {[catch {get_cells -of_objects $pin} cell]} continue
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL"} { dict set found [$inst getName] $clock }
+    }
+    return [dict values $found]
+}
+
+# Delays the clock drivers whose port-path registers arrive more than band
+# ahead of the port registers' mean arrival, by one delay cell ahead of each
+# such driver: small for a shortfall of up to its own step, large beyond.
+# Returns the nets whose pins changed.
+proc trim_port_window {band small small_step large} {
+    set pins     [port_path_clock_pins]
+    set arrivals [dict create]
+    set groups   [dict create]
+    foreach pin $pins {
+        set arrival [pin_arrival $pin]
+        dict set arrivals [odb_pin_name $pin] $arrival
+        dict lappend groups [[net_driver [$pin getNet]] getInst] $arrival
+    }
+    set values [dict values $arrivals]
+    set centre [mean $values]
+    puts [format "clock: %d port registers, %.1f to %.1f ps, mean %.1f ps, widest %.1f ps from it" \
+        [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $centre \
+        [expr {max($centre - [tcl::mathfunc::min {*}$values], [tcl::mathfunc::max {*}$values] - $centre)}]]
+    global port_move_serial
+    set nets {}
+    dict for {driver group} $groups {
+        set short [expr {$centre - $band - [tcl::mathfunc::min {*}$group]}]
+        if {$short <= 0.0} continue
+        set master [expr {$short <= $small_step ? $small : $large}]
+        set input  [clock_input $driver]
+        lappend nets [[$input getNet] getName]
+        delay_pin $input $master 1 clock_delay_port_[plain_name $driver]_[incr port_move_serial]
+        lappend nets [[$input getNet] getName]
+    }
+    puts "clock: [llength $nets] nets to route again for the port window"
+    return [lsort -unique $nets]
+}
+
 # Registers whose data input an input port reaches through at most depth
 # cells, the port's own buffer among them
 proc input_port_registers {depth} {

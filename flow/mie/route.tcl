@@ -134,6 +134,46 @@ for {set round 0} {$round <= 4} {incr round} {
 }
 
 # ============================================================================
+# Port registers on the extracted wires
+# ============================================================================
+
+# Where the window for port registers is a tighter share of a shorter period
+# (PORT_WINDOW_SHARE of it, the speed grade's), the leaves whose port
+# registers lead the mean by more are delayed by a hold buffer each, on the
+# extracted wires, before the last hold repair pads their inputs again.
+if {[info exists ::env(PORT_WINDOW_SHARE)]} {
+    set period [get_property [get_clocks core_clk] period]
+    set band   [expr {$::env(PORT_WINDOW_SHARE) * $period}]
+    for {set round 0} {$round < 2} {incr round} {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+        set moved [trim_port_window $band HB1xp67_ASAP7_75t_SL 17.0 HB2xp67_ASAP7_75t_SL]
+        if {![llength $moved]} break
+
+        set held {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![string match clock_delay_port_* [$inst getName]]} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
+        }
+        detailed_placement
+        foreach inst $held { $inst setPlacementStatus PLACED }
+        global_connect
+
+        global_route -start_incremental
+        foreach name $moved {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        global_route -end_incremental
+        detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+            -output_drc $build/reports/route/drc.rpt -verbose 1
+    }
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    trim_port_window 1000.0 {} 0.0 {}
+}
+
+# ============================================================================
 # Hold on the extracted wires
 # ============================================================================
 
