@@ -5,9 +5,9 @@
 # The speed grade carries the metal revision's function on every layer. Its
 # sources are the metal revision's patched copy with eco/fast_rtl.patch over
 # it, and its top is laid out from the base's start with the constraints of
-# the faster clock. The partition, mie_gfmul_fast, is the same RTL laid out
-# again at the new period with wider M8 straps, since the released layout
-# drops 0.51% on VSS with the faster clock's current.
+# the faster clock. The partition, mie_gfmul_fast, is the released layout
+# with wider M8 supply straps, since the released grid drops 0.51% on VSS
+# with the faster clock's current against the partition's 0.5% share.
 
 FAST           := $(BUILD)/fast
 FAST_SRC       := $(FAST)/src
@@ -21,6 +21,7 @@ FAST_GFMUL_VIEWS := $(FAST_GFMUL)/views/mie_gfmul.lef \
                   $(FAST_GFMUL)/views/mie_gfmul_ss.lib \
                   $(FAST_GFMUL)/views/mie_gfmul_tt.lib \
                   $(FAST_GFMUL)/views/mie_gfmul_ff.lib
+FAST_GFMUL_FLOW  = $(COMMON_FLOW) flow/mie_gfmul/setup.tcl
 # M8 strap width of the partition (um)
 FAST_GFMUL_MESH := 1.4
 
@@ -66,54 +67,15 @@ test-fast-function: $(FAST_SRC)/applied
 # Partition
 # ============================================================================
 
-# The partition's stage scripts with the build root $(FAST), so they read
-# and write $(FAST_GFMUL), and the speed grade's constraints and grid
-define fast_block_stage
+# The released partition's routed database with M8 straps of
+# $(FAST_GFMUL_MESH) um; its netlist, cells and wires are the released ones.
+$(FAST_GFMUL)/route.odb: $(call stamp,$(GFMUL)/route.odb flow/mie_gfmul/mesh.tcl $(FAST_GFMUL_FLOW))
 	@mkdir -p $(@D)/logs
-	BUILD=$(FAST) BLOCK_SDC=$(FAST_GFMUL_SDC) BLOCK_MESH_WIDTH=$(FAST_GFMUL_MESH) \
-	    $(LAYOUT) flow/mie_gfmul/$(STAGE).tcl > $(@D)/logs/$(STAGE).log 2>&1 \
-	    || { tail -30 $(@D)/logs/$(STAGE).log; exit 1; }
-endef
+	BUILD=$(FAST) RELEASED_DB=$(GFMUL)/route.odb BLOCK_MESH_WIDTH=$(FAST_GFMUL_MESH) \
+	    $(LAYOUT) flow/mie_gfmul/mesh.tcl > $(@D)/logs/mesh.log 2>&1 \
+	    || { tail -30 $(@D)/logs/mesh.log; exit 1; }
 
-FAST_GFMUL_FLOW = $(COMMON_FLOW) flow/mie_gfmul/setup.tcl
-
-$(FAST_GFMUL)/synth/mie_gfmul.v: $(call stamp,$(GFMUL_RTL) $(FAST_GFMUL_SDC) tools/synth.tcl)
-	@mkdir -p $(@D)
-	SYNTH_TOP=mie_gfmul SYNTH_RTL="$(GFMUL_RTL)" SYNTH_SDC=$(FAST_GFMUL_SDC) \
-	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D)/reports SYNTH_LIBS="$(CELL_LIBS)" \
-	SYNTH_LEFS="$(CELL_LEFS)" SYNTH_BLACKBOX= SYNTH_PARAMS= SYNTH_THREADS=$(THREADS) \
-	SYNTH_DONT_USE="$(DONT_USE)" $(SYNTHESIZE) > $(@D)/synth.log 2>&1 \
-	    || { tail -30 $(@D)/synth.log; exit 1; }
-
-$(FAST_GFMUL)/floorplan.odb: STAGE := floorplan
-$(FAST_GFMUL)/floorplan.odb: $(call stamp,$(FAST_GFMUL)/synth/mie_gfmul.v $(FAST_GFMUL_SDC) $(FAST_GFMUL_FLOW) \
-                                flow/mie_gfmul/floorplan.tcl)
-	$(fast_block_stage)
-
-$(FAST_GFMUL)/global.odb: STAGE := global
-$(FAST_GFMUL)/global.odb: $(call stamp,$(FAST_GFMUL)/floorplan.odb $(FAST_GFMUL_SDC) $(FAST_GFMUL_FLOW) flow/mie_gfmul/global.tcl)
-	$(fast_block_stage)
-
-$(FAST_GFMUL)/place.odb: STAGE := place
-$(FAST_GFMUL)/place.odb: $(call stamp,$(FAST_GFMUL)/global.odb $(FAST_GFMUL_SDC) $(FAST_GFMUL_FLOW) flow/mie_gfmul/place.tcl)
-	$(fast_block_stage)
-
-$(FAST_GFMUL)/clock.odb: STAGE := clock
-$(FAST_GFMUL)/clock.odb: private export CORNERS := SS FF
-$(FAST_GFMUL)/clock.odb: $(call stamp,$(FAST_GFMUL)/place.odb $(FAST_GFMUL_SDC) $(FAST_GFMUL_FLOW) flow/mie_gfmul/clock.tcl)
-	$(fast_block_stage)
-
-$(FAST_GFMUL)/eco.odb: STAGE := eco
-$(FAST_GFMUL)/eco.odb: private export CORNERS := SS FF
-$(FAST_GFMUL)/eco.odb: $(call stamp,$(FAST_GFMUL)/clock.odb $(FAST_GFMUL_SDC) $(FAST_GFMUL_FLOW) flow/mie_gfmul/eco.tcl)
-	$(fast_block_stage)
-
-$(FAST_GFMUL)/route.odb: STAGE := route
-$(FAST_GFMUL)/route.odb: private export CORNERS := SS FF
-$(FAST_GFMUL)/route.odb: $(call stamp,$(FAST_GFMUL)/eco.odb $(FAST_GFMUL_SDC) $(FAST_GFMUL_FLOW) flow/mie_gfmul/route.tcl)
-	$(fast_block_stage)
-
-$(FAST_GFMUL)/final/mie_gfmul.def: $(FAST_GFMUL)/route.odb
+$(FAST_GFMUL)/final/mie_gfmul.def $(FAST_GFMUL)/final/mie_gfmul.v: $(FAST_GFMUL)/route.odb
 
 $(FAST_GFMUL)/final/mie_gfmul.gds: $(call stamp,$(FAST_GFMUL)/final/mie_gfmul.def scripts/stream_gds.py)
 	DEF=$(FAST_GFMUL)/final/mie_gfmul.def GDS=$@ TOP=mie_gfmul LEFS="$(CELL_LEFS)" \
@@ -133,8 +95,7 @@ $(filter %.lib,$(FAST_GFMUL_VIEWS)): $(FAST_GFMUL)/views/mie_gfmul_%.lib: \
 
 $(FAST_GFMUL)/views/mie_gfmul.lef: $(FAST_GFMUL)/views/mie_gfmul_ss.lib
 
-.PHONY: mie_gfmul_fast-synth mie_gfmul_fast-route mie_gfmul_fast-gds mie_gfmul_fast-views
-mie_gfmul_fast-synth: $(FAST_GFMUL)/synth/mie_gfmul.v
+.PHONY: mie_gfmul_fast-route mie_gfmul_fast-gds mie_gfmul_fast-views
 mie_gfmul_fast-route: $(FAST_GFMUL)/route.odb
 mie_gfmul_fast-gds:   $(FAST_GFMUL)/final/mie_gfmul.gds
 mie_gfmul_fast-views: $(FAST_GFMUL_VIEWS)
@@ -184,7 +145,7 @@ $(FAST_LAYOUT)/floorplan.odb: $(call stamp,$(FAST_LAYOUT)/synth/mie.v $(FINAL_ST
 $(FAST_LAYOUT)/global.odb: STAGE := global
 $(FAST_LAYOUT)/global.odb: STAGE_SCRIPT := flow/mie/global.tcl
 $(FAST_LAYOUT)/global.odb: $(call stamp,$(FAST_LAYOUT)/floorplan.odb $(FAST_SDC) $(MIE_FLOW) flow/mie/global.tcl \
-                              $(FAST_GFMUL)/synth/mie_gfmul.v)
+                              $(GFMUL)/synth/mie_gfmul.v)
 	$(fast_stage)
 
 $(FAST_LAYOUT)/spares.odb: STAGE := spares
@@ -201,7 +162,7 @@ $(FAST_LAYOUT)/clock.odb: STAGE := clock
 $(FAST_LAYOUT)/clock.odb: STAGE_SCRIPT := flow/mie/clock.tcl
 $(FAST_LAYOUT)/clock.odb: private export CORNERS := SS FF
 $(FAST_LAYOUT)/clock.odb: $(call stamp,$(FAST_LAYOUT)/place.odb $(FAST_SDC) $(MIE_FLOW) flow/mie/clock.tcl \
-                             $(CLOCK_LAYERS_HOOK) $(FAST_GFMUL)/synth/mie_gfmul.v)
+                             $(CLOCK_LAYERS_HOOK) $(GFMUL)/synth/mie_gfmul.v)
 	$(fast_stage)
 
 $(FAST_LAYOUT)/eco.odb: STAGE := eco
@@ -216,7 +177,7 @@ FAST_PORT_WINDOW := 0.044
 
 $(FAST_LAYOUT)/route.odb: STAGE := route
 $(FAST_LAYOUT)/route.odb: STAGE_SCRIPT := flow/mie/route.tcl
-$(FAST_LAYOUT)/route.odb: STAGE_ENV := PORT_WINDOW_SHARE=$(FAST_PORT_WINDOW)
+$(FAST_LAYOUT)/route.odb: private STAGE_ENV := PORT_WINDOW_SHARE=$(FAST_PORT_WINDOW)
 $(FAST_LAYOUT)/route.odb: private export CORNERS := SS FF
 $(FAST_LAYOUT)/route.odb: $(call stamp,$(FAST_LAYOUT)/eco.odb $(FAST_SDC) $(MIE_FLOW) flow/mie/route.tcl)
 	$(fast_stage)

@@ -5,7 +5,7 @@ include = "signoff/mie_gfmul_fast.limits.toml"
 design  = "designs/mie_gfmul_fast.json"
 
 [files]
-synth = "build/fast/mie_gfmul/synth/mie_gfmul.v"
+synth = "build/mie_gfmul/synth/mie_gfmul.v"
 def   = "build/fast/mie_gfmul/final/mie_gfmul.def"
 gds   = "build/fast/mie_gfmul/final/mie_gfmul.gds"
 

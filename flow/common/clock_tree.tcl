@@ -427,20 +427,50 @@ proc move_sram_pins {low high large small} {
 }
 
 # Clock pins of the registers on core_clk's port paths, those that an input
-# port reaches and those that reach an output port, as the sign-off's window
-# for port registers takes them
-proc port_path_clock_pins {} {
-    set ports   {wrd_* rdd_* pad_* exp_* mac_* vfy_*}
-    set block   [ord::get_db_block]
-    set found   [dict create]
-    set ends    [all_fanout -from [get_ports -filter "direction == input" $ports] -endpoints_only -flat]
-    set starts  [all_fanin -to [get_ports -filter "direction == output" $ports] -startpoints_only -flat]
-    foreach pin [concat $ends $starts] {
-        if {[catch {get_cells -of_objects $pin} cell]} continue
-        set inst [$block findInst [get_full_name $cell]]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-        set clock [$inst findITerm CLK]
-        if {$clock ne "NULL"} { dict set found [$inst getName] $clock }
+# port reaches and those that reach an output port through at most depth
+# cells, as the sign-off's window for port registers takes them; clock gates
+# on those paths are not port registers
+proc port_path_clock_pins {depth} {
+    set patterns {wrd_* rdd_* pad_* exp_* mac_* vfy_*}
+    set found    [dict create]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} { set matched 1 }
+        }
+        if {!$matched} continue
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set nets    [list $net]
+        set seen    [dict create]
+        for {set level 0} {$level <= $depth && [llength $nets]} {incr level} {
+            set next {}
+            foreach net $nets {
+                if {[dict exists $seen $net]} continue
+                dict set seen $net 1
+                foreach iterm [$net getITerms] {
+                    if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+                    set inst [$iterm getInst]
+                    set master [$inst getMaster]
+                    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+                    set clock [$inst findITerm CLK]
+                    if {[$master isSequential] && $clock ne "NULL"} {
+                        dict set found [$inst getName] $clock
+                        continue
+                    }
+                    if {$forward} {
+                        set output [output_pin $inst]
+                        if {$output ne "" && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                    } else {
+                        foreach input [$inst getITerms] {
+                            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
     }
     return [dict values $found]
 }
@@ -450,7 +480,7 @@ proc port_path_clock_pins {} {
 # such driver: small for a shortfall of up to its own step, large beyond.
 # Returns the nets whose pins changed.
 proc trim_port_window {band small small_step large} {
-    set pins     [port_path_clock_pins]
+    set pins     [port_path_clock_pins 4]
     set arrivals [dict create]
     set groups   [dict create]
     foreach pin $pins {

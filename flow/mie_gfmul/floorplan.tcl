@@ -67,12 +67,7 @@ set strap_pitch      2.7
 source flow/common/rails.tcl
 
 set mesh_pitch       5.4
-set mesh_width       1.0
-# The speed grade's copy draws about 13% more current and widens the straps.
-if {[info exists ::env(BLOCK_MESH_WIDTH)]} {
-    set mesh_width $::env(BLOCK_MESH_WIDTH)
-}
-add_pdn_stripe  -grid $grid -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 2.7
+add_pdn_stripe  -grid $grid -layer M8 -width 1.0 -pitch $mesh_pitch -offset 2.7
 # The stack passes V6, whose cuts pdngen would set closer than the kit allows,
 # and M6, whose pads may be at most 0.64 um across its direction.
 add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch 0.078 -max_rows 7

@@ -10,9 +10,6 @@ if {[info exists ::env(BUILD)]} {
 }
 set build        $build_root/mie_gfmul
 set sdc          constraints/mie_gfmul_func.sdc
-if {[info exists ::env(BLOCK_SDC)]} {
-    set sdc $::env(BLOCK_SDC)
-}
 set macro_lefs   {}
 set macro_libs   {}
 
