@@ -77,6 +77,12 @@ $(FAST_GFMUL)/route.odb: $(call stamp,$(GFMUL)/route.odb flow/mie_gfmul/mesh.tcl
 
 $(FAST_GFMUL)/final/mie_gfmul.def $(FAST_GFMUL)/final/mie_gfmul.v: $(FAST_GFMUL)/route.odb
 
+# The top's stages read the partition's synthesized netlist for its scan
+# ports, which the released one gives.
+$(FAST_GFMUL)/synth/mie_gfmul.v: $(call stamp,$(GFMUL)/synth/mie_gfmul.v)
+	@mkdir -p $(@D)
+	cp $(GFMUL)/synth/mie_gfmul.v $@
+
 $(FAST_GFMUL)/final/mie_gfmul.gds: $(call stamp,$(FAST_GFMUL)/final/mie_gfmul.def scripts/stream_gds.py)
 	DEF=$(FAST_GFMUL)/final/mie_gfmul.def GDS=$@ TOP=mie_gfmul LEFS="$(CELL_LEFS)" \
 	CELL_GDS="$(CELL_GDS)" PINS_AS_METAL=1 $(STREAM) > $(FAST_GFMUL)/logs/gds.log 2>&1 \
@@ -145,7 +151,7 @@ $(FAST_LAYOUT)/floorplan.odb: $(call stamp,$(FAST_LAYOUT)/synth/mie.v $(FINAL_ST
 $(FAST_LAYOUT)/global.odb: STAGE := global
 $(FAST_LAYOUT)/global.odb: STAGE_SCRIPT := flow/mie/global.tcl
 $(FAST_LAYOUT)/global.odb: $(call stamp,$(FAST_LAYOUT)/floorplan.odb $(FAST_SDC) $(MIE_FLOW) flow/mie/global.tcl \
-                              $(GFMUL)/synth/mie_gfmul.v)
+                              $(FAST_GFMUL)/synth/mie_gfmul.v)
 	$(fast_stage)
 
 $(FAST_LAYOUT)/spares.odb: STAGE := spares
@@ -162,7 +168,7 @@ $(FAST_LAYOUT)/clock.odb: STAGE := clock
 $(FAST_LAYOUT)/clock.odb: STAGE_SCRIPT := flow/mie/clock.tcl
 $(FAST_LAYOUT)/clock.odb: private export CORNERS := SS FF
 $(FAST_LAYOUT)/clock.odb: $(call stamp,$(FAST_LAYOUT)/place.odb $(FAST_SDC) $(MIE_FLOW) flow/mie/clock.tcl \
-                             $(CLOCK_LAYERS_HOOK) $(GFMUL)/synth/mie_gfmul.v)
+                             $(CLOCK_LAYERS_HOOK) $(FAST_GFMUL)/synth/mie_gfmul.v)
 	$(fast_stage)
 
 $(FAST_LAYOUT)/eco.odb: STAGE := eco

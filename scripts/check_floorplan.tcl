@@ -357,7 +357,7 @@ foreach entry [lsort -integer -index 0 $outputs] {
             set net [[$inst findITerm SI] getNet]
         } elseif {[string match TIE* $master]} {
             set state tied
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
             set net [[$inst findITerm A] getNet]
         } else {
             set state broken

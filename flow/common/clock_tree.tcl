@@ -559,7 +559,8 @@ proc scan_chain_elements {scan_in_port} {
 }
 
 # The scan input that a net reaches, directly or through up to depth
-# buffers, inverters and hold buffers that repair put in, with those cells
+# buffers, inverters, clock inverters and hold buffers that repair put in,
+# with those cells
 proc scan_load {net depth} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {SI scan_in}} {
@@ -570,7 +571,7 @@ proc scan_load {net depth} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
         lassign [scan_load [[output_pin $inst] getNet] [expr {$depth - 1}]] load path
         if {$load ne ""} { return [list $load [concat [list $inst] $path]] }
     }
