@@ -1263,3 +1263,21 @@ were. In capture cycles, with scan_en at 0, the SRAMs are clocked as in
 function on what the shift loaded, so a capture cycle can write a map word or
 a position power. After a scan test, software repeats steps 4 and 5 of the
 bring-up (section 18).
+
+20 Speed grade
+==============
+
+The speed grade ``mie_fast`` runs core_clk at 0.833 ns (1.2 GHz) and is the
+metal revision in every function that software sees. Its ports, registers,
+reset values, outcomes and the ordering rules of section 15 are those of
+section 17, and ID reads 0x4D49_4503 as there, so software cannot tell the
+grade from the metal revision and needs no change. The result latencies stay
+in core_clk cycles (6 for a line or verify result, 10 for a chunk result),
+so a result leaves 12% sooner in time. The management clock and the
+bridge's handshake are unchanged, and so is the reset ports' minimum length
+of 40 ns (section 14), which the management clock sets.
+
+The port budgets that the neighbouring blocks must meet scale with the
+period (integration notes, speed grade section): 336 ps on the data streams,
+292 ps on the pads, 372 ps on the expected MACs and 416 ps on the MAC and
+verify results, each way.

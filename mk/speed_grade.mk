@@ -177,15 +177,16 @@ $(FAST_LAYOUT)/eco.odb: private export CORNERS := SS FF
 $(FAST_LAYOUT)/eco.odb: $(call stamp,$(FAST_LAYOUT)/clock.odb $(FAST_SDC) $(MIE_FLOW) flow/mie/eco.tcl)
 	$(fast_stage)
 
-# The port registers' window is 5% of the period, 41.65 ps; the routing
-# stage keeps them within 4.4% of the mean on its extraction.
-FAST_PORT_WINDOW := 0.044
+# The port registers' window is 5% of the period, 41.65 ps. The routing
+# stage keeps them within 3.8% of the mean on its own extraction, which read
+# a pad register 6.9 ps nearer the mean than the sign-off did (run r26).
+FAST_PORT_WINDOW := 0.038
 
 $(FAST_LAYOUT)/route.odb: STAGE := route
 $(FAST_LAYOUT)/route.odb: STAGE_SCRIPT := flow/mie/route.tcl
 $(FAST_LAYOUT)/route.odb: private STAGE_ENV := PORT_WINDOW_SHARE=$(FAST_PORT_WINDOW)
 $(FAST_LAYOUT)/route.odb: private export CORNERS := SS FF
-$(FAST_LAYOUT)/route.odb: $(call stamp,$(FAST_LAYOUT)/eco.odb $(FAST_SDC) $(MIE_FLOW) flow/mie/route.tcl)
+$(FAST_LAYOUT)/route.odb: $(call stamp,$(FAST_LAYOUT)/eco.odb $(FAST_SDC) $(MIE_FLOW) flow/mie/route.tcl mk/speed_grade.mk)
 	$(fast_stage)
 
 $(FAST_LAYOUT)/final/mie.def: $(FAST_LAYOUT)/route.odb
