@@ -2120,3 +2120,330 @@ power section).
 The SRAM figure rests on the abstract views (section 18.1), so in silicon
 the saving is the difference between a compiled memory's deselected and
 clocked cycle, far less than the table shows.
+
+19 Speed grade at 1.2 GHz
+=========================
+
+19.1 Grade
+----------
+
+Three lanes take a line every three cycles, so at 1.2 GHz (0.833 ns) they
+carry 64 B / (3 × 0.833 ns) = 25.6 GB/s, the pseudo-channel's peak, with no
+fourth lane. The speed grade ``mie_fast`` is a new mask set with the metal
+revision's function (STATUS.KEY_REFUSED, ID 0x4D49_4503) laid out on every
+layer. It keeps the base's outline, pins, pin order, macro places and power
+grid, so it fits the same die slot: its layout starts from the base's start
+as the final's does, and its sign-off holds it to that start. Its partition
+level is ``mie_gfmul_fast`` (section 19.7). The RTL, testbench and patches of
+the released levels stay as they are, and the speed grade's RTL is the metal
+revision's with ``eco/fast_rtl.patch``, which holds no change (section 19.4).
+
+The clocks, modes and port prefixes are those of section 8. core_clk is
+0.833 ns in the functional mode, with 28 ps of setup and 8 ps of hold
+uncertainty and 5% on-chip variation, setup at SS and hold at SS and FF.
+mgmt_clk stays at 5.0 ns and scan shift at 10 ns. The crossing bound between
+the clocks is one core period, 0.833 ns, in both modes.
+
+19.2 Port budgets
+-----------------
+
+Each interface keeps its share of the core period, rounded up to the next
+picosecond, with the same driver and load. The APB's budget counts against
+mgmt_clk and does not change. The table gives the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - Interface
+     - 0.943 ns
+     - Share
+     - 0.833 ns
+   * - wrd\_, rdd\_
+     - 380 ps
+     - 40.30%
+     - 336 ps
+   * - pad\_
+     - 330 ps
+     - 35.00%
+     - 292 ps
+   * - exp\_
+     - 420 ps
+     - 44.54%
+     - 372 ps
+   * - mac\_, vfy\_
+     - 470 ps
+     - 49.84%
+     - 416 ps
+   * - apb\_
+     - 2.0 ns
+     -
+     - 2.0 ns
+
+mac_ready and vfy_ready reach the output registers' load enables within
+0.833 − 0.416 − 0.028 = 0.389 ns. Every register on a port path must lie
+within 5% of the period of the port registers' mean arrival, 41.65 ps, at
+every corner (section 19.6). The scan ports keep 30% of their clock each way
+in both modes, 250 ps of the core period in the functional mode.
+
+19.3 Paths of the metal revision at 0.833 ns
+--------------------------------------------
+
+The metal revision of release 1.3 (run r25) was timed at 0.833 ns on its
+routed top and partition, with the sign-off's extraction and the functional
+constraints of section 19.2 (``make path-classes``, flat over both levels).
+Each endpoint belongs to one class: the SRAM read cycle is the registers and
+tag-SRAM pins loaded by context stage B (context read, tag compare and bypass
+select), the merge cycle those of stage C with the accumulator and bitmap
+write pins and the chunk-result entries, the lane inputs every endpoint that
+the partitions' operand pins reach and the word-power registers, the ports
+every endpoint on a path from or to a port of the interface, and the SRAM
+enables the enable pins of the 23 SRAM clock gates. The table gives the
+number of endpoints, the number failing and the worst slack of each class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 12 20 20
+
+   * - Class
+     - Endpoints
+     - Failing
+     - Setup, SS (ps)
+     - Hold, FF (ps)
+   * - SRAM read cycle
+     - 113
+     - 0
+     - +6.4
+     - +26.1
+   * - Merge, bitmap update, completion
+     - 2,002
+     - 0
+     - +24.1
+     - +12.1
+   * - Key powers and key-ID select on the lane inputs
+     - 1,624
+     - 0
+     - +34.3
+     - +33.8
+   * - Ports wrd\_, rdd\_
+     - 1,238
+     - 0
+     - +45.3
+     - +15.6
+   * - Ports pad\_
+     - 682
+     - 0
+     - +67.3
+     - +21.9
+   * - Ports exp\_
+     - 415
+     - 0
+     - +23.2
+     - +15.0
+   * - Ports mac\_, vfy\_
+     - 197
+     - 0
+     - +15.2
+     - +11.2
+   * - SRAM enables at their gates
+     - 23
+     - 0
+     - +43.7
+     - +123.9
+   * - Other core_clk endpoints
+     - 11,581
+     - 0
+     - +31.3
+     - +8.0
+
+The worst path of the SRAM read cycle runs from the operation register
+b_operation[0] of direction 0 to the tag SRAM's address, and that of the
+ports from mac_ready to the line credit. At 0.943 ns the release's worst
+setup slack, +75.8 ps, lay on the mac_ready path, whose budget shrinks by
+54 ps and period by 110 ps, while the register paths had at least 116 ps.
+So no path of any class fails at the new period on the released layout, and
+none needs a change of the RTL or of the pipeline. Two items of the
+sign-off fail on that layout: the port registers' window, 43.9 ps against
+41.65 ps, for 21 of 2,452 registers (the earliest, a pad FIFO entry, 43.9 ps
+before the mean), and the shift mode's crossing bound, which the
+constraints of release 1.3 give as 0.943 ns.
+
+What each class needs follows. The SRAM read cycle and the mac_ready and
+vfy_ready paths are the tightest, and the layout of the speed grade is
+repaired at the new period, which gives them their margin (section 19.5).
+The port registers need their clocks brought within the window (section
+19.6), and the shift constraints the new bound.
+
+19.4 RTL and latency
+--------------------
+
+``eco/fast_rtl.patch`` holds no change, since no class fails at the new
+period on the released layout (section 19.3) and the speed grade's own
+layout meets every path (section 19.5). The pipeline therefore keeps its
+cycles: a line or verify result is valid 6 cycles after the line's last
+beat (limit 7), a chunk result 10 cycles after its last line (limit 10), and
+the accumulator loop closes in two cycles. The testbench asserts both
+latencies and runs at 0.833 ns on the speed grade's RTL.
+
+19.5 Paths of the speed grade
+-----------------------------
+
+The speed grade's top is synthesized and laid out with the constraints of
+section 19.2, so synthesis and every repair of the flow work at 0.833 ns. The
+table gives its paths by class on a trial layout whose flow differs from the
+release's only in the port-register window of section 19.6 (run r26, flat
+over both levels on the sign-off's extraction).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 12 20 20
+
+   * - Class
+     - Endpoints
+     - Failing
+     - Setup, SS (ps)
+     - Hold, FF (ps)
+   * - SRAM read cycle
+     - 113
+     - 0
+     - +57.6
+     - +32.5
+   * - Merge, bitmap update, completion
+     - 2,002
+     - 0
+     - +78.9
+     - +12.5
+   * - Key powers and key-ID select on the lane inputs
+     - 1,618
+     - 0
+     - +68.8
+     - +30.9
+   * - Ports wrd\_, rdd\_
+     - 1,242
+     - 0
+     - +49.1
+     - +15.6
+   * - Ports pad\_
+     - 698
+     - 0
+     - +62.1
+     - +16.6
+   * - Ports exp\_
+     - 416
+     - 0
+     - +49.3
+     - +15.6
+   * - Ports mac\_, vfy\_
+     - 189
+     - 0
+     - +44.9
+     - +26.1
+   * - SRAM enables at their gates
+     - 23
+     - 0
+     - +60.3
+     - +111.5
+   * - Other core_clk endpoints
+     - 11,587
+     - 0
+     - +71.2
+     - +7.4
+
+The tightest path is vfy_ready to the line credit, as at 0.943 ns, and the
+tightest register path the tag address of direction 1.
+
+19.6 Port registers
+-------------------
+
+Every register on a port path must lie within 5% of the period of the port
+registers' mean arrival, 41.65 ps, at every corner. The input-port registers
+stand on early taps that the balance aims 30 ps ahead of the common taps
+(section 9.5). They are four in five port registers, so the mean lies near
+them, and the window is set by their spread, which the balance leaves on the
+global routes' estimate: the metal revision's earliest pad register lies
+43.9 ps ahead of the mean at SS (run r25), within 47.15 ps at 0.943 ns but
+not within 41.65 ps.
+
+The speed grade's routing stage therefore measures the port registers on its
+own extraction after detailed routing: those that a core port reaches, or
+that reach one, through at most four cells, clock gates excepted (2,327).
+Each clock leaf whose earliest port register leads their mean by more than
+3.8% of the period, 31.7 ps, gets one hold buffer ahead of it (HB1xp67 for up
+to 17 ps, HB2xp67 beyond), in up to two rounds, and only the new cells are
+placed and their nets routed again. The last hold repair of the stage then
+pads the delayed registers' inputs. Delay can only be added, so the late
+side, output registers on the common taps up to 32 ps after the mean, stays
+as built. The aim lies 3.8 points below the window because the sign-off's
+extraction read a pad register 6.9 ps farther from the mean than the
+stage's own extraction did (run r26). In the last trial of run r26 the
+stage delayed 26 leaves, and the widest register fell from 56.2 to 31.8 ps
+from the mean on its extraction; the sign-off then read 32.7 ps at SS,
+27.7 ps at TT and 25.0 ps at FF, with no register outside the window.
+
+19.7 Partition
+--------------
+
+The released partition keeps +108.4 ps of setup at SS and +7.5 ps of hold at
+FF at 0.833 ns on its sign-off's extraction (run r26), so its logic and
+layout need nothing for timing. Its static drop rises with the clock: its
+testbench draws 5.02 mW at 0.833 ns against 4.43 mW at 0.943 ns (0.454% of drop), and the VSS
+drop at a cell in the middle of the block rose to 0.514% (3.60 mV) against
+the partition's 0.5% share. Of that, 2.08 mV lies in the rails and their
+stacks to M5, 0.33 mV in the stacks from M5 to M8 and 1.18 mV along the M8
+strap from its fed ends (the supply pins of section 11.1).
+
+The M8 straps are the partition's supply pins and carry no signal, so
+``mie_gfmul_fast`` keeps the released layout cell for cell and wire for wire
+and widens its M8 straps and their pin shapes from 1.0 to 1.4 um about their
+centre lines (``flow/mie_gfmul/mesh.tcl``). The vias from M7 below and from
+the top's M9 above stay inside them, and the straps keep their pitch, so the
+footprint, the pins and the top's grid are those of release 1.3. The M8
+share falls to 0.80 mV and the drop to 0.469% (3.29 mV), and setup and hold
+are unchanged (+108.2 ps and +7.5 ps, run r26). The views are written again
+from the widened layout, one corner a session. A new layout of the partition
+at the new period with the same straps was tried first: its clock root, a
+BUFx24 1.3 um along its row from the nearest VSS strap, dropped 0.58%
+(4.07 mV, 2.70 mV of it in the rails), so the released placement, whose
+root lies nearer a strap pair, was kept.
+
+19.8 SRAM clock window and hold
+-------------------------------
+
+The SRAM clock window stays 35 to 65 ps ahead of the launching flip-flops at
+SS. Its floor is set by the SRAMs' hold at FF (section 9.4), which the period
+does not change. Its ceiling keeps the setup of the paths into the SRAM
+inputs, whose budget at 0.833 ns is T − s − t\ :sub:`setup` −
+u\ :sub:`setup` = 833 − 50 − 50 − 28 = 705 ps at a lead of 50 ps. The
+tightest of them in the speed grade, the tag address of direction 1, keeps
++57.6 ps at its pin's lead of 53.5 ps (run r26), so it would keep about 46 ps
+at 65 ps. The flow's aims therefore stay as in section 9.4 (50 ps at the
+clock stage, 39 to 59 ps on the routing stage's extraction), and the
+trial's pins lie 36.2 to 56.9 ps ahead at SS and 32.3 to 49.6 ps at FF on the
+sign-off's extraction.
+
+The hold requirement of each class (section 9.8) does not depend on the
+period: the derates act on the clock paths, which the speed grade builds as
+release 1.3 does, and the uncertainty and the hold times are unchanged. Two
+things move it. The port-window trim of section 19.6 delays some input-port
+registers by 17 to 27 ps, and their hold requirement rises by as much, which
+the routing stage's last repair pads. And the speed grade's insertion is
+247.9 to 324.5 ps at SS and 166.6 to 241.1 ps at FF (run r26), 16 ps earlier
+than the metal revision's at both ends, so the derate on the uncommon clock
+paths is about 1 ps smaller.
+
+19.9 Power and static drop
+--------------------------
+
+The workload power and the static drop of the speed grade come from its
+sign-off run at 0.833 ns, as in section 18.1, with the same SRAM figures,
+and every figure is an estimate. The bound is 76.0 mW, release 1.3's
+63.0 mW scaled by the frequency with 6% for sizing. The SRAMs' fixed figures
+(35 mW) do not scale with the clock, and the rest rises by the frequency,
+about 13%, and by the larger cells of the faster paths: the trial of run r26
+read 66.1 mW against the metal revision's 63.0 mW, with 3.08 mW in the
+clock network and 58.0 mW in the macros, SRAMs and partitions together.
+
+The static drop rises with the current. The top drops 1.33% on VDD and
+0.97% on VSS in the trial (run r26), against 1.15% and 0.86% in the metal
+revision and the top's share of 2.5%, and the partition 0.469% on VSS with
+its widened straps (section 19.7), against 0.5%.

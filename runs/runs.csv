@@ -43,3 +43,9 @@ r23,all levels,876f0b6,release 1.2: make signoff from a clean clone (PASS at eve
 r24-first,mie,55e600c,whole sign-off of the first gated base with release 1.2's routing stage (FAIL on the record check only),84.0,0.0,2.4,,0,,,r24_power_trials.rst
 r24,all levels,ed0ab2e,trial of the release structure: sign-off timing of base and final (--only slack),96.9 / 82.0,0.0,2.1 / 3.4,,,,,r24_power_trials.rst
 r25,all levels,26b1769,release 1.3: make signoff from a clean clone (PASS at every level and revision),96.9 / 82.0 / 75.8,0.0,2.1 / 3.4 / 3.4,0,0,,,r25_release.rst
+r26-metal-833,mie_metal,26b1769,release 1.3's metal revision timed at 0.833 ns (--only timing; FAIL: port-register window and shift bound),6.4,0.0,3.4,,,,,r26_speed_grade_trials.rst
+r26-gfmul-released,mie_gfmul_fast,230837e,released partition signed off at 0.833 ns (FAIL: VSS drop 0.514%),108.4,0.0,7.5,0,,1063.8,,r26_speed_grade_trials.rst
+r26-gfmul-relaid,mie_gfmul_fast,24deb26,new partition layout with 1.4 um M8 straps (FAIL: VSS drop 0.582%),111.8,0.0,5.6,0,,1069.5,,r26_speed_grade_trials.rst
+r26-gfmul-mesh,mie_gfmul_fast,3fb8d37,released partition with 1.4 um M8 straps (all checks pass but the record),108.2,0.0,7.5,0,0,1063.8,,r26_speed_grade_trials.rst
+r26-fast3,mie_fast,1bb09da,top on the widened partition with port trim at 4.4% (FAIL: port-register window 42.85 ps),48.5,0.0,2.3,0,0,,,r26_speed_grade_trials.rst
+r26-fast4,mie_fast,a1ec334,top with port trim at 3.8% (all checks pass but levels and record),48.3,0.0,2.3,0,0,,,r26_speed_grade_trials.rst
