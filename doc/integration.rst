@@ -159,7 +159,7 @@ The block's figures add the worst point of each level, which lie in different
 places, so they bound the drop from above. The block draws 63.6 mW (base)
 and 63.0 mW (final and metal revision) in the sustained workload run of run
 r25, of which 35 mW is the power that the 15 SRAMs add to their Liberty
-views. The drop and power figures rest on the SRAM powers of section 10 and
+views. The drop and power figures rest on the SRAM powers of section 11 and
 are estimates.
 
 4 Clocks and resets
@@ -652,7 +652,61 @@ budget that takes the block's figure should replace the SRAM parts by the
 compiled memories' own figures at the same enabled shares (Harborage-MIE
 Specification, power section).
 
-10 Estimates
+10 Speed grade
+==============
+
+The speed grade ``mie_fast`` is a mask set of its own that runs core_clk at
+0.833 ns (1.2 GHz) and carries 25.6 GB/s, the pseudo-channel's peak, with
+the metal revision's function (ID 0x4D49_4503). It has the base's outline,
+pins, pin order, macro places and power grid (its sign-off holds it to the
+base's start, and ``doc/pin_order.csv`` is unchanged), so it drops into the
+same die slot as the other revisions, with the same supply pins and the
+chip's same drop budget up to them. mgmt_clk stays at 5.0 ns and scan shift
+at 10 ns.
+
+The chip must deliver core_clk at 0.833 ns with the same 28 ps of setup and
+8 ps of hold uncertainty, and the neighbouring blocks must meet the
+budgets of the table, each way, with the same driver and load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20
+
+   * - Interface
+     - 0.943 ns
+     - 0.833 ns
+   * - wrd\_, rdd\_
+     - 380 ps
+     - 336 ps
+   * - pad\_
+     - 330 ps
+     - 292 ps
+   * - exp\_
+     - 420 ps
+     - 372 ps
+   * - mac\_, vfy\_
+     - 470 ps
+     - 416 ps
+   * - apb\_
+     - 2.0 ns
+     - 2.0 ns
+
+core_clk reaches the sinks over both levels 248 to 325 ps after the pin at
+SS and 167 to 241 ps at FF, mgmt_clk 59 to 72 ps and 40 to 47 ps (``make
+clock-report`` on the sign-off's extraction of the last trial, run r26);
+the earliest core_clk sinks are the SRAM clock pins, as in the other
+revisions. The timing views of the speed grade are written from its own
+layout and constraints at 0.833 ns, one corner a session, and its partition
+views from ``mie_gfmul_fast``, the released partition with wider M8 supply
+straps, whose arcs equal the released views' within 0.1 ps.
+
+The workload power rises with the clock to 66.1 mW in the last trial
+(run r26), against 63.0 mW for the metal revision at 0.943 ns, and the
+static drop to 1.33% on VDD and 0.97% on VSS at the top (2.5% share) and
+0.47% in the partition (0.5% share). Both are estimates on the same SRAM
+figures as the other revisions (section 11).
+
+11 Estimates
 ============
 
 The SRAM macros have Liberty views at the typical corner only. Their cell
@@ -667,7 +721,7 @@ The timing views leave out the path exceptions of the constraints that name
 their endpoints, such as the bound on the reset ports, so the arcs of the
 reset ports are tighter than the block's own constraints.
 
-11 Open items
+12 Open items
 =============
 
 All three revisions pass sign-off (run r25). The list gives what the
@@ -681,7 +735,7 @@ hand-off does not cover.
   the APB bridge's armed flag (three in both revisions) and, in the final, in
   the context pipeline's tag read enable. The function record states why each
   survives.
-- Every figure that rests on an SRAM is an estimate (section 10), and most
+- Every figure that rests on an SRAM is an estimate (section 11), and most
   of the power saving of release 1.3 rests on the SRAMs' abstract views
   (section 9).
 - The sign-off's DRC of the top runs its deck on a sample of 76 of the die's
