@@ -38,16 +38,18 @@ signoff-mie_metal: $(METAL_LAYOUT)/final/mie.gds
 
 # Both levels' final netlists with the parasitics that their sign-off runs
 # extracted, each mode at each corner
-# Top of the base (flat-timing) or of the final revision (flat-timing-final)
+# $(1) the top's run (mie, mie_final, mie_metal or mie_fast), $(2) the
+# partition's run (mie_gfmul when empty), $(3) the stem of the constraints
+# (mie when empty)
 define flat_timing
-	$(call require_files,$(SIGNOFF_OUT)/$(1)/layout/final.v $(SIGNOFF_OUT)/mie_gfmul/layout/final.v,\
+	$(call require_files,$(SIGNOFF_OUT)/$(1)/layout/final.v $(SIGNOFF_OUT)/$(or $(2),mie_gfmul)/layout/final.v,\
 	    no sign-off run of both levels yet)
 	@mkdir -p $(FLAT)/$(1)
 	@status=0; \
 	for mode in $(FLAT_MODES); do \
 	    for corner in $(FLAT_CORNERS); do \
-	        MODE=$$mode CORNER=$$corner TOP_SIGNOFF=$(SIGNOFF_OUT)/$(1) BLOCK_SIGNOFF=$(SIGNOFF_OUT)/mie_gfmul \
-	            sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$(1)/$${mode}_$$corner.log 2>&1; \
+	        MODE=$$mode CORNER=$$corner TOP_SIGNOFF=$(SIGNOFF_OUT)/$(1) BLOCK_SIGNOFF=$(SIGNOFF_OUT)/$(or $(2),mie_gfmul) \
+	        SDC_STEM=$(or $(3),mie) sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$(1)/$${mode}_$$corner.log 2>&1; \
 	        grep -E '^(flat_timing|FIGURE|FAIL|Error)' $(FLAT)/$(1)/$${mode}_$$corner.log; \
 	        grep -q "^flat_timing: $$mode $$corner passed" $(FLAT)/$(1)/$${mode}_$$corner.log || status=1; \
 	    done; \

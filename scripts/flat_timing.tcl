@@ -9,6 +9,11 @@ set block_out    $::env(BLOCK_SIGNOFF)
 set lib_dir      $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set partition    mie_gfmul
 set path_count   10
+# Constraints of the base and its revisions, or those of the speed grade
+set sdc_stem     mie
+if {[info exists ::env(SDC_STEM)]} {
+    set sdc_stem $::env(SDC_STEM)
+}
 
 # ============================================================================
 # Flat design
@@ -39,7 +44,8 @@ puts "flat_timing: $mode $corner, [llength $copies] copies of $partition"
 # The constraints of the mode, with the ports timed from the tree's mean
 # arrival
 set clock_tree_built 1
-read_sdc constraints/mie_$mode.sdc
+puts "constraints: constraints/${sdc_stem}_$mode.sdc"
+read_sdc constraints/${sdc_stem}_$mode.sdc
 
 # ============================================================================
 # Slack
