@@ -110,17 +110,20 @@ CLOCK_REPORT           := $(OWN)/clock
 # and the extracted parasitics of both levels' sign-off runs, one corner a
 # session, which is how make signoff judges the layout
 CLOCK_SIGNOFF          ?=
+CLOCK_BLOCK_SIGNOFF    ?= $(SIGNOFF_OUT)/mie_gfmul
+# core_clk period (ps) of the flat design
+CLOCK_PERIOD_PS        ?= 943.0
 
 ifeq ($(CLOCK_SIGNOFF),)
 CLOCK_INPUTS            = $(LAST_TOP_DEF) $(LAST_PARTITION_DEF) $(LAST_TOP_NETLIST) $(LAST_PARTITION_NETLIST)
 CLOCK_CORNER_FILES      = TOP_NETLIST=$(LAST_TOP_NETLIST) BLOCK_NETLIST=$(LAST_PARTITION_NETLIST) \
                           TOP_SPEF=$(CLOCK_REPORT)/mie.spef BLOCK_SPEF=$(CLOCK_REPORT)/mie_gfmul.spef
 else
-CLOCK_INPUTS            = $(foreach level,$(CLOCK_SIGNOFF) $(SIGNOFF_OUT)/mie_gfmul,\
+CLOCK_INPUTS            = $(foreach level,$(CLOCK_SIGNOFF) $(CLOCK_BLOCK_SIGNOFF),\
                             $(level)/layout/final.v $(level)/parasitics/SS.spef $(level)/parasitics/FF.spef)
-CLOCK_CORNER_FILES      = TOP_NETLIST=$(CLOCK_SIGNOFF)/layout/final.v BLOCK_NETLIST=$(SIGNOFF_OUT)/mie_gfmul/layout/final.v \
+CLOCK_CORNER_FILES      = TOP_NETLIST=$(CLOCK_SIGNOFF)/layout/final.v BLOCK_NETLIST=$(CLOCK_BLOCK_SIGNOFF)/layout/final.v \
                           TOP_SPEF=$(CLOCK_SIGNOFF)/parasitics/$$corner.spef \
-                          BLOCK_SPEF=$(SIGNOFF_OUT)/mie_gfmul/parasitics/$$corner.spef
+                          BLOCK_SPEF=$(CLOCK_BLOCK_SIGNOFF)/parasitics/$$corner.spef
 endif
 
 # Each level's parasitics, estimated from its placement or extracted by its
@@ -138,7 +141,7 @@ ifeq ($(CLOCK_SIGNOFF),)
 endif
 	@status=0; \
 	for corner in SS FF; do \
-	    CORNER=$$corner $(CLOCK_CORNER_FILES) \
+	    CORNER=$$corner CORE_PERIOD_PS=$(CLOCK_PERIOD_PS) $(CLOCK_CORNER_FILES) \
 	        sta -no_splash -exit scripts/clock_report.tcl > $(CLOCK_REPORT)/$$corner.log 2>&1; \
 	    grep -E '^(clock_report|FIGURE|FAIL|core_clk|mgmt_clk|SRAM|u_|Error)' $(CLOCK_REPORT)/$$corner.log; \
 	    grep -q "^clock_report: $$corner passed" $(CLOCK_REPORT)/$$corner.log || status=1; \

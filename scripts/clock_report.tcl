@@ -28,8 +28,13 @@ read_verilog $::env(BLOCK_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design mie
 
-# Functional clocks, driven as every input port is
-create_clock -name core_clk -period 943.0  [get_ports core_clk]
+# Functional clocks, driven as every input port is. core_clk runs at the
+# base's period unless the speed grade's is given.
+set core_period  943.0
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name mgmt_clk -period 5000.0 [get_ports mgmt_clk]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {core_clk mgmt_clk}]
