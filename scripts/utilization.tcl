@@ -9,7 +9,8 @@ set partition    mie_gfmul
 
 # The specification's utilization, and its outline as the floorplan section
 # derives it: 44% for the base, a point either side, and at most 48% for
-# the final revision and the metal revision on the same outline.
+# the final revision, the metal revision and the speed grade on the same
+# outline.
 set revision     base
 if {[info exists ::env(REVISION)]} {
     set revision $::env(REVISION)
@@ -119,7 +120,8 @@ switch $revision {
         set rule    [format "within %.0f%% +- %.0f point" $target $tolerance]
     }
     final -
-    metal {
+    metal -
+    fast {
         set verdict [expr {$utilization <= $bound}]
         set rule    [format "at most %.0f%%" $bound]
     }
