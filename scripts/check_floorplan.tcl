@@ -96,10 +96,16 @@ if {$level eq "mie_gfmul"} {
     } else {
         fail [format "outline %.2f x %.2f um is %.3f:1, not 2:1" $core_width $core_height $ratio]
     }
-    if {$utilization <= 44.0} {
-        pass [format "utilisation %.1f%% over all levels, at most 44%%" $utilization]
+    # The base's 44%, or the 48% of a top on the base's outline with more
+    # logic (the speed grade)
+    set bound 44.0
+    if {[info exists ::env(UTILIZATION_BOUND)]} {
+        set bound $::env(UTILIZATION_BOUND)
+    }
+    if {$utilization <= $bound} {
+        pass [format "utilisation %.1f%% over all levels, at most %.0f%%" $utilization $bound]
     } else {
-        fail [format "utilisation %.1f%% over all levels, above 44%%" $utilization]
+        fail [format "utilisation %.1f%% over all levels, above %.0f%%" $utilization $bound]
     }
 }
 

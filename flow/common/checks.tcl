@@ -4,9 +4,14 @@
 
 source flow/$::env(LEVEL)/setup.tcl
 
-# Constraints of the mode under check
+# Constraints of the mode under check, by default the level's own; the
+# speed grade's top names its stem (mie_fast).
 set mode         $::env(MODE)
-set sdc          constraints/${top}_$mode.sdc
+set sdc_stem     $top
+if {[info exists ::env(SDC_STEM)]} {
+    set sdc_stem $::env(SDC_STEM)
+}
+set sdc          constraints/${sdc_stem}_$mode.sdc
 if {$mode ne "func"} {
     set asynchronous_inputs {}
 }
