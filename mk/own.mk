@@ -72,10 +72,12 @@ vt-share: scripts/vt_share.py
 # Placed cells by class
 # ============================================================================
 
-# The routed tops of both revisions, each with the partition that both share
+# The routed tops of the revisions and of the speed grade, each with the
+# partition that all of them share
 COUNT_BASE_DEF         ?= $(MIE)/final/mie.def
 COUNT_FINAL_DEF        ?= $(FINAL_LAYOUT)/final/mie.def
 COUNT_METAL_DEF        ?= $(BUILD)/metal/mie/final/mie.def
+COUNT_FAST_DEF         ?= $(FAST_LAYOUT)/final/mie.def
 COUNT_PARTITION_DEF    ?= $(GFMUL)/final/mie_gfmul.def
 
 cell-counts: scripts/count_placed.py
@@ -83,6 +85,7 @@ cell-counts: scripts/count_placed.py
 	$(PYTHON) scripts/count_placed.py --label base --top $(COUNT_BASE_DEF) --partition $(COUNT_PARTITION_DEF) || status=1; \
 	$(PYTHON) scripts/count_placed.py --label final --top $(COUNT_FINAL_DEF) --partition $(COUNT_PARTITION_DEF) || status=1; \
 	$(PYTHON) scripts/count_placed.py --label metal --top $(COUNT_METAL_DEF) --partition $(COUNT_PARTITION_DEF) || status=1; \
+	$(PYTHON) scripts/count_placed.py --label fast --top $(COUNT_FAST_DEF) --partition $(COUNT_PARTITION_DEF) || status=1; \
 	exit $$status
 
 # ============================================================================
