@@ -9,6 +9,7 @@ EQUIV_PROVE     = tools/equiv.sh
 # A netlist given on the command line replaces the flow's (a failure test).
 EQUIV_GFMUL_NETLIST ?= $(GFMUL)/place.v
 EQUIV_MIE_NETLIST   ?= $(EQUIV)/mie/global.v
+EQUIV_FAST_NETLIST  ?= $(EQUIV)/mie_fast/global.v
 
 # The partition is proved on its placed netlist, the top on the netlist of
 # its global placement, where the CI flow ends.
@@ -17,7 +18,12 @@ $(EQUIV)/mie/global.v: $(MIE)/global.odb scripts/write_netlist.tcl
 	NETLIST_DB=$< NETLIST_OUT=$@ $(LAYOUT) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
 	    || { tail -20 $(@D)/write_netlist.log; exit 1; }
 
-.PHONY: equiv-ci equiv-mie_gfmul equiv-mie
+$(EQUIV)/mie_fast/global.v: $(FAST_LAYOUT)/global.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(LAYOUT) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+	    || { tail -20 $(@D)/write_netlist.log; exit 1; }
+
+.PHONY: equiv-ci equiv-mie_gfmul equiv-mie equiv-mie_fast
 
 equiv-mie_gfmul: $(GFMUL)/place.odb $(GFMUL)/synth/mie_gfmul.v $(EQUIV_GFMUL_NETLIST)
 	EQUIV_TOP=mie_gfmul EQUIV_NETLIST=$(EQUIV_GFMUL_NETLIST) EQUIV_STAGES=$(GFMUL)/synth/reports/stages \
@@ -32,4 +38,11 @@ equiv-mie: $(EQUIV_MIE_NETLIST) $(MIE)/synth/mie.v
 	EQUIV_BLACKBOX=mie_gfmul EQUIV_CLOCKS="core_clk mgmt_clk" EQUIV_THREADS=$(THREADS) \
 	EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_WORK=$(EQUIV)/mie/run $(EQUIV_PROVE)
 
-equiv-ci: equiv-mie_gfmul equiv-mie
+# The speed grade's top against its patched copy of the RTL
+equiv-mie_fast: $(EQUIV_FAST_NETLIST) $(FAST_MIE)/synth/mie.v
+	EQUIV_TOP=mie EQUIV_NETLIST=$(EQUIV_FAST_NETLIST) EQUIV_STAGES=$(FAST_MIE)/synth/reports/stages \
+	EQUIV_RTL="$(FAST_RTL)" EQUIV_LIBS="$(CELL_LIBS) $(SRAM_LIBS)" EQUIV_PARAMS="LANES=$(LANES)" \
+	EQUIV_BLACKBOX=mie_gfmul EQUIV_CLOCKS="core_clk mgmt_clk" EQUIV_THREADS=$(THREADS) \
+	EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_WORK=$(EQUIV)/mie_fast/run $(EQUIV_PROVE)
+
+equiv-ci: equiv-mie_gfmul equiv-mie equiv-mie_fast
