@@ -2,14 +2,21 @@
 # handoff.mk  Views of a routed top for chip integration
 # ============================================================================
 
-# The revision, its routed build folder and its sign-off run. The final and
-# the metal revision are built from their patches into folders of their own
+# The revision, its routed build folder and its sign-off run. The final,
+# the metal revision and the speed grade are built into folders of their own
 # with the base's file names.
 REVISION         ?= base
 REVISION_BUILD   ?= $(if $(filter base,$(REVISION)),$(MIE),$(BUILD)/$(REVISION)/mie)
 REVISION_SIGNOFF ?= $(if $(filter base,$(REVISION)),$(BUILD)/signoff/mie,$(BUILD)/signoff/mie_$(REVISION))
 REVISION_OWN     ?= $(if $(filter base,$(REVISION)),$(BUILD)/own,$(BUILD)/own/$(REVISION))
-PARTITION_SIGNOFF := $(BUILD)/signoff/mie_gfmul
+
+# The partition's sign-off run and the stem of the top's constraints by mode:
+# mie_gfmul and mie for the revisions at 0.943 ns, mie_gfmul_fast and
+# mie_fast for the speed grade
+PARTITION_RUN    ?= mie_gfmul
+PARTITION_SIGNOFF := $(BUILD)/signoff/$(PARTITION_RUN)
+HANDOFF_SDC_STEM ?= mie
+HANDOFF_FUNC_SDC := constraints/$(HANDOFF_SDC_STEM)_func.sdc
 
 HANDOFF          := $(BUILD)/handoff/$(REVISION)
 HANDOFF_CORNERS  := ss tt ff
@@ -111,9 +118,9 @@ $(HANDOFF_SPEFS): $(HANDOFF)/mie_%.spef: $(HANDOFF_DEF) $(call stamp,$(HANDOFF_F
 
 # The views come from constraints without the port drivers, which the chip
 # supplies.
-$(HANDOFF)/work/view.sdc: $(call stamp,$(MIE_SDC))
+$(HANDOFF)/work/view.sdc: $(call stamp,$(HANDOFF_FUNC_SDC))
 	@mkdir -p $(@D)
-	grep -v set_driving_cell $(MIE_SDC) > $@
+	grep -v set_driving_cell $(HANDOFF_FUNC_SDC) > $@
 
 $(HANDOFF_LIBS): $(HANDOFF)/mie_%.lib: $(HANDOFF)/mie_%.spef $(HANDOFF)/work/view.sdc $(HANDOFF_ROUTED) \
         $(call stamp,$(HANDOFF_FLOW) flow/handoff/views.tcl)
@@ -132,8 +139,8 @@ $(HANDOFF)/mie.lef: $(HANDOFF)/mie_ss.lib
 HANDOFF_SDCS     := $(HANDOFF_MODES:%=$(HANDOFF)/mie_%.sdc)
 
 $(HANDOFF_SDCS): $(HANDOFF)/mie_%.sdc: $(HANDOFF)/mie_ss.spef $(HANDOFF_ROUTED) \
-        $(call stamp,constraints/mie_%.sdc $(HANDOFF_FLOW) flow/handoff/constraints.tcl)
-	MODE=$* REVISION_BUILD=$(REVISION_BUILD) HANDOFF=$(HANDOFF) \
+        $(call stamp,constraints/$(HANDOFF_SDC_STEM)_%.sdc $(HANDOFF_FLOW) flow/handoff/constraints.tcl)
+	MODE=$* SDC_STEM=$(HANDOFF_SDC_STEM) REVISION_BUILD=$(REVISION_BUILD) HANDOFF=$(HANDOFF) \
 	    $(LAYOUT) flow/handoff/constraints.tcl > $(@D)/work/constraints_$*.log 2>&1 \
 	    || { tail -30 $(@D)/work/constraints_$*.log; exit 1; }
 
@@ -164,8 +171,8 @@ $(HANDOFF)/signoff/report.json: $(call handoff_stamp,$(REVISION_SIGNOFF)/report.
         $(REVISION_BUILD)/final/mie.gds)
 	$(call handoff_signoff,$(REVISION_SIGNOFF),$(REVISION_BUILD)/final/mie.def $(REVISION_BUILD)/final/mie.gds)
 
-# The partition's run, the same for both revisions
-$(HANDOFF)/signoff/mie_gfmul/report.json: $(call handoff_stamp,$(PARTITION_SIGNOFF)/report.json \
+# The partition's run, the same for every revision at one period
+$(HANDOFF)/signoff/$(PARTITION_RUN)/report.json: $(call handoff_stamp,$(PARTITION_SIGNOFF)/report.json \
         $(GFMUL)/final/mie_gfmul.def $(GFMUL)/final/mie_gfmul.gds)
 	$(call handoff_signoff,$(PARTITION_SIGNOFF),$(GFMUL)/final/mie_gfmul.def $(GFMUL)/final/mie_gfmul.gds)
 
@@ -182,14 +189,14 @@ $(HANDOFF)/scan_chains.txt: $(call handoff_stamp,$(REVISION_OWN)/scan/mie.chains
 
 HANDOFF_FILES    := mie.gds mie.lef $(HANDOFF_LIBS:$(HANDOFF)/%=%) mie.v mie_gfmul.v \
                     $(HANDOFF_SPEFS:$(HANDOFF)/%=%) $(HANDOFF_SDCS:$(HANDOFF)/%=%) pin_order.csv scan_chains.txt \
-                    mie.def mie.odb mie_gfmul.def mie_gfmul.odb signoff/report.json signoff/mie_gfmul/report.json
+                    mie.def mie.odb mie_gfmul.def mie_gfmul.odb signoff/report.json signoff/$(PARTITION_RUN)/report.json
 
 # The layout and DEFs as handed over, against the reports beside them
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 	@rm -f $(HANDOFF)/SHA256SUMS
 	@$(call judged,$(HANDOFF)/mie.def,$(HANDOFF)/signoff/report.json)
 	@$(call judged,$(HANDOFF)/mie.gds,$(HANDOFF)/signoff/report.json)
-	@$(call judged,$(HANDOFF)/mie_gfmul.def,$(HANDOFF)/signoff/mie_gfmul/report.json)
+	@$(call judged,$(HANDOFF)/mie_gfmul.def,$(HANDOFF)/signoff/$(PARTITION_RUN)/report.json)
 	cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) > SHA256SUMS
 	@echo "handoff: $(REVISION) from $(REVISION_BUILD) in $(HANDOFF)"
 

@@ -7,6 +7,11 @@ source flow/mie/setup.tcl
 set build        $::env(REVISION_BUILD)
 set handoff      $::env(HANDOFF)
 set mode         $::env(MODE)
+# The base's constraints, or the speed grade's (mie_fast)
+set sdc_stem     mie
+if {[info exists ::env(SDC_STEM)]} {
+    set sdc_stem $::env(SDC_STEM)
+}
 
 read_db $build/route.odb
 read_spef $handoff/mie_ss.spef
@@ -15,5 +20,5 @@ read_spef $handoff/mie_ss.spef
 # routed tree, which the constraints find when they are read; the written
 # copy names that register and needs no script of the flow.
 set clock_tree_built 1
-read_sdc constraints/mie_$mode.sdc
+read_sdc constraints/${sdc_stem}_$mode.sdc
 write_sdc -no_timestamp $handoff/mie_$mode.sdc
