@@ -143,15 +143,18 @@ drc-sample: scripts/drc_windows.py
 # Every level from its sources to GDS (stages whose inputs are unchanged are
 # kept), the base, the final revision on its floorplan and the metal
 # revision on the final's routed top, their sign-off runs, flat timing, the
-# own checks, the record of the metal change and the hand-off views. Each
-# step runs even when an earlier one fails, and the target fails if any did.
+# own checks, the record of the metal change and the hand-off views, then
+# the same for the speed grade from the base's start. Each step runs even
+# when an earlier one fails, and the target fails if any did.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory mie_gfmul-gds mie_gfmul-views mie-gds || status=1; \
 	for step in signoff-mie_gfmul signoff-mie flat-timing own-checks-final power-report-base mie_final-gds \
 	            signoff-mie_final flat-timing-final own-checks-revision-final power-report-final mie_metal-gds \
 	            metal-reach-check metal-derive-check signoff-mie_metal flat-timing-metal own-checks-revision-metal \
-	            power-report-metal mie_metal-record handoff-base handoff-final handoff-metal; do \
+	            power-report-metal mie_metal-record handoff-base handoff-final handoff-metal \
+	            mie_fast-gds signoff-mie_gfmul_fast signoff-mie_fast flat-timing-fast own-checks-revision-fast \
+	            power-report-fast handoff-fast; do \
 	    $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
