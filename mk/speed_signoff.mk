@@ -1,12 +1,12 @@
 # ============================================================================
-# speed_signoff.mk  Speed grade sign-off, own checks and hand-off
+# speed_signoff.mk  Speed grade sign-off, own checks, hand-off and CI
 # ============================================================================
 
 # After speed_grade.mk, whose FAST_* paths these targets use. The partition
 # is the released layout, so its files are those of mk/flow.mk.
 
 .PHONY: signoff-mie_gfmul_fast signoff-mie_fast flat-timing-fast own-checks-revision-fast power-report-fast \
-        handoff-fast
+        handoff-fast ci-flow-fast test-fast-early check-floorplan-fast
 
 # ============================================================================
 # Sign-off runs
@@ -63,3 +63,40 @@ handoff-fast:
 	$(MAKE) --no-print-directory pin-order-check CHECKED_REVISION=fast
 	@rm -f $(BUILD)/handoff/fast/SHA256SUMS
 	$(MAKE) --no-print-directory handoff REVISION=fast PARTITION_RUN=mie_gfmul_fast HANDOFF_SDC_STEM=mie_fast
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# The top through global placement from the base's start, and the checks of
+# its constraints, macros and supplies in each mode
+FAST_EARLY_DEF := $(FAST_LAYOUT)/global.def
+
+$(FAST_EARLY_DEF): $(FAST_LAYOUT)/global.odb
+
+$(MODES:%=$(FAST_LAYOUT)/checks_%.ok): $(FAST_LAYOUT)/checks_%.ok: \
+        $(FAST_LAYOUT)/global.odb flow/common/checks.tcl $(MIE_FLOW) constraints/mie_fast_%.sdc
+	@mkdir -p $(@D)/logs
+	BUILD=$(FAST) SDC_STEM=mie_fast LEVEL=mie STAGE_INPUT=global MODE=$* $(LAYOUT) flow/common/checks.tcl \
+	    > $(@D)/logs/checks_$*.log 2>&1 \
+	    || { grep -E '^checks:|Error' $(@D)/logs/checks_$*.log; exit 1; }
+	$(CHECK_LOG) $(@D)/logs/checks_$*.log
+	touch $@
+
+ci-flow-fast: $(MODES:%=$(FAST_LAYOUT)/checks_%.ok)
+
+# Both levels of the speed grade against their limits before routing: the
+# top on its global placement, the partition on its placed DEF
+test-fast-early: $(FAST_EARLY_DEF) $(GFMUL)/place.odb $(GFMUL_EARLY_DEF)
+	signoff run signoff/mie_gfmul_fast.toml -j $(THREADS) --early $(GFMUL_EARLY_DEF) --out $(SIGNOFF_CI)/mie_gfmul_fast.early
+	signoff run signoff/mie_fast.toml -j $(THREADS) --early $(FAST_EARLY_DEF) --out $(SIGNOFF_CI)/mie_fast.early
+
+# The floorplan and scan targets on the top's global placement, with the
+# utilization bound of a top on the base's outline
+check-floorplan-fast: $(FAST_EARLY_DEF) $(GFMUL)/place.odb $(GFMUL_EARLY_DEF) scripts/check_floorplan.tcl
+	@mkdir -p $(FAST_LAYOUT)/checks
+	LEVEL=mie_gfmul DEF=$(GFMUL_EARLY_DEF) FIGURES=$(FAST_LAYOUT)/checks/mie_gfmul.figures \
+	    openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO'; test $${PIPESTATUS[0]} -eq 0
+	LEVEL=mie DEF=$(FAST_EARLY_DEF) FIGURES=$(FAST_LAYOUT)/checks/floorplan.figures UTILIZATION_BOUND=48 \
+	    BLOCK_LEF=$(GFMUL)/views/mie_gfmul.lef BLOCK_FIGURES=$(FAST_LAYOUT)/checks/mie_gfmul.figures \
+	    openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO'; test $${PIPESTATUS[0]} -eq 0
