@@ -15,6 +15,12 @@ REVISION_OWN     ?= $(if $(filter base,$(REVISION)),$(BUILD)/own,$(BUILD)/own/$(
 # mie_fast for the speed grade
 PARTITION_RUN    ?= mie_gfmul
 PARTITION_SIGNOFF := $(BUILD)/signoff/$(PARTITION_RUN)
+# The partition's build folder, and the build root under which the stage
+# scripts find its views: the released partition's, or the speed grade's
+HANDOFF_PARTITION ?= $(GFMUL)
+HANDOFF_ROOT     ?= $(BUILD)
+HANDOFF_PARTITION_VIEWS := $(addprefix $(HANDOFF_PARTITION)/views/,mie_gfmul.lef mie_gfmul_ss.lib \
+                  mie_gfmul_tt.lib mie_gfmul_ff.lib)
 HANDOFF_SDC_STEM ?= mie
 HANDOFF_FUNC_SDC := constraints/$(HANDOFF_SDC_STEM)_func.sdc
 
@@ -46,8 +52,8 @@ $(BUILD)/handoff/stamps/%.sha256: FORCE
 
 .PRECIOUS: $(BUILD)/handoff/stamps/%.sha256
 
-HANDOFF_ROUTED   := $(call handoff_stamp,$(REVISION_BUILD)/route.odb $(GFMUL_VIEWS))
-HANDOFF_DEF      := $(call handoff_stamp,$(REVISION_BUILD)/final/mie.def $(GFMUL_VIEWS))
+HANDOFF_ROUTED   := $(call handoff_stamp,$(REVISION_BUILD)/route.odb $(HANDOFF_PARTITION_VIEWS))
+HANDOFF_DEF      := $(call handoff_stamp,$(REVISION_BUILD)/final/mie.def $(HANDOFF_PARTITION_VIEWS))
 
 # ============================================================================
 # Layout, netlists and pins
@@ -62,13 +68,13 @@ $(HANDOFF)/mie.v: $(call handoff_stamp,$(REVISION_BUILD)/final/mie.v)
 	@mkdir -p $(@D)
 	cp $(REVISION_BUILD)/final/mie.v $@
 
-$(HANDOFF)/mie_gfmul.v: $(call handoff_stamp,$(GFMUL)/final/mie_gfmul.v)
+$(HANDOFF)/mie_gfmul.v: $(call handoff_stamp,$(HANDOFF_PARTITION)/final/mie_gfmul.v)
 	@mkdir -p $(@D)
-	cp $(GFMUL)/final/mie_gfmul.v $@
+	cp $(HANDOFF_PARTITION)/final/mie_gfmul.v $@
 
 $(HANDOFF)/pin_order.csv: $(HANDOFF_DEF) $(call stamp,scripts/pin_order.tcl)
 	@mkdir -p $(@D)/work
-	DEF=$(REVISION_BUILD)/final/mie.def BLOCK_LEF=$(GFMUL)/views/mie_gfmul.lef TABLE=$@ \
+	DEF=$(REVISION_BUILD)/final/mie.def BLOCK_LEF=$(HANDOFF_PARTITION)/views/mie_gfmul.lef TABLE=$@ \
 	    $(PIN_ORDER) > $(@D)/work/pin_order.log 2>&1 || { tail -20 $(@D)/work/pin_order.log; exit 1; }
 
 # ============================================================================
@@ -82,15 +88,15 @@ $(HANDOFF)/mie.def: $(call handoff_stamp,$(REVISION_BUILD)/final/mie.def)
 	@mkdir -p $(@D)
 	cp $(REVISION_BUILD)/final/mie.def $@
 
-$(HANDOFF)/mie_gfmul.def: $(call handoff_stamp,$(GFMUL)/final/mie_gfmul.def)
+$(HANDOFF)/mie_gfmul.def: $(call handoff_stamp,$(HANDOFF_PARTITION)/final/mie_gfmul.def)
 	@mkdir -p $(@D)
-	cp $(GFMUL)/final/mie_gfmul.def $@
+	cp $(HANDOFF_PARTITION)/final/mie_gfmul.def $@
 
 $(HANDOFF)/mie.odb: private DATABASE := $(REVISION_BUILD)/route.odb
 $(HANDOFF)/mie.odb: $(call handoff_stamp,$(REVISION_BUILD)/route.odb)
 
-$(HANDOFF)/mie_gfmul.odb: private DATABASE := $(GFMUL)/route.odb
-$(HANDOFF)/mie_gfmul.odb: $(call handoff_stamp,$(GFMUL)/route.odb)
+$(HANDOFF)/mie_gfmul.odb: private DATABASE := $(HANDOFF_PARTITION)/route.odb
+$(HANDOFF)/mie_gfmul.odb: $(call handoff_stamp,$(HANDOFF_PARTITION)/route.odb)
 
 $(HANDOFF)/mie.odb $(HANDOFF)/mie_gfmul.odb: $(HANDOFF)/%.odb: $(HANDOFF)/%.def $(call stamp,flow/handoff/database.tcl)
 	@mkdir -p $(@D)/work
@@ -112,7 +118,7 @@ HANDOFF_LIBS     := $(HANDOFF_CORNERS:%=$(HANDOFF)/mie_%.lib)
 
 $(HANDOFF_SPEFS): $(HANDOFF)/mie_%.spef: $(HANDOFF_DEF) $(call stamp,$(HANDOFF_FLOW) flow/handoff/parasitics.tcl)
 	@mkdir -p $(@D)/work
-	CORNERS=$$(echo $* | tr a-z A-Z) REVISION_BUILD=$(REVISION_BUILD) HANDOFF=$(HANDOFF) \
+	BUILD=$(HANDOFF_ROOT) CORNERS=$$(echo $* | tr a-z A-Z) REVISION_BUILD=$(REVISION_BUILD) HANDOFF=$(HANDOFF) \
 	    $(EXTRACT) flow/handoff/parasitics.tcl > $(@D)/work/parasitics_$*.log 2>&1 \
 	    || { tail -30 $(@D)/work/parasitics_$*.log; exit 1; }
 
@@ -124,7 +130,7 @@ $(HANDOFF)/work/view.sdc: $(call stamp,$(HANDOFF_FUNC_SDC))
 
 $(HANDOFF_LIBS): $(HANDOFF)/mie_%.lib: $(HANDOFF)/mie_%.spef $(HANDOFF)/work/view.sdc $(HANDOFF_ROUTED) \
         $(call stamp,$(HANDOFF_FLOW) flow/handoff/views.tcl)
-	CORNERS=$$(echo $* | tr a-z A-Z) REVISION_BUILD=$(REVISION_BUILD) HANDOFF=$(HANDOFF) \
+	BUILD=$(HANDOFF_ROOT) CORNERS=$$(echo $* | tr a-z A-Z) REVISION_BUILD=$(REVISION_BUILD) HANDOFF=$(HANDOFF) \
 	    $(LAYOUT) flow/handoff/views.tcl > $(@D)/work/views_$*.log 2>&1 \
 	    || { tail -30 $(@D)/work/views_$*.log; exit 1; }
 
@@ -140,7 +146,7 @@ HANDOFF_SDCS     := $(HANDOFF_MODES:%=$(HANDOFF)/mie_%.sdc)
 
 $(HANDOFF_SDCS): $(HANDOFF)/mie_%.sdc: $(HANDOFF)/mie_ss.spef $(HANDOFF_ROUTED) \
         $(call stamp,constraints/$(HANDOFF_SDC_STEM)_%.sdc $(HANDOFF_FLOW) flow/handoff/constraints.tcl)
-	MODE=$* SDC_STEM=$(HANDOFF_SDC_STEM) REVISION_BUILD=$(REVISION_BUILD) HANDOFF=$(HANDOFF) \
+	BUILD=$(HANDOFF_ROOT) MODE=$* SDC_STEM=$(HANDOFF_SDC_STEM) REVISION_BUILD=$(REVISION_BUILD) HANDOFF=$(HANDOFF) \
 	    $(LAYOUT) flow/handoff/constraints.tcl > $(@D)/work/constraints_$*.log 2>&1 \
 	    || { tail -30 $(@D)/work/constraints_$*.log; exit 1; }
 
@@ -173,8 +179,8 @@ $(HANDOFF)/signoff/report.json: $(call handoff_stamp,$(REVISION_SIGNOFF)/report.
 
 # The partition's run, the same for every revision at one period
 $(HANDOFF)/signoff/$(PARTITION_RUN)/report.json: $(call handoff_stamp,$(PARTITION_SIGNOFF)/report.json \
-        $(GFMUL)/final/mie_gfmul.def $(GFMUL)/final/mie_gfmul.gds)
-	$(call handoff_signoff,$(PARTITION_SIGNOFF),$(GFMUL)/final/mie_gfmul.def $(GFMUL)/final/mie_gfmul.gds)
+        $(HANDOFF_PARTITION)/final/mie_gfmul.def $(HANDOFF_PARTITION)/final/mie_gfmul.gds)
+	$(call handoff_signoff,$(PARTITION_SIGNOFF),$(HANDOFF_PARTITION)/final/mie_gfmul.def $(HANDOFF_PARTITION)/final/mie_gfmul.gds)
 
 # Length and polarity of each chain, as the scan shift check traced them on
 # the routed netlist

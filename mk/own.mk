@@ -79,13 +79,14 @@ COUNT_FINAL_DEF        ?= $(FINAL_LAYOUT)/final/mie.def
 COUNT_METAL_DEF        ?= $(BUILD)/metal/mie/final/mie.def
 COUNT_FAST_DEF         ?= $(FAST_LAYOUT)/final/mie.def
 COUNT_PARTITION_DEF    ?= $(GFMUL)/final/mie_gfmul.def
+COUNT_FAST_PARTITION   ?= $(FAST_GFMUL)/final/mie_gfmul.def
 
 cell-counts: scripts/count_placed.py
 	@status=0; \
 	$(PYTHON) scripts/count_placed.py --label base --top $(COUNT_BASE_DEF) --partition $(COUNT_PARTITION_DEF) || status=1; \
 	$(PYTHON) scripts/count_placed.py --label final --top $(COUNT_FINAL_DEF) --partition $(COUNT_PARTITION_DEF) || status=1; \
 	$(PYTHON) scripts/count_placed.py --label metal --top $(COUNT_METAL_DEF) --partition $(COUNT_PARTITION_DEF) || status=1; \
-	$(PYTHON) scripts/count_placed.py --label fast --top $(COUNT_FAST_DEF) --partition $(COUNT_PARTITION_DEF) || status=1; \
+	$(PYTHON) scripts/count_placed.py --label fast --top $(COUNT_FAST_DEF) --partition $(COUNT_FAST_PARTITION) || status=1; \
 	exit $$status
 
 # ============================================================================

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # After speed_grade.mk, whose FAST_* paths these targets use. The partition
-# is the released layout, so its files are those of mk/flow.mk.
+# is the released layout with wider M8 straps, in $(FAST_GFMUL).
 
 .PHONY: signoff-mie_gfmul_fast signoff-mie_fast flat-timing-fast own-checks-revision-fast power-report-fast \
         handoff-fast ci-flow-fast test-fast-early check-floorplan-fast
@@ -12,9 +12,9 @@
 # Sign-off runs
 # ============================================================================
 
-# The released partition's layout and views, judged at 0.833 ns. It comes
-# before the top, whose levels check reads this run.
-signoff-mie_gfmul_fast: $(GFMUL)/final/mie_gfmul.gds $(GFMUL_VIEWS)
+# The partition's layout and views, judged at 0.833 ns. It comes before the
+# top, whose levels, power and drop checks read this run.
+signoff-mie_gfmul_fast: $(FAST_GFMUL)/final/mie_gfmul.gds $(FAST_GFMUL_VIEWS)
 	signoff run signoff/mie_gfmul_fast.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mie_gfmul_fast
 
 # The speed grade's top, held to the base's closed floorplan by its start
@@ -34,9 +34,10 @@ flat-timing-fast: scripts/flat_timing.tcl
 # ============================================================================
 
 # The clock report reads both levels' sign-off runs at the new period.
-FAST_FILES     := LAST_TOP_NETLIST=$(FAST_LAYOUT)/final/mie.v LAST_PARTITION_NETLIST=$(GFMUL)/final/mie_gfmul.v \
-                  LAST_TOP_DEF=$(FAST_LAYOUT)/final/mie.def LAST_PARTITION_DEF=$(GFMUL)/final/mie_gfmul.def \
-                  XCHECK_TOP_NETLIST=$(FAST_LAYOUT)/final/mie.v XCHECK_GFMUL_NETLIST=$(GFMUL)/final/mie_gfmul.v \
+FAST_FILES     := LAST_TOP_NETLIST=$(FAST_LAYOUT)/final/mie.v LAST_PARTITION_NETLIST=$(FAST_GFMUL)/final/mie_gfmul.v \
+                  LAST_TOP_DEF=$(FAST_LAYOUT)/final/mie.def LAST_PARTITION_DEF=$(FAST_GFMUL)/final/mie_gfmul.def \
+                  PARTITION_LEF=$(FAST_GFMUL)/views/mie_gfmul.lef PARTITION_LIB=$(FAST_GFMUL)/views/mie_gfmul_ss.lib \
+                  XCHECK_TOP_NETLIST=$(FAST_LAYOUT)/final/mie.v XCHECK_GFMUL_NETLIST=$(FAST_GFMUL)/final/mie_gfmul.v \
                   REVISION=fast OWN=$(BUILD)/own/fast XCHECK=$(BUILD)/xcheck/fast \
                   CLOCK_SIGNOFF=$(SIGNOFF_OUT)/mie_fast CLOCK_BLOCK_SIGNOFF=$(SIGNOFF_OUT)/mie_gfmul_fast \
                   CLOCK_PERIOD_PS=833.0 CHECKED_REVISION=fast
@@ -57,12 +58,13 @@ power-report-fast:
 # ============================================================================
 
 # The speed grade keeps the base's pins, so its hand-off waits on the
-# comparison. Its partition views are the released layout's, with the
-# partition's run at 0.833 ns beside them.
+# comparison. Its partition is the speed grade's, with that partition's run
+# at 0.833 ns beside it.
 handoff-fast:
 	$(MAKE) --no-print-directory pin-order-check CHECKED_REVISION=fast
 	@rm -f $(BUILD)/handoff/fast/SHA256SUMS
-	$(MAKE) --no-print-directory handoff REVISION=fast PARTITION_RUN=mie_gfmul_fast HANDOFF_SDC_STEM=mie_fast
+	$(MAKE) --no-print-directory handoff REVISION=fast PARTITION_RUN=mie_gfmul_fast HANDOFF_SDC_STEM=mie_fast \
+	    HANDOFF_PARTITION=$(FAST_GFMUL) HANDOFF_ROOT=$(FAST)
 
 # ============================================================================
 # Continuous integration
@@ -98,5 +100,5 @@ check-floorplan-fast: $(FAST_EARLY_DEF) $(GFMUL)/place.odb $(GFMUL_EARLY_DEF) sc
 	LEVEL=mie_gfmul DEF=$(GFMUL_EARLY_DEF) FIGURES=$(FAST_LAYOUT)/checks/mie_gfmul.figures \
 	    openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO'; test $${PIPESTATUS[0]} -eq 0
 	LEVEL=mie DEF=$(FAST_EARLY_DEF) FIGURES=$(FAST_LAYOUT)/checks/floorplan.figures UTILIZATION_BOUND=48 \
-	    BLOCK_LEF=$(GFMUL)/views/mie_gfmul.lef BLOCK_FIGURES=$(FAST_LAYOUT)/checks/mie_gfmul.figures \
+	    BLOCK_LEF=$(FAST_GFMUL)/views/mie_gfmul.lef BLOCK_FIGURES=$(FAST_LAYOUT)/checks/mie_gfmul.figures \
 	    openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO'; test $${PIPESTATUS[0]} -eq 0
