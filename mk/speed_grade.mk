@@ -182,11 +182,17 @@ $(FAST_LAYOUT)/eco.odb: $(call stamp,$(FAST_LAYOUT)/clock.odb $(FAST_SDC) $(MIE_
 # a pad register 6.9 ps nearer the mean than the sign-off did (run r26).
 FAST_PORT_WINDOW := 0.038
 
+# The share is an input of the routing stage: its file changes with it alone.
+$(FAST)/port_window: FORCE
+	@mkdir -p $(@D)
+	@echo $(FAST_PORT_WINDOW) | cmp -s - $@ || echo $(FAST_PORT_WINDOW) > $@
+
 $(FAST_LAYOUT)/route.odb: STAGE := route
 $(FAST_LAYOUT)/route.odb: STAGE_SCRIPT := flow/mie/route.tcl
 $(FAST_LAYOUT)/route.odb: private STAGE_ENV := PORT_WINDOW_SHARE=$(FAST_PORT_WINDOW)
 $(FAST_LAYOUT)/route.odb: private export CORNERS := SS FF
-$(FAST_LAYOUT)/route.odb: $(call stamp,$(FAST_LAYOUT)/eco.odb $(FAST_SDC) $(MIE_FLOW) flow/mie/route.tcl mk/speed_grade.mk)
+$(FAST_LAYOUT)/route.odb: $(call stamp,$(FAST_LAYOUT)/eco.odb $(FAST_SDC) $(MIE_FLOW) flow/mie/route.tcl) \
+                          $(FAST)/port_window
 	$(fast_stage)
 
 $(FAST_LAYOUT)/final/mie.def: $(FAST_LAYOUT)/route.odb
@@ -206,3 +212,11 @@ mie_fast-clock:      $(FAST_LAYOUT)/clock.odb
 mie_fast-eco:        $(FAST_LAYOUT)/eco.odb
 mie_fast-route:      $(FAST_LAYOUT)/route.odb
 mie_fast-gds:        $(FAST_LAYOUT)/final/mie.gds
+
+# ============================================================================
+# Layout picture
+# ============================================================================
+
+doc/images/mie_fast_route.png: $(FAST_LAYOUT)/final/mie.def $(FAST_GFMUL)/views/mie_gfmul.lef scripts/layout_image.tcl
+	@mkdir -p $(@D)
+	DEF=$< IMAGE=$@ BLOCK_LEF=$(FAST_GFMUL)/views/mie_gfmul.lef $(IMAGE_RUN) > $(FAST_LAYOUT)/logs/image_route.log 2>&1
