@@ -20,8 +20,8 @@ sdc  = ["constraints/mie_gfmul_shift.sdc"]
 # ============================================================================
 # Port budgets of the partition
 # ============================================================================
-# The top's side of each port keeps its share of the period, 291 of 833 ps,
-# and the rest is the partition's own.
+# Each port path keeps its share of the period: the top's side 542 of 833 ps,
+# and the partition's own paths to and from its registers the other 291 ps.
 [[timing.port]]
 name      = ["in_*", "rst_n", "out_*"]
 modes     = ["func"]
