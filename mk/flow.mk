@@ -285,6 +285,12 @@ $(MODES:%=$(MIE)/checks_%.ok): $(MIE)/checks_%.ok: \
 GFMUL_EARLY_DEF := $(GFMUL)/place.def
 MIE_EARLY_DEF   := $(MIE)/global.def
 
+# Files that a stage writes beside its database, for targets that may be
+# made before the stage when make runs several jobs
+$(GFMUL)/place.def $(GFMUL)/place.v: $(GFMUL)/place.odb
+$(MIE)/global.def: $(MIE)/global.odb
+$(MIE)/place.def: $(MIE)/place.odb
+
 .PHONY: check-floorplan
 check-floorplan: $(GFMUL_EARLY_DEF) $(MIE_EARLY_DEF) scripts/check_floorplan.tcl
 	@mkdir -p $(GFMUL)/checks $(MIE)/checks
