@@ -755,3 +755,123 @@ idle cycles is held across gated cycles; the clock network took 2.49 mW
 against 5.55 mW; the static drop was 1.33% on VDD. Not checked in the
 review: the final and the metal revision on the new structure (checked by
 the release run r25), timing at TT, and a simulation of scan capture.
+
+6 Speed grade at 1.2 GHz
+========================
+
+The speed grade ``mie_fast`` and its partition ``mie_gfmul_fast``, in the
+speed-grade section of the Harborage-MIE Specification, its constraints and
+its flow, were reviewed by one reviewer with no part in their design. The
+review was held before the release run, on the trial layouts of run r26
+(the top with the port-register trim at 4.4% and at 3.8% of the period,
+each with its whole sign-off run, and the partition's run at 0.833 ns), with
+release 1.3's sign-off runs and its metal revision timed at 0.833 ns for
+comparison. Its cases were the tightest path of each class at SS, the port
+paths under the new budgets with the port-register window, the SRAM
+enables at their gates, hold at FF, the static drop with about 13% more
+current, the partition's margin, scan shift at 100 MHz, and the released
+levels under the changed shared scripts. Timing figures come from the
+reviewer's own timing of the sign-off's extraction with the speed grade's
+constraints. No fault broke a limit: every check of the last trial passed
+but the partition's record, which only a recorded run writes, and the top's
+levels check, which reads it. The table lists the findings as the first
+table does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The port-register window is centred on the wrong mean in the
+       specification and in the routing stage's trim. The sign-off takes
+       the mean over every core_clk sink of the top, each at the middle of
+       its early and late arrival (289.3 ps in the last trial), and the
+       port registers' own mean lies about 10 ps earlier (279.5 ps). The
+       trim aims at 3.8% of the period around the port registers' late
+       mean, so a register at its bound of 31.7 ps would read about 38.4 to
+       39.3 ps at sign-off, 2 to 3 ps inside 41.65 ps, and the 6.9 ps that
+       the record gave as an extraction difference is that offset.
+     - minor
+     - The specification states the window as the sign-off applies it and
+       derives the trim's margin from the offset. The trim keeps its own
+       centre in this release: the release's layout reads its widest
+       register 32.7 ps from the mean at SS. A trim on the sign-off's
+       centre is listed as open.
+     - Sign-off port skew of the speed grade, runs r26 and r27
+   * - V2
+     - The SRAM input budget of the speed grade's section, 833 − 50 − 50 −
+       28 = 705 ps, leaves out the 5% derate on the clock branches that
+       launch and capture do not share: on the tag address of direction 1
+       that is 22.5 ps, and 672.9 ps remain after launch against 701.5 ps
+       by the formula at that pin's lead.
+     - minor
+     - The budget is T − s − t\ :sub:`setup` − u\ :sub:`setup` less the
+       derate, about 683 ps at a 50 ps lead. The ceiling of 65 ps rests on
+       the measured slack and stands.
+     - Path classes of runs r26 and r27
+   * - V3
+     - The speed grade's section does not redo the enable budget at the SRAM
+       gates, and the power section gives an enable formed from the tag
+       SRAM's read data 218 ps less than a flop-launched one, which ignores
+       the SRAM's own lead and its derate: the difference is 240 − 50 =
+       190 ps.
+     - minor
+     - The speed grade's section gives both budgets at 0.833 ns (666 ps
+       flop-launched, 476 ps from the SRAM's data) with the worst slack of
+       each (+60.2 ps and +115.7 ps), and the power section's figure reads
+       190 ps.
+     - Path classes of runs r26 and r27
+   * - V4
+     - "mac_ready and vfy_ready reach the load enables within 0.389 ns"
+       reads as an internal budget. It is what the constraint leaves after
+       the input delay and uncertainty; the worst endpoint, line_credit[1],
+       has 299.4 ps after its clock offset and setup for a 254.5 ps path.
+     - minor
+     - The specification calls 0.389 ns the constraint's remainder and
+       gives the endpoint's own figures.
+     - Sign-off slack of the speed grade
+   * - V5
+     - Figures of the speed grade's section came from the earlier trial
+       (paths by class, up to 1.0 ps off), the partition's M8 share was
+       given as 0.80 mV against 0.83 mV traced, its setup as unchanged
+       (108.4 to 108.2 ps), the insertion as 16 ps earlier at both ends
+       (10.8 ps at the FF low end), the trim's delay at SS only (11.4 ps at
+       FF), and the delayed registers as padded by the last repair (they
+       keep at least +30.1 ps of hold at D and +8.1 ps at the scan input
+       with no hold cell).
+     - minor
+     - Every figure of the section is taken from the release run and the
+       measured values.
+     - Run r27
+   * - V6
+     - The speed grade's shift constraints say that scan_en opens every
+       clock gate, while the SRAM gates stay closed through shift.
+     - minor
+     - The comment says so.
+     - Sign-off of the speed grade, shift mode
+   * - V7
+     - The partition's configuration gave the split of its port paths the
+       wrong way round (the top's side 291 ps).
+     - minor
+     - The top's side is 542 ps and the partition's 291 ps, as its
+       constraints give.
+     - Sign-off sdc check of ``mie_gfmul_fast``
+
+The reviewer found sound: the port budgets' shares and rounding, the scan
+ports' 250 ps, the tightest path of each class in the last trial, the
+window after the trim (32.7, 27.7 and 25.0 ps at SS, TT and FF), the SRAM
+leads (36.2 to 57.0 ps at SS, 32.3 to 49.6 ps at FF), hold at FF with the 26
+trim cells (no latch or falling-edge cell, so no check depends on the
+period), the drop of both levels (top 1.33% and 0.97%, partition 0.43% and
+0.47%, together at most 1.80%), the partition's margin and its widened M8
+in GDS and LEF only, the top's grid equal to release 1.3's, and the
+released partition and base rebuilt byte for byte after the shared scripts
+changed. The reviewer did not rebuild the final or the metal revision, ran
+no scan-shift simulation of the trial, and did not identify the 36 untimed
+endpoints of the path classes (the sign-off finds no unconstrained one);
+the release run covers the first two.

@@ -1755,7 +1755,8 @@ t\ :sub:`icg` (about 40 ps at SS) at that earlier edge, against the SRAM's own
 
 against 815 ps for the same path into the SRAM pin. An enable that the tag
 SRAM's own read data forms (a tag write after the compare) starts at the
-SRAM's access time, so its budget is 218 ps shorter. The table gives the
+SRAM's derated access time, 240 ps after the SRAM's pin, which leads the
+flops by s, so its budget is 240 − 50 = 190 ps shorter. The table gives the
 worst setup slack of each kind of enable at its gate at SS, over every
 launch, the SRAM-launched ones among them, and the worst hold slack at FF,
 on the sign-off's extraction of the base of run r25, with the slack into
@@ -2180,10 +2181,15 @@ mgmt_clk and does not change. The table gives the budgets.
      -
      - 2.0 ns
 
-mac_ready and vfy_ready reach the output registers' load enables within
-0.833 − 0.416 − 0.028 = 0.389 ns. Every register on a port path must lie
-within 5% of the period of the port registers' mean arrival, 41.65 ps, at
-every corner (section 19.6). The scan ports keep 30% of their clock each way
+The constraints leave mac_ready and vfy_ready 0.833 − 0.416 − 0.028 =
+0.389 ns to the output registers' load enables, counted from the reference
+register's arrival. The path itself has less: the worst endpoint, the line
+credit of direction 1, lies 52.9 ps ahead of the reference and takes
+36.7 ps of setup, which leaves 299.4 ps for its 254.5 ps path (run r26).
+Every register on a port path must lie within 5% of the period, 41.65 ps,
+of the clock's mean arrival at every corner, as the sign-off judges it: the
+mean over every core_clk sink of the top, each taken at the middle of its
+early and late arrival (section 19.6). The scan ports keep 30% of their clock each way
 in both modes, 250 ps of the core period in the functional mode.
 
 19.3 Paths of the metal revision at 0.833 ns
@@ -2355,30 +2361,39 @@ tightest register path the tag address of direction 1.
 19.6 Port registers
 -------------------
 
-Every register on a port path must lie within 5% of the period of the port
-registers' mean arrival, 41.65 ps, at every corner. The input-port registers
-stand on early taps that the balance aims 30 ps ahead of the common taps
-(section 9.5). They are four in five port registers, so the mean lies near
-them, and the window is set by their spread, which the balance leaves on the
-global routes' estimate: the metal revision's earliest pad register lies
-43.9 ps ahead of the mean at SS (run r25), within 47.15 ps at 0.943 ns but
-not within 41.65 ps.
+Every register on a port path must lie within 5% of the period, 41.65 ps,
+of the clock's mean arrival at every corner. The sign-off takes that mean
+over every core_clk sink of the top, each at the middle of its early and
+late arrival. The input-port registers stand on early taps that the balance
+aims 30 ps ahead of the common taps (section 9.5), so the port registers'
+own mean lies about 10 ps ahead of the clock's, and their earliest set the
+window: the metal revision's earliest pad register lies 43.9 ps ahead of the
+mean at SS (run r25), within 47.15 ps at 0.943 ns but not within 41.65 ps.
 
 The speed grade's routing stage therefore measures the port registers on its
 own extraction after detailed routing: those that a core port reaches, or
 that reach one, through at most four cells, clock gates excepted (2,327).
-Each clock leaf whose earliest port register leads their mean by more than
-3.8% of the period, 31.7 ps, gets one hold buffer ahead of it (HB1xp67 for up
-to 17 ps, HB2xp67 beyond), in up to two rounds, and only the new cells are
-placed and their nets routed again. The last hold repair of the stage then
-pads the delayed registers' inputs. Delay can only be added, so the late
-side, output registers on the common taps up to 32 ps after the mean, stays
-as built. The aim lies 3.8 points below the window because the sign-off's
-extraction read a pad register 6.9 ps farther from the mean than the
-stage's own extraction did (run r26). In the last trial of run r26 the
-stage delayed 26 leaves, and the widest register fell from 56.2 to 31.8 ps
-from the mean on its extraction; the sign-off then read 32.7 ps at SS,
-27.7 ps at TT and 25.0 ps at FF, with no register outside the window.
+Each clock leaf whose earliest port register leads the port registers' own
+late mean by more than 3.8% of the period, 31.7 ps, gets one hold buffer
+ahead of it (HB1xp67 for up to 17 ps, HB2xp67 beyond), in up to two rounds,
+and only the new cells are placed and their nets routed again. Delay can
+only be added, so the late side, output registers on the common taps up to
+32 ps after that mean, stays as built. The stage's centre lies about 10 ps
+ahead of the sign-off's, and its late arrivals run about 7% longer than the
+middle arrivals that the sign-off takes, so a register at the stage's bound
+reads about 38.4 to 39.3 ps at sign-off, 2 to 3 ps inside the window. In
+the first trial of run r26, at 4.4%, that offset put a pad register
+42.85 ps ahead of the sign-off's mean while the stage read it at 36.0 ps. A
+trim on the sign-off's own centre and arrivals would leave a margin that
+follows from the window alone, and is not made in this release.
+
+In the last trial of run r26 the stage delayed 26 leaves (25 HB1xp67 and one
+HB2xp67, 78 registers), and the widest register fell from 56.2 to 31.8 ps
+from the stage's mean; the sign-off then read 32.7 ps at SS, 27.7 ps at TT
+and 25.0 ps at FF, with no register outside the window. The delayed
+registers keep at least +30.1 ps of hold at their data inputs and +8.1 ps at
+their scan inputs at FF without a hold cell (an HB1xp67 delays them 11.4 ps
+at FF).
 
 19.7 Partition
 --------------
@@ -2398,8 +2413,8 @@ and widens its M8 straps and their pin shapes from 1.0 to 1.4 um about their
 centre lines (``flow/mie_gfmul/mesh.tcl``). The vias from M7 below and from
 the top's M9 above stay inside them, and the straps keep their pitch, so the
 footprint, the pins and the top's grid are those of release 1.3. The M8
-share falls to 0.80 mV and the drop to 0.469% (3.29 mV), and setup and hold
-are unchanged (+108.2 ps and +7.5 ps, run r26). The views are written again
+share falls to 0.83 mV and the drop to 0.469% (3.29 mV), and setup and hold
+stay within 0.2 ps (+108.2 ps and +7.5 ps, run r26). The views are written again
 from the widened layout, one corner a session. A new layout of the partition
 at the new period with the same straps was tried first: its clock root, a
 BUFx24 1.3 um along its row from the nearest VSS strap, dropped 0.58%
@@ -2413,23 +2428,34 @@ The SRAM clock window stays 35 to 65 ps ahead of the launching flip-flops at
 SS. Its floor is set by the SRAMs' hold at FF (section 9.4), which the period
 does not change. Its ceiling keeps the setup of the paths into the SRAM
 inputs, whose budget at 0.833 ns is T − s − t\ :sub:`setup` −
-u\ :sub:`setup` = 833 − 50 − 50 − 28 = 705 ps at a lead of 50 ps. The
-tightest of them in the speed grade, the tag address of direction 1, keeps
-+57.6 ps at its pin's lead of 53.5 ps (run r26), so it would keep about 46 ps
-at 65 ps. The flow's aims therefore stay as in section 9.4 (50 ps at the
+u\ :sub:`setup` = 833 − 50 − 50 − 28 = 705 ps at a lead of 50 ps, less the
+5% derate on the clock branches that launch and capture do not share, about
+22 ps, so about 683 ps. The tightest of them in the speed grade, the tag
+address of direction 1, keeps +57.6 ps at its pin's lead of 53.5 ps (run
+r26), so it would keep about 46 ps at 65 ps. The flow's aims therefore stay as in section 9.4 (50 ps at the
 clock stage, 39 to 59 ps on the routing stage's extraction), and the
-trial's pins lie 36.2 to 56.9 ps ahead at SS and 32.3 to 49.6 ps at FF on the
+trial's pins lie 36.2 to 57.0 ps ahead at SS and 32.3 to 49.6 ps at FF on the
 sign-off's extraction.
+
+The SRAM enables keep the budgets of section 18.4 at the new period: a
+flop-launched enable has 833 − 50 − 49 − 40 − 28 = 666 ps to its gate at
+SS, and one that the tag SRAM's read data forms 190 ps less, 476 ps. The
+worst of the first kind, the tag gate of direction 1, keeps +60.2 ps, and
+the worst of the second +115.7 ps, in the last trial of run r26.
 
 The hold requirement of each class (section 9.8) does not depend on the
 period: the derates act on the clock paths, which the speed grade builds as
 release 1.3 does, and the uncertainty and the hold times are unchanged. Two
-things move it. The port-window trim of section 19.6 delays some input-port
-registers by 17 to 27 ps, and their hold requirement rises by as much, which
-the routing stage's last repair pads. And the speed grade's insertion is
-247.9 to 324.5 ps at SS and 166.6 to 241.1 ps at FF (run r26), 16 ps earlier
-than the metal revision's at both ends, so the derate on the uncommon clock
-paths is about 1 ps smaller.
+things move it. The port-window trim of section 19.6 delays 78 input-port
+registers by 11 to 18 ps at FF, and their hold requirement rises by as
+much, since their capture edge moves later against data launched from the
+ports' zero minimum delay. They led the mean by more than the others, so they
+keep at least +30.1 ps at their data inputs and +8.1 ps at their scan inputs
+without a hold cell. And
+the speed grade's insertion is 247.9 to 324.6 ps at SS and 166.6 to
+241.1 ps at FF (run r26), against 264.4 to 340.0 ps and 177.4 to 256.6 ps
+in the metal revision, so the derate on the uncommon clock paths is about
+1 ps smaller.
 
 19.9 Power and static drop
 --------------------------
