@@ -122,7 +122,7 @@ DRC_SEEDS      ?= 1 2
 DRC_SAMPLES    := $(BUILD)/signoff-drc
 
 drc-sample: scripts/drc_windows.py
-	@case "$(REVISION)" in base|final|metal) ;; *) echo "$@: no revision $(REVISION) (base, final or metal)"; exit 1;; esac
+	@case "$(REVISION)" in base|final|metal|fast) ;; *) echo "$@: no revision $(REVISION) (base, final, metal or fast)"; exit 1;; esac
 	$(call require_files,$(SIGNOFF_OUT)/$(POWER_LEVEL)/report.json,no sign-off run of $(POWER_LEVEL))
 	@mkdir -p $(DRC_SAMPLES)
 	@status=0; runs=$(SIGNOFF_OUT)/$(POWER_LEVEL); \
