@@ -126,20 +126,27 @@ spare flops joined the clock structure (`runs/r25_release.rst`).
 
 CI runs `.ci/run`, which calls
 
-    make test
+    make -j2 test THREADS=8
 
-It runs the function checks of both levels, of the final revision and of the
-metal revision with the sign-off command (lock, design, bench, coverage, mutants), the model
-self-test, the flow through global placement of both levels, an equivalence
-proof of each level's last netlist against the RTL, a four-state reset check
-of the RTL and the synthesized netlists, the early sign-off of each level on
-its placed DEF, and the floorplan check. `make model` runs the protocol model
-checks. `make signoff` builds `mie_gfmul`, the base, the final and the metal
-revision to GDS and runs their sign-off, flat timing, the own checks, the
+It runs the function checks of both levels, of the final revision, of the
+metal revision and of the speed grade with the sign-off command (lock,
+design, bench, coverage, mutants), the model self-test, the flow through
+global placement of both levels and of the speed grade's top (from the
+base's start, so the base is routed too), an equivalence proof of each
+top's and the partition's last netlist against the RTL, a four-state reset
+check of the RTL and the synthesized netlists, the early sign-off of each
+level on its placed DEF, the speed grade's two levels included, and the
+floorplan checks. Two jobs run at a time, so the function checks run beside
+the flow. `make model` runs the protocol model checks. `make signoff` builds
+`mie_gfmul`, the base, the final, the metal revision, `mie_gfmul_fast` and
+`mie_fast` to GDS and runs their sign-off, flat timing, the own checks, the
 checks of the metal change (`make metal-reach-check`, `make
-metal-derive-check`), its record and the hand-off views (`make
-handoff-base`, `handoff-final`, `handoff-metal`); neither is part of CI. Builds run
-at 8 threads, the count at which every recorded layout was made.
+metal-derive-check`), its record, the clock power and hold cells of each
+top (`make power-report-base` and the like) and the hand-off views (`make
+handoff-base`, `handoff-final`, `handoff-metal`, `handoff-fast`); neither is
+part of CI. `make path-classes` times the speed grade's paths by class of
+endpoint. Builds run at 8 threads, the count at which every recorded layout
+was made.
 
 ## Tools
 
