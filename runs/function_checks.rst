@@ -560,3 +560,29 @@ operation ignores the tag and operations issue at least two cycles apart.
 Nothing at the ports changes, and no test can catch it. In release 1.2 the
 base's draw did not take it. The testbench is locked for this release, so
 no case was added for any survivor.
+
+10 Speed grade
+==============
+
+The speed grade ``mie_fast`` runs the metal revision's RTL, with
+``eco/fast_rtl.patch``, which holds no change, and the locked testbench with
+the final's and the metal revision's bench patches. The sign-off runs the
+bench at the design description's period, 0.833 ns ("the runs applied
+0.833 ns"), and the workload measures 25.61 GB/s against the goal of
+25.6 GB/s, the three-lane rate at that period. Every run passed, the
+latency case among them. The function checks of ``.ci/run`` on commit
+``b6981f0`` gave the figures below, with the metal revision's in the same
+run beside them.
+
+==========  ==============  ================  ==========  ==============
+Level       Lines           Branches          Mutants     Control
+==========  ==============  ================  ==========  ==============
+Metal       99.548 %        98.958 %          29 of 30    17 of 20
+Speed grade 99.548 %        98.958 %          29 of 30    17 of 20
+==========  ==============  ================  ==========  ==============
+
+The survivors are the metal revision's: mutants 4, 92 and 110 in the
+bridge's armed flag (section 5) and mutant 94 in the context tag's enable
+(section 9), each for the reason given there. The testbench is locked, so
+no case was added. The partition's bench runs at 0.833 ns in
+``mie_gfmul_fast``'s sign-off (run r27).
