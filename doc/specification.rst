@@ -2185,7 +2185,8 @@ The constraints leave mac_ready and vfy_ready 0.833 − 0.416 − 0.028 =
 0.389 ns to the output registers' load enables, counted from the reference
 register's arrival. The path itself has less: the worst endpoint, the line
 credit of direction 1, lies 52.9 ps ahead of the reference and takes
-36.7 ps of setup, which leaves 299.4 ps for its 254.5 ps path (run r26).
+36.7 ps of setup, which leaves 299.4 ps for its 254.5 ps path (first trial
+of run r26).
 Every register on a port path must lie within 5% of the period, 41.65 ps,
 of the clock's mean arrival at every corner, as the sign-off judges it: the
 mean over every core_clk sink of the top, each taken at the middle of its
@@ -2296,9 +2297,9 @@ latencies and runs at 0.833 ns on the speed grade's RTL.
 
 The speed grade's top is synthesized and laid out with the constraints of
 section 19.2, so synthesis and every repair of the flow work at 0.833 ns. The
-table gives its paths by class on a trial layout whose flow differs from the
-release's only in the port-register window of section 19.6 (run r26, flat
-over both levels on the sign-off's extraction).
+table gives its paths by class in the release run (run r27, flat over both
+levels on the sign-off's extraction; the last trial of run r26 gave the same
+figures).
 
 .. list-table::
    :header-rows: 1
@@ -2312,42 +2313,42 @@ over both levels on the sign-off's extraction).
    * - SRAM read cycle
      - 113
      - 0
-     - +57.6
+     - +57.5
      - +32.5
    * - Merge, bitmap update, completion
      - 2,002
      - 0
-     - +78.9
-     - +12.5
+     - +79.0
+     - +13.1
    * - Key powers and key-ID select on the lane inputs
      - 1,618
      - 0
      - +68.8
-     - +30.9
+     - +31.1
    * - Ports wrd\_, rdd\_
      - 1,242
      - 0
-     - +49.1
-     - +15.6
+     - +49.9
+     - +15.5
    * - Ports pad\_
      - 698
      - 0
-     - +62.1
-     - +16.6
+     - +63.1
+     - +16.5
    * - Ports exp\_
      - 416
      - 0
-     - +49.3
-     - +15.6
+     - +50.1
+     - +15.5
    * - Ports mac\_, vfy\_
      - 189
      - 0
-     - +44.9
-     - +26.1
+     - +45.7
+     - +26.0
    * - SRAM enables at their gates
      - 23
      - 0
-     - +60.3
+     - +60.2
      - +111.5
    * - Other core_clk endpoints
      - 11,587
@@ -2356,7 +2357,10 @@ over both levels on the sign-off's extraction).
      - +7.4
 
 The tightest path is vfy_ready to the line credit, as at 0.943 ns, and the
-tightest register path the tag address of direction 1.
+tightest register path the tag address of direction 1. The mgmt_clk paths
+keep +679.8 ps of setup and +2.3 ps of hold. The sign-off, which times the
+top on the partition's views, reads +48.3 ps of setup at SS and +2.3 ps of
+hold at FF.
 
 19.6 Port registers
 -------------------
@@ -2387,9 +2391,9 @@ the first trial of run r26, at 4.4%, that offset put a pad register
 trim on the sign-off's own centre and arrivals would leave a margin that
 follows from the window alone, and is not made in this release.
 
-In the last trial of run r26 the stage delayed 26 leaves (25 HB1xp67 and one
-HB2xp67, 78 registers), and the widest register fell from 56.2 to 31.8 ps
-from the stage's mean; the sign-off then read 32.7 ps at SS, 27.7 ps at TT
+In the last trial of run r26 and in the release (run r27) the stage
+delayed 26 leaves (25 HB1xp67 and one HB2xp67, 78 registers), and the widest
+register fell from 56.2 to 31.8 ps from the stage's mean; the sign-off then read 32.7 ps at SS, 27.7 ps at TT
 and 25.0 ps at FF, with no register outside the window. The delayed
 registers keep at least +30.1 ps of hold at their data inputs and +8.1 ps at
 their scan inputs at FF without a hold cell (an HB1xp67 delays them 11.4 ps
@@ -2414,7 +2418,7 @@ centre lines (``flow/mie_gfmul/mesh.tcl``). The vias from M7 below and from
 the top's M9 above stay inside them, and the straps keep their pitch, so the
 footprint, the pins and the top's grid are those of release 1.3. The M8
 share falls to 0.83 mV and the drop to 0.469% (3.29 mV), and setup and hold
-stay within 0.2 ps (+108.2 ps and +7.5 ps, run r26). The views are written again
+stay within 0.2 ps (+108.2 ps and +7.5 ps, runs r26 and r27). The views are written again
 from the widened layout, one corner a session. A new layout of the partition
 at the new period with the same straps was tried first: its clock root, a
 BUFx24 1.3 um along its row from the nearest VSS strap, dropped 0.58%
@@ -2431,17 +2435,18 @@ inputs, whose budget at 0.833 ns is T − s − t\ :sub:`setup` −
 u\ :sub:`setup` = 833 − 50 − 50 − 28 = 705 ps at a lead of 50 ps, less the
 5% derate on the clock branches that launch and capture do not share, about
 22 ps, so about 683 ps. The tightest of them in the speed grade, the tag
-address of direction 1, keeps +57.6 ps at its pin's lead of 53.5 ps (run
-r26), so it would keep about 46 ps at 65 ps. The flow's aims therefore stay as in section 9.4 (50 ps at the
+address of direction 1, keeps +57.5 ps at its pin's lead of 53.6 ps (run
+r27), so it would keep about 46 ps at 65 ps. The flow's aims therefore stay as in section 9.4 (50 ps at the
 clock stage, 39 to 59 ps on the routing stage's extraction), and the
-trial's pins lie 36.2 to 57.0 ps ahead at SS and 32.3 to 49.6 ps at FF on the
-sign-off's extraction.
+release's pins lie 36.2 to 57.0 ps ahead at SS and 32.3 to 49.6 ps at FF on
+the sign-off's extraction (run r27).
 
 The SRAM enables keep the budgets of section 18.4 at the new period: a
 flop-launched enable has 833 − 50 − 49 − 40 − 28 = 666 ps to its gate at
 SS, and one that the tag SRAM's read data forms 190 ps less, 476 ps. The
-worst of the first kind, the tag gate of direction 1, keeps +60.2 ps, and
-the worst of the second +115.7 ps, in the last trial of run r26.
+worst of the first kind, the tag gate of direction 1, keeps +60.2 ps (run
+r27), and the worst of the second +115.7 ps (last trial of run r26, the
+same layout).
 
 The hold requirement of each class (section 9.8) does not depend on the
 period: the derates act on the clock paths, which the speed grade builds as
@@ -2453,7 +2458,7 @@ ports' zero minimum delay. They led the mean by more than the others, so they
 keep at least +30.1 ps at their data inputs and +8.1 ps at their scan inputs
 without a hold cell. And
 the speed grade's insertion is 247.9 to 324.6 ps at SS and 166.6 to
-241.1 ps at FF (run r26), against 264.4 to 340.0 ps and 177.4 to 256.6 ps
+241.1 ps at FF (run r27), against 264.4 to 340.0 ps and 177.4 to 256.6 ps
 in the metal revision, so the derate on the uncommon clock paths is about
 1 ps smaller.
 
@@ -2464,12 +2469,49 @@ The workload power and the static drop of the speed grade come from its
 sign-off run at 0.833 ns, as in section 18.1, with the same SRAM figures,
 and every figure is an estimate. The bound is 76.0 mW, release 1.3's
 63.0 mW scaled by the frequency with 6% for sizing. The SRAMs' fixed figures
-(35 mW) do not scale with the clock, and the rest rises by the frequency,
-about 13%, and by the larger cells of the faster paths: the trial of run r26
-read 66.1 mW against the metal revision's 63.0 mW, with 3.08 mW in the
-clock network and 58.0 mW in the macros, SRAMs and partitions together.
+(35 mW) do not scale with the clock, and the rest rises with the frequency,
+about 13%, and with the larger cells of the faster paths. The table gives
+the speed grade by part against the metal revision at 0.943 ns, both from
+run r27.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Part
+     - Metal, 0.943 ns (mW)
+     - Speed grade, 0.833 ns (mW)
+   * - SRAM Liberty power
+     - 2.99
+     - 2.95
+   * - SRAM fixed figures
+     - 35.00
+     - 35.00
+   * - Partitions (four copies)
+     - 17.73
+     - 20.08
+   * - Clock network
+     - 2.76
+     - 3.08
+   * - Registers
+     - 2.42
+     - 2.72
+   * - Logic
+     - 1.82
+     - 1.92
+   * - Hold-repair cells
+     - 0.30
+     - 0.37
+   * - Total
+     - 63.02
+     - 66.12
+
+The partitions take each copy's power from the partition's own sign-off run
+(5.02 mW at 0.833 ns against 4.43 mW). The SRAMs' Liberty power reads
+0.04 mW lower at the faster clock, most of it leakage; the difference was not
+taken apart.
 
 The static drop rises with the current. The top drops 1.33% on VDD and
-0.97% on VSS in the trial (run r26), against 1.15% and 0.86% in the metal
-revision and the top's share of 2.5%, and the partition 0.469% on VSS with
-its widened straps (section 19.7), against 0.5%.
+0.97% on VSS (run r27), against 1.15% and 0.86% in the metal revision and
+the top's share of 2.5%, and the partition 0.469% on VSS with its widened
+straps (section 19.7), against 0.5%.

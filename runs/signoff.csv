@@ -15,6 +15,22 @@ mie,setup_slack_ns,0.096858
 mie,synth_cells,17902
 mie,timed_endpoints,27163
 mie,wire_length_um,318552
+mie_fast,bench_gbytes_per_s,25.61
+mie_fast,bench_workload_end_ns,21336.9
+mie_fast,bench_workload_start_ns,16338.9
+mie_fast,cell_area_um2,4525.11
+mie_fast,core_area_um2,33590
+mie_fast,die_area_um2,34154.5
+mie_fast,excepted_endpoints,332
+mie_fast,exceptions,15
+mie_fast,hold_slack_ns,0.002342
+mie_fast,max_delays_ns,0.833
+mie_fast,period_ns,0.833
+mie_fast,power_mw,66.1185
+mie_fast,setup_slack_ns,0.048326
+mie_fast,synth_cells,19180
+mie_fast,timed_endpoints,29705
+mie_fast,wire_length_um,326306
 mie_final,bench_gbytes_per_s,22.623
 mie_final,bench_workload_end_ns,22084.6
 mie_final,bench_workload_start_ns,16426.6
@@ -43,6 +59,18 @@ mie_gfmul,setup_slack_ns,0.149833
 mie_gfmul,synth_cells,7530
 mie_gfmul,timed_endpoints,1720
 mie_gfmul,wire_length_um,38814.8
+mie_gfmul_fast,cell_area_um2,1063.76
+mie_gfmul_fast,core_area_um2,1679.62
+mie_gfmul_fast,die_area_um2,1749.6
+mie_gfmul_fast,excepted_endpoints,0
+mie_gfmul_fast,exceptions,2
+mie_gfmul_fast,hold_slack_ns,0.007511
+mie_gfmul_fast,period_ns,0.833
+mie_gfmul_fast,power_mw,5.01934
+mie_gfmul_fast,setup_slack_ns,0.108226
+mie_gfmul_fast,synth_cells,7530
+mie_gfmul_fast,timed_endpoints,1720
+mie_gfmul_fast,wire_length_um,38814.8
 mie_metal,bench_gbytes_per_s,22.623
 mie_metal,bench_workload_end_ns,22084.6
 mie_metal,bench_workload_start_ns,16426.6
