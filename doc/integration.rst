@@ -450,13 +450,13 @@ flip-flops, and its polarity is the final's inverted (run r23).
 7.1 Files
 ---------
 
-``make handoff-base``, ``make handoff-final`` and ``make handoff-metal`` write
-each revision's views
+``make handoff-base``, ``make handoff-final``, ``make handoff-metal`` and
+``make handoff-fast`` write each revision's views
 from its routed layout and collect its sign-off reports. A view is written
 again only when the content of one of its inputs changes, and the target
 fails when an input is missing or when the sign-off runs did not judge the
-DEFs and GDS that are handed over. ``make handoff-final`` and ``make
-handoff-metal`` first compare the revision's pin order table with the base's
+DEFs and GDS that are handed over. ``make handoff-final``, ``make
+handoff-metal`` and ``make handoff-fast`` first compare the revision's pin order table with the base's
 and stop on any difference. The
 table lists the files of a revision's hand-off.
 
@@ -693,18 +693,22 @@ budgets of the table, each way, with the same driver and load.
 
 core_clk reaches the sinks over both levels 248 to 325 ps after the pin at
 SS and 167 to 241 ps at FF, mgmt_clk 59 to 72 ps and 40 to 47 ps (``make
-clock-report`` on the sign-off's extraction of the last trial, run r26);
-the earliest core_clk sinks are the SRAM clock pins, as in the other
-revisions. The timing views of the speed grade are written from its own
-layout and constraints at 0.833 ns, one corner a session, and its partition
-views from ``mie_gfmul_fast``, the released partition with wider M8 supply
-straps, whose arcs equal the released views' within 0.1 ps.
+clock-report`` on the sign-off's extraction of run r27); the earliest
+core_clk sinks are the SRAM clock pins, as in the other revisions. The
+registers on port paths lie within 32.7 ps of the clock's mean arrival at
+SS, 27.7 ps at TT and 25.0 ps at FF, against 41.65 ps. The timing views of
+the speed grade are written from its own layout and constraints at
+0.833 ns, one corner a session, and its partition views from
+``mie_gfmul_fast``, the released partition with wider M8 supply straps,
+whose arcs equal the released views' within 0.1 ps. The hand-off is
+``make handoff-fast`` (section 7).
 
-The workload power rises with the clock to 66.1 mW in the last trial
-(run r26), against 63.0 mW for the metal revision at 0.943 ns, and the
-static drop to 1.33% on VDD and 0.97% on VSS at the top (2.5% share) and
-0.47% in the partition (0.5% share). Both are estimates on the same SRAM
-figures as the other revisions (section 11).
+The workload power rises with the clock to 66.1 mW, against 63.0 mW for the
+metal revision at 0.943 ns, and the static drop to 1.33% on VDD and 0.97% on
+VSS at the top (2.5% share) and 0.47% in the partition (0.5% share), all
+from run r27. Both are estimates on the same SRAM figures as the other
+revisions (section 11). The speed grade signs off at SS with +48.3 ps of
+setup and +2.3 ps of hold at FF (run r27).
 
 11 Estimates
 ============
@@ -724,17 +728,17 @@ reset ports are tighter than the block's own constraints.
 12 Open items
 =============
 
-All three revisions pass sign-off (run r25). The list gives what the
-hand-off does not cover.
+All three revisions and the speed grade pass sign-off (run r27). The list
+gives what the hand-off does not cover.
 
 - The capture cycle of scan is neither timed nor simulated, only the shift
   mode is. A capture cycle can write the map and the position powers.
 - The partition's parasitics are not delivered as a file of their own. Its
   wires are inside the block's timing views, and its own sign-off used them.
 - Mutants that the testbench does not tell apart from the design remain in
-  the APB bridge's armed flag (three in both revisions) and, in the final, in
-  the context pipeline's tag read enable. The function record states why each
-  survives.
+  the APB bridge's armed flag (three in every revision and the speed grade)
+  and in the context pipeline's tag read enable. The function record states
+  why each survives.
 - Every figure that rests on an SRAM is an estimate (section 11), and most
   of the power saving of release 1.3 rests on the SRAMs' abstract views
   (section 9).
@@ -742,5 +746,8 @@ hand-off does not cover.
   378 windows of 10 um in each revision. Run r25 adds two more draws of the
   sample on each revision's GDS (``make drc-sample``), all six runs passed DRC, and with the sign-off's own sample they covered 129 of the 378 windows in the base and 131 in the final and in the metal revision.
 - One target of the block's own is open, with its figures in the sign-off
-  pending list: core_clk insertion of at most 280 ps (section 4.1). It does
-  not change what the chip sees at the ports.
+  pending list: core_clk insertion of at most 280 ps (sections 4.1 and 10).
+  It does not change what the chip sees at the ports.
+- The speed grade's routing stage keeps the port registers within the
+  window by its own measure, whose centre lies about 10 ps from the
+  sign-off's; the release reads 32.7 of 41.65 ps (section 10).

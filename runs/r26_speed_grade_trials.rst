@@ -144,5 +144,7 @@ at TT and 25.0 ps at FF, none over 41.65 ps::
 6 Not run
 =========
 
-The trials' hand-off views, flat timing in the shift mode and the own checks
-were run by the release run only (run r27).
+The own checks, flat timing in both modes, the clock power report and the
+hand-off ran on the first trial (on the released partition) and on the last
+trial in a working build, and passed there; the figures of record are the
+release run's (run r27). No trial ran ``make drc-sample``.

@@ -49,3 +49,4 @@ r26-gfmul-relaid,mie_gfmul_fast,24deb26,new partition layout with 1.4 um M8 stra
 r26-gfmul-mesh,mie_gfmul_fast,3fb8d37,released partition with 1.4 um M8 straps (all checks pass but the record),108.2,0.0,7.5,0,0,1063.8,,r26_speed_grade_trials.rst
 r26-fast3,mie_fast,1bb09da,top on the widened partition with port trim at 4.4% (FAIL: port-register window 42.85 ps),48.5,0.0,2.3,0,0,,,r26_speed_grade_trials.rst
 r26-fast4,mie_fast,a1ec334,top with port trim at 3.8% (all checks pass but levels and record),48.3,0.0,2.3,0,0,,,r26_speed_grade_trials.rst
+r27,all levels,b6981f0,release 1.4: make signoff from a clean clone (PASS at all six levels),96.9 / 82.0 / 75.8 / 48.3,0.0,2.1 / 3.4 / 3.4 / 2.3,0,0,,,r27_release.rst
