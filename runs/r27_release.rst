@@ -21,8 +21,9 @@ metal change, and wrote the hand-off views of all four designs. A fresh
 clone of the same commit passed ``.ci/run`` in 15 min 58 s beside the run.
 
 The partition's and the base's routed DEFs equal run r25's byte for byte,
-and so do the final's and the metal revision's, and the base's start; every figure of their sign-off runs equals run
-r25's but the simulators' own run times. The speed grade's routed DEF
+and so do the final's and the metal revision's, and the base's start; every
+figure of their sign-off runs equals run r25's but the simulators' own run
+times. The speed grade's routed DEF
 gives the same stage figures, port-window trim and sign-off figures as
 the last trial of run r26.
 
@@ -115,9 +116,11 @@ flat, so the insertion costs no target at 0.833 ns.
 
 The scan capture cycle is neither timed nor simulated. ``make drc-sample``
 on the speed grade's GDS ran after the run (section 6); the released
-revisions' GDS equal run r25's layouts, whose draws run r25 records. The CI run beside
-the release run took 15 min 58 s with both runs sharing the machine; no CI
-run was timed alone.
+revisions' routed DEFs equal run r25's, whose draws run r25 records. The CI
+run beside the release run took 15 min 58 s with both runs sharing the
+machine; alone on the machine, ``.ci/run`` passed in a fresh
+clone of ``d6bdb4a`` (the release's documents, the same sources) in
+9 min 17 s.
 
 6 DRC sample of the speed grade
 ===============================
