@@ -1,0 +1,3 @@
+# ============================================================================
+# quad_bench.patch  Testbench changes of the four-lane derivative
+# ============================================================================
