@@ -10,6 +10,7 @@ EQUIV_PROVE     = tools/equiv.sh
 EQUIV_GFMUL_NETLIST ?= $(GFMUL)/place.v
 EQUIV_MIE_NETLIST   ?= $(EQUIV)/mie/global.v
 EQUIV_FAST_NETLIST  ?= $(EQUIV)/mie_fast/global.v
+EQUIV_QUAD_NETLIST  ?= $(EQUIV)/mie_quad/global.v
 
 # The partition is proved on its placed netlist, the top on the netlist of
 # its global placement, where the CI flow ends.
@@ -23,7 +24,12 @@ $(EQUIV)/mie_fast/global.v: $(FAST_LAYOUT)/global.odb scripts/write_netlist.tcl
 	NETLIST_DB=$< NETLIST_OUT=$@ $(LAYOUT) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
 	    || { tail -20 $(@D)/write_netlist.log; exit 1; }
 
-.PHONY: equiv-ci equiv-mie_gfmul equiv-mie equiv-mie_fast
+$(EQUIV)/mie_quad/global.v: $(QUAD_LAYOUT)/global.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(LAYOUT) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+	    || { tail -20 $(@D)/write_netlist.log; exit 1; }
+
+.PHONY: equiv-ci equiv-mie_gfmul equiv-mie equiv-mie_fast equiv-mie_quad
 
 equiv-mie_gfmul: $(GFMUL)/place.odb $(GFMUL)/synth/mie_gfmul.v $(EQUIV_GFMUL_NETLIST)
 	EQUIV_TOP=mie_gfmul EQUIV_NETLIST=$(EQUIV_GFMUL_NETLIST) EQUIV_STAGES=$(GFMUL)/synth/reports/stages \
@@ -45,4 +51,11 @@ equiv-mie_fast: $(EQUIV_FAST_NETLIST) $(FAST_MIE)/synth/mie.v
 	EQUIV_BLACKBOX=mie_gfmul EQUIV_CLOCKS="core_clk mgmt_clk" EQUIV_THREADS=$(THREADS) \
 	EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_WORK=$(EQUIV)/mie_fast/run $(EQUIV_PROVE)
 
-equiv-ci: equiv-mie_gfmul equiv-mie equiv-mie_fast
+# The four-lane derivative's top against its patched copy of the RTL
+equiv-mie_quad: $(EQUIV_QUAD_NETLIST) $(QUAD_MIE)/synth/mie.v
+	EQUIV_TOP=mie EQUIV_NETLIST=$(EQUIV_QUAD_NETLIST) EQUIV_STAGES=$(QUAD_MIE)/synth/reports/stages \
+	EQUIV_RTL="$(QUAD_RTL)" EQUIV_LIBS="$(CELL_LIBS) $(SRAM_LIBS)" EQUIV_PARAMS="LANES=$(QUAD_LANES)" \
+	EQUIV_BLACKBOX=mie_gfmul EQUIV_CLOCKS="core_clk mgmt_clk" EQUIV_THREADS=$(THREADS) \
+	EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_WORK=$(EQUIV)/mie_quad/run $(EQUIV_PROVE)
+
+equiv-ci: equiv-mie_gfmul equiv-mie equiv-mie_fast equiv-mie_quad

@@ -7,6 +7,8 @@ LAYOUT_TOOL    := laypnr
 
 # Synthesis reads its settings from the SYNTH_* variables of mk/flow.mk.
 SYNTHESIZE      = $(SYNTH_TOOL) tools/synth.tcl
+# The same sources with each unit kept as a module, for cell counts by unit
+SYNTHESIZE_UNITS = $(SYNTH_TOOL) tools/synth_units.tcl
 
 # Layout stages are OpenROAD Tcl scripts.
 LAYOUT          = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
