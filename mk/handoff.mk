@@ -239,6 +239,9 @@ pin-order: scripts/pin_order.tcl
 CHECKED_REVISION ?= final
 CHECKED_DEF      := $(BUILD)/$(CHECKED_REVISION)/mie/final/mie.def
 CHECKED_ORDER    := $(BUILD)/handoff/$(CHECKED_REVISION)/pin_order.csv
+# Settings of the comparison, such as ORDER_ONLY=1 for a layout on another
+# outline
+PIN_ORDER_FLAGS  ?=
 
 pin-order-check: scripts/pin_order.tcl scripts/compare_pin_order.tcl
 	@test -f $(CHECKED_DEF) || { echo "pin-order-check: $(CHECKED_DEF) is missing, the $(CHECKED_REVISION) revision is not routed"; exit 1; }
@@ -246,4 +249,4 @@ pin-order-check: scripts/pin_order.tcl scripts/compare_pin_order.tcl
 	DEF=$(CHECKED_DEF) BLOCK_LEF=$(GFMUL)/views/mie_gfmul.lef TABLE=$(CHECKED_ORDER) \
 	    $(PIN_ORDER) > $(dir $(CHECKED_ORDER))work/pin_order.log 2>&1 \
 	    || { tail -20 $(dir $(CHECKED_ORDER))work/pin_order.log; exit 1; }
-	tclsh scripts/compare_pin_order.tcl doc/pin_order.csv $(CHECKED_ORDER)
+	$(PIN_ORDER_FLAGS) tclsh scripts/compare_pin_order.tcl doc/pin_order.csv $(CHECKED_ORDER)

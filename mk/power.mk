@@ -13,7 +13,7 @@ POWER_OWN      ?= $(BUILD)/own/$(REVISION)
 .PHONY: power-report
 
 power-report: scripts/clock_power.tcl scripts/clock_power.py
-	@case "$(REVISION)" in base|final|metal|fast) ;; *) echo "$@: no revision $(REVISION) (base, final, metal or fast)"; exit 1;; esac
+	@case "$(REVISION)" in base|final|metal|fast|quad) ;; *) echo "$@: no revision $(REVISION) (base, final, metal, fast or quad)"; exit 1;; esac
 	$(call require_files,$(POWER_CONFIG) $(POWER_SIGNOFF)/power/instances.tsv $(POWER_SIGNOFF)/report.json,no sign-off power table)
 	@mkdir -p $(POWER_OWN)
 	@rm -f $(POWER_OWN)/power_report.txt $(POWER_OWN)/clock_cells.tsv $(POWER_OWN)/hold_cells.tsv

@@ -72,3 +72,123 @@ $(QUAD_MIE)/synth/mie.v: $(call stamp,$(wildcard rtl/*.sv) eco/rtl.patch eco/met
 	    || { tail -30 $(@D)/synth.log; exit 1; }
 
 mie_quad-synth: $(QUAD_MIE)/synth/mie.v
+
+# ============================================================================
+# Layout on the derivative's own floorplan
+# ============================================================================
+
+# The top's stage scripts run with the build root $(QUAD), so they read and
+# write $(QUAD)/mie; its partitions are the released ones, reached through a
+# link. Only the floorplan stage is its own.
+define quad_stage
+	@mkdir -p $(@D)/logs
+	$(STAGE_ENV) BUILD=$(QUAD) $(LAYOUT) $(STAGE_SCRIPT) > $(@D)/logs/$(STAGE).log 2>&1 \
+	    || { tail -30 $(@D)/logs/$(STAGE).log; exit 1; }
+endef
+
+$(QUAD)/mie_gfmul:
+	@mkdir -p $(@D)
+	ln -sfn ../mie_gfmul $@
+
+$(QUAD_LAYOUT)/synth/mie.v: $(call stamp,$(QUAD_MIE)/synth/mie.v)
+	@mkdir -p $(@D)
+	cp $(QUAD_MIE)/synth/mie.v $@
+
+$(QUAD_LAYOUT)/floorplan.odb: STAGE := floorplan
+$(QUAD_LAYOUT)/floorplan.odb: STAGE_SCRIPT := flow/mie_quad/floorplan.tcl
+$(QUAD_LAYOUT)/floorplan.odb: $(call stamp,$(QUAD_LAYOUT)/synth/mie.v $(QUAD_SDC) $(MIE_FLOW) \
+                                 flow/mie_quad/floorplan.tcl $(GFMUL_VIEWS)) | $(QUAD)/mie_gfmul
+	$(quad_stage)
+
+$(QUAD_LAYOUT)/global.odb: STAGE := global
+$(QUAD_LAYOUT)/global.odb: STAGE_SCRIPT := flow/mie/global.tcl
+$(QUAD_LAYOUT)/global.odb: $(call stamp,$(QUAD_LAYOUT)/floorplan.odb $(QUAD_SDC) $(MIE_FLOW) flow/mie/global.tcl \
+                              $(GFMUL)/synth/mie_gfmul.v)
+	$(quad_stage)
+
+# The spare clusters also reach the input ports' buffers.
+$(QUAD_LAYOUT)/spares.odb: STAGE := spares
+$(QUAD_LAYOUT)/spares.odb: STAGE_SCRIPT := flow/mie/spares.tcl
+$(QUAD_LAYOUT)/spares.odb: private STAGE_ENV := SPARE_PORT_COVER=1
+$(QUAD_LAYOUT)/spares.odb: $(call stamp,$(QUAD_LAYOUT)/global.odb $(QUAD_SDC) $(MIE_FLOW) flow/mie/spares.tcl)
+	$(quad_stage)
+
+$(QUAD_LAYOUT)/place.odb: STAGE := place
+$(QUAD_LAYOUT)/place.odb: STAGE_SCRIPT := flow/mie/place.tcl
+$(QUAD_LAYOUT)/place.odb: $(call stamp,$(QUAD_LAYOUT)/spares.odb $(QUAD_SDC) $(MIE_FLOW) flow/mie/place.tcl)
+	$(quad_stage)
+
+$(QUAD_LAYOUT)/clock.odb: STAGE := clock
+$(QUAD_LAYOUT)/clock.odb: STAGE_SCRIPT := flow/mie/clock.tcl
+$(QUAD_LAYOUT)/clock.odb: private export CORNERS := SS FF
+$(QUAD_LAYOUT)/clock.odb: $(call stamp,$(QUAD_LAYOUT)/place.odb $(QUAD_SDC) $(MIE_FLOW) flow/mie/clock.tcl \
+                             $(CLOCK_LAYERS_HOOK) $(GFMUL)/synth/mie_gfmul.v)
+	$(quad_stage)
+
+$(QUAD_LAYOUT)/eco.odb: STAGE := eco
+$(QUAD_LAYOUT)/eco.odb: STAGE_SCRIPT := flow/mie/eco.tcl
+$(QUAD_LAYOUT)/eco.odb: private export CORNERS := SS FF
+$(QUAD_LAYOUT)/eco.odb: $(call stamp,$(QUAD_LAYOUT)/clock.odb $(QUAD_SDC) $(MIE_FLOW) flow/mie/eco.tcl)
+	$(quad_stage)
+
+$(QUAD_LAYOUT)/route.odb: STAGE := route
+$(QUAD_LAYOUT)/route.odb: STAGE_SCRIPT := flow/mie/route.tcl
+$(QUAD_LAYOUT)/route.odb: private export CORNERS := SS FF
+$(QUAD_LAYOUT)/route.odb: $(call stamp,$(QUAD_LAYOUT)/eco.odb $(QUAD_SDC) $(MIE_FLOW) flow/mie/route.tcl)
+	$(quad_stage)
+
+$(QUAD_LAYOUT)/final/mie.def $(QUAD_LAYOUT)/final/mie.v: $(QUAD_LAYOUT)/route.odb
+$(QUAD_LAYOUT)/global.def: $(QUAD_LAYOUT)/global.odb
+$(QUAD_LAYOUT)/place.def: $(QUAD_LAYOUT)/place.odb
+
+$(QUAD_LAYOUT)/final/mie.gds: $(call stamp,$(QUAD_LAYOUT)/final/mie.def $(GFMUL)/final/mie_gfmul.gds scripts/stream_gds.py)
+	DEF=$(QUAD_LAYOUT)/final/mie.def GDS=$@ TOP=mie LEFS="$(CELL_LEFS) $(SRAM_LEFS) $(GFMUL)/views/mie_gfmul.lef" \
+	CELL_GDS="$(CELL_GDS) $(GFMUL)/final/mie_gfmul.gds" $(STREAM) > $(QUAD_LAYOUT)/logs/gds.log 2>&1 \
+	    || { tail -20 $(QUAD_LAYOUT)/logs/gds.log; exit 1; }
+
+.PHONY: mie_quad-floorplan mie_quad-global mie_quad-spares mie_quad-place mie_quad-clock mie_quad-eco \
+        mie_quad-route mie_quad-gds
+mie_quad-floorplan:  $(QUAD_LAYOUT)/floorplan.odb
+mie_quad-global:     $(QUAD_LAYOUT)/global.odb
+mie_quad-spares:     $(QUAD_LAYOUT)/spares.odb
+mie_quad-place:      $(QUAD_LAYOUT)/place.odb
+mie_quad-clock:      $(QUAD_LAYOUT)/clock.odb
+mie_quad-eco:        $(QUAD_LAYOUT)/eco.odb
+mie_quad-route:      $(QUAD_LAYOUT)/route.odb
+mie_quad-gds:        $(QUAD_LAYOUT)/final/mie.gds
+
+# ============================================================================
+# Cells by unit
+# ============================================================================
+
+# The derivative's sources synthesized at three and at four lanes with each
+# unit of the top kept as a module, and the cells of each unit
+QUAD_UNITS     := mie_ingress mie_keys mie_combine mie_context mie_format mie_map mie_regs mie_apb mie_drain
+
+$(QUAD)/units/lanes3/unit_cells.txt $(QUAD)/units/lanes4/unit_cells.txt: $(QUAD)/units/lanes%/unit_cells.txt: \
+        $(call stamp,$(QUAD_MIE)/synth/mie.v tools/synth_units.tcl)
+	@mkdir -p $(@D)
+	SYNTH_TOP=mie SYNTH_RTL="$(QUAD_RTL)" SYNTH_SDC=$(QUAD_SDC) SYNTH_REPORTS=$(@D) \
+	SYNTH_LIBS="$(CELL_LIBS) $(SRAM_LIBS) $(GFMUL)/views/mie_gfmul_ss.lib" SYNTH_LEFS="$(CELL_LEFS)" \
+	SYNTH_BLACKBOX=mie_gfmul SYNTH_PARAMS="LANES=$*" SYNTH_UNITS="$(QUAD_UNITS)" \
+	SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(DONT_USE)" $(SYNTHESIZE_UNITS) > $(@D)/synth.log 2>&1 \
+	    || { tail -30 $(@D)/synth.log; exit 1; }
+
+# Each unit's cells (SRAMs count as cells of their unit), then the top's own
+# (the partition copies among them) and the total; a unit missing from
+# either report fails.
+.PHONY: quad-units
+quad-units: $(QUAD)/units/lanes3/unit_cells.txt $(QUAD)/units/lanes4/unit_cells.txt
+	@printf '%-14s %8s %8s\n' unit lanes3 lanes4
+	@status=0; \
+	for unit in $(QUAD_UNITS) mie design; do \
+	    counts=""; \
+	    for lanes in 3 4; do \
+	        count=$$(awk -v unit="$$unit" '$$1 == "===" { module = $$2 } \
+	            module == unit && $$3 == "cells" { print $$1; exit }' $(QUAD)/units/lanes$$lanes/unit_cells.txt); \
+	        test -n "$$count" || { echo "quad-units: no count of $$unit at $$lanes lanes"; status=1; }; \
+	        counts="$$counts $$count"; \
+	    done; \
+	    printf '%-14s %8s %8s\n' $$unit $$counts; \
+	done; \
+	exit $$status

@@ -96,6 +96,16 @@ if {$level eq "mie_gfmul"} {
     } else {
         fail [format "outline %.2f x %.2f um is %.3f:1, not 2:1" $core_width $core_height $ratio]
     }
+    # An outline that the specification fixes, where one is given (um)
+    if {[info exists ::env(OUTLINE)]} {
+        lassign $::env(OUTLINE) outline_width outline_height
+        if {abs($core_width - $outline_width) < 1e-3 && abs($core_height - $outline_height) < 1e-3} {
+            pass [format "outline %.2f x %.2f um as fixed" $core_width $core_height]
+        } else {
+            fail [format "outline %.2f x %.2f um, not the fixed %.2f x %.2f um" \
+                      $core_width $core_height $outline_width $outline_height]
+        }
+    }
     # The base's 44%, or the 48% of a top on the base's outline with more
     # logic (the speed grade)
     set bound 44.0
@@ -181,6 +191,11 @@ if {$level eq "mie_gfmul"} {
         west  {pad_*}
         north {exp_* mac_* vfy_*}
         east  {apb_* scan_* test_mode core_clk mgmt_clk core_rst_n mgmt_rst_n}
+    }
+    # A layout whose clock structure takes core_clk elsewhere names its edge.
+    if {[info exists ::env(CORE_CLK_EDGE)]} {
+        dict set sides east [lsearch -all -inline -not -exact [dict get $sides east] core_clk]
+        dict lappend sides $::env(CORE_CLK_EDGE) core_clk
     }
 }
 set die          [$block getDieArea]

@@ -50,6 +50,61 @@ proc port_rows {lines} {
     return $rows
 }
 
+# With ORDER_ONLY set, a layout on another outline is held to the edges and
+# the order along each edge alone; ports named in MOVED may stand elsewhere
+# and are listed. Supply straps follow the outline and are not compared.
+if {[info exists ::env(ORDER_ONLY)] && $::env(ORDER_ONLY)} {
+    set moved {}
+    if {[info exists ::env(MOVED)]} {
+        set moved $::env(MOVED)
+    }
+    proc edge_orders {lines moved} {
+        set orders {}
+        foreach line [lrange $lines 1 end] {
+            lassign [split $line ,] port direction edge position layer
+            if {$edge eq "area" || $port in $moved} continue
+            dict lappend orders $edge [list $position $port $direction $layer]
+        }
+        dict for {edge entries} $orders {
+            dict set orders $edge [lmap entry [lsort -real -index 0 $entries] { lrange $entry 1 end }]
+        }
+        return $orders
+    }
+    set reference_orders [edge_orders $reference_lines $moved]
+    set table_orders [edge_orders $table_lines $moved]
+    foreach edge [lsort -unique [concat [dict keys $reference_orders] [dict keys $table_orders]]] {
+        set expected [expr {[dict exists $reference_orders $edge] ? [dict get $reference_orders $edge] : {}}]
+        set found    [expr {[dict exists $table_orders $edge] ? [dict get $table_orders $edge] : {}}]
+        if {$expected eq $found} {
+            puts "compare_pin_order: $edge edge, [llength $found] ports in the reference's order"
+            continue
+        }
+        incr differences
+        set index 0
+        foreach a $expected b $found {
+            if {$a ne $b} {
+                puts "compare_pin_order: $edge edge differs at port [expr {$index + 1}]: '$a' in $reference, '$b' in $table"
+                break
+            }
+            incr index
+        }
+    }
+    foreach port $moved {
+        foreach line [lrange $table_lines 1 end] {
+            lassign [split $line ,] name direction edge position layer
+            if {$name eq $port} {
+                puts "compare_pin_order: $port placed anew, $edge edge at $position um"
+            }
+        }
+    }
+    if {$differences} {
+        puts "compare_pin_order: FAIL, $differences edges differ between $reference and $table"
+        exit 1
+    }
+    puts "compare_pin_order: passed, every edge in the order of $reference"
+    exit 0
+}
+
 set reference_rows [port_rows $reference_lines]
 set table_rows   [port_rows $table_lines]
 

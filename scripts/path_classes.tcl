@@ -341,6 +341,50 @@ if {[dict size $overlaps]} {
         puts [format "  %-36s %6d" $key $number]
     }
 }
+
+# ============================================================================
+# Untimed endpoints
+# ============================================================================
+
+# Each endpoint that no check of this corner times, with the reason that the
+# timer gives: a constant from case analysis, no clock at the capturing
+# register or the port, or an exception that removes its paths.
+set reasons {}
+foreach pin [sta::endpoints] {
+    set name [get_full_name $pin]
+    if {[dict exists $timed $name]} continue
+    set value [sta::pin_sim_logic_value $pin]
+    if {$value in {0 1}} {
+        set reason "held at $value by case analysis"
+    } else {
+        set ends [find_timing_paths -path_delay $side -to $pin -unconstrained -group_path_count 1]
+        if {![llength $ends]} {
+            set reason "no path reaches it"
+        } else {
+            set end_clock [get_property [lindex $ends 0] endpoint_clock]
+            if {$end_clock in {"" NULL}} {
+                set reason "no clock captures it in this mode"
+            } else {
+                set reason "an exception removes its $check paths"
+            }
+        }
+    }
+    dict lappend reasons $reason $name
+}
+dict for {reason names} $reasons {
+    puts [format "Untimed, %s: %d" $reason [llength $names]]
+    foreach name [lsort -dictionary $names] {
+        puts "  $name"
+    }
+}
+set named 0
+dict for {reason names} $reasons {
+    incr named [llength $names]
+}
+if {$named != $untimed} {
+    fail "$named untimed endpoints named of $untimed"
+}
+
 if {$total != [dict size $timed]} {
     fail "classes hold $total endpoints of [dict size $timed]"
 }

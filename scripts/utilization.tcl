@@ -18,8 +18,14 @@ if {[info exists ::env(REVISION)]} {
 set target       44.0
 set tolerance    1.0
 set bound        48.0
+# The four-lane derivative has an outline of its own, within half a point.
+set outline_text {outline is ([0-9.]+) x ([0-9.]+) um}
+if {$revision eq "quad"} {
+    set outline_text {die and core measure ([0-9.]+) x ([0-9.]+) um}
+    set tolerance    0.5
+}
 set document     [open doc/specification.rst]
-set outlines     [regexp -all -inline {outline is ([0-9.]+) x ([0-9.]+) um} [read $document]]
+set outlines     [regexp -all -inline $outline_text [read $document]]
 close $document
 if {![llength $outlines]} {
     puts "FAIL no outline found in the specification"
@@ -115,9 +121,10 @@ puts [format "%-24s %10.1f" "core [format %.2f $width] x [format %.2f $height]" 
 puts [format "FIGURE utilization_pct %.2f" $utilization]
 
 switch $revision {
-    base {
+    base -
+    quad {
         set verdict [expr {abs($utilization - $target) <= $tolerance}]
-        set rule    [format "within %.0f%% +- %.0f point" $target $tolerance]
+        set rule    [format "within %.0f%% +- %g point" $target $tolerance]
     }
     final -
     metal -

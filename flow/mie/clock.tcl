@@ -142,11 +142,16 @@ set centre [input_pin [add_clock_cell $root_master clock_centre $centre_x $centr
 # Trunk
 # ============================================================================
 
-# The root stands at the port and the trunk runs to the centre of the
-# regions, with a repeater every trunk_reach um.
+# The root stands 4 um inside the edge of the port and the trunk runs to
+# the centre of the regions, with a repeater every trunk_reach um.
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set root_x   [expr {[ord::dbu_to_microns [$port_box xMin]] - 4.0}]
-set root_y   [ord::dbu_to_microns [$port_box yMin]]
+if {[$port_box yMax] >= [[$block getDieArea] yMax]} {
+    set root_x [ord::dbu_to_microns [$port_box xMin]]
+    set root_y [expr {[ord::dbu_to_microns [$port_box yMin]] - 4.0}]
+} else {
+    set root_x [expr {[ord::dbu_to_microns [$port_box xMin]] - 4.0}]
+    set root_y [ord::dbu_to_microns [$port_box yMin]]
+}
 set length   [expr {abs($root_x - $centre_x) + abs($root_y - $centre_y)}]
 set repeaters [expr {int(ceil($length / $trunk_reach)) - 1}]
 set upper_nets [list clock_centre_net]

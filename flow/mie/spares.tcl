@@ -68,6 +68,18 @@ foreach inst [$block getInsts] {
     }
 }
 
+# With SPARE_PORT_COVER set, the clusters also reach the buffers that the
+# placement stage puts at the input ports, which stand at their pins.
+set port_points  {}
+if {[info exists ::env(SPARE_PORT_COVER)] && $::env(SPARE_PORT_COVER)} {
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {core_clk mgmt_clk}} continue
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend port_points [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                                  [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+}
+
 # Areas where no cluster may stand: macros with a margin, placement
 # blockages, and the channel in front of each SRAM's pin edge out to the
 # next macro.
@@ -177,17 +189,49 @@ foreach register $registers {
     set key [list [expr {int($x / $grid)}] [expr {int($y / $grid)}]]
     dict incr bins $key
 }
+foreach point $port_points {
+    lassign $point x y
+    dict incr bins [list [expr {int($x / $grid)}] [expr {int($y / $grid)}]]
+}
 set bin_keys [dict keys $bins]
 set reached {}
+set reachable [dict create]
 foreach candidate $candidates {
     lassign $candidate x y
     set list {}
     foreach key $bin_keys {
         lassign $key bin_x bin_y
         set distance [expr {abs(($bin_x + 0.5) * $grid - $x) + abs(($bin_y + 0.5) * $grid - $y)}]
-        if {$distance <= $cover_reach} { lappend list $key }
+        if {$distance <= $cover_reach} {
+            lappend list $key
+            dict set reachable $key 1
+        }
     }
     lappend reached $list
+}
+
+# A port's bin that no place reaches is left to the nearest cluster, and the
+# record gives its distance; a register's stops the stage below.
+set far_ports 0
+foreach point $port_points {
+    lassign $point x y
+    set key [list [expr {int($x / $grid)}] [expr {int($y / $grid)}]]
+    if {[dict exists $reachable $key] || ![dict exists $bins $key]} continue
+    set register_bin 0
+    foreach register $registers {
+        lassign $register register_x register_y
+        if {[list [expr {int($register_x / $grid)}] [expr {int($register_y / $grid)}]] eq $key} {
+            set register_bin 1
+            break
+        }
+    }
+    if {!$register_bin} {
+        dict unset bins $key
+        incr far_ports
+    }
+}
+if {[llength $port_points]} {
+    puts "spares: [llength $port_points] input ports, $far_ports of their bins beyond $cover_reach um of every place"
 }
 
 # Greedy cover: the candidate that reaches the most registers not yet
@@ -338,6 +382,19 @@ foreach register $registers {
     }
 }
 puts [format "spares: farthest register %.1f um from a spare, %.1f um inside the SRAM pin channels" $farthest $farthest_in]
+if {[llength $port_points]} {
+    set farthest_port 0.0
+    foreach point $port_points {
+        lassign $point x y
+        set nearest 1e9
+        foreach place $spare_places {
+            lassign $place place_x place_y
+            set nearest [expr {min($nearest, abs($place_x - $x) + abs($place_y - $y))}]
+        }
+        set farthest_port [expr {max($farthest_port, $nearest)}]
+    }
+    puts [format "spares: farthest input port %.1f um from a spare" $farthest_port]
+}
 if {$farthest > $reach} {
     error "spares: a register lies [format %.1f $farthest] um from the nearest spare, beyond $reach um"
 }
