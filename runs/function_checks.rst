@@ -586,3 +586,218 @@ bridge's armed flag (section 5) and mutant 94 in the context tag's enable
 (section 9), each for the reason given there. The testbench is locked, so
 no case was added. The partition's bench runs at 0.833 ns in
 ``mie_gfmul_fast``'s sign-off (run r27).
+
+11 Four-lane derivative
+=======================
+
+The four-lane derivative ``mie_quad`` runs the metal revision's RTL with
+LANES = 4 (``eco/quad_rtl.patch``) and the locked testbench with the final's
+and the metal revision's bench patches and ``eco/quad_bench.patch``. The
+sign-off runs its bench at 0.943 ns against a goal of 33.9 GB/s, the
+four-lane line rate of one line every two cycles.
+
+11.1 Runs
+---------
+
+This section's runs were made on commit ``d1016e4``, at four threads:
+
+.. code-block:: none
+
+   make quad-src
+   signoff run signoff/mie_quad.toml -j 4 --only lock,design,bench --out build/signoff-ci/quad_bench
+   make metal-src
+   signoff run signoff/mie_metal.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-ci/metal_function
+   make quad-src
+   signoff run signoff/mie_quad.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-ci/quad_function
+
+The first run used ``eco/quad_bench.patch`` as committed, which holds the
+banner only. The last run used it with the case of section 11.4, which
+``make quad-src`` applied without offset or fuzz. The metal revision's
+sources were those of the commit. Every check of each group passed, and
+each run ended with SIGNOFF PARTIAL, since --only left the other groups
+out. The twelve runs took 14.0 s together in the first run and 13.1 s in the
+last, against 12.4 s for the metal revision.
+
+11.2 Bench runs
+---------------
+
+Every run passed in both four-lane runs. The table gives the figures that
+the runs printed, with the metal revision's from the same commit beside
+them. The last four-lane run printed the same figures as the first, and
+r3_aligned_buffers took the added case's 704 read lines and gave its 11
+results on top.
+
+==============================  ========================================  ========================================
+Run                             Four lanes                                Three lanes (metal revision)
+==============================  ========================================  ========================================
+workload                        3000 lines in 6000 cycles, 33.934 GB/s    2000 lines in 6000 cycles, 22.623 GB/s
+r1_coarse_reads                 0.4858 lines per cycle (32.967 GB/s),     0.3317 lines per cycle (22.514 GB/s),
+                                0.3779 and 0.3960 with sweep steps        0.2502 and 0.2504 with sweep steps
+r9_map_writes, map races        refused 0 to 10, old class 11 to 20,      refused 0 to 9, old class 10 to 20,
+                                new class 21 to 31                        new class 21 to 31
+c2_disable_drain                100, 113 and 105 (write),                 67, 78 and 70 (write),
+                                100, 113 and 104 (read)                   67, 77 and 70 (read)
+f1_retire_race                  1896 write and 1424 read lines            624 write and 401 read lines
+                                of the draining slot                      of the draining slot
+m3_clear_edge                   read taken 14, 13 and 14 edges after      the same
+                                the aligned edge
+m2_held_results                 STATUS reads decided 31 and 26, open 1    decided 31 and 26, open 5
+==============================  ========================================  ========================================
+
+The workload took a line in every second cycle of its window, with the
+rotation from slot 0 to slot 1 retiring 2550 cycles into it, and measured
+33.934 GB/s against the goal of 33.9 GB/s. The goal allows three lost line
+slots in the window of 6000 cycles. Pure coarse reads ran at 97.2% of the
+line rate. The Harborage-MIE Specification, section 5, bounds it at 64/65
+and notes that the registered hold costs a little more. The bench prints
+this rate but sets no bound on it.
+
+11.3 Latency and the accumulator loop
+-------------------------------------
+
+The model checks every result of r4_latency against the limits of the
+Harborage-MIE Interface, section 10, which allow a line or verify result 7
+cycles after its last beat and a chunk result 10 cycles after the last beat
+of the line, or the transfer of the expected chunk MAC, that completes it.
+No other run checks latency. A scratch copy of the bench, which printed each latency
+that the model checked, gave the cycles in the table. The copy was not kept.
+
+=====================================  ==========  ===========  =====
+Result                                 Four lanes  Three lanes  Limit
+=====================================  ==========  ===========  =====
+Line result, mac\_ and vfy\_           5           6            7
+Write chunk MAC after its last line    9           10           10
+Read chunk, expected MAC last          7           8            10
+=====================================  ==========  ===========  =====
+
+The line and write chunk figures are the cycles that the Harborage-MIE
+Specification, section 6, derives. The bench holds the derivative to the
+limits, so a lost cycle at four lanes would still pass.
+
+No check names the two-cycle accumulator loop. It is exercised wherever
+a line of a chunk reaches the context pipeline two cycles behind the
+previous one, which at four lanes is every line of a coarse chunk at the
+line rate. A scratch copy of the RTL that printed each context operation
+counted, over the twelve runs, 9,898 lines, 25 expected chunk MACs and
+6 map write checks that issued two cycles behind an operation of their slot
+and took its merge through the bypass, and 96 lines issued two cycles behind
+the line that opened their slot. The RTL's assertions on the context queue
+and the contribution queue were active in every run and never failed.
+
+11.4 Cases timed for three lanes
+--------------------------------
+
+The bench has no lane count. The table lists the cases whose timing,
+offsets or expectations follow from three lanes, and what each covers at
+four. The offsets and orders come from the scratch copy of the RTL.
+
+================================  ========================================  ========================================
+Case                              With three lanes                          With four lanes
+================================  ========================================  ========================================
+r3_aligned_buffers, map write     Lines reach the context pipeline three    Lines reach it two cycles apart, so the
+check ahead of a write chunk,     cycles apart. A check issued just ahead   second line issues two cycles behind the
+offsets 0 to 31                   of the first line delays it, so that the  opener at all 32 offsets. The check
+                                  second follows two cycles behind. This    issues 2 to 21 cycles ahead of the
+                                  happens at offset 10.                     opener at offsets 11 to 31, and 10 to 2
+                                                                            cycles behind it at 0 to 10, where the
+                                                                            line after the check merges from the
+                                                                            store registers. Covered.
+r3_aligned_buffers, expected      The expected MAC issues 10 to 2 cycles    It issues 9 to 2 cycles ahead at
+chunk MAC around the first read   ahead of the first line at offsets -6     offsets -6 to 3, with the first line two
+line, offsets -6 to 10            to 4, and 2 cycles behind the opening     cycles behind at 2 and 3. At 4 to 10 it
+                                  line at 5 and 6.                          issues 6 to 19 cycles behind, never two.
+                                                                            Not covered, so a case was added.
+r9_map_writes, line behind a      Refused at 0 to 9, old class at 10 to     Refused at 0 to 10, old class at 11 to
+MAP_CLASS write, offsets 0 to 31  20, new class at 21 to 31.                20, new class at 21 to 31. Covered.
+r1_coarse_reads, rate with a      The hold takes one line slot of three     The hold takes one line slot of two
+sweep step waiting, at most 7/8   cycles in every eight. Rates fell 24.6%   cycles in every eight. Rates fell 22.2%
+of the rate alone                 and 24.5%.                                and 18.5%. Covered.
+workload, goal                    22.6 GB/s, 0.1% below the line rate.      33.9 GB/s from the limits, 0.1% below
+                                                                            the line rate. Met at the line rate.
+r4_latency                        Limits 7 and 10 against 6 and 10.         Limits 7 and 10 against 5 and 9
+                                                                            (section 11.3).
+f1_retire_race, drain landing     The drain lands at 17 points of a first   The same, since the drain and the line
+during a first line's pad wait,   line's pad wait.                          start both act ahead of the lanes. All
+offsets 0 to 96                                                             17 chunks completed ok.
+f1_retire_race, lines of the      At most one line every six cycles per     At most one line every four cycles per
+draining slot at the line rate    direction. The six lines each side of     direction, so the rechecked lines span
+                                  the close are rechecked.                  at least 24 cycles each side of it, more
+                                                                            than the context pipeline. Covered.
+c2_disable_drain                  Lines processed across the disable        The same bound at the higher rate.
+                                  lie between those taken before the        Covered.
+                                  access and one more than those taken
+                                  by its end.
+Results held at a stopped port    Line-result queue of 2, chunk-result      Line-result queue of 3, chunk-result
+(m2_held_results, r6 duplicate,   queue of 4.                               queue of 4. The cases count on the
+r15 sweep past a stall, f2 held                                             chunk-result and expected chunk MAC
+MACs)                                                                       queues, which keep their depths, and on
+                                                                            result order. Covered.
+================================  ========================================  ========================================
+
+The expected MAC cannot follow the opening line at four lanes because the
+read lines in flight hold every chunk-result entry, and an expected chunk
+MAC enters the context queue only with two entries free. It enters once a
+line hold has let the reservations fall. ``eco/quad_bench.patch`` therefore
+adds one loop at the end of the r3_aligned_buffers case, after its existing
+checks. Each of its 11 read chunks offers the second line six cycles late
+and the expected chunk MAC 0 to 10 cycles after the lines, and every chunk
+must complete ok. The expected MAC issues 4 to 2 cycles ahead of the first
+line at offsets 0 to 3, two cycles behind the opening line at 4 to 6, and
+3 to 6 cycles behind it at 7 to 10. No check was changed or removed.
+
+The loop was seen to fail. A scratch copy of the RTL withheld the store
+bypass from an expected chunk MAC issued two cycles behind an operation that
+opened its slot. The metal revision's bench failed r3_aligned_buffers on it
+at three lanes. At four lanes every run of the previous bench passed, and
+with the added loop r3_aligned_buffers failed, for example:
+
+.. code-block:: none
+
+   ERROR 23958329 vfy_ result not expected:  line duplicate addr 4100304201 data 0000000000000000
+
+The copy was not kept.
+
+11.5 Coverage and mutants
+-------------------------
+
+The table gives the figures of this section's runs.
+
+==============  ==================  ==================  ==========  ==========
+Level           Lines               Branches            Mutants     Control
+==============  ==================  ==================  ==========  ==========
+Metal           99.548 %, 881/885   98.958 %, 380/384   29 of 30    17 of 20
+Four lanes      99.315 %, 870/876   98.684 %, 375/380   29 of 30    18 of 20
+==============  ==================  ==================  ==========  ==========
+
+The four-lane report gave these lines:
+
+.. code-block:: none
+
+   lines pass 99.315 % (at least 90), 870 of 876 covered
+   branches pass 98.684 % (at least 90), 375 of 380 covered
+   all pass 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+   control pass 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+The uncovered lines and branches are the base's (section 5) and the arm of
+the gearbox's phase register in ``mie_ingress`` that advances the phase of a
+line with more phases to go (the else arm of ``if (last_phase)``, two lines
+and one branch). With two phases every issue after the start is the last
+phase, so the arm cannot be reached at four lanes.
+
+The four-lane survivors are mutants 4 and 92 in the bridge's armed flag
+(section 5) and mutant 94 in the context tag's enable (section 9), each for
+the reason given there. The metal revision's are the same and mutant 110,
+the third armed-flag mutant. The draw follows the design, so the four-lane
+draw holds another mutant under that number (``long_pop`` stuck at 1 in the
+ingress, caught) and did not draw the armed-flag one. Its 18 of 20 in
+control logic therefore reflects the draw, not a better bench. Mutant 17,
+an inverted map address bit, was set aside by the command's rule, and
+mutant 99 was proved equivalent, in both draws.
+
+11.6 Not run
+------------
+
+The gate-level check was not run, since no four-lane netlist was made for
+these runs. The runs used one seed each, as the design description lists
+them. The coarse-read rate and the four-lane latencies of section 11.3 are
+printed or measured but not bounded by the bench.
