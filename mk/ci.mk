@@ -16,8 +16,10 @@ test-early: ci-flow
 	signoff run signoff/mie_gfmul.toml -j $(THREADS) --early $(GFMUL_EARLY_DEF) --out $(SIGNOFF_CI)/mie_gfmul.early
 	signoff run signoff/mie.toml -j $(THREADS) --early $(MIE_EARLY_DEF) --out $(SIGNOFF_CI)/mie.early
 
-# The speed grade's function, flow through global placement, early runs and
-# floorplan check follow those of the released levels.
-test: model-test test-function test-final-function test-metal-function test-fast-function ci-flow ci-flow-fast \
-      equiv-ci reset-xcheck reset-xcheck-netlist test-early test-fast-early check-floorplan check-floorplan-fast
+# The speed grade's and the four-lane derivative's function, flow through
+# global placement, early runs and floorplan checks follow those of the
+# released levels.
+test: model-test test-function test-final-function test-metal-function test-fast-function test-quad-function \
+      ci-flow ci-flow-fast ci-flow-quad equiv-ci reset-xcheck reset-xcheck-netlist test-early test-fast-early \
+      test-quad-early check-floorplan check-floorplan-fast check-floorplan-quad
 	@echo "CI checks passed"

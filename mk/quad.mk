@@ -118,8 +118,11 @@ $(QUAD_LAYOUT)/place.odb: STAGE_SCRIPT := flow/mie/place.tcl
 $(QUAD_LAYOUT)/place.odb: $(call stamp,$(QUAD_LAYOUT)/spares.odb $(QUAD_SDC) $(MIE_FLOW) flow/mie/place.tcl)
 	$(quad_stage)
 
+# Free early leaves get early taps of their own, so that they end with the
+# gated early registers and not a gate's delay ahead of them.
 $(QUAD_LAYOUT)/clock.odb: STAGE := clock
 $(QUAD_LAYOUT)/clock.odb: STAGE_SCRIPT := flow/mie/clock.tcl
+$(QUAD_LAYOUT)/clock.odb: private STAGE_ENV := CLOCK_FREE_EARLY_TAPS=1
 $(QUAD_LAYOUT)/clock.odb: private export CORNERS := SS FF
 $(QUAD_LAYOUT)/clock.odb: $(call stamp,$(QUAD_LAYOUT)/place.odb $(QUAD_SDC) $(MIE_FLOW) flow/mie/clock.tcl \
                              $(CLOCK_LAYERS_HOOK) $(GFMUL)/synth/mie_gfmul.v)

@@ -122,7 +122,7 @@ DRC_SEEDS      ?= 1 2
 DRC_SAMPLES    := $(BUILD)/signoff-drc
 
 drc-sample: scripts/drc_windows.py
-	@case "$(REVISION)" in base|final|metal|fast) ;; *) echo "$@: no revision $(REVISION) (base, final, metal or fast)"; exit 1;; esac
+	@case "$(REVISION)" in base|final|metal|fast|quad) ;; *) echo "$@: no revision $(REVISION) (base, final, metal, fast or quad)"; exit 1;; esac
 	$(call require_files,$(SIGNOFF_OUT)/$(POWER_LEVEL)/report.json,no sign-off run of $(POWER_LEVEL))
 	@mkdir -p $(DRC_SAMPLES)
 	@status=0; runs=$(SIGNOFF_OUT)/$(POWER_LEVEL); \
@@ -144,7 +144,8 @@ drc-sample: scripts/drc_windows.py
 # kept), the base, the final revision on its floorplan and the metal
 # revision on the final's routed top, their sign-off runs, flat timing, the
 # own checks, the record of the metal change and the hand-off views, then
-# the same for the speed grade from the base's start. Each step runs even
+# the same for the speed grade from the base's start and for the four-lane
+# derivative on its own floorplan. Each step runs even
 # when an earlier one fails, and the target fails if any did.
 signoff:
 	@status=0; \
@@ -154,7 +155,8 @@ signoff:
 	            metal-reach-check metal-derive-check signoff-mie_metal flat-timing-metal own-checks-revision-metal \
 	            power-report-metal mie_metal-record handoff-base handoff-final handoff-metal \
 	            mie_fast-gds signoff-mie_gfmul_fast signoff-mie_fast flat-timing-fast own-checks-revision-fast \
-	            power-report-fast handoff-fast; do \
+	            power-report-fast handoff-fast mie_quad-gds signoff-mie_quad flat-timing-quad own-checks-revision-quad \
+	            power-report-quad handoff-quad; do \
 	    $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status

@@ -87,8 +87,8 @@ test-quad-early: $(QUAD_EARLY_DEF)
 	signoff run signoff/mie_quad.toml -j $(THREADS) --early $(QUAD_EARLY_DEF) --out $(SIGNOFF_CI)/mie_quad.early
 
 # The floorplan and scan targets on the top's global placement: its own
-# outline as the specification fixes it, core_clk on the north edge, and
-# the base's utilization of 44%
+# outline as the specification fixes it, core_clk on the north edge, each
+# data word under its lane, and the base's utilization of 44%
 QUAD_OUTLINE   := 274.32 137.16
 
 check-floorplan-quad: $(QUAD_EARLY_DEF) $(GFMUL)/place.odb $(GFMUL_EARLY_DEF) scripts/check_floorplan.tcl
@@ -96,7 +96,8 @@ check-floorplan-quad: $(QUAD_EARLY_DEF) $(GFMUL)/place.odb $(GFMUL_EARLY_DEF) sc
 	LEVEL=mie_gfmul DEF=$(GFMUL_EARLY_DEF) FIGURES=$(QUAD_LAYOUT)/checks/mie_gfmul.figures \
 	    openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO'; test $${PIPESTATUS[0]} -eq 0
 	LEVEL=mie DEF=$(QUAD_EARLY_DEF) FIGURES=$(QUAD_LAYOUT)/checks/floorplan.figures OUTLINE="$(QUAD_OUTLINE)" \
-	    CORE_CLK_EDGE=north BLOCK_LEF=$(GFMUL)/views/mie_gfmul.lef BLOCK_FIGURES=$(QUAD_LAYOUT)/checks/mie_gfmul.figures \
+	    CORE_CLK_EDGE=north WORD_REACH=2.5 BLOCK_LEF=$(GFMUL)/views/mie_gfmul.lef \
+	    BLOCK_FIGURES=$(QUAD_LAYOUT)/checks/mie_gfmul.figures \
 	    openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO'; test $${PIPESTATUS[0]} -eq 0
 
 # ============================================================================

@@ -229,6 +229,42 @@ if {[llength $misplaced]} {
     pass "$checked pins on their sides"
 }
 
+# With WORD_REACH set (um), each 64-bit word of the data streams enters
+# below the lane that takes it: word k's pins lie within that reach of lane
+# k's edges.
+if {$level eq "mie" && [info exists ::env(WORD_REACH)]} {
+    set lanes {}
+    foreach inst [$block getInsts] {
+        if {[regexp {g_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> index]} {
+            dict set lanes $index $inst
+        }
+    }
+    set strays {}
+    set word_pins 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^(wrd|rdd)_data\[([0-9]+)\]$} [$bterm getName] -> stream bit]} continue
+        if {![dict exists $lanes [expr {$bit / 64}]]} {
+            fail "no lane [expr {$bit / 64}] for [$bterm getName]"
+            continue
+        }
+        set lane [dict get $lanes [expr {$bit / 64}]]
+        set lane_box [$lane getBBox]
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+        if {$x < [microns [$lane_box xMin]] - $::env(WORD_REACH) || $x > [microns [$lane_box xMax]] + $::env(WORD_REACH)} {
+            lappend strays [$bterm getName]
+        }
+        incr word_pins
+    }
+    if {$word_pins == 0} {
+        fail "no data stream pin found"
+    } elseif {[llength $strays]} {
+        fail "[llength $strays] of $word_pins data pins beyond $::env(WORD_REACH) um of their lane, such as [lindex $strays 0]"
+    } else {
+        pass "$word_pins data pins within $::env(WORD_REACH) um of their lanes"
+    }
+}
+
 # ============================================================================
 # Macros
 # ============================================================================

@@ -187,17 +187,17 @@ foreach inst $clock_cells {
 
 # Stages of the cells that the clock stage names
 set named_stages {
-    {^clock_root$}              root
-    {^clock_trunk_[0-9]+$}      {trunk repeaters}
-    {^clock_centre$}            centre
-    {^clock_branch_[0-9]+$}     {branch repeaters}
-    {^clock_region_[0-9]+$}     regions
-    {^clock_tap_[0-9]+$}        taps
-    {^clock_early_tap_[0-9]+$}  {early taps}
-    {^clock_leaf_[0-9]+$}       leaves
-    {^clock_leaf_early_[0-9]+$} {early leaves}
-    {^clock_sram_tap_[0-9]+$}   {SRAM taps}
-    {^clock_partition_[0-9]+$}  {partition drivers}
+    {^clock_root$}                       root
+    {^clock_trunk_[0-9]+$}               {trunk repeaters}
+    {^clock_centre$}                     centre
+    {^clock_branch_[0-9]+$}              {branch repeaters}
+    {^clock_region_[0-9]+$}              regions
+    {^clock_tap_[0-9]+$}                 taps
+    {^clock_early_tap_(free_)?[0-9]+$}   {early taps}
+    {^clock_leaf_[0-9]+$}                leaves
+    {^clock_leaf_early_[0-9]+$}          {early leaves}
+    {^clock_sram_tap_[0-9]+$}            {SRAM taps}
+    {^clock_partition_[0-9]+$}           {partition drivers}
 }
 
 proc ancestor_stages {inst} {

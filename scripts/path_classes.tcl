@@ -346,16 +346,30 @@ if {[dict size $overlaps]} {
 # Untimed endpoints
 # ============================================================================
 
-# Each endpoint that no check of this corner times, with the reason that the
-# timer gives: a constant from case analysis, no clock at the capturing
-# register or the port, or an exception that removes its paths.
+# Each endpoint that no check of this corner times, with its reason: a
+# constant from case analysis, an output that drives nothing, an SRAM clock
+# pin, an asynchronous pin whose hold check the constraints set false, a cell
+# input whose arc the timer leaves out, or else what the timer finds: no
+# clock at the capturing register or port, or an exception.
 set reasons {}
 foreach pin [sta::endpoints] {
     set name [get_full_name $pin]
     if {[dict exists $timed $name]} continue
     set value [sta::pin_sim_logic_value $pin]
+    set cell  [get_cells -quiet -of_objects $pin]
+    set ref   [expr {[llength $cell] ? [get_property $cell ref_name] : ""}]
     if {$value in {0 1}} {
         set reason "held at $value by case analysis"
+    } elseif {[get_property $pin direction] eq "output"} {
+        set reason "an output that drives nothing (spare or opened cell)"
+    } elseif {$ref in $sram_models} {
+        set reason "an SRAM clock pin, whose only check is its minimum period"
+    } elseif {[regexp {_sync\.capture\$\w+/D$} $name]} {
+        set reason "a synchroniser's first stage, whose $check check the constraints set false between the clocks"
+    } elseif {[regexp {/(RESETN|SETN)$} $name]} {
+        set reason "an asynchronous pin, whose $check check the constraints set false"
+    } elseif {[llength $cell] && ![regexp {^(DFF|SDF|ICG|DHL|DLL)} $ref] && $ref ne $partition} {
+        set reason "a cell input whose arc to the output the timer leaves out"
     } else {
         set ends [find_timing_paths -path_delay $side -to $pin -unconstrained -group_path_count 1]
         if {![llength $ends]} {

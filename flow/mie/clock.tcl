@@ -113,8 +113,20 @@ set regions [drive_groups [group_pins [concat $taps $gate_clocks] $region_limit 
 # The early taps hang on the centre beside the regions, a level ahead of
 # the other taps, and are held back to their lead by the balance below.
 # Like the regions they feed gates, and the free early registers' leaves.
-set early_taps [drive_groups [group_pins [concat [lmap copy $early_gate_copies { clock_input $copy }] $early_leaves] \
-                    $early_limit $early_span] $early_master clock_early_tap $port_net]
+# With CLOCK_FREE_EARLY_TAPS set, free early leaves get early taps of their
+# own: on a tap shared with gates, whose registers sit a gate lower, the
+# balance aims the tap by its gated registers, and a free leaf there ends a
+# gate's delay (about 35 ps) ahead of them.
+set free_early_taps [expr {[info exists ::env(CLOCK_FREE_EARLY_TAPS)] && $::env(CLOCK_FREE_EARLY_TAPS)}]
+if {$free_early_taps} {
+    set early_taps [concat \
+        [drive_groups [group_pins [lmap copy $early_gate_copies { clock_input $copy }] $early_limit $early_span] \
+             $early_master clock_early_tap $port_net] \
+        [drive_groups [group_pins $early_leaves $early_limit $early_span] $early_master clock_early_tap_free $port_net]]
+} else {
+    set early_taps [drive_groups [group_pins [concat [lmap copy $early_gate_copies { clock_input $copy }] $early_leaves] \
+                        $early_limit $early_span] $early_master clock_early_tap $port_net]
+}
 
 # Each SRAM gate stands at its SRAM's clock pin, in the place of the SRAM's
 # tap, and is fed from the end of the trunk, ahead of the centre, so that
@@ -264,7 +276,7 @@ puts "clock: partition insertion $block_insertion"
 # register gates, the early taps, the partition drivers and the SRAM gates
 set aimed {}
 foreach inst [$block getInsts] {
-    if {[regexp {^clock_(tap|early_tap|partition)_[0-9]+$} [$inst getName] -> kind]} {
+    if {[regexp {^clock_(tap|early_tap|partition)_(?:free_)?[0-9]+$} [$inst getName] -> kind]} {
         lappend aimed [list $inst $kind]
     }
 }

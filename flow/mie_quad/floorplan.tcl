@@ -124,7 +124,6 @@ foreach unit [concat $west_row $east_row] {
     create_blockage -region [list $west [expr {$south - $pin_band}] $east $south]
     create_blockage -region [list $west $north $east [expr {$north + $pin_band}]]
 }
-set row_east [ord::dbu_to_microns [[[$block_db findInst [lindex $east_row end]] getBBox] xMax]]
 
 # ============================================================================
 # SRAM clusters
@@ -228,8 +227,9 @@ place_macro -macro_name $power_sram -location [list $power_x $power_y] -orientat
 # ============================================================================
 
 # South: stream controls and addresses at the west end; the data words
-# under the lane row, word by word, each word's bits of both streams
-# interleaved.
+# under the lanes that take them, word k under lane k and 2 um beyond its
+# edges, each word's bits of both streams interleaved. The position
+# multiplier and the monitor gap take no data pins.
 set stream_controls {}
 foreach stream {wrd rdd} {
     foreach signal {valid ready last key_id partial} {
@@ -243,12 +243,13 @@ place_edge_pins south $stream_controls 2.0 [expr {$row_west - 2.0}]
 
 set write_data   [bus_bits wrd_data]
 set read_data    [bus_bits rdd_data]
-set word_span    [expr {($row_east - $row_west) / 4.0}]
+set word_reach   2.0
 for {set word 0} {$word < 4} {incr word} {
     set bits [interleave [lrange $write_data [expr {64 * $word}] [expr {64 * $word + 63}]] \
                          [lrange $read_data  [expr {64 * $word}] [expr {64 * $word + 63}]]]
-    set from [expr {$row_west + $word * $word_span}]
-    place_edge_pins south $bits $from [expr {$from + $word_span}]
+    set box  [[$block_db findInst [lindex $lanes $word]] getBBox]
+    place_edge_pins south $bits [expr {[ord::dbu_to_microns [$box xMin]] - $word_reach}] \
+        [expr {[ord::dbu_to_microns [$box xMax]] + $word_reach}]
 }
 
 # West: pads, low, beside the pad FIFOs at the west end of the south strip
