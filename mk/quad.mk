@@ -134,8 +134,11 @@ $(QUAD_LAYOUT)/eco.odb: private export CORNERS := SS FF
 $(QUAD_LAYOUT)/eco.odb: $(call stamp,$(QUAD_LAYOUT)/clock.odb $(QUAD_SDC) $(MIE_FLOW) flow/mie/eco.tcl)
 	$(quad_stage)
 
+# The APB inputs' registers get 8 ps more hold uncertainty in the last hold
+# repair, for the reference register that the sign-off picks at FF.
 $(QUAD_LAYOUT)/route.odb: STAGE := route
 $(QUAD_LAYOUT)/route.odb: STAGE_SCRIPT := flow/mie/route.tcl
+$(QUAD_LAYOUT)/route.odb: private STAGE_ENV := MGMT_PORT_HOLD=8
 $(QUAD_LAYOUT)/route.odb: private export CORNERS := SS FF
 $(QUAD_LAYOUT)/route.odb: $(call stamp,$(QUAD_LAYOUT)/eco.odb $(QUAD_SDC) $(MIE_FLOW) flow/mie/route.tcl)
 	$(quad_stage)

@@ -191,7 +191,25 @@ set existing [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     dict set existing [$inst getName] 1
 }
+# With MGMT_PORT_HOLD set (ps), the registers behind the APB inputs are
+# padded with that much more hold uncertainty. Their ports' earliest data
+# counts from the register nearest mgmt_clk's mean arrival, which this
+# session, with both corners loaded, picks at the slow corner; at FF alone
+# the sign-off picks one about 7 ps earlier (run r29).
+set mgmt_port_clocks {}
+if {[info exists ::env(MGMT_PORT_HOLD)]} {
+    foreach inst [input_port_registers 4] {
+        if {[clock_port $inst] eq "mgmt_clk"} {
+            lappend mgmt_port_clocks [get_pins [odb_pin_name [$inst findITerm CLK]]]
+        }
+    }
+    set_clock_uncertainty -hold [expr {8.0 + $::env(MGMT_PORT_HOLD)}] $mgmt_port_clocks
+    puts "route: [llength $mgmt_port_clocks] management registers behind input ports"
+}
 repair_timing -hold -hold_margin 0.5 -max_buffer_percent 2
+if {[llength $mgmt_port_clocks]} {
+    set_clock_uncertainty -hold 8.0 $mgmt_port_clocks
+}
 set added {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![dict exists $existing [$inst getName]]} { lappend added $inst }
