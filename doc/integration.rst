@@ -159,7 +159,7 @@ The block's figures add the worst point of each level, which lie in different
 places, so they bound the drop from above. The block draws 63.6 mW (base)
 and 63.0 mW (final and metal revision) in the sustained workload run of run
 r25, of which 35 mW is the power that the 15 SRAMs add to their Liberty
-views. The drop and power figures rest on the SRAM powers of section 11 and
+views. The drop and power figures rest on the SRAM powers of section 12 and
 are estimates.
 
 4 Clocks and resets
@@ -707,10 +707,58 @@ The workload power rises with the clock to 66.1 mW, against 63.0 mW for the
 metal revision at 0.943 ns, and the static drop to 1.33% on VDD and 0.97% on
 VSS at the top (2.5% share) and 0.47% in the partition (0.5% share), all
 from run r27. Both are estimates on the same SRAM figures as the other
-revisions (section 11). The speed grade signs off at SS with +48.3 ps of
+revisions (section 12). The speed grade signs off at SS with +48.3 ps of
 setup and +2.3 ps of hold at FF (run r27).
 
-11 Estimates
+11 Four-lane derivative
+=======================
+
+The four-lane derivative ``mie_quad`` is a mask set for a die slot of its
+own. It carries the metal revision's function (ID 0x4D49_4503) with four hash
+lanes, so it takes a line every two cycles and carries 33.9 GB/s at 0.943 ns,
+and software sees no other difference (Harborage-MIE Interface, four-lane
+section). core_clk runs at 0.943 ns with the same 28 ps of setup and 8 ps of
+hold uncertainty, mgmt_clk at 5.0 ns and scan shift at 10 ns, and the port
+budgets, driver and load are those of section 5.2.
+
+Its outline is 274.32 x 137.16 um (37,626.7 um², 5,080 sites by 508 rows),
+against 261.36 x 130.68 um for the other revisions. Every port keeps its
+edge, and along each edge the order of ``doc/pin_order.csv``, at positions of
+its own: the table gives the stretches. core_clk alone moved, to the middle
+of the north edge, because the clock structure's trunk from there to the
+centre of the logic is 73 um long with no repeater. The monitor keep-out is
+centred at (164.59, 34.29) um, 60% of the width and 25% of the height, as
+the chip's monitor grid places it in every slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Edge
+     - Ports
+     - Stretch (um)
+   * - South
+     - wrd\_, rdd\_
+     - Controls and addresses 2.2 to 45.0, data words under their lanes
+       45.1 to 245.9
+   * - West
+     - pad\_
+     - 1.1 to 30.9
+   * - North
+     - mac\_, vfy\_, exp\_, core_clk
+     - 87.3 to 187.0, core_clk at 137.15
+   * - East
+     - scan, test_mode, resets, mgmt_clk, apb\_
+     - 2.4 to 85.6
+
+The supply pins are 25 M9 straps of each net at 10.8 um per net, VSS first
+at 5.4 um, which the chip feeds along their length as for the other
+revisions (section 9). The hand-off is ``make handoff-quad`` (section 7),
+with the released partition's views and sign-off run.
+
+FIRST_PASS_FIGURES
+
+12 Estimates
 ============
 
 The SRAM macros have Liberty views at the typical corner only. Their cell
@@ -725,7 +773,7 @@ The timing views leave out the path exceptions of the constraints that name
 their endpoints, such as the bound on the reset ports, so the arcs of the
 reset ports are tighter than the block's own constraints.
 
-12 Open items
+13 Open items
 =============
 
 All three revisions and the speed grade pass sign-off (run r27). The list
@@ -739,7 +787,7 @@ gives what the hand-off does not cover.
   the APB bridge's armed flag (three in every revision and the speed grade)
   and in the context pipeline's tag read enable. The function record states
   why each survives.
-- Every figure that rests on an SRAM is an estimate (section 11), and most
+- Every figure that rests on an SRAM is an estimate (section 12), and most
   of the power saving of release 1.3 rests on the SRAMs' abstract views
   (section 9).
 - The sign-off's DRC of the top runs its deck on a sample of 76 of the die's

@@ -1281,3 +1281,19 @@ The port budgets that the neighbouring blocks must meet scale with the
 period (integration notes, speed grade section): 336 ps on the data streams,
 292 ps on the pads, 372 ps on the expected MACs and 416 ps on the MAC and
 verify results, each way.
+
+21 Four-lane derivative
+=======================
+
+The four-lane derivative ``mie_quad`` is the metal revision with four hash
+lanes. Its ports, registers, reset values, outcomes, latency limits and the
+ordering rules of section 15 are those of section 17, and ID reads
+0x4D49_4503 as there, so software cannot tell it from the metal revision and
+needs no change. Only the rate differs: the engine takes one 256-bit beat
+every cycle, so a line every two cycles and 33.9 GB/s at 0.943 ns over both
+streams, against a line every three cycles with three lanes (section 3).
+Without contention a line or verify result is valid 5 cycles after the line's
+last beat and a chunk result 9 cycles after the last beat of its completing
+line, within the limits of 7 and 10 cycles of section 10. The port budgets,
+drivers and loads are those of the base, and the reset ports' minimum length
+stays 40 ns (section 14).

@@ -150,15 +150,16 @@ and the result port is ready. The table lists the registers loaded at each edge.
      - Lane products of phase 2, result-stage descriptor, position-power SRAM
        address
    * - 6
-     - Context SRAM reads (tag, accumulator, bitmap)
+     - Context SRAM reads (tag, accumulator, bitmap), position multiplier
+       partial products
      - Line result output register, context queue, position multiplier input
    * - 7
-     - Position multiplier partial products, tag write
-     - Context SRAM reads
+     - Position multiplier product W, tag write
+     - Context SRAM reads, position multiplier partial products
    * - 8
      - Merge, bitmap update and completion into the chunk-result queue, store
        registers, slot valid bits
-     - Position multiplier partial products, tag write
+     - Position multiplier product W, tag write
    * - 9
      - Chunk result output register, accumulator and bitmap SRAM write
      - Merge, bitmap update and completion into the chunk-result queue, store
@@ -2515,3 +2516,375 @@ The static drop rises with the current. The top drops 1.33% on VDD and
 0.97% on VSS (run r27), against 1.15% and 0.86% in the metal revision and
 the top's share of 2.5%, and the partition 0.469% on VSS with its widened
 straps (section 19.7), against 0.5%.
+
+20 Four-lane derivative
+=======================
+
+20.1 Derivative
+---------------
+
+Four lanes take a line every two cycles, so at 1.0604 GHz (0.943 ns) they
+carry 64 B / (2 × 0.943 ns) = 33.9 GB/s, above the pseudo-channel's peak of
+25.6 GB/s. The four-lane derivative ``mie_quad`` is a new mask set for a die
+slot of its own. It carries the metal revision's function (STATUS.KEY_REFUSED,
+ID 0x4D49_4503) with LANES = 4, so software sees the registers, outcomes and
+resets of the metal revision and only the rate differs. Its RTL is the metal
+revision's copy with ``eco/quad_rtl.patch``, which changes the LANES default
+and nothing else. Its testbench is the released bench with the final's and the
+metal revision's patches and ``eco/quad_bench.patch``.
+
+The partition is the released ``mie_gfmul`` layout, signed off at 0.943 ns,
+placed five times: ``g_lane[0]`` to ``g_lane[3]`` and ``u_posmul``. The
+derivative adds the top level ``mie_quad`` only. Its limits are the base's
+(section 8): core_clk at 0.943 ns, mgmt_clk at 5.0 ns, shift at 10 ns, the same
+port budgets, drivers and loads, the static drop shared as 2.5% at the top and
+0.5% in the partition, signals on M1 to M7, SLVT at most 32% of cells, and at
+least 33.9 GB/s in the workload run. The top is capped at 41,000 cells. Its
+constraints are the base's, ``constraints/mie_func.sdc`` and
+``constraints/mie_shift.sdc``, with no exception added.
+
+20.2 Units at four lanes
+------------------------
+
+The RTL was written for both lane counts (section 3), so LANES = 4 selects
+logic that the three-lane revisions do not build. The table lists what each
+unit does differently.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Four lanes
+   * - Ingress
+     - One 256-bit beat a cycle. A line takes two lane phases: phase 0 gives
+       lane k word k of the first beat and phase 1 word k + 4 of the second,
+       so no word waits in the gearbox and the third-word store of three
+       lanes is not built. A new line can start in every second cycle, and
+       lines of the two streams alternate at line boundaries.
+   * - Word powers
+     - Lane k takes K\ :sup:`k+1` in phase 0 and K\ :sup:`k+5` in phase 1
+       from both key slots, and the line's key_id selects between the slots
+       last, since it comes late through the arbiter. Each power register
+       still feeds one lane, but the phase and key-ID selects now drive 256
+       lane-input bits in place of 192, and the three-way phase select of
+       three lanes becomes a two-way one.
+   * - Combiner
+     - XOR of four lane products in each phase, so h is complete after the
+       second phase, one cycle earlier than with three lanes.
+   * - Position multiplier
+     - One product h · P\ :sub:`j` every second cycle at most, against every
+       third with three lanes.
+   * - Context pipeline
+     - Each direction accepts one operation every second cycle (section 4). A
+       line of a chunk can follow a line of the same chunk two cycles behind,
+       and the store registers bypass the accumulator and bitmap reads one or
+       two cycles after their write, so the two-cycle accumulator loop is the
+       one that the plan sized. Both directions run at the full rate when
+       only one stream sends, and lines alternate when both do, so no
+       direction sees more than one line every second cycle.
+   * - Output formatter
+     - Line-result and expected-MAC queues sized by the lane count, so that
+       credit never stops a stream whose results are taken.
+   * - Map, registers, bridge, drain counters
+     - Unchanged. The map is read once per line.
+
+Every SRAM sees at most one operation every second cycle of one direction.
+The table gives each port's share of cycles at full rate, with the three-lane
+share beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 27 27
+
+   * - SRAM
+     - Port
+     - Four lanes
+     - Three lanes
+   * - Context tag (1RW)
+     - read and write
+     - 100%: read in the first cycle of a slot, written in the second
+     - 67%
+   * - Accumulator, bitmap (1R1W)
+     - read
+     - 50%
+     - 33%
+   * - Accumulator, bitmap (1R1W)
+     - write
+     - 50%
+     - 33%
+   * - Map (1RW)
+     - read, write
+     - 50% of the direction's copy
+     - 33%
+   * - Position powers (1RW)
+     - read, write
+     - 50%
+     - 33%
+
+The tag SRAM is the only port that a full-rate direction fills: its write is
+taken only when the operation changes the tag word, so an operation that
+writes is the last user of its slot's second cycle. A map write and a position-power write take
+cycles that no line reads, which the free half of each port's cycles gives.
+The two-entry queue before each context pipeline and the arbiter's hold of a
+direction's next line while a non-line operation waits (section 4.2) limit pure
+coarse reads to 64/65 of the line rate.
+
+20.3 Latency
+------------
+
+Section 6 derives the four-lane pipeline: a line or verify result is valid in
+cycle 5 after its last beat and a chunk MAC in cycle 9 after its last line,
+against the limits of 7 and 10 cycles. The bench asserts the limits of 7 and
+10 cycles in its latency run, and a probe of the bench measured 5 and 9
+cycles, and 7 for a read chunk whose expected MAC came last (Bench, coverage
+and mutants of both levels, section 11.3). The accumulator loop stays at two
+cycles: at four lanes every line of a coarse chunk at the line rate reaches
+the context pipeline two cycles behind the one before and takes its merge
+through the store registers' bypass.
+
+20.4 Cells
+----------
+
+The first synthesis of the patched RTL (run r28) gave 20,364 standard cells in
+the top against 19,205 in the metal revision, and 58,014 over all levels with
+five partition copies of 7,530 cells, against 49,325. The requirements
+estimate about 48,000 cells at RTL freeze and about 52,000 as placed for the
+three-lane design, and the plan about 57,000 at four lanes. A second
+synthesis of the same sources kept each unit as a module (``make quad-units``)
+and counted the cells of each at both lane counts. The table lists them with
+the macros that each unit holds (the SRAMs, and the partition copies in the
+top's own count), 19 at three lanes and 20 at four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Unit
+     - Three lanes
+     - Four lanes
+     - Change
+   * - Ingress (``mie_ingress``)
+     - 3,892
+     - 3,683
+     - −209
+   * - Word powers (``mie_keys``)
+     - 1,747
+     - 1,943
+     - +196
+   * - Combiner (``mie_combine``)
+     - 738
+     - 929
+     - +191
+   * - Context manager (``mie_context``)
+     - 7,157
+     - 7,949
+     - +792
+   * - Output formatter (``mie_format``)
+     - 3,257
+     - 3,798
+     - +541
+   * - Granularity map (``mie_map``)
+     - 783
+     - 800
+     - +17
+   * - Registers (``mie_regs``)
+     - 694
+     - 709
+     - +15
+   * - APB bridge (``mie_apb``)
+     - 525
+     - 524
+     - −1
+   * - Drain counters (``mie_drain``)
+     - 299
+     - 289
+     - −10
+   * - Top's own cells
+     - 59
+     - 60
+     - +1
+   * - Top in all
+     - 19,151
+     - 20,684
+     - +1,533
+
+Without the macros the unit builds count 19,132 and 20,664 standard cells,
+against 19,205 and 20,364 in the flat builds, 0.4% fewer at three lanes and
+1.5% more at four, so the table gives each unit's share and not the layout's
+count. The top stays far below its cap of 41,000 cells, and the fifth
+multiplier copy brings 7,530 cells of the 8,689 added over all levels.
+
+20.5 Outline
+------------
+
+The outline is a 2:1 rectangle at 44% utilization over all levels with the
+SRAMs, derived from the derivative's own first full placement as section 10.1
+derives the base's. That placement (run r28) held 4,597.0 um² of top cells
+with scan flip-flops, taps, port buffers, spares and repair, five partitions
+of 1,077.8 um² of cells each, and 6,167.4 um² of SRAM, 16,153.3 um² in all.
+From placement to routing the final revision's top grew from 4,332.0 to
+4,733.5 um² with its clock tree and hold repair (9.3%), so the routed area is
+taken as 4,597.0 × 1.093 + 5 × 1,077.8 + 6,167.4 = 16,580 um², and
+
+    16,580 um² / 0.44 = 37,682 um²,  height = √(37,682 / 2) = 137.26 um → 508 rows = 137.16 um,  width = 274.32 um.
+
+The derivative's die and core measure 274.32 x 137.16 um (37,626.7 um², 5,080
+sites by 508 rows), fixed from then on. The routed layout must fill it to
+44% ± 0.5 point over all levels (``make utilization``). It is 3,472 um² larger
+than the base's outline, and the placement of run r28 filled it to 42.93%.
+
+20.6 Floorplan
+--------------
+
+Data flows from south to north, as in the base. A south strip 16.2 um tall
+holds the skid registers, the arbiter and the word powers. The five
+partitions, 32.4 x 54 um each, stand in a row at 16.2 um in word order: lanes
+0 and 1 and the position multiplier west of the monitor, lanes 2 and 3 east of
+it. Each partition has 199 signal pins, 133 on its south edge (in_a, in_b,
+in_valid, clock, reset and scan) and 66 on its north edge (the product,
+out_valid and scan_out), so the words and word powers enter the lanes from the
+south strip and no lane input crosses the middle band. The position multiplier
+is mirrored north to south, so that h and P\ :sub:`j` enter from the combiner
+and the key-power SRAM above it and W leaves south. The band of 22.8 um
+between the partitions' north edge (70.2 um) and the SRAMs (93.0 um) holds
+the combiner, the context pipelines, the output formatter and, as placed, the
+pad FIFOs, which the placer draws towards the result stage that pops them.
+It is 6.5 um taller than the base's band because the outline grew with the
+fifth partition while the row and the SRAM band kept their heights; what
+crosses it is the four lane products and W from the row, and the SRAM reads
+and writes of the context pipelines. The table gives the places.
+
+The monitor keep-out is centred at 60% of the width and 25% of the height,
+(164.59, 34.29) um: 14 um square with a 2 um halo, a hard placement
+blockage, rows cut at it and M1 to M3 blocked over it. It fills the 18.1 um gap
+between the position multiplier and lane 2. The south strip passes under it
+(the keep-out starts at 25.3 um), and the buses that run north through the gap
+are routed over it on M4 to M7, so the south buses split around it only below
+M4.
+
+Channels. A band of 1.08 um along each partition's south and north edges
+takes no cells, so that the tracks to its pins stay free, and the 5.6 um
+channels between partitions carry only the wires that pass between the south
+strip and the middle band, as in the base. The SRAM pairs face shared channels of 7 um
+(map) and 8 um (accumulator and bitmap), and each tag its own of 6 um, as in
+the base, since the macros and their 139 to 210 signal pins are the same. The
+middle of the north band, 107.9 to 164.6 um, holds the key-power SRAM, whose
+pins face west, and leaves 4.3 um east of it at the middle of the edge for
+core_clk's root.
+
+20.7 Pins
+---------
+
+Every port keeps its edge, and along each edge the order of the base's routed
+top (``doc/pin_order.csv``), at positions on the new outline. core_clk alone
+is placed anew, in the middle of the north edge. The table gives the
+stretches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Edge
+     - Ports
+     - Stretch (um)
+   * - South
+     - Stream controls and addresses; data words 0 to 3, each word's bits of
+       both streams side by side, word k under lane k
+     - 2.0 to 45.1; word k from 2 um west to 2 um east of lane k (36.4 um
+       each, 45.1 to 81.5, 83.1 to 119.5, 171.7 to 208.1 and 209.7 to
+       246.1)
+   * - West
+     - pad\_
+     - 1.0 to 31.0
+   * - North
+     - mac\_, vfy\_, exp\_ in two halves, core_clk between them
+     - 87.2 to 136.2, 137.16, 138.2 to 187.2
+   * - East
+     - scan, test_mode, resets, mgmt_clk, apb\_
+     - 2.0 to 86.0
+
+In the base core_clk enters on the east edge 170 um from the centre of the
+clock structure's regions, and a root, a trunk repeater and the centre come
+before any branch (section 9.2). In the middle of the north edge it lies about
+half the height from that centre, so the trunk needs no repeater. The
+pin-order check compares every edge's order with the base's table and lists
+core_clk as placed anew. Supply pins are the M9 straps of the new outline.
+
+20.8 Clock structure
+--------------------
+
+The structure is that of section 9, found by query on the new floorplan: a
+root 4 um inside the edge at the pin, a trunk to the centre of the regions
+with a repeater every 90 um (none here), regions, taps and leaves, register
+gates where their groups branch, early taps for the input-port registers,
+the SRAM gates on six feeds at the trunk's end, and the partitions' clock
+pins fed early by their own insertion of 83.9 ps. The aim is a core_clk
+insertion of at most 280 ps over both levels at SS. The trunk is 73 um long,
+and the balance target, the arrival that nine taps in ten reach on the
+global routes, is 264.0 ps at SS, against 310.1 ps in the base.
+
+Free early leaves, whose registers are clocked without a gate, get early taps
+of their own. On a tap shared with gate copies the balance aims the tap by
+the mean of all its registers, which the gated ones outnumber, so a free leaf
+there ends a gate's delay, about 35 ps, ahead of them: on the trial layout
+(run r28) that one register, the read stream's skid pointer, lay 46.5 ps
+ahead of the mean against the window of 47.15 ps (design review section 7,
+finding Q1).
+
+The SRAM clock window of section 9.4 stays 35 to 65 ps ahead of the launching
+flip-flops at SS: the macros, their 50 ps hold and the routing stage's trims
+are those of the base. The input-port registers get the lead of section 9.5,
+30 ps ahead of the other taps by design, and the port-register window is 5%
+of the period, 47.15 ps, around the mean arrival at every corner. No
+port-window trim runs in this layout. The early registers' lead is aimed at
+the other taps' arrival on the global routes, as in the released revisions,
+so design review finding C1 stays open (section 7, finding Q2): a larger
+lead needs a smaller spread of the early registers first, since the window
+bounds the lead and the spread together.
+
+The routing stage's last hold repair, on its own extraction with both corners
+loaded, gives the 50 registers behind the APB inputs 8 ps more hold
+uncertainty. Their ports' earliest data counts from the register nearest
+mgmt_clk's mean arrival, which that session picks at the slow corner, while
+the sign-off, at FF alone, picks one about 7 ps earlier: without the margin
+21 of them missed hold at FF by up to 1.8 ps in the sign-off (run r29).
+
+20.9 Power grid
+---------------
+
+The grid is section 11's on the new outline: M1 and M2 rails, M5 straps at
+5.4 um, M8 and M9 straps of 1.6 um at 10.8 um per net, and the SRAM band's own
+M5, M6 and M7 straps. The five partitions' M8 straps meet the top's M9 straps
+as in the base. The static drop is shared as 2.5% at the top and 0.5% in the
+partition. Each partition copy draws its own current from the top's M9 straps
+above it, so its own drop is the released partition's, 0.42% on VDD and 0.45%
+on VSS at 0.943 ns (run r25), whatever the number of copies. The top carries one
+more multiplier's current through its M9 straps, which the chip feeds along
+their length (section 11.1).
+
+20.10 Spare cells
+-----------------
+
+The pool of section 15 stands in the top: at least 1.5% of the top's other
+placed cells, in clusters of 26 spares with every type, placed by query after
+global placement. In the derivative the clusters also reach the input ports'
+pins, where the placement stage's port buffers usually stand, so that a
+change on a port path finds its spares near the port (design review finding
+M1). On the trial layout (run r28) the farthest register outside the SRAM
+pin channels lay 25.8 um from a spare and the farthest input pin 27.0 um;
+46 input ports, 43 of them pad\_, had their first cell more than 12 um from
+the pin, and from those cells the farthest spare lay 28.5 um off. The
+registers that the placer puts inside SRAM pin channels are reached from the
+channels' mouths, as in the released revisions: 184 of the trial's 426 lay
+beyond 30 um, most of them output-formatter registers in the pin channel of
+the write direction's tag SRAM, the farthest 53.2 um from a spare (design
+review section 7, finding Q3, open).
+
+20.11 Workload power
+--------------------
+
+The workload power is bounded at 80 mW, an estimate on the abstract SRAM
+models: the metal revision's 63.0 mW (run r25) with a fifth multiplier and the
+line-rate parts (ingress, lanes, combiner, position multiplier, context
+pipelines and SRAM ports) at 1.5 times the rate.
