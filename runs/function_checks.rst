@@ -574,12 +574,12 @@ latency case among them. The function checks of ``.ci/run`` on commit
 ``b6981f0`` gave the figures below, with the metal revision's in the same
 run beside them.
 
-==========  ==============  ================  ==========  ==============
-Level       Lines           Branches          Mutants     Control
-==========  ==============  ================  ==========  ==============
-Metal       99.548 %        98.958 %          29 of 30    17 of 20
-Speed grade 99.548 %        98.958 %          29 of 30    17 of 20
-==========  ==============  ================  ==========  ==============
+============  ==============  ================  ==========  ==============
+Level         Lines           Branches          Mutants     Control
+============  ==============  ================  ==========  ==============
+Metal         99.548 %        98.958 %          29 of 30    17 of 20
+Speed grade   99.548 %        98.958 %          29 of 30    17 of 20
+============  ==============  ================  ==========  ==============
 
 The survivors are the metal revision's: mutants 4, 92 and 110 in the
 bridge's armed flag (section 5) and mutant 94 in the context tag's enable
