@@ -875,3 +875,167 @@ changed. The reviewer did not rebuild the final or the metal revision, ran
 no scan-shift simulation of the trial, and did not identify the 36 untimed
 endpoints of the path classes (the sign-off finds no unconstrained one);
 the release run covers the first two.
+
+7 Four-lane derivative
+======================
+
+The four-lane derivative ``mie_quad``, in the four-lane derivative section of
+the Harborage-MIE Specification read against its sections 3 to 11 and 15,
+with its floorplan script and the clock and spare stages that it shares with
+the base, was reviewed by one reviewer with no part in its design. The review
+was held before the first full pass was judged, on the trial layout of run
+r28 (synthesis, placement, spares, clock structure and routing of the top on
+the new outline) and the derivative's RTL. Its cases were the area and the pins of
+each edge on the new outline, the monitor keep-out and what crosses it, the
+lanes' input fanout, the context pipeline with a line of the same chunk two
+cycles behind, the SRAM access rates, clock insertion from the new clock pin,
+the static drop with five partitions and the scan chains, with the cell,
+outline and spare figures of the section. Timing figures come from the
+reviewer's own timing of the routed trial on the routing stage's extraction
+with the functional constraints at SS and FF, so they differ from the
+sign-off's extraction by a few picoseconds. The table lists the findings as
+the first table does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The port-register window does not hold without a trim, while the
+       section says that no port-window trim runs. On the routed trial at SS
+       u_ingress.write_pointer[1], the read stream's skid pointer that
+       rdd_valid reaches, lies 48.9 ps ahead of the mean arrival of 228.1 ps,
+       against 47.15 ps, and two pad registers lie 46.7 and 46.4 ps ahead.
+       It is the only register on clock_leaf_early_0, a free early leaf that
+       hangs on early tap 2 beside 11 early gate copies. The balance aims an
+       early tap by the mean of all its registers, so this one lies a gate
+       (about 35 ps) ahead of the 340 gated registers of its tap, which lead
+       by 11.1 ps on average.
+     - serious
+     - Fixed in part: in the derivative the clock stage gives free early
+       leaves early taps of their own, which the balance aims at the early
+       registers' arrival like the others, and no trim runs. The skid
+       pointer now lies with the early registers, and the window is set by
+       the pad registers' spread: 46.1 ps at SS
+       (u_ingress.g_pad[1].g_entry[0].pad[0]), 37.5 ps at TT and 33.1 ps
+       at FF in run r29, 1.1 ps inside the bound.
+       A smaller spread of the early registers stays open with Q2.
+     - Sign-off clocks (port skew) of ``mie_quad`` at SS, TT and FF, run r29
+   * - Q2
+     - The plan makes the input-port registers' lead part of the derivative
+       (finding C1), but the section leaves C1 as it was. At FF on the
+       routed trial 1,372 of the 2,113 early registers lead the mean by less
+       than 10 ps and 202 lag it (mean lead 6.6 ps, 13.5 ps at SS).
+       rdd_data[34] into u_ingress.g_stream[1].g_entry[1].beat[34] lags by
+       7.1 ps, and its hold requirement of 185.1 ps lies 46.0 ps after the
+       port's earliest data (the reference's early arrival, 139.1 ps), which
+       two HB3xp67 and one HB1xp67 pad. About 1,440 of the trial's 2,518
+       hold-repair cells pad input-port registers (1,701 in the base of
+       release 1.3).
+     - serious
+     - Not fixed in the first full pass. The early taps stay aimed at the
+       other taps' arrival less 30 ps on the global routes. Aiming them at the
+       mean less the lead at FF needs a smaller spread of the early
+       registers first, since the window of 47.15 ps at SS bounds the lead
+       plus the spread. The specification gives the lead and the hold cells
+       of the class: in run r29 1,579 of the top's 2,799 hold-repair cells
+       pad input-port registers. The finding stays open.
+     - Early-register offsets at SS and FF in the clock report; hold-repair
+       cells by class of the derivative's routed top; sign-off hold at FF
+   * - Q3
+     - The pool does not reach every register, as the plan asks of the
+       derivative. Of the 426 registers inside SRAM pin channels 184 lie
+       beyond the 30 um aim, 99 of them output-formatter registers in the
+       pin channel of the write direction's tag SRAM (93.1 to 98.9 um), below
+       the north result pins. The farthest, u_format.mac_addr[8], lies
+       53.2 um from any spare and 55.4 um from a NAND2, against 41.5 um in
+       the final (run r23) and the metal stage's limit of 60 um. The section
+       also says that the input ports' buffers stand at their pins, but on
+       the routed trial 46 input ports (43 of them pad\_) have no cell
+       within 12 um of the pin, and pad_data[14] reaches its first cell
+       89.3 um away. Measured from those cells the farthest spare lies
+       28.5 um off (exp_valid), so that reach holds.
+     - minor
+     - Not fixed in the first full pass: the channel registers stay reached
+       from the channels' mouths, as in the released revisions, and the
+       finding stays open. The specification states the reach inside the
+       channels and that a port's reach is measured at its pin, with the
+       figures from its first cell: in run r29's spare stage the farthest
+       register outside the channels lay 25.8 um from a spare, the farthest
+       input pin 27.0 um, and the channel registers up to 52.1 um
+       (``signoff/pending``, key quad_spare_reach).
+     - Spare stage log of the release layout; reach of the result-port
+       registers on the routed top
+   * - Q4
+     - The bands of section 20.6 are not those that placement builds. The
+       word powers (1,024 registers) stand in the south strip at 8.6 to
+       20.8 um, because the lanes take in_a and in_b on their south edges,
+       and the partition has 199 signal pins, 133 south and 66 north, not
+       260. The pad FIFOs (624 registers) stand in the middle band at a
+       median of (122.0, 73.4) um, not at the west end of the south strip.
+       So no lane input crosses the middle band, and the reason given for
+       its 22.8 um, 6.5 um more than the base, does not hold, since only
+       the lane products and W reach it from the row.
+     - minor
+     - Fixed in the specification: the bands as placed, the partition's 133
+       south and 66 north signal pins, and the middle band's height from the
+       outline and what crosses it.
+     - Floorplan check and layout picture of the release layout
+   * - Q5
+     - The south data pins fill four equal spans of 49.25 um from lane 0's
+       west edge to lane 3's east edge, which include the position
+       multiplier and the monitor gap, so a word does not enter below the
+       lane that takes it (section 10.2). Word 2's 128 pins span 145.8 to
+       194.7 um while lane 2 spans 173.7 to 206.1 um, and 73 of them lie up
+       to 27.9 um west of it. In all 234 of the 512 data pins lie outside
+       their lane's span.
+     - minor
+     - Fixed: word k's 128 pins span lane k and 2 um beyond each edge,
+       36.4 um at 0.28 um (about six M5 tracks), in the same order; the
+       pin-order check still passes.
+     - ``make check-floorplan-quad``: each data pin within 2.5 um of its
+       lane (seen to fail on run r28's layout, 207 of 512 beyond)
+   * - Q6
+     - Section 3, on which sections 6 and 20.3 rest, puts the position
+       multiplier's partial products at edge 7 with four lanes (8 with
+       three), two edges after its input register. The RTL registers the
+       operands at edge 5, the partial products at 6 and W at 7, which stage
+       C uses in cycle 7. With the table's edges W would come after the
+       merge. Section 20.4 explains why the unit build counts 1.5% more
+       than the flat one, but at three lanes it counts 19,132 cells without
+       its 19 macros against the metal revision's 19,205, 0.4% fewer, and
+       its table counts the 20 macros that its first paragraph leaves out.
+     - minor
+     - Fixed: section 3 gives the partial products at edge 6 and W at
+       edge 7 with four lanes (7 and 8 with three). Section 20.4 compares
+       the counts without macros at both lane counts and states no cause.
+     - Documents; latency probe of the bench (Bench, coverage and mutants
+       of both levels, section 11.3)
+
+The reviewer found sound: the outline derivation of section 20.5 (16,580 um²,
+274.32 x 137.16 um, 42.93% after placement) and 43.86% over all levels on
+the routed trial; the pins of each edge (601 south, 265 north, 118 east and
+108 west) at 0.24 to 0.72 um, five to fifteen M4 or M5 tracks apart; the
+keep-out at (164.59, 34.29) um with no cell and no M1 to M3 wire inside it,
+crossed by 49 nets on M5 to M7, 29 bits of W among them; the key-ID and phase
+selects, which drive 256 multiplexers over 189 um of the south strip and
+reach in_b with 151.7 ps of setup slack and 102.1 ps of hold at SS; the
+context pipeline with a line of the same chunk two cycles behind, whose
+merge is forwarded from the store registers while the memory is written an
+edge later, and the tag written in the cycle in which no operation issues;
+the SRAM shares of section 20.2 against the RTL; insertion at SS of 193.8 to
+270.0 ps at the top's registers and about 249 to 266 ps at the partitions'
+registers, under 280 ps; SRAM leads of 36.1 to 55.8 ps; the chains (core
+chains of 598 and 599 with five partition segments, the management chain of
+88, 7,137 top registers); the cell sums of section 20.4; 754 spares in 29
+clusters with every register outside the channels within 25.8 um. Each
+partition copy draws from the M9 straps above it, so the top's lower layers
+carry only its own cells and SRAMs, about 49 mW by estimate against 45 mW in
+the metal revision (1.15% and 0.86% of drop, run r27). Not checked in the
+review: the sign-off's own extraction and checks on the trial, timing at TT,
+a static drop analysis of the trial, and a scan shift simulation.

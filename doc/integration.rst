@@ -756,7 +756,18 @@ at 5.4 um, which the chip feeds along their length as for the other
 revisions (section 9). The hand-off is ``make handoff-quad`` (section 7),
 with the released partition's views and sign-off run.
 
-FIRST_PASS_FIGURES
+core_clk reaches its sinks over both levels 184 to 268 ps after the pin at
+SS and 112 to 190 ps at FF, and mgmt_clk 64 to 86 ps and 42 to 62 ps
+(``make clock-report`` on the sign-off's extraction of run r29). The
+registers on port paths lie within 46.1 ps of the clock's mean arrival at SS,
+37.5 ps at TT and 33.1 ps at FF, against 47.15 ps. The workload power is
+68.2 mW at 33.9 GB/s, and the static drop 0.83% on VDD and 0.84% on VSS at the
+top (2.5% share) and 0.42% and 0.45% in the partition (0.5% share), all
+estimates on the same SRAM figures as the other revisions (section 12). The
+derivative's first full pass signs off with +60.4 ps of setup at SS and
++0.2 ps of hold at FF (run r29). It is not released: its closure, with the
+input-port registers' lead and the spares' reach into the SRAM pin channels,
+comes before its views are handed over as a release.
 
 12 Estimates
 ============
@@ -776,8 +787,9 @@ reset ports are tighter than the block's own constraints.
 13 Open items
 =============
 
-All three revisions and the speed grade pass sign-off (run r27). The list
-gives what the hand-off does not cover.
+All three revisions and the speed grade pass sign-off (run r27), and the
+four-lane derivative passes it at its first full pass (run r29), not yet
+released. The list gives what the hand-off does not cover.
 
 - The capture cycle of scan is neither timed nor simulated, only the shift
   mode is. A capture cycle can write the map and the position powers.
@@ -799,3 +811,11 @@ gives what the hand-off does not cover.
 - The speed grade's routing stage keeps the port registers within the
   window by its own measure, whose centre lies about 10 ps from the
   sign-off's; the release reads 32.7 of 41.65 ps (section 10).
+- The metal revision's derivation numbers the leaves of its change in an
+  order that depends on Python's string hashing, so a rebuild of the metal
+  revision can bind the same change with other wiring than run r27's
+  (run r29's record); its function does not change.
+- The four-lane derivative's own open items: the input-port registers'
+  lead, which leaves 1.1 ps of the port-register window at SS and 1,579
+  hold-repair cells on input-port registers, and the spares' reach into the
+  SRAM pin channels, up to 52.1 um (section 11, run r29).

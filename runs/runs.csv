@@ -50,3 +50,9 @@ r26-gfmul-mesh,mie_gfmul_fast,3fb8d37,released partition with 1.4 um M8 straps (
 r26-fast3,mie_fast,1bb09da,top on the widened partition with port trim at 4.4% (FAIL: port-register window 42.85 ps),48.5,0.0,2.3,0,0,,,r26_speed_grade_trials.rst
 r26-fast4,mie_fast,a1ec334,top with port trim at 3.8% (all checks pass but levels and record),48.3,0.0,2.3,0,0,,,r26_speed_grade_trials.rst
 r27,all levels,b6981f0,release 1.4: make signoff from a clean clone (PASS at all six levels),96.9 / 82.0 / 75.8 / 48.3,0.0,2.1 / 3.4 / 3.4 / 2.3,0,0,,,r27_release.rst
+r28-synth,mie_quad,d1016e4,trial synthesis at four lanes (top 20364 cells; all levels with five copies),2,,,,,8239.9,58014,r28_quad_trial.rst
+r28-place,mie_quad,08cdcbf,placement on the derived outline 274.32 x 137.16 um (42.93% over all levels),79.6,0.0,12.7,10,,4597.0,31588,r28_quad_trial.rst
+r28-route,mie_quad,08cdcbf,trial layout routed,70.0,0.0,5.5,0,0,4947.3,35581,r28_quad_trial.rst
+r28-signoff,mie_quad,08cdcbf,sign-off of the trial layout (every check but the record),66.3,0.0,1.7,0,0,4737.1,28375,r28_quad_trial.rst
+r29-a,mie_quad,c5ffa10,free early taps and data pins under their lanes (FAIL: hold at FF -1.8 ps on 21 APB registers),59.3,0.0,-1.8,0,0,,35912,r29_quad_first_pass.rst
+r29,mie_quad,18db17b,first full pass: SIGNOFF PASS (29 checks); flat timing passes,60.4,0.0,0.2,0,0,4752.3,28708,r29_quad_first_pass.rst
