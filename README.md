@@ -12,6 +12,9 @@ final, which adds live key rotation, and the metal revision, the final with
 one register change made in metal on its spare cells. The speed grade
 `mie_fast` runs the metal revision's function at 1.2 GHz (0.833 ns) on a mask
 set of its own, with its partition `mie_gfmul_fast`, and carries 25.6 GB/s.
+The four-lane derivative `mie_quad`, the metal revision with four hash
+lanes on an outline of its own (274.32 x 137.16 um), carries 33.9 GB/s at
+0.943 ns; its first full pass is done and it is not yet released.
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the reviews in `doc/design_review.rst`, the final's
 changes in `doc/final_revision.rst`, the metal revision's in
@@ -24,12 +27,19 @@ changes in `doc/final_revision.rst`, the metal revision's in
 north, the three lanes and the position multiplier in the middle row, the
 monitor keep-out between the position multiplier and lane 2. The base's
 routed top of release 1.3 is drawn in `doc/images/mie_route.png` and its
-clock nets in `doc/images/mie_clock.png` (run r25).*
+clock nets in `doc/images/mie_clock.png` (run r25), and the four-lane
+derivative's routed top of its first full pass in
+`doc/images/mie_quad_route.png` (run r29).*
 
 ## Status
 
-Release 1.4 is commit `b6981f0`, on which run r27 ran; later commits add
-the speed grade to `make drc-sample` and change documents and records only.
+Release 1.4 is commit `b6981f0`, on which run r27 ran, and stays the
+current release. Later commits add the four-lane derivative (below). They
+change the shared layout scripts only behind the derivative's own settings,
+and the base's, the final's and the speed grade's routed DEFs rebuilt with
+them equal run r27's. The metal revision's rebuilt DEF differs from run
+r27's in the wiring of its change, whose derivation orders the change's
+leaves by Python's string hashing (below), not by these scripts.
 One `make signoff` from a fresh clone of `b6981f0` with an empty build
 folder (run r27, 8 threads) rebuilt all six levels to GDS and gave
 
@@ -91,6 +101,23 @@ Open:
   all passed and cover 129 to 131 of the 378 windows, 131 in the speed
   grade.
 
+Four-lane derivative, open: its first full pass (run r29, commit `18db17b`,
+`runs/r29_quad_first_pass.rst`) laid out `mie_quad` on its own floorplan
+with the released partition placed five times and gave
+
+    SIGNOFF PASS mie_quad: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with flat timing in every mode and corner, the own checks and its hand-off
+views. Its figures are in the targets table. Open for its closure: the
+input-port registers' lead (review findings Q2 and C1), which leaves 1.1 ps
+of the port-register window at SS and 1,579 hold-repair cells on input-port
+registers, and the spares' reach into the SRAM pin channels, up to 52.1 um
+(`signoff/pending`, review finding Q3). The review of the derivative
+(Harborage-MIE Design Review, section 7) found six faults; the others are
+fixed. The metal revision's derivation orders the leaves of its change by
+Python's string hashing, so a rebuild of the metal revision can wire the
+same change otherwise than run r27 (run r29's record).
+
 Pictures of the spare clusters of the final (`doc/images/mie_spares.png`)
 and of the nets that the metal change routed again
 (`doc/images/mie_metal_nets.png`) are made from run r23's layouts.
@@ -102,37 +129,38 @@ run r27 (release 1.4, sources of commit `b6981f0`), which equal run r25's
 (release 1.3) in every figure, their routed DEFs byte for byte. The speed
 grade's are those of run r27. The runs are recorded in `runs/`
 (`runs/runs.csv` and one record for each run, `runs/r27_release.rst` for
-this one).
+this one). The four-lane derivative's figures are those of its first full
+pass, run r29 (commit `18db17b`).
 
-| Target | Goal | Base | Final | Metal | Speed grade | Source |
-|---|---|---|---|---|---|---|
-| Core clock, SS with 5% OCV | 0.943 ns; 0.833 ns for the speed grade | 0.943 ns | 0.943 ns | 0.943 ns | 0.833 ns | locked limits |
-| Workload power (estimate) | at most 72.0 / 73.0 / 73.0 mW; 76.0 mW | 63.6 mW | 63.0 mW | 63.0 mW | 66.1 mW | sign-off power |
-| Clock network power | at most 2.48 / 2.95 mW | 2.45 mW | 2.76 mW | 2.76 mW | 3.08 mW (no bound) | sign-off power, `make power-report` |
-| Hold-repair cells in the top | at most 3,736 / 4,022; 4,022 | 2,997 | 3,297 | 3,297 | 3,277 | `make power-report` |
-| core_clk insertion over both levels, SS | at most 280 ps (release 1.1) | 260.9 to 327.6 ps at the registers (SRAM pins from 249.6), open | 264.3 to 340.0 ps, open | 264.4 to 340.0 ps, open | 247.9 to 324.6 ps over all sinks, open | `make clock-report` |
-| Setup at SS | WNS >= 0 | +96.9 ps; flat +92.5 ps | +82.0 ps; flat +76.9 ps | +75.8 ps; flat +71.2 ps | +48.3 ps; flat +45.7 ps | sign-off, flat timing |
-| Hold at SS and FF | >= 0 | +2.1 ps; flat +2.1 ps | +3.4 ps; flat +3.4 ps | +3.4 ps; flat +3.4 ps | +2.3 ps; flat +2.3 ps | sign-off, flat timing |
-| Partition setup / hold | >= 0 | +149.8 / +7.5 ps (`mie_gfmul`) | same block | same block | +108.2 / +7.5 ps (`mie_gfmul_fast`) | partition sign-off |
-| Port budgets | the specification's | 380 / 330 / 420 / 470 ps | same | same | 336 / 292 / 372 / 416 ps | sign-off sdc |
-| Port-register window | 5% of the period around the mean | 40.4 of 47.15 ps | 43.9 of 47.15 ps | 43.9 of 47.15 ps | 32.7 of 41.65 ps | sign-off clocks |
-| SRAM clock pins before their flops | 35 to 65 ps at SS | 36.8 to 57.2 ps | 39.1 to 54.2 ps | 39.1 to 54.1 ps | 36.2 to 57.0 ps | `make clock-report` on extraction |
-| Throughput, workload run | >= 22.6 GB/s; 25.6 GB/s | 22.623 GB/s | 22.623 GB/s | 22.623 GB/s | 25.61 GB/s | sign-off bench |
-| Line / chunk result latency | <= 7 / <= 10 cycles | 6 / 10, asserted | 6 / 10, asserted | 6 / 10, asserted | 6 / 10, asserted | `test=r4_latency` |
-| Coverage, lines / branches | >= 90% | 99.5% / 98.9% | 99.5% / 98.9% | 99.5% / 99.0% | 99.5% / 99.0% | sign-off coverage |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 17 | 29 / 17 | 29 / 17 | 29 / 17 | sign-off mutants, `runs/function_checks.rst` |
-| Placed cells over all levels | about 52,000 | 59,419 | 61,705 | 61,705 | 61,691 | `make cell-counts` |
-| Spare pool in the top | at least 1.5%, register within about 30 um | 494, 1.97%, 25.4 um | 468, 1.71%, 25.3 um | 20 used, farthest 29.2 um | 546, 2.00%, 26.1 um | `make cell-counts`, spare stage |
-| Metal change | cells added, removed, moved, resized 0; M8, M9, V7, V8 unchanged | | | 0, 0, 0, 0; 49 nets | | sign-off frozen, `make mie_metal-record` |
-| Outline and utilization over all levels | 2:1; 44% base, at most 48% | 261.36 x 130.68 um, 43.38% | 44.54% | 44.54% | 44.50% | `make utilization` |
-| Die area (locked goal) | 33,980 to 34,330 um² | 34,155 um² | 34,155 um² | 34,155 um² | 34,155 um² | sign-off goals |
-| SLVT share of cells | <= 32% | 2.92% | 3.42% | 3.42% | 4.55% | `make vt-share` |
-| Scan | 16 chains, core chains within 10% | 501 to 502 flops, all shift | 542 to 543, all shift | 542 to 544, all shift | 543 flops, all shift | `make scan-shift` |
-| Four-state reset check | no control output unknown | RTL and netlists pass | netlists pass | netlists pass | netlist passes | `make reset-xcheck(-netlist)` |
-| Static IR drop, VDD / VSS | 2.5% top, 0.5% partition | 1.18% / 0.66%; partition 0.45% | 1.15% / 0.86% | 1.15% / 0.86% | 1.33% / 0.97%; partition 0.43% / 0.47% | sign-off ir |
-| DRC, LVS | stock-block classes only | pass | pass | pass | pass | sign-off, `make drc-sample` |
-| Identity with the base | pins, order, outline, macros | | frozen table passes; pin order equal | frozen table on the final passes; pin order equal | frozen table on the base's start passes; pin order equal | sign-off frozen, `make pin-order-check` |
-| Sign-off verdict | SIGNOFF PASS at every level | PASS (partition PASS) | PASS | PASS | PASS (partition PASS) | r27 |
+| Target | Goal | Base | Final | Metal | Speed grade | Four-lane, first pass | Source |
+|---|---|---|---|---|---|---|---|
+| Core clock, SS with 5% OCV | 0.943 ns; 0.833 ns for the speed grade | 0.943 ns | 0.943 ns | 0.943 ns | 0.833 ns | 0.943 ns | locked limits |
+| Workload power (estimate) | at most 72.0 / 73.0 / 73.0 mW; 76.0 mW | 63.6 mW | 63.0 mW | 63.0 mW | 66.1 mW | 68.2 mW (at most 80.0) | sign-off power |
+| Clock network power | at most 2.48 / 2.95 mW | 2.45 mW | 2.76 mW | 2.76 mW | 3.08 mW (no bound) | 2.85 mW (no bound) | sign-off power, `make power-report` |
+| Hold-repair cells in the top | at most 3,736 / 4,022; 4,022 | 2,997 | 3,297 | 3,297 | 3,277 | 2,799 (at most 4,022) | `make power-report` |
+| core_clk insertion over both levels, SS | at most 280 ps (release 1.1) | 260.9 to 327.6 ps at the registers (SRAM pins from 249.6), open | 264.3 to 340.0 ps, open | 264.4 to 340.0 ps, open | 247.9 to 324.6 ps over all sinks, open | 183.8 to 267.5 ps over all sinks, met | `make clock-report` |
+| Setup at SS | WNS >= 0 | +96.9 ps; flat +92.5 ps | +82.0 ps; flat +76.9 ps | +75.8 ps; flat +71.2 ps | +48.3 ps; flat +45.7 ps | +60.4 ps; flat +56.3 ps | sign-off, flat timing |
+| Hold at SS and FF | >= 0 | +2.1 ps; flat +2.1 ps | +3.4 ps; flat +3.4 ps | +3.4 ps; flat +3.4 ps | +2.3 ps; flat +2.3 ps | +0.2 ps; flat +0.2 ps | sign-off, flat timing |
+| Partition setup / hold | >= 0 | +149.8 / +7.5 ps (`mie_gfmul`) | same block | same block | +108.2 / +7.5 ps (`mie_gfmul_fast`) | released `mie_gfmul` (+149.8 / +7.5 ps) | partition sign-off |
+| Port budgets | the specification's | 380 / 330 / 420 / 470 ps | same | same | 336 / 292 / 372 / 416 ps | 380 / 330 / 420 / 470 ps | sign-off sdc |
+| Port-register window | 5% of the period around the mean | 40.4 of 47.15 ps | 43.9 of 47.15 ps | 43.9 of 47.15 ps | 32.7 of 41.65 ps | 46.1 of 47.15 ps | sign-off clocks |
+| SRAM clock pins before their flops | 35 to 65 ps at SS | 36.8 to 57.2 ps | 39.1 to 54.2 ps | 39.1 to 54.1 ps | 36.2 to 57.0 ps | 37.4 to 55.4 ps | `make clock-report` on extraction |
+| Throughput, workload run | >= 22.6 GB/s; 25.6 GB/s | 22.623 GB/s | 22.623 GB/s | 22.623 GB/s | 25.61 GB/s | 33.934 GB/s (at least 33.9) | sign-off bench |
+| Line / chunk result latency | <= 7 / <= 10 cycles | 6 / 10, asserted | 6 / 10, asserted | 6 / 10, asserted | 6 / 10, asserted | 5 / 9 measured, 7 / 10 asserted | `test=r4_latency` |
+| Coverage, lines / branches | >= 90% | 99.5% / 98.9% | 99.5% / 98.9% | 99.5% / 99.0% | 99.5% / 99.0% | 99.3% / 98.7% | sign-off coverage |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 17 | 29 / 17 | 29 / 17 | 29 / 17 | 29 / 18 | sign-off mutants, `runs/function_checks.rst` |
+| Placed cells over all levels | about 52,000 | 59,419 | 61,705 | 61,705 | 61,691 | 70,993 | `make cell-counts` |
+| Spare pool in the top | at least 1.5%, register within about 30 um | 494, 1.97%, 25.4 um | 468, 1.71%, 25.3 um | 20 used, farthest 29.2 um | 546, 2.00%, 26.1 um | 728, 2.60%, 25.8 um; 52.1 um in SRAM pin channels, open | `make cell-counts`, spare stage |
+| Metal change | cells added, removed, moved, resized 0; M8, M9, V7, V8 unchanged | | | 0, 0, 0, 0; 49 nets | |  | sign-off frozen, `make mie_metal-record` |
+| Outline and utilization over all levels | 2:1; 44% base, at most 48% | 261.36 x 130.68 um, 43.38% | 44.54% | 44.54% | 44.50% | 274.32 x 137.16 um, 43.90% (43.5 to 44.5%) | `make utilization` |
+| Die area (locked goal) | 33,980 to 34,330 um² | 34,155 um² | 34,155 um² | 34,155 um² | 34,155 um² | 37,626 um² (no goal yet) | sign-off goals |
+| SLVT share of cells | <= 32% | 2.92% | 3.42% | 3.42% | 4.55% | 4.42% | `make vt-share` |
+| Scan | 16 chains, core chains within 10% | 501 to 502 flops, all shift | 542 to 543, all shift | 542 to 544, all shift | 543 flops, all shift | 598 to 599 flops, all shift | `make scan-shift` |
+| Four-state reset check | no control output unknown | RTL and netlists pass | netlists pass | netlists pass | netlist passes | netlist passes | `make reset-xcheck(-netlist)` |
+| Static IR drop, VDD / VSS | 2.5% top, 0.5% partition | 1.18% / 0.66%; partition 0.45% | 1.15% / 0.86% | 1.15% / 0.86% | 1.33% / 0.97%; partition 0.43% / 0.47% | 0.83% / 0.84%; partition 0.42% / 0.45% | sign-off ir |
+| DRC, LVS | stock-block classes only | pass | pass | pass | pass | pass | sign-off, `make drc-sample` |
+| Identity with the base | pins, order, outline, macros | | frozen table passes; pin order equal | frozen table on the final passes; pin order equal | frozen table on the base's start passes; pin order equal | own outline; edges and order equal, core_clk moved | sign-off frozen, `make pin-order-check` |
+| Sign-off verdict | SIGNOFF PASS at every level | PASS (partition PASS) | PASS | PASS | PASS (partition PASS) | PASS (r29) | r27 |
 
 Insertion, the port window and the SRAM figures are read on the sign-off's
 extracted parasitics. Power and drop rest on the SRAMs' typical Liberty
@@ -146,24 +174,27 @@ CI runs `.ci/run`, which calls
     make -j2 test THREADS=8
 
 It runs the function checks of both levels, of the final revision, of the
-metal revision and of the speed grade with the sign-off command (lock,
-design, bench, coverage, mutants), the model self-test, the flow through
-global placement of both levels and of the speed grade's top (from the
-base's start, so the base is routed too), an equivalence proof of each
-top's and the partition's last netlist against the RTL, a four-state reset
-check of the RTL and the synthesized netlists, the early sign-off of each
-level on its placed DEF, the speed grade's two levels included, and the
-floorplan checks. Two jobs run at a time, so the function checks run beside
-the flow. `make model` runs the protocol model checks. `make signoff` builds
-`mie_gfmul`, the base, the final, the metal revision, `mie_gfmul_fast` and
-`mie_fast` to GDS and runs their sign-off, flat timing, the own checks, the
-checks of the metal change (`make metal-reach-check`, `make
-metal-derive-check`), its record, the clock power and hold cells of each
-top (`make power-report-base` and the like) and the hand-off views (`make
-handoff-base`, `handoff-final`, `handoff-metal`, `handoff-fast`); neither is
-part of CI. `make path-classes` times the speed grade's paths by class of
-endpoint. Builds run at 8 threads, the count at which every recorded layout
-was made.
+metal revision, of the speed grade and of the four-lane derivative with the
+sign-off command (lock, design, bench, coverage, mutants), the model
+self-test, the flow through global placement of both levels, of the speed
+grade's top (from the base's start, so the base is routed too) and of the
+four-lane derivative's top on its own floorplan, an equivalence proof of
+each top's and the partition's last netlist against the RTL, a four-state
+reset check of the RTL and the synthesized netlists, the early sign-off of
+each level on its placed DEF, and the floorplan checks. Two jobs run at a
+time, so the function checks run beside the flow. `make model` runs the
+protocol model checks. `make signoff` builds `mie_gfmul`, the base, the
+final, the metal revision, `mie_gfmul_fast`, `mie_fast` and `mie_quad` to
+GDS and runs their sign-off, flat timing, the own checks, the checks of the
+metal change (`make metal-reach-check`, `make metal-derive-check`), its
+record, the clock power and hold cells of each top (`make
+power-report-base` and the like) and the hand-off views (`make
+handoff-base`, `handoff-final`, `handoff-metal`, `handoff-fast`,
+`handoff-quad`); neither is part of CI. `make path-classes` times a top's
+paths by class of endpoint on its sign-off run, `make
+path-classes-quad-placed` the four-lane derivative's before routing, and
+`make quad-units` counts its cells by unit. Builds run at 8 threads, the
+count at which every recorded layout was made.
 
 ## Tools
 
@@ -178,12 +209,12 @@ equivalence, their versions and the step each one runs are listed in
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL of the base, one module per file; SRAM models in `rtl/models/` |
-| `eco/` | the RTL and testbench patches of the final, of the metal revision and of the speed grade |
+| `eco/` | the RTL and testbench patches of the final, of the metal revision, of the speed grade and of the four-lane derivative |
 | `tb/` | top-level and multiplier testbenches |
 | `tests/` | known-answer vectors (`tests/cases/`) and the own check benches |
 | `model/` | reference model and its self-test; protocol models in `model/protocol/` |
 | `constraints/` | SDC per level and mode |
-| `flow/` | layout scripts per level and stage, the final's floorplan, the metal change, the speed grade's partition straps, the hand-off views |
+| `flow/` | layout scripts per level and stage, the final's and the four-lane derivative's floorplans, the metal change, the speed grade's partition straps, the hand-off views |
 | `scripts/` | the project's own checks, pictures and tables |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | run table, run records and sign-off figures |
