@@ -140,6 +140,21 @@ the fifth partition copy accounts for 4.4 mW, since each copy counts with the
 4.433 mW of the partition's own run; the top's own cells take 0.2 mW more at
 1.5 times the line rate.
 
+The hold-repair cells of the top by the class of the endpoints that they
+pad (``make power-report-quad``), against the metal revision's of run r27:
+
+=============================================  ===========  ============
+Class                                          Metal (r27)  Four lanes
+=============================================  ===========  ============
+scan input                                     1,179        863
+input-port register                            1,534        1,579
+SRAM input                                     134          10
+partition input                                0            2
+other register D                               251          307
+mixed                                          199          38
+total                                          3,297        2,799
+=============================================  ===========  ============
+
 5 Paths by class
 ================
 
@@ -174,9 +189,10 @@ added case on an RTL copy without the store bypass for an expected chunk MAC
   ``PYTHONHASHSEED`` at 1, at 2 and unset, none of them r27's, and a
   rebuild of the metal revision from a copy of r27's build gave a routed
   DEF that differs from r27's in 1,333 lines of wiring, with the same
-  function. So a rebuild of the released metal revision is not sure to give
-  r27's layout; its figures were not compared. The script is left as
-  released in this run.
+  function; its stage timing came within 0.2 ps of r27's (setup +71.3
+  against +71.1 ps at SS). So a rebuild of the released metal revision is
+  not sure to give r27's layout, and its sign-off figures were not
+  compared. The script is left as released in this run.
 - The placed-cell count did not know the name that repair gives a buffer
   for maximum capacitance (max_cap); the derivative's top holds such
   buffers, the released tops none.
