@@ -2890,10 +2890,46 @@ line-rate parts (ingress, lanes, combiner, position multiplier, context
 pipelines and SRAM ports) at 1.5 times the rate.
 
 The first full pass (run r29) drew 68.2 mW in the workload run at
-33.9 GB/s: 60.8 mW in the macros, of which the five partition copies take
-22.2 mW at the 4.433 mW of the partition's own run, and 7.5 mW in the top's
-cells, with 2.85 mW in the clock network. The metal revision drew 63.0 mW at
-22.6 GB/s (run r27).
+33.9 GB/s, against the metal revision's 63.0 mW at 22.6 GB/s (run r27). The
+table gives both by part (``make power-parts``), with each partition copy at
+the 4.433 mW of the partition's own run; every figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Part
+     - Metal, three lanes (mW)
+     - Four lanes (mW)
+   * - SRAM Liberty power
+     - 2.99
+     - 3.61
+   * - SRAM fixed figures
+     - 35.00
+     - 35.00
+   * - Partitions (four and five copies)
+     - 17.73
+     - 22.16
+   * - Clock network
+     - 2.76
+     - 2.85
+   * - Registers
+     - 2.42
+     - 2.64
+   * - Logic
+     - 1.82
+     - 1.66
+   * - Hold-repair cells
+     - 0.30
+     - 0.31
+   * - Total
+     - 63.02
+     - 68.24
+
+The fifth partition copy brings 4.43 mW of the 5.22 mW added. The SRAMs'
+Liberty power rises with their enabled cycles at the higher line rate, and
+the top's own cells change little, since the line-rate parts are a small
+share of them and the ingress lost its third-word store.
 
 20.12 First full pass
 ---------------------

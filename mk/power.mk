@@ -29,3 +29,14 @@ power-report: scripts/clock_power.tcl scripts/clock_power.py
 	    --power-table $(POWER_SIGNOFF)/power/instances.tsv --signoff-report $(POWER_SIGNOFF)/report.json \
 	    --clock-cells $(POWER_OWN)/clock_cells.tsv --hold-cells $(POWER_OWN)/hold_cells.tsv \
 	    --output $(POWER_OWN)/power_report.txt
+
+# The revision's workload power by part, from the same run and the lists of
+# clock and hold cells that power-report writes
+POWER_LIMITS   ?= signoff/$(if $(filter fast quad,$(REVISION)),mie_$(REVISION),mie).limits.toml
+POWER_PARTITION ?= $(BUILD)/signoff/$(if $(filter fast,$(REVISION)),mie_gfmul_fast,mie_gfmul)
+
+.PHONY: power-parts
+power-parts: scripts/power_parts.py
+	$(call require_files,$(POWER_OWN)/clock_cells.tsv $(POWER_OWN)/hold_cells.tsv,run make power-report first)
+	$(PYTHON) scripts/power_parts.py --signoff $(POWER_SIGNOFF) --partition-signoff $(POWER_PARTITION) \
+	    --limits $(POWER_LIMITS) --own $(POWER_OWN)
