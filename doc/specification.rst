@@ -2926,10 +2926,10 @@ the 4.433 mW of the partition's own run; every figure is an estimate.
      - 63.02
      - 68.24
 
-The fifth partition copy brings 4.43 mW of the 5.22 mW added. The SRAMs'
-Liberty power rises with their enabled cycles at the higher line rate, and
-the top's own cells change little, since the line-rate parts are a small
-share of them and the ingress lost its third-word store.
+The fifth partition copy brings 4.43 mW of the 5.22 mW added, and the SRAMs'
+Liberty power 0.62 mW, as their gated ports are enabled in more cycles at the
+higher line rate. The top's registers draw 0.22 mW more and its logic
+0.16 mW less; those two were not taken apart further.
 
 20.12 First full pass
 ---------------------
