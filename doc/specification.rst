@@ -2559,9 +2559,10 @@ unit does differently.
    * - Ingress
      - One 256-bit beat a cycle. A line takes two lane phases: phase 0 gives
        lane k word k of the first beat and phase 1 word k + 4 of the second,
-       so no word waits in the gearbox and the third-word store of three
-       lanes is not built. A new line can start in every second cycle, and
-       lines of the two streams alternate at line boundaries.
+       so no word of a beat waits for a later phase, and the gearbox's third
+       phase is not built (209 cells fewer, section 20.4). A new line can
+       start in every second cycle, and lines of the two streams alternate
+       at line boundaries.
    * - Word powers
      - Lane k takes K\ :sup:`k+1` in phase 0 and K\ :sup:`k+5` in phase 1
        from both key slots, and the line's key_id selects between the slots
@@ -2579,8 +2580,8 @@ unit does differently.
      - Each direction accepts one operation every second cycle (section 4). A
        line of a chunk can follow a line of the same chunk two cycles behind,
        and the store registers bypass the accumulator and bitmap reads one or
-       two cycles after their write, so the two-cycle accumulator loop is the
-       one that the plan sized. Both directions run at the full rate when
+       two cycles after their write, so the accumulator loop stays at two
+       cycles, as it was sized. Both directions run at the full rate when
        only one stream sends, and lines alternate when both do, so no
        direction sees more than one line every second cycle.
    * - Output formatter
@@ -2622,10 +2623,11 @@ share beside it.
      - 50%
      - 33%
 
-The tag SRAM is the only port that a full-rate direction fills: its write is
-taken only when the operation changes the tag word, so an operation that
-writes is the last user of its slot's second cycle. A map write and a position-power write take
-cycles that no line reads, which the free half of each port's cycles gives.
+The tag SRAM is the only port that a full-rate direction can fill: each
+operation reads it in the first cycle of its slot and, when it changes the tag
+word, writes it in the second, so the next operation's read comes in the
+cycle after. A map write and a position-power write take cycles that no line
+reads, which the free half of each of those ports' cycles gives.
 The two-entry queue before each context pipeline and the arbiter's hold of a
 direction's next line while a non-line operation waits (section 4.2) limit pure
 coarse reads to 64/65 of the line rate.
