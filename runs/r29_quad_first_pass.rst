@@ -39,6 +39,12 @@ it. The released partition's run r27 and its views served every step.
        in the last hold repair
      - SIGNOFF PASS, 29 checks; flat timing passes in all six mode-corners
 
+A fresh clone of commit a599eb8 with an empty build folder rebuilt the
+partition and the derivative from their sources with ``make mie_quad-gds``
+at 8 threads in 147 s; its routed DEFs equal run r29's (derivative) and run
+r27's (partition) byte for byte, and the GDS differs only in its header's
+date.
+
 2 Verdict
 =========
 
