@@ -50,12 +50,11 @@ coverage and mutants of both levels, section 11).
 
 The flat synthesis of the top against ``constraints/mie_func.sdc`` counted
 20,384 cells with its 15 SRAMs and 5 partitions, 7,141 registers and
-14,855 um² with the macros' views. Its latest path ran from the context
-operation register into the tag SRAM's clock gate enable::
-
-    Note: [FLOW-040] 20384 cells, 7141 of them registers, area 14855.1; the clock of 943 ps is met with 2 ps to spare
-    Note: [FLOW-046] the latest path runs from u_context.g_direction[1].u_direction.b_operation[2]$_DFF_P_/QN
-          to u_context.g_direction[1].u_direction.u_tag.u_gate.u_cell/ENA
+14,855 um² with the macros' views, and met 943 ps by its own estimate of the
+layout with 2 ps to spare. Its latest path ran from the context operation
+register b_operation[2] of direction 1 into the tag SRAM's clock gate
+enable. The synthesis log (``build/mie_quad/synth/synth.log``) holds the
+lines.
 
 ``scripts/count_cells.tcl`` gave the cells over all levels:
 
