@@ -37,9 +37,10 @@ Release 1.4 is commit `b6981f0`, on which run r27 ran, and stays the
 current release. Later commits add the four-lane derivative (below). They
 change the shared layout scripts only behind the derivative's own settings,
 and the base's, the final's and the speed grade's routed DEFs rebuilt with
-them equal run r27's. The metal revision's rebuilt DEF differs from run
-r27's in the wiring of its change, whose derivation orders the change's
-leaves by Python's string hashing (below), not by these scripts.
+them equal run r27's (runs r29 and r30). The metal revision's rebuilt DEF
+differs from run r27's in the wiring of its change, whose derivation orders
+the change's leaves by Python's string hashing (below), not by these
+scripts.
 One `make signoff` from a fresh clone of `b6981f0` with an empty build
 folder (run r27, 8 threads) rebuilt all six levels to GDS and gave
 
@@ -108,7 +109,13 @@ with the released partition placed five times and gave
     SIGNOFF PASS mie_quad: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 with flat timing in every mode and corner, the own checks and its hand-off
-views. Its figures are in the targets table. Open for its closure: the
+views. Its figures are in the targets table. Then one `make signoff` from a
+fresh clone of `f38fb1e` (run r30, `runs/r30_seven_levels.rst`, 152
+minutes, status 0) rebuilt all seven levels and gave SIGNOFF PASS at each,
+with every level's record check against `runs/signoff.csv` (run r27's
+figures for the released six, run r29's for `mie_quad`); the derivative's
+routed DEF equals run r29's and the released levels' equal run r27's, but
+the metal revision's (below). Open for its closure: the
 input-port registers' lead (review findings Q2 and C1), which leaves 1.1 ps
 of the port-register window at SS and 1,579 hold-repair cells on input-port
 registers, and the spares' reach into the SRAM pin channels, up to 52.1 um
@@ -116,7 +123,8 @@ registers, and the spares' reach into the SRAM pin channels, up to 52.1 um
 (Harborage-MIE Design Review, section 7) found six faults; the others are
 fixed. The metal revision's derivation orders the leaves of its change by
 Python's string hashing, so a rebuild of the metal revision can wire the
-same change otherwise than run r27 (run r29's record).
+same change otherwise than run r27 (run r29's record); run r30's rebuild did,
+and signed off with the same figures to the shown digit.
 
 Pictures of the spare clusters of the final (`doc/images/mie_spares.png`)
 and of the nets that the metal change routed again
