@@ -210,5 +210,9 @@ The derivative's closure is not part of this run: the input-port registers'
 lead (finding Q2, C1 of release 1.1) and the spares' reach into the SRAM pin
 channels (finding Q3, ``signoff/pending``) stay open, and the port-register
 window keeps 1.1 ps at SS. The DRC of the sign-off ran on its own sample of
-the die's windows; no further draw was made. No power or drop figure is
-more than an estimate on the SRAMs' abstract views.
+79 of the die's 392 windows. ``make drc-sample REVISION=quad`` drew two more
+samples on this run's GDS (seeds 1 and 2), and both passed DRC, but the
+count of windows covered together could not be made: the project's window
+locator placed two of the sign-off's 79 windows at one place and stopped.
+No power or drop figure is more than an estimate on the SRAMs' abstract
+views.
