@@ -940,9 +940,9 @@ the first table does.
      - serious
      - Not fixed in the first full pass. The early taps stay aimed at the
        other taps' arrival less 30 ps on the global routes. Aiming them at the
-       mean less the lead at FF needs a smaller spread of the early
-       registers first, since the window of 47.15 ps at SS bounds the lead
-       plus the spread. The specification gives the lead and the hold cells
+       mean less their lead at FF needs a smaller spread of the early
+       registers first, since the window of 47.15 ps at SS bounds their lead
+       plus the spread. The specification gives their lead and the hold cells
        of the class: in run r29 1,579 of the top's 2,799 hold-repair cells
        pad input-port registers. The finding stays open.
      - Early-register offsets at SS and FF in the clock report; hold-repair

@@ -2836,14 +2836,14 @@ finding Q1).
 
 The SRAM clock window of section 9.4 stays 35 to 65 ps ahead of the launching
 flip-flops at SS: the macros, their 50 ps hold and the routing stage's trims
-are those of the base. The input-port registers get the lead of section 9.5,
+are those of the base. The input-port registers lead as section 9.5 gives,
 30 ps ahead of the other taps by design, and the port-register window is 5%
 of the period, 47.15 ps, around the mean arrival at every corner. No
 port-window trim runs in this layout. The early registers' lead is aimed at
 the other taps' arrival on the global routes, as in the released revisions,
 so design review finding C1 stays open (section 7, finding Q2): a larger
 lead needs a smaller spread of the early registers first, since the window
-bounds the lead and the spread together.
+bounds their lead and spread together.
 
 The routing stage's last hold repair, on its own extraction with both corners
 loaded, gives the 50 registers behind the APB inputs 8 ps more hold
