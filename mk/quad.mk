@@ -106,10 +106,16 @@ $(QUAD_LAYOUT)/global.odb: $(call stamp,$(QUAD_LAYOUT)/floorplan.odb $(QUAD_SDC)
                               $(GFMUL)/synth/mie_gfmul.v)
 	$(quad_stage)
 
-# The spare clusters also reach the input ports' buffers.
+# The spare clusters also reach the input ports' buffers, and the registers
+# that the placer puts inside the SRAM pin channels. The output formatter's
+# result queues fill the channels of the write direction's tag SRAM and of
+# the key-power SRAM, under the mac_ pins, up to 44 um from the mouth. The
+# tag SRAMs bring 79 pins over 42 um, so their channels take a cluster; the
+# key-power SRAM, the register files and the map SRAMs bring 6 to 12 a um
+# and keep theirs clear.
 $(QUAD_LAYOUT)/spares.odb: STAGE := spares
 $(QUAD_LAYOUT)/spares.odb: STAGE_SCRIPT := flow/mie/spares.tcl
-$(QUAD_LAYOUT)/spares.odb: private STAGE_ENV := SPARE_PORT_COVER=1
+$(QUAD_LAYOUT)/spares.odb: private STAGE_ENV := SPARE_PORT_COVER=1 SPARE_CHANNEL_PINS=2.0
 $(QUAD_LAYOUT)/spares.odb: $(call stamp,$(QUAD_LAYOUT)/global.odb $(QUAD_SDC) $(MIE_FLOW) flow/mie/spares.tcl)
 	$(quad_stage)
 

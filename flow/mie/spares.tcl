@@ -100,9 +100,14 @@ foreach blockage [$block getBlockages] {
     lappend keep_clear [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
 }
 set channels {}
+set channel_pins [dict create]
 foreach entry $macros {
     lassign $entry inst west south east north
     if {![string match fake* [[$inst getMaster] getName]]} continue
+    set signal_pins 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} { incr signal_pins }
+    }
     # The kit's SRAMs bring their signal pins on the left edge, which
     # faces west unmirrored and east when mirrored.
     set facing_west [expr {[$inst getOrient] in {R0 MX}}]
@@ -117,12 +122,33 @@ foreach entry $macros {
         }
     }
     if {$facing_west} {
-        lappend channels [list [expr {$west - $reach_x}] [expr {$south - 1.0}] $west [expr {$north + 1.0}]]
+        set channel [list [expr {$west - $reach_x}] [expr {$south - 1.0}] $west [expr {$north + 1.0}]]
     } else {
-        lappend channels [list $east [expr {$south - 1.0}] [expr {$east + $reach_x}] [expr {$north + 1.0}]]
+        set channel [list $east [expr {$south - 1.0}] [expr {$east + $reach_x}] [expr {$north + 1.0}]]
+    }
+    lappend channels $channel
+    dict incr channel_pins $channel $signal_pins
+}
+
+# With SPARE_CHANNEL_PINS set, the registers inside the channels are covered
+# like the others, and a cluster may stand inside a channel whose SRAMs
+# bring at most that many signal pins per um of its length.
+set channel_cover [info exists ::env(SPARE_CHANNEL_PINS)]
+set open_channels {}
+if {$channel_cover} {
+    dict for {channel pins} $channel_pins {
+        lassign $channel west south east north
+        if {$pins <= $::env(SPARE_CHANNEL_PINS) * ($north - $south)} {
+            lappend open_channels $channel
+            puts [format "spares: clusters may stand in the channel %.1f %.1f %.1f %.1f, %d pins" {*}$channel $pins]
+        }
     }
 }
-set keep_clear [concat $keep_clear $channels]
+foreach channel $channels {
+    if {$channel ni $open_channels} {
+        lappend keep_clear $channel
+    }
+}
 
 # Row boxes, since a cluster needs rows under it
 set row_boxes {}
@@ -176,15 +202,15 @@ puts "spares: [llength $registers] top registers, [llength $candidates] candidat
 
 # Registers are counted in bins of the grid, and each candidate lists the
 # bins within cover_reach of it.
-# Registers that serve an SRAM from inside its pin channel are reached from
-# the channel's mouth, and the record gives their distance.
+# Registers inside a pin channel are otherwise reached from the channel's
+# mouth, and the record gives their distance.
 set bins [dict create]
 set channel_registers 0
 foreach register $registers {
     lassign $register x y
     if {[overlaps [list $x $y $x $y] $channels]} {
         incr channel_registers
-        continue
+        if {!$channel_cover} continue
     }
     set key [list [expr {int($x / $grid)}] [expr {int($y / $grid)}]]
     dict incr bins $key
@@ -397,6 +423,9 @@ if {[llength $port_points]} {
 }
 if {$farthest > $reach} {
     error "spares: a register lies [format %.1f $farthest] um from the nearest spare, beyond $reach um"
+}
+if {$channel_cover && $farthest_in > $reach} {
+    error "spares: a register in a pin channel lies [format %.1f $farthest_in] um from the nearest spare, beyond $reach um"
 }
 
 estimate_parasitics -placement
