@@ -81,3 +81,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_gbytes_per_s"
 min = 33.9
+
+# Outline fixed from the derivative's first full placement: 2:1 at 44% of its
+# area over all levels with the SRAMs (274.32 x 137.16 um, 508 rows)
+[[goal]]
+figure = "die_area_um2"
+min = 37440
+max = 37810
