@@ -16,6 +16,14 @@ QUAD_SDC       := constraints/mie_func.sdc
 QUAD_LAYOUT    := $(QUAD)/mie
 QUAD_MIE       := $(BUILD)/mie_quad
 
+# Clock and hold settings of the derivative's layout, derived in the
+# specification's four-lane clock structure section: the early registers'
+# lead on the registers' mean (ps), the port-register band kept on the
+# extracted wires (share of the period), the last hold repair's margin (ps)
+QUAD_EARLY_LEAD  := 30.0
+QUAD_PORT_WINDOW := 0.045
+QUAD_HOLD_MARGIN := 2.5
+
 .PHONY: quad-src test-quad-function mie_quad-synth
 
 # ============================================================================
@@ -125,10 +133,11 @@ $(QUAD_LAYOUT)/place.odb: $(call stamp,$(QUAD_LAYOUT)/spares.odb $(QUAD_SDC) $(M
 	$(quad_stage)
 
 # Free early leaves get early taps of their own, so that they end with the
-# gated early registers and not a gate's delay ahead of them.
+# gated early registers and not a gate's delay ahead of them, and each early
+# gate and free early leaf is aimed on its own at its lead.
 $(QUAD_LAYOUT)/clock.odb: STAGE := clock
 $(QUAD_LAYOUT)/clock.odb: STAGE_SCRIPT := flow/mie/clock.tcl
-$(QUAD_LAYOUT)/clock.odb: private STAGE_ENV := CLOCK_FREE_EARLY_TAPS=1
+$(QUAD_LAYOUT)/clock.odb: private STAGE_ENV := CLOCK_FREE_EARLY_TAPS=1 CLOCK_EARLY_LEAD=$(QUAD_EARLY_LEAD)
 $(QUAD_LAYOUT)/clock.odb: private export CORNERS := SS FF
 $(QUAD_LAYOUT)/clock.odb: $(call stamp,$(QUAD_LAYOUT)/place.odb $(QUAD_SDC) $(MIE_FLOW) flow/mie/clock.tcl \
                              $(CLOCK_LAYERS_HOOK) $(GFMUL)/synth/mie_gfmul.v)
@@ -140,11 +149,14 @@ $(QUAD_LAYOUT)/eco.odb: private export CORNERS := SS FF
 $(QUAD_LAYOUT)/eco.odb: $(call stamp,$(QUAD_LAYOUT)/clock.odb $(QUAD_SDC) $(MIE_FLOW) flow/mie/eco.tcl)
 	$(quad_stage)
 
-# The APB inputs' registers get 8 ps more hold uncertainty in the last hold
-# repair, for the reference register that the sign-off picks at FF.
+# The last hold repair counts the inputs' earliest data from FF's own
+# reference register too, as the sign-off at FF does, and keeps the margin
+# that the hold target asks; the port-register window is held on the
+# extracted wires around the mean over all registers.
 $(QUAD_LAYOUT)/route.odb: STAGE := route
 $(QUAD_LAYOUT)/route.odb: STAGE_SCRIPT := flow/mie/route.tcl
-$(QUAD_LAYOUT)/route.odb: private STAGE_ENV := MGMT_PORT_HOLD=8
+$(QUAD_LAYOUT)/route.odb: private STAGE_ENV := HOLD_REFERENCE_CORNER=FF HOLD_FINAL_MARGIN=$(QUAD_HOLD_MARGIN) \
+                                               PORT_WINDOW_SHARE=$(QUAD_PORT_WINDOW) PORT_WINDOW_CENTRE=core_clk
 $(QUAD_LAYOUT)/route.odb: private export CORNERS := SS FF
 $(QUAD_LAYOUT)/route.odb: $(call stamp,$(QUAD_LAYOUT)/eco.odb $(QUAD_SDC) $(MIE_FLOW) flow/mie/route.tcl)
 	$(quad_stage)

@@ -476,10 +476,11 @@ proc port_path_clock_pins {depth} {
 }
 
 # Delays the clock drivers whose port-path registers arrive more than band
-# ahead of the port registers' mean arrival, by one delay cell ahead of each
-# such driver: small for a shortfall of up to its own step, large beyond.
-# Returns the nets whose pins changed.
-proc trim_port_window {band small small_step large} {
+# ahead of the port registers' mean arrival, or of the mean over all of
+# centre_clock's registers where that is given, by one delay cell ahead of
+# each such driver: small for a shortfall of up to its own step, large
+# beyond. Returns the nets whose pins changed.
+proc trim_port_window {band small small_step large {centre_clock ""}} {
     set pins     [port_path_clock_pins 4]
     set arrivals [dict create]
     set groups   [dict create]
@@ -490,6 +491,9 @@ proc trim_port_window {band small small_step large} {
     }
     set values [dict values $arrivals]
     set centre [mean $values]
+    if {$centre_clock ne ""} {
+        set centre [register_mean_arrival $centre_clock]
+    }
     puts [format "clock: %d port registers, %.1f to %.1f ps, mean %.1f ps, widest %.1f ps from it" \
         [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $centre \
         [expr {max($centre - [tcl::mathfunc::min {*}$values], [tcl::mathfunc::max {*}$values] - $centre)}]]
@@ -800,4 +804,17 @@ proc check_scan_chains {ports} {
         error "clock: the chains hold [llength $found] elements, the design [llength $expected] scan flops and partitions"
     }
     puts "clock: the chains hold all [llength $found] scan flops and partitions"
+}
+
+# Mean of the latest rising arrivals at the clock pins of a clock's
+# edge-triggered registers, macros and clock gates left out, as the port
+# budgets take the mean
+proc register_mean_arrival {clock} {
+    set values {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[get_property [$pin instance] is_macro]} continue
+        lappend values [get_property $pin arrival_max_rise]
+    }
+    if {![llength $values]} { error "register_mean_arrival: $clock reaches no register" }
+    mean $values
 }

@@ -62,3 +62,58 @@ proc buffer_bare_inputs {} {
     global_connect
     puts "repair: $count input ports buffered"
 }
+
+# ============================================================================
+# Port references by corner
+# ============================================================================
+
+# Clock pin of the rising-edge register nearest the clock's mean arrival at
+# one corner, the register that a session with that corner alone takes as
+# the reference of the clock's port delays. Ties go to the first name.
+proc corner_reference {clock corner} {
+    set head  "($clock ^) r "
+    set times {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[get_property [$pin instance] is_macro]} continue
+        with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+        set at [string first $head $text]
+        if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} continue
+        lappend times [list [get_full_name $pin] [expr {($early + $late) / 2}] $pin]
+    }
+    if {![llength $times]} { error "corner_reference: no register of $clock has an arrival at $corner" }
+    set mean   [expr {[tcl::mathop::+ {*}[lmap entry $times { lindex $entry 1 }]] / [llength $times]}]
+    set ranked [lmap entry $times { list [expr {abs([lindex $entry 1] - $mean)}] {*}$entry }]
+    set best   [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+    puts [format "repair: %s at %s, mean %.2f, reference %s %.2f from it" $clock $corner $mean [lindex $best 1] [lindex $best 0]]
+    return [lindex $best 3]
+}
+
+# Each input's earliest data counted from the reference register of the
+# corner as well. A session with several corners takes one register for all
+# of them, nearest the mean at every corner, while the sign-off, a corner at
+# a time, takes each corner's own. The delays are added, not replaced, since
+# OpenSTA can't replace a delay that has a reference pin: the earlier of the
+# two references binds hold, at the cost of a little pessimism at the other
+# corners.
+proc reference_inputs_at {corner file} {
+    write_sdc $file
+    set channel [open $file]
+    set groups  [dict create]
+    foreach line [split [read $channel] \n] {
+        if {![string match "set_input_delay *" $line] || [string first " -min " $line] < 0} continue
+        if {![regexp {^set_input_delay (\S+) -clock \[get_clocks \{(\S+)\}\].* \[get_ports \{(.+)\}\]$} $line -> delay clock port]} {
+            close $channel
+            error "reference_inputs_at: unparsed line: $line"
+        }
+        dict lappend groups [list $clock $delay] $port
+    }
+    close $channel
+    if {![dict size $groups]} { error "reference_inputs_at: no minimum input delay in $file" }
+    set references [dict create]
+    dict for {key ports} $groups {
+        lassign $key clock delay
+        if {![dict exists $references $clock]} { dict set references $clock [corner_reference $clock $corner] }
+        set_input_delay $delay -clock $clock -reference_pin [dict get $references $clock] -min -add_delay [get_ports $ports]
+        puts "repair: [llength $ports] inputs of $clock at $delay also from the $corner reference"
+    }
+}

@@ -283,13 +283,28 @@ foreach inst [$block getInsts] {
 foreach copy $gate_copies { lappend aimed [list $copy tap] }
 foreach gate $sram_gates { lappend aimed [list $gate sram] }
 
+# With CLOCK_EARLY_LEAD set (ps), each early gate copy and each free early
+# leaf is aimed on its own at the registers' mean arrival less that lead,
+# below early taps aimed further ahead by early_room, so that the early
+# registers' spread is that of one gate's leaves and not of a tap's span.
+set early_lead ""
+if {[info exists ::env(CLOCK_EARLY_LEAD)]} {
+    set early_lead $::env(CLOCK_EARLY_LEAD)
+}
+if {$early_lead ne ""} {
+    foreach copy $early_gate_copies { lappend aimed [list $copy early_gate] }
+    foreach inst [$block getInsts] {
+        if {[string match clock_leaf_early_* [$inst getName]]} { lappend aimed [list $inst early_gate] }
+    }
+}
+
 # The arrival that each driver of a kind is to reach, less the arrival that
 # it gives now: a tap's or gate's registers reach the target, an early
 # tap's the target less port_lead, a partition driver's pins the target
 # less the partitions' insertion, and an SRAM gate's pin the arrival of its
 # launching flops less the offset.
 proc shortfalls {kinds} {
-    global aimed block_insertion sram_offset port_lead target
+    global aimed block_insertion sram_offset port_lead target early_aim early_room
     set found {}
     foreach entry $aimed {
         lassign $entry inst kind
@@ -298,7 +313,14 @@ proc shortfalls {kinds} {
         set arrival [mean [lmap pin $pins { pin_arrival $pin }]]
         switch $kind {
             tap       { set aim $target }
-            early_tap { set aim [expr {$target - $port_lead}] }
+            early_tap {
+                if {[info exists early_aim]} {
+                    set aim [expr {$early_aim - $early_room}]
+                } else {
+                    set aim [expr {$target - $port_lead}]
+                }
+            }
+            early_gate { set aim $early_aim }
             partition { set aim [expr {$target - $block_insertion}] }
             sram      { set aim [expr {[launch_arrival $pins] - $sram_offset}] }
         }
@@ -315,14 +337,17 @@ proc shortfalls {kinds} {
 # nearest the remainder. Later rounds add hold buffers ahead of the small
 # buffer, which stays next to the driver. The steps are taken on the long
 # side, since a delay can be added in a later round but not taken away.
-proc balance {kinds estimate rounds} {
+proc balance {kinds estimate rounds {least ""}} {
     global delay_masters delay_steps end_master end_step tolerance target
+    if {$least eq ""} {
+        set least $tolerance
+    }
     set longest [lindex $delay_steps end]
     for {set round 0} {$round < $rounds} {incr round} {
         set added 0
         foreach entry [shortfalls $kinds] {
             lassign $entry inst short
-            if {$short < $tolerance} continue
+            if {$short < $least} continue
             set name   clock_delay_[plain_name $inst]_$round
             set pin    [clock_input $inst]
             set driver [net_driver [$pin getNet]]
@@ -377,7 +402,19 @@ estimate_clock_wires routes
 set target 0.0
 set reached [lsort -real [lmap entry [shortfalls tap] { expr {-[lindex $entry 1]} }]]
 set target [lindex $reached [expr {int(0.9 * [llength $reached])}]]
-balance {tap early_tap partition} routes 3
+if {$early_lead eq ""} {
+    balance {tap early_tap partition} routes 3
+} else {
+    balance {tap partition} routes 3
+    set early_aim  [expr {[register_mean_arrival core_clk] - $early_lead}]
+    set early_room 15.0
+    puts [format "clock: early registers aimed at %.1f ps, %.1f ps ahead of the mean" $early_aim $early_lead]
+    balance {early_tap} routes 2
+    # A gate short by 5 to 10 ps ends up to 15 ps behind its aim, the side
+    # on which the window has room.
+    balance {early_gate} routes 2 5.0
+    puts [format "clock: registers' mean %.1f ps after the early balance" [register_mean_arrival core_clk]]
+}
 estimate_clock_wires placement
 balance {sram} placement 2
 

@@ -141,12 +141,19 @@ for {set round 0} {$round <= 4} {incr round} {
 # (PORT_WINDOW_SHARE of it, the speed grade's), the leaves whose port
 # registers lead the mean by more are delayed by a hold buffer each, on the
 # extracted wires, before the last hold repair pads their inputs again.
+# With PORT_WINDOW_CENTRE set to a clock, the band counts from the mean
+# over all that clock's registers, as the sign-off's window does, rather
+# than from the port registers' own mean.
 if {[info exists ::env(PORT_WINDOW_SHARE)]} {
     set period [get_property [get_clocks core_clk] period]
     set band   [expr {$::env(PORT_WINDOW_SHARE) * $period}]
+    set window_centre ""
+    if {[info exists ::env(PORT_WINDOW_CENTRE)]} {
+        set window_centre $::env(PORT_WINDOW_CENTRE)
+    }
     for {set round 0} {$round < 2} {incr round} {
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-        set moved [trim_port_window $band HB1xp67_ASAP7_75t_SL 17.0 HB2xp67_ASAP7_75t_SL]
+        set moved [trim_port_window $band HB1xp67_ASAP7_75t_SL 17.0 HB2xp67_ASAP7_75t_SL $window_centre]
         if {![llength $moved]} break
 
         set held {}
@@ -170,7 +177,7 @@ if {[info exists ::env(PORT_WINDOW_SHARE)]} {
             -output_drc $build/reports/route/drc.rpt -verbose 1
     }
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-    trim_port_window 1000.0 {} 0.0 {}
+    trim_port_window 1000.0 {} 0.0 {} $window_centre
 }
 
 # ============================================================================
@@ -191,25 +198,21 @@ set existing [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     dict set existing [$inst getName] 1
 }
-# With MGMT_PORT_HOLD set (ps), the registers behind the APB inputs are
-# padded with that much more hold uncertainty. Their ports' earliest data
-# counts from the register nearest mgmt_clk's mean arrival, which this
-# session, with both corners loaded, picks at the slow corner; at FF alone
-# the sign-off picks one about 7 ps earlier (run r29).
-set mgmt_port_clocks {}
-if {[info exists ::env(MGMT_PORT_HOLD)]} {
-    foreach inst [input_port_registers 4] {
-        if {[clock_port $inst] eq "mgmt_clk"} {
-            lappend mgmt_port_clocks [get_pins [odb_pin_name [$inst findITerm CLK]]]
-        }
-    }
-    set_clock_uncertainty -hold [expr {8.0 + $::env(MGMT_PORT_HOLD)}] $mgmt_port_clocks
-    puts "route: [llength $mgmt_port_clocks] management registers behind input ports"
+# With HOLD_REFERENCE_CORNER set, the inputs' earliest data also counts
+# from that corner's own reference register, as the sign-off at that corner
+# takes it. This session, with both corners loaded, takes the register
+# nearest the mean at both, and at FF alone the sign-off took mgmt_clk's
+# reference about 7 ps earlier (run r29).
+if {[info exists ::env(HOLD_REFERENCE_CORNER)]} {
+    reference_inputs_at $::env(HOLD_REFERENCE_CORNER) $build/reports/route/hold_eco.sdc
 }
-repair_timing -hold -hold_margin 0.5 -max_buffer_percent 2
-if {[llength $mgmt_port_clocks]} {
-    set_clock_uncertainty -hold 8.0 $mgmt_port_clocks
+# HOLD_FINAL_MARGIN (ps) sets the margin of this last repair, where the
+# sign-off's own extraction reads a few tenths of a ps either way.
+set final_margin 0.5
+if {[info exists ::env(HOLD_FINAL_MARGIN)]} {
+    set final_margin $::env(HOLD_FINAL_MARGIN)
 }
+repair_timing -hold -hold_margin $final_margin -max_buffer_percent 2
 set added {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![dict exists $existing [$inst getName]]} { lappend added $inst }
