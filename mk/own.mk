@@ -147,7 +147,7 @@ endif
 	for corner in SS FF; do \
 	    CORNER=$$corner CORE_PERIOD_PS=$(CLOCK_PERIOD_PS) $(CLOCK_CORNER_FILES) \
 	        sta -no_splash -exit scripts/clock_report.tcl > $(CLOCK_REPORT)/$$corner.log 2>&1; \
-	    grep -E '^(clock_report|FIGURE|FAIL|core_clk|mgmt_clk|SRAM|u_|Error)' $(CLOCK_REPORT)/$$corner.log; \
+	    grep -E '^(clock_report|FIGURE|FAIL|core_clk|mgmt_clk|early|SRAM|u_|Error)' $(CLOCK_REPORT)/$$corner.log; \
 	    grep -q "^clock_report: $$corner passed" $(CLOCK_REPORT)/$$corner.log || status=1; \
 	done; \
 	exit $$status

@@ -122,6 +122,81 @@ foreach clock {core_clk mgmt_clk} {
 }
 
 # ============================================================================
+# Early registers against the mean
+# ============================================================================
+
+# Rising arrival at a clock pin in ps, midway between early and late, as
+# the port budgets count it
+proc midway {pin} {
+    set values {}
+    foreach side {min max} {
+        foreach vertex [$pin vertices] {
+            set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+            if {$path ne "NULL"} {
+                lappend values [expr {[$path arrival] * 1e12}]
+            }
+        }
+    }
+    if {[llength $values] != 2} { return "" }
+    expr {([lindex $values 0] + [lindex $values 1]) / 2}
+}
+
+# Register clock pins below a clock cell, through buffers, delay cells and
+# gates
+proc registers_below {cell} {
+    set found {}
+    set queue [get_pins -of_objects $cell -filter "direction == output"]
+    while {[llength $queue]} {
+        set queue [lassign $queue pin]
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+            set owner [get_cells -of_objects $load]
+            if {[regexp {^(BUF|ICG|HB)} [get_property $owner ref_name]]} {
+                lappend queue {*}[get_pins -of_objects $owner -filter "direction == output"]
+            } else {
+                lappend found $load
+            }
+        }
+    }
+    return $found
+}
+
+# The registers on the early taps lead the mean arrival of the top's own
+# core_clk registers, the mean that the port budgets count from; the
+# partitions' registers are left out of that mean, as the sign-off reads
+# each partition by its timing view.
+set top_values {}
+foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+    if {[llength [split [get_full_name $pin] /]] != 2} continue
+    set value [midway $pin]
+    if {$value ne ""} {
+        lappend top_values $value
+    }
+}
+set early_values {}
+foreach tap [get_cells -quiet clock_early_tap_*] {
+    foreach pin [registers_below $tap] {
+        set value [midway $pin]
+        if {$value eq ""} {
+            lappend failures "early register [get_full_name $pin] has no clock arrival"
+            continue
+        }
+        lappend early_values $value
+    }
+}
+if {![llength $top_values] || ![llength $early_values]} {
+    lappend failures "no early registers or no top registers on core_clk"
+} else {
+    set top_mean [lindex [statistics $top_values] 2]
+    lassign [statistics $early_values] low high early_mean spread
+    set lead [expr {$top_mean - $early_mean}]
+    puts [format "early     %-3s  %6d registers  lead %5.1f ps, spread %5.1f ps, %5.1f to %5.1f ps from the mean %6.1f ps" \
+        $corner [llength $early_values] $lead $spread [expr {$low - $top_mean}] [expr {$high - $top_mean}] $top_mean]
+    set key [string tolower $corner]
+    puts [format "FIGURE early_lead_ps_%s %.1f" $key $lead]
+    puts [format "FIGURE early_spread_ps_%s %.1f" $key $spread]
+}
+
+# ============================================================================
 # SRAM clock pins against their driving flops
 # ============================================================================
 
