@@ -90,16 +90,16 @@ mie_metal,wire_length_um,326689
 mie_quad,bench_gbytes_per_s,33.934
 mie_quad,bench_workload_end_ns,22084.6
 mie_quad,bench_workload_start_ns,16426.6
-mie_quad,cell_area_um2,4752.28
+mie_quad,cell_area_um2,4758.27
 mie_quad,core_area_um2,37033.2
 mie_quad,die_area_um2,37625.7
 mie_quad,excepted_endpoints,332
 mie_quad,exceptions,15
-mie_quad,hold_slack_ns,0.000214
+mie_quad,hold_slack_ns,0.00489
 mie_quad,max_delays_ns,0.943
 mie_quad,period_ns,0.943
-mie_quad,power_mw,68.2403
-mie_quad,setup_slack_ns,0.060424
+mie_quad,power_mw,68.2613
+mie_quad,setup_slack_ns,0.057826
 mie_quad,synth_cells,20364
 mie_quad,timed_endpoints,31738
-mie_quad,wire_length_um,315706
+mie_quad,wire_length_um,315936
