@@ -923,9 +923,13 @@ the first table does.
        pointer now lies with the early registers, and the window is set by
        the pad registers' spread: 46.1 ps at SS
        (u_ingress.g_pad[1].g_entry[0].pad[0]), 37.5 ps at TT and 33.1 ps
-       at FF in run r29, 1.1 ps inside the bound.
-       A smaller spread of the early registers stays open with Q2.
-     - Sign-off clocks (port skew) of ``mie_quad`` at SS, TT and FF, run r29
+       at FF in run r29, 1.1 ps inside the bound. At closure each early
+       gate and free early leaf is aimed on its own, and the routing stage
+       holds the window on the extracted wires around the mean of all
+       registers: 37.5 / 30.5 / 26.7 ps at SS / TT / FF (run r32), the
+       earliest register 37.3 ps ahead at SS against 45.9 ps in run r29.
+     - Sign-off clocks (port skew) of ``mie_quad`` at SS, TT and FF, runs
+       r29 and r32; ``make clock-report`` (early registers)
    * - Q2
      - The plan makes the input-port registers' lead part of the derivative
        (finding C1), but the section leaves C1 as it was. At FF on the
@@ -944,7 +948,14 @@ the first table does.
        registers first, since the window of 47.15 ps at SS bounds their lead
        plus the spread. The specification gives their lead and the hold cells
        of the class: in run r29 1,579 of the top's 2,799 hold-repair cells
-       pad input-port registers. The finding stays open.
+       pad input-port registers. At closure the lead is derived in the
+       specification (section 20.8) and each early gate is aimed at the
+       mean less 30 ps: the input-port class fell to 1,365 of 2,709 cells
+       and the earliest register moved in by 8.6 ps, but the early
+       registers' mean lead stays 14.4 ps at SS and 7.3 ps at FF (14.1 and
+       7.2 ps in run r29), because the early taps behind the centre's branch
+       repeaters arrive too late for their gates to reach the aim (run r32).
+       The finding stays open in part.
      - Early-register offsets at SS and FF in the clock report; hold-repair
        cells by class of the derivative's routed top; sign-off hold at FF
    * - Q3
@@ -961,14 +972,13 @@ the first table does.
        89.3 um away. Measured from those cells the farthest spare lies
        28.5 um off (exp_valid), so that reach holds.
      - minor
-     - Not fixed in the first full pass: the channel registers stay reached
-       from the channels' mouths, as in the released revisions, and the
-       finding stays open. The specification states the reach inside the
-       channels and that a port's reach is measured at its pin, with the
-       figures from its first cell: in run r29's spare stage the farthest
-       register outside the channels lay 25.8 um from a spare, the farthest
-       input pin 27.0 um, and the channel registers up to 52.1 um
-       (``signoff/pending``, key quad_spare_reach).
+     - Not fixed in the first full pass, in which the channel registers lay
+       up to 52.1 um from a spare (run r29). Fixed at closure: a cluster may
+       stand inside a pin channel whose SRAMs bring at most two signal pins
+       per um, which opens the two tag SRAMs' channels only, and the spare
+       stage fails when a channel register lies beyond reach. The farthest
+       register lies 25.8 um from a spare outside the channels and 26.2 um
+       inside them, the farthest input pin 26.3 um (run r32).
      - Spare stage log of the release layout; reach of the result-port
        registers on the routed top
    * - Q4

@@ -2836,21 +2836,59 @@ finding Q1).
 
 The SRAM clock window of section 9.4 stays 35 to 65 ps ahead of the launching
 flip-flops at SS: the macros, their 50 ps hold and the routing stage's trims
-are those of the base. The input-port registers lead as section 9.5 gives,
-30 ps ahead of the other taps by design, and the port-register window is 5%
-of the period, 47.15 ps, around the mean arrival at every corner. No
-port-window trim runs in this layout. The early registers' lead is aimed at
-the other taps' arrival on the global routes, as in the released revisions,
-so design review finding C1 stays open (section 7, finding Q2): a larger
-lead needs a smaller spread of the early registers first, since the window
-bounds their lead and spread together.
+are those of the base.
 
-The routing stage's last hold repair, on its own extraction with both corners
-loaded, gives the 50 registers behind the APB inputs 8 ps more hold
-uncertainty. Their ports' earliest data counts from the register nearest
-mgmt_clk's mean arrival, which that session picks at the slow corner, while
-the sign-off, at FF alone, picks one about 7 ps earlier: without the margin
-21 of them missed hold at FF by up to 1.8 ps in the sign-off (run r29).
+The input-port registers lead the mean arrival on early taps of their own, so
+that the ports' earliest data, which counts from the mean, needs less hold
+repair (section 9.5). The port-register window of 5% of the period, 47.15 ps
+at SS, bounds every port register's distance from the mean. With L the early
+registers' mean lead and d the distance of the earliest of them below their
+own mean, the window therefore allows L + d ≤ 47.15 ps less a margin of
+3 ps for the difference between extractions. In the first full pass the
+early taps were aimed as a whole, 30 ps ahead of the other taps' target on
+the global routes: the lead was 14.1 ps at SS and d was 31.8 ps, the spread
+of taps of up to 80 um whose gates differ in distance and load (run r29, on
+the sign-off's extraction).
+
+The derivative aims each early gate copy and each free early leaf on its own
+at the mean arrival of all core_clk registers on the global routes less
+30 ps, below early taps aimed 15 ps further ahead. A gate short of its aim by
+more than 5 ps gets delay cells, and one short by 5 to 10 ps ends up to 15 ps
+behind it, the side on which the window has room. The routing stage then
+delays, on the extracted wires, every leaf whose port registers lead the mean
+of all registers by more than 4.5% of the period (42.4 ps on the latest
+arrival), so that the window keeps its margin. On the closure layout d is
+22.9 ps at SS, so the window allows a lead of up to 21.2 ps there.
+
+The lead reached is 14.4 ps at SS and 7.3 ps at FF (run r32), about what the
+tap-by-tap aim gave, and the structure sets it. The early taps hang on the
+centre, and eight of the nine lie more than 50 um from it, behind a branch
+repeater. Six of those arrive too late for any of their gates to reach the
+aim: their 1,704 of the 1,975 early registers lead by 3 to 24 ps at SS with
+no delay cell, while the registers of the other three taps lead by about
+29 ps. The lead at FF is about half that at SS, because the early paths
+carry more wire than the mean path. Taps
+on the trunk's end ahead of the centre, a centre of their own, or taps
+without branch repeaters gave more lead at SS, but moved the whole tree
+later by up to 37 ps, or made the early registers late at FF after the
+window's delay cells, and each gave more hold-repair cells (run r32's
+trials). The hold-repair cells of the input-port class fell from 1,579 to
+1,365, and the trials showed about 25% of variation in that count from small
+changes of the aim, so the fall is not taken as the lead's effect alone.
+
+The routing stage's last hold repair runs on its own extraction with both
+corners loaded. Its port delays count from the register nearest the mean at
+both corners, while the sign-off, one corner at a time, takes the register
+nearest that corner's own mean: at FF alone it took mgmt_clk's reference
+about 7 ps earlier, and the APB inputs' registers missed hold by up to
+1.8 ps (run r29). The last repair therefore also counts every input's
+earliest data from FF's own reference register, as the sign-off at FF takes
+it. OpenSTA cannot replace a delay that has a reference pin, so the second
+reference is added, and the earlier of the two binds, with a little
+pessimism at SS. The repair keeps a margin of 2.5 ps for the hold target of
++2 ps at FF, where the sign-off's own extraction reads a few tenths of a
+picosecond either way. Hold at FF is +4.9 ps at the top and in flat timing
+(run r32).
 
 20.9 Power grid
 ---------------
@@ -2873,15 +2911,32 @@ placed cells, in clusters of 26 spares with every type, placed by query after
 global placement. In the derivative the clusters also reach the input ports'
 pins, where the placement stage's port buffers usually stand, so that a
 change on a port path finds its spares near the port (design review finding
-M1). On the trial layout (run r28) the farthest register outside the SRAM
-pin channels lay 25.8 um from a spare and the farthest input pin 27.0 um;
-46 input ports, 43 of them pad\_, had their first cell more than 12 um from
-the pin, and from those cells the farthest spare lay 28.5 um off. The
-registers that the placer puts inside SRAM pin channels are reached from the
-channels' mouths, as in the released revisions: 184 of the trial's 426 lay
-beyond 30 um, most of them output-formatter registers in the pin channel of
-the write direction's tag SRAM, the farthest 53.2 um from a spare (design
-review section 7, finding Q3, open).
+M1).
+
+The placer puts 428 top registers inside SRAM pin channels, none of them on
+an SRAM pin. Most are the output formatter's result queues (the line and
+chunk MAC entries and their addresses, 225 registers), which drive the mac\_
+pins at 87 to 136 um on the north edge. That stretch lies over the write
+direction's tag SRAM, the key-power SRAM and their two pin channels, and the
+channels are the only rows there that reach the edge, so the queues fill
+them up to 44 um from their mouths. The others are the bitmap and map write
+stages beside their own SRAMs. Reached from the channels' mouths, as in the
+released revisions, they lay up to 52.1 um from a spare (run r29).
+
+A cluster may therefore stand inside a pin channel whose SRAMs bring at most
+two signal pins per um of the channel's length. Only the two tag SRAMs'
+channels qualify (79 pins over 44 um), and the key-power SRAM, the register
+files and the map SRAMs, with 6 to 12 pins per um, keep theirs clear. The
+spare stage covers the channel registers like the others and fails when one
+lies beyond reach. Each tag channel takes two clusters, and their usage on
+the global routes moved from 53.6% to 53.9% (write) and from 41.2% to 41.4%
+(read). A placement blockage over the channels' inner part also met the
+reach, but pushed the result queues into the band above the position
+multiplier, where global routing overflowed more (17 against 4 tracks at
+the placement stage). The pool holds 832 spares in 32 clusters, 2.98% of the
+routed top's other cells. Every register lies within 25.8 um of a spare
+outside the channels and 26.2 um inside them, and every input pin within
+26.3 um (run r32).
 
 20.11 Workload power
 --------------------
@@ -2933,61 +2988,82 @@ Liberty power 0.62 mW, as their gated ports are enabled in more cycles at the
 higher line rate. The top's registers draw 0.22 mW more and its logic
 0.16 mW less; those two were not taken apart further.
 
-20.12 First full pass
----------------------
+20.12 Figures
+-------------
 
-The derivative's first full pass (run r29) signs off at every check. The
-table gives its figures against the targets of this section; the partition is
-the released one with its own run r27.
+The derivative's first full pass (run r29) signed off at every check, and
+its closure (run r32) signs off with the figures below, which the release
+run rebuilt. The table gives both against the targets of this section; the
+partition is the released one with its own run r27, and the RTL, bench and
+function figures (33.934 GB/s, latencies, coverage, mutants) are those of
+both runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 26 34
+   :widths: 34 22 22 22
 
    * - Target
      - Goal
      - Run r29
-   * - Setup at SS, hold at SS and FF, every mode
+     - Run r32
+   * - Setup at SS, every mode
      - ≥ 0
-     - +60.4 ps, +0.2 ps; flat +56.3 ps, +0.2 ps
-   * - Port-register window
-     - 47.15 ps
-     - 46.1 / 37.5 / 33.1 ps at SS / TT / FF
+     - +60.4 ps; flat +56.3 ps
+     - +57.8 ps; flat +56.7 ps
+   * - Hold at FF, every mode
+     - ≥ +2 ps
+     - +0.2 ps; flat +0.2 ps
+     - +4.9 ps; flat +4.9 ps
+   * - Port-register window at SS / TT / FF
+     - 47.15 ps, 3 ps inside
+     - 46.1 / 37.5 / 33.1 ps
+     - 37.5 / 30.5 / 26.7 ps
+   * - Early registers' lead and spread at SS / FF
+     - lead up to 21.2 ps at SS
+     - 14.1 / 7.2 ps, 53.3 / 44.0 ps
+     - 14.4 / 7.3 ps, 48.0 / 40.5 ps
    * - core_clk insertion over both levels at SS
      - ≤ 280 ps
      - 183.8 to 267.5 ps
+     - 184.8 to 266.5 ps
    * - SRAM pins before their flops at SS
      - 35 to 65 ps
      - 37.4 to 55.4 ps
-   * - Static drop at the top
+     - 36.9 to 55.1 ps
+   * - Static drop at the top, VDD / VSS
      - ≤ 2.5%
-     - 0.83% VDD, 0.84% VSS
-   * - Workload run
-     - ≥ 33.9 GB/s
-     - 33.934 GB/s
+     - 0.83% / 0.84%
+     - 0.92% / 0.77%
    * - Workload power (estimate)
      - ≤ 80 mW
      - 68.2 mW
+     - 68.3 mW
    * - Utilization over all levels
      - 43.5% to 44.5%
      - 43.90%
+     - 43.92%
+   * - Die area
+     - 37,440 to 37,810 um²
+     - 37,626 um²
+     - 37,626 um²
    * - SLVT share
      - ≤ 32%
      - 4.42%
-   * - Hold-repair cells in the top
-     - ≤ 4,022
-     - 2,799
-   * - Spare pool
+     - 3.35%
+   * - Hold-repair cells in the top, input-port class
+     - ≤ 4,022; below 1,579
+     - 2,799; 1,579
+     - 2,709; 1,365
+   * - Spare pool and reach
      - ≥ 1.5%, every register and input within about 30 um
-     - 728 spares, 2.60%; registers in SRAM pin channels up to 52.1 um
-       (open)
+     - 728 spares, 2.60%; channel registers up to 52.1 um
+     - 832 spares, 2.98%; 25.8 um, 26.2 um in the channels, inputs 26.3 um
    * - Scan
      - 16 chains, core chains within 10%
      - core chains of 598 and 599 flops, all shift
+     - core chains of 598 and 599 flops, all shift
 
-The port-register window holds with 1.1 ps to spare at SS, set by the pad
-registers among the early registers, and the input-port registers still take
-1,579 of the 2,799 hold-repair cells. Both rest on the early registers'
-spread and lead (design review section 7, findings Q1 and Q2), which the
-derivative's closure takes up with the spares' reach into the SRAM pin
-channels.
+The early registers' lead is the one target of the derivative's own that
+the closure did not raise: it stays where the early taps' place behind the
+centre's branch repeaters leaves it (section 20.8, design review section 7,
+finding Q2).

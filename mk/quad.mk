@@ -118,7 +118,7 @@ $(QUAD_LAYOUT)/global.odb: $(call stamp,$(QUAD_LAYOUT)/floorplan.odb $(QUAD_SDC)
 # that the placer puts inside the SRAM pin channels. The output formatter's
 # result queues fill the channels of the write direction's tag SRAM and of
 # the key-power SRAM, under the mac_ pins, up to 44 um from the mouth. The
-# tag SRAMs bring 79 pins over 42 um, so their channels take a cluster; the
+# tag SRAMs bring 79 pins over 44 um, so their channels take a cluster; the
 # key-power SRAM, the register files and the map SRAMs bring 6 to 12 a um
 # and keep theirs clear.
 $(QUAD_LAYOUT)/spares.odb: STAGE := spares
