@@ -163,6 +163,46 @@ metal-derive-check: $(METAL_LAYOUT)/route.odb $(METAL_MIE)/synth/mie.v $(METAL_S
 	@grep '^metal_derive' $(METAL_DERIVE)/again.log
 
 # ============================================================================
+# Derivation under two string-hash seeds
+# ============================================================================
+
+# The derivation runs once for each seed of Python's string hashing, and the
+# patch and plan of every run must equal the first run's byte for byte.
+# METAL_DERIVE_SCRIPT can name another copy of the script, with
+# metal_netlist.py beside it.
+METAL_HASH_SEEDS     ?= 1 2
+METAL_DERIVE_SCRIPT  ?= scripts/metal_derive.py
+METAL_SEEDED         := $(METAL_DERIVE)/seeded
+
+.PHONY: metal-derive-determinism
+metal-derive-determinism: $(METAL_START_DEF:.def=.v) $(METAL_MIE)/synth/mie.v $(METAL_SCRIPTS)
+	@test $(words $(METAL_HASH_SEEDS)) -ge 2 \
+	    || { echo "metal-derive-determinism: FAIL fewer than two hash seeds ($(METAL_HASH_SEEDS))"; exit 1; }
+	@rm -rf $(METAL_SEEDED)
+	@for seed in $(METAL_HASH_SEEDS); do \
+	    out=$(METAL_SEEDED)/seed$$seed; mkdir -p $$out; \
+	    PYTHONHASHSEED=$$seed $(PYTHON) $(METAL_DERIVE_SCRIPT) --old $(METAL_START_DEF:.def=.v) \
+	        --new $(METAL_MIE)/synth/mie.v --top mie \
+	        --liberty $(CELL_LIBS) $(SRAM_LIBS) $(GFMUL)/views/mie_gfmul_ss.lib --hold $(METAL_HOLD) \
+	        --skip-outputs '$(METAL_UNCOMPARED)' --patch $$out/patch.v --plan $$out/plan.json > $$out/derive.log 2>&1 \
+	        || { tail -8 $$out/derive.log; echo "metal-derive-determinism: FAIL the derivation stopped with PYTHONHASHSEED=$$seed"; exit 1; }; \
+	    for file in patch.v plan.json; do \
+	        test -s $$out/$$file || { echo "metal-derive-determinism: FAIL no $$out/$$file"; exit 1; }; \
+	    done; \
+	done
+	@status=0; first=$(METAL_SEEDED)/seed$(firstword $(METAL_HASH_SEEDS)); \
+	for seed in $(wordlist 2,$(words $(METAL_HASH_SEEDS)),$(METAL_HASH_SEEDS)); do \
+	    for file in patch.v plan.json; do \
+	        cmp -s $$first/$$file $(METAL_SEEDED)/seed$$seed/$$file && continue; \
+	        echo "metal-derive-determinism: FAIL $$file differs between PYTHONHASHSEED=$(firstword $(METAL_HASH_SEEDS)) and $$seed"; \
+	        diff $$first/$$file $(METAL_SEEDED)/seed$$seed/$$file | head -6; \
+	        status=1; \
+	    done; \
+	done; \
+	test $$status = 0 && echo "metal-derive-determinism: passed, patch.v and plan.json equal under PYTHONHASHSEED=$(METAL_HASH_SEEDS)"; \
+	exit $$status
+
+# ============================================================================
 # Picture
 # ============================================================================
 

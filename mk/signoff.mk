@@ -152,7 +152,7 @@ signoff:
 	$(MAKE) --no-print-directory mie_gfmul-gds mie_gfmul-views mie-gds || status=1; \
 	for step in signoff-mie_gfmul signoff-mie flat-timing own-checks-final power-report-base mie_final-gds \
 	            signoff-mie_final flat-timing-final own-checks-revision-final power-report-final mie_metal-gds \
-	            metal-reach-check metal-derive-check signoff-mie_metal flat-timing-metal own-checks-revision-metal \
+	            metal-reach-check metal-derive-check metal-derive-determinism signoff-mie_metal flat-timing-metal own-checks-revision-metal \
 	            power-report-metal mie_metal-record handoff-base handoff-final handoff-metal \
 	            mie_fast-gds signoff-mie_gfmul_fast signoff-mie_fast flat-timing-fast own-checks-revision-fast \
 	            power-report-fast handoff-fast mie_quad-gds signoff-mie_quad flat-timing-quad own-checks-revision-quad \
