@@ -108,10 +108,12 @@ class Deriver:
                 patterns.append(neighbour)
         return patterns
 
+    # Random words are drawn in the order of the sorted names, since a
+    # set's order follows the string hash, which changes from run to run.
     def pattern_values(self, patterns, support, width):
         generator = random.Random(self.seed)
         values = {}
-        for name in support:
+        for name in sorted(support):
             value = generator.getrandbits(width)
             for index, pattern in enumerate(patterns):
                 if name in pattern:

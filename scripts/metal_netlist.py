@@ -437,7 +437,7 @@ class Formula:
                 continue
             expression, inputs = model.node(current)
             if inputs is None:
-                names = {name: self.variable(name) for name in variables(expression)}
+                names = {name: self.variable(name) for name in sorted(variables(expression))}
                 text = to_smt(expression, names)
             else:
                 missing = [item for item in inputs if (prefix, item) not in self.names]
