@@ -1,68 +1,152 @@
+#!/usr/bin/env python3
 # ============================================================================
 # drc_windows.py  Die windows that sign-off DRC runs covered
 # ============================================================================
 
 import argparse
 import glob
+import json
 import math
 import os
+import re
 import sys
 
 import klayout.db as db
 
 WINDOW_UM = 10.0
+# Via layers V1 to V8 of the kit's GDS. V0 is drawn inside the cells, which
+# a window keeps whole, so it reaches past the window's edge.
+VIA_LAYERS = (21, 25, 35, 45, 55, 65, 75, 85)
+# Farthest that a window's vias may reach past its box (um): the sign-off's
+# halo of about 0.6 um and a via's own size
+REACH_UM = 1.0
+SAMPLE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
 
-parser = argparse.ArgumentParser()
-parser.add_argument("runs", nargs="+", help="sign-off output folders, each with drc/window*.gds")
-args = parser.parse_args()
+
+def fail(message):
+    print(f"drc_windows: FAIL {message}")
+    sys.exit(1)
 
 
-# A window's GDS holds the whole die's rails, straps and boundary, and the
-# shapes of the cells and wires that the window clips. Layers whose shapes
-# span under two windows give its place.
-def window_of(path):
+# ============================================================================
+# Die and sample as the run states them
+# ============================================================================
+
+def die_of(run):
+    path = os.path.join(run, "layout", "final.def")
+    if not os.path.exists(path):
+        fail(f"{run} holds no layout/final.def, which gives the die")
+    units = None
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+            if found:
+                units = int(found.group(1))
+            found = re.match(r"\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if found and units:
+                x0, y0, x1, y1 = (int(value) / units for value in found.groups())
+                return db.DBox(x0, y0, x1, y1)
+            if line.startswith("COMPONENTS"):
+                break
+    fail(f"{path} states no UNITS and rectangular DIEAREA ahead of its components")
+
+
+def sample_of(run):
+    path = os.path.join(run, "report.json")
+    if not os.path.exists(path):
+        fail(f"{run} holds no report.json")
+    with open(path) as handle:
+        notes = json.load(handle).get("checks", {}).get("drc", {}).get("notes", [])
+    for note in notes:
+        found = SAMPLE.search(note)
+        if found:
+            return int(found.group(1)), int(found.group(2))
+    fail(f"{path} states no sample of the die's windows in its drc notes")
+
+
+# ============================================================================
+# Place of one window
+# ============================================================================
+
+# The window's vias are those that touch the window and its halo, so their
+# extent is the window's box widened by the halo. The place is the one grid
+# window whose box, widened by REACH_UM, holds that extent. None, or more
+# than one, fails.
+def window_of(path, die, columns, rows):
+    options = db.LoadLayoutOptions()
+    layers = db.LayerMap()
+    for index, layer in enumerate(VIA_LAYERS):
+        layers.map(db.LayerInfo(layer, 0), index)
+    options.set_layer_map(layers, False)
     layout = db.Layout()
-    layout.read(path)
+    layout.read(path, options)
     top = layout.top_cell()
-    die = top.dbbox()
-    boxes = []
+    vias = db.DBox()
     for index in layout.layer_indexes():
         box = top.dbbox_per_layer(index)
-        if box.empty() or box.width() > 2 * WINDOW_UM or box.height() > 2 * WINDOW_UM:
-            continue
-        boxes.append(box)
-    if not boxes:
-        raise SystemExit(f"drc_windows: no clipped shapes in {path}")
-    # Most layers are clipped at the window's edges, so the median of their
-    # extents is the window with its halo, where a sparse layer is not.
-    def median(values):
-        return sorted(values)[len(values) // 2]
-    local = db.DBox(median([box.left for box in boxes]), median([box.bottom for box in boxes]),
-                    median([box.right for box in boxes]), median([box.top for box in boxes]))
-    # The die is cut into as many equal windows as windows of 10 um fit.
-    columns = math.ceil(die.width() / WINDOW_UM - 1e-6)
-    rows = math.ceil(die.height() / WINDOW_UM - 1e-6)
-    centre = local.center()
-    column = int((centre.x - die.left) // (die.width() / columns))
-    row = int((centre.y - die.bottom) // (die.height() / rows))
-    return column, row, columns * rows
+        if not box.empty():
+            vias += box
+    if vias.empty():
+        fail(f"{path} holds no via shapes to place it by")
 
+    width = die.width() / columns
+    height = die.height() / rows
+    places = [(column, row) for column in range(columns) for row in range(rows)
+              if die.left + column * width - REACH_UM <= vias.left
+              and vias.right <= die.left + (column + 1) * width + REACH_UM
+              and die.bottom + row * height - REACH_UM <= vias.bottom
+              and vias.top <= die.bottom + (row + 1) * height + REACH_UM]
+    if len(places) != 1:
+        fail(f"{path}: its vias span {vias}, which {len(places)} windows of {width:.3f} x {height:.3f} um "
+             f"hold within {REACH_UM} um")
+    column, row = places[0]
+    reach = max(die.left + column * width - vias.left, vias.right - die.left - (column + 1) * width,
+                die.bottom + row * height - vias.bottom, vias.top - die.bottom - (row + 1) * height)
+    return column, row, reach
+
+
+# ============================================================================
+# Runs
+# ============================================================================
+
+parser = argparse.ArgumentParser(description="Count the die windows that sign-off DRC runs covered.")
+parser.add_argument("runs", nargs="+", help="sign-off output folders, each with drc/window*.gds")
+arguments = parser.parse_args()
 
 covered = set()
-total = None
-for run in args.runs:
-    files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
+grid = None
+widest = 0.0
+for run in arguments.runs:
+    files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")),
+                   key=lambda path: (len(path), path))
     if not files:
-        raise SystemExit(f"drc_windows: {run} holds no DRC windows")
-    windows = set()
+        fail(f"{run} holds no DRC windows")
+    sampled, total = sample_of(run)
+    if sampled != len(files):
+        fail(f"{run} states {sampled} windows and holds {len(files)} window files")
+    die = die_of(run)
+    columns = math.ceil(die.width() / WINDOW_UM - 1e-6)
+    rows = math.ceil(die.height() / WINDOW_UM - 1e-6)
+    if columns * rows != total:
+        fail(f"{run}'s die {die} gives {columns} x {rows} windows, where the run states {total}")
+    if grid is not None and grid != (die, columns, rows):
+        fail(f"{run}'s die {die} is not that of {arguments.runs[0]}")
+    grid = (die, columns, rows)
+
+    places = {}
     for path in files:
-        column, row, total = window_of(path)
-        windows.add((column, row))
-    if len(windows) != len(files):
-        raise SystemExit(f"drc_windows: {run} holds {len(files)} windows, placed at {len(windows)} places")
+        column, row, reach = window_of(path, die, columns, rows)
+        widest = max(widest, reach)
+        if (column, row) in places:
+            fail(f"{os.path.basename(places[(column, row)])} and {os.path.basename(path)} of {run} "
+                 f"stand at one place, window {column},{row}")
+        places[(column, row)] = path
+    windows = set(places)
     print(f"{run}: {len(windows)} windows, {len(windows - covered)} not covered before")
     covered |= windows
     print("  " + " ".join(f"{column},{row}" for column, row in sorted(windows)))
 
-print(f"drc_windows: {len(covered)} of {total} windows covered by {len(args.runs)} runs")
-sys.exit(0)
+die, columns, rows = grid
+print(f"drc_windows: die {die.width():.2f} x {die.height():.2f} um in {columns} x {rows} windows, "
+      f"vias up to {widest:.3f} um past their window")
+print(f"drc_windows: {len(covered)} of {columns * rows} windows covered by {len(arguments.runs)} runs")
