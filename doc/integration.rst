@@ -811,10 +811,10 @@ released. The list gives what the hand-off does not cover.
 - The speed grade's routing stage keeps the port registers within the
   window by its own measure, whose centre lies about 10 ps from the
   sign-off's; the release reads 32.7 of 41.65 ps (section 10).
-- The metal revision's derivation numbers the leaves of its change in an
-  order that depends on Python's string hashing, so a rebuild of the metal
-  revision can bind the same change with other wiring than run r27's
-  (run r29's record); its function does not change.
+- The metal revision of run r27 binds its change with wiring whose order
+  came from Python's string hashing in the derivation. Later rebuilds,
+  whose derivation orders the change's leaves by name, wire the same change
+  otherwise with the same function (runs r30 and r31).
 - The four-lane derivative's own open items: the input-port registers'
   lead, which leaves 1.1 ps of the port-register window at SS and 1,579
   hold-repair cells on input-port registers, and the spares' reach into the

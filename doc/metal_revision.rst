@@ -105,4 +105,6 @@ ran the final's cases and four new ones (m1 to m4) on the RTL and on the
 netlists (Bench, coverage and mutants of both levels, section 8). ``make
 metal-derive-check`` derived the metal revision against its own synthesis
 and found nothing left to change, and ``make metal-reach-check`` saw the
-stage stop when no spare was in reach.
+stage stop when no spare was in reach. ``make metal-derive-determinism``
+derives the change under two seeds of Python's string hashing and requires
+the same patch and plan from both (run r31).

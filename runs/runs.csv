@@ -57,5 +57,6 @@ r28-signoff,mie_quad,08cdcbf,sign-off of the trial layout (every check but the r
 r29-a,mie_quad,c5ffa10,free early taps and data pins under their lanes (FAIL: hold at FF -1.8 ps on 21 APB registers),59.3,0.0,-1.8,0,0,,35912,r29_quad_first_pass.rst
 r29,mie_quad,18db17b,first full pass: SIGNOFF PASS (29 checks); flat timing passes,60.4,0.0,0.2,0,0,4752.3,28708,r29_quad_first_pass.rst
 r30,all levels,f38fb1e,make signoff from a clean clone (PASS at all seven levels with their record checks),96.9 / 82.0 / 75.8 / 48.3 / 60.4,0.0,2.1 / 3.4 / 3.4 / 2.3 / 0.2,0,0,,,r30_seven_levels.rst
+r31,mie_metal,052c084,metal rebuild with the derivation in name order (sign-off FAIL: lock on the older limits copy and levels and power on the restreamed partition GDS; a rerun of those four passed),74.5,0.0,3.4,,0,4539.8,,r31_metal_derivation_order.rst
 r32-route,mie_quad,13db17a,closure layout routed (early gates aimed one by one; inputs from FF's reference; spares in the tag SRAM channels),48.4,0.0,5.6,0,0,,35968,r32_quad_closure.rst
 r32,mie_quad,13db17a,closure: SIGNOFF PASS (29 checks) with the outline's goal; flat timing passes,57.8,0.0,4.9,0,0,4758.3,28762,r32_quad_closure.rst

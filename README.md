@@ -38,9 +38,10 @@ current release. Later commits add the four-lane derivative (below). They
 change the shared layout scripts only behind the derivative's own settings,
 and the base's, the final's and the speed grade's routed DEFs rebuilt with
 them equal run r27's (runs r29 and r30). The metal revision's rebuilt DEF
-differs from run r27's in the wiring of its change, whose derivation orders
-the change's leaves by Python's string hashing (below), not by these
-scripts.
+differs from run r27's in the wiring of its change, because the derivation
+of runs r27 to r30 numbered the change's leaves in an order that Python's
+string hashing gave. It now draws them in name order, and two rebuilds
+under different hash seeds give one DEF (run r31).
 One `make signoff` from a fresh clone of `b6981f0` with an empty build
 folder (run r27, 8 threads) rebuilt all six levels to GDS and gave
 
@@ -121,10 +122,11 @@ of the port-register window at SS and 1,579 hold-repair cells on input-port
 registers, and the spares' reach into the SRAM pin channels, up to 52.1 um
 (`signoff/pending`, review finding Q3). The review of the derivative
 (Harborage-MIE Design Review, section 7) found six faults; the others are
-fixed. The metal revision's derivation orders the leaves of its change by
-Python's string hashing, so a rebuild of the metal revision can wire the
-same change otherwise than run r27 (run r29's record); run r30's rebuild did,
-and signed off with the same figures to the shown digit.
+fixed. Up to run r30 the metal revision's derivation numbered the leaves
+of its change in an order that Python's string hashing gave, so run r30's
+rebuild wired the same change otherwise than run r27, with the same figures
+to the shown digit. `make metal-derive-determinism` now holds the
+derivation to one patch and plan under two hash seeds (run r31).
 
 Pictures of the spare clusters of the final (`doc/images/mie_spares.png`)
 and of the nets that the metal change routed again
@@ -194,7 +196,8 @@ time, so the function checks run beside the flow. `make model` runs the
 protocol model checks. `make signoff` builds `mie_gfmul`, the base, the
 final, the metal revision, `mie_gfmul_fast`, `mie_fast` and `mie_quad` to
 GDS and runs their sign-off, flat timing, the own checks, the checks of the
-metal change (`make metal-reach-check`, `make metal-derive-check`), its
+metal change (`make metal-reach-check`, `make metal-derive-check`,
+`make metal-derive-determinism`), its
 record, the clock power and hold cells of each top (`make
 power-report-base` and the like) and the hand-off views (`make
 handoff-base`, `handoff-final`, `handoff-metal`, `handoff-fast`,
