@@ -2986,7 +2986,8 @@ the 4.433 mW of the partition's own run; every figure is an estimate.
 The fifth partition copy brings 4.43 mW of the 5.22 mW added, and the SRAMs'
 Liberty power 0.62 mW, as their gated ports are enabled in more cycles at the
 higher line rate. The top's registers draw 0.22 mW more and its logic
-0.16 mW less; those two were not taken apart further.
+0.16 mW less; those two were not taken apart further. The closure's layout
+draws 68.3 mW (run r32), its clock network 2.90 mW against 2.85 mW.
 
 20.12 Figures
 -------------
