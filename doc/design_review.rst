@@ -948,7 +948,7 @@ the first table does.
        registers first, since the window of 47.15 ps at SS bounds their lead
        plus the spread. The specification gives their lead and the hold cells
        of the class: in run r29 1,579 of the top's 2,799 hold-repair cells
-       pad input-port registers. At closure the lead is derived in the
+       pad input-port registers. At closure their lead is derived in the
        specification (section 20.8) and each early gate is aimed at the
        mean less 30 ps: the input-port class fell to 1,365 of 2,709 cells
        and the earliest register moved in by 8.6 ps, but the early

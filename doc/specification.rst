@@ -2846,7 +2846,7 @@ registers' mean lead and d the distance of the earliest of them below their
 own mean, the window therefore allows L + d ≤ 47.15 ps less a margin of
 3 ps for the difference between extractions. In the first full pass the
 early taps were aimed as a whole, 30 ps ahead of the other taps' target on
-the global routes: the lead was 14.1 ps at SS and d was 31.8 ps, the spread
+the global routes: their lead was 14.1 ps at SS and d was 31.8 ps, the spread
 of taps of up to 80 um whose gates differ in distance and load (run r29, on
 the sign-off's extraction).
 
@@ -2860,13 +2860,13 @@ of all registers by more than 4.5% of the period (42.4 ps on the latest
 arrival), so that the window keeps its margin. On the closure layout d is
 22.9 ps at SS, so the window allows a lead of up to 21.2 ps there.
 
-The lead reached is 14.4 ps at SS and 7.3 ps at FF (run r32), about what the
+The early registers' lead reached 14.4 ps at SS and 7.3 ps at FF (run r32), about what the
 tap-by-tap aim gave, and the structure sets it. The early taps hang on the
 centre, and eight of the nine lie more than 50 um from it, behind a branch
 repeater. Six of those arrive too late for any of their gates to reach the
 aim: their 1,704 of the 1,975 early registers lead by 3 to 24 ps at SS with
 no delay cell, while the registers of the other three taps lead by about
-29 ps. The lead at FF is about half that at SS, because the early paths
+29 ps. Their lead at FF is about half that at SS, because the early paths
 carry more wire than the mean path. Taps
 on the trunk's end ahead of the centre, a centre of their own, or taps
 without branch repeaters gave more lead at SS, but moved the whole tree
@@ -2874,7 +2874,7 @@ later by up to 37 ps, or made the early registers late at FF after the
 window's delay cells, and each gave more hold-repair cells (run r32's
 trials). The hold-repair cells of the input-port class fell from 1,579 to
 1,365, and the trials showed about 25% of variation in that count from small
-changes of the aim, so the fall is not taken as the lead's effect alone.
+changes of the aim, so the fall is not taken as an effect of the early lead alone.
 
 The routing stage's last hold repair runs on its own extraction with both
 corners loaded. Its port delays count from the register nearest the mean at

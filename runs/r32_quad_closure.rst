@@ -92,7 +92,7 @@ Hold-repair cells in the top    2,799            2,709
 ==============================  ===============  ===============
 
 The gates aimed one by one brought the earliest registers in by 8.6 ps, but
-not the lead up. By early tap on this run's extraction at SS, only the three
+not their lead up. By early tap on this run's extraction at SS, only the three
 taps whose gates could be delayed reach the aim: taps 6 (on the centre) and
 3 lead by 28 to 29 ps, while taps 7, 2, 1, 5, 0 and 4, behind branch
 repeaters, lead by 21, 15, 11, 11, 3 and 24 ps with no delay cell, and
@@ -128,7 +128,7 @@ trims put delay cells ahead of their leaves, and at FF those registers then
 lagged the mean (lead -1.4 ps with no aim), which doubled the input-port
 hold cells. Between the aims of 24, 30 and 36 ps the hold cells moved by
 about 25% with no order, so the fall from 1,579 to 1,365 is not taken as
-the lead's effect alone.
+an effect of the early lead alone.
 
 5 Spares in the SRAM pin channels
 =================================
