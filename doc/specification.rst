@@ -2860,10 +2860,10 @@ of all registers by more than 4.5% of the period (42.4 ps on the latest
 arrival), so that the window keeps its margin. On the closure layout d is
 22.9 ps at SS, so the window allows a lead of up to 21.2 ps there.
 
-The early registers' lead reached 14.4 ps at SS and 7.3 ps at FF (run r32), about what the
-tap-by-tap aim gave, and the structure sets it. The early taps hang on the
-centre, and eight of the nine lie more than 50 um from it, behind a branch
-repeater. Six of those arrive too late for any of their gates to reach the
+The early registers' lead reached 14.4 ps at SS and 7.3 ps at FF (run r32),
+about what the tap-by-tap aim gave, and the structure sets it. The early
+taps hang on the centre, and eight of the nine lie more than 50 um from it,
+behind a branch repeater. Six of those arrive too late for any of their gates to reach the
 aim: their 1,704 of the 1,975 early registers lead by 3 to 24 ps at SS with
 no delay cell, while the registers of the other three taps lead by about
 29 ps. Their lead at FF is about half that at SS, because the early paths
