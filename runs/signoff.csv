@@ -82,11 +82,11 @@ mie_metal,exceptions,15
 mie_metal,hold_slack_ns,0.003415
 mie_metal,max_delays_ns,0.943
 mie_metal,period_ns,0.943
-mie_metal,power_mw,63.0246
-mie_metal,setup_slack_ns,0.075761
+mie_metal,power_mw,63.0242
+mie_metal,setup_slack_ns,0.074504
 mie_metal,synth_cells,19205
 mie_metal,timed_endpoints,29679
-mie_metal,wire_length_um,326689
+mie_metal,wire_length_um,326685
 mie_quad,bench_gbytes_per_s,33.934
 mie_quad,bench_workload_end_ns,22084.6
 mie_quad,bench_workload_start_ns,16426.6
