@@ -756,18 +756,17 @@ at 5.4 um, which the chip feeds along their length as for the other
 revisions (section 9). The hand-off is ``make handoff-quad`` (section 7),
 with the released partition's views and sign-off run.
 
-core_clk reaches its sinks over both levels 184 to 268 ps after the pin at
-SS and 112 to 190 ps at FF, and mgmt_clk 64 to 86 ps and 42 to 62 ps
-(``make clock-report`` on the sign-off's extraction of run r29). The
-registers on port paths lie within 46.1 ps of the clock's mean arrival at SS,
-37.5 ps at TT and 33.1 ps at FF, against 47.15 ps. The workload power is
-68.2 mW at 33.9 GB/s, and the static drop 0.83% on VDD and 0.84% on VSS at the
-top (2.5% share) and 0.42% and 0.45% in the partition (0.5% share), all
+core_clk reaches its sinks over both levels 185 to 267 ps after the pin at
+SS and 112 to 184 ps at FF, and mgmt_clk 64 to 86 ps at SS (``make
+clock-report`` on the sign-off's extraction of run r32). The registers on
+port paths lie within 37.5 ps of the clock's mean arrival at SS, 30.5 ps at
+TT and 26.7 ps at FF, against 47.15 ps. The input-port registers lead the
+mean by 14.4 ps on average at SS and 7.3 ps at FF. The workload power is
+68.3 mW at 33.9 GB/s, and the static drop 0.92% on VDD and 0.77% on VSS at
+the top (2.5% share) and 0.42% and 0.45% in the partition (0.5% share), all
 estimates on the same SRAM figures as the other revisions (section 12). The
-derivative's first full pass signs off with +60.4 ps of setup at SS and
-+0.2 ps of hold at FF (run r29). It is not released: its closure, with the
-input-port registers' lead and the spares' reach into the SRAM pin channels,
-comes before its views are handed over as a release.
+derivative signs off with +57.8 ps of setup at SS and +4.9 ps of hold at FF,
+in flat timing too, and is released from 1.5 on (runs r32 and r33).
 
 12 Estimates
 ============
@@ -787,9 +786,9 @@ reset ports are tighter than the block's own constraints.
 13 Open items
 =============
 
-All three revisions and the speed grade pass sign-off (run r27), and the
-four-lane derivative passes it at its first full pass (run r29), not yet
-released. The list gives what the hand-off does not cover.
+All three revisions, the speed grade and the four-lane derivative pass
+sign-off (release 1.5, run r33). The list gives what the hand-off does not
+cover.
 
 - The capture cycle of scan is neither timed nor simulated, only the shift
   mode is. A capture cycle can write the map and the position powers.
@@ -811,11 +810,13 @@ released. The list gives what the hand-off does not cover.
 - The speed grade's routing stage keeps the port registers within the
   window by its own measure, whose centre lies about 10 ps from the
   sign-off's; the release reads 32.7 of 41.65 ps (section 10).
-- The metal revision of run r27 binds its change with wiring whose order
-  came from Python's string hashing in the derivation. Later rebuilds,
-  whose derivation orders the change's leaves by name, wire the same change
-  otherwise with the same function (runs r30 and r31).
-- The four-lane derivative's own open items: the input-port registers'
-  lead, which leaves 1.1 ps of the port-register window at SS and 1,579
-  hold-repair cells on input-port registers, and the spares' reach into the
-  SRAM pin channels, up to 52.1 um (section 11, run r29).
+- Release 1.4's metal layout cannot be rebuilt byte for byte from its
+  sources: its derivation numbered the change's leaves in an order that
+  Python's string hashing gave, so each rebuild could wire the same change
+  otherwise. From release 1.5 on the derivation orders them by name, and the
+  metal revision rebuilds byte for byte with the same function (runs r31
+  and r33).
+- The four-lane derivative's input-port registers lead the mean by 14.4 ps
+  at SS, less than the 21.2 ps that its port-register window allows,
+  because most of its early taps sit behind the clock centre's branch
+  repeaters (section 11, run r32). Their hold is met by repair.
