@@ -803,7 +803,7 @@ cover.
   (section 9).
 - The sign-off's DRC of the top runs its deck on a sample of 76 of the die's
   378 windows of 10 um in each revision. Run r25 adds two more draws of the
-  sample on each revision's GDS (``make drc-sample``), all six runs passed DRC, and with the sign-off's own sample they covered 129 of the 378 windows in the base and 131 in the final and in the metal revision.
+  sample on each revision's GDS (``make drc-sample``), all six runs passed DRC, and with the sign-off's own sample they covered 129 of the 378 windows in the base and 131 in the final and in the metal revision. On the four-lane derivative's release GDS the sign-off's sample of 79 and two draws cover 144 of its 392 windows (run r33).
 - One target of the block's own is open, with its figures in the sign-off
   pending list: core_clk insertion of at most 280 ps (sections 4.1 and 10).
   It does not change what the chip sees at the ports.

@@ -60,3 +60,4 @@ r30,all levels,f38fb1e,make signoff from a clean clone (PASS at all seven levels
 r31,mie_metal,052c084,metal rebuild with the derivation in name order (sign-off FAIL: lock on the older limits copy and levels and power on the restreamed partition GDS; a rerun of those four passed),74.5,0.0,3.4,,0,4539.8,,r31_metal_derivation_order.rst
 r32-route,mie_quad,13db17a,closure layout routed (early gates aimed one by one; inputs from FF's reference; spares in the tag SRAM channels),48.4,0.0,5.6,0,0,,35968,r32_quad_closure.rst
 r32,mie_quad,13db17a,closure: SIGNOFF PASS (29 checks) with the outline's goal; flat timing passes,57.8,0.0,4.9,0,0,4758.3,28762,r32_quad_closure.rst
+r33,all levels,50a76c6,release 1.5: make signoff from a clean clone (PASS at all seven levels with their record checks),96.9 / 82.0 / 74.5 / 48.3 / 57.8,0.0,2.1 / 3.4 / 3.4 / 2.3 / 4.9,0,0,,,r33_release.rst
