@@ -190,6 +190,7 @@ set named_stages {
     {^clock_root$}                       root
     {^clock_trunk_[0-9]+$}               {trunk repeaters}
     {^clock_centre$}                     centre
+    {^clock_early_root$}                 {early root}
     {^clock_branch_[0-9]+$}              {branch repeaters}
     {^clock_region_[0-9]+$}              regions
     {^clock_tap_[0-9]+$}                 taps

@@ -147,23 +147,46 @@ set sram_feeds [drive_groups [group_pins [lmap gate $sram_gates { clock_input $g
 puts "clock: [llength $taps] taps, [llength $early_taps] early taps, [llength $sram_gates] SRAM gates on\
       [llength $sram_feeds] feeds, [llength $regions] regions"
 
+# The root stands 4 um inside the edge of the port.
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+if {[$port_box yMax] >= [[$block getDieArea] yMax]} {
+    set root_x [ord::dbu_to_microns [$port_box xMin]]
+    set root_y [expr {[ord::dbu_to_microns [$port_box yMin]] - 4.0}]
+} elseif {[$port_box yMin] <= [[$block getDieArea] yMin]} {
+    set root_x [ord::dbu_to_microns [$port_box xMin]]
+    set root_y [expr {[ord::dbu_to_microns [$port_box yMax]] + 4.0}]
+} else {
+    set root_x [expr {[ord::dbu_to_microns [$port_box xMin]] - 4.0}]
+    set root_y [ord::dbu_to_microns [$port_box yMin]]
+}
+
 lassign [pins_centre $regions] centre_x centre_y
+
+# With CLOCK_EARLY_ROOT set, an early root beside the root, on the root's
+# net, drives every early tap that lies beyond the centre's branch reach,
+# so that no early tap hangs behind a branch repeater; the others stay on
+# the centre.
+set early_root_taps {}
+if {[info exists ::env(CLOCK_EARLY_ROOT)] && $::env(CLOCK_EARLY_ROOT)} {
+    set centre_taps {}
+    foreach tap $early_taps {
+        lassign [pin_location $tap] x y
+        if {abs($x - $centre_x) + abs($y - $centre_y) <= $branch_reach} {
+            lappend centre_taps $tap
+        } else {
+            lappend early_root_taps $tap
+        }
+    }
+    set early_taps $centre_taps
+}
 set centre [input_pin [add_clock_cell $root_master clock_centre $centre_x $centre_y [concat $regions $early_taps] $port_net]]
 
 # ============================================================================
 # Trunk
 # ============================================================================
 
-# The root stands 4 um inside the edge of the port and the trunk runs to
-# the centre of the regions, with a repeater every trunk_reach um.
-set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-if {[$port_box yMax] >= [[$block getDieArea] yMax]} {
-    set root_x [ord::dbu_to_microns [$port_box xMin]]
-    set root_y [expr {[ord::dbu_to_microns [$port_box yMin]] - 4.0}]
-} else {
-    set root_x [expr {[ord::dbu_to_microns [$port_box xMin]] - 4.0}]
-    set root_y [ord::dbu_to_microns [$port_box yMin]]
-}
+# The trunk runs from the root to the centre of the regions, with a
+# repeater every trunk_reach um.
 set length   [expr {abs($root_x - $centre_x) + abs($root_y - $centre_y)}]
 set repeaters [expr {int(ceil($length / $trunk_reach)) - 1}]
 set upper_nets [list clock_centre_net]
@@ -179,6 +202,13 @@ for {set step $repeaters} {$step >= 1} {incr step -1} {
 add_clock_cell $root_master clock_root $root_x $root_y [list $load] $port_net
 lappend upper_nets clock_root_net
 puts "clock: trunk of [format %.0f $length] um, $repeaters repeaters"
+if {[llength $early_root_taps]} {
+    add_clock_cell $early_master clock_early_root [expr {$root_x - 4.0}] $root_y $early_root_taps \
+        [$block findNet clock_root_net]
+    lappend upper_nets clock_early_root_net
+    puts "clock: early root drives [llength $early_root_taps] early taps,\
+          [expr {[llength $early_taps]}] early taps on the centre"
+}
 
 foreach sram_feed $sram_feeds {
     $sram_feed disconnect
