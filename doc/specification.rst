@@ -3068,3 +3068,294 @@ The early registers' lead is the one target of the derivative's own that
 the closure did not raise: it stays where the early taps' place behind the
 centre's branch repeaters leaves it (section 20.8, design review section 7,
 finding Q2).
+
+21 Compact derivative
+=====================
+
+21.1 Derivative
+---------------
+
+The die carries 128 instances of this block, so each square micron of its
+outline counts 128 times. The compact derivative ``mie_compact`` carries the
+metal revision's function (STATUS.KEY_REFUSED, ID 0x4D49_4503) with three
+lanes at 0.943 ns and 22.6 GB/s, on an outline of at most 80% of the base's,
+27,324 um². It is a new mask set for a die slot of its own. Its RTL and
+testbench are the metal revision's, with no patch of their own, and its
+netlist is the metal revision's full synthesis. The partition is the
+released ``mie_gfmul`` layout, placed four times, so the derivative adds the
+top level only. Its limits are the base's without the outline: core_clk at
+0.943 ns, mgmt_clk at 5.0 ns, shift at 10 ns, the same port budgets, drivers
+and loads, the static drop shared as 2.5% at the top and 0.5% in the
+partition, signals on M1 to M7, SLVT at most 32% of cells, at most 32,000
+cells in the top and at least 22.6 GB/s in the workload run. Its constraints
+are the base's, ``constraints/mie_func.sdc`` and ``constraints/mie_shift.sdc``.
+
+21.2 Outline
+------------
+
+The outline is sized on the metal revision's routed area over all levels
+(``make utilization`` on its routed top), which the table gives by class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25
+
+   * - Class
+     - Area (um²)
+   * - Top cells: logic, registers, clock structure, hold and repair
+       cells, taps, port buffers and spares
+     - 4,733.5
+   * - Partition cells, four copies of 1,077.8
+     - 4,311.1
+   * - SRAMs, 15 macros
+     - 6,167.4
+   * - All levels
+     - 15,212.0
+
+An outline of 80% of the base's 34,154.5 um² is 27,323.6 um², and a 2:1
+rectangle of that area is 116.88 um tall, so
+
+    432 rows × 0.27 um = 116.64 um,  width = 2 × 116.64 um = 233.28 um,  area = 27,210.8 um²,
+
+4,320 sites by 432 rows for both die and core. The metal revision's routed
+area fills it to 15,212.0 / 27,210.8 = 55.9%, against 44.5% on the base's
+outline. The derivative's own routed area decides the figure that the
+utilization check reports.
+
+21.3 Floorplan
+--------------
+
+Heights. The base stacks, from the south, a strip of 16.2 um, the partition
+row of 54 um, a middle band and a full-width SRAM band of 42 um. The compact
+outline leaves
+
+    116.64 − 2.16 (north margin) − 16.2 − 54 − 1.08 (pin band) = 43.2 um
+
+above the row. A map or tag SRAM (42 um) there would stand 1.2 um above a
+partition's pin band and cover its north pins, so the six 42 um SRAMs stand
+beside the row. The register files (33.6 um) and the key-power SRAM
+(21.6 um) stand over the row and leave a middle band of 9.6 um and 21.6 um
+above the partitions' pin bands.
+
+Widths. The monitor keep-out spans x = 130.97 to 148.97 um (section 21.5),
+inside the row's height, so the row takes two partitions on each side of
+its gap: lanes 0 and 1 at 60.48 and 98.50 um, the position multiplier
+(mirrored north to south, as in the base) and lane 2 at 149.04 and
+187.06 um, with channels of 5.6 um. The row then leaves 58.3 um at the west
+end and 13.8 um at the east end.
+
+The table gives the places, from the data flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - SRAMs
+     - Place (um)
+     - Reason
+   * - Map, write pair
+     - x 2.16 to 42.21, y 72.48 to 114.48
+     - West column, over the map read pair. The map is read at edge 1 with
+       the address from the stream skid registers, which stand in the south
+       strip at its west end below the column, and is written by APB through
+       the context pipelines.
+   * - Map, read pair
+     - x 2.16 to 42.21, y 21.84 to 63.84
+     - West column, 8.64 um below the write pair, above the pad pins
+   * - Tag, write
+     - x 42.77 to 51.70, y 72.48 to 114.48, pins east
+     - East side of the column's top row, facing its channel to the write
+       register files, so that the write context pipeline stands between the
+       channels of its five SRAMs
+   * - Accumulator and bitmap, write
+     - x 57.46 to 106.89, y 80.88 to 114.48
+     - Over lane 0 and lane 1, east of the write tag's channel
+   * - Key powers
+     - x 148.18 to 164.90, y 92.88 to 114.48, pins west
+     - Over the position multiplier's west half, which P\ :sub:`j` enters
+       from the north; the band of 21.6 um below it carries h and P\ :sub:`j`
+       to the multiplier's north pins
+   * - Bitmap and accumulator, read
+     - x 166.32 to 216.17, y 80.88 to 114.48
+     - Over the position multiplier's east half and lane 2
+   * - Tag, read
+     - x 221.97 to 230.90, y 72.48 to 114.48, pins west
+     - Over the east strip, beyond lane 2 (2.5 um clear of its edge), facing
+       the read register files across its channel of 5 um
+
+Pairs stand MY then R0, so that the left-edge M4 pins of both face a shared
+channel: 7 um for a map pair (2 × 139 signal pins over 42 um) and 8 um for a
+register-file pair (2 × 210 over 33.6 um), the base's widths, since the
+macros and their pins are the base's and each channel carries only its
+pair's nets. A tag's channel of 5 or 6 um carries its 79 pins. The logic
+stands where the SRAMs leave room: the stream skid registers, arbiter,
+gearbox and word powers in the south strip; the write context pipeline
+between the write tag's channel and the write register files, in the middle
+band below them and in the 18.3 um between the map column and lane 0; the
+combiner, the output formatter and the result queues in the 41 um between the
+write register files and the key-power SRAM, under the north pins, and in
+the middle band; the read context pipeline around the read register files;
+the APB bridge, registers and reset synchronisers in the east strip below
+the read tag.
+
+Crossings. What crosses the middle band east to west is the lane products
+to the combiner and h to the position multiplier (64 bits each), W from
+the position multiplier's south edge to both context pipelines, the map
+classes and the result fields of both directions to the formatter, and
+the pads' words to the formatter and the context pipelines. Over the SRAMs
+M5 to M7 stay open outside the SRAM band's straps, which take about a third
+of their tracks, so the horizontal wires there have M6 only; over the
+partitions no top wire passes below M9.
+
+21.4 Pins
+---------
+
+Every port keeps its edge, and along each edge the order of the base's
+routed top (``doc/pin_order.csv``). core_clk alone is placed anew, on the
+south edge at the channel between lanes 0 and 1 (section 21.6). The table
+gives the stretches and the share of the layer's tracks that the pins take.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 28 24
+
+   * - Edge
+     - Ports
+     - Stretch (um)
+     - Pins, tracks
+   * - South
+     - Stream controls and addresses; data words 0 to 3, each word's bits of
+       both streams side by side; core_clk at the lane 0 to lane 1 channel
+     - 2.0 to 58.5; 60.5 to 219.5 in four equal spans
+     - 601 and core_clk on M5, 10% of 4,860 tracks
+   * - West
+     - pad\_
+     - 1.0 to 20.8, below the map column
+     - 108 on M4, 26% of 412 tracks
+   * - North
+     - mac\_, vfy\_, exp\_
+     - 66.6 to 166.6
+     - 264 on M5, 13% of 2,083 tracks
+   * - East
+     - scan, test_mode, resets, mgmt_clk, apb\_
+     - 2.0 to 69.2, below the read tag
+     - 118 on M4, 8% of 1,400 tracks
+
+The shorter edges are the west and east edges, 116.64 um each. The pads take
+the west edge below the map column, where the pad FIFOs at the south strip's
+west end take them; the management pins take the east edge below the read
+tag. Both edges leave room for the same ports several times over.
+
+21.5 Monitor keep-out
+---------------------
+
+The process and voltage monitor is centred at 60% of the width and 25% of
+the height, (139.97, 29.16) um: a 14 um square with a 2 um halo, from
+x = 130.97 to 148.97 um and y = 20.16 to 38.16 um, a hard placement
+blockage with rows cut at it and M1 to M3 blocked over it. It lies in the
+gap of the partition row between lane 1 and the position multiplier, whose
+edges stand 0.07 um outside it. The south strip passes under it, and the
+buses that run north through the gap pass over it on M4 to M7.
+
+21.6 Clock structure
+--------------------
+
+The structure is that of section 9, found by query: a root at the core_clk
+pin, a trunk to the centre of the regions with a repeater every 90 um,
+regions, taps and leaves, register gates where their groups branch, early
+taps for the input-port registers, the SRAM gates on feeds at the trunk's
+end, and the partitions' clock pins fed early by their own insertion. The
+aim is a core_clk insertion of at most 280 ps over both levels at SS.
+
+Clock entry. The input-port registers (1,870 on the trial layout) are the
+stream skid registers and the pad FIFOs, which stand in the south strip, and
+the expected-MAC and result-ready registers under the north pins. With
+core_clk in the middle of the north edge, as in the four-lane derivative,
+the trial placement grouped them into five early taps, all more than 50 um
+from the centre of the regions at (116.5, 71.4) um and so behind branch
+repeaters, where in the four-lane derivative such taps arrived too late for
+their gates to reach the aim (section 20.8). core_clk therefore enters on the
+south edge at x = 95.7 um, at the channel between lanes 0 and 1, and the
+trunk runs north through that channel to the centre (65 um, no repeater). An
+early root (BUFx12f) beside the root, on the root's net, drives every early
+tap beyond the centre's branch reach of 50 um, and the centre drives the
+others, so no early tap hangs behind a branch repeater. The early path is
+then about two cells shorter than the common taps' path, and the balance
+holds each early gate and free early leaf back with delay cells to the mean
+arrival of all registers less 30 ps, as in section 20.8.
+
+On the placement estimate of the trial layouts the table compares the entry
+from the north edge with early taps on the centre (trial 1) and the entry
+from the south with the early root (trial 4); hold-repair cells are counted
+by class on each routed top (``scripts/clock_power.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - North entry, trial 1
+     - South entry, trial 4
+   * - Balance target on the global routes
+     - 255.6 ps
+     - 270.6 ps
+   * - core_clk insertion over both levels at SS
+     - 182.9 to 262.9 ps
+     - 194.9 to 292.0 ps
+   * - Early registers' lead at SS / FF
+     - 11.5 / 5.2 ps
+     - 30.4 / 28.8 ps
+   * - Early registers' spread at SS
+     - 27.8 ps
+     - 30.0 ps
+   * - Hold-repair cells, input-port class
+     - 2,551
+     - 647
+   * - Hold-repair cells in the top
+     - 3,831
+     - 2,818
+
+The south entry trades about 15 ps of insertion, from the longer trunk
+around lane 0, for a lead that holds at FF, where the input ports' hold is
+checked, and for a quarter of the input-port hold cells.
+
+Input-port registers' lead. With L the early registers' mean lead and d the
+distance of the earliest of them below their own mean, the port-register
+window of 47.15 ps at SS allows L + d ≤ 44.15 ps with 3 ps for the
+difference between extractions. The routing stage delays, on the extracted
+wires, every leaf whose port registers lead the mean of all registers by
+more than 4.5% of the period.
+
+21.7 Power grid
+---------------
+
+The grid is section 11's on the new outline: M1 and M2 rails, M5 straps at
+5.4 um, M8 and M9 straps of 1.6 um at 10.8 um per net, and the SRAMs' own M5,
+M6 and M7 straps. The four partitions' M8 straps meet the top's M9 straps as
+in the base.
+
+The workload power of the metal revision, 63.0 mW (run r25), over the
+compact outline is 2.32 W/mm² against 1.84 W/mm² on the base's, a quarter
+more. The top's M9 straps are its supply pins and the chip feeds them along
+their length (section 11.1), so the drop that the top sees lies below M9
+and scales with the current per strap area: the metal revision's 1.15% on
+VDD (run r33) becomes about 1.15% × 1.26 = 1.44% against the 2.5% share. The
+SRAMs' own straps carry each macro's current as in the base (about 0.5% at a
+register file, section 11.2), whatever its place, and each partition copy
+draws its own current from the M9 straps above it, so the partition's drop
+stays the released 0.42% on VDD and 0.45% on VSS. The grid is therefore
+kept, and the sign-off's drop check on the routed derivative decides.
+
+21.8 Spare cells
+----------------
+
+The pool of section 15 stands in the top: at least 1.5% of the top's other
+placed cells, in clusters of 26 spares with every type, within 26 um of every
+register and input pin (the four-lane derivative's reach, section 20.10). On
+this outline the placer fills every SRAM pin channel with registers of the
+unit that reads it, 866 in the trial, up to 35 um deep in the register
+files' channels, beyond the reach of a cluster at the channel's mouth
+(56.5 um in the trial). A cluster may therefore stand inside any pin channel,
+the register files' among them: a cluster takes 3 x 2.16 um of rows in the
+middle of a channel 7 or 8 um wide, and the pins on its two sides stay
+reachable on M4 and above.
