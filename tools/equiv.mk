@@ -11,6 +11,7 @@ EQUIV_GFMUL_NETLIST ?= $(GFMUL)/place.v
 EQUIV_MIE_NETLIST   ?= $(EQUIV)/mie/global.v
 EQUIV_FAST_NETLIST  ?= $(EQUIV)/mie_fast/global.v
 EQUIV_QUAD_NETLIST  ?= $(EQUIV)/mie_quad/global.v
+EQUIV_COMPACT_NETLIST ?= $(EQUIV)/mie_compact/global.v
 
 # The partition is proved on its placed netlist, the top on the netlist of
 # its global placement, where the CI flow ends.
@@ -29,7 +30,12 @@ $(EQUIV)/mie_quad/global.v: $(QUAD_LAYOUT)/global.odb scripts/write_netlist.tcl
 	NETLIST_DB=$< NETLIST_OUT=$@ $(LAYOUT) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
 	    || { tail -20 $(@D)/write_netlist.log; exit 1; }
 
-.PHONY: equiv-ci equiv-mie_gfmul equiv-mie equiv-mie_fast equiv-mie_quad
+$(EQUIV)/mie_compact/global.v: $(COMPACT_LAYOUT)/global.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(LAYOUT) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+	    || { tail -20 $(@D)/write_netlist.log; exit 1; }
+
+.PHONY: equiv-ci equiv-mie_gfmul equiv-mie equiv-mie_fast equiv-mie_quad equiv-mie_compact
 
 equiv-mie_gfmul: $(GFMUL)/place.odb $(GFMUL)/synth/mie_gfmul.v $(EQUIV_GFMUL_NETLIST)
 	EQUIV_TOP=mie_gfmul EQUIV_NETLIST=$(EQUIV_GFMUL_NETLIST) EQUIV_STAGES=$(GFMUL)/synth/reports/stages \
@@ -58,4 +64,12 @@ equiv-mie_quad: $(EQUIV_QUAD_NETLIST) $(QUAD_MIE)/synth/mie.v
 	EQUIV_BLACKBOX=mie_gfmul EQUIV_CLOCKS="core_clk mgmt_clk" EQUIV_THREADS=$(THREADS) \
 	EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_WORK=$(EQUIV)/mie_quad/run $(EQUIV_PROVE)
 
-equiv-ci: equiv-mie_gfmul equiv-mie equiv-mie_fast equiv-mie_quad
+# The compact derivative's top against the metal revision's patched copy of
+# the RTL, whose full synthesis is its netlist
+equiv-mie_compact: $(EQUIV_COMPACT_NETLIST) $(METAL_MIE)/synth/mie.v
+	EQUIV_TOP=mie EQUIV_NETLIST=$(EQUIV_COMPACT_NETLIST) EQUIV_STAGES=$(METAL_MIE)/synth/reports/stages \
+	EQUIV_RTL="$(METAL_RTL)" EQUIV_LIBS="$(CELL_LIBS) $(SRAM_LIBS)" EQUIV_PARAMS="LANES=$(LANES)" \
+	EQUIV_BLACKBOX=mie_gfmul EQUIV_CLOCKS="core_clk mgmt_clk" EQUIV_THREADS=$(THREADS) \
+	EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_WORK=$(EQUIV)/mie_compact/run $(EQUIV_PROVE)
+
+equiv-ci: equiv-mie_gfmul equiv-mie equiv-mie_fast equiv-mie_quad equiv-mie_compact
