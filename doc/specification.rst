@@ -3117,7 +3117,8 @@ rectangle of that area is 116.88 um tall, so
 
     432 rows × 0.27 um = 116.64 um,  width = 2 × 116.64 um = 233.28 um,  area = 27,210.8 um²,
 
-4,320 sites by 432 rows for both die and core. The metal revision's routed
+so the derivative's die and core span 233.28 by 116.64 um, 4,320 sites by
+432 rows. The metal revision's routed
 area fills it to 15,212.0 / 27,210.8 = 55.9%, against 44.5% on the base's
 outline. The derivative's own routed area decides the figure that the
 utilization check reports.

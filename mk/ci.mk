@@ -18,8 +18,10 @@ test-early: ci-flow
 
 # The speed grade's and the four-lane derivative's function, flow through
 # global placement, early runs and floorplan checks follow those of the
-# released levels.
+# released levels; the compact derivative's function is the metal
+# revision's, and its flow, early run and floorplan check follow.
 test: model-test test-function test-final-function test-metal-function test-fast-function test-quad-function \
-      ci-flow ci-flow-fast ci-flow-quad equiv-ci reset-xcheck reset-xcheck-netlist test-early test-fast-early \
-      test-quad-early check-floorplan check-floorplan-fast check-floorplan-quad
+      ci-flow ci-flow-fast ci-flow-quad ci-flow-compact equiv-ci reset-xcheck reset-xcheck-netlist test-early \
+      test-fast-early test-quad-early test-compact-early check-floorplan check-floorplan-fast check-floorplan-quad \
+      check-floorplan-compact
 	@echo "CI checks passed"

@@ -13,7 +13,7 @@ POWER_OWN      ?= $(BUILD)/own/$(REVISION)
 .PHONY: power-report
 
 power-report: scripts/clock_power.tcl scripts/clock_power.py
-	@case "$(REVISION)" in base|final|metal|fast|quad) ;; *) echo "$@: no revision $(REVISION) (base, final, metal, fast or quad)"; exit 1;; esac
+	@case "$(REVISION)" in base|final|metal|fast|quad|compact) ;; *) echo "$@: no revision $(REVISION) (base, final, metal, fast, quad or compact)"; exit 1;; esac
 	$(call require_files,$(POWER_CONFIG) $(POWER_SIGNOFF)/power/instances.tsv $(POWER_SIGNOFF)/report.json,no sign-off power table)
 	@mkdir -p $(POWER_OWN)
 	@rm -f $(POWER_OWN)/power_report.txt $(POWER_OWN)/clock_cells.tsv $(POWER_OWN)/hold_cells.tsv
@@ -32,7 +32,7 @@ power-report: scripts/clock_power.tcl scripts/clock_power.py
 
 # The revision's workload power by part, from the same run and the lists of
 # clock and hold cells that power-report writes
-POWER_LIMITS   ?= signoff/$(if $(filter fast quad,$(REVISION)),mie_$(REVISION),mie).limits.toml
+POWER_LIMITS   ?= signoff/$(if $(filter fast quad compact,$(REVISION)),mie_$(REVISION),mie).limits.toml
 POWER_PARTITION ?= $(BUILD)/signoff/$(if $(filter fast,$(REVISION)),mie_gfmul_fast,mie_gfmul)
 
 .PHONY: power-parts

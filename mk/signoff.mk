@@ -122,7 +122,7 @@ DRC_SEEDS      ?= 1 2
 DRC_SAMPLES    := $(BUILD)/signoff-drc
 
 drc-sample: scripts/drc_windows.py
-	@case "$(REVISION)" in base|final|metal|fast|quad) ;; *) echo "$@: no revision $(REVISION) (base, final, metal, fast or quad)"; exit 1;; esac
+	@case "$(REVISION)" in base|final|metal|fast|quad|compact) ;; *) echo "$@: no revision $(REVISION) (base, final, metal, fast, quad or compact)"; exit 1;; esac
 	$(call require_files,$(SIGNOFF_OUT)/$(POWER_LEVEL)/report.json,no sign-off run of $(POWER_LEVEL))
 	@mkdir -p $(DRC_SAMPLES)
 	@status=0; runs=$(SIGNOFF_OUT)/$(POWER_LEVEL); \
@@ -145,7 +145,7 @@ drc-sample: scripts/drc_windows.py
 # revision on the final's routed top, their sign-off runs, flat timing, the
 # own checks, the record of the metal change and the hand-off views, then
 # the same for the speed grade from the base's start and for the four-lane
-# derivative on its own floorplan. Each step runs even
+# and compact derivatives on their own floorplans. Each step runs even
 # when an earlier one fails, and the target fails if any did.
 signoff:
 	@status=0; \
@@ -156,7 +156,8 @@ signoff:
 	            power-report-metal mie_metal-record handoff-base handoff-final handoff-metal \
 	            mie_fast-gds signoff-mie_gfmul_fast signoff-mie_fast flat-timing-fast own-checks-revision-fast \
 	            power-report-fast handoff-fast mie_quad-gds signoff-mie_quad flat-timing-quad own-checks-revision-quad \
-	            power-report-quad handoff-quad; do \
+	            power-report-quad handoff-quad mie_compact-gds signoff-mie_compact flat-timing-compact \
+	            own-checks-revision-compact power-report-compact handoff-compact; do \
 	    $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status

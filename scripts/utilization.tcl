@@ -24,6 +24,11 @@ if {$revision eq "quad"} {
     set outline_text {die and core measure ([0-9.]+) x ([0-9.]+) um}
     set tolerance    0.5
 }
+# The compact derivative's outline is at most 80% of the base's, 2:1.
+set compact_area 27324.0
+if {$revision eq "compact"} {
+    set outline_text {die and core span ([0-9.]+) by ([0-9.]+) um}
+}
 set document     [open doc/specification.rst]
 set outlines     [regexp -all -inline $outline_text [read $document]]
 close $document
@@ -125,6 +130,10 @@ switch $revision {
     quad {
         set verdict [expr {abs($utilization - $target) <= $tolerance}]
         set rule    [format "within %.0f%% +- %g point" $target $tolerance]
+    }
+    compact {
+        set verdict [expr {$width * $height <= $compact_area && abs($width - 2.0 * $height) < 1e-3}]
+        set rule    [format "outline 2:1 and at most %.0f um2" $compact_area]
     }
     final -
     metal -
