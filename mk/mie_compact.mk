@@ -70,7 +70,8 @@ $(COMPACT_LAYOUT)/place.odb: $(call stamp,$(COMPACT_LAYOUT)/spares.odb $(COMPACT
 	$(compact_stage)
 
 # core_clk enters on the south edge, where an early root beside the root
-# drives the early taps beyond the centre's branch reach.
+# drives the early taps and partition drivers beyond the centre's branch
+# reach.
 $(COMPACT_LAYOUT)/clock.odb: STAGE := clock
 $(COMPACT_LAYOUT)/clock.odb: STAGE_SCRIPT := flow/mie/clock.tcl
 $(COMPACT_LAYOUT)/clock.odb: private STAGE_ENV := CLOCK_FREE_EARLY_TAPS=1 CLOCK_EARLY_ROOT=1 CLOCK_EARLY_LEAD=$(COMPACT_EARLY_LEAD)

@@ -272,12 +272,32 @@ place_edge_pins south $stream_controls 2.0 [expr {$row_west - 2.0}]
 
 # core_clk enters at the middle of the channel between lanes 0 and 1, from
 # which its trunk runs north to the centre of the clock structure and its
-# early root feeds the early taps of the south strip. The data pins of that
-# word leave 2 um free around it.
-set channel_west [ord::dbu_to_microns [[[$block_db findInst [lindex $west_row 0]] getBBox] xMax]]
-set channel_east [ord::dbu_to_microns [[[$block_db findInst [lindex $west_row 1]] getBBox] xMin]]
-set clock_x      [expr {($channel_west + $channel_east) / 2}]
+# early root feeds the early taps of the south strip. The data pins leave
+# 2 um free around it.
+set gap_west     [ord::dbu_to_microns [[[$block_db findInst [lindex $west_row 0]] getBBox] xMax]]
+set gap_east     [ord::dbu_to_microns [[[$block_db findInst [lindex $west_row 1]] getBBox] xMin]]
+set clock_x      [expr {($gap_west + $gap_east) / 2}]
 place_edge_pins south [list core_clk] [expr {$clock_x - 1.0}] [expr {$clock_x + 1.0}]
+
+# Spreads ports over from..to on the south edge, leaving out the stretch
+# around core_clk, with the same step on both sides of it
+proc place_south_pins {ports from to} {
+    global clock_x
+    set gap_from [expr {max($from, $clock_x - 1.0)}]
+    set gap_to   [expr {min($to, $clock_x + 1.0)}]
+    if {$gap_from >= $gap_to} {
+        place_edge_pins south $ports $from $to
+        return
+    }
+    set length [expr {($to - $from) - ($gap_to - $gap_from)}]
+    set split  [expr {int(round([llength $ports] * ($gap_from - $from) / $length))}]
+    if {$split > 0} {
+        place_edge_pins south [lrange $ports 0 [expr {$split - 1}]] $from $gap_from
+    }
+    if {$split < [llength $ports]} {
+        place_edge_pins south [lrange $ports $split end] $gap_to $to
+    }
+}
 
 set write_data   [bus_bits wrd_data]
 set read_data    [bus_bits rdd_data]
@@ -286,14 +306,7 @@ for {set word 0} {$word < 4} {incr word} {
     set bits [interleave [lrange $write_data [expr {64 * $word}] [expr {64 * $word + 63}]] \
                          [lrange $read_data  [expr {64 * $word}] [expr {64 * $word + 63}]]]
     set from [expr {$row_west + $word * $word_span}]
-    set to   [expr {$from + $word_span}]
-    if {$clock_x > $from && $clock_x < $to} {
-        set split [expr {int(round([llength $bits] * ($clock_x - 1.0 - $from) / ($word_span - 2.0)))}]
-        place_edge_pins south [lrange $bits 0 [expr {$split - 1}]] $from [expr {$clock_x - 1.0}]
-        place_edge_pins south [lrange $bits $split end] [expr {$clock_x + 1.0}] $to
-    } else {
-        place_edge_pins south $bits $from $to
-    }
+    place_south_pins $bits $from [expr {$from + $word_span}]
 }
 
 # West: pads, low, below the map column
