@@ -18,7 +18,7 @@ HOLD_NAME = re.compile(r"^hold")
 CLOCK_TOLERANCE_PCT = 2.0
 MISSING_SHOWN = 20
 
-STAGES = ["root", "trunk repeaters", "centre", "early root", "branch repeaters", "regions", "taps", "early taps",
+STAGES = ["root", "trunk repeaters", "centre", "early root", "partition root", "branch repeaters", "regions", "taps", "early taps",
           "leaves", "early leaves", "register clock gates", "leaves below gates", "SRAM clock gates",
           "SRAM taps", "delay cells, tap", "delay cells, register gate", "delay cells, early tap",
           "delay cells, SRAM", "delay cells, partition", "delay cells, trim", "partition drivers",

@@ -191,6 +191,7 @@ set named_stages {
     {^clock_trunk_[0-9]+$}               {trunk repeaters}
     {^clock_centre$}                     centre
     {^clock_early_root$}                 {early root}
+    {^clock_partition_root$}             {partition root}
     {^clock_branch_[0-9]+$}              {branch repeaters}
     {^clock_region_[0-9]+$}              regions
     {^clock_tap_[0-9]+$}                 taps

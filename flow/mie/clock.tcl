@@ -162,10 +162,10 @@ if {[$port_box yMax] >= [[$block getDieArea] yMax]} {
 
 lassign [pins_centre $regions] centre_x centre_y
 
-# With CLOCK_EARLY_ROOT set, an early root at the centre of the early taps
-# that lie beyond the centre's branch reach drives them from the root's
-# net, so that no early tap hangs behind a branch repeater; the others stay
-# on the centre.
+# With CLOCK_EARLY_ROOT set, an early root beside the root, on the root's
+# net, drives every early tap that lies beyond the centre's branch reach,
+# so that no early tap hangs behind a branch repeater; the others stay on
+# the centre.
 set early_root_taps {}
 if {[info exists ::env(CLOCK_EARLY_ROOT)] && $::env(CLOCK_EARLY_ROOT)} {
     set centre_taps {}
@@ -203,8 +203,8 @@ add_clock_cell $root_master clock_root $root_x $root_y [list $load] $port_net
 lappend upper_nets clock_root_net
 puts "clock: trunk of [format %.0f $length] um, $repeaters repeaters"
 if {[llength $early_root_taps]} {
-    lassign [pins_centre $early_root_taps] early_x early_y
-    add_clock_cell $early_master clock_early_root $early_x $early_y $early_root_taps [$block findNet clock_root_net]
+    add_clock_cell $early_master clock_early_root [expr {$root_x - 4.0}] $root_y $early_root_taps \
+        [$block findNet clock_root_net]
     lappend upper_nets clock_early_root_net
     puts "clock: early root drives [llength $early_root_taps] early taps,\
           [expr {[llength $early_taps]}] early taps on the centre"
@@ -219,18 +219,22 @@ set block_drivers [drive_groups [group_pins $block_pins 2 60.0] $region_master c
 
 # The partitions' clock pins lead the registers by the partitions' own
 # insertion, so with an early root the drivers beyond the centre's reach
-# hang on it too.
+# hang on a partition root of their own beside the root, which keeps the
+# early root's load to the early taps.
 if {[llength $early_root_taps]} {
-    set early_root_net [$block findNet clock_early_root_net]
-    set moved 0
+    set far_drivers {}
     foreach driver $block_drivers {
         lassign [pin_location $driver] x y
-        if {abs($x - $centre_x) + abs($y - $centre_y) <= $branch_reach} continue
-        $driver disconnect
-        $driver connect $early_root_net
-        incr moved
+        if {abs($x - $centre_x) + abs($y - $centre_y) > $branch_reach} {
+            lappend far_drivers $driver
+        }
     }
-    puts "clock: early root drives $moved partition drivers"
+    if {[llength $far_drivers]} {
+        add_clock_cell $early_master clock_partition_root [expr {$root_x + 4.0}] $root_y $far_drivers \
+            [$block findNet clock_root_net]
+        lappend upper_nets clock_partition_root_net
+    }
+    puts "clock: partition root drives [llength $far_drivers] partition drivers"
 }
 
 # Each load of the centre further than branch_reach um from it gets a
