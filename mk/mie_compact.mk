@@ -19,6 +19,10 @@ COMPACT_LAYOUT := $(COMPACT)/mie
 COMPACT_EARLY_LEAD  := 30.0
 COMPACT_PORT_WINDOW := 0.045
 COMPACT_HOLD_MARGIN := 2.5
+# The SRAM clock pins' lower edge on the routing stage's extraction (ps): the
+# sign-off's extraction of the first full pass read a map SRAM's pin 4.7 ps
+# below this stage's 39.7 ps, against the window's 35 ps.
+COMPACT_SRAM_LOW    := 41.0
 
 # ============================================================================
 # Layout on the derivative's own floorplan
@@ -89,7 +93,8 @@ $(COMPACT_LAYOUT)/eco.odb: $(call stamp,$(COMPACT_LAYOUT)/clock.odb $(COMPACT_SD
 $(COMPACT_LAYOUT)/route.odb: STAGE := route
 $(COMPACT_LAYOUT)/route.odb: STAGE_SCRIPT := flow/mie/route.tcl
 $(COMPACT_LAYOUT)/route.odb: private STAGE_ENV := HOLD_REFERENCE_CORNER=FF HOLD_FINAL_MARGIN=$(COMPACT_HOLD_MARGIN) \
-                                                  PORT_WINDOW_SHARE=$(COMPACT_PORT_WINDOW) PORT_WINDOW_CENTRE=core_clk
+                                                  PORT_WINDOW_SHARE=$(COMPACT_PORT_WINDOW) PORT_WINDOW_CENTRE=core_clk \
+                                                  SRAM_PIN_LOW=$(COMPACT_SRAM_LOW)
 $(COMPACT_LAYOUT)/route.odb: private export CORNERS := SS FF
 $(COMPACT_LAYOUT)/route.odb: $(call stamp,$(COMPACT_LAYOUT)/eco.odb $(COMPACT_SDC) $(MIE_FLOW) flow/mie/route.tcl)
 	$(compact_stage)

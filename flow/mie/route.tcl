@@ -96,6 +96,12 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
 # nets are routed again. The band is 39 to 59 ps here, where the clock
 # report, without derates and with the partitions flat, reads 3 ps less to
 # 7 ps more.
+# SRAM_PIN_LOW (ps) raises the band's lower edge where the sign-off's
+# extraction reads a layout's SRAM pins further below this stage's.
+set sram_pin_low 39.0
+if {[info exists ::env(SRAM_PIN_LOW)]} {
+    set sram_pin_low $::env(SRAM_PIN_LOW)
+}
 define_process_corner -ext_model_index 0 X
 for {set round 0} {$round <= 4} {incr round} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
@@ -103,7 +109,7 @@ for {set round 0} {$round <= 4} {incr round} {
         move_sram_pins 0.0 1000.0 {} {}
         break
     }
-    set moved [move_sram_pins 39.0 59.0 HB2xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL]
+    set moved [move_sram_pins $sram_pin_low 59.0 HB2xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL]
     if {![llength $moved]} break
 
     # Only the new delay cells move into legal places.
