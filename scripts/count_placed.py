@@ -26,7 +26,7 @@ SPARE_SHARE = 0.015
 BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 CLOCK_TREE_NAME = re.compile(r"^clkbuf_")
 HOLD_NAME = re.compile(r"^hold\d+$")
-REPAIR_BUFFER_NAME = re.compile(r"^(input\d+|output\d+|rebuffer\d+|load_slew\d+|max_cap\d+|port_buffer_\d+|clone_\d+_port_buffer_\d+)$")
+REPAIR_BUFFER_NAME = re.compile(r"^(input\d+|output\d+|rebuffer\d+|load_slew\d+|max_cap\d+|max_length\d+|port_buffer_\d+|clone_\d+_port_buffer_\d+)$")
 REPAIR_LOGIC_NAME = re.compile(r"^remap\d+$")
 
 
