@@ -1049,3 +1049,99 @@ carry only its own cells and SRAMs, about 49 mW by estimate against 45 mW in
 the metal revision (1.15% and 0.86% of drop, run r27). Not checked in the
 review: the sign-off's own extraction and checks on the trial, timing at TT,
 a static drop analysis of the trial, and a scan shift simulation.
+
+8 Compact derivative
+====================
+
+The compact derivative ``mie_compact``, in the compact derivative section of
+the Harborage-MIE Specification read against its sections 9 to 11, 15 and 20,
+was reviewed by one reviewer with no part in its design, before its first
+full pass was judged. The reviewer read the trial layouts of run r34
+(floorplan, placement, spares, clock structure and routing of the top on the
+new outline, with core_clk on the south edge and an early root for the
+early taps, trial T4) and the four-lane derivative's layout of run r32 as the
+reference. Its cases were the area and the pins of each edge against the
+floorplan, each SRAM pin channel's nets against its tracks, the middle band
+between the SRAMs and the partition row against run r32's global routes,
+the drop at the new density, the port-register window and hold, the spares'
+reach, the monitor keep-out against the partition row, and the clock entry
+and insertion. Clock figures come from the reviewer's own timing of the
+routed trial on the routing stage's extraction, so they differ from the
+sign-off's extraction by a few picoseconds. The table lists the findings as
+the first table does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The clock structure misses the insertion aim of 280 ps at SS over
+       both levels that the section keeps. On the routed trial core_clk
+       reaches 8,191 sinks in 199.3 to 290.4 ps, and 868 arrive after
+       280 ps: all 385 registers of the position multiplier, all 385 of
+       lane 2 and 98 top registers. The balance target is 270.6 ps, so
+       only 9.4 ps remain for the partitions' spread. The late partitions
+       stand east of the monitor, 99 um from the centre behind a branch
+       repeater, not on the longer trunk that the section blames. The
+       section also gives a trunk of 65 um for a pin at (95.7, 0) and a
+       centre at (116.5, 71.4) um, at least 92 um apart.
+     - serious
+     - Fixed in part: the partition drivers beyond the centre's reach hang
+       on a partition root of their own beside the root, so the partitions'
+       registers arrive before 270 ps, and the early root keeps only the
+       early taps. The centre stands in the channel between lanes 0 and 1,
+       where the placer legalizes the regions' mean, and the section now
+       says so. The latest registers are then the read context's store
+       bitmaps, behind a branch repeater 80 um east of the centre: 285.3 ps
+       on the sign-off's extraction of the first full pass. Five more
+       structures did not come below 280 ps with the early registers'
+       lead kept (run r34, section 3), and the north entry, which does
+       (262.9 ps), takes 3,831 hold-repair cells. The target stays pending
+       with its figure.
+     - ``make clock-report`` on the sign-off's extraction (run r35);
+       the pending row compact_clock_insertion
+   * - A2
+     - The middle band under the write register files is 9.6 um tall and
+       carries the lane products, W, the pads' words and the results east
+       to west, since the partitions block M1 to M8 and over the SRAMs
+       only M6 runs horizontally, but the section gives it no figure. The
+       placement stage overflows 126 tracks, all horizontal (M2 21, M4 47,
+       M6 58), 79 of them at x 57.9 to 107.3 um and y 70.2 to 80.9 um,
+       against 9 in the four-lane derivative, and the eco stage 170. On the
+       routed trial the band at x 88 to 108 um uses 71% of M4 and 82% of
+       M6, against 54% and 58% in run r32's band region.
+     - serious
+     - Fixed in the specification: section 21.3 gives the band's load by
+       layer against the four-lane derivative's on the same global route,
+       and the overflow's cause, the combiner's full adders in the channel
+       between lanes 0 and 1 with lane 2's products and h crossing the
+       band. A floorplan that keeps that channel open to the north edge cut
+       the placement stage's overflow to 79 tracks but moved the clock 20 ps
+       later (run r34, trial T11), and was not kept. The routing stage's
+       global route overflows 11 tracks and detailed routing ends with 0
+       violations, so the overflow stands read and explained, and the margin
+       left for later changes is stated in the integration notes.
+     - Placement and routing stages' global routes by layer (runs r34 and
+       r35); the router's violations; the sign-off's routing and DRC checks
+
+The reviewer found sound: the outline's arithmetic (432 rows, 233.28 x
+116.64 um, 43.2 um above the row; the area is 27,209.8 um², which the
+section first gave as 27,210.8); the macro and partition places against the
+section's table, with channels of 5.4 to 7.7 um; the pins of each edge (601
+south with core_clk, 108 west, 264 north and 118 east) in the base's order;
+every SRAM pin channel at 2 to 34% of each layer's tracks on the routed trial,
+each with an M5 strap of both nets through its height; the keep-out at
+(139.97, 29.16) um with M1 to M3 blocked, no cell inside and the partitions
+0.072 um clear; the early registers at SS L = 32.4 ps and d = 7.2 ps, 39.6 ps
+against 44.15 ps, and at FF 40.3 ps, none ahead by more than 42.4 ps; 754
+spares in 29 clusters, six in register-file channels, every register within
+25.2 um (25.4 um in the channels) and every input pin within 25.8 um; the
+SRAM straps, which follow each macro, and the drop estimate of 1.44%. Not
+checked in the review: the static drop analysis, hold by port class at FF
+with the sign-off's references, setup, the SRAM clock window, the workload
+power and the hold-repair counts.

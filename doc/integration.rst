@@ -159,7 +159,7 @@ The block's figures add the worst point of each level, which lie in different
 places, so they bound the drop from above. The block draws 63.6 mW (base)
 and 63.0 mW (final and metal revision) in the sustained workload run of run
 r25, of which 35 mW is the power that the 15 SRAMs add to their Liberty
-views. The drop and power figures rest on the SRAM powers of section 12 and
+views. The drop and power figures rest on the SRAM powers of section 13 and
 are estimates.
 
 4 Clocks and resets
@@ -707,7 +707,7 @@ The workload power rises with the clock to 66.1 mW, against 63.0 mW for the
 metal revision at 0.943 ns, and the static drop to 1.33% on VDD and 0.97% on
 VSS at the top (2.5% share) and 0.47% in the partition (0.5% share), all
 from run r27. Both are estimates on the same SRAM figures as the other
-revisions (section 12). The speed grade signs off at SS with +48.3 ps of
+revisions (section 13). The speed grade signs off at SS with +48.3 ps of
 setup and +2.3 ps of hold at FF (run r27).
 
 11 Four-lane derivative
@@ -764,11 +764,79 @@ TT and 26.7 ps at FF, against 47.15 ps. The input-port registers lead the
 mean by 14.4 ps on average at SS and 7.3 ps at FF. The workload power is
 68.3 mW at 33.9 GB/s, and the static drop 0.92% on VDD and 0.77% on VSS at
 the top (2.5% share) and 0.42% and 0.45% in the partition (0.5% share), all
-estimates on the same SRAM figures as the other revisions (section 12). The
+estimates on the same SRAM figures as the other revisions (section 13). The
 derivative signs off with +57.8 ps of setup at SS and +4.9 ps of hold at FF,
 in flat timing too, and is released from 1.5 on (runs r32 and r33).
 
-12 Estimates
+12 Compact derivative
+=====================
+
+The compact derivative ``mie_compact`` is a mask set for a die slot of its
+own, 80% of the base's area, for a die that places 128 of these blocks. It
+carries the metal revision's function (ID 0x4D49_4503) with three lanes at
+0.943 ns and 22.6 GB/s, so software sees no difference from the metal
+revision. core_clk runs at 0.943 ns with the same 28 ps of setup and 8 ps of
+hold uncertainty, mgmt_clk at 5.0 ns and scan shift at 10 ns, and the port
+budgets, driver and load are those of section 5.2.
+
+Its outline is 233.28 x 116.64 um (27,209.8 um², 4,320 sites by 432 rows),
+against 261.36 x 130.68 um for the base. Every port keeps its edge, and along
+each edge the order of ``doc/pin_order.csv``, at positions of its own: the
+table gives the stretches. core_clk alone moved, to the south edge at
+x = 95.7 um, between the data pins, because the clock structure's early
+taps for the stream and pad registers stand in the south strip. The monitor
+keep-out is centred at (139.97, 29.16) um, 60% of the width and 25% of the
+height, as the chip's monitor grid places it in every slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Edge
+     - Ports
+     - Stretch (um)
+   * - South
+     - wrd\_, rdd\_, core_clk
+     - Controls and addresses 2.0 to 58.5, data words 60.5 to 219.5,
+       core_clk at 95.7
+   * - West
+     - pad\_
+     - 1.0 to 20.8
+   * - North
+     - mac\_, vfy\_, exp\_
+     - 66.6 to 166.6
+   * - East
+     - scan, test_mode, resets, mgmt_clk, apb\_
+     - 2.0 to 69.2
+
+The supply pins are the M9 straps of each net at 10.8 um per net, VSS first
+at 5.4 um, which the chip feeds along their length as for the other
+revisions (section 3). The block draws the metal revision's power on 80% of
+its area, about 2.3 W/mm² against 1.8 W/mm² on the workload, so the chip's
+feed to the M9 straps must carry a quarter more current per square
+micron, while the block's own drop stays within its 2.5% share at the top
+and 0.5% in the partition: 0.60% on VDD and 0.85% on VSS at the top and
+0.42% and 0.45% in the partition (run r35). The hand-off is ``make
+handoff-compact`` (section 7), with the released partition's views and
+sign-off run.
+
+core_clk reaches its sinks over both levels 201 to 285 ps after the pin at
+SS and 123 to 199 ps at FF, and mgmt_clk 65 to 78 ps at SS (``make
+clock-report`` on the sign-off's extraction of run r35); the block's own aim
+of 280 ps is open. The registers on port paths lie within 43.7 ps of the
+clock's mean arrival at SS and 42.9 ps at TT and FF, against 47.15 ps. The
+workload power is 63.04 mW at 22.6 GB/s, an estimate on the same SRAM
+figures as the other revisions (section 13). The derivative signs off with
++105.8 ps of setup at SS and +8.1 ps of hold at FF, in flat timing too
+(run r35), and is not released.
+
+The block is full: its top's standard cells stand at about 56% over all
+levels against 44% in the base, and the band between the partition row and
+the SRAMs runs about as full as the four-lane derivative's over less than
+half its height. A later metal change should expect its spares within
+26 um, but little free routing in that band.
+
+13 Estimates
 ============
 
 The SRAM macros have Liberty views at the typical corner only. Their cell
@@ -783,7 +851,7 @@ The timing views leave out the path exceptions of the constraints that name
 their endpoints, such as the bound on the reset ports, so the arcs of the
 reset ports are tighter than the block's own constraints.
 
-13 Open items
+14 Open items
 =============
 
 All three revisions, the speed grade and the four-lane derivative pass
@@ -798,7 +866,7 @@ cover.
   the APB bridge's armed flag (three in every revision and the speed grade)
   and in the context pipeline's tag read enable. The function record states
   why each survives.
-- Every figure that rests on an SRAM is an estimate (section 12), and most
+- Every figure that rests on an SRAM is an estimate (section 13), and most
   of the power saving of release 1.3 rests on the SRAMs' abstract views
   (section 9).
 - The sign-off's DRC of the top runs its deck on a sample of 76 of the die's
@@ -807,6 +875,10 @@ cover.
 - One target of the block's own is open, with its figures in the sign-off
   pending list: core_clk insertion of at most 280 ps (sections 4.1 and 10).
   It does not change what the chip sees at the ports.
+- The compact derivative has signed off its first full pass only (run r35)
+  and is not released. Its core_clk insertion (285.3 ps), placed cells
+  (64,127) and workload power (63.04 mW) miss their targets, with their
+  figures in the sign-off pending list (section 12).
 - The speed grade's routing stage keeps the port registers within the
   window by its own measure, whose centre lies about 10 ps from the
   sign-off's; the release reads 32.7 of 41.65 ps (section 10).

@@ -3115,11 +3115,11 @@ The outline is sized on the metal revision's routed area over all levels
 An outline of 80% of the base's 34,154.5 um² is 27,323.6 um², and a 2:1
 rectangle of that area is 116.88 um tall, so
 
-    432 rows × 0.27 um = 116.64 um,  width = 2 × 116.64 um = 233.28 um,  area = 27,210.8 um²,
+    432 rows × 0.27 um = 116.64 um,  width = 2 × 116.64 um = 233.28 um,  area = 27,209.8 um²,
 
 so the derivative's die and core span 233.28 by 116.64 um, 4,320 sites by
 432 rows. The metal revision's routed
-area fills it to 15,212.0 / 27,210.8 = 55.9%, against 44.5% on the base's
+area fills it to 15,212.0 / 27,209.8 = 55.9%, against 44.5% on the base's
 outline. The derivative's own routed area decides the figure that the
 utilization check reports.
 
@@ -3199,14 +3199,58 @@ the middle band; the read context pipeline around the read register files;
 the APB bridge, registers and reset synchronisers in the east strip below
 the read tag.
 
-Crossings. What crosses the middle band east to west is the lane products
-to the combiner and h to the position multiplier (64 bits each), W from
-the position multiplier's south edge to both context pipelines, the map
-classes and the result fields of both directions to the formatter, and
-the pads' words to the formatter and the context pipelines. Over the SRAMs
-M5 to M7 stay open outside the SRAM band's straps, which take about a third
-of their tracks, so the horizontal wires there have M6 only; over the
-partitions no top wire passes below M9.
+Crossings. The partitions block M1 to M8, and over the SRAMs only M6 runs
+horizontally between the SRAM band's straps, so what runs east to west
+between the row and the SRAMs takes the middle band or the south strip: the
+lane products to the combiner and h to the position multiplier (64 bits
+each), W from the position multiplier's south edge to both context
+pipelines, the map classes and the result fields of both directions to the
+formatter, and the pads' words. The placer puts the combiner's full adders
+in the channel between lanes 0 and 1, so lane 2's products cross the band
+from x = 187 um and h crosses it back to x = 149 um. The table gives the
+mean usage of each horizontal layer on the same global route (25% of every
+layer reserved, ``openroad`` heat maps by layer) of the compact placement of
+run r35 and of the four-lane derivative's of run r32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Region
+     - M2
+     - M4
+     - M6
+   * - Compact, middle band under the write SRAMs (x 57 to 107 um)
+     - 87%
+     - 87%
+     - 80%
+   * - Compact, the same above the lane 0 to lane 1 channel (x 88 to 108 um)
+     - 92%
+     - 92%
+     - 92%
+   * - Compact, middle band under the read SRAMs (x 166 to 216 um)
+     - 81%
+     - 78%
+     - 73%
+   * - Compact, south strip (x 60 to 180 um)
+     - 82%
+     - 82%
+     - 80%
+   * - Four-lane, middle band (x 100 to 160 um, y 71 to 92 um)
+     - 81%
+     - 81%
+     - 80%
+   * - Four-lane, south strip (x 60 to 250 um)
+     - 61%
+     - 49%
+     - 36%
+
+The compact band runs about as full as the four-lane derivative's, but over
+9.6 um rather than 22.8 um, and its south strip much fuller. The placement
+stage's global route overflows 126 tracks (M2 21, M4 47, M6 58), most of
+them above the channel between lanes 0 and 1; the routing stage's overflows
+11 and detailed routing ends with none (run r35). The band leaves little
+room for later changes there (integration notes).
 
 21.4 Pins
 ---------
@@ -3268,7 +3312,7 @@ taps for the input-port registers, the SRAM gates on feeds at the trunk's
 end, and the partitions' clock pins fed early by their own insertion. The
 aim is a core_clk insertion of at most 280 ps over both levels at SS.
 
-Clock entry. The input-port registers (1,870 on the trial layout) are the
+Clock entry. The input-port registers (1,870 on the trial layouts) are the
 stream skid registers and the pad FIFOs, which stand in the south strip, and
 the expected-MAC and result-ready registers under the north pins. With
 core_clk in the middle of the north edge, as in the four-lane derivative,
@@ -3277,48 +3321,58 @@ from the centre of the regions at (116.5, 71.4) um and so behind branch
 repeaters, where in the four-lane derivative such taps arrived too late for
 their gates to reach the aim (section 20.8). core_clk therefore enters on the
 south edge at x = 95.7 um, at the channel between lanes 0 and 1, and the
-trunk runs north through that channel to the centre (65 um, no repeater). An
-early root (BUFx12f) beside the root, on the root's net, drives every early
-tap beyond the centre's branch reach of 50 um, and the centre drives the
-others, so no early tap hangs behind a branch repeater. The early path is
-then about two cells shorter than the common taps' path, and the balance
-holds each early gate and free early leaf back with delay cells to the mean
+trunk runs north through that channel to the centre, about 65 um with no
+repeater. Beside the root, on the root's net, stand two more BUFx12f: an
+early root, which drives every early tap beyond the centre's branch reach
+of 50 um, and a partition root, which drives the partition drivers beyond
+that reach. No early tap hangs behind a branch repeater, and the partition
+clock pins, which lead the registers by the partitions' own insertion of
+83.9 ps, are not held up by a branch repeater either. The early path is
+about two cells shorter than the common taps' path, so the balance holds
+each early gate and free early leaf back with delay cells to the mean
 arrival of all registers less 30 ps, as in section 20.8.
 
-On the placement estimate of the trial layouts the table compares the entry
-from the north edge with early taps on the centre (trial 1) and the entry
-from the south with the early root (trial 4); hold-repair cells are counted
-by class on each routed top (``scripts/clock_power.tcl``).
+The table compares the north entry (trial T1 of run r34) with the structure
+above (trial T10) on the placement estimate of each routed trial;
+hold-repair cells are counted by class on each routed top
+(``scripts/clock_power.tcl``).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - North entry, trial 1
-     - South entry, trial 4
+     - North entry, T1
+     - South entry, T10
    * - Balance target on the global routes
      - 255.6 ps
-     - 270.6 ps
+     - 268.1 ps
    * - core_clk insertion over both levels at SS
      - 182.9 to 262.9 ps
-     - 194.9 to 292.0 ps
+     - 195.8 to 283.1 ps
    * - Early registers' lead at SS / FF
      - 11.5 / 5.2 ps
-     - 30.4 / 28.8 ps
+     - 27.6 / 25.5 ps
    * - Early registers' spread at SS
      - 27.8 ps
-     - 30.0 ps
+     - 29.4 ps
    * - Hold-repair cells, input-port class
      - 2,551
-     - 647
+     - 1,002
    * - Hold-repair cells in the top
      - 3,831
-     - 2,818
+     - 2,849
 
-The south entry trades about 15 ps of insertion, from the longer trunk
-around lane 0, for a lead that holds at FF, where the input ports' hold is
-checked, and for a quarter of the input-port hold cells.
+The south entry trades about 20 ps of insertion, from the trunk's 65 um
+and the centre's place in the channel, west of the regions' mean, for a
+lead that holds at FF, where the input ports' hold is checked, and for
+less than half the input-port hold cells. Its latest registers are the
+read context's store bitmaps, behind a branch repeater and a region 80 um
+east of the centre, and the aim of 280 ps is missed by a few picoseconds
+(section 21.9). Moving the entry to the monitor's gap, the centre to the
+trunk's line or out of the channel, the early root to its taps' centre, or
+the far partition drivers onto the early root each made the tree later or
+took the early registers' lead (run r34, section 3).
 
 Input-port registers' lead. With L the early registers' mean lead and d the
 distance of the earliest of them below their own mean, the port-register
@@ -3354,9 +3408,121 @@ The pool of section 15 stands in the top: at least 1.5% of the top's other
 placed cells, in clusters of 26 spares with every type, within 26 um of every
 register and input pin (the four-lane derivative's reach, section 20.10). On
 this outline the placer fills every SRAM pin channel with registers of the
-unit that reads it, 866 in the trial, up to 35 um deep in the register
-files' channels, beyond the reach of a cluster at the channel's mouth
-(56.5 um in the trial). A cluster may therefore stand inside any pin channel,
-the register files' among them: a cluster takes 3 x 2.16 um of rows in the
-middle of a channel 7 or 8 um wide, and the pins on its two sides stay
-reachable on M4 and above.
+unit that reads it, 873 on the layout of run r35, up to 35 um deep in the
+register files' channels, beyond the reach of a cluster at the channel's
+mouth (56.5 um on the first trial floorplan, run r34). A cluster may
+therefore stand inside any pin channel, the register files' among them
+(``SPARE_CHANNEL_PINS`` of 13 pins per um, which every channel meets): a
+cluster takes 3 x 2.16 um of rows in a channel 5 to 12 um wide, and the pins
+on its sides stay reachable on M4 and above. The pool holds 754 spares in 29
+clusters, 3.1% of the top's other cells at global placement, and every
+register lies within 25.2 um of a spare (25.4 um inside the channels), every
+input pin within 25.8 um (run r35).
+
+21.9 Figures
+------------
+
+The derivative's first full pass (run r35) signs off at every check. The
+table gives its figures against the targets of this section; the partition
+is the released one with its own run r27, and the function figures
+(22.623 GB/s, latencies, coverage, mutants) are the metal revision's bench
+on the same RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Target
+     - Goal
+     - Run r35
+   * - Outline
+     - 2:1, at most 27,324 um²
+     - 233.28 x 116.64 um, 27,209.8 um²; 57.22% over all levels
+   * - Setup at SS, every mode
+     - ≥ 0
+     - +105.8 ps; flat +105.8 ps
+   * - Hold at FF, every mode
+     - ≥ +2 ps
+     - +8.1 ps; flat +8.1 ps
+   * - Placed timing at SS before routing
+     - within about 5% of 0.943 ns
+     - +85.0 ps placed, +80.9 ps on global routes
+   * - core_clk insertion over both levels at SS
+     - ≤ 280 ps
+     - 201.3 to 285.3 ps, missed (section 21.6)
+   * - SRAM pins before their flops at SS
+     - 35 to 65 ps
+     - 36.3 to 52.1 ps
+   * - Port-register window at SS / TT / FF
+     - 47.15 ps, 3 ps inside
+     - 43.7 / 42.9 / 42.9 ps
+   * - Early registers' lead and spread at SS / FF
+     - L + d ≤ 44.15 ps at SS
+     - 33.6 / 30.5 ps, 20.5 / 26.4 ps; L + d = 43.6 ps
+   * - Hold-repair cells in the top, input-port class
+     - below 3,297; below 1,534
+     - 2,849; 1,003
+   * - Spare pool and reach
+     - ≥ 1.5%, every register and input pin within about 30 um
+     - 754 spares, 2.55%; 25.2 um, 25.4 um in the channels, inputs 25.8 um
+   * - Static drop at the top, VDD / VSS
+     - ≤ 2.5%
+     - 0.60% / 0.85%
+   * - Workload power (estimate)
+     - ≤ 63.0 mW, the metal revision's
+     - 63.04 mW against 63.02 mW, missed
+   * - Placed cells over all levels
+     - ≤ 61,705
+     - 64,127, missed
+   * - SLVT share
+     - ≤ 32%
+     - 2.86%
+   * - Scan
+     - 16 chains, core chains within 10%
+     - core chains of 543 flops, all shift
+
+The drop at the top reads below the metal revision's 1.15% and 0.86% and
+below the estimate of section 21.7 (1.44%); where the estimate's scaling
+errs was not analysed. The table gives the workload
+power by part (``make power-parts``) against the metal revision's; every
+figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Part
+     - Metal (mW)
+     - Compact (mW)
+   * - SRAM Liberty power
+     - 2.99
+     - 2.99
+   * - SRAM fixed figures
+     - 35.00
+     - 35.00
+   * - Partitions (four copies)
+     - 17.73
+     - 17.73
+   * - Clock network
+     - 2.76
+     - 2.53
+   * - Registers
+     - 2.42
+     - 2.40
+   * - Logic
+     - 1.82
+     - 2.20
+   * - Hold-repair cells
+     - 0.30
+     - 0.18
+   * - Total
+     - 63.02
+     - 63.04
+
+The shorter clock wires and fewer hold-repair cells save 0.35 mW, and the
+logic draws 0.38 mW more. The logic class holds the buffers that
+timing-driven global placement puts on long estimated wires: 4,717 in the
+compact top against 1,734 in the metal revision, which also set its placed
+cells over all levels at 64,127 against 61,705. Two attempts to place
+without them made the placement stage's or the eco stage's global routes
+overflow by hundreds of tracks (run r35), so both targets stay open.
