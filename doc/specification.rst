@@ -3117,9 +3117,8 @@ rectangle of that area is 116.88 um tall, so
 
     432 rows × 0.27 um = 116.64 um,  width = 2 × 116.64 um = 233.28 um,  area = 27,209.8 um²,
 
-so the derivative's die and core span 233.28 by 116.64 um, 4,320 sites by
-432 rows. The metal revision's routed
-area fills it to 15,212.0 / 27,209.8 = 55.9%, against 44.5% on the base's
+and the derivative's die and core span 233.28 by 116.64 um, 4,320 sites by
+432 rows. The metal revision's routed area fills it to 15,212.0 / 27,209.8 = 55.9%, against 44.5% on the base's
 outline. The derivative's own routed area decides the figure that the
 utilization check reports.
 
@@ -3189,15 +3188,14 @@ channel: 7 um for a map pair (2 × 139 signal pins over 42 um) and 8 um for a
 register-file pair (2 × 210 over 33.6 um), the base's widths, since the
 macros and their pins are the base's and each channel carries only its
 pair's nets. A tag's channel of 5 or 6 um carries its 79 pins. The logic
-stands where the SRAMs leave room: the stream skid registers, arbiter,
-gearbox and word powers in the south strip; the write context pipeline
-between the write tag's channel and the write register files, in the middle
-band below them and in the 18.3 um between the map column and lane 0; the
-combiner, the output formatter and the result queues in the 41 um between the
-write register files and the key-power SRAM, under the north pins, and in
-the middle band; the read context pipeline around the read register files;
-the APB bridge, registers and reset synchronisers in the east strip below
-the read tag.
+stands where the SRAMs leave room, and the placement of run r35 puts it
+there: the stream skid registers, arbiter, gearbox and word powers in the
+south strip; the write context pipeline around the write tag's channel and
+the write register files, in the middle band below them and in the 18.3 um
+between the map column and lane 0; the output formatter and its result
+queues in the 41 um between the write register files and the key-power
+SRAM, under the north pins; the read context pipeline around the read
+register files; the APB bridge in the east strip below the read tag.
 
 Crossings. The partitions block M1 to M8, and over the SRAMs only M6 runs
 horizontally between the SRAM band's straps, so what runs east to west
@@ -3287,9 +3285,9 @@ gives the stretches and the share of the layer's tracks that the pins take.
      - 118 on M4, 8% of 1,400 tracks
 
 The shorter edges are the west and east edges, 116.64 um each. The pads take
-the west edge below the map column, where the pad FIFOs at the south strip's
-west end take them; the management pins take the east edge below the read
-tag. Both edges leave room for the same ports several times over.
+the west edge below the map column, beside the south strip's west end, and
+the management pins the east edge below the read tag. Each takes at most a
+quarter of its stretch's tracks.
 
 21.5 Monitor keep-out
 ---------------------
@@ -3525,4 +3523,6 @@ timing-driven global placement puts on long estimated wires: 4,717 in the
 compact top against 1,734 in the metal revision, which also set its placed
 cells over all levels at 64,127 against 61,705. Two attempts to place
 without them made the placement stage's or the eco stage's global routes
-overflow by hundreds of tracks (run r35), so both targets stay open.
+overflow by hundreds of tracks, and a third, which kept only the later
+repair pass's buffers, saved about 500 cells (run r35), so both targets
+stay open.

@@ -61,3 +61,8 @@ r31,mie_metal,052c084,metal rebuild with the derivation in name order (sign-off 
 r32-route,mie_quad,13db17a,closure layout routed (early gates aimed one by one; inputs from FF's reference; spares in the tag SRAM channels),48.4,0.0,5.6,0,0,,35968,r32_quad_closure.rst
 r32,mie_quad,13db17a,closure: SIGNOFF PASS (29 checks) with the outline's goal; flat timing passes,57.8,0.0,4.9,0,0,4758.3,28762,r32_quad_closure.rst
 r33,all levels,50a76c6,release 1.5: make signoff from a clean clone (PASS at all seven levels with their record checks),96.9 / 82.0 / 74.5 / 48.3 / 57.8,0.0,2.1 / 3.4 / 3.4 / 2.3 / 4.9,0,0,,,r33_release.rst
+r34-place,mie_compact,e1a91fa,placement at 233.28 x 116.64 um (floorplan F3; spares in every SRAM pin channel),105.2,0.0,6.9,47,,,,r34_compact_trial.rst
+r34-T1,mie_compact,e1a91fa,trial T1 routed (core_clk on the north edge; early taps behind branch repeaters),60.2,0.0,5.6,18,0,,37298,r34_compact_trial.rst
+r34-T4,mie_compact,27764ec,trial T4 routed and signed off (south entry with an early root; every check passed but the record),88.5,0.0,7.7,,0,4912.2,,r34_compact_trial.rst
+r35-a,mie_compact,632eed7,first full pass layout: SIGNOFF PASS (29 checks; recording); clock report failed a map SRAM pin at 35.0 ps,105.7,0.0,8.1,11,0,4912.8,,r35_compact_first_pass.rst
+r35,mie_compact,d7526a1,first full pass: SIGNOFF PASS (29 checks); flat timing passes; cells and power over their targets,105.8,0.0,8.1,11,0,4912.8,30299,r35_compact_first_pass.rst
