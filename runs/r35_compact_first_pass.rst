@@ -74,14 +74,14 @@ functional mode, +679.2 ps and +8.1 ps in shift.
 The global routes by stage (``build/compact/mie/logs``), all overflow
 horizontal:
 
-===============  ==========  ============================
-Stage            Overflow    By layer
-===============  ==========  ============================
-placement        126         M2 21, M4 47, M6 58
+===============  ==============  ============================
+Stage            Overflow        By layer
+===============  ==============  ============================
+placement        126             M2 21, M4 47, M6 58
 eco              119
 routing          11
 detailed route   0 violations
-===============  ==========  ============================
+===============  ==============  ============================
 
 Most of the placement stage's overflow lies at x 90 to 110 um and y 70 to
 80 um, where the channel between lanes 0 and 1 meets the middle band under
