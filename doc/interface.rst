@@ -1297,3 +1297,15 @@ last beat and a chunk result 9 cycles after the last beat of its completing
 line, within the limits of 7 and 10 cycles of section 10. The port budgets,
 drivers and loads are those of the base, and the reset ports' minimum length
 stays 40 ns (section 14).
+
+22 Compact derivative
+=====================
+
+The compact derivative ``mie_compact`` is the metal revision on a smaller
+outline, from the same RTL and netlist. Its ports, registers, reset values,
+outcomes, rate, latencies and the ordering rules of section 15 are those of
+section 17, and ID reads 0x4D49_4503 as there, so software cannot tell it
+from the metal revision and needs no change. The port budgets, drivers and
+loads are those of the base, and the reset ports' minimum length stays 40 ns
+(section 14). Only the pins' places on their edges differ (integration
+notes, compact derivative section).
