@@ -175,8 +175,8 @@ for this one).
 | SRAM clock pins before their flops | 35 to 65 ps at SS | 36.8 to 57.2 ps | 39.1 to 54.2 ps | 39.1 to 54.1 ps | 36.2 to 57.0 ps | 36.9 to 55.1 ps | 36.3 to 52.1 ps | `make clock-report` on extraction |
 | Throughput, workload run | >= 22.6 GB/s; 25.6 GB/s | 22.623 GB/s | 22.623 GB/s | 22.623 GB/s | 25.61 GB/s | 33.934 GB/s (at least 33.9) | 22.623 GB/s | sign-off bench |
 | Line / chunk result latency | <= 7 / <= 10 cycles | 6 / 10, asserted | 6 / 10, asserted | 6 / 10, asserted | 6 / 10, asserted | 5 / 9 measured, 7 / 10 asserted | 6 / 10, asserted | `test=r4_latency` |
-| Coverage, lines / branches | >= 90% | 99.5% / 98.9% | 99.5% / 98.9% | 99.5% / 99.0% | 99.5% / 99.0% | 99.3% / 98.7% | the metal revision's bench and RTL | sign-off coverage |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 17 | 29 / 17 | 29 / 17 | 29 / 17 | 29 / 18 | the metal revision's bench and RTL | sign-off mutants, `runs/function_checks.rst` |
+| Coverage, lines / branches | >= 90% | 99.5% / 98.9% | 99.5% / 98.9% | 99.5% / 99.0% | 99.5% / 99.0% | 99.3% / 98.7% | 99.5% / 99.0% | sign-off coverage |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 17 | 29 / 17 | 29 / 17 | 29 / 17 | 29 / 18 | 29 / 17 | sign-off mutants, `runs/function_checks.rst` |
 | Placed cells over all levels | about 52,000 | 59,419 | 61,705 | 61,705 | 61,691 | 71,047 | 64,127 (at most 61,705), missed | `make cell-counts` |
 | Spare pool in the top | at least 1.5%, register within about 30 um | 494, 1.97%, 25.4 um | 468, 1.71%, 25.3 um | 20 used, farthest 29.3 um | 546, 2.00%, 26.1 um | 832, 2.98%, 25.8 um; 26.2 um in SRAM pin channels | 754, 2.55%, 25.2 um; 25.4 um in SRAM pin channels, inputs 25.8 um | `make cell-counts`, spare stage |
 | Metal change | cells added, removed, moved, resized 0; M8, M9, V7, V8 unchanged | | | 0, 0, 0, 0; 48 nets | |  |  | sign-off frozen, `make mie_metal-record` |
