@@ -64,7 +64,10 @@ window read, at SS::
     port_skew/func/SS/core_clk: 0.043699 ns (at most 0.04715),
         u_ingress.g_stream[1].g_entry[1].beat[144]$_DFF_P_/CLK at 0.1956, mean 0.2393
 
-and 42.9 ps at TT and at FF. ``make flat-timing-compact`` passed in every
+and 42.9 ps at TT and at FF. The run's bench, coverage and mutants are the
+metal revision's bench on the same RTL: 12 runs passed, 22.623 GB/s in the
+workload run, 99.5% of lines and 99.0% of branches, 29 of 30 mutants and 17
+of 20 control mutants caught. ``make flat-timing-compact`` passed in every
 mode and corner: setup +105.8 ps at SS, hold +8.1 ps at FF in the
 functional mode, +679.2 ps and +8.1 ps in shift.
 
