@@ -815,8 +815,9 @@ revisions (section 3). The block draws the metal revision's power on 80% of
 its area, about 2.3 W/mm² against 1.8 W/mm² on the workload, so the chip's
 feed to the M9 straps must carry a quarter more current per square
 micron, while the block's own drop stays within its 2.5% share at the top
-and 0.5% in the partition: 0.60% on VDD and 0.85% on VSS at the top and
-0.42% and 0.45% in the partition (run r35). The hand-off is ``make
+and 0.5% in the partition: 0.60% on VDD and 0.85% on VSS at the top (run
+r35) and 0.42% and 0.45% in the released partition (its own run). The
+hand-off is ``make
 handoff-compact`` (section 7), with the released partition's views and
 sign-off run.
 
@@ -830,9 +831,9 @@ figures as the other revisions (section 13). The derivative signs off with
 +105.8 ps of setup at SS and +8.1 ps of hold at FF, in flat timing too
 (run r35), and is not released.
 
-The block is full: its top's standard cells stand at about 56% over all
-levels against 44% in the base, and the band between the partition row and
-the SRAMs runs about as full as the four-lane derivative's over less than
+The block is full: its cells and SRAMs fill 57.2% of the outline over all
+levels against 44% in the base (run r35), and the band between the
+partition row and the SRAMs runs about as full as the four-lane derivative's over less than
 half its height. A later metal change should expect its spares within
 26 um, but little free routing in that band.
 
