@@ -81,3 +81,11 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_gbytes_per_s"
 min = 22.6
+
+# Outline as fixed by the first full placement: the die at most 80% of the
+# base's, 233.28 x 116.64 um (432 rows), 27,209.8 um2; the utilization over
+# all levels with the SRAMs is measured by the project's own check
+[[goal]]
+figure = "die_area_um2"
+min = 27070
+max = 27324
