@@ -21,7 +21,7 @@
    );
  
    // ==========================================================================
-@@ -623,6 +625,10 @@
+@@ -626,6 +628,10 @@
      end
    end
  

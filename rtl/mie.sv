@@ -214,6 +214,7 @@ module mie #(
   logic [1:0]             pad_pop;
   logic [1:0][63:0]       pad_head;
   logic                   read_line_waiting;
+  logic                   read_line_accept;
   logic                   ingress_idle;
 
   mie_ingress #(
@@ -263,6 +264,7 @@ module mie #(
     .pad_pop        (pad_pop),
     .pad_head       (pad_head),
     .read_waiting   (read_line_waiting),
+    .read_accept    (read_line_accept),
     .idle           (ingress_idle)
   );
 
@@ -505,6 +507,7 @@ module mie #(
     .start_valid           (start_valid),
     .start_dir             (start_dir),
     .read_line_waiting     (read_line_waiting),
+    .read_line_accept      (read_line_accept),
     .line_credit           (line_credit),
     .result_valid          (result_valid),
     .result_dir            (result_dir),

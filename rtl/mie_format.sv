@@ -38,6 +38,7 @@ module mie_format
   input  logic             start_valid,
   input  logic             start_dir,
   input  logic             read_line_waiting,
+  input  logic             read_line_accept,
   output logic [1:0]       line_credit,
 
   input  logic             result_valid,
@@ -302,10 +303,39 @@ module mie_format
     end
   end
 
+  // A chunk MAC enters the read context pipeline only after every read line
+  // whose first beat was transferred before it or with it has reached its
+  // result stage, where the line's context operation is queued
+  logic [2:0]                  read_lines;
+  logic [2:0]                  read_lines_next;
+  logic [CHUNK_DEPTH-1:0][2:0] chunk_ahead;
+
+  assign read_lines_next = read_lines + {2'b00, read_line_accept} - {2'b00, result_of[1]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_lines <= '0;
+    end else begin
+      read_lines <= read_lines_next;
+    end
+  end
+
+  for (genvar i = 0; i < CHUNK_DEPTH; i++) begin : g_ahead
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        chunk_ahead[i] <= '0;
+      end else if (chunk_push && (chunk_write_pointer == i)) begin
+        chunk_ahead[i] <= read_lines_next;
+      end else if (result_of[1] && (chunk_ahead[i] != 3'd0)) begin
+        chunk_ahead[i] <= chunk_ahead[i] - 3'd1;
+      end
+    end
+  end
+
   assign exp_ready = exp_ready_q & rst_n_async;
 
   assign chunk_head    = chunk_entry[chunk_read_pointer];
-  assign chunk_valid   = chunk_mac_count != '0;
+  assign chunk_valid   = (chunk_mac_count != '0) & (chunk_ahead[chunk_read_pointer] == 3'd0);
   assign chunk_key_bad = chunk_head.key_id != cfg_key_active;
   assign chunk_key_id  = chunk_head.key_id;
   assign chunk_addr    = chunk_head.chunk;
@@ -625,12 +655,18 @@ module mie_format
   vfy_chunk_bound : assert property (@(posedge clk) disable iff (!rst_n)
     context_valid[1] |-> chunk_count[1] < CHUNK_RESULT_DEPTH[CHUNK_POINTER:0]);
 
+  read_lines_order : assert property (@(posedge clk) disable iff (!rst_n)
+    result_of[1] |-> read_lines != 3'd0);
+
+  read_lines_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    read_lines < 3'd6);
+
   // ==========================================================================
   // Idle
   // ==========================================================================
 
   assign idle = ~mac_valid_q & ~vfy_valid_q & (line_count == '0) & (chunk_count == '0)
                 & (line_reserved == '0) & (chunk_reserved == '0)
-                & ~expected_valid & ~chunk_valid;
+                & ~expected_valid & (chunk_mac_count == '0);
 
 endmodule

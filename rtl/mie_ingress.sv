@@ -61,6 +61,7 @@ module mie_ingress
   input  logic [1:0]             pad_pop,
   output logic [1:0][63:0]       pad_head,
   output logic                   read_waiting,
+  output logic                   read_accept,
 
   output logic                   idle
 );
@@ -250,6 +251,34 @@ module mie_ingress
 
   assign pad_ready    = pad_ready_q & {2{rst_n_async}};
   assign read_waiting = line_waiting[1];
+
+  // ==========================================================================
+  // Read lines accepted at the port
+  // ==========================================================================
+
+  // The port tracks the gearbox's line boundaries, so that an expected chunk
+  // MAC can be held behind every read line whose first beat came before it
+  localparam logic [1:0] PLACE_FIRST  = 2'd0;
+  localparam logic [1:0] PLACE_SECOND = 2'd1;
+  localparam logic [1:0] PLACE_TAIL   = 2'd2;
+
+  logic [1:0] read_place;
+
+  assign read_accept = push[1] & (read_place == PLACE_FIRST) & in_beat[1].live;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_place <= PLACE_FIRST;
+    end else if (push[1]) begin
+      if (rdd_last) begin
+        read_place <= PLACE_FIRST;
+      end else if (read_place != PLACE_FIRST) begin
+        read_place <= PLACE_TAIL;
+      end else if (in_beat[1].live) begin
+        read_place <= PLACE_SECOND;
+      end
+    end
+  end
 
   // ==========================================================================
   // Arbiter
@@ -464,7 +493,7 @@ module mie_ingress
 
   // A long line starts the drop once its second beat is popped
   if (LANES == 4) begin : g_long4
-    assign long_pop = long_now;
+    assign long_pop = long_now & second_present;
   end else begin : g_long3
     assign long_pop = issue & last_phase & desc_long;
   end
