@@ -18,8 +18,9 @@ set_clock_uncertainty -hold   8.0 [all_clocks]
 # Mode
 # ============================================================================
 
-# Shift holds the scan enable, which also opens every clock gate, and test
-# mode, which takes each reset straight from its port.
+# Shift holds the scan enable, which also opens every register clock gate
+# while the SRAM gates stay closed, and test mode, which takes each reset
+# straight from its port.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 # The tester holds both resets released while the chains shift, or the
