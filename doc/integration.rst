@@ -407,6 +407,15 @@ output drives 4 fF. The chip must drive each input at least as strongly and
 load each output with no more, wire included. scan_en and test_mode are held
 at 0 in function.
 
+5.3 Order of expected MACs
+--------------------------
+
+An expected chunk MAC acts after every read line whose first beat came before
+it, and it holds back the exp\_ entries behind it while it waits for those
+lines. The memory controller must therefore send the expected line MAC of each
+fine read line before the second expected chunk MAC that follows the line's
+first beat, or exp\_ can stop for good (Harborage-MIE Interface, section 7).
+
 6 Scan
 ======
 

@@ -394,6 +394,17 @@ key is checked against KEY_CTRL.ACTIVE. It may arrive before, between or after
 the lines of its chunk. It is merged whatever the chunk's class, so a chunk MAC
 sent for a fine chunk opens a context that only the sweep closes.
 
+An expected chunk MAC acts after every read line whose first beat was
+transferred before it or at the same edge, whatever that line's chunk, so a
+chunk MAC transferred after the line that completes a read context belongs to
+the next read of that chunk. Until each of those lines has reached its result
+stage, the MAC waits at the head of the chunk queue and holds back the entries
+behind it at the port. The expected line MAC of a fine read line must
+therefore be transferred before the second expected chunk MAC that follows the
+line's first beat. Otherwise the results of fine read lines that wait for their
+expected line MACs can fill the line-result queue, so that the read lines ahead
+of the waiting chunk MAC never start and the port stops for good.
+
 8 Line processing
 =================
 
@@ -572,7 +583,11 @@ result is valid at most 10 cycles after the last beat of the line that completes
 or closes it, or after the transfer of its expected chunk MAC if that is later.
 Without contention means that the other stream is idle, the line's pad and any
 expected line MAC were transferred before its first beat, the context queue is
-empty, and the result port's ready is 1.
+empty, no read line transferred before an expected chunk MAC is still in
+flight, and the result port's ready is 1. A chunk MAC that waits for such lines
+(section 7) issues into the context pipeline two cycles behind the operation of
+the last of them, so a chunk result that it gives is valid at most 12 cycles
+after that line's last beat with three lanes and 11 with four.
 
 11 Granularity map
 ==================
@@ -813,6 +828,11 @@ requests meet on one address or resource.
      - Outcome
    * - Two lines of one direction to one chunk
      - Merged in the order their first beats were accepted.
+   * - An expected chunk MAC and a read line whose first beat was transferred
+       before it or at the same edge
+     - The line acts first, whatever its chunk, also while it waits for its
+       pad. A chunk MAC transferred after the line that completes a read
+       context opens the next context of that chunk.
    * - Write and read lines of one chunk
      - Independent contexts. Their results may leave in either order.
    * - A write line already merged into its open context

@@ -208,7 +208,13 @@ Each direction's pipeline issues one operation every second cycle from a queue
 of two entries. Line operations are pushed in the result stage and never wait
 for space. Another operation enters only if the queue would otherwise be empty
 after this cycle's issue and push. A map-write check goes first, then an
-expected chunk MAC, then a sweep step. While such an operation waits, that direction's line
+expected chunk MAC, then a sweep step. An expected chunk MAC is offered only
+once every read line whose first beat was transferred before it, or at the
+same edge, has passed its result stage. The ingress follows the read port's
+line boundaries as the gearbox does and reports each live first beat, the
+formatter counts read lines from that transfer to their result stage, and each
+chunk-queue entry takes the count at its transfer and counts it down at each
+read result stage. While such an operation waits, that direction's line
 starts are held for one line slot in every eight cycles, and the hold is
 registered. With lines at most every second cycle this keeps the queue at two
 entries or fewer.
@@ -391,6 +397,16 @@ follows for each, and the bench case that covers it.
        that had just opened. This rule rests on analysis and is not
        model-checked.
      - test=r6_abandoned_chunks
+   * - Order
+     - An expected chunk MAC that entered the context queue as soon as the
+       queue drained was merged ahead of read lines transferred before it
+       that were still in the skid buffer, waiting for their pad or in the
+       lanes, so a chunk MAC sent for the next read of a chunk was answered
+       duplicate by the previous read's context. The chunk queue's head now
+       waits until every such line has passed its result stage. Neither model
+       holds a line in flight beside a waiting chunk MAC, so this rule rests
+       on the bench and is not model-checked.
+     - test=e2_chunk_mac_order
 
 5 Throughput
 ============
@@ -2562,7 +2578,9 @@ unit does differently.
        so no word of a beat waits for a later phase, and the gearbox's third
        phase is not built (209 cells fewer, section 20.4). A new line can
        start in every second cycle, and lines of the two streams alternate
-       at line boundaries.
+       at line boundaries. Phase 1 waits for the second beat, and the drop of
+       a long line's tail starts only once that beat is present, because the
+       skid entries have no reset and only their count qualifies them.
    * - Word powers
      - Lane k takes K\ :sup:`k+1` in phase 0 and K\ :sup:`k+5` in phase 1
        from both key slots, and the line's key_id selects between the slots
