@@ -577,10 +577,13 @@ was merged into. A conflict or duplicate answer has the same kind and address
 as the later result of the open context, so a testbench counts chunk results
 per address rather than matching them by address alone.
 
-Without contention a line result is valid at most 7 cycles after the line's
-last beat is accepted, counting the cycle of that transfer as cycle 0. A chunk
-result is valid at most 10 cycles after the last beat of the line that completes
-or closes it, or after the transfer of its expected chunk MAC if that is later.
+Without contention a result of the line group is valid at most 7 cycles after
+the line's last beat is accepted, counting the cycle of that transfer as cycle
+0. A result of the context group is valid at most 10 cycles after the last beat
+of the line whose operation gives it, or after the transfer of its expected
+chunk MAC if that is later. A chunk result that follows its paired line result
+on one port (section 15) comes in the next cycle, so at most 11 cycles after the
+line's last beat.
 Without contention means that the other stream is idle, the line's pad and any
 expected line MAC were transferred before its first beat, the context queue is
 empty, no read line transferred before an expected chunk MAC is still in
@@ -698,8 +701,8 @@ and ignore writes. Every register resets to 0 except ID and STATUS.
      - 0
      - [3:0] epochs after which an open context is closed
 
-STATUS.ENABLED is 1 while the engine processes new transfers, and follows
-CTRL.ENABLE. STATUS.IDLE is 1 when no beat, line, pad, expected MAC or result is
+STATUS.ENABLED is 1 while the engine processes new transfers, and reads the
+value of CTRL.ENABLE from the completion of the CTRL write on. STATUS.IDLE is 1 when no beat, line, pad, expected MAC or result is
 held anywhere in the engine and no context operation is queued. Open contexts do
 not clear IDLE. The STATUS reset value is the value read after a reset with no
 traffic.
@@ -734,8 +737,10 @@ KEY_DATA_HI access takes longer by the core cycles that the map or the power
 store needs, and completes within 20 mgmt_clk cycles. The request and the
 acknowledge each pass a two-stage synchroniser that can take a third edge, and
 the acknowledge of the previous access can hold the request back one cycle,
-which both bounds include. An access that ends with PSLVERR at once takes 3
-mgmt_clk cycles.
+which both bounds include. Only an access made while the core is in reset,
+and one that the master held across a management reset, end with PSLVERR at
+once, in 3 mgmt_clk cycles. An unlisted or misaligned address and every other
+refusal cross into the core and complete within the register bound.
 
 A register access whose setup phase starts in the cycle in which mgmt_rst_n
 rises, or in one of the three cycles after it, completes within 12 mgmt_clk
@@ -808,8 +813,9 @@ An APB write interrupted by either reset may or may not have changed its own
 register, map word or power, and software rewrites it. An access whose setup
 phase starts within three mgmt_clk cycles after core_rst_n rises may end with
 PSLVERR and no effect, and every later access completes normally. An access
-whose setup phase starts after mgmt_rst_n rises completes normally. An access
-is never run twice. When both resets are asserted
+whose setup phase starts after mgmt_rst_n rises completes normally. One that
+starts while mgmt_rst_n is low is answered after the release, normally or with
+PSLVERR and no effect. An access is never run twice. When both resets are asserted
 together, both columns apply. Functional flip-flops see reset assertion and
 release on one core_clk edge, so the map and position-power SRAMs never see a
 partial reset.
@@ -984,8 +990,9 @@ pad and, if they are fine reads, their expected line MAC.
    * - Retired
      - Status key, not hashed.
 
-A line or MAC that gets status key here is refused. A refused write line of a
-coarse chunk closes an open write context of its chunk with chunk result
+A malformed line gives status incomplete whatever its slot's state, because
+rule 1 of section 8 comes first. A line or MAC that gets status key here is
+refused. A refused write line of a coarse chunk closes an open write context of its chunk with chunk result
 incomplete, whatever that context's key slot, as section 8 states.
 
 16.3 Contexts and key slots

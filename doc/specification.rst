@@ -439,9 +439,9 @@ the coarse-read rate.
 6 Latency
 =========
 
-The limits are 7 cycles for a line result and 10 for a chunk result, counted as
-the Harborage-MIE Interface, section 10, states. The table derives the result
-cycles from the pipeline of section 3.
+The limits are 7 cycles for a line MAC or verify result and 10 for a chunk
+MAC, counted as the Harborage-MIE Interface, section 10, states. The table
+derives the result cycles from the pipeline of section 3.
 
 .. list-table::
    :header-rows: 1
@@ -475,10 +475,19 @@ cycles from the pipeline of section 3.
      - 1
      - 1
      -
-   * - Chunk result valid in cycle
+   * - Chunk result, or a line result of the context group, valid in cycle
      - 9
      - 10
      - 10
+   * - Chunk result after its paired line result, valid in cycle
+     - 10
+     - 11
+     -
+
+A write line that gives line result duplicate and closes its chunk's context
+sends the pair on mac\_ in successive cycles, the line result first, so the
+paired chunk result is one cycle later. It carries status incomplete and no
+MAC, so the limit for a chunk MAC does not apply to it.
 
 Three lanes meet the chunk limit with no cycle to spare, so no register may be
 added between the result stage and the chunk output register.
@@ -659,8 +668,9 @@ The specification's minimum for both resets is 40 ns, eight management cycles
 (43 core cycles), about twice the larger bound. An access whose setup phase
 starts after mgmt_rst_n rises completes normally. An access whose setup edge
 comes within 4·T\ :sub:`c` + 2·T\ :sub:`m` = 13.8 ns (three management cycles)
-of the release of core_rst_n ends with PSLVERR, because the crossed reset still
-holds the management side.
+of the release of core_rst_n may end with PSLVERR and no effect, because the
+crossed reset can still hold the management side. Depending on the phase, such
+an access can also complete normally.
 
 9 Clock structure
 =================
@@ -2657,8 +2667,12 @@ Section 6 derives the four-lane pipeline: a line or verify result is valid in
 cycle 5 after its last beat and a chunk MAC in cycle 9 after its last line,
 against the limits of 7 and 10 cycles. The bench asserts the limits of 7 and
 10 cycles in its latency run, and a probe of the bench measured 5 and 9
-cycles, and 7 for a read chunk whose expected MAC came last (Bench, coverage
-and mutants of both levels, section 11.3). The accumulator loop stays at two
+cycles (Bench, coverage and mutants of both levels, section 11.3). A read
+chunk whose expected MAC comes last gives its result in cycle 6 with four
+lanes and with three, counted from the MAC's transfer as cycle 0 as the
+Harborage-MIE Interface, section 10, counts. The latency run sends that MAC
+while the chunk's last line is still in flight, so there it reads 7 cycles
+with four lanes and 8 with three (run r36). The accumulator loop stays at two
 cycles: at four lanes every line of a coarse chunk at the line rate reaches
 the context pipeline two cycles behind the one before and takes its merge
 through the store registers' bypass.
