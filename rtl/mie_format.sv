@@ -659,7 +659,7 @@ module mie_format
     result_of[1] |-> read_lines != 3'd0);
 
   read_lines_bound : assert property (@(posedge clk) disable iff (!rst_n)
-    read_lines < 3'd6);
+    read_line_accept |-> read_lines < 3'd5);
 
   // ==========================================================================
   // Idle
