@@ -430,11 +430,11 @@ Pure coarse reads of one stream need one expected chunk MAC operation per 64
 line operations. With four lanes each line fills one context slot every second
 cycle, so a chunk needs at least 65 operation slots for 64 lines, and the read
 rate is at most 64/65 of the line rate. The registered hold of section 4.2
-costs a little more. With three lanes one operation slot in three is free, but
-an expected chunk MAC still waits for two free chunk-result entries and may
-cost a line slot, so pure coarse reads also run slightly below the line rate.
-The goal applies to the workload run, and the run test=r1_coarse_reads measures
-the coarse-read rate.
+costs a little more, and test=r1_coarse_reads reads 0.4893 lines a cycle,
+97.9% of the line rate (run r36). With three lanes one operation slot in three
+is free, and an expected chunk MAC that waits behind the read lines in flight
+enters one of them, so that run reads 0.3333 lines a cycle, the line rate. The
+goal applies to the workload run.
 
 6 Latency
 =========
