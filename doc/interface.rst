@@ -397,13 +397,15 @@ sent for a fine chunk opens a context that only the sweep closes.
 An expected chunk MAC acts after every read line whose first beat was
 transferred before it or at the same edge, whatever that line's chunk, so a
 chunk MAC transferred after the line that completes a read context belongs to
-the next read of that chunk. Until each of those lines has reached its result
-stage, the MAC waits at the head of the chunk queue and holds back the entries
-behind it at the port. The expected line MAC of a fine read line must
-therefore be transferred before the second expected chunk MAC that follows the
-line's first beat. Otherwise the results of fine read lines that wait for their
-expected line MACs can fill the line-result queue, so that the read lines ahead
-of the waiting chunk MAC never start and the port stops for good.
+the next read of that chunk. Until those lines have passed the hash lanes, the
+MAC waits in the chunk queue and holds back the entries behind it at the port.
+Two rules on the sources follow. The remaining beats of a read line and its pad
+must never wait for a transfer on exp\_. The expected line MAC of a fine read
+line must be transferred before the second expected chunk MAC that follows the
+line's first beat. Otherwise fine read lines that wait for their expected line
+MACs can keep the read lines ahead of a waiting chunk MAC from starting, and
+exp\_ stops for good. The second rule is conservative, and some orders that
+break it still complete.
 
 8 Line processing
 =================
@@ -587,10 +589,9 @@ line's last beat.
 Without contention means that the other stream is idle, the line's pad and any
 expected line MAC were transferred before its first beat, the context queue is
 empty, no read line transferred before an expected chunk MAC is still in
-flight, and the result port's ready is 1. A chunk MAC that waits for such lines
-(section 7) issues into the context pipeline two cycles behind the operation of
-the last of them, so a chunk result that it gives is valid at most 12 cycles
-after that line's last beat with three lanes and 11 with four.
+flight, and the result port's ready is 1. A chunk result given by a chunk MAC
+that waited for such lines (section 7) is valid at most 12 cycles after the
+last beat of the last of them with three lanes and 11 with four.
 
 11 Granularity map
 ==================
