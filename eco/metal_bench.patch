@@ -149,7 +149,7 @@
        model.check_result(dir, kind, status, addr, data, core_edges + 1);
      endfunction
  
-@@ -463,8 +468,14 @@
+@@ -492,8 +497,14 @@
        drive_pads();
        drive_expected();
        vif.mac_ready = ready_value(ready_mode[WRITE], vif.mac_ready);
@@ -164,7 +164,7 @@
        -> vif.drive;
      endfunction
  
-@@ -616,6 +627,7 @@
+@@ -645,6 +656,7 @@
        bit          error;
        bit          dropped;
        bit          predicted;
@@ -172,7 +172,7 @@
        apb_access(1'b1, addr, data, rdata, error, dropped);
        predicted = model.write_register(addr, data);
        if (error !== predicted) begin
-@@ -2633,7 +2645,8 @@
+@@ -2662,7 +2674,8 @@
        reg_check(REG_KEY_DATA_LO);
        reg_check(REG_KEY_DATA_HI);
  
@@ -182,7 +182,7 @@
        reg_write(REG_ID, 32'h0);
        reg_check(REG_ID);
        reg_write(REG_STATUS, 32'hFFFF_FFFF);
-@@ -4397,6 +4410,793 @@
+@@ -4748,6 +4761,793 @@
      endtask
  
      // ========================================================================
@@ -976,7 +976,7 @@
      // Clocks
      // ========================================================================
  
-@@ -4512,6 +5312,10 @@
+@@ -4865,6 +5665,10 @@
          "f3_key_clash":        run_key_clash();
          "f4_rotation":         run_rotation();
          "f11_key_commands":    run_key_commands();
@@ -987,7 +987,7 @@
          default:               bench_error({"unknown test ", test_name});
        endcase
      endtask
-@@ -4529,6 +5333,8 @@
+@@ -4882,6 +5686,8 @@
        pad_fixed_preference = 1'b0;
        generate_stop        = 1'b0;
        key_mix              = 1'b0;

@@ -209,6 +209,29 @@ package mie_bench_pkg;
       model.check_result(dir, kind, status, addr, data, core_edges + 1);
     endfunction
 
+    // An expected chunk MAC acts after every read line whose first beat was
+    // taken before it. One taken while such a line is still assembled or waits
+    // for its pad or expected line MAC is held here until the model has
+    // processed that line.
+    typedef struct {
+      logic        key_id;
+      logic [39:0] addr;
+      logic [63:0] data;
+      longint      accepted;
+      longint      lines_before;
+    } chunk_mac_t;
+
+    chunk_mac_t  chunk_macs_waiting [$];
+
+    function void release_chunk_macs();
+      chunk_mac_t mac;
+      while (chunk_macs_waiting.size() != 0 &&
+             lines_taken[READ] - model.pending_lines[READ].size() >= chunk_macs_waiting[0].lines_before) begin
+        mac = chunk_macs_waiting.pop_front();
+        model.push_expected_chunk(mac.key_id, mac.addr, mac.data, mac.accepted);
+      end
+    endfunction
+
     function void core_sample();
       entry_t entry;
       if (power_on_done && !vif.core_rst_n) begin
@@ -224,6 +247,7 @@ package mie_bench_pkg;
         if (!core_reset_flushed) begin
           model.reset_core();
           model.drop_expected();
+          chunk_macs_waiting.delete();
           assembly[0].active = 1'b0;
           assembly[1].active = 1'b0;
           core_reset_flushed = 1'b1;
@@ -265,9 +289,12 @@ package mie_bench_pkg;
           model.push_expected_line(entry);
         end
         if (vif.exp_kind == 1'b1 && model.enable) begin
-          model.push_expected_chunk(vif.exp_key_id, vif.exp_addr, vif.exp_data, core_edges + 1);
+          chunk_macs_waiting.push_back('{key_id: vif.exp_key_id, addr: vif.exp_addr, data: vif.exp_data,
+                                         accepted: core_edges + 1,
+                                         lines_before: lines_taken[READ] + (assembly[READ].active ? 1 : 0)});
         end
       end
+      release_chunk_macs();
 
       // Results
       // Nothing is judged before the power-on reset, since netlist runs start
@@ -927,6 +954,9 @@ package mie_bench_pkg;
     // ========================================================================
 
     task power_on();
+      if (power_on_done) begin
+        assert_resets(1'b1, 1'b1);
+      end
       vif.core_rst_n = 1'b0;
       -> vif.drive;
       vif.mgmt_rst_n = 1'b0;
@@ -2904,6 +2934,328 @@ package mie_bench_pkg;
       wait_idle("traffic after enable again");
     endtask
 
+    // ========================================================================
+    // Run: line paused between its beats
+    // ========================================================================
+
+    longint      beat_edges [$];
+    int          groups_sent;
+    int          groups_exact;
+
+    // Beats of a line with idle cycles before its second beat
+    function void queue_paused_line(int dir, line_t line, int pause);
+      beat_t beat;
+      queue_line(dir, line, 0);
+      beat     = beat_queue[dir].pop_back();
+      beat.gap = pause;
+      beat_queue[dir].push_back(beat);
+    endfunction
+
+    // Edges at which the next beats of a direction are taken
+    task watch_beats(int dir, int count);
+      longint seen;
+      longint start;
+      beat_edges.delete();
+      seen  = beats_taken[dir];
+      start = core_edges;
+      while (beat_edges.size() < count) begin
+        @(posedge vif.core_clk);
+        #0.01;
+        if (beats_taken[dir] != seen) begin
+          seen = beats_taken[dir];
+          beat_edges.push_back(core_edges);
+        end
+        check_overdue(start, 500, "beats of paused lines");
+      end
+    endtask
+
+    // Waits for the owed results. Results still owed at the limit are
+    // reported and forgotten, so that the next cases still run.
+    task settle_owed(int limit, string what, output bit settled);
+      int cycles;
+      cycles  = 0;
+      settled = 1'b1;
+      while (!(drivers_empty() && model.held() == 0 && model.outstanding() == 0)) begin
+        @(posedge vif.core_clk);
+        cycles++;
+        if (cycles > limit) begin
+          bench_error($sformatf("%s: %0d results owed after %0d cycles", what, model.outstanding(), limit));
+          for (int dir = 0; dir < 2; dir++) begin
+            for (int i = 0; i < model.expected[dir].size(); i++) begin
+              $display("  owed on %s_: %s", dir == WRITE ? "mac" : "vfy", result_text(model.expected[dir][i]));
+            end
+          end
+          model.drop_expected();
+          settled = 1'b0;
+          return;
+        end
+      end
+    endtask
+
+    // Core reset of the minimum length and the bring-up that it needs
+    task core_reset_bring_up(string what);
+      pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
+      wait_quiet(20000, what);
+      wait_core_reset_settled();
+      restore_after_core_reset();
+      reg_write(REG_MAP_DEFAULT, 32'd0);
+      set_enable(1'b1);
+    endtask
+
+    // Fine lines A, B and C, whose pads are taken first. A pauses between its
+    // beats, B follows it at once and C a few cycles later. A lost line leaves
+    // its pad queued, so the next line takes the wrong pad.
+    task paused_group(int dir, int pause, string what);
+      line_t       lines [3];
+      logic [63:0] pad;
+      logic [39:0] base;
+      longint      pads_before;
+      longint      start;
+      bit          settled;
+      base        = stray_addr();
+      pads_before = pads_taken[dir];
+      for (int k = 0; k < 3; k++) begin
+        lines[k] = new_line({base[39:6] + 34'(k), base[5:0]}, key_slot, 1'b0);
+        pad      = random64();
+        queue_pad(dir, lines[k].addr, pad);
+        if (dir == READ) begin
+          queue_expected(1'b0, 1'b0, lines[k].addr, fine_mac(lines[k], pad));
+        end
+      end
+      start = core_edges;
+      while (pads_taken[dir] != pads_before + 3) begin
+        @(posedge vif.core_clk);
+        check_overdue(start, 2000, "pads of paused lines");
+      end
+      wait_core(2);
+
+      // A, B and C
+      queue_paused_line(dir, lines[0], pause);
+      queue_line(dir, lines[1], 0);
+      queue_line(dir, lines[2], 4);
+      watch_beats(dir, 6);
+      groups_sent++;
+      if (beat_edges[1] - beat_edges[0] == pause + 1 && beat_edges[2] == beat_edges[1] + 1 &&
+          beat_edges[3] == beat_edges[2] + 1) begin
+        groups_exact++;
+      end
+      if (trace) begin
+        $display("%0t %s: %s, beats taken at edges %p", $realtime, test_name, what, beat_edges);
+      end
+
+      // A lost line is cleared by a core reset, which realigns the pads
+      settle_owed(400, what, settled);
+      if (!settled) begin
+        core_reset_bring_up({"stale traffic after ", what});
+      end
+    endtask
+
+    task run_paused_line();
+      string stream;
+      bring_up();
+      reg_write(REG_MAP_DEFAULT, 32'd0);
+      groups_sent  = 0;
+      groups_exact = 0;
+
+      // First lines of each stream after power-up
+      paused_group(WRITE, 1, "write lines after power-up");
+      paused_group(READ, 1, "read lines after power-up");
+
+      // Pauses of one to three cycles
+      for (int pause = 1; pause <= 3; pause++) begin
+        for (int dir = 0; dir < 2; dir++) begin
+          stream = dir == WRITE ? "write" : "read";
+          paused_group(dir, pause, $sformatf("%s lines with a pause of %0d cycles", stream, pause));
+        end
+      end
+
+      // Core reset behind lines of one beat and a whole line
+      for (int dir = 0; dir < 2; dir++) begin
+        stream = dir == WRITE ? "write" : "read";
+        for (int count = 1; count <= 2; count++) begin
+          for (int k = 0; k < count; k++) begin
+            job_malformed(dir, stray_addr(), 1, dir == READ);
+          end
+          if (dir == WRITE) begin
+            job_write_fine(stray_addr(), 1'b0, 0);
+          end else begin
+            job_read_fine(stray_addr(), 1'b0, 0);
+          end
+          wait_quiet(5000, $sformatf("%s lines of one beat and a whole line", stream));
+          core_reset_bring_up({"stale traffic after ", stream, " lines"});
+          paused_group(dir, 1, $sformatf("%s lines after a core reset behind %s of one beat and a whole line",
+                                         stream, count == 1 ? "one line" : "two lines"));
+        end
+      end
+
+      wait_idle("paused lines");
+      $display("e1_paused_line: %0d of %0d groups taken with the pause as sent and B right behind A", groups_exact,
+               groups_sent);
+    endtask
+
+    // ========================================================================
+    // Run: expected chunk MAC behind the completing read line
+    // ========================================================================
+
+    logic [39:0] watched_addr;
+    bit          watching;
+    int          watched_results [8];
+
+    // Read chunk results of one address, by status
+    task watch_chunk_results();
+      longint seen;
+      seen = results_taken[READ];
+      while (watching) begin
+        @(posedge vif.core_clk);
+        #0.01;
+        if (results_taken[READ] != seen) begin
+          seen = results_taken[READ];
+          if (last_result[READ].kind === 1'b1 && last_result[READ].addr === watched_addr &&
+              !$isunknown(last_result[READ].status)) begin
+            watched_results[last_result[READ].status]++;
+          end
+        end
+      end
+    endtask
+
+    // Read R1 of a coarse chunk has its expected MAC and 63 lines merged. Its
+    // last line follows, and the expected chunk MAC of the next read R2 is
+    // taken a given number of cycles after that line's last beat, then R2's
+    // lines. With late above 0 the last line's pad is held back until that
+    // many cycles after its beats. The MAC belongs to R2 in every case.
+    task mac_behind_line(int index, int delay, int late);
+      logic [33:0] chunk;
+      line_t       last_line;
+      logic [63:0] last_pad;
+      logic [63:0] next_mac;
+      longint      pads_before;
+      longint      beats_before;
+      longint      taken;
+      longint      start;
+      longint      line_edge;
+      int          results;
+      bit          settled;
+      string       what;
+      chunk = {WINDOW, 14'(index)};
+      what  = $sformatf("chunk MAC %0d cycles behind the completing line, its pad %0d cycles late", delay, late);
+      load_map_entry(index, 2'd1);
+
+      // R1 without its last line
+      plan_chunk(chunk, 1'b1);
+      last_line = plan_lines[63];
+      last_pad  = plan_pads[63];
+      taken     = expected_taken;
+      start     = core_edges;
+      queue_expected(1'b1, key_slot, {chunk, 6'(random64())}, plan_mac);
+      while (expected_taken == taken) begin
+        @(posedge vif.core_clk);
+        check_overdue(start, 2000, "expected MAC of the first read");
+      end
+      queue_plan(READ, 0, 63);
+      wait_quiet(5000, "first read without its last line");
+
+      // Pad of the last line, ahead of it or held back
+      pads_before    = pads_taken[READ];
+      pad_hold[READ] = late > 0;
+      queue_pad(READ, last_line.addr, last_pad);
+      start = core_edges;
+      while (late == 0 && pads_taken[READ] == pads_before) begin
+        @(posedge vif.core_clk);
+        check_overdue(start, 2000, "pad of the completing line");
+      end
+      wait_core(2);
+
+      // Last line of R1, then the expected MAC of R2
+      plan_chunk(chunk, 1'b1);
+      next_mac     = plan_mac;
+      watched_addr = {chunk, 6'd0};
+      for (int status = 0; status < 8; status++) begin
+        watched_results[status] = 0;
+      end
+      watching = 1'b1;
+      fork
+        watch_chunk_results();
+      join_none
+      beats_before = beats_taken[READ];
+      queue_line(READ, last_line, 0);
+      start = core_edges;
+      while (beats_taken[READ] < beats_before + (delay == 0 ? 1 : 2)) begin
+        @(posedge vif.core_clk);
+        check_overdue(start, 2000, "beats of the completing line");
+      end
+      if (delay > 1) begin
+        wait_core(delay - 1);
+      end
+      taken = expected_taken;
+      queue_expected(1'b1, key_slot, {chunk, 6'(random64())}, next_mac);
+      start = core_edges;
+      while (expected_taken == taken) begin
+        @(posedge vif.core_clk);
+        check_overdue(start, 2000, "expected MAC of the next read");
+      end
+      #0.01;
+      line_edge = last_line_edge[READ];
+      if (core_edges - line_edge != delay) begin
+        bench_error($sformatf("%s: the MAC was taken %0d cycles after the line's last beat", what,
+                              core_edges - line_edge));
+      end
+
+      // R2, and the held pad
+      queue_plan(READ, 0, 64);
+      if (late > 0) begin
+        while (core_edges < line_edge + late) begin
+          @(posedge vif.core_clk);
+        end
+        pad_hold[READ] = 1'b0;
+      end
+      settle_owed(3000, what, settled);
+      wait_core(20);
+      watching = 1'b0;
+      wait_core(2);
+
+      // Two chunk results ok for the chunk's address, one for each read
+      results = 0;
+      for (int status = 0; status < 8; status++) begin
+        results += watched_results[status];
+      end
+      if (watched_results[STATUS_OK] != 2 || results != 2) begin
+        bench_error($sformatf("%s: chunk %09h gave %0d chunk results, %0d ok and %0d duplicate, 2 ok expected", what,
+                              chunk, results, watched_results[STATUS_OK], watched_results[STATUS_DUPLICATE]));
+      end
+    endtask
+
+    task run_chunk_mac_order();
+      int index;
+      int lateness [4];
+      bring_up();
+      index    = 40;
+      lateness = '{10, 20, 40, 60};
+
+      // On the edge of the last beat and up to four cycles behind it
+      for (int delay = 0; delay <= 4; delay++) begin
+        mac_behind_line(index, delay, 0);
+        index++;
+      end
+
+      // While the last line waits for a late pad
+      foreach (lateness[i]) begin
+        for (int delay = 1; delay <= 3; delay++) begin
+          mac_behind_line(index, delay, lateness[i]);
+          index++;
+        end
+      end
+
+      wait_idle("chunk MACs behind completing lines");
+      if (model.status_seen[READ][1][STATUS_OK] != 2 * (index - 40) ||
+          model.status_seen[READ][1][STATUS_DUPLICATE] != 0) begin
+        bench_error($sformatf("%0d reads of %0d chunks: %0d chunk results ok and %0d duplicate", 2 * (index - 40),
+                              index - 40, model.status_seen[READ][1][STATUS_OK],
+                              model.status_seen[READ][1][STATUS_DUPLICATE]));
+      end
+      $display("e2_chunk_mac_order: %0d chunks each read twice, the second read's MAC behind the first read's last line",
+               index - 40);
+    endtask
+
 
     // ========================================================================
     // Clocks
@@ -2960,6 +3312,8 @@ package mie_bench_pkg;
     endtask
 
     task run();
+      string cases;
+      int    split;
       void'($value$plusargs("test=%s", test_name));
       void'($value$plusargs("period_ns=%f", period_ns));
       core_period_ps = int'(period_ns * 1000.0);
@@ -2974,6 +3328,32 @@ package mie_bench_pkg;
         watchdog();
       join_none
       $display("%s: seed %0d, core_clk %0d ps", test_name, seed, core_period_ps);
+
+      // A run may hold several cases, named in order and separated by commas
+      cases = test_name;
+      while (cases.len() != 0) begin
+        split = cases.len();
+        for (int i = 0; i < cases.len(); i++) begin
+          if (cases[i] == ",") begin
+            split = i;
+            break;
+          end
+        end
+        test_name = cases.substr(0, split - 1);
+        cases     = split < cases.len() ? cases.substr(split + 1, cases.len() - 1) : "";
+        if (power_on_done) begin
+          next_case();
+        end
+        $display("%s: case begins", test_name);
+        run_case();
+        if (model.outstanding() != 0) begin
+          bench_error($sformatf("%s: %0d results owed at the end of the case", test_name, model.outstanding()));
+        end
+      end
+      finish_bench();
+    endtask
+
+    task run_case();
       case (test_name)
         "workload":            run_workload();
         "r1_coarse_reads":     run_coarse_reads();
@@ -2987,9 +3367,40 @@ package mie_bench_pkg;
         "r9_map_writes":       run_map_writes();
         "r15_backpressure":    run_backpressure();
         "c2_disable_drain":    run_disable_drain();
+        "e1_paused_line":      run_paused_line();
+        "e2_chunk_mac_order":  run_chunk_mac_order();
         default:               bench_error({"unknown test ", test_name});
       endcase
-      finish_bench();
+    endtask
+
+    // The next case starts from a power-on reset with the bench's own state
+    // cleared, so that its counts are its own
+    task next_case();
+      wait_core(100);
+      ready_mode[WRITE]    = READY_HIGH;
+      ready_mode[READ]     = READY_HIGH;
+      pad_hold[WRITE]      = 1'b0;
+      pad_hold[READ]       = 1'b0;
+      pad_idle_percent     = 0;
+      exp_idle_percent     = 0;
+      pad_fixed_preference = 1'b0;
+      generate_stop        = 1'b0;
+      wait_quiet(20000, "end of the previous case");
+      clear_reservations();
+      model.sweep_on      = 1'b0;
+      model.check_latency = 1'b0;
+      for (int dir = 0; dir < 2; dir++) begin
+        model.results_seen[dir] = 0;
+        model.sweep_closed[dir] = 0;
+        results_taken[dir]      = 0;
+        lines_discarded[dir]    = 0;
+        for (int kind = 0; kind < 2; kind++) begin
+          for (int status = 0; status < 8; status++) begin
+            model.status_seen[dir][kind][status] = 0;
+          end
+        end
+      end
+      derive_powers(random64() | 64'd1);
     endtask
 
   endclass
