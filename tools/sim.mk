@@ -7,8 +7,11 @@ POPPY          := poppy sim
 VERILATOR      := verilator
 PERIOD_NS      ?= 0.943
 
-# Runs as sign-off names them: plusargs joined by commas
-BENCH_RUNS     ?= test=workload test=r1_coarse_reads test=r2_expected_order test=r3_aligned_buffers \
+# Runs as sign-off names them: plusargs joined by commas. A comma that is
+# not followed by a plusarg's name and its = or + separates the cases of one
+# run.
+BENCH_RUNS     ?= test=workload test=r1_coarse_reads test=r2_expected_order,e2_chunk_mac_order \
+                  test=e1_paused_line,r3_aligned_buffers,seed=1,verilator+rand+reset+2,verilator+seed+1 \
                   test=r4_latency test=r5_status_codes test=r6_abandoned_chunks test=r7_apb_resets,seed=3 \
                   test=r8_core_reset test=r9_map_writes test=r15_backpressure,seed=5 test=c2_disable_drain
 GFMUL_RUNS     ?= seed=1 seed=2
@@ -31,7 +34,7 @@ define bench_loop
 	@mkdir -p $(BENCH_DIR)/$(1)
 	@failed=0; \
 	for run in $(2); do \
-	    plusargs="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(PERIOD_NS)"; \
+	    plusargs="+$$(echo $$run | sed 's/,\([A-Za-z0-9_]*[=+]\)/ +\1/g') +period_ns=$(PERIOD_NS)"; \
 	    seed=$$(echo $$run | sed -n 's/.*seed=\([0-9]*\).*/\1/p'); \
 	    log=$(BENCH_DIR)/$(1)/$$(echo $$run | tr '=,' '__').log; \
 	    start=$$(date +%s.%N); \
