@@ -1145,3 +1145,110 @@ SRAM straps, which follow each macro, and the drop estimate of 1.44%. Not
 checked in the review: the static drop analysis, hold by port class at FF
 with the sign-off's references, setup, the SRAM clock window, the workload
 power and the hold-repair counts.
+
+9 Order of expected chunk MACs
+==============================
+
+Two repairs of the RTL were reviewed by one reviewer with no part in them,
+on the repaired RTL with directed simulations of the reviewer's own: the
+four-lane gearbox's drop of a long line's tail, which now waits for the
+second beat, and the hold of an expected chunk MAC behind the read lines
+transferred before it (Harborage-MIE Specification, sections 4.2 and 4.5,
+and Harborage-MIE Interface, sections 7 and 15). Its cases were the read
+port's line boundaries against the gearbox's (lines of one beat, long lines,
+beats taken while disabled, CTRL.ENABLE and a core reset in mid-line, both
+lane counts), the bounds of the counts, key draining in the final revision,
+deadlock, throughput and latency, reset and the four-state check. The table
+lists the findings as the first table does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The hold makes the chunk queue wait on read lines, which wait for
+       line-result credit, which waits for expected line MACs queued behind
+       the chunk MACs at the port. Fine read lines F1 and F2, a coarse line
+       L3, all with their pads, then chunk MACs C1 and C2 and then F1's line
+       MAC: F1 and F2 fill the line-result queue, L3 never starts, C1 waits
+       for L3, and exp\_ stays not ready (3,000 cycles simulated with three
+       lanes, and the same with three fine lines at four lanes). Before the
+       repair the line MAC was taken 4 cycles after C2.
+     - serious
+     - The interface's section 7 and integration notes 5.3 give the sources
+       a rule: the expected line MAC of a fine read line comes before the
+       second expected chunk MAC after the line's first beat. The queues
+       are bounded and any number of chunk MACs may come ahead of a late
+       line MAC, so the hold needs some such rule. It is stated as
+       conservative, since some orders that break it still complete.
+     - The reviewer's directed simulation
+   * - O2
+     - The rule of O1 is not sufficient. The first beat of a coarse read
+       line, then chunk MACs C1, C2 and C3, with the line's second beat or
+       its pad held back until C3 is taken: exp\_ stays not ready for as
+       long as they are held (400 cycles simulated), and a source that
+       orders read data and MACs in one sequence stops for good.
+     - serious
+     - The interface's section 7 and integration notes 5.3: the remaining
+       beats of a read line and its pad never wait for a transfer on exp\_.
+     - The reviewer's directed simulation
+   * - O3
+     - The bound on read lines in flight (read_lines < 6) was asserted with
+       no antecedent, so the four-state reset check failed at the first core
+       edges while the synchronised reset was still unknown
+       (``make reset-xcheck`` exited 1, which CI runs).
+     - serious
+     - Fixed: the bound is asserted at each accepted first beat, in the
+       form of the other queue assertions.
+     - ``make reset-xcheck`` with three and four lanes (2,698 checks)
+   * - O4
+     - A read chunk whose expected MAC follows its last line while that
+       line is in flight gives its result 12 cycles after the line's last
+       beat with three lanes and 11 with four (one chunk of 64 lines, MAC on
+       the edge of the last line's first beat), against 10 and 9 when the
+       MAC was merged ahead of the line.
+     - minor
+     - Kept, since the order asks for it: such a MAC may belong to the
+       next read of the chunk. The requirements bound the chunk MAC of a
+       write, which is unchanged. The interface's section 10 counts a read
+       line in flight ahead of a chunk MAC as contention and states 12 and
+       11 cycles for it.
+     - Scratch probe of the latency run (run r36)
+   * - O5
+     - The bench's model applied an expected chunk MAC when it was
+       transferred, ahead of earlier lines that waited for their pad, so it
+       predicted duplicate where the repaired RTL opens the next read's
+       context, and the case that the specification cites was not in the
+       bench.
+     - serious
+     - Fixed: the model holds a chunk MAC behind the read lines whose first
+       beats came before it, and the bench runs the case.
+     - test=e2_chunk_mac_order, on every revision
+   * - O6
+     - The coarse-read rate moved with the repair (three lanes 0.3317 to
+       0.3333 lines a cycle, four lanes 0.4858 to 0.4893), and the
+       specification's section 5 still said that pure coarse reads with
+       three lanes run below the line rate.
+     - minor
+     - Fixed: section 5 gives the rates.
+     - test=r1_coarse_reads
+
+The reviewer found sound: the read port's line boundaries agree with the
+gearbox's in every case worked, so every counted line reaches the result
+stage exactly once (a disable on 13 successive cycles across a long line and
+the next line left the count at zero each time); the four-lane repair, with a
+stale skid entry after a core reset and a second beat 5 cycles late; the
+bounds of the count (at most 5 with four lanes and 4 with three, reached at 4
+and 3 with results blocked), and a head entry's count never rises again; the
+line hold, which does not act while a MAC waits for lines, and the order of
+map checks, MACs and sweep steps; the final revision, where a MAC takes its
+key class at its transfer and is counted until it leaves the pipeline, so
+the hold only delays it; reset, and a MAC in the first cycle after reset or
+enable. The base's, the final's and the four-lane run sets passed in the
+reviewer's simulations. Not checked in the review: Verilator runs, a drain
+that stops in the final revision, and the metal revision on its own.
