@@ -161,6 +161,18 @@ class Line:
         self.key_state = key_state
 
 
+class HeldChunk:
+    """An expected chunk MAC that waits for the read lines accepted before it."""
+    __slots__ = ("ahead", "chunk", "data", "key_id", "key_state")
+
+    def __init__(self, ahead, chunk, data, key_id, key_state):
+        self.ahead = ahead
+        self.chunk = chunk
+        self.data = data
+        self.key_id = key_id
+        self.key_state = key_state
+
+
 class LineResult:
     """A read line result in line order, waiting for its expected line MAC if it needs one."""
     __slots__ = ("addr", "status", "mac", "needs_expected")
@@ -216,6 +228,7 @@ class Engine:
         self.contexts = [[None] * 256, [None] * 256]
         self.lines = [deque(), deque()]
         self.pads = [deque(), deque()]
+        self.held_chunks = deque()
         self.expected_lines = deque()
         self.read_results = deque()
         self.sweep_slot = 0
@@ -366,6 +379,8 @@ class Engine:
                 continue
             waiting = any(entry.key_id == slot and entry.key_state == ACTIVE
                           for queue in self.lines for entry in queue)
+            waiting = waiting or any(held.key_id == slot and held.key_state == ACTIVE
+                                     for held in self.held_chunks)
             if not waiting and not self.serving(slot):
                 self.key_state[slot] = RETIRED
 
@@ -378,7 +393,8 @@ class Engine:
             self.expected_lines.clear()
 
     def idle(self):
-        held = any(self.lines) or any(self.pads) or self.expected_lines or self.read_results
+        held = (any(self.lines) or any(self.pads) or self.held_chunks or self.expected_lines
+                or self.read_results)
         return 0 if held else 1
 
     # Map
@@ -434,8 +450,17 @@ class Engine:
             return
         if not self.enable:
             return
-        self.expected_chunk(addr >> 6, data, key_id & 1)
+        # It acts after every read line accepted before it, which may still wait for its pad
+        key_id &= 1
+        self.held_chunks.append(HeldChunk(len(self.lines[READ]), addr >> 6, data, key_id,
+                                          self.key_state[key_id]))
+        self.release_chunks()
         self.retire_drained()
+
+    def release_chunks(self):
+        while self.held_chunks and self.held_chunks[0].ahead == 0:
+            held = self.held_chunks.popleft()
+            self.expected_chunk(held.chunk, held.data, held.key_id, held.key_state)
 
     # Line path
 
@@ -449,6 +474,10 @@ class Engine:
             entry = queue.popleft()
             pad_addr, pad_data = self.pads[direction].popleft()
             self.start_line(direction, entry, pad_addr, pad_data)
+            if direction == READ:
+                for held in self.held_chunks:
+                    held.ahead = max(held.ahead - 1, 0)
+                self.release_chunks()
         self.finish_reads()
 
     def start_line(self, direction, entry, pad_addr, pad_data):
@@ -546,9 +575,9 @@ class Engine:
         context.bitmap |= 1 << index
         self.check_complete(direction, slot)
 
-    def expected_chunk(self, chunk, data, key_id):
+    def expected_chunk(self, chunk, data, key_id, key_state):
         addr = chunk << 6
-        refused, opener = self.key_class(key_id, self.key_state[key_id] if self.final else None)
+        refused, opener = self.key_class(key_id, key_state if self.final else None)
         if refused:
             self.emit(READ, CHUNK, KEY, addr)
             return

@@ -194,6 +194,31 @@ def test_read_chunk_verify():
     assert unit.take_results()[0].status == m.MISMATCH
 
 
+def test_chunk_mac_after_waiting_line():
+    unit = engine(coarse=[7])
+    reference = chunk_mac(7)
+    read_mac = reference
+    for index in range(64):
+        addr = address(7, index)
+        read_mac ^= pad_of(m.WRITE, addr) ^ pad_of(m.READ, addr)
+    chunk = m.Result(m.READ, m.CHUNK, m.OK, address(7, 0), 0)
+
+    # The next read's MAC comes while the first read's last line waits for its pad
+    unit.expected(m.CHUNK, address(7, 0), read_mac)
+    for index in range(63):
+        send(unit, m.READ, address(7, index))
+    last = address(7, 63)
+    unit.line(m.READ, last, words_of(last))
+    unit.expected(m.CHUNK, address(7, 0), read_mac)
+    assert unit.take_results() == []
+    unit.pad(m.READ, last, pad_of(m.READ, last))
+    assert unit.take_results() == [chunk]
+    for index in range(64):
+        send(unit, m.READ, address(7, index))
+    assert unit.take_results() == [chunk]
+    assert unit.idle() == 1
+
+
 def test_duplicate_write_closes_read_stays():
     unit = engine(coarse=[7])
     send(unit, m.WRITE, address(7, 4))
