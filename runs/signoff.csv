@@ -2,19 +2,19 @@ name,figure,value
 mie,bench_gbytes_per_s,22.623
 mie,bench_workload_end_ns,15184.7
 mie,bench_workload_start_ns,9526.7
-mie,cell_area_um2,4143.01
+mie,cell_area_um2,4164.21
 mie,core_area_um2,33590
 mie,die_area_um2,34154.5
 mie,excepted_endpoints,332
 mie,exceptions,15
-mie,hold_slack_ns,0.00209
+mie,hold_slack_ns,0.004006
 mie,max_delays_ns,0.943
 mie,period_ns,0.943
-mie,power_mw,63.632
-mie,setup_slack_ns,0.096858
-mie,synth_cells,17902
-mie,timed_endpoints,27163
-mie,wire_length_um,318552
+mie,power_mw,63.7541
+mie,setup_slack_ns,0.075231
+mie,synth_cells,17938
+mie,timed_endpoints,27221
+mie,wire_length_um,323840
 mie_compact,bench_gbytes_per_s,22.623
 mie_compact,bench_workload_end_ns,22084.6
 mie_compact,bench_workload_start_ns,16426.6
