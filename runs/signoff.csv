@@ -50,19 +50,19 @@ mie_fast,wire_length_um,326306
 mie_final,bench_gbytes_per_s,22.623
 mie_final,bench_workload_end_ns,22084.6
 mie_final,bench_workload_start_ns,16426.6
-mie_final,cell_area_um2,4539.77
+mie_final,cell_area_um2,4550.4
 mie_final,core_area_um2,33590
 mie_final,die_area_um2,34154.5
 mie_final,excepted_endpoints,332
 mie_final,exceptions,15
-mie_final,hold_slack_ns,0.003415
+mie_final,hold_slack_ns,0.003623
 mie_final,max_delays_ns,0.943
 mie_final,period_ns,0.943
-mie_final,power_mw,63.0237
-mie_final,setup_slack_ns,0.081961
-mie_final,synth_cells,19607
-mie_final,timed_endpoints,29675
-mie_final,wire_length_um,326303
+mie_final,power_mw,63.5218
+mie_final,setup_slack_ns,0.058568
+mie_final,synth_cells,19194
+mie_final,timed_endpoints,29833
+mie_final,wire_length_um,337696
 mie_gfmul,cell_area_um2,1063.76
 mie_gfmul,core_area_um2,1679.62
 mie_gfmul,die_area_um2,1749.6
