@@ -106,16 +106,16 @@ mie_metal,wire_length_um,326685
 mie_quad,bench_gbytes_per_s,33.934
 mie_quad,bench_workload_end_ns,22084.6
 mie_quad,bench_workload_start_ns,16426.6
-mie_quad,cell_area_um2,4758.27
+mie_quad,cell_area_um2,4752.09
 mie_quad,core_area_um2,37033.2
 mie_quad,die_area_um2,37625.7
 mie_quad,excepted_endpoints,332
 mie_quad,exceptions,15
-mie_quad,hold_slack_ns,0.00489
+mie_quad,hold_slack_ns,0.005994
 mie_quad,max_delays_ns,0.943
 mie_quad,period_ns,0.943
-mie_quad,power_mw,68.2613
-mie_quad,setup_slack_ns,0.057826
-mie_quad,synth_cells,20364
-mie_quad,timed_endpoints,31738
-mie_quad,wire_length_um,315936
+mie_quad,power_mw,68.3132
+mie_quad,setup_slack_ns,0.050164
+mie_quad,synth_cells,20404
+mie_quad,timed_endpoints,31812
+mie_quad,wire_length_um,312687
