@@ -34,19 +34,19 @@ mie_compact,wire_length_um,313824
 mie_fast,bench_gbytes_per_s,25.61
 mie_fast,bench_workload_end_ns,21336.9
 mie_fast,bench_workload_start_ns,16338.9
-mie_fast,cell_area_um2,4525.11
+mie_fast,cell_area_um2,4577.08
 mie_fast,core_area_um2,33590
 mie_fast,die_area_um2,34154.5
 mie_fast,excepted_endpoints,332
 mie_fast,exceptions,15
-mie_fast,hold_slack_ns,0.002342
+mie_fast,hold_slack_ns,0.007693
 mie_fast,max_delays_ns,0.833
 mie_fast,period_ns,0.833
-mie_fast,power_mw,66.1185
-mie_fast,setup_slack_ns,0.048326
-mie_fast,synth_cells,19180
-mie_fast,timed_endpoints,29705
-mie_fast,wire_length_um,326306
+mie_fast,power_mw,66.3513
+mie_fast,setup_slack_ns,0.034334
+mie_fast,synth_cells,19234
+mie_fast,timed_endpoints,29801
+mie_fast,wire_length_um,334415
 mie_final,bench_gbytes_per_s,22.623
 mie_final,bench_workload_end_ns,22084.6
 mie_final,bench_workload_start_ns,16426.6
