@@ -18,19 +18,19 @@ mie,wire_length_um,323840
 mie_compact,bench_gbytes_per_s,22.623
 mie_compact,bench_workload_end_ns,22084.6
 mie_compact,bench_workload_start_ns,16426.6
-mie_compact,cell_area_um2,4912.79
+mie_compact,cell_area_um2,5020.99
 mie_compact,core_area_um2,26705.9
 mie_compact,die_area_um2,27209.8
 mie_compact,excepted_endpoints,332
 mie_compact,exceptions,15
-mie_compact,hold_slack_ns,0.008061
+mie_compact,hold_slack_ns,0.007412
 mie_compact,max_delays_ns,0.943
 mie_compact,period_ns,0.943
-mie_compact,power_mw,63.0405
-mie_compact,setup_slack_ns,0.105828
-mie_compact,synth_cells,19205
-mie_compact,timed_endpoints,29589
-mie_compact,wire_length_um,313824
+mie_compact,power_mw,63.353
+mie_compact,setup_slack_ns,0.121512
+mie_compact,synth_cells,19652
+mie_compact,timed_endpoints,29719
+mie_compact,wire_length_um,322874
 mie_fast,bench_gbytes_per_s,25.61
 mie_fast,bench_workload_end_ns,21336.9
 mie_fast,bench_workload_start_ns,16338.9
