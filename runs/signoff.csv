@@ -90,19 +90,19 @@ mie_gfmul_fast,wire_length_um,38814.8
 mie_metal,bench_gbytes_per_s,22.623
 mie_metal,bench_workload_end_ns,22084.6
 mie_metal,bench_workload_start_ns,16426.6
-mie_metal,cell_area_um2,4539.77
+mie_metal,cell_area_um2,4550.4
 mie_metal,core_area_um2,33590
 mie_metal,die_area_um2,34154.5
 mie_metal,excepted_endpoints,332
 mie_metal,exceptions,15
-mie_metal,hold_slack_ns,0.003415
+mie_metal,hold_slack_ns,0.003623
 mie_metal,max_delays_ns,0.943
 mie_metal,period_ns,0.943
-mie_metal,power_mw,63.0242
-mie_metal,setup_slack_ns,0.074504
-mie_metal,synth_cells,19205
-mie_metal,timed_endpoints,29679
-mie_metal,wire_length_um,326685
+mie_metal,power_mw,63.5221
+mie_metal,setup_slack_ns,0.049188
+mie_metal,synth_cells,19652
+mie_metal,timed_endpoints,29837
+mie_metal,wire_length_um,338056
 mie_quad,bench_gbytes_per_s,33.934
 mie_quad,bench_workload_end_ns,22084.6
 mie_quad,bench_workload_start_ns,16426.6
