@@ -139,3 +139,103 @@ without an antecedent, so that ``make reset-xcheck`` exited 1 on the
 unknown reset at the first edges; it is now asserted at each accepted first
 beat, and the check passes with three and four lanes (2,698 checks). O4
 recorded the latency above, O5 the model, and O6 the coarse-read rates.
+
+5 Layouts and recording runs
+============================
+
+Every level was laid out again by make at 8 threads in a working build of
+the repaired sources (``make -j2 THREADS=8`` of each level's GDS, about seven
+minutes for all eight), and signed off whole with ``SIGNOFF_FLAGS=--record``
+at 5 to 7 threads, three or four runs side by side, which wrote the levels'
+rows in ``runs/signoff.csv``. Both partitions' layouts and figures equal run
+r27's, since their RTL did not change. The first attempt of these runs was
+dropped: the partition's run had been made on the RTL before the assertion
+fix and the bench cases, so the base's run found no run of the partition on
+the same RTL (levels failed) and counted no power for its copies (46.0 mW).
+The metal revision's run was ended once by the kernel's out-of-memory killer
+with six sign-off runs side by side on the machine, and was run again.
+
+The table compares the recorded figures with the rows that run r27 (the
+released levels) and runs r32 and r35 (the four-lane and the compact
+derivative) had recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 14 16 18 18
+
+   * - Level
+     - Setup at SS (ps)
+     - Hold (ps)
+     - Power (mW)
+     - Synthesized cells
+     - Wire (um)
+   * - mie
+     - +96.9 → +75.2
+     - +2.1 → +4.0
+     - 63.63 → 63.75
+     - 17,902 → 17,938
+     - 318,552 → 323,840
+   * - mie_final
+     - +82.0 → +58.6
+     - +3.4 → +3.6
+     - 63.02 → 63.52
+     - 19,607 → 19,194
+     - 326,303 → 337,696
+   * - mie_metal
+     - +74.5 → +49.2
+     - +3.4 → +3.6
+     - 63.02 → 63.52
+     - 19,205 → 19,652
+     - 326,685 → 338,056
+   * - mie_fast
+     - +48.3 → +34.3
+     - +2.3 → +7.7
+     - 66.10 → 66.35
+     - 19,180 → 19,234
+     - 326,306 → 334,415
+   * - mie_quad
+     - +57.8 → +50.2
+     - +4.9 → +6.0
+     - 68.26 → 68.31
+     - 20,364 → 20,404
+     - 315,936 → 312,687
+   * - mie_compact
+     - +105.8 → +121.5
+     - +8.1 → +7.4
+     - 63.04 → 63.35
+     - 19,205 → 19,652
+     - 313,824 → 322,874
+
+Verdicts::
+
+    SIGNOFF PASS mie_gfmul: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS mie_gfmul_fast: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS mie: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS mie_final: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS mie_metal: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS mie_fast: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS mie_quad: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL mie_compact (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The worst setup paths of the three-lane tops now end in the formatter. In
+the metal revision they are mac_ready to ``u_format.line_credit[0]`` (+49.2
+ps), vfy_ready to ``line_credit[1]`` (+62.3 ps) and rdd_valid to
+``u_format.chunk_ahead[2]`` (+63.4 ps), the last a new path from the read
+port's valid through the count of read lines in flight into a chunk-queue
+entry; in the speed grade mac_ready to ``line_credit[0]`` (+34.3 ps),
+vfy_ready to ``exp_ready_q`` (+35.4 ps) and exp_kind to ``chunk_ahead[5]``
+(+49.2 ps). The ports' budgets hold on all of them.
+
+The compact derivative failed the port-register window: the last flop of
+scan chain 10, ``u_context.g_direction[1].u_direction.g_value[0].value[45]``,
+drives scan_out[10] and is clocked 55.7 ps after the mean arrival of the
+core_clk registers at SS (52.2 ps at TT, 51.5 ps at FF, where 17 port
+registers are over), against 47.15 ps::
+
+    fail port_skew/func/SS/core_clk: 0.05565 ns (at most 0.04715), u_context.g_direction[1].u_direction.g_value[0].value[45]$_DFF_P_/CLK at 0.3136, mean 0.2579; 1 of 2459 port registers over
+
+The new netlist moved the chain's end into the read context's contribution
+registers, which hang on the late east branch of the compact derivative's
+clock (its pending row compact_clock_insertion), and the routing stage's
+window trim only delays early registers. The derivative is not released,
+and the miss stands in ``signoff/pending``.
