@@ -66,3 +66,9 @@ r34-T1,mie_compact,e1a91fa,trial T1 routed (core_clk on the north edge; early ta
 r34-T4,mie_compact,27764ec,trial T4 routed and signed off (south entry with an early root; every check passed but the record),88.5,0.0,7.7,,0,4912.2,,r34_compact_trial.rst
 r35-a,mie_compact,632eed7,first full pass layout: SIGNOFF PASS (29 checks; recording); clock report failed a map SRAM pin at 35.0 ps,105.7,0.0,8.1,11,0,4912.8,,r35_compact_first_pass.rst
 r35,mie_compact,d7526a1,first full pass: SIGNOFF PASS (29 checks); flat timing passes; cells and power over their targets,105.8,0.0,8.1,11,0,4912.8,30299,r35_compact_first_pass.rst
+r36-mie,mie,1c7ea53,repaired RTL: layout and recording sign-off: SIGNOFF PASS (29 checks),75.2,0.0,4.0,,0,4164.2,25785,r36_order_repairs.rst
+r36-final,mie_final,1c7ea53,repaired RTL: layout and recording sign-off: SIGNOFF PASS (30 checks),58.6,0.0,3.6,,0,4550.4,27554,r36_order_repairs.rst
+r36-metal,mie_metal,1c7ea53,repaired RTL: metal change derived on the new final; recording sign-off: SIGNOFF PASS (30 checks),49.2,0.0,3.6,,0,4550.4,27554,r36_order_repairs.rst
+r36-fast,mie_fast,1c7ea53,repaired RTL: layout and recording sign-off: SIGNOFF PASS (30 checks),34.3,0.0,7.7,,0,4577.1,28129,r36_order_repairs.rst
+r36-quad,mie_quad,1c7ea53,repaired RTL: layout and recording sign-off: SIGNOFF PASS (29 checks),50.2,0.0,6.0,,0,4752.1,28849,r36_order_repairs.rst
+r36-compact,mie_compact,1c7ea53,repaired RTL: layout and recording sign-off: SIGNOFF FAIL on the port-register window (scan-out register of chain 10 at 55.7 ps),121.5,0.0,7.4,,0,5021.0,31641,r36_order_repairs.rst
