@@ -72,3 +72,9 @@ r36-metal,mie_metal,1c7ea53,repaired RTL: metal change derived on the new final;
 r36-fast,mie_fast,1c7ea53,repaired RTL: layout and recording sign-off: SIGNOFF PASS (30 checks),34.3,0.0,7.7,,0,4577.1,28129,r36_order_repairs.rst
 r36-quad,mie_quad,1c7ea53,repaired RTL: layout and recording sign-off: SIGNOFF PASS (29 checks),50.2,0.0,6.0,,0,4752.1,28849,r36_order_repairs.rst
 r36-compact,mie_compact,1c7ea53,repaired RTL: layout and recording sign-off: SIGNOFF FAIL on the port-register window (scan-out register of chain 10 at 55.7 ps),121.5,0.0,7.4,,0,5021.0,31641,r36_order_repairs.rst
+r37-mie,mie,a86b25f,release 1.5.1: fresh-clone rebuild (DEF equal to r36) and sign-off with its record: SIGNOFF PASS (30 checks),75.2,0.0,4.0,,0,4164.2,25785,r37_release.rst
+r37-final,mie_final,a86b25f,release 1.5.1: SIGNOFF PASS (31 checks),58.6,0.0,3.6,,0,4550.4,27554,r37_release.rst
+r37-metal,mie_metal,a86b25f,release 1.5.1: SIGNOFF PASS (31 checks),49.2,0.0,3.6,,0,4550.4,27554,r37_release.rst
+r37-fast,mie_fast,a86b25f,release 1.5.1: SIGNOFF PASS (31 checks),34.3,0.0,7.7,,0,4577.1,28129,r37_release.rst
+r37-quad,mie_quad,a86b25f,release 1.5.1: SIGNOFF PASS (30 checks),50.2,0.0,6.0,,0,4752.1,28849,r37_release.rst
+r37-compact,mie_compact,a86b25f,fresh-clone rebuild: SIGNOFF OPEN on the port-register window (pending),121.5,0.0,7.4,,0,5021.0,31641,r37_release.rst
