@@ -16,7 +16,7 @@ The four-lane derivative `mie_quad`, the metal revision with four hash
 lanes on an outline of its own (274.32 x 137.16 um), carries 33.9 GB/s at
 0.943 ns and is released from 1.5 on. The compact derivative `mie_compact`,
 the metal revision on 80% of the base's area (233.28 x 116.64 um), has
-signed off its first full pass and is not released.
+its layout made on the repaired RTL and is not released.
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the reviews in `doc/design_review.rst`, the final's
 changes in `doc/final_revision.rst`, the metal revision's in
@@ -25,22 +25,30 @@ changes in `doc/final_revision.rst`, the metal revision's in
 
 <img src="doc/images/mie_quad_route.png" alt="Routed top level of the four-lane derivative" width="480">
 
-*Routed top of the four-lane derivative, release 1.5 (run r32, rebuilt
-byte for byte by run r33): the SRAM band in the north, the four lanes and
+*Routed top of the four-lane derivative, release 1.5.1 (run r36, rebuilt
+byte for byte by run r37): the SRAM band in the north, the four lanes and
 the position multiplier in the middle row, the monitor keep-out between the
-position multiplier and lane 2. The compact derivative's routed top of its
-first full pass is drawn in `doc/images/mie_compact_route.png` (run r35):
-the map SRAMs in a column at the west end, the register files and key
-powers over the partition row. The speed grade's routed top of release 1.4
-is drawn in `doc/images/mie_fast_route.png` (run r27), and the base's of
-release 1.3 in `doc/images/mie_route.png` with its clock nets in
-`doc/images/mie_clock.png` (run r25).*
+position multiplier and lane 2. The compact derivative's routed top is drawn
+in `doc/images/mie_compact_route.png` and the base's in
+`doc/images/mie_route.png` (run r36): the compact derivative's map SRAMs in
+a column at the west end, the register files and key powers over the
+partition row. The speed grade's routed top of release 1.4 is drawn in
+`doc/images/mie_fast_route.png` (run r27), and the base's clock nets of
+release 1.3 in `doc/images/mie_clock.png` (run r25).*
 
 ## Status
 
-Release 1.5 is commit `50a76c6`, on which run r33 ran. One `make signoff`
-from a fresh clone with an empty build folder (8 threads) rebuilt all seven
-levels to GDS and gave
+Release 1.5.1 is commit `a86b25f`, on which run r37 ran. It repairs two
+faults of the RTL that lost data on legal traffic at the ports: with four
+lanes, a line whose first beat was followed by a cycle without a beat let
+the next line of its direction vanish, and in every revision an expected
+chunk MAC was merged ahead of read lines transferred before it
+(Harborage-MIE Interface, sections 7 and 15; `runs/r36_order_repairs.rst`).
+Every design was laid out again from the repaired sources (run r36). Run r37
+rebuilt all eight levels in a fresh clone with an empty build folder at 8
+threads, with routed DEFs and synthesized netlists equal to run r36's byte
+for byte, and ran the steps of `make signoff` in that clone, in chains side
+by side at 5 threads:
 
     SIGNOFF PASS mie_gfmul: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
     SIGNOFF PASS mie: 30 passed; not applicable: frozen, antenna, rebuilt, faults
@@ -49,84 +57,76 @@ levels to GDS and gave
     SIGNOFF PASS mie_gfmul_fast: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
     SIGNOFF PASS mie_fast: 31 passed; not applicable: antenna, rebuilt, faults
     SIGNOFF PASS mie_quad: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF OPEN mie_compact (not signed off): 29 passed; open: clocks; not applicable: frozen, antenna, rebuilt, faults
 
-each with its record check against `runs/signoff.csv`, with flat timing in
-every mode and corner, the own checks, the checks of the metal change, the
-clock power and hold cells of each top and the hand-off views of all five
-designs, and make ended with status 0 after 158 minutes
-(`runs/r33_release.rst`). The routed DEFs of the base, the final, the speed
-grade and both partitions equal run r27's byte for byte, and the
-derivative's equals run r32's. The metal revision's differs from run r27's
-in the wiring of its change: up to run r30 its derivation numbered the
-change's leaves in an order that Python's string hashing gave, so release
-1.4's metal layout cannot be rebuilt byte for byte from its sources. The
-derivation now orders them by name, `make metal-derive-determinism` holds it
-to one patch and plan under two hash seeds, and from release 1.5 on the
-metal revision rebuilds byte for byte (runs r31 and r33).
+each with its record check against `runs/signoff.csv` (run r36's rows),
+with flat timing in every mode and corner, the own checks, the checks of the
+metal change, the clock power and hold cells of each top and the hand-off
+views of all six designs (`runs/r37_release.rst`). `make signoff` itself,
+which runs the same steps one after another, was not run whole. The seven
+released levels sign off. The compact derivative's port-register window is
+open on one scan-out register (55.7 ps against 47.15 ps at SS) and stands in
+`signoff/pending` with its other misses. Three aims of earlier releases are
+missed on the new layouts and listed there too: clock network power in the
+base (2.58 mW against 2.48) and the final and metal revision (3.20 against
+2.95), and the four-lane derivative's input-port hold cells (1,857 against
+fewer than 1,579).
 
-After release 1.5 the compact derivative `mie_compact` was laid out for a
-die slot of 80% of the base's area and signed off in its first full pass
-(run r35, commit `d7526a1`):
-
-    SIGNOFF PASS mie_compact: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-
-with flat timing in every mode and corner, every own check, its power
-report and hand-off views. Three of its targets are missed and stand in
-`signoff/pending`: core_clk insertion (285.3 ps against 280), placed cells
-over all levels (64,127 against 61,705) and workload power (63.04 mW
-against the metal revision's 63.02 mW). The released levels' layouts are
-unchanged by the scripts' new settings: their clock and routing stages,
-rerun in a copy of run r33's build, gave the same clock databases and
-routed DEFs byte for byte.
-
-Earlier releases: 1.4 is commit `b6981f0` (run r27), 1.3 commit `65fbce8`
+Earlier releases: 1.5 is commit `50a76c6` (run r33), 1.4 commit `b6981f0` (run r27), 1.3 commit `65fbce8`
 (run r25), 1.2 commit `876f0b6` (run r23), 1.1 commit `905fb5f` (run r21)
-and 1.0 commit `4fc8661` (run r18).
+and 1.0 commit `4fc8661` (run r18). Each release's layouts rebuild from its
+own commit, and the RTL of every release before 1.5.1 has both faults.
 
-Closed in release 1.5:
+Closed in release 1.5.1:
 
-- The four-lane derivative `mie_quad` signs off at every check, now with its
-  outline's goal, and with flat timing over both levels in every mode and
-  corner: setup +57.8 ps (flat +56.7 ps), hold +4.9 ps at FF, 33.934 GB/s
-  (Harborage-MIE Specification, four-lane derivative section; runs r32 and
-  r33).
-- Hold at FF at its cause: the routing stage's last hold repair counts the
-  inputs' earliest data from FF's own reference register, as the sign-off at
-  FF does, in place of 8 ps of extra uncertainty on the APB registers; hold
-  at FF went from +0.2 to +4.9 ps.
-- The port-register window keeps 9.7 ps of its 47.15 ps at SS (37.5 / 30.5
-  / 26.7 ps at SS / TT / FF, against 46.1 / 37.5 / 33.1 ps), with the early
-  gates aimed one by one; the input-port class of hold-repair cells fell
-  from 1,579 to 1,365 (design review findings Q1 and Q2).
-- The spares reach the registers inside the SRAM pin channels: clusters may
-  stand in the two tag SRAMs' channels, and the farthest register lies
-  26.2 um from a spare there, against 52.1 um (finding Q3); the pending row
-  went.
-- The metal derivation's order and the DRC window locator (runs r31 and
-  r33), each with a check that was seen to fail on a bad input.
+- With four lanes the drop of a long line's tail waits for the second beat,
+  since the skid entries have no reset (test=e1_paused_line fails on the
+  RTL before the repair, after power-up and after a core reset).
+- An expected chunk MAC acts after every read line whose first beat was
+  transferred before it or on the same edge (test=e2_chunk_mac_order on
+  every revision; the reference model and the bench's model follow the
+  rule). The interface states two rules on the sources that the hold needs,
+  the latency of a chunk MAC that waited (12 cycles after the last earlier
+  line's last beat with three lanes, 11 with four) and the coarse-read rates
+  (0.3333 and 0.4893 lines a cycle); Harborage-MIE Design Review, section 9.
+- The interface and the specification state the context group's latency,
+  which accesses end with PSLVERR at once, the APB around both resets, the
+  timing of STATUS.ENABLED and the status of a malformed line of a refused
+  key slot.
 
 Open:
 
 - The compact derivative (Harborage-MIE Specification, compact derivative
-  section; runs r34 and r35): its first full pass signs off, but core_clk
-  insertion reaches 285.3 ps at SS, the top holds 4,717 buffers of
-  timing-driven global placement, which set its placed cells at 64,127 and
-  its workload power 0.02 mW above the metal revision's, and its middle band
-  runs as full as the four-lane derivative's over 9.6 um (design review
-  findings A1 and A2). Its outline is not yet a locked goal, and closure and
-  release follow.
-- The four-lane derivative's early registers' lead stays 14.4 ps at SS and 7.3 ps at FF, of up to
+  section; runs r34 to r37), whose outline is now a locked goal (met, 27,210
+  um²): on the repaired RTL's layout the last flop of scan chain 10 sits on
+  the late east branch of its clock, 55.7 ps after the mean at SS, so the
+  port-register window is open; core_clk insertion reaches 324.0 ps, placed
+  cells 65,469, workload power 63.35 mW and hold-repair cells 3,569 (design
+  review findings A1 and A2). Closure and release follow.
+- Clock network power of the released revisions above release 1.3's aims
+  (base 2.58 mW against 2.48, final and metal revision 3.20 mW against 2.95)
+  and the four-lane derivative's input-port hold cells (1,857 against fewer
+  than 1,579), on the repaired RTL's layouts (run r37).
+- The hold of an expected chunk MAC puts two rules on the sources
+  (Harborage-MIE Interface, section 7); a chunk MAC that follows a read line
+  in flight gives its result up to 12 cycles after that line's last beat, and
+  the bench asserts no bound on that case.
+- The RTL's assertions use the synchronised reset, which starts random, so
+  an RTL simulation from a random or all-ones start can stop at its first
+  edges (the bench's random-start case uses seed 1); the final's drain
+  assertions report the same in the simulator before reset.
+- The four-lane derivative's early registers' lead stays 12.1 ps at SS and 6.4 ps at FF, of up to
   21.2 ps that the window allows, because six of the nine early taps sit
   behind the centre's branch repeaters (finding Q2, review finding C1 of
   the released revisions; `runs/r32_quad_closure.rst`).
 - core_clk insertion of at most 280 ps in the released revisions
-  (`signoff/pending`): 247.9 to 324.6 ps over all core_clk sinks of the
-  speed grade at SS, 260.9 to 327.6 ps at the base's registers and 264.3 to
-  340.0 ps over the final's and the metal revision's sinks (runs r27 and
-  r33); the derivative meets it (184.8 to 266.5 ps).
+  (`signoff/pending`): 228.0 to 319.3 ps over all core_clk sinks of the
+  speed grade at SS, 250.3 to 323.0 ps over the base's and 240.0 to 317.8 ps
+  over the final's and the metal revision's sinks (run r37); the four-lane
+  derivative meets it (173.9 to 259.7 ps).
 - The speed grade's port-window trim centres on the port registers' own
   mean, about 10 ps ahead of the sign-off's (review finding V1); the
-  release reads 32.7 of 41.65 ps.
+  release reads 33.8 of 41.65 ps at SS (run r37).
 - Review findings C4 (section 3) and M1 and M7 (section 4) of earlier
   releases.
 - Mutant survivors of the locked testbench: three in the APB bridge's
@@ -150,45 +150,43 @@ and of the nets that the metal change routed again
 
 ## Targets
 
-The figures are those of release 1.5's run r33 (sources of commit
-`50a76c6`), and the compact derivative's those of its first full pass, run
-r35 (commit `d7526a1`), which is not released. The base's, the final's and the speed grade's equal run r27's
-(release 1.4) in every figure, their routed DEFs byte for byte. The metal
-revision's change is wired anew with the derivation in name order (run
-r31), and its figures are those of run r33. The four-lane derivative's
-equal run r32's, its routed DEF byte for byte. The runs are recorded in
-`runs/` (`runs/runs.csv` and one record for each run, `runs/r33_release.rst`
-for this one).
+The figures are those of release 1.5.1's run r37 in a fresh clone (sources
+of commit `a86b25f`), whose layouts equal run r36's byte for byte, for the
+seven released levels and for the compact derivative, which is not
+released. The partitions' layouts and figures are those of release 1.4
+(run r27). The runs are recorded in `runs/` (`runs/runs.csv` and one record
+for each run, `runs/r36_order_repairs.rst` and `runs/r37_release.rst` for
+these).
 
-| Target | Goal | Base | Final | Metal | Speed grade | Four-lane | Compact, first pass | Source |
+| Target | Goal | Base | Final | Metal | Speed grade | Four-lane | Compact | Source |
 |---|---|---|---|---|---|---|---|---|
 | Core clock, SS with 5% OCV | 0.943 ns; 0.833 ns for the speed grade | 0.943 ns | 0.943 ns | 0.943 ns | 0.833 ns | 0.943 ns | 0.943 ns | locked limits |
-| Workload power (estimate) | at most 72.0 / 73.0 / 73.0 mW; 76.0 mW | 63.6 mW | 63.0 mW | 63.0 mW | 66.1 mW | 68.3 mW (at most 80.0) | 63.04 mW (at most 63.02), missed | sign-off power |
-| Clock network power | at most 2.48 / 2.95 mW | 2.45 mW | 2.76 mW | 2.76 mW | 3.08 mW (no bound) | 2.90 mW (no bound) | 2.53 mW (no bound) | sign-off power, `make power-report` |
-| Hold-repair cells in the top | at most 3,736 / 4,022; 4,022 | 2,997 | 3,297 | 3,297 | 3,277 | 2,709, 1,365 on input-port registers (at most 4,022) | 2,849, 1,003 on input-port registers (below 3,297 and 1,534) | `make power-report` |
-| core_clk insertion over both levels, SS | at most 280 ps (release 1.1) | 260.9 to 327.6 ps at the registers (SRAM pins from 249.6), open | 264.3 to 340.0 ps, open | 264.4 to 340.0 ps, open | 247.9 to 324.6 ps over all sinks, open | 184.8 to 266.5 ps over all sinks, met | 201.3 to 285.3 ps over all sinks, missed | `make clock-report` |
-| Setup at SS | WNS >= 0 | +96.9 ps; flat +92.5 ps | +82.0 ps; flat +76.9 ps | +74.5 ps; flat +71.1 ps | +48.3 ps; flat +45.7 ps | +57.8 ps; flat +56.7 ps | +105.8 ps; flat +105.8 ps | sign-off, flat timing |
-| Hold at SS and FF | >= 0 | +2.1 ps; flat +2.1 ps | +3.4 ps; flat +3.4 ps | +3.4 ps; flat +3.4 ps | +2.3 ps; flat +2.3 ps | +4.9 ps; flat +4.9 ps (at least +2) | +8.1 ps; flat +8.1 ps (at least +2) | sign-off, flat timing |
-| Partition setup / hold | >= 0 | +149.8 / +7.5 ps (`mie_gfmul`) | same block | same block | +108.2 / +7.5 ps (`mie_gfmul_fast`) | released `mie_gfmul` (+149.8 / +7.5 ps) | released `mie_gfmul` (+149.8 / +7.5 ps) | partition sign-off |
+| Workload power (estimate) | at most 72.0 / 73.0 / 73.0 mW; 76.0 mW | 63.75 mW | 63.52 mW | 63.52 mW | 66.35 mW | 68.31 mW (at most 80.0) | 63.35 mW (at most 63.0), missed | sign-off power |
+| Clock network power | at most 2.48 / 2.95 mW | 2.58 mW, missed | 3.20 mW, missed | 3.20 mW, missed | 3.19 mW (no bound) | 2.90 mW (no bound) | 2.77 mW (no bound) | sign-off power, `make power-report` |
+| Hold-repair cells in the top | at most 3,736 / 4,022; 4,022 | 3,025 | 3,181 | 3,181 | 3,590 | 3,018, 1,857 on input-port registers (fewer than 1,579), missed | 3,569 (at most 3,297), missed; 1,136 on input-port registers (at most 1,534) | `make power-report` |
+| core_clk insertion over both levels, SS | at most 280 ps (release 1.1) | 250.3 to 323.0 ps over all sinks, open | 240.0 to 317.8 ps, open | 240.0 to 317.8 ps, open | 228.0 to 319.3 ps, open | 173.9 to 259.7 ps, met | 219.0 to 324.0 ps, missed | `make clock-report` |
+| Setup at SS | WNS >= 0 | +75.2 ps; flat +72.9 ps | +58.6 ps; flat +56.0 ps | +49.2 ps; flat +45.6 ps | +34.3 ps; flat +30.0 ps | +50.2 ps; flat +50.2 ps | +121.5 ps; flat +121.5 ps | sign-off, flat timing |
+| Hold at SS and FF | >= 0 | +4.0 ps; flat +4.0 ps | +3.6 ps; flat +3.6 ps | +3.6 ps; flat +3.6 ps | +7.7 ps; flat +7.7 ps | +6.0 ps; flat +6.0 ps (at least +2) | +7.4 ps; flat +7.4 ps (at least +2) | sign-off, flat timing |
+| Partition setup / hold | >= 0 | +149.8 / +7.5 ps (`mie_gfmul`) | same block | same block | +108.2 / +7.5 ps (`mie_gfmul_fast`) | `mie_gfmul` (+149.8 / +7.5 ps) | `mie_gfmul` (+149.8 / +7.5 ps) | partition sign-off |
 | Port budgets | the specification's | 380 / 330 / 420 / 470 ps | same | same | 336 / 292 / 372 / 416 ps | 380 / 330 / 420 / 470 ps | 380 / 330 / 420 / 470 ps | sign-off sdc |
-| Port-register window | 5% of the period around the mean | 40.4 of 47.15 ps | 43.9 of 47.15 ps | 43.9 of 47.15 ps | 32.7 of 41.65 ps | 37.5 of 47.15 ps | 43.7 of 47.15 ps | sign-off clocks |
-| SRAM clock pins before their flops | 35 to 65 ps at SS | 36.8 to 57.2 ps | 39.1 to 54.2 ps | 39.1 to 54.1 ps | 36.2 to 57.0 ps | 36.9 to 55.1 ps | 36.3 to 52.1 ps | `make clock-report` on extraction |
+| Port-register window | 5% of the period around the mean | 38.5 of 47.15 ps | 35.9 of 47.15 ps | 35.8 of 47.15 ps | 33.8 of 41.65 ps | 33.0 of 47.15 ps | 55.7 of 47.15 ps, open (scan-out register of chain 10) | sign-off clocks |
+| SRAM clock pins before their flops | 35 to 65 ps at SS | 37.3 to 55.0 ps | 37.6 to 53.2 ps | 37.5 to 53.2 ps | 39.3 to 57.4 ps | 40.1 to 55.1 ps | 37.3 to 53.8 ps | `make clock-report` on extraction |
 | Throughput, workload run | >= 22.6 GB/s; 25.6 GB/s | 22.623 GB/s | 22.623 GB/s | 22.623 GB/s | 25.61 GB/s | 33.934 GB/s (at least 33.9) | 22.623 GB/s | sign-off bench |
-| Line / chunk result latency | <= 7 / <= 10 cycles | 6 / 10, asserted | 6 / 10, asserted | 6 / 10, asserted | 6 / 10, asserted | 5 / 9 measured, 7 / 10 asserted | 6 / 10, asserted | `test=r4_latency` |
-| Coverage, lines / branches | >= 90% | 99.5% / 98.9% | 99.5% / 98.9% | 99.5% / 99.0% | 99.5% / 99.0% | 99.3% / 98.7% | 99.5% / 99.0% | sign-off coverage |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 17 | 29 / 17 | 29 / 17 | 29 / 17 | 29 / 18 | 29 / 17 | sign-off mutants, `runs/function_checks.rst` |
-| Placed cells over all levels | about 52,000 | 59,419 | 61,705 | 61,705 | 61,691 | 71,047 | 64,127 (at most 61,705), missed | `make cell-counts` |
-| Spare pool in the top | at least 1.5%, register within about 30 um | 494, 1.97%, 25.4 um | 468, 1.71%, 25.3 um | 20 used, farthest 29.3 um | 546, 2.00%, 26.1 um | 832, 2.98%, 25.8 um; 26.2 um in SRAM pin channels | 754, 2.55%, 25.2 um; 25.4 um in SRAM pin channels, inputs 25.8 um | `make cell-counts`, spare stage |
-| Metal change | cells added, removed, moved, resized 0; M8, M9, V7, V8 unchanged | | | 0, 0, 0, 0; 48 nets | |  |  | sign-off frozen, `make mie_metal-record` |
-| Outline and utilization over all levels | 2:1; 44% base, at most 48% | 261.36 x 130.68 um, 43.38% | 44.54% | 44.54% | 44.50% | 274.32 x 137.16 um, 43.92% (43.5 to 44.5%) | 233.28 x 116.64 um, 57.22% (2:1, at most 27,324 um²) | `make utilization` |
-| Die area (locked goal) | 33,980 to 34,330 um² | 34,155 um² | 34,155 um² | 34,155 um² | 34,155 um² | 37,626 um² (37,440 to 37,810) | 27,210 um² (no goal yet) | sign-off goals |
-| SLVT share of cells | <= 32% | 2.92% | 3.42% | 3.42% | 4.55% | 3.35% | 2.86% | `make vt-share` |
-| Scan | 16 chains, core chains within 10% | 501 to 502 flops, all shift | 542 to 543, all shift | 542 to 544, all shift | 543 flops, all shift | 598 to 599 flops, all shift | 543 flops, all shift | `make scan-shift` |
+| Line / chunk result latency | <= 7 / <= 10 cycles | 6 / 10, asserted | 6 / 10, asserted | 6 / 10, asserted | 6 / 10, asserted | 5 / 9 measured (run r36), 7 / 10 asserted | 6 / 10, asserted | `test=r4_latency` |
+| Coverage, lines / branches | >= 90% | 99.5% / 98.9% | 99.6% / 99.0% | 99.6% / 99.0% | 99.6% / 99.0% | 99.3% / 98.7% | 99.6% / 99.0% | sign-off coverage |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 17 | 29 / 17 | 29 / 17 | 29 / 17 | 29 / 18 | 29 / 17 | sign-off mutants |
+| Placed cells over all levels | about 52,000 | 59,613 | 61,382 | 61,382 | 61,957 | 71,134 | 65,469 (at most 61,705), missed | `make cell-counts` |
+| Spare pool in the top | at least 1.5%, register within about 30 um | 486, 1.85%, 25.5 um | 567, 2.02%, 25.8 um | 20 used, farthest 28.9 um | 513, 1.79%, 26.0 um | 810, 2.78%, 26.2 um; 25.5 um in SRAM pin channels | 729, 2.27%, 25.2 um; 25.8 um in SRAM pin channels | `make cell-counts`, spare stage |
+| Metal change | cells added, removed, moved, resized 0; M8, M9, V7, V8 unchanged | | | 0, 0, 0, 0; 52 nets | |  |  | sign-off frozen, `make mie_metal-record` |
+| Outline and utilization over all levels | 2:1; 44% base, at most 48% | 261.36 x 130.68 um, 43.44% | 44.57% | 44.57% | 44.65% | 274.32 x 137.16 um, 43.90% (43.5 to 44.5%) | 233.28 x 116.64 um, 57.62% | `make utilization` |
+| Die area (locked goal) | 33,980 to 34,330 um² | 34,155 um² | 34,155 um² | 34,155 um² | 34,155 um² | 37,626 um² (37,440 to 37,810) | 27,210 um² (27,070 to 27,324) | sign-off goals |
+| SLVT share of cells | <= 32% | 3.27% | 3.41% | 3.41% | 4.87% | 2.94% | 3.34% | `make vt-share` |
+| Scan | 16 chains, core chains within 10% | 502 to 503 flops, all shift | 543 to 544, all shift | 543 to 545, all shift | 543 to 544, all shift | 599 flops, all shift | 543 to 544, all shift | `make scan-shift` |
 | Four-state reset check | no control output unknown | RTL and netlists pass | netlists pass | netlists pass | netlist passes | netlist passes | netlist passes | `make reset-xcheck(-netlist)` |
-| Static IR drop, VDD / VSS | 2.5% top, 0.5% partition | 1.18% / 0.66%; partition 0.45% | 1.15% / 0.86% | 1.15% / 0.86% | 1.33% / 0.97%; partition 0.43% / 0.47% | 0.92% / 0.77%; partition 0.42% / 0.45% | 0.60% / 0.85%; partition 0.42% / 0.45% | sign-off ir |
-| DRC, LVS | stock-block classes only | pass | pass | pass | pass | pass | pass; 114 of 288 windows with two draws | sign-off, `make drc-sample` |
-| Identity with the base | pins, order, outline, macros | | frozen table passes; pin order equal | frozen table on the final passes; pin order equal | frozen table on the base's start passes; pin order equal | own outline; edges and order equal, core_clk moved | own outline; edges and order equal, core_clk moved to the south edge | sign-off frozen, `make pin-order-check` |
-| Sign-off verdict | SIGNOFF PASS at every level | PASS (partition PASS) | PASS | PASS | PASS (partition PASS) | PASS (r32, r33) | PASS (r35), not released | r33 |
+| Static IR drop, VDD / VSS | 2.5% top, 0.5% partition | 1.21% / 0.79%; partition 0.42% / 0.45% | 1.12% / 1.12% | 1.12% / 1.12% | 1.26% / 0.86%; partition 0.43% / 0.47% | 0.76% / 0.82% | 0.75% / 0.65% | sign-off ir |
+| DRC, LVS | stock-block classes only | pass | pass | pass | pass | pass | pass | sign-off |
+| Identity with the base | pins, order, outline, macros | | frozen table passes | frozen table on the final passes | frozen table on the base's start passes | own outline, core_clk moved | own outline, core_clk on the south edge; pin order on every edge as the base's | sign-off frozen |
+| Sign-off verdict | SIGNOFF PASS at every level | PASS (partition PASS) | PASS | PASS | PASS (partition PASS) | PASS | OPEN (clocks), not released | r37 |
 
 Insertion, the port window and the SRAM figures are read on the sign-off's
 extracted parasitics. Power and drop rest on the SRAMs' typical Liberty
