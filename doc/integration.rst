@@ -867,7 +867,7 @@ reset ports are tighter than the block's own constraints.
 =============
 
 All three revisions, the speed grade and the four-lane derivative pass
-sign-off (release 1.5, run r33). The list gives what the hand-off does not
+sign-off on the repaired RTL (release 1.5.1, run r37). The list gives what the hand-off does not
 cover.
 
 - The capture cycle of scan is neither timed nor simulated, only the shift
@@ -884,23 +884,31 @@ cover.
 - The sign-off's DRC of the top runs its deck on a sample of 76 of the die's
   378 windows of 10 um in each revision. Run r25 adds two more draws of the
   sample on each revision's GDS (``make drc-sample``), all six runs passed DRC, and with the sign-off's own sample they covered 129 of the 378 windows in the base and 131 in the final and in the metal revision. On the four-lane derivative's release GDS the sign-off's sample of 79 and two draws cover 144 of its 392 windows (run r33).
-- One target of the block's own is open, with its figures in the sign-off
-  pending list: core_clk insertion of at most 280 ps (sections 4.1 and 10).
-  It does not change what the chip sees at the ports.
-- The compact derivative has signed off its first full pass only (run r35)
-  and is not released. Its core_clk insertion (285.3 ps), placed cells
-  (64,127) and workload power (63.04 mW) miss their targets, with their
-  figures in the sign-off pending list (section 12).
+- Targets of the block's own that are open, with their figures in the
+  sign-off pending list: core_clk insertion of at most 280 ps (sections 4.1
+  and 10), clock network power in the base (2.58 mW against 2.48) and the
+  final and metal revision (3.20 against 2.95), and the four-lane
+  derivative's input-port hold cells (1,857 against fewer than 1,579). They
+  do not change what the chip sees at the ports.
+- The compact derivative is not released. On the repaired RTL's layout its
+  port-register window is open on the scan-out register of chain 10 (55.7
+  ps against 47.15 ps at SS), and its core_clk insertion (324.0 ps), placed
+  cells (65,469), workload power (63.35 mW) and hold-repair cells (3,569)
+  miss their targets, with their figures in the sign-off pending list
+  (section 12; run r37).
 - The speed grade's routing stage keeps the port registers within the
   window by its own measure, whose centre lies about 10 ps from the
-  sign-off's; the release reads 32.7 of 41.65 ps (section 10).
+  sign-off's; the release reads 33.8 of 41.65 ps (section 10, run r37).
 - Release 1.4's metal layout cannot be rebuilt byte for byte from its
   sources: its derivation numbered the change's leaves in an order that
   Python's string hashing gave, so each rebuild could wire the same change
   otherwise. From release 1.5 on the derivation orders them by name, and the
   metal revision rebuilds byte for byte with the same function (runs r31
   and r33).
-- The four-lane derivative's input-port registers lead the mean by 14.4 ps
-  at SS, less than the 21.2 ps that its port-register window allows,
+- The four-lane derivative's input-port registers lead the mean by 12.1 ps
+  at SS (run r37), less than the 21.2 ps that its port-register window allows,
   because most of its early taps sit behind the clock centre's branch
   repeaters (section 11, run r32). Their hold is met by repair.
+- The order of expected chunk MACs needs the memory controller and the AES
+  engine to keep two rules (section 5.3). An exp\_ stream that breaks them
+  can stop the port.
