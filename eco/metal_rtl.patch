@@ -21,7 +21,7 @@
    );
  
    // ==========================================================================
-@@ -626,6 +628,10 @@
+@@ -638,6 +640,10 @@
      end
    end
  

@@ -417,11 +417,15 @@ module mie #(
   // ==========================================================================
 
   logic             chunk_valid;
+  logic [1:0]       chunk_clear;
   logic             chunk_key_bad;
   logic             chunk_key_id;
   logic [33:0]      chunk_addr;
+  logic [7:0]       chunk_slot;
   logic [63:0]      chunk_mac;
+  logic             chunk_skip;
   logic             chunk_pop;
+  logic [2:0]       read_flight;
   logic [1:0]       context_room;
   logic [1:0]       context_reserve;
   logic [1:0]       context_release;
@@ -450,11 +454,15 @@ module mie #(
     .pad_head           (pad_head),
     .product            (weighted_hash),
     .chunk_valid        (chunk_valid),
+    .chunk_clear        (chunk_clear),
     .chunk_key_bad      (chunk_key_bad),
     .chunk_addr         (chunk_addr),
+    .chunk_slot         (chunk_slot),
     .chunk_key_id       (chunk_key_id),
     .chunk_mac          (chunk_mac),
+    .chunk_skip         (chunk_skip),
     .chunk_pop          (chunk_pop),
+    .read_flight        (read_flight),
     .check_valid        (check_valid),
     .check_chunk        (check_chunk),
     .check_done         (check_done),
@@ -509,6 +517,7 @@ module mie #(
     .read_line_waiting     (read_line_waiting),
     .read_line_accept      (read_line_accept),
     .line_credit           (line_credit),
+    .read_flight           (read_flight),
     .result_valid          (result_valid),
     .result_dir            (result_dir),
     .result_addr           (result_addr),
@@ -529,10 +538,13 @@ module mie #(
     .context_release       (context_release),
     .context_room          (context_room),
     .chunk_valid           (chunk_valid),
+    .chunk_clear           (chunk_clear),
     .chunk_key_bad         (chunk_key_bad),
     .chunk_key_id          (chunk_key_id),
     .chunk_addr            (chunk_addr),
+    .chunk_slot            (chunk_slot),
     .chunk_mac             (chunk_mac),
+    .chunk_skip            (chunk_skip),
     .chunk_pop             (chunk_pop),
     .idle                  (format_idle)
   );

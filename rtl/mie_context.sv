@@ -25,11 +25,16 @@ module mie_context
   input  logic [63:0]      product,
 
   input  logic             chunk_valid,
+  input  logic [1:0]       chunk_clear,
   input  logic             chunk_key_bad,
   input  logic [33:0]      chunk_addr,
+  input  logic [7:0]       chunk_slot,
   input  logic             chunk_key_id,
   input  logic [63:0]      chunk_mac,
+  output logic             chunk_skip,
   output logic             chunk_pop,
+
+  input  logic [2:0]       read_flight,
 
   input  logic             check_valid,
   input  logic [33:0]      check_chunk,
@@ -150,6 +155,7 @@ module mie_context
   logic [1:0][63:0] direction_data;
   logic [1:0]       direction_paired;
   logic [1:0]       direction_chunk_pop;
+  logic [1:0]       direction_chunk_skip;
   /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar d = 0; d < 2; d++) begin : g_direction
@@ -171,10 +177,13 @@ module mie_context
       .product_valid  (product_valid[d]),
       .product        (product),
       .chunk_valid    (chunk_valid & (d == 1)),
+      .chunk_clear    (chunk_clear & {2{d == 1}}),
       .chunk_key_bad  (chunk_key_bad),
       .chunk_addr     (chunk_addr),
+      .chunk_slot     (chunk_slot),
       .chunk_key_id   (chunk_key_id),
       .chunk_mac      (chunk_mac),
+      .chunk_skip     (direction_chunk_skip[d]),
       .chunk_pop      (direction_chunk_pop[d]),
       .sweep_request  (sweep_pending[d]),
       .sweep_slot     (sweep_slot),
@@ -186,6 +195,7 @@ module mie_context
       .check_taken    (check_taken[d]),
       .check_done     (direction_done[d]),
       .check_hit      (direction_hit[d]),
+      .line_flight    (read_flight & {3{d == 1}}),
       .result_room    (result_room[d]),
       .result_reserve (result_reserve[d]),
       .result_release (result_release[d]),
@@ -201,6 +211,7 @@ module mie_context
   end
 
   assign chunk_pop      = direction_chunk_pop[1];
+  assign chunk_skip     = direction_chunk_skip[1];
   assign context_data   = direction_data[0];
   assign context_paired = direction_paired[0];
 

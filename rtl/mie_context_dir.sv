@@ -23,10 +23,13 @@ module mie_context_dir
   input  logic [63:0] product,
 
   input  logic        chunk_valid,
+  input  logic [1:0]  chunk_clear,
   input  logic        chunk_key_bad,
   input  logic [33:0] chunk_addr,
+  input  logic [7:0]  chunk_slot,
   input  logic        chunk_key_id,
   input  logic [63:0] chunk_mac,
+  output logic        chunk_skip,
   output logic        chunk_pop,
 
   input  logic        sweep_request,
@@ -41,6 +44,7 @@ module mie_context_dir
   output logic        check_done,
   output logic        check_hit,
 
+  input  logic [2:0]  line_flight,
   input  logic        result_room,
   output logic        result_reserve,
   output logic        result_release,
@@ -58,6 +62,8 @@ module mie_context_dir
 
   localparam int VALUE_DEPTH   = value_depth(LANES);
   localparam int VALUE_POINTER = $clog2(VALUE_DEPTH);
+  localparam int QUEUE_DEPTH   = operation_depth(LANES, READ);
+  localparam int QUEUE_POINTER = $clog2(QUEUE_DEPTH);
 
   typedef struct packed {
     logic [2:0]  op;
@@ -65,6 +71,10 @@ module mie_context_dir
     logic        key_id;
     logic [7:0]  slot;
   } operation_t;
+
+  function automatic logic [QUEUE_POINTER-1:0] queue_pointer_next(input logic [QUEUE_POINTER-1:0] pointer);
+    return (pointer == QUEUE_POINTER'(QUEUE_DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
 
   // Tag word layout
   localparam int TAG_EXPECTED = 26;
@@ -74,37 +84,57 @@ module mie_context_dir
   // Operation queue
   // ==========================================================================
 
-  operation_t [1:0] queue_entry;
-  logic             queue_write_pointer;
-  logic             queue_read_pointer;
-  logic [1:0]       queue_count;
-  logic             issue;
-  logic             issued_last;
-  operation_t       head;
-  operation_t       line_operation;
-  operation_t       other_operation;
-  logic             other_push;
-  logic             queue_push;
+  operation_t [QUEUE_DEPTH-1:0] queue_entry;
+  logic [QUEUE_DEPTH-1:0][1:0]  queue_behind;
+  logic [QUEUE_POINTER-1:0]     queue_write_pointer;
+  logic [QUEUE_POINTER-1:0]     queue_read_pointer;
+  logic [QUEUE_POINTER:0]       queue_count;
+  logic [QUEUE_POINTER:0]       queue_count_next;
+  logic                         queue_issue;
+  logic                         chunk_issue;
+  logic                         issue;
+  logic                         issued_last;
+  operation_t                   head;
+  operation_t                   issued;
+  operation_t                   chunk_operation;
+  operation_t                   line_operation;
+  operation_t                   other_operation;
+  logic                         head_behind;
+  logic [1:0]                   line_behind;
+  logic                         other_push;
+  logic                         queue_push;
 
   logic             check_busy;
-  logic             expected_busy;
   logic             check_wait;
-  logic             expected_wait;
   logic             sweep_wait;
   logic             room_needed;
   logic             queue_drains;
 
-  assign head  = queue_entry[queue_read_pointer];
-  assign issue = (queue_count != 2'd0) & ~issued_last;
+  assign head = queue_entry[queue_read_pointer];
+
+  // An expected chunk MAC is issued from the chunk queue, ahead of every
+  // queued read line that was counted behind it at its result stage and
+  // behind every other queued operation
+  assign chunk_operation = '{op: chunk_key_bad ? OP_KEY : OP_EXPECTED, addr: {chunk_addr, 6'd0},
+                             key_id: chunk_key_id, slot: chunk_slot};
+
+  assign head_behind = queue_behind[queue_read_pointer] != 2'd0;
+  assign chunk_issue = READ & chunk_valid & ~issued_last & ((queue_count == '0) | head_behind);
+  assign queue_issue = (queue_count != '0) & ~issued_last & ~chunk_issue;
+  assign issue       = queue_issue | chunk_issue;
+  assign issued      = chunk_issue ? chunk_operation : head;
 
   assign line_operation = '{op: line_close ? OP_CLOSE : OP_LINE, addr: line_addr, key_id: line_key_id,
                             slot: slot_of(line_addr[39:6])};
 
+  // A read line reaching its result stage waits for the chunk MACs that have
+  // no read line ahead of them and are not issued yet
+  assign line_behind = READ ? chunk_clear - {1'b0, chunk_issue} : 2'd0;
+
   // Other operations enter only into a queue that would otherwise be empty
-  assign queue_drains  = (queue_count == {1'b0, issue}) & ~line_push;
-  assign check_wait    = check_request & ~check_busy;
-  assign expected_wait = READ & chunk_valid & ~expected_busy;
-  assign sweep_wait    = sweep_request;
+  assign queue_drains = (queue_count == {{QUEUE_POINTER{1'b0}}, queue_issue}) & ~line_push;
+  assign check_wait   = check_request & ~check_busy;
+  assign sweep_wait   = sweep_request;
 
   always_comb begin
     other_operation = '{op: OP_SWEEP, addr: '0, key_id: 1'b0, slot: sweep_slot};
@@ -117,10 +147,6 @@ module mie_context_dir
       room_needed     = 1'b0;
       check_taken     = queue_drains;
       other_push      = queue_drains;
-    end else if (expected_wait) begin
-      other_operation = '{op: chunk_key_bad ? OP_KEY : OP_EXPECTED, addr: {chunk_addr, 6'd0},
-                          key_id: chunk_key_id, slot: slot_of(chunk_addr)};
-      other_push      = queue_drains & result_room;
     end else if (sweep_wait) begin
       sweep_taken     = queue_drains & result_room;
       other_push      = queue_drains & result_room;
@@ -131,13 +157,18 @@ module mie_context_dir
 
   // A waiting operation holds this direction's line starts for one line slot
   // in every eight cycles until it enters; one skipped slot empties the queue.
-  // The hold only paces the arbiter, so it is registered off the admission path.
+  // Read line starts also wait while the queued operations and the read
+  // lines between start and result stage would fill the queue, since chunk
+  // MACs may take the issue slots ahead of all of them. The hold only paces
+  // the arbiter, so it is registered off the admission path.
   localparam int SLOT_CYCLES = (LANES == 4) ? 2 : 3;
 
   logic       other_waiting;
+  logic       queue_full;
   logic [2:0] hold_phase;
 
-  assign other_waiting = (check_wait | expected_wait | sweep_wait) & ~other_push;
+  assign other_waiting = (check_wait | sweep_wait) & ~other_push;
+  assign queue_full    = READ & (4'(queue_count_next) + 4'(line_flight) >= 4'(QUEUE_DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -145,18 +176,23 @@ module mie_context_dir
       line_hold  <= 1'b0;
     end else begin
       hold_phase <= other_waiting ? hold_phase + 3'd1 : 3'd0;
-      line_hold  <= other_waiting & (hold_phase < 3'(SLOT_CYCLES));
+      line_hold  <= (other_waiting & (hold_phase < 3'(SLOT_CYCLES))) | queue_full;
     end
   end
 
-  assign queue_push = line_push | other_push;
+  assign queue_push       = line_push | other_push;
+  assign queue_count_next = queue_count + {{QUEUE_POINTER{1'b0}}, queue_push}
+                            - {{QUEUE_POINTER{1'b0}}, queue_issue};
 
-  for (genvar i = 0; i < 2; i++) begin : g_queue
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
     logic entry_clk;
+    logic entry_push;
+
+    assign entry_push = queue_push & (queue_write_pointer == i);
 
     mie_clock_gate u_gate (
       .clk         (clk),
-      .enable      (queue_push & (queue_write_pointer == i[0])),
+      .enable      (entry_push),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -168,30 +204,43 @@ module mie_context_dir
     end
 
     assign queue_entry[i] = operation;
+
+    // Count of chunk MACs still to issue ahead of this entry
+    logic [1:0] behind;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        behind <= 2'd0;
+      end else if (entry_push) begin
+        behind <= line_push ? line_behind : 2'd0;
+      end else if (chunk_issue && behind != 2'd0) begin
+        behind <= behind - 2'd1;
+      end
+    end
+
+    assign queue_behind[i] = behind;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_write_pointer <= 1'b0;
-      queue_read_pointer  <= 1'b0;
-      queue_count         <= 2'd0;
+      queue_write_pointer <= '0;
+      queue_read_pointer  <= '0;
+      queue_count         <= '0;
       issued_last         <= 1'b0;
       check_busy          <= 1'b0;
-      expected_busy       <= 1'b0;
     end else begin
-      queue_write_pointer <= queue_write_pointer ^ queue_push;
-      queue_read_pointer  <= queue_read_pointer ^ issue;
-      queue_count         <= queue_count + {1'b0, queue_push} - {1'b0, issue};
-      issued_last         <= issue;
+      if (queue_push) begin
+        queue_write_pointer <= queue_pointer_next(queue_write_pointer);
+      end
+      if (queue_issue) begin
+        queue_read_pointer <= queue_pointer_next(queue_read_pointer);
+      end
+      queue_count <= queue_count_next;
+      issued_last <= issue;
       if (check_taken) begin
         check_busy <= 1'b1;
       end else if (check_done) begin
         check_busy <= 1'b0;
-      end
-      if (other_push && expected_wait && !check_wait) begin
-        expected_busy <= 1'b1;
-      end else if (chunk_pop) begin
-        expected_busy <= 1'b0;
       end
     end
   end
@@ -223,8 +272,8 @@ module mie_context_dir
   logic        b_valid;
   operation_t  b_operation;
 
-  assign tag_enable  = (issue & (head.op != OP_KEY)) | tag_write;
-  assign tag_address = tag_write ? b_operation.slot : head.slot;
+  assign tag_enable  = (issue & (issued.op != OP_KEY)) | tag_write;
+  assign tag_address = tag_write ? b_operation.slot : issued.slot;
 
   mie_sram_tag u_tag (
     .clk        (clk),
@@ -236,7 +285,7 @@ module mie_context_dir
     .read_data  (tag_read_data)
   );
 
-  assign acc_read_enable = issue & ((head.op == OP_LINE) | (head.op == OP_EXPECTED));
+  assign acc_read_enable = issue & ((issued.op == OP_LINE) | (issued.op == OP_EXPECTED));
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     mie_sram_acc u_acc (
@@ -245,8 +294,8 @@ module mie_context_dir
       .write_enable  (store_pending & (store_slot[7] == h[0])),
       .write_address (store_slot[6:0]),
       .write_data    (store_acc),
-      .read_enable   (acc_read_enable & (head.slot[7] == h[0])),
-      .read_address  (head.slot[6:0]),
+      .read_enable   (acc_read_enable & (issued.slot[7] == h[0])),
+      .read_address  (issued.slot[6:0]),
       .read_data     (acc_read[h])
     );
 
@@ -256,8 +305,8 @@ module mie_context_dir
       .write_enable  (store_pending & (store_slot[7] == h[0])),
       .write_address (store_slot[6:0]),
       .write_data    (store_bitmap),
-      .read_enable   (acc_read_enable & (head.slot[7] == h[0])),
-      .read_address  (head.slot[6:0]),
+      .read_enable   (acc_read_enable & (issued.slot[7] == h[0])),
+      .read_address  (issued.slot[6:0]),
       .read_data     (bitmap_read[h])
     );
   end
@@ -295,7 +344,7 @@ module mie_context_dir
   );
 
   always_ff @(posedge operation_clk) begin
-    b_operation <= head;
+    b_operation <= issued;
   end
 
   assign b_slot_valid = slot_valid[b_operation.slot];
@@ -332,8 +381,8 @@ module mie_context_dir
   logic        b_present;
   logic        b_full;
 
-  assign issue_bypass = (c_valid & c_store) ? (c_slot == head.slot)
-                                             : (store_recent & (store_slot == head.slot));
+  assign issue_bypass = (c_valid & c_store) ? (c_slot == issued.slot)
+                                             : (store_recent & (store_slot == issued.slot));
 
   always_ff @(posedge operation_clk) begin
     b_bypass <= issue_bypass;
@@ -547,8 +596,10 @@ module mie_context_dir
   assign result_addr = c_addr;
   assign result_data = (result_status == STATUS_OK) ? merged_acc : 64'd0;
 
-  assign result_release = c_valid & (c_op != OP_CHECK);
+  // A chunk MAC's result entry was held from its transfer, not reserved here
+  assign result_release = c_valid & (c_op != OP_CHECK) & (c_op != OP_EXPECTED) & (c_op != OP_KEY);
   assign chunk_pop      = c_valid & ((c_op == OP_EXPECTED) | (c_op == OP_KEY));
+  assign chunk_skip     = (b_valid | c_valid) & ((c_op == OP_EXPECTED) | (c_op == OP_KEY));
   assign check_done     = c_valid & (c_op == OP_CHECK);
   assign check_hit      = c_hit;
 
@@ -595,14 +646,18 @@ module mie_context_dir
   // Idle
   // ==========================================================================
 
-  assign idle = (queue_count == 2'd0) & ~b_valid & ~c_valid & (value_count == '0);
+  assign idle = (queue_count == '0) & ~b_valid & ~c_valid & (value_count == '0);
 
   // ==========================================================================
   // Assertions
   // ==========================================================================
 
   queue_bound : assert property (@(posedge clk) disable iff (!rst_n)
-    queue_push |-> (queue_count - {1'b0, issue}) < 2'd2);
+    queue_push |-> (queue_count - {{QUEUE_POINTER{1'b0}}, queue_issue}) < QUEUE_DEPTH[QUEUE_POINTER:0]);
+
+  // A read line never issues while a chunk MAC that it waits for is not offered
+  chunk_offered : assert property (@(posedge clk) disable iff (!rst_n)
+    (queue_count != '0) && head_behind |-> chunk_valid);
 
   value_bound : assert property (@(posedge clk) disable iff (!rst_n)
     pad_push |-> (value_count - {{VALUE_POINTER{1'b0}}, value_pop}) < VALUE_DEPTH[VALUE_POINTER:0]);

@@ -40,6 +40,7 @@ module mie_format
   input  logic             read_line_waiting,
   input  logic             read_line_accept,
   output logic [1:0]       line_credit,
+  output logic [2:0]       read_flight,
 
   input  logic             result_valid,
   input  logic             result_dir,
@@ -63,10 +64,13 @@ module mie_format
   output logic [1:0]       context_room,
 
   output logic             chunk_valid,
+  output logic [1:0]       chunk_clear,
   output logic             chunk_key_bad,
   output logic             chunk_key_id,
   output logic [33:0]      chunk_addr,
+  output logic [7:0]       chunk_slot,
   output logic [63:0]      chunk_mac,
+  input  logic             chunk_skip,
   input  logic             chunk_pop,
 
   output logic             idle
@@ -76,6 +80,7 @@ module mie_format
   localparam int EXPECTED_DEPTH     = expected_depth(LANES);
   localparam int LINE_POINTER     = $clog2(LINE_RESULT_DEPTH);
   localparam int CHUNK_POINTER    = $clog2(CHUNK_RESULT_DEPTH);
+  localparam int READ_POINTER     = $clog2(READ_RESULT_DEPTH);
   localparam int EXPECTED_POINTER = $clog2(EXPECTED_DEPTH);
   localparam int MAC_POINTER      = $clog2(CHUNK_DEPTH);
 
@@ -114,6 +119,7 @@ module mie_format
   typedef struct packed {
     logic        key_id;
     logic [33:0] chunk;
+    logic [7:0]  slot;
     logic [63:0] mac;
   } chunk_mac_t;
 
@@ -124,6 +130,10 @@ module mie_format
 
   function automatic logic [CHUNK_POINTER-1:0] chunk_pointer_next(input logic [CHUNK_POINTER-1:0] pointer);
     return (pointer == CHUNK_POINTER'(CHUNK_RESULT_DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  function automatic logic [READ_POINTER-1:0] read_pointer_next(input logic [READ_POINTER-1:0] pointer);
+    return (pointer == READ_POINTER'(READ_RESULT_DEPTH - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
   function automatic logic [EXPECTED_POINTER-1:0] expected_pointer_next(
@@ -196,6 +206,8 @@ module mie_format
                              < CHUNK_RESULT_DEPTH[CHUNK_POINTER:0] - 1'b1;
   end
 
+  assign read_flight = 3'(line_reserved_next[1]);
+
   // ==========================================================================
   // Expected MAC queues
   // ==========================================================================
@@ -219,7 +231,9 @@ module mie_format
   logic                            chunk_push;
   logic                            exp_ready_q;
   logic                            exp_take;
+  /* verilator lint_off UNUSEDSIGNAL */
   chunk_mac_t                      chunk_head;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign exp_take = exp_valid & exp_ready_q;
 
@@ -236,6 +250,13 @@ module mie_format
                                  - {{EXPECTED_POINTER{1'b0}}, expected_pop};
   assign chunk_mac_count_next = chunk_mac_count + {{MAC_POINTER{1'b0}}, chunk_push}
                                 - {{MAC_POINTER{1'b0}}, chunk_pop};
+
+  // Every chunk MAC holds a read-result entry from its transfer to stage C,
+  // so it never waits for room and the read lines behind it never pass it.
+  // A transfer is taken only with one entry free after this cycle.
+  logic [3:0] read_result_total;
+
+  assign read_result_total = 4'(chunk_count_next[1]) + 4'(chunk_reserved_next[1]) + 4'(chunk_mac_count_next);
 
   for (genvar i = 0; i < EXPECTED_DEPTH; i++) begin : g_expected
     logic      entry_clk;
@@ -267,7 +288,7 @@ module mie_format
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= '{key_id: exp_key_id, chunk: exp_addr[39:6], mac: exp_data};
+      entry <= '{key_id: exp_key_id, chunk: exp_addr[39:6], slot: slot_of(exp_addr[39:6]), mac: exp_data};
     end
 
     assign chunk_entry[i] = entry;
@@ -299,7 +320,8 @@ module mie_format
       chunk_read_pointer  <= chunk_read_pointer ^ chunk_pop;
       chunk_mac_count     <= chunk_mac_count_next;
       exp_ready_q         <= (expected_count_next != EXPECTED_DEPTH[EXPECTED_POINTER:0])
-                             & (chunk_mac_count_next != CHUNK_DEPTH[MAC_POINTER:0]);
+                             & (chunk_mac_count_next != CHUNK_DEPTH[MAC_POINTER:0])
+                             & (read_result_total < 4'(READ_RESULT_DEPTH));
     end
   end
 
@@ -334,11 +356,30 @@ module mie_format
 
   assign exp_ready = exp_ready_q & rst_n_async;
 
-  assign chunk_head    = chunk_entry[chunk_read_pointer];
-  assign chunk_valid   = (chunk_mac_count != '0) & (chunk_ahead[chunk_read_pointer] == 3'd0);
-  assign chunk_key_bad = chunk_head.key_id != cfg_key_active;
-  assign chunk_key_id  = chunk_head.key_id;
-  assign chunk_addr    = chunk_head.chunk;
+  // The context pipeline is offered the oldest chunk MAC that it has not
+  // issued yet: the head, or the entry behind it while the head is between
+  // its issue and stage C, where it is popped
+  logic       chunk_offer_pointer;
+  /* verilator lint_off UNUSEDSIGNAL */
+  chunk_mac_t chunk_offer;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic       head_clear;
+  logic       next_clear;
+
+  assign chunk_head          = chunk_entry[chunk_read_pointer];
+  assign chunk_offer_pointer = chunk_read_pointer ^ chunk_skip;
+  assign chunk_offer         = chunk_entry[chunk_offer_pointer];
+
+  assign head_clear = (chunk_mac_count != '0) & (chunk_ahead[chunk_read_pointer] == 3'd0);
+  assign next_clear = (chunk_mac_count == 2'd2) & (chunk_ahead[~chunk_read_pointer] == 3'd0);
+
+  // Chunk MACs not yet issued with no read line ahead of them
+  assign chunk_clear   = chunk_skip ? {1'b0, next_clear} : {1'b0, head_clear} + {1'b0, next_clear};
+  assign chunk_valid   = chunk_skip ? next_clear : head_clear;
+  assign chunk_key_bad = chunk_offer.key_id != cfg_key_active;
+  assign chunk_key_id  = chunk_offer.key_id;
+  assign chunk_addr    = chunk_offer.chunk;
+  assign chunk_slot    = chunk_offer.slot;
   assign chunk_mac     = chunk_head.mac;
 
   // ==========================================================================
@@ -505,9 +546,9 @@ module mie_format
   logic                                vfy_line_stored;
   logic [2:0]                          vfy_line_status;
 
-  vfy_chunk_t [CHUNK_RESULT_DEPTH-1:0] vfy_chunk_entry;
-  logic [CHUNK_POINTER-1:0]            vfy_chunk_write_pointer;
-  logic [CHUNK_POINTER-1:0]            vfy_chunk_read_pointer;
+  vfy_chunk_t [READ_RESULT_DEPTH-1:0]  vfy_chunk_entry;
+  logic [READ_POINTER-1:0]             vfy_chunk_write_pointer;
+  logic [READ_POINTER-1:0]             vfy_chunk_read_pointer;
   vfy_chunk_t                          vfy_chunk_head;
   logic                                vfy_chunk_head_valid;
   logic                                vfy_chunk_pop;
@@ -567,7 +608,7 @@ module mie_format
     assign vfy_line_entry[i] = entry;
   end
 
-  for (genvar i = 0; i < CHUNK_RESULT_DEPTH; i++) begin : g_vfy_chunk
+  for (genvar i = 0; i < READ_RESULT_DEPTH; i++) begin : g_vfy_chunk
     logic       entry_clk;
     vfy_chunk_t entry;
 
@@ -603,10 +644,10 @@ module mie_format
       end
       line_count[1]           <= line_count_next[1];
       if (context_valid[1]) begin
-        vfy_chunk_write_pointer <= chunk_pointer_next(vfy_chunk_write_pointer);
+        vfy_chunk_write_pointer <= read_pointer_next(vfy_chunk_write_pointer);
       end
       if (vfy_chunk_pop) begin
-        vfy_chunk_read_pointer <= chunk_pointer_next(vfy_chunk_read_pointer);
+        vfy_chunk_read_pointer <= read_pointer_next(vfy_chunk_read_pointer);
       end
       chunk_count[1]          <= chunk_count_next[1];
       if (vfy_load) begin
@@ -653,7 +694,10 @@ module mie_format
     context_valid[0] |-> chunk_count[0] < CHUNK_RESULT_DEPTH[CHUNK_POINTER:0]);
 
   vfy_chunk_bound : assert property (@(posedge clk) disable iff (!rst_n)
-    context_valid[1] |-> chunk_count[1] < CHUNK_RESULT_DEPTH[CHUNK_POINTER:0]);
+    context_valid[1] |-> chunk_count[1] < READ_RESULT_DEPTH[CHUNK_POINTER:0]);
+
+  read_result_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    chunk_push |-> read_result_total <= 4'(READ_RESULT_DEPTH));
 
   read_lines_order : assert property (@(posedge clk) disable iff (!rst_n)
     result_of[1] |-> read_lines != 3'd0);

@@ -42,6 +42,10 @@ package mie_pkg;
   localparam int CHUNK_DEPTH        = 2;
   localparam int CHUNK_RESULT_DEPTH = 4;
 
+  // Read results keep one entry for each expected chunk MAC besides the
+  // entries that line starts and sweep steps reserve
+  localparam int READ_RESULT_DEPTH  = CHUNK_RESULT_DEPTH + CHUNK_DEPTH;
+
   // Lines in flight per direction set these; four lanes start lines closer together
   function automatic int expected_depth(input int lanes);
     return (lanes == 4) ? 3 : 2;
@@ -53,6 +57,12 @@ package mie_pkg;
 
   function automatic int value_depth(input int lanes);
     return (lanes == 4) ? 3 : 2;
+  endfunction
+
+  // Read operations wait behind an expected chunk MAC, so that queue also
+  // holds every read line between its start and its result stage
+  function automatic int operation_depth(input int lanes, input bit read);
+    return read ? line_result_depth(lanes) + 1 : 2;
   endfunction
 
   // ==========================================================================
