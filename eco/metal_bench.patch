@@ -182,7 +182,7 @@
        reg_write(REG_ID, 32'h0);
        reg_check(REG_ID);
        reg_write(REG_STATUS, 32'hFFFF_FFFF);
-@@ -4748,6 +4761,793 @@
+@@ -4798,6 +4811,793 @@
      endtask
  
      // ========================================================================
@@ -976,7 +976,7 @@
      // Clocks
      // ========================================================================
  
-@@ -4865,6 +5665,10 @@
+@@ -4915,6 +5715,10 @@
          "f3_key_clash":        run_key_clash();
          "f4_rotation":         run_rotation();
          "f11_key_commands":    run_key_commands();
@@ -987,7 +987,7 @@
          default:               bench_error({"unknown test ", test_name});
        endcase
      endtask
-@@ -4882,6 +5686,8 @@
+@@ -4932,6 +5736,8 @@
        pad_fixed_preference = 1'b0;
        generate_stop        = 1'b0;
        key_mix              = 1'b0;
