@@ -60,7 +60,7 @@ module mie_context_dir
   output logic        idle
 );
 
-  localparam int VALUE_DEPTH   = value_depth(LANES);
+  localparam int VALUE_DEPTH   = value_depth(LANES, READ);
   localparam int VALUE_POINTER = $clog2(VALUE_DEPTH);
   localparam int QUEUE_DEPTH   = operation_depth(LANES, READ);
   localparam int QUEUE_POINTER = $clog2(QUEUE_DEPTH);
@@ -109,6 +109,7 @@ module mie_context_dir
   logic             sweep_wait;
   logic             room_needed;
   logic             queue_drains;
+  logic             queue_room;
 
   assign head = queue_entry[queue_read_pointer];
 
@@ -131,8 +132,12 @@ module mie_context_dir
   // no read line ahead of them and are not issued yet
   assign line_behind = READ ? chunk_clear - {1'b0, chunk_issue} : 2'd0;
 
-  // Other operations enter only into a queue that would otherwise be empty
+  // Other operations enter the write queue only when it would otherwise be
+  // empty. The read queue takes them whenever it and the read lines in flight
+  // leave an entry free, since chunk MACs can keep it from ever draining.
   assign queue_drains = (queue_count == {{QUEUE_POINTER{1'b0}}, queue_issue}) & ~line_push;
+  assign queue_room   = READ ? ~line_push & (4'(queue_count) - 4'(queue_issue) + 4'(line_flight) < 4'(QUEUE_DEPTH))
+                             : queue_drains;
   assign check_wait   = check_request & ~check_busy;
   assign sweep_wait   = sweep_request;
 
@@ -145,11 +150,11 @@ module mie_context_dir
     if (check_wait) begin
       other_operation = '{op: OP_CHECK, addr: {check_chunk, 6'd0}, key_id: 1'b0, slot: slot_of(check_chunk)};
       room_needed     = 1'b0;
-      check_taken     = queue_drains;
-      other_push      = queue_drains;
+      check_taken     = queue_room;
+      other_push      = queue_room;
     end else if (sweep_wait) begin
-      sweep_taken     = queue_drains & result_room;
-      other_push      = queue_drains & result_room;
+      sweep_taken     = queue_room & result_room;
+      other_push      = queue_room & result_room;
     end
   end
 

@@ -55,14 +55,15 @@ package mie_pkg;
     return (lanes == 4) ? 3 : 2;
   endfunction
 
-  function automatic int value_depth(input int lanes);
-    return (lanes == 4) ? 3 : 2;
-  endfunction
-
   // Read operations wait behind an expected chunk MAC, so that queue also
   // holds every read line between its start and its result stage
   function automatic int operation_depth(input int lanes, input bit read);
     return read ? line_result_depth(lanes) + 1 : 2;
+  endfunction
+
+  // A merged line's value waits in the operation queue and in stages B and C
+  function automatic int value_depth(input int lanes, input bit read);
+    return read ? operation_depth(lanes, read) + 1 : ((lanes == 4) ? 3 : 2);
   endfunction
 
   // ==========================================================================
