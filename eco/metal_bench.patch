@@ -14,7 +14,7 @@
  
    localparam logic [1:0]  KEY_RETIRED        = 2'd0;
    localparam logic [1:0]  KEY_ACTIVE         = 2'd1;
-@@ -270,6 +271,16 @@
+@@ -286,6 +287,16 @@
      longint      retired_at [2];
      int          assembling [2];
  
@@ -31,7 +31,7 @@
      // Checking options
      bit          check_latency;
      bit          sweep_on;
-@@ -311,6 +322,9 @@
+@@ -327,6 +338,9 @@
        key_low        = '0;
        sweep_interval = '0;
        sweep_age      = '0;
@@ -41,7 +41,7 @@
        for (int slot = 0; slot < 2; slot++) begin
          for (int i = 0; i < 8; i++) begin
            word_power[slot][i] = '0;
-@@ -429,6 +443,45 @@
+@@ -446,6 +460,45 @@
      endfunction
  
      // ------------------------------------------------------------------------
@@ -87,7 +87,7 @@
      // Expected results
      // ------------------------------------------------------------------------
  
-@@ -850,7 +903,13 @@
+@@ -898,7 +951,13 @@
      function bit write_register(logic [11:0] addr, logic [31:0] data);
        logic [33:0] chunk;
        case ({addr[11:2], 2'b00})
@@ -102,7 +102,7 @@
            return 1'b0;
          end
          REG_CTRL: begin
-@@ -946,14 +1005,22 @@
+@@ -994,14 +1053,22 @@
  
      // Returns the expected PSLVERR, the read data and the bits that are known
      function bit read_register(logic [11:0] addr, output logic [31:0] data, output logic [31:0] known);
@@ -149,7 +149,7 @@
        model.check_result(dir, kind, status, addr, data, core_edges + 1);
      endfunction
  
-@@ -492,8 +497,14 @@
+@@ -463,8 +468,14 @@
        drive_pads();
        drive_expected();
        vif.mac_ready = ready_value(ready_mode[WRITE], vif.mac_ready);
@@ -164,7 +164,7 @@
        -> vif.drive;
      endfunction
  
-@@ -645,6 +656,7 @@
+@@ -616,6 +627,7 @@
        bit          error;
        bit          dropped;
        bit          predicted;
@@ -172,7 +172,7 @@
        apb_access(1'b1, addr, data, rdata, error, dropped);
        predicted = model.write_register(addr, data);
        if (error !== predicted) begin
-@@ -2662,7 +2674,8 @@
+@@ -2633,7 +2645,8 @@
        reg_check(REG_KEY_DATA_LO);
        reg_check(REG_KEY_DATA_HI);
  
@@ -182,7 +182,7 @@
        reg_write(REG_ID, 32'h0);
        reg_check(REG_ID);
        reg_write(REG_STATUS, 32'hFFFF_FFFF);
-@@ -4798,6 +4811,793 @@
+@@ -4719,6 +4732,793 @@
      endtask
  
      // ========================================================================
@@ -976,7 +976,7 @@
      // Clocks
      // ========================================================================
  
-@@ -4915,6 +5715,10 @@
+@@ -4836,6 +5636,10 @@
          "f3_key_clash":        run_key_clash();
          "f4_rotation":         run_rotation();
          "f11_key_commands":    run_key_commands();
@@ -987,7 +987,7 @@
          default:               bench_error({"unknown test ", test_name});
        endcase
      endtask
-@@ -4932,6 +5736,8 @@
+@@ -4853,6 +5657,8 @@
        pad_fixed_preference = 1'b0;
        generate_stop        = 1'b0;
        key_mix              = 1'b0;

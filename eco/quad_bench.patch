@@ -3,7 +3,7 @@
 # ============================================================================
 --- a/tb/mie_bench_pkg.sv
 +++ b/tb/mie_bench_pkg.sv
-@@ -1699,6 +1699,27 @@
+@@ -1670,6 +1670,27 @@
            model.status_seen[WRITE][1][STATUS_OK] - done[WRITE] != RACE_LAST - RACE_FIRST + 1) begin
          bench_error("a chunk opened two cycles ahead of its next operation did not complete ok");
        end

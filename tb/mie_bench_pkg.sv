@@ -209,29 +209,6 @@ package mie_bench_pkg;
       model.check_result(dir, kind, status, addr, data, core_edges + 1);
     endfunction
 
-    // An expected chunk MAC acts after every read line whose first beat was
-    // taken before it. One taken while such a line is still assembled or waits
-    // for its pad or expected line MAC is held here until the model has
-    // processed that line.
-    typedef struct {
-      logic        key_id;
-      logic [39:0] addr;
-      logic [63:0] data;
-      longint      accepted;
-      longint      lines_before;
-    } chunk_mac_t;
-
-    chunk_mac_t  chunk_macs_waiting [$];
-
-    function void release_chunk_macs();
-      chunk_mac_t mac;
-      while (chunk_macs_waiting.size() != 0 &&
-             lines_taken[READ] - model.pending_lines[READ].size() >= chunk_macs_waiting[0].lines_before) begin
-        mac = chunk_macs_waiting.pop_front();
-        model.push_expected_chunk(mac.key_id, mac.addr, mac.data, mac.accepted);
-      end
-    endfunction
-
     function void core_sample();
       entry_t entry;
       if (power_on_done && !vif.core_rst_n) begin
@@ -247,7 +224,6 @@ package mie_bench_pkg;
         if (!core_reset_flushed) begin
           model.reset_core();
           model.drop_expected();
-          chunk_macs_waiting.delete();
           assembly[0].active = 1'b0;
           assembly[1].active = 1'b0;
           core_reset_flushed = 1'b1;
@@ -289,12 +265,10 @@ package mie_bench_pkg;
           model.push_expected_line(entry);
         end
         if (vif.exp_kind == 1'b1 && model.enable) begin
-          chunk_macs_waiting.push_back('{key_id: vif.exp_key_id, addr: vif.exp_addr, data: vif.exp_data,
-                                         accepted: core_edges + 1,
-                                         lines_before: lines_taken[READ] + (assembly[READ].active ? 1 : 0)});
+          model.hold_expected_chunk(vif.exp_key_id, vif.exp_addr, vif.exp_data, core_edges + 1,
+                                    assembly[READ].active);
         end
       end
-      release_chunk_macs();
 
       // Results
       // Nothing is judged before the power-on reset, since netlist runs start

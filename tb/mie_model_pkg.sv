@@ -154,6 +154,7 @@ package mie_model_pkg;
     int               beats;
     logic [1:0]       line_class;
     longint           accepted;
+    longint           number;
   } line_t;
 
   typedef struct {
@@ -161,6 +162,14 @@ package mie_model_pkg;
     logic [63:0] data;
     longint      accepted;
   } entry_t;
+
+  typedef struct {
+    logic        key_id;
+    logic [39:0] addr;
+    logic [63:0] data;
+    longint      accepted;
+    longint      lines_before;
+  } chunk_mac_t;
 
   typedef struct {
     bit          open;
@@ -231,6 +240,11 @@ package mie_model_pkg;
     context_t    contexts [2][256];
     result_t     expected [2][$];
 
+    // Lines numbered in the order of their first beats, and expected chunk
+    // MACs that wait for the read lines numbered up to lines_before
+    longint      lines_numbered [2];
+    chunk_mac_t  chunk_macs_held [$];
+
     // Chunk results seen, for the generators' slot bookkeeping
     logic [33:0] finished [2][$];
 
@@ -287,6 +301,7 @@ package mie_model_pkg;
         end
       end
       expected_lines.delete();
+      chunk_macs_held.delete();
     endfunction
 
     // Results still owed after a reset are dropped once the outputs are cleared
@@ -360,6 +375,8 @@ package mie_model_pkg;
 
     function void push_line(int dir, line_t line);
       line.line_class = class_of(line.addr);
+      lines_numbered[dir]++;
+      line.number     = lines_numbered[dir];
       pending_lines[dir].push_back(line);
       drain(dir);
     endfunction
@@ -384,6 +401,29 @@ package mie_model_pkg;
       end
     endfunction
 
+    // An expected chunk MAC acts after every read line whose first beat was
+    // taken before it or on the same edge, and before every later one. It
+    // waits here until those lines are processed. line_started marks a read
+    // line whose first beat is taken and whose last beat is not.
+    function void hold_expected_chunk(logic key_id, logic [39:0] addr, logic [63:0] data, longint accepted,
+                                      bit line_started);
+      chunk_macs_held.push_back('{key_id: key_id, addr: addr, data: data, accepted: accepted,
+                                  lines_before: lines_numbered[READ] + (line_started ? 1 : 0)});
+      release_chunk_macs();
+    endfunction
+
+    // Called between read lines, so that no line taken after a held MAC is
+    // processed ahead of it
+    function void release_chunk_macs();
+      chunk_mac_t mac;
+      while (chunk_macs_held.size() != 0 && lines_numbered[READ] >= chunk_macs_held[0].lines_before &&
+             (pending_lines[READ].size() == 0 ||
+              pending_lines[READ][0].number > chunk_macs_held[0].lines_before)) begin
+        mac = chunk_macs_held.pop_front();
+        push_expected_chunk(mac.key_id, mac.addr, mac.data, mac.accepted);
+      end
+    endfunction
+
     // ------------------------------------------------------------------------
     // Line processing
     // ------------------------------------------------------------------------
@@ -401,6 +441,9 @@ package mie_model_pkg;
       entry_t entry;
       bit     needs_entry;
       while (pending_lines[dir].size() != 0 && !hold[dir]) begin
+        if (dir == READ) begin
+          release_chunk_macs();
+        end
         line        = pending_lines[dir][0];
         needs_entry = (dir == READ) && is_fine(dir, line);
         if (pads[dir].size() == 0) begin
@@ -416,6 +459,9 @@ package mie_model_pkg;
           entry = expected_lines.pop_front();
         end
         process_line(dir, line, pad, needs_entry, entry);
+      end
+      if (dir == READ) begin
+        release_chunk_macs();
       end
     endfunction
 
