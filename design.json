@@ -62,7 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=r1_coarse_reads",
-      "+test=r2_expected_order,e2_chunk_mac_order",
+      "+test=r2_expected_order,e2_chunk_mac_order,e3_next_read_order",
       "+test=e1_paused_line,r3_aligned_buffers +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
       "+test=r4_latency",
       "+test=r5_status_codes",

@@ -63,7 +63,7 @@
     "plusargs": [
       "+test=workload",
       "+test=r1_coarse_reads,m3_clear_edge",
-      "+test=r2_expected_order,f3_key_clash,e2_chunk_mac_order",
+      "+test=r2_expected_order,f3_key_clash,e2_chunk_mac_order,e3_next_read_order",
       "+test=e1_paused_line,r3_aligned_buffers +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
       "+test=r4_latency,m1_key_refused",
       "+test=r5_status_codes,f11_key_commands",

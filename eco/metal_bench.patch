@@ -182,7 +182,7 @@
        reg_write(REG_ID, 32'h0);
        reg_check(REG_ID);
        reg_write(REG_STATUS, 32'hFFFF_FFFF);
-@@ -4719,6 +4732,793 @@
+@@ -5029,6 +5042,793 @@
      endtask
  
      // ========================================================================
@@ -976,7 +976,7 @@
      // Clocks
      // ========================================================================
  
-@@ -4836,6 +5636,10 @@
+@@ -5147,6 +5947,10 @@
          "f3_key_clash":        run_key_clash();
          "f4_rotation":         run_rotation();
          "f11_key_commands":    run_key_commands();
@@ -987,7 +987,7 @@
          default:               bench_error({"unknown test ", test_name});
        endcase
      endtask
-@@ -4853,6 +5657,8 @@
+@@ -5164,6 +5968,8 @@
        pad_fixed_preference = 1'b0;
        generate_stop        = 1'b0;
        key_mix              = 1'b0;

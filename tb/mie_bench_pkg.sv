@@ -3230,6 +3230,316 @@ package mie_bench_pkg;
                index - 40);
     endtask
 
+    // ========================================================================
+    // Run: next read behind the completing line and its expected chunk MAC
+    // ========================================================================
+
+    localparam int          NEXT_FINE_EXPECTED = 8;
+
+    longint      next_beat_edges [$];
+    longint      next_exp_edges [$];
+    longint      next_chunk_edges [$];
+    int          next_chunk_results [8];
+    int          next_line_results [64][8];
+    logic [33:0] next_chunk;
+    bit          next_watching;
+    int          read_line_cycles;
+    int          next_cases;
+    int          next_exact;
+    int          next_reversed;
+    string       next_failed [$];
+
+    function string at_edge(longint offset);
+      if (offset == 0) begin
+        return "t";
+      end
+      return $sformatf("t%s%0d", offset > 0 ? "+" : "-", offset > 0 ? offset : -offset);
+    endfunction
+
+    task wait_edge(longint edge_number);
+      while (core_edges < edge_number) begin
+        @(posedge vif.core_clk);
+        #0.01;
+      end
+    endtask
+
+    // Edges of the read beats and exp_ transfers, and the vfy_ results of one
+    // chunk by status, with the line index for line results
+    task watch_next_read();
+      longint beats_seen;
+      longint expected_seen;
+      longint results_seen;
+      beats_seen    = beats_taken[READ];
+      expected_seen = expected_taken;
+      results_seen  = results_taken[READ];
+      while (next_watching) begin
+        @(posedge vif.core_clk);
+        #0.01;
+        if (beats_taken[READ] != beats_seen) begin
+          beats_seen = beats_taken[READ];
+          next_beat_edges.push_back(core_edges);
+        end
+        if (expected_taken != expected_seen) begin
+          expected_seen = expected_taken;
+          next_exp_edges.push_back(core_edges);
+        end
+        if (results_taken[READ] != results_seen) begin
+          results_seen = results_taken[READ];
+          if (last_result[READ].addr[39:6] === next_chunk && !$isunknown(last_result[READ].status)) begin
+            if (last_result[READ].kind === 1'b1) begin
+              next_chunk_results[last_result[READ].status]++;
+              next_chunk_edges.push_back(core_edges);
+            end else begin
+              next_line_results[last_result[READ].addr[5:0]][last_result[READ].status]++;
+            end
+          end
+        end
+      end
+    endtask
+
+    // Read R1 of a coarse chunk has 63 lines merged and no expected MAC. The
+    // pads of its last line L and of the next read R2 go ahead of L. L's first
+    // beat is taken at edge t, R1's expected MAC at t + mac_offset and the
+    // first beat of R2 at t + next_offset, then R2's expected MAC. With
+    // fine_ahead a fine read line F follows L at once, and F's expected line
+    // MAC is taken at t + 8, while R2's first lines wait behind F in the
+    // model. A first line of R2 taken on the MAC's edge or before acts ahead
+    // of it, gives line result duplicate, and is sent again after R2's MAC.
+    task next_read(int index, int mac_offset, int next_offset, bit fine_ahead);
+      line_t       last_line;
+      logic [63:0] last_pad;
+      logic [63:0] first_mac;
+      line_t       fine_line;
+      logic [63:0] fine_pad;
+      longint      pads_before;
+      longint      start;
+      longint      planned;
+      longint      line_edge;
+      longint      mac_edge;
+      longint      next_edge;
+      longint      ahead_last;
+      longint      bound;
+      int          next_beat;
+      int          waited;
+      int          results;
+      int          lines_seen;
+      int          duplicates;
+      bit          reverse;
+      bit          failed;
+      bit          settled;
+      string       what;
+      next_chunk = {WINDOW, 14'(index)};
+      what       = $sformatf("MAC at %s, next read at %s", at_edge(mac_offset), at_edge(next_offset));
+      if (fine_ahead) begin
+        what = {what, " behind a fine line"};
+      end
+      load_map_entry(index, 2'd1);
+
+      // R1 without its last line
+      plan_chunk(next_chunk, 1'b1);
+      last_line = plan_lines[63];
+      last_pad  = plan_pads[63];
+      first_mac = plan_mac;
+      start     = core_edges;
+      queue_plan(READ, 0, 63);
+      wait_quiet(5000, "first read without its last line");
+
+      // The 63 lines take 126 cycles with four lanes and 189 with three
+      if (read_line_cycles == 0) begin
+        read_line_cycles = 2 * (last_line_edge[READ] - start) < 5 * 63 ? 2 : 3;
+      end
+
+      // Pads of L, F and R2, ahead of L
+      if (fine_ahead) begin
+        fine_line = new_line(fine_addr(random_below(FINE_CHUNKS), random_below(64)), key_slot, 1'b0);
+        fine_pad  = random64();
+      end
+      plan_chunk(next_chunk, 1'b1);
+      pads_before = pads_taken[READ];
+      queue_pad(READ, last_line.addr, last_pad);
+      if (fine_ahead) begin
+        queue_pad(READ, fine_line.addr, fine_pad);
+      end
+      for (int k = 0; k < 64; k++) begin
+        queue_pad(READ, plan_lines[k].addr, plan_pads[k]);
+      end
+      start = core_edges;
+      while (pads_taken[READ] < pads_before + (fine_ahead ? 2 : 1)) begin
+        @(posedge vif.core_clk);
+        check_overdue(start, 2000, "pads ahead of the completing line");
+      end
+      wait_core(4);
+
+      // L at t, R1's MAC at t + mac_offset, R2 from t + next_offset
+      next_beat_edges.delete();
+      next_exp_edges.delete();
+      next_chunk_edges.delete();
+      for (int status = 0; status < 8; status++) begin
+        next_chunk_results[status] = 0;
+        for (int j = 0; j < 64; j++) begin
+          next_line_results[j][status] = 0;
+        end
+      end
+      next_watching = 1'b1;
+      fork
+        watch_next_read();
+      join_none
+      @(posedge vif.core_clk);
+      #0.01;
+      planned = core_edges + 1 + (mac_offset < 0 ? -mac_offset : 0);
+      if (mac_offset < 0) begin
+        queue_expected(1'b1, key_slot, {next_chunk, 6'(random64())}, first_mac);
+        wait_edge(planned - 1);
+      end
+      queue_line(READ, last_line, 0);
+      if (fine_ahead) begin
+        queue_line(READ, fine_line, 0);
+      end
+      next_beat = fine_ahead ? 4 : 2;
+      for (int k = 0; k < 64; k++) begin
+        queue_line(READ, plan_lines[k], k == 0 ? next_offset - next_beat : 0);
+      end
+      if (mac_offset >= 0) begin
+        wait_edge(planned + mac_offset - 1);
+        queue_expected(1'b1, key_slot, {next_chunk, 6'(random64())}, first_mac);
+      end
+      if (fine_ahead) begin
+        wait_edge(planned + NEXT_FINE_EXPECTED - 1);
+        queue_expected(1'b0, 1'b0, fine_line.addr, fine_mac(fine_line, fine_pad));
+      end
+
+      // R2's MAC once its lines are taken
+      start = core_edges;
+      while (beat_queue[READ].size() != 0 || beat_offering[READ] || exp_line_queue.size() != 0 ||
+             exp_chunk_queue.size() != 0 || exp_offering) begin
+        @(posedge vif.core_clk);
+        check_overdue(start, 3000, "lines of the next read");
+      end
+      #0.01;
+      line_edge = next_beat_edges[0];
+      mac_edge  = next_exp_edges[0];
+      next_edge = next_beat_edges[next_beat];
+      reverse   = next_edge <= mac_edge;
+      if (line_edge == planned && mac_edge == planned + mac_offset && next_edge == planned + next_offset &&
+          (!fine_ahead || next_exp_edges[1] == planned + NEXT_FINE_EXPECTED)) begin
+        next_exact++;
+      end
+      if (trace) begin
+        $display("%0t %s: %s, L at %0d and %0d, MAC at %0d, next read at %0d", $realtime, test_name, what,
+                 line_edge, next_beat_edges[1], mac_edge, next_edge);
+      end
+      queue_expected(1'b1, key_slot, {next_chunk, 6'(random64())}, plan_mac);
+      if (reverse) begin
+        next_reversed++;
+        queue_line(READ, plan_lines[0], 0);
+        queue_pad(READ, plan_lines[0].addr, plan_pads[0]);
+      end
+      settle_owed(1000, what, settled);
+      wait_core(20);
+      next_watching = 1'b0;
+      wait_core(2);
+      next_cases++;
+
+      // Two chunk results ok, one for each read, and no line result of the
+      // chunk but the duplicate of a first line of R2 that went ahead
+      failed  = 1'b0;
+      results = 0;
+      for (int status = 0; status < 8; status++) begin
+        results += next_chunk_results[status];
+      end
+      if (next_chunk_results[STATUS_OK] != 2 || results != 2) begin
+        bench_error($sformatf("%s: chunk %09h gave %0d chunk results, %0d ok, 2 ok expected", what, next_chunk,
+                              results, next_chunk_results[STATUS_OK]));
+        failed = 1'b1;
+      end
+      lines_seen = 0;
+      duplicates = 0;
+      for (int j = 0; j < 64; j++) begin
+        for (int status = 0; status < 8; status++) begin
+          lines_seen += next_line_results[j][status];
+        end
+        duplicates += next_line_results[j][STATUS_DUPLICATE];
+      end
+      if (lines_seen != (reverse ? 1 : 0) ||
+          (reverse && next_line_results[plan_lines[0].addr[5:0]][STATUS_DUPLICATE] != 1)) begin
+        bench_error($sformatf("%s: %0d line results of chunk %09h, %0d of them duplicate, %0d expected", what,
+                              lines_seen, next_chunk, duplicates, reverse ? 1 : 0));
+        failed = 1'b1;
+      end
+
+      // R1's result, from the last beat of the last line ahead of its MAC
+      waited = read_line_cycles == 2 ? 11 : 12;
+      if (!fine_ahead && next_chunk_edges.size() != 0) begin
+        if (mac_edge < line_edge) begin
+          bound = next_beat_edges[1] + CHUNK_LIMIT;
+        end else begin
+          ahead_last = reverse ? next_beat_edges[next_beat + 1] : next_beat_edges[1];
+          bound      = ahead_last + waited;
+          if (mac_edge + CHUNK_LIMIT > bound) begin
+            bound = mac_edge + CHUNK_LIMIT;
+          end
+        end
+        if (next_chunk_edges[0] > bound) begin
+          bench_error($sformatf("%s: first chunk result %0d cycles after L's last beat, bound %0d", what,
+                                next_chunk_edges[0] - next_beat_edges[1], bound - next_beat_edges[1]));
+          failed = 1'b1;
+        end
+      end
+      if (failed) begin
+        next_failed.push_back($sformatf("%s (taken at %s and %s): %0d chunk results (%0d ok), %0d line results (%0d duplicate)",
+                                        what, at_edge(mac_edge - line_edge), at_edge(next_edge - line_edge), results,
+                                        next_chunk_results[STATUS_OK], lines_seen, duplicates));
+      end
+    endtask
+
+    task run_next_read_order();
+      int index;
+      int first;
+      bring_up();
+      index            = 40;
+      read_line_cycles = 0;
+      next_cases       = 0;
+      next_exact       = 0;
+      next_reversed    = 0;
+      next_failed.delete();
+
+      // MAC from three cycles before L to three after its last beat, R2 from
+      // the edge after both to three cycles later
+      for (int mac_offset = -3; mac_offset <= 4; mac_offset++) begin
+        first = mac_offset + 1 > 2 ? mac_offset + 1 : 2;
+        for (int next_offset = first; next_offset <= first + 3; next_offset++) begin
+          next_read(index, mac_offset, next_offset, 1'b0);
+          index++;
+        end
+      end
+
+      // R2's first line on the MAC's edge or one before it
+      for (int mac_offset = 2; mac_offset <= 4; mac_offset++) begin
+        for (int next_offset = mac_offset - 1; next_offset <= mac_offset; next_offset++) begin
+          if (next_offset >= 2) begin
+            next_read(index, mac_offset, next_offset, 1'b0);
+            index++;
+          end
+        end
+      end
+
+      // MAC on F's first beat or behind it
+      for (int mac_offset = 2; mac_offset <= 4; mac_offset++) begin
+        first = mac_offset + 1 > 4 ? mac_offset + 1 : 4;
+        for (int next_offset = first; next_offset <= first + 1; next_offset++) begin
+          next_read(index, mac_offset, next_offset, 1'b1);
+          index++;
+        end
+      end
+
+      wait_idle("next reads behind completing lines");
+      foreach (next_failed[i]) begin
+        $display("e3_next_read_order: failed %s", next_failed[i]);
+      end
+      $display("e3_next_read_order: %0d of %0d cases as the order rule gives, %0d with R2's first line ahead of the MAC, %0d taken on the planned edges, a read line every %0d cycles",
+               next_cases - next_failed.size(), next_cases, next_reversed, next_exact, read_line_cycles);
+    endtask
+
 
     // ========================================================================
     // Clocks
@@ -3343,6 +3653,7 @@ package mie_bench_pkg;
         "c2_disable_drain":    run_disable_drain();
         "e1_paused_line":      run_paused_line();
         "e2_chunk_mac_order":  run_chunk_mac_order();
+        "e3_next_read_order":  run_next_read_order();
         default:               bench_error({"unknown test ", test_name});
       endcase
     endtask
