@@ -219,6 +219,59 @@ def test_chunk_mac_after_waiting_line():
     assert unit.idle() == 1
 
 
+def second_read_pad(addr):
+    return random.Random(addr * 3 + 11).getrandbits(64)
+
+
+def test_next_read_behind_completing_line():
+    first_mac = read_chunk_mac(7, KEY)
+    second_mac = 0
+    for index in range(64):
+        addr = address(7, index)
+        second_mac ^= m.gf_mul(m.line_hash(words_of(addr), m.word_powers(KEY)), m.gf_pow(KEY, 8 * index))
+        second_mac ^= second_read_pad(addr)
+    chunk = m.Result(m.READ, m.CHUNK, m.OK, address(7, 0), 0)
+    order = list(range(64))
+    random.Random(6).shuffle(order)
+    last = address(7, order[63])
+
+    # R1's MAC on the second beat of its last line L, R2's lines behind it
+    unit = engine(coarse=[7])
+    for index in order[:63]:
+        send(unit, m.READ, address(7, index))
+    unit.pad(m.READ, last, pad_of(m.READ, last))
+    for index in range(64):
+        unit.pad(m.READ, address(7, index), second_read_pad(address(7, index)))
+    unit.line(m.READ, last, words_of(last))
+    unit.expected(m.CHUNK, address(7, 5), first_mac)
+    assert unit.take_results() == [chunk]
+    for index in range(64):
+        unit.line(m.READ, address(7, index), words_of(address(7, index)))
+    assert unit.take_results() == []
+    unit.expected(m.CHUNK, address(7, 9), second_mac)
+    assert unit.take_results() == [chunk]
+    assert unit.idle() == 1
+
+    # R2's first line taken on the MAC's edge acts first and is a duplicate
+    unit = engine(coarse=[7])
+    for index in order[:63]:
+        send(unit, m.READ, address(7, index))
+    send(unit, m.READ, last)
+    first = address(7, 0)
+    send(unit, m.READ, first)
+    unit.expected(m.CHUNK, address(7, 5), first_mac)
+    assert unit.take_results() == [m.Result(m.READ, m.LINE, m.DUPLICATE, first, 0), chunk]
+    for index in range(1, 64):
+        addr = address(7, index)
+        unit.line(m.READ, addr, words_of(addr))
+        unit.pad(m.READ, addr, second_read_pad(addr))
+    unit.expected(m.CHUNK, address(7, 9), second_mac)
+    unit.line(m.READ, first, words_of(first))
+    unit.pad(m.READ, first, second_read_pad(first))
+    assert unit.take_results() == [chunk]
+    assert unit.idle() == 1
+
+
 def test_duplicate_write_closes_read_stays():
     unit = engine(coarse=[7])
     send(unit, m.WRITE, address(7, 4))
