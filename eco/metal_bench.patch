@@ -1,133 +1,6 @@
 # ============================================================================
 # metal_bench.patch  Testbench cases of the metal revision
 # ============================================================================
---- a/tb/mie_model_pkg.sv
-+++ b/tb/mie_model_pkg.sv
-@@ -34,8 +34,9 @@
-   localparam logic [11:0] REG_SWEEP_INTERVAL = 12'h030;
-   localparam logic [11:0] REG_SWEEP_AGE      = 12'h034;
- 
--  localparam logic [31:0] ID_FINAL           = 32'h4D49_4502;
-+  localparam logic [31:0] ID_METAL           = 32'h4D49_4503;
-   localparam logic [31:0] STATUS_IDLE_BIT    = 32'h0000_0002;
-+  localparam logic [31:0] STATUS_REFUSED_BIT = 32'h0000_0004;
- 
-   localparam logic [1:0]  KEY_RETIRED        = 2'd0;
-   localparam logic [1:0]  KEY_ACTIVE         = 2'd1;
-@@ -286,6 +287,16 @@
-     longint      retired_at [2];
-     int          assembling [2];
- 
-+    // KEY_REFUSED: edges of the key results transferred since the last clear
-+    // that has surely landed, the edges between which that clear landed, and
-+    // the edge at which the last APB write began
-+    longint      key_refused_edges [$];
-+    longint      clear_first;
-+    longint      clear_last;
-+    longint      write_start = 0;
-+    int          key_refused_reads [2];
-+    int          key_refused_unsure;
-+
-     // Checking options
-     bit          check_latency;
-     bit          sweep_on;
-@@ -327,6 +338,9 @@
-       key_low        = '0;
-       sweep_interval = '0;
-       sweep_age      = '0;
-+      key_refused_edges.delete();
-+      clear_first    = now;
-+      clear_last     = now;
-       for (int slot = 0; slot < 2; slot++) begin
-         for (int i = 0; i < 8; i++) begin
-           word_power[slot][i] = '0;
-@@ -446,6 +460,45 @@
-     endfunction
- 
-     // ------------------------------------------------------------------------
-+    // Refused-key flag
-+    // ------------------------------------------------------------------------
-+
-+    function void note_result(logic [2:0] status, longint edge_now);
-+      if (status === STATUS_KEY) begin
-+        key_refused_edges.push_back(edge_now);
-+      end
-+    endfunction
-+
-+    // A clear that landed at an edge from first to last. A key result of
-+    // that edge or later keeps the bit set.
-+    function void clear_key_refused(longint first, longint last);
-+      while (key_refused_edges.size() != 0 && key_refused_edges[0] < first) begin
-+        void'(key_refused_edges.pop_front());
-+      end
-+      clear_first = first;
-+      clear_last  = last;
-+    endfunction
-+
-+    // The bit as held at a read edge from first to last, which sees the key
-+    // results of earlier edges only
-+    function void key_refused_at(longint first, longint last, output bit value, output bit known);
-+      bit surely;
-+      bit maybe;
-+      surely = 1'b0;
-+      maybe  = 1'b0;
-+      foreach (key_refused_edges[i]) begin
-+        if (key_refused_edges[i] >= clear_last && key_refused_edges[i] < first) begin
-+          surely = 1'b1;
-+        end
-+        if (key_refused_edges[i] >= clear_first && key_refused_edges[i] < last) begin
-+          maybe = 1'b1;
-+        end
-+      end
-+      value = surely;
-+      known = surely || !maybe;
-+    endfunction
-+
-+    // ------------------------------------------------------------------------
-     // Expected results
-     // ------------------------------------------------------------------------
- 
-@@ -898,7 +951,13 @@
-     function bit write_register(logic [11:0] addr, logic [31:0] data);
-       logic [33:0] chunk;
-       case ({addr[11:2], 2'b00})
--        REG_ID, REG_STATUS: begin
-+        REG_ID: begin
-+          return 1'b0;
-+        end
-+        REG_STATUS: begin
-+          if (data[2]) begin
-+            clear_key_refused(write_start, now);
-+          end
-           return 1'b0;
-         end
-         REG_CTRL: begin
-@@ -994,14 +1053,22 @@
- 
-     // Returns the expected PSLVERR, the read data and the bits that are known
-     function bit read_register(logic [11:0] addr, output logic [31:0] data, output logic [31:0] known);
-+      bit flag;
-+      bit flag_known;
-       data  = '0;
-       known = '1;
-       case ({addr[11:2], 2'b00})
--        REG_ID:             data = ID_FINAL;
-+        REG_ID:             data = ID_METAL;
-         REG_CTRL:           data = {31'b0, enable};
-         REG_STATUS: begin
--          data  = {30'b0, 1'b0, enable};
--          known = 32'hFFFF_FFFD;
-+          key_refused_at(access_start, now, flag, flag_known);
-+          data  = {29'b0, flag, 1'b0, enable};
-+          known = flag_known ? 32'hFFFF_FFFD : 32'hFFFF_FFF9;
-+          if (flag_known) begin
-+            key_refused_reads[flag]++;
-+          end else begin
-+            key_refused_unsure++;
-+          end
-         end
-         REG_MAP_BASE:       data = {12'b0, map_base};
-         REG_MAP_DEFAULT:    data = {30'b0, map_default};
 --- a/tb/mie_bench_pkg.sv
 +++ b/tb/mie_bench_pkg.sv
 @@ -142,6 +142,10 @@
@@ -182,7 +55,7 @@
        reg_write(REG_ID, 32'h0);
        reg_check(REG_ID);
        reg_write(REG_STATUS, 32'hFFFF_FFFF);
-@@ -5029,6 +5042,793 @@
+@@ -5079,6 +5092,793 @@
      endtask
  
      // ========================================================================
@@ -976,7 +849,7 @@
      // Clocks
      // ========================================================================
  
-@@ -5147,6 +5947,10 @@
+@@ -5197,6 +5997,10 @@
          "f3_key_clash":        run_key_clash();
          "f4_rotation":         run_rotation();
          "f11_key_commands":    run_key_commands();
@@ -987,7 +860,7 @@
          default:               bench_error({"unknown test ", test_name});
        endcase
      endtask
-@@ -5164,6 +5968,8 @@
+@@ -5214,6 +6018,8 @@
        pad_fixed_preference = 1'b0;
        generate_stop        = 1'b0;
        key_mix              = 1'b0;
@@ -996,3 +869,130 @@
        wait_quiet(20000, "end of the previous case");
        clear_reservations();
        model.sweep_on      = 1'b0;
+--- a/tb/mie_model_pkg.sv
++++ b/tb/mie_model_pkg.sv
+@@ -34,8 +34,9 @@
+   localparam logic [11:0] REG_SWEEP_INTERVAL = 12'h030;
+   localparam logic [11:0] REG_SWEEP_AGE      = 12'h034;
+ 
+-  localparam logic [31:0] ID_FINAL           = 32'h4D49_4502;
++  localparam logic [31:0] ID_METAL           = 32'h4D49_4503;
+   localparam logic [31:0] STATUS_IDLE_BIT    = 32'h0000_0002;
++  localparam logic [31:0] STATUS_REFUSED_BIT = 32'h0000_0004;
+ 
+   localparam logic [1:0]  KEY_RETIRED        = 2'd0;
+   localparam logic [1:0]  KEY_ACTIVE         = 2'd1;
+@@ -286,6 +287,16 @@
+     longint      retired_at [2];
+     int          assembling [2];
+ 
++    // KEY_REFUSED: edges of the key results transferred since the last clear
++    // that has surely landed, the edges between which that clear landed, and
++    // the edge at which the last APB write began
++    longint      key_refused_edges [$];
++    longint      clear_first;
++    longint      clear_last;
++    longint      write_start = 0;
++    int          key_refused_reads [2];
++    int          key_refused_unsure;
++
+     // Checking options
+     bit          check_latency;
+     bit          sweep_on;
+@@ -327,6 +338,9 @@
+       key_low        = '0;
+       sweep_interval = '0;
+       sweep_age      = '0;
++      key_refused_edges.delete();
++      clear_first    = now;
++      clear_last     = now;
+       for (int slot = 0; slot < 2; slot++) begin
+         for (int i = 0; i < 8; i++) begin
+           word_power[slot][i] = '0;
+@@ -446,6 +460,45 @@
+     endfunction
+ 
+     // ------------------------------------------------------------------------
++    // Refused-key flag
++    // ------------------------------------------------------------------------
++
++    function void note_result(logic [2:0] status, longint edge_now);
++      if (status === STATUS_KEY) begin
++        key_refused_edges.push_back(edge_now);
++      end
++    endfunction
++
++    // A clear that landed at an edge from first to last. A key result of
++    // that edge or later keeps the bit set.
++    function void clear_key_refused(longint first, longint last);
++      while (key_refused_edges.size() != 0 && key_refused_edges[0] < first) begin
++        void'(key_refused_edges.pop_front());
++      end
++      clear_first = first;
++      clear_last  = last;
++    endfunction
++
++    // The bit as held at a read edge from first to last, which sees the key
++    // results of earlier edges only
++    function void key_refused_at(longint first, longint last, output bit value, output bit known);
++      bit surely;
++      bit maybe;
++      surely = 1'b0;
++      maybe  = 1'b0;
++      foreach (key_refused_edges[i]) begin
++        if (key_refused_edges[i] >= clear_last && key_refused_edges[i] < first) begin
++          surely = 1'b1;
++        end
++        if (key_refused_edges[i] >= clear_first && key_refused_edges[i] < last) begin
++          maybe = 1'b1;
++        end
++      end
++      value = surely;
++      known = surely || !maybe;
++    endfunction
++
++    // ------------------------------------------------------------------------
+     // Expected results
+     // ------------------------------------------------------------------------
+ 
+@@ -898,7 +951,13 @@
+     function bit write_register(logic [11:0] addr, logic [31:0] data);
+       logic [33:0] chunk;
+       case ({addr[11:2], 2'b00})
+-        REG_ID, REG_STATUS: begin
++        REG_ID: begin
++          return 1'b0;
++        end
++        REG_STATUS: begin
++          if (data[2]) begin
++            clear_key_refused(write_start, now);
++          end
+           return 1'b0;
+         end
+         REG_CTRL: begin
+@@ -994,14 +1053,22 @@
+ 
+     // Returns the expected PSLVERR, the read data and the bits that are known
+     function bit read_register(logic [11:0] addr, output logic [31:0] data, output logic [31:0] known);
++      bit flag;
++      bit flag_known;
+       data  = '0;
+       known = '1;
+       case ({addr[11:2], 2'b00})
+-        REG_ID:             data = ID_FINAL;
++        REG_ID:             data = ID_METAL;
+         REG_CTRL:           data = {31'b0, enable};
+         REG_STATUS: begin
+-          data  = {30'b0, 1'b0, enable};
+-          known = 32'hFFFF_FFFD;
++          key_refused_at(access_start, now, flag, flag_known);
++          data  = {29'b0, flag, 1'b0, enable};
++          known = flag_known ? 32'hFFFF_FFFD : 32'hFFFF_FFF9;
++          if (flag_known) begin
++            key_refused_reads[flag]++;
++          end else begin
++            key_refused_unsure++;
++          end
+         end
+         REG_MAP_BASE:       data = {12'b0, map_base};
+         REG_MAP_DEFAULT:    data = {30'b0, map_default};
