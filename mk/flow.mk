@@ -38,7 +38,7 @@ FORCE:
 # shows the end of the log
 define layout_stage
 	@mkdir -p $(@D)/logs
-	$(LAYOUT) flow/$(LEVEL)/$(STAGE).tcl > $(@D)/logs/$(STAGE).log 2>&1 \
+	$(STAGE_ENV) $(LAYOUT) flow/$(LEVEL)/$(STAGE).tcl > $(@D)/logs/$(STAGE).log 2>&1 \
 	    || { tail -30 $(@D)/logs/$(STAGE).log; exit 1; }
 endef
 
@@ -201,9 +201,21 @@ $(MIE)/eco.odb: private export CORNERS := SS FF
 $(MIE)/eco.odb: $(call stamp,$(MIE)/clock.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/eco.tcl)
 	$(layout_stage)
 
+# The port registers' window is 5% of the period around the mean of all
+# core_clk registers. The routing stage delays the leaves of port registers
+# that lead that mean by more than 4.5% on its own extraction, since the
+# clock stage left pad registers up to 53 ps ahead of it (run r38). The
+# share is an input of the routing stage: its file changes with it alone.
+MIE_PORT_WINDOW := 0.045
+
+$(MIE)/port_window: FORCE
+	@mkdir -p $(@D)
+	@echo $(MIE_PORT_WINDOW) | cmp -s - $@ || echo $(MIE_PORT_WINDOW) > $@
+
 $(MIE)/route.odb: STAGE := route
+$(MIE)/route.odb: private STAGE_ENV := PORT_WINDOW_SHARE=$(MIE_PORT_WINDOW) PORT_WINDOW_CENTRE=core_clk
 $(MIE)/route.odb: private export CORNERS := SS FF
-$(MIE)/route.odb: $(call stamp,$(MIE)/eco.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/route.tcl)
+$(MIE)/route.odb: $(call stamp,$(MIE)/eco.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/route.tcl) $(MIE)/port_window
 	$(layout_stage)
 
 $(MIE)/final/mie.def: $(MIE)/route.odb

@@ -62,10 +62,12 @@ $(FINAL_LAYOUT)/eco.odb: private export CORNERS := SS FF
 $(FINAL_LAYOUT)/eco.odb: $(call stamp,$(FINAL_LAYOUT)/clock.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/eco.tcl)
 	$(final_stage)
 
+# The port-register window is held as in the base (flow.mk).
 $(FINAL_LAYOUT)/route.odb: STAGE := route
 $(FINAL_LAYOUT)/route.odb: STAGE_SCRIPT := flow/mie/route.tcl
+$(FINAL_LAYOUT)/route.odb: private STAGE_ENV := PORT_WINDOW_SHARE=$(MIE_PORT_WINDOW) PORT_WINDOW_CENTRE=core_clk
 $(FINAL_LAYOUT)/route.odb: private export CORNERS := SS FF
-$(FINAL_LAYOUT)/route.odb: $(call stamp,$(FINAL_LAYOUT)/eco.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/route.tcl)
+$(FINAL_LAYOUT)/route.odb: $(call stamp,$(FINAL_LAYOUT)/eco.odb $(MIE_SDC) $(MIE_FLOW) flow/mie/route.tcl) $(MIE)/port_window
 	$(final_stage)
 
 $(FINAL_LAYOUT)/final/mie.def: $(FINAL_LAYOUT)/route.odb
