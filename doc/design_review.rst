@@ -1252,3 +1252,67 @@ the hold only delays it; reset, and a MAC in the first cycle after reset or
 enable. The base's, the final's and the four-lane run sets passed in the
 reviewer's simulations. Not checked in the review: Verilator runs, a drain
 that stops in the final revision, and the metal revision on its own.
+
+10 Issue order of expected chunk MACs
+=====================================
+
+The second half of the order rule, that an expected chunk MAC acts before
+the read lines transferred after it, was reviewed by one reviewer with no part
+in the change, on the changed RTL with directed simulations of the reviewer's
+own: the issue of chunk MACs from the chunk queue, the read operation queue
+and its start hold, the chunk MACs' own read result entries and exp_ready
+(Harborage-MIE Specification, sections 4.2 and 4.3). Its cases were two chunk
+MACs back to back with and without read lines between them, a MAC at the
+edge of a line's first beat, a MAC behind a line waiting for its pad, random
+chunk MACs among interleaved coarse reads at both lane counts with vfy_ready
+high, random, toggling or low for 100 to 300 cycles, MACs with status key
+and map writes during a flood of them, throughput and latency. The table
+lists the findings as the first table does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The read value FIFO, which holds a merged line's pad and weighted hash
+       from its result stage to stage C, kept its depth (three entries with
+       four lanes, two with three) while lines now wait in the deeper read
+       queue. Two chunk MACs clear behind a read line, with lines started
+       behind them: a line in stage B and three queued lines take every
+       entry, the next pad push overwrites a value, and a good chunk gives
+       status mismatch (four lanes, random coarse reads with vfy_ready
+       stalls; three lanes, coarse reads with a map-write check and a flood
+       of chunk MACs of the wrong key).
+     - serious
+     - Fixed: the read value FIFO holds the read queue's depth plus one, five
+       entries with four lanes and four with three.
+     - The reviewer's directed simulations, run again on the fix
+   * - Q2
+     - A map-write check entered only a read queue that would otherwise be
+       empty, and chunk MACs that take issue slots kept the queue from
+       draining: with four lanes, coarse reads and a flood of chunk MACs, a
+       MAP_CLASS write was not complete within 20 mgmt_clk cycles.
+     - serious
+     - Fixed: a check or sweep step enters the read queue whenever the queue
+       and the read lines in flight leave an entry free.
+     - The reviewer's directed simulation, run again on the fix
+   * - Q3
+     - A chunk MAC queued behind another waiting chunk MAC gives its result
+       up to 14 cycles (three lanes) or 13 (four lanes) after the last beat
+       of the last line it waited for, against 12 and 11 for one MAC.
+     - minor
+     - Kept: each MAC takes an issue slot of its own. The interface's
+       section 10 counts a waiting chunk MAC ahead of another as contention.
+     - The reviewer's directed simulation
+   * - Q4
+     - The final revision's bench case held two chunk MACs of a draining key
+       slot on the read result queue, which no longer stops them, so the
+       case failed on correct behaviour.
+     - minor
+     - Fixed: the case holds them behind a read line whose pad is withheld.
+     - test=f2_drain_sweep

@@ -411,8 +411,10 @@ at 0 in function.
 --------------------------
 
 An expected chunk MAC acts after every read line whose first beat came before
-it, and it holds back the exp\_ entries behind it while it waits for those
-lines. The memory controller therefore never holds back a read line's remaining
+it, or at the same edge, and before every read line whose first beat comes
+after it, so a read's chunk MAC can be sent last and the next read of the same
+chunk can follow at once. The MAC holds back the exp\_ entries behind it while
+it waits for the earlier lines. The memory controller therefore never holds back a read line's remaining
 beats, nor the AES engine its pad, for a transfer on exp\_, and it sends the
 expected line MAC of each fine read line before the second expected chunk MAC
 that follows the line's first beat, or exp\_ can stop for good (Harborage-MIE

@@ -378,7 +378,9 @@ fail with status pad until the streams are realigned by a disable and enable
 
 The exp\_ port carries line MACs (exp_kind = 0) and chunk MACs (exp_kind = 1)
 in one stream. Inside, entries are steered by kind into a line queue and a
-chunk queue, and exp_ready is 1 only when both queues have room. A chunk MAC
+chunk queue. Each chunk MAC holds a read result entry from its transfer until
+it acts, and exp_ready is 1 only when both queues have room and such an entry
+is free, which it always is while vfy\_ results are taken. A chunk MAC
 waiting for the read context pipeline therefore holds back the entries behind it
 at the port, and never the line queue.
 
@@ -394,12 +396,17 @@ key is checked against KEY_CTRL.ACTIVE. It may arrive before, between or after
 the lines of its chunk. It is merged whatever the chunk's class, so a chunk MAC
 sent for a fine chunk opens a context that only the sweep closes.
 
-An expected chunk MAC acts after every read line whose first beat was
-transferred before it or at the same edge, whatever that line's chunk, so a
-chunk MAC transferred after the line that completes a read context belongs to
-the next read of that chunk. Until those lines have passed the hash lanes, the
-MAC waits in the chunk queue and holds back the entries behind it at the port.
-Two rules on the sources follow. The remaining beats of a read line and its pad
+Expected chunk MACs and read lines act in the order of their transfers, a
+line counting from the transfer of its first beat. An expected chunk MAC acts
+after every read line whose first beat was transferred before it or at the
+same edge, and before every read line whose first beat is transferred after
+it, whatever the lines' chunks and the load on the result queues. A chunk MAC
+transferred after the line that completes a read context therefore belongs to
+the next read of that chunk, so a memory controller can send a read's chunk
+MAC last and start the next read of the same chunk right after it. Until the
+lines before it have passed the hash lanes, the MAC waits in the chunk queue
+and holds back the entries behind it at the port, and the read lines after it
+wait for it in the context queue. Two rules on the sources follow. The remaining beats of a read line and its pad
 must never wait for a transfer on exp\_. The expected line MAC of a fine read
 line must be transferred before the second expected chunk MAC that follows the
 line's first beat. Otherwise fine read lines that wait for their expected line
@@ -500,10 +507,11 @@ completed context frees its slot, and the next operation of that chunk opens a
 new context. The write and read contexts of one chunk are independent.
 
 Each direction's context pipeline takes one operation every second core_clk
-cycle, behind a queue of two entries. An operation is a coarse line, a partial
-write close, an expected chunk MAC, a map write check (section 12) or a sweep
-step. While an operation other than a line waits to enter the queue, that
-direction's line starts are held for one line slot in every eight cycles.
+cycle. An operation is a coarse line, a partial write close, an expected chunk
+MAC, a map write check (section 12) or a sweep step. While a map write check or
+a sweep step waits, that direction's line starts are held for one line slot in
+every eight cycles, and an expected chunk MAC takes the issue slot of the first
+read line after it.
 
 The sweep steps through slots 0, 1, ... 255, 0, ... in both directions at once,
 and does nothing while SWEEP_INTERVAL = 0. A step is issued SWEEP_INTERVAL
@@ -589,7 +597,8 @@ line's last beat.
 Without contention means that the other stream is idle, the line's pad and any
 expected line MAC were transferred before its first beat, the context queue is
 empty, no read line transferred before an expected chunk MAC is still in
-flight, and the result port's ready is 1. A chunk result given by a chunk MAC
+flight, no other expected chunk MAC waits ahead of it, and the result port's
+ready is 1. A chunk result given by a chunk MAC
 that waited for such lines (section 7) is valid at most 12 cycles after the
 last beat of the last of them with three lanes and 11 with four.
 
@@ -840,6 +849,12 @@ requests meet on one address or resource.
      - The line acts first, whatever its chunk, also while it waits for its
        pad. A chunk MAC transferred after the line that completes a read
        context opens the next context of that chunk.
+   * - An expected chunk MAC and a read line whose first beat is transferred
+       after it
+     - The MAC acts first, whatever the line's chunk and the load on the result
+       queues, also while the MAC waits for read lines before it. The lines of
+       the next read of a chunk that follow a read's chunk MAC sent last merge
+       into the next read's context.
    * - Write and read lines of one chunk
      - Independent contexts. Their results may leave in either order.
    * - A write line already merged into its open context

@@ -204,30 +204,48 @@ a slot are 64 bits each, in two 128x64 memories per direction for slots 0 to
 4.2 Queue, issue and line hold
 ------------------------------
 
-Each direction's pipeline issues one operation every second cycle from a queue
-of two entries. Line operations are pushed in the result stage and never wait
-for space. Another operation enters only if the queue would otherwise be empty
-after this cycle's issue and push. A map-write check goes first, then an
-expected chunk MAC, then a sweep step. An expected chunk MAC is offered only
-once every read line whose first beat was transferred before it, or at the
-same edge, has passed its result stage. The ingress follows the read port's
-line boundaries as the gearbox does and reports each live first beat, the
-formatter counts read lines from that transfer to their result stage, and each
-chunk-queue entry takes the count at its transfer and counts it down at each
-read result stage. While such an operation waits, that direction's line
-starts are held for one line slot in every eight cycles, and the hold is
-registered. With lines at most every second cycle this keeps the queue at two
-entries or fewer.
+Each direction's pipeline issues one operation every second cycle from a queue.
+Line operations are pushed in the result stage and never wait for space. A
+map-write check or a sweep step enters the write queue only if it would
+otherwise be empty after this cycle's issue and push, the check first. While
+one of them waits, that direction's line starts are held for one line slot in
+every eight cycles, and the hold is registered. With lines at most every
+second cycle this keeps the write queue at two entries or fewer. The read
+queue takes a check or a sweep step in any cycle without a line push in which
+the queue and the read lines in flight leave an entry free, since chunk MACs
+can keep it from draining.
+
+Expected chunk MACs act in read transfer order and do not enter the queue. The
+ingress follows the read port's line boundaries as the gearbox does and
+reports each live first beat, the formatter counts read lines from that
+transfer to their result stage, and each chunk-queue entry takes the count at
+its transfer and counts it down at each read result stage. An entry at zero is
+clear, since every read line before it has passed its result stage. A read
+line pushed into the queue records how many clear chunk MACs are not yet
+issued, and each issued MAC counts that number down. The oldest clear MAC is
+issued straight from the chunk queue when the read queue is empty or its head
+records a nonzero number, so it acts after the lines before it and before the
+lines after it. Each MAC that takes an issue slot delays the queued lines by
+one slot. The read queue therefore holds one entry more than the read lines
+that can be between line start and result stage, and read line starts are
+held while the queued operations and those lines would fill it. The read
+value FIFO, which holds each merged line's pad and weighted hash from its
+result stage to stage C, holds one entry more than the read queue. Each
+chunk MAC holds a read chunk-result entry of its own from its transfer to
+stage C (section 4.3), so it never waits for room.
 
 4.3 Result queues and credit
 ----------------------------
 
 Each direction has a line-result queue and a chunk-result queue. Every line
-start reserves one entry in each, and every non-line operation reserves a
-chunk-result entry when it enters the context queue. A line starts only when
-both queues have room for everything already reserved, so with the result port
-stalled every result in the pipeline has an entry and the streams stop. The
-table gives the depths.
+start reserves one entry in each, and every sweep step reserves a chunk-result
+entry when it enters the context queue. A line starts only when both queues
+have room for everything already reserved, so with the result port stalled
+every result in the pipeline has an entry and the streams stop. The read
+chunk-result queue has two entries more, one for each place in the chunk
+queue. An expected chunk MAC holds one from its transfer to stage C, and
+exp_ready is 1 only when the read chunk-result queue, its reservations and the
+chunk MACs leave an entry free. The table gives the depths.
 
 .. list-table::
    :header-rows: 1
@@ -241,18 +259,30 @@ table gives the depths.
      - 3
      - 2
      - Reservation from line start to the result stage
-   * - Chunk result
+   * - Chunk result, write
      - 4
      - 4
      - Reservation from line start to stage C
-   * - Contribution (pad, then pad XOR W)
+   * - Chunk result, read
+     - 6
+     - 6
+     - As for writes, and one entry for each chunk-queue place
+   * - Contribution (pad, then pad XOR W), write
      - 3
      - 2
      - Result stage to stage C
-   * - Context operations
+   * - Contribution (pad, then pad XOR W), read
+     - 5
+     - 4
+     - Result stage to stage C, through the read queue
+   * - Context operations, write
      - 2
      - 2
      - One operation every second cycle
+   * - Context operations, read
+     - 4
+     - 3
+     - Read lines from start to result stage, and one more
    * - Pad FIFO
      - 3
      - 3
@@ -295,7 +325,9 @@ a message its state does not expect, and that every state can return to free
 slots and empty queues. The pipeline model holds one read-direction pipeline
 edge by edge with its tables, valid bits, two-entry queue, bypass and six-cycle
 line path, lines at most every second cycle, and one waiting non-line
-operation. It checks every operation's result and slot contents against a
+operation that enters only an otherwise empty queue, as a map-write check or
+a sweep step does. The read direction's deeper queue, its start hold and the
+issue of chunk MACs from the chunk queue (section 4.2) are not in the model. It checks every operation's result and slot contents against a
 sequential model, that no line meets a full queue, and that a waiting operation
 enters within 9 cycles. It leaves out conflicts, the write direction, map
 checks, the sweep age, keys, pads and result back-pressure, and holds one line
@@ -398,15 +430,16 @@ follows for each, and the bench case that covers it.
        model-checked.
      - test=r6_abandoned_chunks
    * - Order
-     - An expected chunk MAC that entered the context queue as soon as the
-       queue drained was merged ahead of read lines transferred before it
-       that were still in the skid buffer, waiting for their pad or in the
-       lanes, so a chunk MAC sent for the next read of a chunk was answered
-       duplicate by the previous read's context. The chunk queue's head now
-       waits until every such line has passed its result stage. Neither model
-       holds a line in flight beside a waiting chunk MAC, so this rule rests
-       on the bench and is not model-checked.
-     - test=e2_chunk_mac_order
+     - An expected chunk MAC acts after every read line whose first beat was
+       transferred before it or at the same edge and before every read line
+       transferred after it, so a chunk MAC sent after the line that
+       completes a read belongs to the next read of that chunk. A MAC is
+       offered once its count of earlier read lines is zero, and the read
+       lines pushed after that give it their issue slots (section 4.2). Its
+       own read result entry keeps it from waiting on the result queues.
+       Neither model holds a line in flight beside a chunk MAC, so this rule
+       rests on the bench and is not model-checked.
+     - test=e2_chunk_mac_order, test=e3_next_read_order
 
 5 Throughput
 ============
@@ -429,12 +462,12 @@ sized so that credit never stops a stream whose results are taken.
 Pure coarse reads of one stream need one expected chunk MAC operation per 64
 line operations. With four lanes each line fills one context slot every second
 cycle, so a chunk needs at least 65 operation slots for 64 lines, and the read
-rate is at most 64/65 of the line rate. The registered hold of section 4.2
-costs a little more, and test=r1_coarse_reads reads 0.4893 lines a cycle,
-97.9% of the line rate (run r36). With three lanes one operation slot in three
-is free, and an expected chunk MAC that waits behind the read lines in flight
-enters one of them, so that run reads 0.3333 lines a cycle, the line rate. The
-goal applies to the workload run.
+rate is at most 64/65 of the line rate. The registered hold of read line
+starts in section 4.2 costs a little more, and test=r1_coarse_reads reads
+0.4893 lines a cycle, 97.9% of the line rate (run r38). With three lanes one
+operation slot in three is free, and an expected chunk MAC that waits behind
+the read lines in flight is issued in one of them, so that run reads 0.3333
+lines a cycle, the line rate. The goal applies to the workload run.
 
 6 Latency
 =========
@@ -926,7 +959,12 @@ average at SS and 9 ps at FF, from 42 ps ahead to 13 ps behind, because the
 balance works on the global routes' estimate and can only add delay. The
 sign-off's window for registers on port paths is 5% of the period, 47 ps,
 around the mean at every corner; the worst early register lies 5 ps inside
-it at SS. Output-port registers stay on the common taps: an output's hold
+it at SS. Since the balance can leave an early register further ahead, as
+the pad registers of run r38 (53 ps in the base, 68 ps in the final), the
+routing stage of every top delays the leaf of each port register that leads
+the mean of all core_clk registers by more than 4.5% of the period on its own
+extraction, with one hold buffer, before the last hold repair. Output-port
+registers stay on the common taps: an output's hold
 counts from the reference's late arrival to the launch's early arrival and
 is met by the register's clock-to-output and the port buffer (19 hold buffers
 in release 1.0). mac_ready and vfy_ready drive load enables of registers on
@@ -2656,9 +2694,9 @@ operation reads it in the first cycle of its slot and, when it changes the tag
 word, writes it in the second, so the next operation's read comes in the
 cycle after. A map write and a position-power write take cycles that no line
 reads, which the free half of each of those ports' cycles gives.
-The two-entry queue before each context pipeline and the arbiter's hold of a
-direction's next line while a non-line operation waits (section 4.2) limit pure
-coarse reads to 64/65 of the line rate.
+Each expected chunk MAC takes the issue slot of a read line, and the hold of
+read line starts that makes up for it (section 4.2) limits pure coarse reads to
+64/65 of the line rate.
 
 20.3 Latency
 ------------
