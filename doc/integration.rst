@@ -868,9 +868,12 @@ reset ports are tighter than the block's own constraints.
 14 Open items
 =============
 
-All three revisions, the speed grade and the four-lane derivative pass
-sign-off on the repaired RTL (release 1.5.1, run r37). The list gives what the hand-off does not
-cover.
+The base, the final, the metal revision and the speed grade pass sign-off
+on the RTL in which expected chunk MACs issue ahead of later read lines
+(release 1.5.2, run r38). The four-lane derivative's run of that RTL failed
+on the order of the runs alone (its levels check passes when run after the
+partition's run), so its signed-off layout stays release 1.5.1's (run r37).
+The list gives what the hand-off does not cover.
 
 - The capture cycle of scan is neither timed nor simulated, only the shift
   mode is. A capture cycle can write the map and the position powers.
@@ -888,10 +891,12 @@ cover.
   sample on each revision's GDS (``make drc-sample``), all six runs passed DRC, and with the sign-off's own sample they covered 129 of the 378 windows in the base and 131 in the final and in the metal revision. On the four-lane derivative's release GDS the sign-off's sample of 79 and two draws cover 144 of its 392 windows (run r33).
 - Targets of the block's own that are open, with their figures in the
   sign-off pending list: core_clk insertion of at most 280 ps (sections 4.1
-  and 10), clock network power in the base (2.58 mW against 2.48) and the
-  final and metal revision (3.20 against 2.95), and the four-lane
-  derivative's input-port hold cells (1,857 against fewer than 1,579). They
-  do not change what the chip sees at the ports.
+  and 10), clock network power in the base (2.73 mW against 2.48) and the
+  final and metal revision (2.96 against 2.95), the four-lane derivative's
+  input-port hold cells (1,676 against fewer than 1,579) and utilization
+  (44.56% against 43.5 to 44.5%), and one SRAM clock pin of the speed grade
+  (34.8 ps against the floor of 35 ps), all run r38. They do not change what
+  the chip sees at the ports.
 - The compact derivative is not released. On the repaired RTL's layout its
   port-register window is open on the scan-out register of chain 10 (55.7
   ps against 47.15 ps at SS), and its core_clk insertion (324.0 ps), placed
@@ -900,7 +905,7 @@ cover.
   (section 12; run r37).
 - The speed grade's routing stage keeps the port registers within the
   window by its own measure, whose centre lies about 10 ps from the
-  sign-off's; the release reads 33.8 of 41.65 ps (section 10, run r37).
+  sign-off's; the release reads 37.5 of 41.65 ps (section 10, run r38).
 - Release 1.4's metal layout cannot be rebuilt byte for byte from its
   sources: its derivation numbered the change's leaves in an order that
   Python's string hashing gave, so each rebuild could wire the same change
@@ -914,3 +919,7 @@ cover.
 - The order of expected chunk MACs needs the memory controller and the AES
   engine to keep two rules (section 5.3). An exp\_ stream that breaks them
   can stop the port.
+- A chunk MAC queued behind another waiting chunk MAC gives its result up
+  to 14 cycles (three lanes) or 13 (four lanes) after the last read line
+  that it waited for, which the interface counts as contention (section
+  10 of the Harborage-MIE Interface).

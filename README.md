@@ -25,12 +25,11 @@ changes in `doc/final_revision.rst`, the metal revision's in
 
 <img src="doc/images/mie_quad_route.png" alt="Routed top level of the four-lane derivative" width="480">
 
-*Routed top of the four-lane derivative, release 1.5.1 (run r36, rebuilt
-byte for byte by run r37): the SRAM band in the north, the four lanes and
+*Routed top of the four-lane derivative, run r38: the SRAM band in the north, the four lanes and
 the position multiplier in the middle row, the monitor keep-out between the
 position multiplier and lane 2. The compact derivative's routed top is drawn
-in `doc/images/mie_compact_route.png` and the base's in
-`doc/images/mie_route.png` (run r36): the compact derivative's map SRAMs in
+in `doc/images/mie_compact_route.png` (run r36) and the base's in
+`doc/images/mie_route.png` (run r38): the compact derivative's map SRAMs in
 a column at the west end, the register files and key powers over the
 partition row. The speed grade's routed top of release 1.4 is drawn in
 `doc/images/mie_fast_route.png` (run r27), and the base's clock nets of
@@ -38,61 +37,64 @@ release 1.3 in `doc/images/mie_clock.png` (run r25).*
 
 ## Status
 
-Release 1.5.1 is commit `a86b25f`, on which run r37 ran. It repairs two
-faults of the RTL that lost data on legal traffic at the ports: with four
-lanes, a line whose first beat was followed by a cycle without a beat let
-the next line of its direction vanish, and in every revision an expected
-chunk MAC was merged ahead of read lines transferred before it
-(Harborage-MIE Interface, sections 7 and 15; `runs/r36_order_repairs.rst`).
-Every design was laid out again from the repaired sources (run r36). Run r37
-rebuilt all eight levels in a fresh clone with an empty build folder at 8
-threads, with routed DEFs and synthesized netlists equal to run r36's byte
-for byte, and ran the steps of `make signoff` in that clone, in chains side
-by side at 5 threads:
+Release 1.5.2 is commit `647aac6`, on which run r38 ran. It mends a fault
+of the RTL that lost a read on legal traffic: an expected chunk MAC waiting
+for the read line ahead of it could be overtaken by the read lines
+transferred after it, so that with four lanes the next read of a chunk sent
+right behind the previous read's chunk MAC was answered duplicate and never
+verified (Harborage-MIE Interface, sections 7 and 15;
+`runs/r38_chunk_mac_issue.rst`). Every top was laid out again from the
+mended sources, and the routing stage of the base and the final now holds
+the port-register window, which the first layouts missed. The sign-off runs
+of run r38 ran with `--record` in the working build, four or five side by
+side:
 
-    SIGNOFF PASS mie_gfmul: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
-    SIGNOFF PASS mie: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-    SIGNOFF PASS mie_final: 31 passed; not applicable: antenna, rebuilt, faults
-    SIGNOFF PASS mie_metal: 31 passed; not applicable: antenna, rebuilt, faults
-    SIGNOFF PASS mie_gfmul_fast: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
-    SIGNOFF PASS mie_fast: 31 passed; not applicable: antenna, rebuilt, faults
-    SIGNOFF PASS mie_quad: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-    SIGNOFF OPEN mie_compact (not signed off): 29 passed; open: clocks; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS mie_gfmul: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS mie: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS mie_final: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS mie_metal: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS mie_gfmul_fast: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS mie_fast: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF FAIL mie_quad (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
 
-each with its record check against `runs/signoff.csv` (run r36's rows),
-with flat timing in every mode and corner, the own checks, the checks of the
-metal change, the clock power and hold cells of each top and the hand-off
-views of all six designs (`runs/r37_release.rst`). `make signoff` itself,
-which runs the same steps one after another, was not run whole. The seven
-released levels sign off. The compact derivative's port-register window is
-open on one scan-out register (55.7 ps against 47.15 ps at SS) and stands in
-`signoff/pending` with its other misses. Three aims of earlier releases are
-missed on the new layouts and listed there too: clock network power in the
-base (2.58 mW against 2.48) and the final and metal revision (3.20 against
-2.95), and the four-lane derivative's input-port hold cells (1,857 against
-fewer than 1,579).
+with flat timing in every mode and corner, the checks and record of the
+metal change and the hand-off views of the five tops. The four-lane
+derivative's run started before the partition's own run had finished and
+found no run of the partition on its GDS; the levels check alone passes
+when run afterwards, but the derivative is not signed off until a whole run
+passes, and release 1.5.1 stays its signed-off layout. The own checks pass
+in the base, the final and the metal revision, and miss in two places that
+stand in `signoff/pending`: the four-lane derivative's utilization (44.56%
+against 43.5 to 44.5%) and one SRAM clock pin of the speed grade (34.8 ps
+against the floor of 35 ps). The recording runs give the record check as
+not applicable, and no second run checked the new rows. `make signoff` as
+one command and a fresh-clone rebuild were not run. The compact
+derivative's layout was made on the mended RTL and not signed off.
 
-Earlier releases: 1.5 is commit `50a76c6` (run r33), 1.4 commit `b6981f0` (run r27), 1.3 commit `65fbce8`
+Earlier releases: 1.5.1 is commit `a86b25f` (run r37), 1.5 commit `50a76c6` (run r33), 1.4 commit `b6981f0` (run r27), 1.3 commit `65fbce8`
 (run r25), 1.2 commit `876f0b6` (run r23), 1.1 commit `905fb5f` (run r21)
 and 1.0 commit `4fc8661` (run r18). Each release's layouts rebuild from its
-own commit, and the RTL of every release before 1.5.1 has both faults.
+own commit. The RTL of every release before 1.5.2 lets a read line
+transferred after a waiting chunk MAC act before it, and the RTL before
+1.5.1 has the two faults that 1.5.1 mended. No ECO script or patch became
+unneeded: the metal change is derived again on the new final.
 
-Closed in release 1.5.1:
+Closed in release 1.5.2:
 
-- With four lanes the drop of a long line's tail waits for the second beat,
-  since the skid entries have no reset (test=e1_paused_line fails on the
-  RTL before the repair, after power-up and after a core reset).
 - An expected chunk MAC acts after every read line whose first beat was
-  transferred before it or on the same edge (test=e2_chunk_mac_order on
-  every revision; the reference model and the bench's model follow the
-  rule). The interface states two rules on the sources that the hold needs,
-  the latency of a chunk MAC that waited (12 cycles after the last earlier
-  line's last beat with three lanes, 11 with four) and the coarse-read rates
-  (0.3333 and 0.4893 lines a cycle); Harborage-MIE Design Review, section 9.
-- The interface and the specification state the context group's latency,
-  which accesses end with PSLVERR at once, the APB around both resets, the
-  timing of STATUS.ENABLED and the status of a malformed line of a refused
-  key slot.
+  transferred before it or at the same edge and before every read line
+  transferred after it, whatever the load on the result queues: it holds a
+  read result entry of its own, is issued straight from the chunk queue
+  ahead of the lines that follow it, and the read queue, its start hold and
+  the read value FIFO are sized for it (Harborage-MIE Specification,
+  sections 4.2 and 4.3). test=e3_next_read_order (43 cases) fails 9 cases on
+  the four-lane derivative of release 1.5.1 and passes on every design; the
+  bench's model releases a held MAC between read lines. The coarse-read
+  rates (0.3333 and 0.4893 lines a cycle) and the workload figures are
+  unchanged. A review found two faults in the first form of the change (the
+  read value FIFO's depth and a map-write check that could wait past the
+  register bound), both fixed before layout (Harborage-MIE Design Review,
+  section 10).
 
 Open:
 
@@ -103,10 +105,18 @@ Open:
   port-register window is open; core_clk insertion reaches 324.0 ps, placed
   cells 65,469, workload power 63.35 mW and hold-repair cells 3,569 (design
   review findings A1 and A2). Closure and release follow.
+- The four-lane derivative's sign-off on the mended RTL (run r38 failed on
+  levels by run order, above), its utilization (44.56% against 43.5 to
+  44.5%) and the speed grade's SRAM clock pin (34.8 against 35 ps).
 - Clock network power of the released revisions above release 1.3's aims
-  (base 2.58 mW against 2.48, final and metal revision 3.20 mW against 2.95)
-  and the four-lane derivative's input-port hold cells (1,857 against fewer
-  than 1,579), on the repaired RTL's layouts (run r37).
+  (base 2.73 mW against 2.48, final and metal revision 2.96 mW against 2.95)
+  and the four-lane derivative's input-port hold cells (1,676 against fewer
+  than 1,579), run r38.
+- A chunk MAC queued behind another waiting chunk MAC gives its result up to
+  14 cycles (three lanes) or 13 (four) after the last line it waited for;
+  the interface counts that as contention. The bench's model still blocks
+  read lines behind a fine line waiting for its expected line MAC, and the
+  final's model does not count held chunk MACs in a key slot's drain.
 - The hold of an expected chunk MAC puts two rules on the sources
   (Harborage-MIE Interface, section 7); a chunk MAC that follows a read line
   in flight gives its result up to 12 cycles after that line's last beat, and
@@ -120,13 +130,13 @@ Open:
   behind the centre's branch repeaters (finding Q2, review finding C1 of
   the released revisions; `runs/r32_quad_closure.rst`).
 - core_clk insertion of at most 280 ps in the released revisions
-  (`signoff/pending`): 228.0 to 319.3 ps over all core_clk sinks of the
-  speed grade at SS, 250.3 to 323.0 ps over the base's and 240.0 to 317.8 ps
-  over the final's and the metal revision's sinks (run r37); the four-lane
-  derivative meets it (173.9 to 259.7 ps).
+  (`signoff/pending`): 255.8 to 333.7 ps over all core_clk sinks of the
+  speed grade at SS, 261.7 to 339.6 ps over the base's and 262.9 to 342.5 ps
+  over the final's sinks (run r38); the four-lane derivative meets it
+  (194.9 to 270.8 ps).
 - The speed grade's port-window trim centres on the port registers' own
   mean, about 10 ps ahead of the sign-off's (review finding V1); the
-  release reads 33.8 of 41.65 ps at SS (run r37).
+  release reads 37.5 of 41.65 ps at SS (run r38).
 - Review findings C4 (section 3) and M1 and M7 (section 4) of earlier
   releases.
 - Mutant survivors of the locked testbench: three in the APB bridge's
@@ -150,43 +160,45 @@ and of the nets that the metal change routed again
 
 ## Targets
 
-The figures are those of release 1.5.1's run r37 in a fresh clone (sources
-of commit `a86b25f`), whose layouts equal run r36's byte for byte, for the
-seven released levels and for the compact derivative, which is not
-released. The partitions' layouts and figures are those of release 1.4
-(run r27). The runs are recorded in `runs/` (`runs/runs.csv` and one record
-for each run, `runs/r36_order_repairs.rst` and `runs/r37_release.rst` for
-these).
+The figures are those of run r38 (sources of commit `647aac6`, layouts and
+recording sign-off runs in the working build) for the base, the final, the
+metal revision, the speed grade and the four-lane derivative, whose run
+failed on levels and counted no power for its partitions; placed cells are
+run r37's, since `make cell-counts` was not run on these layouts. The
+compact derivative's column is run r37's, on the layout of release 1.5.1's
+RTL. The partitions' layouts and figures are those of release 1.4 (run r27).
+The runs are recorded in `runs/` (`runs/runs.csv` and one record for each
+run, `runs/r38_chunk_mac_issue.rst` for these).
 
-| Target | Goal | Base | Final | Metal | Speed grade | Four-lane | Compact | Source |
+| Target | Goal | Base | Final | Metal | Speed grade | Four-lane | Compact (r37) | Source |
 |---|---|---|---|---|---|---|---|---|
 | Core clock, SS with 5% OCV | 0.943 ns; 0.833 ns for the speed grade | 0.943 ns | 0.943 ns | 0.943 ns | 0.833 ns | 0.943 ns | 0.943 ns | locked limits |
-| Workload power (estimate) | at most 72.0 / 73.0 / 73.0 mW; 76.0 mW | 63.75 mW | 63.52 mW | 63.52 mW | 66.35 mW | 68.31 mW (at most 80.0) | 63.35 mW (at most 63.0), missed | sign-off power |
-| Clock network power | at most 2.48 / 2.95 mW | 2.58 mW, missed | 3.20 mW, missed | 3.20 mW, missed | 3.19 mW (no bound) | 2.90 mW (no bound) | 2.77 mW (no bound) | sign-off power, `make power-report` |
-| Hold-repair cells in the top | at most 3,736 / 4,022; 4,022 | 3,025 | 3,181 | 3,181 | 3,590 | 3,018, 1,857 on input-port registers (fewer than 1,579), missed | 3,569 (at most 3,297), missed; 1,136 on input-port registers (at most 1,534) | `make power-report` |
-| core_clk insertion over both levels, SS | at most 280 ps (release 1.1) | 250.3 to 323.0 ps over all sinks, open | 240.0 to 317.8 ps, open | 240.0 to 317.8 ps, open | 228.0 to 319.3 ps, open | 173.9 to 259.7 ps, met | 219.0 to 324.0 ps, missed | `make clock-report` |
-| Setup at SS | WNS >= 0 | +75.2 ps; flat +72.9 ps | +58.6 ps; flat +56.0 ps | +49.2 ps; flat +45.6 ps | +34.3 ps; flat +30.0 ps | +50.2 ps; flat +50.2 ps | +121.5 ps; flat +121.5 ps | sign-off, flat timing |
-| Hold at SS and FF | >= 0 | +4.0 ps; flat +4.0 ps | +3.6 ps; flat +3.6 ps | +3.6 ps; flat +3.6 ps | +7.7 ps; flat +7.7 ps | +6.0 ps; flat +6.0 ps (at least +2) | +7.4 ps; flat +7.4 ps (at least +2) | sign-off, flat timing |
+| Workload power (estimate) | at most 72.0 / 73.0 / 73.0 mW; 76.0 mW | 63.93 mW | 63.24 mW | 63.24 mW | 66.34 mW | not counted in run r38 (68.31 mW in run r37, at most 80.0) | 63.35 mW (at most 63.0), missed | sign-off power |
+| Clock network power | at most 2.48 / 2.95 mW | 2.73 mW, missed | 2.96 mW, missed | 2.96 mW, missed | 3.18 mW (no bound) | 3.07 mW (no bound) | 2.77 mW (no bound) | sign-off power, `make power-report` |
+| Hold-repair cells in the top | at most 3,736 / 4,022; 4,022 | 2,808 | 3,245 | 3,245 | 3,372 | 2,950, 1,676 on input-port registers (fewer than 1,579), missed | 3,569 (at most 3,297), missed; 1,136 on input-port registers (at most 1,534) | `make power-report` |
+| core_clk insertion over both levels, SS | at most 280 ps (release 1.1) | 261.7 to 339.6 ps over all sinks, open | 262.9 to 342.5 ps, open | 263.0 to 342.5 ps, open | 255.8 to 333.7 ps, open | 194.9 to 270.8 ps, met | 219.0 to 324.0 ps, missed | `make clock-report` |
+| Setup at SS | WNS >= 0 | +79.3 ps; flat +77.3 ps | +46.9 ps; flat +43.0 ps | +43.0 ps; flat +40.2 ps | +48.2 ps; flat +45.5 ps | +59.6 ps; flat +55.3 ps | +121.5 ps; flat +121.5 ps | sign-off, flat timing |
+| Hold at SS and FF | >= 0 | +3.0 ps; flat +5.9 ps | +5.3 ps; flat +5.8 ps | +5.6 ps; flat +5.7 ps | +5.5 ps; flat +6.6 ps | +8.1 ps; flat +8.1 ps (at least +2) | +7.4 ps; flat +7.4 ps (at least +2) | sign-off, flat timing |
 | Partition setup / hold | >= 0 | +149.8 / +7.5 ps (`mie_gfmul`) | same block | same block | +108.2 / +7.5 ps (`mie_gfmul_fast`) | `mie_gfmul` (+149.8 / +7.5 ps) | `mie_gfmul` (+149.8 / +7.5 ps) | partition sign-off |
 | Port budgets | the specification's | 380 / 330 / 420 / 470 ps | same | same | 336 / 292 / 372 / 416 ps | 380 / 330 / 420 / 470 ps | 380 / 330 / 420 / 470 ps | sign-off sdc |
-| Port-register window | 5% of the period around the mean | 38.5 of 47.15 ps | 35.9 of 47.15 ps | 35.8 of 47.15 ps | 33.8 of 41.65 ps | 33.0 of 47.15 ps | 55.7 of 47.15 ps, open (scan-out register of chain 10) | sign-off clocks |
-| SRAM clock pins before their flops | 35 to 65 ps at SS | 37.3 to 55.0 ps | 37.6 to 53.2 ps | 37.5 to 53.2 ps | 39.3 to 57.4 ps | 40.1 to 55.1 ps | 37.3 to 53.8 ps | `make clock-report` on extraction |
+| Port-register window | 5% of the period around the mean | 37.5 of 47.15 ps | 39.2 of 47.15 ps | 39.2 of 47.15 ps | 37.5 of 41.65 ps | 32.5 of 47.15 ps | 55.7 of 47.15 ps, open (scan-out register of chain 10) | sign-off clocks |
+| SRAM clock pins before their flops | 35 to 65 ps at SS | 37.1 to 56.6 ps | 41.4 to 59.7 ps | 41.5 to 59.8 ps | 34.8 to 55.0 ps, missed by one pin | 38.6 to 53.3 ps | 37.3 to 53.8 ps | `make clock-report` on extraction |
 | Throughput, workload run | >= 22.6 GB/s; 25.6 GB/s | 22.623 GB/s | 22.623 GB/s | 22.623 GB/s | 25.61 GB/s | 33.934 GB/s (at least 33.9) | 22.623 GB/s | sign-off bench |
 | Line / chunk result latency | <= 7 / <= 10 cycles | 6 / 10, asserted | 6 / 10, asserted | 6 / 10, asserted | 6 / 10, asserted | 5 / 9 measured (run r36), 7 / 10 asserted | 6 / 10, asserted | `test=r4_latency` |
-| Coverage, lines / branches | >= 90% | 99.5% / 98.9% | 99.6% / 99.0% | 99.6% / 99.0% | 99.6% / 99.0% | 99.3% / 98.7% | 99.6% / 99.0% | sign-off coverage |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 17 | 29 / 17 | 29 / 17 | 29 / 17 | 29 / 18 | 29 / 17 | sign-off mutants |
-| Placed cells over all levels | about 52,000 | 59,613 | 61,382 | 61,382 | 61,957 | 71,134 | 65,469 (at most 61,705), missed | `make cell-counts` |
-| Spare pool in the top | at least 1.5%, register within about 30 um | 486, 1.85%, 25.5 um | 567, 2.02%, 25.8 um | 20 used, farthest 28.9 um | 513, 1.79%, 26.0 um | 810, 2.78%, 26.2 um; 25.5 um in SRAM pin channels | 729, 2.27%, 25.2 um; 25.8 um in SRAM pin channels | `make cell-counts`, spare stage |
-| Metal change | cells added, removed, moved, resized 0; M8, M9, V7, V8 unchanged | | | 0, 0, 0, 0; 52 nets | |  |  | sign-off frozen, `make mie_metal-record` |
-| Outline and utilization over all levels | 2:1; 44% base, at most 48% | 261.36 x 130.68 um, 43.44% | 44.57% | 44.57% | 44.65% | 274.32 x 137.16 um, 43.90% (43.5 to 44.5%) | 233.28 x 116.64 um, 57.62% | `make utilization` |
+| Coverage, lines / branches | >= 90% | 99.5% / 99.0% | 99.6% / 99.0% | 99.6% / 99.0% | 99.6% / 99.0% | 99.3% / 98.8% | 99.6% / 99.0% | sign-off coverage |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 18 | 29 / 18 | 29 / 18 | 29 / 18 | 29 / 18 | 29 / 17 | sign-off mutants |
+| Placed cells over all levels | about 52,000 | 59,613 (run r37) | 61,382 (run r37) | 61,382 (run r37) | 61,957 (run r37) | 71,134 (run r37); 72,377 (run r38) | 65,469 (at most 61,705), missed | `make cell-counts` |
+| Spare pool in the top | at least 1.5%, register within about 30 um | run r37: 486, 1.85%, 25.5 um | run r37: 567, 2.02%, 25.8 um | 21 used, farthest 29.6 um | run r37: 513, 1.79%, 26.0 um | 864, 2.85% (run r38) | 729, 2.27%, 25.2 um; 25.8 um in SRAM pin channels | `make cell-counts`, spare stage |
+| Metal change | cells added, removed, moved, resized 0; M8, M9, V7, V8 unchanged | | | 0, 0, 0, 0; 21 spares, 50 nets, farthest 29.6 um (run r38) | |  |  | sign-off frozen, `make mie_metal-record` |
+| Outline and utilization over all levels | 2:1; 44% base, at most 48% | 261.36 x 130.68 um, 43.98% | 45.15% | 45.15% | 45.10% | 274.32 x 137.16 um, 44.56% (43.5 to 44.5%), missed | 233.28 x 116.64 um, 57.62% | `make utilization` |
 | Die area (locked goal) | 33,980 to 34,330 um² | 34,155 um² | 34,155 um² | 34,155 um² | 34,155 um² | 37,626 um² (37,440 to 37,810) | 27,210 um² (27,070 to 27,324) | sign-off goals |
-| SLVT share of cells | <= 32% | 3.27% | 3.41% | 3.41% | 4.87% | 2.94% | 3.34% | `make vt-share` |
-| Scan | 16 chains, core chains within 10% | 502 to 503 flops, all shift | 543 to 544, all shift | 543 to 545, all shift | 543 to 544, all shift | 599 flops, all shift | 543 to 544, all shift | `make scan-shift` |
+| SLVT share of cells | <= 32% | 3.86% | 3.69% | 3.69% | 4.26% | 3.24% | 3.34% | `make vt-share` |
+| Scan | 16 chains, core chains within 10% | 7,926 flops, spread 0.2%, all shift | 8,544, 0.2%, all shift | 8,545, 0.4%, all shift | 8,545, 0.2%, all shift | 9,430, 0.2%, all shift | 543 to 544, all shift | `make scan-shift` |
 | Four-state reset check | no control output unknown | RTL and netlists pass | netlists pass | netlists pass | netlist passes | netlist passes | netlist passes | `make reset-xcheck(-netlist)` |
-| Static IR drop, VDD / VSS | 2.5% top, 0.5% partition | 1.21% / 0.79%; partition 0.42% / 0.45% | 1.12% / 1.12% | 1.12% / 1.12% | 1.26% / 0.86%; partition 0.43% / 0.47% | 0.76% / 0.82% | 0.75% / 0.65% | sign-off ir |
+| Static IR drop, VDD / VSS | 2.5% top, 0.5% partition | 1.19% / 0.77%; partition 0.42% / 0.45% | 1.15% / 0.81% | 1.15% / 0.81% | 1.34% / 1.54%; partition 0.43% / 0.47% | 0.90% / 0.78% | 0.75% / 0.65% | sign-off ir |
 | DRC, LVS | stock-block classes only | pass | pass | pass | pass | pass | pass | sign-off |
 | Identity with the base | pins, order, outline, macros | | frozen table passes | frozen table on the final passes | frozen table on the base's start passes | own outline, core_clk moved | own outline, core_clk on the south edge; pin order on every edge as the base's | sign-off frozen |
-| Sign-off verdict | SIGNOFF PASS at every level | PASS (partition PASS) | PASS | PASS | PASS (partition PASS) | PASS | OPEN (clocks), not released | r37 |
+| Sign-off verdict | SIGNOFF PASS at every level | PASS (partition PASS) | PASS | PASS | PASS (partition PASS) | FAIL on levels (run order); release 1.5.1 PASS | OPEN (clocks), not released | r38 |
 
 Insertion, the port window and the SRAM figures are read on the sign-off's
 extracted parasitics. Power and drop rest on the SRAMs' typical Liberty
