@@ -125,8 +125,8 @@ Open:
   an RTL simulation from a random or all-ones start can stop at its first
   edges (the bench's random-start case uses seed 1); the final's drain
   assertions report the same in the simulator before reset.
-- The four-lane derivative's early registers' lead stays 12.1 ps at SS and 6.4 ps at FF, of up to
-  21.2 ps that the window allows, because six of the nine early taps sit
+- The four-lane derivative's early registers lead the mean by 17.4 ps at SS
+  (run r38; 12.1 ps in run r37), of up to 21.2 ps that the window allows, because six of the nine early taps sit
   behind the centre's branch repeaters (finding Q2, review finding C1 of
   the released revisions; `runs/r32_quad_closure.rst`).
 - core_clk insertion of at most 280 ps in the released revisions
