@@ -868,12 +868,9 @@ reset ports are tighter than the block's own constraints.
 14 Open items
 =============
 
-The base, the final, the metal revision and the speed grade pass sign-off
-on the RTL in which expected chunk MACs issue ahead of later read lines
-(release 1.5.2, run r38). The four-lane derivative's run of that RTL failed
-on the order of the runs alone (its levels check passes when run after the
-partition's run), so its signed-off layout stays release 1.5.1's (run r37).
-The list gives what the hand-off does not cover.
+All three revisions, the speed grade and the four-lane derivative pass
+sign-off on the RTL in which expected chunk MACs issue ahead of later read
+lines (release 1.5.2, run r38). The list gives what the hand-off does not cover.
 
 - The capture cycle of scan is neither timed nor simulated, only the shift
   mode is. A capture cycle can write the map and the position powers.

@@ -124,15 +124,17 @@ runs give the record check as not applicable. The last lines::
     SIGNOFF PASS mie_fast: 30 passed; not applicable: antenna, rebuilt, faults, record
     SIGNOFF FAIL mie_quad (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
 
-The four-lane derivative's run started before the partition's own run had
-finished, and its levels check found no run of the partition on that GDS
-(``fail mie_gfmul: no run of its own has judged this GDS``). Without the
-partition's run it counted no power for the five copies (46.38 mW). Run
-again afterwards with ``--only levels`` the check passes (``PASS levels 1 of
-1 items passed``), and every other check of the run passed, but the
-derivative is not signed off until a whole run passes. Its rows in
-``runs/signoff.csv`` stay run r37's. The other levels' rows are run r38's,
-taken from each run's report.
+The four-lane derivative's first run started before the partition's own run
+had finished, and its levels check found no run of the partition on that
+GDS (``fail mie_gfmul: no run of its own has judged this GDS``), so it
+counted no power for the five copies (46.38 mW). Every other check of that
+run passed. The whole run was made again on the same layout afterwards,
+alone, and recorded its rows::
+
+    SIGNOFF PASS mie_quad: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The other levels' rows in ``runs/signoff.csv`` are taken from each run's
+report.
 
 Flat timing passed in all six mode-corners of each top, the hand-off views
 of the five tops were written, the metal change's checks passed (reach,
@@ -187,7 +189,7 @@ The table compares run r38 with run r37 (release 1.5.1).
      - 63.52 → 63.24
      - 63.52 → 63.24
      - 66.35 → 66.34
-     - 68.31 → not counted
+     - 68.31 → 68.54
    * - Clock network power (mW)
      - 2.58 → 2.73
      - 3.20 → 2.96
