@@ -100,7 +100,7 @@ module mie_context_dir
   operation_t                   line_operation;
   operation_t                   other_operation;
   logic                         head_behind;
-  logic [1:0]                   line_behind;
+  logic [1:0]                   push_behind;
   logic                         other_push;
   logic                         queue_push;
 
@@ -114,8 +114,8 @@ module mie_context_dir
   assign head = queue_entry[queue_read_pointer];
 
   // An expected chunk MAC is issued from the chunk queue, ahead of every
-  // queued read line that was counted behind it at its result stage and
-  // behind every other queued operation
+  // queued operation that was counted behind it at its push and behind
+  // every other queued operation
   assign chunk_operation = '{op: chunk_key_bad ? OP_KEY : OP_EXPECTED, addr: {chunk_addr, 6'd0},
                              key_id: chunk_key_id, slot: chunk_slot};
 
@@ -128,9 +128,11 @@ module mie_context_dir
   assign line_operation = '{op: line_close ? OP_CLOSE : OP_LINE, addr: line_addr, key_id: line_key_id,
                             slot: slot_of(line_addr[39:6])};
 
-  // A read line reaching its result stage waits for the chunk MACs that have
-  // no read line ahead of them and are not issued yet
-  assign line_behind = READ ? chunk_clear - {1'b0, chunk_issue} : 2'd0;
+  // An operation pushed into the read queue waits for the chunk MACs that
+  // have no read line ahead of them and are not issued yet. Map write checks
+  // and sweep steps count them too, so that a steady run of sweep steps
+  // cannot keep such a MAC from its issue slot.
+  assign push_behind = READ ? chunk_clear - {1'b0, chunk_issue} : 2'd0;
 
   // Other operations enter the write queue only when it would otherwise be
   // empty. The read queue takes them whenever it and the read lines in flight
@@ -217,7 +219,7 @@ module mie_context_dir
       if (!rst_n) begin
         behind <= 2'd0;
       end else if (entry_push) begin
-        behind <= line_push ? line_behind : 2'd0;
+        behind <= push_behind;
       end else if (chunk_issue && behind != 2'd0) begin
         behind <= behind - 2'd1;
       end
