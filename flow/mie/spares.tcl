@@ -280,10 +280,32 @@ while {[dict size $uncovered] > 0} {
         incr index
     }
     if {$best < 0} {
-        error "spares: [dict size $uncovered] register bins lie beyond $cover_reach um of every candidate place: [lmap key [dict keys $uncovered] { lmap v $key { expr {($v + 0.5) * $grid} } }]"
+        break
     }
     lappend places [lindex $candidates $best]
     foreach key [lindex $reached $best] { dict unset uncovered $key }
+}
+
+# A register bin that no place reaches within cover_reach, deep in a pin
+# channel that takes no cluster, gets the nearest place. The reach as
+# placed below still stops the stage beyond the full reach.
+dict for {key count} $uncovered {
+    lassign $key bin_x bin_y
+    set bin_centre [list [expr {($bin_x + 0.5) * $grid}] [expr {($bin_y + 0.5) * $grid}]]
+    set nearest 1e9
+    foreach candidate $candidates {
+        lassign $candidate x y
+        set distance [expr {abs([lindex $bin_centre 0] - $x) + abs([lindex $bin_centre 1] - $y)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set nearest_place $candidate
+        }
+    }
+    if {$nearest_place ni $places} {
+        lappend places $nearest_place
+    }
+    puts [format "spares: register bin at %.2f %.2f lies beyond %.1f um of every place, nearest place %.1f um" \
+              {*}$bin_centre $cover_reach $nearest]
 }
 set cover_clusters [llength $places]
 puts "spares: $channel_registers registers inside SRAM pin channels"
@@ -309,7 +331,7 @@ while {[llength $places] < $size_clusters} {
     }
     lappend places $best
 }
-puts "spares: $cover_clusters clusters reach every register within $cover_reach um,\
+puts "spares: $cover_clusters clusters cover every register bin,\
       [llength $places] give the pool of at least $pool_spares spares ($top_cells top cells at global placement)"
 
 # ============================================================================
