@@ -508,10 +508,17 @@ new context. The write and read contexts of one chunk are independent.
 
 Each direction's context pipeline takes one operation every second core_clk
 cycle. An operation is a coarse line, a partial write close, an expected chunk
-MAC, a map write check (section 12) or a sweep step. While a map write check or
-a sweep step waits, that direction's line starts are held for one line slot in
-every eight cycles, and an expected chunk MAC takes the issue slot of the first
-read line after it.
+MAC, a map write check (section 12) or a sweep step. Operations are taken in
+the order in which they are ready: a line at its result stage, an expected
+chunk MAC once every read line transferred before it has reached its result
+stage (section 7), and a map write check or a sweep step once the context
+queue has room for it. An expected chunk MAC therefore waits only for the
+operations that were ready before it, and takes the issue slot of the first
+operation ready after it, whatever the rate of sweep steps and map write
+checks. A map write check or a sweep step waits for the context queue and for
+the expected chunk MACs ready before it. While a map write check or a sweep
+step waits, that direction's line starts are held for one line slot in every
+eight cycles.
 
 The sweep steps through slots 0, 1, ... 255, 0, ... in both directions at once,
 and does nothing while SWEEP_INTERVAL = 0. A step is issued SWEEP_INTERVAL
@@ -521,8 +528,9 @@ which it opened. A sweep step closes a context when (epoch now − epoch at open
 mod 16 is at least SWEEP_AGE, with a SWEEP_AGE of 0 taken as 1. A context with
 age setting A and interval I is therefore closed between (A − 1)·256·I and
 (A + 1)·256·I cycles after it opened, plus the time the steps wait for the
-context queues. Slot pointer and epoch are cleared by core reset, and the sweep
-runs whether or not the engine is enabled.
+context queues and the expected chunk MACs. Slot pointer and epoch are
+cleared by core reset, and the sweep runs whether or not the engine is
+enabled.
 
 10 Results
 ==========
@@ -890,6 +898,10 @@ requests meet on one address or resource.
    * - A sweep step and a line on one slot
      - The order is free. If the sweep closes the context first, the line opens
        a new one. A context gives exactly one chunk result.
+   * - A sweep step or a map write check and an expected chunk MAC on one slot
+     - The order is free. If the sweep closes the context first, the MAC opens
+       a new one. A MAC that opens a context of its chunk before the read
+       direction's check passes makes the map write end with PSLVERR.
    * - Completion and sweep of one context
      - Exactly one chunk result, ok or mismatch if completion comes first,
        incomplete otherwise.

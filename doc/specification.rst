@@ -220,13 +220,16 @@ ingress follows the read port's line boundaries as the gearbox does and
 reports each live first beat, the formatter counts read lines from that
 transfer to their result stage, and each chunk-queue entry takes the count at
 its transfer and counts it down at each read result stage. An entry at zero is
-clear, since every read line before it has passed its result stage. A read
-line pushed into the queue records how many clear chunk MACs are not yet
-issued, and each issued MAC counts that number down. The oldest clear MAC is
-issued straight from the chunk queue when the read queue is empty or its head
-records a nonzero number, so it acts after the lines before it and before the
-lines after it. Each MAC that takes an issue slot delays the queued lines by
-one slot. The read queue therefore holds one entry more than the read lines
+clear, since every read line before it has passed its result stage. Every
+operation pushed into the read queue, a read line, a check or a sweep step,
+records how many clear chunk MACs are not yet issued, and each issued MAC
+counts that number down. The oldest clear MAC is issued straight from the
+chunk queue when the read queue is empty or its head records a nonzero
+number, so it acts after the lines before it and before the lines after it.
+It waits only for the operations queued before it became clear, at most the
+read queue's depth, whatever the rate of sweep steps and checks, and a check
+or a sweep step waits for at most the two MACs of the chunk queue. Each MAC
+that takes an issue slot delays the queued operations by one slot. The read queue therefore holds one entry more than the read lines
 that can be between line start and result stage, and read line starts are
 held while the queued operations and those lines would fill it. The read
 value FIFO, which holds each merged line's pad and weighted hash from its
@@ -959,8 +962,7 @@ average at SS and 9 ps at FF, from 42 ps ahead to 13 ps behind, because the
 balance works on the global routes' estimate and can only add delay. The
 sign-off's window for registers on port paths is 5% of the period, 47 ps,
 around the mean at every corner; the worst early register lies 5 ps inside
-it at SS. Since the balance can leave an early register further ahead, as
-the pad registers of run r38 (53 ps in the base, 68 ps in the final), the
+it at SS. The balance can leave an early register beyond the window, so the
 routing stage of every top delays the leaf of each port register that leads
 the mean of all core_clk registers by more than 4.5% of the period on its own
 extraction, with one hold buffer, before the last hold repair. Output-port
