@@ -55,7 +55,7 @@
        reg_write(REG_ID, 32'h0);
        reg_check(REG_ID);
        reg_write(REG_STATUS, 32'hFFFF_FFFF);
-@@ -5079,6 +5092,793 @@
+@@ -5408,6 +5421,793 @@
      endtask
  
      // ========================================================================
@@ -849,7 +849,7 @@
      // Clocks
      // ========================================================================
  
-@@ -5197,6 +5997,10 @@
+@@ -5528,6 +6328,10 @@
          "f3_key_clash":        run_key_clash();
          "f4_rotation":         run_rotation();
          "f11_key_commands":    run_key_commands();
@@ -860,7 +860,7 @@
          default:               bench_error({"unknown test ", test_name});
        endcase
      endtask
-@@ -5214,6 +6018,8 @@
+@@ -5545,6 +6349,8 @@
        pad_fixed_preference = 1'b0;
        generate_stop        = 1'b0;
        key_mix              = 1'b0;

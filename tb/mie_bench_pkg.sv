@@ -3540,6 +3540,335 @@ package mie_bench_pkg;
                next_cases - next_failed.size(), next_cases, next_reversed, next_exact, read_line_cycles);
     endtask
 
+    // ========================================================================
+    // Run: expected chunk MAC with the sweep running
+    // ========================================================================
+
+    localparam int          SWEEP_MAC_BOUND = 400;
+
+    // Cycles from an expected chunk MAC to its chunk result, by sweep interval
+    int          sweep_latency_low;
+    int          sweep_latency_high;
+    int          sweep_answered;
+    int          sweep_unanswered;
+
+    // The 64 lines of a coarse read chunk, then its expected chunk MAC taken
+    // delay cycles after the last line's last beat with nothing behind it.
+    // The chunk result must come within the context group's limit of the
+    // MAC. A MAC left unanswered is released by stopping the sweep, so that
+    // the next cases still run.
+    task sweep_chunk_mac(logic [33:0] chunk, bit shuffle, int delay, int interval);
+      longint beats_before;
+      longint results_before;
+      longint taken;
+      longint start;
+      longint line_edge;
+      longint mac_edge;
+      int     latency;
+      string  what;
+      what = $sformatf("SWEEP_INTERVAL %0d, chunk %09h with its lines %s, expected chunk MAC %0d cycles after the last line",
+                       interval, chunk, shuffle ? "shuffled" : "in order", delay);
+
+      // Lines and pads
+      plan_chunk(chunk, shuffle);
+      beats_before = beats_taken[READ];
+      queue_plan(READ, 0, 64);
+      start = core_edges;
+      while (beats_taken[READ] < beats_before + 128) begin
+        @(posedge vif.core_clk);
+        check_overdue(start, 3000, {what, ": lines"});
+      end
+      line_edge = last_line_edge[READ];
+
+      // Expected chunk MAC, nothing behind it
+      if (delay > 1) begin
+        wait_core(delay - 1);
+      end
+      if (model.pending_lines[READ].size() != 0) begin
+        bench_error($sformatf("%s: a line still waits for its pad when the MAC is sent", what));
+      end
+      taken          = expected_taken;
+      results_before = results_taken[READ];
+      queue_expected(1'b1, key_slot, {chunk, 6'(random64())}, plan_mac);
+      start = core_edges;
+      while (expected_taken == taken) begin
+        @(posedge vif.core_clk);
+        check_overdue(start, 2000, {what, ": MAC not taken"});
+      end
+      #0.01;
+      mac_edge = core_edges;
+      if (mac_edge - line_edge != delay) begin
+        bench_error($sformatf("%s: the MAC was taken %0d cycles after the last line's last beat", what,
+                              mac_edge - line_edge));
+      end
+
+      // Chunk result, or none within the bound
+      while (results_taken[READ] == results_before && core_edges - mac_edge < SWEEP_MAC_BOUND) begin
+        @(posedge vif.core_clk);
+        #0.01;
+      end
+      if (results_taken[READ] == results_before) begin
+        bench_error($sformatf("%s: no chunk result %0d cycles after the MAC", what, SWEEP_MAC_BOUND));
+        sweep_unanswered++;
+        reg_write(REG_SWEEP_INTERVAL, 32'd0);
+        wait_quiet(3000, {what, ", with the sweep stopped"});
+        reg_write(REG_SWEEP_INTERVAL, 32'(interval));
+        return;
+      end
+      latency = int'(last_result[READ].cause - mac_edge);
+      if (last_result[READ].kind !== 1'b1 || last_result[READ].addr !== {chunk, 6'd0} ||
+          last_result[READ].status !== STATUS_OK) begin
+        bench_error($sformatf("%s: first result %s, chunk result ok expected", what, result_text(last_result[READ])));
+      end
+      if (latency > CHUNK_LIMIT) begin
+        bench_error($sformatf("%s: chunk result %0d cycles after the MAC, limit %0d", what, latency, CHUNK_LIMIT));
+      end
+      sweep_answered++;
+      if (latency < sweep_latency_low) begin
+        sweep_latency_low = latency;
+      end
+      if (latency > sweep_latency_high) begin
+        sweep_latency_high = latency;
+      end
+      wait_quiet(1000, what);
+    endtask
+
+    task run_sweep_chunk_mac();
+      int intervals [4];
+      int delays [4];
+      int cases;
+      bring_up();
+      intervals = '{1, 2, 3, 5};
+      delays    = '{10, 23, 37, 50};
+      cases     = 0;
+      reg_write(REG_SWEEP_AGE, 32'd15);
+      foreach (intervals[i]) begin
+        reg_write(REG_SWEEP_INTERVAL, 32'(intervals[i]));
+        sweep_latency_low  = 1000;
+        sweep_latency_high = 0;
+        sweep_answered     = 0;
+        sweep_unanswered   = 0;
+        foreach (delays[d]) begin
+          sweep_chunk_mac({WINDOW, 14'(COARSE_INDEX + (i + d) % COARSE_COUNT)}, d % 2 == 1, delays[d], intervals[i]);
+          cases++;
+        end
+        if (sweep_answered != 0) begin
+          $display("e4_sweep_chunk_mac: SWEEP_INTERVAL %0d: %0d of %0d chunk results %0d to %0d cycles after their expected chunk MACs",
+                   intervals[i], sweep_answered, sweep_answered + sweep_unanswered, sweep_latency_low,
+                   sweep_latency_high);
+        end else begin
+          $display("e4_sweep_chunk_mac: SWEEP_INTERVAL %0d: none of %0d expected chunk MACs answered", intervals[i],
+                   sweep_unanswered);
+        end
+      end
+      reg_write(REG_SWEEP_INTERVAL, 32'd0);
+      wait_idle("expected chunk MACs with the sweep running");
+      if (model.status_seen[READ][1][STATUS_OK] != cases || model.results_seen[READ] != cases) begin
+        bench_error($sformatf("%0d read chunks with the sweep running: %0d verified ok, %0d results", cases,
+                              model.status_seen[READ][1][STATUS_OK], model.results_seen[READ]));
+      end
+    endtask
+
+    // ========================================================================
+    // Run: sustained traffic with a sweep step every cycle
+    // ========================================================================
+
+    typedef struct {
+      exp_item_t item;
+      longint    lines;
+      int        delay;
+    } timed_mac_t;
+
+    timed_mac_t  timed_macs [$];
+    longint      read_lines_queued;
+    bit          read_stream_done;
+    int          quiet_chunks;
+    int          corrupt_chunks;
+    int          read_chunks;
+
+    // A chunk MAC goes to the port only when the expected line MACs of every
+    // fine read line queued so far have been taken and no other chunk MAC
+    // waits there, so that a fine read line never waits for its line MAC
+    // behind two chunk MACs.
+    function bit chunk_mac_free();
+      return exp_line_queue.size() == 0 && exp_chunk_queue.size() == 0 && !exp_offering;
+    endfunction
+
+    function bit chunk_owed(logic [33:0] chunk);
+      foreach (model.expected[READ][i]) begin
+        if (model.expected[READ][i].kind == 1'b1 && model.expected[READ][i].addr == {chunk, 6'd0}) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Each timed MAC is sent once the read lines up to its mark have been
+    // taken and its delay has passed
+    task send_timed_macs();
+      while (!read_stream_done || timed_macs.size() != 0) begin
+        @(posedge vif.core_clk);
+        if (timed_macs.size() == 0 || lines_taken[READ] < timed_macs[0].lines) begin
+          continue;
+        end
+        if (timed_macs[0].delay > 0) begin
+          timed_macs[0].delay--;
+        end else if (chunk_mac_free()) begin
+          exp_chunk_queue.push_back(timed_macs.pop_front().item);
+        end
+      end
+    endtask
+
+    // The read stream stops behind the chunk's last line, and its MAC is
+    // sent 10 to 50 cycles later with no read line behind it. The stream
+    // resumes once the chunk result has come.
+    task quiet_chunk_mac(logic [33:0] chunk, exp_item_t item);
+      longint start;
+      longint taken;
+      longint mac_edge;
+      start = core_edges;
+      while (beat_queue[READ].size() != 0 || beat_offering[READ] || timed_macs.size() != 0 || !chunk_mac_free()) begin
+        @(posedge vif.core_clk);
+        check_overdue(start, 5000, "read lines ahead of a MAC with none behind it");
+      end
+      wait_core(10 + random_below(41));
+      while (!chunk_mac_free()) begin
+        @(posedge vif.core_clk);
+      end
+      taken = expected_taken;
+      exp_chunk_queue.push_back(item);
+      while (expected_taken == taken) begin
+        @(posedge vif.core_clk);
+        check_overdue(start, 8000, "MAC with no read line behind it");
+      end
+      #0.01;
+      mac_edge = core_edges;
+      while ((model.chunk_macs_held.size() != 0 || chunk_owed(chunk)) && core_edges - mac_edge < SWEEP_MAC_BOUND) begin
+        @(posedge vif.core_clk);
+        #0.01;
+      end
+      if (model.chunk_macs_held.size() != 0 || chunk_owed(chunk)) begin
+        bench_error($sformatf("chunk %09h: no chunk result %0d cycles after its expected chunk MAC, with no read line behind it and a sweep step every cycle",
+                              chunk, SWEEP_MAC_BOUND));
+        sweep_unanswered++;
+        reg_write(REG_SWEEP_INTERVAL, 32'd0);
+        start = core_edges;
+        while (model.chunk_macs_held.size() != 0 || chunk_owed(chunk)) begin
+          @(posedge vif.core_clk);
+          check_overdue(start, 3000, "MAC with the sweep stopped");
+        end
+        reg_write(REG_SWEEP_INTERVAL, 32'd1);
+        return;
+      end
+      sweep_answered++;
+      if (core_edges - mac_edge < sweep_latency_low) begin
+        sweep_latency_low = int'(core_edges - mac_edge);
+      end
+      if (core_edges - mac_edge > sweep_latency_high) begin
+        sweep_latency_high = int'(core_edges - mac_edge);
+      end
+    endtask
+
+    // Coarse read chunks whose MACs are sent before, among or behind their
+    // lines, some wrong, with bursts of fine reads between them
+    task sweep_read_stream(int chunks);
+      exp_item_t   item;
+      logic [33:0] chunk;
+      int          burst;
+      bit          quiet;
+      while (read_chunks < chunks) begin
+        release_slots();
+        if (beat_queue[READ].size() > 48) begin
+          @(posedge vif.core_clk);
+          continue;
+        end
+        if (random_chance(25)) begin
+          burst = 1 + random_below(4);
+          for (int i = 0; i < burst; i++) begin
+            job_read_fine(random_fine_addr(), random_chance(5), random_chance(10) ? random_below(4) : 0);
+          end
+          read_lines_queued += burst;
+          continue;
+        end
+        chunk = reserve_chunk(READ);
+        plan_chunk(chunk, random_chance(50));
+        item.kind   = 1'b1;
+        item.key_id = key_slot;
+        item.addr   = {chunk, 6'(random64())};
+        item.data   = plan_mac;
+        if (random_chance(10)) begin
+          item.data ^= 64'd1 << random_below(64);
+          corrupt_chunks++;
+        end
+        quiet = read_chunks == chunks - 1 || random_chance(15);
+        if (!quiet) begin
+          timed_macs.push_back('{item: item, lines: read_lines_queued + random_below(65), delay: random_below(8)});
+        end
+        for (int k = 0; k < 64; k++) begin
+          queue_line(READ, plan_lines[k], random_chance(10) ? random_below(4) : 0);
+          queue_pad(READ, plan_lines[k].addr, plan_pads[k]);
+        end
+        read_lines_queued += 64;
+        read_chunks++;
+        if (quiet) begin
+          quiet_chunk_mac(chunk, item);
+          quiet_chunks++;
+        end
+      end
+      read_stream_done = 1'b1;
+    endtask
+
+    task run_sweep_traffic();
+      mix_t   write_mix;
+      int     chunks;
+      int     results;
+      int     others;
+      longint start;
+      bring_up();
+      write_mix = '{coarse_percent: 30, partial_percent: 10, gap_percent: 10, shuffle_percent: 50};
+      chunks    = 24;
+      void'($value$plusargs("sweep_chunks=%d", chunks));
+      reg_write(REG_SWEEP_AGE, 32'd15);
+      reg_write(REG_SWEEP_INTERVAL, 32'd1);
+      timed_macs.delete();
+      read_lines_queued  = lines_taken[READ];
+      read_stream_done   = 1'b0;
+      read_chunks        = 0;
+      quiet_chunks       = 0;
+      corrupt_chunks     = 0;
+      sweep_latency_low  = 1000;
+      sweep_latency_high = 0;
+      sweep_answered     = 0;
+      sweep_unanswered   = 0;
+      start              = core_edges;
+      generate_stop      = 1'b0;
+      fork
+        generate_stream(WRITE, write_mix, 1200);
+        sweep_read_stream(chunks);
+        send_timed_macs();
+      join
+      wait_quiet(20000, "traffic with a sweep step every cycle");
+      $display("e5_sweep_traffic: %0d read chunks (%0d with a wrong MAC, %0d with none behind their MAC) and %0d/%0d lines in %0d cycles",
+               read_chunks, corrupt_chunks, quiet_chunks, lines_taken[WRITE], lines_taken[READ], core_edges - start);
+      if (sweep_answered != 0) begin
+        $display("e5_sweep_traffic: %0d of %0d MACs with no read line behind them answered, %0d to %0d cycles after the MAC",
+                 sweep_answered, quiet_chunks, sweep_latency_low, sweep_latency_high);
+      end
+
+      // A sweep step is queued in almost every cycle, so IDLE is read with
+      // the sweep stopped
+      reg_write(REG_SWEEP_INTERVAL, 32'd0);
+      wait_idle("traffic with a sweep step every cycle");
+      results = model.status_seen[READ][1][STATUS_OK] + model.status_seen[READ][1][STATUS_MISMATCH];
+      others  = model.results_seen[READ] - results - model.status_seen[READ][0][STATUS_OK] -
+                model.status_seen[READ][0][STATUS_MISMATCH];
+      if (results != read_chunks || model.status_seen[READ][1][STATUS_MISMATCH] != corrupt_chunks || others != 0) begin
+        bench_error($sformatf("%0d read chunks (%0d with a wrong MAC): %0d ok and %0d mismatch chunk results", read_chunks,
+                              corrupt_chunks, model.status_seen[READ][1][STATUS_OK],
+                              model.status_seen[READ][1][STATUS_MISMATCH]));
+      end
+    endtask
+
 
     // ========================================================================
     // Clocks
@@ -3654,6 +3983,8 @@ package mie_bench_pkg;
         "e1_paused_line":      run_paused_line();
         "e2_chunk_mac_order":  run_chunk_mac_order();
         "e3_next_read_order":  run_next_read_order();
+        "e4_sweep_chunk_mac":  run_sweep_chunk_mac();
+        "e5_sweep_traffic":    run_sweep_traffic();
         default:               bench_error({"unknown test ", test_name});
       endcase
     endtask
