@@ -55,7 +55,7 @@
        reg_write(REG_ID, 32'h0);
        reg_check(REG_ID);
        reg_write(REG_STATUS, 32'hFFFF_FFFF);
-@@ -5408,6 +5421,793 @@
+@@ -5549,6 +5562,793 @@
      endtask
  
      // ========================================================================
@@ -849,9 +849,9 @@
      // Clocks
      // ========================================================================
  
-@@ -5528,6 +6328,10 @@
-         "f3_key_clash":        run_key_clash();
+@@ -5670,6 +6470,10 @@
          "f4_rotation":         run_rotation();
+         "f5_drain_chunk_mac":  run_drain_chunk_mac();
          "f11_key_commands":    run_key_commands();
 +        "m1_key_refused":      run_key_refused();
 +        "m2_held_results":     run_held_results();
@@ -860,7 +860,7 @@
          default:               bench_error({"unknown test ", test_name});
        endcase
      endtask
-@@ -5545,6 +6349,8 @@
+@@ -5687,6 +6491,8 @@
        pad_fixed_preference = 1'b0;
        generate_stop        = 1'b0;
        key_mix              = 1'b0;
