@@ -61,10 +61,10 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=r1_coarse_reads",
+      "+test=r1_coarse_reads,e5_sweep_traffic",
       "+test=r2_expected_order,e2_chunk_mac_order,e3_next_read_order",
       "+test=e1_paused_line,r3_aligned_buffers +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=r4_latency",
+      "+test=r4_latency,e4_sweep_chunk_mac",
       "+test=r5_status_codes",
       "+test=r6_abandoned_chunks",
       "+test=r7_apb_resets +seed=3",

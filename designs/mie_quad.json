@@ -62,12 +62,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=r1_coarse_reads,m3_clear_edge",
+      "+test=r1_coarse_reads,m3_clear_edge,e5_sweep_traffic",
       "+test=r2_expected_order,f3_key_clash,e2_chunk_mac_order,e3_next_read_order",
       "+test=e1_paused_line,r3_aligned_buffers +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=r4_latency,m1_key_refused",
+      "+test=r4_latency,m1_key_refused,e4_sweep_chunk_mac",
       "+test=r5_status_codes,f11_key_commands",
-      "+test=r6_abandoned_chunks,f2_drain_sweep",
+      "+test=r6_abandoned_chunks,f2_drain_sweep,f5_drain_chunk_mac",
       "+test=r7_apb_resets,m4_key_resets +seed=3",
       "+test=r8_core_reset,f4_rotation",
       "+test=r9_map_writes,m2_held_results",
