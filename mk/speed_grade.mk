@@ -187,12 +187,23 @@ $(FAST)/port_window: FORCE
 	@mkdir -p $(@D)
 	@echo $(FAST_PORT_WINDOW) | cmp -s - $@ || echo $(FAST_PORT_WINDOW) > $@
 
+# The last hold repair counts the inputs' earliest data from FF's own
+# reference register, as the sign-off at FF does: with both corners loaded
+# the stage took a register about 10 ps later, and an input path of the
+# mended RTL's layout missed hold at FF by 3.2 ps (run r39). The margin
+# covers the few tenths of a ps between the two extractions.
+FAST_HOLD_SETTINGS := HOLD_REFERENCE_CORNER=FF HOLD_FINAL_MARGIN=1.0
+
+$(FAST)/hold_settings: FORCE
+	@mkdir -p $(@D)
+	@echo $(FAST_HOLD_SETTINGS) | cmp -s - $@ || echo $(FAST_HOLD_SETTINGS) > $@
+
 $(FAST_LAYOUT)/route.odb: STAGE := route
 $(FAST_LAYOUT)/route.odb: STAGE_SCRIPT := flow/mie/route.tcl
-$(FAST_LAYOUT)/route.odb: private STAGE_ENV := PORT_WINDOW_SHARE=$(FAST_PORT_WINDOW)
+$(FAST_LAYOUT)/route.odb: private STAGE_ENV := PORT_WINDOW_SHARE=$(FAST_PORT_WINDOW) $(FAST_HOLD_SETTINGS)
 $(FAST_LAYOUT)/route.odb: private export CORNERS := SS FF
 $(FAST_LAYOUT)/route.odb: $(call stamp,$(FAST_LAYOUT)/eco.odb $(FAST_SDC) $(MIE_FLOW) flow/mie/route.tcl) \
-                          $(FAST)/port_window
+                          $(FAST)/port_window $(FAST)/hold_settings
 	$(fast_stage)
 
 $(FAST_LAYOUT)/final/mie.def: $(FAST_LAYOUT)/route.odb
