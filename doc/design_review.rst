@@ -1316,3 +1316,74 @@ lists the findings as the first table does.
      - minor
      - Fixed: the case holds them behind a read line whose pad is withheld.
      - test=f2_drain_sweep
+
+11 Expected chunk MACs and sweep steps
+======================================
+
+While the sweep ran at SWEEP_INTERVAL 1, a sweep step entered the read
+queue at every issue slot, and an expected chunk MAC that no read line
+followed was never issued, so its chunk result never came. Every operation
+pushed into the read queue now counts the clear chunk MACs ahead of it
+(Harborage-MIE Specification, section 4.2). The change was reviewed by one
+reviewer with no part in it, on the changed RTL of the base, the final, the
+metal revision and the four-lane derivative, with directed simulations of
+the reviewer's own: a chunk MAC sent 0 to 9 cycles after the last line of
+its read with no line after it, at SWEEP_INTERVAL 1, 2, 3 and 7; a sweep
+step or check queued before a MAC became clear and lines after it; two
+chunk MACs in the chunk queue; MACs with status key; back-to-back MAP_CLASS
+writes during coarse reads; 48 reads over four chunks with each MAC at a
+random beat, random vfy_ready and map writes; the order, latency, reset and
+disable cases of the bench with the sweep at SWEEP_INTERVAL 1 to 3. The
+behind counts stay within 0 to 2, a MAP_CLASS access completed within 10
+mgmt_clk cycles, and the coarse-read rates stayed at 0.3333 and 0.4893
+lines a cycle. The speed grade, the compact derivative, netlists and the
+pipeline model were not part of the review. The table lists the findings as
+the first table does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - No run of the bench covered the fault: every base run passed on the
+       RTL before the change, while a read whose chunk MAC follows its last
+       line with nothing after it, at SWEEP_INTERVAL 1, never completed.
+     - serious
+     - Fixed: directed and random cases at SWEEP_INTERVAL 1 join the bench
+       of every design.
+     - test=e4_sweep_chunk_mac, test=e5_sweep_traffic,
+       test=f5_drain_chunk_mac (final and later revisions)
+   * - W2
+     - The interface said that an expected chunk MAC takes the issue slot of
+       the first read line after it, and the specification that only read
+       lines count the MACs ahead of them, while sweep steps and map-write
+       checks now give their slots too.
+     - minor
+     - Fixed: Harborage-MIE Interface, section 9, and Specification,
+       sections 4.2 and 4.5, state the order of all operations.
+     - Documents
+   * - W3
+     - The interface gave no outcome for an expected chunk MAC meeting a
+       sweep step or a MAP_CLASS write on its slot. The change decides which
+       acts first when the step or check enters the queue after the MAC is
+       clear: a map write that passed before now ends with PSLVERR when the
+       MAC opens a context first, and a sweep can close a context before or
+       after the MAC merges. Shown by analysis, not simulated.
+     - minor
+     - Fixed: a row of the interface's section 15 states that the order is
+       free and gives both outcomes.
+     - Documents
+   * - W4
+     - test=f11_key_commands run alone fails the final's bench ("line taken
+       before the activate command began was hashed"), on the RTL before
+       and after the change; it passes in its run after
+       test=r5_status_codes.
+     - minor
+     - None yet: the case depends on the state that the case before it
+       leaves. Listed as a weakness of the bench.
+     - Open

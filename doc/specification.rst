@@ -438,11 +438,14 @@ follows for each, and the bench case that covers it.
        transferred after it, so a chunk MAC sent after the line that
        completes a read belongs to the next read of that chunk. A MAC is
        offered once its count of earlier read lines is zero, and the read
-       lines pushed after that give it their issue slots (section 4.2). Its
-       own read result entry keeps it from waiting on the result queues.
+       lines, map-write checks and sweep steps pushed after that give it
+       their issue slots (section 4.2), so no rate of sweep steps holds it
+       back. Its own read result entry keeps it from waiting on the result
+       queues.
        Neither model holds a line in flight beside a chunk MAC, so this rule
        rests on the bench and is not model-checked.
-     - test=e2_chunk_mac_order, test=e3_next_read_order
+     - test=e2_chunk_mac_order, test=e3_next_read_order,
+       test=e4_sweep_chunk_mac, test=e5_sweep_traffic
 
 5 Throughput
 ============
