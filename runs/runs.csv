@@ -84,3 +84,9 @@ r38-metal,mie_metal,647aac6,metal change derived again on the new final; recordi
 r38-fast,mie_fast,647aac6,chunk MACs issued ahead of later read lines: layout and recording sign-off: SIGNOFF PASS (30 checks); SRAM pin 34.8 ps (pending),48.2,0.0,5.5,,0,4733.1,,r38_chunk_mac_issue.rst
 r38-quad,mie_quad,647aac6,chunk MACs issued ahead of later read lines: layout and recording sign-off: SIGNOFF PASS (29 checks; a first run started before the partition's run failed on levels); utilization 44.56% (pending),59.6,0.0,8.1,,0,5000.4,,r38_chunk_mac_issue.rst
 r38-compact,mie_compact,647aac6,chunk MACs issued ahead of later read lines: layout only; not signed off,,,,,,,,r38_chunk_mac_issue.rst
+r39-mie,mie,09b90ee,chunk MACs counted by every read-queue entry: layout and recording sign-off: SIGNOFF PASS (29 checks),60.1,0.0,6.7,,0,4351.6,26436,r39_sweep_chunk_mac.rst
+r39-final,mie_final,09b90ee,chunk MACs counted by every read-queue entry: layout and recording sign-off: SIGNOFF PASS (30 checks),48.8,0.0,3.5,,0,4781.4,29406,r39_sweep_chunk_mac.rst
+r39-metal,mie_metal,09b90ee,metal change derived again on the new final; recording sign-off: SIGNOFF PASS (30 checks),45.2,0.0,3.5,,0,4781.4,29406,r39_sweep_chunk_mac.rst
+r39-fast,mie_fast,09b90ee,chunk MACs counted by every read-queue entry: layout with the last hold repair referenced at FF and recording sign-off: SIGNOFF PASS (30 checks),43.3,0.0,3.4,,0,4751.2,29050,r39_sweep_chunk_mac.rst
+r39-quad,mie_quad,09b90ee,chunk MACs counted by every read-queue entry: layout and recording sign-off: SIGNOFF PASS (29 checks); utilization 44.65% (pending),32.5,0.0,8.0,,0,5033.2,30326,r39_sweep_chunk_mac.rst
+r39-fast-first,mie_fast,137624f,first layout of the new RTL: sign-off timing and electrical only failed hold at FF by 3.2 ps on one input path,,,-3.2,,,,,r39_sweep_chunk_mac.rst
