@@ -16,7 +16,7 @@ The four-lane derivative `mie_quad`, the metal revision with four hash
 lanes on an outline of its own (274.32 x 137.16 um), carries 33.9 GB/s at
 0.943 ns and is released from 1.5 on. The compact derivative `mie_compact`,
 the metal revision on 80% of the base's area (233.28 x 116.64 um), has
-its layout made on the repaired RTL and is not released.
+a layout of release 1.5.2's RTL and is not released.
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the reviews in `doc/design_review.rst`, the final's
 changes in `doc/final_revision.rst`, the metal revision's in
@@ -25,11 +25,11 @@ changes in `doc/final_revision.rst`, the metal revision's in
 
 <img src="doc/images/mie_quad_route.png" alt="Routed top level of the four-lane derivative" width="480">
 
-*Routed top of the four-lane derivative, run r38: the SRAM band in the north, the four lanes and
+*Routed top of the four-lane derivative, run r39: the SRAM band in the north, the four lanes and
 the position multiplier in the middle row, the monitor keep-out between the
 position multiplier and lane 2. The compact derivative's routed top is drawn
 in `doc/images/mie_compact_route.png` (run r36) and the base's in
-`doc/images/mie_route.png` (run r38): the compact derivative's map SRAMs in
+`doc/images/mie_route.png` (run r39): the compact derivative's map SRAMs in
 a column at the west end, the register files and key powers over the
 partition row. The speed grade's routed top of release 1.4 is drawn in
 `doc/images/mie_fast_route.png` (run r27), and the base's clock nets of
@@ -37,17 +37,16 @@ release 1.3 in `doc/images/mie_clock.png` (run r25).*
 
 ## Status
 
-Release 1.5.2 is commit `647aac6`, on which run r38 ran. It mends a fault
-of the RTL that lost a read on legal traffic: an expected chunk MAC waiting
-for the read line ahead of it could be overtaken by the read lines
-transferred after it, so that with four lanes the next read of a chunk sent
-right behind the previous read's chunk MAC was answered duplicate and never
-verified (Harborage-MIE Interface, sections 7 and 15;
-`runs/r38_chunk_mac_issue.rst`). Every top was laid out again from the
-mended sources, and the routing stage of the base and the final now holds
-the port-register window, which the first layouts missed. The sign-off runs
-of run r38 ran with `--record` in the working build, four or five side by
-side:
+Release 1.5.3 is commit `09b90ee`, on which run r39 ran. An expected
+chunk MAC acts after every read line whose first beat was transferred
+before it or at the same edge and before every read line transferred after
+it, and it waits only for the context operations that were ready before it,
+whatever the load on the result queues and the rate of sweep steps and
+map-write checks (Harborage-MIE Interface, sections 7, 9 and 15). Every top
+was laid out again from these sources, and the speed grade's routing stage
+counts the input ports from the fast corner's own reference register. The
+sign-off runs of run r39 ran with `--record` in the working build, up to
+four side by side, each partition's before its tops:
 
     SIGNOFF PASS mie_gfmul: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
     SIGNOFF PASS mie: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
@@ -58,63 +57,75 @@ side:
     SIGNOFF PASS mie_quad: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 with flat timing in every mode and corner, the checks and record of the
-metal change and the hand-off views of the five tops. The four-lane
-derivative's first run started before the partition's own run had finished
-and failed on levels; the run above was made again on the same layout after
-it. The own checks pass
-in the base, the final and the metal revision, and miss in two places that
-stand in `signoff/pending`: the four-lane derivative's utilization (44.56%
-against 43.5 to 44.5%) and one SRAM clock pin of the speed grade (34.8 ps
-against the floor of 35 ps). The recording runs give the record check as
-not applicable, and no second run checked the new rows. `make signoff` as
-one command and a fresh-clone rebuild were not run. The compact
-derivative's layout was made on the mended RTL and not signed off.
+metal change and the hand-off views of the five tops. The own checks pass
+in the base, the final, the metal revision and the speed grade, and miss
+the four-lane derivative's utilization (44.65% against 43.5 to 44.5%), which
+stands in `signoff/pending`. The recording runs give the record check as not
+applicable, and no second run checked the new rows. `make signoff` as one
+command and a fresh-clone rebuild were not run. The compact derivative's
+layout is one of release 1.5.2's RTL, and it takes these sources in its next
+layout.
 
-Earlier releases: 1.5.1 is commit `a86b25f` (run r37), 1.5 commit `50a76c6` (run r33), 1.4 commit `b6981f0` (run r27), 1.3 commit `65fbce8`
+Earlier releases: 1.5.2 is commit `647aac6` (run r38), 1.5.1 commit `a86b25f` (run r37), 1.5 commit `50a76c6` (run r33), 1.4 commit `b6981f0` (run r27), 1.3 commit `65fbce8`
 (run r25), 1.2 commit `876f0b6` (run r23), 1.1 commit `905fb5f` (run r21)
 and 1.0 commit `4fc8661` (run r18). Each release's layouts rebuild from its
-own commit. The RTL of every release before 1.5.2 lets a read line
-transferred after a waiting chunk MAC act before it, and the RTL before
-1.5.1 has the two faults that 1.5.1 mended. No ECO script or patch became
-unneeded: the metal change is derived again on the new final.
+own commit. The RTL of release 1.5.2 never issues an expected chunk MAC that
+no read line follows while the sweep runs at SWEEP_INTERVAL 1, the RTL of
+every release before 1.5.2 lets a read line transferred after a waiting
+chunk MAC act before it, and the RTL before 1.5.1 has the two faults that
+1.5.1 mended. No ECO script or patch became unneeded: the metal change is
+derived again on the new final.
 
-Closed in release 1.5.2:
+Closed in release 1.5.3:
 
-- An expected chunk MAC acts after every read line whose first beat was
-  transferred before it or at the same edge and before every read line
-  transferred after it, whatever the load on the result queues: it holds a
-  read result entry of its own, is issued straight from the chunk queue
-  ahead of the lines that follow it, and the read queue, its start hold and
-  the read value FIFO are sized for it (Harborage-MIE Specification,
-  sections 4.2 and 4.3). test=e3_next_read_order (43 cases) fails 9 cases on
-  the four-lane derivative of release 1.5.1 and passes on every design; the
-  bench's model releases a held MAC between read lines. The coarse-read
+- Expected chunk MACs and read lines act in the order of their transfers,
+  whatever the load on the result queues: a MAC holds a read result entry of
+  its own, is issued straight from the chunk queue ahead of the operations
+  queued after it, and the read queue, its start hold and the read value
+  FIFO are sized for it. Every operation pushed into the read queue, sweep
+  steps and map-write checks included, counts the MACs ahead of it, so a MAC
+  waits at most for the read queue's depth and a sweep step or check for the
+  chunk queue's two MACs (Harborage-MIE Specification, section 4.2). The
+  bench covers the rule with test=e2_chunk_mac_order, test=e3_next_read_order,
+  test=e4_sweep_chunk_mac (SWEEP_INTERVAL 1, 2, 3 and 5, chunk result within
+  10 cycles of the MAC; 7 to 9 cycles at SWEEP_INTERVAL 1) and
+  test=e5_sweep_traffic (sustained traffic at SWEEP_INTERVAL 1), and the final's
+  bench with test=f5_drain_chunk_mac (a drain at SWEEP_INTERVAL 1 with chunk
+  MACs in flight ends within its bound), on every design. The coarse-read
   rates (0.3333 and 0.4893 lines a cycle) and the workload figures are
-  unchanged. A review found two faults in the first form of the change (the
-  read value FIFO's depth and a map-write check that could wait past the
-  register bound), both fixed before layout (Harborage-MIE Design Review,
-  section 10).
+  unchanged.
+- The speed grade's SRAM clock pins lie 38.1 to 53.1 ps before their flops,
+  inside the window of 35 to 65 ps (run r39).
+- The final's and the metal revision's clock network power is within
+  release 1.3's aim of 2.95 mW (2.87 mW in both, run r39).
 
 Open:
 
 - The compact derivative (Harborage-MIE Specification, compact derivative
   section; runs r34 to r37), whose outline is now a locked goal (met, 27,210
-  um²): on the repaired RTL's layout the last flop of scan chain 10 sits on
+  um²): on the layout of release 1.5.1's RTL (run r37) the last flop of scan chain 10 sits on
   the late east branch of its clock, 55.7 ps after the mean at SS, so the
   port-register window is open; core_clk insertion reaches 324.0 ps, placed
   cells 65,469, workload power 63.35 mW and hold-repair cells 3,569 (design
   review findings A1 and A2). Closure and release follow.
-- The four-lane derivative's utilization (44.56% against 43.5 to 44.5%) and
-  the speed grade's SRAM clock pin (34.8 against 35 ps), run r38.
-- Clock network power of the released revisions above release 1.3's aims
-  (base 2.73 mW against 2.48, final and metal revision 2.96 mW against 2.95)
-  and the four-lane derivative's input-port hold cells (1,676 against fewer
-  than 1,579), run r38.
+- The four-lane derivative's utilization (44.65% against 43.5 to 44.5%),
+  run r39.
+- The base's clock network power above release 1.3's aim (2.65 mW against
+  2.48) and the four-lane derivative's input-port hold cells (2,018 against
+  fewer than 1,579), run r39.
 - A chunk MAC queued behind another waiting chunk MAC gives its result up to
-  14 cycles (three lanes) or 13 (four) after the last line it waited for;
-  the interface counts that as contention. The bench's model still blocks
+  14 cycles (three lanes) or 13 (four) after the last line it waited for,
+  and with the sweep running a context result can come one cycle later than
+  without it; the interface counts both as contention. The bench's model still blocks
   read lines behind a fine line waiting for its expected line MAC, and the
   final's model does not count held chunk MACs in a key slot's drain.
+- STATUS.IDLE reads 0 while a sweep step is queued, so at SWEEP_INTERVAL 1
+  it reads 0 in nearly every cycle (test=e5_sweep_traffic stops the sweep
+  before reading it), and software that waits for it, as the base's key
+  change in Harborage-MIE Interface, section 18 does, can wait long.
+- test=f11_key_commands fails when run alone in the final's bench, on the
+  RTL before and after release 1.5.3, and passes in its run after
+  test=r5_status_codes (Harborage-MIE Design Review, finding W4).
 - The hold of an expected chunk MAC puts two rules on the sources
   (Harborage-MIE Interface, section 7); a chunk MAC that follows a read line
   in flight gives its result up to 12 cycles after that line's last beat, and
@@ -123,23 +134,22 @@ Open:
   an RTL simulation from a random or all-ones start can stop at its first
   edges (the bench's random-start case uses seed 1); the final's drain
   assertions report the same in the simulator before reset.
-- The four-lane derivative's early registers lead the mean by 17.4 ps at SS
-  (run r38; 12.1 ps in run r37), of up to 21.2 ps that the window allows, because six of the nine early taps sit
+- The four-lane derivative's early registers lead the mean by 13.5 ps at SS
+  (run r39; 17.4 ps in run r38), of up to 21.2 ps that the window allows, because six of the nine early taps sit
   behind the centre's branch repeaters (finding Q2, review finding C1 of
   the released revisions; `runs/r32_quad_closure.rst`).
 - core_clk insertion of at most 280 ps in the released revisions
-  (`signoff/pending`): 255.8 to 333.7 ps over all core_clk sinks of the
-  speed grade at SS, 261.7 to 339.6 ps over the base's and 262.9 to 342.5 ps
-  over the final's sinks (run r38); the four-lane derivative meets it
-  (194.9 to 270.8 ps).
+  (`signoff/pending`): 251.3 to 333.6 ps over all core_clk sinks of the
+  speed grade at SS, 220.1 to 312.5 ps over the base's and 265.1 to 340.4 ps
+  over the final's sinks (run r39); the four-lane derivative meets it
+  (181.4 to 261.7 ps).
 - The speed grade's port-window trim centres on the port registers' own
   mean, about 10 ps ahead of the sign-off's (review finding V1); the
-  release reads 37.5 of 41.65 ps at SS (run r38).
+  release reads 34.0 of 41.65 ps at SS (run r39).
 - Review findings C4 (section 3) and M1 and M7 (section 4) of earlier
   releases.
 - Mutant survivors of the locked testbench: three in the APB bridge's
-  armed flag and one in the tag enable, in every revision and the speed
-  grade, and the derivative's own (`runs/function_checks.rst`).
+  armed flag in every design (run r39; `runs/function_checks.rst`).
 - The scan capture cycle is neither timed nor simulated, and a capture
   cycle can write the map and the position powers.
 - Figures through an SRAM, the power and the drop are estimates on the
@@ -158,44 +168,43 @@ and of the nets that the metal change routed again
 
 ## Targets
 
-The figures are those of run r38 (sources of commit `647aac6`, layouts and
-recording sign-off runs in the working build) for the base, the final, the
-metal revision, the speed grade and the four-lane derivative; placed cells are
-run r37's, since `make cell-counts` was not run on these layouts. The
+The figures are those of run r39 (sources of commit `09b90ee`, layouts
+and recording sign-off runs in the working build) for the base, the final,
+the metal revision, the speed grade and the four-lane derivative. The
 compact derivative's column is run r37's, on the layout of release 1.5.1's
-RTL. The partitions' layouts and figures are those of release 1.4 (run r27).
-The runs are recorded in `runs/` (`runs/runs.csv` and one record for each
-run, `runs/r38_chunk_mac_issue.rst` for these).
+RTL. The partitions' layouts are those of release 1.4 (run r27), signed off
+again in run r39. The runs are recorded in `runs/` (`runs/runs.csv` and one
+record for each run, `runs/r39_sweep_chunk_mac.rst` for these).
 
 | Target | Goal | Base | Final | Metal | Speed grade | Four-lane | Compact (r37) | Source |
 |---|---|---|---|---|---|---|---|---|
 | Core clock, SS with 5% OCV | 0.943 ns; 0.833 ns for the speed grade | 0.943 ns | 0.943 ns | 0.943 ns | 0.833 ns | 0.943 ns | 0.943 ns | locked limits |
-| Workload power (estimate) | at most 72.0 / 73.0 / 73.0 mW; 76.0 mW | 63.93 mW | 63.24 mW | 63.24 mW | 66.34 mW | 68.54 mW (at most 80.0) | 63.35 mW (at most 63.0), missed | sign-off power |
-| Clock network power | at most 2.48 / 2.95 mW | 2.73 mW, missed | 2.96 mW, missed | 2.96 mW, missed | 3.18 mW (no bound) | 3.07 mW (no bound) | 2.77 mW (no bound) | sign-off power, `make power-report` |
-| Hold-repair cells in the top | at most 3,736 / 4,022; 4,022 | 2,808 | 3,245 | 3,245 | 3,372 | 2,950, 1,676 on input-port registers (fewer than 1,579), missed | 3,569 (at most 3,297), missed; 1,136 on input-port registers (at most 1,534) | `make power-report` |
-| core_clk insertion over both levels, SS | at most 280 ps (release 1.1) | 261.7 to 339.6 ps over all sinks, open | 262.9 to 342.5 ps, open | 263.0 to 342.5 ps, open | 255.8 to 333.7 ps, open | 194.9 to 270.8 ps, met | 219.0 to 324.0 ps, missed | `make clock-report` |
-| Setup at SS | WNS >= 0 | +79.3 ps; flat +77.3 ps | +46.9 ps; flat +43.0 ps | +43.0 ps; flat +40.2 ps | +48.2 ps; flat +45.5 ps | +59.6 ps; flat +55.3 ps | +121.5 ps; flat +121.5 ps | sign-off, flat timing |
-| Hold at SS and FF | >= 0 | +3.0 ps; flat +5.9 ps | +5.3 ps; flat +5.8 ps | +5.6 ps; flat +5.7 ps | +5.5 ps; flat +6.6 ps | +8.1 ps; flat +8.1 ps (at least +2) | +7.4 ps; flat +7.4 ps (at least +2) | sign-off, flat timing |
+| Workload power (estimate) | at most 72.0 / 73.0 / 73.0 mW; 76.0 mW | 63.91 mW | 63.31 mW | 63.31 mW | 66.37 mW | 68.65 mW (at most 80.0) | 63.35 mW (at most 63.0), missed | sign-off power |
+| Clock network power | at most 2.48 / 2.95 mW | 2.65 mW, missed | 2.87 mW | 2.87 mW | 3.22 mW (no bound) | 3.16 mW (no bound) | 2.77 mW (no bound) | sign-off power, `make power-report` |
+| Hold-repair cells in the top | at most 3,736 / 4,022; 4,022 | 2,654 | 3,780 | 3,780 | 3,143 | 3,356, 2,018 on input-port registers (fewer than 1,579), missed | 3,569 (at most 3,297), missed; 1,136 on input-port registers (at most 1,534) | `make power-report` |
+| core_clk insertion over both levels, SS | at most 280 ps (release 1.1) | 220.1 to 312.5 ps over all sinks, open | 265.1 to 340.4 ps, open | 265.2 to 340.4 ps, open | 251.3 to 333.6 ps, open | 181.4 to 261.7 ps, met | 219.0 to 324.0 ps, missed | `make clock-report` |
+| Setup at SS | WNS >= 0 | +60.1 ps; flat +58.9 ps | +48.8 ps; flat +45.5 ps | +45.2 ps; flat +42.2 ps | +43.3 ps; flat +42.3 ps | +32.5 ps; flat +29.3 ps | +121.5 ps; flat +121.5 ps | sign-off, flat timing |
+| Hold at SS and FF | >= 0 | +6.7 ps; flat +6.7 ps | +3.5 ps; flat +3.5 ps | 3,780SLACK | +3.4 ps; flat +6.4 ps | +8.0 ps; flat +8.0 ps (at least +2) | +7.4 ps; flat +7.4 ps (at least +2) | sign-off, flat timing |
 | Partition setup / hold | >= 0 | +149.8 / +7.5 ps (`mie_gfmul`) | same block | same block | +108.2 / +7.5 ps (`mie_gfmul_fast`) | `mie_gfmul` (+149.8 / +7.5 ps) | `mie_gfmul` (+149.8 / +7.5 ps) | partition sign-off |
 | Port budgets | the specification's | 380 / 330 / 420 / 470 ps | same | same | 336 / 292 / 372 / 416 ps | 380 / 330 / 420 / 470 ps | 380 / 330 / 420 / 470 ps | sign-off sdc |
-| Port-register window | 5% of the period around the mean | 37.5 of 47.15 ps | 39.2 of 47.15 ps | 39.2 of 47.15 ps | 37.5 of 41.65 ps | 32.5 of 47.15 ps | 55.7 of 47.15 ps, open (scan-out register of chain 10) | sign-off clocks |
-| SRAM clock pins before their flops | 35 to 65 ps at SS | 37.1 to 56.6 ps | 41.4 to 59.7 ps | 41.5 to 59.8 ps | 34.8 to 55.0 ps, missed by one pin | 38.6 to 53.3 ps | 37.3 to 53.8 ps | `make clock-report` on extraction |
+| Port-register window | 5% of the period around the mean | 33.9 of 47.15 ps | 34.8 of 47.15 ps | 34.8 of 47.15 ps | 34.0 of 41.65 ps | 38.6 of 47.15 ps | 55.7 of 47.15 ps, open (scan-out register of chain 10) | sign-off clocks |
+| SRAM clock pins before their flops | 35 to 65 ps at SS | 35.8 to 56.5 ps | 37.0 to 52.5 ps | 37.0 to 52.5 ps | 38.1 to 53.1 ps | 38.3 to 53.9 ps | 37.3 to 53.8 ps | `make clock-report` on extraction |
 | Throughput, workload run | >= 22.6 GB/s; 25.6 GB/s | 22.623 GB/s | 22.623 GB/s | 22.623 GB/s | 25.61 GB/s | 33.934 GB/s (at least 33.9) | 22.623 GB/s | sign-off bench |
 | Line / chunk result latency | <= 7 / <= 10 cycles | 6 / 10, asserted | 6 / 10, asserted | 6 / 10, asserted | 6 / 10, asserted | 5 / 9 measured (run r36), 7 / 10 asserted | 6 / 10, asserted | `test=r4_latency` |
 | Coverage, lines / branches | >= 90% | 99.5% / 99.0% | 99.6% / 99.0% | 99.6% / 99.0% | 99.6% / 99.0% | 99.3% / 98.8% | 99.6% / 99.0% | sign-off coverage |
 | Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 18 | 29 / 18 | 29 / 18 | 29 / 18 | 29 / 18 | 29 / 17 | sign-off mutants |
-| Placed cells over all levels | about 52,000 | 59,613 (run r37) | 61,382 (run r37) | 61,382 (run r37) | 61,957 (run r37) | 71,134 (run r37); 72,377 (run r38) | 65,469 (at most 61,705), missed | `make cell-counts` |
-| Spare pool in the top | at least 1.5%, register within about 30 um | run r37: 486, 1.85%, 25.5 um | run r37: 567, 2.02%, 25.8 um | 21 used, farthest 29.6 um | run r37: 513, 1.79%, 26.0 um | 864, 2.85% (run r38) | 729, 2.27%, 25.2 um; 25.8 um in SRAM pin channels | `make cell-counts`, spare stage |
-| Metal change | cells added, removed, moved, resized 0; M8, M9, V7, V8 unchanged | | | 0, 0, 0, 0; 21 spares, 50 nets, farthest 29.6 um (run r38) | |  |  | sign-off frozen, `make mie_metal-record` |
-| Outline and utilization over all levels | 2:1; 44% base, at most 48% | 261.36 x 130.68 um, 43.98% | 45.15% | 45.15% | 45.10% | 274.32 x 137.16 um, 44.56% (43.5 to 44.5%), missed | 233.28 x 116.64 um, 57.62% | `make utilization` |
+| Placed cells over all levels | about 52,000 | 60,264 | 63,234 | 63,234 | 62,878 | 72,611 | 65,469 (at most 61,705), missed | `make cell-counts` |
+| Spare pool in the top | at least 1.5%, register within about 30 um | 572, 2.21%, 26.0 um | 546, 1.89%, 25.5 um | 21 used, farthest 30.1 um | 598, 2.10%, 26.1 um | 806, 2.73%, 25.7 um; 26.7 um in SRAM pin channels | 729, 2.27%, 25.2 um; 25.8 um in SRAM pin channels | `make cell-counts`, spare stage |
+| Metal change | cells added, removed, moved, resized 0; M8, M9, V7, V8 unchanged | | | 0, 0, 0, 0; 21 spares, 51 nets, farthest 30.1 um (run r39) | |  |  | sign-off frozen, `make mie_metal-record` |
+| Outline and utilization over all levels | 2:1; 44% base, at most 48% | 261.36 x 130.68 um, 43.99% | 45.25% | 45.25% | 45.16% | 274.32 x 137.16 um, 44.65% (43.5 to 44.5%), missed | 233.28 x 116.64 um, 57.62% | `make utilization` |
 | Die area (locked goal) | 33,980 to 34,330 um² | 34,155 um² | 34,155 um² | 34,155 um² | 34,155 um² | 37,626 um² (37,440 to 37,810) | 27,210 um² (27,070 to 27,324) | sign-off goals |
-| SLVT share of cells | <= 32% | 3.86% | 3.69% | 3.69% | 4.26% | 3.24% | 3.34% | `make vt-share` |
+| SLVT share of cells | <= 32% | 3.50% | 3.43% | 3.43% | 4.42% | 2.99% | 3.34% | `make vt-share` |
 | Scan | 16 chains, core chains within 10% | 7,926 flops, spread 0.2%, all shift | 8,544, 0.2%, all shift | 8,545, 0.4%, all shift | 8,545, 0.2%, all shift | 9,430, 0.2%, all shift | 543 to 544, all shift | `make scan-shift` |
 | Four-state reset check | no control output unknown | RTL and netlists pass | netlists pass | netlists pass | netlist passes | netlist passes | netlist passes | `make reset-xcheck(-netlist)` |
-| Static IR drop, VDD / VSS | 2.5% top, 0.5% partition | 1.19% / 0.77%; partition 0.42% / 0.45% | 1.15% / 0.81% | 1.15% / 0.81% | 1.34% / 1.54%; partition 0.43% / 0.47% | 0.90% / 0.78% | 0.75% / 0.65% | sign-off ir |
+| Static IR drop, VDD / VSS | 2.5% top, 0.5% partition | 1.11% / 0.77%; partition 0.42% / 0.45% | 1.18% / 0.79% | 1.18% / 0.79% | 1.36% / 1.12%; partition 0.43% / 0.47% | 1.00% / 0.85% | 0.75% / 0.65% | sign-off ir |
 | DRC, LVS | stock-block classes only | pass | pass | pass | pass | pass | pass | sign-off |
 | Identity with the base | pins, order, outline, macros | | frozen table passes | frozen table on the final passes | frozen table on the base's start passes | own outline, core_clk moved | own outline, core_clk on the south edge; pin order on every edge as the base's | sign-off frozen |
-| Sign-off verdict | SIGNOFF PASS at every level | PASS (partition PASS) | PASS | PASS | PASS (partition PASS) | PASS | OPEN (clocks), not released | r38 |
+| Sign-off verdict | SIGNOFF PASS at every level | PASS (partition PASS) | PASS | PASS | PASS (partition PASS) | PASS | OPEN (clocks), not released | r39; compact r36 |
 
 Insertion, the port window and the SRAM figures are read on the sign-off's
 extracted parasitics. Power and drop rest on the SRAMs' typical Liberty
