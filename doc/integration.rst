@@ -869,17 +869,17 @@ reset ports are tighter than the block's own constraints.
 =============
 
 All three revisions, the speed grade and the four-lane derivative pass
-sign-off on the RTL in which expected chunk MACs issue ahead of later read
-lines (release 1.5.2, run r38). The list gives what the hand-off does not cover.
+sign-off on the RTL in which every read-queue operation counts the expected
+chunk MACs ahead of it (release 1.5.3, run r39). The list gives what the
+hand-off does not cover.
 
 - The capture cycle of scan is neither timed nor simulated, only the shift
   mode is. A capture cycle can write the map and the position powers.
 - The partition's parasitics are not delivered as a file of their own. Its
   wires are inside the block's timing views, and its own sign-off used them.
 - Mutants that the testbench does not tell apart from the design remain in
-  the APB bridge's armed flag (three in every revision and the speed grade)
-  and in the context pipeline's tag read enable. The function record states
-  why each survives.
+  the APB bridge's armed flag (three in every design, run r39). The function
+  record states why each survives.
 - Every figure that rests on an SRAM is an estimate (section 13), and most
   of the power saving of release 1.3 rests on the SRAMs' abstract views
   (section 9).
@@ -888,13 +888,11 @@ lines (release 1.5.2, run r38). The list gives what the hand-off does not cover.
   sample on each revision's GDS (``make drc-sample``), all six runs passed DRC, and with the sign-off's own sample they covered 129 of the 378 windows in the base and 131 in the final and in the metal revision. On the four-lane derivative's release GDS the sign-off's sample of 79 and two draws cover 144 of its 392 windows (run r33).
 - Targets of the block's own that are open, with their figures in the
   sign-off pending list: core_clk insertion of at most 280 ps (sections 4.1
-  and 10), clock network power in the base (2.73 mW against 2.48) and the
-  final and metal revision (2.96 against 2.95), the four-lane derivative's
-  input-port hold cells (1,676 against fewer than 1,579) and utilization
-  (44.56% against 43.5 to 44.5%), and one SRAM clock pin of the speed grade
-  (34.8 ps against the floor of 35 ps), all run r38. They do not change what
-  the chip sees at the ports.
-- The compact derivative is not released. On the repaired RTL's layout its
+  and 10), clock network power in the base (2.65 mW against 2.48), and the
+  four-lane derivative's input-port hold cells (2,018 against fewer than
+  1,579) and utilization (44.65% against 43.5 to 44.5%), all run r39. They
+  do not change what the chip sees at the ports.
+- The compact derivative is not released. On the layout of release 1.5.1's RTL its
   port-register window is open on the scan-out register of chain 10 (55.7
   ps against 47.15 ps at SS), and its core_clk insertion (324.0 ps), placed
   cells (65,469), workload power (63.35 mW) and hold-repair cells (3,569)
@@ -902,15 +900,15 @@ lines (release 1.5.2, run r38). The list gives what the hand-off does not cover.
   (section 12; run r37).
 - The speed grade's routing stage keeps the port registers within the
   window by its own measure, whose centre lies about 10 ps from the
-  sign-off's; the release reads 37.5 of 41.65 ps (section 10, run r38).
+  sign-off's; the release reads 34.0 of 41.65 ps (section 10, run r39).
 - Release 1.4's metal layout cannot be rebuilt byte for byte from its
   sources: its derivation numbered the change's leaves in an order that
   Python's string hashing gave, so each rebuild could wire the same change
   otherwise. From release 1.5 on the derivation orders them by name, and the
   metal revision rebuilds byte for byte with the same function (runs r31
   and r33).
-- The four-lane derivative's input-port registers lead the mean by 12.1 ps
-  at SS (run r37), less than the 21.2 ps that its port-register window allows,
+- The four-lane derivative's input-port registers lead the mean by 13.5 ps
+  at SS (run r39), less than the 21.2 ps that its port-register window allows,
   because most of its early taps sit behind the clock centre's branch
   repeaters (section 11, run r32). Their hold is met by repair.
 - The order of expected chunk MACs needs the memory controller and the AES
@@ -919,4 +917,10 @@ lines (release 1.5.2, run r38). The list gives what the hand-off does not cover.
 - A chunk MAC queued behind another waiting chunk MAC gives its result up
   to 14 cycles (three lanes) or 13 (four lanes) after the last read line
   that it waited for, which the interface counts as contention (section
-  10 of the Harborage-MIE Interface).
+  10 of the Harborage-MIE Interface). With the sweep running, a context
+  result can come one cycle later than without it, which the interface
+  counts as contention too.
+- STATUS.IDLE reads 0 while a sweep step is queued, so at SWEEP_INTERVAL 1
+  it reads 0 in nearly every cycle. Software that waits for IDLE, as the
+  base's key change of the Harborage-MIE Interface, section 18 does, can
+  wait long at that setting.

@@ -229,8 +229,9 @@ number, so it acts after the lines before it and before the lines after it.
 It waits only for the operations queued before it became clear, at most the
 read queue's depth, whatever the rate of sweep steps and checks, and a check
 or a sweep step waits for at most the two MACs of the chunk queue. Each MAC
-that takes an issue slot delays the queued operations by one slot. The read queue therefore holds one entry more than the read lines
-that can be between line start and result stage, and read line starts are
+that takes an issue slot delays the queued operations by one slot. The read
+queue therefore holds one entry more than the read lines that can be between
+line start and result stage, and read line starts are
 held while the queued operations and those lines would fill it. The read
 value FIFO, which holds each merged line's pad and weighted hash from its
 result stage to stage C, holds one entry more than the read queue. Each
