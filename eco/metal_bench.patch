@@ -55,7 +55,7 @@
        reg_write(REG_ID, 32'h0);
        reg_check(REG_ID);
        reg_write(REG_STATUS, 32'hFFFF_FFFF);
-@@ -5549,6 +5562,793 @@
+@@ -5720,6 +5733,793 @@
      endtask
  
      // ========================================================================
@@ -849,7 +849,7 @@
      // Clocks
      // ========================================================================
  
-@@ -5670,6 +6470,10 @@
+@@ -5842,6 +6642,10 @@
          "f4_rotation":         run_rotation();
          "f5_drain_chunk_mac":  run_drain_chunk_mac();
          "f11_key_commands":    run_key_commands();
@@ -860,7 +860,7 @@
          default:               bench_error({"unknown test ", test_name});
        endcase
      endtask
-@@ -5687,6 +6491,8 @@
+@@ -5859,6 +6663,8 @@
        pad_fixed_preference = 1'b0;
        generate_stop        = 1'b0;
        key_mix              = 1'b0;

@@ -3869,6 +3869,177 @@ package mie_bench_pkg;
       end
     endtask
 
+    // ========================================================================
+    // Run: context slot fold
+    // ========================================================================
+
+    // For each chunk bit b from 8 to 33 the chunks are A with bit b clear, C
+    // with bit b flipped and B with bits b and b mod 8 flipped, so that B
+    // shares A's slot and C does not. fold_slot holds A's slot, chosen so
+    // that the slots of A and C are all distinct.
+    localparam int FOLD_LOW  = 8;
+    localparam int FOLD_HIGH = 33;
+    localparam int FOLD_BITS = FOLD_HIGH - FOLD_LOW + 1;
+
+    logic [7:0]  fold_slot [FOLD_BITS];
+
+    function logic [33:0] chunk_in_slot(logic [25:0] high, logic [7:0] slot);
+      logic [33:0] chunk;
+      chunk      = {high, 8'h00};
+      chunk[7:0] = slot ^ slot_of(chunk);
+      return chunk;
+    endfunction
+
+    function void plan_fold_slots();
+      bit         used [256];
+      logic [7:0] mask;
+      int         slot;
+      foreach (used[s]) begin
+        used[s] = 1'b0;
+      end
+      for (int b = FOLD_LOW; b <= FOLD_HIGH; b++) begin
+        mask = 8'd1 << (b % 8);
+        slot = 0;
+        while (used[slot] || used[8'(slot) ^ mask]) begin
+          slot++;
+        end
+        used[slot]              = 1'b1;
+        used[8'(slot) ^ mask]   = 1'b1;
+        fold_slot[b - FOLD_LOW] = 8'(slot);
+      end
+    endfunction
+
+    function logic [33:0] fold_first(int b);
+      return chunk_in_slot('0, fold_slot[b - FOLD_LOW]);
+    endfunction
+
+    function logic [33:0] fold_apart(int b);
+      return fold_first(b) ^ (34'd1 << b);
+    endfunction
+
+    function logic [33:0] fold_shared(int b);
+      return fold_apart(b) ^ (34'd1 << (b % 8));
+    endfunction
+
+    // The sweep closes every open context with chunk result incomplete at
+    // the address that it rebuilds from the tag and the slot
+    task sweep_fold_contexts(int write_count, int read_count, string what);
+      int     prior [2];
+      longint start;
+      prior[WRITE]   = model.sweep_closed[WRITE];
+      prior[READ]    = model.sweep_closed[READ];
+      model.sweep_on = 1'b1;
+      reg_write(REG_SWEEP_AGE, 32'd1);
+      reg_write(REG_SWEEP_INTERVAL, 32'd1);
+      start = core_edges;
+      while (model.sweep_closed[WRITE] - prior[WRITE] < write_count ||
+             model.sweep_closed[READ] - prior[READ] < read_count) begin
+        @(posedge vif.core_clk);
+        check_overdue(start, 2 * 256 * 8, what);
+      end
+      reg_write(REG_SWEEP_INTERVAL, 32'd0);
+      wait_core(20);
+      model.sweep_on = 1'b0;
+      for (int dir = 0; dir < 2; dir++) begin
+        for (int slot = 0; slot < 256; slot++) begin
+          if (model.contexts[dir][slot].open) begin
+            bench_error($sformatf("%s: %s context of chunk %09h left open by the sweep", what,
+                                  dir == WRITE ? "write" : "read", model.contexts[dir][slot].chunk));
+          end
+        end
+      end
+    endtask
+
+    task run_slot_fold();
+      logic [33:0] first;
+      logic [33:0] shared;
+      logic [33:0] apart;
+      logic [33:0] chunk;
+      int          refused;
+      bring_up();
+      plan_fold_slots();
+
+      // Coarse lines: B conflicts with the open A in both directions, and
+      // the write line of C opens a context of its own
+      for (int b = FOLD_LOW; b <= FOLD_HIGH; b++) begin
+        first  = fold_first(b);
+        shared = fold_shared(b);
+        apart  = fold_apart(b);
+        if (slot_of(shared) != slot_of(first) || slot_of(apart) == slot_of(first)) begin
+          bench_error($sformatf("bench: chunks of bit %0d do not share and split slots as planned", b));
+        end
+        job_write_line({first, 6'd0}, key_slot, 1'b0, {first, 6'd0});
+        job_write_line({shared, 6'd1}, key_slot, 1'b0, {shared, 6'd1});
+        job_write_line({apart, 6'd2}, key_slot, 1'b0, {apart, 6'd2});
+        job_read_line({first, 6'd0}, key_slot, {first, 6'd0}, 1'b0, '0);
+        job_read_line({shared, 6'd1}, key_slot, {shared, 6'd1}, 1'b0, '0);
+      end
+      wait_quiet(3000, "coarse lines of chunks on one slot");
+
+      // Expected chunk MACs: B conflicts with the open A, C opens a read
+      // context of its own, and a read line of C then merges into it
+      for (int b = FOLD_LOW; b <= FOLD_HIGH; b++) begin
+        queue_expected(1'b1, key_slot, {fold_shared(b), 6'd0}, random64());
+      end
+      wait_quiet(3000, "expected chunk MACs of chunks on one slot");
+      for (int b = FOLD_LOW; b <= FOLD_HIGH; b++) begin
+        queue_expected(1'b1, key_slot, {fold_apart(b), 6'd0}, random64());
+      end
+      wait_quiet(3000, "expected chunk MACs of chunks on their own slots");
+      for (int b = FOLD_LOW; b <= FOLD_HIGH; b++) begin
+        job_read_line({fold_apart(b), 6'd2}, key_slot, {fold_apart(b), 6'd2}, 1'b0, '0);
+      end
+      wait_quiet(3000, "read lines into contexts opened by expected chunk MACs");
+      if (model.status_seen[WRITE][0][STATUS_CONFLICT] != FOLD_BITS || model.results_seen[WRITE] != FOLD_BITS ||
+          model.status_seen[READ][0][STATUS_CONFLICT] != FOLD_BITS ||
+          model.status_seen[READ][1][STATUS_CONFLICT] != FOLD_BITS || model.results_seen[READ] != 2 * FOLD_BITS) begin
+        bench_error($sformatf("chunks on one slot: %0d write line, %0d read line and %0d read chunk conflicts, %0d and %0d results, %0d each and %0d and %0d expected",
+                              model.status_seen[WRITE][0][STATUS_CONFLICT], model.status_seen[READ][0][STATUS_CONFLICT],
+                              model.status_seen[READ][1][STATUS_CONFLICT], model.results_seen[WRITE],
+                              model.results_seen[READ], FOLD_BITS, FOLD_BITS, 2 * FOLD_BITS));
+      end
+
+      // Contexts of A and C closed by the sweep
+      sweep_fold_contexts(2 * FOLD_BITS, 2 * FOLD_BITS, "sweep of chunks with one high bit");
+
+      // Map writes refused while the window chunk with bit b set has an open
+      // context. MAP_BASE carries chunk bits 33 to 14, so bits from 14 up
+      // reach the check's slot through it. A partial write closes the write
+      // context, and the read context stays open for the sweep.
+      refused = 0;
+      for (int b = FOLD_LOW; b <= FOLD_HIGH; b++) begin
+        chunk = chunk_in_slot(26'd1 << (b - FOLD_LOW), 8'(5 + 9 * (b - FOLD_LOW)));
+        if (chunk[33:14] != model.map_base) begin
+          reg_write(REG_MAP_BASE, {12'b0, chunk[33:14]});
+        end
+        load_map_entry(chunk[13:0], 2'd1);
+        job_write_line({chunk, 6'd0}, key_slot, 1'b0, {chunk, 6'd0});
+        wait_quiet(2000, "write context of a window chunk");
+        wait_core(20);
+        if (model.chunk_open(WRITE, chunk)) begin
+          refused++;
+        end
+        reg_write(REG_MAP_CLASS, 32'd0);
+        job_write_line({chunk, 6'd1}, key_slot, 1'b1, {chunk, 6'd1});
+        queue_expected(1'b1, key_slot, {chunk, 6'd0}, random64());
+        wait_quiet(2000, "read context of a window chunk");
+        wait_core(20);
+        if (model.chunk_open(READ, chunk) && !model.chunk_open(WRITE, chunk)) begin
+          refused++;
+        end
+        reg_write(REG_MAP_CLASS, 32'd0);
+      end
+      if (refused != 2 * FOLD_BITS) begin
+        bench_error($sformatf("bench: %0d of %0d map writes met an open context", refused, 2 * FOLD_BITS));
+      end
+      sweep_fold_contexts(0, FOLD_BITS, "sweep of window chunks");
+      wait_idle("slot fold");
+      $display("e6_slot_fold: chunk bits %0d to %0d, %0d/%0d line and %0d chunk conflicts, %0d/%0d contexts closed by the sweep, %0d map writes refused",
+               FOLD_LOW, FOLD_HIGH, model.status_seen[WRITE][0][STATUS_CONFLICT],
+               model.status_seen[READ][0][STATUS_CONFLICT], model.status_seen[READ][1][STATUS_CONFLICT],
+               model.sweep_closed[WRITE], model.sweep_closed[READ], refused);
+    endtask
+
 
     // ========================================================================
     // Clocks
@@ -3985,6 +4156,7 @@ package mie_bench_pkg;
         "e3_next_read_order":  run_next_read_order();
         "e4_sweep_chunk_mac":  run_sweep_chunk_mac();
         "e5_sweep_traffic":    run_sweep_traffic();
+        "e6_slot_fold":        run_slot_fold();
         default:               bench_error({"unknown test ", test_name});
       endcase
     endtask
