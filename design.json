@@ -65,7 +65,7 @@
       "+test=r2_expected_order,e2_chunk_mac_order,e3_next_read_order",
       "+test=e1_paused_line,r3_aligned_buffers +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
       "+test=r4_latency,e4_sweep_chunk_mac",
-      "+test=r5_status_codes",
+      "+test=r5_status_codes,e6_slot_fold",
       "+test=r6_abandoned_chunks",
       "+test=r7_apb_resets +seed=3",
       "+test=r8_core_reset",

@@ -66,7 +66,7 @@
       "+test=r2_expected_order,f3_key_clash,e2_chunk_mac_order,e3_next_read_order",
       "+test=e1_paused_line,r3_aligned_buffers +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
       "+test=r4_latency,m1_key_refused,e4_sweep_chunk_mac",
-      "+test=r5_status_codes,f11_key_commands",
+      "+test=r5_status_codes,f11_key_commands,e6_slot_fold",
       "+test=r6_abandoned_chunks,f2_drain_sweep,f5_drain_chunk_mac",
       "+test=r7_apb_resets,m4_key_resets +seed=3",
       "+test=r8_core_reset,f4_rotation",
