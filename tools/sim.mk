@@ -13,7 +13,7 @@ PERIOD_NS      ?= 0.943
 BENCH_RUNS     ?= test=workload test=r1_coarse_reads,e5_sweep_traffic \
                   test=r2_expected_order,e2_chunk_mac_order,e3_next_read_order \
                   test=e1_paused_line,r3_aligned_buffers,seed=1,verilator+rand+reset+2,verilator+seed+1 \
-                  test=r4_latency,e4_sweep_chunk_mac test=r5_status_codes test=r6_abandoned_chunks test=r7_apb_resets,seed=3 \
+                  test=r4_latency,e4_sweep_chunk_mac test=r5_status_codes,e6_slot_fold test=r6_abandoned_chunks test=r7_apb_resets,seed=3 \
                   test=r8_core_reset test=r9_map_writes test=r15_backpressure,seed=5 test=c2_disable_drain
 GFMUL_RUNS     ?= seed=1 seed=2
 
