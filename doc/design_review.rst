@@ -50,7 +50,7 @@ table.
      - serious
      - The slot is an XOR fold of the 34-bit chunk number, and addr is the
        channel-local line address.
-     - test=r3_aligned_buffers
+     - test=r3_aligned_buffers, test=e6_slot_fold
    * - R4
      - With three lanes the chunk result came in cycle 11 against the limit
        of 10.

@@ -90,3 +90,8 @@ r39-metal,mie_metal,09b90ee,metal change derived again on the new final; recordi
 r39-fast,mie_fast,09b90ee,chunk MACs counted by every read-queue entry: layout with the last hold repair referenced at FF and recording sign-off: SIGNOFF PASS (30 checks),43.3,0.0,3.4,,0,4751.2,29050,r39_sweep_chunk_mac.rst
 r39-quad,mie_quad,09b90ee,chunk MACs counted by every read-queue entry: layout and recording sign-off: SIGNOFF PASS (29 checks); utilization 44.65% (pending),32.5,0.0,8.0,,0,5033.2,30326,r39_sweep_chunk_mac.rst
 r39-fast-first,mie_fast,137624f,first layout of the new RTL: sign-off timing and electrical only failed hold at FF by 3.2 ps on one input path,,,-3.2,,,,,r39_sweep_chunk_mac.rst
+r40-base,mie,c94f902,bench case e6_slot_fold (slot fold of chunk bits 8 to 33): function checks lock design bench coverage mutants pass; the fold without chunk bit 23 fails only that case's run,,,,,,,,function_checks.rst
+r40-final,mie_final,c94f902,bench case e6_slot_fold (slot fold of chunk bits 8 to 33): function checks lock design bench coverage mutants pass; the fold without chunk bit 23 fails only that case's run,,,,,,,,function_checks.rst
+r40-metal,mie_metal,c94f902,bench case e6_slot_fold (slot fold of chunk bits 8 to 33): function checks lock design bench coverage mutants pass; the fold without chunk bit 23 fails only that case's run,,,,,,,,function_checks.rst
+r40-fast,mie_fast,c94f902,bench case e6_slot_fold (slot fold of chunk bits 8 to 33): function checks lock design bench coverage mutants pass; the fold without chunk bit 23 fails only that case's run,,,,,,,,function_checks.rst
+r40-quad,mie_quad,c94f902,bench case e6_slot_fold (slot fold of chunk bits 8 to 33): function checks lock design bench coverage mutants pass; the fold without chunk bit 23 fails only that case's run,,,,,,,,function_checks.rst

@@ -76,6 +76,15 @@ chunk MAC act before it, and the RTL before 1.5.1 has the two faults that
 1.5.1 mended. No ECO script or patch became unneeded: the metal change is
 derived again on the new final.
 
+Commits after `09b90ee` change no RTL, patch of RTL, constraint or layout
+script. The bench's case test=e6_slot_fold checks the context slot fold of
+Harborage-MIE Interface, section 9, for every chunk bit from 8 to 33
+(conflict on a shared slot, none on a split one, the sweep's rebuilt
+address and the map-write check); it runs in the run of
+test=r5_status_codes of every design, and the function checks of the five
+released designs pass with it (run r40; Bench, coverage and mutants of
+both levels, section 12).
+
 Closed in release 1.5.3:
 
 - Expected chunk MACs and read lines act in the order of their transfers,
