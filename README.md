@@ -193,7 +193,7 @@ record for each run, `runs/r39_sweep_chunk_mac.rst` for these).
 | Hold-repair cells in the top | at most 3,736 / 4,022; 4,022 | 2,654 | 3,780 | 3,780 | 3,143 | 3,356, 2,018 on input-port registers (fewer than 1,579), missed | 3,569 (at most 3,297), missed; 1,136 on input-port registers (at most 1,534) | `make power-report` |
 | core_clk insertion over both levels, SS | at most 280 ps (release 1.1) | 220.1 to 312.5 ps over all sinks, open | 265.1 to 340.4 ps, open | 265.2 to 340.4 ps, open | 251.3 to 333.6 ps, open | 181.4 to 261.7 ps, met | 219.0 to 324.0 ps, missed | `make clock-report` |
 | Setup at SS | WNS >= 0 | +60.1 ps; flat +58.9 ps | +48.8 ps; flat +45.5 ps | +45.2 ps; flat +42.2 ps | +43.3 ps; flat +42.3 ps | +32.5 ps; flat +29.3 ps | +121.5 ps; flat +121.5 ps | sign-off, flat timing |
-| Hold at SS and FF | >= 0 | +6.7 ps; flat +6.7 ps | +3.5 ps; flat +3.5 ps | 3,780SLACK | +3.4 ps; flat +6.4 ps | +8.0 ps; flat +8.0 ps (at least +2) | +7.4 ps; flat +7.4 ps (at least +2) | sign-off, flat timing |
+| Hold at SS and FF | >= 0 | +6.7 ps; flat +6.7 ps | +3.5 ps; flat +3.5 ps | +3.5 ps; flat timing passed, its hold figure not recorded | +3.4 ps; flat +6.4 ps | +8.0 ps; flat +8.0 ps (at least +2) | +7.4 ps; flat +7.4 ps (at least +2) | sign-off, flat timing |
 | Partition setup / hold | >= 0 | +149.8 / +7.5 ps (`mie_gfmul`) | same block | same block | +108.2 / +7.5 ps (`mie_gfmul_fast`) | `mie_gfmul` (+149.8 / +7.5 ps) | `mie_gfmul` (+149.8 / +7.5 ps) | partition sign-off |
 | Port budgets | the specification's | 380 / 330 / 420 / 470 ps | same | same | 336 / 292 / 372 / 416 ps | 380 / 330 / 420 / 470 ps | 380 / 330 / 420 / 470 ps | sign-off sdc |
 | Port-register window | 5% of the period around the mean | 33.9 of 47.15 ps | 34.8 of 47.15 ps | 34.8 of 47.15 ps | 34.0 of 41.65 ps | 38.6 of 47.15 ps | 55.7 of 47.15 ps, open (scan-out register of chain 10) | sign-off clocks |
